@@ -1,0 +1,792 @@
+=====================
+Scrubber interface
+=====================
+
+The scrubber ``its_scrubber`` reads every node of four integrity trees over an
+AXI4 read port, recomputes each node's tag and sends one 64-bit record east for
+each node. The counter cache tells it about its own writes through write
+notices, and a 32-bit register port on its own clock configures it. This
+document gives what you see at the ports and registers. How the block works
+inside is in the specification, and how you connect it is in the integration
+notes.
+
+Clock cycles are ``clk`` cycles unless a port belongs to another clock. A
+transfer on a valid and ready pair happens in the cycle in which both are high,
+and the rising edge at the end of that cycle completes it.
+
+Ports
+=====
+
+Clocks and resets
+-----------------
+
+=============  =====  =====  ===================================================
+Port           Dir    Bits   Description
+=============  =====  =====  ===================================================
+``clk``        in     1      Core clock, 125 MHz
+``rst_n``      in     1      Core reset, active low, asynchronous assertion.
+                             It is also the reset of the AXI4 port.
+``reg_clk``    in     1      Register-port clock, 50 MHz, asynchronous to
+                             ``clk``
+``reg_rst_n``  in     1      Register-port reset, active low, asynchronous
+                             assertion
+=============  =====  =====  ===================================================
+
+AXI4 read port
+--------------
+
+All AXI4 ports are synchronous to ``clk``. The block has no write channels.
+
+=================  =====  =====  ===============================================
+Port               Dir    Bits   Description
+=================  =====  =====  ===============================================
+``m_axi_arid``     out    4      Always 0
+``m_axi_araddr``   out    40     Byte address of the node, 64-byte aligned
+``m_axi_arlen``    out    8      Always 3 (four beats)
+``m_axi_arsize``   out    3      Always 4 (16 bytes a beat)
+``m_axi_arburst``  out    2      Always 1 (INCR)
+``m_axi_arvalid``  out    1      Read address valid
+``m_axi_arready``  in     1      Read address ready
+``m_axi_rid``      in     4      Must be 0
+``m_axi_rdata``    in     128    Beat *b* carries node bytes 16\ *b* to
+                                 16\ *b* + 15, byte *k* of the beat in bits
+                                 8\ *k* + 7 to 8\ *k*
+``m_axi_rresp``    in     2      Must be OKAY
+``m_axi_rlast``    in     1      Must be 1 on the fourth beat and only there
+``m_axi_rvalid``   in     1      Read data valid
+``m_axi_rready``   out    1      Read data ready
+=================  =====  =====  ===============================================
+
+Notice port
+-----------
+
+=============  =====  =====  ===================================================
+Port           Dir    Bits   Description
+=============  =====  =====  ===================================================
+``ntc_valid``  in     1      Notice valid
+``ntc_ready``  out    1      Notice ready
+``ntc_data``   in     48     Notice word (see `Write notices`_)
+=============  =====  =====  ===================================================
+
+Verdict port
+------------
+
+=============  =====  =====  ===================================================
+Port           Dir    Bits   Description
+=============  =====  =====  ===================================================
+``vrd_valid``  out    1      High for one cycle with each record
+``vrd_data``   out    64     Record (see `Records`_), defined only while
+                             ``vrd_valid`` is high
+=============  =====  =====  ===================================================
+
+Key port
+--------
+
+=============  =====  =====  ===================================================
+Port           Dir    Bits   Description
+=============  =====  =====  ===================================================
+``key_req``    out    1      The block asks the fuse bank for the key
+``key_valid``  in     1      A key word is on ``key_addr`` and ``key_data``
+``key_addr``   in     3      Key word number
+``key_data``   in     32     Key word
+=============  =====  =====  ===================================================
+
+Register port
+-------------
+
+All register-port signals are synchronous to ``reg_clk``.
+
+=============  =====  =====  ===================================================
+Port           Dir    Bits   Description
+=============  =====  =====  ===================================================
+``reg_req``    in     1      Request
+``reg_we``     in     1      1 for a write, 0 for a read
+``reg_addr``   in     10     Word address
+``reg_wdata``  in     32     Write data
+``reg_ack``    out    1      High for one cycle to complete a transfer
+``reg_rdata``  out    32     Read data, valid with ``reg_ack``
+``reg_err``    out    1      Error, valid with ``reg_ack``
+=============  =====  =====  ===================================================
+
+Test access port
+----------------
+
+=============  =====  =====  ===================================================
+Port           Dir    Bits   Description
+=============  =====  =====  ===================================================
+``tck``        in     1      Test clock, 10 MHz
+``tms``        in     1      Test mode select, sampled on the rising edge of
+                             ``tck``
+``tdi``        in     1      Test data in, sampled on the rising edge of
+                             ``tck``
+``tdo``        out    1      Test data out, changes on the falling edge of
+                             ``tck``
+``trst_n``     in     1      Test reset, active low, asynchronous
+=============  =====  =====  ===================================================
+
+Scan
+----
+
+=============  =====  =====  ===================================================
+Port           Dir    Bits   Description
+=============  =====  =====  ===================================================
+``scan_en``    in     1      Scan shift enable. It also opens every clock gate.
+``test_mode``  in     1      Test mode. It bypasses the reset synchronizers and
+                             clears the key.
+``scan_in``    in     17     Chain inputs. Chains 0 to 15 are on ``clk`` and
+                             chain 16 is on ``reg_clk``.
+``scan_out``   out    17     Chain outputs
+=============  =====  =====  ===================================================
+
+Hold ``test_mode`` and ``scan_en`` at 0 in functional operation and memory BIST.
+
+Reading memory
+==============
+
+Each region *r* has a base address and a depth *D* from 1 to 7 levels below the
+root. Node (*l*, *i*) of the region, with level *l* from 1 to *D* and index *i*
+below 8\ :sup:`l`, is read at
+
+    base\ :sub:`r` + 64 × ((8\ :sup:`l` − 8) / 7 + *i*)
+
+The node image, the tag and the walk order are defined in the specification,
+section Trees and tags.
+
+The block reads one node with one burst of four 16-byte beats. It uses a single
+ARID, so the interconnect must return the bursts in the order of their
+addresses. At most 64 reads are outstanding. ``m_axi_arvalid`` stays high with
+a stable address until ``m_axi_arready`` is seen, as AXI4 requires.
+
+``m_axi_rready`` is low before the first beat of a node until the engine and the
+parent counter for that node are ready, and it is high for the other beats of
+the burst. A node that has arrived therefore never waits for an engine, and the
+verdict bound below holds for any memory latency. Full rate needs a memory
+latency within the bound of the integration notes, section Memory latency.
+
+The burst of a node is checked beat by beat. It is a bus error when any beat has
+a non-zero ``m_axi_rresp`` (EXOKAY included) or a non-zero ``m_axi_rid``, or
+when ``m_axi_rlast`` is not 1 on exactly the fourth beat. A burst that ends
+early with ``m_axi_rlast`` is completed inside with zero beats. A burst that
+runs past four beats has its extra beats accepted and dropped up to the beat
+with ``m_axi_rlast``. The next burst is then taken as the next node, so one bad
+burst costs one node. A bus error gives the node a BUS_ERROR record whatever its
+tag.
+
+``rst_n`` is the AXI4 reset of this port. While ``rst_n`` is low,
+``m_axi_arvalid`` and ``m_axi_rready`` are low, and reads outstanding are
+abandoned. The interconnect's end of the port must be reset with ``rst_n``, so
+that no beat of an older read arrives afterwards. You must not send a beat when
+no read is outstanding.
+
+Write notices
+=============
+
+The counter cache sends a notice for each node that it writes and for each root
+counter that it increments, once the write is visible to reads. A notice is
+transferred on ``ntc_valid`` and ``ntc_ready``. Once ``ntc_valid`` is high it
+must stay high with ``ntc_data`` stable until the transfer. ``ntc_ready`` does
+not depend on ``ntc_valid``. A burst of four notices is accepted without a wait
+cycle when the notice FIFO is empty.
+
+======  ======================================================================
+Bits    Field
+======  ======================================================================
+47:46   Kind. 0 is a node notice (the node was written), 1 is a root notice
+        (a root counter was incremented), 2 and 3 are invalid.
+45:44   Region
+43:41   Level. A node notice gives 1 to the region's depth, a root notice
+        gives 0.
+40:20   Index. A node notice gives an index below 8\ :sup:`level`, with the
+        bits above it 0. A root notice gives the counter number, 0 to 7.
+19:0    Must be 0
+======  ======================================================================
+
+A root notice for counter *j* means that the counter cache incremented root
+counter *j* by one and wrote level-1 node *j* under the new value. The block
+then increments its own copy of that counter modulo 2\ :sup:`56`.
+
+A notice is invalid if its kind is 2 or 3, its level or index is outside the
+ranges above, bits 19 to 0 are not 0, or its region is not enabled when it is
+decoded in the cycle after its transfer. An invalid notice is accepted, counted
+in NOTICE_COUNT and dropped, and it gives a NOTICE_DROP record.
+
+A notice *covers* the node that it names and every node below that node. A root
+notice for counter *j* covers level-1 node *j* and every node below it. A notice
+*touches* a subtree when it covers any node of the subtree, which is the case
+for a notice that names a node of the subtree or one of the subtree's ancestors.
+Subtrees are the level-4 subtrees of the specification, section Epoch tracker.
+
+The block applies notices in the order of their transfer. Each application takes
+the tracker's port for a time that depends on the level, so a stream of
+level-1 or root notices fills the FIFO and lowers ``ntc_ready``. The cost of
+each level and the rate that is sustained are derived in the specification,
+section Notice costs.
+
+``ntc_ready`` is low while ``rst_n`` is low, during the table initialisation
+that follows each reset of ``clk`` and each memory BIST, while the FIFO is full,
+and during memory BIST.
+
+Records
+=======
+
+Every fetched node gets exactly one record, which is PASS, FAIL, STALE or
+BUS_ERROR. Two further records report events that belong to no fetched node,
+which are ROOT_FIX and NOTICE_DROP. ``vrd_valid`` is high for exactly one cycle
+with each record. The port has no ready, because the fault-management unit takes
+every record.
+
+Format
+------
+
+======  =========  ============================================================
+Bits    Field      Description
+======  =========  ============================================================
+63:60   code       0 PASS, 1 FAIL, 2 STALE, 3 BUS_ERROR, 4 ROOT_FIX,
+                   5 NOTICE_DROP
+59:58   region     Region of the node
+57:55   level      Level of the node, 0 for ROOT_FIX
+54:34   index      Index of the node, 0 for ROOT_FIX
+33      rewalk     1 when a rewalk read the node, 0 for the main walk
+32      suspect    The node's suspect bit at the verdict
+31:16   pass       Low 16 bits of PASS_COUNT when the node's read was issued.
+                   For ROOT_FIX, the pass that starts.
+15:0    detail     BUS_ERROR and ROOT_FIX only, otherwise 0
+======  =========  ============================================================
+
+A NOTICE_DROP record has 5 in bits 63 to 60, zeros in bits 59 to 48 and the
+dropped notice word in bits 47 to 0.
+
+=====================  ======  ===============================================
+Record                 Bits    Detail
+=====================  ======  ===============================================
+BUS_ERROR              1:0     Largest ``m_axi_rresp`` value seen in the burst
+BUS_ERROR              2       ``m_axi_rlast`` wrong or missing
+BUS_ERROR              3       Non-zero ``m_axi_rid`` on some beat
+ROOT_FIX               2:0     Bit *c* is 1 when root copy *c* differed from
+                               the vote
+=====================  ======  ===============================================
+
+Verdicts
+--------
+
+The verdict of a node follows from its tag and its suspect bit.
+
+==================================================  ==========
+Case                                                Record
+==================================================  ==========
+Bus error on the node's burst                       BUS_ERROR
+Recomputed tag equals the node's tag                PASS
+Tags differ and the suspect bit is 0                FAIL
+Tags differ and the suspect bit is 1                STALE
+==================================================  ==========
+
+The recomputed tag uses the node's bytes as read, its address, the key, and its
+parent counter. The parent counter of a level-1 node is the voted root counter
+at the node's load. The parent counter of a deeper node is counter *j* of its
+parent as read in the same walk, where *j* is the node's index modulo 8.
+
+The suspect bit is 1 when a notice may have changed the node after its parent
+counter was read. The bit obeys two rules.
+
+* A notice that covers the node is transferred in cycle *c*, at or after the
+  cycle of the AR transfer of the read that supplied the node's parent counter,
+  and the node's record leaves in cycle *c* + 4 or later. The suspect bit is
+  then 1. The supplying read is the parent's read, or the node's own read at
+  level 1.
+* No notice that touches the node's subtree has been transferred since the last
+  table initialisation. The suspect bit is then 0.
+
+Between these rules the block sets the bit from the epoch tracker, so a notice
+to one node of a subtree can make other nodes of it suspect until the subtree is
+walked again. A node whose image was changed outside the counter cache gets FAIL
+once notices that touch it stop, as the specification, section Notices, passes
+and rewalks, explains.
+
+A PASS of a non-leaf node lets the walk read its eight children. FAIL, STALE and
+BUS_ERROR stop the walk below that node for the rest of the pass. STALE also
+queues a rewalk of the node itself if it lies at level 4 or above, and of its
+level-4 ancestor otherwise. FAIL and BUS_ERROR queue nothing.
+
+Order and latency
+-----------------
+
+Node records leave in the order of the nodes' AR transfers. A node record leaves
+at most 36 cycles after the transfer of the node's last beat, which is the
+fourth beat or the beat with ``m_axi_rlast`` if that comes first. If that
+transfer is in cycle *h*, ``vrd_valid`` is high in a cycle no later than
+*h* + 36.
+
+A ROOT_FIX or NOTICE_DROP record never delays a node record. It leaves in a
+cycle in which no node record leaves, and its place among the node records is
+free. ROOT_FIX records keep the order of their regions, and NOTICE_DROP records
+keep the order of their notices. Records can leave in consecutive cycles.
+
+Each record other than PASS is also written to the error log (see LOG_STATUS).
+
+Key
+===
+
+The key is 32 bytes, received as eight 32-bit words. Key byte *k* is byte
+*k* mod 4 of word *k* / 4, counted from the least significant byte.
+
+``key_req`` rises in the cycle after the ``clk`` domain leaves reset, and after
+``test_mode`` falls. The fuse bank then sends the eight words, each in one cycle
+with ``key_valid`` high, ``key_addr`` holding the word number and ``key_data``
+the word. The words can come in any order, and a repeated word overwrites the
+earlier one. ``key_req`` falls in the cycle after the eighth distinct word, and
+STATUS.key_loaded rises with it. Words are taken only while ``key_req`` is high.
+
+The key is cleared by ``rst_n``, while ``test_mode`` is 1 and as soon as it
+rises. The key flops are on no scan chain. No read or notice needs the key, but
+the walk starts only once it is loaded.
+
+Register transfers
+==================
+
+A transfer works as follows.
+
+1. You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and, for a write,
+   ``reg_wdata``, and hold them stable.
+2. The block raises ``reg_ack`` for exactly one cycle, with ``reg_rdata`` and
+   ``reg_err`` valid in that cycle. The rising edge of ``reg_clk`` that sees
+   ``reg_ack`` high completes the transfer.
+3. You can keep ``reg_req`` high after that edge to start the next transfer at
+   once.
+
+A write has taken effect in the ``clk`` domain before its ``reg_ack``. The time
+to ``reg_ack`` is not fixed, because the request crosses into ``clk`` and back.
+``reg_rdata`` is 0 for a write and for a read with ``reg_err`` = 1.
+
+Registers
+=========
+
+``reg_addr`` is a word address. A read of an address that is not listed returns
+0 with ``reg_err`` = 1, and a write to it is ignored with ``reg_err`` = 1. A
+write to a read-only register is ignored with ``reg_err`` = 1. Bits that a table
+does not list read 0 and ignore writes. All registers are reset by ``rst_n``. Memory BIST
+keeps them, except that it empties the error log and LOG_STATUS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 34 18
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+     - Reset
+   * - 0x000
+     - ID
+     - RO
+     - Block identifier
+     - 0x4954_5301
+   * - 0x001
+     - CONFIG
+     - RO
+     - Sizes
+     - 0x0008_0406
+   * - 0x002
+     - CONTROL
+     - RW
+     - Walk enable
+     - 0
+   * - 0x003
+     - RATE
+     - RW
+     - Issue interval
+     - 0
+   * - 0x004
+     - STATUS
+     - RO
+     - State
+     - 0x0000_0140
+   * - 0x005
+     - PASS_COUNT
+     - RO
+     - Passes completed
+     - 0
+   * - 0x006
+     - NODE_COUNT
+     - RO
+     - Node records
+     - 0
+   * - 0x007
+     - FAIL_COUNT
+     - RO
+     - FAIL records
+     - 0
+   * - 0x008
+     - STALE_COUNT
+     - RO
+     - STALE records
+     - 0
+   * - 0x009
+     - BUS_ERROR_COUNT
+     - RO
+     - BUS_ERROR records
+     - 0
+   * - 0x00A
+     - NOTICE_COUNT
+     - RO
+     - Notices accepted, dropped ones included
+     - 0
+   * - 0x00B
+     - REWALK_COUNT
+     - RO
+     - Rewalks started
+     - 0
+   * - 0x00C
+     - LOG_STATUS
+     - RO
+     - Error-log fill
+     - 0
+   * - 0x010 + 4\ *r*
+     - REGION_BASE_LO(*r*)
+     - RW
+     - Base address bits 31 to 6
+     - 0
+   * - 0x011 + 4\ *r*
+     - REGION_BASE_HI(*r*)
+     - RW
+     - Base address bits 39 to 32
+     - 0
+   * - 0x012 + 4\ *r*
+     - REGION_CFG(*r*)
+     - RW
+     - Depth and enable
+     - 0
+   * - 0x040 + 16\ *r* + *w*
+     - ROOT(*r*, *w*)
+     - RW
+     - Root word *w*, *w* = 0 to 13
+     - 0
+   * - 0x100 + 2\ *k*
+     - LOG_LO(*k*)
+     - RO
+     - Error-log slot *k*, bits 31 to 0
+     - 0
+   * - 0x101 + 2\ *k*
+     - LOG_HI(*k*)
+     - RO
+     - Error-log slot *k*, bits 63 to 32
+     - 0
+
+Region *r* runs from 0 to 3 and log slot *k* from 0 to 63. The CONFIG value
+above is that of six engines. STATUS reads 0x0000_0140 during the table
+initialisation after reset and 0x0000_0100 when it has finished.
+
+CONFIG
+------
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+3:0      Number of MAC engines
+10:4     In-flight slots (64)
+19:11    Walk-state entries (256)
+=======  =================================================================
+
+CONTROL
+-------
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+0        run. When 1, the main walk and the rewalks issue reads.
+=======  =================================================================
+
+Clearing run stops new reads from the next issue slot on. Reads already
+issued complete with their records, notices go on being accepted and applied,
+and a pass in progress stays active. Setting run again resumes the walk where
+it stopped.
+
+RATE
+----
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+15:0     Mean cycles between AR issues, unsigned with four fraction bits
+         (12.4). 0 means full rate.
+=======  =================================================================
+
+A credit counter in sixteenths of a cycle grows by 16 each cycle and saturates
+at 2 × RATE + 16. A read may issue only while the credit is at least RATE, and
+each issue subtracts RATE. Every read counts, whether the main walk or a rewalk
+issues it. A write takes effect at the next cycle, and the credit keeps its
+value up to the new saturation level.
+
+STATUS
+------
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+0        key_loaded. All eight key words have arrived.
+4:1      root_loaded. Bit 1 + *r* is 1 once all 14 words of root *r* have
+         been written since ``rst_n``.
+5        pass_active. A pass has started and not yet ended.
+6        tables_initialising. The tables are being initialised after a
+         reset of ``clk`` or a memory BIST.
+7        bist_active. Memory BIST runs, from its entry sequence through its
+         exit sequence.
+8        inflight_empty. No read is outstanding and no node awaits its
+         verdict.
+=======  =================================================================
+
+Counters
+--------
+
+PASS_COUNT, NODE_COUNT, FAIL_COUNT, STALE_COUNT, BUS_ERROR_COUNT, NOTICE_COUNT
+and REWALK_COUNT are 32 bits wide and wrap. NODE_COUNT counts the PASS, FAIL,
+STALE and BUS_ERROR records. REWALK_COUNT counts rewalks taken from the queue.
+PASS_COUNT counts passes that ended. Memory BIST keeps the counters.
+
+LOG_STATUS and the error log
+----------------------------
+
+=======  =================================================================
+Bits     Field
+=======  =================================================================
+6:0      Records held, 0 to 64
+13:8     Next slot to be written
+=======  =================================================================
+
+The error log keeps the last 64 records other than PASS in a ring. Each record
+is written to the next slot, after which the next slot advances by one modulo 64
+and the count rises until it saturates at 64. A slot that no record has written
+since the last table initialisation reads 0. Records that come during memory
+BIST are not logged, and a LOG read during memory BIST returns 0. The records
+still leave on ``vrd_data``.
+
+LOG_LO(*k*) and LOG_HI(*k*) are read separately, so a record that lands in slot
+*k* between the two reads tears the pair. To read a record safely, read both
+halves and then LOG_STATUS, and keep the record only if fewer than 64 records
+have arrived since the first read.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 65
+
+   * - Register
+     - Bits
+     - Field
+   * - REGION_BASE_LO
+     - 31:6
+     - Base address bits 31 to 6. Bits 5 to 0 read 0.
+   * - REGION_BASE_HI
+     - 7:0
+     - Base address bits 39 to 32
+   * - REGION_CFG
+     - 2:0
+     - depth, 1 to 7
+   * - REGION_CFG
+     - 8
+     - enable
+
+The configuration of a region is locked while its enable is 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Write
+     - Outcome
+   * - REGION_BASE_LO or REGION_BASE_HI, region enabled
+     - Ignored, ``reg_err`` = 1
+   * - REGION_CFG, region disabled, depth 0
+     - Ignored, ``reg_err`` = 1
+   * - REGION_CFG, region disabled, depth 1 to 7
+     - Depth and enable written
+   * - REGION_CFG, region enabled, same depth
+     - Enable written, so the write can clear it
+   * - REGION_CFG, region enabled, other depth
+     - ``reg_err`` = 1 and the depth is kept. The enable bit is still
+       written, so a write that clears it disables the region.
+   * - ROOT, region enabled and root loaded
+     - Ignored, ``reg_err`` = 1
+
+A region is walked only while it is enabled and its root is loaded. The main
+walk takes the enable and root_loaded of a region when it reaches that region
+in a pass, so a region that is enabled during a pass joins it if the walk has
+not yet passed its number, and joins the next pass otherwise. Clearing enable
+stops new reads in the region from the next issue slot on. Reads already issued
+complete with their records, and rewalks of the region that come out of the
+queue afterwards are dropped without being counted. Notices to a disabled region are invalid.
+
+Roots
+-----
+
+ROOT(*r*, *w*) holds bits 32\ *w* + 31 to 32\ *w* of root *r*, whose counter
+*j* is bits 56\ *j* + 55 to 56\ *j*. A write goes to all three copies. A read
+returns the bitwise majority vote of the three copies. Root *r* is loaded once
+all its 14 words have been written since the last ``rst_n``, and it stays loaded
+until the next ``rst_n``, through memory BIST as well.
+
+Test access port and memory BIST
+================================
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
+0b0101. Test-Logic-Reset selects IDCODE. Data registers shift least significant
+bit first. ``tdo`` is 0 outside Shift-IR and Shift-DR, since the block has no
+output enable.
+
+=====  ============  ======  ===================================================
+IR     Instruction   Bits    Data register
+=====  ============  ======  ===================================================
+0x1    IDCODE        32      0x2A5C_31D3
+0x8    MBIST_START   1       Update-DR with 1 starts memory BIST
+0x9    MBIST_STATUS  18      Captured status, see below
+0xF    BYPASS        1       Captures 0. Every code not listed also selects it.
+=====  ============  ======  ===================================================
+
+=======  =================================================================
+Bits     MBIST_STATUS field
+=======  =================================================================
+0        done. The last BIST finished. It stays 1 until the next start.
+1        fail. Some macro failed.
+2        running
+17:3     Fail per macro. Bits 3 to 6 are the node buffer, 7 to 13 the walk
+         state, 14 and 15 the epoch tracker, 16 the rewalk queue and 17
+         the error log.
+=======  =================================================================
+
+A start stops AR issue and holds ``ntc_ready`` low, waits until no read is
+outstanding and every node in flight has its record, runs March C- over all 15
+macros with data backgrounds of all zeros and all ones, and then initialises the
+tables as after a reset. The walk state, the epoch tracker, the rewalk queue and
+the error log are lost. The key, the roots, the registers and the counters are
+kept. The walk then resumes with a new pass. A start while BIST runs is ignored.
+A reset of ``clk`` or of the TAP never starts a BIST.
+
+Resets
+======
+
+The three resets are asserted asynchronously and released through a two-flop
+synchronizer in their own domain. In test mode the synchronizers are bypassed.
+Each crossing between two domains resets as a unit, so a reset of one side
+alone can neither replay nor lose part of a transfer.
+
+==============  ===========  ======================================================
+Reset           Minimum low  What it does alone
+==============  ===========  ======================================================
+``rst_n``       100 ns       Resets the ``clk`` domain: the walk, in-flight reads,
+                             the notice FIFO, the key, the roots (not loaded),
+                             all registers and counters, and a memory BIST in
+                             progress. ``key_req`` rises again, and the tables
+                             are initialised before ``ntc_ready`` rises. While
+                             ``clk`` is in reset the register port answers every
+                             request with ``reg_ack`` and ``reg_err`` = 1. The
+                             TAP is not reset.
+``reg_rst_n``   100 ns       Resets the ``reg_clk`` side of the register port.
+                             ``reg_ack`` stays low and requests wait while it is
+                             low. The core goes on walking.
+``trst_n``      200 ns       Resets the TAP to Test-Logic-Reset with IDCODE
+                             selected. A memory BIST in progress ends with done
+                             and fail at 0, at once while it still drains and
+                             otherwise through its exit sequence. The core goes
+                             on walking, or resumes after that exit.
+==============  ===========  ======================================================
+
+Each minimum spans two edges of the slowest clock that the reset must clear, in
+every mode. In test mode the reset reaches the flops without a synchronizer, and
+the crossing flops of the other domain clear on a clock edge, so the reset
+itself must cover those edges. ``rst_n`` and ``reg_rst_n`` must see two edges of
+``clk`` and ``reg_clk`` at 40 ns in scan shift, and ``trst_n`` two edges of
+``tck``.
+
+A register transfer that a reset of either side interrupts is lost whole. It is
+never replayed, and a later transfer never completes with its acknowledge. If
+``rst_n`` interrupts it, you see ``reg_ack`` with ``reg_err`` = 1. If
+``reg_rst_n`` interrupts it, you see no ``reg_ack``, and a write may or may not
+have taken effect, so read the register back.
+
+After a reset ends, the ports behave as follows.
+
+==============  ==============================================================
+After           Behaviour
+==============  ==============================================================
+``rst_n``       The ``clk`` domain leaves reset at the second rising edge of
+                ``clk``. A register request in the next four ``reg_clk``
+                cycles may still be answered with ``reg_err`` = 1, and later
+                requests are served. Registers, including ROOT, can be written
+                during the table initialisation. ``ntc_ready`` rises when
+                STATUS.tables_initialising falls. No AR is issued before the
+                key and a root are loaded and run is set.
+``reg_rst_n``   You can raise ``reg_req`` in the first ``reg_clk`` cycle. The
+                request waits until both sides of the crossing are out of
+                reset.
+``trst_n``      The TAP is in Test-Logic-Reset and leaves it on the first
+                rising edge of ``tck`` with ``tms`` at 0.
+==============  ==============================================================
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests meet on one node, entry or
+resource, and says where the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Notice and the read of a node that it covers
+     - The suspect rules of `Verdicts`_ decide. A notice transferred in the
+       same cycle as the AR transfer of the node, or of the read that supplied
+       its parent counter, counts as after it.
+   * - Notice and the record of a node that it covers
+     - A record that leaves within three cycles after the notice's transfer
+       may have either suspect value. A later record has suspect 1 when the
+       first suspect rule applies.
+   * - Notice and a rewalk of a subtree that it touches
+     - If the rewalk has issued its root, the notice marks the subtree again
+       and queues another rewalk, and the rewalk's reads in flight become
+       suspect. If the rewalk is still queued, the notice marks the subtree
+       and queues nothing more.
+   * - Two notices to one tracker word
+     - They are applied one after the other in the order of their transfer,
+       and both marks hold. A subtree already queued for a rewalk is not
+       queued again by the second notice.
+   * - Root notice and a read of a level-1 node under that counter
+     - The root counter is incremented when the notice is applied. A node
+       loaded before that gets the old counter and is suspect, and a node
+       loaded after it gets the new one.
+   * - Root notice and a ROOT write to the same word in one cycle
+     - The increment is applied first and the write then replaces the word.
+   * - Parent-counter read and the copy of a node's counters into the walk
+       state
+     - The read takes the macro. The displaced copy beat waits one cycle in a
+       holding register and is written next. Nothing is lost and the rate
+       holds. A child never reads its parent's entry before the parent's copy
+       is complete, because the entry becomes valid only at the parent's PASS.
+   * - Register write and a running walk
+     - CONTROL, RATE and REGION_CFG enable take effect at the next issue slot,
+       as their sections say. Base and depth writes to an enabled region and
+       ROOT writes to an enabled region with a loaded root are refused.
+   * - Rewalk push and a full rewalk queue
+     - The push is dropped and no count changes. The subtree stays marked,
+       and the main walk reads it as suspect on its next visit and walks it
+       then.
+   * - Walk state full and a non-leaf read
+     - The read waits until an entry is free. Leaf reads and reads that leave
+       enough entries free for a path to the leaves go ahead.
+   * - Node record and a ROOT_FIX or NOTICE_DROP record in one cycle
+     - The node record leaves. The other waits for a cycle without a node
+       record.
+   * - Error-log write and a LOG read
+     - The write takes the macro first and the read follows. A read of the
+       slot being written returns the new record.
+   * - Key words with the same number
+     - The later word replaces the earlier one.
+   * - Pass end and notices
+     - A pass ends when the main walk has read every subtree once and its
+       records are out, whatever notices are still arriving. Marked subtrees
+       carry into the next pass.
+   * - Memory BIST start and traffic
+     - Reads in flight complete with their records and notices wait on
+       ``ntc_ready`` before any macro is tested.
