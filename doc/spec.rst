@@ -1,0 +1,749 @@
+========================
+Scrubber specification
+========================
+
+The integrity-tree scrubber of the secure memory controller walks the four
+counter trees of external memory without end. It reads every node over an AXI4
+read port, recomputes the node's tag as a keyed Keccak-f[1600] and sends one
+verdict record for the node to the fault-management unit. The counter cache
+announces its own writes with notices, so that a node that it is rewriting is
+reported as STALE and walked again instead of being reported as a fault. The
+block is one flat module, ``its_scrubber``, built in IHP SG13G2 for 125 MHz at
+the slow corner (1.08 V, 125 °C). It has about 115,000 placed cells and 15 SRAM
+macros.
+
+The ports, records and registers are defined in the interface document. This
+document describes how the block works and derives its main sizes and margins.
+The integration notes say how you connect it.
+
+Trees and tags
+==============
+
+Region *r* (0 to 3) has a tree of depth *D*\ :sub:`r`, from 1 to 7 levels below
+the root. Level *l* holds 8\ :sup:`l` nodes, stored level after level from the
+region's base address. The children of node (*l*, *i*) are
+(*l* + 1, 8\ *i* + *j*) for *j* = 0 to 7. The root is level 0. It holds eight
+counters and no tag, and it lives on chip.
+
+A node is 64 bytes. Bytes 0 to 55 hold counters 0 to 7, seven bytes each,
+little-endian. Bytes 56 to 63 hold the tag. Counter *j* of a node is the parent
+counter of child *j*, and the parent counter of level-1 node *j* is root counter
+*j*.
+
+The tag is the first 8 bytes of SHA3-256 over a 103-byte message.
+
+==========  ======  =========================================================
+Bytes       Size    Content
+==========  ======  =========================================================
+0 to 31     32      Key
+32 to 39    8       Byte address of the node, little-endian
+40 to 46    7       Parent counter, little-endian
+47 to 102   56      Node bytes 0 to 55
+==========  ======  =========================================================
+
+SHA3-256 pads this message to exactly one 1088-bit block, with 0x06 in byte 103
+and 0x80 in byte 135. One Keccak-f[1600] permutation of that block therefore
+gives the tag, which is state lane 0 after the 24 rounds. The reference model
+(``model/its_model.py``) computes the tag with Python's ``hashlib`` and checks
+its own permutation against it.
+
+A node passes when its stored tag equals the recomputed one. A node whose
+parent counter changed after it was sealed fails, so a stale parent counter and
+a tampered node look the same at the engine. The suspect bit of section
+`Notices, passes and rewalks`_ tells them apart.
+
+Walk order
+----------
+
+A pass walks the enabled regions in the order 0 to 3. In each region the main
+walk starts from the eight level-1 nodes, whose parent counters come from the
+root, and goes depth first. When a non-leaf node passes, its counters are kept
+in the walk state and its eight children are read. When a node gets any other
+verdict, nothing below it is read from it in this pass.
+
+Units
+=====
+
+Data flows from the AXI4 port on the west through the node buffer and the
+engines to the verdict logic on the east. The walk control issues the reads and
+keeps the tables that decide STALE against FAIL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Module
+     - Instance
+     - Job
+   * - its_axi_reader
+     - u_axi_reader
+     - AR issue, R input register, RREADY throttle, beat count and burst
+       errors
+   * - its_walk_seq
+     - u_walk_seq
+     - Walk order per region, children, rewalks, pass start and end, rate
+       credit, walk-state free list
+   * - its_inflight
+     - u_inflight
+     - 64 in-flight entries in flops, notice compare, suspect bits
+   * - its_node_buffer
+     - u_node_buffer
+     - Four two-port 256x32 macros, 64 slots of four beats
+   * - its_dispatch
+     - u_dispatch
+     - Engine schedule, parent-counter prefetch, load bus, counter copy
+       into the walk state, result stream in slot order
+   * - its_mac_engine
+     - g_engine[e].u_mac_engine
+     - One Keccak round a cycle, tag compare, own root clock gate
+   * - its_walk_state
+     - u_walk_state
+     - Seven single-port 256x64 macros, 256 parent entries, holding
+       register for a displaced copy beat
+   * - its_root_tmr
+     - u_root_tmr
+     - Four roots of 448 bits in three copies, vote, scrub, increment,
+       register load
+   * - its_notice_in
+     - u_notice_in
+     - Notice input register, four-deep FIFO, decode, pending-notice check
+   * - its_epoch
+     - u_epoch
+     - Two single-port 512x32 macros, two bits per subtree,
+       read-modify-write
+   * - its_rewalk_queue
+     - u_rewalk_queue
+     - One single-port 512x32 macro as a FIFO of rewalk roots
+   * - its_verdict
+     - u_verdict
+     - Record build, east output, error-log writes, event counts
+   * - its_error_log
+     - u_error_log
+     - One single-port 64x64 macro, ring of the last 64 records other
+       than PASS
+   * - its_key_port
+     - u_key_port
+     - Key request, eight key words, unscanned key flops
+   * - its_regs, its_reg_bridge
+     - u_regs, u_reg_bridge
+     - Register file in ``clk``, toggle crossing from ``reg_clk``
+   * - its_tap
+     - u_tap
+     - IEEE 1149.1 controller
+   * - its_mbist
+     - u_mbist
+     - March C- over all 15 macros, entry and exit sequences
+   * - its_sram_*, its_clock_gate, its_sync, its_reset_sync
+     - (wrappers)
+     - Kit macros and cells
+
+The sizing parameter ``N_ENGINES`` in ``its_pkg`` gives the number of engines,
+from 3 to 7, with 6 as the default. It is set to the count whose trial
+synthesis lands nearest 115,000 placed cells, and the floorplan holds up to
+seven engines. With six engines the logic is about 98,000 cells and 21,600
+flops. The clock tree and repair bring it to about 113,000 placed cells.
+
+All flows between units keep one order. The AR issue order is the R data order,
+the node-buffer slot order, the engine load order and the verdict order,
+because the port uses one ARID and engines are assigned round robin. The
+*n*-th node issued takes slot *n* mod 64.
+
+Pipeline
+========
+
+Issue
+-----
+
+The walk sequencer issues at most one read every second cycle, because the AR
+output register takes a new address only when the previous one has been
+transferred. An issue takes an in-flight entry and its node-buffer slot, and a
+non-leaf node also takes a walk-state entry for its own counters. While the
+read is outstanding, the dispatch prefetches the node's parent counter from the
+root or from the parent's walk-state entry. The read manager accepts the
+node's first beat only when the parent counter is in and the engine that the
+node will use is free by the time the beat reaches it.
+
+Stages from the last beat to the record
+---------------------------------------
+
+The table counts rising edges of ``clk`` after the cycle *h* in which the node's
+last beat is transferred, so edge 1 ends cycle *h*.
+
+======  =====================================================================
+Edge    Stage
+======  =====================================================================
+1       The R input register takes the beat.
+2       Port A of the node buffer writes it.
+3       Port B reads it. The two-port macro has no read-during-write bypass,
+        so a beat is read one cycle after its write.
+4       The read register beside the macro takes the beat.
+5       The load-bus register takes it.
+6       The engine takes it into the state.
+7-30    24 Keccak rounds, one an edge. The engine's done and match are valid
+        in cycle *h* + 30.
+31      The verdict stage registers the result with the in-flight entry, whose
+        suspect bit includes the notice compare of cycle *h* + 30.
+32      The output register takes the record, and ``vrd_valid`` is high in
+        cycle *h* + 32.
+======  =====================================================================
+
+The verdict latency is therefore 32 cycles against the limit of 36 in the
+interface, section Order and latency, a slack of 4 cycles. No stage waits,
+because the first beat is accepted only when its engine and parent counter are
+ready, and the verdict reads only flops. The epoch state that the verdict needs
+reaches the in-flight entry at issue and through the notice compare, long
+before the result. A short burst is completed with zero beats at one a cycle
+after its RLAST beat, which adds at most three cycles and still meets the limit.
+
+Engines and throughput
+----------------------
+
+An engine is busy 28 cycles a node. It loads four beats, one a cycle, with the
+key, address, parent counter and padding lanes loaded together with beat 0. It
+then runs 24 rounds. Its compare takes the cycle in which its next load starts.
+The shared 128-bit load bus carries one beat a cycle, so it limits the block to
+one node every 4 cycles. The cycles per node are the larger of 28 / *N* and 4.
+
+=========  ================  ========================  ======================
+Engines    Cycles per node   Cycles per node × *N*     Memory latency bound
+=========  ================  ========================  ======================
+3          9.33              28                        564
+4          7.00              28                        415
+5          5.60              28                        325
+6          4.67              28                        265
+7          4.00              28                        223
+=========  ================  ========================  ======================
+
+The locked goal is at most 30 for cycles per node × *N*, measured by the
+workload run. The design gives 28 at every count, because seven engines reach
+the bus limit exactly. The remaining 2 cycles, about 7%, cover the walk's own
+losses: the start of each region, when only eight level-1 nodes can be issued,
+the path nodes of rewalks, and waits for walk-state entries.
+
+Slots and memory latency
+------------------------
+
+A slot is taken in the issue cycle *i*. The AR is transferred in cycle *i* + 1
+when ``m_axi_arready`` is high. If the memory latency *L* is counted from that
+transfer to the transfer of the node's last beat, the record leaves in cycle
+*i* + *L* + 33, and the slot is free again from then on. A slot therefore lives
+at most *L* + 33 cycles. At full rate a new node is issued every 28 / *N*
+cycles, so the 64 slots sustain it while
+
+    64 × 28 / *N* ≥ *L* + 33, that is, *L* ≤ 64 × 28 / *N* − 33
+
+The last column of the table above gives the bound. Beyond it the block slows
+to (*L* + 33) / 64 cycles a node. The workload run keeps its memory latency
+below the bound and states it.
+
+The 64 slots match the node buffer, whose 256 rows hold 64 nodes of four
+beats. The in-flight table has one entry a slot, in flops, so that a notice can
+be compared with all of them in one cycle.
+
+Walk state
+----------
+
+A non-leaf node takes a walk-state entry at issue, so a node that passes always
+has a place for its counters. The dispatch copies the counters from the load
+bus while the node loads. The entry becomes valid on PASS and is freed on any
+other verdict. After a PASS it is freed at the verdict of the node's last
+child. Without the reservation at issue, a full walk state and full node
+buffers could wait on each other.
+
+A non-leaf node at level *l* takes an entry only if at least *D* − 1 − *l*
+entries stay free afterwards. These are enough for one path from that node down
+to the leaves, so the walk always progresses. Leaves take no entry.
+
+The size follows from what the walk holds at once. At most 64 in-flight
+non-leaf nodes hold reserved entries, at most 64 passed parents have children
+in flight, and the depth-first walk keeps at most seven passed siblings waiting
+at each of the six non-leaf levels of a depth-7 tree, which is 42 more. The
+walk thus holds at most about 170 entries, and the 256 entries leave room for
+the reservation rule without slowing the walk.
+
+Counter *j* of an entry occupies bits 56\ *j* + 55 to 56\ *j* of the 448
+stored bits, and macro *k* holds bits 64\ *k* + 63 to 64\ *k*. A counter
+therefore lies in one or two macros, and beat *b* of a node writes macros 2\ *b*
+and 2\ *b* + 1 (beat 3 writes only macro 6, since bytes 56 to 63 are the tag).
+A parent-counter read for the next node can hit a macro that the copy of the
+current node writes in the same cycle. The read takes the macro, and the
+displaced copy beat waits one cycle in a 128-bit holding register, which is
+free again in time because the next beat writes other macros.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 8 40
+
+   * - Name
+     - Kit macro
+     - Count
+     - Organisation
+   * - Node buffer
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - Slot *s*, beat *b* at row 4\ *s* + *b*, 32 bits in each macro. Port A
+       writes and port B reads.
+   * - Walk state
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 7
+     - Entry *e* at row *e*, bits 64\ *k* + 63 to 64\ *k* in macro *k*
+   * - Epoch tracker
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 2
+     - 16 subtrees a word
+   * - Rewalk queue
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 1
+     - One rewalk root (26-bit node number) a word
+   * - Error log
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1
+     - One record a word
+
+Clock to output at the slow corner is about 5.3 ns for the 256x64, 64x64 and
+two-port macros and about 6.5 ns for the 512x32, of the 8 ns cycle. Every read
+port is therefore registered in flops beside the macro's pins, with no logic in
+between, and a read gives its data two cycles after the cycle in which it is
+requested. A tracker read-modify-write takes two cycles of its port.
+
+A_DLY and B_DLY are tied to 1. MEN, REN and WEN are high only in cycles that
+access the macro, so no macro is enabled in a cycle that does not use it. The
+kit allows no access in the cycle before or after BIST_EN changes, and the
+wrappers assert this. Each wrapper also asserts that MEN comes only with REN or
+WEN, and that no functional access happens while BIST_EN is high.
+
+The macros take 1.33 mm² in the kit's LEF.
+
+==========  =====  =================  ==========
+Macro       Count  Each (µm × µm)     Total mm²
+==========  =====  =================  ==========
+2P 256x32   4      702.83 × 136.97    0.385
+1P 256x64   7      784.48 × 118.78    0.652
+1P 512x32   3      416.64 × 191.34    0.239
+1P 64x64    1      784.48 × 64.36     0.050
+==========  =====  =================  ==========
+
+Notices, passes and rewalks
+===========================
+
+A node's check is at risk only when the node was written after its parent's
+counters were read. The counter cache writes a node with a new tag under a new
+parent counter, so a read of the node after the write and of the parent before
+it gives a mismatch that is no fault. The scrubber tracks exactly that case
+with a suspect bit in each in-flight entry, and a mismatch with the bit set is
+STALE rather than FAIL.
+
+Suspect bit
+-----------
+
+The suspect bit of an in-flight entry is set in three ways.
+
+* At issue, when the node's subtree is NOTICED or QUEUED in the epoch tracker,
+  or when a notice in the notice input register, in the FIFO or being applied
+  to the tracker covers the node.
+* In cycle *t* + 1 after a notice enters the input register in cycle *t*, on
+  every in-flight entry that the notice covers, including an entry allocated
+  in cycle *t* + 1. This compare runs against all 64 entries at once.
+* For a root notice for counter *j*, the same compare sets the bit on every
+  entry under level-1 node *j*.
+
+The verdict reads the bit from flops in the cycle of its result, so the bit
+counts every notice compared up to that cycle. A notice transferred in cycle *c*
+enters the input register in cycle *c* + 1, is compared in cycle *c* + 2 and
+reaches every record that leaves in cycle *c* + 4 or later, which is the rule of
+the interface, section Verdicts.
+
+The subtree of a node is its level-4 ancestor, or the node itself at level 4,
+in a region of depth 4 or more. In a shallower region the level-*D* node stands
+in for the level-4 one. A node above the subtree level uses the subtree of its
+leftmost descendant at that level, whose index is the node's index shifted left
+by three bits for each level between them.
+
+Epoch tracker
+-------------
+
+The tracker keeps two bits for each level-4 subtree. Four regions of 8\ :sup:`4`
+subtrees give 16,384 subtrees and 32,768 bits, which are 1,024 words of 32 bits
+in two 512x32 macros. A subtree of a depth-7 tree holds 585 nodes, so a rewalk
+of it with its three path nodes reads 588 nodes in about 2,750 cycles at six
+engines. One level lower, the tracker would need 16 macros, and one level higher
+a rewalk would read eight times as many nodes.
+
+======  ===========  ========================================================
+Value   State        Meaning
+======  ===========  ========================================================
+0       CLEAN_EVEN   Walked clean in an even pass
+1       CLEAN_ODD    Walked clean in an odd pass
+2       NOTICED      A notice touched it before it was walked in this pass
+3       QUEUED       A notice touched it after it was walked in this pass,
+                     and a rewalk root was queued for it
+======  ===========  ========================================================
+
+A pass is one walk over every enabled subtree. At its start the pass parity
+flips, which makes every clean subtree unwalked for the new pass at once,
+without a sweep. A subtree has been walked in the current pass when it is CLEAN
+with the current parity. The table initialisation writes every word CLEAN_ODD,
+and the parity after it is odd, so the first pass, which flips it to even, finds
+every subtree unwalked. Both macros are initialised in parallel in 512 cycles.
+
+When the main walk issues a subtree's level-4 node, it writes that subtree
+CLEAN with the current parity. A rewalk writes every subtree under its rewalk
+root CLEAN with the current parity when it issues the rewalk root.
+
+Notice application
+------------------
+
+The head of the notice FIFO is applied to the tracker. Every subtree that
+contains the named node or lies under it becomes NOTICED, or QUEUED if it was
+CLEAN with the current parity. If any of them was CLEAN with the current parity,
+one rewalk root is pushed. It is the named node itself at level 4 or above, and
+its level-4 ancestor otherwise. A root notice for counter *j* marks the subtrees
+under level-1 node *j* and pushes that node. A root notice also increments root
+counter *j* in all three copies when it is removed from the FIFO.
+
+Notice costs
+------------
+
+A tracker word holds 16 subtrees, and each word that a notice marks costs one
+read-modify-write of two cycles. At depth 7 the cost follows from the number of
+subtrees that the notice touches.
+
+=====================  ====================  ========  ================
+Notice                 Subtrees touched      Words     Port cycles
+=====================  ====================  ========  ================
+Level 4 to 7           1                     1         2
+Level 3                8                     1         2
+Level 2                64                    4         8
+Level 1, root          512                   32        64
+=====================  ====================  ========  ================
+
+In a shallower region a level-*l* notice touches 8\ :sup:`D − l` subtrees,
+and the words follow from that.
+
+Every notice passes the input register and its compare in one cycle, so the
+port accepts one notice a cycle until the FIFO fills. The tracker sustains one
+notice every 2 cycles at level 3 and below, one every 8 at level 2 and one every
+64 at level 1 or root. The clean writes of the walk take one read-modify-write
+for each subtree walked, which at depth 7 is one in 585 reads and does not
+matter.
+
+Full load sends a notice every 4 cycles. A stream of leaf notices at that rate
+keeps the tracker port half busy, so it never fills the FIFO. A mixed stream is
+sustained while its mean cost stays at 4 cycles or below. With leaf notices at 2
+cycles, that allows one level-1 or root notice in every 31 notices
+(64 *f* + 2 (1 − *f*) ≤ 4 gives *f* ≤ 1/31), or one level-2 notice in every
+three. A longer run of costly notices fills the four-deep FIFO and lowers
+``ntc_ready`` until the tracker catches up.
+
+Rewalks
+-------
+
+A rewalk refetches the path from level 1 down to its rewalk root, each path
+node checked against the previous one and the first against the root, and then
+walks the rewalk root's whole subtree depth first. It therefore never uses a
+parent counter fetched before the notice that queued it. Two rewalk contexts
+pop the queue. Rewalk reads take at most every second issue slot while the main
+walk also has work, so the main walk keeps at least half of the issue rate.
+
+The rewalk queue is a FIFO of 512 rewalk roots. When it is full, a push is
+dropped. The subtree stays QUEUED or NOTICED, and the main walk reads it as
+suspect when it reaches it, in this pass or the next. A STALE verdict pushes the
+node itself at level 4 or above, and its level-4 ancestor otherwise.
+
+Passes
+------
+
+A pass starts by flipping the parity and scrubbing the roots. Each root's three
+copies are rewritten from their vote, and a region whose copies disagreed gets
+a ROOT_FIX record. The main walk then issues. A pass ends when the main walk has
+covered every enabled subtree once and all its nodes have their records,
+whatever notices are still arriving. PASS_COUNT then increments and the next
+pass starts at once if run is set. Subtrees still NOTICED or QUEUED carry into
+the next pass, and rewalks in progress go on.
+
+A pass must end under an endless notice stream, or unwritten memory would never
+be scrubbed again and the roots never rewritten. It does, because the end
+depends only on the main walk's coverage and the main walk keeps at least half
+of the issue slots. A depth-7 pass over four regions reads about 9.6 million
+nodes, which takes about 0.36 s at six engines and full rate.
+
+A node whose image was changed outside the counter cache gets FAIL once notices
+that touch it stop. Its subtree is walked clean at the latest in the next pass,
+after which no suspect bit is set for it.
+
+Roots
+-----
+
+The four roots are 448 bits each, in three copies of flops, each copy behind
+its own root clock gate and in its own fenced region of the floorplan. Every
+read is a bitwise vote of the three copies. The roots are loaded through the
+ROOT registers after each reset of ``clk``, since the counter cache holds their
+values, and a region is walked only once its root is loaded. A root notice
+increments one counter of the vote in all three copies. When a scrub, an
+increment and a register write reach the copies in the same cycle, they apply
+in that order.
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=========  ========  ========================  ====================================
+Clock      Port      Period                    Domain
+=========  ========  ========================  ====================================
+clk        clk       8 ns (40 ns in shift)     Everything but the register port and
+                                               the TAP
+reg_clk    reg_clk   20 ns (40 ns in shift)    Register-port side of its_reg_bridge
+tck        tck       100 ns                    TAP. TDO changes on the falling edge.
+=========  ========  ========================  ====================================
+
+The three clocks are asynchronous to each other. Three crossings join them.
+
+* The register request and acknowledge cross between ``reg_clk`` and ``clk``
+  as toggles through two-flop synchronizers, with the data held stable in
+  registers until the toggle is seen.
+* The memory BIST start crosses from ``tck`` to ``clk`` as a toggle. The
+  ``clk`` side compares toggles only once its synchronizer holds real samples,
+  so a reset of either side cannot start a BIST.
+* The BIST status crosses from ``clk`` to ``tck`` as quasi-static bits through a
+  two-flop synchronizer. It changes only at the end of a BIST.
+
+Resets
+------
+
+``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low, asserted asynchronously
+and released through a two-flop synchronizer in their own domain. Each crossing
+resets as a unit. The reset of each side is also synchronised into the other
+side and clears that side's crossing flops, and no new transfer starts until
+both sides are out of reset. A reset of one side alone therefore can neither
+replay nor lose part of a transfer. What each reset does alone and its minimum
+length are given in the interface, section Resets.
+
+``rst_n`` is also the reset of the AXI4 interface. By the AXI4 protocol the
+interconnect's end of the port is reset with it, so that after a reset no beat
+of an older read arrives on the single ARID. After a reset of ``clk`` the key is
+requested again and the roots are reloaded through the register port before the
+walk starts.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - clk 8 ns, reg_clk 20 ns, tck 100 ns
+     - test_mode 0, scan_en 0
+   * - shift
+     - clk 40 ns, reg_clk 40 ns, tck 100 ns
+     - test_mode 1, scan_en 1
+   * - capture
+     - clk 8 ns, reg_clk 20 ns, tck 100 ns
+     - test_mode 1, scan_en 0
+   * - mbist
+     - clk 8 ns, reg_clk 20 ns, tck 100 ns
+     - test_mode 0, scan_en 0, BIST running
+
+Scan has 17 chains, 16 on ``clk`` and one on ``reg_clk``, and no chain crosses
+domains. The TAP and the key flops are not scanned. The key is cleared while
+``test_mode`` is 1, so it never reaches ``scan_out``. ``scan_en`` opens every
+clock gate during shift, so capture still exercises the gate enables.
+``test_mode`` bypasses the reset synchronizers, so the resets control the flops
+directly during test.
+
+Clock gating
+------------
+
+Clock gates come in two levels. Root gates stand near the clock root, one for
+each engine, one for each root copy and one for each large unit, such as the
+BIST controller. A gate near the root sees its clock early, so its enable comes
+from a flop beside it that is computed a cycle ahead. An engine's enable rises
+on the cycle before its first beat arrives (``load_soon``), and an idle engine's
+clock stops. Synthesis infers the leaf gates from the load enables of the other
+registers.
+
+At least 90% of the flops must be behind a gate. With six engines, the engine
+states and tags (about 10,200 flops) and the root copies (5,376 flops) are
+behind root gates, and the in-flight entries and the walk registers are behind
+leaf gates. Only the control flops of the pipeline and the crossings run free,
+well under a tenth of the 21,600.
+
+Memory BIST
+-----------
+
+A BIST runs as a sequence in ``clk``.
+
+1. Stop AR issue and hold ``ntc_ready`` low.
+2. Wait until no read is outstanding and the in-flight table is empty.
+3. Hold every MEN low for a cycle.
+4. Raise BIST_EN of all 15 macros.
+5. Run March C- over every macro at once. Its six elements take ten operations
+   for each of 512 addresses, which is 5,120 cycles. A smaller macro takes part
+   only for the addresses that it has.
+6. Lower BIST_EN, wait a cycle and let the result settle.
+7. Initialise the tables as after a reset, which takes 512 cycles.
+
+A BIST thus takes about 5,700 cycles after the drain, some 46 µs. A ``trst_n``
+during the drain ends it at once, and one later ends it through steps 6 and 7.
+
+Floorplan and clocking
+======================
+
+Size
+----
+
+The outline is a rectangle of aspect 3:2, wide east-west, fixed at RTL freeze
+for 62% utilization. The utilization counts standard cells and macros over the
+core less the keep-out, because nothing can be placed in the keep-out.
+
+=============================================  ==============
+Item                                           Area
+=============================================  ==============
+Standard cells at six engines, placed          2.70 mm²
+Macros                                         1.33 mm²
+Cells and macros                               4.03 mm²
+Core less the keep-out, at 62%                 6.50 mm²
+Keep-out, 350 µm square                        0.12 mm²
+Core                                           6.62 mm²
+Core at 3:2                                    3.15 × 2.10 mm
+=============================================  ==============
+
+The cell area is an estimate until the outline is frozen from trial synthesis.
+The core exceeds the 5.2 mm² of the first estimate, which assumed 1.2 mm² of
+macros and fewer cells. Sign-off counts the utilization over the whole core, so
+its figure reads about a point lower, 61% here.
+
+Placement
+---------
+
+Data flows west to east. The SRAMs therefore stand in vertical strips, turned
+R90 or R270 so that their pins face east or west. A horizontal strip could not
+be crossed, because the strips block Metal1 to Metal4 and Metal5, the only
+signal layer above them, runs east-west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Area, west to east
+     - Contents
+   * - West edge
+     - AXI4 pins, read manager, R input registers
+   * - Node-buffer strip
+     - The four node-buffer macros in two columns facing a shared channel with
+       the slot logic
+   * - West engine field
+     - Engines 0 to 2, stacked north to south
+   * - Walk-state strip
+     - The seven walk-state macros and the error log in four columns, with the
+       dispatch and parent select in their channel
+   * - East engine field
+     - Engines 3 to 5. A seventh engine takes a second column here.
+   * - East logic
+     - In-flight table, notice input, verdict and epoch control, and the
+       column of the tracker and rewalk-queue macros south of the keep-out
+
+A walk-state column of two macros is 1,569 µm tall and a node-buffer column
+1,406 µm, both within the core height. The three 512x32 macros stack to
+1,250 µm, which fits below the keep-out. The engines get placement guides,
+because each 1,600-bit state is wired across its own engine.
+
+The three root copies stand in separate fenced regions at least 50 µm apart
+beside the dispatch, so that one particle track cannot upset two copies. The
+350 µm square at the north-east corner is a placement and routing blockage on
+every layer, the grid included.
+
+Metal5 crossings
+----------------
+
+The load bus (128 bits), the key (256), the node address (40), the parent
+counter (56) and about 20 engine controls cross the walk-state strip to the east
+engines, and the walk-state data of the outer columns (about 450 bits) crosses
+the inner columns to the channel. That is about 950 signals. They cross on
+Metal5 between the Metal5 straps over the macros' supply bars. A 1,569 µm column
+has 3,735 Metal5 tracks at the 0.42 µm pitch, and at least 60% of them stay free
+of straps, which is 2,241 tracks. The crossing needs about 42% of those. The
+128-bit read bus of the node buffer crosses the west engine field, which has no
+macros.
+
+Pins
+----
+
+==================================  ======
+Interface                           Edge
+==================================  ======
+AXI4 read port                      West
+Notices and verdicts                East
+Register port, TAP, scan, clocks    South
+Key port                            North
+Supply taps                         North and south
+==================================  ======
+
+The key pins keep clear of the keep-out at the north-east corner.
+
+Clock tree
+----------
+
+The root gates of the engines, the root copies and the large units are placed
+close to the root of the ``clk`` tree, and the leaf gates near their registers.
+The enables of the root gates come from flops beside the gates, so the late
+arrival of an enable near the root does not decide the idle power. ``reg_clk``
+and ``tck`` drive small trees near the south edge.
+
+Power plan
+==========
+
+Grid
+----
+
+The grid uses Metal1 follow-pins, Metal5 straps east-west, TopMetal1
+north-south and TopMetal2 east-west. Signals stay on Metal1 to Metal5. Each rail
+has six TopMetal2 taps, three on the north edge and three on the south.
+TopMetal2 lines wider than 5 µm keep 5 µm apart where they run side by side for
+over 50 µm (the kit's TM2.bR), in straps and rings too.
+
+IR drop
+-------
+
+Static IR drop must stay within 2% per rail at 1.25 times full-load power.
+Static drop scales with current, so the limit at full-load power is
+2% / 1.25 = 1.6%, and sign-off checks that figure on the full-load activity.
+The block is one level, so this budget is all its own. The chip's grid above it
+takes its own share.
+
+Workloads
+---------
+
+Standard-cell power is measured on the final layout for three testbench runs.
+
+==========  ================================================  ================
+Run         Activity                                          Limit
+==========  ================================================  ================
+workload    Full-rate walk, a notice every fourth cycle        Reference
+paused      Walk and notices stopped                           15% of workload
+quarter     A quarter of the workload's walk rate, notices    35% of workload
+            as in the workload
+==========  ================================================  ================
+
+The quarter run sets RATE to four times the workload's measured cycles per node,
+in sixteenths of a cycle. At six engines that is 18.67 cycles, so RATE = 299.
+
+Let full-load power be *W* + *I*, where *W* scales with the walk rate and *I*
+does not. The notices keep their full rate in the quarter run, so their power
+is part of *I*. The quarter run then draws *W* / 4 + *I*, and the limit
+requires
+
+    *W* / 4 + *I* ≤ 0.35 (*W* + *I*), that is, *I* ≤ 0.154 *W*
+
+so *I* must stay under 13.3% of full-load power. That bound is tighter than the
+paused limit. The clock trunk, the ungated flops and the notice path set *I*,
+which is why the root gates have registered enables and the notice-path gates
+close between notices.
