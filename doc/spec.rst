@@ -611,12 +611,14 @@ Standard cells at six engines, placed          2.70 mm²
 Macros                                         1.33 mm²
 Cells and macros                               4.03 mm²
 Core less the keep-out, at 62%                 6.50 mm²
-Keep-out, 350 µm square                        0.12 mm²
-Core                                           6.62 mm²
+Keep-out inside the core, 330 µm square        0.11 mm²
+Core                                           6.61 mm²
 Core at 3:2                                    3.15 × 2.10 mm
 =============================================  ==============
 
-The cell area is an estimate until the outline is frozen from trial synthesis.
+The keep-out is a 350 µm square at the die corner, of which 20 µm on each side
+lies in the core margin. The cell area is an estimate until the outline is
+frozen from trial synthesis.
 The core exceeds the 5.2 mm² of the first estimate, which assumed 1.2 mm² of
 macros and fewer cells. Sign-off counts the utilization over the whole core, so
 its figure reads about a point lower, 61% here.
