@@ -12,7 +12,7 @@ covers it. Bench runs are named by their plusargs.
    :header-rows: 1
    :widths: 5 33 9 29 24
 
-   * - #
+   * - Finding
      - Failing case
      - Severity
      - Fix
