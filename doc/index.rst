@@ -1,0 +1,18 @@
+==========================
+Integrity-tree scrubber
+==========================
+
+The integrity-tree scrubber walks the four counter trees of the secure memory
+controller's external memory, checks the tag of every node with a keyed
+Keccak-f[1600] and reports one verdict for each node to the fault-management
+unit. It is one block, ``its_scrubber``, in IHP SG13G2 at 125 MHz.
+
+Its documents are the following.
+
+* The specification describes the design, from the trees and the pipeline to
+  the floorplan and the power plan, and derives its sizes and margins.
+* The interface gives every port, record and register, the resets and the
+  outcome wherever two requests meet. The testbench is written from it.
+* The integration notes say what the surrounding blocks must provide.
+* The design review keeps the faults found in the plan, their fixes and the
+  tests that cover them.
