@@ -223,8 +223,8 @@ each level and the rate that is sustained are derived in the specification,
 section Notice costs.
 
 ``ntc_ready`` is low while ``rst_n`` is low, during the table initialisation
-that follows each reset of ``clk`` and each memory BIST, while the FIFO is full,
-and during memory BIST.
+that follows each reset of ``clk``, while the FIFO is full, and from the start
+of a memory BIST until its table initialisation ends.
 
 Records
 =======
@@ -281,8 +281,8 @@ Tags differ and the suspect bit is 1                STALE
 ==================================================  ==========
 
 The recomputed tag uses the node's bytes as read, its address, the key, and its
-parent counter. The parent counter of a level-1 node is the voted root counter
-at the node's load. The parent counter of a deeper node is counter *j* of its
+parent counter. The parent counter of a level-1 node is the voted root counter,
+read after the node's issue and before its first beat is taken. The parent counter of a deeper node is counter *j* of its
 parent as read in the same walk, where *j* is the node's index modulo 8.
 
 The suspect bit is 1 when a notice may have changed the node after its parent
