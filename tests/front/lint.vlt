@@ -9,3 +9,5 @@ lint_off -rule LATCH -file "*/sg13g2_slgcp_1.sv"
 lint_off -rule SYNCASYNCNET
 // The two-port wrapper leaves port A's output open.
 lint_off -rule PINCONNECTEMPTY -file "*/its_sram_2p_256x32.sv"
+// Scan inputs reach the chains only after stitching.
+lint_off -rule UNUSEDSIGNAL -file "*/its_scrubber.sv" -match "*scan_in*"
