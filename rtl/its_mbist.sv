@@ -193,7 +193,7 @@ module its_mbist
   assign bist.wen = run_q & op_write;
   assign bist.ren = run_q & ~op_write;
   assign bist.addr = address;
-  assign bist.din = {64{element[0] & phase}};
+  assign bist.din = {64{element[0]}};
 
   // bits 0-3 node buffer, 4-10 walk state, 11-12 epoch tracker, 13 rewalk queue, 14 error log
   assign bist_sel = {select_64, 3'b111, {11{select_256}}};

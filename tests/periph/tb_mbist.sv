@@ -85,7 +85,9 @@ module tb_mbist
   // the macros as the scrubber places them
   int write_count [15][512];
   int read_count [15][512];
-  logic [10:0] sequence_seen [15][$];
+  localparam int MAX_SEQUENCE = 10 * 512;
+  logic [10:0] sequence_seen [15][MAX_SEQUENCE];
+  int sequence_length [15];
 
   // record one BIST access of a macro as {write, value, address}
   function automatic void record(input int macro, input logic is_write);
@@ -94,7 +96,10 @@ module tb_mbist
     end else begin
       read_count[macro][bist.addr]++;
     end
-    sequence_seen[macro].push_back({is_write, is_write & bist.din[0], bist.addr});
+    if (sequence_length[macro] < MAX_SEQUENCE) begin
+      sequence_seen[macro][sequence_length[macro]] = {is_write, is_write & bist.din[0], bist.addr};
+    end
+    sequence_length[macro]++;
   endfunction
 
   for (genvar k = 0; k < 4; k++) begin : g_node_buffer
@@ -292,8 +297,8 @@ module tb_mbist
       write_count[m][a] = 0;
       read_count[m][a] = 0;
     end
-    foreach (sequence_seen[m]) begin
-      sequence_seen[m].delete();
+    foreach (sequence_length[m]) begin
+      sequence_length[m] = 0;
     end
   endtask
 
@@ -323,10 +328,17 @@ module tb_mbist
   task automatic check_sequences();
     logic [10:0] expected [$];
     int depth;
+    int wrong;
     for (int m = 0; m < 15; m++) begin
       depth = (m < 11) ? 256 : (m < 14 ? 512 : 64);
       march(depth, expected);
-      check(sequence_seen[m] == expected, $sformatf("macro %0d sees March C- in order", m));
+      wrong = 0;
+      for (int i = 0; i < expected.size(); i++) begin
+        if (sequence_seen[m][i] != expected[i]) wrong++;
+      end
+      check(sequence_length[m] == expected.size() && wrong == 0,
+            $sformatf("macro %0d sees March C- in order (%0d accesses, %0d out of place)",
+                      m, sequence_length[m], wrong));
     end
   endtask
 
