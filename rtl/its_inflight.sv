@@ -1,0 +1,231 @@
+// In-flight table
+
+module its_inflight
+  import its_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic init,
+  input  logic alloc_valid,
+  input  logic [1:0] alloc_region,
+  input  logic [2:0] alloc_level,
+  input  logic [20:0] alloc_aligned,
+  input  logic [39:0] alloc_address,
+  input  logic alloc_parent_root,
+  input  logic [7:0] alloc_parent_entry,
+  input  logic [2:0] alloc_child,
+  input  logic alloc_has_entry,
+  input  logic [7:0] alloc_own_entry,
+  input  logic [1:0] alloc_walker,
+  input  logic alloc_path,
+  input  logic alloc_last_child,
+  input  logic alloc_parent_stale,
+  input  logic alloc_pass,
+  input  logic cmp_valid,
+  input  logic [1:0] cmp_region,
+  input  logic [2:0] cmp_level,
+  input  logic [20:0] cmp_aligned,
+  input  logic [20:0] cmp_mask,
+  output logic check_valid,
+  output logic [1:0] check_region,
+  output logic [2:0] check_level,
+  output logic [20:0] check_aligned,
+  input  logic check_hit,
+  input  logic [7:0] orphan_entry,
+  output logic orphan_busy,
+  input  logic [5:0] load_slot,
+  output slot_info_t load_info,
+  input  logic [5:0] verdict_slot,
+  output node_id_t verdict_id,
+  output logic [20:0] verdict_aligned,
+  output logic verdict_parent_root,
+  output logic [7:0] verdict_parent_entry,
+  output logic verdict_has_entry,
+  output logic [7:0] verdict_own_entry,
+  output logic [1:0] verdict_walker,
+  output logic verdict_path,
+  output logic verdict_last_child,
+  output logic verdict_suspect,
+  output logic verdict_stale,
+  output logic verdict_pass,
+  input  logic retire,
+  output logic retire_hit,
+  output logic empty
+);
+
+  localparam int N = N_SLOTS;
+
+  // entry fields
+  logic [N-1:0] valid;
+  logic [N-1:0] suspect;
+  logic [N-1:0] stale;
+  logic [1:0] region [N];
+  logic [2:0] level [N];
+  logic [20:0] aligned [N];
+  logic [39:0] address [N];
+  logic parent_root [N];
+  logic [7:0] parent_entry [N];
+  logic [2:0] child [N];
+  logic has_entry [N];
+  logic [7:0] own_entry [N];
+  logic [1:0] walker [N];
+  logic path [N];
+  logic last_child [N];
+  logic pass [N];
+
+  logic [SLOT_W-1:0] head;
+  logic [SLOT_W-1:0] tail;
+  logic [SLOT_W:0] count;
+  logic [N-1:0] hit;
+  logic alloc_hit;
+  logic [N-1:0] orphan_match;
+
+  // compare the notice of cycle t+1 with every entry
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      hit[e] = cmp_valid & valid[e] & (region[e] == cmp_region) & (level[e] >= cmp_level) & (((aligned[e] ^ cmp_aligned) & cmp_mask) == '0);
+    end
+  end
+
+  // The entry allocated in t+1 is compared too, from the allocation itself.
+  assign alloc_hit = cmp_valid & (alloc_region == cmp_region) & (alloc_level >= cmp_level) & (((alloc_aligned ^ cmp_aligned) & cmp_mask) == '0);
+
+  // check the allocating node against the notices not yet applied
+  assign check_valid = alloc_valid;
+  assign check_region = alloc_region;
+  assign check_level = alloc_level;
+  assign check_aligned = alloc_aligned;
+
+  // mark suspect and stale entries
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      suspect <= '0;
+      stale <= '0;
+    end else if (init) begin
+      valid <= '0;
+      suspect <= '0;
+      stale <= '0;
+    end else begin
+      suspect <= suspect | hit;
+      stale <= stale | hit;
+      if (retire) begin
+        valid[head] <= 1'b0;
+      end
+      if (alloc_valid) begin
+        valid[tail] <= 1'b1;
+        suspect[tail] <= alloc_parent_stale | check_hit | alloc_hit;
+        stale[tail] <= alloc_hit;
+      end
+    end
+  end
+
+  // store the entry fields
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      region[tail] <= alloc_region;
+      level[tail] <= alloc_level;
+      aligned[tail] <= alloc_aligned;
+      address[tail] <= alloc_address;
+      parent_root[tail] <= alloc_parent_root;
+      parent_entry[tail] <= alloc_parent_entry;
+      child[tail] <= alloc_child;
+      has_entry[tail] <= alloc_has_entry;
+      own_entry[tail] <= alloc_own_entry;
+      walker[tail] <= alloc_walker;
+      path[tail] <= alloc_path;
+      last_child[tail] <= alloc_last_child;
+      pass[tail] <= alloc_pass;
+    end
+  end
+
+  // advance the ring
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      empty <= 1'b1;
+    end else if (init) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+      empty <= 1'b1;
+    end else begin
+      if (retire) begin
+        head <= head + 1'b1;
+      end
+      if (alloc_valid) begin
+        tail <= tail + 1'b1;
+      end
+      if (alloc_valid & ~retire) begin
+        count <= count + 1'b1;
+        empty <= 1'b0;
+      end else if (retire & ~alloc_valid) begin
+        count <= count - 1'b1;
+        empty <= (count == 7'd1);
+      end
+    end
+  end
+
+  // read for the load path
+  always_comb begin
+    load_info.id.region = region[load_slot];
+    load_info.id.level = level[load_slot];
+    load_info.id.index = aligned_to_index(aligned[load_slot], level[load_slot]);
+    load_info.addr = address[load_slot];
+    load_info.parent_root = parent_root[load_slot];
+    load_info.parent_entry = parent_entry[load_slot];
+    load_info.child = child[load_slot];
+    load_info.has_entry = has_entry[load_slot];
+    load_info.own_entry = own_entry[load_slot];
+  end
+
+  // read for the verdict, with this cycle's compare included
+  assign verdict_id.region = region[verdict_slot];
+  assign verdict_id.level = level[verdict_slot];
+  assign verdict_id.index = aligned_to_index(aligned[verdict_slot], level[verdict_slot]);
+  assign verdict_aligned = aligned[verdict_slot];
+  assign verdict_parent_root = parent_root[verdict_slot];
+  assign verdict_parent_entry = parent_entry[verdict_slot];
+  assign verdict_has_entry = has_entry[verdict_slot];
+  assign verdict_own_entry = own_entry[verdict_slot];
+  assign verdict_walker = walker[verdict_slot];
+  assign verdict_path = path[verdict_slot];
+  assign verdict_last_child = last_child[verdict_slot];
+  assign verdict_pass = pass[verdict_slot];
+  assign verdict_suspect = suspect[verdict_slot] | hit[verdict_slot];
+  assign verdict_stale = stale[verdict_slot] | hit[verdict_slot];
+
+  // The retiring entry is still compared in its last cycle, and the hit goes
+  // with its push onto a stack.
+  assign retire_hit = hit[head];
+
+  // find children still waiting for a dropped parent
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      orphan_match[e] = valid[e] & ~parent_root[e] & (parent_entry[e] == orphan_entry);
+    end
+  end
+
+  assign orphan_busy = |orphan_match;
+
+  function automatic logic [20:0] aligned_to_index(input logic [20:0] value, input logic [2:0] depth);
+    case (depth)
+      3'd1: aligned_to_index = {18'd0, value[20:18]};
+      3'd2: aligned_to_index = {15'd0, value[20:15]};
+      3'd3: aligned_to_index = {12'd0, value[20:12]};
+      3'd4: aligned_to_index = {9'd0, value[20:9]};
+      3'd5: aligned_to_index = {6'd0, value[20:6]};
+      3'd6: aligned_to_index = {3'd0, value[20:3]};
+      default: aligned_to_index = value;
+    endcase
+  endfunction
+
+  // check the ring discipline
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    alloc_valid |-> ~valid[tail]);
+  a_retire_valid: assert property (@(posedge clk) disable iff (!rst_n)
+    retire |-> valid[head]);
+
+endmodule

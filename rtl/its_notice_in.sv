@@ -1,0 +1,282 @@
+// Notice input
+
+module its_notice_in
+  import its_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic init_busy,
+  input  logic bist_hold,
+  input  logic [3:0] region_enable,
+  input  logic [3:0][2:0] region_depth,
+  input  logic ntc_valid,
+  output logic ntc_ready,
+  input  logic [47:0] ntc_data,
+  output logic notice_accepted,
+  output logic cmp_valid,
+  output logic [1:0] cmp_region,
+  output logic [2:0] cmp_level,
+  output logic [20:0] cmp_aligned,
+  output logic [20:0] cmp_mask,
+  input  logic check_valid,
+  input  logic [1:0] check_region,
+  input  logic [2:0] check_level,
+  input  logic [20:0] check_aligned,
+  output logic check_hit,
+  output logic notice_valid,
+  output logic [1:0] notice_region,
+  output logic [2:0] notice_level,
+  output logic [20:0] notice_aligned,
+  output logic [2:0] notice_subtree_level,
+  input  logic notice_done,
+  output logic increment,
+  output logic [1:0] increment_region,
+  output logic [2:0] increment_index,
+  output logic drop_valid,
+  output logic [47:0] drop_data,
+  input  logic drop_ready
+);
+
+  localparam int DEPTH = 4;
+  localparam logic [2:0] FULL = 3'd4;
+
+  logic input_valid;
+  logic input_new;
+  logic [47:0] input_data;
+  logic [1:0] in_kind;
+  logic [1:0] in_region;
+  logic [2:0] in_level;
+  logic [20:0] in_index;
+  logic [2:0] in_depth;
+  logic in_enabled;
+  logic in_index_fits;
+  logic in_node_ok;
+  logic in_root_ok;
+  logic in_ok;
+  logic in_root;
+  logic [2:0] in_effective_level;
+  logic [20:0] in_aligned;
+  logic [20:0] in_mask;
+  logic [2:0] in_subtree_level;
+  logic input_leave;
+  logic accept;
+  logic input_valid_next;
+
+  logic [DEPTH-1:0] fifo_ok;
+  logic [DEPTH-1:0] fifo_root;
+  logic [1:0] fifo_region [DEPTH];
+  logic [2:0] fifo_level [DEPTH];
+  logic [20:0] fifo_aligned [DEPTH];
+  logic [20:0] fifo_mask [DEPTH];
+  logic [2:0] fifo_subtree_level [DEPTH];
+  logic [47:0] fifo_data [DEPTH];
+  logic [2:0] fifo_count;
+  logic [2:0] fifo_count_next;
+  logic [1:0] push_index;
+  logic head_valid;
+  logic head_pop;
+  logic input_hit;
+  logic [DEPTH-1:0] fifo_hit;
+
+  // split the registered notice word
+  assign in_kind = input_data[47:46];
+  assign in_region = input_data[45:44];
+  assign in_level = input_data[43:41];
+  assign in_index = input_data[40:20];
+  assign in_depth = region_depth[in_region];
+  assign in_enabled = region_enable[in_region];
+
+  // check the index against its level
+  always_comb begin
+    case (in_level)
+      3'd0: in_index_fits = (in_index[20:3] == '0);
+      3'd1: in_index_fits = (in_index[20:3] == '0);
+      3'd2: in_index_fits = (in_index[20:6] == '0);
+      3'd3: in_index_fits = (in_index[20:9] == '0);
+      3'd4: in_index_fits = (in_index[20:12] == '0);
+      3'd5: in_index_fits = (in_index[20:15] == '0);
+      3'd6: in_index_fits = (in_index[20:18] == '0);
+      default: in_index_fits = 1'b1;
+    endcase
+  end
+
+  // validate the notice
+  assign in_node_ok = (in_kind == NOTICE_NODE) & (in_level != 3'd0) & (in_level <= in_depth);
+  assign in_root_ok = (in_kind == NOTICE_ROOT) & (in_level == 3'd0);
+  assign in_ok = (in_node_ok | in_root_ok) & in_index_fits & in_enabled & (input_data[19:0] == '0);
+  assign in_root = (in_kind == NOTICE_ROOT);
+
+  // A root notice for counter j acts as a notice of level-1 node j.
+  assign in_effective_level = in_root ? 3'd1 : in_level;
+
+  // align the index to level 7 and mask the covered digits
+  always_comb begin
+    case (in_effective_level)
+      3'd1: begin
+        in_aligned = {in_index[2:0], 18'd0};
+        in_mask = 21'h1C0000;
+      end
+      3'd2: begin
+        in_aligned = {in_index[5:0], 15'd0};
+        in_mask = 21'h1F8000;
+      end
+      3'd3: begin
+        in_aligned = {in_index[8:0], 12'd0};
+        in_mask = 21'h1FF000;
+      end
+      3'd4: begin
+        in_aligned = {in_index[11:0], 9'd0};
+        in_mask = 21'h1FFE00;
+      end
+      3'd5: begin
+        in_aligned = {in_index[14:0], 6'd0};
+        in_mask = 21'h1FFFC0;
+      end
+      3'd6: begin
+        in_aligned = {in_index[17:0], 3'd0};
+        in_mask = 21'h1FFFF8;
+      end
+      default: begin
+        in_aligned = in_index;
+        in_mask = 21'h1FFFFF;
+      end
+    endcase
+  end
+
+  assign in_subtree_level = (in_depth < 3'd4) ? in_depth : 3'd4;
+
+  // move the notice on when the FIFO has room
+  assign input_leave = input_valid & (fifo_count < FULL);
+  assign accept = ntc_valid & ntc_ready;
+  assign input_valid_next = accept | (input_valid & ~input_leave);
+
+  // hold the input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+      input_new <= 1'b0;
+    end else begin
+      input_valid <= input_valid_next;
+      input_new <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_data <= ntc_data;
+    end
+  end
+
+  // The ready flop promises that the input register is free in the next cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ntc_ready <= 1'b0;
+      notice_accepted <= 1'b0;
+    end else begin
+      ntc_ready <= ~init_busy & ~bist_hold & (~input_valid_next | (fifo_count_next < FULL));
+      notice_accepted <= accept;
+    end
+  end
+
+  // register the compare for cycle t+1
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmp_valid <= 1'b0;
+    end else begin
+      cmp_valid <= input_valid & input_new & in_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmp_region <= in_region;
+    cmp_level <= in_effective_level;
+    cmp_aligned <= in_aligned;
+    cmp_mask <= in_mask;
+  end
+
+  // pop the head when applied or dropped
+  assign head_valid = (fifo_count != 3'd0);
+  assign head_pop = head_valid & (fifo_ok[0] ? notice_done : drop_ready);
+  assign fifo_count_next = fifo_count + {2'd0, input_leave} - {2'd0, head_pop};
+  assign push_index = fifo_count[1:0] - {1'b0, head_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_count <= '0;
+    end else begin
+      fifo_count <= fifo_count_next;
+    end
+  end
+
+  // shift the FIFO and append the decoded notice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_ok <= '0;
+      fifo_root <= '0;
+    end else begin
+      if (head_pop) begin
+        for (int k = 0; k < DEPTH - 1; k++) begin
+          fifo_ok[k] <= fifo_ok[k + 1];
+          fifo_root[k] <= fifo_root[k + 1];
+        end
+      end
+      if (input_leave) begin
+        fifo_ok[push_index] <= in_ok;
+        fifo_root[push_index] <= in_root;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      for (int k = 0; k < DEPTH - 1; k++) begin
+        fifo_region[k] <= fifo_region[k + 1];
+        fifo_level[k] <= fifo_level[k + 1];
+        fifo_aligned[k] <= fifo_aligned[k + 1];
+        fifo_mask[k] <= fifo_mask[k + 1];
+        fifo_subtree_level[k] <= fifo_subtree_level[k + 1];
+        fifo_data[k] <= fifo_data[k + 1];
+      end
+    end
+    if (input_leave) begin
+      fifo_region[push_index] <= in_region;
+      fifo_level[push_index] <= in_effective_level;
+      fifo_aligned[push_index] <= in_aligned;
+      fifo_mask[push_index] <= in_mask;
+      fifo_subtree_level[push_index] <= in_subtree_level;
+      fifo_data[push_index] <= input_data;
+    end
+  end
+
+  // offer the head to the tracker or as a drop
+  assign notice_valid = head_valid & fifo_ok[0];
+  assign notice_region = fifo_region[0];
+  assign notice_level = fifo_level[0];
+  assign notice_aligned = fifo_aligned[0];
+  assign notice_subtree_level = fifo_subtree_level[0];
+  assign drop_valid = head_valid & ~fifo_ok[0];
+  assign drop_data = fifo_data[0];
+
+  // increment the root counter as the root notice leaves
+  assign increment = head_pop & fifo_ok[0] & fifo_root[0];
+  assign increment_region = fifo_region[0];
+  assign increment_index = fifo_aligned[0][20:18];
+
+  // compare the allocating node with every notice not yet applied
+  assign input_hit = input_valid & in_ok & (check_region == in_region) & (check_level >= in_effective_level) & (((check_aligned ^ in_aligned) & in_mask) == '0);
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      fifo_hit[k] = (k < fifo_count) & fifo_ok[k] & (check_region == fifo_region[k]) & (check_level >= fifo_level[k]) & (((check_aligned ^ fifo_aligned[k]) & fifo_mask[k]) == '0);
+    end
+  end
+
+  assign check_hit = check_valid & (input_hit | (|fifo_hit));
+
+  // check the FIFO bounds
+  a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    accept |-> ~input_valid | input_leave);
+  a_done_on_head: assert property (@(posedge clk) disable iff (!rst_n)
+    notice_done |-> notice_valid);
+
+endmodule

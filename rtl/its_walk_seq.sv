@@ -1,0 +1,945 @@
+// Walk sequencer
+
+module its_walk_seq
+  import its_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic init,
+  input  logic init_busy,
+  input  logic bist_hold,
+  input  logic run,
+  input  logic [15:0] rate,
+  input  logic [3:0][39:0] region_base,
+  input  logic [3:0][2:0] region_depth,
+  input  logic [3:0] region_enable,
+  input  logic key_loaded,
+  input  logic [3:0] root_loaded,
+  output logic ar_request,
+  output logic [39:0] ar_address,
+  input  logic ar_grant,
+  output logic scrub,
+  output logic [1:0] scrub_region,
+  output logic pass_active,
+  output logic pass_done,
+  output logic rewalk_started,
+  output logic [15:0] pass_number,
+  output logic parity,
+  output logic alloc_valid,
+  output logic [1:0] alloc_region,
+  output logic [2:0] alloc_level,
+  output logic [20:0] alloc_aligned,
+  output logic [39:0] alloc_address,
+  output logic alloc_parent_root,
+  output logic [7:0] alloc_parent_entry,
+  output logic [2:0] alloc_child,
+  output logic alloc_has_entry,
+  output logic [7:0] alloc_own_entry,
+  output logic [1:0] alloc_walker,
+  output logic alloc_path,
+  output logic alloc_last_child,
+  output logic alloc_parent_stale,
+  output logic alloc_pass,
+  output logic clean_valid,
+  output logic [1:0] clean_region,
+  output logic [2:0] clean_level,
+  output logic [20:0] clean_aligned,
+  output logic [2:0] clean_subtree_level,
+  input  logic clean_ready,
+  input  logic cmp_valid,
+  input  logic [1:0] cmp_region,
+  input  logic [2:0] cmp_level,
+  input  logic [20:0] cmp_aligned,
+  input  logic [20:0] cmp_mask,
+  input  logic outcome_valid,
+  input  logic [1:0] outcome_walker,
+  input  logic outcome_push,
+  input  logic outcome_path,
+  input  logic [1:0] outcome_region,
+  input  logic [2:0] outcome_level,
+  input  logic [20:0] outcome_aligned,
+  input  logic [7:0] outcome_entry,
+  input  logic outcome_stale,
+  input  logic outcome_free_own,
+  input  logic outcome_free_parent,
+  input  logic [7:0] outcome_parent_entry,
+  input  logic retire_hit,
+  output logic [7:0] orphan_entry,
+  input  logic orphan_busy,
+  input  logic rewalk_valid,
+  input  node_id_t rewalk_node,
+  output logic rewalk_pop
+);
+
+  localparam int WALKERS = 3;
+  localparam int ENTRIES = N_WALK;
+
+  // A rewalk leaves this many more entries free than the main walk needs, so
+  // rewalks can never hold the entries that the main walk waits for.
+  localparam logic [8:0] REWALK_MARGIN = 9'd7;
+
+  typedef enum logic [1:0] {
+    PASS_IDLE,
+    PASS_SCRUB,
+    PASS_WALK
+  } pass_state_t;
+
+  // pass control
+  pass_state_t pass_state;
+  logic [1:0] scrub_index;
+  logic [2:0] region_pointer;
+  logic [3:0] region_started;
+  logic [3:0] region_dropped;
+  logic [3:0] region_ready;
+  logic pass_start;
+  logic pass_end;
+  logic region_advance;
+  logic region_take;
+
+  // parent table, one row per walk-state entry
+  logic [ENTRIES-1:0] table_active;
+  logic [ENTRIES-1:0] table_stale;
+  logic [ENTRIES-1:0] table_hit;
+  logic [20:0] table_aligned [ENTRIES];
+  logic [1:0] table_region [ENTRIES];
+  logic [2:0] table_level [ENTRIES];
+  logic [2:0] table_next [ENTRIES];
+  logic table_single [ENTRIES];
+  logic [7:0] table_link [ENTRIES];
+  logic table_link_valid [ENTRIES];
+
+  // walkers: 0 main walk, 1 and 2 rewalk contexts
+  logic [WALKERS-1:0] top_valid;
+  logic [7:0] top_entry [WALKERS];
+  logic [1:0] top_region [WALKERS];
+  logic [2:0] top_level [WALKERS];
+  logic [20:0] top_aligned [WALKERS];
+  logic [2:0] top_next [WALKERS];
+  logic top_single [WALKERS];
+  logic [7:0] top_link [WALKERS];
+  logic top_link_valid [WALKERS];
+  logic [WALKERS-1:0] root_active;
+  logic [1:0] root_region [WALKERS];
+  logic [2:0] root_next [WALKERS];
+  logic root_single [WALKERS];
+  logic [6:0] walker_count [WALKERS];
+
+  // rewalk contexts (index 0 unused)
+  logic [WALKERS-1:0] context_active;
+  logic [WALKERS-1:0] context_abort;
+  logic [1:0] context_region [WALKERS];
+  logic [2:0] context_level [WALKERS];
+  logic [20:0] context_aligned [WALKERS];
+  logic [WALKERS-1:0] context_done;
+  logic [WALKERS-1:0] context_start;
+  logic [20:0] rewalk_aligned;
+  logic rewalk_fits;
+  logic rewalk_take;
+
+  // refill of a popped top from the table
+  logic refill_valid;
+  logic [1:0] refill_walker;
+  logic [7:0] refill_entry;
+
+  // candidates
+  logic [WALKERS-1:0] source_top;
+  logic [WALKERS-1:0] source_root;
+  logic [1:0] cand_region [WALKERS];
+  logic [2:0] cand_level [WALKERS];
+  logic [20:0] cand_aligned [WALKERS];
+  logic [2:0] cand_child [WALKERS];
+  logic [WALKERS-1:0] cand_last;
+  logic [WALKERS-1:0] cand_leaf;
+  logic [WALKERS-1:0] cand_clean;
+  logic [WALKERS-1:0] cand_path;
+  logic [WALKERS-1:0] cand_stale;
+  logic [2:0] cand_subtree_level [WALKERS];
+  logic [WALKERS-1:0] cand_region_ok;
+  logic [WALKERS-1:0] cand_reserve_ok;
+  logic [WALKERS-1:0] cand_ready;
+  logic [WALKERS-1:0] cand_discard;
+
+  // issue choice
+  logic issue_allowed;
+  logic commit;
+  logic [1:0] pick;
+  logic last_rewalk;
+  logic prefer_second;
+  logic discard;
+  logic [1:0] discard_walker;
+  logic discard_free;
+  logic discard_orphan;
+
+  // free list
+  logic [ENTRIES-1:0] free_map;
+  logic [8:0] free_count;
+  logic [7:0] first_free;
+  logic first_free_valid;
+  logic [7:0] lowest_free;
+  logic lowest_free_valid;
+  logic [7:0] second_free;
+  logic second_free_valid;
+  logic [ENTRIES-1:0] first_free_onehot;
+  logic allocate;
+  logic orphan_valid;
+  logic orphan_release;
+
+  // in flight and rate
+  logic [6:0] total_count;
+  logic [17:0] credit;
+  logic [17:0] credit_limit;
+  logic [17:0] credit_step;
+  logic credit_ok;
+
+  // allocation stage
+  logic a_valid;
+  logic [1:0] a_region;
+  logic [2:0] a_level;
+  logic [20:0] a_aligned;
+  logic [39:0] a_base;
+  logic a_parent_root;
+  logic [7:0] a_parent_entry;
+  logic [2:0] a_child;
+  logic a_has_entry;
+  logic [7:0] a_own_entry;
+  logic [1:0] a_walker;
+  logic a_path;
+  logic a_last;
+  logic a_parent_stale;
+  logic a_clean;
+  logic [2:0] a_subtree_level;
+  logic a_pass;
+  logic [21:0] a_offset;
+  logic [20:0] a_index;
+
+  // AR output
+  logic [1:0] ar_count;
+  logic [39:0] ar_next_address;
+  logic ar_pop;
+
+  // pushes from verdicts
+  logic [1:0] push_walker;
+  logic push_context;
+  logic [2:0] push_next;
+  logic push_single;
+  logic push_stale;
+
+  // region eligibility
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      region_ready[r] = region_enable[r] & root_loaded[r];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // candidates
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      logic [2:0] parent_level;
+      logic [20:0] parent_aligned;
+      logic [2:0] depth;
+      logic [8:0] need;
+      logic refilling;
+      logic single;
+
+      refilling = refill_valid & (refill_walker == w[1:0]);
+      source_top[w] = top_valid[w] & ~refilling;
+      source_root[w] = ~top_valid[w] & root_active[w];
+      cand_region[w] = source_top[w] ? top_region[w] : root_region[w];
+      parent_level = source_top[w] ? top_level[w] : 3'd0;
+      parent_aligned = source_top[w] ? top_aligned[w] : 21'd0;
+      cand_child[w] = source_top[w] ? top_next[w] : root_next[w];
+      single = source_top[w] ? top_single[w] : root_single[w];
+      cand_level[w] = parent_level + 3'd1;
+      cand_aligned[w] = parent_aligned | place_digit(cand_child[w], cand_level[w]);
+      depth = region_depth[cand_region[w]];
+      cand_leaf[w] = (cand_level[w] >= depth);
+      cand_subtree_level[w] = (depth < 3'd4) ? depth : 3'd4;
+      cand_last[w] = single | (cand_child[w] == 3'd7);
+      if (w == 0) begin
+        cand_clean[w] = (cand_level[w] == cand_subtree_level[w]);
+        cand_path[w] = 1'b0;
+        cand_region_ok[w] = region_ready[cand_region[w]] & ~region_dropped[cand_region[w]];
+        need = {6'd0, depth} - {6'd0, cand_level[w]};
+      end else begin
+        cand_clean[w] = (cand_level[w] == context_level[w]);
+        cand_path[w] = (cand_level[w] < context_level[w]);
+        cand_region_ok[w] = region_ready[cand_region[w]] & ~context_abort[w];
+        need = {6'd0, depth} - {6'd0, cand_level[w]} + REWALK_MARGIN;
+      end
+      cand_stale[w] = source_top[w] & table_stale[top_entry[w]];
+
+      // A non-leaf node takes an entry only if enough stay free for a path to the leaves.
+      cand_reserve_ok[w] = cand_leaf[w] | (first_free_valid & (free_count >= need));
+
+      cand_ready[w] = (source_top[w] | source_root[w]) & cand_region_ok[w] & cand_reserve_ok[w] & (~cand_clean[w] | clean_ready) & ~(cand_last[w] & refill_valid);
+      cand_discard[w] = (source_top[w] | source_root[w]) & ~cand_region_ok[w];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // issue choice
+
+  assign credit_ok = (credit >= {2'd0, rate});
+  assign issue_allowed = run & key_loaded & ~bist_hold & ~init_busy & credit_ok & (total_count < 7'd64) & (({1'b0, a_valid} + ar_count) <= 2'd1);
+
+  // Rewalks take at most every second issue while the main walk has work.
+  always_comb begin
+    prefer_second = cand_ready[2] & (~cand_ready[1] | last_rewalk);
+    if (cand_ready[0] & (~(cand_ready[1] | cand_ready[2]) | last_rewalk)) begin
+      pick = 2'd0;
+    end else if (cand_ready[1] & ~prefer_second) begin
+      pick = 2'd1;
+    end else if (cand_ready[2]) begin
+      pick = 2'd2;
+    end else begin
+      pick = 2'd0;
+    end
+  end
+
+  assign commit = issue_allowed & (|cand_ready);
+  assign allocate = commit & ~cand_leaf[pick];
+
+  // drop work of a region that was disabled, in a cycle without an issue
+  always_comb begin
+    discard = 1'b0;
+    discard_walker = 2'd0;
+    for (int w = WALKERS - 1; w >= 0; w--) begin
+      if (cand_discard[w]) begin
+        discard = 1'b1;
+        discard_walker = w[1:0];
+      end
+    end
+  end
+
+  // A dropped parent with children in flight is freed once they are all gone.
+  assign discard_free = discard & ~commit & ~refill_valid & source_top[discard_walker] & (top_single[discard_walker] | (top_next[discard_walker] == 3'd0));
+  assign discard_orphan = discard & ~commit & ~refill_valid & source_top[discard_walker] & ~top_single[discard_walker] & (top_next[discard_walker] != 3'd0) & ~orphan_valid;
+  assign orphan_release = orphan_valid & ~orphan_busy & ~(a_valid & ~a_parent_root & (a_parent_entry == orphan_entry));
+
+  // ---------------------------------------------------------------------------
+  // walkers
+
+  always_comb begin
+    push_walker = outcome_walker;
+    push_context = (outcome_walker != 2'd0);
+    push_single = push_context & outcome_path;
+    push_next = push_single ? take_digit(context_aligned[outcome_walker], outcome_level + 3'd1) : 3'd0;
+    push_stale = outcome_stale | retire_hit;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_valid <= '0;
+      root_active <= '0;
+      refill_valid <= 1'b0;
+      refill_walker <= '0;
+      refill_entry <= '0;
+      orphan_valid <= 1'b0;
+      orphan_entry <= '0;
+      last_rewalk <= 1'b0;
+      for (int w = 0; w < WALKERS; w++) begin
+        top_entry[w] <= '0;
+        top_region[w] <= '0;
+        top_level[w] <= '0;
+        top_aligned[w] <= '0;
+        top_next[w] <= '0;
+        top_single[w] <= 1'b0;
+        top_link[w] <= '0;
+        top_link_valid[w] <= 1'b0;
+        root_region[w] <= '0;
+        root_next[w] <= '0;
+        root_single[w] <= 1'b0;
+        walker_count[w] <= '0;
+      end
+    end else if (init) begin
+      top_valid <= '0;
+      root_active <= '0;
+      refill_valid <= 1'b0;
+      orphan_valid <= 1'b0;
+      last_rewalk <= 1'b0;
+      for (int w = 0; w < WALKERS; w++) begin
+        walker_count[w] <= '0;
+      end
+    end else begin
+      refill_valid <= 1'b0;
+
+      if (commit) begin
+        last_rewalk <= (pick != 2'd0);
+      end
+
+      // release a dropped parent
+      if (orphan_release) begin
+        orphan_valid <= 1'b0;
+      end
+      if (discard_orphan) begin
+        orphan_valid <= 1'b1;
+        orphan_entry <= top_entry[discard_walker];
+      end
+
+      for (int w = 0; w < WALKERS; w++) begin
+        logic issued;
+        logic dropped;
+        logic popped;
+        logic pushed;
+        logic refilled;
+
+        issued = commit & (pick == w[1:0]);
+        dropped = discard & ~commit & ~refill_valid & (discard_walker == w[1:0]) & (source_root[w] | discard_free | discard_orphan);
+        popped = (issued & source_top[w] & cand_last[w]) | (dropped & source_top[w]);
+        pushed = outcome_valid & outcome_push & (push_walker == w[1:0]);
+        refilled = refill_valid & (refill_walker == w[1:0]);
+
+        // count the walker's nodes in flight
+        walker_count[w] <= walker_count[w] + {6'd0, issued} - {6'd0, outcome_valid & (outcome_walker == w[1:0])};
+
+        // advance the root parent
+        if (issued & source_root[w]) begin
+          root_next[w] <= root_next[w] + 3'd1;
+          if (cand_last[w]) begin
+            root_active[w] <= 1'b0;
+          end
+        end
+        if (dropped & source_root[w]) begin
+          root_active[w] <= 1'b0;
+        end
+
+        // advance the top parent
+        if (issued & source_top[w]) begin
+          top_next[w] <= top_next[w] + 3'd1;
+        end
+
+        // push, pop and refill the stack
+        if (pushed) begin
+          top_valid[w] <= 1'b1;
+          top_entry[w] <= outcome_entry;
+          top_region[w] <= outcome_region;
+          top_level[w] <= outcome_level;
+          top_aligned[w] <= outcome_aligned;
+          top_next[w] <= push_next;
+          top_single[w] <= push_single;
+          if (popped) begin
+            top_link[w] <= top_link[w];
+            top_link_valid[w] <= top_link_valid[w];
+          end else if (refilled) begin
+            top_link[w] <= refill_entry;
+            top_link_valid[w] <= 1'b1;
+          end else begin
+            top_link[w] <= top_entry[w];
+            top_link_valid[w] <= top_valid[w];
+          end
+        end else if (popped) begin
+          if (top_link_valid[w]) begin
+            refill_valid <= 1'b1;
+            refill_walker <= w[1:0];
+            refill_entry <= top_link[w];
+          end else begin
+            top_valid[w] <= 1'b0;
+          end
+        end else if (refilled) begin
+          top_entry[w] <= refill_entry;
+          top_region[w] <= table_region[refill_entry];
+          top_level[w] <= table_level[refill_entry];
+          top_aligned[w] <= table_aligned[refill_entry];
+          top_next[w] <= table_next[refill_entry];
+          top_single[w] <= table_single[refill_entry];
+          top_link[w] <= table_link[refill_entry];
+          top_link_valid[w] <= table_link_valid[refill_entry];
+        end
+      end
+
+      // start the main walk in the next region of the pass
+      if (region_take) begin
+        root_active[0] <= 1'b1;
+        root_region[0] <= region_pointer[1:0];
+        root_next[0] <= 3'd0;
+        root_single[0] <= 1'b0;
+      end
+
+      // start a rewalk context on the path to its root
+      for (int w = 1; w < WALKERS; w++) begin
+        if (context_start[w]) begin
+          root_active[w] <= 1'b1;
+          root_region[w] <= rewalk_node.region;
+          root_next[w] <= rewalk_aligned[20:18];
+          root_single[w] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // parent table
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      table_hit[e] = cmp_valid & table_active[e] & (table_region[e] == cmp_region) & (table_level[e] >= cmp_level) & (((table_aligned[e] ^ cmp_aligned) & cmp_mask) == '0);
+    end
+  end
+
+  // Rows of parents on a stack are compared with every notice, so a parent
+  // whose counters a later write made old passes that on to each child it issues.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_active <= '0;
+      table_stale <= '0;
+    end else if (init) begin
+      table_active <= '0;
+      table_stale <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic popped_here;
+        logic pushed_here;
+
+        pushed_here = outcome_valid & outcome_push & (outcome_entry == e[7:0]);
+        popped_here = 1'b0;
+        for (int w = 0; w < WALKERS; w++) begin
+          if (source_top[w] & (top_entry[w] == e[7:0])) begin
+            if ((commit & (pick == w[1:0]) & cand_last[w]) | (discard & ~commit & ~refill_valid & (discard_walker == w[1:0]) & (discard_free | discard_orphan))) begin
+              popped_here = 1'b1;
+            end
+          end
+        end
+        if (pushed_here) begin
+          table_active[e] <= 1'b1;
+          table_stale[e] <= push_stale;
+        end else begin
+          table_stale[e] <= table_stale[e] | table_hit[e];
+          if (popped_here) begin
+            table_active[e] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (outcome_valid & outcome_push & (outcome_entry == e[7:0])) begin
+        table_aligned[e] <= outcome_aligned;
+        table_region[e] <= outcome_region;
+        table_level[e] <= outcome_level;
+        table_next[e] <= push_next;
+        table_single[e] <= push_single;
+        if (source_top[push_walker] & ((commit & (pick == push_walker) & cand_last[push_walker]) | (discard & ~commit & ~refill_valid & (discard_walker == push_walker) & (discard_free | discard_orphan)))) begin
+          table_link[e] <= top_link[push_walker];
+          table_link_valid[e] <= top_link_valid[push_walker];
+        end else if (refill_valid & (refill_walker == push_walker)) begin
+          table_link[e] <= refill_entry;
+          table_link_valid[e] <= 1'b1;
+        end else begin
+          table_link[e] <= top_entry[push_walker];
+          table_link_valid[e] <= top_valid[push_walker];
+        end
+      end
+      for (int w = 0; w < WALKERS; w++) begin
+        if (commit & (pick == w[1:0]) & source_top[w] & (top_entry[w] == e[7:0])) begin
+          table_next[e] <= top_next[w] + 3'd1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // free list
+
+  assign lowest_free = lowest_set(free_map);
+  assign lowest_free_valid = |free_map;
+
+  always_comb begin
+    first_free_onehot = '0;
+    first_free_onehot[first_free] = 1'b1;
+  end
+
+  assign second_free = lowest_set(free_map & ~first_free_onehot);
+  assign second_free_valid = |(free_map & ~first_free_onehot);
+
+  // The next free entry is found a cycle ahead: after an allocation it is the
+  // lowest entry other than the one just taken.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_map <= '1;
+      free_count <= 9'd256;
+      first_free <= '0;
+      first_free_valid <= 1'b1;
+    end else if (init) begin
+      free_map <= '1;
+      free_count <= 9'd256;
+      first_free <= '0;
+      first_free_valid <= 1'b1;
+    end else begin
+      logic [ENTRIES-1:0] map_next;
+      logic [8:0] freed;
+
+      map_next = free_map;
+      freed = 9'd0;
+      if (allocate) begin
+        map_next[first_free] = 1'b0;
+      end
+      if (outcome_valid & outcome_free_own) begin
+        map_next[outcome_entry] = 1'b1;
+        freed = freed + 9'd1;
+      end
+      if (outcome_valid & outcome_free_parent) begin
+        map_next[outcome_parent_entry] = 1'b1;
+        freed = freed + 9'd1;
+      end
+      if (discard_free) begin
+        map_next[top_entry[discard_walker]] = 1'b1;
+        freed = freed + 9'd1;
+      end
+      if (orphan_release) begin
+        map_next[orphan_entry] = 1'b1;
+        freed = freed + 9'd1;
+      end
+      free_map <= map_next;
+      free_count <= free_count + freed - {8'd0, allocate};
+      if (allocate) begin
+        first_free <= second_free;
+        first_free_valid <= second_free_valid;
+      end else begin
+        first_free <= lowest_free;
+        first_free_valid <= lowest_free_valid;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // passes
+
+  assign pass_start = (pass_state == PASS_IDLE) & run & key_loaded & ~init_busy & ~bist_hold & (|region_ready);
+  assign region_advance = (pass_state == PASS_WALK) & ~root_active[0] & ~top_valid[0] & (region_pointer != 3'd4);
+  assign region_take = region_advance & region_ready[region_pointer[1:0]];
+  assign pass_end = (pass_state == PASS_WALK) & ~root_active[0] & ~top_valid[0] & (region_pointer == 3'd4) & (walker_count[0] == 7'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_state <= PASS_IDLE;
+      scrub_index <= '0;
+      region_pointer <= '0;
+      region_started <= '0;
+      region_dropped <= '0;
+      parity <= 1'b1;
+      pass_number <= '0;
+      pass_done <= 1'b0;
+      scrub <= 1'b0;
+      scrub_region <= '0;
+    end else if (init) begin
+      pass_state <= PASS_IDLE;
+      region_started <= '0;
+      region_dropped <= '0;
+      parity <= 1'b1;
+      pass_done <= 1'b0;
+      scrub <= 1'b0;
+    end else begin
+      pass_done <= 1'b0;
+      scrub <= 1'b0;
+      case (pass_state)
+        PASS_IDLE: begin
+          if (pass_start) begin
+            pass_state <= PASS_SCRUB;
+            parity <= ~parity;
+            scrub_index <= '0;
+            region_started <= '0;
+            region_dropped <= '0;
+          end
+        end
+        PASS_SCRUB: begin
+          scrub <= root_loaded[scrub_index];
+          scrub_region <= scrub_index;
+          scrub_index <= scrub_index + 2'd1;
+          if (scrub_index == 2'd3) begin
+            pass_state <= PASS_WALK;
+            region_pointer <= '0;
+          end
+        end
+        default: begin
+          if (region_advance) begin
+            region_pointer <= region_pointer + 3'd1;
+          end
+          if (region_take) begin
+            region_started[region_pointer[1:0]] <= 1'b1;
+          end
+          if (pass_end) begin
+            pass_state <= PASS_IDLE;
+            pass_done <= 1'b1;
+            pass_number <= pass_number + 16'd1;
+          end
+        end
+      endcase
+
+      // A region disabled after the walk reached it is left for the rest of the pass.
+      for (int r = 0; r < 4; r++) begin
+        if (region_started[r] & ~region_enable[r]) begin
+          region_dropped[r] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign pass_active = (pass_state != PASS_IDLE);
+
+  // ---------------------------------------------------------------------------
+  // rewalk contexts
+
+  assign rewalk_aligned = index_to_aligned(rewalk_node.index, rewalk_node.level);
+  assign rewalk_fits = region_ready[rewalk_node.region] & (rewalk_node.level != 3'd0) & (rewalk_node.level <= region_depth[rewalk_node.region]);
+  assign rewalk_take = rewalk_valid & run & key_loaded & ~bist_hold & ~init_busy & ~(context_active[1] & context_active[2]);
+  assign rewalk_pop = rewalk_take;
+
+  always_comb begin
+    context_start = '0;
+    if (rewalk_take & rewalk_fits) begin
+      if (~context_active[1]) begin
+        context_start[1] = 1'b1;
+      end else begin
+        context_start[2] = 1'b1;
+      end
+    end
+    for (int w = 0; w < WALKERS; w++) begin
+      context_done[w] = (w != 0) & context_active[w] & ~root_active[w] & ~top_valid[w] & (walker_count[w] == 7'd0);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_active <= '0;
+      context_abort <= '0;
+      rewalk_started <= 1'b0;
+      for (int w = 0; w < WALKERS; w++) begin
+        context_region[w] <= '0;
+        context_level[w] <= '0;
+        context_aligned[w] <= '0;
+      end
+    end else if (init) begin
+      context_active <= '0;
+      context_abort <= '0;
+      rewalk_started <= 1'b0;
+    end else begin
+      rewalk_started <= |context_start;
+      for (int w = 1; w < WALKERS; w++) begin
+        if (context_start[w]) begin
+          context_active[w] <= 1'b1;
+          context_abort[w] <= 1'b0;
+          context_region[w] <= rewalk_node.region;
+          context_level[w] <= rewalk_node.level;
+          context_aligned[w] <= rewalk_aligned;
+        end else if (context_done[w]) begin
+          context_active[w] <= 1'b0;
+          context_abort[w] <= 1'b0;
+        end else if (context_active[w] & ~region_enable[context_region[w]]) begin
+          context_abort[w] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // rate credit
+
+  assign credit_limit = {1'b0, rate, 1'b0} + 18'd16;
+  assign credit_step = credit + 18'd16 - (commit ? {2'd0, rate} : 18'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit <= '0;
+    end else begin
+      credit <= (credit_step > credit_limit) ? credit_limit : credit_step;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // allocation stage
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      total_count <= '0;
+    end else if (init) begin
+      a_valid <= 1'b0;
+      total_count <= '0;
+    end else begin
+      a_valid <= commit;
+      total_count <= total_count + {6'd0, commit} - {6'd0, outcome_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit) begin
+      a_region <= cand_region[pick];
+      a_level <= cand_level[pick];
+      a_aligned <= cand_aligned[pick];
+      a_base <= region_base[cand_region[pick]];
+      a_parent_root <= ~source_top[pick];
+      a_parent_entry <= top_entry[pick];
+      a_child <= cand_child[pick];
+      a_has_entry <= ~cand_leaf[pick];
+      a_own_entry <= first_free;
+      a_walker <= pick;
+      a_path <= cand_path[pick];
+      a_last <= cand_last[pick];
+      a_parent_stale <= cand_stale[pick];
+      a_clean <= cand_clean[pick];
+      a_subtree_level <= cand_subtree_level[pick];
+      a_pass <= pass_number[0];
+    end
+  end
+
+  // compute the node address from the level offset table
+  always_comb begin
+    case (a_level)
+      3'd1: a_offset = 22'd0;
+      3'd2: a_offset = 22'd8;
+      3'd3: a_offset = 22'd72;
+      3'd4: a_offset = 22'd584;
+      3'd5: a_offset = 22'd4680;
+      3'd6: a_offset = 22'd37448;
+      default: a_offset = 22'd299592;
+    endcase
+  end
+
+  assign a_index = aligned_to_index(a_aligned, a_level);
+  assign ar_next_address = a_base + {12'd0, a_offset + {1'b0, a_index}, 6'd0};
+
+  assign alloc_valid = a_valid;
+  assign alloc_region = a_region;
+  assign alloc_level = a_level;
+  assign alloc_aligned = a_aligned;
+  assign alloc_address = ar_next_address;
+  assign alloc_parent_root = a_parent_root;
+  assign alloc_parent_entry = a_parent_entry;
+  assign alloc_child = a_child;
+  assign alloc_has_entry = a_has_entry;
+  assign alloc_own_entry = a_own_entry;
+  assign alloc_walker = a_walker;
+  assign alloc_path = a_path;
+  assign alloc_last_child = a_last;
+  assign alloc_parent_stale = a_parent_stale;
+  assign alloc_pass = a_pass;
+
+  assign clean_valid = a_valid & a_clean;
+  assign clean_region = a_region;
+  assign clean_level = a_level;
+  assign clean_aligned = a_aligned;
+  assign clean_subtree_level = a_subtree_level;
+
+  // ---------------------------------------------------------------------------
+  // AR output, two deep
+
+  assign ar_request = (ar_count != 2'd0);
+  assign ar_pop = ar_request & ar_grant;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ar_count <= '0;
+    end else if (init) begin
+      ar_count <= '0;
+    end else begin
+      ar_count <= ar_count + {1'b0, a_valid} - {1'b0, ar_pop};
+    end
+  end
+
+  logic [39:0] ar_second;
+
+  always_ff @(posedge clk) begin
+    if (ar_pop) begin
+      ar_address <= (ar_count == 2'd2) ? ar_second : ar_next_address;
+      if (ar_count == 2'd2) begin
+        ar_second <= ar_next_address;
+      end
+    end else if (a_valid) begin
+      if (ar_count == 2'd0) begin
+        ar_address <= ar_next_address;
+      end else begin
+        ar_second <= ar_next_address;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // helpers
+
+  function automatic logic [20:0] place_digit(input logic [2:0] digit, input logic [2:0] depth);
+    case (depth)
+      3'd1: place_digit = {digit, 18'd0};
+      3'd2: place_digit = {3'd0, digit, 15'd0};
+      3'd3: place_digit = {6'd0, digit, 12'd0};
+      3'd4: place_digit = {9'd0, digit, 9'd0};
+      3'd5: place_digit = {12'd0, digit, 6'd0};
+      3'd6: place_digit = {15'd0, digit, 3'd0};
+      default: place_digit = {18'd0, digit};
+    endcase
+  endfunction
+
+  function automatic logic [2:0] take_digit(input logic [20:0] value, input logic [2:0] depth);
+    case (depth)
+      3'd1: take_digit = value[20:18];
+      3'd2: take_digit = value[17:15];
+      3'd3: take_digit = value[14:12];
+      3'd4: take_digit = value[11:9];
+      3'd5: take_digit = value[8:6];
+      3'd6: take_digit = value[5:3];
+      default: take_digit = value[2:0];
+    endcase
+  endfunction
+
+  function automatic logic [20:0] aligned_to_index(input logic [20:0] value, input logic [2:0] depth);
+    case (depth)
+      3'd1: aligned_to_index = {18'd0, value[20:18]};
+      3'd2: aligned_to_index = {15'd0, value[20:15]};
+      3'd3: aligned_to_index = {12'd0, value[20:12]};
+      3'd4: aligned_to_index = {9'd0, value[20:9]};
+      3'd5: aligned_to_index = {6'd0, value[20:6]};
+      3'd6: aligned_to_index = {3'd0, value[20:3]};
+      default: aligned_to_index = value;
+    endcase
+  endfunction
+
+  function automatic logic [20:0] index_to_aligned(input logic [20:0] value, input logic [2:0] depth);
+    case (depth)
+      3'd1: index_to_aligned = {value[2:0], 18'd0};
+      3'd2: index_to_aligned = {value[5:0], 15'd0};
+      3'd3: index_to_aligned = {value[8:0], 12'd0};
+      3'd4: index_to_aligned = {value[11:0], 9'd0};
+      3'd5: index_to_aligned = {value[14:0], 6'd0};
+      3'd6: index_to_aligned = {value[17:0], 3'd0};
+      default: index_to_aligned = value;
+    endcase
+  endfunction
+
+  // Find the lowest set bit in two levels of sixteen, which keeps the 256-bit
+  // search to about a dozen gate levels.
+  function automatic logic [7:0] lowest_set(input logic [ENTRIES-1:0] value);
+    logic [15:0] group_any;
+    logic [3:0] group;
+    logic [15:0] bits;
+    logic [3:0] position;
+
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |value[16*g +: 16];
+    end
+    group = lowest_of_16(group_any);
+    bits = value[16*group +: 16];
+    position = lowest_of_16(bits);
+    lowest_set = {group, position};
+  endfunction
+
+  function automatic logic [3:0] lowest_of_16(input logic [15:0] value);
+    lowest_of_16 = 4'd0;
+    for (int k = 15; k >= 0; k--) begin
+      if (value[k]) begin
+        lowest_of_16 = k[3:0];
+      end
+    end
+  endfunction
+
+  // check the tables
+  a_free_count: assert property (@(posedge clk) disable iff (!rst_n)
+    free_count <= 9'd256);
+  a_allocate_free: assert property (@(posedge clk) disable iff (!rst_n)
+    allocate |-> free_map[first_free]);
+  a_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
+    total_count <= 7'd64);
+
+endmodule
