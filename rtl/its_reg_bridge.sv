@@ -42,6 +42,7 @@ module its_reg_bridge (
   logic ack_toggle;
   logic request_toggle_at_core;
   logic pending;
+  logic cancelled;
   logic request_q;
   logic capture_write;
   logic [9:0] capture_address;
@@ -131,13 +132,13 @@ module its_reg_bridge (
 
   assign arrive = (request_toggle_at_core != ack_toggle) & ~pending & reg_rst_n_at_core;
 
-  // Run one access at a time. An access that a reset of reg_clk interrupts answers
-  // while that reset still holds the acknowledge toggle clear, because the shortest
-  // reset outlasts the slowest access.
+  // Run one access at a time, and drop the acknowledge of one that a reset of
+  // reg_clk interrupted, because an error log read can outlast that reset.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_toggle <= 1'b0;
       pending <= 1'b0;
+      cancelled <= 1'b0;
       request_q <= 1'b0;
     end else begin
       request_q <= arrive;
@@ -147,9 +148,15 @@ module its_reg_bridge (
         pending <= 1'b0;
       end
 
+      if (response) begin
+        cancelled <= 1'b0;
+      end else if (!reg_rst_n_at_core && pending) begin
+        cancelled <= 1'b1;
+      end
+
       if (!reg_rst_n_at_core) begin
         ack_toggle <= 1'b0;
-      end else if (response) begin
+      end else if (response && !cancelled) begin
         ack_toggle <= ~ack_toggle;
       end
     end

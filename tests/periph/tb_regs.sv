@@ -172,23 +172,24 @@ module tb_regs
     end
   end
 
-  // error log: read data three cycles after the request
+  // error log: read data a number of cycles after the request, more while it clears
   logic [63:0] log_word [64];
-  logic [2:0] log_pipe;
+  int log_delay = 3;
+  int log_wait = 0;
   logic [5:0] log_slot_q;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      log_pipe <= '0;
-    end else begin
-      log_pipe <= {log_pipe[1:0], log_read_request};
-      if (log_read_request) begin
-        log_slot_q <= log_read_slot;
-      end
+      log_wait <= 0;
+    end else if (log_read_request) begin
+      log_wait <= log_delay;
+      log_slot_q <= log_read_slot;
+    end else if (log_wait > 0) begin
+      log_wait <= log_wait - 1;
     end
   end
 
-  assign log_read_valid = log_pipe[2];
+  assign log_read_valid = (log_wait == 1);
   assign log_read_data = log_word[log_slot_q];
 
   // record every access that reaches the register file
@@ -211,8 +212,10 @@ module tb_regs
   int ack_errors = 0;
   logic ack_last = 1'b0;
 
+  bit started = 1'b0;
+
   always @(posedge reg_clk) begin
-    if (reg_ack === 1'b1) begin
+    if (started && reg_ack === 1'b1) begin
       ack_count++;
       if (!reg_req || ack_last) begin
         ack_errors++;
@@ -405,6 +408,7 @@ module tb_regs
     rst_n_pin = 1'b1;
     reg_rst_n_pin = 1'b1;
     wait (core_rst_n_at_reg && reg_rst_n_at_core && reg_rst_n);
+    started = 1'b1;
 
     // every address after reset
     $display("register map after reset");
@@ -599,6 +603,36 @@ module tb_regs
     check(replay_count == 0, "no transfer replayed after a reset");
     check(hang_count == 0, "no request left without acknowledge after a reset of clk");
     check(phantom_count == 0, "no access made up by a reset");
+
+    $display("reset of reg_clk during an error log read that outlasts it");
+    log_delay = 60;
+    for (int step = 0; step < 8; step++) begin
+      arrived.delete();
+      fork
+        access(1'b0, REG_LOG_BASE + 10'd9, 32'h0, rdata, err, acked);
+        begin
+          @(posedge reg_clk);
+          #(60.0 + 20.3 * step);
+          pin_reset(1'b0, 1'b1, 100.0);
+        end
+      join
+      wait (reg_rst_n && core_rst_n_at_reg);
+      read_register(REG_ID, SCRUBBER_ID, 1'b0);
+      read_register(REG_LOG_BASE + 10'd8, log_word[4][31:0], 1'b0);
+      #(600 * clk_half);
+      begin
+        int slow_reads;
+        int others;
+        slow_reads = 0;
+        others = 0;
+        foreach (arrived[i]) begin
+          if (arrived[i].address == REG_LOG_BASE + 10'd9) slow_reads++;
+          else if (arrived[i].address != REG_ID && arrived[i].address != REG_LOG_BASE + 10'd8) others++;
+        end
+        check(slow_reads <= 1 && others == 0 && arrived.size() <= 3, "no access made up after the slow read");
+      end
+    end
+    log_delay = 3;
 
     $display("reset of clk in the first cycles of a new request");
     for (int step = 0; step < 12; step++) begin
