@@ -6,7 +6,7 @@ module its_dispatch
   input  logic clk,
   input  logic rst_n,
 
-  input  logic issue,
+  input  logic slot_allocated,
   output logic [SLOT_W-1:0] load_slot,
   input  slot_info_t load_info,
 
@@ -24,6 +24,7 @@ module its_dispatch
   input  logic [127:0] buffer_read_data,
 
   output logic root_read,
+  input  logic root_ready,
   output logic [1:0] root_region,
   output logic [2:0] root_index,
   input  logic [COUNTER_W-1:0] root_value,
@@ -53,10 +54,7 @@ module its_dispatch
   output logic result_valid,
   output logic [SLOT_W-1:0] result_slot,
   output logic result_match,
-  output logic [3:0] result_error,
-
-  output logic slot_loaded,
-  output logic [SLOT_W-1:0] loaded_slot
+  output logic [3:0] result_error
 );
 
   localparam int QUEUE = 4;
@@ -71,9 +69,9 @@ module its_dispatch
   localparam int ENGINE_WAIT = 22;
 
   // parent prefetch
-  logic issue_q;
-  logic [COUNT_W-1:0] issued_q;
-  logic [COUNT_W-1:0] alloc_q;
+  logic allocated_q;
+  logic [COUNT_W-1:0] written_q;
+  logic [COUNT_W-1:0] queued_q;
   logic [COUNT_W-1:0] claim_q;
   logic [COUNT_W-1:0] pop_q;
   logic fetch_start;
@@ -145,32 +143,32 @@ module its_dispatch
   logic [N_ENGINES-1:0][SLOT_W-1:0] engine_slot_q;
   logic [N_ENGINES-1:0][3:0] engine_error_q;
 
-  // count the issued slots
+  // count the slots whose in-flight entries are written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_q <= 1'b0;
-      issued_q <= '0;
+      allocated_q <= 1'b0;
+      written_q <= '0;
     end else begin
-      issue_q <= issue;
-      if (issue_q) begin
-        issued_q <= issued_q + 1'b1;
+      allocated_q <= slot_allocated;
+      if (allocated_q) begin
+        written_q <= written_q + 1'b1;
       end
     end
   end
 
   // read the in-flight entry of the next slot to prefetch
-  assign load_slot = alloc_q[SLOT_W-1:0];
-  assign queue_space = (alloc_q - pop_q) < COUNT_W'(QUEUE);
-  assign fetch_advance = fetch_valid_q & (fetch_root_q | walk_read_ready);
-  assign fetch_start = (alloc_q != issued_q) & queue_space & (~fetch_valid_q | fetch_advance);
+  assign load_slot = queued_q[SLOT_W-1:0];
+  assign queue_space = (queued_q - pop_q) < COUNT_W'(QUEUE);
+  assign fetch_advance = fetch_valid_q & (fetch_root_q ? root_ready : walk_read_ready);
+  assign fetch_start = (queued_q != written_q) & queue_space & (~fetch_valid_q | fetch_advance);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      alloc_q <= '0;
+      queued_q <= '0;
       fetch_valid_q <= 1'b0;
     end else begin
       if (fetch_start) begin
-        alloc_q <= alloc_q + 1'b1;
+        queued_q <= queued_q + 1'b1;
       end
       if (fetch_start) begin
         fetch_valid_q <= 1'b1;
@@ -186,10 +184,10 @@ module its_dispatch
       fetch_region_q <= load_info.id.region;
       fetch_entry_q <= load_info.parent_entry;
       fetch_child_q <= load_info.child;
-      fetch_index_q <= alloc_q[QUEUE_W-1:0];
-      queue_addr_q[alloc_q[QUEUE_W-1:0]] <= load_info.addr;
-      queue_has_entry_q[alloc_q[QUEUE_W-1:0]] <= load_info.has_entry;
-      queue_own_entry_q[alloc_q[QUEUE_W-1:0]] <= load_info.own_entry;
+      fetch_index_q <= queued_q[QUEUE_W-1:0];
+      queue_addr_q[queued_q[QUEUE_W-1:0]] <= load_info.addr;
+      queue_has_entry_q[queued_q[QUEUE_W-1:0]] <= load_info.has_entry;
+      queue_own_entry_q[queued_q[QUEUE_W-1:0]] <= load_info.own_entry;
     end
   end
 
@@ -206,7 +204,7 @@ module its_dispatch
       root_pending_q <= 1'b0;
       walk_pending_q <= 3'b000;
     end else begin
-      root_pending_q <= root_read;
+      root_pending_q <= root_read & root_ready;
       walk_pending_q <= {walk_pending_q[1:0], walk_read & walk_read_ready};
     end
   end
@@ -368,9 +366,6 @@ module its_dispatch
   assign load_data = load_data_q;
   assign load_node_addr = {{(64 - ADDR_W){1'b0}}, node_addr_q};
   assign load_parent = node_parent_q;
-
-  assign slot_loaded = s4_valid_q & (load_beat_q == 2'd3);
-  assign loaded_slot = node_slot_q;
 
   // copy a non-leaf node's counters into its walk-state entry
   assign s3_has_entry = (s3_beat_q == 2'd0) ? queue_has_entry_q[pop_index] : node_has_entry_q;

@@ -18,6 +18,7 @@ module its_root_tmr
   output logic [3:0] root_loaded,
 
   input  logic counter_read,
+  output logic counter_ready,
   input  logic [1:0] counter_region,
   input  logic [2:0] counter_index,
   output logic [COUNTER_W-1:0] counter_value,
@@ -36,65 +37,88 @@ module its_root_tmr
 
   localparam int COPIES = 3;
   localparam int REGIONS = 4;
+  localparam int COUNTERS = 8;
   localparam int WORDS = ROOT_W / 32;
 
-  logic [COPIES-1:0][REGIONS-1:0][ROOT_W-1:0] copy_value;
-  logic [REGIONS-1:0][ROOT_W-1:0] vote;
+  typedef enum logic [1:0] {
+    OP_NONE,
+    OP_READ,
+    OP_INCREMENT,
+    OP_SCRUB
+  } op_t;
 
+  logic [COPIES-1:0][REGIONS-1:0][ROOT_W-1:0] copy_value;
+  logic [COPIES-1:0][REGIONS-1:0][COUNTERS-1:0][COUNTER_W-1:0] copy_counter;
+  logic [COPIES-1:0][REGIONS-1:0][WORDS-1:0][31:0] copy_word;
+
+  // register port
+  logic [COPIES-1:0][31:0] read_word;
   logic write_q;
   logic [1:0] write_region_q;
   logic [3:0] write_word_q;
   logic [31:0] write_data_q;
-
-  logic increment_q;
-  logic [1:0] increment_region_q;
-  logic [2:0] increment_index_q;
-  logic [COUNTER_W-1:0] increment_base;
-  logic [COUNTER_W-1:0] increment_base_q;
-  logic [COUNTER_W-1:0] increment_sum;
-
-  logic scrub_q;
-  logic [1:0] scrub_region_q;
-  logic [COPIES-1:0][ROOT_W-1:0] scrub_copy;
-  logic [ROOT_W-1:0] scrub_vote;
-  logic [COPIES-1:0] scrub_differs;
-
-  logic change_next;
   logic [REGIONS-1:0][WORDS-1:0] word_written_q;
-  logic [COUNTER_W-1:0] counter_value_q;
+
+  // counter port, stage 1
+  logic [3:0] scrub_pending_q;
+  logic scrub_busy_q;
+  logic [1:0] scrub_region_q;
+  logic [2:0] scrub_counter_q;
+  logic scrub_step;
+  logic [1:0] next_scrub_region;
+  op_t port_op;
+  logic [1:0] port_region;
+  logic [2:0] port_index;
+  logic [COPIES-1:0][COUNTER_W-1:0] port_copy;
+  logic [COUNTER_W-1:0] port_vote;
+  logic forward;
+  logic [COUNTER_W-1:0] port_value;
+  logic [COPIES-1:0] port_differs;
+
+  // counter port, stage 2
+  op_t stage_op_q;
+  logic [1:0] stage_region_q;
+  logic [2:0] stage_index_q;
+  logic [COUNTER_W-1:0] stage_value_q;
+  logic [COPIES-1:0] stage_differs_q;
+  logic stage_last_q;
+  logic stage_write;
+  logic [COUNTER_W-1:0] stage_data;
+
+  logic [COPIES-1:0] fix_mask_q;
   logic fix_valid_q;
   logic [1:0] fix_region_q;
-  logic [2:0] fix_mask_q;
+  logic [2:0] fix_report_q;
 
-  // vote every bit
-  for (genvar r = 0; r < REGIONS; r++) begin : g_vote
-    assign vote[r] = (copy_value[0][r] & copy_value[1][r])
-                   | (copy_value[0][r] & copy_value[2][r])
-                   | (copy_value[1][r] & copy_value[2][r]);
-  end
+  logic change_next;
+  logic [REGIONS-1:0][ROOT_W-1:0] next_value;
+  logic [REGIONS-1:0][ROOT_W-1:0] next_enable;
 
-  // read a word for the register port and a counter for the load path
-  assign root_read_data = (root_read_word < 4'(WORDS)) ? vote[root_read_region][32 * root_read_word +: 32] : 32'd0;
+  assign copy_counter = copy_value;
+  assign copy_word = copy_value;
 
-  always_ff @(posedge clk) begin
-    if (counter_read) begin
-      counter_value_q <= vote[counter_region][COUNTER_W * counter_index +: COUNTER_W];
+  // vote the word that the register port reads
+  always_comb begin
+    read_word = '0;
+    for (int c = 0; c < COPIES; c++) begin
+      for (int r = 0; r < REGIONS; r++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          if (root_read_region == 2'(r) && root_read_word == 4'(w)) begin
+            read_word[c] = read_word[c] | copy_word[c][r][w];
+          end
+        end
+      end
     end
   end
 
-  assign counter_value = counter_value_q;
+  assign root_read_data = (read_word[0] & read_word[1]) | (read_word[0] & read_word[2]) | (read_word[1] & read_word[2]);
 
-  // Register every change a cycle before it reaches the copies, so that the
-  // copy gates see their enable from a flop.
+  // take register writes a cycle before they reach the copies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_q <= 1'b0;
-      increment_q <= 1'b0;
-      scrub_q <= 1'b0;
     end else begin
       write_q <= root_write & (root_write_word < 4'(WORDS));
-      increment_q <= increment;
-      scrub_q <= scrub;
     end
   end
 
@@ -104,66 +128,6 @@ module its_root_tmr
       write_word_q <= root_write_word;
       write_data_q <= root_write_data;
     end
-    if (increment) begin
-      increment_region_q <= increment_region;
-      increment_index_q <= increment_index;
-      increment_base_q <= increment_base;
-    end
-    if (scrub) begin
-      scrub_region_q <= scrub_region;
-    end
-  end
-
-  // Take a back-to-back increment of the same counter from the one in flight,
-  // because the copies get the first sum only at the end of this cycle.
-  assign increment_sum = increment_base_q + 1'b1;
-  assign increment_base = (increment_q && increment_region_q == increment_region && increment_index_q == increment_index)
-                        ? increment_sum
-                        : vote[increment_region][COUNTER_W * increment_index +: COUNTER_W];
-
-  assign change_next = root_write | increment | scrub;
-
-  // keep three copies, each behind its own gate
-  for (genvar c = 0; c < COPIES; c++) begin : g_copy
-    logic copy_enable_q;
-    logic copy_clk;
-    logic [REGIONS-1:0][ROOT_W-1:0] root_q;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        copy_enable_q <= 1'b0;
-      end else begin
-        copy_enable_q <= change_next;
-      end
-    end
-
-    its_clock_gate u_copy_gate (
-      .clk(clk),
-      .enable(copy_enable_q),
-      .test_enable(test_enable),
-      .gated_clk(copy_clk)
-    );
-
-    // apply the scrub, then the increment, then the register write
-    always_ff @(posedge copy_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        root_q <= '0;
-      end else begin
-        for (int r = 0; r < REGIONS; r++) begin
-          if (scrub_q && scrub_region_q == 2'(r)) begin
-            root_q[r] <= vote[r];
-          end
-          if (increment_q && increment_region_q == 2'(r)) begin
-            root_q[r][COUNTER_W * increment_index_q +: COUNTER_W] <= increment_sum;
-          end
-          if (write_q && write_region_q == 2'(r)) begin
-            root_q[r][32 * write_word_q +: 32] <= write_data_q;
-          end
-        end
-      end
-    end
-
-    assign copy_value[c] = root_q;
   end
 
   // note the words loaded since reset
@@ -179,42 +143,196 @@ module its_root_tmr
     assign root_loaded[r] = &word_written_q[r];
   end
 
-  // compare each copy of the scrubbed region with the vote
+  // queue the scrubs and walk each region's counters one a cycle
   always_comb begin
-    for (int c = 0; c < COPIES; c++) begin
-      scrub_copy[c] = copy_value[c][scrub_region_q];
+    next_scrub_region = 2'd0;
+    for (int r = REGIONS - 1; r >= 0; r--) begin
+      if (scrub_pending_q[r]) begin
+        next_scrub_region = 2'(r);
+      end
     end
   end
 
-  assign scrub_vote = (scrub_copy[0] & scrub_copy[1]) | (scrub_copy[0] & scrub_copy[2]) | (scrub_copy[1] & scrub_copy[2]);
+  assign scrub_step = scrub_busy_q & ~increment;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_pending_q <= 4'd0;
+      scrub_busy_q <= 1'b0;
+      scrub_region_q <= 2'd0;
+      scrub_counter_q <= 3'd0;
+    end else begin
+      if (!scrub_busy_q && scrub_pending_q != 4'd0) begin
+        scrub_busy_q <= 1'b1;
+        scrub_region_q <= next_scrub_region;
+        scrub_counter_q <= 3'd0;
+        scrub_pending_q[next_scrub_region] <= 1'b0;
+      end else if (scrub_step) begin
+        scrub_counter_q <= scrub_counter_q + 3'd1;
+        if (scrub_counter_q == 3'(COUNTERS - 1)) begin
+          scrub_busy_q <= 1'b0;
+        end
+      end
+      if (scrub) begin
+        scrub_pending_q[scrub_region] <= 1'b1;
+      end
+    end
+  end
+
+  // Share one counter port: a root notice's increment comes first, because it
+  // has no handshake, then the scrub, then the load path's read.
+  always_comb begin
+    if (increment) begin
+      port_op = OP_INCREMENT;
+      port_region = increment_region;
+      port_index = increment_index;
+    end else if (scrub_busy_q) begin
+      port_op = OP_SCRUB;
+      port_region = scrub_region_q;
+      port_index = scrub_counter_q;
+    end else begin
+      port_op = counter_read ? OP_READ : OP_NONE;
+      port_region = counter_region;
+      port_index = counter_index;
+    end
+  end
+
+  assign counter_ready = ~increment & ~scrub_busy_q;
+
+  always_comb begin
+    port_copy = '0;
+    for (int c = 0; c < COPIES; c++) begin
+      for (int r = 0; r < REGIONS; r++) begin
+        for (int j = 0; j < COUNTERS; j++) begin
+          if (port_region == 2'(r) && port_index == 3'(j)) begin
+            port_copy[c] = port_copy[c] | copy_counter[c][r][j];
+          end
+        end
+      end
+    end
+  end
+
+  assign port_vote = (port_copy[0] & port_copy[1]) | (port_copy[0] & port_copy[2]) | (port_copy[1] & port_copy[2]);
+
+  // Take the value that the second stage writes at the end of this cycle, so
+  // that back-to-back operations on one counter see each other.
+  assign forward = stage_write && stage_region_q == port_region && stage_index_q == port_index;
+  assign port_value = forward ? stage_data : port_vote;
 
   always_comb begin
     for (int c = 0; c < COPIES; c++) begin
-      scrub_differs[c] = |(scrub_copy[c] ^ scrub_vote);
+      port_differs[c] = ~forward & |(port_copy[c] ^ port_vote);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fix_valid_q <= 1'b0;
+      stage_op_q <= OP_NONE;
+      stage_last_q <= 1'b0;
     end else begin
-      fix_valid_q <= scrub_q & |scrub_differs;
+      stage_op_q <= port_op;
+      stage_last_q <= (port_op == OP_SCRUB) && (port_index == 3'(COUNTERS - 1));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (scrub_q) begin
-      fix_region_q <= scrub_region_q;
-      fix_mask_q <= scrub_differs;
+    if (port_op != OP_NONE) begin
+      stage_region_q <= port_region;
+      stage_index_q <= port_index;
+      stage_value_q <= port_value;
+      stage_differs_q <= port_differs;
+    end
+  end
+
+  // write the increment or the scrubbed counter to all three copies
+  assign stage_write = (stage_op_q == OP_INCREMENT) || (stage_op_q == OP_SCRUB);
+  assign stage_data = (stage_op_q == OP_INCREMENT) ? stage_value_q + 1'b1 : stage_value_q;
+  assign counter_value = stage_value_q;
+
+  // The register write wins over the counter port on the bits that both write.
+  always_comb begin
+    for (int r = 0; r < REGIONS; r++) begin
+      for (int p = 0; p < ROOT_W; p++) begin
+        if (write_q && write_region_q == 2'(r) && write_word_q == 4'(p / 32)) begin
+          next_enable[r][p] = 1'b1;
+          next_value[r][p] = write_data_q[p % 32];
+        end else begin
+          next_enable[r][p] = stage_write && stage_region_q == 2'(r) && stage_index_q == 3'(p / COUNTER_W);
+          next_value[r][p] = stage_data[p % COUNTER_W];
+        end
+      end
+    end
+  end
+
+  assign change_next = root_write | (port_op == OP_INCREMENT) | (port_op == OP_SCRUB);
+
+  // keep three copies, each behind its own gate
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    logic copy_enable_q;
+    logic copy_clk;
+    logic [REGIONS-1:0][ROOT_W-1:0] root_q;
+
+    // Compute the enable a cycle ahead, because the gate sits near the clock root.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        copy_enable_q <= 1'b0;
+      end else begin
+        copy_enable_q <= change_next;
+      end
+    end
+
+    its_clock_gate u_copy_gate (
+      .clk(clk),
+      .enable(copy_enable_q),
+      .test_enable(test_enable),
+      .gated_clk(copy_clk)
+    );
+
+    always_ff @(posedge copy_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        root_q <= '0;
+      end else begin
+        for (int r = 0; r < REGIONS; r++) begin
+          for (int p = 0; p < ROOT_W; p++) begin
+            if (next_enable[r][p]) begin
+              root_q[r][p] <= next_value[r][p];
+            end
+          end
+        end
+      end
+    end
+
+    assign copy_value[c] = root_q;
+  end
+
+  // collect the copies that differed over the region and report a fix
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fix_mask_q <= '0;
+      fix_valid_q <= 1'b0;
+    end else begin
+      if (stage_op_q == OP_SCRUB) begin
+        fix_mask_q <= stage_last_q ? '0 : (fix_mask_q | stage_differs_q);
+      end
+      fix_valid_q <= stage_last_q & |(fix_mask_q | stage_differs_q);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_last_q) begin
+      fix_region_q <= stage_region_q;
+      fix_report_q <= fix_mask_q | stage_differs_q;
     end
   end
 
   assign fix_valid = fix_valid_q;
   assign fix_region = fix_region_q;
-  assign fix_mask = fix_mask_q;
+  assign fix_mask = fix_report_q;
 
   // check that every change finds its copies clocked
   a_copy_clocked: assert property (@(posedge clk) disable iff (!rst_n)
-    (write_q | increment_q | scrub_q) |-> g_copy[0].copy_enable_q & g_copy[1].copy_enable_q & g_copy[2].copy_enable_q);
+    (write_q | stage_write) |-> g_copy[0].copy_enable_q & g_copy[1].copy_enable_q & g_copy[2].copy_enable_q);
+  a_scrub_queued: assert property (@(posedge clk) disable iff (!rst_n)
+    scrub |-> !scrub_pending_q[scrub_region]);
 
 endmodule

@@ -184,7 +184,6 @@ module its_scrubber
   logic inflight_empty;
 
   // notices
-  logic notice_ready;
   logic notice_accepted;
   logic notice_valid;
   logic [1:0] notice_region;
@@ -231,6 +230,7 @@ module its_scrubber
   logic [1:0] buffer_read_beat;
   logic [127:0] buffer_read_data;
   logic root_counter_read;
+  logic root_counter_ready;
   logic [1:0] root_counter_region;
   logic [2:0] root_counter_index;
   logic [COUNTER_W-1:0] root_counter_value;
@@ -274,16 +274,12 @@ module its_scrubber
   logic [63:0] log_bist_data;
 
   // root gates of the control units
-  logic notice_busy;
   logic verdict_busy;
   logic epoch_busy;
-  logic [HOLD_W-1:0] notice_hold_q;
   logic [HOLD_W-1:0] verdict_hold_q;
   logic [HOLD_W-1:0] epoch_hold_q;
-  logic notice_gate_q;
   logic verdict_gate_q;
   logic epoch_gate_q;
-  logic notice_clk;
   logic verdict_clk;
   logic epoch_clk;
 
@@ -530,16 +526,16 @@ module its_scrubber
     .empty(inflight_empty)
   );
 
-  // notice path, behind its own root gate
+  // notice path
   its_notice_in u_notice_in (
-    .clk(notice_clk),
+    .clk(clk),
     .rst_n(core_rst_n),
     .init_busy(tables_busy),
     .bist_hold(bist_hold),
     .region_enable(region_enable),
     .region_depth(region_depth),
     .ntc_valid(ntc_valid),
-    .ntc_ready(notice_ready),
+    .ntc_ready(ntc_ready),
     .ntc_data(ntc_data),
     .notice_accepted(notice_accepted),
     .cmp_valid(cmp_valid),
@@ -675,6 +671,7 @@ module its_scrubber
     .buffer_read_beat(buffer_read_beat),
     .buffer_read_data(buffer_read_data),
     .root_read(root_counter_read),
+    .root_ready(root_counter_ready),
     .root_region(root_counter_region),
     .root_index(root_counter_index),
     .root_value(root_counter_value),
@@ -757,6 +754,7 @@ module its_scrubber
     .root_read_data(root_read_data),
     .root_loaded(root_loaded),
     .counter_read(root_counter_read),
+    .counter_ready(root_counter_ready),
     .counter_region(root_counter_region),
     .counter_index(root_counter_index),
     .counter_value(root_counter_value),
@@ -876,10 +874,7 @@ module its_scrubber
   // Compute the control units' gate enables a cycle ahead from their inputs and
   // outputs. A handshake that a unit answers is passed on only while its clock
   // runs, so that a unit whose clock is stopped is never thought to take a
-  // transfer; ntc_ready therefore rises a cycle after ntc_valid when the notice
-  // path was idle.
-  assign notice_busy = ntc_valid | notice_valid | cmp_valid | drop_valid | increment | notice_accepted
-                     | init | tables_busy | bist_hold;
+  // transfer.
   assign verdict_busy = (|engine_busy) | result_valid | scrub | fix_valid | drop_valid | vrd_valid
                       | outcome_valid | stale_push_valid | log_write;
   assign epoch_busy = run | init | tables_busy | clean_valid | notice_valid | push_valid | bist_active
@@ -887,28 +882,17 @@ module its_scrubber
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      notice_hold_q <= '0;
       verdict_hold_q <= '0;
       epoch_hold_q <= '0;
-      notice_gate_q <= 1'b0;
       verdict_gate_q <= 1'b0;
       epoch_gate_q <= 1'b0;
     end else begin
-      notice_hold_q <= notice_busy ? HOLD_W'(GATE_HOLD) : notice_hold_q - HOLD_W'(notice_hold_q != '0);
       verdict_hold_q <= verdict_busy ? HOLD_W'(GATE_HOLD) : verdict_hold_q - HOLD_W'(verdict_hold_q != '0);
       epoch_hold_q <= epoch_busy ? HOLD_W'(GATE_HOLD) : epoch_hold_q - HOLD_W'(epoch_hold_q != '0);
-      notice_gate_q <= notice_busy | (notice_hold_q > HOLD_W'(1));
       verdict_gate_q <= verdict_busy | (verdict_hold_q > HOLD_W'(1));
       epoch_gate_q <= epoch_busy | (epoch_hold_q > HOLD_W'(1));
     end
   end
-
-  its_clock_gate u_notice_gate (
-    .clk(clk),
-    .enable(notice_gate_q),
-    .test_enable(scan_en),
-    .gated_clk(notice_clk)
-  );
 
   its_clock_gate u_verdict_gate (
     .clk(clk),
@@ -924,7 +908,6 @@ module its_scrubber
     .gated_clk(epoch_clk)
   );
 
-  assign ntc_ready = notice_ready & notice_gate_q;
   assign drop_ready = verdict_drop_ready & verdict_gate_q;
   assign clean_ready = epoch_clean_ready & epoch_gate_q;
   assign notice_done = epoch_notice_done & epoch_gate_q;
@@ -937,7 +920,5 @@ module its_scrubber
     (result_valid | fix_valid) |-> verdict_gate_q);
   a_epoch_clocked: assert property (@(posedge clk) disable iff (!core_rst_n)
     init |-> epoch_gate_q);
-  a_notice_clocked: assert property (@(posedge clk) disable iff (!core_rst_n)
-    (cmp_valid | drop_valid | increment) |-> notice_gate_q);
 
 endmodule

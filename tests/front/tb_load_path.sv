@@ -10,6 +10,10 @@ module tb_load_path;
   localparam int MAX_BEATS = 4 * MAX_NODES;
   localparam int TIMEOUT = 200000;
 
+  // The verdict registers the result and then the record, so vrd_valid follows
+  // result_valid by two cycles.
+  localparam int VERDICT_STAGES = 2;
+
   typedef struct {
     int level;
     int index;
@@ -82,6 +86,7 @@ module tb_load_path;
   logic [127:0] buffer_read_data;
 
   logic root_read;
+  logic root_ready;
   logic [1:0] root_region;
   logic [2:0] root_index;
   logic [COUNTER_W-1:0] root_value;
@@ -119,8 +124,6 @@ module tb_load_path;
   logic [SLOT_W-1:0] result_slot;
   logic result_match;
   logic [3:0] result_error;
-  logic slot_loaded;
-  logic [SLOT_W-1:0] loaded_slot;
 
   bist_req_t bist;
   logic [3:0][31:0] node_buffer_bist_data;
@@ -177,7 +180,7 @@ module tb_load_path;
   its_dispatch u_dispatch (
     .clk(clk),
     .rst_n(rst_n),
-    .issue(ar_request & ar_grant),
+    .slot_allocated(ar_request & ar_grant),
     .load_slot(load_slot),
     .load_info(load_info),
     .beat_valid(beat_valid),
@@ -192,6 +195,7 @@ module tb_load_path;
     .buffer_read_beat(buffer_read_beat),
     .buffer_read_data(buffer_read_data),
     .root_read(root_read),
+    .root_ready(root_ready),
     .root_region(root_region),
     .root_index(root_index),
     .root_value(root_value),
@@ -218,9 +222,7 @@ module tb_load_path;
     .result_valid(result_valid),
     .result_slot(result_slot),
     .result_match(result_match),
-    .result_error(result_error),
-    .slot_loaded(slot_loaded),
-    .loaded_slot(loaded_slot)
+    .result_error(result_error)
   );
 
   its_walk_state u_walk_state (
@@ -256,6 +258,7 @@ module tb_load_path;
     .root_read_data(root_read_data),
     .root_loaded(root_loaded),
     .counter_read(root_read),
+    .counter_ready(root_ready),
     .counter_region(root_region),
     .counter_index(root_index),
     .counter_value(root_value),
@@ -328,7 +331,8 @@ module tb_load_path;
   endfunction
 
   // Inject one fault of each kind at level 2: a bus error response, a short
-  // burst, a long burst, a changed counter and a wrong read ID.
+  // burst, a long burst, a changed counter, a wrong read ID and a burst of
+  // one beat.
   function automatic int fault_of(int level, int index);
     if (inject == 0 || level != 2) begin
       return 0;
@@ -339,6 +343,7 @@ module tb_load_path;
       13: return 3;
       17: return 4;
       21: return 5;
+      25: return 6;
       default: return 0;
     endcase
   endfunction
@@ -349,6 +354,7 @@ module tb_load_path;
       2: return 4'b0100;
       3: return 4'b0100;
       5: return 4'b1000;
+      6: return 4'b0100;
       default: return 4'b0000;
     endcase
   endfunction
@@ -390,7 +396,7 @@ module tb_load_path;
         level = slot_level[result_slot];
         index = slot_index[result_slot];
         fault = fault_of(level, index);
-        latency = cycle + 1 - last_beat_cycle.pop_front();
+        latency = cycle + VERDICT_STAGES - last_beat_cycle.pop_front();
         if (latency > latency_max) begin
           latency_max = latency;
         end
@@ -495,7 +501,7 @@ module tb_load_path;
         int number;
         number = int'((reads[0].addr - base) / 16);
         fault_now = fault_of(reads[0].level, reads[0].index);
-        beat_total = (fault_now == 2) ? 3 : ((fault_now == 3) ? 6 : 4);
+        beat_total = (fault_now == 2) ? 3 : ((fault_now == 3) ? 6 : ((fault_now == 6) ? 1 : 4));
         m_axi_rvalid <= 1'b1;
         m_axi_rdata <= (beat_sent < 4) ? memory[number + beat_sent] : {4{$urandom}};
         if (fault_now == 4 && beat_sent == 0) begin
@@ -542,7 +548,7 @@ module tb_load_path;
       expected_results += 8 ** level;
     end
     if (inject != 0 && depth >= 3) begin
-      expected_results -= 5 * 8 * ((8 ** (depth - 2)) - 1) / 7;
+      expected_results -= 6 * 8 * ((8 ** (depth - 2)) - 1) / 7;
     end
     $display("walk a tree of depth %0d, %0d nodes expected, gaps %0d%%, latency %0d..%0d",
              depth, expected_results, gap_percent, latency_low, latency_low + latency_span);
@@ -585,7 +591,7 @@ module tb_load_path;
       errors++;
       $display("ERROR %0d results, expected %0d", results, expected_results);
     end
-    $display("FIGURE verdict_latency %0d (smallest %0d, counted to the verdict register)", latency_max, latency_min);
+    $display("FIGURE verdict_latency %0d (smallest %0d, counted to vrd_valid)", latency_max, latency_min);
     $display("walk-state beats held %0d, parent reads held back %0d", displaced_count, blocked_count);
     $display("FIGURE node_cycles %0.2f", real'(last_result_cycle - first_result_cycle) / real'(results - 1));
     if (latency_max > 36) begin
