@@ -29,6 +29,7 @@ module its_root_tmr
 
   input  logic scrub,
   input  logic [1:0] scrub_region,
+  output logic scrub_active,
 
   output logic fix_valid,
   output logic [1:0] fix_region,
@@ -325,6 +326,7 @@ module its_root_tmr
     end
   end
 
+  assign scrub_active = (scrub_pending_q != 4'd0) | scrub_busy_q | stage_last_q;
   assign fix_valid = fix_valid_q;
   assign fix_region = fix_region_q;
   assign fix_mask = fix_report_q;

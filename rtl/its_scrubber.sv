@@ -131,6 +131,7 @@ module its_scrubber
   logic alloc_path;
   logic alloc_last_child;
   logic alloc_parent_stale;
+  logic alloc_pass;
   logic clean_valid;
   logic [1:0] clean_region;
   logic [2:0] clean_level;
@@ -156,6 +157,8 @@ module its_scrubber
   logic outcome_free_parent;
   logic [7:0] outcome_parent_entry;
   logic retire_hit;
+  logic [7:0] orphan_entry;
+  logic orphan_busy;
   logic rewalk_valid;
   node_id_t rewalk_node;
   logic rewalk_pop;
@@ -180,6 +183,7 @@ module its_scrubber
   logic verdict_last_child;
   logic verdict_suspect;
   logic verdict_stale;
+  logic verdict_pass;
   logic retire;
   logic inflight_empty;
 
@@ -205,6 +209,7 @@ module its_scrubber
   node_id_t stale_push_node;
 
   // verdicts
+  logic scrub_active;
   logic fix_valid;
   logic [1:0] fix_region;
   logic [2:0] fix_mask;
@@ -450,6 +455,7 @@ module its_scrubber
     .alloc_path(alloc_path),
     .alloc_last_child(alloc_last_child),
     .alloc_parent_stale(alloc_parent_stale),
+    .alloc_pass(alloc_pass),
     .clean_valid(clean_valid),
     .clean_region(clean_region),
     .clean_level(clean_level),
@@ -474,6 +480,8 @@ module its_scrubber
     .outcome_free_parent(outcome_free_parent),
     .outcome_parent_entry(outcome_parent_entry),
     .retire_hit(retire_hit),
+    .orphan_entry(orphan_entry),
+    .orphan_busy(orphan_busy),
     .rewalk_valid(rewalk_valid),
     .rewalk_node(rewalk_node),
     .rewalk_pop(rewalk_pop)
@@ -497,6 +505,7 @@ module its_scrubber
     .alloc_path(alloc_path),
     .alloc_last_child(alloc_last_child),
     .alloc_parent_stale(alloc_parent_stale),
+    .alloc_pass(alloc_pass),
     .cmp_valid(cmp_valid),
     .cmp_region(cmp_region),
     .cmp_level(cmp_level),
@@ -507,6 +516,8 @@ module its_scrubber
     .check_aligned(check_aligned),
     .check_valid(check_valid),
     .check_hit(check_hit),
+    .orphan_entry(orphan_entry),
+    .orphan_busy(orphan_busy),
     .load_slot(load_slot),
     .load_info(load_info),
     .verdict_slot(verdict_slot),
@@ -521,6 +532,7 @@ module its_scrubber
     .verdict_last_child(verdict_last_child),
     .verdict_suspect(verdict_suspect),
     .verdict_stale(verdict_stale),
+    .verdict_pass(verdict_pass),
     .retire(retire),
     .retire_hit(retire_hit),
     .empty(inflight_empty)
@@ -763,6 +775,7 @@ module its_scrubber
     .increment_index(increment_index),
     .scrub(scrub),
     .scrub_region(scrub_region),
+    .scrub_active(scrub_active),
     .fix_valid(fix_valid),
     .fix_region(fix_region),
     .fix_mask(fix_mask)
@@ -788,6 +801,7 @@ module its_scrubber
     .verdict_last_child(verdict_last_child),
     .verdict_suspect(verdict_suspect),
     .verdict_stale(verdict_stale),
+    .verdict_pass(verdict_pass),
     .retire(retire),
     .pass_number(pass_number),
     .outcome_valid(outcome_valid),
@@ -875,7 +889,7 @@ module its_scrubber
   // outputs. A handshake that a unit answers is passed on only while its clock
   // runs, so that a unit whose clock is stopped is never thought to take a
   // transfer.
-  assign verdict_busy = (|engine_busy) | result_valid | scrub | fix_valid | drop_valid | vrd_valid
+  assign verdict_busy = (|engine_busy) | result_valid | scrub | scrub_active | fix_valid | drop_valid | vrd_valid
                       | outcome_valid | stale_push_valid | log_write;
   assign epoch_busy = run | init | tables_busy | clean_valid | notice_valid | push_valid | bist_active
                     | ntc_valid | cmp_valid;

@@ -267,6 +267,7 @@ module tb_load_path;
     .increment_index(3'd0),
     .scrub(1'b0),
     .scrub_region(2'd0),
+    .scrub_active(),
     .fix_valid(),
     .fix_region(),
     .fix_mask()

@@ -1,0 +1,21 @@
+#!/bin/sh
+# Build the scrubber smoke bench and walk one pass over a generated tree.
+set -e
+cd "$(dirname "$0")/../.."
+kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+work=build/front/smoke
+mkdir -p $work
+echo "generate the tree"
+python3 tests/front/gen_tree.py --depth ${DEPTH:-2} --out $work/tree
+echo "build the bench"
+units=$(ls rtl/*.sv | grep -v its_pkg.sv)
+verilator --binary --timing -j 4 --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_smoke -Mdir $work/obj \
+  rtl/its_pkg.sv tests/front/sg13g2_slgcp_1.sv $units \
+  $kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+  $kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v $kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  tests/front/tb_smoke.sv > $work/build.log 2>&1 || { tail -40 $work/build.log; exit 1; }
+echo "run the bench"
+$work/obj/Vtb_smoke +tree=$work/tree +verilator+seed+${SEED:-1} "$@" | tee $work/run.log
+grep -q "^PASS" $work/run.log

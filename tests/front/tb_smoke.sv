@@ -1,0 +1,433 @@
+// Scrubber smoke bench
+
+`timescale 1ns/1ps
+
+module tb_smoke;
+
+  import its_pkg::*;
+
+  localparam int MAX_NODES = 4681;
+  localparam int MAX_BEATS = 4 * MAX_NODES;
+  localparam int TIMEOUT = 100000;
+
+  typedef struct {
+    logic [39:0] addr;
+    int due;
+  } read_t;
+
+  logic clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic tck = 1'b0;
+  logic rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic trst_n = 1'b0;
+  int cycle = 0;
+
+  always #4 clk = ~clk;
+  always #10 reg_clk = ~reg_clk;
+  always #50 tck = ~tck;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  logic [3:0] m_axi_arid;
+  logic [39:0] m_axi_araddr;
+  logic [7:0] m_axi_arlen;
+  logic [2:0] m_axi_arsize;
+  logic [1:0] m_axi_arburst;
+  logic m_axi_arvalid;
+  logic m_axi_arready;
+  logic [3:0] m_axi_rid;
+  logic [127:0] m_axi_rdata;
+  logic [1:0] m_axi_rresp;
+  logic m_axi_rlast;
+  logic m_axi_rvalid;
+  logic m_axi_rready;
+  logic ntc_valid;
+  logic ntc_ready;
+  logic [47:0] ntc_data;
+  logic vrd_valid;
+  logic [63:0] vrd_data;
+  logic key_req;
+  logic key_valid;
+  logic [2:0] key_addr;
+  logic [31:0] key_data;
+  logic reg_req;
+  logic reg_we;
+  logic [9:0] reg_addr;
+  logic [31:0] reg_wdata;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic reg_err;
+  logic tdo;
+  logic [16:0] scan_out;
+
+  its_scrubber u_scrubber (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .m_axi_arid(m_axi_arid),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_rid(m_axi_rid),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .ntc_valid(ntc_valid),
+    .ntc_ready(ntc_ready),
+    .ntc_data(ntc_data),
+    .vrd_valid(vrd_valid),
+    .vrd_data(vrd_data),
+    .key_req(key_req),
+    .key_valid(key_valid),
+    .key_addr(key_addr),
+    .key_data(key_data),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_err(reg_err),
+    .tck(tck),
+    .tms(1'b1),
+    .tdi(1'b0),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(17'd0),
+    .scan_out(scan_out)
+  );
+
+  // tree image and setup from the generator
+  logic [127:0] memory [MAX_BEATS];
+  logic [63:0] setup [24];
+  string tree_dir;
+  int depth;
+  logic [39:0] base;
+  int node_total;
+  int tamper_index;
+  int fix_copy;
+  int errors = 0;
+
+  function automatic int node_number(int level, int index);
+    return ((8 ** level) - 8) / 7 + index;
+  endfunction
+
+  // fuse bank: send the key words while they are requested
+  int key_word = 0;
+
+  always @(posedge clk) begin
+    key_valid <= 1'b0;
+    if (key_req && key_word < 8) begin
+      key_valid <= 1'b1;
+      key_addr <= 3'(7 - key_word);
+      key_data <= setup[7 - key_word][31:0];
+      key_word <= key_word + 1;
+    end
+  end
+
+  // memory: in-order bursts after a random latency, with random gaps
+  read_t reads [$];
+  int beat_sent = 0;
+  int last_beat [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      m_axi_arready <= 1'b0;
+      m_axi_rvalid <= 1'b0;
+      reads.delete();
+      beat_sent = 0;
+    end else begin
+      if (m_axi_arvalid && m_axi_arready) begin
+        read_t read;
+        read.addr = m_axi_araddr;
+        read.due = cycle + 10 + ($urandom % 40);
+        if (m_axi_araddr < base || m_axi_araddr >= base + 40'(64 * node_total) || m_axi_araddr[5:0] != 6'd0) begin
+          errors++;
+          $display("ERROR read of %h outside the tree", m_axi_araddr);
+        end
+        reads.push_back(read);
+      end
+      m_axi_arready <= ($urandom % 100) < 80;
+
+      if (m_axi_rvalid && m_axi_rready) begin
+        if (m_axi_rlast) begin
+          last_beat.push_back(cycle);
+          void'(reads.pop_front());
+          beat_sent = 0;
+        end else begin
+          beat_sent++;
+        end
+      end
+
+      if (m_axi_rvalid && !m_axi_rready) begin
+        m_axi_rvalid <= 1'b1;
+      end else if (reads.size() != 0 && reads[0].due <= cycle && ($urandom % 100) >= 15) begin
+        int number;
+        number = int'((reads[0].addr - base) / 16);
+        m_axi_rvalid <= 1'b1;
+        m_axi_rdata <= memory[number + beat_sent];
+        m_axi_rresp <= 2'd0;
+        m_axi_rid <= 4'd0;
+        m_axi_rlast <= beat_sent == 3;
+      end else begin
+        m_axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  // records
+  int node_records = 0;
+  int pass_records = 0;
+  int fail_records = 0;
+  int fix_records = 0;
+  int other_records = 0;
+  int latency_max = 0;
+  int latency_min = 1000;
+  int first_record_cycle = 0;
+  int last_record_cycle = 0;
+  bit seen [MAX_NODES];
+  int first_pass_nodes = 0;
+
+  always @(posedge clk) begin
+    if (vrd_valid) begin
+      logic [3:0] code;
+      int level;
+      int index;
+      code = vrd_data[63:60];
+      level = int'(vrd_data[57:55]);
+      index = int'(vrd_data[54:34]);
+      if (code <= 4'd3) begin
+        int latency;
+        latency = cycle - last_beat.pop_front();
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+        if (latency < latency_min) begin
+          latency_min = latency;
+        end
+        if (node_records == 0) begin
+          first_record_cycle = cycle;
+        end
+        last_record_cycle = cycle;
+        node_records++;
+        if (vrd_data[59:58] != 2'd0 || level < 1 || level > depth || index >= 8 ** level) begin
+          errors++;
+          $display("ERROR record %h names no node of the tree", vrd_data);
+        end else if (vrd_data[31:16] == 16'd0) begin
+          if (seen[node_number(level, index)]) begin
+            errors++;
+            $display("ERROR node (%0d, %0d) reported twice in the first pass", level, index);
+          end
+          seen[node_number(level, index)] = 1'b1;
+          first_pass_nodes++;
+        end
+        if (code == CODE_PASS) begin
+          pass_records++;
+          if (level == 2 && index == tamper_index) begin
+            errors++;
+            $display("ERROR changed node (2, %0d) passed", index);
+          end
+        end else if (code == CODE_FAIL && level == 2 && index == tamper_index) begin
+          fail_records++;
+        end else begin
+          errors++;
+          $display("ERROR record %h for node (%0d, %0d)", vrd_data, level, index);
+        end
+      end else if (code == CODE_ROOT_FIX) begin
+        fix_records++;
+        if (vrd_data[2:0] != 3'(1 << fix_copy) || fix_copy < 0) begin
+          errors++;
+          $display("ERROR root fix record %h", vrd_data);
+        end
+      end else begin
+        other_records++;
+        errors++;
+        $display("ERROR record %h", vrd_data);
+      end
+    end
+  end
+
+  // register port transfers
+  task automatic reg_access(input bit write, input logic [9:0] address, input logic [31:0] data,
+                            output logic [31:0] read_value, output logic error);
+    @(posedge reg_clk);
+    reg_req <= 1'b1;
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    @(posedge reg_clk);
+    while (!reg_ack) begin
+      @(posedge reg_clk);
+    end
+    read_value = reg_rdata;
+    error = reg_err;
+    reg_req <= 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] value;
+    logic error;
+    reg_access(1'b1, address, data, value, error);
+    if (error) begin
+      errors++;
+      $display("ERROR write of %h to %h refused", data, address);
+    end
+  endtask
+
+  task automatic reg_read(input logic [9:0] address, output logic [31:0] value);
+    logic error;
+    reg_access(1'b0, address, 32'd0, value, error);
+    if (error) begin
+      errors++;
+      $display("ERROR read of %h refused", address);
+    end
+  endtask
+
+  task automatic expect_reg(input logic [9:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] value;
+    reg_read(address, value);
+    $display("%s = %h", name, value);
+    if (value !== expected) begin
+      errors++;
+      $display("ERROR %s is %h, expected %h", name, value, expected);
+    end
+  endtask
+
+  // reset, load the roots, walk one pass, stop and read the counters
+  initial begin
+    logic [31:0] value;
+    int expected_nodes;
+
+    if (!$value$plusargs("tree=%s", tree_dir)) begin
+      tree_dir = "build/front/smoke/tree";
+    end
+    if (!$value$plusargs("tamper=%d", tamper_index)) begin
+      tamper_index = -1;
+    end
+    if (!$value$plusargs("fix=%d", fix_copy)) begin
+      fix_copy = -1;
+    end
+    $readmemh({tree_dir, "/tree.hex"}, memory);
+    $readmemh({tree_dir, "/setup.hex"}, setup);
+    base = setup[22][39:0];
+    depth = int'(setup[23]);
+    node_total = node_number(depth + 1, 0);
+    expected_nodes = node_total;
+    if (tamper_index >= 0) begin
+      memory[4 * node_number(2, tamper_index)] ^= 128'h1;
+      expected_nodes -= 8 * ((8 ** (depth - 2)) - 1) / 7;
+    end
+    $display("walk region 0 of depth %0d at %h, %0d nodes in the first pass", depth, base, expected_nodes);
+
+    reg_req = 1'b0;
+    ntc_valid = 1'b0;
+    ntc_data = '0;
+    #200;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    trst_n = 1'b1;
+
+    $display("read the identification");
+    expect_reg(REG_ID, SCRUBBER_ID, "ID");
+    expect_reg(REG_CONFIG, {12'd0, 9'(N_WALK), 7'(N_SLOTS), 4'(N_ENGINES)}, "CONFIG");
+
+    $display("load the root and the region");
+    for (int w = 0; w < 14; w++) begin
+      reg_write(REG_ROOT_BASE + 10'(w), setup[8 + w][31:0]);
+    end
+    reg_write(REG_REGION_BASE, base[31:0]);
+    reg_write(REG_REGION_BASE + 10'd1, {24'd0, base[39:32]});
+    reg_write(REG_REGION_BASE + 10'd2, 32'h100 | 32'(depth));
+    for (int w = 0; w < 14; w++) begin
+      expect_reg(REG_ROOT_BASE + 10'(w), setup[8 + w][31:0], $sformatf("ROOT(0, %0d)", w));
+    end
+
+    wait (u_scrubber.tables_busy == 1'b0);
+    expect_reg(REG_STATUS, 32'h0000_0103, "STATUS before the walk");
+
+    // flip one bit of one root copy, as a particle would
+    if (fix_copy >= 0) begin
+      $display("upset root copy %0d", fix_copy);
+      @(negedge clk);
+      case (fix_copy)
+        0: u_scrubber.u_root_tmr.g_copy[0].root_q[0][100] = ~u_scrubber.u_root_tmr.g_copy[0].root_q[0][100];
+        1: u_scrubber.u_root_tmr.g_copy[1].root_q[0][100] = ~u_scrubber.u_root_tmr.g_copy[1].root_q[0][100];
+        default: u_scrubber.u_root_tmr.g_copy[2].root_q[0][100] = ~u_scrubber.u_root_tmr.g_copy[2].root_q[0][100];
+      endcase
+    end
+
+    $display("run the walk");
+    reg_write(REG_CONTROL, 32'd1);
+    while (first_pass_nodes < expected_nodes && cycle < TIMEOUT) begin
+      @(posedge clk);
+    end
+    reg_write(REG_CONTROL, 32'd0);
+    wait (u_scrubber.inflight_empty == 1'b1);
+    repeat (40) @(posedge clk);
+
+    $display("read the counters");
+    reg_read(REG_PASS_COUNT, value);
+    $display("PASS_COUNT = %0d", value);
+    if (value < 32'd1) begin
+      errors++;
+      $display("ERROR no pass completed");
+    end
+    expect_reg(REG_NODE_COUNT, 32'(node_records), "NODE_COUNT");
+    expect_reg(REG_FAIL_COUNT, 32'(fail_records), "FAIL_COUNT");
+    expect_reg(REG_BUS_ERROR_COUNT, 32'd0, "BUS_ERROR_COUNT");
+    // ROOT_FIX comes at the pass start, ahead of the FAIL record
+    expect_reg(REG_LOG_STATUS, {18'd0, 6'(fail_records + fix_records), 1'b0, 7'(fail_records + fix_records)}, "LOG_STATUS");
+    if (fix_copy >= 0) begin
+      expect_reg(REG_LOG_BASE, 32'(1 << fix_copy), "LOG_LO(0)");
+      expect_reg(REG_LOG_BASE + 10'd1, {CODE_ROOT_FIX, 28'd0}, "LOG_HI(0)");
+    end
+    if (tamper_index >= 0) begin
+      expect_reg(REG_LOG_BASE + 10'(2 * fix_records + 1), {CODE_FAIL, 2'd0, 3'd2, tamper_index[20:0], 2'd0},
+                 $sformatf("LOG_HI(%0d)", fix_records));
+    end
+
+    if (first_pass_nodes != expected_nodes) begin
+      errors++;
+      $display("ERROR %0d nodes in the first pass, expected %0d", first_pass_nodes, expected_nodes);
+    end
+    if (tamper_index >= 0 && fail_records == 0) begin
+      errors++;
+      $display("ERROR the changed node got no FAIL");
+    end
+    if (fix_copy >= 0 && fix_records == 0) begin
+      errors++;
+      $display("ERROR the upset root copy gave no ROOT_FIX");
+    end
+    if (latency_max > 36) begin
+      errors++;
+      $display("ERROR verdict latency above 36");
+    end
+    $display("%0d node records, %0d PASS, %0d FAIL, %0d ROOT_FIX", node_records, pass_records, fail_records, fix_records);
+    $display("FIGURE verdict_latency %0d (smallest %0d)", latency_max, latency_min);
+    $display("FIGURE node_cycles %0.2f", real'(last_record_cycle - first_record_cycle) / real'(node_records - 1));
+    if (errors == 0) begin
+      $display("PASS smoke");
+    end else begin
+      $display("FAIL smoke: %0d errors", errors);
+    end
+    $finish;
+  end
+
+  initial begin
+    #(8 * TIMEOUT * 2);
+    $display("FAIL smoke: time-out");
+    $finish;
+  end
+
+endmodule
