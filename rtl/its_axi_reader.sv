@@ -5,6 +5,7 @@ module its_axi_reader
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic init,
 
   input  logic ar_request,
   input  logic [ADDR_W-1:0] ar_address,
@@ -173,9 +174,11 @@ module its_axi_reader
     end
   end
 
-  // count slots in arrival order
+  // count slots in arrival order, from 0 again when the in-flight table restarts
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slot_q <= '0;
+    end else if (init) begin
       slot_q <= '0;
     end else if (burst_done) begin
       slot_q <= slot_q + 1'b1;
@@ -204,6 +207,8 @@ module its_axi_reader
   // check the burst bookkeeping
   a_no_data_unasked: assert property (@(posedge clk) disable iff (!rst_n)
     (take & (expected_beat_q == 2'd0)) |-> (outstanding_q != '0));
+  a_idle_at_init: assert property (@(posedge clk) disable iff (!rst_n)
+    init |-> idle && !r_valid_q && mode_q == MODE_RECEIVE && expected_beat_q == 2'd0);
   a_slots_bounded: assert property (@(posedge clk) disable iff (!rst_n)
     issue |-> (outstanding_q < (SLOT_W + 1)'(N_SLOTS)));
 

@@ -5,6 +5,7 @@ module its_dispatch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic init,
 
   input  logic slot_allocated,
   output logic [SLOT_W-1:0] load_slot,
@@ -148,6 +149,9 @@ module its_dispatch
     if (!rst_n) begin
       allocated_q <= 1'b0;
       written_q <= '0;
+    end else if (init) begin
+      allocated_q <= 1'b0;
+      written_q <= '0;
     end else begin
       allocated_q <= slot_allocated;
       if (allocated_q) begin
@@ -164,6 +168,9 @@ module its_dispatch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      queued_q <= '0;
+      fetch_valid_q <= 1'b0;
+    end else if (init) begin
       queued_q <= '0;
       fetch_valid_q <= 1'b0;
     end else begin
@@ -251,6 +258,8 @@ module its_dispatch
       claim_q <= '0;
       next_engine_q <= 3'd0;
       receive_engine_q <= 3'd0;
+    end else if (init) begin
+      claim_q <= '0;
     end else if (claim) begin
       claim_q <= claim_q + 1'b1;
       receive_engine_q <= next_engine_q;
@@ -335,7 +344,9 @@ module its_dispatch
       load_soon_q <= '0;
       load_valid_q <= '0;
     end else begin
-      if (s3_first) begin
+      if (init) begin
+        pop_q <= '0;
+      end else if (s3_first) begin
         pop_q <= pop_q + 1'b1;
       end
       for (int e = 0; e < N_ENGINES; e++) begin
@@ -403,6 +414,10 @@ module its_dispatch
       result_error = result_error | (engine_done[e] ? engine_error_q[e] : 4'd0);
     end
   end
+
+  // Restart the slot count with the in-flight table, which is empty then.
+  a_empty_at_init: assert property (@(posedge clk) disable iff (!rst_n)
+    init |-> (queued_q == written_q) && (claim_q == queued_q) && (pop_q == claim_q) && !s1_valid_q && !s2_valid_q && !s3_valid_q);
 
   // check the schedule
   a_claim_ready: assert property (@(posedge clk) disable iff (!rst_n)

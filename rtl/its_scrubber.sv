@@ -622,6 +622,7 @@ module its_scrubber
   its_axi_reader u_axi_reader (
     .clk(clk),
     .rst_n(core_rst_n),
+    .init(init),
     .ar_request(ar_request),
     .ar_address(ar_address),
     .ar_grant(ar_grant),
@@ -668,6 +669,7 @@ module its_scrubber
   its_dispatch u_dispatch (
     .clk(clk),
     .rst_n(core_rst_n),
+    .init(init),
     .slot_allocated(alloc_valid),
     .load_slot(load_slot),
     .load_info(load_info),
@@ -737,6 +739,7 @@ module its_scrubber
     .clk(clk),
     .rst_n(core_rst_n),
     .test_enable(scan_en),
+    .bist_active(bist_active),
     .access_soon(walk_access_soon),
     .write_valid(walk_write),
     .write_entry(walk_write_entry),

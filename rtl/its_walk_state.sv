@@ -6,6 +6,7 @@ module its_walk_state
   input  logic clk,
   input  logic rst_n,
   input  logic test_enable,
+  input  logic bist_active,
   input  logic access_soon,
 
   input  logic write_valid,
@@ -169,9 +170,10 @@ module its_walk_state
 
   // Compute the gate enable a cycle ahead, because the gate sits near the clock
   // root. Keep the clock running one cycle past every access so that the
-  // wrappers' read registers and this unit's stages settle.
+  // wrappers' read registers and this unit's stages settle, and through the
+  // whole memory BIST, so that the macros see the quiet edges around BIST_EN.
   assign gate_enable_next = access_soon | read_valid | write_valid | displaced
-                          | hold_valid_q | (|read_stage_q) | bist.en;
+                          | hold_valid_q | (|read_stage_q) | bist_active;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

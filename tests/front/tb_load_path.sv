@@ -134,6 +134,7 @@ module tb_load_path;
   its_axi_reader u_axi_reader (
     .clk(clk),
     .rst_n(rst_n),
+    .init(1'b0),
     .ar_request(ar_request),
     .ar_address(ar_address),
     .ar_grant(ar_grant),
@@ -180,6 +181,7 @@ module tb_load_path;
   its_dispatch u_dispatch (
     .clk(clk),
     .rst_n(rst_n),
+    .init(1'b0),
     .slot_allocated(ar_request & ar_grant),
     .load_slot(load_slot),
     .load_info(load_info),
@@ -229,6 +231,7 @@ module tb_load_path;
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(1'b0),
+    .bist_active(1'b0),
     .access_soon(walk_access_soon),
     .write_valid(walk_write),
     .write_entry(walk_write_entry),

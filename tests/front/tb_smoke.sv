@@ -60,6 +60,8 @@ module tb_smoke;
   logic reg_ack;
   logic [31:0] reg_rdata;
   logic reg_err;
+  logic tms = 1'b1;
+  logic tdi = 1'b0;
   logic tdo;
   logic [16:0] scan_out;
 
@@ -98,8 +100,8 @@ module tb_smoke;
     .reg_rdata(reg_rdata),
     .reg_err(reg_err),
     .tck(tck),
-    .tms(1'b1),
-    .tdi(1'b0),
+    .tms(tms),
+    .tdi(tdi),
     .tdo(tdo),
     .trst_n(trst_n),
     .scan_en(1'b0),
@@ -117,6 +119,10 @@ module tb_smoke;
   int node_total;
   int tamper_index;
   int fix_copy;
+  int notice_total;
+  int run_bist;
+  int walk_pass = 0;
+  logic [47:0] bad_notice = {2'd2, 46'd0};
   int errors = 0;
 
   function automatic int node_number(int level, int index);
@@ -191,6 +197,8 @@ module tb_smoke;
   int pass_records = 0;
   int fail_records = 0;
   int fix_records = 0;
+  int drop_records = 0;
+  int rewalk_records = 0;
   int other_records = 0;
   int latency_max = 0;
   int latency_min = 1000;
@@ -224,7 +232,9 @@ module tb_smoke;
         if (vrd_data[59:58] != 2'd0 || level < 1 || level > depth || index >= 8 ** level) begin
           errors++;
           $display("ERROR record %h names no node of the tree", vrd_data);
-        end else if (vrd_data[31:16] == 16'd0) begin
+        end else if (vrd_data[33]) begin
+          rewalk_records++;
+        end else if (vrd_data[31:16] == 16'(walk_pass)) begin
           if (seen[node_number(level, index)]) begin
             errors++;
             $display("ERROR node (%0d, %0d) reported twice in the first pass", level, index);
@@ -250,6 +260,8 @@ module tb_smoke;
           errors++;
           $display("ERROR root fix record %h", vrd_data);
         end
+      end else if (code == CODE_NOTICE_DROP && vrd_data[47:0] == bad_notice && vrd_data[59:48] == 12'd0) begin
+        drop_records++;
       end else begin
         other_records++;
         errors++;
@@ -304,6 +316,76 @@ module tb_smoke;
     end
   endtask
 
+  // counter cache: node notices for random nodes of the tree, and one invalid
+  // notice in the middle, while the first pass runs
+  int notices_sent = 0;
+
+  task automatic send_notices();
+    for (int n = 0; n < notice_total; n++) begin
+      int level;
+      level = 1 + ($urandom % depth);
+      repeat (5 + ($urandom % 30)) @(posedge clk);
+      ntc_valid <= 1'b1;
+      if (n == notice_total / 2) begin
+        ntc_data <= bad_notice;
+      end else begin
+        ntc_data <= {2'd0, 2'd0, 3'(level), 21'($urandom % (8 ** level)), 20'd0};
+      end
+      @(posedge clk);
+      while (!ntc_ready) begin
+        @(posedge clk);
+      end
+      ntc_valid <= 1'b0;
+      notices_sent++;
+    end
+  endtask
+
+  // JTAG steps, TDO taken at the rising edge after the falling edge that drives it
+  task automatic jtag_step(input bit mode, input bit data, output bit out);
+    @(negedge tck);
+    tms = mode;
+    tdi = data;
+    @(posedge tck);
+    out = tdo;
+  endtask
+
+  task automatic jtag_shift(input bit instruction, input int width, input logic [31:0] data_in,
+                            output logic [31:0] data_out);
+    bit out;
+    data_out = '0;
+    jtag_step(1'b1, 1'b0, out);
+    if (instruction) begin
+      jtag_step(1'b1, 1'b0, out);
+    end
+    jtag_step(1'b0, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+    for (int b = 0; b < width; b++) begin
+      jtag_step(b == width - 1, data_in[b], out);
+      data_out[b] = out;
+    end
+    jtag_step(1'b1, 1'b0, out);
+    jtag_step(1'b0, 1'b0, out);
+  endtask
+
+  // walk a pass and wait until every node of it has a record
+  task automatic walk_one_pass(input int expected_nodes);
+    first_pass_nodes = 0;
+    for (int n = 0; n < MAX_NODES; n++) begin
+      seen[n] = 1'b0;
+    end
+    reg_write(REG_CONTROL, 32'd1);
+    while (first_pass_nodes < expected_nodes && cycle < TIMEOUT) begin
+      @(posedge clk);
+    end
+    reg_write(REG_CONTROL, 32'd0);
+    wait (u_scrubber.inflight_empty == 1'b1);
+    repeat (40) @(posedge clk);
+    if (first_pass_nodes != expected_nodes) begin
+      errors++;
+      $display("ERROR %0d nodes in pass %0d, expected %0d", first_pass_nodes, walk_pass, expected_nodes);
+    end
+  endtask
+
   // reset, load the roots, walk one pass, stop and read the counters
   initial begin
     logic [31:0] value;
@@ -317,6 +399,12 @@ module tb_smoke;
     end
     if (!$value$plusargs("fix=%d", fix_copy)) begin
       fix_copy = -1;
+    end
+    if (!$value$plusargs("notices=%d", notice_total)) begin
+      notice_total = 0;
+    end
+    if (!$value$plusargs("bist=%d", run_bist)) begin
+      run_bist = 0;
     end
     $readmemh({tree_dir, "/tree.hex"}, memory);
     $readmemh({tree_dir, "/setup.hex"}, setup);
@@ -368,13 +456,17 @@ module tb_smoke;
     end
 
     $display("run the walk");
-    reg_write(REG_CONTROL, 32'd1);
-    while (first_pass_nodes < expected_nodes && cycle < TIMEOUT) begin
-      @(posedge clk);
+    fork
+      walk_one_pass(expected_nodes);
+      send_notices();
+    join
+    if (notice_total != 0) begin
+      expect_reg(REG_NOTICE_COUNT, 32'(notice_total), "NOTICE_COUNT");
+      if (drop_records != 1) begin
+        errors++;
+        $display("ERROR %0d NOTICE_DROP records, expected 1", drop_records);
+      end
     end
-    reg_write(REG_CONTROL, 32'd0);
-    wait (u_scrubber.inflight_empty == 1'b1);
-    repeat (40) @(posedge clk);
 
     $display("read the counters");
     reg_read(REG_PASS_COUNT, value);
@@ -386,20 +478,62 @@ module tb_smoke;
     expect_reg(REG_NODE_COUNT, 32'(node_records), "NODE_COUNT");
     expect_reg(REG_FAIL_COUNT, 32'(fail_records), "FAIL_COUNT");
     expect_reg(REG_BUS_ERROR_COUNT, 32'd0, "BUS_ERROR_COUNT");
-    // ROOT_FIX comes at the pass start, ahead of the FAIL record
-    expect_reg(REG_LOG_STATUS, {18'd0, 6'(fail_records + fix_records), 1'b0, 7'(fail_records + fix_records)}, "LOG_STATUS");
-    if (fix_copy >= 0) begin
-      expect_reg(REG_LOG_BASE, 32'(1 << fix_copy), "LOG_LO(0)");
-      expect_reg(REG_LOG_BASE + 10'd1, {CODE_ROOT_FIX, 28'd0}, "LOG_HI(0)");
-    end
-    if (tamper_index >= 0) begin
-      expect_reg(REG_LOG_BASE + 10'(2 * fix_records + 1), {CODE_FAIL, 2'd0, 3'd2, tamper_index[20:0], 2'd0},
-                 $sformatf("LOG_HI(%0d)", fix_records));
+    // find each expected record in the error log
+    begin
+      int held;
+      bit found_fail;
+      bit found_fix;
+      bit found_drop;
+      logic [31:0] high;
+      logic [31:0] low;
+      held = fail_records + fix_records + drop_records;
+      expect_reg(REG_LOG_STATUS, {18'd0, 6'(held), 1'b0, 7'(held)}, "LOG_STATUS");
+      found_fail = 1'b0;
+      found_fix = 1'b0;
+      found_drop = 1'b0;
+      for (int k = 0; k < held; k++) begin
+        reg_read(REG_LOG_BASE + 10'(2 * k), low);
+        reg_read(REG_LOG_BASE + 10'(2 * k + 1), high);
+        $display("LOG(%0d) = %h_%h", k, high, low);
+        found_fail |= high == {CODE_FAIL, 2'd0, 3'd2, 21'(tamper_index), 2'd0};
+        found_fix |= high == {CODE_ROOT_FIX, 28'd0} && low[2:0] == 3'(1 << fix_copy);
+        found_drop |= {high, low} == {CODE_NOTICE_DROP, 12'd0, bad_notice};
+      end
+      if ((tamper_index >= 0) != found_fail || (fix_copy >= 0) != found_fix || (notice_total != 0) != found_drop) begin
+        errors++;
+        $display("ERROR error log holds FAIL %0d, ROOT_FIX %0d, NOTICE_DROP %0d", found_fail, found_fix, found_drop);
+      end
     end
 
-    if (first_pass_nodes != expected_nodes) begin
-      errors++;
-      $display("ERROR %0d nodes in the first pass, expected %0d", first_pass_nodes, expected_nodes);
+    if (run_bist != 0) begin
+      logic [31:0] status;
+      bit out;
+      $display("read the IDCODE and start memory BIST through the TAP");
+      jtag_step(1'b0, 1'b0, out);
+      jtag_shift(1'b0, 32, 32'd0, status);
+      $display("IDCODE = %h", status);
+      if (status != TAP_IDCODE) begin
+        errors++;
+        $display("ERROR IDCODE %h", status);
+      end
+      jtag_shift(1'b1, 4, 32'h8, status);
+      jtag_shift(1'b0, 1, 32'h1, status);
+      jtag_shift(1'b1, 4, 32'h9, status);
+      do begin
+        #5000;
+        jtag_shift(1'b0, 18, 32'd0, status);
+      end while (!status[0] && cycle < TIMEOUT);
+      $display("MBIST_STATUS = %h", status[17:0]);
+      if (status[2:0] != 3'b001 || status[17:3] != 15'd0) begin
+        errors++;
+        $display("ERROR memory BIST status %h", status[17:0]);
+      end
+      wait (u_scrubber.tables_busy == 1'b0);
+      expect_reg(REG_LOG_STATUS, 32'd0, "LOG_STATUS after BIST");
+      reg_read(REG_PASS_COUNT, status);
+      walk_pass = int'(status);
+      $display("walk pass %0d after BIST", walk_pass);
+      walk_one_pass(expected_nodes);
     end
     if (tamper_index >= 0 && fail_records == 0) begin
       errors++;
@@ -413,7 +547,8 @@ module tb_smoke;
       errors++;
       $display("ERROR verdict latency above 36");
     end
-    $display("%0d node records, %0d PASS, %0d FAIL, %0d ROOT_FIX", node_records, pass_records, fail_records, fix_records);
+    $display("%0d node records, %0d PASS, %0d FAIL, %0d ROOT_FIX, %0d NOTICE_DROP, %0d from rewalks",
+             node_records, pass_records, fail_records, fix_records, drop_records, rewalk_records);
     $display("FIGURE verdict_latency %0d (smallest %0d)", latency_max, latency_min);
     $display("FIGURE node_cycles %0.2f", real'(last_record_cycle - first_record_cycle) / real'(node_records - 1));
     if (errors == 0) begin

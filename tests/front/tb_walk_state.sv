@@ -33,6 +33,7 @@ module tb_walk_state;
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(1'b0),
+    .bist_active(1'b0),
     .access_soon(access_soon),
     .write_valid(write_valid),
     .write_entry(write_entry),
