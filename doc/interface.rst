@@ -293,14 +293,13 @@ counter was read. The bit obeys two rules.
   and the node's record leaves in cycle *c* + 4 or later. The suspect bit is
   then 1. The supplying read is the parent's read, or the node's own read at
   level 1.
-* No notice that touches the node's subtree has been transferred since the last
-  table initialisation. The suspect bit is then 0.
+* No notice that covers the node has been transferred since the last table
+  initialisation. The suspect bit is then 0.
 
-Between these rules the block sets the bit from the epoch tracker, so a notice
-to one node of a subtree can make other nodes of it suspect until the subtree is
-walked again. A node whose image was changed outside the counter cache gets FAIL
-once notices that touch it stop, as the specification, section Notices, passes
-and rewalks, explains.
+Between these rules the bit can be 1, for example for a node read while a
+notice that covers it still waited in the notice FIFO. A node whose image was
+changed outside the counter cache gets FAIL once notices that cover it stop,
+as the specification, section Notices, passes and rewalks, explains.
 
 A PASS of a non-leaf node lets the walk read its eight children. FAIL, STALE and
 BUS_ERROR stop the walk below that node for the rest of the pass. STALE also
@@ -745,9 +744,9 @@ resource, and says where the order is free.
        first suspect rule applies.
    * - Notice and a rewalk of a subtree that it touches
      - If the rewalk has issued its root, the notice marks the subtree again
-       and queues another rewalk, and the rewalk's reads in flight become
-       suspect. If the rewalk is still queued, the notice marks the subtree
-       and queues nothing more.
+       and queues another rewalk, and the rewalk's reads that the notice covers
+       become suspect. If the rewalk is still queued, the notice marks the
+       subtree and queues nothing more.
    * - Two notices to one tracker word
      - They are applied one after the other in the order of their transfer,
        and both marks hold. A subtree already queued for a rewalk is not
@@ -769,9 +768,9 @@ resource, and says where the order is free.
        as their sections say. Base and depth writes to an enabled region and
        ROOT writes to an enabled region with a loaded root are refused.
    * - Rewalk push and a full rewalk queue
-     - The push is dropped and no count changes. The subtree stays marked,
-       and the main walk reads it as suspect on its next visit and walks it
-       then.
+     - The push is dropped and no count changes. The subtree stays marked as
+       queued, so later notices queue nothing for it, and the main walk reads
+       it again in the next pass.
    * - Walk state full and a non-leaf read
      - The read waits until an entry is free. Leaf reads and reads that leave
        enough entries free for a path to the leaves go ahead.

@@ -58,7 +58,8 @@ Walk order
 A pass walks the enabled regions in the order 0 to 3. In each region the main
 walk starts from the eight level-1 nodes, whose parent counters come from the
 root, and goes depth first. When a non-leaf node passes, its counters are kept
-in the walk state and its eight children are read. When a node gets any other
+in the walk state and its row goes onto the walker's stack. The walker issues
+the children of the row on top, so the walk goes down before it goes across. When a node gets any other
 verdict, nothing below it is read from it in this pass.
 
 Units
@@ -252,7 +253,9 @@ buffers could wait on each other.
 
 A non-leaf node at level *l* takes an entry only if at least *D* − 1 − *l*
 entries stay free afterwards. These are enough for one path from that node down
-to the leaves, so the walk always progresses. Leaves take no entry.
+to the leaves, so the walk always progresses. A rewalk leaves seven entries more
+free than the main walk needs, so rewalks can never hold the entries that the
+main walk waits for. Leaves take no entry.
 
 The size follows from what the walk holds at once. At most 64 in-flight
 non-leaf nodes hold reserved entries, at most 64 passed parents have children
@@ -339,28 +342,35 @@ STALE rather than FAIL.
 Suspect bit
 -----------
 
-The suspect bit of an in-flight entry is set in three ways.
+Each in-flight entry carries a suspect bit, which is set in four ways.
 
-* At issue, when the node's subtree is NOTICED or QUEUED in the epoch tracker,
-  or when a notice in the notice input register, in the FIFO or being applied
-  to the tracker covers the node.
+* At allocation, when a notice in the notice input register or in the FIFO
+  covers the node. The node is read after that notice, so its own bytes are
+  current, but its parent counter may be older.
+* At allocation, when the walk-state row of the node's parent is stale, as
+  described below.
 * In cycle *t* + 1 after a notice enters the input register in cycle *t*, on
-  every in-flight entry that the notice covers, including an entry allocated
-  in cycle *t* + 1. This compare runs against all 64 entries at once.
-* For a root notice for counter *j*, the same compare sets the bit on every
-  entry under level-1 node *j*.
+  every in-flight entry that it covers, including an entry allocated in cycle
+  *t* + 1. This compare runs against all 64 entries at once.
+* A root notice for counter *j* acts as a notice of level-1 node *j*, so the
+  same checks cover every node below that node.
+
+Each in-flight entry also carries a stale bit, which only the compare sets. A
+notice that is still pending when a node is allocated does not set it, because
+such a node is read after the notice and holds current counters. When a
+non-leaf node passes, its row goes onto the walk stack with the stale bit,
+including a hit of the compare in the cycle of its verdict. The rows on the
+stacks are compared with every notice as well, and a hit makes a row stale.
+Every child issued from a stale row is suspect. A parent whose counters a later
+write made old therefore passes that on to each of its children, however long
+they wait.
 
 The verdict reads the bit from flops in the cycle of its result, so the bit
 counts every notice compared up to that cycle. A notice transferred in cycle *c*
 enters the input register in cycle *c* + 1, is compared in cycle *c* + 2 and
 reaches every record that leaves in cycle *c* + 4 or later, which is the rule of
-the interface, section Verdicts.
-
-The subtree of a node is its level-4 ancestor, or the node itself at level 4,
-in a region of depth 4 or more. In a shallower region the level-*D* node stands
-in for the level-4 one. A node above the subtree level uses the subtree of its
-leftmost descendant at that level, whose index is the node's index shifted left
-by three bits for each level between them.
+the interface, section Verdicts. The epoch tracker plays no part in the suspect
+bit, so the verdict needs no macro read.
 
 Epoch tracker
 -------------
@@ -389,9 +399,18 @@ with the current parity. The table initialisation writes every word CLEAN_ODD,
 and the parity after it is odd, so the first pass, which flips it to even, finds
 every subtree unwalked. Both macros are initialised in parallel in 512 cycles.
 
-When the main walk issues a subtree's level-4 node, it writes that subtree
-CLEAN with the current parity. A rewalk writes every subtree under its rewalk
-root CLEAN with the current parity when it issues the rewalk root.
+The tracker decides which subtrees need a rewalk within a pass. When the main
+walk issues a subtree's level-4 node, it asks the tracker to write that subtree
+CLEAN with the current parity. A rewalk asks the same for every subtree under
+its rewalk root when it issues the rewalk root. A node above level 4 covers the
+range of subtrees under it. Clean requests take the tracker's port before
+notices, so a notice that arrives after a node's issue is never overwritten by
+the clean that the issue asked for.
+
+The subtree of a node is its level-4 ancestor, or the node itself at level 4,
+in a region of depth 4 or more. In a shallower region the level-*D* nodes stand
+in for the level-4 ones. Regions 0 and 1 are held in the first macro and regions
+2 and 3 in the second, 256 words a region.
 
 Notice application
 ------------------
@@ -426,9 +445,10 @@ and the words follow from that.
 Every notice passes the input register and its compare in one cycle, so the
 port accepts one notice a cycle until the FIFO fills. The tracker sustains one
 notice every 2 cycles at level 3 and below, one every 8 at level 2 and one every
-64 at level 1 or root. The clean writes of the walk take one read-modify-write
-for each subtree walked, which at depth 7 is one in 585 reads and does not
-matter.
+64 at level 1 or root. The main walk's clean takes one read-modify-write for
+each subtree, which at depth 7 is one in 585 reads and does not matter. A
+rewalk root at level 3 or 4 takes one read-modify-write, and one at level 2 or 1
+writes its 4 or 32 words whole, a cycle each.
 
 Full load sends a notice every 4 cycles. A stream of leaf notices at that rate
 keeps the tracker port half busy, so it never fills the FIFO. A mixed stream is
@@ -448,17 +468,18 @@ parent counter fetched before the notice that queued it. Two rewalk contexts
 pop the queue. Rewalk reads take at most every second issue slot while the main
 walk also has work, so the main walk keeps at least half of the issue rate.
 
-The rewalk queue is a FIFO of 512 rewalk roots. When it is full, a push is
-dropped. The subtree stays QUEUED or NOTICED, and the main walk reads it as
-suspect when it reaches it, in this pass or the next. A STALE verdict pushes the
-node itself at level 4 or above, and its level-4 ancestor otherwise.
+The rewalk queue is a FIFO of 512 rewalk roots. A STALE verdict pushes the node
+itself at level 4 or above, and its level-4 ancestor otherwise. When the queue
+is full, a push is dropped. The subtree then stays QUEUED, so later notices push
+nothing for it, and the main walk reads it again in the next pass. A rewalk
+whose region has been disabled is dropped when it leaves the queue.
 
 Passes
 ------
 
-A pass starts by flipping the parity and scrubbing the roots. Each root's three
-copies are rewritten from their vote, and a region whose copies disagreed gets
-a ROOT_FIX record. The main walk then issues. A pass ends when the main walk has
+A pass starts by flipping the parity and scrubbing the roots. The three copies
+of each loaded root are rewritten from their vote, one counter a cycle, and a
+region whose copies disagreed gets a ROOT_FIX record. The main walk then issues. A pass ends when the main walk has
 covered every enabled subtree once and all its nodes have their records,
 whatever notices are still arriving. PASS_COUNT then increments and the next
 pass starts at once if run is set. Subtrees still NOTICED or QUEUED carry into
@@ -471,8 +492,9 @@ of the issue slots. A depth-7 pass over four regions reads about 9.6 million
 nodes, which takes about 0.36 s at six engines and full rate.
 
 A node whose image was changed outside the counter cache gets FAIL once notices
-that touch it stop. Its subtree is walked clean at the latest in the next pass,
-after which no suspect bit is set for it.
+that cover it stop. The next pass reads its parent again after the last such
+notice, so the parent's row is not stale and no pending notice covers the
+node.
 
 Roots
 -----
