@@ -584,13 +584,17 @@ directly during test.
 Clock gating
 ------------
 
-Clock gates come in two levels. Root gates stand near the clock root, one for
-each engine, one for each root copy and one for each large unit, such as the
-BIST controller. A gate near the root sees its clock early, so its enable comes
-from a flop beside it that is computed a cycle ahead. An engine's enable rises
-on the cycle before its first beat arrives (``load_soon``), and an idle engine's
-clock stops. Synthesis infers the leaf gates from the load enables of the other
-registers.
+Clock gates come in two levels. Root gates stand near the clock root. There is
+one for each engine, one for each root copy, and one each for the walk state,
+the memory BIST controller, the epoch control and the verdict. A gate near the
+root sees its clock early, so its enable comes from a flop beside it that is
+computed a cycle ahead. An engine's enable rises in the cycle before its first
+beat arrives (``load_soon``), and an idle engine's clock stops. The gates of the
+epoch control and the verdict stay open for 8 cycles after their last sign of
+work, and a stopped unit completes no handshake. The notice input register and
+``ntc_ready`` stay on the free clock, because a notice can arrive in any cycle
+in which ``ntc_ready`` is high. Synthesis infers the leaf gates from the load
+enables of the other registers.
 
 At least 90% of the flops must be behind a gate. With six engines, the engine
 states and tags (about 10,200 flops) and the root copies (5,376 flops) are
