@@ -276,7 +276,7 @@ module its_root_tmr
     // Compute the enable a cycle ahead, because the gate sits near the clock root.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        copy_enable_q <= 1'b0;
+        copy_enable_q <= 1'b1;
       end else begin
         copy_enable_q <= change_next;
       end

@@ -891,7 +891,7 @@ module its_scrubber
   // Compute the control units' gate enables a cycle ahead from their inputs and
   // outputs. A handshake that a unit answers is passed on only while its clock
   // runs, so that a unit whose clock is stopped is never thought to take a
-  // transfer.
+  // transfer. The clocks run during reset.
   assign verdict_busy = (|engine_busy) | result_valid | scrub | scrub_active | fix_valid | drop_valid | vrd_valid
                       | outcome_valid | stale_push_valid | log_write;
   assign epoch_busy = run | init | tables_busy | clean_valid | notice_valid | push_valid | bist_active
@@ -901,8 +901,8 @@ module its_scrubber
     if (!core_rst_n) begin
       verdict_hold_q <= '0;
       epoch_hold_q <= '0;
-      verdict_gate_q <= 1'b0;
-      epoch_gate_q <= 1'b0;
+      verdict_gate_q <= 1'b1;
+      epoch_gate_q <= 1'b1;
     end else begin
       verdict_hold_q <= verdict_busy ? HOLD_W'(GATE_HOLD) : verdict_hold_q - HOLD_W'(verdict_hold_q != '0);
       epoch_hold_q <= epoch_busy ? HOLD_W'(GATE_HOLD) : epoch_hold_q - HOLD_W'(epoch_hold_q != '0);

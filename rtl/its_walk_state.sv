@@ -175,9 +175,11 @@ module its_walk_state
   assign gate_enable_next = access_soon | read_valid | write_valid | displaced
                           | hold_valid_q | (|read_stage_q) | bist_active;
 
+  // Run the clock during reset, so that the wrappers' checks have a sample
+  // from before the first access.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      gate_enable_q <= 1'b0;
+      gate_enable_q <= 1'b1;
     end else begin
       gate_enable_q <= gate_enable_next;
     end

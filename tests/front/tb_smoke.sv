@@ -18,9 +18,9 @@ module tb_smoke;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic tck = 1'b0;
-  logic rst_n = 1'b0;
-  logic reg_rst_n = 1'b0;
-  logic trst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic reg_rst_n = 1'b1;
+  logic trst_n = 1'b1;
   int cycle = 0;
 
   always #4 clk = ~clk;
@@ -418,9 +418,14 @@ module tb_smoke;
     end
     $display("walk region 0 of depth %0d at %h, %0d nodes in the first pass", depth, base, expected_nodes);
 
+    // assert the resets with an edge, so that every asynchronous reset acts at once
     reg_req = 1'b0;
     ntc_valid = 1'b0;
     ntc_data = '0;
+    #1;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
     #200;
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
