@@ -143,6 +143,7 @@ module its_dispatch
   // results
   logic [N_ENGINES-1:0][SLOT_W-1:0] engine_slot_q;
   logic [N_ENGINES-1:0][3:0] engine_error_q;
+  logic [2:0] result_engine_q;
 
   // count the slots whose in-flight entries are written
   always_ff @(posedge clk or negedge rst_n) begin
@@ -401,17 +402,29 @@ module its_dispatch
     end
   end
 
-  // pass the results on in load order
+  // Pass the results on in load order. Results leave the engines in the order
+  // in which the engines were loaded, so the slot and errors come from flops
+  // chosen by a pointer, and only done and match come late in the cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_engine_q <= 3'd0;
+    end else if (result_valid) begin
+      result_engine_q <= (result_engine_q == 3'(N_ENGINES - 1)) ? 3'd0 : result_engine_q + 3'd1;
+    end
+  end
+
   always_comb begin
     result_valid = 1'b0;
     result_slot = '0;
     result_match = 1'b0;
     result_error = 4'd0;
     for (int e = 0; e < N_ENGINES; e++) begin
-      result_valid = result_valid | engine_done[e];
-      result_slot = result_slot | (engine_done[e] ? engine_slot_q[e] : '0);
-      result_match = result_match | (engine_done[e] & engine_match[e]);
-      result_error = result_error | (engine_done[e] ? engine_error_q[e] : 4'd0);
+      if (result_engine_q == 3'(e)) begin
+        result_valid = engine_done[e];
+        result_slot = engine_slot_q[e];
+        result_match = engine_match[e];
+        result_error = engine_error_q[e];
+      end
     end
   end
 
@@ -429,7 +442,9 @@ module its_dispatch
   a_walk_latency: assert property (@(posedge clk) disable iff (!rst_n)
     walk_read_done == walk_pending_q[2]);
   a_one_result: assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0(engine_done));
+    $onehot0(engine_done) && ((engine_done != '0) == result_valid));
+  a_results_done_at_init: assert property (@(posedge clk) disable iff (!rst_n)
+    init |-> (result_engine_q == next_engine_q) && (engine_done == '0));
 
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_check
     a_engine_free: assert property (@(posedge clk) disable iff (!rst_n)
