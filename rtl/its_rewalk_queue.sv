@@ -19,15 +19,15 @@ module its_rewalk_queue
   output logic [31:0] bist_data
 );
 
-  localparam int STAGE_DEPTH = 4;
+  localparam int STAGE_DEPTH = 8;
   localparam int NODE_W = 26;
   localparam logic [9:0] CAPACITY = 10'd512;
-  localparam logic [2:0] STAGE_FULL = 3'd4;
+  localparam logic [3:0] STAGE_FULL = 4'd8;
 
   node_id_t stage_node [STAGE_DEPTH];
   node_id_t stage_next [STAGE_DEPTH];
-  logic [2:0] stage_count;
-  logic [2:0] stage_count_next;
+  logic [3:0] stage_count;
+  logic [3:0] stage_count_next;
   logic [8:0] write_pointer;
   logic [8:0] read_pointer;
   logic [9:0] stored_count;
@@ -44,7 +44,7 @@ module its_rewalk_queue
   logic take_stale;
   logic take_notice;
   logic [9:0] total_after_stale;
-  logic [2:0] stage_after_stale;
+  logic [3:0] stage_after_stale;
   logic ram_enable;
   logic ram_write;
   logic [8:0] ram_addr;
@@ -53,18 +53,18 @@ module its_rewalk_queue
 
   // count everything the queue holds
   assign read_busy = read_issued | read_landing;
-  assign total_count = stored_count + {7'd0, stage_count} + {9'd0, head_present} + {9'd0, read_busy};
+  assign total_count = stored_count + {6'd0, stage_count} + {9'd0, head_present} + {9'd0, read_busy};
 
   // accept pushes while below capacity, verdict first
   assign take_stale = stale_push_valid & (total_count < CAPACITY) & (stage_count < STAGE_FULL);
   assign total_after_stale = total_count + {9'd0, take_stale};
-  assign stage_after_stale = stage_count + {2'd0, take_stale};
+  assign stage_after_stale = stage_count + {3'd0, take_stale};
   assign take_notice = notice_push_valid & (total_after_stale < CAPACITY) & (stage_after_stale < STAGE_FULL);
 
   // choose the port use: refill the head first, else drain the stage
   assign read_issue = ~bist_hold & ~head_present & ~read_busy & (stored_count != 10'd0);
-  assign bypass = ~head_present & ~read_busy & (stored_count == 10'd0) & (stage_count != 3'd0);
-  assign write_issue = ~bist_hold & ~read_issue & ~bypass & (stage_count != 3'd0);
+  assign bypass = ~head_present & ~read_busy & (stored_count == 10'd0) & (stage_count != 4'd0);
+  assign write_issue = ~bist_hold & ~read_issue & ~bypass & (stage_count != 4'd0);
   assign stage_pop = bypass | write_issue;
 
   // shift the stage and append accepted pushes
@@ -77,15 +77,15 @@ module its_rewalk_queue
       for (int k = 0; k < STAGE_DEPTH - 1; k++) begin
         stage_next[k] = stage_node[k + 1];
       end
-      stage_count_next = stage_count - 3'd1;
+      stage_count_next = stage_count - 4'd1;
     end
     if (take_stale) begin
-      stage_next[stage_count_next[1:0]] = stale_push_node;
-      stage_count_next = stage_count_next + 3'd1;
+      stage_next[stage_count_next[2:0]] = stale_push_node;
+      stage_count_next = stage_count_next + 4'd1;
     end
     if (take_notice) begin
-      stage_next[stage_count_next[1:0]] = notice_push_node;
-      stage_count_next = stage_count_next + 3'd1;
+      stage_next[stage_count_next[2:0]] = notice_push_node;
+      stage_count_next = stage_count_next + 4'd1;
     end
   end
 

@@ -666,15 +666,15 @@ module its_walk_seq
             pass_done <= 1'b1;
             pass_number <= pass_number + 16'd1;
           end
+
+          // A region disabled after the walk reached it is left for the rest of the pass.
+          for (int r = 0; r < 4; r++) begin
+            if (region_started[r] & ~region_enable[r]) begin
+              region_dropped[r] <= 1'b1;
+            end
+          end
         end
       endcase
-
-      // A region disabled after the walk reached it is left for the rest of the pass.
-      for (int r = 0; r < 4; r++) begin
-        if (region_started[r] & ~region_enable[r]) begin
-          region_dropped[r] <= 1'b1;
-        end
-      end
     end
   end
 

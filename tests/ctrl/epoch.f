@@ -1,0 +1,4 @@
+rtl/its_pkg.sv
+rtl/its_sram_1p_512x32.sv
+rtl/its_epoch.sv
+tests/ctrl/tb_epoch.sv
