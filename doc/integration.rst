@@ -110,6 +110,13 @@ where *L*\ :sub:`min` is the smallest memory latency. A node read after the
 write gives its record no sooner than *L*\ :sub:`min` + 32 cycles after the
 write, and the notice must be transferred at least 4 cycles before that record.
 
+Write the nodes of one update from the leaf up to level 1, and increment the
+root counter last. If the block then reads a parent before its write and the
+child after its write, the child mismatches, and the child's own notice makes it
+STALE. An update written from the top down can show the block a new parent above
+an old child while no notice covers the child, and the child's record is then
+FAIL.
+
 ``ntc_ready`` can stay low for a long time after level-1 and root notices,
 because each of them marks 32 tracker words. Do not let a further write become
 visible while a notice waits on ``ntc_ready``, or its own notice can come too
