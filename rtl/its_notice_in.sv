@@ -5,6 +5,7 @@ module its_notice_in
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic init_busy,
   input  logic bist_hold,
   input  logic [3:0] region_enable,
@@ -75,6 +76,9 @@ module its_notice_in
   logic [1:0] push_index;
   logic head_valid;
   logic head_pop;
+  logic cmp_valid_next;
+  logic gate_enable;
+  logic notice_clk;
   logic input_hit;
   logic [DEPTH-1:0] fifo_hit;
 
@@ -178,16 +182,36 @@ module its_notice_in
     end
   end
 
-  // register the compare for cycle t+1
+  // The FIFO and the compare bus run on a gated clock. The gate sits near the
+  // clock root, so its enable is a flop computed a cycle ahead; the input
+  // register and ntc_ready stay on clk, because a transfer can come in any cycle.
+  assign cmp_valid_next = input_valid & input_new & in_ok;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cmp_valid <= 1'b0;
+      gate_enable <= 1'b0;
     end else begin
-      cmp_valid <= input_valid & input_new & in_ok;
+      gate_enable <= input_valid_next | (fifo_count_next != 3'd0) | cmp_valid_next;
     end
   end
 
-  always_ff @(posedge clk) begin
+  its_clock_gate u_root_gate (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(test_enable),
+    .gated_clk(notice_clk)
+  );
+
+  // register the compare for cycle t+1
+  always_ff @(posedge notice_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmp_valid <= 1'b0;
+    end else begin
+      cmp_valid <= cmp_valid_next;
+    end
+  end
+
+  always_ff @(posedge notice_clk) begin
     cmp_region <= in_region;
     cmp_level <= in_effective_level;
     cmp_aligned <= in_aligned;
@@ -200,7 +224,7 @@ module its_notice_in
   assign fifo_count_next = fifo_count + {2'd0, input_leave} - {2'd0, head_pop};
   assign push_index = fifo_count[1:0] - {1'b0, head_pop};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge notice_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= '0;
     end else begin
@@ -209,7 +233,7 @@ module its_notice_in
   end
 
   // shift the FIFO and append the decoded notice
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge notice_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_ok <= '0;
       fifo_root <= '0;
@@ -227,7 +251,7 @@ module its_notice_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge notice_clk) begin
     if (head_pop) begin
       for (int k = 0; k < DEPTH - 1; k++) begin
         fifo_region[k] <= fifo_region[k + 1];
@@ -276,6 +300,8 @@ module its_notice_in
   // check the FIFO bounds
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     accept |-> ~input_valid | input_leave);
+  a_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
+    (input_valid | (fifo_count != 3'd0) | cmp_valid) |-> gate_enable);
   a_done_on_head: assert property (@(posedge clk) disable iff (!rst_n)
     notice_done |-> notice_valid);
 

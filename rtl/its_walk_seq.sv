@@ -136,6 +136,18 @@ module its_walk_seq
   logic rewalk_fits;
   logic rewalk_take;
 
+  // row writes
+  logic table_pop;
+  logic [7:0] table_pop_entry;
+  logic table_push;
+  logic table_step;
+  logic [2:0] table_step_next;
+  logic [ENTRIES-1:0] table_pop_row;
+  logic [ENTRIES-1:0] table_push_row;
+  logic [ENTRIES-1:0] table_step_row;
+  logic [7:0] push_link;
+  logic push_link_valid;
+
   // refill of a popped top from the table
   logic refill_valid;
   logic [1:0] refill_walker;
@@ -478,6 +490,38 @@ module its_walk_seq
     end
   end
 
+  // decode the three row writes of a cycle once
+  assign table_pop = (commit & source_top[pick] & cand_last[pick]) | discard_free | discard_orphan;
+  assign table_pop_entry = commit ? top_entry[pick] : top_entry[discard_walker];
+  assign table_push = outcome_valid & outcome_push;
+  assign table_step = commit & source_top[pick];
+  assign table_step_next = top_next[pick] + 3'd1;
+
+  always_comb begin
+    table_pop_row = '0;
+    table_push_row = '0;
+    table_step_row = '0;
+    table_pop_row[table_pop_entry] = table_pop;
+    table_push_row[outcome_entry] = table_push;
+    table_step_row[top_entry[pick]] = table_step;
+  end
+
+  // link a pushed row to the walker's stack below it
+  always_comb begin
+    logic popped_below;
+    popped_below = source_top[push_walker] & table_pop & (commit ? (pick == push_walker) : (discard_walker == push_walker));
+    if (popped_below) begin
+      push_link = top_link[push_walker];
+      push_link_valid = top_link_valid[push_walker];
+    end else if (refill_valid & (refill_walker == push_walker)) begin
+      push_link = refill_entry;
+      push_link_valid = 1'b1;
+    end else begin
+      push_link = top_entry[push_walker];
+      push_link_valid = top_valid[push_walker];
+    end
+  end
+
   // Rows of parents on a stack are compared with every notice, so a parent
   // whose counters a later write made old passes that on to each child it issues.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -488,55 +532,25 @@ module its_walk_seq
       table_active <= '0;
       table_stale <= '0;
     end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        logic popped_here;
-        logic pushed_here;
-
-        pushed_here = outcome_valid & outcome_push & (outcome_entry == e[7:0]);
-        popped_here = 1'b0;
-        for (int w = 0; w < WALKERS; w++) begin
-          if (source_top[w] & (top_entry[w] == e[7:0])) begin
-            if ((commit & (pick == w[1:0]) & cand_last[w]) | (discard & ~commit & ~refill_valid & (discard_walker == w[1:0]) & (discard_free | discard_orphan))) begin
-              popped_here = 1'b1;
-            end
-          end
-        end
-        if (pushed_here) begin
-          table_active[e] <= 1'b1;
-          table_stale[e] <= push_stale;
-        end else begin
-          table_stale[e] <= table_stale[e] | table_hit[e];
-          if (popped_here) begin
-            table_active[e] <= 1'b0;
-          end
-        end
-      end
+      table_active <= (table_active & ~table_pop_row) | table_push_row;
+      table_stale <= ((table_stale | table_hit) & ~table_push_row) | (table_push_row & {ENTRIES{push_stale}});
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (outcome_valid & outcome_push & (outcome_entry == e[7:0])) begin
+      if (table_push_row[e]) begin
         table_aligned[e] <= outcome_aligned;
         table_region[e] <= outcome_region;
         table_level[e] <= outcome_level;
-        table_next[e] <= push_next;
         table_single[e] <= push_single;
-        if (source_top[push_walker] & ((commit & (pick == push_walker) & cand_last[push_walker]) | (discard & ~commit & ~refill_valid & (discard_walker == push_walker) & (discard_free | discard_orphan)))) begin
-          table_link[e] <= top_link[push_walker];
-          table_link_valid[e] <= top_link_valid[push_walker];
-        end else if (refill_valid & (refill_walker == push_walker)) begin
-          table_link[e] <= refill_entry;
-          table_link_valid[e] <= 1'b1;
-        end else begin
-          table_link[e] <= top_entry[push_walker];
-          table_link_valid[e] <= top_valid[push_walker];
-        end
+        table_link[e] <= push_link;
+        table_link_valid[e] <= push_link_valid;
       end
-      for (int w = 0; w < WALKERS; w++) begin
-        if (commit & (pick == w[1:0]) & source_top[w] & (top_entry[w] == e[7:0])) begin
-          table_next[e] <= top_next[w] + 3'd1;
-        end
+      if (table_push_row[e]) begin
+        table_next[e] <= push_next;
+      end else if (table_step_row[e]) begin
+        table_next[e] <= table_step_next;
       end
     end
   end

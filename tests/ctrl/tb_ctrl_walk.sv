@@ -17,6 +17,7 @@ module tb_ctrl_walk
   logic key_loaded = 1'b1;
   logic [3:0] root_loaded = 4'b1111;
   logic bist_hold = 1'b0;
+  logic test_enable = 1'b0;
   logic ar_grant = 1'b0;
 
   // interconnect of the six units

@@ -10,6 +10,7 @@ module tb_notice_compare
   logic rst_n = 1'b0;
   logic init = 1'b0;
   logic init_busy = 1'b1;
+  logic test_enable = 1'b0;
   logic bist_hold = 1'b0;
   logic [3:0] region_enable = '0;
   logic [3:0][2:0] region_depth = '0;
@@ -74,6 +75,7 @@ module tb_notice_compare
   its_notice_in u_notice_in (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .init_busy(init_busy),
     .bist_hold(bist_hold),
     .region_enable(region_enable),
