@@ -60,23 +60,26 @@ module its_root_tmr
   logic [31:0] write_data_q;
   logic [REGIONS-1:0][WORDS-1:0] word_written_q;
 
-  // counter port, stage 1
+  // counter port, request and first stage
+  logic increment_q;
+  logic [1:0] increment_region_q;
+  logic [2:0] increment_index_q;
   logic [3:0] scrub_pending_q;
   logic scrub_busy_q;
   logic [1:0] scrub_region_q;
   logic [2:0] scrub_counter_q;
   logic scrub_step;
   logic [1:0] next_scrub_region;
+  logic scrub_blocked;
+  logic read_blocked;
   op_t port_op;
   logic [1:0] port_region;
   logic [2:0] port_index;
   logic [COPIES-1:0][COUNTER_W-1:0] port_copy;
   logic [COUNTER_W-1:0] port_vote;
-  logic forward;
-  logic [COUNTER_W-1:0] port_value;
   logic [COPIES-1:0] port_differs;
 
-  // counter port, stage 2
+  // second stage: the voted value
   op_t stage_op_q;
   logic [1:0] stage_region_q;
   logic [2:0] stage_index_q;
@@ -84,7 +87,12 @@ module its_root_tmr
   logic [COPIES-1:0] stage_differs_q;
   logic stage_last_q;
   logic stage_write;
-  logic [COUNTER_W-1:0] stage_data;
+
+  // third stage: the value written to the copies
+  logic write_counter_q;
+  logic [1:0] write_counter_region_q;
+  logic [2:0] write_counter_index_q;
+  logic [COUNTER_W-1:0] write_value_q;
 
   logic [COPIES-1:0] fix_mask_q;
   logic fix_valid_q;
@@ -154,7 +162,16 @@ module its_root_tmr
     end
   end
 
-  assign scrub_step = scrub_busy_q & ~increment;
+  // A scrub step or a parent read waits while a write of its counter is on the
+  // way to the copies, so that it neither reads a stale value nor writes one back.
+  function automatic logic pending_write(input logic [1:0] region, input logic [2:0] index);
+    return (stage_write && stage_region_q == region && stage_index_q == index)
+        || (write_counter_q && write_counter_region_q == region && write_counter_index_q == index);
+  endfunction
+
+  assign scrub_blocked = pending_write(scrub_region_q, scrub_counter_q);
+  assign read_blocked = pending_write(counter_region, counter_index);
+  assign scrub_step = scrub_busy_q & ~increment_q & ~scrub_blocked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -180,25 +197,41 @@ module its_root_tmr
     end
   end
 
+  // register the root notice's increment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      increment_q <= 1'b0;
+    end else begin
+      increment_q <= increment;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (increment) begin
+      increment_region_q <= increment_region;
+      increment_index_q <= increment_index;
+    end
+  end
+
   // Share one counter port: a root notice's increment comes first, because it
   // has no handshake, then the scrub, then the load path's read.
   always_comb begin
-    if (increment) begin
+    if (increment_q) begin
       port_op = OP_INCREMENT;
-      port_region = increment_region;
-      port_index = increment_index;
+      port_region = increment_region_q;
+      port_index = increment_index_q;
     end else if (scrub_busy_q) begin
-      port_op = OP_SCRUB;
+      port_op = scrub_blocked ? OP_NONE : OP_SCRUB;
       port_region = scrub_region_q;
       port_index = scrub_counter_q;
     end else begin
-      port_op = counter_read ? OP_READ : OP_NONE;
+      port_op = (counter_read & ~read_blocked) ? OP_READ : OP_NONE;
       port_region = counter_region;
       port_index = counter_index;
     end
   end
 
-  assign counter_ready = ~increment & ~scrub_busy_q;
+  assign counter_ready = ~increment_q & ~scrub_busy_q & ~read_blocked;
 
   always_comb begin
     port_copy = '0;
@@ -215,14 +248,9 @@ module its_root_tmr
 
   assign port_vote = (port_copy[0] & port_copy[1]) | (port_copy[0] & port_copy[2]) | (port_copy[1] & port_copy[2]);
 
-  // Take the value that the second stage writes at the end of this cycle, so
-  // that back-to-back operations on one counter see each other.
-  assign forward = stage_write && stage_region_q == port_region && stage_index_q == port_index;
-  assign port_value = forward ? stage_data : port_vote;
-
   always_comb begin
     for (int c = 0; c < COPIES; c++) begin
-      port_differs[c] = ~forward & |(port_copy[c] ^ port_vote);
+      port_differs[c] = |(port_copy[c] ^ port_vote);
     end
   end
 
@@ -240,15 +268,31 @@ module its_root_tmr
     if (port_op != OP_NONE) begin
       stage_region_q <= port_region;
       stage_index_q <= port_index;
-      stage_value_q <= port_value;
+      stage_value_q <= port_vote;
       stage_differs_q <= port_differs;
     end
   end
 
-  // write the increment or the scrubbed counter to all three copies
-  assign stage_write = (stage_op_q == OP_INCREMENT) || (stage_op_q == OP_SCRUB);
-  assign stage_data = (stage_op_q == OP_INCREMENT) ? stage_value_q + 1'b1 : stage_value_q;
   assign counter_value = stage_value_q;
+
+  // add the increment and register the value for the copies
+  assign stage_write = (stage_op_q == OP_INCREMENT) || (stage_op_q == OP_SCRUB);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_counter_q <= 1'b0;
+    end else begin
+      write_counter_q <= stage_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_write) begin
+      write_counter_region_q <= stage_region_q;
+      write_counter_index_q <= stage_index_q;
+      write_value_q <= (stage_op_q == OP_INCREMENT) ? stage_value_q + 1'b1 : stage_value_q;
+    end
+  end
 
   // The register write wins over the counter port on the bits that both write.
   always_comb begin
@@ -258,14 +302,14 @@ module its_root_tmr
           next_enable[r][p] = 1'b1;
           next_value[r][p] = write_data_q[p % 32];
         end else begin
-          next_enable[r][p] = stage_write && stage_region_q == 2'(r) && stage_index_q == 3'(p / COUNTER_W);
-          next_value[r][p] = stage_data[p % COUNTER_W];
+          next_enable[r][p] = write_counter_q && write_counter_region_q == 2'(r) && write_counter_index_q == 3'(p / COUNTER_W);
+          next_value[r][p] = write_value_q[p % COUNTER_W];
         end
       end
     end
   end
 
-  assign change_next = root_write | (port_op == OP_INCREMENT) | (port_op == OP_SCRUB);
+  assign change_next = root_write | stage_write;
 
   // keep three copies, each behind its own gate
   for (genvar c = 0; c < COPIES; c++) begin : g_copy
@@ -333,7 +377,9 @@ module its_root_tmr
 
   // check that every change finds its copies clocked
   a_copy_clocked: assert property (@(posedge clk) disable iff (!rst_n)
-    (write_q | stage_write) |-> g_copy[0].copy_enable_q & g_copy[1].copy_enable_q & g_copy[2].copy_enable_q);
+    (write_q | write_counter_q) |-> g_copy[0].copy_enable_q & g_copy[1].copy_enable_q & g_copy[2].copy_enable_q);
+  a_increment_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    increment_q |-> !$past(increment_q) && !$past(increment_q, 2));
   a_scrub_queued: assert property (@(posedge clk) disable iff (!rst_n)
     scrub |-> !scrub_pending_q[scrub_region]);
 

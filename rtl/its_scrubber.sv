@@ -542,6 +542,7 @@ module its_scrubber
   its_notice_in u_notice_in (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .init_busy(tables_busy),
     .bist_hold(bist_hold),
     .region_enable(region_enable),

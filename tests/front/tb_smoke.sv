@@ -196,6 +196,7 @@ module tb_smoke;
   int node_records = 0;
   int pass_records = 0;
   int fail_records = 0;
+  int stale_records = 0;
   int fix_records = 0;
   int drop_records = 0;
   int rewalk_records = 0;
@@ -250,6 +251,8 @@ module tb_smoke;
           end
         end else if (code == CODE_FAIL && level == 2 && index == tamper_index) begin
           fail_records++;
+        end else if (code == CODE_STALE && level == 2 && index == tamper_index && notice_total != 0) begin
+          stale_records++;
         end else begin
           errors++;
           $display("ERROR record %h for node (%0d, %0d)", vrd_data, level, index);
@@ -482,6 +485,7 @@ module tb_smoke;
     end
     expect_reg(REG_NODE_COUNT, 32'(node_records), "NODE_COUNT");
     expect_reg(REG_FAIL_COUNT, 32'(fail_records), "FAIL_COUNT");
+    expect_reg(REG_STALE_COUNT, 32'(stale_records), "STALE_COUNT");
     expect_reg(REG_BUS_ERROR_COUNT, 32'd0, "BUS_ERROR_COUNT");
     // find each expected record in the error log
     begin
@@ -491,7 +495,7 @@ module tb_smoke;
       bit found_drop;
       logic [31:0] high;
       logic [31:0] low;
-      held = fail_records + fix_records + drop_records;
+      held = fail_records + stale_records + fix_records + drop_records;
       expect_reg(REG_LOG_STATUS, {18'd0, 6'(held), 1'b0, 7'(held)}, "LOG_STATUS");
       found_fail = 1'b0;
       found_fix = 1'b0;
@@ -500,7 +504,8 @@ module tb_smoke;
         reg_read(REG_LOG_BASE + 10'(2 * k), low);
         reg_read(REG_LOG_BASE + 10'(2 * k + 1), high);
         $display("LOG(%0d) = %h_%h", k, high, low);
-        found_fail |= high == {CODE_FAIL, 2'd0, 3'd2, 21'(tamper_index), 2'd0};
+        found_fail |= high[31:2] == {CODE_FAIL, 2'd0, 3'd2, 21'(tamper_index)}
+                   || high[31:2] == {CODE_STALE, 2'd0, 3'd2, 21'(tamper_index)};
         found_fix |= high == {CODE_ROOT_FIX, 28'd0} && low[2:0] == 3'(1 << fix_copy);
         found_drop |= {high, low} == {CODE_NOTICE_DROP, 12'd0, bad_notice};
       end
@@ -540,7 +545,7 @@ module tb_smoke;
       $display("walk pass %0d after BIST", walk_pass);
       walk_one_pass(expected_nodes);
     end
-    if (tamper_index >= 0 && fail_records == 0) begin
+    if (tamper_index >= 0 && fail_records + stale_records == 0) begin
       errors++;
       $display("ERROR the changed node got no FAIL");
     end
@@ -552,8 +557,8 @@ module tb_smoke;
       errors++;
       $display("ERROR verdict latency above 36");
     end
-    $display("%0d node records, %0d PASS, %0d FAIL, %0d ROOT_FIX, %0d NOTICE_DROP, %0d from rewalks",
-             node_records, pass_records, fail_records, fix_records, drop_records, rewalk_records);
+    $display("%0d node records, %0d PASS, %0d FAIL, %0d STALE, %0d ROOT_FIX, %0d NOTICE_DROP, %0d from rewalks",
+             node_records, pass_records, fail_records, stale_records, fix_records, drop_records, rewalk_records);
     $display("FIGURE verdict_latency %0d (smallest %0d)", latency_max, latency_min);
     $display("FIGURE node_cycles %0.2f", real'(last_record_cycle - first_record_cycle) / real'(node_records - 1));
     if (errors == 0) begin
