@@ -1,0 +1,12 @@
+# Team tools and their options
+
+SYNTH = gatesyn
+PNR = laypnr
+SIM = poppy
+EQUIV = eqcheck
+
+# synthesis script: OUT_DIR, then the RTL files
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# one layout stage: a script of OpenROAD commands, its log beside it
+PNR_RUN = $(PNR) -no_init -no_splash -threads 8 -exit
