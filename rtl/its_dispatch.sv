@@ -86,8 +86,8 @@ module its_dispatch
   logic [QUEUE_W-1:0] fetch_index_q;
   logic fetch_advance;
 
-  logic root_pending_q;
-  logic [QUEUE_W-1:0] root_index_q;
+  logic [1:0] root_pending_q;
+  logic [1:0][QUEUE_W-1:0] root_index_q;
   logic [2:0] walk_pending_q;
   logic [2:0][QUEUE_W-1:0] walk_index_q;
 
@@ -209,16 +209,16 @@ module its_dispatch
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      root_pending_q <= 1'b0;
+      root_pending_q <= 2'b00;
       walk_pending_q <= 3'b000;
     end else begin
-      root_pending_q <= root_read & root_ready;
+      root_pending_q <= {root_pending_q[0], root_read & root_ready};
       walk_pending_q <= {walk_pending_q[1:0], walk_read & walk_read_ready};
     end
   end
 
   always_ff @(posedge clk) begin
-    root_index_q <= fetch_index_q;
+    root_index_q <= {root_index_q[0], fetch_index_q};
     walk_index_q <= {walk_index_q[1:0], fetch_index_q};
   end
 
@@ -231,7 +231,7 @@ module its_dispatch
       queue_ready_q <= '0;
     end else begin
       for (int i = 0; i < QUEUE; i++) begin
-        if ((root_pending_q && root_index_q == QUEUE_W'(i)) || (walk_pending_q[2] && walk_index_q[2] == QUEUE_W'(i))) begin
+        if ((root_pending_q[1] && root_index_q[1] == QUEUE_W'(i)) || (walk_pending_q[2] && walk_index_q[2] == QUEUE_W'(i))) begin
           queue_ready_q[i] <= 1'b1;
         end else if (s3_first && pop_index == QUEUE_W'(i)) begin
           queue_ready_q[i] <= 1'b0;
@@ -242,7 +242,7 @@ module its_dispatch
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE; i++) begin
-      if (root_pending_q && root_index_q == QUEUE_W'(i)) begin
+      if (root_pending_q[1] && root_index_q[1] == QUEUE_W'(i)) begin
         queue_parent_q[i] <= root_value;
       end else if (walk_pending_q[2] && walk_index_q[2] == QUEUE_W'(i)) begin
         queue_parent_q[i] <= walk_read_counter;

@@ -40,6 +40,8 @@ module its_root_tmr
   localparam int REGIONS = 4;
   localparam int COUNTERS = 8;
   localparam int WORDS = ROOT_W / 32;
+  localparam int BLOCK = 8;
+  localparam int BLOCKS = COUNTER_W / BLOCK;
 
   typedef enum logic [1:0] {
     OP_NONE,
@@ -76,10 +78,18 @@ module its_root_tmr
   logic [1:0] port_region;
   logic [2:0] port_index;
   logic [COPIES-1:0][COUNTER_W-1:0] port_copy;
-  logic [COUNTER_W-1:0] port_vote;
-  logic [COPIES-1:0] port_differs;
 
-  // second stage: the voted value
+  // second stage: the three copies of the counter
+  op_t select_op_q;
+  logic [1:0] select_region_q;
+  logic [2:0] select_index_q;
+  logic select_last_q;
+  logic select_write;
+  logic [COPIES-1:0][COUNTER_W-1:0] select_copy_q;
+  logic [COUNTER_W-1:0] select_vote;
+  logic [COPIES-1:0] select_differs;
+
+  // third stage: the voted value
   op_t stage_op_q;
   logic [1:0] stage_region_q;
   logic [2:0] stage_index_q;
@@ -88,7 +98,10 @@ module its_root_tmr
   logic stage_last_q;
   logic stage_write;
 
-  // third stage: the value written to the copies
+  logic [BLOCKS-1:0] stage_full_q;
+  logic [COUNTER_W-1:0] stage_sum;
+
+  // fourth stage: the value written to the copies
   logic write_counter_q;
   logic [1:0] write_counter_region_q;
   logic [2:0] write_counter_index_q;
@@ -165,7 +178,8 @@ module its_root_tmr
   // A scrub step or a parent read waits while a write of its counter is on the
   // way to the copies, so that it neither reads a stale value nor writes one back.
   function automatic logic pending_write(input logic [1:0] region, input logic [2:0] index);
-    return (stage_write && stage_region_q == region && stage_index_q == index)
+    return (select_write && select_region_q == region && select_index_q == index)
+        || (stage_write && stage_region_q == region && stage_index_q == index)
         || (write_counter_q && write_counter_region_q == region && write_counter_index_q == index);
   endfunction
 
@@ -246,11 +260,32 @@ module its_root_tmr
     end
   end
 
-  assign port_vote = (port_copy[0] & port_copy[1]) | (port_copy[0] & port_copy[2]) | (port_copy[1] & port_copy[2]);
+  // register the three copies of the counter, then vote them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_op_q <= OP_NONE;
+      select_last_q <= 1'b0;
+    end else begin
+      select_op_q <= port_op;
+      select_last_q <= (port_op == OP_SCRUB) && (port_index == 3'(COUNTERS - 1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_op != OP_NONE) begin
+      select_region_q <= port_region;
+      select_index_q <= port_index;
+      select_copy_q <= port_copy;
+    end
+  end
+
+  assign select_write = (select_op_q == OP_INCREMENT) || (select_op_q == OP_SCRUB);
+  assign select_vote = (select_copy_q[0] & select_copy_q[1]) | (select_copy_q[0] & select_copy_q[2])
+                     | (select_copy_q[1] & select_copy_q[2]);
 
   always_comb begin
     for (int c = 0; c < COPIES; c++) begin
-      port_differs[c] = |(port_copy[c] ^ port_vote);
+      select_differs[c] = |(select_copy_q[c] ^ select_vote);
     end
   end
 
@@ -259,23 +294,43 @@ module its_root_tmr
       stage_op_q <= OP_NONE;
       stage_last_q <= 1'b0;
     end else begin
-      stage_op_q <= port_op;
-      stage_last_q <= (port_op == OP_SCRUB) && (port_index == 3'(COUNTERS - 1));
+      stage_op_q <= select_op_q;
+      stage_last_q <= select_last_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (port_op != OP_NONE) begin
-      stage_region_q <= port_region;
-      stage_index_q <= port_index;
-      stage_value_q <= port_vote;
-      stage_differs_q <= port_differs;
+    if (select_op_q != OP_NONE) begin
+      stage_region_q <= select_region_q;
+      stage_index_q <= select_index_q;
+      stage_value_q <= select_vote;
+      stage_differs_q <= select_differs;
+      for (int k = 0; k < BLOCKS; k++) begin
+        stage_full_q[k] <= &select_vote[BLOCK * k +: BLOCK];
+      end
     end
   end
 
   assign counter_value = stage_value_q;
 
-  // add the increment and register the value for the copies
+  // Add the increment in blocks of eight bits. The previous stage notes which
+  // blocks are all ones, so a block's carry in is a short AND of those flags and
+  // only the carry inside a block ripples.
+  always_comb begin
+    for (int k = 0; k < BLOCKS; k++) begin
+      logic carry;
+      carry = 1'b1;
+      for (int j = 0; j < k; j++) begin
+        carry = carry & stage_full_q[j];
+      end
+      for (int b = 0; b < BLOCK; b++) begin
+        stage_sum[BLOCK * k + b] = stage_value_q[BLOCK * k + b] ^ carry;
+        carry = carry & stage_value_q[BLOCK * k + b];
+      end
+    end
+  end
+
+  // register the value for the copies
   assign stage_write = (stage_op_q == OP_INCREMENT) || (stage_op_q == OP_SCRUB);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -290,7 +345,7 @@ module its_root_tmr
     if (stage_write) begin
       write_counter_region_q <= stage_region_q;
       write_counter_index_q <= stage_index_q;
-      write_value_q <= (stage_op_q == OP_INCREMENT) ? stage_value_q + 1'b1 : stage_value_q;
+      write_value_q <= (stage_op_q == OP_INCREMENT) ? stage_sum : stage_value_q;
     end
   end
 
@@ -370,7 +425,7 @@ module its_root_tmr
     end
   end
 
-  assign scrub_active = (scrub_pending_q != 4'd0) | scrub_busy_q | stage_last_q;
+  assign scrub_active = (scrub_pending_q != 4'd0) | scrub_busy_q | select_last_q | stage_last_q;
   assign fix_valid = fix_valid_q;
   assign fix_region = fix_region_q;
   assign fix_mask = fix_report_q;
@@ -379,7 +434,7 @@ module its_root_tmr
   a_copy_clocked: assert property (@(posedge clk) disable iff (!rst_n)
     (write_q | write_counter_q) |-> g_copy[0].copy_enable_q & g_copy[1].copy_enable_q & g_copy[2].copy_enable_q);
   a_increment_apart: assert property (@(posedge clk) disable iff (!rst_n)
-    increment_q |-> !$past(increment_q) && !$past(increment_q, 2));
+    increment_q |-> !$past(increment_q) && !$past(increment_q, 2) && !$past(increment_q, 3));
   a_scrub_queued: assert property (@(posedge clk) disable iff (!rst_n)
     scrub |-> !scrub_pending_q[scrub_region]);
 
