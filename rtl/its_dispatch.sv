@@ -144,6 +144,9 @@ module its_dispatch
   logic [N_ENGINES-1:0][SLOT_W-1:0] engine_slot_q;
   logic [N_ENGINES-1:0][3:0] engine_error_q;
   logic [2:0] result_engine_q;
+  logic [2:0] result_engine_next;
+  logic [SLOT_W-1:0] result_slot_q;
+  logic [3:0] result_error_q;
 
   // count the slots whose in-flight entries are written
   always_ff @(posedge clk or negedge rst_n) begin
@@ -403,30 +406,46 @@ module its_dispatch
   end
 
   // Pass the results on in load order. Results leave the engines in the order
-  // in which the engines were loaded, so the slot and errors come from flops
-  // chosen by a pointer, and only done and match come late in the cycle.
+  // in which the engines were loaded, so the slot and errors of the next result
+  // wait in flops, taken over from the load bus when the engine is loaded in the
+  // same cycle, and only done and match come from the engines.
+  always_comb begin
+    result_engine_next = result_engine_q;
+    if (result_valid) begin
+      result_engine_next = (result_engine_q == 3'(N_ENGINES - 1)) ? 3'd0 : result_engine_q + 3'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_engine_q <= 3'd0;
-    end else if (result_valid) begin
-      result_engine_q <= (result_engine_q == 3'(N_ENGINES - 1)) ? 3'd0 : result_engine_q + 3'd1;
+    end else begin
+      result_engine_q <= result_engine_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N_ENGINES; e++) begin
+      if (result_engine_next == 3'(e)) begin
+        result_slot_q <= (load_valid_q[e] && load_beat_q == 2'd0) ? node_slot_q : engine_slot_q[e];
+        result_error_q <= (load_valid_q[e] && load_beat_q == 2'd3) ? s4_error_q : engine_error_q[e];
+      end
     end
   end
 
   always_comb begin
     result_valid = 1'b0;
-    result_slot = '0;
     result_match = 1'b0;
-    result_error = 4'd0;
     for (int e = 0; e < N_ENGINES; e++) begin
       if (result_engine_q == 3'(e)) begin
         result_valid = engine_done[e];
-        result_slot = engine_slot_q[e];
         result_match = engine_match[e];
-        result_error = engine_error_q[e];
       end
     end
   end
+
+  assign result_slot = result_slot_q;
+  assign result_error = result_error_q;
 
   // Restart the slot count with the in-flight table, which is empty then.
   a_empty_at_init: assert property (@(posedge clk) disable iff (!rst_n)
@@ -441,6 +460,8 @@ module its_dispatch
     burst_done |-> (burst_slot == beat_slot));
   a_walk_latency: assert property (@(posedge clk) disable iff (!rst_n)
     walk_read_done == walk_pending_q[2]);
+  a_result_slot: assert property (@(posedge clk) disable iff (!rst_n)
+    result_valid |-> result_slot_q == engine_slot_q[result_engine_q] && result_error_q == engine_error_q[result_engine_q]);
   a_one_result: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0(engine_done) && ((engine_done != '0) == result_valid));
   a_results_done_at_init: assert property (@(posedge clk) disable iff (!rst_n)
