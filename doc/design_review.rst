@@ -101,8 +101,9 @@ covers it. Bench runs are named by their plusargs.
        memory latency at six engines, not 300. At 300 the rate would be 5.2
        cycles a node.
      - Medium
-     - The bound is derived in the specification, section Slots and memory
-       latency, and stated in the integration notes.
+     - The bound is derived from the design in the specification, section
+       Slots and memory latency, where a slot lives *L* + 35 cycles (263 at six
+       engines), and it is stated in the integration notes.
      - ``+test=workload`` states its memory latency and prints
        ``FIGURE node_cycles``.
    * - R10

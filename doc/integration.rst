@@ -83,14 +83,14 @@ Memory latency
 
 Count the memory latency *L* in ``clk`` cycles from the AR transfer of a node to
 the transfer of its last beat. The block keeps 64 reads in flight, and each
-takes its slot for at most *L* + 33 cycles. Full rate therefore needs
+takes its slot for *L* + 35 cycles. Full rate therefore needs
 
-    *L* ≤ 64 × *c* − 33
+    *L* ≤ 64 × *c* − 35
 
 where *c* is the number of cycles per node at full rate (28 divided by the
 number of engines, at least 4). The specification, section Slots and memory
 latency, gives the bound for each engine count. Beyond it the rate falls to one
-node every (*L* + 33) / 64 cycles, and the verdicts stay correct.
+node every (*L* + 35) / 64 cycles, and the verdicts stay correct.
 
 The block reads through one ARID, so the interconnect must return bursts in
 order. Every burst is four 16-byte beats at a 64-byte aligned address, so no
@@ -102,25 +102,28 @@ Counter cache
 =============
 
 The counter cache sends a notice for every node that it writes and for every
-root counter that it increments, once the write is visible to reads. The block
-then reports a node that it read across such a write as STALE and walks it
-again. The notice must arrive in time for that. Transfer the notice of a write
-no later than *L*\ :sub:`min` + 28 cycles after the write becomes visible,
-where *L*\ :sub:`min` is the smallest memory latency. A node read after the
-write gives its record no sooner than *L*\ :sub:`min` + 32 cycles after the
-write, and the notice must be transferred at least 4 cycles before that record.
+root counter that it increments, once the write is visible to reads. An update
+of a leaf therefore gives a notice for the leaf, one for each ancestor down from
+level 1, and a root notice. The block then reports a node that it read across
+such a write as STALE and walks it again.
 
-Write the nodes of one update from the leaf up to level 1, and increment the
-root counter last. If the block then reads a parent before its write and the
-child after its write, the child mismatches, and the child's own notice makes it
-STALE. An update written from the top down can show the block a new parent above
-an old child while no notice covers the child, and the child's record is then
-FAIL.
+Make the new image of a node and the new counter in its parent visible to reads
+together. Otherwise the block can read a new node under an old parent, or an old
+node under a new parent, while the notice that covers that case has not yet
+arrived.
+
+The notices must arrive in time. Transfer each notice no later than
+*L*\ :sub:`min` + 28 cycles after its write becomes visible, where
+*L*\ :sub:`min` is the smallest memory latency. If a node and its parent cannot
+be made visible together, transfer the notices of both writes within that time
+after the first of them. A node read after a write gives its record no sooner
+than *L*\ :sub:`min` + 32 cycles after the write, and the notice must be
+transferred at least 4 cycles before that record.
 
 ``ntc_ready`` can stay low for a long time after level-1 and root notices,
 because each of them marks 32 tracker words. Do not let a further write become
 visible while a notice waits on ``ntc_ready``, or its own notice can come too
-late, and the node's record can be FAIL.
+late, and a consistent node's record can be FAIL.
 
 Fault-management unit
 =====================

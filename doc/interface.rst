@@ -285,21 +285,28 @@ parent counter. The parent counter of a level-1 node is the voted root counter,
 read after the node's issue and before its first beat is taken. The parent counter of a deeper node is counter *j* of its
 parent as read in the same walk, where *j* is the node's index modulo 8.
 
-The suspect bit is 1 when a notice may have changed the node after its parent
-counter was read. The bit obeys two rules.
+The suspect bit is 1 when a notice may have changed the node or its parent after
+the parent counter was read. The bit obeys three rules, where a record leaves
+in cycle *c* + 4 or later after a notice transferred in cycle *c*.
 
 * A notice that covers the node is transferred in cycle *c*, at or after the
-  cycle of the AR transfer of the read that supplied the node's parent counter,
-  and the node's record leaves in cycle *c* + 4 or later. The suspect bit is
-  then 1. The supplying read is the parent's read, or the node's own read at
-  level 1.
+  node's own AR transfer. The suspect bit is then 1.
+* A notice that covers the node's parent is transferred in cycle *c*, at or
+  after the AR transfer of the parent's read. The suspect bit is then 1. For a
+  level-1 node the first rule applies to the root notice of its counter.
 * No notice that covers the node has been transferred since the last table
   initialisation. The suspect bit is then 0.
 
-Between these rules the bit can be 1, for example for a node read while a
-notice that covers it still waited in the notice FIFO. A node whose image was
-changed outside the counter cache gets FAIL once notices that cover it stop,
-as the specification, section Notices, passes and rewalks, explains.
+Between these rules the bit can be 1 for a notice that covers the node and was
+still waiting in the notice FIFO when the node's read was issued, or that covers
+its parent and came after the parent's read was issued but before its AR
+transfer. A notice that covers the node but not its parent, transferred between
+the parent's AR transfer and the node's, sets the bit only if it was still
+waiting when the node's read was issued. The counter cache's own notice of the
+parent covers that case, as the integration notes, section Counter cache,
+explain. A node whose image was changed outside the counter cache gets FAIL once
+notices that cover it stop, as the specification, section Notices, passes and
+rewalks, explains.
 
 A PASS of a non-leaf node lets the walk read its eight children. FAIL, STALE and
 BUS_ERROR stop the walk below that node for the rest of the pass. STALE also
@@ -736,12 +743,12 @@ resource, and says where the order is free.
      - Outcome
    * - Notice and the read of a node that it covers
      - The suspect rules of `Verdicts`_ decide. A notice transferred in the
-       same cycle as the AR transfer of the node, or of the read that supplied
-       its parent counter, counts as after it.
+       same cycle as the AR transfer of the node, or of its parent, counts as
+       after it.
    * - Notice and the record of a node that it covers
      - A record that leaves within three cycles after the notice's transfer
        may have either suspect value. A later record has suspect 1 when the
-       first suspect rule applies.
+       first or second suspect rule applies.
    * - Notice and a rewalk of a subtree that it touches
      - If the rewalk has issued its root, the notice marks the subtree again
        and queues another rewalk, and the rewalk's reads that the notice covers
@@ -767,6 +774,9 @@ resource, and says where the order is free.
      - CONTROL, RATE and REGION_CFG enable take effect at the next issue slot,
        as their sections say. Base and depth writes to an enabled region and
        ROOT writes to an enabled region with a loaded root are refused.
+   * - Two rewalk pushes in one cycle
+     - The push of a STALE verdict enters the queue ahead of the push of a
+       notice.
    * - Rewalk push and a full rewalk queue
      - The push is dropped and no count changes. The subtree stays marked as
        queued, so later notices queue nothing for it, and the main walk reads

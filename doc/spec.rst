@@ -155,14 +155,18 @@ Pipeline
 Issue
 -----
 
-The walk sequencer issues at most one read every second cycle, because the AR
-output register takes a new address only when the previous one has been
-transferred. An issue takes an in-flight entry and its node-buffer slot, and a
-non-leaf node also takes a walk-state entry for its own counters. While the
-read is outstanding, the dispatch prefetches the node's parent counter from the
-root or from the parent's walk-state entry. The read manager accepts the
-node's first beat only when the parent counter is in and the engine that the
-node will use is free by the time the beat reaches it.
+The walk sequencer decides an issue in cycle *i*, after checking the rate
+credit, a free slot and the walk-state reservation. The node's in-flight entry
+and any clean request to the epoch tracker are written in cycle *i* + 1, and the
+address waits in a two-deep buffer for the read manager from cycle *i* + 2. The
+read manager takes a new address only when the previous one has been
+transferred, so at most one read is issued every second cycle. An issue takes an
+in-flight entry and its node-buffer slot, and a non-leaf node also takes a
+walk-state entry for its own counters. While the read is outstanding, the
+dispatch prefetches the node's parent counter from the root or from the parent's
+walk-state entry. The read manager accepts the node's first beat only when the
+parent counter is in and the engine that the node will use is free by the time
+the beat reaches it.
 
 Stages from the last beat to the record
 ---------------------------------------
@@ -208,11 +212,11 @@ one node every 4 cycles. The cycles per node are the larger of 28 / *N* and 4.
 =========  ================  ========================  ======================
 Engines    Cycles per node   Cycles per node × *N*     Memory latency bound
 =========  ================  ========================  ======================
-3          9.33              28                        564
-4          7.00              28                        415
-5          5.60              28                        325
-6          4.67              28                        265
-7          4.00              28                        223
+3          9.33              28                        562
+4          7.00              28                        413
+5          5.60              28                        323
+6          4.67              28                        263
+7          4.00              28                        221
 =========  ================  ========================  ======================
 
 The locked goal is at most 30 for cycles per node × *N*, measured by the
@@ -224,17 +228,18 @@ the path nodes of rewalks, and waits for walk-state entries.
 Slots and memory latency
 ------------------------
 
-A slot is taken in the issue cycle *i*. The AR is transferred in cycle *i* + 1
-when ``m_axi_arready`` is high. If the memory latency *L* is counted from that
-transfer to the transfer of the node's last beat, the record leaves in cycle
-*i* + *L* + 33, and the slot is free again from then on. A slot therefore lives
-at most *L* + 33 cycles. At full rate a new node is issued every 28 / *N*
-cycles, so the 64 slots sustain it while
+A slot is counted as taken from the issue decision in cycle *i*. The AR is
+transferred in cycle *i* + 3 at the earliest. If the memory latency *L* is
+counted from that transfer to the transfer of the node's last beat, the node's
+result reaches the verdict in cycle *i* + *L* + 33, and the slot is released
+with the verdict in the next cycle. A new issue decision can take it in cycle
+*i* + *L* + 35, so a slot lives *L* + 35 cycles. At full rate a node is issued
+every 28 / *N* cycles, so the 64 slots sustain it while
 
-    64 × 28 / *N* ≥ *L* + 33, that is, *L* ≤ 64 × 28 / *N* − 33
+    64 × 28 / *N* ≥ *L* + 35, that is, *L* ≤ 64 × 28 / *N* − 35
 
 The last column of the table above gives the bound. Beyond it the block slows
-to (*L* + 33) / 64 cycles a node. The workload run keeps its memory latency
+to (*L* + 35) / 64 cycles a node. The workload run keeps its memory latency
 below the bound and states it.
 
 The 64 slots match the node buffer, whose 256 rows hold 64 nodes of four
@@ -426,37 +431,39 @@ counter *j* in all three copies when it is removed from the FIFO.
 Notice costs
 ------------
 
-A tracker word holds 16 subtrees, and each word that a notice marks costs one
-read-modify-write of two cycles. At depth 7 the cost follows from the number of
-subtrees that the notice touches.
+A tracker word holds 16 subtrees. The tracker reads a word and writes it back
+two cycles later, with two words in flight at a time, and it applies one notice
+after the other. At depth 7 the time from taking a notice to its removal from
+the FIFO follows from the number of subtrees that the notice touches.
 
 =====================  ====================  ========  ================
-Notice                 Subtrees touched      Words     Port cycles
+Notice                 Subtrees touched      Words     Cycles
 =====================  ====================  ========  ================
-Level 4 to 7           1                     1         2
-Level 3                8                     1         2
+Level 3 to 7           1 or 8                1         3
 Level 2                64                    4         8
 Level 1, root          512                   32        64
 =====================  ====================  ========  ================
 
 In a shallower region a level-*l* notice touches 8\ :sup:`D − l` subtrees,
-and the words follow from that.
+and a notice at level *D* − 1 or deeper takes one word.
 
 Every notice passes the input register and its compare in one cycle, so the
 port accepts one notice a cycle until the FIFO fills. The tracker sustains one
-notice every 2 cycles at level 3 and below, one every 8 at level 2 and one every
-64 at level 1 or root. The main walk's clean takes one read-modify-write for
-each subtree, which at depth 7 is one in 585 reads and does not matter. A
-rewalk root at level 3 or 4 takes one read-modify-write, and one at level 2 or 1
-writes its 4 or 32 words whole, a cycle each.
+notice every 3 cycles at level 3 and below, one every 8 at level 2 and one every
+64 at level 1 or root. Clean requests go first. The main walk's clean takes one
+read-modify-write for each subtree, which at depth 5 or more is one in nine
+reads or fewer. A rewalk root at level 3 or 4 takes one read-modify-write, and
+one at level 2 or 1 writes its 4 or 32 words whole, a cycle each.
 
 Full load sends a notice every 4 cycles. A stream of leaf notices at that rate
-keeps the tracker port half busy, so it never fills the FIFO. A mixed stream is
-sustained while its mean cost stays at 4 cycles or below. With leaf notices at 2
-cycles, that allows one level-1 or root notice in every 31 notices
-(64 *f* + 2 (1 − *f*) ≤ 4 gives *f* ≤ 1/31), or one level-2 notice in every
-three. A longer run of costly notices fills the four-deep FIFO and lowers
-``ntc_ready`` until the tracker catches up.
+keeps the tracker three quarters busy, so it does not fill the FIFO. A mixed
+stream is sustained while its mean cost stays at 4 cycles or below. With leaf
+notices at 3 cycles, that allows one level-1 or root notice in every 61 notices
+(64 *f* + 3 (1 − *f*) ≤ 4 gives *f* ≤ 1/61), or one level-2 notice in every
+five. A longer run of costly notices fills the four-deep FIFO and lowers
+``ntc_ready`` until the tracker catches up. In a region of depth 4 or less every
+leaf is its own subtree, so the main walk asks for a clean with nearly every
+read, and a full-load leaf stream then uses almost all of the tracker's port.
 
 Rewalks
 -------
@@ -464,12 +471,17 @@ Rewalks
 A rewalk refetches the path from level 1 down to its rewalk root, each path
 node checked against the previous one and the first against the root, and then
 walks the rewalk root's whole subtree depth first. It therefore never uses a
-parent counter fetched before the notice that queued it. Two rewalk contexts
-pop the queue. Rewalk reads take at most every second issue slot while the main
-walk also has work, so the main walk keeps at least half of the issue rate.
+parent counter fetched before the notice that queued it. A path node that does
+not pass ends the rewalk, and a STALE one queues itself again. Two rewalk
+contexts pop the queue, each with its own stack, and they alternate. Rewalk
+reads take at most every second issue slot while the main walk also has work,
+so the main walk keeps at least half of the issue rate. A shared stack would let
+a rewalk's subtree block the main walk for its whole length.
 
-The rewalk queue is a FIFO of 512 rewalk roots. A STALE verdict pushes the node
-itself at level 4 or above, and its level-4 ancestor otherwise. When the queue
+The rewalk queue is a FIFO of 512 rewalk roots in its macro, with an 8-deep
+push stage and a head register. A STALE verdict pushes the node itself at
+level 4 or above, and its level-4 ancestor otherwise. A verdict push and a
+notice push in the same cycle enter in that order. When the queue
 is full, a push is dropped. The subtree then stays QUEUED, so later notices push
 nothing for it, and the main walk reads it again in the next pass. A rewalk
 whose region has been disabled is dropped when it leaves the queue.
@@ -479,7 +491,11 @@ Passes
 
 A pass starts by flipping the parity and scrubbing the roots. The three copies
 of each loaded root are rewritten from their vote, one counter a cycle, and a
-region whose copies disagreed gets a ROOT_FIX record. The main walk then issues. A pass ends when the main walk has
+region whose copies disagreed gets a ROOT_FIX record. The main walk then issues.
+A region joins the pass if it is enabled with a loaded root when the walk
+reaches it, and the next region starts as soon as the main stack is empty, while
+reads of the previous region may still be in flight. A region disabled after the
+walk reached it is dropped for the rest of the pass. A pass ends when the main walk has
 covered every enabled subtree once and all its nodes have their records,
 whatever notices are still arriving. PASS_COUNT then increments and the next
 pass starts at once if run is set. Subtrees still NOTICED or QUEUED carry into
