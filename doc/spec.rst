@@ -9,8 +9,8 @@ verdict record for the node to the fault-management unit. The counter cache
 announces its own writes with notices, so that a node that it is rewriting is
 reported as STALE and walked again instead of being reported as a fault. The
 block is one flat module, ``its_scrubber``, built in IHP SG13G2 for 125 MHz at
-the slow corner (1.08 V, 125 °C). It has about 115,000 placed cells and 15 SRAM
-macros.
+the slow corner (1.08 V, 125 °C). It is planned at about 115,000 placed cells
+and has 15 SRAM macros.
 
 The ports, records and registers are defined in the interface document. This
 document describes how the block works and derives its main sizes and margins.
@@ -141,8 +141,9 @@ keeps the tables that decide STALE against FAIL.
 The sizing parameter ``N_ENGINES`` in ``its_pkg`` gives the number of engines,
 from 3 to 7, with 6 as the default. It is set to the count whose trial
 synthesis lands nearest 115,000 placed cells, and the floorplan holds up to
-seven engines. With six engines the logic is about 98,000 cells and 21,600
-flops. The clock tree and repair bring it to about 113,000 placed cells.
+seven engines. The plan estimated the logic at about 98,000 cells and 21,600
+flops with six engines. The first synthesis gave far more, as section Size
+states.
 
 All flows between units keep one order. The AR issue order is the R data order,
 the node-buffer slot order, the engine load order and the verdict order,
@@ -612,11 +613,12 @@ work, and a stopped unit completes no handshake. The notice input register and
 in which ``ntc_ready`` is high. Synthesis infers the leaf gates from the load
 enables of the other registers.
 
-At least 90% of the flops must be behind a gate. With six engines, the engine
-states and tags (about 10,200 flops) and the root copies (5,376 flops) are
-behind root gates, and the in-flight entries and the walk registers are behind
-leaf gates. Only the control flops of the pipeline and the crossings run free,
-well under a tenth of the 21,600.
+At least 90% of the flops must be behind a gate. The engine states and tags
+(about 1,700 flops an engine) and the root copies (5,376 flops) are behind root
+gates. The in-flight entries, the parent table of the walk sequencer and the
+other tables in flops are behind leaf gates on their write enables. Only the
+control flops of the pipeline and the crossings run free, which is well under a
+tenth of the flops.
 
 Memory BIST
 -----------
@@ -659,8 +661,13 @@ Core at 3:2                                    3.15 × 2.10 mm
 =============================================  ==============
 
 The keep-out is a 350 µm square at the die corner, of which 20 µm on each side
-lies in the core margin. The cell area is an estimate until the outline is
-frozen from trial synthesis.
+lies in the core margin. The cell area in the table is the planning estimate.
+The first synthesis at six engines gave 248,760 cells, 38,029 of them flops,
+and 3.97 mm² of standard cells before the clock tree and repair. The in-flight
+table and the walk sequencer's parent table, both in flops, account for most of
+the difference. At that size the core would be about 8.7 mm² (3.60 × 2.40 mm),
+and the cell count is above the ceiling in the sign-off limits. The outline is
+fixed once the engine count and the tables are settled.
 The core exceeds the 5.2 mm² of the first estimate, which assumed 1.2 mm² of
 macros and fewer cells. Sign-off counts the utilization over the whole core, so
 its figure reads about a point lower, 61% here.
