@@ -59,8 +59,9 @@ A pass walks the enabled regions in the order 0 to 3. In each region the main
 walk starts from the eight level-1 nodes, whose parent counters come from the
 root, and goes depth first. When a non-leaf node passes, its counters are kept
 in the walk state and its row goes onto the walker's stack. The walker issues
-the children of the row on top, so the walk goes down before it goes across. When a node gets any other
-verdict, nothing below it is read from it in this pass.
+the children of the row on top, so the walk goes down before it goes across.
+When a node gets any other verdict, nothing below it is read from it in this
+pass. The read order therefore depends on verdict timing and is not fixed.
 
 Units
 =====
@@ -82,11 +83,13 @@ keeps the tables that decide STALE against FAIL.
        errors
    * - its_walk_seq
      - u_walk_seq
-     - Walk order per region, children, rewalks, pass start and end, rate
-       credit, walk-state free list
+     - Walk order per region, stacks of passed parents in a 256-row parent
+       table, rewalk contexts, pass start and end, rate credit, walk-state
+       free list
    * - its_inflight
      - u_inflight
-     - 64 in-flight entries in flops, notice compare, suspect bits
+     - 64 in-flight entries in flops, notice compare, suspect and stale
+       bits
    * - its_node_buffer
      - u_node_buffer
      - Four two-port 256x32 macros, 64 slots of four beats
