@@ -56,7 +56,7 @@ module its_scrubber
 
   // Keep a root gate open this many cycles after its unit's last sign of work,
   // so that the unit's registered pulses and short internal pipelines settle.
-  localparam int GATE_HOLD = 8;
+  localparam int GATE_HOLD = 15;
   localparam int HOLD_W = 4;
 
   // resets
