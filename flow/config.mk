@@ -1,0 +1,63 @@
+# Scrubber flow settings
+
+# every stage
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+export DESIGN_NAME = its_scrubber
+export PLATFORM = ihp-sg13g2
+export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+export SDC_FILE = flow/constraints/its_scrubber.sdc
+export NUM_CORES = 8
+
+# floorplan: outline
+# Until the outline is frozen, the die follows the netlist: cells after the scan swap and the macros fill
+# CORE_UTILIZATION percent of the core less the keep-out, at CORE_ASPECT_RATIO (height over width).
+export CORE_UTILIZATION = 62
+export CORE_ASPECT_RATIO = 0.6667
+export CORE_MARGIN = 20
+export DIE_AREA =
+export PLACE_SITE = CoreSite
+export KEEP_OUT_SIZE = 350
+
+# floorplan: macros, west to east
+export MACRO_HALO = 10
+export MACRO_CHANNEL = 80
+export AXI_FIELD_WIDTH = 160
+export EPOCH_CHANNEL = 40
+export ENGINE_GUIDE_DENSITY = 0.70
+
+# floorplan: root copies, fenced apart
+export ROOT_FENCE_DENSITY = 0.55
+export ROOT_FENCE_GAP = 60
+
+# floorplan: pins and tracks
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# power grid
+export PDN_TM1_WIDTH = 3.0
+export PDN_TM1_PITCH = 50.0
+export PDN_TM2_WIDTH = 6.0
+export PDN_TM2_PITCH = 60.0
+export PDN_TM2_SPACING = 10.0
+export PDN_PIN_WIDTH = 6.0
+export PDN_PIN_DEPTH = 12.0
+
+# scan
+export SCAN_SKIP = *key_word* u_tap.*
+
+# placement
+export PLACE_DENSITY = 0.72
+export GPL_TIMING_DRIVEN = 1
+
+# floorplan check, utilization over the core less the keep-out
+export CHECK_UTIL_MIN = 58
+export CHECK_UTIL_MAX = 68

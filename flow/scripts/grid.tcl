@@ -1,0 +1,149 @@
+# Power grid
+
+set previous_stage 1_floorplan
+source flow/scripts/load.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set die_height [expr {double([$die yMax]) / $dbu}]
+
+# supply pins of cells and macros
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid: rails and the two top metals
+# Metal5 carries supply only over the macros. Core straps on Metal5 are cut by the macro grids into channels
+# that the grid builder cannot join (PDN-0179), and the rails reach TopMetal1 through their own via stacks.
+# TopMetal2 lines are wider than 5 um, so pairs keep PDN_TM2_SPACING (over the 5 um of TM2.bR) between them.
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $env(PDN_TM1_WIDTH) -pitch $env(PDN_TM1_PITCH) -offset 10 \
+  -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width $env(PDN_TM2_WIDTH) -pitch $env(PDN_TM2_PITCH) -offset 20 \
+  -spacing $env(PDN_TM2_SPACING)
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Metal4 supply bars of a macro, as {bottom top} pairs across the turned macro, by net
+proc supply_bars {master orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set width [$master getWidth]
+  set bars [dict create VDD {} VSS {}]
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getName] ni {VDD! VDDARRAY! VSS!}} continue
+    set net [dict get {VDD! VDD VDDARRAY! VDD VSS! VSS} [$mterm getName]]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne "Metal4"} continue
+        if {$orient eq "R90"} {
+          set bar [list [$box xMin] [$box xMax]]
+        } else {
+          set bar [list [expr {$width - [$box xMax]}] [expr {$width - [$box xMin]}]]
+        }
+        if {[lsearch -exact [dict get $bars $net] $bar] < 0} { dict lappend bars $net $bar }
+      }
+    }
+  }
+  dict for {net list} $bars {
+    dict set bars $net [lmap bar [lsort -integer -index 0 $list] {lmap v $bar {expr {double($v) / $dbu}}}]
+  }
+  return $bars
+}
+
+# macro grids: Metal5 stripes laid over every third (or second) supply bar pair
+# The offset of a stripe counts to its centre line.
+# The stripes cover a sixth to a quarter of Metal5 over a strip, so that the buses that cross the strips on
+# Metal5 keep most of its tracks.
+set grids {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} continue
+  set key "[$master getName] [$inst getOrient]"
+  if {$key in $grids} continue
+  lappend grids $key
+  set orient [$inst getOrient]
+  set bars [supply_bars $master $orient]
+  set power [dict get $bars VDD]
+  set ground [dict get $bars VSS]
+  lassign [lindex $power 0] power_bottom power_top
+  set bar_width [expr {$power_top - $power_bottom}]
+  set bar_pitch [expr {[lindex $power 1 0] - $power_bottom}]
+  foreach bar $ground { if {[lindex $bar 0] > $power_top} { set above $bar; break } }
+  set spacing [expr {[lindex $above 0] - $power_top}]
+  set every [expr {$bar_pitch > 15.0 ? 2 : 3}]
+  set name "macro_[llength $grids]"
+  define_pdn_grid -name $name -macro -cells [$master getName] -orient $orient -halo $env(MACRO_HALO) \
+    -voltage_domains CORE -starts_with POWER
+  add_pdn_stripe -grid $name -layer Metal5 -width $bar_width -pitch [expr {$every * $bar_pitch}] \
+    -offset [expr {$power_bottom + $bar_width / 2}] -spacing $spacing -starts_with POWER
+  add_pdn_connect -grid $name -layers {Metal4 Metal5}
+  add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+  puts [format "grid: %s %s, Metal5 stripes %.2f um wide every %.2f um from %.2f um" [$master getName] $orient \
+    $bar_width [expr {$every * $bar_pitch}] $power_bottom]
+}
+
+pdngen -dont_add_pins
+
+# supply pins: three TopMetal2 pins a rail on the north edge and three on the south
+# Each pin sits on the end of a TopMetal1 strap that runs out to the edge, joined by a copy of the grid's own via.
+set tm1 [[ord::get_db_tech] findLayer TopMetal1]
+set tm2 [[ord::get_db_tech] findLayer TopMetal2]
+set keep_lx [expr {$die_width - $env(KEEP_OUT_SIZE)}]
+set pin_width [expr {$env(PDN_PIN_WIDTH) * $dbu}]
+set pin_depth [expr {$env(PDN_PIN_DEPTH) * $dbu}]
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set swire [lindex [$net getSWires] 0]
+  set straps {}
+  set via ""
+  foreach box [$swire getWires] {
+    if {[$box isVia]} {
+      set block_via [$box getBlockVia]
+      if {$block_via ne "NULL" && [[$block_via getTopLayer] getName] eq "TopMetal2" && $via eq ""} { set via $block_via }
+      continue
+    }
+    if {[[$box getTechLayer] getName] eq "TopMetal1"} { lappend straps $box }
+  }
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  foreach edge {north south} {
+    set span [expr {$edge eq "north" ? $keep_lx : $die_width}]
+    foreach share {0.1667 0.5 0.8333} {
+      set target [expr {$span * $share * $dbu}]
+      set best ""
+      foreach box $straps {
+        set reaches [expr {$edge eq "north" ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
+        if {!$reaches} continue
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {$best eq "" || abs($center - $target) < abs($best - $target)} { set best $center }
+      }
+      set lx [expr {$best - int($pin_width / 2)}]
+      set ux [expr {$lx + int($pin_width)}]
+      if {$edge eq "north"} {
+        set ly [expr {[$die yMax] - int($pin_depth)}]
+        set uy [$die yMax]
+      } else {
+        set ly [$die yMin]
+        set uy [expr {[$die yMin] + int($pin_depth)}]
+      }
+      odb::dbSBox_create $swire $tm2 $lx $ly $ux $uy STRIPE
+      odb::dbSBox_create $swire $via $best [expr {($ly + $uy) / 2}] STRIPE
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $tm2 $lx $ly $ux $uy
+      $bpin setPlacementStatus FIRM
+      puts [format "grid: %s pin on the %s edge at x %.1f um" $net_name $edge [expr {double($best) / $dbu}]]
+    }
+  }
+}
+
+# checkpoint
+write_db $env(FLOW_DIR)/2_grid.odb
+write_def $env(FLOW_DIR)/2_grid.def

@@ -1,0 +1,82 @@
+# Scan flop swap
+
+set previous_stage 2_grid
+source flow/scripts/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# plain flop and its scan twin, which keeps the reset and adds SCD and SCE
+set twins {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+
+# swap every plain flop but the key flops and the TAP
+# The chains are stitched later, so until then each scan input reads the flop's own D and shifting holds the
+# functional value. The flop keeps its name and its fence or guide.
+set swapped 0
+set skipped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $twins $master]} continue
+  set name [$inst getName]
+  set plain [string map {\\ {}} $name]
+  set skip 0
+  foreach pattern $env(SCAN_SKIP) {
+    if {[string match $pattern $plain]} { set skip 1 }
+  }
+  if {$skip} { incr skipped; continue }
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
+  }
+  set group [$inst getGroup]
+  odb::dbInst_destroy $inst
+  set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
+  dict for {pin net} $nets { [$twin findITerm $pin] connect $net }
+  [$twin findITerm SCE] connect $scan_enable
+  [$twin findITerm SCD] connect [dict get $nets D]
+  if {$group ne "NULL"} { $group addInst $twin }
+  incr swapped
+}
+puts "scan: $swapped flops swapped to scan flops, $skipped left plain (key and TAP)"
+
+# open the inferred clock gates in shift as well
+# Synthesis ties the test enable of the gates that it infers low; scan_en must open them while the chains shift.
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  if {$net eq "NULL" || $net eq $scan_enable} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend ties [$iterm getInst] }
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+# drop the tie cells that fed nothing else
+foreach driver [lsort -unique $ties] {
+  if {![string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+  set loads 0
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}] }
+  }
+  if {$loads > 0} continue
+  set nets [lmap iterm [$driver getITerms] {$iterm getNet}]
+  odb::dbInst_destroy $driver
+  foreach net $nets { if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net } }
+}
+puts "scan: $opened inferred clock gates opened by scan_en"
+
+# supply pins of the new cells
+global_connect
+
+# checkpoint
+write_db $env(FLOW_DIR)/3_scan.odb
+write_def $env(FLOW_DIR)/3_scan.def
