@@ -82,4 +82,24 @@ package its_pkg;
   parameter logic [31:0] SCRUBBER_ID = 32'h4954_5301;
   parameter logic [31:0] TAP_IDCODE = 32'h2A5C_31D3;
 
+  // first node of each level, in nodes from the region base: (8^l - 8) / 7
+  function automatic logic [21:0] level_offset(input logic [2:0] level);
+    case (level)
+      3'd2: level_offset = 22'd8;
+      3'd3: level_offset = 22'd72;
+      3'd4: level_offset = 22'd584;
+      3'd5: level_offset = 22'd4680;
+      3'd6: level_offset = 22'd37448;
+      3'd7: level_offset = 22'd299592;
+      default: level_offset = 22'd0;
+    endcase
+  endfunction
+
+  // byte address of node (level, index) of a region
+  function automatic logic [ADDR_W-1:0] node_address(input logic [ADDR_W-1:0] base, input logic [2:0] level, input logic [INDEX_W-1:0] index);
+    logic [21:0] node_number;
+    node_number = level_offset(level) + {1'b0, index};
+    node_address = base + {{(ADDR_W-28){1'b0}}, node_number, 6'd0};
+  endfunction
+
 endpackage
