@@ -5,6 +5,7 @@
 module tb_smoke;
 
   import its_pkg::*;
+  import its_tb_pkg::*;
 
   localparam int MAX_NODES = 4681;
   localparam int MAX_BEATS = 4 * MAX_NODES;
@@ -206,6 +207,12 @@ module tb_smoke;
   int first_record_cycle = 0;
   int last_record_cycle = 0;
   bit seen [MAX_NODES];
+  bit seen_main [MAX_NODES];
+  int root_index;
+  bit root_sent = 1'b0;
+  int root_records = 0;
+  int root_passes = 0;
+  logic [447:0] root_value;
   int first_pass_nodes = 0;
 
   always @(posedge clk) begin
@@ -233,15 +240,28 @@ module tb_smoke;
         if (vrd_data[59:58] != 2'd0 || level < 1 || level > depth || index >= 8 ** level) begin
           errors++;
           $display("ERROR record %h names no node of the tree", vrd_data);
-        end else if (vrd_data[33]) begin
-          rewalk_records++;
         end else if (vrd_data[31:16] == 16'(walk_pass)) begin
-          if (seen[node_number(level, index)]) begin
+          // A rewalk can fetch a node again, the main walk only once a pass.
+          if (vrd_data[33]) begin
+            rewalk_records++;
+          end else if (seen_main[node_number(level, index)]) begin
             errors++;
             $display("ERROR node (%0d, %0d) reported twice in the first pass", level, index);
+          end else begin
+            seen_main[node_number(level, index)] = 1'b1;
           end
-          seen[node_number(level, index)] = 1'b1;
-          first_pass_nodes++;
+          if (!seen[node_number(level, index)]) begin
+            seen[node_number(level, index)] = 1'b1;
+            first_pass_nodes++;
+          end
+        end else if (vrd_data[33]) begin
+          rewalk_records++;
+        end
+        if (root_sent && level == 1 && index == root_index) begin
+          root_records++;
+          if (code == CODE_PASS) begin
+            root_passes++;
+          end
         end
         if (code == CODE_PASS) begin
           pass_records++;
@@ -252,6 +272,8 @@ module tb_smoke;
         end else if (code == CODE_FAIL && level == 2 && index == tamper_index) begin
           fail_records++;
         end else if (code == CODE_STALE && level == 2 && index == tamper_index && notice_total != 0) begin
+          stale_records++;
+        end else if (code == CODE_STALE && level == 1 && index == root_index && root_sent) begin
           stale_records++;
         end else begin
           errors++;
@@ -322,12 +344,22 @@ module tb_smoke;
   // counter cache: node notices for random nodes of the tree, and one invalid
   // notice in the middle, while the first pass runs
   int notices_sent = 0;
+  bit notice_port_busy = 1'b0;
+
+  // take the notice port, one sender at a time
+  task automatic claim_notice_port();
+    while (notice_port_busy) begin
+      @(posedge clk);
+    end
+    notice_port_busy = 1'b1;
+  endtask
 
   task automatic send_notices();
     for (int n = 0; n < notice_total; n++) begin
       int level;
       level = 1 + ($urandom % depth);
       repeat (5 + ($urandom % 30)) @(posedge clk);
+      claim_notice_port();
       ntc_valid <= 1'b1;
       if (n == notice_total / 2) begin
         ntc_data <= bad_notice;
@@ -339,8 +371,49 @@ module tb_smoke;
         @(posedge clk);
       end
       ntc_valid <= 1'b0;
+      notice_port_busy = 1'b0;
       notices_sent++;
     end
+  endtask
+
+  // Act as the counter cache for one root counter: increment it, rewrite
+  // level-1 node j under the new value, and only then send the root notice.
+  task automatic send_root_notice();
+    logic [255:0] key;
+    logic [511:0] image;
+    logic [39:0] address;
+    int number;
+    if (root_index < 0) begin
+      return;
+    end
+    while (node_records < 20) begin
+      @(posedge clk);
+    end
+    for (int w = 0; w < 8; w++) begin
+      key[32 * w +: 32] = setup[w][31:0];
+    end
+    root_value[56 * root_index +: 56] = root_value[56 * root_index +: 56] + 56'd1;
+    number = node_number(1, root_index);
+    address = base + 40'(64 * number);
+    for (int b = 0; b < 4; b++) begin
+      image[128 * b +: 128] = memory[4 * number + b];
+    end
+    image = node_image(key, address, root_value[56 * root_index +: 56], image[447:0]);
+    for (int b = 0; b < 4; b++) begin
+      memory[4 * number + b] = image[128 * b +: 128];
+    end
+    $display("increment root counter %0d and rewrite node (1, %0d)", root_index, root_index);
+    claim_notice_port();
+    @(posedge clk);
+    ntc_valid <= 1'b1;
+    ntc_data <= {2'd1, 2'd0, 3'd0, 21'(root_index), 20'd0};
+    @(posedge clk);
+    while (!ntc_ready) begin
+      @(posedge clk);
+    end
+    ntc_valid <= 1'b0;
+    notice_port_busy = 1'b0;
+    root_sent = 1'b1;
   endtask
 
   // JTAG steps, TDO taken at the rising edge after the falling edge that drives it
@@ -375,6 +448,7 @@ module tb_smoke;
     first_pass_nodes = 0;
     for (int n = 0; n < MAX_NODES; n++) begin
       seen[n] = 1'b0;
+      seen_main[n] = 1'b0;
     end
     reg_write(REG_CONTROL, 32'd1);
     while (first_pass_nodes < expected_nodes && cycle < TIMEOUT) begin
@@ -408,6 +482,9 @@ module tb_smoke;
     end
     if (!$value$plusargs("bist=%d", run_bist)) begin
       run_bist = 0;
+    end
+    if (!$value$plusargs("root=%d", root_index)) begin
+      root_index = -1;
     end
     $readmemh({tree_dir, "/tree.hex"}, memory);
     $readmemh({tree_dir, "/setup.hex"}, setup);
@@ -464,12 +541,36 @@ module tb_smoke;
     end
 
     $display("run the walk");
+    for (int w = 0; w < 14; w++) begin
+      root_value[32 * w +: 32] = setup[8 + w][31:0];
+    end
     fork
       walk_one_pass(expected_nodes);
       send_notices();
+      send_root_notice();
     join
+    if (root_index >= 0) begin
+      // walk on until the node is read under its new root counter
+      if (root_passes == 0) begin
+        reg_write(REG_CONTROL, 32'd1);
+        while (root_passes == 0 && cycle < TIMEOUT) begin
+          @(posedge clk);
+        end
+        reg_write(REG_CONTROL, 32'd0);
+        wait (u_scrubber.inflight_empty == 1'b1);
+        repeat (40) @(posedge clk);
+      end
+      $display("node (1, %0d) got %0d records after the root notice, %0d PASS", root_index, root_records, root_passes);
+      if (root_passes == 0) begin
+        errors++;
+        $display("ERROR node (1, %0d) never passed under the new root counter", root_index);
+      end
+      for (int w = 0; w < 14; w++) begin
+        expect_reg(REG_ROOT_BASE + 10'(w), root_value[32 * w +: 32], $sformatf("ROOT(0, %0d)", w));
+      end
+    end
     if (notice_total != 0) begin
-      expect_reg(REG_NOTICE_COUNT, 32'(notice_total), "NOTICE_COUNT");
+      expect_reg(REG_NOTICE_COUNT, 32'(notice_total + (root_index >= 0 ? 1 : 0)), "NOTICE_COUNT");
       if (drop_records != 1) begin
         errors++;
         $display("ERROR %0d NOTICE_DROP records, expected 1", drop_records);
