@@ -1,0 +1,305 @@
+# Floorplan and scan check
+
+# report each check as it runs, and count the failures
+set failures 0
+proc verdict {name ok text} {
+  global failures
+  puts [format "check_floorplan: %-12s %s  %s" $name [expr {$ok ? "PASS" : "FAIL"}] $text]
+  if {!$ok} { incr failures }
+}
+
+# wrap the queries so that a constraint that names nothing is counted
+set empty_queries {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query ::original_$query
+  proc $query {args} [string map [list QUERY $query] {
+    set found [::original_QUERY {*}$args]
+    if {![llength $found] && "-quiet" ni $args} { lappend ::empty_queries "QUERY $args" }
+    return $found
+  }]
+}
+
+# design, libraries and the flow's constraints
+read_lef $env(TECH_LEF)
+read_lef $env(SC_LEF)
+foreach macro $env(MACRO_NAMES) {
+  read_lef $env(KIT_DIR)/sg13g2_sram/lef/$macro.lef
+  read_liberty $env(KIT_DIR)/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+foreach lib $env(SLOW_LIB_FILES) { read_liberty $lib }
+read_def $env(CHECK_DEF)
+read_sdc $env(SDC_FILE)
+puts "check_floorplan: reading $env(CHECK_DEF)"
+puts "check_floorplan: [clock format [clock seconds] -format %T] loaded"
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set keep [expr {$env(KEEP_OUT_SIZE) * $dbu}]
+set keep_box [list [expr {[$die xMax] - $keep}] [expr {[$die yMax] - $keep}] [$die xMax] [$die yMax]]
+
+proc overlap {a b} {
+  lassign $a alx aly aux auy
+  lassign $b blx bly bux buy
+  expr {$alx < $bux && $blx < $aux && $aly < $buy && $bly < $auy}
+}
+proc box_of {rect} { list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] }
+proc um2 {area} { expr {$area / 1.0e6} }
+
+# utilization: over the core, and over the core less the keep-out
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+lassign $keep_box klx kly kux kuy
+set keep_in_core [expr {double(max(0, min($kux, [$core xMax]) - max($klx, [$core xMin]))) * max(0, min($kuy, [$core yMax]) - max($kly, [$core yMin]))}]
+set over_core [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set over_placeable [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $keep_in_core)}]
+verdict utilization [expr {$over_placeable >= $env(CHECK_UTIL_MIN) && $over_placeable <= $env(CHECK_UTIL_MAX)}] \
+  [format "%.1f%% of the core less the keep-out (allowed %s to %s), %.1f%% of the whole core; cells %.3f mm2, macros %.3f mm2" \
+    $over_placeable $env(CHECK_UTIL_MIN) $env(CHECK_UTIL_MAX) $over_core [expr {[um2 $cell_area] / 1e6}] [expr {[um2 $macro_area] / 1e6}]]
+
+# nothing placed, pinned or wired in the keep-out
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlap [box_of [$inst getBBox]] $keep_box]} { lappend intruders [$inst getName] }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[overlap [box_of $box] $keep_box]} { lappend intruders "pin [$bterm getName]" }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[overlap [box_of $box] $keep_box]} { lappend intruders "grid [$net getName]" }
+    }
+  }
+}
+verdict keep-out [expr {![llength $intruders]}] "[llength $intruders] objects in the north-east square [lrange $intruders 0 4]"
+
+# signal pins on their edges, supply pins three north and three south on TopMetal2
+proc edge_of {box} {
+  global die
+  lassign $box lx ly ux uy
+  if {$lx == [$die xMin]} { return west }
+  if {$ux == [$die xMax]} { return east }
+  if {$uy == [$die yMax]} { return north }
+  if {$ly == [$die yMin]} { return south }
+  return inside
+}
+set misplaced {}
+set supply [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set expected south
+  if {[string match m_axi_* $name]} { set expected west }
+  if {[string match ntc_* $name] || [string match vrd_* $name]} { set expected east }
+  if {[string match key_* $name]} { set expected north }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set edge [edge_of [box_of $box]]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        set layer [[$box getTechLayer] getName]
+        if {$layer eq "TopMetal2"} { dict lappend supply "$name $edge" 1 } else { lappend misplaced "$name on $layer" }
+        continue
+      }
+      if {$edge ne $expected} { lappend misplaced "$name ($edge, not $expected)" }
+    }
+  }
+}
+foreach rail {VDD VSS} {
+  foreach edge {north south} {
+    set count [llength [expr {[dict exists $supply "$rail $edge"] ? [dict get $supply "$rail $edge"] : {}}]]
+    if {$count != 3} { lappend misplaced "$rail has $count TopMetal2 pins on the $edge edge" }
+  }
+}
+verdict pins [expr {![llength $misplaced]}] "[llength $misplaced] off their edge [lrange $misplaced 0 4]"
+
+# macros: turned R90 or R270, pin edge facing free room, inside the core, on the grid, apart
+# A turned macro has its pins on the east edge (R90) or the west edge (R270).
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set wrong_orient {}
+set illegal {}
+set facing 40
+foreach inst $macros {
+  set box [box_of [$inst getBBox]]
+  lassign $box lx ly ux uy
+  set orient [$inst getOrient]
+  if {$orient ni {R90 R270}} { lappend wrong_orient "[$inst getName] $orient" ; continue }
+  set front [expr {$orient eq "R90" ? [list $ux $ly [expr {$ux + $facing * $dbu}] $uy] : [list [expr {$lx - $facing * $dbu}] $ly $lx $uy]}]
+  foreach other $macros {
+    if {$other ne $inst && [overlap $front [box_of [$other getBBox]]]} { lappend wrong_orient "[$inst getName] faces [$other getName]" }
+  }
+  if {[lindex $front 0] < [$core xMin] || [lindex $front 2] > [$core xMax]} { lappend wrong_orient "[$inst getName] faces the edge" }
+  if {$lx < [$core xMin] || $ly < [$core yMin] || $ux > [$core xMax] || $uy > [$core yMax]} { lappend illegal "[$inst getName] outside the core" }
+  if {$lx % 5 || $ly % 5} { lappend illegal "[$inst getName] off the manufacturing grid" }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} { lappend illegal "[$inst getName] not fixed" }
+  if {[overlap $box $keep_box]} { lappend illegal "[$inst getName] in the keep-out" }
+  foreach other $macros {
+    if {$other ne $inst && [overlap $box [box_of [$other getBBox]]]} { lappend illegal "[$inst getName] overlaps [$other getName]" }
+  }
+}
+verdict orientation [expr {![llength $wrong_orient]}] "[llength $macros] macros, [llength $wrong_orient] wrong [lrange $wrong_orient 0 3]"
+verdict macros [expr {![llength $illegal]}] "[llength $illegal] illegal [lrange $illegal 0 3]"
+
+# standard cells legal
+set placement_faults [catch {check_placement} message]
+verdict placement [expr {!$placement_faults}] [expr {$placement_faults ? $message : "check_placement clean"}]
+
+# every supply pin on its net, and each net's grid in one piece
+set open_supply {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supply "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+foreach rail {VDD VSS} {
+  if {[catch {check_power_grid -net $rail} message]} { lappend open_supply "$rail grid: $message" }
+}
+verdict supply [expr {![llength $open_supply]}] "[llength $open_supply] unconnected [lrange $open_supply 0 3]"
+
+# TopMetal2 lines over 5 um wide keep 5 um apart where they run side by side for over 50 um (TM2.bR)
+set wide {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} { lappend wide [box_of $box] }
+    }
+  }
+}
+set close {}
+set limit [expr {5 * $dbu}]
+set run [expr {50 * $dbu}]
+for {set i 0} {$i < [llength $wide]} {incr i} {
+  lassign [lindex $wide $i] alx aly aux auy
+  for {set j [expr {$i + 1}]} {$j < [llength $wide]} {incr j} {
+    lassign [lindex $wide $j] blx bly bux buy
+    set width [expr {max(min($aux - $alx, $auy - $aly), min($bux - $blx, $buy - $bly))}]
+    if {$width <= $limit} continue
+    set x_run [expr {min($aux, $bux) - max($alx, $blx)}]
+    set y_run [expr {min($auy, $buy) - max($aly, $bly)}]
+    set x_gap [expr {max($blx - $aux, $alx - $bux)}]
+    set y_gap [expr {max($bly - $auy, $aly - $buy)}]
+    if {($x_run > $run && $y_gap >= 0 && $y_gap < $limit) || ($y_run > $run && $x_gap >= 0 && $x_gap < $limit)} {
+      lappend close "[lindex $wide $i] [lindex $wide $j]"
+    }
+  }
+}
+verdict TM2.bR [expr {![llength $close]}] "[llength $wide] TopMetal2 shapes, [llength $close] pairs under 5 um"
+
+# signal routing on Metal1 to Metal5 only, in the settings and in any wiring
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer Metal5] getRoutingLevel]
+set layer_faults {}
+if {[[$tech findLayer $env(MAX_ROUTING_LAYER)] getRoutingLevel] > $top_level} {
+  lappend layer_faults "MAX_ROUTING_LAYER is $env(MAX_ROUTING_LAYER)"
+}
+if {[$block getMaxRoutingLayer] > $top_level} { lappend layer_faults "the database routes up to level [$block getMaxRoutingLayer]" }
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach layer [$wire getLayers] {
+    if {[$layer getRoutingLevel] > $top_level} { lappend layer_faults "[$net getName] on [$layer getName]"; break }
+  }
+}
+verdict layers [expr {![llength $layer_faults]}] "top signal layer $env(MAX_ROUTING_LAYER), [llength $layer_faults] faults [lrange $layer_faults 0 3]"
+
+# scan: every scan flop enabled by scan_en, and the chains once stitched
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+# the net behind a chain of buffers and inverter pairs that repair may have put in
+proc through_buffers {net} {
+  set inverted 0
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_buf* $cell]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match sg13g2_inv* $cell]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+      set inverted [expr {!$inverted}]
+    } else {
+      break
+    }
+  }
+  if {$inverted} { return "" }
+  return $net
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+set scan_flops 0
+set off_enable {}
+foreach inst [$block getInsts] {
+  set sce [$inst findITerm SCE]
+  if {$sce eq "NULL"} continue
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
+  if {[$sce getNet] eq "NULL" || [through_buffers [$sce getNet]] ne $scan_enable} { lappend off_enable [$inst getName] }
+}
+verdict scan-enable [expr {![llength $off_enable]}] "$scan_flops scan flops, [llength $off_enable] cells whose SCE is not scan_en [lrange $off_enable 0 3]"
+set stitched 0
+set chain_faults {}
+set chained 0
+for {set chain 0} {$chain < 17} {incr chain} {
+  set net [through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {$net eq ""} { incr stitched; lappend chain_faults "chain $chain inverted at scan_out"; continue }
+  set driver [driver_of $net]
+  if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+  incr stitched
+  set length 0
+  set seen {}
+  while {1} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      if {$net ne [[$block findBTerm "scan_in\[$chain\]"] getNet]} { lappend chain_faults "chain $chain ends at net [$net getName]" }
+      break
+    }
+    set flop [$driver getInst]
+    if {[dict exists $seen [$flop getName]]} { lappend chain_faults "chain $chain loops"; break }
+    dict set seen [$flop getName] 1
+    set scd [$flop findITerm SCD]
+    if {$scd eq "NULL"} { lappend chain_faults "chain $chain passes [$flop getName]"; break }
+    incr length
+    set net [through_buffers [$scd getNet]]
+    if {$net eq ""} { lappend chain_faults "chain $chain inverted before [$flop getName]"; break }
+  }
+  incr chained $length
+}
+if {!$stitched} {
+  puts "check_floorplan: scan         not yet stitched: no scan output is driven by a chain"
+} else {
+  verdict chains [expr {$stitched == 17 && ![llength $chain_faults] && $chained == $scan_flops}] \
+    "$stitched of 17 chains, $chained of $scan_flops scan flops on them [lrange $chain_faults 0 3]"
+}
+
+# the timer: no unconstrained endpoint, and no constraint that names nothing
+set report $env(FLOW_DIR)/reports/check_setup.txt
+file mkdir [file dirname $report]
+check_setup -verbose -unconstrained_endpoints > $report
+set stream [open $report]
+set text [read $stream]
+close $stream
+set loose [regexp -all -line {^\s+\S} $text]
+verdict endpoints [expr {$loose == 0}] "check_setup lists $loose unconstrained endpoints ($report)"
+verdict constraints [expr {![llength $empty_queries]}] "[llength $empty_queries] queries name nothing [lrange $empty_queries 0 3]"
+
+if {$failures} {
+  puts "check_floorplan: $failures checks failed"
+  exit 1
+}
+puts "check_floorplan: all checks passed"
