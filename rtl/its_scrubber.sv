@@ -937,6 +937,6 @@ module its_scrubber
   a_verdict_clocked: assert property (@(posedge clk) disable iff (!core_rst_n)
     (result_valid | fix_valid) |-> verdict_gate_q);
   a_epoch_clocked: assert property (@(posedge clk) disable iff (!core_rst_n)
-    init |-> epoch_gate_q);
+    (init | clean_valid) |-> epoch_gate_q);
 
 endmodule
