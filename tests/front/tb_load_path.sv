@@ -29,7 +29,13 @@ module tb_load_path;
   } read_t;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+
+  // assert the reset with an edge, so that every asynchronous reset acts at once
+  initial begin
+    #1;
+    rst_n = 1'b0;
+  end
   int cycle = 0;
 
   always #4 clk = ~clk;

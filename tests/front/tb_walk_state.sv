@@ -9,7 +9,13 @@ module tb_walk_state;
   localparam int ENTRIES = 128;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
+
+  // assert the reset with an edge, so that every asynchronous reset acts at once
+  initial begin
+    #1;
+    rst_n = 1'b0;
+  end
 
   always #4 clk = ~clk;
 
