@@ -77,18 +77,33 @@ module its_inflight
   logic [SLOT_W-1:0] tail;
   logic [SLOT_W:0] count;
   logic [N-1:0] hit;
+  logic [N-1:0] child_hit;
+  logic [2:0] cmp_parent_level;
+  logic [20:0] cmp_parent_mask;
   logic alloc_hit;
+  logic alloc_child_hit;
   logic [N-1:0] orphan_match;
+
+  // A notice that names a child of an entry makes the entry's counters old for
+  // that child, so it marks the entry stale but not suspect.
+  assign cmp_parent_level = cmp_level - 3'd1;
+  assign cmp_parent_mask = {cmp_mask[17:0], 3'd0};
 
   // compare the notice of cycle t+1 with every entry
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      hit[e] = cmp_valid & valid[e] & (region[e] == cmp_region) & (level[e] >= cmp_level) & (((aligned[e] ^ cmp_aligned) & cmp_mask) == '0);
+      logic [20:0] differ;
+      logic same_region;
+      differ = aligned[e] ^ cmp_aligned;
+      same_region = cmp_valid & valid[e] & (region[e] == cmp_region);
+      hit[e] = same_region & (level[e] >= cmp_level) & ((differ & cmp_mask) == '0);
+      child_hit[e] = same_region & (level[e] == cmp_parent_level) & ((differ & cmp_parent_mask) == '0);
     end
   end
 
   // The entry allocated in t+1 is compared too, from the allocation itself.
   assign alloc_hit = cmp_valid & (alloc_region == cmp_region) & (alloc_level >= cmp_level) & (((alloc_aligned ^ cmp_aligned) & cmp_mask) == '0);
+  assign alloc_child_hit = cmp_valid & (alloc_region == cmp_region) & (alloc_level == cmp_parent_level) & (((alloc_aligned ^ cmp_aligned) & cmp_parent_mask) == '0);
 
   // check the allocating node against the notices not yet applied
   assign check_valid = alloc_valid;
@@ -108,14 +123,14 @@ module its_inflight
       stale <= '0;
     end else begin
       suspect <= suspect | hit;
-      stale <= stale | hit;
+      stale <= stale | hit | child_hit;
       if (retire) begin
         valid[head] <= 1'b0;
       end
       if (alloc_valid) begin
         valid[tail] <= 1'b1;
         suspect[tail] <= alloc_parent_stale | check_hit | alloc_hit;
-        stale[tail] <= alloc_hit;
+        stale[tail] <= alloc_hit | alloc_child_hit;
       end
     end
   end
@@ -195,11 +210,11 @@ module its_inflight
   assign verdict_last_child = last_child[verdict_slot];
   assign verdict_pass = pass[verdict_slot];
   assign verdict_suspect = suspect[verdict_slot] | hit[verdict_slot];
-  assign verdict_stale = stale[verdict_slot] | hit[verdict_slot];
+  assign verdict_stale = stale[verdict_slot] | hit[verdict_slot] | child_hit[verdict_slot];
 
   // The retiring entry is still compared in its last cycle, and the hit goes
   // with its push onto a stack.
-  assign retire_hit = hit[head];
+  assign retire_hit = hit[head] | child_hit[head];
 
   // find children still waiting for a dropped parent
   always_comb begin

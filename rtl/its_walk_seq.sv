@@ -137,6 +137,8 @@ module its_walk_seq
   logic rewalk_take;
 
   // row writes
+  logic [2:0] cmp_parent_level;
+  logic [20:0] cmp_parent_mask;
   logic table_pop;
   logic [7:0] table_pop_entry;
   logic table_push;
@@ -163,6 +165,8 @@ module its_walk_seq
   logic [WALKERS-1:0] cand_last;
   logic [WALKERS-1:0] cand_leaf;
   logic [WALKERS-1:0] cand_clean;
+  logic [2:0] cand_clean_level [WALKERS];
+  logic [20:0] cand_clean_aligned [WALKERS];
   logic [WALKERS-1:0] cand_path;
   logic [WALKERS-1:0] cand_stale;
   logic [2:0] cand_subtree_level [WALKERS];
@@ -219,6 +223,8 @@ module its_walk_seq
   logic a_last;
   logic a_parent_stale;
   logic a_clean;
+  logic [2:0] a_clean_level;
+  logic [20:0] a_clean_aligned;
   logic [2:0] a_subtree_level;
   logic a_pass;
   logic [21:0] a_offset;
@@ -269,13 +275,19 @@ module its_walk_seq
       cand_leaf[w] = (cand_level[w] >= depth);
       cand_subtree_level[w] = (depth < 3'd4) ? depth : 3'd4;
       cand_last[w] = single | (cand_child[w] == 3'd7);
+      // The main walk marks the eight subtrees under a parent walked at the
+      // issue of its first child, one tracker access for eight subtree roots.
       if (w == 0) begin
-        cand_clean[w] = (cand_level[w] == cand_subtree_level[w]);
+        cand_clean[w] = (cand_level[w] == cand_subtree_level[w]) & (cand_child[w] == 3'd0);
+        cand_clean_level[w] = parent_level;
+        cand_clean_aligned[w] = parent_aligned;
         cand_path[w] = 1'b0;
         cand_region_ok[w] = region_ready[cand_region[w]] & ~region_dropped[cand_region[w]];
         need = {6'd0, depth} - {6'd0, cand_level[w]};
       end else begin
         cand_clean[w] = (cand_level[w] == context_level[w]);
+        cand_clean_level[w] = cand_level[w];
+        cand_clean_aligned[w] = cand_aligned[w];
         cand_path[w] = (cand_level[w] < context_level[w]);
         cand_region_ok[w] = region_ready[cand_region[w]] & ~context_abort[w];
         need = {6'd0, depth} - {6'd0, cand_level[w]} + REWALK_MARGIN;
@@ -484,9 +496,18 @@ module its_walk_seq
   // ---------------------------------------------------------------------------
   // parent table
 
+  // A row turns stale when a notice covers its node or names one of its
+  // children, since either write leaves the row's counters old for a child.
+  assign cmp_parent_level = cmp_level - 3'd1;
+  assign cmp_parent_mask = {cmp_mask[17:0], 3'd0};
+
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      table_hit[e] = cmp_valid & table_active[e] & (table_region[e] == cmp_region) & (table_level[e] >= cmp_level) & (((table_aligned[e] ^ cmp_aligned) & cmp_mask) == '0);
+      logic [20:0] differ;
+      logic same_region;
+      differ = table_aligned[e] ^ cmp_aligned;
+      same_region = cmp_valid & table_active[e] & (table_region[e] == cmp_region);
+      table_hit[e] = same_region & (((table_level[e] >= cmp_level) & ((differ & cmp_mask) == '0)) | ((table_level[e] == cmp_parent_level) & ((differ & cmp_parent_mask) == '0)));
     end
   end
 
@@ -795,6 +816,8 @@ module its_walk_seq
       a_last <= cand_last[pick];
       a_parent_stale <= cand_stale[pick];
       a_clean <= cand_clean[pick];
+      a_clean_level <= cand_clean_level[pick];
+      a_clean_aligned <= cand_clean_aligned[pick];
       a_subtree_level <= cand_subtree_level[pick];
       a_pass <= pass_number[0];
     end
@@ -834,8 +857,8 @@ module its_walk_seq
 
   assign clean_valid = a_valid & a_clean;
   assign clean_region = a_region;
-  assign clean_level = a_level;
-  assign clean_aligned = a_aligned;
+  assign clean_level = a_clean_level;
+  assign clean_aligned = a_clean_aligned;
   assign clean_subtree_level = a_subtree_level;
 
   // ---------------------------------------------------------------------------

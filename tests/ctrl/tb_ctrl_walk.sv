@@ -200,6 +200,8 @@ module tb_ctrl_walk
   // versions: every leaf write raises the version of the leaf and its ancestors
   int history_time [key_t][$];
   int history_version [key_t][$];
+  int counter_time [key_t][$];
+  int counter_version [key_t][$];
   int root_counter [4][8];
   bit tampered [key_t];
 
@@ -210,6 +212,19 @@ module tb_ctrl_walk
       for (int k = 0; k < history_time[node].size(); k++) begin
         if (history_time[node][k] <= at) begin
           v = history_version[node][k];
+        end
+      end
+    end
+    return v;
+  endfunction
+
+  function automatic int counter_at(input key_t node, input int at);
+    int v;
+    v = 0;
+    if (counter_time.exists(node)) begin
+      for (int k = 0; k < counter_time[node].size(); k++) begin
+        if (counter_time[node][k] <= at) begin
+          v = counter_version[node][k];
         end
       end
     end
@@ -271,6 +286,7 @@ module tb_ctrl_walk
   int disabled_at = -1;
   bit dropping = 0;
   int released = 0;
+  int behind_walk = 0;
 
   // ---------------------------------------------------------------------------
   // allocation: free-list and reservation checks
@@ -394,7 +410,7 @@ module tb_ctrl_walk
     if (r.parent_root) begin
       counter = r.root_value;
     end else begin
-      counter = version_at(r.node, reads[r.parent_read].issue_cycle);
+      counter = counter_at(r.node, reads[r.parent_read].issue_cycle);
     end
     return data == counter;
   endfunction
@@ -417,18 +433,23 @@ module tb_ctrl_walk
     end
   end
 
-  // a notice that covers the read may explain a mismatch only if it came late
-  function automatic bit notice_explains(input int n, input int record_cycle);
+  // The first suspect rule: a notice that covers the node, transferred at or
+  // after the AR transfer of the read that supplied its parent counter, makes a
+  // record that leaves four or more cycles later suspect.
+  function automatic bit rule_requires_suspect(input int n, input int record_cycle);
     read_t r;
     int from;
+    key_t covering;
     r = reads[n];
     from = r.parent_root ? r.issue_cycle : reads[r.parent_read].issue_cycle;
-    if (!notice_transfer.exists(r.node)) begin
-      return 0;
-    end
-    foreach (notice_transfer[r.node][k]) begin
-      if (notice_transfer[r.node][k] >= from - 64 && notice_transfer[r.node][k] > record_cycle - 4) begin
-        return 1;
+    for (int l = 1; l <= r.node[23:21]; l++) begin
+      covering = key_of(r.node[25:24], 3'(l), r.node[20:0] >> (3 * (r.node[23:21] - l)));
+      if (notice_transfer.exists(covering)) begin
+        foreach (notice_transfer[covering][k]) begin
+          if (notice_transfer[covering][k] >= from && notice_transfer[covering][k] + 4 <= record_cycle) begin
+            return 1;
+          end
+        end
       end
     end
     return 0;
@@ -464,7 +485,7 @@ module tb_ctrl_walk
           check(code == CODE_FAIL || code == CODE_STALE, "a mismatch fails or is stale");
           check((code == CODE_STALE) == (vrd_data[32] == 1'b1), "STALE exactly when suspect");
           if (code == CODE_FAIL && !tampered.exists(r.node)) begin
-            if (notice_explains(recorded, cycle) || notice_pending(r.node)) begin
+            if (!rule_requires_suspect(recorded, cycle)) begin
               late_fail++;
             end else begin
               check(0, $sformatf("consistent node %h fails with its notices in time", r.node));
@@ -479,6 +500,9 @@ module tb_ctrl_walk
               end
             end
           end
+        end
+        if (rule_requires_suspect(recorded, cycle)) begin
+          check(vrd_data[32] == 1'b1, "a covering notice after the parent's read makes the record suspect");
         end
         if (code == CODE_STALE) begin
           stale_count++;
@@ -539,16 +563,15 @@ module tb_ctrl_walk
   // ---------------------------------------------------------------------------
   // counter cache: leaf writes and their notices
 
-  task automatic write_leaf(input int region);
+  // Write an update from the leaf up to level 1, one node a few cycles after
+  // the other, then increment the root counter. Each written node also takes
+  // the new counter of its child on the path. The write of the node at level
+  // slow_level is followed by a long wait before its parent is written.
+  task automatic write_path(input int region, input logic [20:0] index, input int gap, input int slow_level, input int slow_gap);
     key_t node;
-    logic [20:0] index;
+    key_t child;
     int depth;
     depth = region_depth[region];
-    index = $urandom % (1 << (3 * depth));
-    if ($urandom % 2) begin
-      index = $urandom % 64;
-    end
-    index = index % (1 << (3 * depth));
     for (int l = depth; l >= 1; l--) begin
       notice_t n;
       int next_version;
@@ -556,10 +579,16 @@ module tb_ctrl_walk
       next_version = version_at(node, cycle) + 1;
       history_time[node].push_back(cycle);
       history_version[node].push_back(next_version);
+      if (l < depth) begin
+        child = key_of(region, l + 1, index >> (3 * (depth - l - 1)));
+        counter_time[child].push_back(cycle);
+        counter_version[child].push_back(version_at(child, cycle));
+      end
       n.word = {2'd0, 2'(region), 3'(l), 21'(index >> (3 * (depth - l))), 20'd0};
       n.covers = node;
       n.write_cycle = cycle;
       notice_queue.push_back(n);
+      repeat ((l == slow_level) ? slow_gap : (1 + $urandom % gap)) @(posedge clk);
     end
     begin
       notice_t n;
@@ -571,6 +600,41 @@ module tb_ctrl_walk
     writes++;
   endtask
 
+  task automatic write_leaf(input int region, input int gap);
+    logic [20:0] index;
+    int depth;
+    depth = region_depth[region];
+    index = $urandom % (1 << (3 * depth));
+    if ($urandom % 2) begin
+      index = $urandom % 64;
+    end
+    index = index % (1 << (3 * depth));
+    write_path(region, index, gap, 0, 0);
+  endtask
+
+  // Write a child of a parent that the main walk has just read, and its parent
+  // only much later, so that the child is read between the two writes.
+  task automatic write_behind_walk();
+    int n;
+    key_t parent;
+    logic [20:0] index;
+    int depth;
+    int child_level;
+    n = issued - 1;
+    while (n > 0 && !(reads[n].walker == 0 && reads[n].has_entry)) begin
+      n--;
+    end
+    if (n <= 0) begin
+      return;
+    end
+    parent = reads[n].node;
+    depth = region_depth[parent[25:24]];
+    child_level = parent[23:21] + 1;
+    index = {parent[20:0], 3'($urandom)} << (3 * (depth - child_level));
+    index = index | 21'($urandom % (1 << (3 * (depth - child_level))));
+    write_path(parent[25:24], index, 2, child_level, 300);
+    behind_walk++;
+  endtask
   // send notices in order and count root increments
   always @(posedge clk) begin
     if (rst_n && ntc_valid && ntc_ready) begin
@@ -663,10 +727,26 @@ module tb_ctrl_walk
         while (passes < 4) begin
           repeat (30 + $urandom % 60) @(posedge clk);
           if (notice_queue.size() < 16) begin
-            write_leaf(($urandom % 2) ? 0 : 3);
+            write_leaf(($urandom % 2) ? 0 : 3, 12);
             if ($urandom % 3 == 0) begin
-              write_leaf(1);
+              write_leaf(1, 12);
             end
+          end
+        end
+      end
+    join
+
+    // slow updates: a child is read between its own write and its parent's write
+    $display("phase: slow updates");
+    fork
+      begin
+        wait_passes(1);
+      end
+      begin
+        while (passes < 5) begin
+          repeat (20 + $urandom % 40) @(posedge clk);
+          if (notice_queue.size() == 0 && !notice_valid && !drop_valid) begin
+            write_behind_walk();
           end
         end
       end
@@ -682,7 +762,7 @@ module tb_ctrl_walk
 
     // a region disabled in mid-pass is dropped and the pass still ends
     $display("phase: region disabled in mid-pass");
-    wait (passes == 6 && u_walk_seq.region_started[3]);
+    wait (passes == 7 && u_walk_seq.region_started[3]);
     repeat (3000) @(posedge clk);
     #1;
     region_enable[3] <= 1'b0;
@@ -731,7 +811,7 @@ module tb_ctrl_walk
       $display("%0d entries held, %0d freed by dropping a region", 256 - free_model - dropped_free, dropped_free + released);
     end
 
-    $display("%0d reads, %0d rewalk reads, %0d rewalks, %0d writes, %0d STALE, %0d FAIL, %0d late FAIL", recorded, rewalk_reads, rewalks, writes, stale_count, fail_count, late_fail);
+    $display("%0d reads, %0d rewalk reads, %0d rewalks, %0d writes (%0d behind the walk), %0d STALE, %0d FAIL, %0d late FAIL", recorded, rewalk_reads, rewalks, writes, behind_walk, stale_count, fail_count, late_fail);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -185,6 +185,7 @@ module tb_notice_compare
   int head = 0;
   int held = 0;
   int hits = 0;
+  int child_hits = 0;
   int pending_hits = 0;
   int drops = 0;
   int increments = 0;
@@ -232,6 +233,10 @@ module tb_notice_compare
     return (index >> (3 * (level - n.level))) == n.index;
   endfunction
 
+  function automatic bit names_child(input notice_t n, input logic [1:0] region, input logic [2:0] level, input logic [20:0] index);
+    return n.ok && region == n.region && n.level == level + 1 && (n.index >> 3) == index;
+  endfunction
+
   function automatic logic [47:0] random_word();
     logic [47:0] word;
     logic [2:0] level;
@@ -270,12 +275,17 @@ module tb_notice_compare
       end
     end
 
-    // compare the registered notice with the held entries
+    // compare the registered notice with the held entries; a notice that names
+    // a child of an entry makes the entry stale
     for (int e = 0; e < 64; e++) begin
       if (entry_valid[e] && compared >= 0 && covers(notices[compared], entry_region[e], entry_level[e], entry_index[e])) begin
         entry_suspect[e] = 1;
         entry_stale[e] = 1;
         hits++;
+      end
+      if (entry_valid[e] && compared >= 0 && names_child(notices[compared], entry_region[e], entry_level[e], entry_index[e])) begin
+        entry_stale[e] = 1;
+        child_hits++;
       end
     end
 
@@ -283,7 +293,7 @@ module tb_notice_compare
     check(verdict_suspect == (entry_valid[verdict_slot] && entry_suspect[verdict_slot]) || !entry_valid[verdict_slot], "verdict suspect includes this cycle's compare");
     check(verdict_stale == (entry_valid[verdict_slot] && entry_stale[verdict_slot]) || !entry_valid[verdict_slot], "verdict stale includes this cycle's compare");
     if (retiring) begin
-      check(retire_hit == (compared >= 0 && covers(notices[compared], entry_region[head], entry_level[head], entry_index[head])), "retire hit");
+      check(retire_hit == (compared >= 0 && (covers(notices[compared], entry_region[head], entry_level[head], entry_index[head]) || names_child(notices[compared], entry_region[head], entry_level[head], entry_index[head]))), "retire hit");
       entry_valid[head] = 0;
       head = (head + 1) % 64;
       held--;
@@ -306,8 +316,8 @@ module tb_notice_compare
       entry_region[tail] = a_region;
       entry_level[tail] = a_level;
       entry_index[tail] = a_index;
-      entry_stale[tail] = (compared >= 0) && covers(notices[compared], a_region, a_level, a_index);
-      entry_suspect[tail] = a_stale || pending || entry_stale[tail];
+      entry_stale[tail] = (compared >= 0) && (covers(notices[compared], a_region, a_level, a_index) || names_child(notices[compared], a_region, a_level, a_index));
+      entry_suspect[tail] = a_stale || pending || ((compared >= 0) && covers(notices[compared], a_region, a_level, a_index));
       tail = (tail + 1) % 64;
       held++;
     end
@@ -460,7 +470,7 @@ module tb_notice_compare
     init <= 1'b0;
     check(empty, "init empties the table");
 
-    $display("%0d compare hits, %0d pending hits, %0d drops, %0d increments", hits, pending_hits, drops, increments);
+    $display("%0d compare hits, %0d child hits, %0d pending hits, %0d drops, %0d increments", hits, child_hits, pending_hits, drops, increments);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
