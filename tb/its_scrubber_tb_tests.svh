@@ -1,0 +1,930 @@
+// Testbench runs, included in its_scrubber_tb
+
+  // full load: full-rate walk, a notice every fourth cycle
+  task automatic test_workload();
+    real cycles_per_node;
+    logic [31:0] config_word;
+    longint notices_before;
+    longint window_start;
+    real from_ns;
+    real to_ns;
+    watchdog_cycles = 40000;
+    memory_latency = 64;
+    note("workload: regions 0 and 1 of depth 3, memory latency 64 cycles, a notice every 4 cycles");
+    bring_up(3, 3, 0, 0);
+    start_notices(1, 4, 400, 2);
+    wait_records(600, 8000);
+
+    // measure the steady state
+    from_ns = $realtime;
+    notices_before = count_notices;
+    window_start = cycle;
+    measure_rate(8000, cycles_per_node);
+    to_ns = $realtime;
+    reg_read(REG_CONFIG, config_word);
+    if (config_word[3:0] != 4'(N_ENGINES) || config_word[10:4] != 7'd64 || config_word[19:11] != 9'd256) begin
+      fail($sformatf("CONFIG reads %h", config_word));
+    end
+    $display("FIGURE node_cycles %0.3f", cycles_per_node);
+    $display("FIGURE mac_engines %0d", config_word[3:0]);
+    $display("FIGURE notice_cycles %0.3f", real'(cycle - window_start) / real'(count_notices - notices_before + 1));
+    $display("FIGURE measure_from_ns %0.0f", from_ns);
+    $display("FIGURE measure_to_ns %0.0f", to_ns);
+    check_counters();
+    check_pass_count();
+    stop_notices();
+    if (passes_checked < 1) begin
+      fail("no pass was completed and checked under full load");
+    end
+  endtask
+
+  // walk and notices stopped after a start
+  task automatic test_paused();
+    longint records;
+    longint reads;
+    real from_ns;
+    real to_ns;
+    watchdog_cycles = 30000;
+    memory_latency = 64;
+    note("paused: full load for 1500 records, then run cleared and notices stopped");
+    bring_up(3, 3, 0, 0);
+    start_notices(1, 4, 400, 2);
+    wait_records(1500, 12000);
+    stop_notices();
+    set_run(0);
+    wait_drained(2000);
+    wait_cycles(64);
+    records = count_records;
+    reads = ar_seq;
+    from_ns = $realtime;
+    wait_cycles(4000);
+    to_ns = $realtime;
+    if (count_records != records || ar_seq != reads) begin
+      fail($sformatf("%0d records and %0d reads while paused", count_records - records, ar_seq - reads));
+    end
+    $display("FIGURE measure_from_ns %0.0f", from_ns);
+    $display("FIGURE measure_to_ns %0.0f", to_ns);
+    reg_expect(REG_STATUS, 32'h0000_0101, 32'h0000_0181);
+    check_counters();
+  endtask
+
+  // a quarter of the full-load walk, notices as at full load
+  task automatic test_quarter();
+    real full_rate;
+    real quarter_rate;
+    int rate;
+    real from_ns;
+    real to_ns;
+    watchdog_cycles = 40000;
+    memory_latency = 64;
+    note("quarter: full load measured first, then RATE at four times its cycles per node");
+    bring_up(3, 3, 0, 0);
+    start_notices(1, 4, 400, 2);
+    wait_records(600, 8000);
+    measure_rate(3000, full_rate);
+    rate = int'(full_rate * 4.0 * 16.0 + 0.5);
+    note($sformatf("full load %0.3f cycles per node, RATE %0d (%0.3f cycles)", full_rate, rate, real'(rate) / 16.0));
+    reg_write(REG_RATE, 32'(rate));
+    reg_expect(REG_RATE, 32'(rate));
+    wait_cycles(1500);
+    from_ns = $realtime;
+    measure_rate(8000, quarter_rate);
+    to_ns = $realtime;
+    if (quarter_rate < 0.95 * real'(rate) / 16.0 || quarter_rate > 1.05 * real'(rate) / 16.0) begin
+      fail($sformatf("%0.3f cycles per node at RATE %0d, %0.3f expected", quarter_rate, rate, real'(rate) / 16.0));
+    end
+    $display("FIGURE quarter_rate %0.3f", real'(rate) / 16.0);
+    $display("FIGURE quarter_node_cycles %0.3f", quarter_rate);
+    $display("FIGURE measure_from_ns %0.0f", from_ns);
+    $display("FIGURE measure_to_ns %0.0f", to_ns);
+    check_counters();
+    stop_notices();
+  endtask
+
+  // notices concentrated on one subtree: passes still end, and a tampered node fails once they stop
+  task automatic test_notices();
+    node_key_t victim;
+    logic [31:0] rewalks;
+    int waited;
+    watchdog_cycles = 90000;
+    memory_latency = 40;
+    rvalid_gap_percent = 5;
+    note("notices: region 0 of depth 2, region 1 of depth 3, every notice under node r1/l2/i13");
+    bring_up(2, 3, 0, 0);
+    hot_node = node_key(1, 2, 13);
+    start_notices(2, 4, 300, 10);
+    wait_passes(4, 60000);
+    if (stale_seen.size() == 0 || rewalk_pass_seen.size() == 0) begin
+      fail($sformatf("%0d nodes went STALE and %0d passed in a rewalk: the notices had no effect",
+                     stale_seen.size(), rewalk_pass_seen.size()));
+    end
+    reg_read(REG_REWALK_COUNT, rewalks);
+    if (rewalks == 0) begin
+      fail("REWALK_COUNT is 0 after four passes under notices");
+    end
+    note($sformatf("%0d rewalks, %0d nodes went STALE", rewalks, stale_seen.size()));
+
+    // tamper inside the noticed subtree, then stop the notices
+    victim = node_key(1, 3, 13 * 8 + 5);
+    tamper(victim, 1);
+    wait_passes(1, 20000);
+    stop_notices();
+    fail_seen.delete(victim);
+    waited = 0;
+    while (!fail_seen.exists(victim) && waited < 3) begin
+      wait_passes(1, 20000);
+      waited++;
+    end
+    if (!fail_seen.exists(victim)) begin
+      fail($sformatf("tampered %s got no FAIL within three passes after the notices stopped", node_name(victim)));
+    end else begin
+      note($sformatf("tampered %s failed %0d passes after the notices stopped", node_name(victim), waited));
+    end
+    check_counters();
+    check_pass_count();
+  endtask
+
+  // a level-1 notice, then a leaf notice, then the leaf issued at once
+  task automatic test_race();
+    node_key_t parent;
+    node_key_t leaf;
+    node_key_t other;
+    notice_job_t job;
+    longint start;
+    int update;
+    int cases [3];
+    watchdog_cycles = 40000;
+    memory_latency = 40;
+    cases = '{9, 27, 45};
+    note("race: region 0 of depth 3, no other notices");
+    bring_up(3, 0, 0, 0);
+    notices_flowing = 1;
+    foreach (cases[c]) begin
+      parent = node_key(0, 2, cases[c]);
+      leaf = node_key(0, 3, cases[c] * 8 + 3);
+      other = node_key(0, 1, ((cases[c] / 8) + 4) % 8);
+
+      // wait for the parent's read, so that its counters are the old ones
+      watch_id = parent;
+      watch_cycle = -1;
+      start = cycle;
+      while (watch_cycle < 0 && cycle < start + 20000) begin
+        @(posedge clk);
+      end
+      if (watch_cycle < 0) begin
+        fail($sformatf("%s was not read within 20000 cycles", node_name(parent)));
+        return;
+      end
+      stale_seen.delete(leaf);
+      rewalk_pass_seen.delete(leaf);
+      update = update_count++;
+      notice_queue.push_back(make_job(JOB_REWRITE, other, update_count++));
+      job = make_job(JOB_WRITE, leaf, update);
+      job.fresh = 1;
+      job.counters = fresh_counters(0);
+      job.parent_bump = 1;
+      job.last = 0;
+      notice_queue.push_back(job);
+      job = make_job(JOB_WRITE, parent, update);
+      job.bump_child = 3;
+      notice_queue.push_back(job);
+      note($sformatf("%s read; notices for %s, %s and %s queued", node_name(parent), node_name(other),
+                     node_name(leaf), node_name(parent)));
+
+      // the leaf must go STALE, never FAIL, and pass in its rewalk
+      start = cycle;
+      while (!(stale_seen.exists(leaf) && rewalk_pass_seen.exists(leaf)) && cycle < start + 6000) begin
+        @(posedge clk);
+      end
+      if (!stale_seen.exists(leaf)) begin
+        fail($sformatf("%s did not go STALE after its parent's counter changed under it", node_name(leaf)));
+      end else if (!rewalk_pass_seen.exists(leaf)) begin
+        fail($sformatf("%s went STALE but passed in no rewalk", node_name(leaf)));
+      end else begin
+        note($sformatf("%s went STALE %0d cycles after the notices and passed in its rewalk",
+                       node_name(leaf), stale_seen[leaf] - watch_cycle));
+      end
+    end
+    watch_id = '1;
+    wait_passes(1, 20000);
+    check_counters();
+  endtask
+
+  // tampered nodes at each level with no notices
+  task automatic test_tamper();
+    node_key_t targets [$];
+    node_key_t restored;
+    longint start;
+    bit all_failed;
+    watchdog_cycles = 60000;
+    memory_latency = 40;
+    note("tamper: region 0 of depth 3 and region 1 of depth 2, no notices");
+    targets = '{node_key(0, 1, 6), node_key(0, 2, 21), node_key(0, 3, 100), node_key(1, 1, 2), node_key(1, 2, 50)};
+    tamper(targets[0], 2);
+    tamper(targets[1], 2);
+    tamper(targets[2], 0);
+    tamper(targets[3], 1);
+    tamper(targets[4], 2);
+    bring_up(3, 2, 0, 0);
+    wait_passes(2, 30000);
+    foreach (targets[k]) begin
+      if (!fail_seen.exists(targets[k])) begin
+        fail($sformatf("tampered %s got no FAIL", node_name(targets[k])));
+      end
+    end
+    check_counters();
+
+    // a restored node passes again
+    restored = targets[0];
+    restore(restored);
+    fail_seen.delete(restored);
+    wait_passes(2, 30000);
+    if (main_code.exists(restored) && main_code[restored] == CODE_PASS) begin
+      note($sformatf("restored %s passes", node_name(restored)));
+    end else if (current_pass >= 0) begin
+      fail($sformatf("restored %s did not pass in pass %0d", node_name(restored), current_pass));
+    end
+
+    // a single tree of depth 7, one tampered node at each level, on the first nodes the walk reaches
+    set_run(0);
+    wait_drained(2000);
+    disable_region(0);
+    disable_region(1);
+    targets.delete();
+    /* verilator unroll_disable */
+    for (int level = 1; level <= 7; level++) begin
+      targets.push_back(node_key(2, level, 5));
+      tamper(targets[level - 1], level % 3);
+    end
+    note("tamper: region 2 of depth 7, levels 1 to 7");
+    configure_region(2, 7, region_base[2]);
+    set_run(1);
+    start = cycle;
+    do begin
+      @(posedge clk);
+      all_failed = 1;
+      foreach (targets[k]) begin
+        if (!fail_seen.exists(targets[k])) begin
+          all_failed = 0;
+        end
+      end
+    end while (!all_failed && cycle < start + 12000);
+    foreach (targets[k]) begin
+      if (!fail_seen.exists(targets[k])) begin
+        fail($sformatf("tampered %s got no FAIL within 12000 cycles", node_name(targets[k])));
+      end
+    end
+    note($sformatf("all seven levels failed within %0d cycles", cycle - start));
+    check_counters();
+  endtask
+
+  // bus errors and short bursts
+  task automatic test_bus_errors();
+    longint start_errors;
+    watchdog_cycles = 60000;
+    memory_latency = 30;
+    memory_jitter = 20;
+    rvalid_gap_percent = 15;
+    arready_percent = 70;
+    error_percent = 4;
+    note("bus errors: regions 0 (depth 3) and 1 (depth 2), 4% of bursts with an error, RVALID gaps, ARREADY stalls");
+    bring_up(3, 2, 0, 0);
+    wait_passes(1, 30000);
+
+    // every kind of error at least once, on nodes the next pass reads
+    /* verilator unroll_disable */
+    for (int kind = INJECT_SLVERR; kind <= INJECT_TWO_RESP; kind++) begin
+      inject_request[node_key(0, 3, 8 * kind + 1)] = kind;
+      inject_request[node_key(1, 2, 8 + kind)] = kind;
+    end
+    start_errors = count_bus_error;
+    wait_passes(2, 40000);
+    if (inject_request.size() != 0) begin
+      fail($sformatf("%0d requested bus errors were never injected", inject_request.size()));
+    end
+    if (count_bus_error - start_errors < 14) begin
+      fail($sformatf("%0d BUS_ERROR records for 14 or more injected errors", count_bus_error - start_errors));
+    end
+    note($sformatf("%0d BUS_ERROR records in all", count_bus_error));
+    check_counters();
+    check_pass_count();
+  endtask
+
+  // accesses that run through a reset; the register model follows the write rules of a transfer
+  logic [31:0] rate_value;
+  bit rate_known;
+  logic [31:0] rate_other;
+  longint last_reset_cycle;
+
+  task automatic rate_stream(input longint until_ns, input bit core_resets);
+    logic [31:0] data;
+    logic [31:0] value;
+    bit error;
+    bit acknowledged;
+    bit write;
+    longint reset_mark;
+    int n;
+    n = 0;
+    while ($realtime < until_ns) begin
+      write = (n % 2 == 0);
+      value = 32'(random_range(0, 1, 63));
+      reset_mark = last_reset_cycle;
+      reg_raw(write, REG_RATE, value, data, error, acknowledged);
+      n++;
+      if (!acknowledged) begin
+        // only a reset of the register port ends a transfer without reg_ack
+        if (reg_rst_n && core_resets) begin
+          fail("a transfer ended without reg_ack and without reg_rst_n");
+        end
+        if (write) begin
+          rate_other = value;
+          rate_known = 0;
+        end
+        continue;
+      end
+      // reg_err is allowed up to four reg_clk cycles after the clk domain leaves reset
+      if (error) begin
+        if (!core_resets || (rst_n && (reg_request_ns > core_release_ns + 2.0 * clk_period_ns + 5.0 * REG_PERIOD_NS
+                                      || $realtime < core_assert_ns))) begin
+          fail($sformatf("reg_err on RATE %s outside a reset of clk", write ? "write" : "read"));
+        end
+        continue;
+      end
+      if (write) begin
+        if (last_reset_cycle != reset_mark) begin
+          rate_other = value;
+          rate_known = 0;
+        end else begin
+          rate_value = value;
+          rate_known = 1;
+        end
+      end else if (rate_known && data != rate_value) begin
+        fail($sformatf("RATE reads %h, %h written last", data, rate_value));
+      end else if (!rate_known && data != rate_value && data != rate_other) begin
+        fail($sformatf("RATE reads %h, either %h or %h expected", data, rate_value, rate_other));
+      end else if (!rate_known) begin
+        rate_value = data;
+        rate_known = 1;
+      end
+    end
+  endtask
+
+  task automatic check_no_replay();
+    logic [31:0] value;
+    value = 32'(random_range(0, 1, 63));
+    reg_write(REG_RATE, value);
+    reg_expect(REG_RATE, value);
+    repeat (40) @(posedge reg_clk);
+    reg_expect(REG_RATE, value);
+    rate_value = value;
+    rate_known = 1;
+  endtask
+
+  // Reset of clk alone (and with reg_rst_n) in mid-traffic, at the minimum length, from random
+  // start states and in every clk cycle of a register transfer.
+  task automatic test_reset_core();
+    longint start;
+    real offset_ns;
+    real stream_end;
+    logic [31:0] data;
+    bit error;
+    bit acknowledged;
+    watchdog_cycles = 90000;
+    memory_latency = 40;
+    rvalid_gap_percent = 10;
+    note("reset of clk: regions 0 (depth 3) and 1 (depth 2) under full load");
+    bring_up(3, 2, 0, 0);
+    start_notices(1, 4, 400, 2);
+    wait_records(300, 6000);
+
+    // mid-traffic, then a register access and a notice in the first cycle after it
+    /* verilator unroll_disable */
+    for (int n = 0; n < 3; n++) begin
+      wait_cycles(random_range(0, 200, 1500));
+      #(real'(random_range(0, 0, 79)) / 10.0);
+      generator_mode = 0;
+      notices_flowing = 0;
+      core_reset(CORE_RESET_NS);
+      notice_queue.push_back(make_job(JOB_REWRITE, node_key(0, 3, random_range(0, 0, 511)), update_count++));
+      notices_flowing = 1;
+      reg_raw(0, REG_ID, 32'd0, data, error, acknowledged);
+      if (!acknowledged || (!error && data != SCRUBBER_ID)) begin
+        fail($sformatf("first access after rst_n: ack %0d err %0d data %h", acknowledged, error, data));
+      end
+      notices_flowing = 0;
+      bring_up(3, 2, 0, 0);
+      notices_flowing = 1;
+      start_notices(1, 4, 400, 2);
+      wait_passes(1, 20000);
+      note($sformatf("reset %0d: key reloaded, roots reloaded, a full pass checked", n));
+    end
+
+    // in every clk cycle of a register transfer
+    generator_mode = 0;
+    stop_notices();
+    notices_flowing = 0;
+    rate_value = 0;
+    rate_known = 1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 24; k++) begin
+      offset_ns = 8.0 * real'(k) + 0.5;
+      stream_end = $realtime + 1200.0;
+      fork
+        rate_stream(longint'(stream_end), 1);
+        begin
+          @(posedge reg_req);
+          #(offset_ns);
+          last_reset_cycle = cycle;
+          core_assert_ns = $realtime;
+          rst_n = 1'b0;
+          rate_other = 0;
+          rate_value = 0;
+          rate_known = 1;
+          #(CORE_RESET_NS);
+          rst_n = 1'b1;
+          core_release_cycle = cycle;
+          core_release_ns = $realtime;
+          last_reset_cycle = cycle;
+        end
+      join
+      check_no_replay();
+    end
+    note("24 resets of clk across register transfers, no transfer lost its reg_ack or replayed");
+
+    // clk and the register port together
+    bring_up(3, 2, 0, 0);
+    start_notices(1, 4, 400, 2);
+    wait_records(300, 6000);
+    generator_mode = 0;
+    notices_flowing = 0;
+    fork
+      core_reset(CORE_RESET_NS);
+      reg_reset(REG_RESET_NS);
+    join
+    reg_raw(0, REG_ID, 32'd0, data, error, acknowledged);
+    if (!acknowledged || (!error && data != SCRUBBER_ID)) begin
+      fail($sformatf("first access after both resets: ack %0d err %0d data %h", acknowledged, error, data));
+    end
+    bring_up(3, 2, 0, 0);
+    start_notices(1, 4, 400, 2);
+    wait_passes(1, 20000);
+    check_counters();
+    stop_notices();
+  endtask
+
+  // reset of the register port alone: the core walks on, and no transfer is replayed
+  task automatic test_reset_reg();
+    longint records;
+    logic [31:0] data;
+    real offset_ns;
+    real stream_end;
+    watchdog_cycles = 60000;
+    memory_latency = 40;
+    note("reset of reg_clk: regions 0 (depth 3) and 1 (depth 2) under full load");
+    bring_up(3, 2, 0, 0);
+    start_notices(1, 4, 400, 2);
+    wait_records(300, 6000);
+
+    // mid-traffic, with a register access in the first cycle after it
+    /* verilator unroll_disable */
+    for (int n = 0; n < 3; n++) begin
+      wait_cycles(random_range(0, 100, 800));
+      #(real'(random_range(0, 0, 199)) / 10.0);
+      records = count_nodes;
+      reg_reset(REG_RESET_NS);
+      reg_expect(REG_ID, SCRUBBER_ID);
+      wait_cycles(300);
+      if (count_nodes == records) begin
+        fail("no node records after a reset of the register port: the core stopped");
+      end
+      reg_expect(REG_CONTROL, 32'd1);
+      reg_expect(REG_REGION_BASE + 2, {23'd0, 1'b1, 5'd0, 3'd3});
+    end
+
+    // in every clk cycle of a register transfer
+    reg_write(REG_RATE, 32'd0);
+    rate_value = 0;
+    rate_known = 1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 24; k++) begin
+      offset_ns = 8.0 * real'(k) + 0.5;
+      stream_end = $realtime + 1200.0;
+      fork
+        rate_stream(longint'(stream_end), 0);
+        begin
+          @(posedge reg_req);
+          #(offset_ns);
+          reg_reset(REG_RESET_NS);
+        end
+      join
+      check_no_replay();
+    end
+    note("24 resets of reg_clk across register transfers, none replayed");
+    reg_write(REG_RATE, 32'd0);
+    reg_expect(REG_CONTROL, 32'd1);
+    wait_passes(1, 20000);
+    check_counters();
+    stop_notices();
+  endtask
+
+  // the register port: every register and the error rules
+  task automatic test_registers();
+    logic [31:0] data;
+    logic [9:0] unlisted [$];
+    logic [47:0] invalid [$];
+    logic [447:0] root;
+    node_key_t victim;
+    watchdog_cycles = 60000;
+    memory_latency = 40;
+    note("registers: reset values, masks, unlisted addresses, region and root rules, counters, error log");
+
+    // reset values
+    reg_post_expect(REG_ID, SCRUBBER_ID);
+    reg_post_expect(REG_CONFIG, {12'd0, 9'd256, 7'd64, 4'(N_ENGINES)});
+    reg_post_expect(REG_CONTROL, 32'd0);
+    reg_post_expect(REG_RATE, 32'd0);
+    /* verilator unroll_disable */
+    for (int k = 5; k <= 12; k++) begin
+      reg_post_expect(10'(k), 32'd0);
+    end
+    reg_sync();
+    wait (key_loaded);
+    wait (ntc_ready);
+    reg_post_expect(REG_STATUS, 32'h0000_0101);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 128; k++) begin
+      reg_post_expect(REG_LOG_BASE + 10'(k), 32'd0);
+    end
+
+    // unlisted addresses read 0 with reg_err, and writes to them change nothing
+    unlisted = '{10'h00D, 10'h00E, 10'h00F, 10'h013, 10'h017, 10'h01B, 10'h01F, 10'h020, 10'h03F,
+                 10'h04E, 10'h04F, 10'h07F, 10'h080, 10'h0FF, 10'h180, 10'h2AA, 10'h3FF};
+    reg_sync();
+    foreach (unlisted[k]) begin
+      reg_read(unlisted[k], data, 1);
+      if (data != 32'd0) begin
+        fail($sformatf("unlisted address %h reads %h", unlisted[k], data));
+      end
+      reg_post_write(unlisted[k], 32'hFFFF_FFFF, 1);
+    end
+    reg_post_expect(REG_CONTROL, 32'd0);
+    reg_post_expect(REG_RATE, 32'd0);
+    /* verilator unroll_disable */
+    for (int r = 0; r < 4; r++) begin
+      reg_post_expect(REG_REGION_BASE + 10'(4 * r + 2), 32'd0);
+    end
+
+    // field masks
+    reg_post_write(REG_RATE, 32'hFFFF_ABCD);
+    reg_post_expect(REG_RATE, 32'h0000_ABCD);
+    reg_post_write(REG_RATE, 32'd0);
+    reg_post_write(REG_CONTROL, 32'hFFFF_FFFE);
+    reg_post_expect(REG_CONTROL, 32'd0);
+    /* verilator unroll_disable */
+    for (int r = 0; r < 4; r++) begin
+      reg_post_write(REG_REGION_BASE + 10'(4 * r), 32'hFFFF_FFFF);
+      reg_post_expect(REG_REGION_BASE + 10'(4 * r), 32'hFFFF_FFC0);
+      reg_post_write(REG_REGION_BASE + 10'(4 * r + 1), 32'hFFFF_FFFF);
+      reg_post_expect(REG_REGION_BASE + 10'(4 * r + 1), 32'h0000_00FF);
+      reg_post_write(REG_REGION_BASE + 10'(4 * r + 2), 32'h0000_0000, 1);
+      reg_post_write(REG_REGION_BASE + 10'(4 * r + 2), 32'h0000_0008, 1);
+      reg_post_expect(REG_REGION_BASE + 10'(4 * r + 2), 32'd0);
+      reg_post_write(REG_REGION_BASE + 10'(4 * r + 2), 32'h0000_0005);
+      reg_post_expect(REG_REGION_BASE + 10'(4 * r + 2), 32'h0000_0005);
+    end
+
+    // an enabled region refuses base and depth writes, and a loaded root refuses root writes
+    reg_post_write(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0104);
+    reg_post_expect(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0104);
+    reg_post_write(REG_REGION_BASE + 10'(4 * 3), 32'h0000_1000, 1);
+    reg_post_expect(REG_REGION_BASE + 10'(4 * 3), 32'hFFFF_FFC0);
+    reg_post_write(REG_REGION_BASE + 10'(4 * 3 + 1), 32'h0000_0001, 1);
+    reg_post_expect(REG_REGION_BASE + 10'(4 * 3 + 1), 32'h0000_00FF);
+    reg_post_write(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0106, 1);
+    reg_post_expect(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0104);
+    /* verilator unroll_disable */
+    for (int w = 0; w < 14; w++) begin
+      reg_post_write(REG_ROOT_BASE + 10'(48 + w), 32'h1111_0000 + 32'(w));
+    end
+    reg_post_write(REG_ROOT_BASE + 10'(48 + 5), 32'hDEAD_BEEF, 1);
+    /* verilator unroll_disable */
+    for (int w = 0; w < 14; w++) begin
+      reg_post_expect(REG_ROOT_BASE + 10'(48 + w), 32'h1111_0000 + 32'(w));
+    end
+    reg_post_expect(REG_STATUS, 32'h0000_0111, 32'h0000_011F);
+    reg_post_write(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0004);
+    reg_post_expect(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0004);
+    reg_post_write(REG_ROOT_BASE + 10'(48 + 5), 32'hDEAD_BEEF);
+    reg_post_expect(REG_ROOT_BASE + 10'(48 + 5), 32'hDEAD_BEEF);
+
+    // back-to-back transfers
+    /* verilator unroll_disable */
+    for (int k = 0; k < 6; k++) begin
+      reg_post_expect(REG_ID, SCRUBBER_ID);
+      reg_post_expect(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0004);
+    end
+    reg_sync();
+
+    reg_sync();
+
+    // walk two small trees, with valid and invalid notices and a tampered node
+    victim = node_key(1, 2, 9);
+    tamper(victim, 0);
+    inject_request[node_key(0, 2, 17)] = INJECT_SLVERR;
+    bring_up(2, 2, 0, 0);
+    reg_expect(REG_STATUS, 32'h0000_0037, 32'h0000_00FF);
+    invalid = '{{2'd2, 46'd0}, {2'd3, 2'd0, 3'd1, 21'd1, 20'd0}, {2'd0, 2'd0, 3'd0, 21'd0, 20'd0},
+                {2'd0, 2'd0, 3'd3, 21'd5, 20'd0}, {2'd0, 2'd1, 3'd7, 21'd5, 20'd0}, {2'd0, 2'd0, 3'd1, 21'd8, 20'd0},
+                {2'd0, 2'd1, 3'd2, 21'd64, 20'd0}, {2'd0, 2'd0, 3'd2, 21'd3, 20'd1}, {2'd0, 2'd2, 3'd1, 21'd0, 20'd0},
+                {2'd0, 2'd3, 3'd1, 21'd0, 20'd0}, {2'd1, 2'd0, 3'd1, 21'd0, 20'd0}, {2'd1, 2'd1, 3'd0, 21'd8, 20'd0},
+                {2'd1, 2'd0, 3'd0, 21'd2, 20'h80000}};
+    notices_flowing = 1;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 70; k++) begin
+      notice_queue.push_back(make_job(JOB_DROP, node_key(0, 1, 0), update_count++));
+      notice_queue[notice_queue.size() - 1].word = invalid[k % invalid.size()];
+      if (k % 10 == 0) begin
+        notice_queue.push_back(make_job(JOB_REWRITE, node_key(k % 2, 2, k), update_count++));
+      end
+      wait_cycles(6);
+    end
+    wait_passes(2, 20000);
+    stop_notices();
+    check_counters();
+    if (!fail_seen.exists(victim)) begin
+      fail($sformatf("tampered %s got no FAIL", node_name(victim)));
+    end
+
+    // quiet: exact counters, pass count and error log
+    set_run(0);
+    wait_drained(2000);
+    wait_cycles(100);
+    reg_expect(REG_STATUS, 32'h0000_0117, 32'h0000_01DF);
+    check_counters();
+    check_pass_count();
+    reg_expect(REG_REWALK_COUNT, 32'(count_rewalk_level1));
+    check_log();
+    reg_expect(REG_ROOT_BASE + 10'(48 + 5), 32'hDEAD_BEEF);
+    root = legit_root[1];
+    reg_expect(REG_ROOT_BASE + 10'(16 + 2), root[95:64]);
+  endtask
+
+  // memory BIST through the TAP, started in mid-traffic
+  longint bist_first_running;
+  longint bist_last_running;
+
+  function automatic void bist_running_seen(longint capture);
+    if (bist_first_running < 0) begin
+      bist_first_running = capture;
+      if (verdict_seq != ar_seq) begin
+        fail($sformatf("memory BIST runs with %0d nodes in flight", ar_seq - verdict_seq));
+      end
+      tables_lost();
+      note("memory BIST running");
+    end
+    bist_last_running = capture;
+  endfunction
+
+  // Poll MBIST_STATUS until the BIST has run and stopped. The status is captured at Capture-DR,
+  // so the quiet window is taken between the captures that showed it running.
+  task automatic bist_poll(output logic [17:0] status, input int limit);
+    logic [63:0] data;
+    logic [3:0] captured;
+    bit seen_running;
+    int polls;
+    tap_shift_ir(4'h9, captured);
+    polls = 0;
+    seen_running = (bist_first_running >= 0);
+    do begin
+      tap_shift_dr(18, 64'd0, data);
+      status = data[17:0];
+      polls++;
+      if (status[2]) begin
+        bist_running_seen(tap_capture_cycle);
+        seen_running = 1;
+      end
+    end while (polls < limit && (status[2] || (!seen_running && !status[0])));
+    if (polls >= limit) begin
+      fail($sformatf("memory BIST still running after %0d polls", limit));
+    end
+  endtask
+
+  task automatic check_bist_quiet();
+    if (bist_first_running < 0) begin
+      note("memory BIST was never seen running between two polls");
+      return;
+    end
+    foreach (bist_ar_cycles[k]) begin
+      if (bist_ar_cycles[k] >= bist_first_running && bist_ar_cycles[k] <= bist_last_running) begin
+        fail($sformatf("AR at cycle %0d while memory BIST ran (%0d to %0d)", bist_ar_cycles[k],
+                       bist_first_running, bist_last_running));
+        break;
+      end
+    end
+    foreach (bist_ready_cycles[k]) begin
+      if (bist_ready_cycles[k] >= bist_first_running && bist_ready_cycles[k] <= bist_last_running) begin
+        fail($sformatf("ntc_ready high at cycle %0d while memory BIST ran (%0d to %0d)", bist_ready_cycles[k],
+                       bist_first_running, bist_last_running));
+        break;
+      end
+    end
+    note($sformatf("memory BIST seen running from cycle %0d to %0d, no AR and ntc_ready low",
+                   bist_first_running, bist_last_running));
+  endtask
+
+  task automatic bist_start();
+    logic [63:0] data;
+    logic [3:0] captured;
+    bist_first_running = -1;
+    bist_last_running = -1;
+    bist_ar_cycles.delete();
+    bist_ready_cycles.delete();
+    bist_watch = 1;
+    tap_shift_ir(4'h8, captured);
+    tap_shift_dr(1, 64'd1, data);
+    note("MBIST_START");
+  endtask
+
+  task automatic test_mbist();
+    logic [63:0] data;
+    logic [3:0] captured;
+    logic [17:0] status;
+    logic [31:0] word;
+    longint start;
+    watchdog_cycles = 600000;
+    memory_latency = 40;
+    note("memory BIST: TAP checks, BIST in mid-traffic, then BIST ended by trst_n");
+
+    // IDCODE after reset, Capture-IR, BYPASS
+    tap_logic_reset();
+    tap_shift_dr(32, 64'd0, data);
+    if (data[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE after reset reads %h", data[31:0]));
+    end
+    tap_shift_ir(4'hF, captured);
+    if (captured != 4'b0101) begin
+      fail($sformatf("Capture-IR gives %b", captured));
+    end
+    tap_shift_dr(9, 64'h0000_01B3, data);
+    if (data[8:0] != 9'h166) begin
+      fail($sformatf("BYPASS shifts %h out for 1B3 in", data[8:0]));
+    end
+    tap_shift_ir(4'h3, captured);
+    tap_shift_dr(5, 64'h0000_0015, data);
+    if (data[4:0] != 5'h0A) begin
+      fail($sformatf("instruction 3 shifts %h out for 15 in, BYPASS expected", data[4:0]));
+    end
+    tap_shift_ir(4'h1, captured);
+    tap_shift_dr(32, 64'd0, data);
+    if (data[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE reads %h", data[31:0]));
+    end
+    tap_shift_ir(4'h9, captured);
+    tap_shift_dr(18, 64'd0, data);
+    if (data[17:0] != 18'd0) begin
+      fail($sformatf("MBIST_STATUS %h before any start", data[17:0]));
+    end
+
+    // BIST in mid-traffic
+    bring_up(3, 2, 0, 0);
+    start_notices(1, 4, 200, 2);
+    wait_records(800, 8000);
+    bist_start();
+    bist_poll(status, 4000);
+    bist_watch = 0;
+    check_bist_quiet();
+    if (!status[0] || status[1] || status[17:3] != 15'd0) begin
+      fail($sformatf("MBIST_STATUS %h at the end, done and no failure expected", status));
+    end
+    note($sformatf("memory BIST done, status %h", status));
+    current_pass = -1;
+    wait_passes(1, 30000);
+    reg_read(REG_STATUS, word);
+    if (word[7]) begin
+      fail("STATUS shows memory BIST active after it ended");
+    end
+
+    // a second BIST, ended by trst_n while it runs
+    bist_start();
+    tap_shift_ir(4'h9, captured);
+    start = cycle;
+    do begin
+      tap_shift_dr(18, 64'd0, data);
+    end while (!data[2] && cycle < start + 20000);
+    if (!data[2]) begin
+      fail("the second memory BIST was never seen running");
+    end
+    bist_running_seen(tap_capture_cycle);
+    reg_read(REG_STATUS, word);
+    if (!word[7]) begin
+      fail("STATUS does not show memory BIST active while it runs");
+    end
+    tap_reset(TAP_RESET_NS);
+    note("trst_n during memory BIST");
+    tap_idle(2);
+    tap_shift_dr(32, 64'd0, data);
+    if (data[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE after trst_n reads %h", data[31:0]));
+    end
+    bist_poll(status, 4000);
+    bist_watch = 0;
+    check_bist_quiet();
+    if (status[2:0] != 3'b000) begin
+      fail($sformatf("MBIST_STATUS %h after trst_n: not running, not done and no failure expected", status));
+    end
+    current_pass = -1;
+    wait_passes(1, 30000);
+    check_counters();
+    stop_notices();
+  endtask
+
+  // Each run is its own process, so that the simulator compiles the runs apart.
+  bit test_started;
+  bit test_done;
+  int test_number;
+
+  function automatic int test_index(string name);
+    string names [11];
+    names = '{"workload", "paused", "quarter", "notices", "race", "tamper", "buserr", "reset_core", "reset_reg", "regs",
+              "mbist"};
+    foreach (names[k]) begin
+      if (names[k] == name) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  initial begin
+    wait (test_started);
+    if (test_number < 0) begin
+      fail($sformatf("unknown test %s", test_name));
+      test_done = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started && test_number == 0);
+    test_workload();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 1);
+    test_paused();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 2);
+    test_quarter();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 3);
+    test_notices();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 4);
+    test_race();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 5);
+    test_tamper();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 6);
+    test_bus_errors();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 7);
+    test_reset_core();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 8);
+    test_reset_reg();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 9);
+    test_registers();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 10);
+    test_mbist();
+    test_done = 1;
+  end
