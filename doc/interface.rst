@@ -159,16 +159,18 @@ a stable address until ``m_axi_arready`` is seen, as AXI4 requires.
 
 ``m_axi_rready`` is low before the first beat of a node until the engine and the
 parent counter for that node are ready, and it is high for the other beats of
-the burst. A node that has arrived therefore never waits for an engine, and the
+the burst and for the extra beats of a long burst. A node that has arrived therefore never waits for an engine, and the
 verdict bound below holds for any memory latency. Full rate needs a memory
 latency within the bound of the integration notes, section Memory latency.
 
 The burst of a node is checked beat by beat. It is a bus error when any beat has
 a non-zero ``m_axi_rresp`` (EXOKAY included) or a non-zero ``m_axi_rid``, or
 when ``m_axi_rlast`` is not 1 on exactly the fourth beat. A burst that ends
-early with ``m_axi_rlast`` is completed inside with zero beats. A burst that
-runs past four beats has its extra beats accepted and dropped up to the beat
-with ``m_axi_rlast``. The next burst is then taken as the next node, so one bad
+early with ``m_axi_rlast`` on beat *b* (counted from 0) is completed inside with
+3 − *b* zero beats, one a cycle, and ``m_axi_rready`` is low in those cycles. A
+burst that runs past four beats has its extra beats accepted and dropped up to
+the beat with ``m_axi_rlast``, without checks of their ``m_axi_rresp`` or
+``m_axi_rid``. The next burst is then taken as the next node, so one bad
 burst costs one node. A bus error gives the node a BUS_ERROR record whatever its
 tag.
 
@@ -259,9 +261,9 @@ dropped notice word in bits 47 to 0.
 =====================  ======  ===============================================
 Record                 Bits    Detail
 =====================  ======  ===============================================
-BUS_ERROR              1:0     Largest ``m_axi_rresp`` value seen in the burst
+BUS_ERROR              1:0     Largest ``m_axi_rresp`` value of the node's beats
 BUS_ERROR              2       ``m_axi_rlast`` wrong or missing
-BUS_ERROR              3       Non-zero ``m_axi_rid`` on some beat
+BUS_ERROR              3       Non-zero ``m_axi_rid`` on one of the node's beats
 ROOT_FIX               2:0     Bit *c* is 1 when root copy *c* differed from
                                the vote
 =====================  ======  ===============================================
@@ -285,28 +287,27 @@ parent counter. The parent counter of a level-1 node is the voted root counter,
 read after the node's issue and before its first beat is taken. The parent counter of a deeper node is counter *j* of its
 parent as read in the same walk, where *j* is the node's index modulo 8.
 
-The suspect bit is 1 when a notice may have changed the node or its parent after
-the parent counter was read. The bit obeys three rules, where a record leaves
-in cycle *c* + 4 or later after a notice transferred in cycle *c*.
+The suspect bit is 1 when a notice may have changed the node after its parent
+counter was read. The bit obeys two rules.
 
 * A notice that covers the node is transferred in cycle *c*, at or after the
-  node's own AR transfer. The suspect bit is then 1.
-* A notice that covers the node's parent is transferred in cycle *c*, at or
-  after the AR transfer of the parent's read. The suspect bit is then 1. For a
-  level-1 node the first rule applies to the root notice of its counter.
-* No notice that covers the node has been transferred since the last table
-  initialisation. The suspect bit is then 0.
+  cycle of the AR transfer of the read that supplied the node's parent counter,
+  and the node's record leaves in cycle *c* + 4 or later. The suspect bit is
+  then 1. The supplying read is the parent's read, or the node's own read at
+  level 1.
+* No notice that covers the node, and no node notice that names a sibling of
+  the node, has been transferred since the last table initialisation. The
+  suspect bit is then 0. Level-1 nodes have no siblings in this sense.
 
 Between these rules the bit can be 1 for a notice that covers the node and was
-still waiting in the notice FIFO when the node's read was issued, or that covers
-its parent and came after the parent's read was issued but before its AR
-transfer. A notice that covers the node but not its parent, transferred between
-the parent's AR transfer and the node's, sets the bit only if it was still
-waiting when the node's read was issued. The counter cache's own notice of the
-parent covers that case, as the integration notes, section Counter cache,
-explain. A node whose image was changed outside the counter cache gets FAIL once
-notices that cover it stop, as the specification, section Notices, passes and
-rewalks, explains.
+still waiting in the notice FIFO when the node's read was issued, or that came
+after the parent's read was issued but before its AR transfer. A node notice
+that names a child of a parent makes the parent's stored counters old for that
+child, and the block then treats every child read from those counters as
+suspect. A tampered sibling of a noticed node can therefore be reported STALE,
+and its rewalk reports it FAIL. A node whose image was changed outside the
+counter cache gets FAIL once notices that cover it or its siblings stop, as the
+specification, section Notices, passes and rewalks, explains.
 
 A PASS of a non-leaf node lets the walk read its eight children. FAIL, STALE and
 BUS_ERROR stop the walk below that node for the rest of the pass. STALE also
@@ -561,9 +562,11 @@ Bits     Field
 The error log keeps the last 64 records other than PASS in a ring. Each record
 is written to the next slot, after which the next slot advances by one modulo 64
 and the count rises until it saturates at 64. A slot that no record has written
-since the last table initialisation reads 0. Records that come during memory
-BIST are not logged, and a LOG read during memory BIST returns 0. The records
-still leave on ``vrd_data``.
+since the last table initialisation reads 0. The log is cleared by a sweep of
+64 writes after each table initialisation, and a LOG read waits until the sweep
+ends. Records that come during memory BIST are not logged, and a LOG read during
+memory BIST returns 0. Those records still leave on ``vrd_data`` and are still
+counted.
 
 LOG_LO(*k*) and LOG_HI(*k*) are read separately, so a record that lands in slot
 *k* between the two reads tears the pair. To read a record safely, read both
@@ -743,12 +746,12 @@ resource, and says where the order is free.
      - Outcome
    * - Notice and the read of a node that it covers
      - The suspect rules of `Verdicts`_ decide. A notice transferred in the
-       same cycle as the AR transfer of the node, or of its parent, counts as
-       after it.
+       same cycle as the AR transfer of the read that supplied the parent
+       counter counts as after it.
    * - Notice and the record of a node that it covers
      - A record that leaves within three cycles after the notice's transfer
        may have either suspect value. A later record has suspect 1 when the
-       first or second suspect rule applies.
+       first suspect rule applies.
    * - Notice and a rewalk of a subtree that it touches
      - If the rewalk has issued its root, the notice marks the subtree again
        and queues another rewalk, and the rewalk's reads that the notice covers
@@ -762,8 +765,11 @@ resource, and says where the order is free.
      - The root counter is incremented when the notice is applied. A node
        loaded before that gets the old counter and is suspect, and a node
        loaded after it gets the new one.
-   * - Root notice and a ROOT write to the same word in one cycle
-     - The increment is applied first and the write then replaces the word.
+   * - Root notice and a ROOT write to the same bits
+     - A ROOT write and a counter write that reach the copies in the same
+       cycle leave the ROOT write's value on the bits that both write. The
+       registers allow a ROOT write only while the region is disabled or its
+       root is not loaded.
    * - Parent-counter read and the copy of a node's counters into the walk
        state
      - The read takes the macro. The displaced copy beat waits one cycle in a

@@ -364,15 +364,20 @@ Each in-flight entry carries a suspect bit, which is set in four ways.
 * A root notice for counter *j* acts as a notice of level-1 node *j*, so the
   same checks cover every node below that node.
 
-Each in-flight entry also carries a stale bit, which only the compare sets. A
+Each in-flight entry also carries a stale bit, which only the compare sets. It
+is set when the notice covers the entry's node, or names one of the node's
+children, since either write leaves the node's counters old for a child. A
 notice that is still pending when a node is allocated does not set it, because
 such a node is read after the notice and holds current counters. When a
 non-leaf node passes, its row goes onto the walk stack with the stale bit,
 including a hit of the compare in the cycle of its verdict. The rows on the
-stacks are compared with every notice as well, and a hit makes a row stale.
-Every child issued from a stale row is suspect. A parent whose counters a later
-write made old therefore passes that on to each of its children, however long
-they wait.
+stacks are compared with every notice in the same way, and a hit makes a row
+stale. Every child issued from a stale row is suspect. A parent whose counters
+a later write made old therefore passes that on to its children, however long
+they wait. The row has one stale bit for all eight children, so a notice to one
+child makes its siblings suspect as well. A tampered sibling is then reported
+STALE, and the rewalk that this queues reads it again from a fresh parent and
+reports FAIL.
 
 The verdict reads the bit from flops in the cycle of its result, so the bit
 counts every notice compared up to that cycle. A notice transferred in cycle *c*
@@ -409,8 +414,10 @@ and the parity after it is odd, so the first pass, which flips it to even, finds
 every subtree unwalked. Both macros are initialised in parallel in 512 cycles.
 
 The tracker decides which subtrees need a rewalk within a pass. When the main
-walk issues a subtree's level-4 node, it asks the tracker to write that subtree
-CLEAN with the current parity. A rewalk asks the same for every subtree under
+walk issues the first child of a node one level above the subtree level (level
+3 in a tree of depth 4 or more), it asks the tracker to write the eight
+subtrees under that node CLEAN with the current parity, in one
+read-modify-write. A rewalk asks the same for every subtree under
 its rewalk root when it issues the rewalk root. A node above level 4 covers the
 range of subtrees under it. Clean requests take the tracker's port before
 notices, so a notice that arrives after a node's issue is never overwritten by
@@ -455,9 +462,10 @@ Every notice passes the input register and its compare in one cycle, so the
 port accepts one notice a cycle until the FIFO fills. The tracker sustains one
 notice every 3 cycles at level 3 and below, one every 8 at level 2 and one every
 64 at level 1 or root. Clean requests go first. The main walk's clean takes one
-read-modify-write for each subtree, which at depth 5 or more is one in nine
-reads or fewer. A rewalk root at level 3 or 4 takes one read-modify-write, and
-one at level 2 or 1 writes its 4 or 32 words whole, a cycle each.
+read-modify-write for each eight subtrees, which is one in 9 reads at depth 4,
+one in 73 at depth 5 and fewer in deeper trees. A rewalk root at level 3 or 4
+takes one read-modify-write, and one at level 2 or 1 writes its 4 or 32 words
+whole, a cycle each.
 
 Full load sends a notice every 4 cycles. A stream of leaf notices at that rate
 keeps the tracker three quarters busy, so it does not fill the FIFO. A mixed
@@ -465,9 +473,7 @@ stream is sustained while its mean cost stays at 4 cycles or below. With leaf
 notices at 3 cycles, that allows one level-1 or root notice in every 61 notices
 (64 *f* + 3 (1 − *f*) ≤ 4 gives *f* ≤ 1/61), or one level-2 notice in every
 five. A longer run of costly notices fills the four-deep FIFO and lowers
-``ntc_ready`` until the tracker catches up. In a region of depth 4 or less every
-leaf is its own subtree, so the main walk asks for a clean with nearly every
-read, and a full-load leaf stream then uses almost all of the tracker's port.
+``ntc_ready`` until the tracker catches up.
 
 Rewalks
 -------
@@ -523,10 +529,21 @@ The four roots are 448 bits each, in three copies of flops, each copy behind
 its own root clock gate and in its own fenced region of the floorplan. Every
 read is a bitwise vote of the three copies. The roots are loaded through the
 ROOT registers after each reset of ``clk``, since the counter cache holds their
-values, and a region is walked only once its root is loaded. A root notice
-increments one counter of the vote in all three copies. When a scrub, an
-increment and a register write reach the copies in the same cycle, they apply
-in that order.
+values, and a region is walked only once its root is loaded. A register write
+reaches all three copies two cycles after the register access.
+
+One voted counter port serves, in this order of priority, the increments of
+root notices, the scrub and the parent reads of the load path. It has four
+register stages: the request, the three copies of the counter, the vote with
+the carries of the increment, and the value for the copies. An increment thus
+writes the vote plus one to all three copies at the fifth edge after the notice
+leaves the FIFO, which also repairs a differing copy of that counter without a
+ROOT_FIX record. Root notices are at least 64 cycles apart, far more than the 4
+that the port needs. A scrub step or a parent read waits while a write of its
+own counter is on the way to the copies. The scrub takes the regions one after
+the other, one counter a cycle, and the ROOT_FIX of a region follows its eighth
+counter. A register write and a counter write that reach the copies in the same
+cycle leave the register write's value on the bits that both write.
 
 Clocks, resets and modes
 ========================
@@ -564,6 +581,14 @@ side and clears that side's crossing flops, and no new transfer starts until
 both sides are out of reset. A reset of one side alone therefore can neither
 replay nor lose part of a transfer. What each reset does alone and its minimum
 length are given in the interface, section Resets.
+
+Five synchronizers serve the three resets. Each domain has its own, ``rst_n``
+and ``reg_rst_n`` each have a copy in the other domain for the register
+crossing, and ``trst_n`` has a copy in ``clk`` that ends a memory BIST. After
+the core reset is released, the table initialisation starts in the second
+``clk`` cycle, and it starts again at the end of each memory BIST.
+STATUS.tables_initialising is 1 from the release until the tracker's
+initialisation and the error log's sweep have ended.
 
 ``rst_n`` is also the reset of the AXI4 interface. By the AXI4 protocol the
 interconnect's end of the port is reset with it, so that after a reset no beat
@@ -610,8 +635,11 @@ the memory BIST controller, the epoch control and the verdict. A gate near the
 root sees its clock early, so its enable comes from a flop beside it that is
 computed a cycle ahead. An engine's enable rises in the cycle before its first
 beat arrives (``load_soon``), and an idle engine's clock stops. The gates of the
-epoch control and the verdict stay open for 8 cycles after their last sign of
-work, and a stopped unit completes no handshake. The notice input register and
+epoch control and the verdict stay open for 15 cycles after their last sign of
+work, enough for the tracker's queued clean requests, and a stopped unit
+completes no handshake. The epoch gate stays open while CONTROL.run is 1, and
+the walk-state gate stays open through memory BIST, so that the macros see
+quiet clock edges around BIST_EN. The notice input register and
 ``ntc_ready`` stay on the free clock, because a notice can arrive in any cycle
 in which ``ntc_ready`` is high. Synthesis infers the leaf gates from the load
 enables of the other registers.
