@@ -15,8 +15,8 @@ set twins {
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 # swap every plain flop but the key flops and the TAP
-# The chains are stitched later, so until then each scan input reads the flop's own D and shifting holds the
-# functional value. The flop keeps its name and its fence or guide.
+# The chains are stitched later, so until then each scan input reads the flop's own D and the flop loads D in
+# either mode. The flop keeps its name and its fence or guide.
 set swapped 0
 set skipped 0
 foreach inst [$block getInsts] {
