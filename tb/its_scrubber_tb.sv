@@ -310,6 +310,9 @@ module its_scrubber_tb;
   bit first_pass_zero;
 
   // hooks for the runs
+  int tamper_region;
+  bit tamper_on_read [8];
+  node_key_t tamper_targets [$];
   node_key_t watch_id;
   longint watch_cycle;
   bit bist_watch;
@@ -330,6 +333,7 @@ module its_scrubber_tb;
   } notice_job_t;
 
   notice_job_t notice_queue [$];
+  longint accept_cycles [$];
   bit notice_presented;
   bit notices_flowing;
   int update_count;
@@ -788,6 +792,10 @@ module its_scrubber_tb;
   // of its first write (integration notes, section Counter cache); the bench checks itself here.
   function automatic void notice_accepted(notice_job_t job);
     count_notices++;
+    accept_cycles.push_back(cycle);
+    if (accept_cycles.size() > 16) begin
+      void'(accept_cycles.pop_front());
+    end
     if (trace) begin
       note($sformatf("notice %h kind %0d for %s", job.word, job.kind, node_name(job.target)));
     end
@@ -965,6 +973,11 @@ module its_scrubber_tb;
     end
     if (bist_watch) begin
       bist_ar_cycles.push_back(cycle);
+    end
+    if (r == tamper_region && tamper_on_read[key_level(id)]) begin
+      tamper_on_read[key_level(id)] = 0;
+      tamper(id, key_level(id) % 3);
+      tamper_targets.push_back(id);
     end
     f.id = id;
     f.address = m_axi_araddr;
@@ -1171,9 +1184,16 @@ module its_scrubber_tb;
     end
   end
 
-  // no port accepts or offers a transfer while clk is in reset
+  // no port accepts or offers a transfer while clk is in reset (checked from the first falling
+  // edge after rst_n falls, so that a reset asserted at a rising edge is not judged at that edge)
+  bit reset_held;
+
+  always @(negedge clk) begin
+    reset_held <= !rst_n;
+  end
+
   always @(posedge clk) begin
-    if (!rst_n && (ntc_ready || m_axi_arvalid || vrd_valid || key_req || m_axi_rready)) begin
+    if (!rst_n && reset_held && (ntc_ready || m_axi_arvalid || vrd_valid || key_req || m_axi_rready)) begin
       fail($sformatf("during rst_n: ntc_ready %b arvalid %b vrd_valid %b key_req %b rready %b",
                      ntc_ready, m_axi_arvalid, vrd_valid, key_req, m_axi_rready));
     end
@@ -1635,6 +1655,10 @@ module its_scrubber_tb;
       low = bench_count(op.count);
       reg_back_to_back = reg_ops.size() > 1;
       reg_transfer(op.write, op.address, op.data, data, error, acknowledged);
+      if (trace) begin
+        note($sformatf("register %s %h data %h: ack %0d err %0d rdata %h", op.write ? "write" : "read", op.address,
+                       op.data, acknowledged, error, data));
+      end
       reg_check(op, data, error, acknowledged, low);
       reg_hook(op, 1);
       reg_last_data = data;
@@ -1995,7 +2019,7 @@ module its_scrubber_tb;
   endtask
 
   // tampering: memory changed without a notice
-  task automatic tamper(input node_key_t id, input int kind);
+  function automatic void tamper(node_key_t id, int kind);
     logic [511:0] image;
     logic [447:0] counters;
     logic [55:0] parent;
@@ -2016,7 +2040,7 @@ module its_scrubber_tb;
     memory_store[id] = image;
     tampered[id] = 1;
     note($sformatf("tampered %s (%s)", node_name(id), (kind == 0) ? "tag bit" : (kind == 1) ? "counter bit" : "older copy"));
-  endtask
+  endfunction
 
   task automatic restore(input node_key_t id);
     memory_store[id] = legit_image(id);
@@ -2083,6 +2107,10 @@ module its_scrubber_tb;
     core_assert_ns = 0.0;
     core_in_reset = 0;
     bist_watch = 0;
+    tamper_region = -1;
+    for (int k = 0; k < 8; k++) begin
+      tamper_on_read[k] = 0;
+    end
     watch_id = '1;
     watch_cycle = -1;
     first_pass_zero = 1;

@@ -239,42 +239,48 @@
     restore(restored);
     fail_seen.delete(restored);
     wait_passes(2, 30000);
-    if (main_code.exists(restored) && main_code[restored] == CODE_PASS) begin
+    if (last_pass_code.exists(restored) && last_pass_code[restored] == CODE_PASS) begin
       note($sformatf("restored %s passes", node_name(restored)));
-    end else if (current_pass >= 0) begin
-      fail($sformatf("restored %s did not pass in pass %0d", node_name(restored), current_pass));
+    end else begin
+      fail($sformatf("restored %s did not pass in the pass after its restore", node_name(restored)));
     end
 
-    // a single tree of depth 7, one tampered node at each level, on the first nodes the walk reaches
+    // A single tree of depth 7. The first node that the walk reads at each level is tampered
+    // after its AR and before its data, since the order inside a level is the design's own.
     set_run(0);
     wait_drained(2000);
     disable_region(0);
     disable_region(1);
-    targets.delete();
-    /* verilator unroll_disable */
+    note("tamper: region 2 of depth 7, the first node read at each level");
+    tamper_targets.delete();
+    tamper_region = 2;
     for (int level = 1; level <= 7; level++) begin
-      targets.push_back(node_key(2, level, 5));
-      tamper(targets[level - 1], level % 3);
+      tamper_on_read[level] = 1;
     end
-    note("tamper: region 2 of depth 7, levels 1 to 7");
     configure_region(2, 7, region_base[2]);
     set_run(1);
     start = cycle;
     do begin
       @(posedge clk);
-      all_failed = 1;
-      foreach (targets[k]) begin
-        if (!fail_seen.exists(targets[k])) begin
+      all_failed = (tamper_targets.size() == 7);
+      foreach (tamper_targets[k]) begin
+        if (!fail_seen.exists(tamper_targets[k])) begin
           all_failed = 0;
         end
       end
     end while (!all_failed && cycle < start + 12000);
-    foreach (targets[k]) begin
-      if (!fail_seen.exists(targets[k])) begin
-        fail($sformatf("tampered %s got no FAIL within 12000 cycles", node_name(targets[k])));
+    if (tamper_targets.size() != 7) begin
+      fail($sformatf("the walk read %0d of the seven levels within 12000 cycles", tamper_targets.size()));
+    end
+    foreach (tamper_targets[k]) begin
+      if (!fail_seen.exists(tamper_targets[k])) begin
+        fail($sformatf("tampered %s got no FAIL within 12000 cycles", node_name(tamper_targets[k])));
       end
     end
-    note($sformatf("all seven levels failed within %0d cycles", cycle - start));
+    if (all_failed) begin
+      note($sformatf("one tampered node at each of the seven levels failed within %0d cycles", cycle - start));
+    end
+    tamper_region = -1;
     check_counters();
   endtask
 
@@ -326,6 +332,9 @@
     int n;
     n = 0;
     while ($realtime < until_ns) begin
+      if (!reg_rst_n) begin
+        wait (reg_rst_n);
+      end
       write = (n % 2 == 0);
       value = 32'(random_range(0, 1, 63));
       reset_mark = last_reset_cycle;
@@ -530,6 +539,8 @@
   // the register port: every register and the error rules
   task automatic test_registers();
     logic [31:0] data;
+    bit error;
+    bit acknowledged;
     logic [9:0] unlisted [$];
     logic [47:0] invalid [$];
     logic [447:0] root;
@@ -538,11 +549,20 @@
     memory_latency = 40;
     note("registers: reset values, masks, unlisted addresses, region and root rules, counters, error log");
 
+    // the first request after rst_n may still be refused, later ones are served
+    reg_raw(0, REG_ID, 32'd0, data, error, acknowledged);
+    if (!acknowledged || (!error && data != SCRUBBER_ID)) begin
+      fail($sformatf("first read of ID after rst_n: ack %0d err %0d data %h", acknowledged, error, data));
+    end
+    note($sformatf("first read after rst_n: reg_err %0d", error));
+    repeat (5) @(posedge reg_clk);
+
     // reset values
     reg_post_expect(REG_ID, SCRUBBER_ID);
     reg_post_expect(REG_CONFIG, {12'd0, 9'd256, 7'd64, 4'(N_ENGINES)});
     reg_post_expect(REG_CONTROL, 32'd0);
     reg_post_expect(REG_RATE, 32'd0);
+    reg_post_expect(REG_STATUS, 32'h0000_0140, 32'h0000_01FE);
     /* verilator unroll_disable */
     for (int k = 5; k <= 12; k++) begin
       reg_post_expect(10'(k), 32'd0);
@@ -573,6 +593,25 @@
     for (int r = 0; r < 4; r++) begin
       reg_post_expect(REG_REGION_BASE + 10'(4 * r + 2), 32'd0);
     end
+
+    // read-only registers refuse writes
+    reg_post_write(REG_ID, 32'h0, 1);
+    reg_post_write(REG_CONFIG, 32'h0, 1);
+    reg_post_write(REG_STATUS, 32'hFFFF_FFFF, 1);
+    /* verilator unroll_disable */
+    for (int k = 5; k <= 12; k++) begin
+      reg_post_write(10'(k), 32'h0000_0007, 1);
+    end
+    reg_post_write(REG_LOG_BASE, 32'h1234_5678, 1);
+    reg_post_write(REG_LOG_BASE + 10'd127, 32'h1234_5678, 1);
+    reg_post_expect(REG_ID, SCRUBBER_ID);
+    reg_post_expect(REG_CONFIG, {12'd0, 9'd256, 7'd64, 4'(N_ENGINES)});
+    /* verilator unroll_disable */
+    for (int k = 5; k <= 12; k++) begin
+      reg_post_expect(10'(k), 32'd0);
+    end
+    reg_post_expect(REG_LOG_BASE, 32'd0);
+    reg_post_expect(REG_LOG_BASE + 10'd127, 32'd0);
 
     // field masks
     reg_post_write(REG_RATE, 32'hFFFF_ABCD);
@@ -612,7 +651,9 @@
       reg_post_expect(REG_ROOT_BASE + 10'(48 + w), 32'h1111_0000 + 32'(w));
     end
     reg_post_expect(REG_STATUS, 32'h0000_0111, 32'h0000_011F);
-    reg_post_write(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0004);
+
+    // another depth is refused while enabled, but the cleared enable of the same write holds
+    reg_post_write(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0006, 1);
     reg_post_expect(REG_REGION_BASE + 10'(4 * 3 + 2), 32'h0000_0004);
     reg_post_write(REG_ROOT_BASE + 10'(48 + 5), 32'hDEAD_BEEF);
     reg_post_expect(REG_ROOT_BASE + 10'(48 + 5), 32'hDEAD_BEEF);
@@ -667,6 +708,18 @@
     reg_expect(REG_ROOT_BASE + 10'(48 + 5), 32'hDEAD_BEEF);
     root = legit_root[1];
     reg_expect(REG_ROOT_BASE + 10'(16 + 2), root[95:64]);
+
+    // four notices are taken without a wait cycle when the FIFO is empty
+    accept_cycles.delete();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 4; k++) begin
+      notice_queue.push_back(make_job(JOB_REWRITE, node_key(0, 2, 8 * k + 3), update_count++));
+    end
+    wait_cycles(20);
+    if (accept_cycles.size() != 4 || accept_cycles[3] - accept_cycles[0] != 3) begin
+      fail($sformatf("four notices into an empty FIFO took %0d transfers over %0d cycles", accept_cycles.size(),
+                     (accept_cycles.size() == 4) ? accept_cycles[3] - accept_cycles[0] + 1 : 0));
+    end
   endtask
 
   // memory BIST through the TAP, started in mid-traffic
@@ -679,6 +732,10 @@
       if (verdict_seq != ar_seq) begin
         fail($sformatf("memory BIST runs with %0d nodes in flight", ar_seq - verdict_seq));
       end
+      if (current_pass >= 0) begin
+        note($sformatf("pass %0d ended by memory BIST", current_pass));
+      end
+      current_pass = -1;
       tables_lost();
       note("memory BIST running");
     end
@@ -797,7 +854,6 @@
       fail($sformatf("MBIST_STATUS %h at the end, done and no failure expected", status));
     end
     note($sformatf("memory BIST done, status %h", status));
-    current_pass = -1;
     wait_passes(1, 30000);
     reg_read(REG_STATUS, word);
     if (word[7]) begin
@@ -832,7 +888,6 @@
     if (status[2:0] != 3'b000) begin
       fail($sformatf("MBIST_STATUS %h after trst_n: not running, not done and no failure expected", status));
     end
-    current_pass = -1;
     wait_passes(1, 30000);
     check_counters();
     stop_notices();
