@@ -26,8 +26,9 @@ covers it. Bench runs are named by their plusargs.
      - A pass ends on coverage, marked subtrees carry into the next pass,
        rewalks take at most every second issue slot, and the tracker states
        use a pass parity.
-     - Murphi model ``its_messages``, property "a pass can always end". A bench
-       run with notices concentrated on one subtree, which is not written yet.
+     - Murphi model ``its_messages``, property "a pass can always end", and
+       ``+test=notices``, which concentrates notices on one subtree and sees
+       several passes end.
    * - R2
      - A level-1 notice marks 32 tracker words. A leaf notice queued behind it
        is applied over 60 cycles later, and a read of that leaf issued
@@ -37,9 +38,9 @@ covers it. Bench runs are named by their plusargs.
        and from every notice not yet applied, and by the compare in the cycle
        after a notice registers.
      - Murphi model ``its_messages``, property "a tampered node gets FAIL once
-       notices to it stop", with this interleaving. A bench run of a level-1
-       notice, a leaf notice and an immediate leaf read expecting STALE and a
-       rewalk, which is not written yet.
+       notices to it stop", with this interleaving, and ``+test=race``, which
+       sends a level-1 notice, then a leaf notice, lets the leaf issue at once
+       and expects STALE and a rewalk.
    * - R3
      - The STALE or FAIL choice read the epoch tracker at the verdict. The
        512x32 macro has about 6.5 ns clock to output at the slow corner, and a
@@ -48,17 +49,16 @@ covers it. Bench runs are named by their plusargs.
      - High
      - The verdict reads the suspect bit in flops only, and every read port of
        a macro has a bare register.
-     - ``FIGURE verdict_latency`` in every bench run, against the locked goal
-       of 36 on the largest. ``+test=workload`` prints it.
+     - ``FIGURE verdict_latency``, printed by every bench run that sees
+       records and checked against the locked goal of 36 on the largest.
    * - R4
      - A level-2 node replaced by an old copy is read before any subtree below
        it is walked, so no subtree was clean at its verdict. It got STALE, and
        its 37,000 descendants were skipped.
      - High
      - FAIL depends only on a mismatch with the suspect bit clear.
-     - A bench run that tampers one node at each level in the first pass with
-       notices paused and expects FAIL within 36 cycles, which is not written
-       yet.
+     - ``+test=tamper``, which tampers one node at each level in the first
+       pass with notices paused and expects FAIL within 36 cycles.
    * - R5
      - After an odd number of transfers both toggles of the register crossing
        are 1. A reset of ``clk`` alone replayed the last write or hung
@@ -66,9 +66,10 @@ covers it. Bench runs are named by their plusargs.
      - High
      - Each crossing resets as a unit, and while ``clk`` is in reset the port
        answers with ``reg_ack`` and ``reg_err``.
-     - Bench runs that assert each reset alone in every cycle of a register
-       transfer, at the minimum length, from a random start state and with an
-       access in the first cycle after release, which are not written yet.
+     - ``+test=reset_core`` and ``+test=reset_reg``, which assert each reset
+       alone in mid-traffic and in every cycle of a register transfer, at the
+       minimum length and from random start states, with an access in the
+       first cycle after release.
    * - R6
      - With 64 reads outstanding, a reset of ``clk`` alone let the
        interconnect return 64 old bursts to the new reads on the same ARID, so
@@ -76,8 +77,9 @@ covers it. Bench runs are named by their plusargs.
      - High
      - ``rst_n`` is also the AXI4 reset, which resets the interconnect's end,
        and RLAST is checked on the fourth beat.
-     - The bench memory drops outstanding reads on ``rst_n``. A bench run with
-       a short burst that expects BUS_ERROR, which is not written yet.
+     - The bench memory drops outstanding reads on ``rst_n`` in
+       ``+test=reset_core``, and ``+test=buserr`` sends short and long bursts
+       and bad responses and expects BUS_ERROR.
    * - R7
      - The key port had no request, so after a reset of ``clk`` alone the key
        stayed zero. The roots reset to zero while memory held incremented
@@ -85,8 +87,8 @@ covers it. Bench runs are named by their plusargs.
      - High
      - ``key_req``, and roots loaded through the register port, with the walk
        held until both are in.
-     - A bench reset run that checks the key request, reloads the roots and
-       sees PASS afterwards, which is not written yet.
+     - ``+test=reset_core``, which checks the key request after each reset,
+       reloads the roots and checks a full pass after it.
    * - R8
      - The kit forbids any access in the cycle before and after BIST_EN
        changes. A BIST started from the TAP with reads outstanding wrote macros
@@ -94,8 +96,9 @@ covers it. Bench runs are named by their plusargs.
      - Medium
      - A ``clk`` BIST entry and exit sequence that drains, idles the macros
        and reinitialises the tables, also on ``trst_n``.
-     - Assertions in the four SRAM wrappers. A bench run that starts BIST in
-       mid-traffic and walks correctly after it, which is not written yet.
+     - Assertions in the four SRAM wrappers, and ``+test=mbist``, which starts
+       BIST through the TAP in mid-traffic, ends one with ``trst_n`` and walks
+       correctly after both.
    * - R9
      - A slot lives about *L* + 33 cycles, so 64 slots cover 265 cycles of
        memory latency at six engines, not 300. At 300 the rate would be 5.2
@@ -132,19 +135,19 @@ covers it. Bench runs are named by their plusargs.
      - Medium
      - The key flops are not scanned, and the key is cleared while
        ``test_mode`` is 1.
-     - The scan shift simulation, which checks that no key flop is on a chain
-       and that the key reads zero after ``test_mode`` rises. It is not written
-       yet.
+     - The key-port unit bench (``tests/periph/tb_key_port.sv``) checks that
+       the key clears when ``test_mode`` rises. The scan shift simulation,
+       which is to check that no key flop is on a chain, is not written yet.
    * - R13
      - Sign-off's utilization counts the whole core, and the plan counts the
        core less the keep-out, about a point apart.
      - Medium, no change
      - None. Nothing can be placed in the keep-out, so the plan's figure is
        the placeable utilization.
-     - The floorplan check, which prints both figures and is not written
-       yet.
+     - The floorplan check (``make check-floorplan``), which prints both
+       figures.
 
 The review also noted, without a worked case, writes to a region's base or
 depth while that region is walked. They are refused with ``reg_err`` while the
-region is enabled, as the interface, section Regions, states. A bench register
-run covers it, and it is not written yet.
+region is enabled, as the interface, section Regions, states, and
+``+test=regs`` covers them.
