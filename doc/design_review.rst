@@ -127,8 +127,10 @@ covers it. Bench runs are named by their plusargs.
      - Medium
      - The read wins, and the displaced beat waits in a 128-bit holding
        register.
-     - The walk-state unit bench (``tests/front/tb_walk_state.sv``) with
-       back-to-back parent reads. ``FIGURE node_cycles`` at the largest engine count built.
+     - The walk-state assertions that no copy beat is dropped and that the
+       holding register drains, the walk-state unit bench
+       (``tests/front/tb_walk_state.sv``) with parent reads in nine cycles of
+       ten, and ``FIGURE node_cycles`` at the largest engine count built.
    * - R12
      - The key flops were on the scan chains, so shifting after a key load put
        the key on ``scan_out``.
