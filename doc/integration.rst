@@ -103,8 +103,8 @@ Counter cache
 
 The counter cache sends a notice for every node that it writes and for every
 root counter that it increments, once the write is visible to reads. An update
-of a leaf therefore gives a notice for the leaf, one for each ancestor down from
-level 1, and a root notice. The block then reports a node that it read across
+of a leaf therefore gives a notice for the leaf and for each of its ancestors,
+and a root notice. The block then reports a node that it read across
 such a write as STALE and walks it again.
 
 Make the new image of a node and the new counter in its parent visible to reads
