@@ -47,9 +47,11 @@ module its_inflight
   output logic verdict_last_child,
   output logic verdict_suspect,
   output logic verdict_stale,
+  output logic [7:0] verdict_child_stale,
   output logic verdict_pass,
   input  logic retire,
   output logic retire_hit,
+  output logic [7:0] retire_child_hit,
   output logic empty
 );
 
@@ -59,6 +61,7 @@ module its_inflight
   logic [N-1:0] valid;
   logic [N-1:0] suspect;
   logic [N-1:0] stale;
+  logic [7:0] child_stale [N];
   logic [1:0] region [N];
   logic [2:0] level [N];
   logic [20:0] aligned [N];
@@ -80,14 +83,16 @@ module its_inflight
   logic [N-1:0] child_hit;
   logic [2:0] cmp_parent_level;
   logic [20:0] cmp_parent_mask;
+  logic [7:0] cmp_child;
   logic alloc_hit;
   logic alloc_child_hit;
   logic [N-1:0] orphan_match;
 
   // A notice that names a child of an entry makes the entry's counters old for
-  // that child, so it marks the entry stale but not suspect.
+  // that child only, so it marks that child's bit and leaves suspect alone.
   assign cmp_parent_level = cmp_level - 3'd1;
   assign cmp_parent_mask = {cmp_mask[17:0], 3'd0};
+  assign cmp_child = 8'd1 << take_digit(cmp_aligned, cmp_level);
 
   // compare the notice of cycle t+1 with every entry
   always_comb begin
@@ -117,20 +122,29 @@ module its_inflight
       valid <= '0;
       suspect <= '0;
       stale <= '0;
+      for (int e = 0; e < N; e++) begin
+        child_stale[e] <= '0;
+      end
     end else if (init) begin
       valid <= '0;
       suspect <= '0;
       stale <= '0;
     end else begin
       suspect <= suspect | hit;
-      stale <= stale | hit | child_hit;
+      stale <= stale | hit;
+      for (int e = 0; e < N; e++) begin
+        if (child_hit[e]) begin
+          child_stale[e] <= child_stale[e] | cmp_child;
+        end
+      end
       if (retire) begin
         valid[head] <= 1'b0;
       end
       if (alloc_valid) begin
         valid[tail] <= 1'b1;
         suspect[tail] <= alloc_parent_stale | check_hit | alloc_hit;
-        stale[tail] <= alloc_hit | alloc_child_hit;
+        stale[tail] <= alloc_hit;
+        child_stale[tail] <= alloc_child_hit ? cmp_child : 8'd0;
       end
     end
   end
@@ -210,11 +224,13 @@ module its_inflight
   assign verdict_last_child = last_child[verdict_slot];
   assign verdict_pass = pass[verdict_slot];
   assign verdict_suspect = suspect[verdict_slot] | hit[verdict_slot];
-  assign verdict_stale = stale[verdict_slot] | hit[verdict_slot] | child_hit[verdict_slot];
+  assign verdict_stale = stale[verdict_slot] | hit[verdict_slot];
+  assign verdict_child_stale = child_stale[verdict_slot] | (child_hit[verdict_slot] ? cmp_child : 8'd0);
 
   // The retiring entry is still compared in its last cycle, and the hit goes
   // with its push onto a stack.
-  assign retire_hit = hit[head] | child_hit[head];
+  assign retire_hit = hit[head];
+  assign retire_child_hit = child_hit[head] ? cmp_child : 8'd0;
 
   // find children still waiting for a dropped parent
   always_comb begin
@@ -224,6 +240,18 @@ module its_inflight
   end
 
   assign orphan_busy = |orphan_match;
+
+  function automatic logic [2:0] take_digit(input logic [20:0] value, input logic [2:0] depth);
+    case (depth)
+      3'd1: take_digit = value[20:18];
+      3'd2: take_digit = value[17:15];
+      3'd3: take_digit = value[14:12];
+      3'd4: take_digit = value[11:9];
+      3'd5: take_digit = value[8:6];
+      3'd6: take_digit = value[5:3];
+      default: take_digit = value[2:0];
+    endcase
+  endfunction
 
   function automatic logic [20:0] aligned_to_index(input logic [20:0] value, input logic [2:0] depth);
     case (depth)

@@ -60,10 +60,12 @@ module its_walk_seq
   input  logic [20:0] outcome_aligned,
   input  logic [7:0] outcome_entry,
   input  logic outcome_stale,
+  input  logic [7:0] outcome_child_stale,
   input  logic outcome_free_own,
   input  logic outcome_free_parent,
   input  logic [7:0] outcome_parent_entry,
   input  logic retire_hit,
+  input  logic [7:0] retire_child_hit,
   output logic [7:0] orphan_entry,
   input  logic orphan_busy,
   input  logic rewalk_valid,
@@ -100,6 +102,9 @@ module its_walk_seq
   logic [ENTRIES-1:0] table_active;
   logic [ENTRIES-1:0] table_stale;
   logic [ENTRIES-1:0] table_hit;
+  logic [ENTRIES-1:0] table_child_hit;
+  logic [7:0] table_child_stale [ENTRIES];
+  logic [7:0] cmp_child;
   logic [20:0] table_aligned [ENTRIES];
   logic [1:0] table_region [ENTRIES];
   logic [2:0] table_level [ENTRIES];
@@ -241,6 +246,7 @@ module its_walk_seq
   logic [2:0] push_next;
   logic push_single;
   logic push_stale;
+  logic [7:0] push_child_stale;
 
   // region eligibility
   always_comb begin
@@ -292,7 +298,7 @@ module its_walk_seq
         cand_region_ok[w] = region_ready[cand_region[w]] & ~context_abort[w];
         need = {6'd0, depth} - {6'd0, cand_level[w]} + REWALK_MARGIN;
       end
-      cand_stale[w] = source_top[w] & table_stale[top_entry[w]];
+      cand_stale[w] = source_top[w] & (table_stale[top_entry[w]] | table_child_stale[top_entry[w]][cand_child[w]]);
 
       // A non-leaf node takes an entry only if enough stay free for a path to the leaves.
       cand_reserve_ok[w] = cand_leaf[w] | (first_free_valid & (free_count >= need));
@@ -351,6 +357,7 @@ module its_walk_seq
     push_single = push_context & outcome_path;
     push_next = push_single ? take_digit(context_aligned[outcome_walker], outcome_level + 3'd1) : 3'd0;
     push_stale = outcome_stale | retire_hit;
+    push_child_stale = outcome_child_stale | retire_child_hit;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -496,10 +503,12 @@ module its_walk_seq
   // ---------------------------------------------------------------------------
   // parent table
 
-  // A row turns stale when a notice covers its node or names one of its
-  // children, since either write leaves the row's counters old for a child.
+  // A row turns stale for every child when a notice covers its node, and for
+  // one child when a notice names that child, since either write leaves the
+  // row's counter for the child old.
   assign cmp_parent_level = cmp_level - 3'd1;
   assign cmp_parent_mask = {cmp_mask[17:0], 3'd0};
+  assign cmp_child = 8'd1 << take_digit(cmp_aligned, cmp_level);
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -507,7 +516,8 @@ module its_walk_seq
       logic same_region;
       differ = table_aligned[e] ^ cmp_aligned;
       same_region = cmp_valid & table_active[e] & (table_region[e] == cmp_region);
-      table_hit[e] = same_region & (((table_level[e] >= cmp_level) & ((differ & cmp_mask) == '0)) | ((table_level[e] == cmp_parent_level) & ((differ & cmp_parent_mask) == '0)));
+      table_hit[e] = same_region & (table_level[e] >= cmp_level) & ((differ & cmp_mask) == '0);
+      table_child_hit[e] = same_region & (table_level[e] == cmp_parent_level) & ((differ & cmp_parent_mask) == '0);
     end
   end
 
@@ -555,6 +565,16 @@ module its_walk_seq
     end else begin
       table_active <= (table_active & ~table_pop_row) | table_push_row;
       table_stale <= ((table_stale | table_hit) & ~table_push_row) | (table_push_row & {ENTRIES{push_stale}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (table_push_row[e]) begin
+        table_child_stale[e] <= push_child_stale;
+      end else if (table_child_hit[e]) begin
+        table_child_stale[e] <= table_child_stale[e] | cmp_child;
+      end
     end
   end
 

@@ -71,11 +71,13 @@ module tb_ctrl_walk
   logic [20:0] outcome_aligned;
   logic [7:0] outcome_entry;
   logic outcome_stale;
+  logic [7:0] outcome_child_stale;
   logic outcome_free_own;
   logic outcome_free_parent;
   logic [7:0] outcome_parent_entry;
   logic retire;
   logic retire_hit;
+  logic [7:0] retire_child_hit;
   logic [7:0] orphan_entry;
   logic orphan_busy;
   logic rewalk_valid;
@@ -95,6 +97,7 @@ module tb_ctrl_walk
   logic verdict_last_child;
   logic verdict_suspect;
   logic verdict_stale;
+  logic [7:0] verdict_child_stale;
   logic verdict_pass;
   logic inflight_empty;
   logic ntc_valid = 1'b0;
@@ -273,6 +276,8 @@ module tb_ctrl_walk
   } notice_t;
   notice_t notice_queue [$];
   int notice_transfer [key_t][$];
+  bit named [key_t];
+  bit touched_below [key_t];
   int writes = 0;
   bit writing = 0;
   int last_write_cycle = -1000;
@@ -501,6 +506,17 @@ module tb_ctrl_walk
             end
           end
         end
+        // second suspect rule: without a notice that touched its subtree, a node is not suspect
+        if (vrd_data[32]) begin
+          bit touched;
+          touched = touched_below.exists(r.node);
+          for (int l = 1; l <= r.node[23:21]; l++) begin
+            if (named.exists(key_of(r.node[25:24], 3'(l), r.node[20:0] >> (3 * (r.node[23:21] - l))))) begin
+              touched = 1;
+            end
+          end
+          check(touched, "a suspect node had a notice that touched its subtree");
+        end
         if (rule_requires_suspect(recorded, cycle)) begin
           check(vrd_data[32] == 1'b1, "a covering notice after the parent's read makes the record suspect");
         end
@@ -641,6 +657,10 @@ module tb_ctrl_walk
       notice_t n;
       n = notice_queue.pop_front();
       notice_transfer[n.covers].push_back(cycle);
+      named[n.covers] = 1;
+      for (int l = 1; l <= n.covers[23:21]; l++) begin
+        touched_below[key_of(n.covers[25:24], 3'(l), n.covers[20:0] >> (3 * (n.covers[23:21] - l)))] = 1;
+      end
     end
     if (rst_n && increment) begin
       root_counter[increment_region][increment_index]++;

@@ -60,9 +60,11 @@ module tb_notice_compare
   logic verdict_last_child;
   logic verdict_suspect;
   logic verdict_stale;
+  logic [7:0] verdict_child_stale;
   logic verdict_pass;
   logic retire = 1'b0;
   logic retire_hit;
+  logic [7:0] retire_child_hit;
   logic orphan_busy;
   logic empty;
 
@@ -153,9 +155,11 @@ module tb_notice_compare
     .verdict_last_child(verdict_last_child),
     .verdict_suspect(verdict_suspect),
     .verdict_stale(verdict_stale),
+    .verdict_child_stale(verdict_child_stale),
     .verdict_pass(verdict_pass),
     .retire(retire),
     .retire_hit(retire_hit),
+    .retire_child_hit(retire_child_hit),
     .empty(empty)
   );
 
@@ -181,6 +185,7 @@ module tb_notice_compare
   logic [20:0] entry_index [64];
   bit entry_suspect [64];
   bit entry_stale [64];
+  logic [7:0] entry_child [64];
   int tail = 0;
   int head = 0;
   int held = 0;
@@ -284,7 +289,7 @@ module tb_notice_compare
         hits++;
       end
       if (entry_valid[e] && compared >= 0 && names_child(notices[compared], entry_region[e], entry_level[e], entry_index[e])) begin
-        entry_stale[e] = 1;
+        entry_child[e][notices[compared].index % 8] = 1'b1;
         child_hits++;
       end
     end
@@ -292,8 +297,10 @@ module tb_notice_compare
     // check the read ports against the model
     check(verdict_suspect == (entry_valid[verdict_slot] && entry_suspect[verdict_slot]) || !entry_valid[verdict_slot], "verdict suspect includes this cycle's compare");
     check(verdict_stale == (entry_valid[verdict_slot] && entry_stale[verdict_slot]) || !entry_valid[verdict_slot], "verdict stale includes this cycle's compare");
+    check(verdict_child_stale == entry_child[verdict_slot] || !entry_valid[verdict_slot], "verdict child marks include this cycle's compare");
     if (retiring) begin
-      check(retire_hit == (compared >= 0 && (covers(notices[compared], entry_region[head], entry_level[head], entry_index[head]) || names_child(notices[compared], entry_region[head], entry_level[head], entry_index[head]))), "retire hit");
+      check(retire_hit == (compared >= 0 && covers(notices[compared], entry_region[head], entry_level[head], entry_index[head])), "retire hit");
+      check(retire_child_hit == ((compared >= 0 && names_child(notices[compared], entry_region[head], entry_level[head], entry_index[head])) ? 8'(1 << (notices[compared].index % 8)) : 8'd0), "retire child hit");
       entry_valid[head] = 0;
       head = (head + 1) % 64;
       held--;
@@ -316,7 +323,8 @@ module tb_notice_compare
       entry_region[tail] = a_region;
       entry_level[tail] = a_level;
       entry_index[tail] = a_index;
-      entry_stale[tail] = (compared >= 0) && (covers(notices[compared], a_region, a_level, a_index) || names_child(notices[compared], a_region, a_level, a_index));
+      entry_stale[tail] = (compared >= 0) && covers(notices[compared], a_region, a_level, a_index);
+      entry_child[tail] = ((compared >= 0) && names_child(notices[compared], a_region, a_level, a_index)) ? 8'(1 << (notices[compared].index % 8)) : 8'd0;
       entry_suspect[tail] = a_stale || pending || ((compared >= 0) && covers(notices[compared], a_region, a_level, a_index));
       tail = (tail + 1) % 64;
       held++;
@@ -329,7 +337,7 @@ module tb_notice_compare
       verdict_slot <= s;
       #1;
       if (entry_valid[s]) begin
-        check(verdict_suspect == entry_suspect[s] && verdict_stale == entry_stale[s], "entry bits match after the sweep");
+        check(verdict_suspect == entry_suspect[s] && verdict_stale == entry_stale[s] && verdict_child_stale == entry_child[s], "entry bits match after the sweep");
         check(verdict_id.region == entry_region[s] && verdict_id.level == entry_level[s] && verdict_id.index == entry_index[s], "entry node reads back");
       end
     end
