@@ -10,6 +10,7 @@ module its_dispatch
   input  logic slot_allocated,
   output logic [SLOT_W-1:0] load_slot,
   input  slot_info_t load_info,
+  input  logic [3:0][ADDR_W-1:0] region_base,
 
   input  logic beat_valid,
   input  logic [SLOT_W-1:0] beat_slot,
@@ -196,7 +197,7 @@ module its_dispatch
       fetch_entry_q <= load_info.parent_entry;
       fetch_child_q <= load_info.child;
       fetch_index_q <= queued_q[QUEUE_W-1:0];
-      queue_addr_q[queued_q[QUEUE_W-1:0]] <= load_info.addr;
+      queue_addr_q[queued_q[QUEUE_W-1:0]] <= node_address(region_base[load_info.id.region], load_info.id.level, load_info.id.index);
       queue_has_entry_q[queued_q[QUEUE_W-1:0]] <= load_info.has_entry;
       queue_own_entry_q[queued_q[QUEUE_W-1:0]] <= load_info.own_entry;
     end

@@ -10,7 +10,6 @@ module its_inflight
   input  logic [1:0] alloc_region,
   input  logic [2:0] alloc_level,
   input  logic [20:0] alloc_aligned,
-  input  logic [39:0] alloc_address,
   input  logic alloc_parent_root,
   input  logic [7:0] alloc_parent_entry,
   input  logic [2:0] alloc_child,
@@ -65,7 +64,6 @@ module its_inflight
   logic [1:0] region [N];
   logic [2:0] level [N];
   logic [20:0] aligned [N];
-  logic [39:0] address [N];
   logic parent_root [N];
   logic [7:0] parent_entry [N];
   logic [2:0] child [N];
@@ -155,7 +153,6 @@ module its_inflight
       region[tail] <= alloc_region;
       level[tail] <= alloc_level;
       aligned[tail] <= alloc_aligned;
-      address[tail] <= alloc_address;
       parent_root[tail] <= alloc_parent_root;
       parent_entry[tail] <= alloc_parent_entry;
       child[tail] <= alloc_child;
@@ -202,7 +199,6 @@ module its_inflight
     load_info.id.region = region[load_slot];
     load_info.id.level = level[load_slot];
     load_info.id.index = aligned_to_index(aligned[load_slot], level[load_slot]);
-    load_info.addr = address[load_slot];
     load_info.parent_root = parent_root[load_slot];
     load_info.parent_entry = parent_entry[load_slot];
     load_info.child = child[load_slot];

@@ -25,7 +25,6 @@ package its_pkg;
   // in-flight entry as the load path needs it
   typedef struct packed {
     node_id_t id;
-    logic [ADDR_W-1:0] addr;
     logic parent_root;
     logic [WALK_W-1:0] parent_entry;
     logic [2:0] child;
