@@ -42,11 +42,14 @@
   ],
   "bench": {
     "top": "its_scrubber_tb",
-    "files": ["tb/its_scrubber_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 20,
-    "plusargs": ["+test=workload", "+test=paused", "+test=quarter"]
+    "files": ["tb/its_tb_pkg.sv", "tb/its_scrubber_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases/sha3_vectors.hex"],
+    "timescale": "1ns/1ps",
+    "seconds": 14,
+    "plusargs": ["+test=workload", "+test=paused", "+test=quarter", "+test=notices", "+test=race",
+                 "+test=tamper", "+test=buserr", "+test=reset_core", "+test=reset_reg", "+test=regs",
+                 "+test=mbist"]
   },
   "spec": "doc/spec.rst",
   "model": "model/its_model.py",

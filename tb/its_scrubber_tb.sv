@@ -152,7 +152,7 @@ module its_scrubber_tb;
   bit tampered [node_key_t];
 
   function automatic logic [39:0] address_of(node_key_t id);
-    return node_address(region_base[key_region(id)], key_level(id), key_index(id));
+    return tree_address(region_base[key_region(id)], key_level(id), key_index(id));
   endfunction
 
   function automatic logic [447:0] initial_counters(node_key_t id);
@@ -310,6 +310,8 @@ module its_scrubber_tb;
   bit first_pass_zero;
 
   // hooks for the runs
+  bit ar_hold;
+  logic [39:0] ar_hold_address;
   int tamper_region;
   bit tamper_on_read [8];
   node_key_t tamper_targets [$];
@@ -936,9 +938,6 @@ module its_scrubber_tb;
     fetches[seq].image = burst_image;
     fetches[seq].tampered = tampered.exists(id);
     fetches[seq].first_cycle = cycle;
-    if (id == watch_id && watch_cycle < 0) begin
-      watch_cycle = cycle;
-    end
   endfunction
 
   function automatic void accept_ar();
@@ -973,6 +972,9 @@ module its_scrubber_tb;
     end
     if (bist_watch) begin
       bist_ar_cycles.push_back(cycle);
+    end
+    if (id == watch_id && watch_cycle < 0) begin
+      watch_cycle = cycle;
     end
     if (r == tamper_region && tamper_on_read[key_level(id)]) begin
       tamper_on_read[key_level(id)] = 0;
@@ -1030,7 +1032,12 @@ module its_scrubber_tb;
       fail("arvalid fell before arready");
       ar_waiting = 0;
     end
-    m_axi_arready <= random_percent(1, arready_percent);
+    // While an address is held, ARREADY rises only for an address that is already shown and not held.
+    if (ar_hold) begin
+      m_axi_arready <= ar_waiting && m_axi_araddr != ar_hold_address;
+    end else begin
+      m_axi_arready <= random_percent(1, arready_percent);
+    end
 
     // read data; the record's latency counts from the fourth beat or an earlier RLAST beat
     handshake = m_axi_rvalid && m_axi_rready;
@@ -2107,6 +2114,8 @@ module its_scrubber_tb;
     core_assert_ns = 0.0;
     core_in_reset = 0;
     bist_watch = 0;
+    ar_hold = 0;
+    ar_hold_address = '0;
     tamper_region = -1;
     for (int k = 0; k < 8; k++) begin
       tamper_on_read[k] = 0;

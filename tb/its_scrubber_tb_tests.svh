@@ -144,13 +144,17 @@
     check_pass_count();
   endtask
 
-  // a level-1 notice, then a leaf notice, then the leaf issued at once
+  // A level-1 notice, then a leaf notice, then the leaf issued at once. ARREADY is held low when
+  // the leaf's AR appears, the notices are sent, and the AR is taken right after the leaf notice,
+  // which then still waits behind the level-1 notice.
   task automatic test_race();
     node_key_t parent;
     node_key_t leaf;
     node_key_t other;
     notice_job_t job;
     longint start;
+    longint notices_before;
+    longint leaf_notice;
     int update;
     int cases [3];
     watchdog_cycles = 40000;
@@ -164,19 +168,25 @@
       leaf = node_key(0, 3, cases[c] * 8 + 3);
       other = node_key(0, 1, ((cases[c] / 8) + 4) % 8);
 
-      // wait for the parent's read, so that its counters are the old ones
-      watch_id = parent;
-      watch_cycle = -1;
+      // hold the leaf's AR when it comes
+      ar_hold_address = address_of(leaf);
+      ar_hold = 1;
       start = cycle;
-      while (watch_cycle < 0 && cycle < start + 20000) begin
+      while (!(ar_waiting && m_axi_araddr == ar_hold_address) && cycle < start + 20000) begin
         @(posedge clk);
       end
-      if (watch_cycle < 0) begin
-        fail($sformatf("%s was not read within 20000 cycles", node_name(parent)));
+      if (!(ar_waiting && m_axi_araddr == ar_hold_address)) begin
+        fail($sformatf("%s was not read within 20000 cycles", node_name(leaf)));
+        ar_hold = 0;
         return;
       end
+
+      // level-1 notice, then the leaf written under its parent's next counter, then the parent
       stale_seen.delete(leaf);
       rewalk_pass_seen.delete(leaf);
+      watch_id = leaf;
+      watch_cycle = -1;
+      notices_before = count_notices;
       update = update_count++;
       notice_queue.push_back(make_job(JOB_REWRITE, other, update_count++));
       job = make_job(JOB_WRITE, leaf, update);
@@ -188,8 +198,11 @@
       job = make_job(JOB_WRITE, parent, update);
       job.bump_child = 3;
       notice_queue.push_back(job);
-      note($sformatf("%s read; notices for %s, %s and %s queued", node_name(parent), node_name(other),
-                     node_name(leaf), node_name(parent)));
+      while (count_notices < notices_before + 2) begin
+        @(posedge clk);
+      end
+      leaf_notice = cycle;
+      ar_hold = 0;
 
       // the leaf must go STALE, never FAIL, and pass in its rewalk
       start = cycle;
@@ -201,8 +214,8 @@
       end else if (!rewalk_pass_seen.exists(leaf)) begin
         fail($sformatf("%s went STALE but passed in no rewalk", node_name(leaf)));
       end else begin
-        note($sformatf("%s went STALE %0d cycles after the notices and passed in its rewalk",
-                       node_name(leaf), stale_seen[leaf] - watch_cycle));
+        note($sformatf("%s: AR %0d cycles after its notice, behind a notice of %s; STALE, then passed in its rewalk",
+                       node_name(leaf), watch_cycle - leaf_notice, node_name(other)));
       end
     end
     watch_id = '1;

@@ -108,7 +108,7 @@ package its_tb_pkg;
   endfunction
 
   // tree geometry
-  function automatic longint unsigned level_offset(int level);
+  function automatic longint unsigned tree_level_start(int level);
     /* verilator no_inline_task */
     longint unsigned offset;
     longint unsigned width;
@@ -125,13 +125,13 @@ package its_tb_pkg;
     return longint'(1) << (3 * level);
   endfunction
 
-  function automatic logic [39:0] node_address(logic [39:0] base, int level, longint unsigned index);
+  function automatic logic [39:0] tree_address(logic [39:0] base, int level, longint unsigned index);
     /* verilator no_inline_task */
-    return base + 40'(64 * (level_offset(level) + index));
+    return base + 40'(64 * (tree_level_start(level) + index));
   endfunction
 
   function automatic longint unsigned tree_nodes(int depth);
-    return level_offset(depth + 1);
+    return tree_level_start(depth + 1);
   endfunction
 
   function automatic node_key_t node_key(int region, int level, longint unsigned index);
@@ -227,7 +227,7 @@ package its_tb_pkg;
       parent = tree_counters(seed, parent_key(id));
       child = int'(key_index(id) % 8);
     end
-    return node_image(key, node_address(base, key_level(id), key_index(id)), parent[56 * child +: 56],
+    return node_image(key, tree_address(base, key_level(id), key_index(id)), parent[56 * child +: 56],
                       tree_counters(seed, id));
   endfunction
 
