@@ -153,10 +153,12 @@ module its_scrubber
   logic [20:0] outcome_aligned;
   logic [7:0] outcome_entry;
   logic outcome_stale;
+  logic [7:0] outcome_child_stale;
   logic outcome_free_own;
   logic outcome_free_parent;
   logic [7:0] outcome_parent_entry;
   logic retire_hit;
+  logic [7:0] retire_child_hit;
   logic [7:0] orphan_entry;
   logic orphan_busy;
   logic rewalk_valid;
@@ -183,6 +185,7 @@ module its_scrubber
   logic verdict_last_child;
   logic verdict_suspect;
   logic verdict_stale;
+  logic [7:0] verdict_child_stale;
   logic verdict_pass;
   logic retire;
   logic inflight_empty;
@@ -476,10 +479,12 @@ module its_scrubber
     .outcome_aligned(outcome_aligned),
     .outcome_entry(outcome_entry),
     .outcome_stale(outcome_stale),
+    .outcome_child_stale(outcome_child_stale),
     .outcome_free_own(outcome_free_own),
     .outcome_free_parent(outcome_free_parent),
     .outcome_parent_entry(outcome_parent_entry),
     .retire_hit(retire_hit),
+    .retire_child_hit(retire_child_hit),
     .orphan_entry(orphan_entry),
     .orphan_busy(orphan_busy),
     .rewalk_valid(rewalk_valid),
@@ -531,9 +536,11 @@ module its_scrubber
     .verdict_last_child(verdict_last_child),
     .verdict_suspect(verdict_suspect),
     .verdict_stale(verdict_stale),
+    .verdict_child_stale(verdict_child_stale),
     .verdict_pass(verdict_pass),
     .retire(retire),
     .retire_hit(retire_hit),
+    .retire_child_hit(retire_child_hit),
     .empty(inflight_empty)
   );
 
@@ -805,6 +812,7 @@ module its_scrubber
     .verdict_last_child(verdict_last_child),
     .verdict_suspect(verdict_suspect),
     .verdict_stale(verdict_stale),
+    .verdict_child_stale(verdict_child_stale),
     .verdict_pass(verdict_pass),
     .retire(retire),
     .pass_number(pass_number),
@@ -817,6 +825,7 @@ module its_scrubber
     .outcome_aligned(outcome_aligned),
     .outcome_entry(outcome_entry),
     .outcome_stale(outcome_stale),
+    .outcome_child_stale(outcome_child_stale),
     .outcome_free_own(outcome_free_own),
     .outcome_free_parent(outcome_free_parent),
     .outcome_parent_entry(outcome_parent_entry),
