@@ -295,19 +295,14 @@ counter was read. The bit obeys two rules.
   and the node's record leaves in cycle *c* + 4 or later. The suspect bit is
   then 1. The supplying read is the parent's read, or the node's own read at
   level 1.
-* No notice that covers the node, and no node notice that names a sibling of
-  the node, has been transferred since the last table initialisation. The
-  suspect bit is then 0. Level-1 nodes have no siblings in this sense.
+* No notice that covers the node has been transferred since the last table
+  initialisation. The suspect bit is then 0.
 
 Between these rules the bit can be 1 for a notice that covers the node and was
 still waiting in the notice FIFO when the node's read was issued, or that came
-after the parent's read was issued but before its AR transfer. A node notice
-that names a child of a parent makes the parent's stored counters old for that
-child, and the block then treats every child read from those counters as
-suspect. A tampered sibling of a noticed node can therefore be reported STALE,
-and its rewalk reports it FAIL. A node whose image was changed outside the
-counter cache gets FAIL once notices that cover it or its siblings stop, as the
-specification, section Notices, passes and rewalks, explains.
+after the parent's read was issued but before its AR transfer. A node whose
+image was changed outside the counter cache gets FAIL once notices that cover
+it stop, as the specification, section Notices, passes and rewalks, explains.
 
 A PASS of a non-leaf node lets the walk read its eight children. FAIL, STALE and
 BUS_ERROR stop the walk below that node for the rest of the pass. STALE also

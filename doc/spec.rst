@@ -364,20 +364,21 @@ Each in-flight entry carries a suspect bit, which is set in four ways.
 * A root notice for counter *j* acts as a notice of level-1 node *j*, so the
   same checks cover every node below that node.
 
-Each in-flight entry also carries a stale bit, which only the compare sets. It
-is set when the notice covers the entry's node, or names one of the node's
-children, since either write leaves the node's counters old for a child. A
-notice that is still pending when a node is allocated does not set it, because
-such a node is read after the notice and holds current counters. When a
-non-leaf node passes, its row goes onto the walk stack with the stale bit,
+Each in-flight entry also carries stale marks, which only the compare sets.
+There is one for each of the node's eight children. A notice that covers the
+entry's node sets all eight, and a notice that names one of the node's children
+sets the mark of that child, since either write leaves the node's counters old
+for that child. A notice that is still pending when a node is allocated sets no
+mark, because such a node is read after the notice and holds current counters.
+When a non-leaf node passes, its row goes onto the walk stack with its marks,
 including a hit of the compare in the cycle of its verdict. The rows on the
-stacks are compared with every notice in the same way, and a hit makes a row
-stale. Every child issued from a stale row is suspect. A parent whose counters
-a later write made old therefore passes that on to its children, however long
-they wait. The row has one stale bit for all eight children, so a notice to one
-child makes its siblings suspect as well. A tampered sibling is then reported
-STALE, and the rewalk that this queues reads it again from a fresh parent and
-reports FAIL.
+stacks are compared with every notice in the same way. A child issued from a
+row is suspect when its own mark is set. A parent whose counters a later write
+made old for a child therefore passes that on to the child, however long the
+child waits, and a notice to one child leaves its siblings alone. Marking a
+child from its own notice matters for updates written leaf first, where the
+child's notice can be applied before the child is read while the parent's
+notice arrives after the child's record.
 
 The verdict reads the bit from flops in the cycle of its result, so the bit
 counts every notice compared up to that cycle. A notice transferred in cycle *c*
