@@ -351,18 +351,19 @@ STALE rather than FAIL.
 Suspect bit
 -----------
 
-Each in-flight entry carries a suspect bit, which is set in four ways.
+Each in-flight entry carries a suspect bit, which is set in three ways.
 
 * At allocation, when a notice in the notice input register or in the FIFO
   covers the node. The node is read after that notice, so its own bytes are
   current, but its parent counter may be older.
-* At allocation, when the walk-state row of the node's parent is stale, as
+* At allocation, when the node's stale mark in its parent's row is set, as
   described below.
 * In cycle *t* + 1 after a notice enters the input register in cycle *t*, on
   every in-flight entry that it covers, including an entry allocated in cycle
   *t* + 1. This compare runs against all 64 entries at once.
-* A root notice for counter *j* acts as a notice of level-1 node *j*, so the
-  same checks cover every node below that node.
+
+A root notice for counter *j* acts as a notice of level-1 node *j*, so the same
+checks cover every node below that node.
 
 Each in-flight entry also carries stale marks, which only the compare sets.
 There is one for each of the node's eight children. A notice that covers the
