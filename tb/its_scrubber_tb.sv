@@ -1663,8 +1663,8 @@ module its_scrubber_tb;
       reg_back_to_back = reg_ops.size() > 1;
       reg_transfer(op.write, op.address, op.data, data, error, acknowledged);
       if (trace) begin
-        note($sformatf("register %s %h data %h: ack %0d err %0d rdata %h", op.write ? "write" : "read", op.address,
-                       op.data, acknowledged, error, data));
+        note($sformatf("register %s %h data %h: ack %0d err %0d rdata %h after %0.0f ns", op.write ? "write" : "read",
+                       op.address, op.data, acknowledged, error, data, $realtime - reg_request_ns));
       end
       reg_check(op, data, error, acknowledged, low);
       reg_hook(op, 1);

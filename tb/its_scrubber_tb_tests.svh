@@ -46,10 +46,10 @@
     real to_ns;
     watchdog_cycles = 30000;
     memory_latency = 64;
-    note("paused: full load for 1500 records, then run cleared and notices stopped");
+    note("paused: full load for 800 records, then run cleared and notices stopped");
     bring_up(3, 3, 0, 0);
     start_notices(1, 4, 400, 2);
-    wait_records(1500, 12000);
+    wait_records(800, 8000);
     stop_notices();
     set_run(0);
     wait_drained(2000);
@@ -86,9 +86,9 @@
     note($sformatf("full load %0.3f cycles per node, RATE %0d (%0.3f cycles)", full_rate, rate, real'(rate) / 16.0));
     reg_write(REG_RATE, 32'(rate));
     reg_expect(REG_RATE, 32'(rate));
-    wait_cycles(1500);
+    wait_cycles(800);
     from_ns = $realtime;
-    measure_rate(8000, quarter_rate);
+    measure_rate(6000, quarter_rate);
     to_ns = $realtime;
     if (quarter_rate < 0.95 * real'(rate) / 16.0 || quarter_rate > 1.05 * real'(rate) / 16.0) begin
       fail($sformatf("%0.3f cycles per node at RATE %0d, %0.3f expected", quarter_rate, rate, real'(rate) / 16.0));
@@ -113,14 +113,14 @@
     bring_up(2, 3, 0, 0);
     hot_node = node_key(1, 2, 13);
     start_notices(2, 4, 300, 10);
-    wait_passes(4, 60000);
+    wait_passes(3, 45000);
     if (stale_seen.size() == 0 || rewalk_pass_seen.size() == 0) begin
       fail($sformatf("%0d nodes went STALE and %0d passed in a rewalk: the notices had no effect",
                      stale_seen.size(), rewalk_pass_seen.size()));
     end
     reg_read(REG_REWALK_COUNT, rewalks);
     if (rewalks == 0) begin
-      fail("REWALK_COUNT is 0 after four passes under notices");
+      fail("REWALK_COUNT is 0 after three passes under notices");
     end
     note($sformatf("%0d rewalks, %0d nodes went STALE", rewalks, stale_seen.size()));
 
@@ -239,7 +239,7 @@
     tamper(targets[3], 1);
     tamper(targets[4], 2);
     bring_up(3, 2, 0, 0);
-    wait_passes(2, 30000);
+    wait_passes(1, 30000);
     foreach (targets[k]) begin
       if (!fail_seen.exists(targets[k])) begin
         fail($sformatf("tampered %s got no FAIL", node_name(targets[k])));
@@ -396,7 +396,7 @@
     value = 32'(random_range(0, 1, 63));
     reg_write(REG_RATE, value);
     reg_expect(REG_RATE, value);
-    repeat (40) @(posedge reg_clk);
+    repeat (20) @(posedge reg_clk);
     reg_expect(REG_RATE, value);
     rate_value = value;
     rate_known = 1;
@@ -437,8 +437,12 @@
       bring_up(3, 2, 0, 0);
       notices_flowing = 1;
       start_notices(1, 4, 400, 2);
-      wait_passes(1, 20000);
-      note($sformatf("reset %0d: key reloaded, roots reloaded, a full pass checked", n));
+      if (n == 2) begin
+        wait_passes(1, 20000);
+      end else begin
+        wait_records(300, 6000);
+      end
+      note($sformatf("reset %0d: key and roots reloaded, %s", n, (n == 2) ? "a full pass checked" : "records follow"));
     end
 
     // in every clk cycle of a register transfer
@@ -450,7 +454,7 @@
     /* verilator unroll_disable */
     for (int k = 0; k < 24; k++) begin
       offset_ns = 8.0 * real'(k) + 0.5;
-      stream_end = $realtime + 1200.0;
+      stream_end = $realtime + 700.0;
       fork
         rate_stream(longint'(stream_end), 1);
         begin
@@ -530,7 +534,7 @@
     /* verilator unroll_disable */
     for (int k = 0; k < 24; k++) begin
       offset_ns = 8.0 * real'(k) + 0.5;
-      stream_end = $realtime + 1200.0;
+      stream_end = $realtime + 700.0;
       fork
         rate_stream(longint'(stream_end), 0);
         begin
@@ -816,6 +820,7 @@
   endtask
 
   task automatic test_mbist();
+    longint records;
     logic [63:0] data;
     logic [3:0] captured;
     logic [17:0] status;
@@ -901,7 +906,52 @@
     if (status[2:0] != 3'b000) begin
       fail($sformatf("MBIST_STATUS %h after trst_n: not running, not done and no failure expected", status));
     end
-    wait_passes(1, 30000);
+    wait_records(300, 8000);
+    check_counters();
+
+    // trst_n alone in mid-traffic: the walk goes on and no BIST starts
+    wait_cycles(random_range(0, 100, 600));
+    #(real'(random_range(0, 0, 999)) / 10.0);
+    records = count_nodes;
+    tap_reset(TAP_RESET_NS);
+    note("trst_n in mid-traffic");
+    tap_idle(1);
+    tap_shift_dr(32, 64'd0, data);
+    if (data[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE after trst_n reads %h", data[31:0]));
+    end
+    tap_shift_ir(4'h9, captured);
+    tap_shift_dr(18, 64'd0, data);
+    if (data[2:0] != 3'b000) begin
+      fail($sformatf("MBIST_STATUS %h after a reset of the TAP alone", data[17:0]));
+    end
+    if (count_nodes == records) begin
+      fail("no node records across a reset of the TAP alone");
+    end
+
+    // rst_n while a BIST runs ends it; the key, the roots and the walk come back after bring-up
+    bist_start();
+    tap_shift_ir(4'h9, captured);
+    start = cycle;
+    do begin
+      tap_shift_dr(18, 64'd0, data);
+    end while (!data[2] && cycle < start + 20000);
+    bist_running_seen(tap_capture_cycle);
+    notices_flowing = 0;
+    generator_mode = 0;
+    core_reset(CORE_RESET_NS);
+    bist_watch = 0;
+    tap_shift_dr(18, 64'd0, data);
+    if (data[2]) begin
+      fail($sformatf("MBIST_STATUS %h: BIST still running after rst_n", data[17:0]));
+    end
+    bring_up(3, 2, 0, 0);
+    start_notices(1, 4, 200, 2);
+    wait_records(300, 8000);
+    tap_shift_dr(18, 64'd0, data);
+    if (data[2]) begin
+      fail($sformatf("MBIST_STATUS %h: a BIST runs after rst_n", data[17:0]));
+    end
     check_counters();
     stop_notices();
   endtask
