@@ -760,6 +760,14 @@ resource, and says where the order is free.
      - The root counter is incremented when the notice is applied. A node
        loaded before that gets the old counter and is suspect, and a node
        loaded after it gets the new one.
+   * - Root increment, root scrub and a level-1 parent-counter read on one
+       root counter
+     - They are served in that order. A scrub step or a read waits while a
+       write of its own counter is on the way to the copies, so it sees the
+       incremented value.
+   * - Clean request and notice at the epoch tracker
+     - The clean goes first, so a notice transferred after a node's issue is
+       never overwritten by the clean that the issue asked for.
    * - Root notice and a ROOT write to the same bits
      - A ROOT write and a counter write that reach the copies in the same
        cycle leave the ROOT write's value on the bits that both write. The
@@ -768,7 +776,8 @@ resource, and says where the order is free.
    * - Parent-counter read and the copy of a node's counters into the walk
        state
      - The read takes the macro. The displaced copy beat waits one cycle in a
-       holding register and is written next. Nothing is lost and the rate
+       holding register and is written next. A read that needs the macros of
+       the held beat waits that cycle instead. Nothing is lost and the rate
        holds. A child never reads its parent's entry before the parent's copy
        is complete, because the entry becomes valid only at the parent's PASS.
    * - Register write and a running walk
