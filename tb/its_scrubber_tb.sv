@@ -1241,41 +1241,31 @@ module its_scrubber_tb;
     return value;
   endfunction
 
-  // An update of leaf N rewrites N and every ancestor, with the path counters incremented up to
-  // the root; the level-1 node is announced by the root notice. Writes go top-down or bottom-up.
-  function automatic void plan_chain(node_key_t leaf, bit bottom_up, int stream);
-    notice_job_t path [$];
+  // An update of leaf N rewrites N and every ancestor, each with the counter of its child on the
+  // path incremented, from the leaf up. The level-1 node goes with the root notice, last. Each
+  // write becomes visible when its notice is transferred, under the parent counter that the next
+  // write of the update will give.
+  function automatic void plan_chain(node_key_t leaf, int stream);
     notice_job_t job;
     node_key_t id;
+    node_key_t child;
     int update;
     update = update_count++;
     id = leaf;
+    child = leaf;
     /* verilator unroll_disable */
     for (int level = key_level(leaf); level >= 1; level--) begin
       job = make_job((level == 1) ? JOB_ROOT : JOB_WRITE, id, update);
       job.fresh = (level == key_level(leaf));
       job.counters = fresh_counters(stream);
-      if (level < key_level(leaf)) begin
-        job.bump_child = int'(key_index(path[path.size() - 1].target) % 8);
-      end
-      job.parent_bump = bottom_up && (level > 1);
-      job.last = 0;
-      path.push_back(job);
+      job.bump_child = int'(key_index(child) % 8);
+      job.parent_bump = (level > 1);
+      job.last = (level == 1);
+      chain_jobs.push_back(job);
+      child = id;
       if (level > 1) begin
         id = parent_key(id);
       end
-    end
-    if (!bottom_up) begin
-      /* verilator unroll_disable */
-      for (int k = 0; k < path.size() / 2; k++) begin
-        job = path[k];
-        path[k] = path[path.size() - 1 - k];
-        path[path.size() - 1 - k] = job;
-      end
-    end
-    path[path.size() - 1].last = 1;
-    foreach (path[k]) begin
-      chain_jobs.push_back(path[k]);
     end
     chain_active = update;
     chain_leaf = leaf;
@@ -1327,7 +1317,7 @@ module its_scrubber_tb;
       next_chain_cycle = cycle + chain_interval;
       leaf = random_leaf(2);
       if (path_clean(leaf) && key_level(leaf) >= 2) begin
-        plan_chain(leaf, random_percent(2, 50), 2);
+        plan_chain(leaf, 2);
         notice_queue.push_back(chain_jobs.pop_front());
         return;
       end
@@ -1365,11 +1355,9 @@ module its_scrubber_tb;
   end
 
   // register port
-  longint reg_request_cycle;
   real reg_request_ns;
   real core_assert_ns;
   real core_release_ns;
-  longint reg_ack_cycle;
   bit reg_back_to_back;
 
   always @(negedge reg_rst_n) begin
@@ -1402,7 +1390,6 @@ module its_scrubber_tb;
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
-    reg_request_cycle = cycle;
     reg_request_ns = $realtime;
     waited = 0;
     forever begin
@@ -1424,7 +1411,6 @@ module its_scrubber_tb;
         return;
       end
     end
-    reg_ack_cycle = cycle;
     if (!reg_back_to_back) begin
       @(negedge reg_clk);
       reg_req = 1'b0;
@@ -1875,12 +1861,6 @@ module its_scrubber_tb;
 
   task automatic wait_cycles(input longint count);
     repeat (count) @(posedge clk);
-  endtask
-
-  task automatic wait_until_cycle(input longint target);
-    while (cycle < target) begin
-      @(posedge clk);
-    end
   endtask
 
   // common bring-up after a reset of clk: key, regions, roots, run

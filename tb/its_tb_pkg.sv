@@ -154,33 +154,6 @@ package its_tb_pkg;
     return node_key(key_region(id), key_level(id) - 1, key_index(id) >> 3);
   endfunction
 
-  function automatic int subtree_level(int depth);
-    return (depth < 4) ? depth : 4;
-  endfunction
-
-  // subtree that stands for a node in the epoch tracker
-  function automatic node_key_t subtree_of(node_key_t id, int depth);
-    /* verilator no_inline_task */
-    int level;
-    int top;
-    level = key_level(id);
-    top = subtree_level(depth);
-    if (level >= top) begin
-      return node_key(key_region(id), top, key_index(id) >> (3 * (level - top)));
-    end
-    return node_key(key_region(id), top, key_index(id) << (3 * (top - level)));
-  endfunction
-
-  function automatic bit is_ancestor_or_self(node_key_t ancestor, node_key_t id);
-    /* verilator no_inline_task */
-    int shift;
-    if (key_region(ancestor) != key_region(id) || key_level(ancestor) > key_level(id)) begin
-      return 0;
-    end
-    shift = 3 * (key_level(id) - key_level(ancestor));
-    return (key_index(id) >> shift) == key_index(ancestor);
-  endfunction
-
   function automatic string node_name(node_key_t id);
     /* verilator no_inline_task */
     return $sformatf("r%0d/l%0d/i%0d", key_region(id), key_level(id), key_index(id));
