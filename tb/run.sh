@@ -20,8 +20,7 @@ verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lin
 
 # run the given plusargs, or every run that design.json lists
 if [ $# -gt 0 ]; then
-  $work/obj/Vits_scrubber_tb "$@" +period_ns=8
-  exit 0
+  exec $work/obj/Vits_scrubber_tb "$@" +period_ns=8
 fi
 passed=0
 failed=0
