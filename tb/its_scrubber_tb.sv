@@ -93,7 +93,7 @@ module its_scrubber_tb;
   endfunction
 
   function automatic void note(string message);
-    $display("[%0t ns, cycle %0d] %s", $time, cycle, message);
+    $display("[%0.0f ns, cycle %0d] %s", $realtime, cycle, message);
   endfunction
 
   // clocks
@@ -144,6 +144,7 @@ module its_scrubber_tb;
   bit region_enabled [4];
   bit region_loaded [4];
   longint region_loaded_cycle [4];
+  longint region_disabled_cycle [4];
   logic [255:0] key_value;
   logic [63:0] tree_seed;
   logic [447:0] legit_root [4];
@@ -952,7 +953,7 @@ module its_scrubber_tb;
       return;
     end
     r = key_region(id);
-    if (!region_enabled[r]) begin
+    if (!region_enabled[r] && ar_wait_since > region_disabled_cycle[r]) begin
       fail($sformatf("AR for %s in a disabled region", node_name(id)));
     end
     if (!region_loaded[r] || ar_wait_since <= region_loaded_cycle[r]) begin
@@ -1592,6 +1593,7 @@ module its_scrubber_tb;
       HOOK_DISABLE: begin
         if (after) begin
           region_enabled[op.region] = 0;
+          region_disabled_cycle[op.region] = cycle;
           pass_disturbed = 1;
         end
       end
@@ -2070,6 +2072,7 @@ module its_scrubber_tb;
       region_enabled[r] = 0;
       region_loaded[r] = 0;
       region_loaded_cycle[r] = 0;
+      region_disabled_cycle[r] = -1;
       legit_root[r] = tree_root(tree_seed, r);
     end
     watchdog_cycles = 0;

@@ -1,33 +1,39 @@
 // Testbench runs, included in its_scrubber_tb
 
-  // full load: full-rate walk, a notice every fourth cycle
-  task automatic test_workload();
-    real cycles_per_node;
-    logic [31:0] config_word;
+  // Full load: full-rate walk, a notice every fourth cycle. The workload and quarter runs both
+  // start with this phase, so that the quarter run's rate comes from the same measurement.
+  task automatic full_load(output real cycles_per_node, output real notice_cycles, output real from_ns,
+                           output real to_ns);
     longint notices_before;
     longint window_start;
-    real from_ns;
-    real to_ns;
-    watchdog_cycles = 40000;
     memory_latency = 64;
-    note("workload: regions 0 and 1 of depth 3, memory latency 64 cycles, a notice every 4 cycles");
+    note("full load: regions 0 and 1 of depth 3, memory latency 64 cycles, a notice every 4 cycles");
     bring_up(3, 3, 0, 0);
     start_notices(1, 4, 400, 2);
     wait_records(600, 8000);
-
-    // measure the steady state
     from_ns = $realtime;
     notices_before = count_notices;
     window_start = cycle;
     measure_rate(8000, cycles_per_node);
     to_ns = $realtime;
+    notice_cycles = real'(cycle - window_start) / real'((count_notices > notices_before) ? count_notices - notices_before : 1);
+  endtask
+
+  task automatic test_workload();
+    real cycles_per_node;
+    real notice_cycles;
+    real from_ns;
+    real to_ns;
+    logic [31:0] config_word;
+    watchdog_cycles = 40000;
+    full_load(cycles_per_node, notice_cycles, from_ns, to_ns);
     reg_read(REG_CONFIG, config_word);
     if (config_word[3:0] != 4'(N_ENGINES) || config_word[10:4] != 7'd64 || config_word[19:11] != 9'd256) begin
       fail($sformatf("CONFIG reads %h", config_word));
     end
     $display("FIGURE node_cycles %0.3f", cycles_per_node);
     $display("FIGURE mac_engines %0d", config_word[3:0]);
-    $display("FIGURE notice_cycles %0.3f", real'(cycle - window_start) / real'(count_notices - notices_before + 1));
+    $display("FIGURE notice_cycles %0.3f", notice_cycles);
     $display("FIGURE measure_from_ns %0.0f", from_ns);
     $display("FIGURE measure_to_ns %0.0f", to_ns);
     check_counters();
@@ -71,17 +77,13 @@
   // a quarter of the full-load walk, notices as at full load
   task automatic test_quarter();
     real full_rate;
+    real notice_cycles;
     real quarter_rate;
     int rate;
     real from_ns;
     real to_ns;
-    watchdog_cycles = 40000;
-    memory_latency = 64;
-    note("quarter: full load measured first, then RATE at four times its cycles per node");
-    bring_up(3, 3, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_records(600, 8000);
-    measure_rate(3000, full_rate);
+    watchdog_cycles = 50000;
+    full_load(full_rate, notice_cycles, from_ns, to_ns);
     rate = int'(full_rate * 4.0 * 16.0 + 0.5);
     note($sformatf("full load %0.3f cycles per node, RATE %0d (%0.3f cycles)", full_rate, rate, real'(rate) / 16.0));
     reg_write(REG_RATE, 32'(rate));
