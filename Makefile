@@ -38,8 +38,8 @@ define stage
 	if [ -f $(1) ] && [ -f $(5) ] && [ "$$(cat $(1))" = "$$sum" ]; then \
 	  echo "$(notdir $(basename $(1))): inputs unchanged, kept"; \
 	else \
-	  rm -f $(1); echo "$(notdir $(basename $(1))): running"; \
-	  $(4) && echo $$sum > $(1); \
+	  rm -f $(1); echo "$(notdir $(basename $(1))): running"; start=$$SECONDS; \
+	  $(4) && echo $$sum > $(1) && echo "$(notdir $(basename $(1))): done in $$((SECONDS - start)) s"; \
 	fi
 endef
 
@@ -86,7 +86,8 @@ check-floorplan: place
 
 # picture of the placed layout
 image: place
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath runs/its_scrubber_placed.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
 
 # protocol models, outside CI
 model:

@@ -12,4 +12,4 @@ set options {}
 foreach option {Nets/Power Nets/Ground} {
   lappend options -display_option [list $option false]
 }
-save_image -width 2000 {*}$options $env(IMAGE_PNG)
+save_image -width 1200 {*}$options $env(IMAGE_PNG)
