@@ -823,6 +823,9 @@
 
   task automatic test_mbist();
     longint records;
+    int slot;
+    logic [31:0] low;
+    logic [31:0] high;
     logic [63:0] data;
     logic [3:0] captured;
     logic [17:0] status;
@@ -866,14 +869,38 @@
     bring_up(3, 2, 0, 0);
     start_notices(1, 4, 200, 2);
     wait_records(800, 8000);
+    notice_queue.push_back(make_job(JOB_DROP, node_key(0, 1, 0), update_count++));
+    notice_queue[notice_queue.size() - 1].word = {2'd3, 46'd0};
+    wait (drop_expect.size() == 0 && count_notices > 0 && log_total > 0);
+    slot = int'((log_total - 1) % 64);
     bist_start();
-    bist_poll(status, 4000);
+    fork
+      bist_poll(status, 4000);
+      begin
+        // a LOG read while BIST is active returns 0
+        wait (bist_first_running >= 0);
+        reg_read(REG_LOG_BASE + 10'(2 * slot), low);
+        reg_read(REG_LOG_BASE + 10'(2 * slot + 1), high);
+        reg_read(REG_STATUS, word);
+        if (word[7] && {high, low} != 64'd0) begin
+          fail($sformatf("error-log slot %0d reads %h during memory BIST", slot, {high, low}));
+        end
+      end
+    join
     bist_watch = 0;
     check_bist_quiet();
     if (!status[0] || status[1] || status[17:3] != 15'd0) begin
       fail($sformatf("MBIST_STATUS %h at the end, done and no failure expected", status));
     end
     note($sformatf("memory BIST done, status %h", status));
+
+    // the error log holds only what came after the BIST
+    stop_notices();
+    set_run(0);
+    wait_drained(2000);
+    check_log();
+    set_run(1);
+    start_notices(1, 4, 200, 2);
     wait_passes(1, 30000);
     reg_read(REG_STATUS, word);
     if (word[7]) begin
