@@ -121,7 +121,6 @@ module its_scrubber
   logic [1:0] alloc_region;
   logic [2:0] alloc_level;
   logic [20:0] alloc_aligned;
-  logic [39:0] alloc_address;
   logic alloc_parent_root;
   logic [7:0] alloc_parent_entry;
   logic [2:0] alloc_child;
@@ -448,7 +447,6 @@ module its_scrubber
     .alloc_region(alloc_region),
     .alloc_level(alloc_level),
     .alloc_aligned(alloc_aligned),
-    .alloc_address(alloc_address),
     .alloc_parent_root(alloc_parent_root),
     .alloc_parent_entry(alloc_parent_entry),
     .alloc_child(alloc_child),

@@ -29,7 +29,6 @@ module its_walk_seq
   output logic [1:0] alloc_region,
   output logic [2:0] alloc_level,
   output logic [20:0] alloc_aligned,
-  output logic [39:0] alloc_address,
   output logic alloc_parent_root,
   output logic [7:0] alloc_parent_entry,
   output logic [2:0] alloc_child,
@@ -76,6 +75,11 @@ module its_walk_seq
   localparam int WALKERS = 3;
   localparam int ENTRIES = N_WALK;
 
+  // Stack rows: the main walk keeps more parents waiting than a rewalk, which
+  // has at most every second issue slot.
+  localparam int MAIN_ROWS = 32;
+  localparam int CONTEXT_ROWS = 8;
+
   // A rewalk leaves this many more entries free than the main walk needs, so
   // rewalks can never hold the entries that the main walk waits for.
   localparam logic [8:0] REWALK_MARGIN = 9'd7;
@@ -98,20 +102,10 @@ module its_walk_seq
   logic region_advance;
   logic region_take;
 
-  // parent table, one row per walk-state entry
-  logic [ENTRIES-1:0] table_active;
-  logic [ENTRIES-1:0] table_stale;
-  logic [ENTRIES-1:0] table_hit;
-  logic [ENTRIES-1:0] table_child_hit;
-  logic [7:0] table_child_stale [ENTRIES];
+  // notice compare bus, by digit
+  logic [6:0] cmp_digits;
+  logic [2:0] cmp_parent_level;
   logic [7:0] cmp_child;
-  logic [20:0] table_aligned [ENTRIES];
-  logic [1:0] table_region [ENTRIES];
-  logic [2:0] table_level [ENTRIES];
-  logic [2:0] table_next [ENTRIES];
-  logic table_single [ENTRIES];
-  logic [7:0] table_link [ENTRIES];
-  logic table_link_valid [ENTRIES];
 
   // walkers: 0 main walk, 1 and 2 rewalk contexts
   logic [WALKERS-1:0] top_valid;
@@ -120,14 +114,25 @@ module its_walk_seq
   logic [2:0] top_level [WALKERS];
   logic [20:0] top_aligned [WALKERS];
   logic [2:0] top_next [WALKERS];
-  logic top_single [WALKERS];
-  logic [7:0] top_link [WALKERS];
-  logic top_link_valid [WALKERS];
+  logic [WALKERS-1:0] top_single;
+  logic [WALKERS-1:0] top_stale;
+  logic [WALKERS-1:0] rows_ok;
   logic [WALKERS-1:0] root_active;
   logic [1:0] root_region [WALKERS];
   logic [2:0] root_next [WALKERS];
   logic root_single [WALKERS];
   logic [6:0] walker_count [WALKERS];
+
+  // stack operations of the cycle
+  logic [WALKERS-1:0] issued;
+  logic [WALKERS-1:0] dropped;
+  logic [WALKERS-1:0] pushed;
+  logic [WALKERS-1:0] stepped;
+  logic [WALKERS-1:0] popped;
+  logic [WALKERS-1:0] reserved;
+  logic [WALKERS-1:0] unreserved;
+  logic [3:0] row_need [WALKERS];
+  logic [8:0] entry_need [WALKERS];
 
   // rewalk contexts (index 0 unused)
   logic [WALKERS-1:0] context_active;
@@ -140,25 +145,6 @@ module its_walk_seq
   logic [20:0] rewalk_aligned;
   logic rewalk_fits;
   logic rewalk_take;
-
-  // row writes
-  logic [2:0] cmp_parent_level;
-  logic [20:0] cmp_parent_mask;
-  logic table_pop;
-  logic [7:0] table_pop_entry;
-  logic table_push;
-  logic table_step;
-  logic [2:0] table_step_next;
-  logic [ENTRIES-1:0] table_pop_row;
-  logic [ENTRIES-1:0] table_push_row;
-  logic [ENTRIES-1:0] table_step_row;
-  logic [7:0] push_link;
-  logic push_link_valid;
-
-  // refill of a popped top from the table
-  logic refill_valid;
-  logic [1:0] refill_walker;
-  logic [7:0] refill_entry;
 
   // candidates
   logic [WALKERS-1:0] source_top;
@@ -194,16 +180,17 @@ module its_walk_seq
   // free list
   logic [ENTRIES-1:0] free_map;
   logic [8:0] free_count;
+  logic [7:0] spare_entry [2];
+  logic [1:0] spare_valid;
   logic [7:0] first_free;
   logic first_free_valid;
-  logic [7:0] lowest_free;
-  logic lowest_free_valid;
-  logic [7:0] second_free;
-  logic second_free_valid;
-  logic [ENTRIES-1:0] first_free_onehot;
+  logic [7:0] found_free;
+  logic found_free_valid;
   logic allocate;
   logic orphan_valid;
   logic orphan_release;
+  logic release_valid;
+  logic [7:0] release_entry;
 
   // in flight and rate
   logic [6:0] total_count;
@@ -241,10 +228,8 @@ module its_walk_seq
   logic ar_pop;
 
   // pushes from verdicts
-  logic [1:0] push_walker;
-  logic push_context;
-  logic [2:0] push_next;
   logic push_single;
+  logic [2:0] push_next;
   logic push_stale;
   logic [7:0] push_child_stale;
 
@@ -264,11 +249,11 @@ module its_walk_seq
       logic [20:0] parent_aligned;
       logic [2:0] depth;
       logic [8:0] need;
-      logic refilling;
       logic single;
 
-      refilling = refill_valid & (refill_walker == w[1:0]);
-      source_top[w] = top_valid[w] & ~refilling;
+      // A walker does not issue in the cycle of a push onto its own stack, so
+      // a push never meets a pop or a step of the same stack.
+      source_top[w] = top_valid[w] & ~pushed[w];
       source_root[w] = ~top_valid[w] & root_active[w];
       cand_region[w] = source_top[w] ? top_region[w] : root_region[w];
       parent_level = source_top[w] ? top_level[w] : 3'd0;
@@ -281,6 +266,7 @@ module its_walk_seq
       cand_leaf[w] = (cand_level[w] >= depth);
       cand_subtree_level[w] = (depth < 3'd4) ? depth : 3'd4;
       cand_last[w] = single | (cand_child[w] == 3'd7);
+      row_need[w] = {1'b0, depth} - {1'b0, cand_level[w]};
       // The main walk marks the eight subtrees under a parent walked at the
       // issue of its first child, one tracker access for eight subtree roots.
       if (w == 0) begin
@@ -298,12 +284,18 @@ module its_walk_seq
         cand_region_ok[w] = region_ready[cand_region[w]] & ~context_abort[w];
         need = {6'd0, depth} - {6'd0, cand_level[w]} + REWALK_MARGIN;
       end
-      cand_stale[w] = source_top[w] & (table_stale[top_entry[w]] | table_child_stale[top_entry[w]][cand_child[w]]);
+      cand_stale[w] = source_top[w] & top_stale[w];
+      entry_need[w] = need;
+    end
+  end
 
-      // A non-leaf node takes an entry only if enough stay free for a path to the leaves.
-      cand_reserve_ok[w] = cand_leaf[w] | (first_free_valid & (free_count >= need));
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      // A non-leaf node takes an entry and a row of its stack only if enough
+      // of each stay free for a path to the leaves.
+      cand_reserve_ok[w] = cand_leaf[w] | (first_free_valid & (free_count >= entry_need[w]) & rows_ok[w]);
 
-      cand_ready[w] = (source_top[w] | source_root[w]) & cand_region_ok[w] & cand_reserve_ok[w] & (~cand_clean[w] | clean_ready) & ~(cand_last[w] & refill_valid);
+      cand_ready[w] = (source_top[w] | source_root[w]) & cand_region_ok[w] & cand_reserve_ok[w] & (~cand_clean[w] | clean_ready);
       cand_discard[w] = (source_top[w] | source_root[w]) & ~cand_region_ok[w];
     end
   end
@@ -344,17 +336,31 @@ module its_walk_seq
   end
 
   // A dropped parent with children in flight is freed once they are all gone.
-  assign discard_free = discard & ~commit & ~refill_valid & source_top[discard_walker] & (top_single[discard_walker] | (top_next[discard_walker] == 3'd0));
-  assign discard_orphan = discard & ~commit & ~refill_valid & source_top[discard_walker] & ~top_single[discard_walker] & (top_next[discard_walker] != 3'd0) & ~orphan_valid;
-  assign orphan_release = orphan_valid & ~orphan_busy & ~(a_valid & ~a_parent_root & (a_parent_entry == orphan_entry));
+  assign discard_free = discard & ~commit & source_top[discard_walker] & (top_single[discard_walker] | (top_next[discard_walker] == 3'd0));
+  assign discard_orphan = discard & ~commit & source_top[discard_walker] & ~top_single[discard_walker] & (top_next[discard_walker] != 3'd0) & ~orphan_valid;
+  assign orphan_release = orphan_valid & ~orphan_busy & ~(a_valid & ~a_parent_root & (a_parent_entry == orphan_entry)) & ~discard_free;
+
+  // The two rare frees share one port of the free list.
+  assign release_valid = discard_free | orphan_release;
+  assign release_entry = discard_free ? top_entry[discard_walker] : orphan_entry;
 
   // ---------------------------------------------------------------------------
   // walkers
 
   always_comb begin
-    push_walker = outcome_walker;
-    push_context = (outcome_walker != 2'd0);
-    push_single = push_context & outcome_path;
+    for (int w = 0; w < WALKERS; w++) begin
+      issued[w] = commit & (pick == w[1:0]);
+      dropped[w] = discard & ~commit & (discard_walker == w[1:0]) & (source_root[w] | discard_free | discard_orphan);
+      pushed[w] = outcome_valid & outcome_push & (outcome_walker == w[1:0]);
+      stepped[w] = issued[w] & source_top[w];
+      popped[w] = (stepped[w] & cand_last[w]) | (dropped[w] & source_top[w]);
+      reserved[w] = allocate & (pick == w[1:0]);
+      unreserved[w] = outcome_valid & outcome_free_own & (outcome_walker == w[1:0]);
+    end
+  end
+
+  always_comb begin
+    push_single = (outcome_walker != 2'd0) & outcome_path;
     push_next = push_single ? take_digit(context_aligned[outcome_walker], outcome_level + 3'd1) : 3'd0;
     push_stale = outcome_stale | retire_hit;
     push_child_stale = outcome_child_stale | retire_child_hit;
@@ -362,40 +368,24 @@ module its_walk_seq
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      top_valid <= '0;
       root_active <= '0;
-      refill_valid <= 1'b0;
-      refill_walker <= '0;
-      refill_entry <= '0;
       orphan_valid <= 1'b0;
       orphan_entry <= '0;
       last_rewalk <= 1'b0;
       for (int w = 0; w < WALKERS; w++) begin
-        top_entry[w] <= '0;
-        top_region[w] <= '0;
-        top_level[w] <= '0;
-        top_aligned[w] <= '0;
-        top_next[w] <= '0;
-        top_single[w] <= 1'b0;
-        top_link[w] <= '0;
-        top_link_valid[w] <= 1'b0;
         root_region[w] <= '0;
         root_next[w] <= '0;
         root_single[w] <= 1'b0;
         walker_count[w] <= '0;
       end
     end else if (init) begin
-      top_valid <= '0;
       root_active <= '0;
-      refill_valid <= 1'b0;
       orphan_valid <= 1'b0;
       last_rewalk <= 1'b0;
       for (int w = 0; w < WALKERS; w++) begin
         walker_count[w] <= '0;
       end
     end else begin
-      refill_valid <= 1'b0;
-
       if (commit) begin
         last_rewalk <= (pick != 2'd0);
       end
@@ -410,73 +400,18 @@ module its_walk_seq
       end
 
       for (int w = 0; w < WALKERS; w++) begin
-        logic issued;
-        logic dropped;
-        logic popped;
-        logic pushed;
-        logic refilled;
-
-        issued = commit & (pick == w[1:0]);
-        dropped = discard & ~commit & ~refill_valid & (discard_walker == w[1:0]) & (source_root[w] | discard_free | discard_orphan);
-        popped = (issued & source_top[w] & cand_last[w]) | (dropped & source_top[w]);
-        pushed = outcome_valid & outcome_push & (push_walker == w[1:0]);
-        refilled = refill_valid & (refill_walker == w[1:0]);
-
         // count the walker's nodes in flight
-        walker_count[w] <= walker_count[w] + {6'd0, issued} - {6'd0, outcome_valid & (outcome_walker == w[1:0])};
+        walker_count[w] <= walker_count[w] + {6'd0, issued[w]} - {6'd0, outcome_valid & (outcome_walker == w[1:0])};
 
         // advance the root parent
-        if (issued & source_root[w]) begin
+        if (issued[w] & source_root[w]) begin
           root_next[w] <= root_next[w] + 3'd1;
           if (cand_last[w]) begin
             root_active[w] <= 1'b0;
           end
         end
-        if (dropped & source_root[w]) begin
+        if (dropped[w] & source_root[w]) begin
           root_active[w] <= 1'b0;
-        end
-
-        // advance the top parent
-        if (issued & source_top[w]) begin
-          top_next[w] <= top_next[w] + 3'd1;
-        end
-
-        // push, pop and refill the stack
-        if (pushed) begin
-          top_valid[w] <= 1'b1;
-          top_entry[w] <= outcome_entry;
-          top_region[w] <= outcome_region;
-          top_level[w] <= outcome_level;
-          top_aligned[w] <= outcome_aligned;
-          top_next[w] <= push_next;
-          top_single[w] <= push_single;
-          if (popped) begin
-            top_link[w] <= top_link[w];
-            top_link_valid[w] <= top_link_valid[w];
-          end else if (refilled) begin
-            top_link[w] <= refill_entry;
-            top_link_valid[w] <= 1'b1;
-          end else begin
-            top_link[w] <= top_entry[w];
-            top_link_valid[w] <= top_valid[w];
-          end
-        end else if (popped) begin
-          if (top_link_valid[w]) begin
-            refill_valid <= 1'b1;
-            refill_walker <= w[1:0];
-            refill_entry <= top_link[w];
-          end else begin
-            top_valid[w] <= 1'b0;
-          end
-        end else if (refilled) begin
-          top_entry[w] <= refill_entry;
-          top_region[w] <= table_region[refill_entry];
-          top_level[w] <= table_level[refill_entry];
-          top_aligned[w] <= table_aligned[refill_entry];
-          top_next[w] <= table_next[refill_entry];
-          top_single[w] <= table_single[refill_entry];
-          top_link[w] <= table_link[refill_entry];
-          top_link_valid[w] <= table_link_valid[refill_entry];
         end
       end
 
@@ -501,136 +436,209 @@ module its_walk_seq
   end
 
   // ---------------------------------------------------------------------------
-  // parent table
+  // stacks of passed parents
 
   // A row turns stale for every child when a notice covers its node, and for
   // one child when a notice names that child, since either write leaves the
   // row's counter for the child old.
   assign cmp_parent_level = cmp_level - 3'd1;
-  assign cmp_parent_mask = {cmp_mask[17:0], 3'd0};
   assign cmp_child = 8'd1 << take_digit(cmp_aligned, cmp_level);
 
   always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      logic [20:0] differ;
-      logic same_region;
-      differ = table_aligned[e] ^ cmp_aligned;
-      same_region = cmp_valid & table_active[e] & (table_region[e] == cmp_region);
-      table_hit[e] = same_region & (table_level[e] >= cmp_level) & ((differ & cmp_mask) == '0);
-      table_child_hit[e] = same_region & (table_level[e] == cmp_parent_level) & ((differ & cmp_parent_mask) == '0);
+    for (int d = 0; d < 7; d++) begin
+      cmp_digits[d] = cmp_mask[20 - 3 * d];
     end
   end
 
-  // decode the three row writes of a cycle once
-  assign table_pop = (commit & source_top[pick] & cand_last[pick]) | discard_free | discard_orphan;
-  assign table_pop_entry = commit ? top_entry[pick] : top_entry[discard_walker];
-  assign table_push = outcome_valid & outcome_push;
-  assign table_step = commit & source_top[pick];
-  assign table_step_next = top_next[pick] + 3'd1;
+  for (genvar w = 0; w < WALKERS; w++) begin : g_stack
+    localparam int ROWS = (w == 0) ? MAIN_ROWS : CONTEXT_ROWS;
+    localparam int ROW_W = $clog2(ROWS);
+    localparam logic [ROW_W:0] ROW_COUNT = ROWS[ROW_W:0];
 
-  always_comb begin
-    table_pop_row = '0;
-    table_push_row = '0;
-    table_step_row = '0;
-    table_pop_row[table_pop_entry] = table_pop;
-    table_push_row[outcome_entry] = table_push;
-    table_step_row[top_entry[pick]] = table_step;
-  end
+    // Rows hold parents up to level 6, so the last digit of their index is zero.
+    logic [1:0] row_region [ROWS];
+    logic [2:0] row_level [ROWS];
+    logic [17:0] row_aligned [ROWS];
+    logic [7:0] row_entry [ROWS];
+    logic [2:0] row_next [ROWS];
+    logic [ROWS-1:0] row_single;
+    logic [ROWS-1:0] row_stale;
+    logic [7:0] row_child_stale [ROWS];
+    logic [ROWS-1:0] row_hit;
+    logic [ROWS-1:0] row_child_hit;
+    logic [ROWS-1:0] push_row;
+    logic [ROWS-1:0] top_row;
+    logic [ROW_W:0] fill;
+    logic [ROW_W:0] held;
+    logic [7:0] read_child_stale;
+    logic read_stale;
+    logic [1:0] read_region;
+    logic [2:0] read_level;
+    logic [17:0] read_aligned;
+    logic [7:0] read_entry;
+    logic [2:0] read_next;
+    logic read_single;
 
-  // link a pushed row to the walker's stack below it
-  always_comb begin
-    logic popped_below;
-    popped_below = source_top[push_walker] & table_pop & (commit ? (pick == push_walker) : (discard_walker == push_walker));
-    if (popped_below) begin
-      push_link = top_link[push_walker];
-      push_link_valid = top_link_valid[push_walker];
-    end else if (refill_valid & (refill_walker == push_walker)) begin
-      push_link = refill_entry;
-      push_link_valid = 1'b1;
-    end else begin
-      push_link = top_entry[push_walker];
-      push_link_valid = top_valid[push_walker];
-    end
-  end
-
-  // Rows of parents on a stack are compared with every notice, so a parent
-  // whose counters a later write made old passes that on to each child it issues.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      table_active <= '0;
-      table_stale <= '0;
-    end else if (init) begin
-      table_active <= '0;
-      table_stale <= '0;
-    end else begin
-      table_active <= (table_active & ~table_pop_row) | table_push_row;
-      table_stale <= ((table_stale | table_hit) & ~table_push_row) | (table_push_row & {ENTRIES{push_stale}});
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (table_push_row[e]) begin
-        table_child_stale[e] <= push_child_stale;
-      end else if (table_child_hit[e]) begin
-        table_child_stale[e] <= table_child_stale[e] | cmp_child;
+    // decode the push row and the top row from the fill count
+    always_comb begin
+      for (int r = 0; r < ROWS; r++) begin
+        push_row[r] = (fill == r[ROW_W:0]);
+        top_row[r] = (fill == r[ROW_W:0] + 1'b1);
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (table_push_row[e]) begin
-        table_aligned[e] <= outcome_aligned;
-        table_region[e] <= outcome_region;
-        table_level[e] <= outcome_level;
-        table_single[e] <= push_single;
-        table_link[e] <= push_link;
-        table_link_valid[e] <= push_link_valid;
-      end
-      if (table_push_row[e]) begin
-        table_next[e] <= push_next;
-      end else if (table_step_row[e]) begin
-        table_next[e] <= table_step_next;
+    // read the top row
+    always_comb begin
+      read_region = '0;
+      read_level = '0;
+      read_aligned = '0;
+      read_entry = '0;
+      read_next = '0;
+      read_single = 1'b0;
+      read_stale = 1'b0;
+      read_child_stale = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        read_region = read_region | (row_region[r] & {2{top_row[r]}});
+        read_level = read_level | (row_level[r] & {3{top_row[r]}});
+        read_aligned = read_aligned | (row_aligned[r] & {18{top_row[r]}});
+        read_entry = read_entry | (row_entry[r] & {8{top_row[r]}});
+        read_next = read_next | (row_next[r] & {3{top_row[r]}});
+        read_single = read_single | (row_single[r] & top_row[r]);
+        read_stale = read_stale | (row_stale[r] & top_row[r]);
+        read_child_stale = read_child_stale | (row_child_stale[r] & {8{top_row[r]}});
       end
     end
+
+    assign top_valid[w] = (fill != '0);
+    assign top_region[w] = read_region;
+    assign top_level[w] = read_level;
+    assign top_aligned[w] = {read_aligned, 3'd0};
+    assign top_entry[w] = read_entry;
+    assign top_next[w] = read_next;
+    assign top_single[w] = read_single;
+    assign top_stale[w] = read_stale | read_child_stale[read_next];
+
+    // A child at level l takes a row only if depth - 1 - l rows stay free.
+    assign rows_ok[w] = ({1'b0, held} + {{(ROW_W - 3){1'b0}}, row_need[w]} <= {1'b0, ROW_COUNT});
+
+    // compare every row with the notice of cycle t+1
+    always_comb begin
+      for (int r = 0; r < ROWS; r++) begin
+        logic [5:0] digit_equal;
+        logic same_region;
+        for (int d = 0; d < 6; d++) begin
+          digit_equal[d] = (row_aligned[r][17 - 3 * d -: 3] == cmp_aligned[20 - 3 * d -: 3]);
+        end
+        same_region = cmp_valid & (row_region[r] == cmp_region);
+        row_hit[r] = same_region & (row_level[r] >= cmp_level) & (&(digit_equal | ~cmp_digits[5:0]));
+        row_child_hit[r] = same_region & (row_level[r] == cmp_parent_level) & (&(digit_equal | ~cmp_digits[6:1]));
+      end
+    end
+
+    // count the rows on the stack and the rows reserved by reads in flight
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fill <= '0;
+        held <= '0;
+      end else if (init) begin
+        fill <= '0;
+        held <= '0;
+      end else begin
+        fill <= fill + {{ROW_W{1'b0}}, pushed[w]} - {{ROW_W{1'b0}}, popped[w]};
+        held <= held + {{ROW_W{1'b0}}, reserved[w]} - {{ROW_W{1'b0}}, unreserved[w]} - {{ROW_W{1'b0}}, popped[w]};
+      end
+    end
+
+    // write a pushed row
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (pushed[w] & push_row[r]) begin
+          row_region[r] <= outcome_region;
+          row_level[r] <= outcome_level;
+          row_aligned[r] <= outcome_aligned[20:3];
+          row_entry[r] <= outcome_entry;
+        end
+        if (pushed[w] & push_row[r]) begin
+          row_next[r] <= push_next;
+        end else if (stepped[w] & top_row[r]) begin
+          row_next[r] <= read_next + 3'd1;
+        end
+        if (pushed[w] & push_row[r]) begin
+          row_stale[r] <= push_stale;
+          row_child_stale[r] <= push_child_stale;
+        end else begin
+          if (row_hit[r]) begin
+            row_stale[r] <= 1'b1;
+          end
+          if (row_child_hit[r]) begin
+            row_child_stale[r] <= row_child_stale[r] | cmp_child;
+          end
+        end
+      end
+    end
+
+    // Only a rewalk context has path nodes with a single child.
+    if (w == 0) begin : g_main
+      assign row_single = '0;
+    end else begin : g_context
+      always_ff @(posedge clk) begin
+        for (int r = 0; r < ROWS; r++) begin
+          if (pushed[w] & push_row[r]) begin
+            row_single[r] <= push_single;
+          end
+        end
+      end
+    end
+
+    // check the reservations
+    a_push_room: assert property (@(posedge clk) disable iff (!rst_n)
+      pushed[w] |-> (fill < ROW_COUNT));
+    a_held: assert property (@(posedge clk) disable iff (!rst_n)
+      (held <= ROW_COUNT) && (fill <= held));
+    a_push_parent: assert property (@(posedge clk) disable iff (!rst_n)
+      pushed[w] |-> (outcome_level <= 3'd6) && (outcome_aligned[2:0] == 3'd0));
+    a_push_alone: assert property (@(posedge clk) disable iff (!rst_n)
+      pushed[w] |-> ~popped[w] & ~stepped[w]);
   end
 
   // ---------------------------------------------------------------------------
   // free list
 
-  assign lowest_free = lowest_set(free_map);
-  assign lowest_free_valid = |free_map;
+  assign found_free = lowest_set(free_map);
+  assign found_free_valid = |free_map;
+  assign first_free = spare_entry[0];
+  assign first_free_valid = spare_valid[0];
 
-  always_comb begin
-    first_free_onehot = '0;
-    first_free_onehot[first_free] = 1'b1;
-  end
-
-  assign second_free = lowest_set(free_map & ~first_free_onehot);
-  assign second_free_valid = |(free_map & ~first_free_onehot);
-
-  // The next free entry is found a cycle ahead: after an allocation it is the
-  // lowest entry other than the one just taken.
+  // Two free entries wait in flops ahead of the allocation, and the lowest
+  // free entry of the map refills them, at most one a cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= '1;
       free_count <= 9'd256;
-      first_free <= '0;
-      first_free_valid <= 1'b1;
+      spare_valid <= '0;
+      spare_entry[0] <= '0;
+      spare_entry[1] <= '0;
     end else if (init) begin
       free_map <= '1;
       free_count <= 9'd256;
-      first_free <= '0;
-      first_free_valid <= 1'b1;
+      spare_valid <= '0;
     end else begin
       logic [ENTRIES-1:0] map_next;
       logic [8:0] freed;
+      logic [1:0] left;
+      logic [7:0] left_entry [2];
+      logic refill;
+
+      // take the first spare
+      left = allocate ? {1'b0, spare_valid[1]} : spare_valid;
+      left_entry[0] = allocate ? spare_entry[1] : spare_entry[0];
+      left_entry[1] = spare_entry[1];
+      refill = found_free_valid & ~left[1];
 
       map_next = free_map;
       freed = 9'd0;
-      if (allocate) begin
-        map_next[first_free] = 1'b0;
+      if (refill) begin
+        map_next[found_free] = 1'b0;
       end
       if (outcome_valid & outcome_free_own) begin
         map_next[outcome_entry] = 1'b1;
@@ -640,22 +648,22 @@ module its_walk_seq
         map_next[outcome_parent_entry] = 1'b1;
         freed = freed + 9'd1;
       end
-      if (discard_free) begin
-        map_next[top_entry[discard_walker]] = 1'b1;
-        freed = freed + 9'd1;
-      end
-      if (orphan_release) begin
-        map_next[orphan_entry] = 1'b1;
+      if (release_valid) begin
+        map_next[release_entry] = 1'b1;
         freed = freed + 9'd1;
       end
       free_map <= map_next;
       free_count <= free_count + freed - {8'd0, allocate};
-      if (allocate) begin
-        first_free <= second_free;
-        first_free_valid <= second_free_valid;
-      end else begin
-        first_free <= lowest_free;
-        first_free_valid <= lowest_free_valid;
+
+      spare_entry[0] <= left_entry[0];
+      spare_entry[1] <= left_entry[1];
+      spare_valid <= left;
+      if (refill & ~left[0]) begin
+        spare_entry[0] <= found_free;
+        spare_valid[0] <= 1'b1;
+      end else if (refill) begin
+        spare_entry[1] <= found_free;
+        spare_valid[1] <= 1'b1;
       end
     end
   end
@@ -863,7 +871,6 @@ module its_walk_seq
   assign alloc_region = a_region;
   assign alloc_level = a_level;
   assign alloc_aligned = a_aligned;
-  assign alloc_address = ar_next_address;
   assign alloc_parent_root = a_parent_root;
   assign alloc_parent_entry = a_parent_entry;
   assign alloc_child = a_child;
@@ -995,7 +1002,7 @@ module its_walk_seq
   a_free_count: assert property (@(posedge clk) disable iff (!rst_n)
     free_count <= 9'd256);
   a_allocate_free: assert property (@(posedge clk) disable iff (!rst_n)
-    allocate |-> free_map[first_free]);
+    allocate |-> first_free_valid & ~free_map[first_free]);
   a_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
     total_count <= 7'd64);
 

@@ -35,7 +35,6 @@ module tb_ctrl_walk
   logic [1:0] alloc_region;
   logic [2:0] alloc_level;
   logic [20:0] alloc_aligned;
-  logic [39:0] alloc_address;
   logic alloc_parent_root;
   logic [7:0] alloc_parent_entry;
   logic [2:0] alloc_child;
@@ -289,9 +288,37 @@ module tb_ctrl_walk
   int rewalk_reads = 0;
   int rewalks = 0;
   int disabled_at = -1;
+  int disabled_region = 3;
   bit dropping = 0;
   int released = 0;
   int behind_walk = 0;
+
+  // stack use: rows held, and issues held back for want of a row
+  int row_stall [3];
+  int row_peak [3];
+  int deep_records = 0;
+  bit deep_window = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      int held [3];
+      held[0] = int'(u_walk_seq.g_stack[0].held);
+      held[1] = int'(u_walk_seq.g_stack[1].held);
+      held[2] = int'(u_walk_seq.g_stack[2].held);
+      for (int w = 0; w < 3; w++) begin
+        if (held[w] > row_peak[w]) begin
+          row_peak[w] = held[w];
+        end
+        if ((u_walk_seq.source_top[w] || u_walk_seq.source_root[w]) && u_walk_seq.cand_region_ok[w]
+            && !u_walk_seq.cand_leaf[w] && !u_walk_seq.rows_ok[w]) begin
+          row_stall[w]++;
+        end
+      end
+      if (deep_window && vrd_valid) begin
+        deep_records++;
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // allocation: free-list and reservation checks
@@ -318,9 +345,8 @@ module tb_ctrl_walk
       r.load_cycle = -1;
       r.code = -1;
       check(alloc_has_entry == (alloc_level < region_depth[alloc_region]), "a node below the depth has an entry");
-      check(disabled_at < 0 || alloc_region != 2'd3 || cycle <= disabled_at + 2, "no read of a disabled region");
+      check(disabled_at < 0 || alloc_region != 2'(disabled_region) || cycle <= disabled_at + 2, "no read of a disabled region");
       check(alloc_parent_root == (alloc_level == 3'd1), "level-1 nodes take the root as parent");
-      check(alloc_address == address_of(node), "address from the level offsets");
       check(alloc_child == index[2:0], "child number");
       if (alloc_has_entry) begin
         int need;
@@ -392,7 +418,8 @@ module tb_ctrl_walk
       read_t r;
       r = reads[loaded];
       reads[loaded].load_cycle = cycle;
-      check(load_info.id == r.node && load_info.addr == address_of(r.node), "load port reads the slot's node and address");
+      check(load_info.id == r.node, "load port reads the slot's node");
+      check(load_info.child == r.node[2:0], "load port reads the child number");
       check(load_info.parent_root == r.parent_root && (r.parent_root || load_info.parent_entry == 8'(r.parent_entry)), "load port reads the parent");
       check(load_info.has_entry == r.has_entry && (!r.has_entry || load_info.own_entry == 8'(r.own_entry)), "load port reads the own entry");
       reads[loaded].root_value = root_counter[r.node[25:24]][r.node[20:0] % 8];
@@ -808,6 +835,94 @@ module tb_ctrl_walk
     dropping = 0;
     wait_passes(1);
 
+    // A deep tree fills the stacks: the main walk must keep the slots full,
+    // and rewalks of depth 7 run into their eight rows.
+    $display("phase: deep tree");
+    @(posedge pass_done);
+    @(posedge clk);
+    #1;
+    region_depth[2] = 3'd7;
+    region_enable[2] <= 1'b1;
+    wait (u_walk_seq.region_started[2] && u_walk_seq.root_region[0] == 2'd2);
+    repeat (2000) @(posedge clk);
+    begin
+      int peak_before [3];
+      int main_records;
+      peak_before = row_peak;
+
+      // main walk alone
+      row_peak = '{0, 0, 0};
+      row_stall = '{0, 0, 0};
+      deep_records = 0;
+      deep_window = 1;
+      repeat (8000) @(posedge clk);
+      main_records = deep_records;
+      $display("deep tree, main walk alone: %0d records in 8000 cycles; rows held at most %0d, %0d cycles held back for a row",
+               main_records, row_peak[0], row_stall[0]);
+      check(main_records * 45 >= 8000 * 10, "the main walk keeps the slots full in a deep tree");
+      check(row_peak[0] > 8, "the main walk stacks more parents than a rewalk");
+
+      // rewalks of depth 7 beside it
+      row_stall = '{0, 0, 0};
+      deep_records = 0;
+      writing = 1;
+      fork
+        begin
+          repeat (8000) @(posedge clk);
+        end
+        begin
+          for (int k = 0; k < 36; k++) begin
+            repeat (150 + $urandom % 50) @(posedge clk);
+            if (notice_queue.size() < 8) begin
+              int n;
+              n = issued - 1;
+              while (n > 0 && !(reads[n].walker == 0 && reads[n].node[25:21] == {2'd2, 3'd7})) begin
+                n--;
+              end
+              if (n > 0) begin
+                write_path(2, reads[n].node[20:0], 4, 0, 0);
+              end
+            end
+          end
+        end
+      join
+      deep_window = 0;
+      writing = 0;
+      $display("deep tree with rewalks: %0d records in 8000 cycles; rows held at most %0d, %0d, %0d; cycles held back for a row %0d, %0d, %0d; %0d rewalks so far",
+               deep_records, row_peak[0], row_peak[1], row_peak[2], row_stall[0], row_stall[1], row_stall[2], rewalks);
+      check(deep_records * 45 >= 8000 * 10, "the walk keeps the slots full in a deep tree with rewalks");
+      check(row_peak[1] == 8 || row_peak[2] == 8, "a rewalk of a deep tree fills its stack");
+      check(row_stall[1] + row_stall[2] > 0, "a rewalk waits for a row of its stack");
+      for (int w = 0; w < 3; w++) begin
+        if (peak_before[w] > row_peak[w]) begin
+          row_peak[w] = peak_before[w];
+        end
+      end
+    end
+
+    // leave the deep region in mid-pass
+    #1;
+    region_enable[2] <= 1'b0;
+    disabled_region = 2;
+    disabled_at = cycle;
+    dropping = 1;
+    fork
+      begin
+        repeat (3) begin
+          for (int e = 0; e < 256; e++) begin
+            if (entry_owner[e] >= 0 && reads[entry_owner[e]].node[25:24] == 2'd2) begin
+              droppable[e] = 1;
+            end
+          end
+          @(posedge clk);
+        end
+      end
+    join_none
+    wait_passes(1);
+    disabled_at = -1;
+    @(posedge clk);
+    dropping = 0;
+
     // a paused walk drains, and every entry comes back
     $display("phase: drain");
     #1;
@@ -820,9 +935,17 @@ module tb_ctrl_walk
       leaks = 0;
       dropped_free = 0;
       for (int e = 0; e < 256; e++) begin
-        if (droppable[e] && entry_owner[e] >= 0 && u_walk_seq.free_map[e]) begin
+        bit free;
+        free = u_walk_seq.free_map[e];
+        for (int k = 0; k < 2; k++) begin
+          if (u_walk_seq.spare_valid[k] && u_walk_seq.spare_entry[k] == 8'(e)) begin
+            check(!free, "a spare entry is off the free map");
+            free = 1;
+          end
+        end
+        if (droppable[e] && entry_owner[e] >= 0 && free) begin
           dropped_free++;
-        end else if (u_walk_seq.free_map[e] != (entry_owner[e] < 0)) begin
+        end else if (free != (entry_owner[e] < 0)) begin
           leaks++;
         end
       end

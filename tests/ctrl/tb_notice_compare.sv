@@ -118,7 +118,6 @@ module tb_notice_compare
     .alloc_region(alloc_region),
     .alloc_level(alloc_level),
     .alloc_aligned(alloc_aligned),
-    .alloc_address(40'd0),
     .alloc_parent_root(1'b0),
     .alloc_parent_entry(8'd0),
     .alloc_child(3'd0),
