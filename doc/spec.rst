@@ -493,9 +493,9 @@ a rewalk's subtree block the main walk for its whole length.
 The rewalk queue is a FIFO of 512 rewalk roots in its macro, with an 8-deep
 push stage and a head register. A STALE verdict pushes the node itself at
 level 4 or above, and its level-4 ancestor otherwise. A verdict push and a
-notice push in the same cycle enter in that order. When the queue
-is full, a push is dropped. The subtree then stays QUEUED, so later notices push
-nothing for it, and the main walk reads it again in the next pass. A rewalk
+notice push in the same cycle enter in that order. When the queue is full, a
+push is dropped. The subtree then stays QUEUED, so later notices push nothing
+for it, and the main walk reads it again in the next pass. A rewalk
 whose region has been disabled is dropped when it leaves the queue.
 
 Passes
@@ -506,10 +506,10 @@ of each loaded root are rewritten from their vote, one counter a cycle, and a
 region whose copies disagreed gets a ROOT_FIX record. The main walk then issues.
 A region joins the pass if it is enabled with a loaded root when the walk
 reaches it, and the next region starts as soon as the main stack is empty, while
-reads of the previous region may still be in flight. A region disabled after the
-walk reached it is dropped for the rest of the pass. A pass ends when the main walk has
-covered every enabled subtree once and all its nodes have their records,
-whatever notices are still arriving. PASS_COUNT then increments and the next
+reads of the previous region may still be in flight. A region disabled after
+the walk reached it is dropped for the rest of the pass. A pass ends when the
+main walk has covered every enabled subtree once and all its nodes have their
+records, whatever notices are still arriving. PASS_COUNT then increments and the next
 pass starts at once if run is set. Subtrees still NOTICED or QUEUED carry into
 the next pass, and rewalks in progress go on.
 
@@ -521,8 +521,8 @@ nodes, which takes about 0.36 s at six engines and full rate.
 
 A node whose image was changed outside the counter cache gets FAIL once notices
 that cover it stop. The next pass reads its parent again after the last such
-notice, so the parent's row is not stale and no pending notice covers the
-node.
+notice, so the parent's row carries no stale mark for the node and no pending
+notice covers it.
 
 Roots
 -----
@@ -540,8 +540,10 @@ register stages: the request, the three copies of the counter, the vote with
 the carries of the increment, and the value for the copies. An increment thus
 writes the vote plus one to all three copies at the fifth edge after the notice
 leaves the FIFO, which also repairs a differing copy of that counter without a
-ROOT_FIX record. Root notices are at least 64 cycles apart, far more than the 4
-that the port needs. A scrub step or a parent read waits while a write of its
+ROOT_FIX record. The port needs root increments at least 4 cycles apart. A root
+notice takes the tracker 64 cycles at depth 4 or more and 8 at depth 3, but only
+3 in a region of depth 1 or 2, where the next root increment must therefore be
+held back by a cycle. A scrub step or a parent read waits while a write of its
 own counter is on the way to the copies. The scrub takes the regions one after
 the other, one counter a cycle, and the ROOT_FIX of a region follows its eighth
 counter. A register write and a counter write that reach the copies in the same
