@@ -49,7 +49,7 @@
     "seconds": 14,
     "plusargs": ["+test=workload", "+test=paused", "+test=quarter", "+test=notices", "+test=race",
                  "+test=tamper", "+test=buserr", "+test=reset_core", "+test=reset_reg", "+test=regs",
-                 "+test=mbist"]
+                 "+test=mbist", "+test=deep"]
   },
   "spec": "doc/spec.rst",
   "model": "model/its_model.py",

@@ -725,6 +725,12 @@ module its_scrubber_tb;
     end else begin
       main_read[id] = read_of(f, pass, code);
       main_walk_record(id, code, pass);
+      if (generator_mode == 3 && code == CODE_PASS && key_level(id) == region_depth[r]) begin
+        walked_leaves.push_back(id);
+        if (walked_leaves.size() > 256) begin
+          void'(walked_leaves.pop_front());
+        end
+      end
     end
   endfunction
 
@@ -1216,6 +1222,7 @@ module its_scrubber_tb;
   longint next_notice_cycle;
   longint next_chain_cycle;
   notice_job_t chain_jobs [$];
+  node_key_t walked_leaves [$];
 
   function automatic notice_job_t make_job(int kind, node_key_t id, int update);
     notice_job_t job;
@@ -1281,6 +1288,8 @@ module its_scrubber_tb;
       if (generator_mode == 2) begin
         id = node_key(key_region(hot_node), key_level(hot_node) + 1,
                       key_index(hot_node) * 8 + longint'(random_range(stream, 0, 7)));
+      end else if (generator_mode == 3 && walked_leaves.size() > 0) begin
+        id = walked_leaves[random_range(stream, 0, walked_leaves.size() - 1)];
       end else begin
         do begin
           r = random_range(stream, 0, 3);
@@ -1310,6 +1319,7 @@ module its_scrubber_tb;
   function automatic void generate_notice();
     notice_job_t job;
     node_key_t leaf;
+    int level;
     if (chain_jobs.size() > 0) begin
       notice_queue.push_back(chain_jobs.pop_front());
       return;
@@ -1326,6 +1336,11 @@ module its_scrubber_tb;
     if (rewrite_percent > 0 && random_percent(2, rewrite_percent)) begin
       if (generator_mode == 2) begin
         leaf = hot_node;
+      end else if (generator_mode == 3) begin
+        // a walked node at level 3 or 4, so that its level-4 subtrees are queued again
+        leaf = random_leaf(2);
+        level = random_range(2, 3, 4);
+        leaf = node_key(key_region(leaf), level, key_index(leaf) >> (3 * (key_level(leaf) - level)));
       end else begin
         leaf = random_leaf(2);
         leaf = node_key(key_region(leaf), 2, key_index(leaf) >> (3 * (key_level(leaf) - 2)));

@@ -985,15 +985,38 @@
     stop_notices();
   endtask
 
+  // A tree of depth 5 under notices to nodes that the walk has passed, so that level-4
+  // subtrees are queued and rewalked with their paths, and updates run five levels up.
+  task automatic test_deep();
+    logic [31:0] rewalks;
+    watchdog_cycles = 30000;
+    memory_latency = 40;
+    note("deep: region 1 of depth 5, notices to walked nodes every 4 cycles");
+    bring_up(0, 5, 0, 0);
+    wait_records(200, 4000);
+    start_notices(3, 4, 300, 5);
+    wait_cycles(12000);
+    stop_notices();
+    wait_cycles(2000);
+    reg_read(REG_REWALK_COUNT, rewalks);
+    if (rewalks < 10 || rewalk_pass_seen.size() == 0) begin
+      fail($sformatf("REWALK_COUNT %0d and %0d nodes passed in rewalks under notices to walked subtrees",
+                     rewalks, rewalk_pass_seen.size()));
+    end
+    note($sformatf("%0d rewalks, %0d nodes passed in rewalks, %0d went STALE", rewalks, rewalk_pass_seen.size(),
+                   stale_seen.size()));
+    check_counters();
+  endtask
+
   // Each run is its own process, so that the simulator compiles the runs apart.
   bit test_started;
   bit test_done;
   int test_number;
 
   function automatic int test_index(string name);
-    string names [11];
+    string names [12];
     names = '{"workload", "paused", "quarter", "notices", "race", "tamper", "buserr", "reset_core", "reset_reg", "regs",
-              "mbist"};
+              "mbist", "deep"};
     foreach (names[k]) begin
       if (names[k] == name) begin
         return k;
@@ -1073,5 +1096,11 @@
   initial begin
     wait (test_started && test_number == 10);
     test_mbist();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 11);
+    test_deep();
     test_done = 1;
   end
