@@ -153,3 +153,56 @@ The review also noted, without a worked case, writes to a region's base or
 depth while that region is walked. They are refused with ``reg_err`` while the
 region is enabled, as the interface, section Regions, states, and
 ``+test=regs`` covers them.
+
+Later changes
+=============
+
+Work on the walk control after the review changed how the suspect bit is set.
+The cases that forced the change are kept here with the same columns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The suspect bit came from the tracker at issue. A notice queued a
+       rewalk of a level-4 subtree while the main walk still held its level-3
+       parent, read before the notice. The rewalk cleaned the subtree, and the
+       main walk then read the level-4 node under the old counter, found the
+       subtree clean and reported FAIL on a consistent node. A main-walk clean
+       could erase a rewalk's mark in the same way.
+     - High
+     - The tracker only decides rewalks. The suspect bit comes from pending
+       notices, the compare and stale marks on in-flight entries and stacked
+       parent rows.
+     - The walk-control bench (``tests/ctrl/tb_ctrl_walk.sv``), and every
+       bench run, which checks both suspect rules on every record.
+   * - R15
+     - With the tracker read, a tampered rewalk root above the subtree level
+       whose subtrees stay NOTICED, because a node that does not pass has its
+       subtree skipped, was STALE on every rewalk and never FAIL.
+     - High
+     - The same fix, since no mark of the tracker reaches the verdict.
+     - ``+test=notices``, which expects FAIL for a tampered node once notices
+       stop.
+   * - R16
+     - An update written leaf first let the child's notice be applied before
+       the child was read, while the parent's notice came after the child's
+       record, so the child got FAIL.
+     - High
+     - A notice that names a child marks that child stale in its parent's
+       in-flight entry and stacked row.
+     - The slow-update phase of the walk-control bench, and every bench run
+       with notices.
+   * - R17
+     - One stale bit per parent row made every sibling of a noticed child
+       suspect, so a tampered sibling was STALE instead of FAIL.
+     - Medium
+     - A stale mark for each of the eight children.
+     - ``+test=workload`` and ``+test=notices``, which check the second
+       suspect rule on every record.
