@@ -21,8 +21,10 @@ module its_regs
   output logic [1:0] root_write_region,
   output logic [3:0] root_write_word,
   output logic [31:0] root_write_data,
+  output logic root_read,
   output logic [1:0] root_read_region,
   output logic [3:0] root_read_word,
+  input  logic root_read_valid,
   input  logic [31:0] root_read_data,
   input  logic [3:0] root_loaded,
   output logic log_read_request,
@@ -65,16 +67,18 @@ module its_regs
   logic writable;
   logic [31:0] read_value;
   logic region_locked;
+  logic root_locked;
   logic depth_bad;
   logic depth_change;
   logic write_refused;
   logic do_write;
-  logic log_wait;
+  logic read_wait;
   logic response_q;
   logic [31:0] read_data_q;
   logic error_q;
   logic root_write_q;
   logic log_read_request_q;
+  logic root_read_q;
 
   // decode the word address
   assign region = address[3:2];
@@ -122,7 +126,6 @@ module its_regs
       read_value = {23'd0, enable_q[region], 5'd0, depth_q[region]};
       writable = 1'b1;
     end else if (is_root) begin
-      read_value = root_read_data;
       writable = 1'b1;
     end else if (!is_log) begin
       listed = 1'b0;
@@ -131,18 +134,21 @@ module its_regs
 
   // apply the write rules
   assign region_locked = enable_q[region];
+  assign root_locked = enable_q[address[5:4]] & root_loaded[address[5:4]];
   assign depth_bad = (write_data[2:0] == 3'd0);
   assign depth_change = (write_data[2:0] != depth_q[region]);
 
   always_comb begin
     write_refused = !listed || !writable;
-    if ((is_base_low || is_base_high) && region_locked) begin
+    // refuse a base change while any node is in flight, because the load path
+    // computes each node's address from the base when the node arrives
+    if ((is_base_low || is_base_high) && (region_locked || !inflight_empty)) begin
       write_refused = 1'b1;
     end
     if (is_config && (region_locked ? depth_change : depth_bad)) begin
       write_refused = 1'b1;
     end
-    if (is_root && region_locked && root_loaded[address[5:4]]) begin
+    if (is_root && root_locked) begin
       write_refused = 1'b1;
     end
   end
@@ -199,25 +205,32 @@ module its_regs
     end
   end
 
-  // answer the access, reading the error log through its own port
+  // answer the access, reading the error log and the roots through their own ports
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      log_wait <= 1'b0;
+      read_wait <= 1'b0;
       log_read_request_q <= 1'b0;
+      root_read_q <= 1'b0;
       root_write_q <= 1'b0;
       response_q <= 1'b0;
       read_data_q <= 32'd0;
       error_q <= 1'b0;
     end else begin
       log_read_request_q <= request & ~write & is_log;
+      root_read_q <= request & ~write & is_root;
       root_write_q <= do_write & is_root;
       response_q <= 1'b0;
-      if (request && !write && is_log) begin
-        log_wait <= 1'b1;
-      end else if (log_wait && log_read_valid) begin
-        log_wait <= 1'b0;
+      if (request && !write && (is_log || is_root)) begin
+        read_wait <= 1'b1;
+      end else if (read_wait && is_log && log_read_valid) begin
+        read_wait <= 1'b0;
         response_q <= 1'b1;
         read_data_q <= address[0] ? log_read_data[63:32] : log_read_data[31:0];
+        error_q <= 1'b0;
+      end else if (read_wait && is_root && root_read_valid) begin
+        read_wait <= 1'b0;
+        response_q <= 1'b1;
+        read_data_q <= root_read_data;
         error_q <= 1'b0;
       end else if (request) begin
         response_q <= 1'b1;
@@ -246,6 +259,7 @@ module its_regs
   assign root_write_region = address[5:4];
   assign root_write_word = address[3:0];
   assign root_write_data = write_data;
+  assign root_read = root_read_q;
   assign root_read_region = address[5:4];
   assign root_read_word = address[3:0];
   assign log_read_request = log_read_request_q;

@@ -91,8 +91,10 @@ module its_scrubber
   logic [1:0] root_write_region;
   logic [3:0] root_write_word;
   logic [31:0] root_write_data;
+  logic root_read;
   logic [1:0] root_read_region;
   logic [3:0] root_read_word;
+  logic root_read_valid;
   logic [31:0] root_read_data;
   logic [3:0] root_loaded;
   logic log_read_request;
@@ -383,8 +385,10 @@ module its_scrubber
     .root_write_region(root_write_region),
     .root_write_word(root_write_word),
     .root_write_data(root_write_data),
+    .root_read(root_read),
     .root_read_region(root_read_region),
     .root_read_word(root_read_word),
+    .root_read_valid(root_read_valid),
     .root_read_data(root_read_data),
     .root_loaded(root_loaded),
     .log_read_request(log_read_request),
@@ -770,8 +774,10 @@ module its_scrubber
     .root_write_region(root_write_region),
     .root_write_word(root_write_word),
     .root_write_data(root_write_data),
+    .root_read(root_read),
     .root_read_region(root_read_region),
     .root_read_word(root_read_word),
+    .root_read_valid(root_read_valid),
     .root_read_data(root_read_data),
     .root_loaded(root_loaded),
     .counter_read(root_counter_read),

@@ -191,6 +191,7 @@ module tb_load_path;
     .slot_allocated(ar_request & ar_grant),
     .load_slot(load_slot),
     .load_info(load_info),
+    .region_base({4{base}}),
     .beat_valid(beat_valid),
     .beat_slot(beat_slot),
     .beat_number(beat_number),
@@ -262,8 +263,10 @@ module tb_load_path;
     .root_write_region(root_write_region),
     .root_write_word(root_write_word),
     .root_write_data(root_write_data),
+    .root_read(1'b0),
     .root_read_region(2'd0),
     .root_read_word(4'd0),
+    .root_read_valid(),
     .root_read_data(root_read_data),
     .root_loaded(root_loaded),
     .counter_read(root_read),
@@ -378,7 +381,6 @@ module tb_load_path;
         info[issue_slot].id.region <= 2'd0;
         info[issue_slot].id.level <= 3'(node.level);
         info[issue_slot].id.index <= INDEX_W'(node.index);
-        info[issue_slot].addr <= base + ADDR_W'(64 * node_number(node.level, node.index));
         info[issue_slot].parent_root <= node.parent_root;
         info[issue_slot].parent_entry <= WALK_W'(node.parent_entry);
         info[issue_slot].child <= 3'(node.index % 8);
@@ -571,14 +573,18 @@ module tb_load_path;
     rst_n <= 1'b1;
     repeat (2) @(posedge clk);
 
+    // Write the root words a few cycles apart, as the register port does, and
+    // change them at the falling edge so that each write is seen at exactly one rising edge.
     for (int w = 0; w < 14; w++) begin
-      root_write <= 1'b1;
-      root_write_region <= 2'd0;
-      root_write_word <= 4'(w);
-      root_write_data <= setup[8 + w][31:0];
-      @(posedge clk);
+      @(negedge clk);
+      root_write = 1'b1;
+      root_write_region = 2'd0;
+      root_write_word = 4'(w);
+      root_write_data = setup[8 + w][31:0];
+      @(negedge clk);
+      root_write = 1'b0;
+      repeat (3) @(posedge clk);
     end
-    root_write <= 1'b0;
     repeat (3) @(posedge clk);
     if (root_loaded != 4'b0001) begin
       errors++;

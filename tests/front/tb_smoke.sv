@@ -534,9 +534,9 @@ module tb_smoke;
       $display("upset root copy %0d", fix_copy);
       @(negedge clk);
       case (fix_copy)
-        0: u_scrubber.u_root_tmr.g_copy[0].root_q[0][100] = ~u_scrubber.u_root_tmr.g_copy[0].root_q[0][100];
-        1: u_scrubber.u_root_tmr.g_copy[1].root_q[0][100] = ~u_scrubber.u_root_tmr.g_copy[1].root_q[0][100];
-        default: u_scrubber.u_root_tmr.g_copy[2].root_q[0][100] = ~u_scrubber.u_root_tmr.g_copy[2].root_q[0][100];
+        0: u_scrubber.u_root_tmr.g_copy[0].g_region[0].root_q[100] = ~u_scrubber.u_root_tmr.g_copy[0].g_region[0].root_q[100];
+        1: u_scrubber.u_root_tmr.g_copy[1].g_region[0].root_q[100] = ~u_scrubber.u_root_tmr.g_copy[1].g_region[0].root_q[100];
+        default: u_scrubber.u_root_tmr.g_copy[2].g_region[0].root_q[100] = ~u_scrubber.u_root_tmr.g_copy[2].g_region[0].root_q[100];
       endcase
     end
 
