@@ -1,11 +1,28 @@
-First placement of the full netlist
-===================================
+First placements of the full netlist
+====================================
 
-The RTL of commit c19725e was synthesized and placed through detailed placement with ``make place``,
-then held to the floorplan targets with ``make check-floorplan``. Timing is at the slow corner (1.08 V,
-125 C) on estimated wires with ideal clocks, from the flow's constraints, in which scan_en and test_mode
-are not held. The picture is ``its_scrubber_placed.png`` and the worst paths are in
-``placement_worst_paths.txt``.
+The RTL of two commits was synthesized and placed through detailed placement with ``make place``, then
+held to the floorplan targets with ``make check-floorplan``. Timing is at the slow corner (1.08 V, 125 C)
+on estimated wires with ideal clocks, from the flow's constraints, in which scan_en and test_mode are not
+held. The picture ``its_scrubber_placed.png`` and the worst paths in ``placement_worst_paths.txt`` are of
+the later one.
+
+=======  ===========  ========  =========  ==============  ==============  ========  ===========
+Commit   Cells        Flops     Die (mm)   Placed WNS      Placed TNS      Hold      After trial
+=======  ===========  ========  =========  ==============  ==============  ========  ===========
+c19725e  259,061      38,071    3.85x2.58  -2.33 ns        -2,138 ns       -0.57 ns  +0.20 ns
+6661d05  169,554      27,304    3.36x2.25  -2.61 ns        -631 ns         -0.51 ns  -0.09 ns
+=======  ===========  ========  =========  ==============  ==============  ========  ===========
+
+At 6661d05 the walk sequencer holds stacks in place of its 256-row table and the roots were rebuilt, which
+took 89,507 cells off. Each MAC engine is 14,127 cells (0.215 mm2), so the six engines are 84,762 of the
+169,554. The placed design has 195,167 instances at 64.5% of the core less the keep-out (63.6% of the
+whole core), and 685 failing endpoints: the walk sequencer (337, worst -2.61 ns on its credit counter,
+67 cells deep), the engines' load bus (194, -2.29 ns), the dispatch (100), the verdict (34) and the roots
+(14). After a trial timing repair only the credit counter fails, by 0.09 ns (28 endpoints). Synthesis had
+estimated that path as missed by 0.83 ns. 65.6% of the flops sit behind a clock gate cell.
+
+The sections below record the run at c19725e, on which the flow's decisions were taken.
 
 Results
 -------
