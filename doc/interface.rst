@@ -599,8 +599,10 @@ The configuration of a region is locked while its enable is 1.
 
    * - Write
      - Outcome
-   * - REGION_BASE_LO or REGION_BASE_HI, region enabled
-     - Ignored, ``reg_err`` = 1
+   * - REGION_BASE_LO or REGION_BASE_HI, region enabled or any read in
+       flight (STATUS.inflight_empty = 0)
+     - Ignored, ``reg_err`` = 1. The load path computes a node's address from
+       the base when the node arrives.
    * - REGION_CFG, region disabled, depth 0
      - Ignored, ``reg_err`` = 1
    * - REGION_CFG, region disabled, depth 1 to 7
@@ -782,8 +784,9 @@ resource, and says where the order is free.
        is complete, because the entry becomes valid only at the parent's PASS.
    * - Register write and a running walk
      - CONTROL, RATE and REGION_CFG enable take effect at the next issue slot,
-       as their sections say. Base and depth writes to an enabled region and
-       ROOT writes to an enabled region with a loaded root are refused.
+       as their sections say. Depth writes to an enabled region, base writes to
+       an enabled region or while any read is in flight, and ROOT writes to an
+       enabled region with a loaded root are refused.
    * - Two rewalk pushes in one cycle
      - The push of a STALE verdict enters the queue ahead of the push of a
        notice.
@@ -791,9 +794,10 @@ resource, and says where the order is free.
      - The push is dropped and no count changes. The subtree stays marked as
        queued, so later notices queue nothing for it, and the main walk reads
        it again in the next pass.
-   * - Walk state full and a non-leaf read
-     - The read waits until an entry is free. Leaf reads and reads that leave
-       enough entries free for a path to the leaves go ahead.
+   * - Walk state or stack full and a non-leaf read
+     - The read waits until an entry and a stack row are free. Leaf reads and
+       reads that leave enough of both free for a path to the leaves go
+       ahead.
    * - Node record and a ROOT_FIX or NOTICE_DROP record in one cycle
      - The node record leaves. The other waits for a cycle without a node
        record.

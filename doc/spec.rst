@@ -83,9 +83,9 @@ keeps the tables that decide STALE against FAIL.
        errors
    * - its_walk_seq
      - u_walk_seq
-     - Walk order per region, stacks of passed parents in a 256-row parent
-       table, rewalk contexts, pass start and end, rate credit, walk-state
-       free list
+     - Walk order per region, stacks of passed parents (32, 8 and 8 rows),
+       rewalk contexts, pass start and end, rate credit, walk-state free
+       list
    * - its_inflight
      - u_inflight
      - 64 in-flight entries in flops, notice compare, suspect and stale
@@ -250,28 +250,34 @@ The 64 slots match the node buffer, whose 256 rows hold 64 nodes of four
 beats. The in-flight table has one entry a slot, in flops, so that a notice can
 be compared with all of them in one cycle.
 
-Walk state
-----------
+Walk state and stacks
+---------------------
 
 A non-leaf node takes a walk-state entry at issue, so a node that passes always
 has a place for its counters. The dispatch copies the counters from the load
 bus while the node loads. The entry becomes valid on PASS and is freed on any
-other verdict. After a PASS it is freed at the verdict of the node's last
-child. Without the reservation at issue, a full walk state and full node
+other verdict. After a PASS the node's row goes onto its walker's stack, leaves
+the stack when its last child issues, and its entry is freed at the verdict of
+that child. Without the reservation at issue, a full walk state and full node
 buffers could wait on each other.
 
-A non-leaf node at level *l* takes an entry only if at least *D* − 1 − *l*
-entries stay free afterwards. These are enough for one path from that node down
-to the leaves, so the walk always progresses. A rewalk leaves seven entries more
-free than the main walk needs, so rewalks can never hold the entries that the
-main walk waits for. Leaves take no entry.
+Each walker has its own stack of passed parents, read only at its top. The main
+walk has 32 rows and each rewalk context 8, because a rewalk has at most every
+second issue slot. A non-leaf read reserves a row of its walker's stack together
+with its walk-state entry, so a push always finds room. A non-leaf node at level
+*l* takes an entry and a row only if at least *D* − 1 − *l* of each stay free
+afterwards. These are enough for one path from that node down to the leaves, so
+the walk always progresses. A rewalk also leaves seven entries more free than
+the main walk needs, so rewalks can never hold the entries that the main walk
+waits for. Leaves take neither. A walker does not issue in the cycle of a push
+onto its own stack.
 
-The size follows from what the walk holds at once. At most 64 in-flight
-non-leaf nodes hold reserved entries, at most 64 passed parents have children
-in flight, and the depth-first walk keeps at most seven passed siblings waiting
-at each of the six non-leaf levels of a depth-7 tree, which is 42 more. The
-walk thus holds at most about 170 entries, and the 256 entries leave room for
-the reservation rule without slowing the walk.
+The stacks, not the walk state, bound what the walk holds. Entries are held by
+the at most 48 stacked or reserved rows and by at most 64 popped parents whose
+last child is still in flight, about 112 in all, well within the 256 entries.
+The 32 main rows limit the main walk to 32 non-leaf reads in flight or waiting,
+which slows it only in the upper levels of a tree, where every read is a
+non-leaf. The bench run on a tree of depth 5 (``+test=deep``) exercises this.
 
 Counter *j* of an entry occupies bits 56\ *j* + 55 to 56\ *j* of the 448
 stored bits, and macro *k* holds bits 64\ *k* + 63 to 64\ *k*. A counter
@@ -372,7 +378,7 @@ sets the mark of that child, since either write leaves the node's counters old
 for that child. A notice that is still pending when a node is allocated sets no
 mark, because such a node is read after the notice and holds current counters.
 When a non-leaf node passes, its row goes onto the walk stack with its marks,
-including a hit of the compare in the cycle of its verdict. The rows on the
+including a hit of the compare in the cycle of its verdict. The 48 rows of the
 stacks are compared with every notice in the same way. A child issued from a
 row is suspect when its own mark is set. A parent whose counters a later write
 made old for a child therefore passes that on to the child, however long the
@@ -650,10 +656,10 @@ enables of the other registers.
 
 At least 90% of the flops must be behind a gate. The engine states and tags
 (about 1,700 flops an engine) and the root copies (5,376 flops) are behind root
-gates. The in-flight entries, the parent table of the walk sequencer and the
-other tables in flops are behind leaf gates on their write enables. Only the
-control flops of the pipeline and the crossings run free, which is well under a
-tenth of the flops.
+gates. The in-flight entries, the stacks of the walk sequencer and the other
+registers with a load enable are to be behind the leaf gates that synthesis
+infers. The first placement counted 65.6% of the flops behind a gate, short of
+the target, as the run record First placements of the full netlist states.
 
 Memory BIST
 -----------
@@ -696,16 +702,13 @@ Core at 3:2                                    3.15 × 2.10 mm
 =============================================  ==============
 
 The keep-out is a 350 µm square at the die corner, of which 20 µm on each side
-lies in the core margin. The cell area in the table is the planning estimate.
-The first synthesis at six engines gave 248,760 cells, 38,029 of them flops,
-and 3.97 mm² of standard cells before the clock tree and repair. The in-flight
-table and the walk sequencer's parent table, both in flops, account for most of
-the difference. At that size the core would be about 8.7 mm² (3.60 × 2.40 mm),
-and the cell count is above the ceiling in the sign-off limits. The outline is
-fixed once the engine count and the tables are settled.
-The core exceeds the 5.2 mm² of the first estimate, which assumed 1.2 mm² of
-macros and fewer cells. Sign-off counts the utilization over the whole core, so
-its figure reads about a point lower, 61% here.
+lies in the core margin. The cell area in the table is the planning estimate,
+and the design came out larger. The run record First placements of the full
+netlist gives 169,554 synthesized cells and 27,304 flops at six engines, of
+which each engine is 14,127 cells, and a die of 3.36 × 2.25 mm derived for 62%.
+The outline is fixed once the engine count is settled. Sign-off counts the
+utilization over the whole core, so its figure reads about a point lower than
+the one used here.
 
 Placement
 ---------
