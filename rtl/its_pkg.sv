@@ -3,7 +3,7 @@
 package its_pkg;
 
   // sizing
-  parameter int N_ENGINES = 6;
+  parameter int N_ENGINES = 3;
   parameter int N_SLOTS = 64;
   parameter int SLOT_W = 6;
   parameter int N_WALK = 256;
