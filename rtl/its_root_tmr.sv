@@ -280,15 +280,18 @@ module its_root_tmr
     end
   end
 
-  // replace one word or one counter of the vote
+  // Replace one word or one counter of the vote. The loop runs over words and
+  // bits, so that a simulator can unroll both levels.
   always_comb begin
-    for (int p = 0; p < ROOT_W; p++) begin
-      if (stage_op_q == OP_WRITE && stage_word_q == 4'(p / 32)) begin
-        next_root[p] = write_data_q[p % 32];
-      end else if (stage_op_q == OP_INCREMENT && stage_index_q == 3'(p / COUNTER_W)) begin
-        next_root[p] = incremented_counter[p % COUNTER_W];
-      end else begin
-        next_root[p] = vote[p];
+    for (int w = 0; w < WORDS; w++) begin
+      for (int b = 0; b < 32; b++) begin
+        if (stage_op_q == OP_WRITE && stage_word_q == 4'(w)) begin
+          next_root[32 * w + b] = write_data_q[b];
+        end else if (stage_op_q == OP_INCREMENT && stage_index_q == 3'((32 * w + b) / COUNTER_W)) begin
+          next_root[32 * w + b] = incremented_counter[(32 * w + b) % COUNTER_W];
+        end else begin
+          next_root[32 * w + b] = vote[32 * w + b];
+        end
       end
     end
   end
