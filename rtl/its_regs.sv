@@ -56,6 +56,7 @@ module its_regs
   logic [3:0] enable_q;
   logic [N_COUNTERS-1:0][31:0] counter;
   logic [N_COUNTERS-1:0] counter_event;
+  logic [N_COUNTERS-1:0][31:0] counter_next;
 
   logic [1:0] region;
   logic is_base_low;
@@ -193,13 +194,28 @@ module its_regs
   assign counter_event = {rewalk_started, notice_accepted, bus_error_record, stale_record,
                           fail_record, node_record, pass_done};
 
+  // Add the one in bytes, each byte's carry in an AND of the bits below, so
+  // that no carry ripples through all 32 bits.
+  always_comb begin
+    for (int c = 0; c < N_COUNTERS; c++) begin
+      for (int k = 0; k < 4; k++) begin
+        logic carry;
+        carry = 1'b1;
+        for (int b = 0; b < 8 * k; b++) begin
+          carry = carry & counter[c][b];
+        end
+        counter_next[c][8 * k +: 8] = counter[c][8 * k +: 8] + {7'd0, carry};
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter <= '0;
     end else begin
       for (int c = 0; c < N_COUNTERS; c++) begin
         if (counter_event[c]) begin
-          counter[c] <= counter[c] + 32'd1;
+          counter[c] <= counter_next[c];
         end
       end
     end
