@@ -86,6 +86,13 @@ module its_dispatch
   logic [2:0] fetch_child_q;
   logic [QUEUE_W-1:0] fetch_index_q;
   logic fetch_advance;
+  logic [2:0] fetch_level_q;
+  logic [INDEX_W-1:0] fetch_node_index_q;
+  logic number_pending_q;
+  logic address_pending_q;
+  logic [QUEUE_W-1:0] number_index_q;
+  logic [ADDR_W-1:6] number_base_q;
+  logic [21:0] node_number_q;
 
   logic [1:0] root_pending_q;
   logic [1:0][QUEUE_W-1:0] root_index_q;
@@ -197,9 +204,38 @@ module its_dispatch
       fetch_entry_q <= load_info.parent_entry;
       fetch_child_q <= load_info.child;
       fetch_index_q <= queued_q[QUEUE_W-1:0];
-      queue_addr_q[queued_q[QUEUE_W-1:0]] <= node_address(region_base[load_info.id.region], load_info.id.level, load_info.id.index);
+      fetch_level_q <= load_info.id.level;
+      fetch_node_index_q <= load_info.id.index;
       queue_has_entry_q[queued_q[QUEUE_W-1:0]] <= load_info.has_entry;
       queue_own_entry_q[queued_q[QUEUE_W-1:0]] <= load_info.own_entry;
+    end
+  end
+
+  // Compute the node address in the two cycles after the entry is read, the
+  // node number first and then the byte address, so that neither adder sits on
+  // the path through the in-flight table. The node's first beat is taken only
+  // after its parent counter, which comes later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      number_pending_q <= 1'b0;
+      address_pending_q <= 1'b0;
+    end else if (init) begin
+      number_pending_q <= 1'b0;
+      address_pending_q <= 1'b0;
+    end else begin
+      number_pending_q <= fetch_start;
+      address_pending_q <= number_pending_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (number_pending_q) begin
+      number_index_q <= fetch_index_q;
+      number_base_q <= region_base[fetch_region_q][ADDR_W-1:6];
+      node_number_q <= level_offset(fetch_level_q) + {1'b0, fetch_node_index_q};
+    end
+    if (address_pending_q) begin
+      queue_addr_q[number_index_q] <= {number_base_q + {{(ADDR_W - 28){1'b0}}, node_number_q}, 6'd0};
     end
   end
 
@@ -455,6 +491,8 @@ module its_dispatch
   // check the schedule
   a_claim_ready: assert property (@(posedge clk) disable iff (!rst_n)
     claim |-> queue_ready_q[claim_index]);
+  a_address_written: assert property (@(posedge clk) disable iff (!rst_n)
+    s3_first |-> !(number_pending_q && fetch_index_q == pop_index) && !(address_pending_q && number_index_q == pop_index));
   a_slot_order: assert property (@(posedge clk) disable iff (!rst_n)
     s3_first |-> (s3_slot_q == pop_q[SLOT_W-1:0]) && queue_ready_q[pop_index]);
   a_burst_slot: assert property (@(posedge clk) disable iff (!rst_n)
