@@ -12,5 +12,3 @@ lint_off -rule PINCONNECTEMPTY -file "*/its_sram_2p_256x32.sv"
 lint_off -rule UNUSEDSIGNAL -file "*/its_scrubber.sv" -match "*scan_in*"
 // A rewalk queue word holds a 26-bit node id in a 32-bit macro word.
 lint_off -rule UNUSEDSIGNAL -file "*/its_rewalk_queue.sv" -match "*ram_read_data*"
-// The walk sequencer still drives the node address that the in-flight table no longer holds.
-lint_off -rule UNUSEDSIGNAL -file "*/its_scrubber.sv" -match "*alloc_address*"
