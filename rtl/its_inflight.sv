@@ -56,57 +56,70 @@ module its_inflight
 
   localparam int N = N_SLOTS;
 
-  // entry fields
-  logic [N-1:0] valid;
-  logic [N-1:0] suspect;
-  logic [N-1:0] stale;
-  logic [7:0] child_stale [N];
+  // fields written at allocation
   logic [1:0] region [N];
   logic [2:0] level [N];
   logic [20:0] aligned [N];
-  logic parent_root [N];
   logic [7:0] parent_entry [N];
-  logic [2:0] child [N];
-  logic has_entry [N];
   logic [7:0] own_entry [N];
   logic [1:0] walker [N];
-  logic path [N];
-  logic last_child [N];
-  logic pass [N];
+  logic [N-1:0] has_entry;
+  logic [N-1:0] path;
+  logic [N-1:0] last_child;
+  logic [N-1:0] pass;
+  logic [N-1:0] suspect;
+
+  // notice marks since allocation
+  logic [N-1:0] valid;
+  logic [N-1:0] stale;
+  logic [7:0] child_stale [N];
 
   logic [SLOT_W-1:0] head;
   logic [SLOT_W-1:0] tail;
   logic [SLOT_W:0] count;
   logic [N-1:0] hit;
   logic [N-1:0] child_hit;
+  logic [6:0] cmp_digits;
   logic [2:0] cmp_parent_level;
-  logic [20:0] cmp_parent_mask;
   logic [7:0] cmp_child;
   logic alloc_hit;
   logic alloc_child_hit;
   logic [N-1:0] orphan_match;
 
+  // read ports
+  logic [2:0] load_level;
+  logic [20:0] load_aligned;
+  logic [2:0] read_level;
+  logic [20:0] read_aligned;
+
   // A notice that names a child of an entry makes the entry's counters old for
   // that child only, so it marks that child's bit and leaves suspect alone.
   assign cmp_parent_level = cmp_level - 3'd1;
-  assign cmp_parent_mask = {cmp_mask[17:0], 3'd0};
   assign cmp_child = 8'd1 << take_digit(cmp_aligned, cmp_level);
 
-  // compare the notice of cycle t+1 with every entry
+  always_comb begin
+    for (int d = 0; d < 7; d++) begin
+      cmp_digits[d] = cmp_mask[20 - 3 * d];
+    end
+  end
+
+  // compare the notice of cycle t+1 with every entry, digit by digit
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      logic [20:0] differ;
+      logic [6:0] digit_equal;
       logic same_region;
-      differ = aligned[e] ^ cmp_aligned;
-      same_region = cmp_valid & valid[e] & (region[e] == cmp_region);
-      hit[e] = same_region & (level[e] >= cmp_level) & ((differ & cmp_mask) == '0);
-      child_hit[e] = same_region & (level[e] == cmp_parent_level) & ((differ & cmp_parent_mask) == '0);
+      for (int d = 0; d < 7; d++) begin
+        digit_equal[d] = (aligned[e][20 - 3 * d -: 3] == cmp_aligned[20 - 3 * d -: 3]);
+      end
+      same_region = cmp_valid & (region[e] == cmp_region);
+      hit[e] = same_region & (level[e] >= cmp_level) & (&(digit_equal | ~cmp_digits));
+      child_hit[e] = same_region & (level[e] == cmp_parent_level) & (&(digit_equal[5:0] | ~cmp_digits[6:1]));
     end
   end
 
   // The entry allocated in t+1 is compared too, from the allocation itself.
   assign alloc_hit = cmp_valid & (alloc_region == cmp_region) & (alloc_level >= cmp_level) & (((alloc_aligned ^ cmp_aligned) & cmp_mask) == '0);
-  assign alloc_child_hit = cmp_valid & (alloc_region == cmp_region) & (alloc_level == cmp_parent_level) & (((alloc_aligned ^ cmp_aligned) & cmp_parent_mask) == '0);
+  assign alloc_child_hit = cmp_valid & (alloc_region == cmp_region) & (alloc_level == cmp_parent_level) & (((alloc_aligned ^ cmp_aligned) & {cmp_mask[17:0], 3'd0}) == '0);
 
   // check the allocating node against the notices not yet applied
   assign check_valid = alloc_valid;
@@ -114,35 +127,19 @@ module its_inflight
   assign check_level = alloc_level;
   assign check_aligned = alloc_aligned;
 
-  // mark suspect and stale entries
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= '0;
-      suspect <= '0;
-      stale <= '0;
-      for (int e = 0; e < N; e++) begin
-        child_stale[e] <= '0;
-      end
-    end else if (init) begin
-      valid <= '0;
-      suspect <= '0;
-      stale <= '0;
-    end else begin
-      suspect <= suspect | hit;
-      stale <= stale | hit;
-      for (int e = 0; e < N; e++) begin
+  // Marks of a free entry change freely, because the allocation sets them anew.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < N; e++) begin
+      if (alloc_valid & (tail == e[SLOT_W-1:0])) begin
+        stale[e] <= alloc_hit;
+        child_stale[e] <= alloc_child_hit ? cmp_child : 8'd0;
+      end else begin
+        if (hit[e]) begin
+          stale[e] <= 1'b1;
+        end
         if (child_hit[e]) begin
           child_stale[e] <= child_stale[e] | cmp_child;
         end
-      end
-      if (retire) begin
-        valid[head] <= 1'b0;
-      end
-      if (alloc_valid) begin
-        valid[tail] <= 1'b1;
-        suspect[tail] <= alloc_parent_stale | check_hit | alloc_hit;
-        stale[tail] <= alloc_hit;
-        child_stale[tail] <= alloc_child_hit ? cmp_child : 8'd0;
       end
     end
   end
@@ -153,35 +150,38 @@ module its_inflight
       region[tail] <= alloc_region;
       level[tail] <= alloc_level;
       aligned[tail] <= alloc_aligned;
-      parent_root[tail] <= alloc_parent_root;
       parent_entry[tail] <= alloc_parent_entry;
-      child[tail] <= alloc_child;
-      has_entry[tail] <= alloc_has_entry;
       own_entry[tail] <= alloc_own_entry;
       walker[tail] <= alloc_walker;
+      has_entry[tail] <= alloc_has_entry;
       path[tail] <= alloc_path;
       last_child[tail] <= alloc_last_child;
       pass[tail] <= alloc_pass;
+      suspect[tail] <= alloc_parent_stale | check_hit | alloc_hit;
     end
   end
 
   // advance the ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      valid <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
       empty <= 1'b1;
     end else if (init) begin
+      valid <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
       empty <= 1'b1;
     end else begin
       if (retire) begin
+        valid[head] <= 1'b0;
         head <= head + 1'b1;
       end
       if (alloc_valid) begin
+        valid[tail] <= 1'b1;
         tail <= tail + 1'b1;
       end
       if (alloc_valid & ~retire) begin
@@ -194,24 +194,29 @@ module its_inflight
     end
   end
 
-  // read for the load path
+  // Level-1 nodes take the root as parent, and the child number is the last
+  // digit of the index, so neither is stored.
+  assign load_level = level[load_slot];
+  assign load_aligned = aligned[load_slot];
   always_comb begin
     load_info.id.region = region[load_slot];
-    load_info.id.level = level[load_slot];
-    load_info.id.index = aligned_to_index(aligned[load_slot], level[load_slot]);
-    load_info.parent_root = parent_root[load_slot];
+    load_info.id.level = load_level;
+    load_info.id.index = aligned_to_index(load_aligned, load_level);
+    load_info.parent_root = (load_level == 3'd1);
     load_info.parent_entry = parent_entry[load_slot];
-    load_info.child = child[load_slot];
+    load_info.child = take_digit(load_aligned, load_level);
     load_info.has_entry = has_entry[load_slot];
     load_info.own_entry = own_entry[load_slot];
   end
 
   // read for the verdict, with this cycle's compare included
+  assign read_level = level[verdict_slot];
+  assign read_aligned = aligned[verdict_slot];
   assign verdict_id.region = region[verdict_slot];
-  assign verdict_id.level = level[verdict_slot];
-  assign verdict_id.index = aligned_to_index(aligned[verdict_slot], level[verdict_slot]);
-  assign verdict_aligned = aligned[verdict_slot];
-  assign verdict_parent_root = parent_root[verdict_slot];
+  assign verdict_id.level = read_level;
+  assign verdict_id.index = aligned_to_index(read_aligned, read_level);
+  assign verdict_aligned = read_aligned;
+  assign verdict_parent_root = (read_level == 3'd1);
   assign verdict_parent_entry = parent_entry[verdict_slot];
   assign verdict_has_entry = has_entry[verdict_slot];
   assign verdict_own_entry = own_entry[verdict_slot];
@@ -219,8 +224,8 @@ module its_inflight
   assign verdict_path = path[verdict_slot];
   assign verdict_last_child = last_child[verdict_slot];
   assign verdict_pass = pass[verdict_slot];
-  assign verdict_suspect = suspect[verdict_slot] | hit[verdict_slot];
   assign verdict_stale = stale[verdict_slot] | hit[verdict_slot];
+  assign verdict_suspect = suspect[verdict_slot] | verdict_stale;
   assign verdict_child_stale = child_stale[verdict_slot] | (child_hit[verdict_slot] ? cmp_child : 8'd0);
 
   // The retiring entry is still compared in its last cycle, and the hit goes
@@ -231,7 +236,7 @@ module its_inflight
   // find children still waiting for a dropped parent
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      orphan_match[e] = valid[e] & ~parent_root[e] & (parent_entry[e] == orphan_entry);
+      orphan_match[e] = valid[e] & (level[e] != 3'd1) & (parent_entry[e] == orphan_entry);
     end
   end
 
@@ -261,10 +266,14 @@ module its_inflight
     endcase
   endfunction
 
-  // check the ring discipline
+  // check the ring discipline and the fields that are derived, not stored
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     alloc_valid |-> ~valid[tail]);
   a_retire_valid: assert property (@(posedge clk) disable iff (!rst_n)
     retire |-> valid[head]);
+  a_parent_root: assert property (@(posedge clk) disable iff (!rst_n)
+    alloc_valid |-> (alloc_parent_root == (alloc_level == 3'd1)));
+  a_child: assert property (@(posedge clk) disable iff (!rst_n)
+    alloc_valid |-> (alloc_child == take_digit(alloc_aligned, alloc_level)));
 
 endmodule
