@@ -6,6 +6,11 @@ synth = "build/synth/its_scrubber.synth.v"
 def = "build/flow/final/its_scrubber.def"
 gds = "build/flow/final/its_scrubber.gds"
 
+# The layout is made with the kit's own technology LEF, whose via names and TopMetal2 rules the
+# flow platform's copy lacks.
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
 # kit macros
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
