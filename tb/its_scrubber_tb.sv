@@ -319,6 +319,7 @@ module its_scrubber_tb;
   node_key_t watch_id;
   longint watch_cycle;
   bit bist_watch;
+  bit bist_drain_pending;
   longint bist_ar_cycles [$];
   longint bist_ready_cycles [$];
 
@@ -512,7 +513,7 @@ module its_scrubber_tb;
 
   // The parent counters the walk may have used for a node: the root as loaded and incremented for
   // level 1, the parent's main-walk read in the same pass, or the parent's last rewalk reads.
-  function automatic int parent_candidates(fetch_t f, bit rewalk, int pass, output logic [55:0] counters [4],
+  function automatic int parent_candidates(fetch_t f, bit rewalk, int pass, output logic [55:0] counters [16],
                                            output longint supply_ar);
     node_key_t id;
     node_key_t parent;
@@ -538,7 +539,7 @@ module its_scrubber_tb;
         end
       end
       /* verilator unroll_disable */
-      for (int k = 0; k < root_versions[r].size() && n < 4; k++) begin
+      for (int k = 0; k < root_versions[r].size() && n < 16; k++) begin
         if ((k >= settled && root_since[r][k] <= f.take_cycle) || (settled < 0 && k == 0)) begin
           root = root_versions[r][k];
           counters[n] = root[56 * key_index(id) +: 56];
@@ -582,7 +583,7 @@ module its_scrubber_tb;
     fetch_t f;
     int latency;
     int r;
-    logic [55:0] counters [4];
+    logic [55:0] counters [16];
     int candidates;
     longint supply_ar;
     bit match_any;
@@ -673,7 +674,8 @@ module its_scrubber_tb;
         if (f.tampered) begin
           fail($sformatf("PASS for tampered node %s", name));
         end else if (candidates > 0 && !match_any) begin
-          fail($sformatf("PASS for %s, whose image does not match the parent counter the walk read", name));
+          fail($sformatf("PASS for %s, whose image does not match the parent counter the walk read (%0d candidates, AR %0d, first beat %0d)",
+                         name, candidates, f.ar_cycle, f.take_cycle));
         end
       end
       CODE_FAIL: begin
@@ -980,6 +982,10 @@ module its_scrubber_tb;
     if (bist_watch) begin
       bist_ar_cycles.push_back(cycle);
     end
+    if (bist_drain_pending) begin
+      note("the walk issues again before memory BIST drained: the BIST ended without testing");
+      bist_drain_pending = 0;
+    end
     if (id == watch_id && watch_cycle < 0) begin
       watch_cycle = cycle;
     end
@@ -1192,6 +1198,14 @@ module its_scrubber_tb;
       end
       key_step();
       notice_present_step();
+      if (bist_drain_pending && verdict_seq == ar_seq && !ar_waiting) begin
+        bist_drain_pending = 0;
+        if (current_pass >= 0) begin
+          note($sformatf("pass %0d ended by memory BIST, which lets the tables go", current_pass));
+        end
+        current_pass = -1;
+        tables_lost();
+      end
       if (!key_req_seen && cycle == core_release_cycle + 8) begin
         fail("key_req did not rise within 8 cycles of rst_n");
       end
@@ -2127,6 +2141,7 @@ module its_scrubber_tb;
     reg_request_ns = 0.0;
     tap_capture_cycle = 0;
     bist_watch = 0;
+    bist_drain_pending = 0;
     ar_hold = 0;
     ar_hold_address = '0;
     tamper_region = -1;

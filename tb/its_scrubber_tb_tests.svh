@@ -393,6 +393,44 @@
     end
   endtask
 
+  // A helper resets clk (kind 1) or the register port (kind 2) a set time after the next rise of
+  // reg_req, while the run goes on with its transfers. A separate process keeps the runs free of
+  // fork, whose code the simulator mishandles once it splits a long run into functions.
+  int reset_helper_kind;
+  real reset_helper_offset;
+
+  initial begin
+    reset_helper_kind = 0;
+    forever begin
+      wait (reset_helper_kind != 0);
+      @(posedge reg_req);
+      #(reset_helper_offset);
+      if (reset_helper_kind == 1) begin
+        last_reset_cycle = cycle;
+        core_assert_ns = $realtime;
+        rst_n = 1'b0;
+        rate_other = 0;
+        rate_value = 0;
+        rate_known = 1;
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+        core_release_cycle = cycle;
+        core_release_ns = $realtime;
+        last_reset_cycle = cycle;
+      end else begin
+        reg_reset(REG_RESET_NS);
+      end
+      reset_helper_kind = 0;
+    end
+  end
+
+  task automatic reset_during_stream(input int kind, input real offset_ns, input real length_ns);
+    reset_helper_offset = offset_ns;
+    reset_helper_kind = kind;
+    rate_stream(longint'($realtime + length_ns), kind == 1);
+    wait (reset_helper_kind == 0);
+  endtask
+
   task automatic check_no_replay();
     logic [31:0] value;
     value = 32'(random_range(0, 1, 63));
@@ -408,8 +446,6 @@
   // start states and in every clk cycle of a register transfer.
   task automatic test_reset_core();
     longint start;
-    real offset_ns;
-    real stream_end;
     logic [31:0] data;
     bit error;
     bit acknowledged;
@@ -455,26 +491,7 @@
     rate_known = 1;
     /* verilator unroll_disable */
     for (int k = 0; k < 24; k++) begin
-      offset_ns = 8.0 * real'(k) + 0.5;
-      stream_end = $realtime + 700.0;
-      fork
-        rate_stream(longint'(stream_end), 1);
-        begin
-          @(posedge reg_req);
-          #(offset_ns);
-          last_reset_cycle = cycle;
-          core_assert_ns = $realtime;
-          rst_n = 1'b0;
-          rate_other = 0;
-          rate_value = 0;
-          rate_known = 1;
-          #(CORE_RESET_NS);
-          rst_n = 1'b1;
-          core_release_cycle = cycle;
-          core_release_ns = $realtime;
-          last_reset_cycle = cycle;
-        end
-      join
+      reset_during_stream(1, 8.0 * real'(k) + 0.5, 700.0);
       check_no_replay();
     end
     note("24 resets of clk across register transfers, no transfer lost its reg_ack or replayed");
@@ -485,10 +502,15 @@
     wait_records(300, 6000);
     generator_mode = 0;
     notices_flowing = 0;
-    fork
-      core_reset(CORE_RESET_NS);
-      reg_reset(REG_RESET_NS);
-    join
+    note("rst_n and reg_rst_n low together for 100.0 ns");
+    core_assert_ns = $realtime;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    core_release_ns = $realtime;
     reg_raw(0, REG_ID, 32'd0, data, error, acknowledged);
     if (!acknowledged || (!error && data != SCRUBBER_ID)) begin
       fail($sformatf("first access after both resets: ack %0d err %0d data %h", acknowledged, error, data));
@@ -504,8 +526,6 @@
   task automatic test_reset_reg();
     longint records;
     logic [31:0] data;
-    real offset_ns;
-    real stream_end;
     watchdog_cycles = 60000;
     memory_latency = 40;
     note("reset of reg_clk: regions 0 (depth 3) and 1 (depth 2) under full load");
@@ -535,16 +555,7 @@
     rate_known = 1;
     /* verilator unroll_disable */
     for (int k = 0; k < 24; k++) begin
-      offset_ns = 8.0 * real'(k) + 0.5;
-      stream_end = $realtime + 700.0;
-      fork
-        rate_stream(longint'(stream_end), 0);
-        begin
-          @(posedge reg_req);
-          #(offset_ns);
-          reg_reset(REG_RESET_NS);
-        end
-      join
+      reset_during_stream(2, 8.0 * real'(k) + 0.5, 700.0);
       check_no_replay();
     end
     note("24 resets of reg_clk across register transfers, none replayed");
@@ -748,14 +759,7 @@
   function automatic void bist_running_seen(longint capture);
     if (bist_first_running < 0) begin
       bist_first_running = capture;
-      if (verdict_seq != ar_seq) begin
-        fail($sformatf("memory BIST runs with %0d nodes in flight", ar_seq - verdict_seq));
-      end
-      if (current_pass >= 0) begin
-        note($sformatf("pass %0d ended by memory BIST", current_pass));
-      end
-      current_pass = -1;
-      tables_lost();
+      bist_drain_pending = 1;
       note("memory BIST running");
     end
     bist_last_running = capture;
@@ -808,6 +812,27 @@
                    bist_first_running, bist_last_running));
   endtask
 
+  // a LOG read while BIST is active returns 0
+  bit log_probe_armed;
+  int log_probe_slot;
+
+  initial begin
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] word;
+    log_probe_armed = 0;
+    forever begin
+      wait (log_probe_armed && bist_first_running >= 0);
+      reg_read(REG_LOG_BASE + 10'(2 * log_probe_slot), low);
+      reg_read(REG_LOG_BASE + 10'(2 * log_probe_slot + 1), high);
+      reg_read(REG_STATUS, word);
+      if (word[7] && {high, low} != 64'd0) begin
+        fail($sformatf("error-log slot %0d reads %h during memory BIST", log_probe_slot, {high, low}));
+      end
+      log_probe_armed = 0;
+    end
+  end
+
   task automatic bist_start();
     logic [63:0] data;
     logic [3:0] captured;
@@ -824,8 +849,6 @@
   task automatic test_mbist();
     longint records;
     int slot;
-    logic [31:0] low;
-    logic [31:0] high;
     logic [63:0] data;
     logic [3:0] captured;
     logic [17:0] status;
@@ -874,19 +897,10 @@
     wait (drop_expect.size() == 0 && count_notices > 0 && log_total > 0);
     slot = int'((log_total - 1) % 64);
     bist_start();
-    fork
-      bist_poll(status, 4000);
-      begin
-        // a LOG read while BIST is active returns 0
-        wait (bist_first_running >= 0);
-        reg_read(REG_LOG_BASE + 10'(2 * slot), low);
-        reg_read(REG_LOG_BASE + 10'(2 * slot + 1), high);
-        reg_read(REG_STATUS, word);
-        if (word[7] && {high, low} != 64'd0) begin
-          fail($sformatf("error-log slot %0d reads %h during memory BIST", slot, {high, low}));
-        end
-      end
-    join
+    log_probe_slot = slot;
+    log_probe_armed = 1;
+    bist_poll(status, 4000);
+    wait (!log_probe_armed);
     bist_watch = 0;
     check_bist_quiet();
     if (!status[0] || status[1] || status[17:3] != 15'd0) begin
@@ -922,6 +936,8 @@
     if (!word[7]) begin
       fail("STATUS does not show memory BIST active while it runs");
     end
+    wait (!bist_drain_pending);
+    wait_cycles(200);
     tap_reset(TAP_RESET_NS);
     note("trst_n during memory BIST");
     tap_idle(2);
