@@ -253,6 +253,7 @@ module its_scrubber_tb;
   int rvalid_gap_percent;
   int arready_percent;
   int error_percent;
+  bit memory_paused;
   int inject_request [node_key_t];
 
   // run, key and reset state seen by the checks
@@ -1076,7 +1077,8 @@ module its_scrubber_tb;
       return;
     end
     m_axi_rvalid <= 1'b0;
-    if (!burst_active && serve_seq < ar_seq && fetches.exists(serve_seq) && cycle >= fetches[serve_seq].ready_cycle) begin
+    if (!burst_active && !memory_paused && serve_seq < ar_seq && fetches.exists(serve_seq)
+        && cycle >= fetches[serve_seq].ready_cycle) begin
       burst_seq = serve_seq;
       burst_active = 1;
       beat = 0;
@@ -2113,6 +2115,7 @@ module its_scrubber_tb;
     rvalid_gap_percent = 0;
     arready_percent = 100;
     error_percent = 0;
+    memory_paused = 0;
     run_on = 0;
     run_on_cycle = 0;
     run_off_cycle = 0;

@@ -704,6 +704,16 @@
     inject_request[node_key(0, 2, 17)] = INJECT_SLVERR;
     bring_up(2, 2, 0, 0);
     reg_expect(REG_STATUS, 32'h0000_0037, 32'h0000_00FF);
+    // a base write is refused while reads are in flight, here held by a pause of the memory
+    memory_paused = 1;
+    wait_cycles(100);
+    reg_expect(REG_STATUS, 32'h0000_0000, 32'h0000_0100);
+    reg_write(REG_REGION_BASE + 10'(4 * 2), 32'h0000_0440, 1);
+    reg_write(REG_REGION_BASE + 10'(4 * 2 + 1), 32'h0000_0003, 1);
+    reg_expect(REG_REGION_BASE + 10'(4 * 2), 32'hFFFF_FFC0);
+    reg_expect(REG_REGION_BASE + 10'(4 * 2 + 1), 32'h0000_00FF);
+    memory_paused = 0;
+
     invalid = '{{2'd2, 46'd0}, {2'd3, 2'd0, 3'd1, 21'd1, 20'd0}, {2'd0, 2'd0, 3'd0, 21'd0, 20'd0},
                 {2'd0, 2'd0, 3'd3, 21'd5, 20'd0}, {2'd0, 2'd1, 3'd7, 21'd5, 20'd0}, {2'd0, 2'd0, 3'd1, 21'd8, 20'd0},
                 {2'd0, 2'd1, 3'd2, 21'd64, 20'd0}, {2'd0, 2'd0, 3'd2, 21'd3, 20'd1}, {2'd0, 2'd2, 3'd1, 21'd0, 20'd0},
