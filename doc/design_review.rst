@@ -105,8 +105,9 @@ covers it. Bench runs are named by their plusargs.
        cycles a node.
      - Medium
      - The bound is derived from the design in the specification, section
-       Slots and memory latency, where a slot lives *L* + 35 cycles (263 at six
-       engines), and it is stated in the integration notes.
+       Slots and memory latency, where a slot lives *L* + 35 cycles (562 at
+       three engines, the built configuration, and 263 at six), and it is
+       stated in the integration notes.
      - ``+test=workload`` states its memory latency and prints
        ``FIGURE node_cycles``.
    * - R10

@@ -88,8 +88,9 @@ takes its slot for *L* + 35 cycles. Full rate therefore needs
     *L* ≤ 64 × *c* − 35
 
 where *c* is the number of cycles per node at full rate (28 divided by the
-number of engines, at least 4). The specification, section Slots and memory
-latency, gives the bound for each engine count. Beyond it the rate falls to one
+number of engines, at least 4). For the built configuration of three engines
+the bound is 562 cycles. The specification, section Slots and memory latency,
+gives it for each engine count. Beyond it the rate falls to one
 node every (*L* + 35) / 64 cycles, and the verdicts stay correct.
 
 The block reads through one ARID, so the interconnect must return bursts in

@@ -386,7 +386,7 @@ keeps them, except that it empties the error log and LOG_STATUS.
      - CONFIG
      - RO
      - Sizes
-     - 0x0008_0406
+     - 0x0008_0403
    * - 0x002
      - CONTROL
      - RW
@@ -474,7 +474,7 @@ keeps them, except that it empties the error log and LOG_STATUS.
      - 0
 
 Region *r* runs from 0 to 3 and log slot *k* from 0 to 63. The CONFIG value
-above is that of six engines. STATUS reads 0x0000_0140 during the table
+above is that of the built configuration, three engines. STATUS reads 0x0000_0140 during the table
 initialisation after reset and 0x0000_0100 when it has finished.
 
 CONFIG
@@ -628,7 +628,9 @@ Roots
 
 ROOT(*r*, *w*) holds bits 32\ *w* + 31 to 32\ *w* of root *r*, whose counter
 *j* is bits 56\ *j* + 55 to 56\ *j*. A write goes to all three copies. A read
-returns the bitwise majority vote of the three copies. Root *r* is loaded once
+returns the bitwise majority vote of the three copies. It takes a few cycles
+longer than other reads, and a root notice that lands during it can leave some
+bytes of the word before the increment and some after. Root *r* is loaded once
 all its 14 words have been written since the last ``rst_n``, and it stays loaded
 until the next ``rst_n``, through memory BIST as well.
 

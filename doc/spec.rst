@@ -142,11 +142,11 @@ keeps the tables that decide STALE against FAIL.
      - Kit macros and cells
 
 The sizing parameter ``N_ENGINES`` in ``its_pkg`` gives the number of engines,
-from 3 to 7, with 6 as the default. It is set to the count whose trial
-synthesis lands nearest 115,000 placed cells, and the floorplan holds up to
-seven engines. The plan estimated the logic at about 98,000 cells and 21,600
-flops with six engines. The first synthesis gave far more, as section Size
-states.
+from 3 to 7. It is set to the count whose trial synthesis lands nearest 115,000
+placed cells, and the floorplan holds up to seven engines. An engine is about
+14,100 cells and the rest of the design about 67,000, so the built
+configuration has three engines, about 109,000 synthesized cells. The figures
+below are given for three engines where they depend on the count.
 
 All flows between units keep one order. The AR issue order is the R data order,
 the node-buffer slot order, the engine load order and the verdict order,
@@ -400,7 +400,7 @@ Epoch tracker
 The tracker keeps two bits for each level-4 subtree. Four regions of 8\ :sup:`4`
 subtrees give 16,384 subtrees and 32,768 bits, which are 1,024 words of 32 bits
 in two 512x32 macros. A subtree of a depth-7 tree holds 585 nodes, so a rewalk
-of it with its three path nodes reads 588 nodes in about 2,750 cycles at six
+of it with its three path nodes reads 588 nodes in about 5,500 cycles at three
 engines. One level lower, the tracker would need 16 macros, and one level higher
 a rewalk would read eight times as many nodes.
 
@@ -523,7 +523,7 @@ A pass must end under an endless notice stream, or unwritten memory would never
 be scrubbed again and the roots never rewritten. It does, because the end
 depends only on the main walk's coverage and the main walk keeps at least half
 of the issue slots. A depth-7 pass over four regions reads about 9.6 million
-nodes, which takes about 0.36 s at six engines and full rate.
+nodes, which takes about 0.72 s at three engines and full rate.
 
 A node whose image was changed outside the counter cache gets FAIL once notices
 that cover it stop. The next pass reads its parent again after the last such
@@ -540,20 +540,28 @@ ROOT registers after each reset of ``clk``, since the counter cache holds their
 values, and a region is walked only once its root is loaded. A register write
 reaches all three copies two cycles after the register access.
 
-One voted counter port serves, in this order of priority, the increments of
-root notices, the scrub and the parent reads of the load path. It has four
-register stages: the request, the three copies of the counter, the vote with
-the carries of the increment, and the value for the copies. An increment thus
-writes the vote plus one to all three copies at the fifth edge after the notice
-leaves the FIFO, which also repairs a differing copy of that counter without a
-ROOT_FIX record. The port needs root increments at least 4 cycles apart. A root
-notice takes the tracker 64 cycles at depth 4 or more and 8 at depth 3, but only
-3 in a region of depth 1 or 2, where the next root increment must therefore be
-held back by a cycle. A scrub step or a parent read waits while a write of its
-own counter is on the way to the copies. The scrub takes the regions one after
-the other, one counter a cycle, and the ROOT_FIX of a region follows its eighth
-counter. A register write and a counter write that reach the copies in the same
-cycle leave the register write's value on the bits that both write.
+One voted counter port serves one request at a time, in this order of priority:
+a root notice's increment, a ROOT register write, a scrub step, a ROOT register
+read and the load path's parent read. A request is registered, voted in the next
+cycle, and a write lands at the end of that cycle, so every request sees all
+earlier writes. Each region of each copy sits behind its own clock gate and is
+written whole, from one 448-bit next value built from the vote. An increment
+reads the voted counter and then writes the region with it plus one (modulo
+2\ :sup:`56`), and reaches the copies at the fourth edge after the notice
+leaves the FIFO. A ROOT write reaches them at the third edge after the register
+access. Either rewrites the whole region from the vote, which repairs a
+differing copy without a ROOT_FIX record. The port needs root increments at
+least two cycles apart, and the tracker takes at least 3 cycles for each root
+notice. A ROOT read gathers its word a byte at a time from the voted counters,
+so it takes some cycles and returns the vote at the time of each byte.
+
+The scrub takes the regions one after the other in ascending order, eight steps
+a region. Step *k* compares counter *k* of each copy with its vote, and the
+eighth step writes the whole region from the vote. A region whose copies
+differed in any counter gives one ROOT_FIX record after its eighth step, with
+bit *c* of the mask set when copy *c* differed. An increment or ROOT write to
+the region between two steps repairs the counters not yet compared without
+reporting them.
 
 Clocks, resets and modes
 ========================
@@ -640,7 +648,8 @@ Clock gating
 ------------
 
 Clock gates come in two levels. Root gates stand near the clock root. There is
-one for each engine, one for each root copy, and one each for the walk state,
+one for each engine, one for each region of each root copy (twelve), and one
+each for the walk state,
 the memory BIST controller, the epoch control and the verdict. A gate near the
 root sees its clock early, so its enable comes from a flop beside it that is
 computed a cycle ahead. An engine's enable rises in the cycle before its first
@@ -692,7 +701,7 @@ core less the keep-out, because nothing can be placed in the keep-out.
 =============================================  ==============
 Item                                           Area
 =============================================  ==============
-Standard cells at six engines, placed          2.70 mm²
+Standard cells, planning estimate, placed      2.70 mm²
 Macros                                         1.33 mm²
 Cells and macros                               4.03 mm²
 Core less the keep-out, at 62%                 6.50 mm²
@@ -706,7 +715,8 @@ lies in the core margin. The cell area in the table is the planning estimate,
 and the design came out larger. The run record First placements of the full
 netlist gives 169,554 synthesized cells and 27,304 flops at six engines, of
 which each engine is 14,127 cells, and a die of 3.36 × 2.25 mm derived for 62%.
-The outline is fixed once the engine count is settled. Sign-off counts the
+The count was then set to three engines, and the outline is fixed from the
+synthesis of that configuration. Sign-off counts the
 utilization over the whole core, so its figure reads about a point lower than
 the one used here.
 
@@ -730,12 +740,14 @@ signal layer above them, runs east-west.
      - The four node-buffer macros in two columns facing a shared channel with
        the slot logic
    * - West engine field
-     - Engines 0 to 2, stacked north to south
+     - Engines 0 to 2, stacked north to south. The built configuration has
+       only these three.
    * - Walk-state strip
      - The seven walk-state macros and the error log in four columns, with the
        dispatch and parent select in their channel
    * - East engine field
-     - Engines 3 to 5. A seventh engine takes a second column here.
+     - Engines 3 to 6, if the sizing parameter asks for them, in up to two
+       columns
    * - East logic
      - In-flight table, notice input, verdict and epoch control, and the
        column of the tracker and rewalk-queue macros south of the keep-out
@@ -753,13 +765,15 @@ every layer, the grid included.
 Metal5 crossings
 ----------------
 
-The load bus (128 bits), the key (256), the node address (40), the parent
-counter (56) and about 20 engine controls cross the walk-state strip to the east
-engines, and the walk-state data of the outer columns (about 450 bits) crosses
-the inner columns to the channel. That is about 950 signals. They cross on
-Metal5 between the Metal5 straps over the macros' supply bars. A 1,569 µm column
-has 3,735 Metal5 tracks at the 0.42 µm pitch, and at least 60% of them stay free
-of straps, which is 2,241 tracks. The crossing needs about 42% of those. The
+The dispatch sits in the channel of the walk-state strip. The load bus
+(128 bits), the key (256), the node address (40), the parent counter (56) and
+about 20 engine controls cross the west columns of the strip to the west engine
+field, and the walk-state data of the outer columns (about 450 bits) crosses
+the inner columns to the channel. That is about 950 signals, and an east engine
+field would draw the same bus across the east columns. They cross on Metal5
+between the Metal5 straps over the macros' supply bars. A 1,569 µm column has
+3,735 Metal5 tracks at the 0.42 µm pitch, and at least 60% of them stay free of
+straps, which is 2,241 tracks. The crossing needs about 42% of those. The
 128-bit read bus of the node buffer crosses the west engine field, which has no
 macros.
 
@@ -823,7 +837,8 @@ quarter     A quarter of the workload's walk rate, notices    35% of workload
 ==========  ================================================  ================
 
 The quarter run sets RATE to four times the workload's measured cycles per node,
-in sixteenths of a cycle. At six engines that is 18.67 cycles, so RATE = 299.
+in sixteenths of a cycle. At three engines and the design's 9.33 cycles that is
+37.33 cycles, so RATE = 597.
 
 Let full-load power be *W* + *I*, where *W* scales with the walk rate and *I*
 does not. The notices keep their full rate in the quarter run, so their power
