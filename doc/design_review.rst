@@ -26,8 +26,8 @@ covers it. Bench runs are named by their plusargs.
      - A pass ends on coverage, marked subtrees carry into the next pass,
        rewalks take at most every second issue slot, and the tracker states
        use a pass parity.
-     - Murphi model ``its_messages``, property "a pass can always end", and
-       ``+test=notices``, which concentrates notices on one subtree and sees
+     - The Murphi model of the messages, property "a pass can always end",
+       which is not in the repository yet, and ``+test=notices``, which concentrates notices on one subtree and sees
        several passes end.
    * - R2
      - A level-1 notice marks 32 tracker words. A leaf notice queued behind it
@@ -37,8 +37,9 @@ covers it. Bench runs are named by their plusargs.
      - Each in-flight entry has a suspect bit, set at issue from the tracker
        and from every notice not yet applied, and by the compare in the cycle
        after a notice registers.
-     - Murphi model ``its_messages``, property "a tampered node gets FAIL once
-       notices to it stop", with this interleaving, and ``+test=race``, which
+     - The Murphi model of the messages, property "a tampered node gets FAIL
+       once notices to it stop", with this interleaving, which is not in the
+       repository yet, and ``+test=race``, which
        sends a level-1 notice, then a leaf notice, lets the leaf issue at once
        and expects STALE and a rewalk.
    * - R3
