@@ -621,7 +621,8 @@ in a pass, so a region that is enabled during a pass joins it if the walk has
 not yet passed its number, and joins the next pass otherwise. Clearing enable
 stops new reads in the region from the next issue slot on. Reads already issued
 complete with their records, and rewalks of the region that come out of the
-queue afterwards are dropped without being counted. Notices to a disabled region are invalid.
+queue afterwards are dropped without being counted. Notices to a disabled
+region are invalid.
 
 Roots
 -----
