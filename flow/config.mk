@@ -43,6 +43,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # power grid
+# Metal5 straps sit on every fifth rail pair, VDD and VSS 18.9 um (five rows) apart, so each lies on a rail of
+# its own net. A pair takes 14 of the 90 Metal5 tracks in its pitch, and the macro stripes a fifth to a quarter
+# of those over a strip, so over 70% of Metal5 stays free for the buses that cross the strips.
+export PDN_M5_WIDTH = 2.0
+export PDN_M5_PITCH = 37.8
+export PDN_M5_OFFSET = 3.78
 export PDN_TM1_WIDTH = 3.0
 export PDN_TM1_PITCH = 50.0
 export PDN_TM2_WIDTH = 6.0

@@ -18,8 +18,6 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: rails and the two top metals
-# Metal5 carries supply only over the macros. Core straps on Metal5 are cut by the macro grids into channels
-# that the grid builder cannot join (PDN-0179), and the rails reach TopMetal1 through their own via stacks.
 # TopMetal2 lines are wider than 5 um, so pairs keep PDN_TM2_SPACING (over the 5 um of TM2.bR) between them.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
@@ -29,6 +27,25 @@ add_pdn_stripe -grid core -layer TopMetal2 -width $env(PDN_TM2_WIDTH) -pitch $en
   -spacing $env(PDN_TM2_SPACING)
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# core straps on Metal5, in a grid of their own after the rails
+# Metal5 runs parallel to the rails. In the rails' grid, or in a grid built before it, the grid builder takes
+# Metal5 as the layer that must join the rails, finds every rail between two straps unjoined and cannot repair
+# it (PDN-0179). Built afterwards, the straps join TopMetal1 only and the rails keep their own via stacks.
+# Each strap is centred on a rail of its net (an odd rail is VDD), so that those stacks pass through it.
+define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid straps -layer Metal5 -width $env(PDN_M5_WIDTH) -pitch $env(PDN_M5_PITCH) \
+  -offset $env(PDN_M5_OFFSET)
+add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
+
+# Metal5 tracks that a pair of straps takes, each strap with a signal wire's spacing on both sides
+proc metal5_share {width pitch} {
+  set track 0.42
+  set blocked [expr {2 * ceil(($width + 2 * 0.24 + 0.2) / $track)}]
+  expr {100.0 * $blocked / floor($pitch / $track)}
+}
+puts [format "grid: core Metal5 straps %.2f um wide every %.2f um, %.0f%% of the Metal5 tracks" \
+  $env(PDN_M5_WIDTH) $env(PDN_M5_PITCH) [metal5_share $env(PDN_M5_WIDTH) $env(PDN_M5_PITCH)]]
 
 # Metal4 supply bars of a macro, as {bottom top} pairs across the turned macro, by net
 proc supply_bars {master orient} {
@@ -84,8 +101,9 @@ foreach inst [$block getInsts] {
     -offset [expr {$power_bottom + $bar_width / 2}] -spacing $spacing -starts_with POWER
   add_pdn_connect -grid $name -layers {Metal4 Metal5}
   add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
-  puts [format "grid: %s %s, Metal5 stripes %.2f um wide every %.2f um from %.2f um" [$master getName] $orient \
-    $bar_width [expr {$every * $bar_pitch}] $power_bottom]
+  puts [format "grid: %s %s, Metal5 stripes %.2f um wide every %.2f um from %.2f um, %.0f%% of the Metal5 tracks" \
+    [$master getName] $orient $bar_width [expr {$every * $bar_pitch}] $power_bottom \
+    [metal5_share $bar_width [expr {$every * $bar_pitch}]]]
 }
 
 pdngen -dont_add_pins
