@@ -64,6 +64,9 @@ export SCAN_SKIP = *key_word* u_tap.*
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
 
+# repair, setup slack kept in hand in ns
+export REPAIR_SETUP_MARGIN = 0.1
+
 # floorplan check, utilization over the core less the keep-out
 export CHECK_UTIL_MIN = 58
 export CHECK_UTIL_MAX = 68

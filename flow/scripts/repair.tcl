@@ -1,4 +1,4 @@
-# Electrical repair
+# Electrical and timing repair
 
 set previous_stage 4_global
 source flow/scripts/load.tcl
@@ -6,10 +6,18 @@ source flow/scripts/load.tcl
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
-# a buffer at every port, then slew, capacitance and fanout
+# buffer every port, then mend slew, capacitance and fanout
 buffer_ports
 repair_design
+
+# legalize, then repair setup on the legal placement
+# The margin is kept in hand for the clock tree and the routes still to come.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $env(REPAIR_SETUP_MARGIN)
 report_design_area
+report_worst_slack -max
+report_tns
 
 # checkpoint
 write_db $env(FLOW_DIR)/5_repair.odb
