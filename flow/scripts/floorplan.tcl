@@ -153,16 +153,18 @@ set node_buffer_width [expr {[dict get $strip_width node_buffer] + $channel}]
 set walk_state_width [expr {[dict get $strip_width walk_state] + 2 * $channel + $gap}]
 set epoch_width [expr {[dict get $strip_width epoch] + $env(EPOCH_CHANNEL)}]
 
-# engines of the sizing parameter, three west and the rest east
-set engine_count 0
+# engines of the sizing parameter, found by their instance names
+# Up to three engines stand in the west field, between the node buffers that they read and the dispatch in the
+# walk-state channel, so that no load bus crosses the walk-state strip. Only a fourth and later engine goes to
+# the east field; with three the east field stays empty and its width goes to the east logic.
+set engines {}
 foreach inst [$block getInsts] {
-  if {[regexp {^g_engine\[([0-9]+)\]\.} [plain_name $inst] -> e]} { set engine_count [expr {max($engine_count, $e + 1)}] }
+  if {[regexp {^g_engine\[([0-9]+)\]\.} [plain_name $inst] -> e]} { dict set engines $e 1 }
 }
-set west_engines {}
-set east_engines {}
-for {set e 0} {$e < $engine_count} {incr e} {
-  if {$e < 3} { lappend west_engines $e } else { lappend east_engines $e }
-}
+set engines [lsort -integer [dict keys $engines]]
+set engine_count [llength $engines]
+set west_engines [lrange $engines 0 2]
+set east_engines [lrange $engines 3 end]
 
 # engine fields sized for their engines at ENGINE_GUIDE_DENSITY beside the walk-state strip, the rest east
 set west_area 0.0
