@@ -153,6 +153,44 @@ foreach inst $macros {
 verdict orientation [expr {![llength $wrong_orient]}] "[llength $macros] macros, [llength $wrong_orient] wrong [lrange $wrong_orient 0 3]"
 verdict macros [expr {![llength $illegal]}] "[llength $illegal] illegal [lrange $illegal 0 3]"
 
+# root copies: three fences at least 50 um apart, each copy's cells inside its own
+set fences {}
+set fence_faults {}
+foreach region [$block getRegions] {
+  if {![string match root_copy_* [$region getName]]} continue
+  set boxes [lmap box [$region getBoundaries] {box_of $box}]
+  lappend fences [list [$region getName] $boxes]
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      set inside 0
+      foreach box $boxes {
+        lassign $box lx ly ux uy
+        lassign [box_of [$inst getBBox]] ilx ily iux iuy
+        if {$ilx >= $lx && $ily >= $ly && $iux <= $ux && $iuy <= $uy} { set inside 1 }
+      }
+      if {!$inside} { lappend fence_faults "[$inst getName] outside [$region getName]" }
+    }
+  }
+}
+set fence_gap [expr {50 * $dbu}]
+set closest ""
+for {set i 0} {$i < [llength $fences]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $fences]} {incr j} {
+    foreach a [lindex $fences $i 1] {
+      foreach b [lindex $fences $j 1] {
+        lassign $a alx aly aux auy
+        lassign $b blx bly bux buy
+        set gap [expr {max(max($blx - $aux, $alx - $bux), max($bly - $auy, $aly - $buy))}]
+        if {$closest eq "" || $gap < $closest} { set closest $gap }
+        if {$gap < $fence_gap} { lappend fence_faults "[lindex $fences $i 0] and [lindex $fences $j 0] [format %.1f [expr {double($gap) / $dbu}]] um apart" }
+      }
+    }
+  }
+}
+if {[llength $fences] != 3} { lappend fence_faults "[llength $fences] root-copy fences, not 3" }
+verdict fences [expr {![llength $fence_faults]}] \
+  "[llength $fences] root-copy fences, closest [expr {$closest eq "" ? "-" : $closest / double($dbu)}] um apart (at least 50), [llength $fence_faults] faults [lrange $fence_faults 0 3]"
+
 # standard cells legal
 set placement_faults [catch {check_placement} message]
 verdict placement [expr {!$placement_faults}] [expr {$placement_faults ? $message : "check_placement clean"}]
