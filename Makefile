@@ -84,10 +84,11 @@ early: place
 check-floorplan: place
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
-# picture of the placed layout
+# picture of the placed layout, cut to a palette for the repository
 image: place
-	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath runs/its_scrubber_placed.png) QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(FLOW_DIR)/placed.png) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
+	python3 flow/scripts/palette_png.py $(FLOW_DIR)/placed.png runs/its_scrubber_placed.png
 
 # protocol models, outside CI
 model:
