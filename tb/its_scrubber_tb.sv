@@ -254,6 +254,8 @@ module its_scrubber_tb;
   int arready_percent;
   int error_percent;
   bit memory_paused;
+  bit serve_hold;
+  node_key_t serve_hold_id;
   int inject_request [node_key_t];
 
   // run, key and reset state seen by the checks
@@ -313,7 +315,7 @@ module its_scrubber_tb;
 
   // hooks for the runs
   bit ar_hold;
-  logic [39:0] ar_hold_address;
+  node_key_t ar_hold_parent;
   int tamper_region;
   bit tamper_on_read [8];
   node_key_t tamper_targets [$];
@@ -330,7 +332,7 @@ module its_scrubber_tb;
     int kind;
     node_key_t target;
     bit fresh;
-    int bump_child;
+    logic [7:0] bump_mask;
     bit parent_bump;
     logic [447:0] counters;
     int update;
@@ -790,7 +792,12 @@ module its_scrubber_tb;
     if (job.kind == JOB_WRITE || job.kind == JOB_ROOT) begin
       counters = job.fresh ? job.counters : legit_counters(id);
       if (!job.fresh) begin
-        counters[56 * job.bump_child +: 56] = counters[56 * job.bump_child +: 56] + 56'd1;
+        /* verilator unroll_disable */
+        for (int j = 0; j < 8; j++) begin
+          if (job.bump_mask[j]) begin
+            counters[56 * j +: 56] = counters[56 * j +: 56] + 56'd1;
+          end
+        end
       end
       parent = legit_parent_counter(id) + (job.parent_bump ? 56'd1 : 56'd0);
       write_node(id, node_image(key_value, address_of(id), parent, counters));
@@ -950,6 +957,15 @@ module its_scrubber_tb;
     fetches[seq].first_cycle = cycle;
   endfunction
 
+  // the AR of any child of ar_hold_parent is held
+  function automatic bit ar_held(logic [39:0] address);
+    node_key_t id;
+    if (!address_to_node(address, id)) begin
+      return 0;
+    end
+    return key_level(id) > 1 && parent_key(id) == ar_hold_parent;
+  endfunction
+
   function automatic void accept_ar();
     node_key_t id;
     fetch_t f;
@@ -1048,7 +1064,7 @@ module its_scrubber_tb;
     end
     // While an address is held, ARREADY rises only for an address that is already shown and not held.
     if (ar_hold) begin
-      m_axi_arready <= ar_waiting && m_axi_araddr != ar_hold_address;
+      m_axi_arready <= ar_waiting && !ar_held(m_axi_araddr);
     end else begin
       m_axi_arready <= random_percent(1, arready_percent);
     end
@@ -1084,7 +1100,9 @@ module its_scrubber_tb;
       beat = 0;
       plan_burst(burst_seq);
     end
-    if (burst_active && !(rvalid_gap_percent > 0 && random_percent(1, rvalid_gap_percent))) begin
+    // a held node's image is read, but its beats wait for the release
+    if (burst_active && !(serve_hold && fetches[burst_seq].id == serve_hold_id)
+        && !(rvalid_gap_percent > 0 && random_percent(1, rvalid_gap_percent))) begin
       present_beat();
     end
   endfunction
@@ -1246,7 +1264,7 @@ module its_scrubber_tb;
     job.target = id;
     job.word = (kind == JOB_ROOT) ? root_notice(key_region(id), int'(key_index(id))) : node_notice(id);
     job.fresh = 0;
-    job.bump_child = 0;
+    job.bump_mask = '0;
     job.parent_bump = 0;
     job.counters = '0;
     job.update = update;
@@ -1282,7 +1300,7 @@ module its_scrubber_tb;
       job = make_job((level == 1) ? JOB_ROOT : JOB_WRITE, id, update);
       job.fresh = (level == key_level(leaf));
       job.counters = fresh_counters(stream);
-      job.bump_child = int'(key_index(child) % 8);
+      job.bump_mask = 8'd1 << (key_index(child) % 8);
       job.parent_bump = (level > 1);
       job.last = (level == 1);
       chain_jobs.push_back(job);
@@ -1305,7 +1323,11 @@ module its_scrubber_tb;
         id = node_key(key_region(hot_node), key_level(hot_node) + 1,
                       key_index(hot_node) * 8 + longint'(random_range(stream, 0, 7)));
       end else if (generator_mode == 3 && walked_leaves.size() > 0) begin
+        // a walked leaf, or one of its siblings, which the walk may not have issued yet
         id = walked_leaves[random_range(stream, 0, walked_leaves.size() - 1)];
+        if (random_percent(stream, 50)) begin
+          id = node_key(key_region(id), key_level(id), (key_index(id) & ~longint'(7)) + longint'(random_range(stream, 0, 7)));
+        end
       end else begin
         do begin
           r = random_range(stream, 0, 3);
@@ -1364,7 +1386,17 @@ module its_scrubber_tb;
       notice_queue.push_back(make_job(JOB_REWRITE, leaf, update_count++));
       return;
     end
-    leaf = random_leaf(2);
+    // a node in flight, so that the compare with the in-flight table decides its suspect bit
+    if (generator_mode == 3 && ar_seq > verdict_seq && random_percent(2, 30)) begin
+      leaf = fetches[verdict_seq + longint'(random_range(2, 0, int'(ar_seq - verdict_seq) - 1))].id;
+      if (key_level(leaf) < region_depth[key_region(leaf)] || tampered.exists(leaf)
+          || (chain_active >= 0 && leaf == chain_leaf)) begin
+        notice_queue.push_back(make_job(JOB_REWRITE, leaf, update_count++));
+        return;
+      end
+    end else begin
+      leaf = random_leaf(2);
+    end
     if (tampered.exists(leaf) || (chain_active >= 0 && leaf == chain_leaf)) begin
       return;
     end
@@ -2116,6 +2148,8 @@ module its_scrubber_tb;
     arready_percent = 100;
     error_percent = 0;
     memory_paused = 0;
+    serve_hold = 0;
+    serve_hold_id = '1;
     run_on = 0;
     run_on_cycle = 0;
     run_off_cycle = 0;
@@ -2146,7 +2180,7 @@ module its_scrubber_tb;
     bist_watch = 0;
     bist_drain_pending = 0;
     ar_hold = 0;
-    ar_hold_address = '0;
+    ar_hold_parent = '1;
     tamper_region = -1;
     for (int k = 0; k < 8; k++) begin
       tamper_on_read[k] = 0;

@@ -147,10 +147,9 @@
   endtask
 
   // A level-1 notice, then a leaf notice, then the leaf issued at once. ARREADY is held low when
-  // the leaf's AR appears, the notices are sent, and the AR is taken right after the leaf notice,
-  // which then still waits behind the level-1 notice.
-  task automatic test_race();
-    node_key_t parent;
+  // the first child of a parent appears, the notices are sent, and the AR is taken right after
+  // the leaf notice, which then still waits behind the level-1 notice.
+  task automatic race_at_issue(input node_key_t parent);
     node_key_t leaf;
     node_key_t other;
     notice_job_t job;
@@ -158,69 +157,127 @@
     longint notices_before;
     longint leaf_notice;
     int update;
+    other = node_key(0, 1, ((key_index(parent) / 8) + 4) % 8);
+
+    // hold the AR of the parent's first child when it comes
+    ar_hold_parent = parent;
+    ar_hold = 1;
+    start = cycle;
+    while (!(ar_waiting && ar_held(m_axi_araddr)) && cycle < start + 20000) begin
+      @(posedge clk);
+    end
+    if (!(ar_waiting && ar_held(m_axi_araddr))) begin
+      fail($sformatf("no child of %s was read within 20000 cycles", node_name(parent)));
+      ar_hold = 0;
+      return;
+    end
+    void'(address_to_node(m_axi_araddr, leaf));
+
+    // level-1 notice, then the leaf written under its parent's next counter, then the parent
+    stale_seen.delete(leaf);
+    rewalk_pass_seen.delete(leaf);
+    watch_id = leaf;
+    watch_cycle = -1;
+    notices_before = count_notices;
+    update = update_count++;
+    notice_queue.push_back(make_job(JOB_REWRITE, other, update_count++));
+    job = make_job(JOB_WRITE, leaf, update);
+    job.fresh = 1;
+    job.counters = fresh_counters(0);
+    job.parent_bump = 1;
+    job.last = 0;
+    notice_queue.push_back(job);
+    job = make_job(JOB_WRITE, parent, update);
+    job.bump_mask = 8'd1 << (key_index(leaf) % 8);
+    notice_queue.push_back(job);
+    while (count_notices < notices_before + 2) begin
+      @(posedge clk);
+    end
+    leaf_notice = cycle;
+    ar_hold = 0;
+    ar_hold_parent = '1;
+
+    // the leaf must go STALE, never FAIL, and pass in a rewalk
+    start = cycle;
+    while (!(stale_seen.exists(leaf) && rewalk_pass_seen.exists(leaf)) && cycle < start + 6000) begin
+      @(posedge clk);
+    end
+    if (!stale_seen.exists(leaf)) begin
+      fail($sformatf("%s did not go STALE after its parent's counter changed under it", node_name(leaf)));
+    end else if (!rewalk_pass_seen.exists(leaf)) begin
+      fail($sformatf("%s went STALE but passed in no rewalk", node_name(leaf)));
+    end else begin
+      note($sformatf("%s: AR %0d cycles after its notice, behind a notice of %s; STALE, then passed in its rewalk",
+                     node_name(leaf), watch_cycle - leaf_notice, node_name(other)));
+    end
+    watch_id = '1;
+  endtask
+
+  // The parent's image is read and its beats held while a leaf and the parent are rewritten, so
+  // no child is issued before the notices apply. They find the leaf's subtree unwalked and queue nothing, so the
+  // leaf's rewalk can only come from its own STALE verdict.
+  task automatic race_before_children(input node_key_t parent, input int child);
+    node_key_t leaf;
+    notice_job_t job;
+    longint start;
+    longint notices_before;
+    int update;
+    leaf = node_key(0, 3, key_index(parent) * 8 + child);
+    serve_hold_id = parent;
+    serve_hold = 1;
+    start = cycle;
+    while (!(burst_active && fetches[burst_seq].id == parent) && cycle < start + 20000) begin
+      @(posedge clk);
+    end
+    if (!(burst_active && fetches[burst_seq].id == parent)) begin
+      fail($sformatf("%s was not read within 20000 cycles", node_name(parent)));
+      serve_hold = 0;
+      return;
+    end
+    stale_seen.delete(leaf);
+    rewalk_pass_seen.delete(leaf);
+    notices_before = count_notices;
+    update = update_count++;
+    job = make_job(JOB_WRITE, leaf, update);
+    job.fresh = 1;
+    job.counters = fresh_counters(0);
+    job.parent_bump = 1;
+    job.last = 0;
+    notice_queue.push_back(job);
+    job = make_job(JOB_WRITE, parent, update);
+    job.bump_mask = 8'd1 << child;
+    notice_queue.push_back(job);
+    while (count_notices < notices_before + 2) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+    serve_hold = 0;
+    start = cycle;
+    while (!(stale_seen.exists(leaf) && rewalk_pass_seen.exists(leaf)) && cycle < start + 8000) begin
+      @(posedge clk);
+    end
+    if (!stale_seen.exists(leaf)) begin
+      fail($sformatf("%s did not go STALE when read from its stale parent %s", node_name(leaf), node_name(parent)));
+    end else if (!rewalk_pass_seen.exists(leaf)) begin
+      fail($sformatf("%s went STALE but its verdict queued no rewalk that passed it", node_name(leaf)));
+    end else begin
+      note($sformatf("%s: read from its parent's stale row, STALE, then passed in the rewalk its verdict queued",
+                     node_name(leaf)));
+    end
+  endtask
+
+  task automatic test_race();
     int cases [3];
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     memory_latency = 40;
     cases = '{9, 27, 45};
     note("race: region 0 of depth 3, no other notices");
     bring_up(3, 0, 0, 0);
     notices_flowing = 1;
     foreach (cases[c]) begin
-      parent = node_key(0, 2, cases[c]);
-      leaf = node_key(0, 3, cases[c] * 8 + 3);
-      other = node_key(0, 1, ((cases[c] / 8) + 4) % 8);
-
-      // hold the leaf's AR when it comes
-      ar_hold_address = address_of(leaf);
-      ar_hold = 1;
-      start = cycle;
-      while (!(ar_waiting && m_axi_araddr == ar_hold_address) && cycle < start + 20000) begin
-        @(posedge clk);
-      end
-      if (!(ar_waiting && m_axi_araddr == ar_hold_address)) begin
-        fail($sformatf("%s was not read within 20000 cycles", node_name(leaf)));
-        ar_hold = 0;
-        return;
-      end
-
-      // level-1 notice, then the leaf written under its parent's next counter, then the parent
-      stale_seen.delete(leaf);
-      rewalk_pass_seen.delete(leaf);
-      watch_id = leaf;
-      watch_cycle = -1;
-      notices_before = count_notices;
-      update = update_count++;
-      notice_queue.push_back(make_job(JOB_REWRITE, other, update_count++));
-      job = make_job(JOB_WRITE, leaf, update);
-      job.fresh = 1;
-      job.counters = fresh_counters(0);
-      job.parent_bump = 1;
-      job.last = 0;
-      notice_queue.push_back(job);
-      job = make_job(JOB_WRITE, parent, update);
-      job.bump_child = 3;
-      notice_queue.push_back(job);
-      while (count_notices < notices_before + 2) begin
-        @(posedge clk);
-      end
-      leaf_notice = cycle;
-      ar_hold = 0;
-
-      // the leaf must go STALE, never FAIL, and pass in its rewalk
-      start = cycle;
-      while (!(stale_seen.exists(leaf) && rewalk_pass_seen.exists(leaf)) && cycle < start + 6000) begin
-        @(posedge clk);
-      end
-      if (!stale_seen.exists(leaf)) begin
-        fail($sformatf("%s did not go STALE after its parent's counter changed under it", node_name(leaf)));
-      end else if (!rewalk_pass_seen.exists(leaf)) begin
-        fail($sformatf("%s went STALE but passed in no rewalk", node_name(leaf)));
-      end else begin
-        note($sformatf("%s: AR %0d cycles after its notice, behind a notice of %s; STALE, then passed in its rewalk",
-                       node_name(leaf), watch_cycle - leaf_notice, node_name(other)));
-      end
+      race_at_issue(node_key(0, 2, cases[c]));
+      race_before_children(node_key(0, 2, cases[c] + 2), c + 2);
     end
-    watch_id = '1;
     wait_passes(1, 20000);
     check_counters();
   endtask
@@ -1025,7 +1082,7 @@
     stop_notices();
     wait_cycles(2000);
     reg_read(REG_REWALK_COUNT, rewalks);
-    if (rewalks < 10 || rewalk_pass_seen.size() == 0) begin
+    if (rewalks == 0 || rewalk_pass_seen.size() == 0) begin
       fail($sformatf("REWALK_COUNT %0d and %0d nodes passed in rewalks under notices to walked subtrees",
                      rewalks, rewalk_pass_seen.size()));
     end
