@@ -166,26 +166,29 @@ set engine_count [llength $engines]
 set west_engines [lrange $engines 0 2]
 set east_engines [lrange $engines 3 end]
 
-# engine fields sized for their engines at ENGINE_GUIDE_DENSITY beside the walk-state strip, the rest east
+# engine fields sized for their engines at ENGINE_GUIDE_DENSITY over the core's height
 set west_area 0.0
 foreach e $west_engines { set west_area [expr {$west_area + [area_of "g_engine\[$e\]."]}] }
 set east_area 0.0
 foreach e $east_engines { set east_area [expr {$east_area + [area_of "g_engine\[$e\]."]}] }
 set growth [expr {1.0 + $scan_growth / $cell_area}]
-set field_height 0.0
-for {set c 0} {$c < 4} {incr c} {
-  set per_column [expr {int(ceil([llength $walk_state] / 4.0))}]
-  set column [lrange $walk_state [expr {$c * $per_column}] [expr {($c + 1) * $per_column - 1}]]
-  set field_height [expr {max($field_height, [column_height $column $gap])}]
-}
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
-set west_width [expr {$west_area * $growth / $env(ENGINE_GUIDE_DENSITY) / $field_height}]
-set east_width [expr {$east_area * $growth / $env(ENGINE_GUIDE_DENSITY) / $field_height}]
+set west_width [expr {$west_area * $growth / $env(ENGINE_GUIDE_DENSITY) / $core_height}]
+set east_width [expr {$east_area * $growth / $env(ENGINE_GUIDE_DENSITY) / $core_height}]
+
+# root-copy fences sized at ROOT_FENCE_DENSITY over the core's height
+set fence_widths {}
+for {set c 0} {$c < 3} {incr c} {
+  set area [area_of "u_root_tmr.g_copy\[$c\]."]
+  lappend fence_widths [expr {ceil($area * $growth / $env(ROOT_FENCE_DENSITY) / $core_height / 0.48) * 0.48}]
+}
+set root_width [expr {[tcl::mathop::+ {*}$fence_widths] + 2 * $env(ROOT_FENCE_GAP) + $halo}]
+
 set east_logic [expr {$core_width - $env(AXI_FIELD_WIDTH) - $node_buffer_width - $walk_state_width - $epoch_width \
-  - $west_width - $east_width}]
-puts [format "floorplan: %d engines, west field %.0f um, east field %.0f um, east logic %.0f um" \
-  $engine_count $west_width $east_width $east_logic]
+  - $west_width - $east_width - $root_width}]
+puts [format "floorplan: %d engines, west field %.0f um, east field %.0f um, roots %.0f um, east logic %.0f um" \
+  $engine_count $west_width $east_width $root_width $east_logic]
 if {$east_logic < 2 * $channel} {
   puts "floorplan: ERROR the engine fields leave [format %.0f $east_logic] um for the east logic"
   exit 1
@@ -243,8 +246,7 @@ foreach inst [concat $node_buffer $walk_state $epoch_column] {
 # rows around the macros and their halos
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# root copies: exclusive fences in the band south of the walk-state strip, apart by ROOT_FENCE_GAP
-# The three copies are voted, so one particle track must not reach two of them.
+# regions and their members
 proc add_region {name type box members} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
@@ -264,35 +266,27 @@ proc insts_with_prefix {prefix} {
   return $found
 }
 
-set band_top [snap_y [expr {$walk_state_bottom - $halo}]]
-set band_height [expr {$band_top - $core_ly}]
-set copies {}
-set fence_widths {}
-for {set c 0} {$c < 3} {incr c} {
-  set members [insts_with_prefix "u_root_tmr.g_copy\[$c\]."]
-  lappend copies $members
-  set area [area_of "u_root_tmr.g_copy\[$c\]."]
-  lappend fence_widths [snap_x [expr {$area * (1.0 + $scan_growth / $cell_area) / $env(ROOT_FENCE_DENSITY) / $band_height}]]
-}
-set row_width [expr {[tcl::mathop::+ {*}$fence_widths] + 2 * $env(ROOT_FENCE_GAP)}]
-set x [snap_x [expr {($walk_state_west + $walk_state_east - $row_width) / 2}]]
-set fence_span [list $x [expr {$x + $row_width}]]
+# root copies: exclusive fences side by side east of the engine fields, apart by ROOT_FENCE_GAP
+# The three copies are voted, so one particle track must not reach two of them. The vote and the next
+# value run bit by bit across all three, so the fences stand as columns over the core's height with the
+# voter in the gaps between them; in a row under the walk-state strip the vote spanned 1.4 mm in a band
+# 420 um high, and global routing overflowed there.
+set x [snap_x [expr {[lindex $east_field 1] + $halo}]]
 for {set c 0} {$c < 3} {incr c} {
   set w [lindex $fence_widths $c]
-  set count [add_region root_copy_$c EXCLUSIVE [list $x $core_ly [expr {$x + $w}] $band_top] [lindex $copies $c]]
-  puts [format "floorplan: root copy %d fenced in %.0f x %.0f um with %d cells" $c $w $band_height $count]
+  set members [insts_with_prefix "u_root_tmr.g_copy\[$c\]."]
+  set count [add_region root_copy_$c EXCLUSIVE [list $x $core_ly [expr {$x + $w}] $core_uy] $members]
+  puts [format "floorplan: root copy %d fenced in %.0f x %.0f um with %d cells" $c $w $core_height $count]
   set x [snap_x [expr {$x + $w + $env(ROOT_FENCE_GAP)}]]
 }
 
 # engine placement guides, north to south in each field, three to a column
-# A seventh engine takes a second column in the east field. A field that lies over the fenced band starts
-# above it, and no guide reaches into the keep-out.
+# A seventh engine takes a second column in the east field, and no guide reaches into the keep-out.
 proc guide_engines {engines field} {
-  global core_ly core_uy band_top fence_span keep_lx keep_ly
+  global core_ly core_uy keep_lx keep_ly
   if {![llength $engines]} return
   lassign $field lx ux
   set bottom $core_ly
-  if {$lx < [lindex $fence_span 1] && $ux > [lindex $fence_span 0]} { set bottom $band_top }
   set columns [expr {int(ceil([llength $engines] / 3.0))}]
   set column_width [expr {($ux - $lx) / $columns}]
   for {set i 0} {$i < [llength $engines]} {incr i} {
