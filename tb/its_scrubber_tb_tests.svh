@@ -266,6 +266,49 @@
     end
   endtask
 
+  // Notices to 40 leaves that the main walk has passed in this pass queue 40 rewalks at once,
+  // more than the queue's push stage holds, and every one of them must run. The region has 584
+  // nodes, so a pass with under 400 main-walk records is far from its end.
+  task automatic rewalk_burst();
+    node_key_t leaves [$];
+    longint sent;
+    longint start;
+    int missing;
+    // take the leaves well inside a pass, so that the pass does not end before the notices apply
+    start = cycle;
+    do begin
+      @(posedge clk);
+      leaves.delete();
+      if (main_code.size() < 400) begin
+        foreach (main_code[k]) begin
+          if (main_code[k] == CODE_PASS && key_level(k) == region_depth[key_region(k)] && leaves.size() < 40) begin
+            leaves.push_back(k);
+          end
+        end
+      end
+    end while (leaves.size() < 40 && cycle < start + 20000);
+    foreach (leaves[k]) begin
+      rewalk_pass_seen.delete(leaves[k]);
+      notice_queue.push_back(make_job(JOB_REWRITE, leaves[k], update_count++));
+    end
+    sent = cycle;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      missing = 0;
+      foreach (leaves[k]) begin
+        if (!rewalk_pass_seen.exists(leaves[k])) begin
+          missing++;
+        end
+      end
+    end while (missing > 0 && cycle < start + 20000);
+    if (leaves.size() < 40 || missing > 0) begin
+      fail($sformatf("%0d of %0d leaves noticed after their walk were not rewalked", missing, leaves.size()));
+    end else begin
+      note($sformatf("40 rewalks queued at once all ran within %0d cycles", cycle - sent));
+    end
+  endtask
+
   task automatic test_race();
     int cases [3];
     watchdog_cycles = 60000;
@@ -278,6 +321,7 @@
       race_at_issue(node_key(0, 2, cases[c]));
       race_before_children(node_key(0, 2, cases[c] + 2), c + 2);
     end
+    rewalk_burst();
     wait_passes(1, 20000);
     check_counters();
   endtask
