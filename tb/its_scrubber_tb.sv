@@ -5,7 +5,7 @@ module its_scrubber_tb;
   import its_pkg::*;
   import its_tb_pkg::*;
 
-  // limits from the specification
+  // limits and lengths
   localparam int VERDICT_LIMIT = 36;
   localparam int MAX_IN_FLIGHT = 64;
   localparam int INIT_MIN_CYCLES = 512;
@@ -658,7 +658,7 @@ module its_scrubber_tb;
       end
     end
 
-    // suspect rules of the interface
+    // suspect bit: 1 after a covering notice that followed the parent counter's read, 0 with none
     if (suspect && !covered_since_init(id)) begin
       fail($sformatf("%s record for %s is suspect, but no notice covered it since the tables were initialised",
                      code_name(code), name));
@@ -808,7 +808,7 @@ module its_scrubber_tb;
   endfunction
 
   // The notices of one update must all arrive within the smallest memory latency plus 28 cycles
-  // of its first write (integration notes, section Counter cache); the bench checks itself here.
+  // of its first write, or a consistent node can fail; the bench checks itself here.
   function automatic void notice_accepted(notice_job_t job);
     count_notices++;
     accept_cycles.push_back(cycle);
@@ -1734,8 +1734,8 @@ module its_scrubber_tb;
     reg_post(op);
   endfunction
 
-  // the writes that configure region r, in the order of the integration notes, in place of the
-  // request that asked for them
+  // the writes that configure region r, root before enable, in place of the request that asked
+  // for them
   function automatic void expand_region(int r);
     reg_op_t steps [$];
     reg_op_t op;
