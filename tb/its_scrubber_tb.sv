@@ -1797,6 +1797,7 @@ module its_scrubber_tb;
     bit instruction;
     int length;
     logic [63:0] data;
+    int pause;
   } tap_op_t;
 
   tap_op_t tap_ops [$];
@@ -1813,9 +1814,10 @@ module its_scrubber_tb;
     out = tdo;
   endtask
 
-  // from Run-Test/Idle through a scan of IR or DR and back
+  // From Run-Test/Idle through a scan of IR or DR and back. With pause > 0 the scan stops in
+  // Pause after that many bits, waits there two cycles and resumes through Exit2.
   task automatic tap_scan(input bit instruction, input int length, input logic [63:0] data_in,
-                          output logic [63:0] data_out);
+                          output logic [63:0] data_out, input int pause = 0);
     bit out;
     bit idle_out;
     data_out = '0;
@@ -1831,8 +1833,18 @@ module its_scrubber_tb;
     tap_capture_cycle = cycle;
     /* verilator unroll_disable */
     for (int k = 0; k < length; k++) begin
-      tap_step(k == length - 1, data_in[k], out);
+      tap_step(k == length - 1 || k == pause - 1, data_in[k], out);
       data_out[k] = out;
+      if (k == pause - 1 && k != length - 1) begin
+        tap_step(0, 0, out);
+        idle_out |= out;
+        tap_step(0, 0, out);
+        idle_out |= out;
+        tap_step(1, 0, out);
+        idle_out |= out;
+        tap_step(0, 0, out);
+        idle_out |= out;
+      end
     end
     tap_step(1, 0, out);
     idle_out |= out;
@@ -1861,7 +1873,7 @@ module its_scrubber_tb;
         tap_step(0, 0, out);
         data = '0;
       end else begin
-        tap_scan(op.instruction, op.length, op.data, data);
+        tap_scan(op.instruction, op.length, op.data, data, op.pause);
       end
       tap_last_out = data;
       void'(tap_ops.pop_front());
@@ -1870,11 +1882,12 @@ module its_scrubber_tb;
   end
 
   task automatic tap_run(input bit instruction, input int length, input logic [63:0] data_in,
-                         output logic [63:0] data_out);
+                         output logic [63:0] data_out, input int pause = 0);
     tap_op_t op;
     op.instruction = instruction;
     op.length = length;
     op.data = data_in;
+    op.pause = pause;
     tap_ops.push_back(op);
     tap_posted++;
     wait (tap_served == tap_posted);

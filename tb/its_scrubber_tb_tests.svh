@@ -988,10 +988,14 @@
     if (data[4:0] != 5'h0A) begin
       fail($sformatf("instruction 3 shifts %h out for 15 in, BYPASS expected", data[4:0]));
     end
-    tap_shift_ir(4'h1, captured);
-    tap_shift_dr(32, 64'd0, data);
+    // an IR and a DR scan that stop in Pause halfway
+    tap_run(1, 4, 64'h1, data, 2);
+    if (data[3:0] != 4'b0101) begin
+      fail($sformatf("Capture-IR gives %b in a paused scan", data[3:0]));
+    end
+    tap_run(0, 32, 64'd0, data, 16);
     if (data[31:0] != TAP_IDCODE) begin
-      fail($sformatf("IDCODE reads %h", data[31:0]));
+      fail($sformatf("IDCODE reads %h in a paused scan", data[31:0]));
     end
     tap_shift_ir(4'h9, captured);
     tap_shift_dr(18, 64'd0, data);
@@ -1112,14 +1116,15 @@
     stop_notices();
   endtask
 
-  // A tree of depth 5 under notices to nodes that the walk has passed, so that level-4
-  // subtrees are queued and rewalked with their paths, and updates run five levels up.
+  // A tree of depth 7 under notices to nodes that the walk has passed, to their siblings and to
+  // nodes in flight, so that level-4 subtrees are queued and rewalked with their paths, and
+  // updates run seven levels up.
   task automatic test_deep();
     logic [31:0] rewalks;
     watchdog_cycles = 30000;
     memory_latency = 40;
-    note("deep: region 1 of depth 5, notices to walked nodes every 4 cycles");
-    bring_up(0, 5, 0, 0);
+    note("deep: region 1 of depth 7, notices to walked nodes every 4 cycles");
+    bring_up(0, 7, 0, 0);
     wait_records(200, 4000);
     start_notices(3, 4, 300, 5);
     wait_cycles(12000);
