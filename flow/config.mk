@@ -44,8 +44,8 @@ export MAX_ROUTING_LAYER = Metal5
 
 # power grid
 # Metal5 straps sit on every fifth rail pair, VDD and VSS 18.9 um (five rows) apart, so each lies on a rail of
-# its own net. A pair takes 14 of the 90 Metal5 tracks in its pitch, and the macro stripes a fifth to a quarter
-# of those over a strip, so over 70% of Metal5 stays free for the buses that cross the strips.
+# its own net. With a signal's spacing on both sides a pair takes 14 of the 90 Metal5 tracks in its pitch (16%),
+# and the macro stripes take 22% to 31% over a strip, so over 60% of Metal5 stays free for the crossing buses.
 export PDN_M5_WIDTH = 2.0
 export PDN_M5_PITCH = 37.8
 export PDN_M5_OFFSET = 3.78

@@ -75,8 +75,8 @@ proc supply_bars {master orient} {
 
 # macro grids: Metal5 stripes laid over every third (or second) supply bar pair
 # The offset of a stripe counts to its centre line.
-# The stripes cover a sixth to a quarter of Metal5 over a strip, so that the buses that cross the strips on
-# Metal5 keep most of its tracks.
+# The stripes take 22% to 31% of the Metal5 tracks over a strip, so that the buses that cross the strips on
+# Metal5 keep most of them.
 set grids {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
