@@ -94,9 +94,9 @@ image: place
 model:
 	$(MAKE) -C model/murphi
 
-# testbench on the RTL
+# testbench and its mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 ci: bench synth place early check-floorplan
 
