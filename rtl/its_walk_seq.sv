@@ -58,10 +58,10 @@ module its_walk_seq
   input  logic [2:0] outcome_level,
   input  logic [20:0] outcome_aligned,
   input  logic [7:0] outcome_entry,
-  input  logic outcome_stale,
-  input  logic [7:0] outcome_child_stale,
   input  logic outcome_free_own,
   input  logic outcome_free_parent,
+  input  logic outcome_stale,
+  input  logic [7:0] outcome_child_stale,
   input  logic [7:0] outcome_parent_entry,
   input  logic retire_hit,
   input  logic [7:0] retire_child_hit,
@@ -75,10 +75,13 @@ module its_walk_seq
   localparam int WALKERS = 3;
   localparam int ENTRIES = N_WALK;
 
-  // Stack rows: the main walk keeps more parents waiting than a rewalk, which
+  // Rows of passed parents: upper rows per level from 1 to 5, and rows for
+  // parents of leaves. The main walk keeps more of them than a rewalk, which
   // has at most every second issue slot.
-  localparam int MAIN_ROWS = 32;
-  localparam int CONTEXT_ROWS = 8;
+  localparam int MAIN_SLOTS = 2;
+  localparam int MAIN_LEAF_ROWS = 14;
+  localparam int CONTEXT_SLOTS = 1;
+  localparam int CONTEXT_LEAF_ROWS = 2;
 
   // A rewalk leaves this many more entries free than the main walk needs, so
   // rewalks can never hold the entries that the main walk waits for.
@@ -109,6 +112,10 @@ module its_walk_seq
 
   // walkers: 0 main walk, 1 and 2 rewalk contexts
   logic [WALKERS-1:0] top_valid;
+  logic [WALKERS-1:0] use_root;
+  logic [WALKERS-1:0] stack_used;
+  logic [WALKERS-1:0] rows_taken;
+  logic [3:0] region_bad [WALKERS];
   logic [7:0] top_entry [WALKERS];
   logic [1:0] top_region [WALKERS];
   logic [2:0] top_level [WALKERS];
@@ -121,9 +128,9 @@ module its_walk_seq
   logic [1:0] root_region [WALKERS];
   logic [2:0] root_next [WALKERS];
   logic root_single [WALKERS];
-  logic [6:0] walker_count [WALKERS];
+  logic [6:0] main_count;
 
-  // stack operations of the cycle
+  // row operations of the cycle
   logic [WALKERS-1:0] issued;
   logic [WALKERS-1:0] dropped;
   logic [WALKERS-1:0] pushed;
@@ -131,7 +138,7 @@ module its_walk_seq
   logic [WALKERS-1:0] popped;
   logic [WALKERS-1:0] reserved;
   logic [WALKERS-1:0] unreserved;
-  logic [3:0] row_need [WALKERS];
+  logic [WALKERS-1:0] arrived;
   logic [8:0] entry_need [WALKERS];
 
   // rewalk contexts (index 0 unused)
@@ -238,6 +245,11 @@ module its_walk_seq
     for (int r = 0; r < 4; r++) begin
       region_ready[r] = region_enable[r] & root_loaded[r];
     end
+    for (int w = 0; w < WALKERS; w++) begin
+      for (int r = 0; r < 4; r++) begin
+        region_bad[w][r] = ~region_ready[r] | ((w == 0) ? region_dropped[r] : context_abort[w]);
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -254,7 +266,7 @@ module its_walk_seq
       // A walker does not issue in the cycle of a push onto its own stack, so
       // a push never meets a pop or a step of the same stack.
       source_top[w] = top_valid[w] & ~pushed[w];
-      source_root[w] = ~top_valid[w] & root_active[w];
+      source_root[w] = use_root[w];
       cand_region[w] = source_top[w] ? top_region[w] : root_region[w];
       parent_level = source_top[w] ? top_level[w] : 3'd0;
       parent_aligned = source_top[w] ? top_aligned[w] : 21'd0;
@@ -266,7 +278,6 @@ module its_walk_seq
       cand_leaf[w] = (cand_level[w] >= depth);
       cand_subtree_level[w] = (depth < 3'd4) ? depth : 3'd4;
       cand_last[w] = single | (cand_child[w] == 3'd7);
-      row_need[w] = {1'b0, depth} - {1'b0, cand_level[w]};
       // The main walk marks the eight subtrees under a parent walked at the
       // issue of its first child, one tracker access for eight subtree roots.
       if (w == 0) begin
@@ -355,15 +366,9 @@ module its_walk_seq
       stepped[w] = issued[w] & source_top[w];
       popped[w] = (stepped[w] & cand_last[w]) | (dropped[w] & source_top[w]);
       reserved[w] = allocate & (pick == w[1:0]);
+      arrived[w] = outcome_valid & (outcome_push | outcome_free_own) & (outcome_walker == w[1:0]);
       unreserved[w] = outcome_valid & outcome_free_own & (outcome_walker == w[1:0]);
     end
-  end
-
-  always_comb begin
-    push_single = (outcome_walker != 2'd0) & outcome_path;
-    push_next = push_single ? take_digit(context_aligned[outcome_walker], outcome_level + 3'd1) : 3'd0;
-    push_stale = outcome_stale | retire_hit;
-    push_child_stale = outcome_child_stale | retire_child_hit;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -376,15 +381,13 @@ module its_walk_seq
         root_region[w] <= '0;
         root_next[w] <= '0;
         root_single[w] <= 1'b0;
-        walker_count[w] <= '0;
       end
+      main_count <= '0;
     end else if (init) begin
       root_active <= '0;
       orphan_valid <= 1'b0;
       last_rewalk <= 1'b0;
-      for (int w = 0; w < WALKERS; w++) begin
-        walker_count[w] <= '0;
-      end
+      main_count <= '0;
     end else begin
       if (commit) begin
         last_rewalk <= (pick != 2'd0);
@@ -399,10 +402,10 @@ module its_walk_seq
         orphan_entry <= top_entry[discard_walker];
       end
 
-      for (int w = 0; w < WALKERS; w++) begin
-        // count the walker's nodes in flight
-        walker_count[w] <= walker_count[w] + {6'd0, issued[w]} - {6'd0, outcome_valid & (outcome_walker == w[1:0])};
+      // count the main walk's nodes in flight
+      main_count <= main_count + {6'd0, issued[0]} - {6'd0, outcome_valid & (outcome_walker == 2'd0)};
 
+      for (int w = 0; w < WALKERS; w++) begin
         // advance the root parent
         if (issued[w] & source_root[w]) begin
           root_next[w] <= root_next[w] + 3'd1;
@@ -436,11 +439,12 @@ module its_walk_seq
   end
 
   // ---------------------------------------------------------------------------
-  // stacks of passed parents
+  // rows of passed parents
 
-  // A row turns stale for every child when a notice covers its node, and for
-  // one child when a notice names that child, since either write leaves the
-  // row's counter for the child old.
+  // A non-leaf read reserves its row when it is allocated and writes it when
+  // it passes. A row turns stale for every child when a notice covers its
+  // node, and for one child when a notice names that child, since either
+  // write leaves the row's counter for the child old.
   assign cmp_parent_level = cmp_level - 3'd1;
   assign cmp_child = 8'd1 << take_digit(cmp_aligned, cmp_level);
 
@@ -450,14 +454,32 @@ module its_walk_seq
     end
   end
 
-  for (genvar w = 0; w < WALKERS; w++) begin : g_stack
-    localparam int ROWS = (w == 0) ? MAIN_ROWS : CONTEXT_ROWS;
-    localparam int ROW_W = $clog2(ROWS);
-    localparam logic [ROW_W:0] ROW_COUNT = ROWS[ROW_W:0];
+  // The marks that a parent collected in flight come with its push, and the
+  // retiring entry's compare of this cycle with them.
+  always_comb begin
+    push_single = (outcome_walker != 2'd0) & outcome_path;
+    push_next = push_single ? take_digit(context_aligned[outcome_walker], outcome_level + 3'd1) : 3'd0;
+    push_stale = outcome_stale | retire_hit;
+    push_child_stale = outcome_child_stale | retire_child_hit;
+  end
 
-    // Rows hold parents up to level 6, so the last digit of their index is zero.
+  for (genvar w = 0; w < WALKERS; w++) begin : g_stack
+    localparam int SLOTS = (w == 0) ? MAIN_SLOTS : CONTEXT_SLOTS;
+    localparam int UPPER = 5 * SLOTS;
+    localparam int LOWER = (w == 0) ? MAIN_LEAF_ROWS : CONTEXT_LEAF_ROWS;
+    localparam int ROWS = UPPER + LOWER;
+    localparam int ROW_W = $clog2(ROWS);
+    localparam int LOW_W = $clog2(LOWER);
+    localparam int UP_W = $clog2(UPPER + 1);
+    localparam logic [ROW_W-1:0] LAST_ROW = ROW_W'(ROWS - 1);
+
+    // Rows hold parents up to level 6, so the last digit of their index is
+    // zero. Upper row (l - 1) * SLOTS + s holds a parent at level l whose
+    // children are not parents of leaves; the rows above UPPER hold parents
+    // of leaves.
     logic [1:0] row_region [ROWS];
     logic [2:0] row_level [ROWS];
+    logic [2:0] lower_level [LOWER];
     logic [17:0] row_aligned [ROWS];
     logic [7:0] row_entry [ROWS];
     logic [2:0] row_next [ROWS];
@@ -466,60 +488,162 @@ module its_walk_seq
     logic [7:0] row_child_stale [ROWS];
     logic [ROWS-1:0] row_hit;
     logic [ROWS-1:0] row_child_hit;
-    logic [ROWS-1:0] push_row;
+
+    // upper rows: taken at the reservation, issuing once passed
+    logic [UPPER-1:0] upper_taken;
+    logic [UPPER-1:0] upper_passed;
+    logic [UPPER-1:0] upper_room;
+    logic [UPPER-1:0] upper_ready;
+    logic [7:0] level_open;
+    logic [UPPER-1:0] upper_pick;
     logic [ROWS-1:0] top_row;
-    logic [ROW_W:0] fill;
-    logic [ROW_W:0] held;
-    logic [7:0] read_child_stale;
-    logic read_stale;
-    logic [1:0] read_region;
-    logic [2:0] read_level;
-    logic [17:0] read_aligned;
-    logic [7:0] read_entry;
-    logic [2:0] read_next;
-    logic read_single;
+    logic upper_any;
+    logic [ROW_W-1:0] upper_free [8];
 
-    // decode the push row and the top row from the fill count
+    // lower rows: a free list and a stack of passed parents of leaves
+    logic [LOWER-1:0] lower_free;
+    logic [ROW_W-1:0] lower_link [LOWER];
+    logic [ROW_W-1:0] lower_top;
+    logic [ROW_W:0] lower_fill;
+    logic [LOW_W-1:0] lower_pick;
+    logic lower_open;
+
+    // reads in flight that hold a row, oldest first
+    logic [ROW_W-1:0] flight [ROWS];
+    logic [ROW_W-1:0] flight_head;
+    logic [ROW_W-1:0] flight_tail;
+    logic [ROW_W-1:0] arrive_row;
+    logic arrive_upper;
+    logic [LOW_W-1:0] arrive_lower;
+    logic [LOW_W-1:0] top_lower;
+
+    logic root_room;
+    logic top_upper;
+    logic reserve_lower;
+    logic [ROW_W-1:0] reserve_row;
+
+    // find a free row of each kind
     always_comb begin
-      for (int r = 0; r < ROWS; r++) begin
-        push_row[r] = (fill == r[ROW_W:0]);
-        top_row[r] = (fill == r[ROW_W:0] + 1'b1);
+      lower_pick = '0;
+      for (int r = LOWER - 1; r >= 0; r--) begin
+        if (lower_free[r]) begin
+          lower_pick = r[LOW_W-1:0];
+        end
+      end
+      lower_open = |lower_free;
+      level_open = '0;
+      for (int l = 0; l < 8; l++) begin
+        upper_free[l] = '0;
+      end
+      for (int l = 1; l <= 5; l++) begin
+        for (int k = SLOTS - 1; k >= 0; k--) begin
+          if (~upper_taken[(l - 1) * SLOTS + k]) begin
+            level_open[l] = 1'b1;
+            upper_free[l] = ROW_W'((l - 1) * SLOTS + k);
+          end
+        end
       end
     end
 
-    // read the top row
+    // A node whose children are leaves takes a lower row, any other non-leaf
+    // node an upper row of its own level.
+    assign reserve_lower = (cand_level[w] + 3'd1 >= region_depth[cand_region[w]]);
+    assign reserve_row = reserve_lower ? ROW_W'(UPPER + int'(lower_pick)) : upper_free[cand_level[w]];
+    assign rows_ok[w] = reserve_lower ? lower_open : level_open[cand_level[w]];
+
+    // An upper row's level follows from its number.
     always_comb begin
-      read_region = '0;
-      read_level = '0;
-      read_aligned = '0;
-      read_entry = '0;
-      read_next = '0;
-      read_single = 1'b0;
-      read_stale = 1'b0;
-      read_child_stale = '0;
       for (int r = 0; r < ROWS; r++) begin
-        read_region = read_region | (row_region[r] & {2{top_row[r]}});
-        read_level = read_level | (row_level[r] & {3{top_row[r]}});
-        read_aligned = read_aligned | (row_aligned[r] & {18{top_row[r]}});
-        read_entry = read_entry | (row_entry[r] & {8{top_row[r]}});
-        read_next = read_next | (row_next[r] & {3{top_row[r]}});
-        read_single = read_single | (row_single[r] & top_row[r]);
-        read_stale = read_stale | (row_stale[r] & top_row[r]);
-        read_child_stale = read_child_stale | (row_child_stale[r] & {8{top_row[r]}});
+        row_level[r] = (r < UPPER) ? 3'(r / SLOTS + 1) : lower_level[(r < UPPER) ? 0 : r - UPPER];
       end
     end
 
-    assign top_valid[w] = (fill != '0);
-    assign top_region[w] = read_region;
-    assign top_level[w] = read_level;
-    assign top_aligned[w] = {read_aligned, 3'd0};
-    assign top_entry[w] = read_entry;
-    assign top_next[w] = read_next;
-    assign top_single[w] = read_single;
-    assign top_stale[w] = read_stale | read_child_stale[read_next];
+    always_comb begin
+      arrive_row = '0;
+      for (int k = 0; k < ROWS; k++) begin
+        if (flight_head == k[ROW_W-1:0]) begin
+          arrive_row = flight[k];
+        end
+      end
+    end
+    assign arrive_upper = (arrive_row < ROW_W'(UPPER));
+    assign arrive_lower = LOW_W'(arrive_row - ROW_W'(UPPER));
+    assign top_lower = LOW_W'(lower_top - ROW_W'(UPPER));
 
-    // A child at level l takes a row only if depth - 1 - l rows stay free.
-    assign rows_ok[w] = ({1'b0, held} + {{(ROW_W - 3){1'b0}}, row_need[w]} <= {1'b0, ROW_COUNT});
+    // An upper row can issue when its child finds a row, and a row of a
+    // dropped region is taken to be dropped. The room is judged a cycle
+    // early, and the candidate checks it again.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        upper_room <= '0;
+        root_room <= 1'b0;
+      end else begin
+        for (int r = 0; r < UPPER; r++) begin
+          logic [2:0] level;
+          logic [2:0] depth;
+          level = 3'(r / SLOTS + 1);
+          depth = region_depth[row_region[r]];
+          upper_room[r] <= region_bad[w][row_region[r]] | (level + 3'd1 >= depth)
+            | ((level + 3'd2 >= depth) ? lower_open : level_open[level + 3'd1]);
+        end
+        root_room <= region_bad[w][root_region[w]] | (region_depth[root_region[w]] <= 3'd1)
+          | ((region_depth[root_region[w]] == 3'd2) ? lower_open : level_open[1]);
+      end
+    end
+
+    // Issue from the deepest upper row that can, then from the root, then
+    // from the stack of parents of leaves, so that the reads of parents stay
+    // ahead by the memory latency and the leaves fill the other slots.
+    always_comb begin
+      upper_ready = upper_passed & upper_room;
+      upper_any = |upper_ready;
+      upper_pick = '0;
+      for (int r = 0; r < UPPER; r++) begin
+        if (upper_ready[r]) begin
+          upper_pick = '0;
+          upper_pick[r] = 1'b1;
+        end
+      end
+    end
+
+    assign use_root[w] = ~upper_any & root_active[w] & root_room;
+    assign top_upper = upper_any;
+    assign top_valid[w] = upper_any | (~use_root[w] & (lower_fill != '0));
+    assign stack_used[w] = (|upper_passed) | (lower_fill != '0);
+    assign rows_taken[w] = (|upper_taken) | ~(&lower_free);
+
+    // select the chosen row, one bit a row
+    always_comb begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (r < UPPER) begin
+          top_row[r] = upper_pick[(r < UPPER) ? r : 0];
+        end else begin
+          top_row[r] = ~upper_any & (lower_top == r[ROW_W-1:0]);
+        end
+      end
+    end
+
+    // read the chosen row
+    always_comb begin
+      top_region[w] = '0;
+      top_level[w] = '0;
+      top_aligned[w] = '0;
+      top_entry[w] = '0;
+      top_next[w] = '0;
+      top_single[w] = 1'b0;
+      top_stale[w] = 1'b0;
+      for (int r = 0; r < ROWS; r++) begin
+        if (top_row[r]) begin
+          top_region[w] = row_region[r];
+          top_level[w] = row_level[r];
+          top_aligned[w] = {row_aligned[r], 3'd0};
+          top_entry[w] = row_entry[r];
+          top_next[w] = row_next[r];
+          top_single[w] = row_single[r];
+          top_stale[w] = row_stale[r] | row_child_stale[r][row_next[r]];
+        end
+      end
+    end
 
     // compare every row with the notice of cycle t+1
     always_comb begin
@@ -535,35 +659,98 @@ module its_walk_seq
       end
     end
 
-    // count the rows on the stack and the rows reserved by reads in flight
+    // A reserved row leaves the flight list at the verdict: it is written and
+    // passed on PASS, and free again otherwise.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        fill <= '0;
-        held <= '0;
+        upper_taken <= '0;
+        upper_passed <= '0;
+        lower_free <= '1;
+        lower_fill <= '0;
+        lower_top <= '0;
+        flight_head <= '0;
+        flight_tail <= '0;
       end else if (init) begin
-        fill <= '0;
-        held <= '0;
+        upper_taken <= '0;
+        upper_passed <= '0;
+        lower_free <= '1;
+        lower_fill <= '0;
+        flight_head <= '0;
+        flight_tail <= '0;
       end else begin
-        fill <= fill + {{ROW_W{1'b0}}, pushed[w]} - {{ROW_W{1'b0}}, popped[w]};
-        held <= held + {{ROW_W{1'b0}}, reserved[w]} - {{ROW_W{1'b0}}, unreserved[w]} - {{ROW_W{1'b0}}, popped[w]};
+        if (reserved[w]) begin
+          flight_tail <= (flight_tail == LAST_ROW) ? '0 : flight_tail + 1'b1;
+        end
+        if (reserved[w] & reserve_lower) begin
+          lower_free[lower_pick] <= 1'b0;
+        end
+        if (arrived[w]) begin
+          flight_head <= (flight_head == LAST_ROW) ? '0 : flight_head + 1'b1;
+        end
+        if (unreserved[w] & ~arrive_upper) begin
+          lower_free[arrive_lower] <= 1'b1;
+        end
+        if (pushed[w] & ~arrive_upper) begin
+          lower_top <= arrive_row;
+        end
+        lower_fill <= lower_fill + {{ROW_W{1'b0}}, pushed[w] & ~arrive_upper} - {{ROW_W{1'b0}}, popped[w] & ~top_upper};
+        if (popped[w] & ~top_upper) begin
+          lower_free[top_lower] <= 1'b1;
+          lower_top <= lower_link[top_lower];
+        end
+
+        // take, pass and free the upper rows
+        for (int r = 0; r < UPPER; r++) begin
+          if (reserved[w] & ~reserve_lower & (upper_free[cand_level[w]] == r[ROW_W-1:0])) begin
+            upper_taken[r] <= 1'b1;
+          end
+          if ((unreserved[w] | pushed[w]) & (arrive_row == r[ROW_W-1:0])) begin
+            upper_taken[r] <= ~unreserved[w];
+            upper_passed[r] <= pushed[w];
+          end
+          if (popped[w] & top_row[r]) begin
+            upper_taken[r] <= 1'b0;
+            upper_passed[r] <= 1'b0;
+          end
+        end
       end
     end
 
-    // write a pushed row
+    // note the reserved rows in allocation order
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < ROWS; k++) begin
+        if (reserved[w] & (flight_tail == k[ROW_W-1:0])) begin
+          flight[k] <= reserve_row;
+        end
+      end
+    end
+
+    // link a passed parent of leaves onto its stack
+    always_ff @(posedge clk) begin
+      for (int r = 0; r < LOWER; r++) begin
+        if (pushed[w] & ~arrive_upper & (arrive_lower == r[LOW_W-1:0])) begin
+          lower_level[r] <= outcome_level;
+        end
+        if (pushed[w] & ~arrive_upper & (arrive_lower == r[LOW_W-1:0])) begin
+          lower_link[r] <= lower_top;
+        end
+      end
+    end
+
+    // write a pushed row and step the chosen one
     always_ff @(posedge clk) begin
       for (int r = 0; r < ROWS; r++) begin
-        if (pushed[w] & push_row[r]) begin
+        if (pushed[w] & (arrive_row == r[ROW_W-1:0])) begin
           row_region[r] <= outcome_region;
-          row_level[r] <= outcome_level;
           row_aligned[r] <= outcome_aligned[20:3];
           row_entry[r] <= outcome_entry;
         end
-        if (pushed[w] & push_row[r]) begin
+        if (pushed[w] & (arrive_row == r[ROW_W-1:0])) begin
           row_next[r] <= push_next;
         end else if (stepped[w] & top_row[r]) begin
-          row_next[r] <= read_next + 3'd1;
+          row_next[r] <= top_next[w] + 3'd1;
         end
-        if (pushed[w] & push_row[r]) begin
+        if (pushed[w] & (arrive_row == r[ROW_W-1:0])) begin
           row_stale[r] <= push_stale;
           row_child_stale[r] <= push_child_stale;
         end else begin
@@ -583,18 +770,23 @@ module its_walk_seq
     end else begin : g_context
       always_ff @(posedge clk) begin
         for (int r = 0; r < ROWS; r++) begin
-          if (pushed[w] & push_row[r]) begin
+          if (pushed[w] & (arrive_row == r[ROW_W-1:0])) begin
             row_single[r] <= push_single;
           end
         end
       end
     end
 
-    // check the reservations
-    a_push_room: assert property (@(posedge clk) disable iff (!rst_n)
-      pushed[w] |-> (fill < ROW_COUNT));
-    a_held: assert property (@(posedge clk) disable iff (!rst_n)
-      (held <= ROW_COUNT) && (fill <= held));
+    // check the rows and that a verdict finds its own row
+    a_reserve_room: assert property (@(posedge clk) disable iff (!rst_n)
+      reserved[w] |-> (reserve_lower ? lower_free[lower_pick] : level_open[cand_level[w]])
+        && (reserve_lower || (cand_level[w] <= 3'd5)));
+    a_upper_level: assert property (@(posedge clk) disable iff (!rst_n)
+      pushed[w] & arrive_upper |-> (outcome_level == 3'(arrive_row / ROW_W'(SLOTS) + 1'b1)));
+    a_passed_taken: assert property (@(posedge clk) disable iff (!rst_n)
+      (upper_passed & ~upper_taken) == '0);
+    a_arrive_row: assert property (@(posedge clk) disable iff (!rst_n)
+      arrived[w] |-> (arrive_upper ? upper_taken[UP_W'(arrive_row)] : ~lower_free[arrive_lower]));
     a_push_parent: assert property (@(posedge clk) disable iff (!rst_n)
       pushed[w] |-> (outcome_level <= 3'd6) && (outcome_aligned[2:0] == 3'd0));
     a_push_alone: assert property (@(posedge clk) disable iff (!rst_n)
@@ -672,9 +864,9 @@ module its_walk_seq
   // passes
 
   assign pass_start = (pass_state == PASS_IDLE) & run & key_loaded & ~init_busy & ~bist_hold & (|region_ready);
-  assign region_advance = (pass_state == PASS_WALK) & ~root_active[0] & ~top_valid[0] & (region_pointer != 3'd4);
+  assign region_advance = (pass_state == PASS_WALK) & ~root_active[0] & ~stack_used[0] & (region_pointer != 3'd4);
   assign region_take = region_advance & region_ready[region_pointer[1:0]];
-  assign pass_end = (pass_state == PASS_WALK) & ~root_active[0] & ~top_valid[0] & (region_pointer == 3'd4) & (walker_count[0] == 7'd0);
+  assign pass_end = (pass_state == PASS_WALK) & ~root_active[0] & ~stack_used[0] & (region_pointer == 3'd4) & (main_count == 7'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -761,7 +953,9 @@ module its_walk_seq
       end
     end
     for (int w = 0; w < WALKERS; w++) begin
-      context_done[w] = (w != 0) & context_active[w] & ~root_active[w] & ~top_valid[w] & (walker_count[w] == 7'd0);
+      // A context is free once no row of it is held: leaves of its rewalk may
+      // still be in flight, since their verdicts do not touch its rows.
+      context_done[w] = (w != 0) & context_active[w] & ~root_active[w] & ~rows_taken[w];
     end
   end
 
@@ -1003,6 +1197,10 @@ module its_walk_seq
     free_count <= 9'd256);
   a_allocate_free: assert property (@(posedge clk) disable iff (!rst_n)
     allocate |-> first_free_valid & ~free_map[first_free]);
+  a_pass_rows: assert property (@(posedge clk) disable iff (!rst_n)
+    pass_end |-> ~rows_taken[0]);
+  a_context_rows: assert property (@(posedge clk) disable iff (!rst_n)
+    (context_done & stack_used) == '0);
   a_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
     total_count <= 7'd64);
 

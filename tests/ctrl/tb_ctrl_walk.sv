@@ -69,16 +69,18 @@ module tb_ctrl_walk
   logic [2:0] outcome_level;
   logic [20:0] outcome_aligned;
   logic [7:0] outcome_entry;
-  logic outcome_stale;
-  logic [7:0] outcome_child_stale;
   logic outcome_free_own;
   logic outcome_free_parent;
   logic [7:0] outcome_parent_entry;
   logic retire;
+  logic outcome_stale;
+  logic [7:0] outcome_child_stale;
   logic retire_hit;
   logic [7:0] retire_child_hit;
   logic [7:0] orphan_entry;
   logic orphan_busy;
+  logic verdict_stale;
+  logic [7:0] verdict_child_stale;
   logic rewalk_valid;
   node_id_t rewalk_node;
   logic rewalk_pop;
@@ -95,8 +97,6 @@ module tb_ctrl_walk
   logic verdict_path;
   logic verdict_last_child;
   logic verdict_suspect;
-  logic verdict_stale;
-  logic [7:0] verdict_child_stale;
   logic verdict_pass;
   logic inflight_empty;
   logic ntc_valid = 1'b0;
@@ -292,19 +292,25 @@ module tb_ctrl_walk
   bit dropping = 0;
   int released = 0;
   int behind_walk = 0;
+  int guarded = 0;
+  int guarded_by_row = 0;
 
   // stack use: rows held, and issues held back for want of a row
+  // cycles from an AR transfer to the load of the node
+  int memory_latency = 3;
   int row_stall [3];
+  int row_lost = 0;
   int row_peak [3];
   int deep_records = 0;
+  bit deep_leaf_read = 0;
   bit deep_window = 0;
 
   always @(posedge clk) begin
     if (rst_n) begin
       int held [3];
-      held[0] = int'(u_walk_seq.g_stack[0].held);
-      held[1] = int'(u_walk_seq.g_stack[1].held);
-      held[2] = int'(u_walk_seq.g_stack[2].held);
+      held[0] = $countones(u_walk_seq.g_stack[0].upper_taken) + $countones(~u_walk_seq.g_stack[0].lower_free);
+      held[1] = $countones(u_walk_seq.g_stack[1].upper_taken) + $countones(~u_walk_seq.g_stack[1].lower_free);
+      held[2] = $countones(u_walk_seq.g_stack[2].upper_taken) + $countones(~u_walk_seq.g_stack[2].lower_free);
       for (int w = 0; w < 3; w++) begin
         if (held[w] > row_peak[w]) begin
           row_peak[w] = held[w];
@@ -313,6 +319,12 @@ module tb_ctrl_walk
             && !u_walk_seq.cand_leaf[w] && !u_walk_seq.rows_ok[w]) begin
           row_stall[w]++;
         end
+      end
+      // an issue slot lost to the rows: a slot is free, nothing issues, and the
+      // main walk waits only for a row
+      if (u_walk_seq.issue_allowed && !u_walk_seq.commit && (u_walk_seq.source_top[0] || u_walk_seq.source_root[0])
+          && u_walk_seq.cand_region_ok[0] && !u_walk_seq.cand_leaf[0] && !u_walk_seq.rows_ok[0]) begin
+        row_lost++;
       end
       if (deep_window && vrd_valid) begin
         deep_records++;
@@ -383,6 +395,9 @@ module tb_ctrl_walk
           r.parent_read = p;
         end
       end
+      if (alloc_walker == 0 && alloc_region == 2'd2 && alloc_level == 3'd7) begin
+        deep_leaf_read = 1;
+      end
       if (alloc_walker == 0) begin
         check(!main_seen.exists(node), "the main walk reads a node once a pass");
         main_seen[node] = 1;
@@ -414,7 +429,7 @@ module tb_ctrl_walk
 
   // load: read the slot's entry and the root counter, as the dispatch would
   always @(posedge clk) begin
-    if (rst_n && loaded < issued && reads[loaded].issue_cycle <= cycle - 3) begin
+    if (rst_n && loaded < issued && reads[loaded].issue_cycle <= cycle - memory_latency) begin
       read_t r;
       r = reads[loaded];
       reads[loaded].load_cycle = cycle;
@@ -487,6 +502,51 @@ module tb_ctrl_walk
     return 0;
   endfunction
 
+  // The same window for the node's ancestors alone: without such a notice
+  // only the row's mark for this child can make the record suspect.
+  function automatic bit ancestor_notice_in_time(input int n, input int record_cycle);
+    read_t r;
+    int from;
+    key_t covering;
+    r = reads[n];
+    from = r.parent_root ? r.issue_cycle : reads[r.parent_read].issue_cycle;
+    for (int l = 1; l < r.node[23:21]; l++) begin
+      covering = key_of(r.node[25:24], 3'(l), r.node[20:0] >> (3 * (r.node[23:21] - l)));
+      if (notice_transfer.exists(covering)) begin
+        foreach (notice_transfer[covering][k]) begin
+          if (notice_transfer[covering][k] >= from && notice_transfer[covering][k] + 4 <= record_cycle) begin
+            return 1;
+          end
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Every notice to the node itself since its parent's read had left the
+  // notice input before the node's allocation, so neither the pending check
+  // nor the in-flight compare saw it.
+  function automatic bit own_notices_applied_before(input int n);
+    read_t r;
+    int from;
+    int seen;
+    r = reads[n];
+    from = r.parent_root ? r.issue_cycle : reads[r.parent_read].issue_cycle;
+    seen = 0;
+    if (!notice_transfer.exists(r.node)) begin
+      return 0;
+    end
+    foreach (notice_transfer[r.node][k]) begin
+      if (notice_transfer[r.node][k] >= from) begin
+        if (!notice_removed.exists(r.node) || k >= notice_removed[r.node].size() || notice_removed[r.node][k] + 1 >= r.alloc_cycle) begin
+          return 0;
+        end
+        seen++;
+      end
+    end
+    return seen > 0;
+  endfunction
+
   function automatic bit notice_pending(input key_t node);
     foreach (notice_queue[k]) begin
       if (notice_queue[k].covers == node) begin
@@ -546,6 +606,12 @@ module tb_ctrl_walk
         end
         if (rule_requires_suspect(recorded, cycle)) begin
           check(vrd_data[32] == 1'b1, "a covering notice after the parent's read makes the record suspect");
+          if (!r.consistent) begin
+            guarded++;
+            if (!ancestor_notice_in_time(recorded, cycle) && own_notices_applied_before(recorded)) begin
+              guarded_by_row++;
+            end
+          end
         end
         if (code == CODE_STALE) begin
           stale_count++;
@@ -655,16 +721,19 @@ module tb_ctrl_walk
     write_path(region, index, gap, 0, 0);
   endtask
 
-  // Write a child of a parent that the main walk has just read, and its parent
-  // only much later, so that the child is read between the two writes.
+  // Write a child of a parent that has passed but not yet read that child,
+  // and its parent only much later, so that the child is read between the two
+  // writes and only its parent's row can mark it.
   task automatic write_behind_walk();
     int n;
     key_t parent;
     logic [20:0] index;
     int depth;
     int child_level;
-    n = issued - 1;
-    while (n > 0 && !(reads[n].walker == 0 && reads[n].has_entry)) begin
+    int child;
+    n = recorded - 1;
+    while (n > 0 && !(reads[n].walker == 0 && reads[n].has_entry && reads[n].code == CODE_PASS
+                      && main_children.exists(reads[n].node) && main_children[reads[n].node] < 7)) begin
       n--;
     end
     if (n <= 0) begin
@@ -673,17 +742,30 @@ module tb_ctrl_walk
     parent = reads[n].node;
     depth = region_depth[parent[25:24]];
     child_level = parent[23:21] + 1;
-    index = {parent[20:0], 3'($urandom)} << (3 * (depth - child_level));
+    child = main_children[parent] + 1;
+    index = {parent[20:0], 3'(child)} << (3 * (depth - child_level));
     index = index | 21'($urandom % (1 << (3 * (depth - child_level))));
-    write_path(parent[25:24], index, 2, child_level, 300);
+    write_path(parent[25:24], index, 2, child_level, 600);
     behind_walk++;
   endtask
+
+  // Notices leave the notice input in transfer order, each in the cycle of
+  // its last tracker write.
+  key_t transferred [$];
+  int notice_removed [key_t][$];
+  always @(posedge clk) begin
+    if (rst_n && notice_done && transferred.size() > 0) begin
+      notice_removed[transferred.pop_front()].push_back(cycle);
+    end
+  end
+
   // send notices in order and count root increments
   always @(posedge clk) begin
     if (rst_n && ntc_valid && ntc_ready) begin
       notice_t n;
       n = notice_queue.pop_front();
       notice_transfer[n.covers].push_back(cycle);
+      transferred.push_back(n.covers);
       named[n.covers] = 1;
       for (int l = 1; l <= n.covers[23:21]; l++) begin
         touched_below[key_of(n.covers[25:24], 3'(l), n.covers[20:0] >> (3 * (n.covers[23:21] - l)))] = 1;
@@ -836,15 +918,19 @@ module tb_ctrl_walk
     wait_passes(1);
 
     // A deep tree fills the stacks: the main walk must keep the slots full,
-    // and rewalks of depth 7 run into their eight rows.
+    // and rewalks of depth 7 run into their eight rows. A memory latency near
+    // the bound of full rate (64 slots of 4 cycles, less the 23 of the load
+    // path) makes every slot count.
     $display("phase: deep tree");
+    memory_latency = 200;
     @(posedge pass_done);
     @(posedge clk);
     #1;
     region_depth[2] = 3'd7;
     region_enable[2] <= 1'b1;
-    wait (u_walk_seq.region_started[2] && u_walk_seq.root_region[0] == 2'd2);
+    wait (deep_leaf_read);
     repeat (2000) @(posedge clk);
+    wait (!rewalk_valid && u_walk_seq.context_active == 3'b000);
     begin
       int peak_before [3];
       int main_records;
@@ -853,14 +939,16 @@ module tb_ctrl_walk
       // main walk alone
       row_peak = '{0, 0, 0};
       row_stall = '{0, 0, 0};
+      row_lost = 0;
       deep_records = 0;
       deep_window = 1;
       repeat (8000) @(posedge clk);
       main_records = deep_records;
-      $display("deep tree, main walk alone: %0d records in 8000 cycles; rows held at most %0d, %0d cycles held back for a row",
-               main_records, row_peak[0], row_stall[0]);
+      $display("deep tree, main walk alone: %0d records in 8000 cycles; rows held at most %0d, %0d cycles held back for a row, %0d of them with a slot free",
+               main_records, row_peak[0], row_stall[0], row_lost);
       check(main_records * 45 >= 8000 * 10, "the main walk keeps the slots full in a deep tree");
-      check(row_peak[0] > 8, "the main walk stacks more parents than a rewalk");
+      check(row_peak[0] == u_walk_seq.g_stack[0].ROWS, "the main walk holds all its rows in a deep tree");
+      check(row_stall[0] > 0, "the main walk waits for a row in a deep tree");
 
       // rewalks of depth 7 beside it
       row_stall = '{0, 0, 0};
@@ -891,14 +979,15 @@ module tb_ctrl_walk
       $display("deep tree with rewalks: %0d records in 8000 cycles; rows held at most %0d, %0d, %0d; cycles held back for a row %0d, %0d, %0d; %0d rewalks so far",
                deep_records, row_peak[0], row_peak[1], row_peak[2], row_stall[0], row_stall[1], row_stall[2], rewalks);
       check(deep_records * 45 >= 8000 * 10, "the walk keeps the slots full in a deep tree with rewalks");
-      check(row_peak[1] == 8 || row_peak[2] == 8, "a rewalk of a deep tree fills its stack");
-      check(row_stall[1] + row_stall[2] > 0, "a rewalk waits for a row of its stack");
+      check(row_stall[1] + row_stall[2] > 0, "a rewalk waits for a row of its own");
       for (int w = 0; w < 3; w++) begin
         if (peak_before[w] > row_peak[w]) begin
           row_peak[w] = peak_before[w];
         end
       end
     end
+
+    memory_latency = 3;
 
     // leave the deep region in mid-pass
     #1;
@@ -955,6 +1044,8 @@ module tb_ctrl_walk
     end
 
     $display("%0d reads, %0d rewalk reads, %0d rewalks, %0d writes (%0d behind the walk), %0d STALE, %0d FAIL, %0d late FAIL", recorded, rewalk_reads, rewalks, writes, behind_walk, stale_count, fail_count, late_fail);
+    $display("%0d mismatches that the rules make suspect, %0d of them by a notice to the node alone before its read", guarded, guarded_by_row);
+    check(guarded_by_row > 0, "a child is read between its own notice and its parent's, so only the parent's row marks it");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
