@@ -98,7 +98,9 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
-ci: bench synth place early check-floorplan
+# every check of CI, each one run even when another has failed, and the call failing if any did
+ci:
+	$(MAKE) --keep-going bench synth place early check-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
