@@ -572,7 +572,9 @@ module its_walk_seq
 
     // An upper row can issue when its child finds a row, and a row of a
     // dropped region is taken to be dropped. The room is judged a cycle
-    // early, and the candidate checks it again.
+    // early, and the candidate checks it again. It is judged only for a
+    // passed row, whose fields are written, so that no unknown value of an
+    // unwritten row reaches the choice in a four-state simulation.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         upper_room <= '0;
@@ -583,8 +585,8 @@ module its_walk_seq
           logic [2:0] depth;
           level = 3'(r / SLOTS + 1);
           depth = region_depth[row_region[r]];
-          upper_room[r] <= region_bad[w][row_region[r]] | (level + 3'd1 >= depth)
-            | ((level + 3'd2 >= depth) ? lower_open : level_open[level + 3'd1]);
+          upper_room[r] <= upper_passed[r] & (region_bad[w][row_region[r]] | (level + 3'd1 >= depth)
+            | ((level + 3'd2 >= depth) ? lower_open : level_open[level + 3'd1]));
         end
         root_room <= region_bad[w][root_region[w]] | (region_depth[root_region[w]] <= 3'd1)
           | ((region_depth[root_region[w]] == 3'd2) ? lower_open : level_open[1]);
