@@ -1,100 +1,101 @@
-First placements of the full netlist
-====================================
+Placements of the full netlist
+==============================
 
-The RTL of two commits was synthesized and placed through detailed placement with ``make place``, then
-held to the floorplan targets with ``make check-floorplan``. Timing is at the slow corner (1.08 V, 125 C)
-on estimated wires with ideal clocks, from the flow's constraints, in which scan_en and test_mode are not
-held. The picture ``its_scrubber_placed.png`` and the worst paths in ``placement_worst_paths.txt`` are of
-the later one.
+Each run below synthesized one commit's RTL and placed it through detailed placement with
+``make place``, then held it to the floorplan targets with ``make check-floorplan``. Timing is at the
+slow corner (1.08 V, 125 C) with the scan flops, the clock gates, 5% OCV derates and 0.25 ns of setup
+uncertainty, on ideal clocks, from the flow's constraints (``flow/constraints/its_scrubber.sdc``). The
+placed figures are on wires estimated from the placement; the routed estimate is on a global route
+of the same placement that the detailed-placement stage makes and then drops. The picture
+``its_scrubber_placed.png`` and the excerpt ``placement_worst_paths.txt`` are of the last run.
 
-=======  ===========  ========  =========  ==============  ==============  ========  ===========
-Commit   Cells        Flops     Die (mm)   Placed WNS      Placed TNS      Hold      After trial
-=======  ===========  ========  =========  ==============  ==============  ========  ===========
-c19725e  259,061      38,071    3.85x2.58  -2.33 ns        -2,138 ns       -0.57 ns  +0.20 ns
-6661d05  169,554      27,304    3.36x2.25  -2.61 ns        -631 ns         -0.51 ns  -0.09 ns
-=======  ===========  ========  =========  ==============  ==============  ========  ===========
+=======  =======  ===============  =======  ===========  ========  =========  ========  ==========
+Commit   Engines  Flow             Cells    Die (mm)     WNS       TNS        Hold      Routed WNS
+=======  =======  ===============  =======  ===========  ========  =========  ========  ==========
+c19725e  6        first placement  259,061  3.85 x 2.58  -2.33 ns  -2,138 ns  -0.57 ns  not run
+6661d05  6        as c19725e       169,554  3.36 x 2.25  -2.61 ns  -631 ns    -0.51 ns  not run
+bf6cb36  3        as c19725e       124,998  3.08 x 2.06  -2.75 ns  -41.8 ns   -0.51 ns  not run
+bf6cb36  3        setup repair     124,998  3.08 x 2.06  +0.46 ns  0          -0.47 ns  -3.18 ns
+bf6cb36  3        root columns     124,998  3.08 x 2.06  +0.44 ns  0          -0.60 ns  -0.25 ns
+7a01d57  3        as bf6cb36       124,578  3.07 x 2.06  +0.50 ns  0          -0.59 ns  +0.09 ns
+=======  =======  ===============  =======  ===========  ========  =========  ========  ==========
 
-At 6661d05 the walk sequencer holds stacks in place of its 256-row table and the roots were rebuilt, which
-took 89,507 cells off. Each MAC engine is 14,127 cells (0.215 mm2), so the six engines are 84,762 of the
-169,554. The placed design has 195,167 instances at 64.5% of the core less the keep-out (63.6% of the
-whole core), and 685 failing endpoints: the walk sequencer (337, worst -2.61 ns on its credit counter,
-67 cells deep), the engines' load bus (194, -2.29 ns), the dispatch (100), the verdict (34) and the roots
-(14). After a trial timing repair only the credit counter fails, by 0.09 ns (28 endpoints). Synthesis had
-estimated that path as missed by 0.83 ns. 65.6% of the flops sit behind a clock gate cell.
+Cells are those of synthesis. The last run has 141,617 placed instances with the 15 macros, 21,885
+flops (21,547 of them scan flops) and 92 clock gate cells, at 63.9% of the core less the keep-out
+(62.8% of the whole core). Hold is not repaired before the clock tree; its worst endpoints are SRAM
+data inputs fed straight from flops.
 
-The sections below record the run at c19725e, on which the flow's decisions were taken.
+Three engines
+-------------
 
-Results
--------
+With N_ENGINES at 3 all three engines stand in the west field, stacked north to south between the
+node-buffer strip and the walk-state strip, and the east field stays empty. Each engine then lies
+between the node buffers that it reads and the dispatch in the walk-state channel, so that no load
+bus crosses the walk-state strip, which is where the six-engine placements lost 2.3 ns. Their guides
+span the core's height, 527 x 672 um each. The outline follows the netlist at 62% of the core less the
+keep-out and 3:2 (3.07 x 2.06 mm at 7a01d57).
 
-==========================================  =================================================
-Figure                                      Value
-==========================================  =================================================
-Synthesized cells (flops)                   259,061 (38,071), 5.383 mm2 with the macros
-One MAC engine                              14,125 cells, 0.215 mm2
-Everything but the engines                  174,311 cells, 4.091 mm2 with the macros
-Placed instances                            299,029 with the 15 macros, 4.846 mm2 of cells
-Die, derived for 62% before repair          3850.08 x 2577.96 um
-Utilization, core less keep-out / core      64.7% / 64.0%
-Setup WNS / TNS, placed                     -2.33 ns / -2,138 ns, 2,883 failing endpoints
-Setup WNS / TNS, trial timing repair        +0.20 ns / 0 ns
-Hold WNS, ideal clocks, no hold repair      -0.57 ns
-Floorplan check                             all checks pass, chains not yet stitched
-==========================================  =================================================
+Setup repair
+------------
 
-The placed design fails in two places. The engines' load bus from the dispatch reaches the two far
-engines of the east field through a chain of seven small buffers that global placement strung along it
-(157 endpoints, worst -2.33 ns). The walk sequencer fails at 2,719 endpoints by up to 0.95 ns, on paths that
-synthesis had already estimated as missed by 1.57 ns (its credit counter), so these are paths of the RTL
-rather than of the floorplan.
+The first three-engine placement missed by 2.75 ns on paths whose cells drove long wires with slews
+near 1 ns (worst: the roots' scrub compare, from ``u_root_tmr.stage_region_q[1]`` to
+``u_root_tmr.fix_mask_q[1]``). The repair stage now legalizes the placement and runs
+``repair_timing -setup`` with 0.1 ns kept in hand, after ``buffer_ports`` and ``repair_design``. That
+placed the same netlist at +0.46 ns, with 0.3% less cell area. A second ``repair_design`` after the
+timing repair was tried and dropped, because its buffers against crosstalk (6,815 of them) took the
+placement to -12.7 ns. One net is left at a fanout of 9 against the library's 8.
 
-The trial timing repair (``repair_timing -setup`` and a detailed placement on the placed database) is no
-flow stage. It shows that the floorplan leaves room: with the load bus rebuffered the placement meets
-8 ns before the clock tree, which will cost some of that again.
-
-Stage times
+Root copies
 -----------
 
-===========================  ======
-Stage                        Time
-===========================  ======
-Synthesis                    39 s
-Floorplan                    7 s
-Power grid                   2 s
-Scan swap                    2 s
-Global placement             64 s
-Port buffers and repair      7 s
-Detailed placement           5 s
-===========================  ======
+A global route of that placement overflowed on 20% of the die, up to 233% beside the first root
+fence, and its wires gave -3.18 ns. The three fences stood in a row under the walk-state strip, each
+439 x 420 um, and the bitwise vote between them spanned 1.4 mm through a band 420 um high. The fences
+are now three columns of 92 um over the core's height, 60 um apart, east of the engine fields, with
+the voter in their gaps. The same route then leaves no gcell edge without free tracks (4,210 edges
+over the adjusted capacity by 5,440 tracks) and gives -0.25 ns; at 7a01d57 +0.09 ns.
 
-Decisions
----------
+Power grid
+----------
 
-=====================================================  ==========================  ==========================
-Change                                                 Before                      After
-=====================================================  ==========================  ==========================
-Engines kept with their ports in synthesis             -8.3 ns (stand-in netlist)  engines fail on load bus
-Placer buffering, compared on this netlist             off: -4.05 ns, trial -0.06  on: -2.33 ns, trial +0.20
-=====================================================  ==========================  ==========================
+The core's Metal5 straps are back. In the rails' grid, or in a grid built before it, the grid builder
+took the parallel Metal5 as the layer that must join the Metal1 rails, found every rail between two
+straps unjoined and stopped (PDN-0179). The straps are now a grid of their own, built after the rails'
+grid and joined to TopMetal1 only; each is 2 um wide and lies on a rail of its own net, every 37.8 um.
+A pair takes 16% of the Metal5 tracks in the core and the macro stripes 22% to 31% over the strips.
+Both rails check as one piece, and each keeps three TopMetal2 pins on the north edge and three on the
+south.
 
-With the engines' borders open, synthesis shared inverters of the load bus across engines and chained them
-through all six; the guides then pulled the engines apart. Keeping each engine with its ports as written
-removed the chain. Leaving the netlist alone in global placement looked better in a first comparison, but
-that one ran on two different netlists, and on one netlist the placer's own buffering is better, so it
-stays.
+Earlier decisions
+-----------------
 
-In the flow's constraints test_mode reached every reset pin through the reset bypass, and scan_en every scan
-enable, at 3.2 ns into an 8 ns cycle. Neither happens in any mode of sign-off, so the flow's file treats
-test_mode as static and gives scan_en the five core cycles of a shift period. The engine guides at first
-spanned the whole engine fields and kept other logic out of them, so they are now sized to the engines at
-70% density. Core straps on Metal5 were dropped, because the macro grids cut them into channels that the
-grid builder could not join (PDN-0179). The grid builder's own pins on every TopMetal1 strap end were
-turned off, so that each rail has its six TopMetal2 pins only.
+At c19725e each MAC engine was kept in synthesis with its ports as written, because with open borders
+synthesis chained shared inverters of the load bus through all six engines, which the guides then
+pulled apart (-8.3 ns on a stand-in netlist). The placer's own buffering stays on: on one netlist it
+gave -2.33 ns against -4.05 ns without. The flow's constraints treat test_mode as static and give
+scan_en the five core cycles of a shift period, since neither reaches a register at speed in any mode
+of sign-off. The grid builder's own pins on the TopMetal1 strap ends are off, so that each rail has
+its six TopMetal2 pins only.
+
+What is left
+------------
+
+No endpoint fails at placement. The deepest path is the walk sequencer's credit counter, 49 cells
+from ``u_walk_seq.g_stack[0].upper_passed[1]`` to ``u_walk_seq.credit[15]`` at +0.64 ns, and the roots'
+scrub compare is 27 to 34 cells at +0.74 ns (+0.17 ns routed); both are RTL, and both will lose margin
+to the clock tree. The worst placed paths are the 512x32 macros' clock-to-output (6.72 ns) into their
+read registers, +0.50 ns. The walk-state address into ``u_walk_state.g_bank[3]`` and the engines' tag
+compare are the worst on the routed estimate, which is wiring.
+
+Stage times at 7a01d57, on 8 threads: synthesis 25 s, floorplan 4 s, power grid 2 s, scan swap 2 s,
+global placement 25 s, repair 19 s, detailed placement with its reports and global route 25 s. The
+early sign-off run (``make early``) on the placed DEF took 4.7 minutes and passed sdc, constrained and
+exceptions in all four modes.
 
 Unchecked
 ---------
 
-Nothing here was routed, and the clock tree, hold repair and scan stitching are not built yet. The early
-sign-off run passed sdc, constrained and exceptions in all four modes on this netlist, with the kit's LEF
-named as the platform; with the platform LEF that sign-off takes by default it stops on the kit's via
-rule names. The outline follows the netlist and is not frozen. The SRAM timing is the kit's Liberty.
+Nothing here was routed in detail, and the clock tree, hold repair and scan stitching are not built.
+The routed estimate comes from the global router with a layer adjustment of 0.3, not from extraction.
+The SRAM timing is the kit's Liberty.
