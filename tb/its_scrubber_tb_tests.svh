@@ -273,6 +273,7 @@
     node_key_t leaves [$];
     longint sent;
     longint start;
+    longint rewalk_bound;
     int missing;
     // take the leaves well inside a pass, so that the pass does not end before the notices apply
     start = cycle;
@@ -293,6 +294,10 @@
     end
     sent = cycle;
     start = cycle;
+    // Bound the wait by the walk's own rates: the two rewalk contexts each fetch a path of
+    // depth nodes one after another, and each path node can wait behind a full in-flight
+    // window of main-walk nodes (64 slots at 28 / N_ENGINES cycles each) before its read.
+    rewalk_bound = (40 / 2) * region_depth[0] * (64 * 28 / N_ENGINES + memory_latency + 35);
     do begin
       @(posedge clk);
       missing = 0;
@@ -301,7 +306,7 @@
           missing++;
         end
       end
-    end while (missing > 0 && cycle < start + 20000);
+    end while (missing > 0 && cycle < start + rewalk_bound);
     if (leaves.size() < 40 || missing > 0) begin
       fail($sformatf("%0d of %0d leaves noticed after their walk were not rewalked", missing, leaves.size()));
     end else begin
