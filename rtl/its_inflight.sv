@@ -30,8 +30,6 @@ module its_inflight
   output logic [2:0] check_level,
   output logic [20:0] check_aligned,
   input  logic check_hit,
-  input  logic [7:0] orphan_entry,
-  output logic orphan_busy,
   input  logic [5:0] load_slot,
   output slot_info_t load_info,
   input  logic [5:0] verdict_slot,
@@ -45,12 +43,8 @@ module its_inflight
   output logic verdict_path,
   output logic verdict_last_child,
   output logic verdict_suspect,
-  output logic verdict_stale,
-  output logic [7:0] verdict_child_stale,
   output logic verdict_pass,
   input  logic retire,
-  output logic retire_hit,
-  output logic [7:0] retire_child_hit,
   output logic empty
 );
 
@@ -67,35 +61,22 @@ module its_inflight
   logic [N-1:0] path;
   logic [N-1:0] last_child;
   logic [N-1:0] pass;
-  logic [N-1:0] suspect;
 
-  // notice marks since allocation
-  logic [N-1:0] valid;
-  logic [N-1:0] stale;
-  logic [7:0] child_stale [N];
+  // suspect bit, set at allocation and by every later notice that covers the node
+  logic [N-1:0] suspect;
 
   logic [SLOT_W-1:0] head;
   logic [SLOT_W-1:0] tail;
   logic [SLOT_W:0] count;
   logic [N-1:0] hit;
-  logic [N-1:0] child_hit;
   logic [6:0] cmp_digits;
-  logic [2:0] cmp_parent_level;
-  logic [7:0] cmp_child;
   logic alloc_hit;
-  logic alloc_child_hit;
-  logic [N-1:0] orphan_match;
 
   // read ports
   logic [2:0] load_level;
   logic [20:0] load_aligned;
   logic [2:0] read_level;
   logic [20:0] read_aligned;
-
-  // A notice that names a child of an entry makes the entry's counters old for
-  // that child only, so it marks that child's bit and leaves suspect alone.
-  assign cmp_parent_level = cmp_level - 3'd1;
-  assign cmp_child = 8'd1 << take_digit(cmp_aligned, cmp_level);
 
   always_comb begin
     for (int d = 0; d < 7; d++) begin
@@ -113,13 +94,11 @@ module its_inflight
       end
       same_region = cmp_valid & (region[e] == cmp_region);
       hit[e] = same_region & (level[e] >= cmp_level) & (&(digit_equal | ~cmp_digits));
-      child_hit[e] = same_region & (level[e] == cmp_parent_level) & (&(digit_equal[5:0] | ~cmp_digits[6:1]));
     end
   end
 
   // The entry allocated in t+1 is compared too, from the allocation itself.
   assign alloc_hit = cmp_valid & (alloc_region == cmp_region) & (alloc_level >= cmp_level) & (((alloc_aligned ^ cmp_aligned) & cmp_mask) == '0);
-  assign alloc_child_hit = cmp_valid & (alloc_region == cmp_region) & (alloc_level == cmp_parent_level) & (((alloc_aligned ^ cmp_aligned) & {cmp_mask[17:0], 3'd0}) == '0);
 
   // check the allocating node against the notices not yet applied
   assign check_valid = alloc_valid;
@@ -127,19 +106,14 @@ module its_inflight
   assign check_level = alloc_level;
   assign check_aligned = alloc_aligned;
 
-  // Marks of a free entry change freely, because the allocation sets them anew.
+  // The suspect bit of a free entry changes freely, because the allocation
+  // sets it anew.
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
       if (alloc_valid & (tail == e[SLOT_W-1:0])) begin
-        stale[e] <= alloc_hit;
-        child_stale[e] <= alloc_child_hit ? cmp_child : 8'd0;
-      end else begin
-        if (hit[e]) begin
-          stale[e] <= 1'b1;
-        end
-        if (child_hit[e]) begin
-          child_stale[e] <= child_stale[e] | cmp_child;
-        end
+        suspect[e] <= alloc_parent_stale | check_hit | alloc_hit;
+      end else if (hit[e]) begin
+        suspect[e] <= 1'b1;
       end
     end
   end
@@ -157,31 +131,26 @@ module its_inflight
       path[tail] <= alloc_path;
       last_child[tail] <= alloc_last_child;
       pass[tail] <= alloc_pass;
-      suspect[tail] <= alloc_parent_stale | check_hit | alloc_hit;
     end
   end
 
   // advance the ring
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
       empty <= 1'b1;
     end else if (init) begin
-      valid <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
       empty <= 1'b1;
     end else begin
       if (retire) begin
-        valid[head] <= 1'b0;
         head <= head + 1'b1;
       end
       if (alloc_valid) begin
-        valid[tail] <= 1'b1;
         tail <= tail + 1'b1;
       end
       if (alloc_valid & ~retire) begin
@@ -224,23 +193,7 @@ module its_inflight
   assign verdict_path = path[verdict_slot];
   assign verdict_last_child = last_child[verdict_slot];
   assign verdict_pass = pass[verdict_slot];
-  assign verdict_stale = stale[verdict_slot] | hit[verdict_slot];
-  assign verdict_suspect = suspect[verdict_slot] | verdict_stale;
-  assign verdict_child_stale = child_stale[verdict_slot] | (child_hit[verdict_slot] ? cmp_child : 8'd0);
-
-  // The retiring entry is still compared in its last cycle, and the hit goes
-  // with its push onto a stack.
-  assign retire_hit = hit[head];
-  assign retire_child_hit = child_hit[head] ? cmp_child : 8'd0;
-
-  // find children still waiting for a dropped parent
-  always_comb begin
-    for (int e = 0; e < N; e++) begin
-      orphan_match[e] = valid[e] & (level[e] != 3'd1) & (parent_entry[e] == orphan_entry);
-    end
-  end
-
-  assign orphan_busy = |orphan_match;
+  assign verdict_suspect = suspect[verdict_slot] | hit[verdict_slot];
 
   function automatic logic [2:0] take_digit(input logic [20:0] value, input logic [2:0] depth);
     case (depth)
@@ -268,9 +221,9 @@ module its_inflight
 
   // check the ring discipline and the fields that are derived, not stored
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
-    alloc_valid |-> ~valid[tail]);
+    alloc_valid & ~retire |-> (count < 7'd64));
   a_retire_valid: assert property (@(posedge clk) disable iff (!rst_n)
-    retire |-> valid[head]);
+    retire |-> (count != 7'd0));
   a_parent_root: assert property (@(posedge clk) disable iff (!rst_n)
     alloc_valid |-> (alloc_parent_root == (alloc_level == 3'd1)));
   a_child: assert property (@(posedge clk) disable iff (!rst_n)

@@ -153,15 +153,9 @@ module its_scrubber
   logic [2:0] outcome_level;
   logic [20:0] outcome_aligned;
   logic [7:0] outcome_entry;
-  logic outcome_stale;
-  logic [7:0] outcome_child_stale;
   logic outcome_free_own;
   logic outcome_free_parent;
   logic [7:0] outcome_parent_entry;
-  logic retire_hit;
-  logic [7:0] retire_child_hit;
-  logic [7:0] orphan_entry;
-  logic orphan_busy;
   logic rewalk_valid;
   node_id_t rewalk_node;
   logic rewalk_pop;
@@ -185,8 +179,6 @@ module its_scrubber
   logic verdict_path;
   logic verdict_last_child;
   logic verdict_suspect;
-  logic verdict_stale;
-  logic [7:0] verdict_child_stale;
   logic verdict_pass;
   logic retire;
   logic inflight_empty;
@@ -480,15 +472,9 @@ module its_scrubber
     .outcome_level(outcome_level),
     .outcome_aligned(outcome_aligned),
     .outcome_entry(outcome_entry),
-    .outcome_stale(outcome_stale),
-    .outcome_child_stale(outcome_child_stale),
     .outcome_free_own(outcome_free_own),
     .outcome_free_parent(outcome_free_parent),
     .outcome_parent_entry(outcome_parent_entry),
-    .retire_hit(retire_hit),
-    .retire_child_hit(retire_child_hit),
-    .orphan_entry(orphan_entry),
-    .orphan_busy(orphan_busy),
     .rewalk_valid(rewalk_valid),
     .rewalk_node(rewalk_node),
     .rewalk_pop(rewalk_pop)
@@ -522,8 +508,6 @@ module its_scrubber
     .check_aligned(check_aligned),
     .check_valid(check_valid),
     .check_hit(check_hit),
-    .orphan_entry(orphan_entry),
-    .orphan_busy(orphan_busy),
     .load_slot(load_slot),
     .load_info(load_info),
     .verdict_slot(verdict_slot),
@@ -537,12 +521,8 @@ module its_scrubber
     .verdict_path(verdict_path),
     .verdict_last_child(verdict_last_child),
     .verdict_suspect(verdict_suspect),
-    .verdict_stale(verdict_stale),
-    .verdict_child_stale(verdict_child_stale),
     .verdict_pass(verdict_pass),
     .retire(retire),
-    .retire_hit(retire_hit),
-    .retire_child_hit(retire_child_hit),
     .empty(inflight_empty)
   );
 
@@ -815,8 +795,6 @@ module its_scrubber
     .verdict_path(verdict_path),
     .verdict_last_child(verdict_last_child),
     .verdict_suspect(verdict_suspect),
-    .verdict_stale(verdict_stale),
-    .verdict_child_stale(verdict_child_stale),
     .verdict_pass(verdict_pass),
     .retire(retire),
     .pass_number(pass_number),
@@ -828,8 +806,6 @@ module its_scrubber
     .outcome_level(outcome_level),
     .outcome_aligned(outcome_aligned),
     .outcome_entry(outcome_entry),
-    .outcome_stale(outcome_stale),
-    .outcome_child_stale(outcome_child_stale),
     .outcome_free_own(outcome_free_own),
     .outcome_free_parent(outcome_free_parent),
     .outcome_parent_entry(outcome_parent_entry),

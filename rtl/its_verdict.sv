@@ -20,8 +20,6 @@ module its_verdict
   input  logic verdict_path,
   input  logic verdict_last_child,
   input  logic verdict_suspect,
-  input  logic verdict_stale,
-  input  logic [7:0] verdict_child_stale,
   input  logic verdict_pass,
   output logic retire,
   input  logic [15:0] pass_number,
@@ -33,8 +31,6 @@ module its_verdict
   output logic [2:0] outcome_level,
   output logic [20:0] outcome_aligned,
   output logic [7:0] outcome_entry,
-  output logic outcome_stale,
-  output logic [7:0] outcome_child_stale,
   output logic outcome_free_own,
   output logic outcome_free_parent,
   output logic [7:0] outcome_parent_entry,
@@ -135,8 +131,6 @@ module its_verdict
     outcome_level <= verdict_id.level;
     outcome_aligned <= verdict_aligned;
     outcome_entry <= verdict_own_entry;
-    outcome_stale <= verdict_stale;
-    outcome_child_stale <= verdict_child_stale;
     outcome_free_own <= ~passed & verdict_has_entry;
     outcome_free_parent <= verdict_last_child & ~verdict_parent_root;
     outcome_parent_entry <= verdict_parent_entry;

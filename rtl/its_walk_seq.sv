@@ -60,13 +60,7 @@ module its_walk_seq
   input  logic [7:0] outcome_entry,
   input  logic outcome_free_own,
   input  logic outcome_free_parent,
-  input  logic outcome_stale,
-  input  logic [7:0] outcome_child_stale,
   input  logic [7:0] outcome_parent_entry,
-  input  logic retire_hit,
-  input  logic [7:0] retire_child_hit,
-  output logic [7:0] orphan_entry,
-  input  logic orphan_busy,
   input  logic rewalk_valid,
   input  node_id_t rewalk_node,
   output logic rewalk_pop
@@ -82,6 +76,7 @@ module its_walk_seq
   localparam int MAIN_LEAF_ROWS = 14;
   localparam int CONTEXT_SLOTS = 1;
   localparam int CONTEXT_LEAF_ROWS = 2;
+  localparam int MAIN_ROW_W = $clog2(5 * MAIN_SLOTS + MAIN_LEAF_ROWS);
 
   // A rewalk leaves this many more entries free than the main walk needs, so
   // rewalks can never hold the entries that the main walk waits for.
@@ -138,6 +133,7 @@ module its_walk_seq
   logic [WALKERS-1:0] popped;
   logic [WALKERS-1:0] reserved;
   logic [WALKERS-1:0] unreserved;
+  logic [WALKERS-1:0] written;
   logic [WALKERS-1:0] arrived;
   logic [8:0] entry_need [WALKERS];
 
@@ -195,6 +191,8 @@ module its_walk_seq
   logic found_free_valid;
   logic allocate;
   logic orphan_valid;
+  logic [7:0] orphan_entry;
+  logic [6:0] orphan_wait;
   logic orphan_release;
   logic release_valid;
   logic [7:0] release_entry;
@@ -234,11 +232,12 @@ module its_walk_seq
   logic [39:0] ar_next_address;
   logic ar_pop;
 
-  // pushes from verdicts
-  logic push_single;
-  logic [2:0] push_next;
-  logic push_stale;
-  logic [7:0] push_child_stale;
+  // row written for a reserved parent
+  logic [MAIN_ROW_W-1:0] a_row;
+  logic [MAIN_ROW_W-1:0] pick_row [WALKERS];
+  logic [2:0] a_next;
+  logic a_hit;
+  logic a_child_hit;
 
   // region eligibility
   always_comb begin
@@ -346,10 +345,11 @@ module its_walk_seq
     end
   end
 
-  // A dropped parent with children in flight is freed once they are all gone.
+  // A dropped parent with children in flight is freed once every read that
+  // was in flight at the drop has its verdict, since its children are among them.
   assign discard_free = discard & ~commit & source_top[discard_walker] & (top_single[discard_walker] | (top_next[discard_walker] == 3'd0));
   assign discard_orphan = discard & ~commit & source_top[discard_walker] & ~top_single[discard_walker] & (top_next[discard_walker] != 3'd0) & ~orphan_valid;
-  assign orphan_release = orphan_valid & ~orphan_busy & ~(a_valid & ~a_parent_root & (a_parent_entry == orphan_entry)) & ~discard_free;
+  assign orphan_release = orphan_valid & (orphan_wait == 7'd0) & ~discard_free;
 
   // The two rare frees share one port of the free list.
   assign release_valid = discard_free | orphan_release;
@@ -366,6 +366,7 @@ module its_walk_seq
       stepped[w] = issued[w] & source_top[w];
       popped[w] = (stepped[w] & cand_last[w]) | (dropped[w] & source_top[w]);
       reserved[w] = allocate & (pick == w[1:0]);
+      written[w] = a_valid & a_has_entry & (a_walker == w[1:0]);
       arrived[w] = outcome_valid & (outcome_push | outcome_free_own) & (outcome_walker == w[1:0]);
       unreserved[w] = outcome_valid & outcome_free_own & (outcome_walker == w[1:0]);
     end
@@ -376,6 +377,7 @@ module its_walk_seq
       root_active <= '0;
       orphan_valid <= 1'b0;
       orphan_entry <= '0;
+      orphan_wait <= '0;
       last_rewalk <= 1'b0;
       for (int w = 0; w < WALKERS; w++) begin
         root_region[w] <= '0;
@@ -397,9 +399,13 @@ module its_walk_seq
       if (orphan_release) begin
         orphan_valid <= 1'b0;
       end
+      if (outcome_valid & (orphan_wait != 7'd0)) begin
+        orphan_wait <= orphan_wait - 7'd1;
+      end
       if (discard_orphan) begin
         orphan_valid <= 1'b1;
         orphan_entry <= top_entry[discard_walker];
+        orphan_wait <= total_count - {6'd0, outcome_valid};
       end
 
       // count the main walk's nodes in flight
@@ -441,10 +447,11 @@ module its_walk_seq
   // ---------------------------------------------------------------------------
   // rows of passed parents
 
-  // A non-leaf read reserves its row when it is allocated and writes it when
-  // it passes. A row turns stale for every child when a notice covers its
-  // node, and for one child when a notice names that child, since either
-  // write leaves the row's counter for the child old.
+  // A non-leaf read writes its row when it is allocated, so the row collects
+  // the notices from then on: while the read is in flight and while the passed
+  // parent waits on its stack. A row turns stale for every child when a notice
+  // covers its node, and for one child when a notice names that child, since
+  // either write leaves the row's counter for the child old.
   assign cmp_parent_level = cmp_level - 3'd1;
   assign cmp_child = 8'd1 << take_digit(cmp_aligned, cmp_level);
 
@@ -454,14 +461,20 @@ module its_walk_seq
     end
   end
 
-  // The marks that a parent collected in flight come with its push, and the
-  // retiring entry's compare of this cycle with them.
+  // compare the row being written with the notice of its own cycle
   always_comb begin
-    push_single = (outcome_walker != 2'd0) & outcome_path;
-    push_next = push_single ? take_digit(context_aligned[outcome_walker], outcome_level + 3'd1) : 3'd0;
-    push_stale = outcome_stale | retire_hit;
-    push_child_stale = outcome_child_stale | retire_child_hit;
+    logic [5:0] digit_equal;
+    logic same_region;
+    for (int d = 0; d < 6; d++) begin
+      digit_equal[d] = (a_aligned[20 - 3 * d -: 3] == cmp_aligned[20 - 3 * d -: 3]);
+    end
+    same_region = cmp_valid & (a_region == cmp_region);
+    a_hit = same_region & (a_level >= cmp_level) & (&(digit_equal | ~cmp_digits[5:0]));
+    a_child_hit = same_region & (a_level == cmp_parent_level) & (&(digit_equal | ~cmp_digits[6:1]));
   end
+
+  // A path node of a rewalk has one child, the next node toward the rewalk root.
+  assign a_next = a_path ? take_digit(context_aligned[a_walker], a_level + 3'd1) : 3'd0;
 
   for (genvar w = 0; w < WALKERS; w++) begin : g_stack
     localparam int SLOTS = (w == 0) ? MAIN_SLOTS : CONTEXT_SLOTS;
@@ -519,6 +532,7 @@ module its_walk_seq
 
     logic root_room;
     logic top_upper;
+    logic [ROW_W-1:0] write_row;
     logic reserve_lower;
     logic [ROW_W-1:0] reserve_row;
 
@@ -551,6 +565,8 @@ module its_walk_seq
     assign reserve_row = reserve_lower ? ROW_W'(UPPER + int'(lower_pick)) : upper_free[cand_level[w]];
     assign rows_ok[w] = reserve_lower ? lower_open : level_open[cand_level[w]];
 
+    assign pick_row[w] = MAIN_ROW_W'(reserve_row);
+    assign write_row = a_row[ROW_W-1:0];
     // An upper row's level follows from its number.
     always_comb begin
       for (int r = 0; r < ROWS; r++) begin
@@ -661,8 +677,8 @@ module its_walk_seq
       end
     end
 
-    // A reserved row leaves the flight list at the verdict: it is written and
-    // passed on PASS, and free again otherwise.
+    // A reserved row leaves the flight list at the verdict: it is passed on
+    // PASS and free again otherwise.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         upper_taken <= '0;
@@ -730,8 +746,8 @@ module its_walk_seq
     // link a passed parent of leaves onto its stack
     always_ff @(posedge clk) begin
       for (int r = 0; r < LOWER; r++) begin
-        if (pushed[w] & ~arrive_upper & (arrive_lower == r[LOW_W-1:0])) begin
-          lower_level[r] <= outcome_level;
+        if (written[w] & (write_row == ROW_W'(UPPER + r))) begin
+          lower_level[r] <= a_level;
         end
         if (pushed[w] & ~arrive_upper & (arrive_lower == r[LOW_W-1:0])) begin
           lower_link[r] <= lower_top;
@@ -739,22 +755,22 @@ module its_walk_seq
       end
     end
 
-    // write a pushed row and step the chosen one
+    // write a reserved row and step the chosen one
     always_ff @(posedge clk) begin
       for (int r = 0; r < ROWS; r++) begin
-        if (pushed[w] & (arrive_row == r[ROW_W-1:0])) begin
-          row_region[r] <= outcome_region;
-          row_aligned[r] <= outcome_aligned[20:3];
-          row_entry[r] <= outcome_entry;
+        if (written[w] & (write_row == r[ROW_W-1:0])) begin
+          row_region[r] <= a_region;
+          row_aligned[r] <= a_aligned[20:3];
+          row_entry[r] <= a_own_entry;
         end
-        if (pushed[w] & (arrive_row == r[ROW_W-1:0])) begin
-          row_next[r] <= push_next;
+        if (written[w] & (write_row == r[ROW_W-1:0])) begin
+          row_next[r] <= a_next;
         end else if (stepped[w] & top_row[r]) begin
           row_next[r] <= top_next[w] + 3'd1;
         end
-        if (pushed[w] & (arrive_row == r[ROW_W-1:0])) begin
-          row_stale[r] <= push_stale;
-          row_child_stale[r] <= push_child_stale;
+        if (written[w] & (write_row == r[ROW_W-1:0])) begin
+          row_stale[r] <= a_hit;
+          row_child_stale[r] <= a_child_hit ? cmp_child : 8'd0;
         end else begin
           if (row_hit[r]) begin
             row_stale[r] <= 1'b1;
@@ -772,8 +788,8 @@ module its_walk_seq
     end else begin : g_context
       always_ff @(posedge clk) begin
         for (int r = 0; r < ROWS; r++) begin
-          if (pushed[w] & (arrive_row == r[ROW_W-1:0])) begin
-            row_single[r] <= push_single;
+          if (written[w] & (write_row == r[ROW_W-1:0])) begin
+            row_single[r] <= a_path;
           end
         end
       end
@@ -784,13 +800,14 @@ module its_walk_seq
       reserved[w] |-> (reserve_lower ? lower_free[lower_pick] : level_open[cand_level[w]])
         && (reserve_lower || (cand_level[w] <= 3'd5)));
     a_upper_level: assert property (@(posedge clk) disable iff (!rst_n)
-      pushed[w] & arrive_upper |-> (outcome_level == 3'(arrive_row / ROW_W'(SLOTS) + 1'b1)));
+      written[w] & (write_row < ROW_W'(UPPER)) |-> (a_level == 3'(write_row / ROW_W'(SLOTS) + 1'b1)));
     a_passed_taken: assert property (@(posedge clk) disable iff (!rst_n)
       (upper_passed & ~upper_taken) == '0);
     a_arrive_row: assert property (@(posedge clk) disable iff (!rst_n)
-      arrived[w] |-> (arrive_upper ? upper_taken[UP_W'(arrive_row)] : ~lower_free[arrive_lower]));
-    a_push_parent: assert property (@(posedge clk) disable iff (!rst_n)
-      pushed[w] |-> (outcome_level <= 3'd6) && (outcome_aligned[2:0] == 3'd0));
+      arrived[w] |-> (arrive_upper ? upper_taken[UP_W'(arrive_row)] : ~lower_free[arrive_lower]) && (row_entry[arrive_row] == outcome_entry));
+    a_push_row: assert property (@(posedge clk) disable iff (!rst_n)
+      pushed[w] |-> (row_region[arrive_row] == outcome_region) && (row_level[arrive_row] == outcome_level)
+        && ({row_aligned[arrive_row], 3'd0} == outcome_aligned) && (row_single[arrive_row] == ((w != 0) && outcome_path)));
     a_push_alone: assert property (@(posedge clk) disable iff (!rst_n)
       pushed[w] |-> ~popped[w] & ~stepped[w]);
   end
@@ -1035,6 +1052,7 @@ module its_walk_seq
       a_child <= cand_child[pick];
       a_has_entry <= ~cand_leaf[pick];
       a_own_entry <= first_free;
+      a_row <= pick_row[pick];
       a_walker <= pick;
       a_path <= cand_path[pick];
       a_last <= cand_last[pick];

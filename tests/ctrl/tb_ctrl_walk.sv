@@ -73,14 +73,6 @@ module tb_ctrl_walk
   logic outcome_free_parent;
   logic [7:0] outcome_parent_entry;
   logic retire;
-  logic outcome_stale;
-  logic [7:0] outcome_child_stale;
-  logic retire_hit;
-  logic [7:0] retire_child_hit;
-  logic [7:0] orphan_entry;
-  logic orphan_busy;
-  logic verdict_stale;
-  logic [7:0] verdict_child_stale;
   logic rewalk_valid;
   node_id_t rewalk_node;
   logic rewalk_pop;
@@ -294,6 +286,7 @@ module tb_ctrl_walk
   int behind_walk = 0;
   int guarded = 0;
   int guarded_by_row = 0;
+  int row_first_hits = 0;
 
   // stack use: rows held, and issues held back for want of a row
   // cycles from an AR transfer to the load of the node
@@ -328,6 +321,9 @@ module tb_ctrl_walk
       end
       if (deep_window && vrd_valid) begin
         deep_records++;
+      end
+      if (u_walk_seq.a_valid && u_walk_seq.a_has_entry && (u_walk_seq.a_hit || u_walk_seq.a_child_hit)) begin
+        row_first_hits++;
       end
     end
   end
@@ -1045,6 +1041,7 @@ module tb_ctrl_walk
 
     $display("%0d reads, %0d rewalk reads, %0d rewalks, %0d writes (%0d behind the walk), %0d STALE, %0d FAIL, %0d late FAIL", recorded, rewalk_reads, rewalks, writes, behind_walk, stale_count, fail_count, late_fail);
     $display("%0d mismatches that the rules make suspect, %0d of them by a notice to the node alone before its read", guarded, guarded_by_row);
+    $display("%0d rows marked by a notice in the cycle they were written", row_first_hits);
     check(guarded_by_row > 0, "a child is read between its own notice and its parent's, so only the parent's row marks it");
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -59,13 +59,8 @@ module tb_notice_compare
   logic verdict_path;
   logic verdict_last_child;
   logic verdict_suspect;
-  logic verdict_stale;
-  logic [7:0] verdict_child_stale;
   logic verdict_pass;
   logic retire = 1'b0;
-  logic retire_hit;
-  logic [7:0] retire_child_hit;
-  logic orphan_busy;
   logic empty;
 
   int passed = 0;
@@ -138,8 +133,6 @@ module tb_notice_compare
     .check_level(check_level),
     .check_aligned(check_aligned),
     .check_hit(check_hit),
-    .orphan_entry(8'd0),
-    .orphan_busy(orphan_busy),
     .load_slot(load_slot),
     .load_info(load_info),
     .verdict_slot(verdict_slot),
@@ -153,12 +146,8 @@ module tb_notice_compare
     .verdict_path(verdict_path),
     .verdict_last_child(verdict_last_child),
     .verdict_suspect(verdict_suspect),
-    .verdict_stale(verdict_stale),
-    .verdict_child_stale(verdict_child_stale),
     .verdict_pass(verdict_pass),
     .retire(retire),
-    .retire_hit(retire_hit),
-    .retire_child_hit(retire_child_hit),
     .empty(empty)
   );
 
@@ -183,13 +172,10 @@ module tb_notice_compare
   logic [2:0] entry_level [64];
   logic [20:0] entry_index [64];
   bit entry_suspect [64];
-  bit entry_stale [64];
-  logic [7:0] entry_child [64];
   int tail = 0;
   int head = 0;
   int held = 0;
   int hits = 0;
-  int child_hits = 0;
   int pending_hits = 0;
   int drops = 0;
   int increments = 0;
@@ -237,10 +223,6 @@ module tb_notice_compare
     return (index >> (3 * (level - n.level))) == n.index;
   endfunction
 
-  function automatic bit names_child(input notice_t n, input logic [1:0] region, input logic [2:0] level, input logic [20:0] index);
-    return n.ok && region == n.region && n.level == level + 1 && (n.index >> 3) == index;
-  endfunction
-
   function automatic logic [47:0] random_word();
     logic [47:0] word;
     logic [2:0] level;
@@ -279,27 +261,17 @@ module tb_notice_compare
       end
     end
 
-    // compare the registered notice with the held entries; a notice that names
-    // a child of an entry makes the entry stale
+    // compare the registered notice with the held entries
     for (int e = 0; e < 64; e++) begin
       if (entry_valid[e] && compared >= 0 && covers(notices[compared], entry_region[e], entry_level[e], entry_index[e])) begin
         entry_suspect[e] = 1;
-        entry_stale[e] = 1;
         hits++;
-      end
-      if (entry_valid[e] && compared >= 0 && names_child(notices[compared], entry_region[e], entry_level[e], entry_index[e])) begin
-        entry_child[e][notices[compared].index % 8] = 1'b1;
-        child_hits++;
       end
     end
 
     // check the read ports against the model
     check(verdict_suspect == (entry_valid[verdict_slot] && entry_suspect[verdict_slot]) || !entry_valid[verdict_slot], "verdict suspect includes this cycle's compare");
-    check(verdict_stale == (entry_valid[verdict_slot] && entry_stale[verdict_slot]) || !entry_valid[verdict_slot], "verdict stale includes this cycle's compare");
-    check(verdict_child_stale == entry_child[verdict_slot] || !entry_valid[verdict_slot], "verdict child marks include this cycle's compare");
     if (retiring) begin
-      check(retire_hit == (compared >= 0 && covers(notices[compared], entry_region[head], entry_level[head], entry_index[head])), "retire hit");
-      check(retire_child_hit == ((compared >= 0 && names_child(notices[compared], entry_region[head], entry_level[head], entry_index[head])) ? 8'(1 << (notices[compared].index % 8)) : 8'd0), "retire child hit");
       entry_valid[head] = 0;
       head = (head + 1) % 64;
       held--;
@@ -322,8 +294,6 @@ module tb_notice_compare
       entry_region[tail] = a_region;
       entry_level[tail] = a_level;
       entry_index[tail] = a_index;
-      entry_stale[tail] = (compared >= 0) && covers(notices[compared], a_region, a_level, a_index);
-      entry_child[tail] = ((compared >= 0) && names_child(notices[compared], a_region, a_level, a_index)) ? 8'(1 << (notices[compared].index % 8)) : 8'd0;
       entry_suspect[tail] = a_stale || pending || ((compared >= 0) && covers(notices[compared], a_region, a_level, a_index));
       tail = (tail + 1) % 64;
       held++;
@@ -336,7 +306,7 @@ module tb_notice_compare
       verdict_slot <= s;
       #1;
       if (entry_valid[s]) begin
-        check(verdict_suspect == entry_suspect[s] && verdict_stale == entry_stale[s] && verdict_child_stale == entry_child[s], "entry bits match after the sweep");
+        check(verdict_suspect == entry_suspect[s], "entry bits match after the sweep");
         check(verdict_id.region == entry_region[s] && verdict_id.level == entry_level[s] && verdict_id.index == entry_index[s], "entry node reads back");
       end
     end
@@ -477,7 +447,7 @@ module tb_notice_compare
     init <= 1'b0;
     check(empty, "init empties the table");
 
-    $display("%0d compare hits, %0d child hits, %0d pending hits, %0d drops, %0d increments", hits, child_hits, pending_hits, drops, increments);
+    $display("%0d compare hits, %0d pending hits, %0d drops, %0d increments", hits, pending_hits, drops, increments);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
