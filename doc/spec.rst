@@ -57,11 +57,14 @@ Walk order
 
 A pass walks the enabled regions in the order 0 to 3. In each region the main
 walk starts from the eight level-1 nodes, whose parent counters come from the
-root, and goes depth first. When a non-leaf node passes, its counters are kept
-in the walk state and its row goes onto the walker's stack. The walker issues
-the children of the row on top, so the walk goes down before it goes across.
-When a node gets any other verdict, nothing below it is read from it in this
-pass. The read order therefore depends on verdict timing and is not fixed.
+root, and goes down before it goes across. A non-leaf node takes a row of its
+walker when its read is issued, and the row becomes a passed parent when the
+node passes. The walker issues the next child of its deepest passed parent
+whose child can get a row, then a level-1 node from the root, and then a child
+of the parent of leaves on top of its stack. When a node gets any verdict other
+than PASS, its row is freed and nothing below it is read from it in this pass.
+The read order therefore depends on verdict timing and is not fixed. The rows
+are described in section `Walk state and parent rows`_.
 
 Units
 =====
@@ -83,13 +86,12 @@ keeps the tables that decide STALE against FAIL.
        errors
    * - its_walk_seq
      - u_walk_seq
-     - Walk order per region, stacks of passed parents (32, 8 and 8 rows),
-       rewalk contexts, pass start and end, rate credit, walk-state free
-       list
+     - Walk order per region, rows of passed parents with their stale
+       marks, rewalk contexts, pass start and end, rate credit, walk-state
+       free list
    * - its_inflight
      - u_inflight
-     - 64 in-flight entries in flops, notice compare, suspect and stale
-       bits
+     - 64 in-flight entries in flops, notice compare, suspect bits
    * - its_node_buffer
      - u_node_buffer
      - Four two-port 256x32 macros, 64 slots of four beats
@@ -160,13 +162,14 @@ Issue
 -----
 
 The walk sequencer decides an issue in cycle *i*, after checking the rate
-credit, a free slot and the walk-state reservation. The node's in-flight entry
-and any clean request to the epoch tracker are written in cycle *i* + 1, and the
+credit, a free slot and the walk-state reservation. The node's in-flight entry,
+the row of a non-leaf node and any clean request to the epoch tracker are
+written in cycle *i* + 1, and the
 address waits in a two-deep buffer for the read manager from cycle *i* + 2. The
 read manager takes a new address only when the previous one has been
 transferred, so at most one read is issued every second cycle. An issue takes an
 in-flight entry and its node-buffer slot, and a non-leaf node also takes a
-walk-state entry for its own counters. While the read is outstanding, the
+walk-state entry for its own counters and a row of its walker. While the read is outstanding, the
 dispatch prefetches the node's parent counter from the root or from the parent's
 walk-state entry. The read manager accepts the node's first beat only when the
 parent counter is in and the engine that the node will use is free by the time
@@ -199,10 +202,11 @@ Edge    Stage
 The verdict latency is therefore 32 cycles against the limit of 36 in the
 interface, section Order and latency, a slack of 4 cycles. No stage waits,
 because the first beat is accepted only when its engine and parent counter are
-ready, and the verdict reads only flops. The epoch state that the verdict needs
-reaches the in-flight entry at issue and through the notice compare, long
-before the result. A short burst is completed with zero beats at one a cycle
-after its RLAST beat, which adds at most three cycles and still meets the limit.
+ready, and the verdict reads only flops. The suspect bit that the verdict needs
+is set at allocation and by the notice compare, long before the result. A short
+burst is completed with zero beats at one a cycle after its RLAST beat, which
+adds up to three cycles, so the latency after an early RLAST is at most 35
+cycles and still meets the limit.
 
 Engines and throughput
 ----------------------
@@ -227,7 +231,9 @@ The locked goal is at most 30 for cycles per node × *N*, measured by the
 workload run. The design gives 28 at every count, because seven engines reach
 the bus limit exactly. The remaining 2 cycles, about 7%, cover the walk's own
 losses: the start of each region, when only eight level-1 nodes can be issued,
-the path nodes of rewalks, and waits for walk-state entries.
+the path nodes of rewalks, and waits for walk-state entries and rows. On the
+RTL the workload run measures 9.524 cycles per node at three engines, which is
+28.6 for cycles per node × *N*.
 
 Slots and memory latency
 ------------------------
@@ -250,34 +256,71 @@ The 64 slots match the node buffer, whose 256 rows hold 64 nodes of four
 beats. The in-flight table has one entry a slot, in flops, so that a notice can
 be compared with all of them in one cycle.
 
-Walk state and stacks
----------------------
+Walk state and parent rows
+--------------------------
 
 A non-leaf node takes a walk-state entry at issue, so a node that passes always
 has a place for its counters. The dispatch copies the counters from the load
 bus while the node loads. The entry becomes valid on PASS and is freed on any
-other verdict. After a PASS the node's row goes onto its walker's stack, leaves
-the stack when its last child issues, and its entry is freed at the verdict of
-that child. Without the reservation at issue, a full walk state and full node
+other verdict. Without the reservation at issue, a full walk state and full node
 buffers could wait on each other.
 
-Each walker has its own stack of passed parents, read only at its top. The main
-walk has 32 rows and each rewalk context 8, because a rewalk has at most every
-second issue slot. A non-leaf read reserves a row of its walker's stack together
-with its walk-state entry, so a push always finds room. A non-leaf node at level
-*l* takes an entry and a row only if at least *D* − 1 − *l* of each stay free
-afterwards. These are enough for one path from that node down to the leaves, so
-the walk always progresses. A rewalk also leaves seven entries more free than
-the main walk needs, so rewalks can never hold the entries that the main walk
-waits for. Leaves take neither. A walker does not issue in the cycle of a push
-onto its own stack.
+Each walker keeps its passed parents in rows of its own. A parent whose children
+are leaves (level *D* − 1) takes a row of parents of leaves, and any other
+non-leaf node takes an upper row of its own level, so upper rows exist for
+levels 1 to 5. The main walk has more rows than a rewalk context, because a
+rewalk has at most every second issue slot.
 
-The stacks, not the walk state, bound what the walk holds. Entries are held by
-the at most 48 stacked or reserved rows and by at most 64 popped parents whose
-last child is still in flight, about 112 in all, well within the 256 entries.
-The 32 main rows limit the main walk to 32 non-leaf reads in flight or waiting,
-which slows it only in the upper levels of a tree, where every read is a
-non-leaf. The bench run on a tree of depth 5 (``+test=deep``) exercises this.
+==================  ========================  =====================  ==========
+Walker              Upper rows                Rows for parents of    Rows in
+                                              leaves                 all
+==================  ========================  =====================  ==========
+Main walk           2 a level, levels 1 to 5  14                     24
+Rewalk context      1 a level, levels 1 to 5  2                      7
+==================  ========================  =====================  ==========
+
+A non-leaf read takes its row at the issue decision, and the row is written
+when the read is allocated in the next cycle. From then on the row collects the
+stale marks of section `Suspect bit`_. At the node's verdict the row becomes a
+passed parent on PASS and is freed otherwise. Verdicts come in issue order, so
+each walker finds the row of a verdict from a list of its reserved rows kept in
+allocation order. Passed upper rows stay in place, and passed parents of leaves
+go onto a stack. A passed parent issues its children 0 to 7 in order. Its row is
+freed when its last child issues, and its entry at the verdict of that child.
+
+A walker issues, in this order of preference:
+
+1. the next child of its deepest passed upper row whose child can get a row,
+   which is a free upper row of the next level, or a free row for parents of
+   leaves when the child is one,
+2. the next level-1 node of the region from the root, under the same condition,
+3. the next child of the parent of leaves on top of its stack.
+
+Reads of parents thus stay ahead of the leaves by the memory latency, and the
+leaves fill the remaining issue slots. Rows for parents of leaves always drain,
+because a leaf needs no row, and each level of upper rows drains into the level
+below it, so every walker progresses. The room of an upper row is judged a cycle
+ahead from flops, and a walker does not issue in the cycle of a verdict that
+passes a row of its own.
+
+A non-leaf node at level *l* takes an entry only if at least *D* − 1 − *l*
+entries stay free afterwards, which is enough for one path from that node down
+to the leaves, and only if a row of its kind is free. A rewalk also leaves seven
+entries more free than the main walk needs, so rewalks can never hold the
+entries that the main walk waits for. Leaves take neither an entry nor a row.
+
+The rows, not the walk state, bound what the walk holds. Entries are held by the
+at most 38 rows of the three walkers and by at most 64 parents whose last child
+is still in flight, about 100 in all, well within the 256 entries.
+
+The rows replace a single stack of 32 rows for the main walk, read only at its
+top. There, an upper parent that waited for a row buried the parents of leaves
+below it, and the walk went down one read at a time. In the walk-control bench,
+on a tree of depth 7 with a memory latency of 200 cycles and a load model that
+takes one node every 4 cycles, the load path allows 2,000 records in 8,000
+cycles. The single stack gave 275, and the rows per level give 1,981 to 2,011
+over repeated runs. The bench run on a tree of depth 7 (``+test=deep``)
+exercises the rows in the whole block.
 
 Counter *j* of an entry occupies bits 56\ *j* + 55 to 56\ *j* of the 448
 stored bits, and macro *k* holds bits 64\ *k* + 63 to 64\ *k*. A counter
@@ -363,7 +406,7 @@ Each in-flight entry carries a suspect bit, which is set in three ways.
   covers the node. The node is read after that notice, so its own bytes are
   current, but its parent counter may be older.
 * At allocation, when the node's stale mark in its parent's row is set, as
-  described below.
+  described below. A level-1 node has no such mark.
 * In cycle *t* + 1 after a notice enters the input register in cycle *t*, on
   every in-flight entry that it covers, including an entry allocated in cycle
   *t* + 1. This compare runs against all 64 entries at once.
@@ -371,21 +414,24 @@ Each in-flight entry carries a suspect bit, which is set in three ways.
 A root notice for counter *j* acts as a notice of level-1 node *j*, so the same
 checks cover every node below that node.
 
-Each in-flight entry also carries stale marks, which only the compare sets.
-There is one for each of the node's eight children. A notice that covers the
-entry's node sets all eight, and a notice that names one of the node's children
+The stale marks are held in the rows of the walk sequencer, and the in-flight
+entries keep only the suspect bit. A row has one mark for each of the eight
+children of its node. It is written when the non-leaf read that took it is
+allocated, with the marks that the compare of that cycle gives, and from then on
+it is compared with every notice, while the read is in flight and while the
+passed parent waits for its children to issue. A notice that covers the row's
+node sets all eight marks, and a notice that names one of the node's children
 sets the mark of that child, since either write leaves the node's counters old
-for that child. A notice that is still pending when a node is allocated sets no
-mark, because such a node is read after the notice and holds current counters.
-When a non-leaf node passes, its row goes onto the walk stack with its marks,
-including a hit of the compare in the cycle of its verdict. The 48 rows of the
-stacks are compared with every notice in the same way. A child issued from a
-row is suspect when its own mark is set. A parent whose counters a later write
-made old for a child therefore passes that on to the child, however long the
-child waits, and a notice to one child leaves its siblings alone. Marking a
-child from its own notice matters for updates written leaf first, where the
-child's notice can be applied before the child is read while the parent's
-notice arrives after the child's record.
+for that child. A notice that is still pending when the node is allocated sets
+no mark, because the node is read after that notice and holds current counters.
+A child issued from a row is suspect when its own mark is set at the issue
+decision. A parent whose counters a later write made old for a child therefore
+passes that on to the child, however long the child waits, and a notice to one
+child leaves its siblings alone. Marking a child from its own notice matters
+for updates written leaf first, where the child's notice can be applied before
+the child is read while the parent's notice arrives after the child's record.
+The 38 rows are compared with every notice in the same cycle as the 64
+in-flight entries.
 
 The verdict reads the bit from flops in the cycle of its result, so the bit
 counts every notice compared up to that cycle. A notice transferred in cycle *c*
@@ -488,13 +534,17 @@ Rewalks
 
 A rewalk refetches the path from level 1 down to its rewalk root, each path
 node checked against the previous one and the first against the root, and then
-walks the rewalk root's whole subtree depth first. It therefore never uses a
+walks the rewalk root's whole subtree in the order of section `Walk order`_.
+It therefore never uses a
 parent counter fetched before the notice that queued it. A path node that does
 not pass ends the rewalk, and a STALE one queues itself again. Two rewalk
-contexts pop the queue, each with its own stack, and they alternate. Rewalk
+contexts pop the queue, each with its own rows, and they alternate. Rewalk
 reads take at most every second issue slot while the main walk also has work,
-so the main walk keeps at least half of the issue rate. A shared stack would let
-a rewalk's subtree block the main walk for its whole length.
+so the main walk keeps at least half of the issue rate. Shared rows would let
+a rewalk's subtree block the main walk for its whole length. Each path node
+takes a row with a single child, the next node toward the rewalk root. A
+context is free again once it holds no row, while leaves of its rewalk may
+still be in flight.
 
 The rewalk queue is a FIFO of 512 rewalk roots in its macro, with an 8-deep
 push stage and a head register. A STALE verdict pushes the node itself at
@@ -511,13 +561,16 @@ A pass starts by flipping the parity and scrubbing the roots. The three copies
 of each loaded root are rewritten from their vote, one counter a cycle, and a
 region whose copies disagreed gets a ROOT_FIX record. The main walk then issues.
 A region joins the pass if it is enabled with a loaded root when the walk
-reaches it, and the next region starts as soon as the main stack is empty, while
-reads of the previous region may still be in flight. A region disabled after
-the walk reached it is dropped for the rest of the pass. A pass ends when the
-main walk has covered every enabled subtree once and all its nodes have their
-records, whatever notices are still arriving. PASS_COUNT then increments and the next
-pass starts at once if run is set. Subtrees still NOTICED or QUEUED carry into
-the next pass, and rewalks in progress go on.
+reaches it. The next region starts as soon as the main walk has issued the
+root's eight children and holds no passed parent, while reads of the previous
+region may still be in flight. A region disabled after the walk reached it is
+dropped for the rest of the pass. Its passed parents are dropped without further
+reads, and a dropped parent whose children are still in flight frees its entry
+once every read that was in flight at the drop has its verdict. A pass ends when
+the main walk has covered every enabled subtree once and all its nodes have
+their records, whatever notices are still arriving. PASS_COUNT then increments
+and the next pass starts at once if run is set. Subtrees still NOTICED or QUEUED
+carry into the next pass, and rewalks in progress go on.
 
 A pass must end under an endless notice stream, or unwritten memory would never
 be scrubbed again and the roots never rewritten. It does, because the end
@@ -665,7 +718,7 @@ enables of the other registers.
 
 At least 90% of the flops must be behind a gate. The engine states and tags
 (about 1,700 flops an engine) and the root copies (5,376 flops) are behind root
-gates. The in-flight entries, the stacks of the walk sequencer and the other
+gates. The in-flight entries, the rows of the walk sequencer and the other
 registers with a load enable are to be behind the leaf gates that synthesis
 infers. The first placement counted 65.6% of the flops behind a gate, short of
 the target, as the run record First placements of the full netlist states.
@@ -836,9 +889,10 @@ quarter     A quarter of the workload's walk rate, notices    35% of workload
             as in the workload
 ==========  ================================================  ================
 
-The quarter run sets RATE to four times the workload's measured cycles per node,
-in sixteenths of a cycle. At three engines and the design's 9.33 cycles that is
-37.33 cycles, so RATE = 597.
+The quarter run sets RATE to four times the cycles per node that it measures in
+its own full-load phase, in sixteenths of a cycle, so RATE follows the measured
+rate rather than a fixed value. At the design's 9.33 cycles it would be 597. On
+the RTL the run measures 9.524 cycles and sets RATE = 610 (38.125 cycles).
 
 Let full-load power be *W* + *I*, where *W* scales with the walk rate and *I*
 does not. The notices keep their full rate in the quarter run, so their power
