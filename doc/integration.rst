@@ -164,6 +164,13 @@ would be lost. The scrubber's root would then lag the counter cache's, and every
 node under that counter would fail until the next reset. Check STATUS.key_loaded
 and the root_loaded bits to see that the walk can start.
 
+A region base can be written only while the region is disabled and no read is
+in flight in any region, and a ROOT word only while its region is disabled or
+its root is not yet loaded. To add a region or change its base while others are
+walked, disable it, clear CONTROL.run, wait until STATUS.inflight_empty reads 1,
+write the base and set run again. Then load the root and enable the region as in
+steps 3 and 4.
+
 Register port
 =============
 
@@ -177,7 +184,9 @@ The register port is a request and acknowledge port on ``reg_clk``.
    transfer at once.
 
 A transfer crosses into ``clk`` and back, so it takes several ``reg_clk``
-cycles, and an error-log read takes a few more. There is no fixed latency and no
+cycles. An error-log read and a ROOT read take a few more, because the core
+reads them through their own ports (about 8 ``clk`` cycles for a ROOT read, as
+the interface, section Roots, states). There is no fixed latency and no
 time-out inside the block. While ``clk`` is in reset every request is answered
 at once with ``reg_err`` = 1, so a requester never hangs on a reset core. Treat
 ``reg_err`` as a refused access and read the register back after a write that

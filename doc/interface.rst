@@ -591,7 +591,8 @@ Regions
      - 8
      - enable
 
-The configuration of a region is locked while its enable is 1.
+The configuration of a region is locked while its enable is 1, and its base
+also while any read is in flight.
 
 .. list-table::
    :header-rows: 1
@@ -601,8 +602,9 @@ The configuration of a region is locked while its enable is 1.
      - Outcome
    * - REGION_BASE_LO or REGION_BASE_HI, region enabled or any read in
        flight (STATUS.inflight_empty = 0)
-     - Ignored, ``reg_err`` = 1. The load path computes a node's address from
-       the base when the node arrives.
+     - Ignored, ``reg_err`` = 1. The load path reads the base again for a
+       node's tag after the node's read is issued, so a base must not change
+       while any read is in flight, in any region.
    * - REGION_CFG, region disabled, depth 0
      - Ignored, ``reg_err`` = 1
    * - REGION_CFG, region disabled, depth 1 to 7
@@ -629,9 +631,11 @@ Roots
 
 ROOT(*r*, *w*) holds bits 32\ *w* + 31 to 32\ *w* of root *r*, whose counter
 *j* is bits 56\ *j* + 55 to 56\ *j*. A write goes to all three copies. A read
-returns the bitwise majority vote of the three copies. It takes a few cycles
-longer than other reads, and a root notice that lands during it can leave some
-bytes of the word before the increment and some after. Root *r* is loaded once
+returns the bitwise majority vote of the three copies. The core gathers the word
+a byte at a time, so a ROOT read takes about 8 ``clk`` cycles in the core when no
+other root request waits, against one cycle for other registers, and a root
+notice that lands during it can leave some bytes of the word before the
+increment and some after. Root *r* is loaded once
 all its 14 words have been written since the last ``rst_n``, and it stays loaded
 until the next ``rst_n``, through memory BIST as well.
 
@@ -797,10 +801,10 @@ resource, and says where the order is free.
      - The push is dropped and no count changes. The subtree stays marked as
        queued, so later notices queue nothing for it, and the main walk reads
        it again in the next pass.
-   * - Walk state or stack full and a non-leaf read
-     - The read waits until an entry and a stack row are free. Leaf reads and
-       reads that leave enough of both free for a path to the leaves go
-       ahead.
+   * - Walk state or parent rows full and a non-leaf read
+     - The read waits until a walk-state entry and a row of its kind are free.
+       Leaf reads, and non-leaf reads that find a row and leave enough entries
+       free for a path to the leaves, go ahead.
    * - Node record and a ROOT_FIX or NOTICE_DROP record in one cycle
      - The node record leaves. The other waits for a cycle without a node
        record.
