@@ -96,7 +96,7 @@ model:
 
 # testbench and its mutants on the RTL
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # every check of CI, each one run even when another has failed, and the call failing if any did
 ci:
