@@ -26,9 +26,10 @@ covers it. Bench runs are named by their plusargs.
      - A pass ends on coverage, marked subtrees carry into the next pass,
        rewalks take at most every second issue slot, and the tracker states
        use a pass parity.
-     - The Murphi model of the messages, property "a pass can always end",
-       which is not in the repository yet, and ``+test=notices``, which concentrates notices on one subtree and sees
-       several passes end.
+     - The Murphi message model (see `Models`_), which checks that the main
+       walk progresses within a bound of rewalk issues and that the walk is
+       never stuck, and ``+test=notices``, which concentrates notices under
+       one level-2 node and sees three passes end.
    * - R2
      - A level-1 notice marks 32 tracker words. A leaf notice queued behind it
        is applied over 60 cycles later, and a read of that leaf issued
@@ -37,11 +38,11 @@ covers it. Bench runs are named by their plusargs.
      - Each in-flight entry has a suspect bit, set at issue from the tracker
        and from every notice not yet applied, and by the compare in the cycle
        after a notice registers.
-     - The Murphi model of the messages, property "a tampered node gets FAIL
-       once notices to it stop", with this interleaving, which is not in the
-       repository yet, and ``+test=race``, which
+     - The Murphi message model (see `Models`_), which checks that no node
+       that only the counter cache wrote gets FAIL, and ``+test=race``, which
        sends a level-1 notice, then a leaf notice, lets the leaf issue at once
-       and expects STALE and a rewalk.
+       and expects STALE and a rewalk. The Murphi pipeline model, which is to
+       check this interleaving cycle by cycle, is not in the repository.
    * - R3
      - The STALE or FAIL choice read the epoch tracker at the verdict. The
        512x32 macro has about 6.5 ns clock to output at the slow corner, and a
@@ -51,15 +52,18 @@ covers it. Bench runs are named by their plusargs.
      - The verdict reads the suspect bit in flops only, and every read port of
        a macro has a bare register.
      - ``FIGURE verdict_latency``, printed by every bench run that sees
-       records and checked against the locked goal of 36 on the largest.
+       records and checked against the locked goal of 36 on the largest. It
+       is 32 in every run and 35 in ``+test=buserr``, whose short bursts end
+       with an early RLAST.
    * - R4
      - A level-2 node replaced by an old copy is read before any subtree below
        it is walked, so no subtree was clean at its verdict. It got STALE, and
        its 37,000 descendants were skipped.
      - High
      - FAIL depends only on a mismatch with the suspect bit clear.
-     - ``+test=tamper``, which tampers one node at each level in the first
-       pass with notices paused and expects FAIL within 36 cycles.
+     - ``+test=tamper``, which tampers nodes of two shallow trees and the
+       first node read at each level of a tree of depth 7, with no notices,
+       and expects FAIL within 36 cycles.
    * - R5
      - After an odd number of transfers both toggles of the register crossing
        are 1. A reset of ``clk`` alone replayed the last write or hung
@@ -106,8 +110,7 @@ covers it. Bench runs are named by their plusargs.
        cycles a node.
      - Medium
      - The bound is derived from the design in the specification, section
-       Slots and memory latency, where a slot lives *L* + 35 cycles (562 at
-       three engines, the built configuration, and 263 at six), and it is
+       Slots and memory latency, where a slot lives *L* + 35 cycles, and it is
        stated in the integration notes.
      - ``+test=workload`` states its memory latency and prints
        ``FIGURE node_cycles``.
@@ -119,9 +122,11 @@ covers it. Bench runs are named by their plusargs.
      - The quarter run issues at four times the measured full-load cycles per
        node, and the 13% share is budgeted in the specification, section
        Workloads.
-     - ``+test=quarter`` and ``+test=paused`` give the activity. The power
-       script, which is not written yet, prints the three issue intervals, the
-       ratios and the walk-independent share.
+     - ``+test=quarter`` and ``+test=paused`` give the activity, and the
+       quarter run sets RATE from its own full-load measurement. The power
+       script, which is to print the three issue intervals, the ratios and the
+       walk-independent share, is not built yet, so the ratios are not
+       measured.
    * - R11
      - A non-leaf node's counters are copied into walk-state macro pairs while
        the next node's parent counter is read from one or two of the same
@@ -141,7 +146,7 @@ covers it. Bench runs are named by their plusargs.
        ``test_mode`` is 1.
      - The key-port unit bench (``tests/periph/tb_key_port.sv``) checks that
        the key clears when ``test_mode`` rises. The scan shift simulation,
-       which is to check that no key flop is on a chain, is not written yet.
+       which is to check that no key flop is on a chain, is not built yet.
    * - R13
      - Sign-off's utilization counts the whole core, and the plan counts the
        core less the keep-out, about a point apart.
@@ -153,14 +158,16 @@ covers it. Bench runs are named by their plusargs.
 
 The review also noted, without a worked case, writes to a region's base or
 depth while that region is walked. They are refused with ``reg_err`` while the
-region is enabled, as the interface, section Regions, states, and
-``+test=regs`` covers them.
+region is enabled, and a base write also while any read is in flight, as the
+interface, section Regions, states. ``+test=regs`` covers both, holding reads
+in flight with a paused memory for the second.
 
 Later changes
 =============
 
-Work on the walk control after the review changed how the suspect bit is set.
-The cases that forced the change are kept here with the same columns.
+Work on the walk control after the review changed how the suspect bit is set
+and how the walk holds its passed parents. The cases that forced the changes
+are kept here with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +186,9 @@ The cases that forced the change are kept here with the same columns.
        subtree clean and reported FAIL on a consistent node. A main-walk clean
        could erase a rewalk's mark in the same way.
      - High
-     - The tracker only decides rewalks. The suspect bit comes from pending
-       notices, the compare and stale marks on in-flight entries and stacked
-       parent rows.
+     - The tracker only decides rewalks. The suspect bit comes from notices
+       pending at allocation, the compare on the in-flight entries, and the
+       stale marks in the walk sequencer's parent rows.
      - The walk-control bench (``tests/ctrl/tb_ctrl_walk.sv``), and every
        bench run, which checks both suspect rules on every record.
    * - R15
@@ -198,13 +205,46 @@ The cases that forced the change are kept here with the same columns.
        record, so the child got FAIL.
      - High
      - A notice that names a child marks that child stale in its parent's
-       in-flight entry and stacked row.
-     - The slow-update phase of the walk-control bench, and every bench run
-       with notices.
+       row. The row is written when the parent's read is allocated, so it
+       also takes the notices that come while the parent is in flight.
+     - The slow-update phase of the walk-control bench, which reaches the
+       child through its parent's row, ``+test=race``, which holds a
+       parent's beats while its leaf is rewritten, and every bench run with
+       notices.
    * - R17
      - One stale bit per parent row made every sibling of a noticed child
        suspect, so a tampered sibling was STALE instead of FAIL.
      - Medium
-     - A stale mark for each of the eight children.
+     - A stale mark for each of the eight children in every parent row.
      - ``+test=workload`` and ``+test=notices``, which check the second
        suspect rule on every record.
+   * - R18
+     - A single stack of 32 passed parents, read only at its top, buried the
+       parents of leaves under an upper parent that waited for a row, so the
+       walk went down one read at a time. On a tree of depth 7 with a memory
+       latency of 200 cycles, the walk-control bench saw 275 records in 8,000
+       cycles where its load model allows 2,000.
+     - High
+     - Upper rows per level (two a level for the main walk, one for a rewalk
+       context) and a stack of parents of leaves (14 and 2 rows). The walker
+       issues from the deepest upper row whose child can get a row, then from
+       the root, then from the parents of leaves.
+     - The deep-tree phase of the walk-control bench, which requires the main
+       walk to keep the slots full, and ``+test=deep`` on a tree of depth 7.
+       The specification, section Walk state and parent rows, gives the
+       figures.
+
+Models
+======
+
+The Murphi message model (``model/murphi/its_messages.m``) is in the
+repository. It holds one region of depth 2 with two children a node, two
+in-flight slots, two walk-state entries, one rewalk context, and a rewalk queue
+and notice FIFO of two each. It checks that no node that only the counter cache
+wrote gets FAIL, that a tampered node gets FAIL within two passes once notices
+to it stop, that the main walk progresses within a bound of rewalk issues, and
+that the walk is never stuck. As committed, its default rules still set the
+suspect bit from the tracker at issue as well, which the design no longer does
+(R14), so it does not yet cover R14 to R17. The files with which ``make model``
+runs the models are not in the repository, so the model has not been run from
+it. The Murphi pipeline model is not in the repository.
