@@ -17,7 +17,8 @@ const
 
   -- environment: updates before the counter cache stops (0: never stops)
   UPDATES: 2;
-  UPDATE_TOPS: 2;
+  ONE_PER_TOP: false;
+  UPDATE_TOPS: 1;
   COUNTER_RANGE: 3;
   WIRE_DEPTH: 1;
   WRITE_ORDER: 0;
@@ -33,11 +34,12 @@ const
   -- protocol rules
   T1_COMPARE: true;
   PENDING_SUSPECT: true;
-  TRACKER_SUSPECT: true;
+  TRACKER_SUSPECT: false;
   TRACKER_ABOVE: false;
   REWALK_RATE: true;
   OPEN_UPDATE: true;
   STALE_ENTRY: true;
+  STALE_INHERIT: false;
 
 type
   node_t: 0..NODES-1;
@@ -103,6 +105,7 @@ var
   memory: array[node_t] of image_t;
   counter_of: array[node_t] of counter_t;
   updates_done: 0..UPDATES;
+  updated: array[top_t] of boolean;
   cc_busy: boolean;
   cc_leaf: node_t;
   cc_opened: boolean;
@@ -609,7 +612,7 @@ begin
         entries[o].next := 0;
         entries[o].last := BRANCH - 1;
       end;
-      if STALE_ENTRY & flight[0].suspect then
+      if STALE_ENTRY & STALE_INHERIT & flight[0].suspect then
         entries[o].stale := true;
       end;
     end;
@@ -668,6 +671,9 @@ begin
     end;
   end;
   updates_done := 0;
+  for t: top_t do
+    updated[t] := false;
+  end;
   cc_busy := false;
   undefine cc_leaf;
   cc_opened := false;
@@ -754,6 +760,7 @@ end;
 ruleset leaf: node_t do
   rule "counter cache starts an update"
     is_leaf(leaf) & top(leaf) < UPDATE_TOPS & !cc_busy & (UPDATES = 0 | updates_done < UPDATES)
+    & !(ONE_PER_TOP & updated[top(leaf)])
     & !(tampered & top(leaf) = top(tampered_node))
     & (!OPEN_UPDATE | wire_count < WIRE_DEPTH)
   ==>
@@ -761,6 +768,9 @@ ruleset leaf: node_t do
   begin
     if UPDATES > 0 then
       updates_done := updates_done + 1;
+    end;
+    if ONE_PER_TOP then
+      updated[top(leaf)] := true;
     end;
     if !ABSTRACT_DATA then
       n := leaf;

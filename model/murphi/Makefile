@@ -1,0 +1,74 @@
+# Murphi models of the scrubber's notice protocol and walk pipeline
+
+BUILD ?= $(abspath ../../build/murphi)
+RUMUR ?= rumur
+THREADS ?= 4
+CFLAGS ?= -O2 -mcx16
+TIME_LIMIT ?= 300
+
+RUN = BUILD=$(BUILD) RUMUR=$(RUMUR) THREADS=$(THREADS) CFLAGS="$(CFLAGS)" \
+      TIME_LIMIT=$(TIME_LIMIT) ./run_model.sh
+
+MESSAGES = its_messages.m
+PIPELINE = its_pipeline.m
+
+# tamper runs: one update under each level-1 node, shallow queues
+TAMPER_RUN = UPDATE_TOPS=2 ONE_PER_TOP=true TAMPER=true QUEUE_DEPTH=1 FIFO_DEPTH=1
+
+# notices sent after the write, tracker state in the suspect bit, no stale marks
+NOTICE_AFTER_WRITE = OPEN_UPDATE=false STALE_ENTRY=false TRACKER_SUSPECT=true TRACKER_ABOVE=true
+
+# endless notices, either verdict outcome
+PROGRESS = UPDATES=0 ABSTRACT_DATA=true COUNTER_RANGE=1 QUEUE_DEPTH=1 FIFO_DEPTH=1 \
+           VERDICT_DELAY=0 MEMORY_LATENCY=1
+
+# depth 3, walk state alone: two rewalk contexts, three entries, no notices,
+# and any mismatch queues a rewalk
+DEPTH3 = DEPTH=3 SUBTREE_LEVEL=3 NODES=14 SUBTREES=8 LEAVES=8 ACTIONS=13 \
+         REWALKS=2 ENTRIES=3 QUEUE_DEPTH=1 \
+         NOTICES=false FREE_STALE=true ABSTRACT_DATA=true COUNTER_RANGE=1 \
+         CHECK_STALL=false TRACK_CLEAN=false VERDICT_DELAY=0 MEMORY_LATENCY=1
+
+.PHONY: all messages pipeline messages-check pipeline-check \
+        messages-counterexamples pipeline-counterexamples clean
+
+all: messages pipeline
+
+messages: messages-check messages-counterexamples
+
+pipeline: pipeline-check pipeline-counterexamples
+
+# properties hold
+messages-check:
+	$(RUN) messages_safety $(MESSAGES) pass
+	$(RUN) messages_tamper_leaf $(MESSAGES) pass $(TAMPER_RUN) TAMPER_NODE=3
+	$(RUN) messages_tamper_level1 $(MESSAGES) pass $(TAMPER_RUN) TAMPER_NODE=1
+
+pipeline-check:
+	$(RUN) pipeline_safety $(PIPELINE) pass UPDATES=2
+	$(RUN) pipeline_tamper_leaf $(PIPELINE) pass $(TAMPER_RUN) TAMPER_NODE=3
+	$(RUN) pipeline_tamper_level1 $(PIPELINE) pass $(TAMPER_RUN) TAMPER_NODE=1
+	$(RUN) pipeline_progress $(PIPELINE) pass $(PROGRESS)
+	DEADLOCK=stuttering $(RUN) pipeline_walk_state $(PIPELINE) pass $(DEPTH3)
+
+# each removed rule gives its counterexample
+messages-counterexamples:
+	$(RUN) messages_contract $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE)
+	$(RUN) messages_contract_leaf_first $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE) WRITE_ORDER=1
+	$(RUN) messages_contract_parent_first $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE) WRITE_ORDER=2
+	$(RUN) messages_contract_notice_at_write $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE) NOTICE_AT_WRITE=true
+	$(RUN) messages_no_stale_entry $(MESSAGES) fail:"FAIL on a node" STALE_ENTRY=false
+	$(RUN) messages_no_t1_compare $(MESSAGES) fail:"FAIL on a node" T1_COMPARE=false
+	$(RUN) messages_tracker_above $(MESSAGES) fail:"gets FAIL once notices" $(TAMPER_RUN) TAMPER_NODE=1 \
+	    TRACKER_SUSPECT=true TRACKER_ABOVE=true FAIL_PASSES=2
+
+pipeline-counterexamples:
+	$(RUN) pipeline_contract $(PIPELINE) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE)
+	$(RUN) pipeline_no_t1_compare $(PIPELINE) fail:"FAIL on a node" T1_COMPARE=false
+	$(RUN) pipeline_no_pending $(PIPELINE) fail:"FAIL on a node" OPEN_AT_ISSUE=false PENDING_SUSPECT=false
+	$(RUN) pipeline_no_open_at_issue $(PIPELINE) fail:"FAIL on a node" OPEN_AT_ISSUE=false
+	$(RUN) pipeline_rewalk_first $(PIPELINE) fail:"no progress" $(PROGRESS) REWALK_RATE=false
+	DEADLOCK=stuttering $(RUN) pipeline_no_reservation $(PIPELINE) fail:"deadlock" $(DEPTH3) RESERVATION=false
+
+clean:
+	rm -rf $(BUILD)
