@@ -21,9 +21,9 @@ report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -dig
   > $env(FLOW_DIR)/reports/6_worst_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $env(FLOW_DIR)/reports/6_electrical.txt
 
-# list the cells on the worst path to each of the 200 worst endpoints of clk
+# list the cells on the worst path to each of the 1000 worst endpoints of clk
 set lines {}
-foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -unique_paths_to_endpoint \
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint \
     -to [get_clocks clk]] {
   set cells 0
   foreach point [get_property $path points] {
