@@ -18,12 +18,13 @@ bf6cb36  3        as c19725e       124,998  3.08 x 2.06  -2.75 ns  -41.8 ns   -0
 bf6cb36  3        setup repair     124,998  3.08 x 2.06  +0.46 ns  0          -0.47 ns  -3.18 ns
 bf6cb36  3        root columns     124,998  3.08 x 2.06  +0.44 ns  0          -0.60 ns  -0.25 ns
 7a01d57  3        as bf6cb36       124,578  3.07 x 2.06  +0.50 ns  0          -0.59 ns  +0.09 ns
+f84c86b  3        as bf6cb36       118,634  3.03 x 2.03  +0.49 ns  0          -0.60 ns  -0.25 ns
 =======  =======  ===============  =======  ===========  ========  =========  ========  ==========
 
-Cells are those of synthesis. The last run has 141,617 placed instances with the 15 macros, 21,885
-flops (21,547 of them scan flops) and 92 clock gate cells, at 63.9% of the core less the keep-out
-(62.8% of the whole core). Hold is not repaired before the clock tree; its worst endpoints are SRAM
-data inputs fed straight from flops.
+Cells are those of synthesis. The last run has 135,698 placed instances with the 15 macros, 21,174
+flops (20,836 of them scan flops) and 76 clock gate cells, at 64.0% of the core less the keep-out
+(62.8% of the whole core). Before its setup repair it stood at -0.75 ns on 36 endpoints. Hold is not
+repaired before the clock tree; its worst endpoints are SRAM data inputs fed straight from flops.
 
 Three engines
 -------------
@@ -32,8 +33,8 @@ With N_ENGINES at 3 all three engines stand in the west field, stacked north to 
 node-buffer strip and the walk-state strip, and the east field stays empty. Each engine then lies
 between the node buffers that it reads and the dispatch in the walk-state channel, so that no load
 bus crosses the walk-state strip, which is where the six-engine placements lost 2.3 ns. Their guides
-span the core's height, 527 x 672 um each. The outline follows the netlist at 62% of the core less the
-keep-out and 3:2 (3.07 x 2.06 mm at 7a01d57).
+span the core's height, 535 x 663 um each at f84c86b. The outline follows the netlist at 62% of the core less the
+keep-out and 3:2 (3.03 x 2.03 mm at f84c86b).
 
 Setup repair
 ------------
@@ -54,7 +55,7 @@ fence, and its wires gave -3.18 ns. The three fences stood in a row under the wa
 439 x 420 um, and the bitwise vote between them spanned 1.4 mm through a band 420 um high. The fences
 are now three columns of 92 um over the core's height, 60 um apart, east of the engine fields, with
 the voter in their gaps. The same route then leaves no gcell edge without free tracks (4,210 edges
-over the adjusted capacity by 5,440 tracks) and gives -0.25 ns; at 7a01d57 +0.09 ns.
+over the adjusted capacity by 5,440 tracks) and gives -0.25 ns, which is also where f84c86b ends.
 
 Power grid
 ----------
@@ -81,17 +82,21 @@ its six TopMetal2 pins only.
 What is left
 ------------
 
-No endpoint fails at placement. The deepest path is the walk sequencer's credit counter, 49 cells
-from ``u_walk_seq.g_stack[0].upper_passed[1]`` to ``u_walk_seq.credit[15]`` at +0.64 ns, and the roots'
-scrub compare is 27 to 34 cells at +0.74 ns (+0.17 ns routed); both are RTL, and both will lose margin
-to the clock tree. The worst placed paths are the 512x32 macros' clock-to-output (6.72 ns) into their
-read registers, +0.50 ns. The walk-state address into ``u_walk_state.g_bank[3]`` and the engines' tag
-compare are the worst on the routed estimate, which is wiring.
+No endpoint fails at placement. Four paths are deep or long enough to be faults of the RTL: the
+walk sequencer's credit counter (45 cells from ``u_walk_seq.g_stack[0].upper_passed[9]`` to
+``u_walk_seq.credit[9]``, +0.78 ns), the notice compare into the verdict (40 cells from ``u_notice_in.cmp_level[1]`` to
+``u_verdict.outcome_push``, +0.65 ns), the roots' scrub compare across the three fences (22 to 26
+cells, -0.15 ns on the routed estimate) and the memory BIST's fail flag, gathered from all 15 macros
+in one cycle (-0.57 ns on the routed estimate at 7902323). The worst placed paths are the 512x32
+macros' clock-to-output (6.72 ns) into their read registers, +0.49 ns. The worst on the routed
+estimate is the engines' tag compare, -0.25 ns, which is wiring inside an engine's guide and a task
+for the repair on global routes that the routing stage will need.
 
-Stage times at 7a01d57, on 8 threads: synthesis 25 s, floorplan 4 s, power grid 2 s, scan swap 2 s,
-global placement 25 s, repair 19 s, detailed placement with its reports and global route 25 s. The
-early sign-off run (``make early``) on the placed DEF took 4.7 minutes and passed sdc, constrained and
-exceptions in all four modes.
+Stage times at f84c86b, on 8 threads: synthesis 23 s, floorplan 4 s, power grid 1 s, scan swap 1 s,
+global placement 27 s, repair 23 s, detailed placement with its reports and global route 26 s. The
+early sign-off run (``make early``) on the placed DEF took 3.3 minutes and passed sdc, constrained and
+exceptions in all four modes, and ``make check-floorplan`` passed every check but the scan chains,
+which are not stitched yet.
 
 Unchecked
 ---------
