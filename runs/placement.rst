@@ -31,10 +31,10 @@ Three engines
 
 With N_ENGINES at 3 all three engines stand in the west field, stacked north to south between the
 node-buffer strip and the walk-state strip, and the east field stays empty. Each engine then lies
-between the node buffers that it reads and the dispatch in the walk-state channel, so that no load
-bus crosses the walk-state strip, which is where the six-engine placements lost 2.3 ns. Their guides
-span the core's height, 535 x 663 um each at f84c86b. The outline follows the netlist at 62% of the core less the
-keep-out and 3:2 (3.03 x 2.03 mm at f84c86b).
+between the node buffers that it reads and the dispatch in the walk-state channel, so that no load bus
+crosses the walk-state strip, which is where the six-engine placements lost 2.3 ns. Their guides span
+the core's height, 535 x 663 um each at f84c86b. The outline follows the netlist at 62% of the core less
+the keep-out and 3:2 (3.03 x 2.03 mm at f84c86b).
 
 Setup repair
 ------------
@@ -82,15 +82,15 @@ its six TopMetal2 pins only.
 What is left
 ------------
 
-No endpoint fails at placement. Four paths are deep or long enough to be faults of the RTL: the
-walk sequencer's credit counter (45 cells from ``u_walk_seq.g_stack[0].upper_passed[9]`` to
-``u_walk_seq.credit[9]``, +0.78 ns), the notice compare into the verdict (40 cells from ``u_notice_in.cmp_level[1]`` to
-``u_verdict.outcome_push``, +0.65 ns), the roots' scrub compare across the three fences (22 to 26
-cells, -0.15 ns on the routed estimate) and the memory BIST's fail flag, gathered from all 15 macros
-in one cycle (-0.57 ns on the routed estimate at 7902323). The worst placed paths are the 512x32
-macros' clock-to-output (6.72 ns) into their read registers, +0.49 ns. The worst on the routed
-estimate is the engines' tag compare, -0.25 ns, which is wiring inside an engine's guide and a task
-for the repair on global routes that the routing stage will need.
+No endpoint fails at placement. Four paths are deep or long enough to be faults of the RTL: the walk
+sequencer's credit counter (45 cells from ``u_walk_seq.g_stack[0].upper_passed[9]`` to
+``u_walk_seq.credit[9]``, +0.78 ns), the notice compare into the verdict (40 cells from
+``u_notice_in.cmp_level[1]`` to ``u_verdict.outcome_push``, +0.65 ns), the roots' scrub compare across
+the three fences (22 to 26 cells, -0.15 ns on the routed estimate) and the memory BIST's fail flag,
+gathered from all 15 macros in one cycle (-0.57 ns on the routed estimate at 7902323). The worst placed
+paths are the 512x32 macros' clock-to-output (6.72 ns) into their read registers, +0.49 ns. The worst on
+the routed estimate is the engines' tag compare, -0.25 ns, which is wiring inside an engine's guide and
+a task for the repair on global routes that the routing stage will need.
 
 Stage times at f84c86b, on 8 threads: synthesis 23 s, floorplan 4 s, power grid 1 s, scan swap 1 s,
 global placement 27 s, repair 23 s, detailed placement with its reports and global route 26 s. The
