@@ -214,15 +214,12 @@ set west_field [list $node_buffer_east [expr {$node_buffer_east + $west_width}]]
 
 # walk-state strip: two pairs of columns, each pair facing its channel, hung from the north edge
 set x [snap_x [expr {[lindex $west_field 1]}]]
-set walk_state_west $x
 set per_column [expr {int(ceil([llength $walk_state] / 4.0))}]
-set walk_state_bottom $core_uy
 for {set c 0} {$c < 4} {incr c} {
   set column [lrange $walk_state [expr {$c * $per_column}] [expr {($c + 1) * $per_column - 1}]]
   set orient [expr {$c % 2 == 0 ? "R90" : "R270"}]
   set top [expr {floor($core_uy / 3.78) * 3.78}]
   set w [place_column $column $x $top -$gap $orient]
-  set walk_state_bottom [expr {min($walk_state_bottom, $top - [column_height $column $gap])}]
   set step [expr {$c % 2 == 0 ? $channel : $gap}]
   if {$c < 3} { set x [snap_x [expr {$x + $w + $step}]] } else { set x [expr {$x + $w}] }
 }
