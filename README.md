@@ -15,7 +15,7 @@ floorplan, clocking and derivations, `doc/interface.rst` what is seen at the por
 
 ## Status
 
-Figures below come from commit f84c86b (CI's own run of `make ci` on a fresh clone), unless a
+Figures below come from commit f84c86b (a run of `.ci/run` on a fresh clone, with an empty home), unless a
 row names another. The design is synthesized at full size with N_ENGINES = 3 and placed through
 detailed placement on its floorplan; it is not routed yet, and no whole sign-off run has been made.
 It is not signed off.
