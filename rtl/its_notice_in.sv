@@ -305,4 +305,10 @@ module its_notice_in
   a_done_on_head: assert property (@(posedge clk) disable iff (!rst_n)
     notice_done |-> notice_valid);
 
+  // compare every notice with the in-flight table in the cycle after it registers
+  a_compare_next: assert property (@(posedge clk) disable iff (!rst_n)
+    (input_valid & input_new & in_ok) |=> cmp_valid);
+  a_compare_only_new: assert property (@(posedge clk) disable iff (!rst_n)
+    cmp_valid |-> $past(input_valid & input_new & in_ok));
+
 endmodule
