@@ -93,10 +93,13 @@ the routed estimate is the engines' tag compare, -0.25 ns, which is wiring insid
 a task for the repair on global routes that the routing stage will need.
 
 Stage times at f84c86b, on 8 threads: synthesis 23 s, floorplan 4 s, power grid 1 s, scan swap 1 s,
-global placement 27 s, repair 23 s, detailed placement with its reports and global route 26 s. The
-early sign-off run (``make early``) on the placed DEF took 3.3 minutes and passed sdc, constrained and
-exceptions in all four modes, and ``make check-floorplan`` passed every check but the scan chains,
-which are not stitched yet.
+global placement 27 s, repair 23 s, detailed placement with its reports and global route 26 s. The early
+sign-off run (``make early``) on the placed DEF took 3.3 minutes and passed sdc, constrained and
+exceptions in all four modes, and ``make check-floorplan`` passed every check but the scan chains, which
+are not stitched yet. From a fresh clone with no build folder and an empty home folder, ``make synth
+place check-floorplan`` took 1.2 minutes, and the whole ``make ci`` (testbench, coverage and mutants,
+then synthesis, placement, early sign-off and the floorplan check) 8.2 minutes at fc7172f, with every
+step passing.
 
 Unchecked
 ---------
