@@ -29,8 +29,22 @@ DEPTH3 = DEPTH=3 SUBTREE_LEVEL=3 NODES=14 SUBTREES=8 LEAVES=8 ACTIONS=13 \
          NOTICES=false FREE_STALE=true ABSTRACT_DATA=true COUNTER_RANGE=1 \
          CHECK_STALL=false TRACK_CLEAN=false VERDICT_DELAY=0 MEMORY_LATENCY=1
 
+# Each check runs alone on $(THREADS) threads. The counterexample runs are
+# small, so they run on one thread each, four at a time, which also keeps
+# their traces the same from run to run.
+CX_RUN = BUILD=$(BUILD) RUMUR=$(RUMUR) THREADS=1 CFLAGS="$(CFLAGS)" \
+         TIME_LIMIT=$(TIME_LIMIT) ./run_model.sh
+
+MESSAGE_CX = cx-messages-after-write cx-messages-after-write-leaf-first \
+             cx-messages-after-write-parent-first cx-messages-notice-at-write \
+             cx-messages-no-stale-entry cx-messages-rewalk-clean \
+             cx-messages-no-t1-compare cx-messages-tracker-above
+PIPELINE_CX = cx-pipeline-after-write cx-pipeline-no-t1-compare cx-pipeline-no-pending \
+              cx-pipeline-no-open-at-issue cx-pipeline-rewalk-first cx-pipeline-no-reservation
+
 .PHONY: all messages pipeline messages-check pipeline-check \
-        messages-counterexamples pipeline-counterexamples clean
+        messages-counterexamples pipeline-counterexamples clean \
+        $(MESSAGE_CX) $(PIPELINE_CX)
 
 all: messages pipeline
 
@@ -45,7 +59,7 @@ messages-check:
 	$(RUN) messages_tamper_level1 $(MESSAGES) pass $(TAMPER_RUN) TAMPER_NODE=1
 
 pipeline-check:
-	$(RUN) pipeline_safety $(PIPELINE) pass UPDATES=2
+	$(RUN) pipeline_safety $(PIPELINE) pass UPDATES=2 VERDICT_DELAY=1
 	$(RUN) pipeline_tamper_leaf $(PIPELINE) pass $(TAMPER_RUN) TAMPER_NODE=3
 	$(RUN) pipeline_tamper_level1 $(PIPELINE) pass $(TAMPER_RUN) TAMPER_NODE=1
 	$(RUN) pipeline_progress $(PIPELINE) pass $(PROGRESS)
@@ -53,22 +67,53 @@ pipeline-check:
 
 # each removed rule gives its counterexample
 messages-counterexamples:
-	$(RUN) messages_contract $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE)
-	$(RUN) messages_contract_leaf_first $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE) WRITE_ORDER=1
-	$(RUN) messages_contract_parent_first $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE) WRITE_ORDER=2
-	$(RUN) messages_contract_notice_at_write $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE) NOTICE_AT_WRITE=true
-	$(RUN) messages_no_stale_entry $(MESSAGES) fail:"FAIL on a node" STALE_ENTRY=false
-	$(RUN) messages_no_t1_compare $(MESSAGES) fail:"FAIL on a node" T1_COMPARE=false
-	$(RUN) messages_tracker_above $(MESSAGES) fail:"gets FAIL once notices" $(TAMPER_RUN) TAMPER_NODE=1 \
-	    TRACKER_SUSPECT=true TRACKER_ABOVE=true FAIL_PASSES=2
+	$(MAKE) --no-print-directory -j4 --output-sync=target $(MESSAGE_CX)
 
 pipeline-counterexamples:
-	$(RUN) pipeline_contract $(PIPELINE) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE)
-	$(RUN) pipeline_no_t1_compare $(PIPELINE) fail:"FAIL on a node" T1_COMPARE=false
-	$(RUN) pipeline_no_pending $(PIPELINE) fail:"FAIL on a node" OPEN_AT_ISSUE=false PENDING_SUSPECT=false
-	$(RUN) pipeline_no_open_at_issue $(PIPELINE) fail:"FAIL on a node" OPEN_AT_ISSUE=false
-	$(RUN) pipeline_rewalk_first $(PIPELINE) fail:"no progress" $(PROGRESS) REWALK_RATE=false
-	DEADLOCK=stuttering $(RUN) pipeline_no_reservation $(PIPELINE) fail:"deadlock" $(DEPTH3) RESERVATION=false
+	$(MAKE) --no-print-directory -j4 --output-sync=target $(PIPELINE_CX)
+
+cx-messages-after-write:
+	$(CX_RUN) messages_after_write $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE)
+
+cx-messages-after-write-leaf-first:
+	$(CX_RUN) messages_after_write_leaf_first $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE) WRITE_ORDER=1
+
+cx-messages-after-write-parent-first:
+	$(CX_RUN) messages_after_write_parent_first $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE) WRITE_ORDER=2
+
+cx-messages-notice-at-write:
+	$(CX_RUN) messages_notice_at_write $(MESSAGES) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE) NOTICE_AT_WRITE=true
+
+cx-messages-no-stale-entry:
+	$(CX_RUN) messages_no_stale_entry $(MESSAGES) fail:"FAIL on a node" STALE_ENTRY=false
+
+cx-messages-rewalk-clean:
+	$(CX_RUN) messages_rewalk_clean $(MESSAGES) fail:"FAIL on a node" STALE_ENTRY=false TRACKER_SUSPECT=true
+
+cx-messages-no-t1-compare:
+	$(CX_RUN) messages_no_t1_compare $(MESSAGES) fail:"FAIL on a node" T1_COMPARE=false
+
+cx-messages-tracker-above:
+	$(CX_RUN) messages_tracker_above $(MESSAGES) fail:"gets FAIL once notices" $(TAMPER_RUN) TAMPER_NODE=1 \
+	    TRACKER_SUSPECT=true TRACKER_ABOVE=true
+
+cx-pipeline-after-write:
+	$(CX_RUN) pipeline_after_write $(PIPELINE) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE)
+
+cx-pipeline-no-t1-compare:
+	$(CX_RUN) pipeline_no_t1_compare $(PIPELINE) fail:"FAIL on a node" T1_COMPARE=false
+
+cx-pipeline-no-pending:
+	$(CX_RUN) pipeline_no_pending $(PIPELINE) fail:"FAIL on a node" OPEN_AT_ISSUE=false PENDING_SUSPECT=false
+
+cx-pipeline-no-open-at-issue:
+	$(CX_RUN) pipeline_no_open_at_issue $(PIPELINE) fail:"FAIL on a node" OPEN_AT_ISSUE=false
+
+cx-pipeline-rewalk-first:
+	$(CX_RUN) pipeline_rewalk_first $(PIPELINE) fail:"no progress" $(PROGRESS) REWALK_RATE=false
+
+cx-pipeline-no-reservation:
+	DEADLOCK=stuttering $(CX_RUN) pipeline_no_reservation $(PIPELINE) fail:"deadlock" $(DEPTH3) RESERVATION=false
 
 clean:
 	rm -rf $(BUILD)
