@@ -239,15 +239,6 @@ begin
   end;
 end;
 
-function marks(n: node_t; s: subtree_t): boolean;
-begin
-  if level(n) >= SUBTREE_LEVEL then
-    return s = subtree_of(n);
-  else
-    return s / power(SUBTREE_LEVEL - level(n)) = index(n);
-  end;
-end;
-
 -- Last subtree a node marks (the marked subtrees are consecutive)
 function last_mark(n: node_t): subtree_t;
 begin

@@ -13,7 +13,7 @@ model=$2
 expect=$3
 shift 3
 
-: "${BUILD:=build}"
+: "${BUILD:=$(cd "$(dirname "$0")/../.." && pwd)/build/murphi}"
 : "${RUMUR:=rumur}"
 : "${CC:=gcc}"
 : "${CFLAGS:=-O2 -mcx16}"
