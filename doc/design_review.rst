@@ -26,9 +26,12 @@ covers it. Bench runs are named by their plusargs.
      - A pass ends on coverage, marked subtrees carry into the next pass,
        rewalks take at most every second issue slot, and the tracker states
        use a pass parity.
-     - The Murphi message model (see `Models`_), which checks that the main
-       walk progresses within a bound of rewalk issues and that the walk is
-       never stuck, and ``+test=notices``, which concentrates notices under
+     - The Murphi runs ``pipeline_progress``, in which the main walk issues
+       or gets a verdict at least every 12 cycles under endless updates,
+       ``messages_safety``, which bounds the rewalk issues between main-walk
+       steps, and ``pipeline_walk_state`` with the counterexample runs
+       ``pipeline_rewalk_first`` and ``pipeline_no_reservation`` (see
+       `Models`_), and ``+test=notices``, which concentrates notices under
        one level-2 node and sees three passes end.
    * - R2
      - A level-1 notice marks 32 tracker words. A leaf notice queued behind it
@@ -38,11 +41,13 @@ covers it. Bench runs are named by their plusargs.
      - Each in-flight entry has a suspect bit, set at issue from the tracker
        and from every notice not yet applied, and by the compare in the cycle
        after a notice registers.
-     - The Murphi message model (see `Models`_), which checks that no node
-       that only the counter cache wrote gets FAIL, and ``+test=race``, which
-       sends a level-1 notice, then a leaf notice, lets the leaf issue at once
-       and expects STALE and a rewalk. The Murphi pipeline model, which is to
-       check this interleaving cycle by cycle, is not in the repository.
+     - The Murphi runs ``messages_safety`` and ``pipeline_safety``, which
+       check that no node that only the counter cache wrote gets FAIL under
+       the opening notice and open flags described in `Models`_, and
+       the counterexample runs ``pipeline_no_pending`` and
+       ``pipeline_no_open_at_issue`` (see `Models`_), and ``+test=race``,
+       which sends a level-1 notice, then a leaf notice, lets the leaf issue
+       at once and expects STALE and a rewalk.
    * - R3
      - The STALE or FAIL choice read the epoch tracker at the verdict. The
        512x32 macro has about 6.5 ns clock to output at the slow corner, and a
@@ -237,14 +242,53 @@ are kept here with the same columns.
 Models
 ======
 
-The Murphi message model (``model/murphi/its_messages.m``) is in the
-repository. It holds one region of depth 2 with two children a node, two
-in-flight slots, two walk-state entries, one rewalk context, and a rewalk queue
-and notice FIFO of two each. It checks that no node that only the counter cache
-wrote gets FAIL, that a tampered node gets FAIL within two passes once notices
-to it stop, that the main walk progresses within a bound of rewalk issues, and
-that the walk is never stuck. As committed, its default rules still set the
-suspect bit from the tracker at issue as well, which the design no longer does
-(R14), so it does not yet cover R14 to R17. The files with which ``make model``
-runs the models are not in the repository, so the model has not been run from
-it. The Murphi pipeline model is not in the repository.
+Two Murphi models are in the repository, the message model
+(``model/murphi/its_messages.m``) and the pipeline model
+(``model/murphi/its_pipeline.m``). ``make model`` runs them outside CI. They
+hold one region of depth 2 (3 for the walk-state run) with two children a node,
+two in-flight slots, two or three walk-state entries and queues of one or two.
+The tracker plays no part in their suspect bit, as in the design. Their checks
+pass with an opening notice before the first write of an update and an open
+flag for each level-1 node, which the design does not have, in place of the
+timing rule on the counter cache, which the models cannot check. The
+specification, section Protocol models, states what they check and leave out,
+their results and what they found.
+
+======================  ===========================================================
+Run                     Checks
+======================  ===========================================================
+messages_safety         No FAIL on a node that only the counter cache wrote, any
+                        interleaving, bounded progress and no stuck walk
+messages_tamper_leaf,   FAIL for a tampered leaf or level-1 node by the end of the
+messages_tamper_level1  first full pass after its last notice
+pipeline_safety         No false FAIL, cycle by cycle with the tables
+pipeline_tamper_leaf,   As the message tamper runs, cycle by cycle
+pipeline_tamper_level1
+pipeline_progress       The main walk issues or gets a verdict at least every 12
+                        cycles under endless updates
+pipeline_walk_state     No deadlock at depth 3 with two rewalk contexts
+======================  ===========================================================
+
+Each model is then run with one rule removed or changed, and each such run must
+end in its counterexample.
+
+=============================================  ==============================
+Counterexample runs                            Rule shown to be needed
+=============================================  ==============================
+``messages_after_write`` with its leaf-first,  Notices before the writes, or
+parent-first and notice-at-write variants,     in time after them
+``pipeline_after_write``
+``messages_rewalk_clean``                      R14
+``messages_no_stale_entry``                    Stale marks of R14 and R16
+``messages_tracker_above``                     R15
+``messages_no_t1_compare``,                    Compare in the cycle after a
+``pipeline_no_t1_compare``                     notice registers
+``pipeline_no_pending``,                       R2
+``pipeline_no_open_at_issue``
+``pipeline_rewalk_first``,                     R1
+``pipeline_no_reservation``
+=============================================  ==============================
+
+The models hold one stale bit per entry and one pool of entries, so R17 and the
+rows of R18 are not covered by them. The counterexamples are also written as
+bench cases (``tests/cases/murphi_*.txt``), which no bench runs yet.

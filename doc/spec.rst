@@ -616,6 +616,127 @@ bit *c* of the mask set when copy *c* differed. An increment or ROOT write to
 the region between two steps repairs the counters not yet compared without
 reporting them.
 
+Protocol models
+===============
+
+Two Murphi models in ``model/murphi`` check the notice rules of this section on
+a cut-down block. The message model (``its_messages.m``) lets the counter
+cache's writes and notices, the memory, the scrubber's reads and its verdicts
+interleave in any order. The pipeline model (``its_pipeline.m``) clocks the walk
+cycle by cycle with its tables: the in-flight table, the walk state, the tracker
+behind its one port, the rewalk queue and contexts, and the notice input
+register and FIFO. Run them with ``make model``, which needs rumur and a C
+compiler and is not part of CI. The model README gives the rules, the traces and
+every configuration.
+
+What the models check
+---------------------
+
+Both models check that no node that only the counter cache wrote gets FAIL, and
+that a tampered node gets FAIL by the end of the first full pass after the last
+notice that covers it. Liveness is checked as bounded progress instead. Under
+endless updates the main walk issues or gets a verdict at least every 12 cycles
+in the pipeline model, and after at most 3 rewalk issues in the message model.
+The message model also checks that the walk never sticks, and the pipeline model
+at depth 3 that it cannot deadlock. Both flag every message or table access that
+the state does not expect, such as a child issued from a parent entry that is
+not valid or an entry freed twice.
+
+Each check runs on 4 threads. The times are for the verifier alone, and each run
+takes about 9 s more to generate and compile.
+
+======================  =============================================  ==========  ========
+Run                     Configuration                                  States      Time (s)
+======================  =============================================  ==========  ========
+messages_safety         Two updates under level-1 node 0               3,031,677   28
+messages_tamper_leaf    One update under each level-1 node, leaf       8,600,696   77
+                        tampered
+messages_tamper_level1  As above, level-1 node tampered                8,497,877   71
+pipeline_safety         Two updates, verdict a cycle after the data    3,907,496   50
+pipeline_tamper_leaf    One update under each level-1 node, leaf       553,513     7
+                        tampered
+pipeline_tamper_level1  As above, level-1 node tampered                556,947     6
+pipeline_progress       Endless updates, either verdict outcome        3,162,208   84
+pipeline_walk_state     Depth 3, two rewalk contexts, three entries    1,790,068   29
+======================  =============================================  ==========  ========
+
+``make model`` then reruns each model with one rule removed or changed, and each
+such run must end in its counterexample. A whole ``make messages`` takes about
+240 s and ``make pipeline`` about 250 s, counterexample runs included.
+
+What the models leave out
+-------------------------
+
+The models are cut to the smallest size at which requests collide. A node has 2
+children, the tree has depth 2 (3 in ``pipeline_walk_state``) and there is one
+region, with 2 in-flight slots, 2 or 3 walk-state entries, queues of 1 or 2
+entries and a memory latency of 1 or 2 cycles. Each walk-state entry has one
+coarse stale bit, set by any notice under the same level-1 node, instead of the
+per-child marks of section `Suspect bit`_. The entries form one pool with the
+reservation rule instead of rows per level. No timing rule is placed on the
+notices. The checks instead run with the opening notice and open flags described
+under Findings, which the design does not have. Bus errors, resets, BIST, the registers, ROOT_FIX and the root scrub
+are not modelled, and a tampered node has a tag that matches no counter, so a
+replayed old image is not covered.
+
+Findings
+--------
+
+A consistent update read half-way gets FAIL unless the counter cache's notices
+arrive in time. In the shortest trace the counter cache writes leaf 2 and its
+notice is accepted, and then it writes level-1 node 0 while that node's notice
+waits on ``ntc_ready``. The main walk reads the new node 0 with no notice
+pending and compares it with the old root counter, which gives FAIL. The root
+notice is always a later message, so even a node notice that enters the input
+register in the cycle of its write leaves a rewalk of the level-1 node open to
+the same FAIL. The timing rule of the integration notes, section Counter cache,
+therefore stands. The models cannot check it at their latencies of one or two
+cycles. The fix that they do check needs no timing bound, and it is not built.
+The counter cache transfers an opening notice, the leaf's, before any write of
+the update is visible, sends the root notice after the last write, and never
+overlaps two updates under one level-1 node. The scrubber keeps an open flag
+for each region and level-1 node, which a node notice sets and the root notice
+clears, and every node under a level-1 node whose flag is set is suspect.
+
+With the tracker in the suspect bit and no stale marks, a rewalk of node 0
+marked its subtrees clean while the main walk still held node 0's entry from
+before the write. The leaf that the main walk then issued from that entry was
+read under the old counter and got FAIL. The stale marks of section `Suspect
+bit`_ fix this, and the tracker is kept out of the suspect bit (design review,
+row R14).
+
+Without the reservation rule of section `Walk state and parent rows`_, the walk
+at depth 3 deadlocks in 9 cycles. The main walk holds level-1 nodes 0 and 1, a
+rewalk takes the last entry, and every entry then waits for an entry for its
+child. With the rule, no deadlock is reachable.
+
+A rewalk that issues a node while the node's notice waits in the FIFO, behind a
+notice still being applied to the tracker, gets FAIL unless pending notices make
+the node suspect. The pending-notice check of section `Suspect bit`_ covers
+this case (design review, row R2).
+
+The models needed three decisions, and the design must keep them:
+
+* When the main walk and a rewalk can both issue, they alternate. With rewalks
+  first, the main walk made no progress for 12 cycles.
+* A slot or walk-state entry that a verdict frees is reused from the next
+  cycle.
+* A notice stays pending until its last tracker write, and it leaves the FIFO at
+  the end of that cycle.
+
+Open concern: root notice cost
+------------------------------
+
+The counter cache writes every update through to the root, because a tree left
+half-written in memory cannot be told from a tampered one. Every update
+therefore ends with a level-1 notice and a root notice of 64 tracker cycles
+each. At depth 7 the eight notices of an update cost 5 × 3 + 8 + 64 + 64 = 151
+tracker cycles, while full load brings them in 32 cycles. That is far beyond
+the one level-1 or root notice in 61 notices of section `Notice costs`_, so
+``ntc_ready`` may be low much of the time at full load, which also lengthens the
+wait that the timing rule on the counter cache must cover. No bench run has
+measured this yet.
+
 Clocks, resets and modes
 ========================
 
