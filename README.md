@@ -16,7 +16,7 @@ floorplan, clocking and derivations, `doc/interface.rst` what is seen at the por
 ## Status
 
 Figures below come from commit f84c86b (a run of `.ci/run` on a fresh clone, with an empty home), unless a
-row names another. The design is synthesized at full size with N_ENGINES = 3 and placed through
+row names another; the same run at 649feb3, whose RTL differs only by an assertion, gave identical figures. The design is synthesized at full size with N_ENGINES = 3 and placed through
 detailed placement on its floorplan; it is not routed yet, and no whole sign-off run has been made.
 It is not signed off.
 
@@ -42,6 +42,12 @@ Open:
 - The power workloads, IR drop, the scan shift simulation (R12), the four-state reset simulation and
   equivalence are not run.
 - Five mutants survive (`runs/testbench.rst`); gate-level runs of the bench are not made.
+- The protocol models pass only with an opening notice from the counter cache before an update's
+  first write, which the design does not have; without it a consistent update read half-way can get
+  FAIL unless its notices arrive within the time that the integration notes require. The cost of the
+  root notice that ends every update may hold ntc_ready low at full load (specification, section
+  Protocol models). The models' counterexamples are written as cases in `tests/cases/` that no bench
+  reads yet.
 - The second review of the plan has cases that are not built or tested yet; the review table in
   `doc/design_review.rst` lists what is covered.
 
