@@ -1136,7 +1136,7 @@ module its_walk_seq
   end
 
   // ---------------------------------------------------------------------------
-  // helpers
+  // index digits
 
   function automatic logic [20:0] place_digit(input logic [2:0] digit, input logic [2:0] depth);
     case (depth)

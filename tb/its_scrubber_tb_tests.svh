@@ -499,19 +499,19 @@
     end
   endtask
 
-  // A helper resets clk (kind 1) or the register port (kind 2) a set time after the next rise of
+  // A driver process resets clk (kind 1) or the register port (kind 2) a set time after the next rise of
   // reg_req, while the run goes on with its transfers. A separate process keeps the runs free of
   // fork, whose code the simulator mishandles once it splits a long run into functions.
-  int reset_helper_kind;
-  real reset_helper_offset;
+  int reset_driver_kind;
+  real reset_driver_offset;
 
   initial begin
-    reset_helper_kind = 0;
+    reset_driver_kind = 0;
     forever begin
-      wait (reset_helper_kind != 0);
+      wait (reset_driver_kind != 0);
       @(posedge reg_req);
-      #(reset_helper_offset);
-      if (reset_helper_kind == 1) begin
+      #(reset_driver_offset);
+      if (reset_driver_kind == 1) begin
         last_reset_cycle = cycle;
         core_assert_ns = $realtime;
         rst_n = 1'b0;
@@ -526,15 +526,15 @@
       end else begin
         reg_reset(REG_RESET_NS);
       end
-      reset_helper_kind = 0;
+      reset_driver_kind = 0;
     end
   end
 
   task automatic reset_during_stream(input int kind, input real offset_ns, input real length_ns);
-    reset_helper_offset = offset_ns;
-    reset_helper_kind = kind;
+    reset_driver_offset = offset_ns;
+    reset_driver_kind = kind;
     rate_stream(longint'($realtime + length_ns), kind == 1);
-    wait (reset_helper_kind == 0);
+    wait (reset_driver_kind == 0);
   endtask
 
   task automatic check_no_replay();

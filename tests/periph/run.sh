@@ -17,8 +17,8 @@ units="its_clock_gate its_sync its_reset_sync its_sram_2p_256x32 its_sram_1p_256
 for unit in $units; do
   echo "lint $unit"
   files="rtl/its_pkg.sv"
-  for helper in its_clock_gate its_sync; do
-    [ $helper = $unit ] || files="$files rtl/$helper.sv"
+  for shared_unit in its_clock_gate its_sync; do
+    [ $shared_unit = $unit ] || files="$files rtl/$shared_unit.sv"
   done
   verilator --lint-only --quiet-stats -Wall -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -DFUNCTIONAL --top-module $unit \
     tests/periph/lint.vlt $files rtl/$unit.sv $kit
