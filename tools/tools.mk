@@ -10,3 +10,6 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 
 # one layout stage: a script of OpenROAD commands, its log beside it
 PNR_RUN = $(PNR) -no_init -no_splash -threads 8 -exit
+
+# the project's own checks of a layout, on four threads
+CHECK_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
