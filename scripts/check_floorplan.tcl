@@ -1,10 +1,16 @@
 # Floorplan and scan check
 
 # report each check as it runs, and count the failures
+# CHECK_ONLY names the checks to judge on another layout, such as the final one, where the rest belong to
+# other checks or to sign-off.
 set failures 0
+set judged [expr {[info exists env(CHECK_ONLY)] ? $env(CHECK_ONLY) : ""}]
+set results {}
 proc verdict {name ok text} {
-  global failures
+  global failures judged results
+  if {[llength $judged] && $name ni $judged} return
   puts [format "check_floorplan: %-12s %s  %s" $name [expr {$ok ? "PASS" : "FAIL"}] $text]
+  lappend results [list $name $ok $text]
   if {!$ok} { incr failures }
 }
 
@@ -29,6 +35,7 @@ foreach macro $env(MACRO_NAMES) {
 foreach lib $env(SLOW_LIB_FILES) { read_liberty $lib }
 read_def $env(CHECK_DEF)
 read_sdc $env(SDC_FILE)
+set reports [expr {[info exists env(CHECK_REPORTS)] ? $env(CHECK_REPORTS) : "$env(FLOW_DIR)/reports"}]
 puts "check_floorplan: reading $env(CHECK_DEF)"
 puts "check_floorplan: [clock format [clock seconds] -format %T] loaded"
 
@@ -48,10 +55,13 @@ proc box_of {rect} { list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] }
 proc um2 {area} { expr {$area / 1.0e6} }
 
 # utilization: over the core, and over the core less the keep-out
+# Fill and decap cells (LEF class CORE SPACER) are left out, as in the sign-off figure, so that the final
+# layout reads like the placed one.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
 }
@@ -85,7 +95,7 @@ foreach net [$block getNets] {
 }
 verdict keep-out [expr {![llength $intruders]}] "[llength $intruders] objects in the north-east square [lrange $intruders 0 4]"
 
-# signal pins on their edges, supply pins three north and three south on TopMetal2
+# signal pins on their edges
 proc edge_of {box} {
   global die
   lassign $box lx ly ux uy
@@ -107,21 +117,32 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       set edge [edge_of [box_of $box]]
       if {[$bterm getSigType] in {POWER GROUND}} {
-        set layer [[$box getTechLayer] getName]
-        if {$layer eq "TopMetal2"} { dict lappend supply "$name $edge" 1 } else { lappend misplaced "$name on $layer" }
+        dict incr supply "$name [[$box getTechLayer] getName] $edge"
         continue
       }
       if {$edge ne $expected} { lappend misplaced "$name ($edge, not $expected)" }
     }
   }
 }
+verdict pins [expr {![llength $misplaced]}] "[llength $misplaced] off their edge [lrange $misplaced 0 4]"
+
+# supply pins: exactly three TopMetal2 pins a rail on the north edge and three on the south, none elsewhere
+set supply_faults {}
+set supply_counts {}
 foreach rail {VDD VSS} {
   foreach edge {north south} {
-    set count [llength [expr {[dict exists $supply "$rail $edge"] ? [dict get $supply "$rail $edge"] : {}}]]
-    if {$count != 3} { lappend misplaced "$rail has $count TopMetal2 pins on the $edge edge" }
+    set count [expr {[dict exists $supply "$rail TopMetal2 $edge"] ? [dict get $supply "$rail TopMetal2 $edge"] : 0}]
+    lappend supply_counts "$rail $count $edge"
+    if {$count != 3} { lappend supply_faults "$rail has $count TopMetal2 pins on the $edge edge" }
   }
 }
-verdict pins [expr {![llength $misplaced]}] "[llength $misplaced] off their edge [lrange $misplaced 0 4]"
+dict for {key count} $supply {
+  lassign $key rail layer edge
+  if {$rail ni {VDD VSS} || $layer ne "TopMetal2" || $edge ni {north south}} {
+    lappend supply_faults "$count $rail pins on $layer at the $edge edge"
+  }
+}
+verdict supply-pins [expr {![llength $supply_faults]}] [string trim "[join $supply_counts {, }]. [join [lrange $supply_faults 0 4] {. }]"]
 
 # macros: turned R90 or R270, pin edge facing free room, inside the core, on the grid, apart
 # A turned macro has its pins on the east edge (R90) or the west edge (R270).
@@ -319,14 +340,14 @@ for {set chain 0} {$chain < 17} {incr chain} {
   incr chained $length
 }
 if {!$stitched} {
-  puts "check_floorplan: scan         not yet stitched: no scan output is driven by a chain"
+  if {![llength $judged]} { puts "check_floorplan: scan         not yet stitched: no scan output is driven by a chain" }
 } else {
   verdict chains [expr {$stitched == 17 && ![llength $chain_faults] && $chained == $scan_flops}] \
     "$stitched of 17 chains, $chained of $scan_flops scan flops on them [lrange $chain_faults 0 3]"
 }
 
 # the timer: no unconstrained endpoint, and no constraint that names nothing
-set report $env(FLOW_DIR)/reports/check_setup.txt
+set report $reports/check_setup.txt
 file mkdir [file dirname $report]
 check_setup -verbose -unconstrained_endpoints > $report
 set stream [open $report]
@@ -336,8 +357,17 @@ set loose [regexp -all -line {^\s+\S} $text]
 verdict endpoints [expr {$loose == 0}] "check_setup lists $loose unconstrained endpoints ($report)"
 verdict constraints [expr {![llength $empty_queries]}] "[llength $empty_queries] queries name nothing [lrange $empty_queries 0 3]"
 
+# a named check that never ran is a failure
+foreach name $judged {
+  if {[lsearch -index 0 $results $name] < 0} { verdict $name 0 "no such check" }
+}
+if {[llength $results] == 1} {
+  lassign [lindex $results 0] name ok text
+  puts "check_floorplan: [expr {$ok ? "PASS" : "FAIL"}] $name $text"
+  exit [expr {!$ok}]
+}
 if {$failures} {
-  puts "check_floorplan: $failures checks failed"
+  puts "check_floorplan: FAIL $failures of [llength $results] checks"
   exit 1
 }
-puts "check_floorplan: all checks passed"
+puts "check_floorplan: PASS all [llength $results] checks"
