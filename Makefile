@@ -84,6 +84,82 @@ early: place
 check-floorplan: place
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
+# the project's own checks of the final layout, each with a broken copy that must fail
+LAYOUT_DEF ?= $(FLOW_DIR)/final/$(DESIGN_NAME).def
+LAYOUT_GDS ?= $(FLOW_DIR)/final/$(DESIGN_NAME).gds
+CHECKS_DIR = $(BUILD)/checks
+.PHONY: check-gating check-gating-bad check-utilization check-utilization-bad check-tm2 check-tm2-bad \
+  check-supply-pins check-supply-pins-bad
+
+# $(1) folder and log name, $(2) command; prints the script's own lines and keeps the rest in the log
+define own_check
+	@mkdir -p $(CHECKS_DIR)/$(dir $(1))
+	$(2) 2>&1 | tee $(CHECKS_DIR)/$(1).log | grep -E '^check_[a-z0-9_]+:'
+endef
+
+# $(1) folder and log name, $(2) command, $(3) text that its FAIL line must hold
+define failing_check
+	@mkdir -p $(CHECKS_DIR)/$(dir $(1))
+	@status=0; $(2) > $(CHECKS_DIR)/$(1).log 2>&1 || status=$$?; grep -E '^check_[a-z0-9_]+:' $(CHECKS_DIR)/$(1).log; \
+	if [ $$status = 1 ] && grep -Eq '^check_[a-z0-9_]+: FAIL .*$(3)' $(CHECKS_DIR)/$(1).log; then \
+	  echo "$(1): failed as expected"; else echo "$(1): did not fail as expected (exit $$status)"; exit 1; fi
+endef
+
+# share of flops behind clock gates, in the synthesized netlist and the layout
+check-gating:
+	@mkdir -p $(CHECKS_DIR)/gating
+	@status=0; \
+	GATING_DESIGN=$(SYNTH_NETLIST) $(CHECK_RUN) scripts/check_gating.tcl 2>&1 | tee $(CHECKS_DIR)/gating/netlist.log \
+	  | grep -E '^check_gating:' || status=1; \
+	GATING_DESIGN=$(LAYOUT_DEF) $(CHECK_RUN) scripts/check_gating.tcl 2>&1 | tee $(CHECKS_DIR)/gating/layout.log \
+	  | grep -E '^check_gating:' || status=1; \
+	exit $$status
+
+# a netlist copy with an engine's root gate made a buffer
+check-gating-bad:
+	@mkdir -p $(CHECKS_DIR)/gating
+	perl -0pe 's/sg13g2_slgcp_1 (\\g_engine\[0\]\.u_mac_engine\.u_root_gate\.u_cell )\s*\(\s*\.GCLK\(([^)]*)\),\s*\.CLK\(([^)]*)\),[^;]*;/sg13g2_buf_1 $$1 (.X($$2), .A($$3));/' \
+	  $(SYNTH_NETLIST) > $(CHECKS_DIR)/gating/gate_buffered.v
+	! cmp -s $(SYNTH_NETLIST) $(CHECKS_DIR)/gating/gate_buffered.v
+	$(call failing_check,gating/gate_buffered,GATING_DESIGN=$(CHECKS_DIR)/gating/gate_buffered.v $(CHECK_RUN) scripts/check_gating.tcl,behind clock gates)
+
+# utilization of the layout, by the floorplan check
+check-utilization:
+	$(call own_check,utilization/layout,CHECK_DEF=$(LAYOUT_DEF) CHECK_ONLY=utilization CHECK_REPORTS=$(CHECKS_DIR)/utilization \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl)
+
+# a DEF copy whose larger fill cells are buffers of the same width
+check-utilization-bad:
+	@mkdir -p $(CHECKS_DIR)/utilization
+	sed -E 's/ sg13g2_fill_4 / sg13g2_buf_1 /; s/ sg13g2_fill_8 / sg13g2_buf_4 /' $(LAYOUT_DEF) > $(CHECKS_DIR)/utilization/filled_with_buffers.def
+	! cmp -s $(LAYOUT_DEF) $(CHECKS_DIR)/utilization/filled_with_buffers.def
+	$(call failing_check,utilization/filled_with_buffers,CHECK_DEF=$(CHECKS_DIR)/utilization/filled_with_buffers.def \
+	  CHECK_ONLY=utilization CHECK_REPORTS=$(CHECKS_DIR)/utilization $(CHECK_RUN) scripts/check_floorplan.tcl,utilization)
+
+# TopMetal2 spacing of wide lines (TM2.bR) in the GDS
+check-tm2:
+	$(call own_check,tm2/layout,$(PYTHON_EXE) scripts/check_tm2.py $(LAYOUT_GDS))
+
+check-tm2-bad:
+	$(call failing_check,tm2/close_pair,$(PYTHON_EXE) scripts/check_tm2.py $(LAYOUT_GDS) --plant-pair $(CHECKS_DIR)/tm2/close_pair.gds,TM2.bR)
+
+# supply pins in the DEF, and their labels in the GDS
+check-supply-pins:
+	$(call own_check,supply_pins/layout,CHECK_DEF=$(LAYOUT_DEF) CHECK_ONLY=supply-pins CHECK_REPORTS=$(CHECKS_DIR)/supply_pins \
+	  $(CHECK_RUN) scripts/check_floorplan.tcl)
+	$(call own_check,supply_pins/labels,$(PYTHON_EXE) scripts/check_pin_labels.py $(LAYOUT_GDS))
+
+# a DEF copy without its last VDD pin, and a GDS copy without one VDD label
+check-supply-pins-bad:
+	@mkdir -p $(CHECKS_DIR)/supply_pins
+	perl -0pe 's/(- VDD \+ NET VDD [^;]*?)\n\s*\+ PORT\n\s*\+ LAYER TopMetal2 [^\n]*\n\s*\+ FIXED [^\n;]* ;/$$1 ;/' \
+	  $(LAYOUT_DEF) > $(CHECKS_DIR)/supply_pins/vdd_pin_removed.def
+	! cmp -s $(LAYOUT_DEF) $(CHECKS_DIR)/supply_pins/vdd_pin_removed.def
+	$(call failing_check,supply_pins/vdd_pin_removed,CHECK_DEF=$(CHECKS_DIR)/supply_pins/vdd_pin_removed.def CHECK_ONLY=supply-pins \
+	  CHECK_REPORTS=$(CHECKS_DIR)/supply_pins $(CHECK_RUN) scripts/check_floorplan.tcl,supply-pins)
+	$(call failing_check,supply_pins/vdd_label_removed,$(PYTHON_EXE) scripts/check_pin_labels.py $(LAYOUT_GDS) \
+	  --drop-label VDD $(CHECKS_DIR)/supply_pins/vdd_label_removed.gds,supply pin labels)
+
 # picture of the placed layout, cut to a palette for the repository
 image: place
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(FLOW_DIR)/placed.png) QT_QPA_PLATFORM=offscreen \
