@@ -10,7 +10,8 @@ BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 export FLOW_DIR ?= $(BUILD)/flow
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).synth.v
-PLACED_DEF = $(FLOW_DIR)/6_detail.def
+PLACED_DEF = $(FLOW_DIR)/7_detail.def
+FINAL_DIR = $(FLOW_DIR)/final
 export CHECK_DEF ?= $(PLACED_DEF)
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 OPENROAD ?= openroad
@@ -26,8 +27,14 @@ GRID_VARS = PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH 
   PDN_PIN_WIDTH PDN_PIN_DEPTH
 SCAN_VARS = SCAN_SKIP
 GLOBAL_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+STITCH_VARS = SCAN_CHAINS FANOUT_TREE_MIN FANOUT_TREE_SIZE FANOUT_TREE_BUFFER
 REPAIR_VARS = REPAIR_SETUP_MARGIN
 DETAIL_VARS =
+CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUF_LIST CTS_ROOT_BUF REPAIR_SETUP_MARGIN HOLD_MARGIN
+ROUTE_VARS = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ROUTE_SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+FINAL_VARS = FINAL_FROM FILL_CELLS
+FINAL_FROM ?= 9_route
+export FINAL_FROM
 
 # Run a stage only when the content of its inputs, its command or its settings changed: the stamp holds
 # their sum, so dates never count and a fresh checkout rebuilds.
@@ -50,7 +57,7 @@ define layout_stage
 	  $(FLOW_DIR)/$(1).odb)
 endef
 
-.PHONY: all synth floorplan grid scan place early check-floorplan image model bench ci clean
+.PHONY: all synth floorplan grid scan place cts route final signoff report early check-floorplan image model bench ci clean
 
 all: place
 
@@ -73,8 +80,33 @@ scan: grid
 # placement through detailed placement
 place: scan
 	$(call layout_stage,4_global,$(FLOW_DIR)/3_scan.sha,$(GLOBAL_VARS))
-	$(call layout_stage,5_repair,$(FLOW_DIR)/4_global.sha,$(REPAIR_VARS))
-	$(call layout_stage,6_detail,$(FLOW_DIR)/5_repair.sha,$(DETAIL_VARS))
+	$(call layout_stage,5_stitch,$(FLOW_DIR)/4_global.sha,$(STITCH_VARS))
+	$(call layout_stage,6_repair,$(FLOW_DIR)/5_stitch.sha,$(REPAIR_VARS))
+	$(call layout_stage,7_detail,$(FLOW_DIR)/6_repair.sha,$(DETAIL_VARS))
+
+# clock trees, then routing with fill
+cts: place
+	$(call layout_stage,8_cts,$(FLOW_DIR)/7_detail.sha,$(CTS_VARS))
+
+route: cts
+	$(call layout_stage,9_route,$(FLOW_DIR)/8_cts.sha,$(ROUTE_VARS))
+
+# final layout, netlist, parasitics and constraints, and the GDS merged with the cells' layouts
+LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
+MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
+final: route
+	$(call stage,$(FINAL_DIR)/final.sha,flow/scripts/final.tcl $(LOADER) $(FLOW_DIR)/$(FINAL_FROM).sha,$(FINAL_VARS),\
+	  mkdir -p $(FLOW_DIR)/logs && $(PNR_RUN) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/final.log > /dev/null,\
+	  $(FINAL_DIR)/$(DESIGN_NAME).def)
+	$(call stage,$(FINAL_DIR)/gds.sha,flow/scripts/merge_gds.py $(FINAL_DIR)/final.sha,,\
+	  $(PYTHON_EXE) flow/scripts/merge_gds.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).gds $(LAYER_MAP) \
+	  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) -- $(CELL_GDS) 2>&1 | tee $(FLOW_DIR)/logs/merge_gds.log,\
+	  $(FINAL_DIR)/$(DESIGN_NAME).gds)
+
+# the whole sign-off on the final layout, in every mode and corner
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_NAME)
 
 # constraints and taps of the placed design, judged by the sign-off command
 early: place
@@ -180,3 +212,7 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+
+# any OpenROAD script with the flow's settings, for reports on a saved stage
+report:
+	$(PNR_RUN) $(SCRIPT)

@@ -3,6 +3,7 @@
 # every stage
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
+export PYTHON_EXE ?= /opt/eda/bin/python3
 export DESIGN_NAME = its_scrubber
 export PLATFORM = ihp-sg13g2
 export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -10,6 +11,8 @@ export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
   RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export SDC_FILE = flow/constraints/its_scrubber.sdc
@@ -70,3 +73,29 @@ export REPAIR_SETUP_MARGIN = 0.1
 # floorplan check, utilization over the core less the keep-out
 export CHECK_UTIL_MIN = 58
 export CHECK_UTIL_MAX = 68
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.25
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+
+# hold slack kept in hand; the SRAMs' inputs need 0.1 ns at the fast corner
+export HOLD_MARGIN = 0.1
+
+# global route: capacity cut on each layer, and setup slack kept in hand for detailed routing
+export GRT_ADJUST_M2 = 0.65
+export GRT_ADJUST_M3 = 0.5
+export GRT_ADJUST_UPPER = 0.15
+export ROUTE_SETUP_MARGIN = 0.05
+
+# fill, without decap cells
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# scan chains: 16 on clk and one on reg_clk
+export SCAN_CHAINS = 17
+
+# buffer trees on nets with this many sinks or more (resets, scan enables), eight sinks to a buffer
+export FANOUT_TREE_MIN = 400
+export FANOUT_TREE_SIZE = 8
+export FANOUT_TREE_BUFFER = sg13g2_buf_4

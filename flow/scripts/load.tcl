@@ -9,12 +9,23 @@ foreach macro $env(MACRO_NAMES) {
   read_lef $env(KIT_DIR)/sg13g2_sram/lef/$macro.lef
 }
 
-# slow corner
-foreach lib $env(SLOW_LIB_FILES) {
-  read_liberty $lib
+# slow corner alone, or slow and fast from the clock tree on
+if {![info exists corners]} {
+  set corners slow
 }
-foreach macro $env(MACRO_NAMES) {
-  read_liberty $env(KIT_DIR)/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  # the SRAM views name the fast corner at -55 C
+  set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+  foreach lib $env([string toupper $corner]_LIB_FILES) {
+    read_liberty {*}$options $lib
+  }
+  foreach macro $env(MACRO_NAMES) {
+    read_liberty {*}$options $env(KIT_DIR)/sg13g2_sram/lib/${macro}_${suffix}.lib
+  }
 }
 
 # previous stage, or the netlist at the first

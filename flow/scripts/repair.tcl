@@ -1,6 +1,6 @@
 # Electrical and timing repair
 
-set previous_stage 4_global
+set previous_stage 5_stitch
 source flow/scripts/load.tcl
 
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
@@ -20,5 +20,5 @@ report_worst_slack -max
 report_tns
 
 # checkpoint
-write_db $env(FLOW_DIR)/5_repair.odb
-write_def $env(FLOW_DIR)/5_repair.def
+write_db $env(FLOW_DIR)/6_repair.odb
+write_def $env(FLOW_DIR)/6_repair.def
