@@ -13,3 +13,6 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads 8 -exit
 
 # the project's own checks of a layout, on four threads
 CHECK_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
+
+# gate-level simulation: TOP, a file list, then plusargs
+GATESIM = tools/gatesim.sh
