@@ -108,6 +108,60 @@ foreach inst [$block getInsts] {
 
 pdngen -dont_add_pins
 
+# remove strap vias that stand beside a rail stack's via
+# Where a Metal5 strap ends under a TopMetal1 line at a macro's halo, its own via is narrower than the rail
+# stack's via on the same crossing and stands 0.1 um off it, which breaks the TopVia1 spacing. The stack
+# joins the strap to TopMetal1 there on its own.
+set removed 0
+foreach net_name {VDD VSS} {
+  set crossings {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal1" || [[$via getBottomLayer] getName] ne "Metal5"} continue
+      lassign [$box getViaXY] x y
+      dict lappend crossings $y [list $x [expr {[$box xMax] - [$box xMin]}] $box]
+    }
+  }
+  dict for {y vias} $crossings {
+    set vias [lsort -integer -index 0 $vias]
+    for {set i 1} {$i < [llength $vias]} {incr i} {
+      lassign [lindex $vias [expr {$i - 1}]] x0 width0 box0
+      lassign [lindex $vias $i] x1 width1 box1
+      if {$x1 == $x0 || $x1 - $x0 > ($width0 + $width1) / 2} continue
+      odb::dbSBox_destroy [expr {$width0 < $width1 ? $box0 : $box1}]
+      incr removed
+    }
+  }
+}
+puts "grid: $removed strap vias beside rail stack vias removed"
+
+# shorten the TopMetal1 straps that end under the fuse bank's keep-out
+# The grid builder stops them 0.91 um short of its obstruction, under the 1.64 um spacing of TopMetal1.
+set keep_lx [expr {round(($die_width - $env(KEEP_OUT_SIZE)) * $dbu)}]
+set keep_ly [expr {round(($die_height - $env(KEEP_OUT_SIZE)) * $dbu)}]
+set tm1_layer [[ord::get_db_tech] findLayer TopMetal1]
+set end_y [expr {$keep_ly - [$tm1_layer getSpacing]}]
+set shortened 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    set near {}
+    foreach box [$swire getWires] {
+      if {[$box xMax] <= $keep_lx - [$tm1_layer getSpacing] || [$box yMax] <= $end_y || [$box yMin] >= $keep_ly} continue
+      if {[$box isVia] || [[$box getTechLayer] getName] eq "TopMetal1"} { lappend near $box }
+    }
+    foreach box $near {
+      if {![$box isVia]} {
+        odb::dbSBox_create $swire $tm1_layer [$box xMin] [$box yMin] [$box xMax] $end_y STRIPE
+        incr shortened
+      }
+      odb::dbSBox_destroy $box
+    }
+  }
+}
+puts "grid: $shortened TopMetal1 straps shortened at the keep-out"
+
 # supply pins: three TopMetal2 pins a rail on the north edge and three on the south
 # Each pin sits on the end of a TopMetal1 strap that runs out to the edge, joined by a copy of the grid's own via.
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
