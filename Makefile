@@ -192,6 +192,30 @@ check-supply-pins-bad:
 	$(call failing_check,supply_pins/vdd_label_removed,$(PYTHON_EXE) scripts/check_pin_labels.py $(LAYOUT_GDS) \
 	  --drop-label VDD $(CHECKS_DIR)/supply_pins/vdd_label_removed.gds,supply pin labels)
 
+# gate-level simulations: scan shift, capture and key through every chain, and control outputs after each reset
+SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
+SCAN_CHAIN_LIST ?= $(FLOW_DIR)/reports/scan_chains.txt
+RESET_NETLIST ?= $(SYNTH_NETLIST)
+GATE_CHECK = GATESIM=$(GATESIM) tclsh
+.PHONY: check-scan check-scan-bad check-reset check-reset-bad
+
+check-scan:
+	$(call own_check,scan/check,$(GATE_CHECK) scripts/check_scan.tcl $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(CHECKS_DIR)/scan/run)
+
+# a netlist copy with one SCD link moved past a flop, and a chain list that names a key flop
+check-scan-bad:
+	$(call failing_check,scan/link_moved,$(GATE_CHECK) scripts/check_scan.tcl -bad link $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) \
+	  $(CHECKS_DIR)/scan/link_moved,chain 1 has)
+	$(call failing_check,scan/key_listed,$(GATE_CHECK) scripts/check_scan.tcl -bad keyfile $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) \
+	  $(CHECKS_DIR)/scan/key_listed,key flop .* is listed)
+
+check-reset:
+	$(call own_check,reset/check,$(GATE_CHECK) scripts/check_reset.tcl $(RESET_NETLIST) $(CHECKS_DIR)/reset/run)
+
+# a netlist copy whose flop behind m_axi_arvalid has lost its reset
+check-reset-bad:
+	$(call failing_check,reset/no_reset,$(GATE_CHECK) scripts/check_reset.tcl -bad $(RESET_NETLIST) $(CHECKS_DIR)/reset/no_reset,m_axi_arvalid)
+
 # picture of the placed layout, cut to a palette for the repository
 image: place
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(FLOW_DIR)/placed.png) QT_QPA_PLATFORM=offscreen \
