@@ -21,8 +21,8 @@ flop that is on no chain, and on a key flop (``u_key_port.*key_word*``) in the l
 The specification's 17 chains are expected, 16 on ``clk`` and the last on ``reg_clk``.
 
 The netlist is then simulated in four states from X with the kit's cell models. After a reset in
-functional mode, ``test_mode`` rises, ``clk`` runs for the edges that the interface asks for before scan
-(none at present), and ``scan_en`` rises. Both clocks shift at 40 ns for the longest chain plus 64
+functional mode, ``test_mode`` rises, ``clk`` gives the five rising edges that the interface asks for
+before the first shift, and ``scan_en`` rises. Both clocks shift at 40 ns for the longest chain plus 64
 cycles, with a pseudo-random pattern on each ``scan_in`` that is seeded by the chain number. Each
 ``scan_out`` must give its pattern back after exactly the listed length, with no X. One capture pulse
 with ``scan_en`` low follows, then a second pattern, which must again come out after exactly the length.

@@ -33,8 +33,8 @@ set cells $kit/sg13g2_stdcell/verilog
 set rams $kit/sg13g2_sram/verilog
 set start [clock seconds]
 
-# rising edges of clk from test_mode to scan_en, which the interface leaves free
-set scan_wait 0
+# rising edges of clk that the interface asks for between test_mode and the first shift
+set scan_wait 5
 
 # chains of the specification: 16 on clk, then one on reg_clk
 set chain_count 17

@@ -124,7 +124,7 @@ module check_scan_tb;
   endtask
 
   // Raise test_mode with the clocks running, wait the edges of clk that scan needs, then stop them and
-  // enable shift. With no wait asked for, the clock still gives one edge as it stops.
+  // enable shift.
   task automatic enter_shift();
     @(negedge clk);
     test_mode = 1;
