@@ -27,6 +27,7 @@
     "rtl/its_reg_bridge.sv",
     "rtl/its_tap.sv",
     "rtl/its_mbist.sv",
+    "rtl/its_scan_guard.sv",
     "rtl/its_scrubber.sv"
   ],
   "inc": [],

@@ -6,6 +6,7 @@ module its_mac_engine
   input  logic clk,
   input  logic rst_n,
   input  logic test_enable,
+  input  logic clear,
   input  logic load_soon,
   input  logic load_valid,
   input  logic [1:0] load_beat,
@@ -111,7 +112,9 @@ module its_mac_engine
       end else if (rounds_active) begin
         round <= round + 5'd1;
       end
-      if (last_round) begin
+      if (clear) begin
+        tag_equal <= 1'b0;
+      end else if (last_round) begin
         tag_equal <= round_out[0] == tag;
       end
     end
@@ -119,7 +122,7 @@ module its_mac_engine
 
   // Compute the enable a cycle ahead, because the gate sits near the clock root
   // and sees its clock early. These flops run on the free clock.
-  assign clock_enable_next = load_soon || take_first || loading || rounds_active;
+  assign clock_enable_next = load_soon || take_first || loading || rounds_active || clear;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,10 +207,16 @@ module its_mac_engine
   assign round_bits = round_out;
 
   // State and tag need no reset, because done rises only after a full load.
+  // Clear zeroes them before scan can shift them out, because the state holds
+  // the key from beat 0 on and the permutation can be run backwards. The phase
+  // flops run on, so that a load in progress still ends as the dispatch expects.
   // Load key, address, parent counter, beat 0 and padding on beat 0, and
   // advance them in the rounds.
   always_ff @(posedge gated_clk) begin
-    if (take_first) begin
+    if (clear) begin
+      state[HEAD_BITS - 1:0] <= '0;
+      state[1599:TAIL_OFFSET] <= '0;
+    end else if (take_first) begin
       state[HEAD_BITS - 1:0] <= first_head;
       state[1599:TAIL_OFFSET] <= first_tail;
     end else if (rounds_active) begin
@@ -217,14 +226,16 @@ module its_mac_engine
   end
 
   // Write the bytes of beats 1 to 3 with the late load select as the last mux
-  // in front of the flops, and clear them on beat 0, so that each node starts
-  // from a zero state.
+  // in front of the flops but for the early clear, and clear them on beat 0, so
+  // that each node starts from a zero state.
   for (genvar b = 1; b < 4; b++) begin : g_beat
     localparam int LOW = NODE_OFFSET + BEAT_BITS * b;
     localparam int BITS = b == 3 ? LAST_BEAT_BITS : BEAT_BITS;
 
     always_ff @(posedge gated_clk) begin
-      if (take_beat[b]) begin
+      if (clear) begin
+        state[LOW +: BITS] <= '0;
+      end else if (take_beat[b]) begin
         state[LOW +: BITS] <= load_data[BITS - 1:0];
       end else if (rounds_active) begin
         state[LOW +: BITS] <= round_bits[LOW +: BITS];
@@ -235,7 +246,9 @@ module its_mac_engine
   end
 
   always_ff @(posedge gated_clk) begin
-    if (take_beat[3]) begin
+    if (clear) begin
+      tag <= '0;
+    end else if (take_beat[3]) begin
       tag <= load_data[127:64];
     end
   end
@@ -255,5 +268,13 @@ module its_mac_engine
 
   later_beats_in_order: assert property (@(posedge clk)
     load_valid && load_beat != 2'd0 |-> expect_beat[load_beat]);
+
+  // Check that a clear edge behind the open gate leaves nothing of the key, and
+  // that the state is zero when scan opens at the end of a clear.
+  cleared_behind_open_gate: assert property (@(posedge clk)
+    clear && clock_enable |=> state == '0 && tag == '0 && !tag_equal);
+
+  zero_when_scan_opens: assert property (@(posedge clk)
+    $rose(test_enable) && $past(clear) |-> state == '0 && tag == '0 && !tag_equal);
 
 endmodule

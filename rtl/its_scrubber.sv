@@ -59,6 +59,13 @@ module its_scrubber
   localparam int GATE_HOLD = 15;
   localparam int HOLD_W = 4;
 
+  // scan guard
+  // No unit in reg_clk has a clock gate, so register_scan_enable reaches only the
+  // scan flops of the register-port chain, which the scan step connects.
+  logic core_scan_enable;
+  logic register_scan_enable;
+  logic engine_clear;
+
   // resets
   logic core_rst_n;
   logic reg_side_rst_n;
@@ -320,6 +327,17 @@ module its_scrubber
     .rst_n_out(trst_n_at_core)
   );
 
+  // let scan act only in test mode, once the engines hold no key
+  its_scan_guard u_scan_guard (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .core_scan_enable(core_scan_enable),
+    .register_scan_enable(register_scan_enable),
+    .clear(engine_clear)
+  );
+
   // start the table initialisation after reset and after memory BIST
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -530,7 +548,7 @@ module its_scrubber
   its_notice_in u_notice_in (
     .clk(clk),
     .rst_n(core_rst_n),
-    .test_enable(scan_en),
+    .test_enable(core_scan_enable),
     .init_busy(tables_busy),
     .bist_hold(bist_hold),
     .region_enable(region_enable),
@@ -705,13 +723,14 @@ module its_scrubber
     .result_error(result_error)
   );
 
-  // The key goes to the engines straight from the key port, so that no scanned
-  // flop ever holds it.
+  // The key goes to the engines straight from the key port. Their scanned states
+  // take it in with beat 0, so the scan guard clears them before scan can act.
   for (genvar e = 0; e < N_ENGINES; e++) begin : g_engine
     its_mac_engine u_mac_engine (
       .clk(clk),
       .rst_n(core_rst_n),
-      .test_enable(scan_en),
+      .test_enable(core_scan_enable),
+      .clear(engine_clear),
       .load_soon(load_soon[e]),
       .load_valid(load_valid[e]),
       .load_beat(load_beat),
@@ -728,7 +747,7 @@ module its_scrubber
   its_walk_state u_walk_state (
     .clk(clk),
     .rst_n(core_rst_n),
-    .test_enable(scan_en),
+    .test_enable(core_scan_enable),
     .bist_active(bist_active),
     .access_soon(walk_access_soon),
     .write_valid(walk_write),
@@ -749,7 +768,7 @@ module its_scrubber
   its_root_tmr u_root_tmr (
     .clk(clk),
     .rst_n(core_rst_n),
-    .test_enable(scan_en),
+    .test_enable(core_scan_enable),
     .root_write(root_write),
     .root_write_region(root_write_region),
     .root_write_word(root_write_word),
@@ -861,7 +880,7 @@ module its_scrubber
     .clk(clk),
     .rst_n(core_rst_n),
     .trst_n_at_core(trst_n_at_core),
-    .test_enable(scan_en),
+    .test_enable(core_scan_enable),
     .bist_start_toggle(bist_start_toggle),
     .bist_status(bist_status),
     .bist_hold(bist_hold),
@@ -904,14 +923,14 @@ module its_scrubber
   its_clock_gate u_verdict_gate (
     .clk(clk),
     .enable(verdict_gate_q),
-    .test_enable(scan_en),
+    .test_enable(core_scan_enable),
     .gated_clk(verdict_clk)
   );
 
   its_clock_gate u_epoch_gate (
     .clk(clk),
     .enable(epoch_gate_q),
-    .test_enable(scan_en),
+    .test_enable(core_scan_enable),
     .gated_clk(epoch_clk)
   );
 
@@ -927,5 +946,11 @@ module its_scrubber
     (result_valid | fix_valid) |-> verdict_gate_q);
   a_epoch_clocked: assert property (@(posedge clk) disable iff (!core_rst_n)
     (init | clean_valid) |-> epoch_gate_q);
+
+  // check that neither scan enable acts outside test mode
+  a_core_scan_in_test_mode: assert property (@(posedge clk)
+    core_scan_enable |-> test_mode);
+  a_register_scan_in_test_mode: assert property (@(posedge reg_clk)
+    register_scan_enable |-> test_mode);
 
 endmodule

@@ -40,6 +40,7 @@ module tb_mac_engine;
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
+    .clear(1'b0),
     .load_soon(load_soon),
     .load_valid(load_valid),
     .load_beat(load_beat),
