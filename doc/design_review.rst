@@ -171,8 +171,9 @@ Later changes
 =============
 
 Work on the walk control after the review changed how the suspect bit is set
-and how the walk holds its passed parents. The cases that forced the changes
-are kept here with the same columns.
+and how the walk holds its passed parents, and a second review of the plan
+found that scan could still read the key (R19). The cases that forced the
+changes are kept here with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -238,6 +239,26 @@ are kept here with the same columns.
        walk to keep the slots full, and ``+test=deep`` on a tree of depth 7.
        The specification, section Walk state and parent rows, gives the
        figures.
+   * - R19
+     - Only the TAP and the key flops were off the chains, so the 1,600
+       state flops of each engine were on them. An engine that has finished a
+       node keeps its state behind its stopped clock. Raising ``test_mode``
+       cleared the key flops but not the states, and 1,600 shift cycles put a
+       state on ``scan_out``. Keccak-f is a permutation, so running the rounds
+       backwards gives the input block, whose first four lanes are the key. A
+       state taken during the load holds the key as it is. ``scan_en`` with
+       ``test_mode`` at 0 shifted the states out as well, with the key flops
+       still loaded.
+     - High
+     - The scan guard lets the scan enable of the ``clk`` chains act only in
+       test mode, four ``clk`` edges after ``test_mode`` rises, while a clear
+       zeroes the state, tag and compare result of every engine and opens its
+       gate. The key flops stay clear throughout test mode, and the guard's
+       own flops are not scanned.
+     - The guard and engine assertions that no scan enable is high while
+       ``test_mode`` is 0 and that every engine state is zero when scan opens
+       after the clear. No bench run raises ``test_mode`` yet, and the scan
+       shift simulation is not built yet.
 
 Models
 ======

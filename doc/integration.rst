@@ -196,10 +196,20 @@ Test
 ====
 
 Hold ``test_mode`` and ``scan_en`` at 0 in normal operation. In scan,
-``test_mode`` bypasses the reset synchronizers and clears the key, and
+``test_mode`` bypasses the reset synchronizers and holds the key clear, and
 ``scan_en`` opens every clock gate. The order of the 17 chains comes with the
 scan-inserted hand-off netlist. ``tdo`` has no output enable, so the pad logic must provide the
 high impedance outside Shift-IR and Shift-DR if your board needs it.
+
+To enter scan, raise ``test_mode`` with ``rst_n`` high and give at least five
+``clk`` cycles before the first shift, as the interface, section Scan, states.
+The block clears the key from its engines in that time, and the chains on
+``clk`` do not shift before it ends. The scan enable of those chains is the
+output of ``u_scan_guard.u_core_scan_cell``, not the ``scan_en`` pin, so your
+pattern generator's test setup must hold ``test_mode`` at 1 and apply these
+cycles before the first shift. Chain 16 on ``reg_clk`` needs no wait. Reset the
+block after a test, because records of nodes hashed in test mode are not
+valid.
 
 Memory BIST runs from the TAP in functional mode at full ``clk`` speed. It stops
 the walk, drains the reads, tests all 15 macros and reinitialises the tables,

@@ -130,15 +130,29 @@ Scan
 =============  =====  =====  ===================================================
 Port           Dir    Bits   Description
 =============  =====  =====  ===================================================
-``scan_en``    in     1      Scan shift enable. It also opens every clock gate.
-``test_mode``  in     1      Test mode. It bypasses the reset synchronizers and
-                             clears the key.
+``scan_en``    in     1      Scan shift enable. It acts only in test mode, on
+                             the ``clk`` chains only after the wait below, and
+                             it also opens every clock gate.
+``test_mode``  in     1      Test mode. It bypasses the reset synchronizers,
+                             holds the key clear and clears the engines.
 ``scan_in``    in     17     Chain inputs. Chains 0 to 15 are on ``clk`` and
                              chain 16 is on ``reg_clk``.
 ``scan_out``   out    17     Chain outputs
 =============  =====  =====  ===================================================
 
 Hold ``test_mode`` and ``scan_en`` at 0 in functional operation and memory BIST.
+``scan_en`` has no effect while ``test_mode`` is 0.
+
+After ``test_mode`` rises, keep ``rst_n`` high and let at least five rising
+edges of ``clk`` pass before the first shift edge of chains 0 to 15. The block
+clears its engines on the first four, and the ``clk`` flops capture on them
+whatever ``scan_en`` is. The fifth edge of the wait allows for ``test_mode``
+rising close to an edge. A low ``rst_n`` in test mode starts the wait again. Chain 16 on ``reg_clk`` shifts as
+soon as ``test_mode`` and ``scan_en`` are 1.
+
+Nodes that are hashed while ``test_mode`` is 1 get records that are not valid,
+because the engine states are cleared and the key is held at 0. Assert
+``rst_n`` and ``reg_rst_n`` after a test before you rely on the records again.
 
 Reading memory
 ==============

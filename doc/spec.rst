@@ -139,6 +139,10 @@ keeps the tables that decide STALE against FAIL.
    * - its_mbist
      - u_mbist
      - March C- over all 15 macros, entry and exit sequences
+   * - its_scan_guard
+     - u_scan_guard
+     - Engine clear on entry to test mode, scan enables of the ``clk`` and
+       ``reg_clk`` chains
    * - its_sram_*, its_clock_gate, its_sync, its_reset_sync
      - (wrappers)
      - Kit macros and cells
@@ -812,11 +816,40 @@ Modes
      - test_mode 0, scan_en 0, BIST running
 
 Scan has 17 chains, 16 on ``clk`` and one on ``reg_clk``, and no chain crosses
-domains. The TAP and the key flops are not scanned. The key is cleared while
-``test_mode`` is 1, so it never reaches ``scan_out``. ``scan_en`` opens every
-clock gate during shift, so capture still exercises the gate enables.
-``test_mode`` bypasses the reset synchronizers, so the resets control the flops
-directly during test.
+domains. The TAP and the key flops are not scanned, and the key flops are held
+clear while ``test_mode`` is 1. The engine states are scanned, and each holds
+the key from the first load cycle of a node on. Keccak-f is a permutation, so a
+state taken at any round gives the key when the rounds are run backwards. The
+scan guard therefore lets ``scan_en`` act on the ``clk`` chains only in test
+mode and only after every engine has been cleared.
+
+When ``test_mode`` rises, the guard requests a clear, which zeroes the state,
+the tag and the compare result of every engine and opens its root gate. The
+gate enable is registered, so an engine needs two edges of ``clk``, one to
+load the enable and one to zero the registers. The guard counts four edges with
+``rst_n`` high, two more than that because ``test_mode`` is not timed to
+``clk``. The core scan enable then follows ``scan_en`` until ``test_mode``
+falls, so the fifth rising edge of ``clk`` after ``test_mode`` rises is the
+first that can shift. A low ``rst_n`` starts the count again, because the
+engine gates stay shut in reset. The count and its flag are not scanned, because a
+shifted 0 in the flag would stop the shift part way. The interface, section
+Scan, gives the wait that the tester keeps.
+
+The ``reg_clk`` chain holds no key, so its scan enable is ``scan_en`` and
+``test_mode`` alone, with no ``clk`` flop between them and the chain.
+
+The core scan enable opens every clock gate in ``clk`` during shift, so capture
+still exercises the gate enables. ``test_mode`` bypasses the reset
+synchronizers, so the resets control the flops directly during test. Each scan
+enable leaves the guard through one kit cell, and the scan step connects the
+scan flops of its domain to that cell's output.
+
+=====================================  ====  ==========================
+Cell                                   Pin   Scan flops
+=====================================  ====  ==========================
+``u_scan_guard.u_core_scan_cell``      X     Chains 0 to 15, on ``clk``
+``u_scan_guard.u_register_scan_cell``  X     Chain 16, on ``reg_clk``
+=====================================  ====  ==========================
 
 Clock gating
 ------------
