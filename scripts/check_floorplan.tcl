@@ -267,29 +267,40 @@ if {[[$tech findLayer $env(MAX_ROUTING_LAYER)] getRoutingLevel] > $top_level} {
   lappend layer_faults "MAX_ROUTING_LAYER is $env(MAX_ROUTING_LAYER)"
 }
 if {[$block getMaxRoutingLayer] > $top_level} { lappend layer_faults "the database routes up to level [$block getMaxRoutingLayer]" }
+
+# walk each routed wire with the wire decoder, since a wire does not list its layers
+set decoder [odb::dbWireDecoder]
+set layer_ops [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+  $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]
+set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach layer [$wire getLayers] {
+  incr routed
+  $decoder begin $wire
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op ni $layer_ops} continue
+    set layer [$decoder getLayer]
     if {[$layer getRoutingLevel] > $top_level} { lappend layer_faults "[$net getName] on [$layer getName]"; break }
   }
 }
-verdict layers [expr {![llength $layer_faults]}] "top signal layer $env(MAX_ROUTING_LAYER), [llength $layer_faults] faults [lrange $layer_faults 0 3]"
+verdict layers [expr {![llength $layer_faults]}] \
+  "top signal layer $env(MAX_ROUTING_LAYER), $routed routed nets, [llength $layer_faults] faults [lrange $layer_faults 0 3]"
 
 # scan: every scan flop enabled by scan_en, and the chains once stitched
 proc driver_of {net} {
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
   return ""
 }
-# the net behind a chain of buffers and inverter pairs that repair may have put in
+# the net behind a chain of buffers, delay cells and inverter pairs that repair may have put in
 proc through_buffers {net} {
   set inverted 0
   while {1} {
     set driver [driver_of $net]
     if {$driver eq ""} break
     set cell [[[$driver getInst] getMaster] getName]
-    if {[string match sg13g2_buf* $cell]} {
+    if {[string match sg13g2_buf* $cell] || [string match sg13g2_dlygate* $cell]} {
       set net [[[$driver getInst] findITerm A] getNet]
     } elseif {[string match sg13g2_inv* $cell]} {
       set net [[[$driver getInst] findITerm A] getNet]
