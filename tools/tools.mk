@@ -16,3 +16,6 @@ CHECK_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
 
 # gate-level simulation: TOP, a file list, then plusargs
 GATESIM = tools/gatesim.sh
+
+# setup and hold repair on a routed layout, which reroutes and extracts in rounds
+export ROUTED_REPAIR = tools/routed_repair.tcl
