@@ -18,22 +18,23 @@ OPENROAD ?= openroad
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
-LOADER = flow/scripts/load.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
+LOADER = flow/scripts/load.tcl flow/scripts/clock_root.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
 
 # settings that each stage reads, hashed with its inputs
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_AREA KEEP_OUT_SIZE MACRO_HALO MACRO_CHANNEL \
   AXI_FIELD_WIDTH EPOCH_CHANNEL ENGINE_GUIDE_DENSITY ROOT_FENCE_DENSITY ROOT_FENCE_GAP IO_PLACER_H IO_PLACER_V SCAN_SKIP
 GRID_VARS = PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM2_WIDTH PDN_TM2_PITCH PDN_TM2_SPACING \
   PDN_PIN_WIDTH PDN_PIN_DEPTH
-SCAN_VARS = SCAN_SKIP
+SCAN_VARS = SCAN_SKIP SCAN_ENABLE_CORE SCAN_ENABLE_REGISTER
 GLOBAL_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 STITCH_VARS = SCAN_CHAINS FANOUT_TREE_MIN FANOUT_TREE_SIZE FANOUT_TREE_BUFFER
 REPAIR_VARS = REPAIR_SETUP_MARGIN
 DETAIL_VARS =
 CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUF_LIST CTS_ROOT_BUF REPAIR_SETUP_MARGIN HOLD_MARGIN
 ROUTE_VARS = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ROUTE_SETUP_MARGIN HOLD_MARGIN FILL_CELLS
+ECO_VARS = ECO_SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 FINAL_VARS = FINAL_FROM FILL_CELLS
-FINAL_FROM ?= 9_route
+FINAL_FROM ?= 10_eco
 export FINAL_FROM
 
 # Run a stage only when the content of its inputs, its command or its settings changed: the stamp holds
@@ -57,7 +58,7 @@ define layout_stage
 	  $(FLOW_DIR)/$(1).odb)
 endef
 
-.PHONY: all synth floorplan grid scan place cts route final signoff report early check-floorplan image model bench ci clean
+.PHONY: all synth floorplan grid scan place cts route eco final signoff report early check-floorplan image model bench ci clean
 
 all: place
 
@@ -91,11 +92,17 @@ cts: place
 route: cts
 	$(call layout_stage,9_route,$(FLOW_DIR)/8_cts.sha,$(ROUTE_VARS))
 
+# repair of the last timing misses on the routed layout
+eco: route
+	$(call stage,$(FLOW_DIR)/10_eco.sha,flow/scripts/eco.tcl $(ROUTED_REPAIR) $(LOADER) $(FLOW_DIR)/9_route.sha,$(ECO_VARS),\
+	  mkdir -p $(FLOW_DIR)/logs && $(PNR_RUN) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/10_eco.log > /dev/null,\
+	  $(FLOW_DIR)/10_eco.odb)
+
 # final layout, netlist, parasitics and constraints, and the GDS merged with the cells' layouts
 LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
 MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
-final: route
+final: eco
 	$(call stage,$(FINAL_DIR)/final.sha,flow/scripts/final.tcl $(LOADER) $(FLOW_DIR)/$(FINAL_FROM).sha,$(FINAL_VARS),\
 	  mkdir -p $(FLOW_DIR)/logs && $(PNR_RUN) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/final.log > /dev/null,\
 	  $(FINAL_DIR)/$(DESIGN_NAME).def)

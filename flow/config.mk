@@ -61,7 +61,9 @@ export PDN_PIN_WIDTH = 6.0
 export PDN_PIN_DEPTH = 12.0
 
 # scan
-export SCAN_SKIP = *key_word* u_tap.*
+export SCAN_SKIP = *key_word* u_tap.* u_scan_guard.*
+export SCAN_ENABLE_CORE = u_scan_guard.u_core_scan_cell
+export SCAN_ENABLE_REGISTER = u_scan_guard.u_register_scan_cell
 
 # placement
 export PLACE_DENSITY = 0.72
@@ -99,3 +101,6 @@ export SCAN_CHAINS = 17
 export FANOUT_TREE_MIN = 400
 export FANOUT_TREE_SIZE = 8
 export FANOUT_TREE_BUFFER = sg13g2_buf_4
+
+# repair on the routed layout: setup slack kept in hand for the sign-off extraction
+export ECO_SETUP_MARGIN = 0.15

@@ -5,13 +5,14 @@
 set -e
 cd "$(dirname "$0")/.."
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 work=build/tb/run
 mkdir -p $work
 
 echo "build the bench in $work"
 files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -j 4 -Itb \
-  $files tests/front/sg13g2_slgcp_1.sv \
+  $files tests/front/sg13g2_slgcp_1.sv $cells/sg13g2_udp.v -v $cells/sg13g2_stdcell.v \
   $kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v $kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \

@@ -12,9 +12,26 @@ set twins {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
-set scan_enable [[$block findBTerm scan_en] getNet]
+source flow/scripts/clock_root.tcl
 
-# swap every plain flop but the key flops and the TAP
+# scan enables: the guard's cells, core for clk and register port for reg_clk
+# The core enable rises only in test mode after the engines are cleared, so the key never reaches a chain.
+proc enable_net {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    puts "scan: no scan enable cell $name"
+    exit 1
+  }
+  set output [$inst findITerm X]
+  if {[$output getNet] eq "NULL"} {
+    $output connect [odb::dbNet_create [ord::get_db_block] "scan_enable_[string map {. _} [$inst getName]]"]
+  }
+  return [$output getNet]
+}
+set scan_enable(clk) [enable_net $env(SCAN_ENABLE_CORE)]
+set scan_enable(reg_clk) [enable_net $env(SCAN_ENABLE_REGISTER)]
+
+# swap every plain flop but the key flops, the TAP and the scan guard
 # The chains are stitched later, so until then each scan input reads the flop's own D and the flop loads D in
 # either mode. The flop keeps its name and its fence or guide.
 set swapped 0
@@ -37,7 +54,12 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
   set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master]] $name]
   dict for {pin net} $nets { [$twin findITerm $pin] connect $net }
-  [$twin findITerm SCE] connect $scan_enable
+  set root [clock_root [dict get $nets CLK]]
+  if {![info exists scan_enable($root)]} {
+    puts "scan: $name is clocked from '$root', which has no scan enable"
+    exit 1
+  }
+  [$twin findITerm SCE] connect $scan_enable($root)
   [$twin findITerm SCD] connect [dict get $nets D]
   if {$group ne "NULL"} { $group addInst $twin }
   incr swapped
@@ -45,19 +67,20 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped to scan flops, $skipped left plain (key and TAP)"
 
 # open the inferred clock gates in shift as well
-# Synthesis ties the test enable of the gates that it infers low; scan_en must open them while the chains shift.
+# Synthesis ties the test enable of the gates that it infers low; the scan enable must open them while the
+# chains shift. Every clock gate is on clk.
 set opened 0
 set ties {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set test_enable [$inst findITerm SCE]
   set net [$test_enable getNet]
-  if {$net eq "NULL" || $net eq $scan_enable} continue
+  if {$net eq "NULL" || $net eq $scan_enable(clk)} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { lappend ties [$iterm getInst] }
   }
   $test_enable disconnect
-  $test_enable connect $scan_enable
+  $test_enable connect $scan_enable(clk)
   incr opened
 }
 # drop the tie cells that fed nothing else
@@ -72,7 +95,7 @@ foreach driver [lsort -unique $ties] {
   odb::dbInst_destroy $driver
   foreach net $nets { if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net } }
 }
-puts "scan: $opened inferred clock gates opened by scan_en"
+puts "scan: $opened inferred clock gates opened by the core scan enable"
 
 # supply pins of the new cells
 global_connect
