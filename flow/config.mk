@@ -61,7 +61,9 @@ export PDN_PIN_WIDTH = 6.0
 export PDN_PIN_DEPTH = 12.0
 
 # scan
-export SCAN_SKIP = *key_word* u_tap.* u_scan_guard.*
+# The key port's flops stay out of the chains with the key words, because test mode holds their clear and
+# they would pass only zeros on.
+export SCAN_SKIP = u_key_port.* u_tap.* u_scan_guard.*
 export SCAN_ENABLE_CORE = u_scan_guard.u_core_scan_cell
 export SCAN_ENABLE_REGISTER = u_scan_guard.u_register_scan_cell
 
