@@ -301,6 +301,9 @@ module its_scrubber_tb;
   longint fail_seen [node_key_t];
   longint stale_seen [node_key_t];
   longint rewalk_pass_seen [node_key_t];
+  longint mark_sent [node_key_t];
+  bit mark_read [node_key_t];
+  bit mark_suspect [node_key_t];
   logic [47:0] drop_expect [$];
 
   // pass coverage
@@ -321,6 +324,7 @@ module its_scrubber_tb;
   node_key_t tamper_targets [$];
   node_key_t watch_id;
   longint watch_cycle;
+  int watch_count;
   bit bist_watch;
   bit bist_drain_pending;
   longint bist_ar_cycles [$];
@@ -717,6 +721,10 @@ module its_scrubber_tb;
       log_push(record);
     end
     if (rewalk) begin
+      if (mark_sent.exists(id) && f.ar_cycle > mark_sent[id]) begin
+        mark_read[id] = 1;
+        mark_suspect[id] |= suspect;
+      end
       if (key_level(id) == 1) begin
         count_rewalk_level1++;
       end
@@ -1003,8 +1011,11 @@ module its_scrubber_tb;
       note("the walk issues again before memory BIST drained: the BIST ended without testing");
       bist_drain_pending = 0;
     end
-    if (id == watch_id && watch_cycle < 0) begin
-      watch_cycle = cycle;
+    if (id == watch_id) begin
+      watch_count++;
+      if (watch_cycle < 0) begin
+        watch_cycle = cycle;
+      end
     end
     if (r == tamper_region && tamper_on_read[key_level(id)]) begin
       tamper_on_read[key_level(id)] = 0;
@@ -1389,6 +1400,12 @@ module its_scrubber_tb;
     // a node in flight, so that the compare with the in-flight table decides its suspect bit
     if (generator_mode == 3 && ar_seq > verdict_seq && random_percent(2, 30)) begin
       leaf = fetches[verdict_seq + longint'(random_range(2, 0, int'(ar_seq - verdict_seq) - 1))].id;
+      // or one child of a parent in flight, which only that child's mark in the parent's row makes suspect
+      if (key_level(leaf) < region_depth[key_region(leaf)] && random_percent(2, 50)) begin
+        leaf = node_key(key_region(leaf), key_level(leaf) + 1, key_index(leaf) * 8 + longint'(random_range(2, 0, 7)));
+        notice_queue.push_back(make_job(JOB_REWRITE, leaf, update_count++));
+        return;
+      end
       if (key_level(leaf) < region_depth[key_region(leaf)] || tampered.exists(leaf)
           || (chain_active >= 0 && leaf == chain_leaf)) begin
         notice_queue.push_back(make_job(JOB_REWRITE, leaf, update_count++));
@@ -1787,6 +1804,15 @@ module its_scrubber_tb;
     reg_op_t op;
     op = reg_op(1, REG_REGION_BASE + 10'(4 * r + 2), {29'd0, 3'(region_depth[r])}, CHECK_ERROR);
     op.hook = HOOK_DISABLE;
+    op.region = r;
+    reg_post(op);
+    reg_sync();
+  endtask
+
+  task automatic enable_region(input int r);
+    reg_op_t op;
+    op = reg_op(1, REG_REGION_BASE + 10'(4 * r + 2), {23'd0, 1'b1, 5'd0, 3'(region_depth[r])}, CHECK_ERROR);
+    op.hook = HOOK_ENABLE;
     op.region = r;
     reg_post(op);
     reg_sync();
@@ -2200,6 +2226,7 @@ module its_scrubber_tb;
     end
     watch_id = '1;
     watch_cycle = -1;
+    watch_count = 0;
     first_pass_zero = 1;
     max_latency = 0;
     latency_count = 0;
@@ -2236,10 +2263,7 @@ module its_scrubber_tb;
     beat = 0;
     burst_beats = 4;
 
-    // inputs at rest, all resets asserted
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    trst_n = 1'b0;
+    // inputs at rest
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = '0;
@@ -2260,6 +2284,16 @@ module its_scrubber_tb;
     m_axi_rresp = '0;
     m_axi_rid = '0;
     m_axi_rlast = 1'b0;
+
+    // Raise every reset and lower it again before the first clock edge. A simulation from a random start
+    // state then sees each reset asserted by an edge, as silicon sees its level.
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    trst_n = 1'b1;
+    #(1.0);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    trst_n = 1'b0;
 
     // check the bench's own SHA3 against hashlib
     $readmemh("tests/cases/sha3_vectors.hex", sha3_vector);

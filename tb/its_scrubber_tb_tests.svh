@@ -1121,16 +1121,165 @@
     stop_notices();
   endtask
 
+  // Hold the data of the next read of one node until the walk has issued a given number of reads of
+  // another, send a notice to each named node, and release the data once the notices have applied.
+  task automatic hold_and_name(input node_key_t held, input node_key_t watched, input int reads, input node_key_t named [$],
+                               output bit ok);
+    longint start;
+    serve_hold_id = held;
+    serve_hold = 1;
+    watch_id = watched;
+    watch_cycle = -1;
+    watch_count = 0;
+    start = cycle;
+    while (!(burst_active && fetches[burst_seq].id == held && watch_count >= reads) && cycle < start + 4000) begin
+      @(posedge clk);
+    end
+    ok = burst_active && fetches[burst_seq].id == held && watch_count >= reads;
+    if (!ok) begin
+      fail($sformatf("no rewalk read %s and %0d of %s within 4000 cycles", node_name(held), reads, node_name(watched)));
+    end else begin
+      foreach (named[m]) begin
+        notice_queue.push_back(make_job(JOB_REWRITE, named[m], update_count++));
+      end
+      while (notice_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      foreach (named[m]) begin
+        mark_sent[named[m]] = cycle;
+      end
+      wait_cycles(12);
+    end
+    serve_hold = 0;
+    watch_id = '1;
+    while (burst_active && fetches[burst_seq].id == held) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Rewalks of two level-4 subtrees under one level-3 node, which the main walk has cleaned but not yet
+  // read, run in the two rewalk contexts. While the data of a node that a rewalk holds a row for waits,
+  // a notice names one child of that node. The named child must be suspect when a rewalk that read its
+  // parent before the notice reads it, and the other children must follow the suspect rules as ever.
+  // The path rows are tested in both rewalks, the rows of the subtree in the first.
+  task automatic rewalk_child_marks(input node_key_t roots [2], input int picks [4]);
+    node_key_t path [4];
+    node_key_t level5;
+    node_key_t first;
+    node_key_t second;
+    node_key_t named [$];
+    node_key_t marked [$];
+    longint start;
+    bit done;
+    bit ok;
+    int r;
+    r = key_region(roots[0]);
+
+    // Slow the walk to a node every 24 cycles, so that each step down a rewalk waits for a few reads
+    // instead of a full in-flight window.
+    reg_write(REG_RATE, 32'd384);
+
+    // queue both rewalks, each by a notice to a leaf under the root's last child
+    notices_flowing = 1;
+    foreach (roots[k]) begin
+      notice_queue.push_back(make_job(JOB_REWRITE, node_key(r, 7, (key_index(roots[k]) * 8 + 7) * 64 + 63), update_count++));
+    end
+
+    // name the next node of the path while both rewalks hold the row of a path node
+    for (int level = 1; level <= 3; level++) begin
+      path[level] = node_key(r, level, key_index(roots[0]) >> (3 * (4 - level)));
+    end
+    for (int level = 1; level <= 3; level++) begin
+      named.delete();
+      if (level < 3) begin
+        named.push_back(path[level + 1]);
+      end else begin
+        named.push_back(roots[0]);
+        named.push_back(roots[1]);
+      end
+      hold_and_name(path[level], path[level], 2, named, ok);
+      if (!ok) begin
+        reg_write(REG_RATE, 32'd0);
+        return;
+      end
+      foreach (named[m]) begin
+        marked.push_back(named[m]);
+      end
+    end
+    note($sformatf("both rewalks held the rows of %s, %s and %s while notices named the next node of the path",
+                   node_name(path[1]), node_name(path[2]), node_name(path[3])));
+
+    // name one child of the first rewalk's root, of a level-5 node and of two parents of leaves
+    level5 = node_key(r, 5, key_index(roots[0]) * 8);
+    first = node_key(r, 6, key_index(level5) * 8);
+    second = node_key(r, 6, key_index(level5) * 8 + 1);
+    named.delete();
+    named.push_back(node_key(r, 7, key_index(first) * 8 + picks[0]));
+    named.push_back(node_key(r, 7, key_index(second) * 8 + picks[1]));
+    named.push_back(node_key(r, 6, key_index(level5) * 8 + picks[2]));
+    named.push_back(node_key(r, 5, key_index(roots[0]) * 8 + picks[3]));
+    hold_and_name(first, second, 1, named, ok);
+    if (!ok) begin
+      reg_write(REG_RATE, 32'd0);
+      return;
+    end
+    foreach (named[m]) begin
+      marked.push_back(named[m]);
+    end
+    note($sformatf("the first rewalk held the rows of %s, %s, %s and %s while notices named one child of each",
+                   node_name(roots[0]), node_name(level5), node_name(first), node_name(second)));
+
+    // every named node is read again by a rewalk, and suspect
+    reg_write(REG_RATE, 32'd160);
+    start = cycle;
+    do begin
+      @(posedge clk);
+      done = 1;
+      foreach (marked[m]) begin
+        if (!mark_read.exists(marked[m])) begin
+          done = 0;
+        end
+      end
+    end while (!done && cycle < start + 4000);
+    foreach (marked[m]) begin
+      if (!mark_read.exists(marked[m])) begin
+        fail($sformatf("%s, named by a notice while its parent's row was held, was not read by a rewalk within 4000 cycles",
+                       node_name(marked[m])));
+      end else if (!mark_suspect[marked[m]]) begin
+        fail($sformatf("%s, named by a notice after its parent's rewalk read, was not suspect when the rewalk read it",
+                       node_name(marked[m])));
+      end
+    end
+    note($sformatf("%0d nodes named under held rows were suspect in their rewalks, the last %0d cycles after the holds",
+                   marked.size(), cycle - start));
+    reg_write(REG_RATE, 32'd0);
+  endtask
+
   // A tree of depth 7 under notices to nodes that the walk has passed, to their siblings and to
   // nodes in flight, so that level-4 subtrees are queued and rewalked with their paths, and
   // updates run seven levels up.
   task automatic test_deep();
     logic [31:0] rewalks;
-    watchdog_cycles = 30000;
+    node_key_t roots [2];
+    int picks [4];
+    watchdog_cycles = 40000;
     memory_latency = 40;
     note("deep: region 1 of depth 7, notices to walked nodes every 4 cycles");
     bring_up(0, 7, 0, 0);
     wait_records(200, 4000);
+    roots[0] = node_key(1, 4, 5);
+    roots[1] = node_key(1, 4, 6);
+    picks = '{5, 2, 3, 1};
+    rewalk_child_marks(roots, picks);
+
+    // Drop the two rewalks, which would hold both contexts for the rest of the run, by disabling the region
+    // until they and the rewalks that the notices queued have left, and walk it again from a new pass.
+    disable_region(1);
+    wait_drained(4000);
+    wait_cycles(64);
+    current_pass = -1;
+    first_pass_zero = 0;
+    enable_region(1);
     start_notices(3, 4, 300, 5);
     wait_cycles(12000);
     stop_notices();
