@@ -9,6 +9,9 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
 # time on extracted wires
 extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+file mkdir $env(FLOW_DIR)/reports
+write_spef $env(FLOW_DIR)/reports/9_route.spef
+read_spef $env(FLOW_DIR)/reports/9_route.spef
 puts "eco: timing on extracted wires before repair"
 report_worst_slack -max
 report_tns

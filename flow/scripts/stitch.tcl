@@ -188,8 +188,8 @@ proc fanout_tree {net master} {
         set sum_y [expr {$sum_y + [lindex $sink 3]}]
       }
       set name "tree_[$net getId]_${level}_$groups"
-      set buffer [odb::dbInst_create $block $master $name]
-      set output [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set output [odb::dbNet_create $block ${name}_net]
       foreach sink $group {
         set iterm [lindex $sink 1]
         $iterm disconnect
