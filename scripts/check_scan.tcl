@@ -184,6 +184,16 @@ foreach inst $key_flops {
   if {[is_scan_flop $inst]} { problem "key flop $inst is a scan flop" }
 }
 
+# scan_en must act only in test mode, so no scan or gate test enable may take it straight from the pin
+set direct 0
+foreach inst [array names ::cell] {
+  if {![dict exists $::pins($inst) SCE]} continue
+  lassign [trace_driver [dict get $::pins($inst) SCE]] source source_pin
+  if {$source eq "port" && $source_pin eq "scan_en"} { incr direct }
+}
+if {$direct} { problem "$direct scan enables of flops and clock gates come straight from the scan_en pin, so scan_en acts\
+  while test_mode is low" }
+
 # pseudo-random bits, one stream a chain and pass, seeded with the chain number
 proc pattern {chain pass count} {
   set x [expr {(0x9e3779b9 ^ (($chain + 1) * 0x01000193) ^ ($pass << 24)) & 0xffffffff}]
@@ -289,6 +299,17 @@ proc simulate {test} {
 
 simulate shift
 simulate key
+simulate alone
+
+# every pass must have given a whole stream on every scan_out
+proc full_stream {number pass} {
+  if {[info exists ::stream($number,$pass)] && [llength $::stream($number,$pass)] == $::cycles} { return 1 }
+  problem "chain $number: no full scan_out stream in pass $pass"
+  return 0
+}
+dict for {number chain} $chains {
+  foreach pass {3 4} { full_stream $number $pass }
+}
 
 # streams of both passes: after exactly its length each chain must give back what went in
 set captured_changed 0
@@ -296,10 +317,7 @@ set captured_unknown 0
 dict for {number chain} $chains {
   set length [dict get $chain length]
   foreach pass {1 2} {
-    if {![info exists stream($number,$pass)] || [llength $stream($number,$pass)] != $cycles} {
-      problem "chain $number: no full scan_out stream in pass $pass"
-      continue
-    }
+    if {![full_stream $number $pass]} continue
     set seen $stream($number,$pass)
     set sent $bits($number,$pass)
     set unknown 0
@@ -405,19 +423,41 @@ dict for {base vector} [registers $state_before] {
 say "[llength $exposed] engine states held key words before test_mode"
 if {![llength $exposed]} { problem "no engine held the key before test_mode, so the shift could not show it" }
 
-set shifted [dict create]
-set stream_hits {}
-dict for {number chain} $chains {
-  if {![info exists stream($number,3)]} continue
-  set seen $stream($number,3)
-  set flops [dict get $chain flops]
-  set length [llength $flops]
-  for {set t 0} {$t < min($length, [llength $seen])} {incr t} {
-    dict set shifted [lindex $flops [expr {$length - 1 - $t}]] [lindex $seen $t]
+# values of the flops as a pass shifted them out, by name, and the key words seen on each scan_out
+proc shifted_out {pass} {
+  set values [dict create]
+  dict for {number chain} $::chains {
+    if {![info exists ::stream($number,$pass)]} continue
+    set seen $::stream($number,$pass)
+    set flops [dict get $chain flops]
+    set length [llength $flops]
+    for {set t 0} {$t < min($length, [llength $seen])} {incr t} {
+      dict set values [lindex $flops [expr {$length - 1 - $t}]] [lindex $seen $t]
+    }
+    foreach w [find_key $seen] { problem "key word $w on scan_out\[$number\] in pass $pass" }
   }
-  foreach w [find_key $seen] { lappend stream_hits "word $w on scan_out\[$number\]" }
+  return $values
 }
-foreach hit $stream_hits { problem "key $hit" }
+
+# scan_en alone: no chain may shift, and no key word may come out
+dict for {number chain} $chains {
+  if {![info exists stream($number,4)]} continue
+  set length [dict get $chain length]
+  set shifting 1
+  for {set t $length} {$t < $cycles} {incr t} {
+    if {[lindex $stream($number,4) $t] ne [lindex $bits($number,1) [expr {$t - $length}]]} {
+      set shifting 0
+      break
+    }
+  }
+  if {$shifting} { problem "chain $number shifts with scan_en while test_mode is low" }
+}
+dict for {base vector} [registers [shifted_out 4]] {
+  foreach w [find_key $vector] { problem "key word $w shifted out of $base with scan_en alone" }
+}
+
+# test mode after the wait
+set shifted [shifted_out 3]
 set after [registers $shifted]
 dict for {base vector} $after {
   foreach w [find_key $vector] { problem "key word $w shifted out of $base" }

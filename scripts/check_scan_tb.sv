@@ -103,11 +103,12 @@ module check_scan_tb;
     reg_clk = 0;
   endtask
 
-  // shift a whole pass and print scan_out cycle by cycle, X and Z as they are
-  task automatic shift_pass(input int pass, input bit use_pattern);
+  // shift a whole pass of the first or second pattern, or of zeros, and print scan_out cycle by cycle with
+  // X and Z as they are
+  task automatic shift_pass(input int pass, input int pattern);
     logic [CHAINS-1:0] seen;
     for (int t = 0; t < SHIFT_CYCLES; t++) begin
-      shift_cycle(use_pattern ? (pass == 1 ? PATTERN_FIRST[t] : PATTERN_SECOND[t]) : '0, seen);
+      shift_cycle(pattern == 1 ? PATTERN_FIRST[t] : pattern == 2 ? PATTERN_SECOND[t] : '0, seen);
       $display("SO %0d %0d %b", pass, t, seen);
     end
   endtask
@@ -233,8 +234,8 @@ module check_scan_tb;
       scan_en = 1;
       #10;
       $display("check_scan: captured, shifting the second pattern");
-      shift_pass(2, 1);
-    end else begin
+      shift_pass(2, 2);
+    end else if (test == "key") begin
       load_key();
       load_engine();
       $display("KEYPROBE before %h", probes.key_probe);
@@ -243,6 +244,16 @@ module check_scan_tb;
       $display("KEYPROBE after %h", probes.key_probe);
       $display("check_scan: shifting every chain out");
       shift_pass(3, 0);
+    end else begin
+      load_key();
+      load_engine();
+
+      // scan_en alone, which must not shift while test_mode is low
+      stop_clocks();
+      scan_en = 1;
+      #10;
+      $display("check_scan: shifting with scan_en alone");
+      shift_pass(4, 1);
     end
     $display("check_scan: DONE");
     $finish;

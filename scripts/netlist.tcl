@@ -107,11 +107,11 @@ proc lseq_between {first last} {
   return $values
 }
 
-# buffers and inverters, which a trace passes through
-proc is_buffer {master} { string match {sg13g2_buf_*} $master }
+# buffers, delay cells and inverters, which a trace passes through
+proc is_buffer {master} { expr {[string match {sg13g2_buf_*} $master] || [string match {sg13g2_dlygate*} $master]} }
 proc is_inverter {master} { string match {sg13g2_inv_*} $master }
 
-# Follow a net back through buffers, inverters and assignments to the cell that drives it. Returns
+# Follow a net back through buffers, delay cells, inverters and assignments to the cell that drives it. Returns
 # {inst pin inversions}, or {port name inversions} for a primary input, or {none net inversions}.
 proc trace_driver {net} {
   set inversions 0
