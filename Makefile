@@ -202,7 +202,7 @@ check-supply-pins-bad:
 # gate-level simulations: scan shift, capture and key through every chain, and control outputs after each reset
 SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
 SCAN_CHAIN_LIST ?= $(FLOW_DIR)/reports/scan_chains.txt
-RESET_NETLIST ?= $(SYNTH_NETLIST)
+RESET_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
 GATE_CHECK = GATESIM=$(GATESIM) tclsh
 .PHONY: check-scan check-scan-bad check-reset check-reset-bad
 
@@ -216,8 +216,10 @@ check-scan-bad:
 	$(call failing_check,scan/key_listed,$(GATE_CHECK) scripts/check_scan.tcl -bad keyfile $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) \
 	  $(CHECKS_DIR)/scan/key_listed,key flop .* is listed)
 
+# the synthesized netlist, then the final one
 check-reset:
-	$(call own_check,reset/check,$(GATE_CHECK) scripts/check_reset.tcl $(RESET_NETLIST) $(CHECKS_DIR)/reset/run)
+	$(call own_check,reset/synth,$(GATE_CHECK) scripts/check_reset.tcl $(SYNTH_NETLIST) $(CHECKS_DIR)/reset/synth)
+	$(call own_check,reset/final,$(GATE_CHECK) scripts/check_reset.tcl $(RESET_NETLIST) $(CHECKS_DIR)/reset/final)
 
 # a netlist copy whose flop behind m_axi_arvalid has lost its reset
 check-reset-bad:
