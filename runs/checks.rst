@@ -15,53 +15,69 @@ Scan shift and key
 to check the netlist right after stitching instead.
 
 The script first follows each chain in the netlist from ``scan_out`` back to ``scan_in`` through the SCD
-pins, over buffers and inverters, and compares the order with the list. It fails on a chain that the list
-names and the netlist does not have, on a chain that breaks, inverts or differs from the list, on a scan
-flop that is on no chain, and on a key flop (``u_key_port.*key_word*``) in the list or on a traced chain.
-The specification's 17 chains are expected, 16 on ``clk`` and the last on ``reg_clk``.
+pins, over buffers, delay cells and inverters, and compares the order with the list. It fails on a chain
+that the list names and the netlist does not have, on a chain that breaks, inverts or differs from the
+list, on a scan flop that is on no chain, and on a key flop (``u_key_port.*key_word*``) in the list or on
+a traced chain. The specification's 17 chains are expected, 16 on ``clk`` and the last on ``reg_clk``. Since
+``scan_en`` must act only in test mode, the check also fails when the test enable of a scan flop or clock
+gate comes straight from the ``scan_en`` pin.
 
-The netlist is then simulated in four states from X with the kit's cell models. After a reset in
-functional mode, ``test_mode`` rises, ``clk`` gives the five rising edges that the interface asks for
-before the first shift, and ``scan_en`` rises. Both clocks shift at 40 ns for the longest chain plus 64
-cycles, with a pseudo-random pattern on each ``scan_in`` that is seeded by the chain number. Each
-``scan_out`` must give its pattern back after exactly the listed length, with no X. One capture pulse
-with ``scan_en`` low follows, then a second pattern, which must again come out after exactly the length.
-The capture must change at least one flop.
+The netlist is then simulated in four states from X with the kit's cell models, in three runs that each
+start with a reset in functional mode.
 
-The key test loads a key through the key port, configures one region of depth 1 and lets the first beat of
-the first node into an engine. The rest of the burst is held back, so the engine state holds the key as it
-was loaded. Then ``test_mode`` rises and every chain is shifted out. The check fails unless the key flops
-held the key before and read zero after, and it fails on any key word in a ``scan_out`` stream, in either
-bit order, or in a register rebuilt from the shifted flops by name. It also fails when a key bit of 1 that
-an engine state held before ``test_mode`` still reads 1 when shifted out, because a broken chain can hide
-a whole word but not every bit.
+* Shift. ``test_mode`` rises, ``clk`` gives the five rising edges that the interface asks for before the
+  first shift, and ``scan_en`` rises. Both clocks shift at 40 ns for the longest chain plus 64 cycles,
+  with a pseudo-random pattern on each ``scan_in`` that is seeded by the chain number. Each ``scan_out``
+  must give its pattern back after exactly the listed length, with no X. One capture pulse with
+  ``scan_en`` low follows, then a second pattern, which must again come out after exactly the length. The
+  capture must change at least one flop.
+* Key. A key is loaded through the key port, one region of depth 1 is configured, and the first beat of
+  the first node goes into an engine. The rest of the burst is held back, so the engine state holds the
+  key as it was loaded. Then ``test_mode`` rises, and after the wait every chain is shifted out. The key
+  flops must have held the key before and read zero after. No key word may appear in a ``scan_out``
+  stream, in either bit order, or in a register rebuilt from the shifted flops by name. No key bit of 1
+  that an engine state held before ``test_mode`` may still read 1, because a broken chain can hide a whole
+  word but not every bit.
+* Scan enable alone. The engine is loaded in the same way and the first pattern is shifted with
+  ``scan_en`` high and ``test_mode`` low. No chain may give the pattern back, and no key word may come out.
 
 =====================================  ==============================================================
 Run                                    Result
 =====================================  ==============================================================
-``5_stitch.v``, RTL of f84c86b,        FAIL. 17 chains of 20,836 flops (1,296 and 1,297 on ``clk``, 85
-stitched by 9c2fed1                    on ``reg_clk``) match the netlist, and no key flop is on a chain.
-                                       Chain 3 gives zeros. 91 of the 118 key bits of 1 in engine 0
-                                       reached ``scan_out``. 23 to 34 s.
-Broken link (``-bad link``)            FAIL as expected. The SCD of ``u_dispatch.queue_addr_q[53]`` was
-                                       moved past ``queue_addr_q[12]``. The trace gave 1,296 flops
+``5_stitch.v`` and the final           FAIL. 17 chains of 20,836 flops (1,296 and 1,297 on ``clk``, 85
+``its_scrubber.v`` of the flow at      on ``reg_clk``) match the netlist, and no key flop is on a chain.
+9c2fed1, RTL of f84c86b                Every scan enable comes from the pin. Chain 3 gives zeros. 91 of
+                                       the 118 key bits of 1 in engine 0 reached ``scan_out``. 43 s and
+                                       59 s.
+Own build of the flow at 2d0b7d8 on    FAIL on chain 3 alone. The engine clear left 0 of the 118 key
+the RTL with the scan guard            bits, and the scan enables come from the guard.
+(d65562d), up to ``5_stitch.v``
+As above, with the key port's flops    PASS. 17 chains of 20,827 flops, capture changed 3,558 flops, no
+out of the chains, as in 182544a       key word or key bit in the shifted flops, key flops zero. 48 s.
+The same netlist, with two edges       FAIL as expected. Chains 0 to 15 lost their first bits, because
+before the first shift instead of      the clear had not ended.
+five
+Broken link (``-bad link``) on the     FAIL as expected. The SCD of ``u_dispatch.queue_addr_q[53]`` was
+``5_stitch.v`` of 9c2fed1              moved past ``queue_addr_q[12]``. The trace gave 1,296 flops
                                        against 1,297 listed on chain 1, and the simulation gave the
                                        pattern back after 1,296 cycles.
 Key flop listed (``-bad keyfile``)     FAIL as expected: ``u_key_port.key_word[0]`` listed on chain 0.
 =====================================  ==============================================================
 
-Chain 3 stops at the key port's ``word_received`` and ``request_q`` flops. They are scanned, but their
-asynchronous clear is taken from ``rst_n`` and ``test_mode`` together, so test mode holds them clear and
-they pass only zeros on. The engine state was not cleared when ``test_mode`` rose. The 27 key bits that did not come out
-lie on chain 3 behind those flops. In a netlist copy whose nine key port flops were cleared by ``rst_n``
-alone, chain 3 shifted and all eight key words came out of ``g_engine[0].u_mac_engine.state``. The
-netlist predates the scan guard of the engines.
+Chain 3 stopped at the key port's ``word_received`` and ``request_q`` flops. They were scanned, but their
+asynchronous clear is taken from ``rst_n`` and ``test_mode`` together, so test mode held them clear and
+they passed only zeros on. Commit 182544a leaves every key port flop out of the chains. Before the scan
+guard, the engine state was not cleared when ``test_mode`` rose, and the 27 key bits that did not come
+out lay on chain 3 behind those flops. In a netlist copy whose nine key port flops were cleared by
+``rst_n`` alone, chain 3 shifted and all eight key words came out of ``g_engine[0].u_mac_engine.state``.
+With ``scan_en`` alone, no chain gave its pattern back in any of these netlists, even where every enable
+came from the pin, so the pin check is what catches an enable that bypasses ``test_mode``.
 
 Control outputs after reset
 ===========================
 
-``make check-reset`` simulates the synthesized netlist in four states from X
-(``RESET_NETLIST=build/flow/final/its_scrubber.v`` takes the final netlist). Every input is held at a
+``make check-reset`` simulates the synthesized netlist and then the final one in four states from X.
+Every input is held at a
 known value and the three clocks run at 8, 20 and 100 ns, started apart so that no edges meet. All three
 resets are asserted at their minimum lengths of the interface (100, 100 and 200 ns), and the control
 outputs of each domain are watched from its release. Then each reset is asserted alone, and all three
@@ -88,8 +104,12 @@ Run                                    Result
 =====================================  ==============================================================
 ``its_scrubber.synth.v`` of f84c86b    PASS. No X on the 12 control outputs in 16,661 samples, 8 of
                                        them unknown before reset. 1 s.
-Lost reset (``-bad``)                  FAIL as expected. With the reset of ``u_axi_reader.arvalid_q``
-                                       tied off, 16,569 samples had X on ``m_axi_arvalid``.
+Final ``its_scrubber.v`` of the flow   PASS, with the same figures. 9 s.
+at 9c2fed1, RTL of f84c86b
+Synthesized netlist of the RTL with    PASS, with the same figures. 1 s.
+the scan guard (d65562d)
+Lost reset (``-bad``), on both         FAIL as expected. With the reset of ``u_axi_reader.arvalid_q``
+netlists of f84c86b                    tied off, 16,569 samples had X on ``m_axi_arvalid``.
 =====================================  ==============================================================
 
 A flop that loads a known value at every edge recovers while its reset is still asserted, so a lost reset
