@@ -125,8 +125,8 @@ dict for {number chain} $chains {
   }
 }
 
-# Follow each chain in the netlist from scan_out back to scan_in through the SCD pins, over buffers and
-# inverters, and compare it with the list.
+# Follow each chain in the netlist from scan_out back to scan_in through the SCD pins, over buffers, delay
+# cells and inverters, and compare it with the list.
 proc is_scan_flop {inst} { expr {[info exists ::cell($inst)] && [dict exists $::pins($inst) SCD]} }
 set on_chain [dict create]
 set traced_total 0
