@@ -17,5 +17,8 @@ CHECK_RUN = $(PNR) -no_init -no_splash -threads 4 -exit
 # gate-level simulation: TOP, a file list, then plusargs
 GATESIM = tools/gatesim.sh
 
+# testbench builds for the power check: rtl or gate, the build folder, the top, then the files
+POWER_SIM = tools/power_sim.sh
+
 # setup and hold repair on a routed layout, which reroutes and extracts in rounds
 export ROUTED_REPAIR = tools/routed_repair.tcl
