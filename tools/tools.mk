@@ -22,3 +22,6 @@ POWER_SIM = tools/power_sim.sh
 
 # setup and hold repair on a routed layout, which reroutes and extracts in rounds
 export ROUTED_REPAIR = tools/routed_repair.tcl
+
+# equivalence check of the flow's netlists
+include tools/equiv.mk

@@ -1,0 +1,13 @@
+# Equivalence check
+
+# four threads, so that runs repeat beside the other jobs of the machine
+EQUIV_THREADS = 4
+# budget of each proof, ten times the longest seen
+EQUIV_WALL_S = 600
+
+# netlist, work folder, then the RTL files of synthesis, whose stages guide the search
+EQUIV_RUN = EQUIV=$(EQUIV) SYNTH=$(SYNTH) EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+  tools/equiv.sh --synth $(SYNTH_NETLIST) --hints $(SYNTH_DIR)/stages
+
+# the same on a copy with one AND gate before a register turned into an OR gate
+EQUIV_BAD_RUN = $(EQUIV_RUN) --bad
