@@ -225,6 +225,17 @@ check-reset:
 check-reset-bad:
 	$(call failing_check,reset/no_reset,$(GATE_CHECK) scripts/check_reset.tcl -bad $(RESET_NETLIST) $(CHECKS_DIR)/reset/no_reset,m_axi_arvalid)
 
+# the last netlist of the flow against the RTL, with scan held off
+EQUIV_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME).v $(FLOW_DIR)/5_stitch.v) $(SYNTH_NETLIST))
+.PHONY: equiv equiv-bad
+
+equiv:
+	$(call own_check,equiv/check,$(EQUIV_RUN) $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv/check $(RTL))
+
+# a netlist copy with one AND gate before a register turned into an OR gate
+equiv-bad:
+	$(call failing_check,equiv/gate_changed,$(EQUIV_BAD_RUN) $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv/gate_changed $(RTL),not equivalent)
+
 # picture of the placed layout, cut to a palette for the repository
 image: place
 	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(FLOW_DIR)/placed.png) QT_QPA_PLATFORM=offscreen \
