@@ -44,24 +44,23 @@ start with a reset in functional mode.
 =====================================  ==============================================================
 Run                                    Result
 =====================================  ==============================================================
-``5_stitch.v`` and the final           FAIL. 17 chains of 20,836 flops (1,296 and 1,297 on ``clk``, 85
-``its_scrubber.v`` of the flow at      on ``reg_clk``) match the netlist, and no key flop is on a chain.
-9c2fed1, RTL of f84c86b                Every scan enable comes from the pin. Chain 3 gives zeros. 91 of
-                                       the 118 key bits of 1 in engine 0 reached ``scan_out``. 43 s and
-                                       59 s.
-Own build of the flow at 2d0b7d8 on    FAIL on chain 3 alone. The engine clear left 0 of the 118 key
-the RTL with the scan guard            bits, and the scan enables come from the guard.
-(d65562d), up to ``5_stitch.v``
-As above, with the key port's flops    PASS. 17 chains of 20,827 flops, capture changed 3,558 flops, no
-out of the chains, as in 182544a       key word or key bit in the shifted flops, key flops zero. 48 s.
-The same netlist, with two edges       FAIL as expected. Chains 0 to 15 lost their first bits, because
-before the first shift instead of      the clear had not ended.
-five
-Broken link (``-bad link``) on the     FAIL as expected. The SCD of ``u_dispatch.queue_addr_q[53]`` was
-``5_stitch.v`` of 9c2fed1              moved past ``queue_addr_q[12]``. The trace gave 1,296 flops
-                                       against 1,297 listed on chain 1, and the simulation gave the
-                                       pattern back after 1,296 cycles.
+Final ``its_scrubber.v`` of 8b08fd7,   PASS. 17 chains of 20,827 flops (1,296 and 1,297 on ``clk``, 85
+with the scan guard, clock tree and    on ``reg_clk``) match the list and shift the pattern in exactly
+hold cells                             their length. Capture changed 3,558 flops and left 160 unknown.
+                                       Engine 0 held 118 key bits of 1 before ``test_mode`` and none
+                                       after. Key flops zero. 41 s.
+Broken link (``-bad link``) on that    FAIL as expected. The SCD of ``u_root_tmr.word_q[18]`` was moved
+netlist                                past ``word_q[16]``. The trace gave 1,295 flops against 1,296
+                                       listed on chain 1, and the simulation gave the pattern back after
+                                       1,295 cycles.
 Key flop listed (``-bad keyfile``)     FAIL as expected: ``u_key_port.key_word[0]`` listed on chain 0.
+Two edges before the first shift       FAIL as expected. Chains 0 to 15 lost their first bits, because
+instead of five, on a build of the     the clear had not ended.
+flow at 2d0b7d8 with the scan guard,
+up to ``5_stitch.v``
+``5_stitch.v`` and final               FAIL. Every scan enable came from the pin. Chain 3 gave zeros. 91
+``its_scrubber.v`` of 9c2fed1, RTL of  of the 118 key bits of 1 in engine 0 reached ``scan_out``. 43 s
+f84c86b, before the scan guard         and 59 s.
 =====================================  ==============================================================
 
 Chain 3 stopped at the key port's ``word_received`` and ``request_q`` flops. They were scanned, but their
@@ -102,14 +101,12 @@ out of the TAP, and expects ``key_req`` and ``ntc_ready`` high after the table i
 =====================================  ==============================================================
 Run                                    Result
 =====================================  ==============================================================
-``its_scrubber.synth.v`` of f84c86b    PASS. No X on the 12 control outputs in 16,661 samples, 8 of
-                                       them unknown before reset. 1 s.
-Final ``its_scrubber.v`` of the flow   PASS, with the same figures. 9 s.
-at 9c2fed1, RTL of f84c86b
-Synthesized netlist of the RTL with    PASS, with the same figures. 1 s.
-the scan guard (d65562d)
-Lost reset (``-bad``), on both         FAIL as expected. With the reset of ``u_axi_reader.arvalid_q``
-netlists of f84c86b                    tied off, 16,569 samples had X on ``m_axi_arvalid``.
+Synthesized and final netlists of      PASS. No X on the 12 control outputs in 16,661 samples, 8 of
+8b08fd7                                them unknown before reset. 2 s and 4 s.
+Lost reset (``-bad``) on that final    FAIL as expected. With the reset of ``u_axi_reader.arvalid_q``
+netlist                                tied off, 16,569 samples had X on ``m_axi_arvalid``.
+Synthesized and final netlists of      PASS, with the same figures, and the lost reset failed in the
+f84c86b, before the scan guard         same way.
 =====================================  ==============================================================
 
 A flop that loads a known value at every edge recovers while its reset is still asserted, so a lost reset
