@@ -34,9 +34,9 @@ switch $env(POWER_PARASITICS) {
     set_propagated_clock [all_clocks]
   }
 }
+report_parasitic_annotation
 
 # activity of the window
-report_parasitic_annotation
 read_saif -scope $env(POWER_SCOPE) $env(POWER_ACTIVITY)
 report_activity_annotation
 
