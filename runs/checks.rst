@@ -242,3 +242,97 @@ The flow's constraints set no ``set_max_transition -clock_path`` (a search of ``
 of the final SDC finds none), so the requirement to measure the clock-path slew at every pin of the clock
 tree does not apply, and no check is built for it. If such a limit is added to the constraints, the slew
 at every clock tree pin must then be measured on the final layout at each corner and mode.
+
+Power
+=====
+
+``make check-power`` measures the standard-cell power of the three workloads of the specification
+(section Workloads) on the final layout, against full load. The paused run must stay at or under 15%,
+the quarter-rate run at or under 35%, and the power that does not follow the walk under 13%. Until the
+flow has written ``build/flow/final/its_scrubber.v``, the check takes the synthesized netlist, without
+wires and with ideal clocks, and says so. You can give another netlist with ``--netlist``.
+
+The testbench first runs on the RTL, which prints each run's steady-state window as ``FIGURE
+measure_from_ns`` and ``measure_to_ns``. It is then built once on the final netlist with the kit's cell and
+SRAM models, and the three runs (``+test=workload``, ``+test=paused`` and ``+test=quarter``) go side by
+side on one thread each. A harness (``scripts/activity_harness.cpp``) writes SAIF of the design over the
+window alone, with its times counted from the window's start. A run must end in BENCH PASS and print the
+same window as on the RTL. ``scripts/check_power.tcl`` then reads the netlist, the extracted parasitics,
+the functional constraints with propagated clocks and the activity at the typical corner (1.20 V, 25 C),
+and reports the power. It takes ``its_scrubber_typ.spef`` where the flow writes one, else the flow's
+``its_scrubber.spef``, and with neither it estimates the wires from the final DEF's placement. Standard-cell
+power is the sum of the sequential, combinational and clock groups, and the 15 SRAM macros are reported
+apart. The clock figure covers the clock trees' buffers and gates, while the flops' own clock pins count
+as sequential.
+
+The issue intervals are the testbench's figures, ``node_cycles`` of the workload run and
+``quarter_node_cycles`` of the quarter run. The paused run issues nothing in its window, which the
+testbench checks. Full load draws *W* + *I* and the quarter run *kW* + *I*, where *k* is the workload's
+interval over the quarter run's and *I* the power that does not follow the walk. With *q* the quarter run's
+power over full load, the walk-independent share is therefore
+
+    *I* / (*W* + *I*) = (*q* − *k*) / (1 − *k*)
+
+The paused share is lower than *I*, because the notices stop in that run as well.
+
+A run is refused when its activity covers fewer than 95% of the pins (``report_activity_annotation``),
+since the other pins would be given a default activity. ``make check-power-bad`` reads the workload's
+activity with the scope one level above the design (``TOP/its_scrubber_tb``), so that no pin finds its
+own.
+
+Results
+-------
+
+These figures are from the first final layout that the flow left in ``build/flow/final`` (the flow at
+9c2fed1 on the RTL of f84c86b, 515,735 pins), with the testbench of e12cf60 and the check of a74101e. The
+activity annotated every pin, and the parasitics every driver but the 128 unused read outputs of the
+node buffer's port A. The netlist bench built in 15 s, the runs took 350, 173 and 323 s side by side, and
+the whole check 6 min 49 s.
+
+==========  ==========  =======  ========  =========  =======  =====  ======
+Run         Interval    Cells    Internal  Switching  Leakage  Clock  Macros
+            (cycles)    (mW)     (mW)      (mW)       (mW)     (mW)   (mW)
+==========  ==========  =======  ========  =========  =======  =====  ======
+workload    9.524       144.11   82.91     61.17      0.032    41.82  9.12
+paused      no issue    44.11    33.44     10.64      0.032    21.83  0.011
+quarter     37.975      76.44    50.80     25.60      0.032    29.76  2.27
+==========  ==========  =======  ========  =========  =======  =====  ======
+
+=============================  ========  ========  ======
+Figure                         Measured  Limit     Result
+=============================  ========  ========  ======
+Paused over full load          30.6%     15%       FAIL
+Quarter over full load         53.0%     35%       FAIL
+Walk-independent share         37.3%     13%       FAIL
+=============================  ========  ========  ======
+
+The quarter run walks at 9.524 / 37.975 = 0.251 of full load. The check ends as follows:
+
+.. code-block:: text
+
+   check_power: FAIL full load 144.11 mW, paused 30.6% (15%), quarter 53.0% (35%), walk-independent 37.3% (13%), over: paused, quarter, walk-independent
+
+The power that stays when the walk stops comes from the flops that no gate stops and from the trunk of
+the ``clk`` tree that drives them. In the paused run 8,358 flops still see their clock, against the 8,354
+that the gating check finds behind no gate (8,226 of them on ``clk``). Summed by unit from the instances of the paused run, the trunk's buffers draw 21.67 mW,
+``u_inflight`` 8.30 mW, ``u_walk_seq`` 7.06 mW, ``u_dispatch`` 2.51 mW, ``u_regs`` 1.15 mW and the rest
+3.42 mW, while the gated branches of the tree draw 0.03 mW. At full load each engine draws about 21.5 mW
+and the gated branches 20.0 mW. The limits can be met only once the in-flight table, the walk sequencer
+and the dispatch are behind gates that close when the walk stops, so that the trunk stops as well.
+
+The synthesized netlist of f84c86b, without wires and with ideal clocks, gave 80.12, 25.27 and 43.96 mW
+(31.5%, 54.9% and a walk-independent share of 39.8%). On the final layout, wires estimated from placement
+in place of the SPEF gave 140.81 mW for the workload, 2.3% under the extracted figure.
+
+==========================  ===================================================================
+Broken input                Result
+==========================  ===================================================================
+``make check-power-bad``    FAIL as expected. 0 of 515,735 pins annotated (0.0%), under 95%. With
+                            the default activity the cells read 493.02 mW. 13 s, with the
+                            workload's activity kept from the check.
+==========================  ===================================================================
+
+The simulation has no delays, so glitches are not counted. The SRAM figures come from the kit's typical
+Liberty views. The flow writes one extraction, which the check reads at the typical corner, because it
+wrote no ``its_scrubber_typ.spef`` for this layout. The first sample of a window counts as one transition
+on every net that is high at the start, which adds one transition in 4,000 to 8,000 cycles.
