@@ -3,13 +3,14 @@
 module its_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic test_mode,
   output logic rst_n_out
 );
 
   logic [1:0] release_stage;
 
   // assert at once, release after two edges
+  // Test mode takes the same path. A multiplexer from the pin would make every clear behind it an untimed
+  // signal that is no reset to synthesis, which then keeps the enables' multiplexers and infers no clock gates.
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
       release_stage <= 2'b00;
@@ -18,7 +19,6 @@ module its_reset_sync (
     end
   end
 
-  // scan drives the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : release_stage[1];
+  assign rst_n_out = release_stage[1];
 
 endmodule

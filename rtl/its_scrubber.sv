@@ -295,35 +295,30 @@ module its_scrubber
   its_reset_sync u_clk_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
-    .test_mode(test_mode),
     .rst_n_out(core_rst_n)
   );
 
   its_reset_sync u_reg_reset_sync (
     .clk(reg_clk),
     .rst_n_in(reg_rst_n),
-    .test_mode(test_mode),
     .rst_n_out(reg_side_rst_n)
   );
 
   its_reset_sync u_reg_reset_to_clk (
     .clk(clk),
     .rst_n_in(reg_rst_n),
-    .test_mode(test_mode),
     .rst_n_out(reg_rst_n_at_core)
   );
 
   its_reset_sync u_core_reset_to_reg (
     .clk(reg_clk),
     .rst_n_in(rst_n),
-    .test_mode(test_mode),
     .rst_n_out(core_rst_n_at_reg)
   );
 
   its_reset_sync u_tap_reset_to_clk (
     .clk(clk),
     .rst_n_in(trst_n),
-    .test_mode(test_mode),
     .rst_n_out(trst_n_at_core)
   );
 

@@ -12,7 +12,6 @@ module tb_cells;
   logic [3:0] sync_in = 4'h0;
   logic [3:0] sync_out;
   logic rst_n_in = 1'b0;
-  logic test_mode = 1'b0;
   logic rst_n_out;
   int gated_edges = 0;
   int passed = 0;
@@ -40,7 +39,6 @@ module tb_cells;
   its_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n_in),
-    .test_mode(test_mode),
     .rst_n_out(rst_n_out)
   );
 
@@ -138,15 +136,6 @@ module tb_cells;
     rst_n_in = 1'b0;
     #0.1;
     check(rst_n_out == 1'b0, "reset asserts without a clock edge");
-    test_mode = 1'b1;
-    #1;
-    rst_n_in = 1'b1;
-    #0.1;
-    check(rst_n_out == 1'b1, "test mode passes the reset pin straight through");
-    rst_n_in = 1'b0;
-    #0.1;
-    check(rst_n_out == 1'b0, "test mode passes the reset pin low");
-    test_mode = 1'b0;
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

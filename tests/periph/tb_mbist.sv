@@ -34,7 +34,7 @@ module tb_mbist
 
   always #4 clk = ~clk;
 
-  its_reset_sync u_trst_sync (.clk(clk), .rst_n_in(trst_n), .test_mode(1'b0), .rst_n_out(trst_n_at_core));
+  its_reset_sync u_trst_sync (.clk(clk), .rst_n_in(trst_n), .rst_n_out(trst_n_at_core));
 
   its_tap u_tap (
     .tck(tck),

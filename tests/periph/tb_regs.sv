@@ -36,10 +36,10 @@ module tb_regs
   logic core_rst_n_at_reg;
   logic reg_rst_n_at_core;
 
-  its_reset_sync u_clk_reset_sync (.clk(clk), .rst_n_in(rst_n_pin), .test_mode(1'b0), .rst_n_out(core_rst_n));
-  its_reset_sync u_reg_reset_sync (.clk(reg_clk), .rst_n_in(reg_rst_n_pin), .test_mode(1'b0), .rst_n_out(reg_rst_n));
-  its_reset_sync u_core_reset_to_reg (.clk(reg_clk), .rst_n_in(rst_n_pin), .test_mode(1'b0), .rst_n_out(core_rst_n_at_reg));
-  its_reset_sync u_reg_reset_to_clk (.clk(clk), .rst_n_in(reg_rst_n_pin), .test_mode(1'b0), .rst_n_out(reg_rst_n_at_core));
+  its_reset_sync u_clk_reset_sync (.clk(clk), .rst_n_in(rst_n_pin), .rst_n_out(core_rst_n));
+  its_reset_sync u_reg_reset_sync (.clk(reg_clk), .rst_n_in(reg_rst_n_pin), .rst_n_out(reg_rst_n));
+  its_reset_sync u_core_reset_to_reg (.clk(reg_clk), .rst_n_in(rst_n_pin), .rst_n_out(core_rst_n_at_reg));
+  its_reset_sync u_reg_reset_to_clk (.clk(clk), .rst_n_in(reg_rst_n_pin), .rst_n_out(reg_rst_n_at_core));
 
   // register port
   logic reg_req = 1'b0;
