@@ -174,6 +174,7 @@ module its_walk_seq
   logic commit;
   logic [1:0] pick;
   logic last_rewalk;
+  logic last_second;
   logic prefer_second;
   logic discard;
   logic [1:0] discard_walker;
@@ -316,9 +317,9 @@ module its_walk_seq
   assign credit_ok = (credit >= {2'd0, rate});
   assign issue_allowed = run & key_loaded & ~bist_hold & ~init_busy & credit_ok & (total_count < 7'd64) & (({1'b0, a_valid} + ar_count) <= 2'd1);
 
-  // Rewalks take at most every second issue while the main walk has work.
+  // Rewalks take at most every second issue while the main walk has work, and the two contexts take turns.
   always_comb begin
-    prefer_second = cand_ready[2] & (~cand_ready[1] | last_rewalk);
+    prefer_second = cand_ready[2] & (~cand_ready[1] | ~last_second);
     if (cand_ready[0] & (~(cand_ready[1] | cand_ready[2]) | last_rewalk)) begin
       pick = 2'd0;
     end else if (cand_ready[1] & ~prefer_second) begin
@@ -379,6 +380,7 @@ module its_walk_seq
       orphan_entry <= '0;
       orphan_wait <= '0;
       last_rewalk <= 1'b0;
+      last_second <= 1'b0;
       for (int w = 0; w < WALKERS; w++) begin
         root_region[w] <= '0;
         root_next[w] <= '0;
@@ -389,10 +391,14 @@ module its_walk_seq
       root_active <= '0;
       orphan_valid <= 1'b0;
       last_rewalk <= 1'b0;
+      last_second <= 1'b0;
       main_count <= '0;
     end else begin
       if (commit) begin
         last_rewalk <= (pick != 2'd0);
+      end
+      if (commit & (pick != 2'd0)) begin
+        last_second <= (pick == 2'd2);
       end
 
       // release a dropped parent
