@@ -172,8 +172,9 @@ Later changes
 
 Work on the walk control after the review changed how the suspect bit is set
 and how the walk holds its passed parents, and a second review of the plan
-found that scan could still read the key (R19). The cases that forced the
-changes are kept here with the same columns.
+found that scan could still read the key (R19). The first layout and bench runs
+on the full design found R20 and R21. The cases that forced the changes are
+kept here with the same columns.
 
 .. list-table::
    :header-rows: 1
@@ -257,8 +258,32 @@ changes are kept here with the same columns.
        own flops are not scanned.
      - The guard and engine assertions that no scan enable is high while
        ``test_mode`` is 0 and that every engine state is zero when scan opens
-       after the clear. No bench run raises ``test_mode`` yet, and the scan
-       shift simulation is not built yet.
+       after the clear, and the scan shift simulation of the final netlist
+       (the project's own scan check), which loads a key into an engine,
+       raises ``test_mode`` and finds no key bit in any shifted stream.
+   * - R20
+     - The reset synchronizers passed the reset pin straight through in test
+       mode. Every clear behind that multiplexer was then an untimed signal
+       that synthesis did not take for a reset, so it kept the multiplexers
+       of the register enables and inferred leaf clock gates for 295 flops
+       only. 60.5% of the flops were behind a gate, against the 90% of the
+       requirements.
+     - Medium
+     - The resets release through their synchronizers in test mode too, and
+       the synchronizer flops are not scanned. The tester holds the resets
+       high during shift and capture.
+     - The project's own gating check, on the synthesized netlist and the
+       final layout.
+   * - R21
+     - The two rewalk contexts did not alternate as the specification says.
+       After each main-walk issue the first context took the rewalk slot
+       whenever it had work, so the second context read nothing for over
+       55,000 cycles while twelve of its leaves waited.
+     - Medium
+     - A flag records which context issued last, and the other one goes
+       next when both are ready.
+     - No bench run checks the turns yet. ``+test=deep`` runs both contexts
+       with their rows in use and passes with the flag.
 
 Models
 ======

@@ -196,8 +196,9 @@ Test
 ====
 
 Hold ``test_mode`` and ``scan_en`` at 0 in normal operation. In scan,
-``test_mode`` bypasses the reset synchronizers and holds the key clear, and
-``scan_en`` opens every clock gate. The order of the 17 chains comes with the
+``test_mode`` holds the key clear, and
+``scan_en`` opens every clock gate. The resets keep their synchronizers in
+test mode, so hold all three resets high while the chains shift and capture. The order of the 17 chains comes with the
 scan-inserted hand-off netlist. ``tdo`` has no output enable, so the pad logic must provide the
 high impedance outside Shift-IR and Shift-DR if your board needs it.
 

@@ -133,8 +133,8 @@ Port           Dir    Bits   Description
 ``scan_en``    in     1      Scan shift enable. It acts only in test mode, on
                              the ``clk`` chains only after the wait below, and
                              it also opens every clock gate.
-``test_mode``  in     1      Test mode. It bypasses the reset synchronizers,
-                             holds the key clear and clears the engines.
+``test_mode``  in     1      Test mode. It holds the key clear and clears
+                             the engines.
 ``scan_in``    in     17     Chain inputs. Chains 0 to 15 are on ``clk`` and
                              chain 16 is on ``reg_clk``.
 ``scan_out``   out    17     Chain outputs
@@ -693,7 +693,8 @@ Resets
 ======
 
 The three resets are asserted asynchronously and released through a two-flop
-synchronizer in their own domain. In test mode the synchronizers are bypassed.
+synchronizer in their own domain, in test mode as well. Hold ``rst_n``,
+``reg_rst_n`` and ``trst_n`` high during scan shift and capture.
 Each crossing between two domains resets as a unit, so a reset of one side
 alone can neither replay nor lose part of a transfer.
 

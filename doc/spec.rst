@@ -839,8 +839,12 @@ The ``reg_clk`` chain holds no key, so its scan enable is ``scan_en`` and
 ``test_mode`` alone, with no ``clk`` flop between them and the chain.
 
 The core scan enable opens every clock gate in ``clk`` during shift, so capture
-still exercises the gate enables. ``test_mode`` bypasses the reset
-synchronizers, so the resets control the flops directly during test. Each scan
+still exercises the gate enables. The resets take their synchronizers in test
+mode too: each asserts at once and releases two edges of its clock after its
+pin, so a tester holds all three resets high through shift and capture and
+gives each release two clock edges. A bypass from the pin would leave every
+clear behind it untimed and no reset to synthesis, which then infers no leaf
+clock gates. The synchronizer flops are not scanned. Each scan
 enable leaves the guard through one kit cell, and the scan step connects the
 scan flops of its domain to that cell's output.
 

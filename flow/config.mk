@@ -62,8 +62,9 @@ export PDN_PIN_DEPTH = 12.0
 
 # scan
 # The key port's flops stay out of the chains with the key words, because test mode holds their clear and
-# they would pass only zeros on.
-export SCAN_SKIP = u_key_port.* u_tap.* u_scan_guard.*
+# they would pass only zeros on. The reset synchronizers stay out, since a shift through them would pulse
+# the resets.
+export SCAN_SKIP = u_key_port.* u_tap.* u_scan_guard.* u_*_reset_sync.* u_*_reset_to_*
 export SCAN_ENABLE_CORE = u_scan_guard.u_core_scan_cell
 export SCAN_ENABLE_REGISTER = u_scan_guard.u_register_scan_cell
 
