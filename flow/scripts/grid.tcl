@@ -108,10 +108,10 @@ foreach inst [$block getInsts] {
 
 pdngen -dont_add_pins
 
-# remove strap vias that stand beside a rail stack's via
-# Where a Metal5 strap ends under a TopMetal1 line at a macro's halo, its own via is narrower than the rail
-# stack's via on the same crossing and stands 0.1 um off it, which breaks the TopVia1 spacing. The stack
-# joins the strap to TopMetal1 there on its own.
+# remove the rail stack's top via where it stands beside a strap's via
+# Where a Metal5 strap ends under a TopMetal1 line at a macro's halo, its own via is narrower than usual and
+# stands off the rail stack's via on the same crossing, which breaks the TopVia1 spacing. The strap's via is
+# kept, since a strap over 1.4 um wide needs two cuts, and the stack still joins the rail to the strap.
 set removed 0
 foreach net_name {VDD VSS} {
   set crossings {}
@@ -121,24 +121,58 @@ foreach net_name {VDD VSS} {
       set via [$box getBlockVia]
       if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal1" || [[$via getBottomLayer] getName] ne "Metal5"} continue
       lassign [$box getViaXY] x y
-      dict lappend crossings $y [list $x [expr {[$box xMax] - [$box xMin]}] $box]
+      dict lappend crossings $y [list $x [expr {[$box xMax] - [$box xMin]}] $box [expr {[$box yMax] - [$box yMin]}]]
     }
   }
   dict for {y vias} $crossings {
     set vias [lsort -integer -index 0 $vias]
     for {set i 1} {$i < [llength $vias]} {incr i} {
-      lassign [lindex $vias [expr {$i - 1}]] x0 width0 box0
-      lassign [lindex $vias $i] x1 width1 box1
+      lassign [lindex $vias [expr {$i - 1}]] x0 width0 box0 height0
+      lassign [lindex $vias $i] x1 width1 box1 height1
       if {$x1 == $x0 || $x1 - $x0 > ($width0 + $width1) / 2} continue
-      odb::dbSBox_destroy [expr {$width0 < $width1 ? $box0 : $box1}]
+      odb::dbSBox_destroy [expr {$height0 < $height1 ? $box0 : $box1}]
       incr removed
     }
   }
 }
-puts "grid: $removed strap vias beside rail stack vias removed"
+puts "grid: $removed rail stack vias beside strap vias removed"
+
+# remove single-cut rail stack vias that land on a strap
+# Where a rail starts under the edge of a TopMetal1 line, its stack's top via has room for one cut only, but a
+# Metal5 strap over 1.4 um wide needs two (minimum cut). The strap joins TopMetal1 at its other crossings.
+set single 0
+foreach net_name {VDD VSS} {
+  set straps {}
+  set vias {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal5" && [[$via getTopLayer] getName] eq "TopMetal1"
+            && [string match *_1_1_* [$via getName]]} {
+          lappend vias $box
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal5" && [$box yMax] - [$box yMin] > 1.4 * $dbu} {
+        lappend straps $box
+      }
+    }
+  }
+  foreach box $vias {
+    lassign [$box getViaXY] x y
+    foreach strap $straps {
+      if {$x >= [$strap xMin] && $x <= [$strap xMax] && $y >= [$strap yMin] && $y <= [$strap yMax]} {
+        odb::dbSBox_destroy $box
+        incr single
+        break
+      }
+    }
+  }
+}
+puts "grid: $single single-cut vias on straps removed"
 
 # shorten the TopMetal1 straps that end under the fuse bank's keep-out
-# The grid builder stops them 0.91 um short of its obstruction, under the 1.64 um spacing of TopMetal1.
+# The grid builder stops them 0.91 um short of its obstruction, under the 1.64 um spacing of TopMetal1. The
+# vias and metal patches of the rail stacks at their old ends go with them.
 set keep_lx [expr {round(($die_width - $env(KEEP_OUT_SIZE)) * $dbu)}]
 set keep_ly [expr {round(($die_height - $env(KEEP_OUT_SIZE)) * $dbu)}]
 set tm1_layer [[ord::get_db_tech] findLayer TopMetal1]
@@ -149,10 +183,12 @@ foreach net_name {VDD VSS} {
     set near {}
     foreach box [$swire getWires] {
       if {[$box xMax] <= $keep_lx - [$tm1_layer getSpacing] || [$box yMax] <= $end_y || [$box yMin] >= $keep_ly} continue
-      if {[$box isVia] || [[$box getTechLayer] getName] eq "TopMetal1"} { lappend near $box }
+      if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL" || [[$box getTechLayer] getName] eq "TopMetal1"} {
+        lappend near $box
+      }
     }
     foreach box $near {
-      if {![$box isVia]} {
+      if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} {
         odb::dbSBox_create $swire $tm1_layer [$box xMin] [$box yMin] [$box xMax] $end_y STRIPE
         incr shortened
       }
