@@ -226,15 +226,16 @@ check-reset-bad:
 	$(call failing_check,reset/no_reset,$(GATE_CHECK) scripts/check_reset.tcl -bad $(RESET_NETLIST) $(CHECKS_DIR)/reset/no_reset,m_axi_arvalid)
 
 # standard-cell power of the three workloads, on the final layout once it exists
-POWER_CHECK = POWER_SIM=$(POWER_SIM) POWER_STA='$(CHECK_RUN)' scripts/check_power --out $(CHECKS_DIR)/power/run
+POWER_CHECK = POWER_SIM=$(POWER_SIM) POWER_STA='$(CHECK_RUN)' scripts/check_power
 .PHONY: check-power check-power-bad
 
 check-power:
-	$(call own_check,power/check,$(POWER_CHECK))
+	$(call own_check,power/check,$(POWER_CHECK) --out $(CHECKS_DIR)/power/run)
 
 # the workload's activity read one level above the design, where almost no pin finds its own
 check-power-bad:
-	$(call failing_check,power/wrong_scope,$(POWER_CHECK) --runs workload --reuse-activity --scope TOP/its_scrubber_tb,activity refused)
+	$(call failing_check,power/wrong_scope,$(POWER_CHECK) --out $(CHECKS_DIR)/power/wrong_scope \
+	  --activity-from $(CHECKS_DIR)/power/run --runs workload --scope TOP/its_scrubber_tb,activity refused)
 
 # the last netlist of the flow against the RTL, with scan held off
 EQUIV_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME).v $(FLOW_DIR)/5_stitch.v) $(SYNTH_NETLIST))
