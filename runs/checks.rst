@@ -285,9 +285,9 @@ Results
 
 These figures are from the first final layout that the flow left in ``build/flow/final`` (the flow at
 9c2fed1 on the RTL of f84c86b, 515,735 pins), with the testbench of e12cf60 and the check of a74101e. The
-activity annotated every pin, and the parasitics every driver but the 128 unused read outputs of the
-node buffer's port A. The netlist bench built in 15 s, the runs took 350, 173 and 323 s side by side, and
-the whole check 6 min 49 s.
+check of d65b1bf gave the same figures. The activity annotated every pin, and the parasitics every driver
+but the 128 unused read outputs of the node buffer's port A. The netlist bench built in 15 s, the runs
+took 350, 173 and 323 s side by side, and the whole check 6 min 49 s.
 
 ==========  ==========  =======  ========  =========  =======  =====  ======
 Run         Interval    Cells    Internal  Switching  Leakage  Clock  Macros
@@ -320,6 +320,21 @@ that the gating check finds behind no gate (8,226 of them on ``clk``). Summed by
 and the gated branches 20.0 mW. The limits can be met only once the in-flight table, the walk sequencer
 and the dispatch are behind gates that close when the walk stops, so that the trunk stops as well.
 
+A final layout of the flow at 8b08fd7, with the scan guard (527,967 pins, run with ``FLOW_DIR`` set to
+that build), gave nearly the same shares:
+
+==========  ==========  =======  ========  =========  =======  =====  ======
+Run         Interval    Cells    Internal  Switching  Leakage  Clock  Macros
+            (cycles)    (mW)     (mW)      (mW)       (mW)     (mW)   (mW)
+==========  ==========  =======  ========  =========  =======  =====  ======
+workload    9.524       141.02   78.73     62.25      0.033    36.77  9.11
+paused      no issue    39.39    29.23     10.13      0.032    17.20  0.011
+quarter     37.975      71.56    46.05     25.48      0.032    24.43  2.27
+==========  ==========  =======  ========  =========  =======  =====  ======
+
+Paused is 27.9% of full load, quarter 50.7% and the walk-independent share 34.3%, so all three still
+fail. The clock trees draw 5 mW less there.
+
 The synthesized netlist of f84c86b, without wires and with ideal clocks, gave 80.12, 25.27 and 43.96 mW
 (31.5%, 54.9% and a walk-independent share of 39.8%). On the final layout, wires estimated from placement
 in place of the SPEF gave 140.81 mW for the workload, 2.3% under the extracted figure.
@@ -328,7 +343,7 @@ in place of the SPEF gave 140.81 mW for the workload, 2.3% under the extracted f
 Broken input                Result
 ==========================  ===================================================================
 ``make check-power-bad``    FAIL as expected. 0 of 515,735 pins annotated (0.0%), under 95%. With
-                            the default activity the cells read 493.02 mW. 13 s, with the
+                            the default activity the cells read 493.02 mW. 40 s, with the
                             workload's activity kept from the check.
 ==========================  ===================================================================
 
