@@ -47,3 +47,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement; the RTL ties scan_out low"
+
+# fixed fields of the AXI read address channel
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arid", "m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "every read is a four-beat INCR burst of 16-byte beats on ID 0, as the interface, section AXI4 read port, states"
+
