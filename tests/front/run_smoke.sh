@@ -3,6 +3,7 @@
 set -e
 cd "$(dirname "$0")/../.."
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+cells=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 work=build/front/smoke
 mkdir -p $work
 echo "generate the tree"
@@ -12,6 +13,7 @@ units=$(ls rtl/*.sv | grep -v its_pkg.sv)
 verilator --binary --timing -j 4 --assert -DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_smoke -Mdir $work/obj \
   rtl/its_pkg.sv tb/its_tb_pkg.sv tests/front/sg13g2_slgcp_1.sv $units \
+  $cells/sg13g2_udp.v -v $cells/sg13g2_stdcell.v \
   $kit/RM_IHPSG13_1P_256x64_c2_bm_bist.v $kit/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
   $kit/RM_IHPSG13_1P_64x64_c2_bm_bist.v $kit/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $kit/RM_IHPSG13_1P_core_behavioral_bm_bist.v $kit/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
