@@ -24,7 +24,7 @@ LOADER = flow/scripts/load.tcl flow/scripts/clock_root.tcl flow/config.mk tools/
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_AREA KEEP_OUT_SIZE MACRO_HALO MACRO_CHANNEL \
   AXI_FIELD_WIDTH EPOCH_CHANNEL ENGINE_GUIDE_DENSITY ROOT_FENCE_DENSITY ROOT_FENCE_GAP IO_PLACER_H IO_PLACER_V SCAN_SKIP
 GRID_VARS = PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM2_WIDTH PDN_TM2_PITCH PDN_TM2_SPACING \
-  PDN_PIN_WIDTH PDN_PIN_DEPTH
+  PDN_PIN_WIDTH PDN_PIN_DEPTH PDN_FEED_WIDTH
 SCAN_VARS = SCAN_SKIP SCAN_ENABLE_CORE SCAN_ENABLE_REGISTER
 GLOBAL_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 STITCH_VARS = SCAN_CHAINS FANOUT_TREE_MIN FANOUT_TREE_SIZE FANOUT_TREE_BUFFER
@@ -58,7 +58,7 @@ define layout_stage
 	  $(FLOW_DIR)/$(1).odb)
 endef
 
-.PHONY: all synth floorplan grid scan place cts route eco final signoff report early check-floorplan image model bench ci clean
+.PHONY: all synth floorplan grid scan place cts route eco final signoff report own-checks early check-floorplan image model bench ci clean
 
 all: place
 
@@ -262,9 +262,14 @@ model:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
+# the project's own checks of the final layout and netlist, each failure listed as open in signoff/pending
+OWN_CHECKS = check-scan check-reset check-gating check-utilization check-tm2 check-supply-pins equiv
+own-checks: final
+	scripts/own_checks.sh signoff/pending $(OWN_CHECKS)
+
 # every check of CI, each one run even when another has failed, and the call failing if any did
 ci:
-	$(MAKE) --keep-going bench synth place early check-floorplan
+	$(MAKE) --keep-going bench final early check-floorplan own-checks
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR)

@@ -57,8 +57,9 @@ export PDN_TM1_PITCH = 50.0
 export PDN_TM2_WIDTH = 6.0
 export PDN_TM2_PITCH = 60.0
 export PDN_TM2_SPACING = 10.0
-export PDN_PIN_WIDTH = 6.0
+export PDN_PIN_WIDTH = 12.0
 export PDN_PIN_DEPTH = 12.0
+export PDN_FEED_WIDTH = 12.0
 
 # scan
 # The key port's flops stay out of the chains with the key words, because test mode holds their clear and

@@ -199,7 +199,48 @@ foreach net_name {VDD VSS} {
 puts "grid: $shortened TopMetal1 straps shortened at the keep-out"
 
 # supply pins: three TopMetal2 pins a rail on the north edge and three on the south
-# Each pin sits on the end of a TopMetal1 strap that runs out to the edge, joined by a copy of the grid's own via.
+# Each pin sits on the end of a TopMetal1 strap that runs out to the edge. A wide TopMetal1 feed joins the pin
+# to the first TopMetal2 strap of its net through arrays of the grid's own via, because one via and a 3 um strap
+# between a pin and the grid put over 30 mV of static drop on every cell.
+
+# fill a rectangle with copies of a via, their cuts a cut spacing apart
+proc tile_vias {swire via lx ly ux uy} {
+  set cut_layer [[ord::get_db_tech] findLayer TopVia2]
+  set spacing [$cut_layer getSpacing]
+  set cuts {}
+  set metal {}
+  foreach box [$via getBoxes] {
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[[$box getTechLayer] getName] eq "TopVia2"} { lappend cuts $rect } else { lappend metal $rect }
+  }
+  foreach {name list} [list cut $cuts metal $metal] {
+    set ${name}_lx [tcl::mathfunc::min {*}[lmap r $list {lindex $r 0}]]
+    set ${name}_ly [tcl::mathfunc::min {*}[lmap r $list {lindex $r 1}]]
+    set ${name}_ux [tcl::mathfunc::max {*}[lmap r $list {lindex $r 2}]]
+    set ${name}_uy [tcl::mathfunc::max {*}[lmap r $list {lindex $r 3}]]
+  }
+  set pitch_x [expr {(($cut_ux - $cut_lx + $spacing + 4) / 5) * 5}]
+  set pitch_y [expr {(($cut_uy - $cut_ly + $spacing + 4) / 5) * 5}]
+  set count 0
+  for {set y [expr {$ly - $metal_ly}]} {$y + $metal_uy <= $uy} {incr y $pitch_y} {
+    for {set x [expr {$lx - $metal_lx}]} {$x + $metal_ux <= $ux} {incr x $pitch_x} {
+      odb::dbSBox_create $swire $via $x $y STRIPE
+      incr count
+    }
+  }
+  return $count
+}
+
+# remove the vias between TopMetal1 and TopMetal2 of a net inside a rectangle
+proc clear_vias {swire lx ly ux uy} {
+  foreach box [$swire getWires] {
+    if {![$box isVia]} continue
+    set via [$box getBlockVia]
+    if {$via eq "NULL" || [[$via getTopLayer] getName] ne "TopMetal2"} continue
+    if {[$box xMax] > $lx && [$box xMin] < $ux && [$box yMax] > $ly && [$box yMin] < $uy} { odb::dbSBox_destroy $box }
+  }
+}
+
 set tm1 [[ord::get_db_tech] findLayer TopMetal1]
 set tm2 [[ord::get_db_tech] findLayer TopMetal2]
 set keep_lx [expr {$die_width - $env(KEEP_OUT_SIZE)}]
@@ -209,6 +250,7 @@ foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
   set straps {}
+  set rails {}
   set via ""
   foreach box [$swire getWires] {
     if {[$box isVia]} {
@@ -217,7 +259,9 @@ foreach net_name {VDD VSS} {
       continue
     }
     if {[[$box getTechLayer] getName] eq "TopMetal1"} { lappend straps $box }
+    if {[[$box getTechLayer] getName] eq "TopMetal2"} { lappend rails $box }
   }
+  set feed_width [expr {round($env(PDN_FEED_WIDTH) * $dbu)}]
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
   $bterm setSigType [$net getSigType]
@@ -243,11 +287,35 @@ foreach net_name {VDD VSS} {
         set uy [expr {[$die yMin] + int($pin_depth)}]
       }
       odb::dbSBox_create $swire $tm2 $lx $ly $ux $uy STRIPE
-      odb::dbSBox_create $swire $via $best [expr {($ly + $uy) / 2}] STRIPE
+
+      # feed on TopMetal1 from the pin to the nearest TopMetal2 strap of the net
+      set rail ""
+      foreach box $rails {
+        if {[$box xMin] > $best || [$box xMax] < $best || [$box yMax] - [$box yMin] >= [$box xMax] - [$box xMin]} continue
+        if {$rail eq "" || ($edge eq "south" ? [$box yMin] < [$rail yMin] : [$box yMax] > [$rail yMax])} { set rail $box }
+      }
+      if {$rail eq ""} {
+        puts "grid: no TopMetal2 strap of $net_name above the pin at x [expr {double($best) / $dbu}] um"
+        exit 1
+      }
+      set feed_lx [expr {$best - $feed_width / 2}]
+      set feed_ux [expr {$feed_lx + $feed_width}]
+      if {$edge eq "north"} {
+        set feed_ly [$rail yMin]
+        set feed_uy [$die yMax]
+      } else {
+        set feed_ly [$die yMin]
+        set feed_uy [$rail yMax]
+      }
+      odb::dbSBox_create $swire $tm1 $feed_lx $feed_ly $feed_ux $feed_uy STRIPE
+      clear_vias $swire $feed_lx [$rail yMin] $feed_ux [$rail yMax]
+      set cuts [tile_vias $swire $via [expr {max($feed_lx, $lx)}] $ly [expr {min($feed_ux, $ux)}] $uy]
+      incr cuts [tile_vias $swire $via $feed_lx [$rail yMin] $feed_ux [$rail yMax]]
       set bpin [odb::dbBPin_create $bterm]
       odb::dbBox_create $bpin $tm2 $lx $ly $ux $uy
       $bpin setPlacementStatus FIRM
-      puts [format "grid: %s pin on the %s edge at x %.1f um" $net_name $edge [expr {double($best) / $dbu}]]
+      puts [format "grid: %s pin on the %s edge at x %.1f um, %d vias on its feed" $net_name $edge \
+        [expr {double($best) / $dbu}] $cuts]
     }
   }
 }
