@@ -91,6 +91,8 @@ module tb_regs
   logic [1:0] root_write_region;
   logic [3:0] root_write_word;
   logic [31:0] root_write_data;
+  logic root_read;
+  logic root_read_valid;
   logic [1:0] root_read_region;
   logic [3:0] root_read_word;
   logic [31:0] root_read_data;
@@ -127,8 +129,10 @@ module tb_regs
     .root_write_region(root_write_region),
     .root_write_word(root_write_word),
     .root_write_data(root_write_data),
+    .root_read(root_read),
     .root_read_region(root_read_region),
     .root_read_word(root_read_word),
+    .root_read_valid(root_read_valid),
     .root_read_data(root_read_data),
     .root_loaded(root_loaded),
     .log_read_request(log_read_request),
@@ -164,7 +168,24 @@ module tb_regs
     end
   end
 
-  assign root_read_data = root_word[root_read_region][root_read_word];
+  // answer a root read after the byte-wide gather of the core, about 8 cycles
+  int root_delay = 8;
+  int root_wait = 0;
+  logic [31:0] root_data_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      root_wait <= 0;
+    end else if (root_read) begin
+      root_wait <= root_delay;
+      root_data_q <= root_word[root_read_region][root_read_word];
+    end else if (root_wait > 0) begin
+      root_wait <= root_wait - 1;
+    end
+  end
+
+  assign root_read_valid = (root_wait == 1);
+  assign root_read_data = root_data_q;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -485,6 +506,15 @@ module tb_regs
     end
 
     $display("region registers and their locks");
+
+    // refuse a base write while a read is in flight, even to a disabled region
+    inflight_empty = 1'b0;
+    write_register(10'h010, 32'h0000_1000, 1'b1);
+    write_register(10'h011, 32'h0000_0001, 1'b1);
+    read_register(10'h010, 32'h0, 1'b0);
+    read_register(10'h011, 32'h0, 1'b0);
+    inflight_empty = 1'b1;
+
     for (int r = 0; r < 4; r++) begin
       write_register(10'h010 + 10'(4 * r), 32'hFFFF_FFFF - 32'(r), 1'b0);
       write_register(10'h011 + 10'(4 * r), 32'h0000_0A50 + 32'(r), 1'b0);
@@ -497,15 +527,21 @@ module tb_regs
       read_register(10'h012 + 10'(4 * r), 32'h0000_0104 + 32'(r), 1'b0);
       check(region_enable[r] && region_depth[r] == 3'(4 + r), "region enabled with its depth");
     end
+
+    // refuse base writes to an enabled region with no read in flight
     write_register(10'h010, 32'h0, 1'b1);
     write_register(10'h011, 32'h0, 1'b1);
     read_register(10'h010, 32'hFFFF_FFC0, 1'b0);
+    read_register(10'h011, 32'h0000_0050, 1'b0);
     write_register(10'h012, 32'h0000_0107, 1'b1);
     read_register(10'h012, 32'h0000_0104, 1'b0);
     write_register(10'h012, 32'h0000_0104, 1'b0);
     write_register(10'h016, 32'h0000_0002, 1'b1);
     read_register(10'h016, 32'h0000_0005, 1'b0);
     check(!region_enable[1] && region_depth[1] == 3'd5, "a refused depth write may still clear the enable");
+
+    // disable region 2 before its base takes a write
+    write_register(10'h018, 32'h0000_1000, 1'b1);
     write_register(10'h01A, 32'h0000_0006, 1'b0);
     read_register(10'h01A, 32'h0000_0006, 1'b0);
     write_register(10'h018, 32'h0000_1000, 1'b0);
