@@ -68,7 +68,8 @@ puts "scan: $swapped flops swapped to scan flops, $skipped left plain (key and T
 
 # open the inferred clock gates in shift as well
 # Synthesis ties the test enable of the gates that it infers low; the scan enable must open them while the
-# chains shift. Every clock gate is on clk.
+# chains shift. The gates of the TAP, on tck, stay shut: its flops are not scanned, and the core enable
+# would cross into tck.
 set opened 0
 set ties {}
 foreach inst [$block getInsts] {
@@ -76,6 +77,7 @@ foreach inst [$block getInsts] {
   set test_enable [$inst findITerm SCE]
   set net [$test_enable getNet]
   if {$net eq "NULL" || $net eq $scan_enable(clk)} continue
+  if {[clock_root [[$inst findITerm CLK] getNet]] ne "clk"} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { lappend ties [$iterm getInst] }
   }
