@@ -351,3 +351,89 @@ The simulation has no delays, so glitches are not counted. The SRAM figures come
 Liberty views. The flow writes one extraction, which the check reads at the typical corner, because it
 wrote no ``its_scrubber_typ.spef`` for this layout. The first sample of a window counts as one transition
 on every net that is high at the start, which adds one transition in 4,000 to 8,000 cycles.
+
+Equivalence
+===========
+
+``make equiv`` proves that the last netlist of the flow does what the RTL does. It takes the final netlist
+(``build/flow/final/its_scrubber.v``), or ``build/flow/5_stitch.v`` until the flow has reached the end, or
+the synthesized netlist until the chains are stitched. Set ``EQUIV_NETLIST`` to prove another netlist.
+The RTL is the file list of ``design.json``. If the flow ran on other files, such as a snapshot of an
+earlier commit, give the same files in ``RTL``. The reference model is written from the RTL by the
+synthesis tool, and nothing of it comes from a netlist.
+
+A layout netlist is proved in two steps, and the synthesized netlist in the first alone:
+
+#. The synthesized netlist against the RTL, guided by the inner stages of the same synthesis run. The
+   netlist may power up in any state, and must then act as the RTL does from some start state.
+#. The layout netlist against the synthesized one, register by register from the first cycle. Layout
+   keeps every register under its name and changes only buffers, sizes and the gates between registers.
+
+Each step proves equality, so the two together prove the layout netlist against the RTL. A proof in one
+step stays undecided on a layout netlist after repair (see the table), because its buffers and rebuilt
+logic no longer follow the stages of synthesis.
+
+Both steps hold ``scan_en`` at 0, so every scan flop loads D and every clock gate's test enable is low.
+``test_mode`` stays free, so both of its values are covered. ``scan_out`` is taken off both sides, since
+the RTL ties it to 0 and the netlist drives it from the chains. The three clocks of ``design.json``
+(``clk``, ``reg_clk`` and ``tck``) are listed. The 15 SRAM macros are compared at their 3,952 pins. In the
+first step an X of the RTL, which comes from a read past the end of an array in the walk sequencer or the
+dispatch, may match any value of the netlist.
+
+The proof does not cover these:
+
+* Glitches on clocks and resets, and the crossings between the three clocks. The checker's guard against
+  such pulses is off, because with it on the synthesized netlist was refused at the key port's clear,
+  which joins ``rst_n`` and ``test_mode``, and once that was allowed the proof was undecided after 600 s.
+  These are left to the sign-off command's crossing check and to timing.
+* Scan shift and capture (``scan_en`` high), which the scan simulation covers (see Scan shift and key).
+* The contents of the SRAM macros, and anything that timing decides.
+
+Any result but a proof fails: a difference, an undecided step, a refused input or a run past its budget.
+Each step has a budget of 600 s on 4 threads and takes about 2.8 GB. The script prints the verdict and time
+of each step, and for a failure the points that differ or stayed undecided. ``make equiv-bad`` runs the
+same proof on a copy of the netlist in which the first two-input AND gate that drives the D pin of a flop
+is an OR gate of the same drive. It passes only when the proof fails as not equivalent.
+
+=========================================  ===========================================================
+Run                                        Result
+=========================================  ===========================================================
+Synthesized netlist of f84c86b             PASS in one step, 37 s on a quiet machine and 46 s under
+                                           load.
+``5_stitch.v`` of the flow at 9c2fed1,     PASS, 42 s and 3 s.
+RTL of f84c86b
+Final ``its_scrubber.v`` of the flow at    PASS, 55 s and 9 s, and 40 s and 5 s from a clean clone.
+9c2fed1, RTL of f84c86b                    The second step leaves out the 10 decap cells and the 40
+                                           antenna diodes, which drive nothing.
+``make equiv-bad`` on that final netlist   FAIL as expected, not equivalent in the second step after
+                                           46 s and 6 s. The gate feeds the D pin of
+                                           ``u_notice_in.notice_accepted`` and, through a buffer, the
+                                           load of ``u_notice_in.input_data``, whose data pins differ
+                                           in the first cycle.
+``make equiv-bad`` on the synthesized      FAIL as expected, not equivalent after 235 s.
+netlist of f84c86b                         ``vrd_valid`` differs 11 cycles after the start.
+The same final netlist against the RTL     FAIL, not equivalent after 254 s. ``reg_ack`` differs in
+of 1bb6765                                 the third cycle, since that RTL keeps the reset
+                                           synchronizers in test mode.
+The same final netlist in one step         Undecided after 826 s with a budget of 1,800 s. No relation
+                                           was found between the registers, and 2,857 points stayed
+                                           open, the first in ``u_walk_seq.ar_address``.
+Placed netlist of an earlier flow on       Undecided in one step after 645 s (3,431 points open, the
+f84c86b (after repair)                     first in ``u_walk_seq.ar_address``), and after 1,513 s with
+                                           the three resets held for two cycles at the start. The
+                                           second step alone proved it against the synthesized netlist
+                                           in 8 s.
+``5_stitch.v`` of a build with the scan    PASS in the second step alone, 3 s, with ``test_mode``
+guard (d65562d)                            free. Its scan enables come from the guard cells, which
+                                           ``scan_en`` at 0 holds low.
+=========================================  ===========================================================
+
+The times were taken on 4 threads while other jobs kept 12 to 30 of the 15 cores busy. The first step
+peaks at about 2.8 GB and the second at about 0.5 GB.
+
+The one-step proof is undecided because repair rebuilds the gates between registers and renames their
+nets, so the search can no longer follow the stages of synthesis to the netlist. The flow keeps every
+register name, which makes the second step quick, and it is the second step that sees a change made by
+layout (the gate change above). Note that a netlist proves only against the RTL that it was built from.
+The netlists in ``build/`` at the time of these runs came from f84c86b, and against the RTL of 1bb6765
+they fail, as the table shows, until the flow is run again.
