@@ -329,6 +329,10 @@ module its_scrubber_tb;
   bit bist_drain_pending;
   longint bist_ar_cycles [$];
   longint bist_ready_cycles [$];
+  node_key_t turn_roots [2];
+  bit turn_watch;
+  longint turn_reads [2][$];
+  longint turn_records [2][$];
 
   // notice driver
   typedef struct {
@@ -721,6 +725,14 @@ module its_scrubber_tb;
       log_push(record);
     end
     if (rewalk) begin
+      if (turn_watch && key_level(id) >= 4) begin
+        foreach (turn_roots[k]) begin
+          if (node_key(r, 4, key_index(id) >> (3 * (key_level(id) - 4))) == turn_roots[k]) begin
+            turn_reads[k].push_back(f.ar_cycle);
+            turn_records[k].push_back(cycle);
+          end
+        end
+      end
       if (mark_sent.exists(id) && f.ar_cycle > mark_sent[id]) begin
         mark_read[id] = 1;
         mark_suspect[id] |= suspect;
@@ -2227,6 +2239,7 @@ module its_scrubber_tb;
     watch_id = '1;
     watch_cycle = -1;
     watch_count = 0;
+    turn_watch = 0;
     first_pass_zero = 1;
     max_latency = 0;
     latency_count = 0;

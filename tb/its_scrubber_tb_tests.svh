@@ -1162,7 +1162,8 @@
   // a notice names one child of that node. The named child must be suspect when a rewalk that read its
   // parent before the notice reads it, and the other children must follow the suspect rules as ever.
   // The path rows are tested in both rewalks, the rows of the subtree in the first.
-  task automatic rewalk_child_marks(input node_key_t roots [2], input int picks [4]);
+  task automatic rewalk_child_marks(input node_key_t roots [2], input int picks [4], output longint turn_from,
+                                    output longint turn_until);
     node_key_t path [4];
     node_key_t level5;
     node_key_t first;
@@ -1174,6 +1175,14 @@
     bit ok;
     int r;
     r = key_region(roots[0]);
+    turn_from = 0;
+    turn_until = 0;
+    turn_roots = roots;
+    turn_reads[0].delete();
+    turn_reads[1].delete();
+    turn_records[0].delete();
+    turn_records[1].delete();
+    turn_watch = 1;
 
     // Slow the walk to a node every 24 cycles, so that each step down a rewalk waits for a few reads
     // instead of a full in-flight window.
@@ -1252,7 +1261,91 @@
     end
     note($sformatf("%0d nodes named under held rows were suspect in their rewalks, the last %0d cycles after the holds",
                    marked.size(), cycle - start));
+
+    // keep both rewalks at work for the check of their turns
+    while (cycle < start + 3000) begin
+      @(posedge clk);
+    end
+    turn_from = start;
+    turn_until = cycle;
     reg_write(REG_RATE, 32'd0);
+  endtask
+
+  // The two rewalk contexts take turns on the rewalk slots, which are at most every second issue while
+  // the main walk has work. A rewalk with work left therefore either has a read ready, which issues
+  // within four issue slots, or waits for the records of its own reads in flight, after the last of
+  // which it has a read ready. At the rate of this check the in-flight window never fills, so nothing
+  // else holds a rewalk back. The reads of each rewalk are told apart by their subtree and by the
+  // rewalk bit of their records.
+  task automatic check_rewalk_turns(input longint window_start, input longint window_end, input int interval);
+    longint slack;
+    longint shared_end;
+    longint subtree;
+    longint last;
+    longint answered;
+    longint ready;
+    longint late [2];
+    longint widest [2];
+    int count [2];
+    slack = 4 * interval + 8;
+    subtree = longint'(tree_nodes(region_depth[key_region(turn_roots[0])] - 4)) + 1;
+
+    // both have work until one of them has read its whole subtree
+    shared_end = window_end;
+    foreach (turn_roots[k]) begin
+      if (turn_reads[k].size() >= subtree && turn_reads[k][turn_reads[k].size() - 1] < shared_end) begin
+        shared_end = turn_reads[k][turn_reads[k].size() - 1];
+      end
+    end
+    if (shared_end - window_start < 1000) begin
+      fail($sformatf("bench: the rewalks shared only cycles %0d to %0d, too short for a turn check", window_start,
+                     shared_end));
+      return;
+    end
+
+    // check each read against the later of the previous read and the last record before it
+    foreach (turn_roots[k]) begin
+      last = window_start;
+      answered = window_start;
+      late[k] = -slack;
+      widest[k] = 0;
+      count[k] = 0;
+      foreach (turn_reads[k][n]) begin
+        if (turn_reads[k][n] <= window_start) begin
+          if (turn_records[k][n] > answered) begin
+            answered = turn_records[k][n];
+          end
+        end else if (turn_reads[k][n] <= shared_end) begin
+          ready = (answered > last) ? answered : last;
+          if (turn_reads[k][n] - ready - slack > late[k]) begin
+            late[k] = turn_reads[k][n] - ready - slack;
+          end
+          if (turn_reads[k][n] - last > widest[k]) begin
+            widest[k] = turn_reads[k][n] - last;
+          end
+          last = turn_reads[k][n];
+          if (turn_records[k][n] > answered) begin
+            answered = turn_records[k][n];
+          end
+          count[k]++;
+        end
+      end
+      ready = (answered > last) ? answered : last;
+      if (shared_end - ready - slack > late[k]) begin
+        late[k] = shared_end - ready - slack;
+      end
+      if (shared_end - last > widest[k]) begin
+        widest[k] = shared_end - last;
+      end
+      if (late[k] > 0) begin
+        fail($sformatf("the rewalk of %s read nothing for %0d cycles past four issue slots after its last record %s",
+                       node_name(turn_roots[k]), late[k], "while both rewalks had work"));
+      end
+    end
+    note($sformatf("rewalks of %s and %s read %0d and %0d nodes in cycles %0d to %0d, widest gaps %0d and %0d",
+                   node_name(turn_roots[0]), node_name(turn_roots[1]), count[0], count[1], window_start, shared_end,
+                   widest[0], widest[1]));
+    turn_watch = 0;
   endtask
 
   // A tree of depth 7 under notices to nodes that the walk has passed, to their siblings and to
@@ -1262,6 +1355,8 @@
     logic [31:0] rewalks;
     node_key_t roots [2];
     int picks [4];
+    longint turn_from;
+    longint turn_until;
     watchdog_cycles = 40000;
     memory_latency = 40;
     note("deep: region 1 of depth 7, notices to walked nodes every 4 cycles");
@@ -1270,12 +1365,13 @@
     roots[0] = node_key(1, 4, 5);
     roots[1] = node_key(1, 4, 6);
     picks = '{5, 2, 3, 1};
-    rewalk_child_marks(roots, picks);
+    rewalk_child_marks(roots, picks, turn_from, turn_until);
 
     // Drop the two rewalks, which would hold both contexts for the rest of the run, by disabling the region
     // until they and the rewalks that the notices queued have left, and walk it again from a new pass.
     disable_region(1);
     wait_drained(4000);
+    check_rewalk_turns(turn_from, turn_until, 160 / 16);
     wait_cycles(64);
     current_pass = -1;
     first_pass_zero = 0;
