@@ -333,6 +333,7 @@ module its_scrubber_tb;
   bit turn_watch;
   longint turn_reads [2][$];
   longint turn_records [2][$];
+  bit scan_phase;
 
   // notice driver
   typedef struct {
@@ -1231,26 +1232,37 @@ module its_scrubber_tb;
       if (core_in_reset) begin
         core_in_reset = 0;
       end
-      if ($isunknown({ntc_ready, m_axi_arvalid, vrd_valid, key_req, m_axi_rready})) begin
-        fail("a control output is unknown");
-      end
-      notice_step();
-      memory_step();
-      if (vrd_valid) begin
-        handle_record(vrd_data);
-      end
-      key_step();
-      notice_present_step();
-      if (bist_drain_pending && verdict_seq == ar_seq && !ar_waiting) begin
-        bist_drain_pending = 0;
-        if (current_pass >= 0) begin
-          note($sformatf("pass %0d ended by memory BIST, which lets the tables go", current_pass));
+
+      // Hold the inputs at rest in test mode and judge no output there, because a netlist with
+      // chains shifts its flops, so the outputs mean nothing until the reset that ends the test.
+      if (scan_phase) begin
+        m_axi_arready <= 1'b0;
+        m_axi_rvalid <= 1'b0;
+        key_valid <= 1'b0;
+        ntc_valid <= 1'b0;
+        ar_waiting = 0;
+      end else begin
+        if ($isunknown({ntc_ready, m_axi_arvalid, vrd_valid, key_req, m_axi_rready})) begin
+          fail("a control output is unknown");
         end
-        current_pass = -1;
-        tables_lost();
-      end
-      if (!key_req_seen && cycle == core_release_cycle + 8) begin
-        fail("key_req did not rise within 8 cycles of rst_n");
+        notice_step();
+        memory_step();
+        if (vrd_valid) begin
+          handle_record(vrd_data);
+        end
+        key_step();
+        notice_present_step();
+        if (bist_drain_pending && verdict_seq == ar_seq && !ar_waiting) begin
+          bist_drain_pending = 0;
+          if (current_pass >= 0) begin
+            note($sformatf("pass %0d ended by memory BIST, which lets the tables go", current_pass));
+          end
+          current_pass = -1;
+          tables_lost();
+        end
+        if (!key_req_seen && cycle == core_release_cycle + 8) begin
+          fail("key_req did not rise within 8 cycles of rst_n");
+        end
       end
     end
   end
@@ -1458,14 +1470,16 @@ module its_scrubber_tb;
   end
 
   always @(posedge reg_clk) begin
-    if (reg_ack && !reg_req) begin
-      fail("reg_ack with no request");
-    end
-    if (reg_ack && !reg_rst_n) begin
-      fail("reg_ack during reg_rst_n");
-    end
-    if (reg_rst_n && $isunknown(reg_ack)) begin
-      fail("reg_ack is unknown");
+    if (!scan_phase) begin
+      if (reg_ack && !reg_req) begin
+        fail("reg_ack with no request");
+      end
+      if (reg_ack && !reg_rst_n) begin
+        fail("reg_ack during reg_rst_n");
+      end
+      if (reg_rst_n && $isunknown(reg_ack)) begin
+        fail("reg_ack is unknown");
+      end
     end
   end
 
@@ -2240,6 +2254,7 @@ module its_scrubber_tb;
     watch_cycle = -1;
     watch_count = 0;
     turn_watch = 0;
+    scan_phase = 0;
     first_pass_zero = 1;
     max_latency = 0;
     latency_count = 0;

@@ -548,6 +548,70 @@
     rate_known = 1;
   endtask
 
+  // With test_mode low, scan_en changes nothing, so the walk goes on under every check of the bench.
+  // Test mode holds the key clear, so key_req stays low while test_mode is high and rises once it
+  // falls. A reset of both domains ends the test, as the interface asks before records count again.
+  // The engine clear and the wait of the clk chains show at no port, since the RTL ties scan_out
+  // low, and the bench may not look inside the design, so the scan check of the netlist covers them.
+  task automatic test_mode_phase();
+    longint start;
+    note("scan_en high with test_mode low, under load");
+    scan_en = 1'b1;
+    wait_records(100, 4000);
+    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0001);
+    check_counters();
+
+    // drain the walk, so that no node is hashed in test mode
+    stop_notices();
+    set_run(0);
+    wait_drained(2000);
+    wait_cycles(8);
+
+    // raise test_mode between two clk edges
+    scan_phase = 1;
+    @(negedge clk);
+    #(1.7);
+    test_mode = 1'b1;
+    note("test_mode high, scan_en high");
+    #(0.1);
+    for (int count = 0; count <= 12; count++) begin
+      if (key_req) begin
+        fail($sformatf("key_req high after clk edge %0d of test mode", count));
+      end
+      @(posedge clk);
+      #(1.0);
+    end
+
+    // leave test mode, see key_req rise, and reset both domains
+    @(negedge clk);
+    #(1.3);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(1.0);
+    end while (!key_req && cycle < start + 4);
+    if (!key_req) begin
+      fail("key_req did not rise within 4 cycles after test_mode fell");
+    end
+    note($sformatf("test_mode low, key_req high after %0d cycles, rst_n and reg_rst_n low together for 100.0 ns",
+                   cycle - start));
+    core_assert_ns = $realtime;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    core_release_cycle = cycle;
+    core_release_ns = $realtime;
+    scan_phase = 0;
+    bring_up(3, 2, 0, 0);
+    start_notices(1, 4, 400, 2);
+    wait_records(100, 4000);
+    check_counters();
+  endtask
+
   // Reset of clk alone (and with reg_rst_n) in mid-traffic, at the minimum length, from random
   // start states and in every clk cycle of a register transfer.
   task automatic test_reset_core();
@@ -625,6 +689,7 @@
     start_notices(1, 4, 400, 2);
     wait_passes(1, 20000);
     check_counters();
+    test_mode_phase();
     stop_notices();
   endtask
 
