@@ -34,7 +34,7 @@ CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUF_LIST CTS_ROOT_BUF REPAIR_SETUP_
 ROUTE_VARS = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ROUTE_SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 ECO_VARS = ECO_SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 FINAL_VARS = FINAL_FROM FILL_CELLS
-FINAL_FROM ?= 10_eco
+FINAL_FROM ?= 11_fill
 export FINAL_FROM
 
 # Run a stage only when the content of its inputs, its command or its settings changed: the stamp holds
@@ -58,7 +58,7 @@ define layout_stage
 	  $(FLOW_DIR)/$(1).odb)
 endef
 
-.PHONY: all synth floorplan grid scan place cts route eco final signoff report own-checks early check-floorplan image model bench ci clean
+.PHONY: all synth floorplan grid scan place cts route eco fill final signoff report own-checks early check-floorplan image model bench ci clean
 
 all: place
 
@@ -98,11 +98,15 @@ eco: route
 	  mkdir -p $(FLOW_DIR)/logs && $(PNR_RUN) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/10_eco.log > /dev/null,\
 	  $(FLOW_DIR)/10_eco.odb)
 
+# fillers in place of the decap cells that the routed repair adds
+fill: eco
+	$(call layout_stage,11_fill,$(FLOW_DIR)/10_eco.sha,FILL_CELLS)
+
 # final layout, netlist, parasitics and constraints, and the GDS merged with the cells' layouts
 LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
 MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
-final: eco
+final: fill
 	$(call stage,$(FINAL_DIR)/final.sha,flow/scripts/final.tcl $(LOADER) $(FLOW_DIR)/$(FINAL_FROM).sha,$(FINAL_VARS),\
 	  mkdir -p $(FLOW_DIR)/logs && $(PNR_RUN) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/final.log > /dev/null,\
 	  $(FINAL_DIR)/$(DESIGN_NAME).def)
