@@ -3,22 +3,23 @@ Testbench, coverage and mutants
 
 The sign-off command ran the design, bench, coverage and mutant checks on the RTL
 (``signoff run signoff/its_scrubber.toml --only design,bench,coverage,mutants``). The bench has
-twelve runs, which simulate 2,430 µs together in about 12 s of CPU time.
+twelve runs, which simulate 2,470 µs together. They took 8.5 s of CPU time at c3f4c84 on the shared
+machine, against 12 s measured earlier for 2,430 µs.
 
 Results
 -------
 
-===========================  ===========================  ===========================  ===========================  ===========================
-Figure                       5e5b1e8                      bf1c79e                      593673e                      e12cf60 (RTL of d65562d)
-===========================  ===========================  ===========================  ===========================  ===========================
-Bench runs passing           17 of 17 items               17 of 17 items               17 of 17 items               17 of 17 items
-node_cycles x mac_engines    9.434 x 3 = 28.3 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.524 x 3 = 28.6 (limit 30)
-verdict_latency              32 (limit 36)                32 (limit 36)                32 (limit 36)                32 (limit 36)
-Mutants, all modules         24 of 30 (85% needed)        26 of 30 (86.7%)             26 of 30 (86.7%)             27 of 30 (90%)
-Mutants, control logic       19 of 20 (70% needed)        19 of 20 (95%)               19 of 20 (95%)               19 of 20 (95%)
-Coverage, lines              not run                      99.2% (2,071 of 2,087)       not run                      not run
-Coverage, branches           not run                      98.5% (963 of 978)           not run                      not run
-===========================  ===========================  ===========================  ===========================  ===========================
+===========================  ===========================  ===========================  ===========================  ===========================  ===========================
+Figure                       5e5b1e8                      bf1c79e                      593673e                      e12cf60 (RTL of d65562d)     c3f4c84
+===========================  ===========================  ===========================  ===========================  ===========================  ===========================
+Bench runs passing           17 of 17 items               17 of 17 items               17 of 17 items               17 of 17 items               17 of 17 items
+node_cycles x mac_engines    9.434 x 3 = 28.3 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.479 x 3 = 28.4 (limit 30)
+verdict_latency              32 (limit 36)                32 (limit 36)                32 (limit 36)                32 (limit 36)                32 (limit 36)
+Mutants, all modules         24 of 30 (85% needed)        26 of 30 (86.7%)             26 of 30 (86.7%)             27 of 30 (90%)               27 of 30 (90%)
+Mutants, control logic       19 of 20 (70% needed)        19 of 20 (95%)               19 of 20 (95%)               19 of 20 (95%)               19 of 20 (95%)
+Coverage, lines              not run                      99.2% (2,071 of 2,087)       not run                      not run                      99.4% (2,094 of 2,106)
+Coverage, branches           not run                      98.5% (963 of 978)           not run                      not run                      98.9% (974 of 985)
+===========================  ===========================  ===========================  ===========================  ===========================  ===========================
 
 The first mutant draw left six survivors in all modules. The bench then checked that every STALE
 record is followed by a rewalk of its subtree and that every one of forty rewalks queued at once
@@ -61,6 +62,31 @@ At e12cf60 the draw took a new mutant in the scan guard, which the RTL gained in
 place of mutant 29. The rewalk-row mutant is caught as number 28, so the survivors are numbers 11,
 13, 26 and 90, which are listed below.
 
+The last column comes from ``signoff run signoff/its_scrubber.toml --only
+lock,design,bench,coverage,mutants`` at c3f4c84, where the bench gained two checks. The deep run
+checks that the two rewalk contexts take turns (F5 below). The reset run ends with a test-mode
+phase. It raises ``scan_en`` with ``test_mode`` low for 100 records under load, which must all pass
+the usual checks, with the key still loaded and the counters right. It then drains the walk, raises
+``test_mode`` between two clk edges and holds it for 13 edges, in which ``key_req`` must stay low. Once
+``test_mode`` falls, ``key_req`` must rise within four cycles (it rose after one), because the key was
+cleared. A reset of both domains ends the phase, after which the walk must come back. The port models
+rest while ``test_mode`` is high, because a netlist with chains shifts its flops there. A key port
+that ignores ``test_mode`` fails the phase (no ``key_req`` after it), and so does a guard whose clear
+follows ``scan_en`` alone (a FAIL record for a consistent node under load).
+
+The same draw leaves the same four survivors. Mutant 26 still survives, for the reason given below.
+A first form of the phase also watched the scan guard and the engine states inside the design, and
+it caught a copy of the RTL that feeds engine 0 the inverted clear. The design check refused it:
+
+.. code-block:: text
+
+   fail bench/inside: 5 places where the bench reaches inside the design: tb/its_scrubber_tb.sv:1291
+   dut.u_scan_guard, ... tb/its_scrubber_tb.sv:1295 dut.g_engine, ...
+
+CI runs that check on every landing, so the bench keeps to the ports. The mutant runs simulate a
+flattened netlist in which the guard and engine signals have no names, so such a check could not
+have caught the mutant there either.
+
 Faults found by the bench
 -------------------------
 
@@ -71,7 +97,7 @@ F1        a notice to one child made all eight siblings suspect            fixed
 F2        a ROOT write was taken while its region was enabled              fixed in the register file
 F3        a child noticed while its parent was in flight was not suspect   fixed, marks kept from the read
 F4        of forty rewalks queued at once, eight were never walked         fixed by the walk order
-F5        the second rewalk context issues only when the first cannot      open
+F5        the second rewalk context issues only when the first cannot      fixed by turns, deep run checks
 ========  ===============================================================  ===============================
 
 At bf1c79e the forty rewalks of F4 all ran, in 20,759 cycles. The bench's wait had been a fixed
@@ -86,9 +112,34 @@ with twelve leaves still to read. The first context read a node every 48 cycles 
 The specification, section Rewalks, says that the two contexts alternate. In the RTL the slot
 after a rewalk issue goes to the main walk when it can issue, and the slot after a main-walk issue
 to the first context whenever it can issue, so the second context gets only the slots in which
-the first has nothing ready. Either the contexts take turns, or the section says that the first has
-priority and bounds the wait. The bench does not check this, because no run could pass on the
-current RTL with the check in place.
+the first has nothing ready. The walk sequencer now lets the contexts take turns when both are
+ready (1bb6765).
+
+The deep run checks this for 3,000 cycles after its holds, at a node every 10 cycles, while both
+rewalks still have most of their 585 nodes to read. The reads of each rewalk are told apart by
+their subtree and by the rewalk bit of their records. Rewalk reads take at most every second issue
+slot and the contexts take turns, so a rewalk with a read ready issues within four slots, and one
+with nothing ready waits only for the records of its own reads in flight. At this rate the
+in-flight window never fills. Each read must therefore come within four issue slots and 8 cycles
+(48 cycles) of the later of the rewalk's previous read and the last record of its earlier reads.
+The walk sequencer of 1bb6765^ was built into the same bench to see the check fail:
+
+==============================  ==================================  ==================================
+Figure, deep run                Walk sequencer of 1bb6765^          Walk sequencer of 1bb6765
+==============================  ==================================  ==================================
+Checked window                  cycles 4,098 to 7,098               cycles 4,193 to 7,193
+Reads of r1/l4/i5 and r1/l4/i6  147 and 3                           75 and 75
+Widest gap between reads        40 and 1,486 cycles                 40 and 40 cycles
+Result                          BENCH FAIL                          BENCH PASS
+==============================  ==================================  ==================================
+
+The failing run stops at its first error, so its counts were taken from a trace of the same run
+(``+trace``). It reported:
+
+.. code-block:: text
+
+   cycle 7263: the rewalk of r1/l4/i6 read nothing for 1362 cycles past four issue slots after its
+   last record while both rewalks had work
 
 Survivors
 ---------
@@ -120,9 +171,11 @@ differed.
        because ``m_axi_rready`` is low. In the first edge of a reset it can write node-buffer row
        0, which the first node after the reset writes again before it is read.
    * - Scan guard's ``cleared_q`` inverted in engine 0's clear (its_scan_guard)
-     - The clear acts only while ``test_mode`` is 1, which every bench run holds at 0, and it
-       changes only what the scan chains would shift out. The RTL ties ``scan_out`` to 0 until
-       the chains are stitched, so only a scan simulation of the stitched netlist can see it.
+     - The clear acts only while ``test_mode`` is 1, and it changes only what the scan chains would
+       shift out and the records of nodes hashed in test mode, which the interface calls not valid.
+       The reset run raises ``test_mode`` with the walk drained, and no port shows the engine
+       states. The RTL ties ``scan_out`` to 0 until the chains are stitched, and the bench may not
+       reach inside the design, so only a scan simulation of the stitched netlist can see it.
    * - Main walk's reservation strobe stuck at 1 in its list of rows in flight (its_walk_seq:740)
      - The extra write lands in the free place at the tail of the list, which is harmless unless
        all 24 rows of the main walk hold reads in flight at once. That needs every upper row of
@@ -143,8 +196,25 @@ passed all three seeds. That copy reaches inside the design, which the bench may
 not kept. The bench now raises and lowers each reset pin before the first clock edge, and no run
 starts from random state.
 
+Unit benches
+------------
+
+The register bench (``tests/periph/tb_regs.sv``) failed 30 checks at 1bb6765 and then stopped on
+its watchdog. It wrote the region bases while its model of the core showed reads in flight, which
+the register file refuses since 6661d05 (the interface, section Regions), and its root model had no
+read handshake, so every ROOT read waited for an acknowledge that never came. At 7ae0208 the bench writes the bases with no read
+in flight and disables region 2 before its base write, checks that a base write is refused while a
+read is in flight and while the region is enabled, and answers root reads 8 cycles after the
+request. All 2,610 checks pass, and the new refusals fail on a register file without either lock.
+
+The smoke bench (``tests/front/run_smoke.sh``) did not elaborate, because the scan guard
+instantiates the kit's and-cells. At 43af8a3 it reads the kit's cell models as the top bench does,
+and its seven cases pass. The load-path and walk-state benches and the two lint scripts passed
+unchanged, since their units do not include the guard or read the cell models already.
+
 Not run
 -------
 
-Gate-level runs of the synthesized netlist (the gatesim check) were not run. The scan inputs and
-test_mode are not exercised by the bench.
+Gate-level runs of the synthesized netlist (the gatesim check) were not run, so the test-mode phase
+has not yet run on a netlist with chains. The bench holds ``scan_in`` at 0, which drives nothing in
+the RTL, and it does not shift the chains. The project's own scan check of the netlist does that.
