@@ -19,12 +19,14 @@ export SDC_FILE = flow/constraints/its_scrubber.sdc
 export NUM_CORES = 8
 
 # floorplan: outline
-# Until the outline is frozen, the die follows the netlist: cells after the scan swap and the macros fill
-# CORE_UTILIZATION percent of the core less the keep-out, at CORE_ASPECT_RATIO (height over width).
+# The outline is fixed at RTL freeze: origin, width and height in um, 3:2 and wide east-west, sized so that
+# the routed layout fills 62% of the core less the keep-out. Without DIE_AREA the die follows the netlist, so
+# that the cells after the scan swap and the macros fill CORE_UTILIZATION percent of the core less the
+# keep-out at CORE_ASPECT_RATIO (height over width).
 export CORE_UTILIZATION = 62
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 20
-export DIE_AREA =
+export DIE_AREA = 0 0 3118.56 2090.34
 export PLACE_SITE = CoreSite
 export KEEP_OUT_SIZE = 350
 

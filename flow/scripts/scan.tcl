@@ -68,21 +68,21 @@ puts "scan: $swapped flops swapped to scan flops, $skipped left plain (key and T
 
 # open the inferred clock gates in shift as well
 # Synthesis ties the test enable of the gates that it infers low; the scan enable must open them while the
-# chains shift. The gates of the TAP, on tck, stay shut: its flops are not scanned, and the core enable
-# would cross into tck.
+# chains shift, each from the enable of its own clock. The gates of the TAP, on tck, stay shut: its flops are
+# not scanned, and a scan enable would cross into tck.
 set opened 0
 set ties {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
   set test_enable [$inst findITerm SCE]
   set net [$test_enable getNet]
-  if {$net eq "NULL" || $net eq $scan_enable(clk)} continue
-  if {[clock_root [[$inst findITerm CLK] getNet]] ne "clk"} continue
+  set root [clock_root [[$inst findITerm CLK] getNet]]
+  if {$net eq "NULL" || ![info exists scan_enable($root)] || $net eq $scan_enable($root)} continue
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { lappend ties [$iterm getInst] }
   }
   $test_enable disconnect
-  $test_enable connect $scan_enable(clk)
+  $test_enable connect $scan_enable($root)
   incr opened
 }
 # drop the tie cells that fed nothing else
@@ -97,7 +97,7 @@ foreach driver [lsort -unique $ties] {
   odb::dbInst_destroy $driver
   foreach net $nets { if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net } }
 }
-puts "scan: $opened inferred clock gates opened by the core scan enable"
+puts "scan: $opened inferred clock gates opened by the scan enables"
 
 # supply pins of the new cells
 global_connect
