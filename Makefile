@@ -252,11 +252,11 @@ equiv:
 equiv-bad:
 	$(call failing_check,equiv/gate_changed,$(EQUIV_BAD_RUN) $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv/gate_changed $(RTL),not equivalent)
 
-# picture of the placed layout, cut to a palette for the repository
-image: place
-	IMAGE_DEF=$(PLACED_DEF) IMAGE_PNG=$(abspath $(FLOW_DIR)/placed.png) QT_QPA_PLATFORM=offscreen \
+# picture of the final layout, cut to a palette for the repository
+image: final
+	IMAGE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def IMAGE_PNG=$(abspath $(FLOW_DIR)/final.png) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
-	python3 flow/scripts/palette_png.py $(FLOW_DIR)/placed.png runs/its_scrubber_placed.png
+	python3 flow/scripts/palette_png.py $(FLOW_DIR)/final.png runs/its_scrubber.png
 
 # protocol models, outside CI
 model:

@@ -282,8 +282,9 @@ kept here with the same columns.
      - Medium
      - A flag records which context issued last, and the other one goes
        next when both are ready.
-     - No bench run checks the turns yet. ``+test=deep`` runs both contexts
-       with their rows in use and passes with the flag.
+     - ``+test=deep``, which requires each of two busy rewalks to issue within
+       four issue slots of its last read. The walk sequencer without the flag
+       fails it, with 3 reads of one context against 147 of the other.
 
 Models
 ======

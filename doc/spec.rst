@@ -922,12 +922,30 @@ Core at 3:2                                    3.15 × 2.10 mm
 =============================================  ==============
 
 The keep-out is a 350 µm square at the die corner, of which 20 µm on each side
-lies in the core margin. The cell area in the table is the planning estimate,
-and the design came out larger. The run record First placements of the full
-netlist gives 169,554 synthesized cells and 27,304 flops at six engines, of
-which each engine is 14,127 cells, and a die of 3.36 × 2.25 mm derived for 62%.
-The count was then set to three engines, and the outline is fixed from the
-synthesis of that configuration. Sign-off counts the
+lies in the core margin. The cell area in the table is the planning estimate.
+The run record First placements of the full netlist gives 169,554 synthesized
+cells and 27,304 flops at six engines, of which each engine is 14,127 cells,
+and a die of 3.36 × 2.25 mm derived for 62%. The count was then set to three
+engines.
+
+The outline is fixed at RTL freeze from the routed layout of three engines, and
+its die area is a goal from then on.
+
+=============================================  ==========================
+Item                                           Fixed outline
+=============================================  ==========================
+Die                                            3118.56 × 2090.34 µm
+Die area                                       6.519 mm²
+Core, 20.16 µm and 22.68 µm margins            3078.24 × 2044.98 µm
+Core area                                      6.295 mm²
+Standard cells, routed, without fill           2.510 mm²
+Macros                                         1.327 mm²
+Utilization, core less the keep-out            62.0%
+Utilization, whole core                        61.0%
+=============================================  ==========================
+
+The cell area and utilizations are those of the routed layout of commit
+db6f081, measured by the project's floorplan check. Sign-off counts the
 utilization over the whole core, so its figure reads about a point lower than
 the one used here.
 
