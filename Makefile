@@ -267,7 +267,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # the project's own checks of the final layout and netlist, each failure listed as open in signoff/pending
-OWN_CHECKS = check-scan check-reset check-gating check-utilization check-tm2 check-supply-pins equiv
+OWN_CHECKS = check-scan check-reset check-gating check-utilization check-tm2 check-supply-pins check-power equiv
 own-checks: final
 	scripts/own_checks.sh signoff/pending $(OWN_CHECKS)
 
