@@ -288,7 +288,7 @@ foreach net [$block getNets] {
 verdict layers [expr {![llength $layer_faults]}] \
   "top signal layer $env(MAX_ROUTING_LAYER), $routed routed nets, [llength $layer_faults] faults [lrange $layer_faults 0 3]"
 
-# scan: every scan flop enabled by scan_en, and the chains once stitched
+# scan: every scan flop enabled by the scan guard, and the chains once stitched
 proc driver_of {net} {
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
   return ""
@@ -312,16 +312,28 @@ proc through_buffers {net} {
   if {$inverted} { return "" }
   return $net
 }
-set scan_enable [[$block findBTerm scan_en] getNet]
+# The scan guard's two cells drive the enables: the core one for clk, the register-port one for reg_clk.
+# Clock gates on tck (the TAP's) keep their test enable tied low, since no TAP flop is scanned.
+source flow/scripts/clock_root.tcl
+set enables {}
+foreach name [list $env(SCAN_ENABLE_CORE) $env(SCAN_ENABLE_REGISTER)] {
+  set cell [$block findInst $name]
+  if {$cell ne "NULL" && [[$cell findITerm X] getNet] ne "NULL"} { lappend enables [[$cell findITerm X] getNet] }
+}
 set scan_flops 0
 set off_enable {}
 foreach inst [$block getInsts] {
   set sce [$inst findITerm SCE]
   if {$sce eq "NULL"} continue
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr scan_flops }
-  if {[$sce getNet] eq "NULL" || [through_buffers [$sce getNet]] ne $scan_enable} { lappend off_enable [$inst getName] }
+  set flop [string match sg13g2_sdf* [[$inst getMaster] getName]]
+  if {$flop} { incr scan_flops }
+  set net [$sce getNet]
+  if {$net ne "NULL" && [through_buffers $net] in $enables} continue
+  if {!$flop && [clock_root [[$inst findITerm CLK] getNet]] eq "tck"} continue
+  lappend off_enable [$inst getName]
 }
-verdict scan-enable [expr {![llength $off_enable]}] "$scan_flops scan flops, [llength $off_enable] cells whose SCE is not scan_en [lrange $off_enable 0 3]"
+verdict scan-enable [expr {[llength $enables] == 2 && ![llength $off_enable]}] \
+  "$scan_flops scan flops, [llength $off_enable] cells whose SCE is not a scan enable of the guard [lrange $off_enable 0 3]"
 set stitched 0
 set chain_faults {}
 set chained 0
