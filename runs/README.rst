@@ -1,23 +1,31 @@
 Runs
 ====
 
-Each row is one run of the flow on the commit named, at the slow corner (1.08 V, 125 C), with
-ideal clocks and wires estimated from the placement, from the flow's constraints. The design has
-not been routed yet, so the overflow and DRC columns hold the estimate of a trial global route
-where one was made, and "not run" where none was. Area is the die.
+Each row is one run of the flow on the commit named, at the slow corner (1.08 V, 125 C). Up to
+f84c86b the runs ended at detailed placement, with ideal clocks and wires estimated from the placement;
+overflow and DRC there are those of a trial global route where one was made. From 9c2fed1 the runs reach
+the GDS: WNS, TNS and hold are then those of the sign-off command where it was run (its extraction,
+every mode and corner), else the flow's own on its extraction, as marked. Area is the die.
 
-=======  =======  ===============  ========  ========  =========  ========  ===============  ========  ===========
-Commit   Engines  Stage reached    Cells     WNS       TNS        Hold      Overflow         DRC       Area (mm)
-=======  =======  ===============  ========  ========  =========  ========  ===============  ========  ===========
-b2b47e7  6        synthesis        241,321   -1.72 ns  not run    not run   not run          not run   not placed
-c19725e  6        detailed place   259,061   -2.33 ns  -2,138 ns  -0.57 ns  not run          not run   3.85 x 2.58
-6661d05  6        detailed place   169,554   -2.61 ns  -631 ns    -0.51 ns  not run          not run   3.36 x 2.25
-bf6cb36  3        detailed place   124,998   +0.44 ns  0          -0.60 ns  none (trial)     not run   3.08 x 2.06
-7a01d57  3        detailed place   124,578   +0.50 ns  0          -0.59 ns  none (trial)     not run   3.07 x 2.06
-f84c86b  3        detailed place   118,634   +0.49 ns  0          -0.60 ns  none (trial)     not run   3.03 x 2.03
-=======  =======  ===============  ========  ========  =========  ========  ===============  ========  ===========
+=======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
+Commit   Engines  Stage reached   Cells    WNS        TNS        Hold       Overflow      DRC        Area (mm)
+=======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
+b2b47e7  6        synthesis       241,321  -1.72 ns   not run    not run    not run       not run    not placed
+c19725e  6        detailed place  259,061  -2.33 ns   -2,138 ns  -0.57 ns   not run       not run    3.85 x 2.58
+6661d05  6        detailed place  169,554  -2.61 ns   -631 ns    -0.51 ns   not run       not run    3.36 x 2.25
+bf6cb36  3        detailed place  124,998  +0.44 ns   0          -0.60 ns   none (trial)  not run    3.08 x 2.06
+7a01d57  3        detailed place  124,578  +0.50 ns   0          -0.59 ns   none (trial)  not run    3.07 x 2.06
+f84c86b  3        detailed place  118,634  +0.49 ns   0          -0.60 ns   none (trial)  not run    3.03 x 2.03
+9c2fed1  3        GDS             118,634  -0.28 ns   -1.50 ns   +0.08 ns   none          70         3.03 x 2.03
+8b08fd7  3        GDS, sign-off   118,652  met        0          -0.001 ns  none          0 routing  3.03 x 2.03
+debe35e  3        GDS, partial    102,330  -0.127 ns  -0.127 ns  met        none          0 routing  2.99 x 2.00
+db6f081  3        GDS, sign-off   102,315  -0.052 ns  -0.052 ns  -0.021 ns  none          0          3.12 x 2.09
+=======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
-Cells are those of synthesis. Hold is before any hold repair, which comes with the clock tree.
+Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
+tree. 9c2fed1 is the flow's own timing on its extraction, with 63 TopVia1 and 7 TopMetal1 markers of the
+grid. 8b08fd7 and db6f081 are whole sign-off runs; the first stopped in the extra DRC rules, so its DRC
+column counts the router's check alone. debe35e is a partial sign-off run without DRC.
 The records of the runs that decided something:
 
 - ``synthesis_trials.rst``: the first counts at six engines, the area cuts, and the choice of
@@ -26,3 +34,7 @@ The records of the runs that decided something:
   root-copy columns and the Metal5 straps, with the picture ``its_scrubber_placed.png`` and the
   worst paths ``placement_worst_paths.txt``.
 - ``testbench.rst``: the testbench, coverage and mutant runs and the faults that they found.
+- ``first_pass.rst``: the first four layouts to GDS, what the sign-off runs found in each and the
+  fixes, with the excerpt ``signoff_excerpt.txt`` of the whole run on db6f081 and the picture
+  ``its_scrubber.png`` of that layout.
+- ``checks.rst``: the project's own checks, their figures and their broken inputs.
