@@ -437,3 +437,14 @@ register name, which makes the second step quick, and it is the second step that
 layout (the gate change above). Note that a netlist proves only against the RTL that it was built from.
 The netlists in ``build/`` at the time of these runs came from f84c86b, and against the RTL of 1bb6765
 they fail, as the table shows, until the flow is run again.
+
+Checks in CI
+============
+
+``make own-checks`` runs every check above on the final layout (``scripts/own_checks.sh``), each one to
+its end, and holds the results to ``signoff/pending``: a check that fails must stand there as a row
+``own:TARGET`` with its figures, and a row whose check passes is stale. Either way the call fails, as
+it does for a failing check without a row. Both were seen in the layout of db6f081: a made-up row for
+``check-tm2``, which passes, failed the call, and so did ``check-utilization`` with ``LAYOUT_DEF``
+pointing at a missing file and no row; with a row for it the same call passed. On that layout
+``check-power`` is the one check that fails, and ``signoff/pending`` lists it.
