@@ -173,7 +173,8 @@ Later changes
 Work on the walk control after the review changed how the suspect bit is set
 and how the walk holds its passed parents, and a second review of the plan
 found that scan could still read the key (R19). The first layout and bench runs
-on the full design found R20 and R21. The cases that forced the changes are
+on the full design found R20 and R21, and the second review's other cases are
+R22 to R24. The cases that forced the changes are
 kept here with the same columns.
 
 .. list-table::
@@ -285,6 +286,45 @@ kept here with the same columns.
      - ``+test=deep``, which requires each of two busy rewalks to issue within
        four issue slots of its last read. The walk sequencer without the flag
        fails it, with 3 reads of one context against 147 of the other.
+   * - R22
+     - A counter-cache update writes a child and its parent at different
+       times. A rewalk that reads the new child against the old parent, or
+       the old child against the new parent, before the update's notices are
+       applied gets FAIL on nodes that nobody tampered with. A level-1 notice
+       holds ``ntc_ready`` low for 64 cycles, so a node read meanwhile can get
+       its verdict before its notice is taken.
+     - High
+     - Not built. The integration notes, section Counter cache, put a timing
+       rule on the counter cache. The fix that the protocol models check, an
+       opening notice before an update's first write and an open flag per
+       region and level-1 node that keeps covered nodes suspect until the
+       root notice, would change the notice port's contract.
+     - The Murphi counterexamples ``messages_after_write`` and
+       ``pipeline_after_write`` (see `Models`_), written as the case
+       ``tests/cases/murphi_half_update.txt``. No bench run sends an update
+       half-way.
+   * - R23
+     - With one pool of walk-state entries, parents of levels 2 to 5 could
+       hold every entry while each waited for an entry for its child, and
+       rewalks took the rest, so no read could issue again.
+     - High
+     - Each walker keeps its passed parents in rows of their own level, and
+       a node issues only when its child can get a row of the next level.
+     - The Murphi run ``pipeline_walk_state``, which checks the rule in its
+       form for one pool of entries, and its counterexample
+       ``pipeline_no_reservation``; ``+test=deep`` on a tree of depth 7 runs
+       the rows.
+   * - R24
+     - Clearing both sides of a crossing asynchronously when either reset
+       asserted changed clk-side flops in the setup window of core logic that
+       was not in reset, so a root write could load in some copies and not
+       others, and toggles could make a false strobe.
+     - Medium
+     - Each side's reset is synchronized into the other side and clears that
+       side's crossing flops synchronously, and no transfer starts until both
+       sides are out of reset.
+     - ``+test=reset_core`` and ``+test=reset_reg``, which assert each reset
+       alone in 24 offsets across a register transfer.
 
 Models
 ======
