@@ -109,8 +109,9 @@ export FANOUT_TREE_SIZE = 8
 export FANOUT_TREE_BUFFER = sg13g2_buf_4
 
 # repair on the routed layout: slack and shares of the slew and capacitance limits kept in hand for the
-# sign-off extraction, which at 0.15 ns, 0.10 ns and 20% still read -0.052 ns of setup at one endpoint,
-# -0.021 ns of hold at a scan input and 6 slew pins up to 13% over
-export ECO_SETUP_MARGIN = 0.3
-export ECO_HOLD_MARGIN = 0.15
-export ECO_SLEW_MARGIN = 30
+# sign-off extraction. At these values sign-off read -0.052 ns of setup at one endpoint, -0.021 ns of hold
+# at a scan input and 6 slew pins up to 13% over; at 0.3 ns, 0.15 ns and 30% it read -0.037 ns of setup but
+# -0.072 ns of hold at 52 endpoints and the same slew pins, so these stay.
+export ECO_SETUP_MARGIN = 0.15
+export ECO_HOLD_MARGIN = 0.1
+export ECO_SLEW_MARGIN = 20
