@@ -70,5 +70,34 @@ the dispatch, and 5 capacitance misses.
 Layout 4: the fixed outline (db6f081, sign-off at 2f1c8ff)
 ----------------------------------------------------------
 
-This is the layout of the README's figures; the whole sign-off run on it is recorded in
-``signoff_excerpt.txt``.
+This is the layout of the README's figures. The whole sign-off run on it took 48 minutes and ended
+SIGNOFF FAIL with 26 checks passed and three failed, recorded in ``signoff_excerpt.txt``:
+
+========== ===========================================================================================
+Check      Result
+========== ===========================================================================================
+slack      setup -0.052 ns at one endpoint, ``g_engine[1].u_mac_engine.state[208]`` to ``state[286]``,
+           in func, capture and mbist; hold -0.021 ns at one endpoint, ``scan_in[3]`` to
+           ``u_dispatch.load_data_q[28]/SCD``, at the fast corner in every mode
+electrical 6 slew pins over at the slow corner, worst ``g_engine[2].u_mac_engine._16698_/B1`` at 2.827 ns
+           against 2.507 ns
+record     no recorded figures yet; a run with ``--record`` (size, bench, placement, routing, slack and
+           power) then wrote ``signoff.csv``
+========== ===========================================================================================
+
+DRC on the kit's main rules, LVS, routing, IR drop (1.15%), the clock checks (clock pin slew 148 ps at
+the typical corner, port registers within 382 ps of the mean) and the rest passed. The flow's own
+extraction had shown +0.18 ns of setup, +0.10 ns of hold and no slew miss, so sign-off reads the slow
+corner's wires heavier than the flow does. The project's own checks on this layout are in
+``checks.rst``; only the power check fails, at 38.8% for the quarter-rate run and 18.5% for the
+walk-independent share.
+
+Layout 5: larger routed-repair margins (aed4132)
+------------------------------------------------
+
+To cover that gap, the routed repair was given 0.3 ns of setup, 0.15 ns of hold and 30% of the slew and
+capacitance limits in hand. It reached +0.24 ns and +0.11 ns on its own extraction and stopped short of
+both targets. Sign-off then read setup -0.037 ns at the same endpoint, the same six slew pins, and hold
+-0.072 ns at 52 endpoints, against one endpoint before. The run was stopped after its timing checks and
+the margins went back to those of layout 4 (f733054). The remaining misses need repair against the
+sign-off extraction itself, not larger margins on the flow's.

@@ -99,7 +99,8 @@ The test command is
 It runs the sign-off command on the testbench and its mutants, takes the full design from synthesis
 to the final GDS, runs the sign-off command's early check on the placed layout, holds the placement
 to the floorplan and scan targets, and runs the project's own checks of the final layout, each failing
-one listed in `signoff/pending`. From a fresh clone it took 23 minutes here. `.ci/run` installs what it
+one listed in `signoff/pending`. From a fresh clone with an empty home it took 29 minutes here, at
+3a7d46b. `.ci/run` installs what it
 needs and calls it.
 
 | Target | What it does |
