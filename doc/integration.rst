@@ -40,6 +40,13 @@ TAP                                 ``tck``      40 ns
 Scan, in shift                      ``clk``      16 ns
 ==================================  ===========  ==============
 
+The block is one flat level with no hardened partition inside, so its sign-off
+timing is the flat timing of the whole block, at the slow, typical and fast
+corners with extracted parasitics. The port budgets count from the mean clock
+arrival at the block's registers, which the layout of commit db6f081 puts at
+2.66 ns on ``clk`` at the slow corner, with every port register within 0.38 ns
+of it. Balance your clock tree to that arrival.
+
 Pins
 ====
 
