@@ -35,8 +35,8 @@ Closed:
   reference model of tags and node images (`model/its_model.py`); two Murphi models (`make model`).
 - Full RTL of every unit, with SRAMs, clock gates, synchronizers and the scan guard behind wrappers.
 - The testbench (twelve runs, 10 s together) with coverage and mutants, in CI, and the same runs
-  on the synthesized and final netlists (the sign-off command's gatesim, 24 of 24), memory BIST over
-  all 15 macros and the TAP among them.
+  on the synthesized and final netlists (the sign-off command's gatesim, 24 of 24). Among them the
+  memory BIST run, driven through the TAP, ends done with none of the 15 macros' fail bits set.
 - Scan: 17 chains stitched by location (16 on clk, one on reg_clk), the key and TAP flops, the
   reset synchronizers and the scan guard off the chains, and the engines cleared before scan can act.
 - Clock trees of clk, reg_clk and tck; setup and hold repair against the trees; routing on Metal2
