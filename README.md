@@ -21,7 +21,8 @@ own extraction. It is not signed off: that run ended SIGNOFF FAIL with three mis
 figures in `signoff/pending` and in `runs/signoff_excerpt.txt`. Figures below come from the layout
 that the flow built at commit db6f081 and the sign-off run on it at 2f1c8ff, whose configuration adds
 only the crossing entries, the retimed registers and the deck setting; the flow's own checks ran on the
-same layout. `make ci` passed from a fresh clone with an empty home at 3a7d46b.
+same layout. `make ci` passed from a fresh clone with an empty home at 6a937b5, and its final DEF was
+byte for byte that of the layout above.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
@@ -99,8 +100,8 @@ The test command is
 It runs the sign-off command on the testbench and its mutants, takes the full design from synthesis
 to the final GDS, runs the sign-off command's early check on the placed layout, holds the placement
 to the floorplan and scan targets, and runs the project's own checks of the final layout, each failing
-one listed in `signoff/pending`. From a fresh clone with an empty home it took 29 minutes here, at
-3a7d46b. `.ci/run` installs what it
+one listed in `signoff/pending`. From a fresh clone with an empty home it took 20 minutes here, at
+6a937b5. `.ci/run` installs what it
 needs and calls it.
 
 | Target | What it does |
