@@ -111,3 +111,8 @@ max = 30.0
 [[goal]]
 figure = "bench_max_verdict_latency"
 max = 36.0
+
+# outline fixed at RTL freeze, 3118.56 x 2090.34 um: 3:2 at 62% of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 6518851.0

@@ -106,7 +106,3 @@ modes = ["shift"]
 from = ["u_reg_bridge.request_toggle", "u_tap.start_toggle_q", "u_reg_bridge.hold_address", "u_reg_bridge.hold_write", "u_reg_bridge.hold_write_data"]
 reason = "in shift the synchronizer stages are chain flops whose outputs also feed the next flop's scan input, so the held words that they qualify follow no synchronizer there; shift carries test data and no transfer, and the capture and functional modes check these crossings"
 
-# the outline fixed at RTL freeze, 3118.56 x 2090.34 um
-[[goal]]
-figure = "die_area_um2"
-max = 6518851.0
