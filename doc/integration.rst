@@ -2,7 +2,8 @@
 Integration notes
 ===================
 
-The scrubber connects to the memory interconnect on the west, to the counter
+The scrubber is one flat block, ``its_scrubber``, of 3118.56 × 2090.34 µm in
+IHP SG13G2. It connects to the memory interconnect on the west, to the counter
 cache and the fault-management unit on the east, to the fuse bank on the north,
 and to the system register bus, JTAG and the test controller on the south. These
 notes give what you must provide at each of them. The ports and registers are
@@ -11,79 +12,222 @@ defined in the interface document, and the design in the specification.
 Clocks
 ======
 
-=============  =========  ==================================================
-Clock          Frequency  Notes
-=============  =========  ==================================================
-``clk``        125 MHz    Core clock. 25 MHz in scan shift.
-``reg_clk``    50 MHz     Register-port clock. 25 MHz in scan shift.
-``tck``        10 MHz     JTAG clock. ``tdo`` changes on its falling edge.
-=============  =========  ==================================================
+===========  =====  ========================  ==============================  ===========
+Pin          Edge   Domain                    Functional, capture and BIST    Scan shift
+===========  =====  ========================  ==============================  ===========
+``clk``      South  Core                      125 MHz                         25 MHz
+``reg_clk``  South  Register-port side        50 MHz                          25 MHz
+``tck``      South  TAP                       10 MHz                          10 MHz
+===========  =====  ========================  ==============================  ===========
 
 The three clocks are asynchronous to each other, and you can run them from
 unrelated sources. The block is timed with 0.25 ns of setup uncertainty and
-50 ps of hold uncertainty on each clock. Keep ``clk`` and ``reg_clk`` running
-while their resets are released, because each reset is released on edges of its
-own clock.
+50 ps of hold uncertainty on each clock, and with 5% on-chip variation on cells
+and wires. ``tdo`` changes on the falling edge of ``tck``, and ``tms`` and
+``tdi`` are sampled on its rising edge.
 
-The timing budgets assume that your logic takes the following share of each
-cycle outside the block, for inputs and for outputs alike. Every port is timed
-with an ``sg13g2_buf_4`` driver and a 20 fF load.
-
-==================================  ===========  ==============
-Interface                           Clock        Outside delay
-==================================  ===========  ==============
-AXI4 read port                      ``clk``      3.6 ns
-Notices and verdicts                ``clk``      3.2 ns
-Key port                            ``clk``      4.4 ns
-Register port                       ``reg_clk``  10 ns
-TAP                                 ``tck``      40 ns
-Scan, in shift                      ``clk``      16 ns
-==================================  ===========  ==============
+Keep ``clk`` and ``reg_clk`` running while ``rst_n`` or ``reg_rst_n`` is
+asserted or released. Each reset is released on edges of its own clock, and
+each of the two also clears the crossing flops of the other domain on that
+domain's edges.
 
 The block is one flat level with no hardened partition inside, so its sign-off
 timing is the flat timing of the whole block, at the slow, typical and fast
-corners with extracted parasitics. The port budgets count from the mean clock
-arrival at the block's registers, which the layout of commit db6f081 puts at
-2.66 ns on ``clk`` at the slow corner, with every port register within 0.38 ns
-of it. Balance your clock tree to that arrival.
+corners with extracted parasitics. The port budgets below count from the mean
+clock arrival at the block's registers, which the layout of commit db6f081 puts
+at 2.66 ns on ``clk`` at the slow corner, with every port register within
+0.38 ns of it (the sign-off limit is 0.5 ns). Balance your clock tree to that
+arrival, so that your registers on the block's ports see the edge 2.66 ns after
+it reaches the ``clk`` pin. The mean arrivals of ``reg_clk`` and ``tck`` are not
+recorded yet.
 
-Pins
-====
+Port budgets
+============
 
-==================================================  ======
-Interface                                           Edge
-==================================================  ======
-AXI4 read port                                      West
-Notices and verdicts                                East
-Register port, TAP, scan, clocks and resets         South
-Key port                                            North
-Supply taps, three of each rail on each edge        North and south
-==================================================  ======
+The budgets assume that your logic takes the following share of each cycle
+outside the block, for inputs and for outputs alike, counted from the mean clock
+arrival. Every minimum delay is 0 ns. Every port is timed with an
+``sg13g2_buf_4`` driver and a 20 fF load.
 
-A 350 µm square at the north-east corner is kept free on every layer for the
-fuse bank, so the key pins sit west of it. The supply taps are on TopMetal2.
-Signal pins are on Metal2 on the north and south edges and on Metal3 on the east
-and west edges.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
 
-The static IR drop inside the block stays within 1.6% of the supply at
-full-load power, which is 2% at 1.25 times that power. Your grid above the block
-must fit its own drop within the rest of the chip's budget, because the two
-drops add.
+   * - Ports
+     - Clock
+     - Outside delay
+   * - AXI4 read port (``m_axi_*``)
+     - ``clk``
+     - 3.6 ns
+   * - Notices and verdicts (``ntc_*``, ``vrd_*``)
+     - ``clk``
+     - 3.2 ns
+   * - Key port (``key_*``)
+     - ``clk``
+     - 4.4 ns
+   * - Register port (``reg_*``)
+     - ``reg_clk``
+     - 10 ns
+   * - TAP (``tms``, ``tdi``, ``tdo``)
+     - ``tck``
+     - 40 ns
+   * - Scan ports and ``scan_en`` in shift
+     - ``clk``, and ``reg_clk`` for chain 16
+     - 16 ns
+   * - Scan ports and ``test_mode`` outside shift
+     - ``clk``, and ``reg_clk`` for chain 16
+     - 3.2 ns
+
+The TAP's budget applies in every mode, the 16 ns of the scan ports in shift
+only, and the others in the functional, capture and BIST modes.
+
+The resets are not timed against a clock. Their wires inside the block are
+bounded to 8 ns from the pin, so you can assert and release them at any time.
 
 Resets
 ======
 
-``rst_n`` resets the ``clk`` domain and is also the AXI4 reset of the read port.
-Connect it to the ARESETn of the interconnect port that the block reads through,
-so that the interconnect drops the block's outstanding reads with it. If that
-port stays up while the block is reset, beats of old reads can reach new reads
-on the single ARID, and every later node is checked against the wrong data. If
-your interconnect needs ARESETn low for longer than the block's own minimum,
-hold ``rst_n`` low that long.
+=============  ============================  ===========  ===============================
+Reset          Clears                        Minimum low  Covers
+=============  ============================  ===========  ===============================
+``rst_n``      The ``clk`` domain and the    100 ns       Two edges of ``clk`` and
+               AXI4 port                                  ``reg_clk`` at 40 ns, in shift
+``reg_rst_n``  The ``reg_clk`` side of the   100 ns       Two edges of ``clk`` and
+               register port                              ``reg_clk`` at 40 ns, in shift
+``trst_n``     The TAP, and a memory BIST    200 ns       Two edges of ``tck``
+               in progress
+=============  ============================  ===========  ===============================
+
+The resets are active low, asserted asynchronously and released through a
+two-flop synchronizer in their own domain, in test mode as well. The interface,
+section Resets, says what each reset does alone and how the ports behave after
+it.
+
+``rst_n`` is also the AXI4 reset of the read port. Connect it to the ARESETn of
+the interconnect port that the block reads through, so that the interconnect
+drops the block's outstanding reads with it. If that port stays up while the
+block is reset, beats of old reads can reach new reads on the single ARID, and
+every later node is checked against the wrong data. If your interconnect needs
+ARESETn low for longer than 100 ns, hold ``rst_n`` low that long.
 
 ``reg_rst_n`` resets only the register side and can be tied to the register
-bus reset. ``trst_n`` resets the TAP. The minimum length of each reset is in the
-interface, section Resets.
+bus reset. ``trst_n`` resets the TAP. Hold all three resets high while the scan
+chains shift and capture.
+
+Key port and the fuse bank
+==========================
+
+The fuse bank sits in a 350 µm square at the north-east corner of the block.
+Measured from the block's south-west corner, the square spans 2768.56 to
+3118.56 µm east and 1740.34 to 2090.34 µm north. Nothing of the block is placed
+or routed in it on any layer, the power grid included, so the fuse bank and its
+wiring can use every layer there. The key pins are on the north edge west of the
+square, and the pins of the east edge stay south of it.
+
+=============  =====  =====  ========================================================
+Port           Dir    Bits   Use
+=============  =====  =====  ========================================================
+``key_req``    out    1      The block asks for the key
+``key_valid``  in     1      A key word is on ``key_addr`` and ``key_data``
+``key_addr``   in     3      Word number, 0 to 7
+``key_data``   in     32     Key word. Key byte *k* is byte *k* mod 4 of word *k* / 4,
+                             counted from the least significant byte.
+=============  =====  =====  ========================================================
+
+The key port is on ``clk`` with the 4.4 ns budget above. After each reset of
+``clk``, and after ``test_mode`` falls, ``key_req`` rises and stays high until
+all eight key words have arrived. Send each word in one cycle with
+``key_valid`` high, in any order. A repeated word overwrites the earlier one.
+Words sent while ``key_req`` is low are ignored, so the fuse bank must wait for
+it. ``key_req`` falls in the cycle after the eighth distinct word, and
+STATUS.key_loaded rises with it. The block does not walk until the key is in.
+The key is cleared by ``rst_n`` and while ``test_mode`` is 1, and its flops are
+on no scan chain.
+
+Bring-up
+========
+
+After each reset of ``clk`` the roots are lost and must be reloaded from the
+counter cache, which holds their current values. The key is requested at the
+same time and loads without your help once the fuse bank answers. Bring the
+block up through the register port as follows.
+
+1. Wait until STATUS.tables_initialising reads 0. Register writes work
+   earlier, but notices wait on ``ntc_ready`` until then. A request in the
+   first four ``reg_clk`` cycles after ``rst_n`` is released can still be
+   answered with ``reg_err`` = 1, so repeat it.
+2. Write REGION_BASE_LO, REGION_BASE_HI and REGION_CFG (depth, enable 0) of each
+   region that you use.
+3. Hold the counter cache's root increments for the region, read its root, and
+   write the 14 ROOT words of the region.
+4. Set REGION_CFG.enable of the region, then release the root increments.
+5. Write RATE if you want less than full rate, and set CONTROL.run.
+
+====  ===================  ===============  ==========================================
+Step  Register             Address          Value
+====  ===================  ===============  ==========================================
+1     STATUS               0x004            Read until bit 6 (tables_initialising)
+                                            is 0
+2     REGION_BASE_LO(*r*)  0x010 + 4\ *r*   Base address bits 31 to 6, in bits 31
+                                            to 6. The base is 64-byte aligned.
+2     REGION_BASE_HI(*r*)  0x011 + 4\ *r*   Base address bits 39 to 32, in bits 7
+                                            to 0
+2     REGION_CFG(*r*)      0x012 + 4\ *r*   Depth 1 to 7 in bits 2 to 0, bit 8
+                                            (enable) 0
+3     ROOT(*r*, *w*)       0x040 + 16\ *r*  Root bits 32\ *w* + 31 to 32\ *w*, for
+                           + *w*            *w* = 0 to 13
+4     REGION_CFG(*r*)      0x012 + 4\ *r*   The same depth, bit 8 (enable) 1
+5     RATE                 0x003            Mean cycles between reads, with four
+                                            fraction bits, 0 for full rate
+5     CONTROL              0x002            1 (run)
+====  ===================  ===============  ==========================================
+
+Step 3 must hold the root increments because a root notice to a disabled region
+is dropped, and an increment between reading the root and enabling the region
+would be lost. The scrubber's root would then lag the counter cache's, and every
+node under that counter would fail until the next reset.
+
+The walk has started when STATUS shows the key and the roots loaded and a pass
+active.
+
+=======  ======================  ==================================================
+Bits     STATUS field            Reads after bring-up
+=======  ======================  ==================================================
+0        key_loaded              1 once the fuse bank has sent all eight words
+4:1      root_loaded             1 for each region whose 14 ROOT words are written
+5        pass_active             1 once the walk has started a pass
+6        tables_initialising     0
+=======  ======================  ==================================================
+
+PASS_COUNT then counts the passes, and NODE_COUNT the node records.
+
+A region base can be written only while the region is disabled and no read is
+in flight in any region, and a ROOT word only while its region is disabled or
+its root is not yet loaded. To add a region or change its base while others are
+walked, disable it, clear CONTROL.run, wait until STATUS.inflight_empty reads 1,
+write the base and set run again. Then load the root and enable the region as in
+steps 3 and 4.
+
+Register port
+=============
+
+The register port is a request and acknowledge port on ``reg_clk``.
+
+1. Raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and hold
+   them stable.
+2. Wait for ``reg_ack``, which is high for one cycle. ``reg_rdata`` and
+   ``reg_err`` are valid in that cycle.
+3. Lower ``reg_req``, or keep it high with a new request to start the next
+   transfer at once.
+
+A transfer crosses into ``clk`` and back, so it takes several ``reg_clk``
+cycles. An error-log read and a ROOT read take a few more, because the core
+reads them through their own ports (about 8 ``clk`` cycles for a ROOT read, as
+the interface, section Roots, states). There is no fixed latency and no
+time-out inside the block. While ``clk`` is in reset every request is answered
+at once with ``reg_err`` = 1, so a requester never hangs on a reset core. Treat
+``reg_err`` as a refused access and read the register back after a write that
+it refused.
 
 Memory latency
 ==============
@@ -141,86 +285,252 @@ any cycle in which ``vrd_valid`` is high, and records can come in consecutive
 cycles. Its containment timer can count on the latency bound of the interface,
 section Order and latency, for every node record.
 
-Key
-===
-
-The fuse bank answers ``key_req``. After each reset of ``clk``, and after
-``test_mode`` falls, ``key_req`` rises and stays high until all eight key words
-have arrived. Send each word in one cycle with ``key_valid`` high, in any order.
-Words sent while ``key_req`` is low are ignored, so the fuse bank must wait for
-it. The block does not walk until the key is in.
-
-Bring-up
-========
-
-After each reset of ``clk`` the roots are lost and must be reloaded from the
-counter cache, which holds their current values. Bring the block up as follows.
-
-1. Wait until STATUS.tables_initialising reads 0. Register writes work
-   earlier, but notices wait on ``ntc_ready`` until then.
-2. Write REGION_BASE_LO, REGION_BASE_HI and REGION_CFG (depth, enable 0) of each
-   region that you use.
-3. Hold the counter cache's root increments for the region, read its root, and
-   write the 14 ROOT words of the region.
-4. Set REGION_CFG.enable of the region, then release the root increments.
-5. Write RATE if you want less than full rate, and set CONTROL.run.
-
-Step 3 must hold the root increments because a root notice to a disabled region
-is dropped, and an increment between reading the root and enabling the region
-would be lost. The scrubber's root would then lag the counter cache's, and every
-node under that counter would fail until the next reset. Check STATUS.key_loaded
-and the root_loaded bits to see that the walk can start.
-
-A region base can be written only while the region is disabled and no read is
-in flight in any region, and a ROOT word only while its region is disabled or
-its root is not yet loaded. To add a region or change its base while others are
-walked, disable it, clear CONTROL.run, wait until STATUS.inflight_empty reads 1,
-write the base and set run again. Then load the root and enable the region as in
-steps 3 and 4.
-
-Register port
-=============
-
-The register port is a request and acknowledge port on ``reg_clk``.
-
-1. Raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and hold
-   them stable.
-2. Wait for ``reg_ack``, which is high for one cycle. ``reg_rdata`` and
-   ``reg_err`` are valid in that cycle.
-3. Lower ``reg_req``, or keep it high with a new request to start the next
-   transfer at once.
-
-A transfer crosses into ``clk`` and back, so it takes several ``reg_clk``
-cycles. An error-log read and a ROOT read take a few more, because the core
-reads them through their own ports (about 8 ``clk`` cycles for a ROOT read, as
-the interface, section Roots, states). There is no fixed latency and no
-time-out inside the block. While ``clk`` is in reset every request is answered
-at once with ``reg_err`` = 1, so a requester never hangs on a reset core. Treat
-``reg_err`` as a refused access and read the register back after a write that
-it refused.
-
-Test
+Pins
 ====
 
-Hold ``test_mode`` and ``scan_en`` at 0 in normal operation. In scan,
-``test_mode`` holds the key clear, and
-``scan_en`` opens every clock gate. The resets keep their synchronizers in
-test mode, so hold all three resets high while the chains shift and capture. The order of the 17 chains comes with the
-scan-inserted hand-off netlist. ``tdo`` has no output enable, so the pad logic must provide the
-high impedance outside Shift-IR and Shift-DR if your board needs it.
+The block has 471 signal pins, counted from the port tables of the interface,
+and 12 supply pins.
 
-To enter scan, raise ``test_mode`` with ``rst_n`` high and give at least five
-``clk`` cycles before the first shift, as the interface, section Scan, states.
-The block clears the key from its engines in that time, and the chains on
-``clk`` do not shift before it ends. The scan enable of those chains is the
-output of ``u_scan_guard.u_core_scan_cell``, not the ``scan_en`` pin, so your
-pattern generator's test setup must hold ``test_mode`` at 1 and apply these
-cycles before the first shift. Chain 16 on ``reg_clk`` needs no wait. Reset the
-block after a test, because records of nodes hashed in test mode are not
-valid.
+================================================  =====================  ======  =========
+Ports                                             Edge                   Pins    Layer
+================================================  =====================  ======  =========
+AXI4 read port                                    West                   196     Metal3
+Notices and verdicts                              East                   115     Metal3
+Key port                                          North                  37      Metal2
+Clocks, resets, register port, TAP and scan       South                  123     Metal2
+Supply, three pins of each rail on each edge      North and south        12      TopMetal2
+================================================  =====================  ======  =========
 
-Memory BIST runs from the TAP in functional mode at full ``clk`` speed. It stops
-the walk, drains the reads, tests all 15 macros and reinitialises the tables,
-so the walk state, the epoch tracker, the rewalk queue and the error log are
-lost. The registers, the roots and the key are kept, and the walk resumes with a
-new pass.
+The order and position of the pins along each edge are given in the pin order
+file, ``build/views/its_scrubber.pins``, which ``make views`` writes from the
+final layout, and in the LEF abstract. Place the pins of your neighbouring
+blocks in the same order to keep the wires between them short and uncrossed.
+
+Supply and IR drop
+==================
+
+The block has one supply, VDD and VSS, at 1.2 V nominal. The supplies of the
+SRAM macros are joined to VDD and VSS inside the block.
+
+======  ================================  ==========  ===============
+Rail    Pins                              Layer       Pin size
+======  ================================  ==========  ===============
+VDD     Three on the north edge, three    TopMetal2   12 µm × 12 µm
+        on the south edge
+VSS     Three on the north edge, three    TopMetal2   12 µm × 12 µm
+        on the south edge
+======  ================================  ==========  ===============
+
+Connect all six pins of each rail. The north pins stay west of the fuse bank's
+square. Inside the block the grid runs on Metal1 follow-pins, Metal5 straps
+east-west, TopMetal1 north-south and TopMetal2 east-west, and each pin reaches
+the nearest TopMetal2 strap of its rail over a 12 µm TopMetal1 feed. Where your
+TopMetal2 wires run beside the block's, keep the kit's TM2.bR spacing, which is
+5 µm between lines of which one is wider than 5 µm and which run side by side
+for over 50 µm. The block's own TopMetal2 keeps 10.0 µm, as the project's TopMetal2
+check measured on the layout of commit db6f081.
+
+The chip's static IR drop must stay within 2% per rail at 1.25 times full-load
+power. Full load is the testbench's full-rate walk with a notice every fourth
+cycle. Static drop scales with current, so the limit is 1.6% at full-load power.
+In a hierarchy the limit is shared between the levels, because their drops add.
+Your grid from the chip's supply to the block's pins therefore gets what the
+block's own drop leaves. The whole sign-off run on the layout of commit db6f081
+measured 1.15% (13.8 mV) inside the block, from its pins, on the full-load
+activity.
+
+==========================================  ==================  ========================
+Static IR drop per rail                     At full-load power  At 1.25 times that power
+==========================================  ==================  ========================
+Chip limit                                  1.6% (19.2 mV)      2% (24 mV)
+Block, measured                             1.15% (13.8 mV)     1.44% (17.3 mV)
+Left for your grid up to the block's pins   0.45% (5.4 mV)      0.56% (6.8 mV)
+==========================================  ==================  ========================
+
+The block's sign-off limit is the whole 1.6%, so it reserves nothing for your
+grid by itself. Budget your grid from the measured drop, and check that figure
+again with each new layout of the block. To size your grid, note that the
+sign-off command recorded 137.3 mW for the block on the full-load activity.
+
+Scan
+====
+
+Hold ``test_mode`` and ``scan_en`` at 0 in normal operation and in memory BIST.
+``scan_en`` has no effect while ``test_mode`` is 0. In test mode the key is
+held clear, and ``scan_en`` opens every clock gate while it shifts.
+
+The block has 17 chains, 16 on ``clk`` and one on ``reg_clk``, and no chain
+crosses domains. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
+
+=========  ===========  ======================  =====================================
+Chains     Clock        Flops a chain           Scan enable from
+=========  ===========  ======================  =====================================
+0 to 14    ``clk``      1,296                   ``u_scan_guard.u_core_scan_cell``
+15         ``clk``      1,297                   ``u_scan_guard.u_core_scan_cell``
+16         ``reg_clk``  81                      ``u_scan_guard.u_register_scan_cell``
+=========  ===========  ======================  =====================================
+
+These lengths come from the chain list that the flow's stitching step writes
+(``build/flow/reports/scan_chains.txt``) for the frozen RTL. Their 20,818 flops
+are those of the layout of commit db6f081, which the project's scan shift
+simulation shifted through every chain with no key bit on any ``scan_out``. The
+list gives each chain's clock, length and flops in order from ``scan_in`` to
+``scan_out``. The key port, the TAP, the scan guard and the reset synchronizers
+are on no chain.
+
+Run a test as follows.
+
+1. With all three resets high, raise ``test_mode``.
+2. Give at least five rising edges of ``clk`` before the first shift edge of
+   chains 0 to 15, and keep ``rst_n`` high in that time.
+3. Raise ``scan_en`` and shift both ``clk`` and ``reg_clk`` at 25 MHz.
+4. Lower ``scan_en`` for the capture, which can run at 125 MHz on ``clk`` and
+   50 MHz on ``reg_clk``.
+5. After the last pattern, lower ``test_mode``, assert ``rst_n`` and
+   ``reg_rst_n``, and let the fuse bank send the key again.
+
+The wait of step 2 is the scan guard's clear. When ``test_mode`` rises, the
+guard zeroes the state, tag and compare result of every engine, because an
+engine state holds the key from the first load of a node on. The ``clk`` flops
+capture on these edges whatever ``scan_en`` is. The fifth edge allows for
+``test_mode`` rising close to an edge. A low ``rst_n`` in test mode starts the
+wait again. The scan enable of chains 0 to 15 is the output of
+``u_scan_guard.u_core_scan_cell``, not the ``scan_en`` pin, so your pattern
+generator's test setup must hold ``test_mode`` at 1 and apply these five edges
+before the first shift. Chain 16 on ``reg_clk`` needs no wait and shifts as
+soon as ``test_mode`` and ``scan_en`` are 1.
+
+The resets keep their synchronizers in test mode, so hold them high through
+shift and capture and give each release two edges of its clock. A load of the
+longest chain takes 1,297 shift cycles, 51.9 µs at 25 MHz. Records of nodes
+hashed in test mode are not valid, which is why step 5 resets the block.
+
+The whole sign-off run on the layout of commit db6f081 found hold 0.021 ns short
+at the fast corner from ``scan_in[3]`` to a scan flop of the dispatch. Until the
+layout is repaired, give ``scan_in[3]`` at least that much hold beyond the 0 ns
+minimum.
+
+Memory BIST
+===========
+
+Memory BIST tests all 15 SRAM macros with March C-, with data backgrounds of all
+zeros and all ones. It runs from the TAP in functional mode, with ``test_mode``
+and ``scan_en`` at 0, ``rst_n`` high and ``clk`` at its full 125 MHz, and it is
+timed at that speed. The TAP follows IEEE 1149.1 with a 4-bit instruction
+register. Capture-IR loads 0b0101, Test-Logic-Reset selects IDCODE, and data
+registers shift least significant bit first. ``tdo`` is 0 outside Shift-IR and
+Shift-DR and has no output enable, so your pad logic must provide the high
+impedance if your board needs it.
+
+=====  ============  ========  ===================================================
+IR     Instruction   DR bits   Use
+=====  ============  ========  ===================================================
+0x1    IDCODE        32        Reads 0x2A5C_31D3
+0x8    MBIST_START   1         Update-DR with 1 starts a BIST
+0x9    MBIST_STATUS  18        Captures the status below
+0xF    BYPASS        1         Captures 0. Every code not listed also selects it.
+=====  ============  ========  ===================================================
+
+Run a BIST as follows.
+
+1. Shift 0x8 into the instruction register, then shift 1 through the data
+   register. Update-DR starts the BIST.
+2. Shift 0x9 into the instruction register, and repeat 18-bit data register
+   scans. Each Capture-DR takes the current status.
+3. The BIST has ended when running (bit 2) reads 0 and done (bit 0) reads 1.
+
+=======================================  ==================================================
+MBIST_STATUS                             Meaning
+=======================================  ==================================================
+0x00001                                  Done, and every macro passed
+Done, fail (bit 1) and bits 17:3         Done, and the macros whose bits are set failed
+Running (bit 2) 1, done 0                The BIST is running
+0x00000                                  No BIST since reset, or the last one was ended by
+                                         ``trst_n``
+=======================================  ==================================================
+
+=======  ==============================================================
+Bits     Macros whose failure sets them
+=======  ==============================================================
+6:3      Node buffer, four two-port 256x32
+13:7     Walk state, seven 256x64
+15:14    Epoch tracker, two 512x32
+16       Rewalk queue, one 512x32
+17       Error log, one 64x64
+=======  ==============================================================
+
+A BIST first stops the reads and holds ``ntc_ready`` low, and waits until every
+node in flight has its record, which takes at most the slot time of *L* + 35
+cycles of section `Memory latency`_. March C- then takes 5,120 cycles, and the
+tables are initialised in 512 more, so a BIST takes about 5,700 cycles after the
+drain, some 46 µs, as the specification, section Memory BIST, derives. The
+memory BIST unit bench measured 5,151 cycles from the start to the end of the
+exit sequence, with a drain of under 30 cycles and before the table
+initialisation. In the testbench run ``+test=mbist`` at commit 88d8672, started
+in mid-traffic at a memory latency of 40 cycles, the status read running from
+cycle 10,808 to cycle 16,270 (44 µs apart) and 0x00001 at the next scan.
+
+A BIST keeps the registers, the counters, the roots and the key, and the walk
+resumes with a new pass after it. The walk state, the epoch tracker, the rewalk
+queue and the error log are lost. Records that come during a BIST leave on
+``vrd_data`` as usual but are not logged. A ``trst_n`` during the drain ends the
+BIST at once, and a later one ends it through its exit sequence, with done and
+fail at 0. A reset of ``clk`` or of the TAP never starts a BIST. The whole
+sign-off run on the layout of commit db6f081 ran the same testbench run on the
+synthesized and final netlists, where it ended done with none of the 15 fail
+bits set.
+
+Views
+=====
+
+``make views`` builds the hand-off views from the final layout, which is the
+layout of commit db6f081 and is not yet signed off. Its whole sign-off
+run found setup 0.052 ns short at one endpoint inside engine 1, the hold miss on
+``scan_in[3]`` of section `Scan`_, and six pins up to 13% over the slew limit
+at the slow corner. The corners are those of the kit's libraries.
+
+=========  ================  ===========
+Corner     Supply            Temperature
+=========  ================  ===========
+Slow       1.08 V            125 °C
+Typical    1.20 V            25 °C
+Fast       1.32 V            −40 °C
+=========  ================  ===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - View
+     - Corner and mode
+     - Use
+   * - GDS
+     - All corners
+     - The layout with the kit's cells and macros merged in, for the chip's
+       GDS, DRC and LVS
+   * - Scan-inserted netlist
+     - All corners
+     - Gate-level simulation, LVS, pattern generation with the chain list, and
+       flat timing with the SPEF
+   * - LEF abstract
+     - All corners
+     - Floorplanning and routing of the chip: the outline, the pins and the
+       blockages
+   * - Pin order (``build/views/its_scrubber.pins``)
+     - All corners
+     - The order of the pins along each edge, for the pins of your
+       neighbouring blocks
+   * - Liberty
+     - Slow, typical and fast, functional mode
+     - Timing of the block as a cell in the chip's functional mode, setup at
+       the slow corner and hold at the fast one
+   * - SPEF
+     - Slow, typical and fast
+     - The block's parasitics, with the netlist, for flat timing at each corner
+   * - SDC
+     - Functional, shift, capture and memory BIST modes, one file each
+     - The block's clocks, budgets, case analysis and exceptions, for flat
+       timing of the block inside the chip in each mode
+
+The Liberty views cover the functional mode only. Time the test modes flat, with
+the netlist, the SPEF of each corner and the SDC of the mode.
