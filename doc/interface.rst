@@ -197,8 +197,7 @@ no read is outstanding.
 Write notices
 =============
 
-The counter cache sends a notice for each node that it writes and for each root
-counter that it increments, once the write is visible to reads. A notice is
+The counter cache tells the block about its writes with notices. A notice is
 transferred on ``ntc_valid`` and ``ntc_ready``. Once ``ntc_valid`` is high it
 must stay high with ``ntc_data`` stable until the transfer. ``ntc_ready`` does
 not depend on ``ntc_valid``. A burst of four notices is accepted without a wait
@@ -207,36 +206,115 @@ cycle when the notice FIFO is empty.
 ======  ======================================================================
 Bits    Field
 ======  ======================================================================
-47:46   Kind. 0 is a node notice (the node was written), 1 is a root notice
-        (a root counter was incremented), 2 and 3 are invalid.
+47:46   Kind. 0 is a node notice (a node was written), 1 is a root notice
+        (a root counter was incremented), 2 is an opening notice (an update
+        begins), 3 is invalid.
 45:44   Region
-43:41   Level. A node notice gives 1 to the region's depth, a root notice
-        gives 0.
-40:20   Index. A node notice gives an index below 8\ :sup:`level`, with the
-        bits above it 0. A root notice gives the counter number, 0 to 7.
+43:41   Level. A node or opening notice gives 1 to the region's depth, a root
+        notice gives 0.
+40:20   Index. A node or opening notice gives an index below
+        8\ :sup:`level`, with the bits above it 0. A root notice gives the
+        counter number, 0 to 7.
 19:0    Must be 0
 ======  ======================================================================
+
+A notice is invalid if its kind is 3, its level or index is outside the ranges
+above, bits 19 to 0 are not 0, or its region is not enabled when it is decoded
+in the cycle after its transfer. An invalid notice is accepted, counted in
+NOTICE_COUNT and dropped, and it gives a NOTICE_DROP record. It has no other
+effect.
+
+Updates
+-------
+
+The counter cache changes a tree by updates. An update writes a node, usually a
+leaf, and every ancestor of it up to level 1, each under the new value of its
+parent's counter, and increments root counter *j* above level-1 node *j*. Send
+each update as follows.
+
+1. Transfer an opening notice that names the deepest node of the update. The
+   transfer must come no later than the cycle in which the first write of the
+   update becomes visible to reads.
+2. Make the writes visible, in any order and at any time. You need no notice
+   for them. A node notice for one of them is allowed, and it marks subtrees
+   for rewalks as any node notice does.
+3. Transfer the root notice for counter *j* once every write of the update is
+   visible. It announces the write of level-1 node *j* as well.
+
+An update is *open* from the transfer of its opening notice to the transfer of
+its root notice. Two updates under the same level-1 node must not be open at
+the same time, so transfer the opening notice of the next one only after the
+root notice of the previous one. Updates under different level-1 nodes can be
+open together in any number. No notice of an update depends on a time limit: a
+notice can wait on ``ntc_ready`` for as long as the block holds it low, and the
+writes of an open update can go on meanwhile. Only the first write waits, for
+the transfer of the opening notice.
+
+The block keeps an open flag for each region and level-1 node, 32 in all. The
+opening notice sets the flag of its level-1 ancestor when it is decoded, in the
+cycle after its transfer. The root notice for counter *j* clears the flag of
+level-1 node *j* when the block has applied it, which is when it leaves the
+notice FIFO (see `Notice application`_). The flag stays set if an opening notice
+under the same level-1 node is then still waiting behind the root notice. While
+the flag of a level-1 node is set:
+
+* every node below it, the level-1 node included, that is read is suspect, so a
+  mismatch gives STALE and a rewalk and never FAIL;
+* every node below it that was already in flight when the flag was set becomes
+  suspect, and so does every child that the walk reads later from a parent
+  read before that;
+* a rewalk whose rewalk root is that level-1 node or lies below it is not
+  started. It waits at the head of the rewalk queue, and the rewalks behind it
+  wait with it, until the flag is cleared. A rewalk that had already started
+  goes on, and its reads below the level-1 node are suspect.
+
+A reset of ``clk`` clears all 32 flags, and disabling a region clears its
+eight. Memory BIST keeps them. An update that is open when its region is
+enabled is not known to the block, so do not enable a region while an update
+under it is open.
+
+A consistent update that the block reads half-way therefore gives STALE, never
+FAIL, however the writes and notices interleave with the walk. Once the root
+notice has been applied, the rewalks that the update queued start and read the
+new images, so they give PASS unless the nodes were changed again. A node notice
+that belongs to no update, for example for a node written back unchanged, is
+accepted and marks subtrees, and it sets no flag. A write that changes a node
+outside an open update has no such protection, and a read of it before its
+notice can give FAIL.
+
+Coverage
+--------
+
+A notice *covers* a set of nodes, which decides the suspect bit.
+
+==============  ==============================================================
+Notice          Covers
+==============  ==============================================================
+Node            The node that it names and every node below it
+Opening         Level-1 node *j* above the node that it names, and every node
+                below *j*
+Root            Level-1 node *j* for counter *j*, and every node below it
+==============  ==============================================================
+
+A notice *touches* a subtree when it marks it in the epoch tracker, which
+decides rewalks. A node or opening notice touches every subtree that contains
+the node that it names or lies under it. A root notice for counter *j* touches
+every subtree under level-1 node *j*. Subtrees are the level-4 subtrees of the
+specification, section Epoch tracker.
 
 A root notice for counter *j* means that the counter cache incremented root
 counter *j* by one and wrote level-1 node *j* under the new value. The block
 then increments its own copy of that counter modulo 2\ :sup:`56`.
 
-A notice is invalid if its kind is 2 or 3, its level or index is outside the
-ranges above, bits 19 to 0 are not 0, or its region is not enabled when it is
-decoded in the cycle after its transfer. An invalid notice is accepted, counted
-in NOTICE_COUNT and dropped, and it gives a NOTICE_DROP record.
+Notice application
+------------------
 
-A notice *covers* the node that it names and every node below that node. A root
-notice for counter *j* covers level-1 node *j* and every node below it. A notice
-*touches* a subtree when it covers any node of the subtree, which is the case
-for a notice that names a node of the subtree or one of the subtree's ancestors.
-Subtrees are the level-4 subtrees of the specification, section Epoch tracker.
-
-The block applies notices in the order of their transfer. Each application takes
-the tracker's port for a time that depends on the level, so a stream of
-level-1 or root notices fills the FIFO and lowers ``ntc_ready``. The cost of
-each level and the rate that is sustained are derived in the specification,
-section Notice costs.
+The block applies notices in the order of their transfer. Each application
+takes the tracker's port for a time that depends on the level that the notice
+touches, so a stream of level-1 or root notices fills the FIFO and lowers
+``ntc_ready``. An opening notice costs what a node notice at its level costs.
+The cost of each level and the rate that is sustained are derived in the
+specification, section Notice costs.
 
 ``ntc_ready`` is low while ``rst_n`` is low, during the table initialisation
 that follows each reset of ``clk``, while the FIFO is full, and from the start
@@ -301,22 +379,32 @@ parent counter. The parent counter of a level-1 node is the voted root counter,
 read after the node's issue and before its first beat is taken. The parent counter of a deeper node is counter *j* of its
 parent as read in the same walk, where *j* is the node's index modulo 8.
 
-The suspect bit is 1 when a notice may have changed the node after its parent
-counter was read. The bit obeys two rules.
+The suspect bit is 1 when a notice or an open update may have changed the node
+after its parent counter was read. The bit obeys three rules, with coverage as
+defined in `Coverage`_.
 
 * A notice that covers the node is transferred in cycle *c*, at or after the
   cycle of the AR transfer of the read that supplied the node's parent counter,
   and the node's record leaves in cycle *c* + 4 or later. The suspect bit is
   then 1. The supplying read is the parent's read, or the node's own read at
   level 1.
-* No notice that covers the node has been transferred since the last table
-  initialisation. The suspect bit is then 0.
+* An update under the node's level-1 node opens in cycle *c*, the AR transfer
+  of the node's own read or of the supplying read lies in cycle *c* or later
+  and no later than the transfer of that update's root notice, and the node's
+  record leaves in cycle *c* + 4 or later. The suspect bit is then 1.
+* No notice that covers the node has been transferred since the last reset of
+  ``clk``, or since the last table initialisation if, when it began, no notice
+  was waiting in the block and no update under the node's level-1 node was
+  open. The suspect bit is then 0.
 
 Between these rules the bit can be 1 for a notice that covers the node and was
-still waiting in the notice FIFO when the node's read was issued, or that came
-after the parent's read was issued but before its AR transfer. A node whose
-image was changed outside the counter cache gets FAIL once notices that cover
-it stop, as the specification, section Notices, passes and rewalks, explains.
+still waiting in the notice FIFO when the node's read was issued, for one that
+came after the parent's read was issued but before its AR transfer, and for a
+node read after the root notice of an update under its level-1 node was
+transferred but before it was applied. A node whose image was changed outside
+the counter cache gets FAIL once notices that cover it stop and no update under
+its level-1 node is open, as the specification, section Notices, passes and
+rewalks, explains.
 
 A PASS of a non-leaf node lets the walk read its eight children. FAIL, STALE and
 BUS_ERROR stop the walk below that node for the rest of the pass. STALE also
@@ -685,9 +773,10 @@ A start stops AR issue and holds ``ntc_ready`` low, waits until no read is
 outstanding and every node in flight has its record, runs March C- over all 15
 macros with data backgrounds of all zeros and all ones, and then initialises the
 tables as after a reset. The walk state, the epoch tracker, the rewalk queue and
-the error log are lost. The key, the roots, the registers and the counters are
-kept. The walk then resumes with a new pass. A start while BIST runs is ignored.
-A reset of ``clk`` or of the TAP never starts a BIST.
+the error log are lost. The key, the roots, the registers, the counters, the
+open flags and the notices waiting in the block are kept. The walk then resumes
+with a new pass. A start while BIST runs is ignored. A reset of ``clk`` or of
+the TAP never starts a BIST.
 
 Resets
 ======
@@ -702,9 +791,9 @@ alone can neither replay nor lose part of a transfer.
 Reset           Minimum low  What it does alone
 ==============  ===========  ======================================================
 ``rst_n``       100 ns       Resets the ``clk`` domain: the walk, in-flight reads,
-                             the notice FIFO, the key, the roots (not loaded),
-                             all registers and counters, and a memory BIST in
-                             progress. ``key_req`` rises again, and the tables
+                             the notice FIFO and open flags, the key, the roots
+                             (not loaded), all registers and counters, and a
+                             memory BIST in progress. ``key_req`` rises again, and the tables
                              are initialised before ``ntc_ready`` rises. While
                              ``clk`` is in reset the register port answers every
                              request with ``reg_ack`` and ``reg_err`` = 1. The
@@ -776,6 +865,27 @@ resource, and says where the order is free.
        and queues another rewalk, and the rewalk's reads that the notice covers
        become suspect. If the rewalk is still queued, the notice marks the
        subtree and queues nothing more.
+   * - Open update and the read of a node below its level-1 node
+     - The node is suspect by the second rule of `Verdicts`_. A mismatch
+       gives STALE and queues a rewalk, whatever the order of the writes,
+       the reads and the notices that wait on ``ntc_ready``.
+   * - Open update and a rewalk below its level-1 node
+     - A rewalk that has started goes on, and its reads below the level-1
+       node are suspect. A rewalk at the head of the queue waits until the
+       root notice has been applied, and the rewalks behind it wait too.
+       REWALK_COUNT counts a rewalk when it starts.
+   * - Root notice and an opening notice under the same level-1 node behind
+       it in the block
+     - The root counter is incremented, and the level-1 node stays open for
+       the second update.
+   * - Two updates under one level-1 node open at once
+     - Not allowed. The root notice of the first update closes the level-1
+       node while the second is open, and a read of the second update
+       half-way can then give FAIL.
+   * - Open update and a write of REGION_CFG that disables its region
+     - The region's eight open flags are cleared, and its later notices are
+       dropped as invalid. Enable the region again only when no update under
+       it is open.
    * - Two notices to one tracker word
      - They are applied one after the other in the order of their transfer,
        and both marks hold. A subtree already queued for a rewalk is not
