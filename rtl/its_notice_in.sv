@@ -35,7 +35,8 @@ module its_notice_in
   output logic [2:0] increment_index,
   output logic drop_valid,
   output logic [47:0] drop_data,
-  input  logic drop_ready
+  input  logic drop_ready,
+  output logic [3:0][7:0] level1_open
 );
 
   localparam int DEPTH = 4;
@@ -55,6 +56,7 @@ module its_notice_in
   logic in_root_ok;
   logic in_ok;
   logic in_root;
+  logic in_open;
   logic [2:0] in_effective_level;
   logic [20:0] in_aligned;
   logic [20:0] in_mask;
@@ -65,6 +67,7 @@ module its_notice_in
 
   logic [DEPTH-1:0] fifo_ok;
   logic [DEPTH-1:0] fifo_root;
+  logic [DEPTH-1:0] fifo_open;
   logic [1:0] fifo_region [DEPTH];
   logic [2:0] fifo_level [DEPTH];
   logic [20:0] fifo_aligned [DEPTH];
@@ -81,6 +84,12 @@ module its_notice_in
   logic notice_clk;
   logic input_hit;
   logic [DEPTH-1:0] fifo_hit;
+  logic [2:0] in_top;
+  logic [2:0] head_top;
+  logic open_set;
+  logic open_behind;
+  logic open_clear;
+  logic check_open;
 
   // split the registered notice word
   assign in_kind = input_data[47:46];
@@ -105,7 +114,8 @@ module its_notice_in
   end
 
   // validate the notice
-  assign in_node_ok = (in_kind == NOTICE_NODE) & (in_level != 3'd0) & (in_level <= in_depth);
+  assign in_open = (in_kind == NOTICE_OPEN);
+  assign in_node_ok = ((in_kind == NOTICE_NODE) | in_open) & (in_level != 3'd0) & (in_level <= in_depth);
   assign in_root_ok = (in_kind == NOTICE_ROOT) & (in_level == 3'd0);
   assign in_ok = (in_node_ok | in_root_ok) & in_index_fits & in_enabled & (input_data[19:0] == '0);
   assign in_root = (in_kind == NOTICE_ROOT);
@@ -211,11 +221,16 @@ module its_notice_in
     end
   end
 
+  // An opening notice is compared as a notice of its level-1 ancestor, so
+  // that every node under that level-1 node that is already in flight, and
+  // every parent row there, turns suspect before the update's first write.
+  assign in_top = in_aligned[20:18];
+
   always_ff @(posedge notice_clk) begin
     cmp_region <= in_region;
-    cmp_level <= in_effective_level;
-    cmp_aligned <= in_aligned;
-    cmp_mask <= in_mask;
+    cmp_level <= in_open ? 3'd1 : in_effective_level;
+    cmp_aligned <= in_open ? {in_top, 18'd0} : in_aligned;
+    cmp_mask <= in_open ? 21'h1C0000 : in_mask;
   end
 
   // pop the head when applied or dropped
@@ -237,16 +252,19 @@ module its_notice_in
     if (!rst_n) begin
       fifo_ok <= '0;
       fifo_root <= '0;
+      fifo_open <= '0;
     end else begin
       if (head_pop) begin
         for (int k = 0; k < DEPTH - 1; k++) begin
           fifo_ok[k] <= fifo_ok[k + 1];
           fifo_root[k] <= fifo_root[k + 1];
+          fifo_open[k] <= fifo_open[k + 1];
         end
       end
       if (input_leave) begin
         fifo_ok[push_index] <= in_ok;
         fifo_root[push_index] <= in_root;
+        fifo_open[push_index] <= in_open;
       end
     end
   end
@@ -295,7 +313,47 @@ module its_notice_in
     end
   end
 
-  assign check_hit = check_valid & (input_hit | (|fifo_hit));
+  // a node under an open level-1 node is suspect whatever the notices say
+  assign check_open = level1_open[check_region][check_aligned[20:18]];
+  assign check_hit = check_valid & (input_hit | (|fifo_hit) | check_open);
+
+  // Open a level-1 node with the compare of its opening notice, and close it
+  // when its root notice leaves, unless the next update's opening notice
+  // already waits behind it.
+  assign open_set = cmp_valid_next & in_open;
+  assign head_top = fifo_aligned[0][20:18];
+
+  always_comb begin
+    open_behind = input_valid & in_ok & in_open & (in_region == fifo_region[0]) & (in_top == head_top);
+    for (int k = 1; k < DEPTH; k++) begin
+      if ((k < fifo_count) & fifo_ok[k] & fifo_open[k] & (fifo_region[k] == fifo_region[0]) & (fifo_aligned[k][20:18] == head_top)) begin
+        open_behind = 1'b1;
+      end
+    end
+  end
+
+  assign open_clear = increment & ~open_behind;
+
+  // The flags stay on the free clock, because a region can be disabled while
+  // the notice clock is stopped. A disabled region clears only a set flag, so
+  // that the flags of unused regions take no clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level1_open <= '0;
+    end else begin
+      for (int r = 0; r < 4; r++) begin
+        for (int j = 0; j < 8; j++) begin
+          if (~region_enable[r] & level1_open[r][j]) begin
+            level1_open[r][j] <= 1'b0;
+          end else if (open_set & (in_region == r[1:0]) & (in_top == j[2:0])) begin
+            level1_open[r][j] <= 1'b1;
+          end else if (open_clear & (fifo_region[0] == r[1:0]) & (head_top == j[2:0])) begin
+            level1_open[r][j] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
 
   // check the FIFO bounds
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
@@ -310,5 +368,9 @@ module its_notice_in
     (input_valid & input_new & in_ok) |=> cmp_valid);
   a_compare_only_new: assert property (@(posedge clk) disable iff (!rst_n)
     cmp_valid |-> $past(input_valid & input_new & in_ok));
+
+  // check that an opening notice opens its level-1 node with its compare
+  a_open_with_compare: assert property (@(posedge clk) disable iff (!rst_n)
+    open_set |=> level1_open[$past(in_region)][$past(in_top)]);
 
 endmodule

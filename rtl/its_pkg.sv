@@ -43,6 +43,7 @@ package its_pkg;
   // notice kinds
   parameter logic [1:0] NOTICE_NODE = 2'd0;
   parameter logic [1:0] NOTICE_ROOT = 2'd1;
+  parameter logic [1:0] NOTICE_OPEN = 2'd2;
 
   // epoch tracker states
   parameter logic [1:0] EPOCH_CLEAN_EVEN = 2'd0;

@@ -152,6 +152,7 @@ module its_scrubber
   logic [2:0] cmp_level;
   logic [20:0] cmp_aligned;
   logic [20:0] cmp_mask;
+  logic [3:0][7:0] level1_open;
   logic outcome_valid;
   logic [1:0] outcome_walker;
   logic outcome_push;
@@ -477,6 +478,7 @@ module its_scrubber
     .cmp_level(cmp_level),
     .cmp_aligned(cmp_aligned),
     .cmp_mask(cmp_mask),
+    .level1_open(level1_open),
     .outcome_valid(outcome_valid),
     .outcome_walker(outcome_walker),
     .outcome_push(outcome_push),
@@ -573,7 +575,8 @@ module its_scrubber
     .increment_index(increment_index),
     .drop_valid(drop_valid),
     .drop_data(drop_data),
-    .drop_ready(drop_ready)
+    .drop_ready(drop_ready),
+    .level1_open(level1_open)
   );
 
   // epoch tracker and rewalk queue

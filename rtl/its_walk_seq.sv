@@ -50,6 +50,7 @@ module its_walk_seq
   input  logic [2:0] cmp_level,
   input  logic [20:0] cmp_aligned,
   input  logic [20:0] cmp_mask,
+  input  logic [3:0][7:0] level1_open,
   input  logic outcome_valid,
   input  logic [1:0] outcome_walker,
   input  logic outcome_push,
@@ -147,6 +148,7 @@ module its_walk_seq
   logic [WALKERS-1:0] context_start;
   logic [20:0] rewalk_aligned;
   logic rewalk_fits;
+  logic rewalk_open;
   logic rewalk_take;
 
   // candidates
@@ -965,7 +967,10 @@ module its_walk_seq
 
   assign rewalk_aligned = index_to_aligned(rewalk_node.index, rewalk_node.level);
   assign rewalk_fits = region_ready[rewalk_node.region] & (rewalk_node.level != 3'd0) & (rewalk_node.level <= region_depth[rewalk_node.region]);
-  assign rewalk_take = rewalk_valid & run & key_loaded & ~bist_hold & ~init_busy & ~(context_active[1] & context_active[2]);
+  // A rewalk under an open level-1 node would only read the update half-way,
+  // so it waits at the head of the queue until the root notice closes the node.
+  assign rewalk_open = level1_open[rewalk_node.region][rewalk_aligned[20:18]];
+  assign rewalk_take = rewalk_valid & run & key_loaded & ~bist_hold & ~init_busy & ~(context_active[1] & context_active[2]) & ~rewalk_open;
   assign rewalk_pop = rewalk_take;
 
   always_comb begin
