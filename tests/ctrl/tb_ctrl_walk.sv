@@ -56,6 +56,7 @@ module tb_ctrl_walk
   logic [2:0] cmp_level;
   logic [20:0] cmp_aligned;
   logic [20:0] cmp_mask;
+  logic [3:0][7:0] level1_open;
   logic check_valid;
   logic [1:0] check_region;
   logic [2:0] check_level;
@@ -272,6 +273,18 @@ module tb_ctrl_walk
   int writes = 0;
   bit writing = 0;
   int last_write_cycle = -1000;
+
+  // Open updates, by region and level-1 node: the transfers of each opening
+  // notice and of its root notice, and the cycle in which that root notice
+  // left the notice input.
+  int window_open [4][8][$];
+  int window_close [4][8][$];
+  int window_clear [4][8][$];
+  bit strict = 0;
+  int deferred_cycles = 0;
+  int opened_updates = 0;
+  int open_suspect = 0;
+  int kept_open = 0;
 
   int fails_after_stop [key_t];
   int stale_count = 0;
@@ -498,6 +511,43 @@ module tb_ctrl_walk
     return 0;
   endfunction
 
+  // The second suspect rule: an update under the node's level-1 node opened
+  // in cycle c, the node's own read or the read that supplied its parent
+  // counter had its AR transfer from c up to that update's root notice, and
+  // the record leaves four or more cycles after c.
+  function automatic bit open_requires_suspect(input int n, input int record_cycle);
+    read_t r;
+    int from;
+    int r_index;
+    int top;
+    r = reads[n];
+    from = r.parent_root ? r.issue_cycle : reads[r.parent_read].issue_cycle;
+    r_index = r.node[25:24];
+    top = r.node[20:0] >> (3 * (r.node[23:21] - 1));
+    foreach (window_open[r_index][top][k]) begin
+      int opened;
+      int closed;
+      opened = window_open[r_index][top][k];
+      closed = (k < window_close[r_index][top].size()) ? window_close[r_index][top][k] : 32'h7FFF_FFFF;
+      if (opened + 4 <= record_cycle && ((from >= opened && from <= closed) || (r.issue_cycle >= opened && r.issue_cycle <= closed))) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // A level-1 node is open in cycle t from the compare of an opening notice,
+  // two cycles after its transfer, until its root notice has left the notice
+  // input.
+  function automatic bit open_at(input int region, input int top, input int t);
+    foreach (window_open[region][top][k]) begin
+      if (window_open[region][top][k] <= t - 2 && (k >= window_clear[region][top].size() || window_clear[region][top][k] >= t)) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   // The same window for the node's ancestors alone: without such a notice
   // only the row's mark for this child can make the record suspect.
   function automatic bit ancestor_notice_in_time(input int n, input int record_cycle);
@@ -573,6 +623,7 @@ module tb_ctrl_walk
           check(code == CODE_FAIL || code == CODE_STALE, "a mismatch fails or is stale");
           check((code == CODE_STALE) == (vrd_data[32] == 1'b1), "STALE exactly when suspect");
           if (code == CODE_FAIL && !tampered.exists(r.node)) begin
+            check(!strict, $sformatf("consistent node %h fails under opened updates", r.node));
             if (!rule_requires_suspect(recorded, cycle)) begin
               late_fail++;
             end else begin
@@ -599,6 +650,10 @@ module tb_ctrl_walk
             end
           end
           check(touched, "a suspect node had a notice that touched its subtree");
+        end
+        if (open_requires_suspect(recorded, cycle)) begin
+          check(vrd_data[32] == 1'b1, "a read under an open update makes the record suspect");
+          open_suspect++;
         end
         if (rule_requires_suspect(recorded, cycle)) begin
           check(vrd_data[32] == 1'b1, "a covering notice after the parent's read makes the record suspect");
@@ -717,6 +772,52 @@ module tb_ctrl_walk
     write_path(region, index, gap, 0, 0);
   endtask
 
+  // Send an update as the notice port asks: the opening notice first, the
+  // writes from the leaf up once it is transferred, some of them with a node
+  // notice, and the root notice after the last write. The write at level
+  // slow_level waits slow_gap cycles for the next one.
+  task automatic write_update(input int region, input logic [20:0] index, input int gap, input int slow_level, input int slow_gap);
+    key_t node;
+    key_t child;
+    int depth;
+    int top;
+    notice_t n;
+    depth = region_depth[region];
+    top = index >> (3 * (depth - 1));
+    n.word = {NOTICE_OPEN, 2'(region), 3'(depth), index, 20'd0};
+    n.covers = key_of(region, 1, top);
+    n.write_cycle = cycle;
+    notice_queue.push_back(n);
+    while (notice_queue.size() > 0) begin
+      @(posedge clk);
+    end
+    for (int l = depth; l >= 1; l--) begin
+      int next_version;
+      node = key_of(region, l, index >> (3 * (depth - l)));
+      next_version = version_at(node, cycle) + 1;
+      history_time[node].push_back(cycle);
+      history_version[node].push_back(next_version);
+      if (l < depth) begin
+        child = key_of(region, l + 1, index >> (3 * (depth - l - 1)));
+        counter_time[child].push_back(cycle);
+        counter_version[child].push_back(version_at(child, cycle));
+      end
+      if (l > 1 && ($urandom % 3) == 0) begin
+        n.word = {NOTICE_NODE, 2'(region), 3'(l), 21'(index >> (3 * (depth - l))), 20'd0};
+        n.covers = node;
+        n.write_cycle = cycle;
+        notice_queue.push_back(n);
+      end
+      repeat ((l == slow_level) ? slow_gap : (1 + $urandom % gap)) @(posedge clk);
+    end
+    n.word = {NOTICE_ROOT, 2'(region), 3'd0, 21'(top), 20'd0};
+    n.covers = key_of(region, 1, top);
+    n.write_cycle = cycle;
+    notice_queue.push_back(n);
+    writes++;
+    opened_updates++;
+  endtask
+
   // Write a child of a parent that has passed but not yet read that child,
   // and its parent only much later, so that the child is read between the two
   // writes and only its parent's row can mark it.
@@ -748,10 +849,33 @@ module tb_ctrl_walk
   // Notices leave the notice input in transfer order, each in the cycle of
   // its last tracker write.
   key_t transferred [$];
+  int transferred_close [$];
   int notice_removed [key_t][$];
   always @(posedge clk) begin
     if (rst_n && notice_done && transferred.size() > 0) begin
-      notice_removed[transferred.pop_front()].push_back(cycle);
+      key_t key;
+      int closing;
+      key = transferred.pop_front();
+      closing = transferred_close.pop_front();
+      notice_removed[key].push_back(cycle);
+      if (closing >= 0) begin
+        window_clear[key[25:24]][closing].push_back(cycle);
+        if (window_open[key[25:24]][closing].size() > window_clear[key[25:24]][closing].size()) begin
+          kept_open++;
+        end
+      end
+    end
+  end
+
+  // Rewalks under an open level-1 node wait at the head of the queue.
+  always @(posedge clk) begin
+    if (rst_n && rewalk_valid) begin
+      int top;
+      top = rewalk_node.index >> (3 * (rewalk_node.level - 1));
+      if (rewalk_node.level >= 1 && open_at(rewalk_node.region, top, cycle)) begin
+        check(!rewalk_pop, "no rewalk starts under an open level-1 node");
+        deferred_cycles++;
+      end
     end
   end
 
@@ -762,6 +886,14 @@ module tb_ctrl_walk
       n = notice_queue.pop_front();
       notice_transfer[n.covers].push_back(cycle);
       transferred.push_back(n.covers);
+      transferred_close.push_back(-1);
+      if (n.word[47:46] == NOTICE_OPEN) begin
+        window_open[n.covers[25:24]][n.covers[2:0]].push_back(cycle);
+      end
+      if (n.word[47:46] == NOTICE_ROOT && window_open[n.covers[25:24]][n.covers[2:0]].size() > window_close[n.covers[25:24]][n.covers[2:0]].size()) begin
+        window_close[n.covers[25:24]][n.covers[2:0]].push_back(cycle);
+        transferred_close[$] = n.covers[2:0];
+      end
       named[n.covers] = 1;
       for (int l = 1; l <= n.covers[23:21]; l++) begin
         touched_below[key_of(n.covers[25:24], 3'(l), n.covers[20:0] >> (3 * (n.covers[23:21] - l)))] = 1;
@@ -876,6 +1008,50 @@ module tb_ctrl_walk
         end
       end
     join
+
+    // opened updates: a half-way read of an update is STALE, never FAIL, and
+    // rewalks under an open level-1 node wait for its root notice
+    $display("phase: opened updates");
+    strict = 1;
+    begin
+      int rewalks_before;
+      int stale_before;
+      rewalks_before = rewalks;
+      stale_before = stale_count;
+      fork
+        begin
+          wait_passes(2);
+        end
+        // half of the updates of region 0 go under the level-1 node of the
+        // last one, whose root notice may still wait in the notice input
+        begin
+          logic [20:0] index;
+          index = 21'($urandom % 512);
+          while (passes < 7) begin
+            repeat (10 + $urandom % 40) @(posedge clk);
+            index = ($urandom % 2) ? 21'($urandom % 512) : 21'((index & 21'h1C0) | ($urandom % 64));
+            write_update(0, index, 6, 1 + $urandom % 3, ($urandom % 2) ? 300 : 20);
+          end
+        end
+        begin
+          while (passes < 7) begin
+            repeat (10 + $urandom % 40) @(posedge clk);
+            write_update(3, 21'($urandom % 4096), 6, 1 + $urandom % 4, ($urandom % 2) ? 300 : 20);
+          end
+        end
+      join
+      while (notice_queue.size() > 0) begin
+        @(posedge clk);
+      end
+      repeat (400) @(posedge clk);
+      $display("opened updates: %0d updates, %0d records suspect by an open update, %0d STALE, %0d root notices with the next update open, %0d cycles with a rewalk held back, %0d rewalks",
+               opened_updates, open_suspect, stale_count - stale_before, kept_open, deferred_cycles, rewalks - rewalks_before);
+      check(kept_open > 0, "a root notice leaves while the next update under its level-1 node is open");
+      check(deferred_cycles > 0, "a rewalk waits for an open level-1 node");
+      check(rewalks > rewalks_before, "rewalks start once the level-1 nodes close");
+      check(level1_open == '0, "every level-1 node is closed once the updates end");
+    end
+    strict = 0;
     writing = 0;
 
     // writes stop: every tampered node fails again
@@ -887,7 +1063,7 @@ module tb_ctrl_walk
 
     // a region disabled in mid-pass is dropped and the pass still ends
     $display("phase: region disabled in mid-pass");
-    wait (passes == 7 && u_walk_seq.region_started[3]);
+    wait (passes == 9 && u_walk_seq.region_started[3]);
     repeat (3000) @(posedge clk);
     #1;
     region_enable[3] <= 1'b0;
