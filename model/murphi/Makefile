@@ -38,9 +38,11 @@ CX_RUN = BUILD=$(BUILD) RUMUR=$(RUMUR) THREADS=1 CFLAGS="$(CFLAGS)" \
 MESSAGE_CX = cx-messages-after-write cx-messages-after-write-leaf-first \
              cx-messages-after-write-parent-first cx-messages-notice-at-write \
              cx-messages-no-stale-entry cx-messages-rewalk-clean \
-             cx-messages-no-t1-compare cx-messages-tracker-above
+             cx-messages-no-t1-compare cx-messages-tracker-above \
+             cx-messages-open-compare-node cx-messages-root-clears-next cx-messages-rewalk-not-deferred
 PIPELINE_CX = cx-pipeline-after-write cx-pipeline-no-t1-compare cx-pipeline-no-pending \
-              cx-pipeline-no-open-at-issue cx-pipeline-rewalk-first cx-pipeline-no-reservation
+              cx-pipeline-no-open-at-issue cx-pipeline-rewalk-first cx-pipeline-no-reservation \
+              cx-pipeline-open-compare-node cx-pipeline-root-clears-next cx-pipeline-rewalk-not-deferred
 
 .PHONY: all messages pipeline messages-check pipeline-check \
         messages-counterexamples pipeline-counterexamples clean \
@@ -55,11 +57,13 @@ pipeline: pipeline-check pipeline-counterexamples
 # properties hold
 messages-check:
 	$(RUN) messages_safety $(MESSAGES) pass
+	$(RUN) messages_write_notices $(MESSAGES) pass WRITE_NOTICES=true
 	$(RUN) messages_tamper_leaf $(MESSAGES) pass $(TAMPER_RUN) TAMPER_NODE=3
 	$(RUN) messages_tamper_level1 $(MESSAGES) pass $(TAMPER_RUN) TAMPER_NODE=1
 
 pipeline-check:
 	$(RUN) pipeline_safety $(PIPELINE) pass UPDATES=2 VERDICT_DELAY=1
+	$(RUN) pipeline_write_notices $(PIPELINE) pass UPDATES=2 VERDICT_DELAY=1 WRITE_NOTICES=true
 	$(RUN) pipeline_tamper_leaf $(PIPELINE) pass $(TAMPER_RUN) TAMPER_NODE=3
 	$(RUN) pipeline_tamper_level1 $(PIPELINE) pass $(TAMPER_RUN) TAMPER_NODE=1
 	$(RUN) pipeline_progress $(PIPELINE) pass $(PROGRESS)
@@ -97,6 +101,15 @@ cx-messages-tracker-above:
 	$(CX_RUN) messages_tracker_above $(MESSAGES) fail:"gets FAIL once notices" $(TAMPER_RUN) TAMPER_NODE=1 \
 	    TRACKER_SUSPECT=true TRACKER_ABOVE=true
 
+cx-messages-open-compare-node:
+	$(CX_RUN) messages_open_compare_node $(MESSAGES) fail:"FAIL on a node" OPEN_COVERS_TOP=false
+
+cx-messages-root-clears-next:
+	$(CX_RUN) messages_root_clears_next $(MESSAGES) fail:"FAIL on a node" CLEAR_GUARD=false
+
+cx-messages-rewalk-not-deferred:
+	$(CX_RUN) messages_rewalk_not_deferred $(MESSAGES) fail:"rewalk started again" DEFER_REWALK=false
+
 cx-pipeline-after-write:
 	$(CX_RUN) pipeline_after_write $(PIPELINE) fail:"FAIL on a node" $(NOTICE_AFTER_WRITE)
 
@@ -111,6 +124,15 @@ cx-pipeline-no-open-at-issue:
 
 cx-pipeline-rewalk-first:
 	$(CX_RUN) pipeline_rewalk_first $(PIPELINE) fail:"no progress" $(PROGRESS) REWALK_RATE=false
+
+cx-pipeline-open-compare-node:
+	$(CX_RUN) pipeline_open_compare_node $(PIPELINE) fail:"FAIL on a node" OPEN_COVERS_TOP=false
+
+cx-pipeline-root-clears-next:
+	$(CX_RUN) pipeline_root_clears_next $(PIPELINE) fail:"FAIL on a node" CLEAR_GUARD=false UPDATES=2
+
+cx-pipeline-rewalk-not-deferred:
+	$(CX_RUN) pipeline_rewalk_not_deferred $(PIPELINE) fail:"rewalk started again" DEFER_REWALK=false
 
 cx-pipeline-no-reservation:
 	DEADLOCK=stuttering $(CX_RUN) pipeline_no_reservation $(PIPELINE) fail:"deadlock" $(DEPTH3) RESERVATION=false

@@ -38,6 +38,10 @@ const
   TRACKER_ABOVE: false;
   REWALK_RATE: true;
   OPEN_UPDATE: true;
+  OPEN_COVERS_TOP: true;
+  CLEAR_GUARD: true;
+  DEFER_REWALK: true;
+  WRITE_NOTICES: false;
   STALE_ENTRY: true;
   STALE_INHERIT: false;
 
@@ -61,7 +65,7 @@ type
     counter: array[child_t] of counter_t;
   end;
 
-  notice_kind_t: enum {NODE_NOTICE, ROOT_NOTICE};
+  notice_kind_t: enum {NODE_NOTICE, ROOT_NOTICE, OPEN_NOTICE};
   notice_t: record
     kind: notice_kind_t;
     node: node_t;
@@ -127,6 +131,7 @@ var
   main_next: next_t;
   rewalk: array[rewalk_t] of rewalk_context_t;
   last_rewalk: boolean;
+  open_starts: array[top_t] of 0..1;
 
   -- observers
   tampered: boolean;
@@ -230,14 +235,27 @@ begin
   return (index(r) / power(level(r) - level(a) - 1)) % BRANCH;
 end;
 
--- Notice coverage
-
-function covers(x: notice_t; n: node_t): boolean;
+-- Notice coverage: a root notice covers its level-1 node, and an opening
+-- notice does so in the compare; a pending opening notice covers its node
+function covers(x: notice_t; n: node_t; compare: boolean): boolean;
 begin
-  if x.kind = ROOT_NOTICE | OPEN_UPDATE then
+  if x.kind = ROOT_NOTICE | (x.kind = OPEN_NOTICE & compare & OPEN_COVERS_TOP) then
     return top(x.node) = top(n);
   else
     return ancestor_or_self(x.node, n);
+  end;
+end;
+
+-- A row is stale for a child that a notice names, and the model's one bit
+-- stands for all of its children
+function marks_entry(x: notice_t; n: node_t): boolean;
+begin
+  if covers(x, n, true) then
+    return true;
+  elsif x.kind != ROOT_NOTICE & level(x.node) > 1 then
+    return parent_of(x.node) = n;
+  else
+    return false;
   end;
 end;
 
@@ -245,7 +263,19 @@ function pending_covers(n: node_t): boolean;
 begin
   for i := 0 to FIFO_DEPTH - 1 do
     if i < fifo_count then
-      if covers(fifo[i], n) then
+      if covers(fifo[i], n, false) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function pending_open_under(t: top_t): boolean;
+begin
+  for i := 0 to FIFO_DEPTH - 1 do
+    if i < fifo_count then
+      if fifo[i].kind = OPEN_NOTICE & top(fifo[i].node) = t then
         return true;
       end;
     end;
@@ -258,18 +288,6 @@ begin
   for i := 0 to FIFO_DEPTH - 1 do
     if i < fifo_count then
       if top(fifo[i].node) = t then
-        return true;
-      end;
-    end;
-  end;
-  return false;
-end;
-
-function pending_node_under(t: top_t): boolean;
-begin
-  for i := 0 to FIFO_DEPTH - 1 do
-    if i < fifo_count then
-      if fifo[i].kind = NODE_NOTICE & top(fifo[i].node) = t then
         return true;
       end;
     end;
@@ -466,8 +484,15 @@ begin
   end;
 end;
 
+-- A rewalk under an open level-1 node waits at the head of the queue
+function rewalk_waits(): boolean;
+begin
+  return DEFER_REWALK & OPEN_UPDATE & open[top(queue[0])];
+end;
+
 -- Retire finished rewalks, and give every free context a queued root
 procedure schedule_rewalks();
+var t: top_t;
 begin
   for c: rewalk_t do
     if rewalk[c].busy then
@@ -477,17 +502,28 @@ begin
       end;
     end;
     if !rewalk[c].busy & queue_count > 0 then
-      rewalk[c].busy := true;
-      rewalk[c].root := queue[0];
-      rewalk[c].start := true;
-      for i := 0 to QUEUE_DEPTH - 1 do
-        if i + 1 < queue_count then
-          queue[i] := queue[i + 1];
-        else
-          undefine queue[i];
+      t := top(queue[0]);
+      if !(DEFER_REWALK & OPEN_UPDATE & open[t]) then
+        -- a rewalk started twice while its level-1 node stays open only reads
+        -- the update half-way again
+        if OPEN_UPDATE & open[t] then
+          if open_starts[t] = 1 then
+            error "rewalk started again while its level-1 node stayed open";
+          end;
+          open_starts[t] := 1;
         end;
+        rewalk[c].busy := true;
+        rewalk[c].root := queue[0];
+        rewalk[c].start := true;
+        for i := 0 to QUEUE_DEPTH - 1 do
+          if i + 1 < queue_count then
+            queue[i] := queue[i + 1];
+          else
+            undefine queue[i];
+          end;
+        end;
+        queue_count := queue_count - 1;
       end;
-      queue_count := queue_count - 1;
     end;
   end;
 end;
@@ -576,7 +612,7 @@ begin
     entries[o].state := ENTRY_RESERVED;
     entries[o].node := n;
     entries[o].context := c;
-    entries[o].stale := STALE_ENTRY & (pending_under(top(n)) | open[top(n)]);
+    entries[o].stale := false;
   end;
   flight_count := flight_count + 1;
   last_rewalk := c != 0;
@@ -704,6 +740,9 @@ begin
     rewalk[c].busy := false;
   end;
   last_rewalk := false;
+  for t: top_t do
+    open_starts[t] := 0;
+  end;
 
   tampered := false;
   undefine tampered_node;
@@ -733,21 +772,21 @@ begin
   if T1_COMPARE then
     for i := 0 to SLOTS - 1 do
       if i < flight_count then
-        if covers(x, flight[i].node) then
+        if covers(x, flight[i].node, true) then
           flight[i].suspect := true;
         end;
       end;
     end;
   end;
 
-  if OPEN_UPDATE & x.kind = NODE_NOTICE then
+  if OPEN_UPDATE & x.kind = OPEN_NOTICE then
     open[top(x.node)] := true;
   end;
 
   if STALE_ENTRY then
     for e: entry_t do
       if entries[e].state != ENTRY_FREE then
-        if top(entries[e].node) = top(x.node) then
+        if marks_entry(x, entries[e].node) then
           entries[e].stale := true;
         end;
       end;
@@ -756,6 +795,14 @@ begin
 end;
 
 -- Counter cache
+
+-- Outside the opened protocol every write has its notice. Inside it the
+-- opening notice names the leaf and the root notice announces the level-1
+-- node, and a write may still send a node notice of its own.
+function writes_notice(l: level_t): boolean;
+begin
+  return !OPEN_UPDATE | WRITE_NOTICES;
+end;
 
 ruleset leaf: node_t do
   rule "counter cache starts an update"
@@ -790,7 +837,7 @@ ruleset leaf: node_t do
 
     -- open the update with the leaf's notice before any write
     if OPEN_UPDATE then
-      send(NODE_NOTICE, leaf);
+      send(OPEN_NOTICE, leaf);
     end;
   end;
 end;
@@ -801,7 +848,7 @@ ruleset l: level_t do
     & (!OPEN_UPDATE | cc_opened | wire_count = 0)
     & (WRITE_ORDER != 1 | l = DEPTH | cc_written[l + 1])
     & (WRITE_ORDER != 2 | l = 1 | cc_written[l - 1])
-    & (wire_count < WIRE_DEPTH | (OPEN_UPDATE & l = DEPTH))
+    & (wire_count < WIRE_DEPTH | !writes_notice(l))
     & (!NOTICE_AT_WRITE | fifo_count < FIFO_DEPTH)
   ==>
   var n: node_t;
@@ -819,7 +866,7 @@ ruleset l: level_t do
     cc_opened := true;
 
     -- notice once the write is visible
-    if !(OPEN_UPDATE & l = DEPTH) then
+    if writes_notice(l) then
       send(NODE_NOTICE, n);
       if NOTICE_AT_WRITE then
         accept();
@@ -894,14 +941,17 @@ begin
       root[top(x.node)] := (root[top(x.node)] + 1) % COUNTER_RANGE;
     end;
     if OPEN_UPDATE then
-      open[top(x.node)] := pending_node_under(top(x.node));
+      open[top(x.node)] := CLEAR_GUARD & pending_open_under(top(x.node));
+      if !open[top(x.node)] then
+        open_starts[top(x.node)] := 0;
+      end;
     end;
   end;
 
   if walked then
     push(rewalk_root_of(x.node));
-    schedule_rewalks();
   end;
+  schedule_rewalks();
 end;
 
 -- Walk

@@ -50,6 +50,10 @@ const
   RESERVATION: true;
   OPEN_UPDATE: true;
   OPEN_AT_ISSUE: true;
+  OPEN_COVERS_TOP: true;
+  CLEAR_GUARD: true;
+  DEFER_REWALK: true;
+  WRITE_NOTICES: false;
   STALE_ENTRY: true;
   STALE_INHERIT: false;
 
@@ -73,7 +77,7 @@ type
     counter: array[child_t] of counter_t;
   end;
 
-  notice_kind_t: enum {NODE_NOTICE, ROOT_NOTICE};
+  notice_kind_t: enum {NODE_NOTICE, ROOT_NOTICE, OPEN_NOTICE};
   notice_t: record
     kind: notice_kind_t;
     node: node_t;
@@ -164,6 +168,7 @@ var
   main_next: next_t;
   rewalk: array[rewalk_t] of rewalk_context_t;
   last_rewalk: boolean;
+  open_starts: array[top_t] of 0..1;
   memory_wait: 0..MEMORY_LATENCY;
 
   -- observers
@@ -263,14 +268,27 @@ begin
   return (index(r) / power(level(r) - level(a) - 1)) % BRANCH;
 end;
 
--- Notice coverage
-
-function covers(x: notice_t; n: node_t): boolean;
+-- Notice coverage: a root notice covers its level-1 node, and an opening
+-- notice does so in the compare; a pending opening notice covers its node
+function covers(x: notice_t; n: node_t; compare: boolean): boolean;
 begin
-  if x.kind = ROOT_NOTICE | OPEN_UPDATE then
+  if x.kind = ROOT_NOTICE | (x.kind = OPEN_NOTICE & compare & OPEN_COVERS_TOP) then
     return top(x.node) = top(n);
   else
     return ancestor_or_self(x.node, n);
+  end;
+end;
+
+-- A row is stale for a child that a notice names, and the model's one bit
+-- stands for all of its children
+function marks_entry(x: notice_t; n: node_t): boolean;
+begin
+  if covers(x, n, true) then
+    return true;
+  elsif x.kind != ROOT_NOTICE & level(x.node) > 1 then
+    return parent_of(x.node) = n;
+  else
+    return false;
   end;
 end;
 
@@ -278,13 +296,13 @@ end;
 function pending_covers(n: node_t): boolean;
 begin
   if input_valid then
-    if covers(input_notice, n) then
+    if covers(input_notice, n, false) then
       return true;
     end;
   end;
   for i := 0 to FIFO_DEPTH - 1 do
     if i < fifo_count then
-      if covers(fifo[i], n) then
+      if covers(fifo[i], n, false) then
         return true;
       end;
     end;
@@ -292,16 +310,16 @@ begin
   return false;
 end;
 
-function pending_under(t: top_t; node_only: boolean): boolean;
+function pending_under(t: top_t; open_only: boolean): boolean;
 begin
   if input_valid then
-    if top(input_notice.node) = t & (!node_only | input_notice.kind = NODE_NOTICE) then
+    if top(input_notice.node) = t & (!open_only | input_notice.kind = OPEN_NOTICE) then
       return true;
     end;
   end;
   for i := 0 to FIFO_DEPTH - 1 do
     if i < fifo_count then
-      if top(fifo[i].node) = t & (!node_only | fifo[i].kind = NODE_NOTICE) then
+      if top(fifo[i].node) = t & (!open_only | fifo[i].kind = OPEN_NOTICE) then
         return true;
       end;
     end;
@@ -488,6 +506,7 @@ begin
 end;
 
 procedure schedule_rewalks();
+var t: top_t;
 begin
   for c: rewalk_t do
     if rewalk[c].busy then
@@ -497,17 +516,29 @@ begin
       end;
     end;
     if !rewalk[c].busy & queue_count > 0 then
-      rewalk[c].busy := true;
-      rewalk[c].root := queue[0];
-      rewalk[c].start := true;
-      for i := 0 to QUEUE_DEPTH - 1 do
-        if i + 1 < queue_count then
-          queue[i] := queue[i + 1];
-        else
-          undefine queue[i];
+      t := top(queue[0]);
+      -- a rewalk under an open level-1 node waits at the head of the queue
+      if !(DEFER_REWALK & OPEN_UPDATE & open[t]) then
+        -- a rewalk started twice while its level-1 node stays open only reads
+        -- the update half-way again
+        if OPEN_UPDATE & open[t] then
+          if open_starts[t] = 1 then
+            error "rewalk started again while its level-1 node stayed open";
+          end;
+          open_starts[t] := 1;
         end;
+        rewalk[c].busy := true;
+        rewalk[c].root := queue[0];
+        rewalk[c].start := true;
+        for i := 0 to QUEUE_DEPTH - 1 do
+          if i + 1 < queue_count then
+            queue[i] := queue[i + 1];
+          else
+            undefine queue[i];
+          end;
+        end;
+        queue_count := queue_count - 1;
       end;
-      queue_count := queue_count - 1;
     end;
   end;
 end;
@@ -647,7 +678,7 @@ begin
     entries[o].state := ENTRY_RESERVED;
     entries[o].node := n;
     entries[o].context := c;
-    entries[o].stale := STALE_ENTRY & (pending_under(top(n), false) | open[top(n)]);
+    entries[o].stale := false;
   end;
   flight_count := flight_count + 1;
   last_rewalk := c != 0;
@@ -689,7 +720,10 @@ begin
       root[top(x.node)] := (root[top(x.node)] + 1) % COUNTER_RANGE;
     end;
     if OPEN_UPDATE then
-      open[top(x.node)] := pending_under(top(x.node), true);
+      open[top(x.node)] := CLEAR_GUARD & pending_under(top(x.node), true);
+      if !open[top(x.node)] then
+        open_starts[top(x.node)] := 0;
+      end;
     end;
   end;
   apply_active := false;
@@ -713,6 +747,14 @@ begin
     undefine clean_root;
     undefine clean_this;
   end;
+end;
+
+-- Outside the opened protocol every write has its notice. Inside it the
+-- opening notice names the leaf and the root notice announces the level-1
+-- node, and a write may still send a node notice of its own.
+function writes_notice(l: level_t): boolean;
+begin
+  return !OPEN_UPDATE | WRITE_NOTICES;
 end;
 
 -- Counter cache action of one cycle: 0 idle, 1 start an update, 2 write, 3 tamper
@@ -804,7 +846,7 @@ begin
     cc_opened := false;
     if OPEN_UPDATE then
       ntc_valid := true;
-      ntc_data.kind := NODE_NOTICE;
+      ntc_data.kind := OPEN_NOTICE;
       ntc_data.node := n;
     end;
   case 2:
@@ -817,7 +859,7 @@ begin
       end;
     end;
     cc_written[level(n)] := true;
-    if !(OPEN_UPDATE & is_leaf(n)) then
+    if writes_notice(level(n)) then
       ntc_valid := true;
       ntc_data.kind := NODE_NOTICE;
       ntc_data.node := n;
@@ -888,6 +930,9 @@ begin
     rewalk[c].busy := false;
   end;
   last_rewalk := false;
+  for t: top_t do
+    open_starts[t] := 0;
+  end;
   memory_wait := 0;
 
   tampered := false;
@@ -1030,19 +1075,19 @@ ruleset action: action_t; serve: boolean; match: boolean do
       if T1_COMPARE then
         for i := 0 to SLOTS - 1 do
           if i < flight_count then
-            if covers(x, flight[i].node) then
+            if covers(x, flight[i].node, true) then
               flight[i].suspect := true;
             end;
           end;
         end;
       end;
-      if OPEN_UPDATE & x.kind = NODE_NOTICE then
+      if OPEN_UPDATE & x.kind = OPEN_NOTICE then
         open[top(x.node)] := true;
       end;
       if STALE_ENTRY then
         for e: entry_t do
           if entries[e].state != ENTRY_FREE then
-            if top(entries[e].node) = top(x.node) then
+            if marks_entry(x, entries[e].node) then
               entries[e].stale := true;
             end;
           end;
