@@ -294,15 +294,26 @@ kept here with the same columns.
        holds ``ntc_ready`` low for 64 cycles, so a node read meanwhile can get
        its verdict before its notice is taken.
      - High
-     - Not built. The integration notes, section Counter cache, put a timing
-       rule on the counter cache. The fix that the protocol models check, an
-       opening notice before an update's first write and an open flag per
-       region and level-1 node that keeps covered nodes suspect until the
-       root notice, would change the notice port's contract.
-     - The Murphi counterexamples ``messages_after_write`` and
-       ``pipeline_after_write`` (see `Models`_), written as the case
-       ``tests/cases/murphi_half_update.txt``. No bench run sends an update
-       half-way.
+     - The counter cache opens every update with an opening notice (kind 2)
+       before its first write, closes it with the root notice after its last
+       write, and never has two updates open under one level-1 node. The
+       notice input keeps an open flag per region and level-1 node. The
+       opening notice's compare covers its level-1 node and sets the flag,
+       every allocation under a set flag is suspect, the root notice clears
+       the flag as it leaves the FIFO unless the next opening notice waits
+       behind it, and a rewalk under an open node waits at the head of the
+       queue. No timing rule is left on the counter cache.
+     - ``+test=half_update``, which reads updates half-way with the leaf
+       written first, the parent written first and ``ntc_ready`` held low,
+       and expects no FAIL, STALE for the half-way reads, the rewalk after
+       the root notice and PASS in the next pass. The opened-update phase of
+       the walk-control bench (``tests/ctrl/tb_ctrl_walk.sv``). The Murphi
+       runs ``messages_safety``, ``pipeline_safety``, the tamper and progress
+       runs on the protocol as built, and the counterexample runs
+       ``messages_after_write`` with its variants, ``pipeline_after_write``,
+       ``*_open_compare_node``, ``*_root_clears_next`` and
+       ``*_rewalk_not_deferred`` (see `Models`_), the first of them written
+       as the case ``tests/cases/murphi_half_update.txt``.
    * - R23
      - With one pool of walk-state entries, parents of levels 2 to 5 could
        hold every entry while each waited for an entry for its child, and

@@ -109,29 +109,45 @@ interconnect with the values that your system uses for the scrubber's reads.
 Counter cache
 =============
 
-The counter cache sends a notice for every node that it writes and for every
-root counter that it increments, once the write is visible to reads. An update
-of a leaf therefore gives a notice for the leaf and for each of its ancestors,
-and a root notice. The block then reports a node that it read across
-such a write as STALE and walks it again.
+The counter cache announces each of its updates to the block on the notice
+port, as the interface, section Updates, defines. An update rewrites a leaf and
+each of its ancestors up to level-1 node *j*, every node under the new value of
+its parent's counter, and increments root counter *j*. For every update you
+must do the following.
 
-Make the new image of a node and the new counter in its parent visible to reads
-together. Otherwise the block can read a new node under an old parent, or an old
-node under a new parent, while the notice that covers that case has not yet
-arrived.
+1. Transfer an opening notice (kind 2) that names the leaf before any write of
+   the update becomes visible to reads. The first write may become visible in
+   the cycle of that transfer, but not earlier.
+2. Make the writes visible in any order. They need no notices of their own. A
+   node notice for a write is allowed and costs tracker time.
+3. Transfer the root notice for counter *j* once the last write is visible.
+4. Open no second update under the same region and level-1 node before the root
+   notice of the first has been transferred. Updates under different level-1
+   nodes can overlap.
 
-The notices must arrive in time. Transfer each notice no later than
-*L*\ :sub:`min` + 28 cycles after its write becomes visible, where
-*L*\ :sub:`min` is the smallest memory latency. If a node and its parent cannot
-be made visible together, transfer the notices of both writes within that time
-after the first of them. A node read after a write gives its record no sooner
-than *L*\ :sub:`min` + 32 cycles after the write, and the notice must be
-transferred at least 4 cycles before that record.
+No notice has a time limit. ``ntc_ready`` can stay low for a long time after
+root and level-1 notices, because each of them marks 32 tracker words, and the
+writes of an open update can go on meanwhile. Only the first write of the next
+update waits, for its own opening notice. Between the opening notice and the
+root notice the block reports a mismatch under level-1 node *j* as STALE and
+holds back the rewalks there, so a consistent update read half-way never gives
+FAIL. A tampered node under an open level-1 node also reads as STALE until the
+update closes, so close every update you open.
 
-``ntc_ready`` can stay low for a long time after level-1 and root notices,
-because each of them marks 32 tracker words. Do not let a further write become
-visible while a notice waits on ``ntc_ready``, or its own notice can come too
-late, and a consistent node's record can be FAIL.
+A change of a node outside an update is not protected, because the block
+cannot tell a half-written change from tampering. A node notice that belongs to
+no update, for example for a node written back unchanged, is accepted and opens
+nothing.
+
+Each update costs the epoch tracker at least 67 cycles in a tree of depth 4 or
+more, mostly for its root notice. The specification, section Notice costs,
+gives the rate that the tracker sustains.
+
+A reset of ``clk`` and disabling a region close the level-1 nodes of the
+region, and notices to a disabled region are dropped. Do not enable a region
+while an update under it is open. In step 3 of `Bring-up`_, hold the new
+updates of the region together with its root increments, and let the updates in
+progress finish before you read the root.
 
 Fault-management unit
 =====================

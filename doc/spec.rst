@@ -112,7 +112,8 @@ keeps the tables that decide STALE against FAIL.
        register load
    * - its_notice_in
      - u_notice_in
-     - Notice input register, four-deep FIFO, decode, pending-notice check
+     - Notice input register, four-deep FIFO, decode, pending-notice check,
+       open flags
    * - its_epoch
      - u_epoch
      - Two single-port 512x32 macros, two bits per subtree,
@@ -404,11 +405,13 @@ STALE rather than FAIL.
 Suspect bit
 -----------
 
-Each in-flight entry carries a suspect bit, which is set in three ways.
+Each in-flight entry carries a suspect bit, which is set in four ways.
 
 * At allocation, when a notice in the notice input register or in the FIFO
   covers the node. The node is read after that notice, so its own bytes are
   current, but its parent counter may be older.
+* At allocation, when the open flag of the node's level-1 node is set, as
+  section `Open updates`_ describes.
 * At allocation, when the node's stale mark in its parent's row is set, as
   described below. A level-1 node has no such mark.
 * In cycle *t* + 1 after a notice enters the input register in cycle *t*, on
@@ -416,7 +419,9 @@ Each in-flight entry carries a suspect bit, which is set in three ways.
   *t* + 1. This compare runs against all 64 entries at once.
 
 A root notice for counter *j* acts as a notice of level-1 node *j*, so the same
-checks cover every node below that node.
+checks cover every node below that node. An opening notice is compared as a
+notice of its level-1 ancestor, while the pending check and the tracker take it
+as a notice of the node that it names.
 
 The stale marks are held in the rows of the walk sequencer, and the in-flight
 entries keep only the suspect bit. A row has one mark for each of the eight
@@ -442,7 +447,49 @@ counts every notice compared up to that cycle. A notice transferred in cycle *c*
 enters the input register in cycle *c* + 1, is compared in cycle *c* + 2 and
 reaches every record that leaves in cycle *c* + 4 or later, which is the rule of
 the interface, section Verdicts. The epoch tracker plays no part in the suspect
-bit, so the verdict needs no macro read.
+bit, so the verdict needs no macro read. The open flags act only at allocation
+and through the compare, so they add nothing to the verdict path.
+
+Open updates
+------------
+
+The counter cache sends each update between an opening notice and a root
+notice, as the interface, section Updates, requires. The notice input keeps an
+open flag for each region and level-1 node, 32 flops on the free clock. An
+opening notice sets the flag of its level-1 ancestor, which reads as set from
+the cycle of the notice's compare. That compare covers the whole level-1 node,
+so the entries in flight and the rows already written under it are marked in
+the cycle in which the flag rises. From that cycle on, every allocation under
+the node is suspect through the pending check, which reads the flag of the
+allocating node. The writes of the update come after the opening notice's transfer, so
+every read that can see one of them is either marked by that compare or
+allocated under the flag.
+
+The root notice clears the flag when it leaves the FIFO, in the cycle in which
+it asks for the root increment. A level-1 node allocated after that cycle
+reads the incremented root counter, because the root port serves the increment
+first. The flag stays set if an opening notice under the same level-1 node
+waits in the input register or the FIFO behind the root notice, since that
+notice's update may already be writing.
+
+The rows need no mark from the flag. A parent allocated while the flag is set
+either issues its children before the flag clears, which makes them suspect,
+or still holds its row when the root notice is compared. That compare covers
+the level-1 node and marks the row stale for every child. A parent allocated
+after the root notice's compare is read after the last write of the update.
+
+Updates sent this way need neither the pending check nor any bound on the time
+of their notices. Writes and notices can wait on ``ntc_ready`` as long as the
+tracker needs, and only the first write of an update waits for its opening
+notice. The pending check stays for node notices that belong to no update.
+
+A rewalk whose rewalk root lies under an open level-1 node waits at the head of
+the rewalk queue until the flag clears, and the rewalks behind it wait with it.
+Each of its reads would be suspect, and a STALE one would queue it again for as
+long as the update stays open. A rewalk that started before the flag rose goes
+on. A reset of ``clk`` clears every flag, and disabling a region clears its
+eight, so that a root notice dropped for the disabled region leaves no node
+open. Memory BIST keeps the flags with the notices that wait in the FIFO.
 
 Epoch tracker
 -------------
@@ -489,7 +536,8 @@ in for the level-4 ones. Regions 0 and 1 are held in the first macro and regions
 Notice application
 ------------------
 
-The head of the notice FIFO is applied to the tracker. Every subtree that
+The head of the notice FIFO is applied to the tracker, an opening notice like a
+node notice of the node that it names. Every subtree that
 contains the named node or lies under it becomes NOTICED, or QUEUED if it was
 CLEAN with the current parity. If any of them was CLEAN with the current parity,
 one rewalk root is pushed. It is the named node itself at level 4 or above, and
@@ -514,7 +562,15 @@ Level 1, root          512                   32        64
 =====================  ====================  ========  ================
 
 In a shallower region a level-*l* notice touches 8\ :sup:`D − l` subtrees,
-and a notice at level *D* − 1 or deeper takes one word.
+and a notice at level *D* − 1 or deeper takes one word. An opening notice costs
+what a node notice at its level costs, and the open flag costs no tracker
+cycle.
+
+An update of a leaf needs only its opening notice and its root notice, 3 + 64 =
+67 tracker cycles in a tree of depth 4 or more. A node notice for each further
+write is allowed and adds its own cost, so an update of a depth-7 tree that
+also announces its writes at levels 6 to 2 takes 3 + 4 × 3 + 8 + 64 = 87
+cycles.
 
 Every notice passes the input register and its compare in one cycle, so the
 port accepts one notice a cycle until the FIFO fills. The tracker sustains one
@@ -556,7 +612,9 @@ level 4 or above, and its level-4 ancestor otherwise. A verdict push and a
 notice push in the same cycle enter in that order. When the queue is full, a
 push is dropped. The subtree then stays QUEUED, so later notices push nothing
 for it, and the main walk reads it again in the next pass. A rewalk
-whose region has been disabled is dropped when it leaves the queue.
+whose region has been disabled is dropped when it leaves the queue, and a rewalk
+under an open level-1 node waits at the head of the queue, as section `Open
+updates`_ describes.
 
 Passes
 ------
@@ -583,9 +641,10 @@ of the issue slots. A depth-7 pass over four regions reads about 9.6 million
 nodes, which takes about 0.72 s at three engines and full rate.
 
 A node whose image was changed outside the counter cache gets FAIL once notices
-that cover it stop. The next pass reads its parent again after the last such
-notice, so the parent's row carries no stale mark for the node and no pending
-notice covers it.
+that cover it stop and no update under its level-1 node is open. The next pass
+reads its parent again after the last such notice, so the parent's row carries
+no stale mark for the node, no pending notice covers it and no open flag makes
+it suspect.
 
 Roots
 -----
@@ -629,97 +688,112 @@ cache's writes and notices, the memory, the scrubber's reads and its verdicts
 interleave in any order. The pipeline model (``its_pipeline.m``) clocks the walk
 cycle by cycle with its tables: the in-flight table, the walk state, the tracker
 behind its one port, the rewalk queue and contexts, and the notice input
-register and FIFO. Run them with ``make model``, which needs rumur and a C
+register, FIFO and open flags. Run them with ``make model``, which needs rumur and a C
 compiler and is not part of CI. The model README gives the rules, the traces and
 every configuration.
 
 What the models check
 ---------------------
 
-Both models check that no node that only the counter cache wrote gets FAIL, and
-that a tampered node gets FAIL by the end of the first full pass after the last
-notice that covers it. Liveness is checked as bounded progress instead. Under
-endless updates the main walk issues or gets a verdict at least every 12 cycles
-in the pipeline model, and after at most 3 rewalk issues in the message model.
-The message model also checks that the walk never sticks, and the pipeline model
-at depth 3 that it cannot deadlock. Both flag every message or table access that
+Both models check the notice protocol as the design builds it, with the
+opening notice and the open flags of section `Open updates`_. They check that
+no node that only the counter cache wrote gets FAIL, and that a tampered node
+gets FAIL by the end of the first full pass after the last notice that covers
+it. Liveness is checked as bounded progress instead. Under endless updates the
+main walk issues or gets a verdict at least every 12 cycles in the pipeline
+model, and after at most 3 rewalk issues in the message model. The message
+model also checks that the walk never sticks, and the pipeline model at depth 3
+that it cannot deadlock. Both report a rewalk that starts a second time while
+its level-1 node stays open, and both flag every message or table access that
 the state does not expect, such as a child issued from a parent entry that is
 not valid or an entry freed twice.
 
-Each check runs on 4 threads. The times are for the verifier alone, and each run
-takes about 9 s more to generate and compile.
+Each check runs on 4 threads. The times are for the verifier alone, and each
+run takes about 9 s more to generate and compile.
 
 ======================  =============================================  ==========  ========
 Run                     Configuration                                  States      Time (s)
 ======================  =============================================  ==========  ========
-messages_safety         Two updates under level-1 node 0               3,031,677   28
-messages_tamper_leaf    One update under each level-1 node, leaf       8,600,696   77
+messages_safety         Two updates under level-1 node 0               1,509,771   14
+messages_write_notices  As above, a node notice after every write      3,746,388   36
+messages_tamper_leaf    One update under each level-1 node, leaf       2,654,163   22
                         tampered
-messages_tamper_level1  As above, level-1 node tampered                8,497,877   71
-pipeline_safety         Two updates, verdict a cycle after the data    3,907,496   50
-pipeline_tamper_leaf    One update under each level-1 node, leaf       553,513     7
+messages_tamper_level1  As above, level-1 node tampered                2,588,119   21
+pipeline_safety         Two updates, verdict a cycle after the data    1,073,069   12
+pipeline_write_notices  As above, a node notice after every write      1,979,026   26
+pipeline_tamper_leaf    One update under each level-1 node, leaf       148,122     1
                         tampered
-pipeline_tamper_level1  As above, level-1 node tampered                556,947     6
-pipeline_progress       Endless updates, either verdict outcome        3,162,208   84
-pipeline_walk_state     Depth 3, two rewalk contexts, three entries    1,790,068   29
+pipeline_tamper_level1  As above, level-1 node tampered                133,558     1
+pipeline_progress       Endless updates, either verdict outcome        1,657,691   48
+pipeline_walk_state     Depth 3, two rewalk contexts, three entries    1,790,068   32
 ======================  =============================================  ==========  ========
 
 ``make model`` then reruns each model with one rule removed or changed, and each
-such run must end in its counterexample. A whole ``make messages`` takes about
-240 s and ``make pipeline`` about 250 s, counterexample runs included.
+such run must end in its counterexample. A whole ``make model`` takes about
+370 s, counterexample runs included.
 
 What the models leave out
 -------------------------
 
 The models are cut to the smallest size at which requests collide. A node has 2
 children, the tree has depth 2 (3 in ``pipeline_walk_state``) and there is one
-region, with 2 in-flight slots, 2 or 3 walk-state entries, queues of 1 or 2
-entries and a memory latency of 1 or 2 cycles. Each walk-state entry has one
-coarse stale bit, set by any notice under the same level-1 node, instead of the
-per-child marks of section `Suspect bit`_. The entries form one pool with the
-reservation rule instead of rows per level. No timing rule is placed on the
-notices. The checks instead run with the opening notice and open flags described
-under Findings, which the design does not have. Bus errors, resets, BIST, the registers, ROOT_FIX and the root scrub
-are not modelled, and a tampered node has a tag that matches no counter, so a
-replayed old image is not covered.
+region with two open flags, with 2 in-flight slots, 2 or 3 walk-state entries,
+queues of 1 or 2 entries and a memory latency of 1 or 2 cycles. Each walk-state
+entry has one coarse stale bit, set when a notice covers its node or names one
+of its children, instead of the per-child marks of section `Suspect bit`_. The
+entries form one pool with the reservation rule instead of rows per level. The
+counter cache sends no node notice outside an update, and a node notice for
+the writes of an update only in the ``*_write_notices`` runs. Bus errors,
+resets, BIST, the registers, region enables, ROOT_FIX and the root scrub are
+not modelled, so neither is the clearing of the flags by a reset or a disabled
+region. A tampered node has a tag that matches no counter, so a replayed old
+image is not covered.
 
 Findings
 --------
 
-A consistent update read half-way gets FAIL unless the counter cache's notices
-arrive in time. In the shortest trace the counter cache writes leaf 2 and its
-notice is accepted, and then it writes level-1 node 0 while that node's notice
-waits on ``ntc_ready``. The main walk reads the new node 0 with no notice
-pending and compares it with the old root counter, which gives FAIL. The root
-notice is always a later message, so even a node notice that enters the input
-register in the cycle of its write leaves a rewalk of the level-1 node open to
-the same FAIL. The timing rule of the integration notes, section Counter cache,
-therefore stands. The models cannot check it at their latencies of one or two
-cycles. The fix that they do check needs no timing bound, and it is not built.
-The counter cache transfers an opening notice, the leaf's, before any write of
-the update is visible, sends the root notice after the last write, and never
-overlaps two updates under one level-1 node. The scrubber keeps an open flag
-for each region and level-1 node, which a node notice sets and the root notice
-clears, and every node under a level-1 node whose flag is set is suspect.
+A consistent update read half-way gets FAIL when its notices only follow its
+writes. In the shortest trace the counter cache writes leaf 2 and its notice is
+accepted, and then it writes level-1 node 0 while that node's notice waits on
+``ntc_ready``. The main walk reads the new node 0 with no notice pending and
+compares it with the old root counter, which gives FAIL. The root notice is
+always a later message, so even a node notice that enters the input register in
+the cycle of its write leaves a rewalk of the level-1 node open to the same
+FAIL (design review, row R22). The design therefore has the counter cache
+announce each update before its first write, with an opening notice, and keeps
+every node under the update's level-1 node suspect until the root notice, as
+section `Open updates`_ describes. No time limit on the notices remains.
+
+Three parts of that protocol were each shown to be needed by a run without
+them. An opening notice compared as a notice of its leaf alone misses a
+level-1 node that was issued just before it and read after the update wrote
+it. A root notice that clears the flag while the next update's opening notice
+waits behind it lets a node be read with the second update's image and no
+suspect bit. A rewalk that starts under an open level-1 node reads the update
+half-way, gets STALE, queues itself again and starts again while the update
+stays open.
 
 With the tracker in the suspect bit and no stale marks, a rewalk of node 0
 marked its subtrees clean while the main walk still held node 0's entry from
 before the write. The leaf that the main walk then issued from that entry was
 read under the old counter and got FAIL. The stale marks of section `Suspect
 bit`_ fix this, and the tracker is kept out of the suspect bit (design review,
-row R14).
+row R14). The marks need no help from the flag: the root notice's compare
+reaches every entry that the update could have left old.
 
 Without the reservation rule of section `Walk state and parent rows`_, the walk
 at depth 3 deadlocks in 9 cycles. The main walk holds level-1 nodes 0 and 1, a
 rewalk takes the last entry, and every entry then waits for an entry for its
 child. With the rule, no deadlock is reachable.
 
-A rewalk that issues a node while the node's notice waits in the FIFO, behind a
-notice still being applied to the tracker, gets FAIL unless pending notices make
-the node suspect. The pending-notice check of section `Suspect bit`_ covers
-this case (design review, row R2).
+A node issued while its update is open, after the compare of the opening
+notice, gets FAIL unless the flag makes it suspect at issue. This is the case
+of the design review, row R2, in the form that the flags take. For updates the
+flag replaces the check of pending notices at issue: a run without that check
+passes. The check stays in the design for node notices that belong to no
+update, which the models do not send.
 
-The models needed three decisions, and the design must keep them:
+The models needed these decisions, and the design keeps them:
 
 * When the main walk and a rewalk can both issue, they alternate. With rewalks
   first, the main walk made no progress for 12 cycles.
@@ -727,19 +801,23 @@ The models needed three decisions, and the design must keep them:
   cycle.
 * A notice stays pending until its last tracker write, and it leaves the FIFO at
   the end of that cycle.
+* Only the opening notice sets the open flag, so a node notice that belongs to
+  no update never holds a level-1 node open.
 
 Open concern: root notice cost
 ------------------------------
 
 The counter cache writes every update through to the root, because a tree left
 half-written in memory cannot be told from a tampered one. Every update
-therefore ends with a level-1 notice and a root notice of 64 tracker cycles
-each. At depth 7 the eight notices of an update cost 5 × 3 + 8 + 64 + 64 = 151
-tracker cycles, while full load brings them in 32 cycles. That is far beyond
-the one level-1 or root notice in 61 notices of section `Notice costs`_, so
-``ntc_ready`` may be low much of the time at full load, which also lengthens the
-wait that the timing rule on the counter cache must cover. No bench run has
-measured this yet.
+therefore ends with a root notice of 64 tracker cycles in a tree of depth 4 or
+more, and with its opening notice it costs at least 67 tracker cycles (section
+`Notice costs`_). A counter cache that also announces each write pays up to 87
+at depth 7. Full load brings a notice every 4 cycles, and if those notices
+come as updates, one in two is a root notice. That is far beyond the one
+level-1 or root notice in 61 notices that the tracker sustains, so
+``ntc_ready`` may be low much of the time at full load. Under the opened
+protocol a low ``ntc_ready`` delays the notices and the first write of the next
+update, not the safety of the verdicts. No bench run has measured this yet.
 
 Clocks, resets and modes
 ========================
