@@ -89,6 +89,8 @@ module its_notice_in
   logic open_set;
   logic open_behind;
   logic open_clear;
+  logic open_change;
+  logic [3:0][7:0] open_next;
   logic check_open;
 
   // split the registered notice word
@@ -335,23 +337,37 @@ module its_notice_in
   assign open_clear = increment & ~open_behind;
 
   // The flags stay on the free clock, because a region can be disabled while
-  // the notice clock is stopped. A disabled region clears only a set flag, so
-  // that the flags of unused regions take no clock.
+  // the notice clock is stopped. They load together and only on a change, so
+  // that synthesis puts all 32 behind one leaf gate.
+  always_comb begin
+    open_next = level1_open;
+    for (int r = 0; r < 4; r++) begin
+      for (int j = 0; j < 8; j++) begin
+        if (~region_enable[r]) begin
+          open_next[r][j] = 1'b0;
+        end else if (open_set & (in_region == r[1:0]) & (in_top == j[2:0])) begin
+          open_next[r][j] = 1'b1;
+        end else if (open_clear & (fifo_region[0] == r[1:0]) & (head_top == j[2:0])) begin
+          open_next[r][j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    open_change = open_set | open_clear;
+    for (int r = 0; r < 4; r++) begin
+      if (~region_enable[r] & (|level1_open[r])) begin
+        open_change = 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       level1_open <= '0;
-    end else begin
-      for (int r = 0; r < 4; r++) begin
-        for (int j = 0; j < 8; j++) begin
-          if (~region_enable[r] & level1_open[r][j]) begin
-            level1_open[r][j] <= 1'b0;
-          end else if (open_set & (in_region == r[1:0]) & (in_top == j[2:0])) begin
-            level1_open[r][j] <= 1'b1;
-          end else if (open_clear & (fifo_region[0] == r[1:0]) & (head_top == j[2:0])) begin
-            level1_open[r][j] <= 1'b0;
-          end
-        end
-      end
+    end else if (open_change) begin
+      level1_open <= open_next;
     end
   end
 
