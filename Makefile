@@ -18,7 +18,7 @@ OPENROAD ?= openroad
 
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
-LOADER = flow/scripts/load.tcl flow/scripts/clock_root.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
+LOADER = flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/clock_root.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
 
 # settings that each stage reads, hashed with its inputs
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_AREA KEEP_OUT_SIZE MACRO_HALO MACRO_CHANNEL \
@@ -27,7 +27,7 @@ GRID_VARS = PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH 
   PDN_PIN_WIDTH PDN_PIN_DEPTH PDN_FEED_WIDTH
 SCAN_VARS = SCAN_SKIP SCAN_ENABLE_CORE SCAN_ENABLE_REGISTER
 GLOBAL_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
-STITCH_VARS = SCAN_CHAINS FANOUT_TREE_MIN FANOUT_TREE_SIZE FANOUT_TREE_BUFFER
+STITCH_VARS = SCAN_CHAINS FANOUT_TREE_MIN FANOUT_TREE_SIZE FANOUT_TREE_BUFFERS FANOUT_TREE_KEPT_LEVELS
 REPAIR_VARS = REPAIR_SETUP_MARGIN
 DETAIL_VARS =
 CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUF_LIST CTS_ROOT_BUF REPAIR_SETUP_MARGIN HOLD_MARGIN
@@ -92,11 +92,19 @@ cts: place
 route: cts
 	$(call layout_stage,9_route,$(FLOW_DIR)/8_cts.sha,$(ROUTE_VARS))
 
-# repair of the last timing misses on the routed layout
+# repair of the last timing misses on the routed layout: setup at slow, hold at fast, then setup again
+# $(1) stage, $(2) previous stage, $(3) corner, $(4) setup or hold
+define eco_pass
+	$(call stage,$(FLOW_DIR)/$(1).sha,flow/scripts/eco.tcl $(ROUTED_REPAIR) $(LOADER) $(FLOW_DIR)/$(2).sha,$(ECO_VARS),\
+	  mkdir -p $(FLOW_DIR)/logs && ECO_STAGE=$(1) ECO_FROM=$(2) ECO_CORNER=$(3) ECO_PASS=$(4) \
+	  $(PNR_RUN) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/$(1).log > /dev/null,\
+	  $(FLOW_DIR)/$(1).odb)
+endef
+
 eco: route
-	$(call stage,$(FLOW_DIR)/10_eco.sha,flow/scripts/eco.tcl $(ROUTED_REPAIR) $(LOADER) $(FLOW_DIR)/9_route.sha,$(ECO_VARS),\
-	  mkdir -p $(FLOW_DIR)/logs && $(PNR_RUN) flow/scripts/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/10_eco.log > /dev/null,\
-	  $(FLOW_DIR)/10_eco.odb)
+	$(call eco_pass,10_eco_setup,9_route,slow,setup)
+	$(call eco_pass,10_eco_hold,10_eco_setup,fast,hold)
+	$(call eco_pass,10_eco,10_eco_hold,slow,setup)
 
 # fillers in place of the decap cells that the routed repair adds
 fill: eco
@@ -281,3 +289,12 @@ clean:
 # any OpenROAD script with the flow's settings, for reports on a saved stage
 report:
 	$(PNR_RUN) $(SCRIPT)
+
+# timing of a saved stage at one corner in one mode, as sign-off reads it
+REPORT_STAGE ?= final/$(DESIGN_NAME)
+REPORT_CORNER ?= slow
+REPORT_SDC ?= flow/constraints/func.sdc
+timing-report:
+	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
+	REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$(REPORT_CORNER) REPORT_SDC=$(REPORT_SDC) \
+	  $(CHECK_RUN) flow/scripts/timing_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/timing_report.log | grep -v '^\[INFO'

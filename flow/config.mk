@@ -10,12 +10,22 @@ export KIT_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 export TECH_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_tech.lef
 export SC_LEF = $(KIT_DIR)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-export SLOW_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-export TYP_LIB_FILES = $(KIT_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+# Sign-off times the cells with the flow platform's copies of the cell libraries, whose tables differ from
+# the kit's later revision, so the flow uses the same copies.
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 export MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
   RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 export SDC_FILE = flow/constraints/its_scrubber.sdc
+
+# wire capacitance of each corner over the nominal extraction rules
+# Sign-off times the slow corner with maximum and the fast corner with minimum wire capacitance. These are the
+# median ratios of the kit's maximum and minimum extraction rule sets to its nominal set (1.115 and 0.886),
+# rounded outward.
+export RC_SLOW_CAP_SCALE = 1.12
+export RC_FAST_CAP_SCALE = 0.88
+export RC_TYP_CAP_SCALE = 1.0
 export NUM_CORES = 8
 
 # floorplan: outline
@@ -104,14 +114,17 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SCAN_CHAINS = 17
 
 # buffer trees on nets with this many sinks or more (resets, scan enables), eight sinks to a buffer
+# Leaves take the smallest buffer and each level up the next. The two lowest levels span at most 64 sinks
+# in a few hundred um, and repair is kept off them, since it strung the reset tree's buffers in series
+# (recovery -0.22 ns); the upper levels cross the die and get repeaters from repair.
 export FANOUT_TREE_MIN = 400
 export FANOUT_TREE_SIZE = 8
-export FANOUT_TREE_BUFFER = sg13g2_buf_4
+export FANOUT_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export FANOUT_TREE_KEPT_LEVELS = 2
 
-# repair on the routed layout: slack and shares of the slew and capacitance limits kept in hand for the
-# sign-off extraction. At these values sign-off read -0.052 ns of setup at one endpoint, -0.021 ns of hold
-# at a scan input and 6 slew pins up to 13% over; at 0.3 ns, 0.15 ns and 30% it read -0.037 ns of setup but
-# -0.072 ns of hold at 52 endpoints and the same slew pins, so these stay.
-export ECO_SETUP_MARGIN = 0.15
-export ECO_HOLD_MARGIN = 0.1
-export ECO_SLEW_MARGIN = 20
+# repair on the routed layout: setup slack, hold slack and shares of the slew and capacitance limits kept
+# in hand. The routed layout is extracted with sign-off's rules, via resistances and corner factors, so the
+# margins cover only the router's last changes and the engine rounds' 50 ps of setup slack.
+export ECO_SETUP_MARGIN = 0.08
+export ECO_HOLD_MARGIN = 0.05
+export ECO_SLEW_MARGIN = 10

@@ -22,6 +22,7 @@ estimate_parasitics -placement
 # repair limits, setup, then hold at the fast corner
 repair_design
 repair_timing -setup -setup_margin $env(REPAIR_SETUP_MARGIN)
+skip_port_hold
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -1,32 +1,42 @@
-# Timing repair on the routed layout
+# Timing repair on the routed layout, one corner a session
 
-set previous_stage 9_route
-set corners {slow fast}
+# Sign-off times each corner in a session of its own, so the port budgets count from that corner's mean clock
+# arrival. Each pass here does the same: setup, slew and capacitance at the slow corner, then hold at the fast
+# corner, then setup again at the slow corner for what the hold buffers cost.
+set previous_stage $env(ECO_FROM)
+set corners [list $env(ECO_CORNER)]
 source flow/scripts/load.tcl
 set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
-# time on extracted wires
-extract_parasitics -ext_model_file $env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# time on wires extracted with this corner's rules
+set ::eco_rules [corner_rules $env(ECO_CORNER)]
 file mkdir $env(FLOW_DIR)/reports
-write_spef $env(FLOW_DIR)/reports/9_route.spef
-read_spef $env(FLOW_DIR)/reports/9_route.spef
-puts "eco: timing on extracted wires before repair"
-report_worst_slack -max
-report_tns
-report_worst_slack -min
+read_corner_parasitics $env(FLOW_DIR)/reports/$env(ECO_STAGE)_before $corners
+puts "eco: $env(ECO_STAGE) at $env(ECO_CORNER), before repair"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -max_count 20
 
-# repair setup and hold on extracted wires, reroute and extract again
-# The margin stands for the sign-off extraction's larger wire resistance and capacitance at the slow corner.
+# repair on extracted wires, reroute and extract again
 source $env(ROUTED_REPAIR)
 
 # fill the gaps that repair left, and join the new cells to the supplies
 filler_placement $env(FILL_CELLS)
 global_connect
-detailed_route -output_drc $env(FLOW_DIR)/reports/10_eco_drc.rpt -verbose 1
-check_antennas -report_file $env(FLOW_DIR)/reports/10_antenna.rpt
+detailed_route -output_drc $env(FLOW_DIR)/reports/$env(ECO_STAGE)_drc.rpt -verbose 1
+check_antennas -report_file $env(FLOW_DIR)/reports/$env(ECO_STAGE)_antenna.rpt
+
+# timing after the pass
+read_corner_parasitics $env(FLOW_DIR)/reports/$env(ECO_STAGE)_after $corners
+puts "eco: $env(ECO_STAGE) at $env(ECO_CORNER), after repair"
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -violators -max_count 20
 
 # checkpoint
-write_db $env(FLOW_DIR)/10_eco.odb
-write_def $env(FLOW_DIR)/10_eco.def
+write_db $env(FLOW_DIR)/$env(ECO_STAGE).odb
+write_def $env(FLOW_DIR)/$env(ECO_STAGE).def

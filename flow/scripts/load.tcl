@@ -36,4 +36,7 @@ if {[info exists previous_stage]} {
   link_design $env(DESIGN_NAME)
 }
 read_sdc $env(SDC_FILE)
-source $env(PLATFORM_DIR)/setRC.tcl
+
+# wire values of each corner
+source flow/scripts/corners.tcl
+set_corner_rc $corners

@@ -23,6 +23,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $env(ROUTE_SETUP_MARGIN)
+skip_port_hold
 repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 detailed_placement
 check_placement

@@ -164,9 +164,11 @@ puts "stitch: $removed cells that drove nothing removed"
 # build balanced buffer trees on the nets of resets and scan enables
 # Buffering such a net along its Steiner tree strings dozens of buffers in series across the die. Sinks are
 # instead taken in curve order, eight to a buffer at their centre, level by level, as a clock tree is built.
-proc fanout_tree {net master} {
+# Each level takes the next, larger buffer of FANOUT_TREE_BUFFERS.
+proc fanout_tree {net masters} {
   global block die width height
   set level 0
+  set kept {}
   while 1 {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -188,6 +190,7 @@ proc fanout_tree {net master} {
         set sum_y [expr {$sum_y + [lindex $sink 3]}]
       }
       set name "tree_[$net getId]_${level}_$groups"
+      set master [lindex $masters [expr {min($level, [llength $masters] - 1)}]]
       set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set output [odb::dbNet_create $block ${name}_net]
       foreach sink $group {
@@ -199,9 +202,17 @@ proc fanout_tree {net master} {
       [$buffer findITerm A] connect $net
       $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
       $buffer setPlacementStatus PLACED
+      if {$level < $::env(FANOUT_TREE_KEPT_LEVELS)} {
+        lappend kept $buffer $output
+      }
       incr groups
     }
     incr level
+  }
+
+  # keep the lower levels, whose nets are short, as built
+  foreach object $kept {
+    $object setDoNotTouch 1
   }
   return $level
 }
@@ -244,7 +255,7 @@ foreach net [$block getNets] {
 }
 
 # replace the buffers of each such cone by a balanced tree
-set tree_master [[ord::get_db] findMaster $env(FANOUT_TREE_BUFFER)]
+set tree_masters [lmap name $env(FANOUT_TREE_BUFFERS) {[ord::get_db] findMaster $name}]
 foreach net $heads {
   set buffers $cone_buffers($net)
   # an empty list would strip every buffer of the design, the clock tree too
@@ -256,7 +267,7 @@ foreach net $heads {
     }
     remove_buffers {*}$cells
   }
-  set levels [fanout_tree $net $tree_master]
+  set levels [fanout_tree $net $tree_masters]
   puts "stitch: [$net getName], $cone_sinks($net) sinks, [llength $buffers] buffers replaced by a tree of $levels levels"
 }
 global_connect
