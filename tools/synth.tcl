@@ -15,7 +15,8 @@ file mkdir $out_dir
 set_thread_count 8
 
 # slow corner, standard cells first for the units, then the macros
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# The cells come from the same copy of the library as in layout and sign-off.
+read_liberty $env(SLOW_LIB_FILES)
 foreach macro $macros {
   read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
 }
