@@ -49,8 +49,8 @@
     "timescale": "1ns/1ps",
     "seconds": 14,
     "plusargs": ["+test=workload", "+test=paused", "+test=quarter", "+test=notices", "+test=race",
-                 "+test=tamper", "+test=buserr", "+test=reset_core", "+test=reset_reg", "+test=regs",
-                 "+test=mbist", "+test=deep"]
+                 "+test=tamper", "+test=buserr", "+test=resets +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+                 "+test=regs +seed=22 +verilator+rand+reset+2 +verilator+seed+22", "+test=mbist", "+test=deep"]
   },
   "spec": "doc/spec.rst",
   "model": "model/its_model.py",

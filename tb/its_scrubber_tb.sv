@@ -110,10 +110,16 @@ module its_scrubber_tb;
     forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
+  // tck can be held low, so that a TAP left in its start state makes no transitions
+  bit tck_running;
+
   initial begin
     tck = 1'b0;
     #(11.0);
-    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0);
+      tck = tck_running ? ~tck : 1'b0;
+    end
   end
 
   always @(posedge clk) begin
@@ -1465,12 +1471,17 @@ module its_scrubber_tb;
   real core_release_ns;
   bit reg_back_to_back;
 
+  // The register port is judged once reg_rst_n has been asserted, since before that its side of the
+  // crossing may hold any state.
+  bit reg_port_judged;
+
   always @(negedge reg_rst_n) begin
     reg_req = 1'b0;
+    reg_port_judged = 1;
   end
 
   always @(posedge reg_clk) begin
-    if (!scan_phase) begin
+    if (!scan_phase && reg_port_judged) begin
       if (reg_ack && !reg_req) begin
         fail("reg_ack with no request");
       end
@@ -1866,6 +1877,9 @@ module its_scrubber_tb;
     out = tdo;
   endtask
 
+  // the rising tck edge in Update-IR or Update-DR
+  event tap_updated;
+
   // From Run-Test/Idle through a scan of IR or DR and back. With pause > 0 the scan stops in
   // Pause after that many bits, waits there two cycles and resumes through Exit2.
   task automatic tap_scan(input bit instruction, input int length, input logic [63:0] data_in,
@@ -1902,6 +1916,7 @@ module its_scrubber_tb;
     idle_out |= out;
     tap_step(0, 0, out);
     idle_out |= out;
+    -> tap_updated;
     if (idle_out) begin
       fail("tdo is 1 outside Shift-IR and Shift-DR");
     end
@@ -1924,6 +1939,10 @@ module its_scrubber_tb;
         end
         tap_step(0, 0, out);
         data = '0;
+      end else if (op.length < 0) begin
+        // from Test-Logic-Reset to Run-Test/Idle
+        tap_step(0, 0, out);
+        data = '0;
       end else begin
         tap_scan(op.instruction, op.length, op.data, data, op.pause);
       end
@@ -1933,8 +1952,8 @@ module its_scrubber_tb;
     end
   end
 
-  task automatic tap_run(input bit instruction, input int length, input logic [63:0] data_in,
-                         output logic [63:0] data_out, input int pause = 0);
+  function automatic void tap_post(input bit instruction, input int length, input logic [63:0] data_in,
+                                   input int pause = 0);
     tap_op_t op;
     op.instruction = instruction;
     op.length = length;
@@ -1942,6 +1961,11 @@ module its_scrubber_tb;
     op.pause = pause;
     tap_ops.push_back(op);
     tap_posted++;
+  endfunction
+
+  task automatic tap_run(input bit instruction, input int length, input logic [63:0] data_in,
+                         output logic [63:0] data_out, input int pause = 0);
+    tap_post(instruction, length, data_in, pause);
     wait (tap_served == tap_posted);
     data_out = tap_last_out;
   endtask
@@ -1961,32 +1985,77 @@ module its_scrubber_tb;
     tap_run(0, 0, 64'd0, data);
   endtask
 
+  task automatic tap_leave_reset();
+    logic [63:0] data;
+    tap_run(0, -1, 64'd0, data);
+  endtask
+
   task automatic tap_idle(input int count);
     repeat (count) @(posedge tck);
   endtask
 
-  // resets
+  // Assert the resets with a non-zero length together and release each after its length. Each is
+  // asserted asynchronously, so the ports behind it must be idle before the next clock edge.
+  task automatic pulse_resets(input real core_ns, input real port_ns, input real tap_ns);
+    real elapsed;
+    real next;
+    if (core_ns > 0.0) begin
+      core_assert_ns = $realtime;
+      rst_n = 1'b0;
+    end
+    if (port_ns > 0.0) begin
+      reg_rst_n = 1'b0;
+    end
+    if (tap_ns > 0.0) begin
+      trst_n = 1'b0;
+    end
+    #(0.1);
+    if (core_ns > 0.0 && (ntc_ready || m_axi_arvalid || vrd_valid || key_req || m_axi_rready)) begin
+      fail($sformatf("0.1 ns after rst_n fell: ntc_ready %b arvalid %b vrd_valid %b key_req %b rready %b",
+                     ntc_ready, m_axi_arvalid, vrd_valid, key_req, m_axi_rready));
+    end
+    if (port_ns > 0.0 && reg_ack !== 1'b0) begin
+      fail($sformatf("0.1 ns after reg_rst_n fell: reg_ack %b", reg_ack));
+    end
+    if (tap_ns > 0.0 && tdo !== 1'b0) begin
+      fail($sformatf("0.1 ns after trst_n fell: tdo %b", tdo));
+    end
+
+    // release the shortest first
+    elapsed = 0.1;
+    while (!rst_n || !reg_rst_n || !trst_n) begin
+      next = 1.0e9;
+      if (!rst_n && core_ns < next) next = core_ns;
+      if (!reg_rst_n && port_ns < next) next = port_ns;
+      if (!trst_n && tap_ns < next) next = tap_ns;
+      #(next - elapsed);
+      elapsed = next;
+      if (!rst_n && core_ns == next) begin
+        rst_n = 1'b1;
+        core_release_cycle = cycle;
+        core_release_ns = $realtime;
+      end
+      if (!reg_rst_n && port_ns == next) begin
+        reg_rst_n = 1'b1;
+      end
+      if (!trst_n && tap_ns == next) begin
+        trst_n = 1'b1;
+      end
+    end
+  endtask
+
   task automatic core_reset(input real low_ns);
     note($sformatf("rst_n low for %0.1f ns", low_ns));
-    core_assert_ns = $realtime;
-    rst_n = 1'b0;
-    #(low_ns);
-    rst_n = 1'b1;
-    core_release_cycle = cycle;
-    core_release_ns = $realtime;
+    pulse_resets(low_ns, 0.0, 0.0);
   endtask
 
   task automatic reg_reset(input real low_ns);
     note($sformatf("reg_rst_n low for %0.1f ns", low_ns));
-    reg_rst_n = 1'b0;
-    #(low_ns);
-    reg_rst_n = 1'b1;
+    pulse_resets(0.0, low_ns, 0.0);
   endtask
 
   task automatic tap_reset(input real low_ns);
-    trst_n = 1'b0;
-    #(low_ns);
-    trst_n = 1'b1;
+    pulse_resets(0.0, 0.0, low_ns);
   endtask
 
   task automatic wait_cycles(input longint count);
@@ -2164,6 +2233,22 @@ module its_scrubber_tb;
     tampered.delete(id);
   endtask
 
+  // The outputs of flops that no reset has reached show the start state: from a random start they
+  // cannot all be 0 or all be 1.
+  bit random_start;
+
+  task automatic check_random_start();
+    logic [135:0] shown;
+    shown = {m_axi_araddr, vrd_data, reg_rdata};
+    if ($isunknown(shown) || shown == '0 || shown == '1) begin
+      fail($sformatf("+verilator+rand+reset+2 given, but before any reset araddr %h, vrd_data %h and reg_rdata %h show no random start",
+                     m_axi_araddr, vrd_data, reg_rdata));
+    end else begin
+      note($sformatf("random start state, +verilator+rand+reset+2 +verilator+seed+%0d: araddr %h, vrd_data %h, reg_rdata %h",
+                     seed, m_axi_araddr, vrd_data, reg_rdata));
+    end
+  endtask
+
   // watchdog
   initial begin
     wait (watchdog_cycles > 0);
@@ -2187,6 +2272,10 @@ module its_scrubber_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    random_start = $test$plusargs("verilator+rand+reset+2");
+    if (random_start && !$test$plusargs($sformatf("verilator+seed+%0d", seed))) begin
+      fail($sformatf("a random start needs +verilator+seed+%0d beside +seed=%0d, so that the seed reported is the start's", seed, seed));
+    end
     /* verilator unroll_disable */
     for (int k = 0; k < 4; k++) begin
       random_state[k] = mix64({32'(seed), 32'(k)});
@@ -2313,15 +2402,19 @@ module its_scrubber_tb;
     m_axi_rid = '0;
     m_axi_rlast = 1'b0;
 
-    // Raise every reset and lower it again before the first clock edge. A simulation from a random start
-    // state then sees each reset asserted by an edge, as silicon sees its level.
+    // Hold every reset high until the first one falls, so that a simulation from a random start state
+    // sees each reset asserted by an edge, as silicon sees its level. The resets run holds tck until
+    // its TAP reset, so that the TAP keeps its start state until then.
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     trst_n = 1'b1;
-    #(1.0);
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    trst_n = 1'b0;
+    reg_port_judged = 0;
+    tck_running = (test_name != "resets");
+    #(0.5);
+    if (random_start) begin
+      check_random_start();
+    end
+    #(0.5);
 
     // check the bench's own SHA3 against hashlib
     $readmemh("tests/cases/sha3_vectors.hex", sha3_vector);
@@ -2334,14 +2427,18 @@ module its_scrubber_tb;
     end
     note($sformatf("test %s, seed %0d, clk %0.2f ns, SHA3 vectors checked", test_name, seed, clk_period_ns));
 
-    // release the resets
-    #(250.0);
-    reg_rst_n = 1'b1;
-    trst_n = 1'b1;
-    #(17.0);
-    rst_n = 1'b1;
-    core_release_cycle = cycle;
-    core_release_ns = $realtime;
+    // The resets run starts with rst_n alone and a random start with all three at their minimum
+    // lengths. Every other run holds them for 250 ns.
+    if (test_name == "resets") begin
+      note($sformatf("rst_n alone, low for %0.1f ns", CORE_RESET_NS));
+      pulse_resets(CORE_RESET_NS, 0.0, 0.0);
+    end else if (random_start) begin
+      note($sformatf("rst_n, reg_rst_n and trst_n together, low for %0.1f, %0.1f and %0.1f ns", CORE_RESET_NS,
+                     REG_RESET_NS, TAP_RESET_NS));
+      pulse_resets(CORE_RESET_NS, REG_RESET_NS, TAP_RESET_NS);
+    end else begin
+      pulse_resets(267.0, 250.0, 250.0);
+    end
 
     test_number = test_index(test_name);
     test_started = 1;

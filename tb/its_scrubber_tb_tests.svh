@@ -437,305 +437,7 @@
     check_pass_count();
   endtask
 
-  // accesses that run through a reset; the register model follows the write rules of a transfer
-  logic [31:0] rate_value;
-  bit rate_known;
-  logic [31:0] rate_other;
-  longint last_reset_cycle;
-
-  task automatic rate_stream(input longint until_ns, input bit core_resets);
-    logic [31:0] data;
-    logic [31:0] value;
-    bit error;
-    bit acknowledged;
-    bit write;
-    longint reset_mark;
-    int n;
-    n = 0;
-    while ($realtime < until_ns) begin
-      if (!reg_rst_n) begin
-        wait (reg_rst_n);
-      end
-      write = (n % 2 == 0);
-      value = 32'(random_range(0, 1, 63));
-      reset_mark = last_reset_cycle;
-      reg_raw(write, REG_RATE, value, data, error, acknowledged);
-      n++;
-      if (!acknowledged) begin
-        // only a reset of the register port ends a transfer without reg_ack
-        if (reg_rst_n && core_resets) begin
-          fail("a transfer ended without reg_ack and without reg_rst_n");
-        end
-        if (write) begin
-          rate_other = value;
-          rate_known = 0;
-        end
-        continue;
-      end
-      // reg_err is allowed up to four reg_clk cycles after the clk domain leaves reset
-      if (error) begin
-        if (!core_resets || (rst_n && (reg_request_ns > core_release_ns + 2.0 * clk_period_ns + 5.0 * REG_PERIOD_NS
-                                      || $realtime < core_assert_ns))) begin
-          fail($sformatf("reg_err on RATE %s outside a reset of clk", write ? "write" : "read"));
-        end
-        continue;
-      end
-      if (write) begin
-        if (last_reset_cycle != reset_mark) begin
-          rate_other = value;
-          rate_known = 0;
-        end else begin
-          rate_value = value;
-          rate_known = 1;
-        end
-      end else if (rate_known && data != rate_value) begin
-        fail($sformatf("RATE reads %h, %h written last", data, rate_value));
-      end else if (!rate_known && data != rate_value && data != rate_other) begin
-        fail($sformatf("RATE reads %h, either %h or %h expected", data, rate_value, rate_other));
-      end else if (!rate_known) begin
-        rate_value = data;
-        rate_known = 1;
-      end
-    end
-  endtask
-
-  // A driver process resets clk (kind 1) or the register port (kind 2) a set time after the next rise of
-  // reg_req, while the run goes on with its transfers. A separate process keeps the runs free of
-  // fork, whose code the simulator mishandles once it splits a long run into functions.
-  int reset_driver_kind;
-  real reset_driver_offset;
-
-  initial begin
-    reset_driver_kind = 0;
-    forever begin
-      wait (reset_driver_kind != 0);
-      @(posedge reg_req);
-      #(reset_driver_offset);
-      if (reset_driver_kind == 1) begin
-        last_reset_cycle = cycle;
-        core_assert_ns = $realtime;
-        rst_n = 1'b0;
-        rate_other = 0;
-        rate_value = 0;
-        rate_known = 1;
-        #(CORE_RESET_NS);
-        rst_n = 1'b1;
-        core_release_cycle = cycle;
-        core_release_ns = $realtime;
-        last_reset_cycle = cycle;
-      end else begin
-        reg_reset(REG_RESET_NS);
-      end
-      reset_driver_kind = 0;
-    end
-  end
-
-  task automatic reset_during_stream(input int kind, input real offset_ns, input real length_ns);
-    reset_driver_offset = offset_ns;
-    reset_driver_kind = kind;
-    rate_stream(longint'($realtime + length_ns), kind == 1);
-    wait (reset_driver_kind == 0);
-  endtask
-
-  task automatic check_no_replay();
-    logic [31:0] value;
-    value = 32'(random_range(0, 1, 63));
-    reg_write(REG_RATE, value);
-    reg_expect(REG_RATE, value);
-    repeat (20) @(posedge reg_clk);
-    reg_expect(REG_RATE, value);
-    rate_value = value;
-    rate_known = 1;
-  endtask
-
-  // With test_mode low, scan_en changes nothing, so the walk goes on under every check of the bench.
-  // Test mode holds the key clear, so key_req stays low while test_mode is high and rises once it
-  // falls. A reset of both domains ends the test, as the interface asks before records count again.
-  // The engine clear and the wait of the clk chains show at no port, since the RTL ties scan_out
-  // low, and the bench may not look inside the design, so the scan check of the netlist covers them.
-  task automatic test_mode_phase();
-    longint start;
-    note("scan_en high with test_mode low, under load");
-    scan_en = 1'b1;
-    wait_records(100, 4000);
-    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0001);
-    check_counters();
-
-    // drain the walk, so that no node is hashed in test mode
-    stop_notices();
-    set_run(0);
-    wait_drained(2000);
-    wait_cycles(8);
-
-    // raise test_mode between two clk edges
-    scan_phase = 1;
-    @(negedge clk);
-    #(1.7);
-    test_mode = 1'b1;
-    note("test_mode high, scan_en high");
-    #(0.1);
-    for (int count = 0; count <= 12; count++) begin
-      if (key_req) begin
-        fail($sformatf("key_req high after clk edge %0d of test mode", count));
-      end
-      @(posedge clk);
-      #(1.0);
-    end
-
-    // leave test mode, see key_req rise, and reset both domains
-    @(negedge clk);
-    #(1.3);
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    start = cycle;
-    do begin
-      @(posedge clk);
-      #(1.0);
-    end while (!key_req && cycle < start + 4);
-    if (!key_req) begin
-      fail("key_req did not rise within 4 cycles after test_mode fell");
-    end
-    note($sformatf("test_mode low, key_req high after %0d cycles, rst_n and reg_rst_n low together for 100.0 ns",
-                   cycle - start));
-    core_assert_ns = $realtime;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    #(CORE_RESET_NS);
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    core_release_cycle = cycle;
-    core_release_ns = $realtime;
-    scan_phase = 0;
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_records(100, 4000);
-    check_counters();
-  endtask
-
-  // Reset of clk alone (and with reg_rst_n) in mid-traffic, at the minimum length, from random
-  // start states and in every clk cycle of a register transfer.
-  task automatic test_reset_core();
-    longint start;
-    logic [31:0] data;
-    bit error;
-    bit acknowledged;
-    watchdog_cycles = 90000;
-    memory_latency = 40;
-    rvalid_gap_percent = 10;
-    note("reset of clk: regions 0 (depth 3) and 1 (depth 2) under full load");
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_records(300, 6000);
-
-    // mid-traffic, then a register access and a notice in the first cycle after it
-    /* verilator unroll_disable */
-    for (int n = 0; n < 3; n++) begin
-      wait_cycles(random_range(0, 200, 1500));
-      #(real'(random_range(0, 0, 79)) / 10.0);
-      generator_mode = 0;
-      notices_flowing = 0;
-      core_reset(CORE_RESET_NS);
-      notice_queue.push_back(make_job(JOB_REWRITE, node_key(0, 3, random_range(0, 0, 511)), update_count++));
-      notices_flowing = 1;
-      reg_raw(0, REG_ID, 32'd0, data, error, acknowledged);
-      if (!acknowledged || (!error && data != SCRUBBER_ID)) begin
-        fail($sformatf("first access after rst_n: ack %0d err %0d data %h", acknowledged, error, data));
-      end
-      notices_flowing = 0;
-      bring_up(3, 2, 0, 0);
-      notices_flowing = 1;
-      start_notices(1, 4, 400, 2);
-      if (n == 2) begin
-        wait_passes(1, 20000);
-      end else begin
-        wait_records(300, 6000);
-      end
-      note($sformatf("reset %0d: key and roots reloaded, %s", n, (n == 2) ? "a full pass checked" : "records follow"));
-    end
-
-    // in every clk cycle of a register transfer
-    generator_mode = 0;
-    stop_notices();
-    notices_flowing = 0;
-    rate_value = 0;
-    rate_known = 1;
-    /* verilator unroll_disable */
-    for (int k = 0; k < 24; k++) begin
-      reset_during_stream(1, 8.0 * real'(k) + 0.5, 700.0);
-      check_no_replay();
-    end
-    note("24 resets of clk across register transfers, no transfer lost its reg_ack or replayed");
-
-    // clk and the register port together
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_records(300, 6000);
-    generator_mode = 0;
-    notices_flowing = 0;
-    note("rst_n and reg_rst_n low together for 100.0 ns");
-    core_assert_ns = $realtime;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    #(CORE_RESET_NS);
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    core_release_cycle = cycle;
-    core_release_ns = $realtime;
-    reg_raw(0, REG_ID, 32'd0, data, error, acknowledged);
-    if (!acknowledged || (!error && data != SCRUBBER_ID)) begin
-      fail($sformatf("first access after both resets: ack %0d err %0d data %h", acknowledged, error, data));
-    end
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_passes(1, 20000);
-    check_counters();
-    test_mode_phase();
-    stop_notices();
-  endtask
-
-  // reset of the register port alone: the core walks on, and no transfer is replayed
-  task automatic test_reset_reg();
-    longint records;
-    logic [31:0] data;
-    watchdog_cycles = 60000;
-    memory_latency = 40;
-    note("reset of reg_clk: regions 0 (depth 3) and 1 (depth 2) under full load");
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_records(300, 6000);
-
-    // mid-traffic, with a register access in the first cycle after it
-    /* verilator unroll_disable */
-    for (int n = 0; n < 3; n++) begin
-      wait_cycles(random_range(0, 100, 800));
-      #(real'(random_range(0, 0, 199)) / 10.0);
-      records = count_nodes;
-      reg_reset(REG_RESET_NS);
-      reg_expect(REG_ID, SCRUBBER_ID);
-      wait_cycles(300);
-      if (count_nodes == records) begin
-        fail("no node records after a reset of the register port: the core stopped");
-      end
-      reg_expect(REG_CONTROL, 32'd1);
-      reg_expect(REG_REGION_BASE + 2, {23'd0, 1'b1, 5'd0, 3'd3});
-    end
-
-    // in every clk cycle of a register transfer
-    reg_write(REG_RATE, 32'd0);
-    rate_value = 0;
-    rate_known = 1;
-    /* verilator unroll_disable */
-    for (int k = 0; k < 24; k++) begin
-      reset_during_stream(2, 8.0 * real'(k) + 0.5, 700.0);
-      check_no_replay();
-    end
-    note("24 resets of reg_clk across register transfers, none replayed");
-    reg_write(REG_RATE, 32'd0);
-    reg_expect(REG_CONTROL, 32'd1);
-    wait_passes(1, 20000);
-    check_counters();
-    stop_notices();
-  endtask
+  `include "its_scrubber_tb_resets.svh"
 
   // the register port: every register and the error rules
   task automatic test_registers();
@@ -756,6 +458,8 @@
       fail($sformatf("first read of ID after rst_n: ack %0d err %0d data %h", acknowledged, error, data));
     end
     note($sformatf("first read after rst_n: reg_err %0d", error));
+    tap_post(0, -1, 64'd0);
+    tap_post(0, 32, 64'd0);
     repeat (5) @(posedge reg_clk);
 
     // reset values
@@ -769,6 +473,10 @@
       reg_post_expect(10'(k), 32'd0);
     end
     reg_sync();
+    wait (tap_served == tap_posted);
+    if (tap_last_out[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE in the first scan after trst_n reads %h", tap_last_out[31:0]));
+    end
     wait (key_loaded);
     wait (ntc_ready);
     reg_post_expect(REG_STATUS, 32'h0000_0101);
@@ -1461,9 +1169,9 @@
   int test_number;
 
   function automatic int test_index(string name);
-    string names [12];
-    names = '{"workload", "paused", "quarter", "notices", "race", "tamper", "buserr", "reset_core", "reset_reg", "regs",
-              "mbist", "deep"};
+    string names [11];
+    names = '{"workload", "paused", "quarter", "notices", "race", "tamper", "buserr", "resets", "regs", "mbist",
+              "deep"};
     foreach (names[k]) begin
       if (names[k] == name) begin
         return k;
@@ -1524,30 +1232,24 @@
 
   initial begin
     wait (test_started && test_number == 7);
-    test_reset_core();
+    test_resets();
     test_done = 1;
   end
 
   initial begin
     wait (test_started && test_number == 8);
-    test_reset_reg();
-    test_done = 1;
-  end
-
-  initial begin
-    wait (test_started && test_number == 9);
     test_registers();
     test_done = 1;
   end
 
   initial begin
-    wait (test_started && test_number == 10);
+    wait (test_started && test_number == 9);
     test_mbist();
     test_done = 1;
   end
 
   initial begin
-    wait (test_started && test_number == 11);
+    wait (test_started && test_number == 10);
     test_deep();
     test_done = 1;
   end
