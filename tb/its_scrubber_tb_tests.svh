@@ -1,9 +1,19 @@
 // Testbench runs, included in its_scrubber_tb
 
+  // cycles of the measurement window in which ntc_ready is low
+  bit ready_counting;
+  longint ready_low_cycles;
+
+  always @(posedge clk) begin
+    if (ready_counting && !ntc_ready) begin
+      ready_low_cycles++;
+    end
+  end
+
   // Full load: full-rate walk, a notice every fourth cycle. The workload and quarter runs both
   // start with this phase, so that the quarter run's rate comes from the same measurement.
   task automatic full_load(output real cycles_per_node, output real notice_cycles, output real from_ns,
-                           output real to_ns);
+                           output real to_ns, output longint window_cycles);
     longint notices_before;
     longint window_start;
     memory_latency = 64;
@@ -14,8 +24,12 @@
     from_ns = $realtime;
     notices_before = count_notices;
     window_start = cycle;
+    ready_low_cycles = 0;
+    ready_counting = 1;
     measure_rate(8000, cycles_per_node);
+    ready_counting = 0;
     to_ns = $realtime;
+    window_cycles = cycle - window_start;
     notice_cycles = real'(cycle - window_start) / real'((count_notices > notices_before) ? count_notices - notices_before : 1);
   endtask
 
@@ -24,9 +38,10 @@
     real notice_cycles;
     real from_ns;
     real to_ns;
+    longint window_cycles;
     logic [31:0] config_word;
     watchdog_cycles = 40000;
-    full_load(cycles_per_node, notice_cycles, from_ns, to_ns);
+    full_load(cycles_per_node, notice_cycles, from_ns, to_ns, window_cycles);
     reg_read(REG_CONFIG, config_word);
     if (config_word[3:0] != 4'(N_ENGINES) || config_word[10:4] != 7'd64 || config_word[19:11] != 9'd256) begin
       fail($sformatf("CONFIG reads %h", config_word));
@@ -34,6 +49,8 @@
     $display("FIGURE node_cycles %0.3f", cycles_per_node);
     $display("FIGURE mac_engines %0d", config_word[3:0]);
     $display("FIGURE notice_cycles %0.3f", notice_cycles);
+    $display("FIGURE ntc_ready_low_cycles %0d", ready_low_cycles);
+    $display("FIGURE ntc_ready_low_pct %0.2f", 100.0 * real'(ready_low_cycles) / real'(window_cycles));
     $display("FIGURE measure_from_ns %0.0f", from_ns);
     $display("FIGURE measure_to_ns %0.0f", to_ns);
     check_counters();
@@ -82,8 +99,9 @@
     int rate;
     real from_ns;
     real to_ns;
+    longint window_cycles;
     watchdog_cycles = 50000;
-    full_load(full_rate, notice_cycles, from_ns, to_ns);
+    full_load(full_rate, notice_cycles, from_ns, to_ns, window_cycles);
     rate = int'(full_rate * 4.0 * 16.0 + 0.5);
     note($sformatf("full load %0.3f cycles per node, RATE %0d (%0.3f cycles)", full_rate, rate, real'(rate) / 16.0));
     reg_write(REG_RATE, 32'(rate));
