@@ -49,7 +49,7 @@
     "timescale": "1ns/1ps",
     "seconds": 14,
     "plusargs": ["+test=workload", "+test=paused", "+test=quarter", "+test=notices", "+test=race",
-                 "+test=tamper", "+test=buserr", "+test=resets +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
+                 "+test=tamper", "+test=buserr", "+test=resets +seed=41 +verilator+rand+reset+2 +verilator+seed+41",
                  "+test=regs +seed=22 +verilator+rand+reset+2 +verilator+seed+22", "+test=mbist", "+test=deep"]
   },
   "spec": "doc/spec.rst",
