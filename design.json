@@ -50,7 +50,8 @@
     "seconds": 14,
     "plusargs": ["+test=workload", "+test=paused", "+test=quarter", "+test=notices", "+test=race",
                  "+test=tamper", "+test=buserr", "+test=resets +seed=41 +verilator+rand+reset+2 +verilator+seed+41",
-                 "+test=regs +seed=22 +verilator+rand+reset+2 +verilator+seed+22", "+test=mbist", "+test=deep"]
+                 "+test=half_update", "+test=regs +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
+                 "+test=mbist", "+test=deep"]
   },
   "spec": "doc/spec.rst",
   "model": "model/its_model.py",

@@ -21,6 +21,8 @@ module its_scrubber_tb;
   localparam int JOB_REWRITE = 1;
   localparam int JOB_WRITE = 2;
   localparam int JOB_ROOT = 3;
+  localparam int JOB_OPEN = 4;
+  localparam int JOB_CLOSE = 5;
 
   // injected bus errors
   localparam int INJECT_NONE = 0;
@@ -292,6 +294,14 @@ module its_scrubber_tb;
   longint notice_log [node_key_t][$];
   longint update_first_cycle [int];
 
+  // Updates open from their opening notice to their root notice, by level-1 node. A window still
+  // open ends at OPEN_END.
+  localparam longint OPEN_END = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint open_from [node_key_t][$];
+  longint open_until [node_key_t][$];
+  longint rewalk_reads [node_key_t][$];
+  bit fail_forbidden;
+
   // the reads that can supply a child's parent counter
   typedef struct {
     longint ar_cycle;
@@ -325,6 +335,7 @@ module its_scrubber_tb;
   // hooks for the runs
   bit ar_hold;
   node_key_t ar_hold_parent;
+  node_key_t ar_hold_node;
   int tamper_region;
   bit tamper_on_read [8];
   node_key_t tamper_targets [$];
@@ -375,6 +386,8 @@ module its_scrubber_tb;
     node_key_t id;
     if (word[47:46] == NOTICE_ROOT) begin
       id = node_key(int'(word[45:44]), 0, longint'(word[40:20]));
+    end else if (word[47:46] == NOTICE_OPENING) begin
+      id = level1_ancestor(node_key(int'(word[45:44]), int'(word[43:41]), longint'(word[40:20])));
     end else begin
       id = node_key(int'(word[45:44]), int'(word[43:41]), longint'(word[40:20]));
     end
@@ -591,6 +604,24 @@ module its_scrubber_tb;
     return n;
   endfunction
 
+  // an AR transfer of the node's read or of its supplying read inside an open update, at least four
+  // cycles before now
+  function automatic bit read_while_open(node_key_t id, longint ar_cycle, longint supply_ar);
+    node_key_t top;
+    top = level1_ancestor(id);
+    if (!open_from.exists(top)) begin
+      return 0;
+    end
+    foreach (open_from[top][k]) begin
+      if (cycle >= open_from[top][k] + 4
+          && ((ar_cycle >= open_from[top][k] && ar_cycle <= open_until[top][k])
+              || (supply_ar >= open_from[top][k] && supply_ar <= open_until[top][k]))) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void node_record(logic [63:0] record);
     node_key_t id;
     logic [3:0] code;
@@ -682,6 +713,10 @@ module its_scrubber_tb;
       fail($sformatf("%s record for %s is not suspect, but a covering notice came after its parent counter's read",
                      code_name(code), name));
     end
+    if (!suspect && read_while_open(id, f.ar_cycle, supply_ar)) begin
+      fail($sformatf("%s record for %s is not suspect, but its read or its parent's was issued while an update under %s was open",
+                     code_name(code), name, node_name(level1_ancestor(id))));
+    end
 
     // verdict rules
     if (f.injected && code != CODE_BUS_ERROR) begin
@@ -699,6 +734,9 @@ module its_scrubber_tb;
       CODE_FAIL: begin
         count_fail++;
         fail_seen[id] = cycle;
+        if (fail_forbidden) begin
+          fail($sformatf("FAIL for %s, but no node was changed outside an update in this run", name));
+        end
         if (match_all) begin
           fail($sformatf("FAIL for %s, whose image matches its parent counter", name));
         end else if (!f.tampered && match_any) begin
@@ -747,6 +785,7 @@ module its_scrubber_tb;
       if (key_level(id) == 1) begin
         count_rewalk_level1++;
       end
+      rewalk_reads[level1_ancestor(id)].push_back(f.ar_cycle);
       if (code == CODE_PASS) begin
         rewalk_pass_seen[id] = cycle;
         if (rewalk_last.exists(id)) begin
@@ -807,7 +846,7 @@ module its_scrubber_tb;
     int r;
     id = job.target;
     r = key_region(id);
-    if (job.kind == JOB_ROOT) begin
+    if (job.kind == JOB_ROOT || job.kind == JOB_CLOSE) begin
       root = legit_root[r];
       root[56 * key_index(id) +: 56] = root[56 * key_index(id) +: 56] + 56'd1;
       legit_root[r] = root;
@@ -853,6 +892,13 @@ module its_scrubber_tb;
       drop_expect.push_back(job.word);
     end else begin
       log_notice(job.word);
+    end
+    if (job.kind == JOB_OPEN) begin
+      open_from[level1_ancestor(job.target)].push_back(cycle);
+      open_until[level1_ancestor(job.target)].push_back(OPEN_END);
+    end
+    if (job.kind == JOB_CLOSE && open_until.exists(job.target)) begin
+      open_until[job.target][open_until[job.target].size() - 1] = cycle;
     end
     if (job.last && cycle - update_first_cycle[job.update] > memory_latency + 28) begin
       fail($sformatf("bench: the notices of one update took %0d cycles", cycle - update_first_cycle[job.update]));
@@ -903,6 +949,8 @@ module its_scrubber_tb;
     count_bus_error = 0;
     count_notices = 0;
     count_rewalk_level1 = 0;
+    open_from.delete();
+    open_until.delete();
     if (current_pass >= 0) begin
       note($sformatf("pass %0d ended by a reset", current_pass));
     end
@@ -990,7 +1038,7 @@ module its_scrubber_tb;
     if (!address_to_node(address, id)) begin
       return 0;
     end
-    return key_level(id) > 1 && parent_key(id) == ar_hold_parent;
+    return id == ar_hold_node || (key_level(id) > 1 && parent_key(id) == ar_hold_parent);
   endfunction
 
   function automatic void accept_ar();
@@ -1303,7 +1351,8 @@ module its_scrubber_tb;
     notice_job_t job;
     job.kind = kind;
     job.target = id;
-    job.word = (kind == JOB_ROOT) ? root_notice(key_region(id), int'(key_index(id))) : node_notice(id);
+    job.word = (kind == JOB_ROOT || kind == JOB_CLOSE) ? root_notice(key_region(id), int'(key_index(id)))
+             : (kind == JOB_OPEN) ? opening_notice(id) : node_notice(id);
     job.fresh = 0;
     job.bump_mask = '0;
     job.parent_bump = 0;
@@ -2335,6 +2384,8 @@ module its_scrubber_tb;
     bist_drain_pending = 0;
     ar_hold = 0;
     ar_hold_parent = '1;
+    ar_hold_node = '1;
+    fail_forbidden = 0;
     tamper_region = -1;
     for (int k = 0; k < 8; k++) begin
       tamper_on_read[k] = 0;

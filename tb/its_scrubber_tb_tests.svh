@@ -1181,15 +1181,237 @@
     check_counters();
   endtask
 
+  // Updates of the counter cache read half-way, from the interface, section Updates. Each update
+  // opens with a notice that names its deepest node, makes its writes visible at times that the
+  // bench chooses against the walk, and closes with its root notice. No node is changed outside an
+  // update, so no record may be FAIL, and every read under an open update must be suspect.
+  function automatic logic [511:0] image_under(node_key_t id, logic [55:0] parent_counter, logic [447:0] counters);
+    return node_image(key_value, address_of(id), parent_counter, counters);
+  endfunction
+
+  function automatic logic [447:0] bumped(logic [447:0] counters, int child);
+    logic [447:0] value;
+    value = counters;
+    value[56 * child +: 56] = value[56 * child +: 56] + 56'd1;
+    return value;
+  endfunction
+
+  // Hold the AR of one node until it is shown, and report whether it came.
+  task automatic hold_read_of(input node_key_t id, input longint limit, output bit shown);
+    node_key_t waiting;
+    longint start;
+    ar_hold_node = id;
+    ar_hold = 1;
+    start = cycle;
+    shown = 0;
+    while (!shown && cycle < start + limit) begin
+      @(posedge clk);
+      shown = ar_waiting && address_to_node(m_axi_araddr, waiting) && waiting == id;
+    end
+    if (!shown) begin
+      fail($sformatf("the walk did not read %s within %0d cycles", node_name(id), limit));
+      ar_hold = 0;
+      ar_hold_node = '1;
+    end
+  endtask
+
+  task automatic release_read();
+    ar_hold = 0;
+    ar_hold_node = '1;
+  endtask
+
+  // queue one notice and wait for its transfer
+  task automatic send_notice(input int kind, input node_key_t id, input longint limit, output longint accepted);
+    int update;
+    longint start;
+    update = update_count++;
+    notice_queue.push_back(make_job(kind, id, update));
+    start = cycle;
+    while (!update_first_cycle.exists(update) && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (!update_first_cycle.exists(update)) begin
+      fail($sformatf("notice %h not transferred within %0d cycles", notice_queue[notice_queue.size() - 1].word, limit));
+      accepted = cycle;
+    end else begin
+      accepted = update_first_cycle[update];
+    end
+  endtask
+
+  task automatic wait_notices(input longint limit);
+    longint start;
+    start = cycle;
+    while (notice_queue.size() > 0 && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (notice_queue.size() > 0) begin
+      fail($sformatf("%0d notices still waiting after %0d cycles", notice_queue.size(), limit));
+    end
+  endtask
+
+  // A record of the node with the given code after a cycle, or a failure.
+  task automatic expect_main_record(input node_key_t id, input logic [3:0] code, input longint after, input longint limit);
+    longint start;
+    start = cycle;
+    while (!(main_read.exists(id) && main_read[id].record_cycle > after) && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (!(main_read.exists(id) && main_read[id].record_cycle > after)) begin
+      fail($sformatf("no main-walk record of %s within %0d cycles", node_name(id), limit));
+    end else if (main_read[id].code != code) begin
+      fail($sformatf("%s read half-way gives %s, %s expected", node_name(id), code_name(main_read[id].code),
+                     code_name(code)));
+    end
+  endtask
+
+  // The rewalks that the update queued start only once its root notice has been transferred, and
+  // the node passes in one of them.
+  task automatic expect_rewalk_after_close(input node_key_t id, input node_key_t top, input longint opened,
+                                           input longint closed, input longint limit);
+    longint start;
+    start = cycle;
+    while (!(rewalk_pass_seen.exists(id) && rewalk_pass_seen[id] > closed) && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (!(rewalk_pass_seen.exists(id) && rewalk_pass_seen[id] > closed)) begin
+      fail($sformatf("%s passed in no rewalk within %0d cycles of the root notice", node_name(id), limit));
+    end
+    if (rewalk_reads.exists(top)) begin
+      foreach (rewalk_reads[top][k]) begin
+        if (rewalk_reads[top][k] >= opened && rewalk_reads[top][k] <= closed) begin
+          fail($sformatf("a rewalk read under %s at cycle %0d, while its update was open (%0d to %0d)",
+                         node_name(top), rewalk_reads[top][k], opened, closed));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // every node of region 0 passes in the main walk of a pass that starts after the update closed
+  task automatic expect_clean_pass(input string name);
+    int passed;
+    wait_passes(2, 20000);
+    passed = 0;
+    foreach (last_pass_code[k]) begin
+      if (key_region(k) == 0) begin
+        if (last_pass_code[k] != CODE_PASS) begin
+          fail($sformatf("%s: %s gives %s in the pass after the update", name, node_name(k),
+                         code_name(last_pass_code[k])));
+        end else begin
+          passed++;
+        end
+      end
+    end
+    if (passed != 72) begin
+      fail($sformatf("%s: %0d of 72 nodes passed in the pass after the update", name, passed));
+    end
+  endtask
+
+  task automatic test_half_update();
+    node_key_t top;
+    node_key_t leaf;
+    node_key_t other;
+    logic [447:0] counters;
+    logic [447:0] root;
+    logic [55:0] parent;
+    longint opened;
+    longint closed;
+    longint accepted;
+    longint queued;
+    bit shown;
+    watchdog_cycles = 60000;
+    memory_latency = 40;
+    fail_forbidden = 1;
+    note("half-way updates: region 0 of depth 2, no notice but those of the updates");
+    bring_up(2, 0, 0, 0);
+    notices_flowing = 1;
+    wait_passes(1, 20000);
+
+    // leaf first: the leaf is written after its parent's read, and the walk reads it before the rest
+    top = node_key(0, 1, 0);
+    leaf = node_key(0, 2, 0);
+    hold_read_of(leaf, 4000, shown);
+    send_notice(JOB_OPEN, leaf, 200, opened);
+    parent = legit_counters(top)[55:0] + 56'd1;
+    write_node(leaf, image_under(leaf, parent, fresh_counters(0)));
+    release_read();
+    expect_main_record(leaf, CODE_STALE, opened, 2000);
+    note($sformatf("leaf first: %s written after %s was read, then read: STALE", node_name(leaf), node_name(top)));
+    wait_cycles(200);
+    send_notice(JOB_REWRITE, leaf, 200, accepted);
+    root = legit_root[0];
+    write_node(top, image_under(top, root[55:0] + 56'd1, bumped(legit_counters(top), 0)));
+    send_notice(JOB_REWRITE, top, 200, accepted);
+    send_notice(JOB_CLOSE, top, 200, closed);
+    expect_rewalk_after_close(leaf, top, opened, closed, 6000);
+    expect_clean_pass("leaf first");
+
+    // parent first: the level-1 node is written before the walk reads it, under the next root counter
+    hold_read_of(top, 4000, shown);
+    send_notice(JOB_OPEN, leaf, 200, opened);
+    root = legit_root[0];
+    counters = bumped(legit_counters(top), 0);
+    write_node(top, image_under(top, root[55:0] + 56'd1, counters));
+    release_read();
+    expect_main_record(top, CODE_STALE, opened, 2000);
+    note($sformatf("parent first: %s written under the next root counter, then read: STALE", node_name(top)));
+    wait_cycles(200);
+    send_notice(JOB_REWRITE, top, 200, accepted);
+    write_node(leaf, image_under(leaf, counters[55:0], fresh_counters(0)));
+    send_notice(JOB_REWRITE, leaf, 200, accepted);
+    send_notice(JOB_CLOSE, top, 200, closed);
+    expect_rewalk_after_close(top, top, opened, closed, 6000);
+    expect_clean_pass("parent first");
+
+    // ntc_ready low: level-1 notices fill the notice FIFO, the opening notice waits behind twelve of
+    // them and the writes follow it while twelve more wait, and the root notice is held back until
+    // the walk has read the leaf and then its level-1 node
+    top = node_key(0, 1, 1);
+    leaf = node_key(0, 2, 8);
+    hold_read_of(leaf, 4000, shown);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 12; k++) begin
+      notice_queue.push_back(make_job(JOB_REWRITE, node_key(0, 1, 2 + k % 6), update_count++));
+    end
+    queued = cycle;
+    ready_low_cycles = 0;
+    ready_counting = 1;
+    send_notice(JOB_OPEN, leaf, 2000, opened);
+    ready_counting = 0;
+    if (ready_low_cycles == 0) begin
+      fail("bench: ntc_ready never fell while the opening notice waited");
+    end
+    root = legit_root[0];
+    counters = bumped(legit_counters(top), 0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 12; k++) begin
+      notice_queue.push_back(make_job(JOB_REWRITE, node_key(0, 1, 2 + k % 6), update_count++));
+    end
+    wait (!ntc_ready);
+    write_node(leaf, image_under(leaf, counters[55:0], fresh_counters(0)));
+    write_node(top, image_under(top, root[56 +: 56] + 56'd1, counters));
+    release_read();
+    expect_main_record(leaf, CODE_STALE, opened, 2000);
+    note($sformatf("ntc_ready low: the opening notice waited %0d cycles with ntc_ready low in %0d, %s read under the open update: STALE",
+                   opened - queued, ready_low_cycles, node_name(leaf)));
+    expect_main_record(top, CODE_STALE, main_read[leaf].record_cycle, 4000);
+    note($sformatf("ntc_ready low: %s read in the next pass with the root notice still to come: STALE", node_name(top)));
+    send_notice(JOB_CLOSE, top, 8000, closed);
+    wait_notices(8000);
+    expect_rewalk_after_close(top, top, opened, closed, 6000);
+    expect_clean_pass("ntc_ready low");
+    check_counters();
+  endtask
+
   // Each run is its own process, so that the simulator compiles the runs apart.
   bit test_started;
   bit test_done;
   int test_number;
 
   function automatic int test_index(string name);
-    string names [11];
-    names = '{"workload", "paused", "quarter", "notices", "race", "tamper", "buserr", "resets", "regs", "mbist",
-              "deep"};
+    string names [12];
+    names = '{"workload", "paused", "quarter", "notices", "race", "tamper", "buserr", "resets", "half_update", "regs",
+              "mbist", "deep"};
     foreach (names[k]) begin
       if (names[k] == name) begin
         return k;
@@ -1256,18 +1478,24 @@
 
   initial begin
     wait (test_started && test_number == 8);
-    test_registers();
+    test_half_update();
     test_done = 1;
   end
 
   initial begin
     wait (test_started && test_number == 9);
-    test_mbist();
+    test_registers();
     test_done = 1;
   end
 
   initial begin
     wait (test_started && test_number == 10);
+    test_mbist();
+    test_done = 1;
+  end
+
+  initial begin
+    wait (test_started && test_number == 11);
     test_deep();
     test_done = 1;
   end

@@ -235,4 +235,15 @@ package its_tb_pkg;
     return {NOTICE_ROOT, 2'(region), 3'd0, 21'(counter), 20'd0};
   endfunction
 
+  // An opening notice names the deepest node of an update before its first write.
+  localparam logic [1:0] NOTICE_OPENING = 2'd2;
+
+  function automatic logic [47:0] opening_notice(node_key_t id);
+    return {NOTICE_OPENING, id[25:24], id[23:21], id[20:0], 20'd0};
+  endfunction
+
+  function automatic node_key_t level1_ancestor(node_key_t id);
+    return node_key(key_region(id), 1, key_index(id) >> (3 * (key_level(id) - 1)));
+  endfunction
+
 endpackage
