@@ -10,6 +10,24 @@
     end
   end
 
+  // Every loaded root against the root notices that the bench sent, once the notices have settled.
+  // A root notice increments the block's copy, and a ROOT read returns the vote.
+  task automatic check_roots();
+    logic [447:0] root;
+    wait_cycles(1000);
+    /* verilator unroll_disable */
+    for (int r = 0; r < 4; r++) begin
+      if (region_loaded[r]) begin
+        root = legit_root[r];
+        /* verilator unroll_disable */
+        for (int w = 0; w < 14; w++) begin
+          reg_post_expect(REG_ROOT_BASE + 10'(16 * r + w), root[32 * w +: 32]);
+        end
+      end
+    end
+    reg_sync();
+  endtask
+
   // Full load: full-rate walk, a notice every fourth cycle. The workload and quarter runs both
   // start with this phase, so that the quarter run's rate comes from the same measurement.
   task automatic full_load(output real cycles_per_node, output real notice_cycles, output real from_ns,
@@ -56,6 +74,7 @@
     check_counters();
     check_pass_count();
     stop_notices();
+    check_roots();
     if (passes_checked < 1) begin
       fail("no pass was completed and checked under full load");
     end

@@ -180,12 +180,17 @@ package its_tb_pkg;
     return value;
   endfunction
 
-  // counter 0 of each root starts at its largest value, so the first root notice to it wraps
+  // Counter 0 of each root starts at its largest value, so that the first root notice to it wraps.
+  // The others hold their region and number above 50 ones, so that they differ and the first root
+  // notice to each carries through bit 50.
   function automatic logic [447:0] tree_root(logic [63:0] seed, int region);
     /* verilator no_inline_task */
     logic [447:0] value;
-    value = tree_counters(seed, node_key(region, 0, 0));
     value[55:0] = '1;
+    /* verilator unroll_disable */
+    for (int j = 1; j < 8; j++) begin
+      value[56 * j +: 56] = {2'(region), 3'(j), 1'b0, {50{1'b1}}};
+    end
     return value;
   endfunction
 
