@@ -3,23 +3,71 @@ Testbench, coverage and mutants
 
 The sign-off command ran the design, bench, coverage and mutant checks on the RTL
 (``signoff run signoff/its_scrubber.toml --only design,bench,coverage,mutants``). The bench has
-twelve runs, which simulate 2,470 µs together. They took 8.5 s of CPU time at c3f4c84 on the shared
-machine, against 12 s measured earlier for 2,430 µs.
+twelve runs. At ff0e42e the eleven that pass on this RTL simulate 2,750 µs together in 6.1 s of CPU
+time (``signoff run signoff/its_scrubber.toml --only lock,design,bench``), and ``+test=half_update``
+stops at 11 µs here and runs 63 µs where the opening notice is built. At c3f4c84 the twelve runs of
+then simulated 2,470 µs in 8.5 s.
+
+Runs
+----
+
+Each run is one entry of the bench's plusargs in ``design.json``. Two of them start from a random
+state of every flop and SRAM word (see `Resets from a random start`_).
+
+==============  ==================================================================================
+Run             What it checks
+==============  ==================================================================================
+workload        Full load on two trees of depth 3 (memory latency 64, a notice every fourth cycle):
+                the walk rate, the verdict latency, a checked pass, the counters, and every loaded
+                root read back once the notices have settled. Prints the figures of the
+                throughput goal, the window for power and the cycles with ``ntc_ready`` low.
+paused          Full load, then run cleared and notices stopped: no read and no record for 4,000
+                cycles. Gives the window of the paused power figure.
+quarter         Full load, then RATE at four times the measured cycles per node: the rate within
+                5%. Gives the window of the quarter-rate power figure.
+notices         Notices concentrated under one level-2 node: passes still end, rewalks run, and a
+                node tampered inside the subtree fails once the notices stop.
+race            Notices that meet reads at issue and at a parent's held data, and forty rewalks
+                queued at once.
+tamper          Tampered nodes at every level of a tree of depth 7 and of two shallow trees fail,
+                and a restored node passes again.
+buserr          Every kind of bus error and burst length, with RVALID gaps and ARREADY stalls.
+resets          From a random start (seed 41), ``rst_n``, ``reg_rst_n`` and ``trst_n`` each alone
+                at its minimum length, then each in mid-traffic with an access in the first cycle
+                after, all three together, each of ``rst_n``, ``reg_rst_n`` and both in every clk
+                cycle of a register transfer, ``rst_n``, ``trst_n`` and both in every clk cycle
+                of the BIST start, and the test-mode phase.
+half_update     Review case R22: three counter-cache updates under the opening-notice protocol,
+                each read half-way by the walk. No record may be FAIL.
+regs            From a random start (seed 22) with the three resets together at their minimum
+                lengths: the first register and TAP accesses after them, every register's reset
+                value and write rule, notices that are dropped, the counters and the error log.
+mbist           TAP instructions, memory BIST in mid-traffic, BIST ended by ``trst_n`` and by
+                ``rst_n``, and ``trst_n`` alone in mid-traffic.
+deep            A tree of depth 7 under notices to walked nodes, siblings and nodes in flight: the
+                rewalk rows, marks and turns.
+==============  ==================================================================================
+
+Every reset that the bench asserts is checked at once, 0.1 ns later and before any clock edge,
+because the interface asserts all three asynchronously: ``ntc_ready``, ``m_axi_arvalid``,
+``vrd_valid``, ``key_req`` and ``m_axi_rready`` must be low after ``rst_n`` falls, ``reg_ack``
+after ``reg_rst_n`` falls and ``tdo`` after ``trst_n`` falls. The ports are then checked at every
+clock edge of the reset as before.
 
 Results
 -------
 
-===========================  ===========================  ===========================  ===========================  ===========================  ===========================
-Figure                       5e5b1e8                      bf1c79e                      593673e                      e12cf60 (RTL of d65562d)     c3f4c84
-===========================  ===========================  ===========================  ===========================  ===========================  ===========================
-Bench runs passing           17 of 17 items               17 of 17 items               17 of 17 items               17 of 17 items               17 of 17 items
-node_cycles x mac_engines    9.434 x 3 = 28.3 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.479 x 3 = 28.4 (limit 30)
-verdict_latency              32 (limit 36)                32 (limit 36)                32 (limit 36)                32 (limit 36)                32 (limit 36)
-Mutants, all modules         24 of 30 (85% needed)        26 of 30 (86.7%)             26 of 30 (86.7%)             27 of 30 (90%)               27 of 30 (90%)
-Mutants, control logic       19 of 20 (70% needed)        19 of 20 (95%)               19 of 20 (95%)               19 of 20 (95%)               19 of 20 (95%)
-Coverage, lines              not run                      99.2% (2,071 of 2,087)       not run                      not run                      99.4% (2,094 of 2,106)
-Coverage, branches           not run                      98.5% (963 of 978)           not run                      not run                      98.9% (974 of 985)
-===========================  ===========================  ===========================  ===========================  ===========================  ===========================
+===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ============================
+Figure                       5e5b1e8                      bf1c79e                      593673e                      e12cf60 (RTL of d65562d)     c3f4c84                      ff0e42e
+===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ============================
+Bench runs passing           17 of 17 items               17 of 17 items               17 of 17 items               17 of 17 items               17 of 17 items               16 of 17 (half_update fails)
+node_cycles x mac_engines    9.434 x 3 = 28.3 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.524 x 3 = 28.6 (limit 30)  9.479 x 3 = 28.4 (limit 30)  9.479 x 3 = 28.4 (limit 30)
+verdict_latency              32 (limit 36)                32 (limit 36)                32 (limit 36)                32 (limit 36)                32 (limit 36)                32 (limit 36)
+Mutants, all modules         24 of 30 (85% needed)        26 of 30 (86.7%)             26 of 30 (86.7%)             27 of 30 (90%)               27 of 30 (90%)               27 of 30 (90%)
+Mutants, control logic       19 of 20 (70% needed)        19 of 20 (95%)               19 of 20 (95%)               19 of 20 (95%)               19 of 20 (95%)               19 of 20 (95%)
+Coverage, lines              not run                      99.2% (2,071 of 2,087)       not run                      not run                      99.4% (2,094 of 2,106)       not run
+Coverage, branches           not run                      98.5% (963 of 978)           not run                      not run                      98.9% (974 of 985)           not run
+===========================  ===========================  ===========================  ===========================  ===========================  ===========================  ============================
 
 The first mutant draw left six survivors in all modules. The bench then checked that every STALE
 record is followed by a rewalk of its subtree and that every one of forty rewalks queued at once
@@ -27,7 +75,7 @@ runs, and sent a third of its deep run's notices to nodes in flight; that caught
 push (its_verdict), the stuck rewalk-queue count (its_rewalk_queue) and the child-digit compare
 (its_inflight).
 
-The last two columns come from ``signoff run signoff/its_scrubber.toml --only
+The columns of 593673e and e12cf60 come from ``signoff run signoff/its_scrubber.toml --only
 lock,design,bench,mutants``. At 593673e five mutants survived:
 
 ==  ================================  =====================================================
@@ -62,7 +110,7 @@ At e12cf60 the draw took a new mutant in the scan guard, which the RTL gained in
 place of mutant 29. The rewalk-row mutant is caught as number 28, so the survivors are numbers 11,
 13, 26 and 90, which are listed below.
 
-The last column comes from ``signoff run signoff/its_scrubber.toml --only
+The column of c3f4c84 comes from ``signoff run signoff/its_scrubber.toml --only
 lock,design,bench,coverage,mutants`` at c3f4c84, where the bench gained two checks. The deep run
 checks that the two rewalk contexts take turns (F5 below). The reset run ends with a test-mode
 phase. It raises ``scan_en`` with ``test_mode`` low for 100 records under load, which must all pass
@@ -87,6 +135,175 @@ CI runs that check on every landing, so the bench keeps to the ports. The mutant
 flattened netlist in which the guard and engine signals have no names, so such a check could not
 have caught the mutant there either.
 
+Resets from a random start
+--------------------------
+
+Verilator gives every variable that has no initial value a random one when the model is built
+with ``--x-initial unique``, as the sign-off command builds the bench, and the run is given
+``+verilator+rand+reset+2``. The values come from ``+verilator+seed+N`` and the variable's
+hierarchical name, so a seed gives the same start state after unrelated RTL changes. The
+sign-off command puts its own ``+verilator+seed+1`` and, in the mutant runs,
+``+verilator+rand+reset+1`` ahead of a run's plusargs, and the last of each wins, so the two runs
+keep their random start there too. The bench takes ``+seed=N`` for its own streams and fails at
+once unless ``+verilator+seed+N`` is also given, so the seed that it prints is the start's. Before
+any reset it reads ``m_axi_araddr``, ``vrd_data`` and ``reg_rdata``, which only the start state
+drives then, and fails if they are all 0 or all 1 (the run given ``+verilator+rand+reset+0``
+after its own plusargs fails there).
+
+The simulator applies an asynchronous reset only on its falling edge. Where a reset
+synchronizer's output starts at 0, the flops behind it see no edge when the pin falls, and those
+behind a closed clock gate keep their random state through the reset, which silicon, seeing the
+level, does not do. The engines' load assertions, which have no disable clause, then fail at the
+first clock edge. Of seeds 1 to 40 on the bench before this change, 20 failed ``+test=regs``
+(on the engines' load assertions at the first clock edge, on ``reg_ack`` or ``vrd_valid`` in the
+first cycles, or on a result assertion after the reset), and each of them started with one of the
+two synchronizer outputs at 0, while every seed that started both at 1 passed. The check at once
+above turns such a start into a failure on the reset itself. The two
+runs therefore use seeds whose start puts the synchronizers of ``clk`` and ``reg_clk`` at 1, both
+in the RTL and in the flattened netlist that the mutant runs simulate. Of seeds 1 to 80, 18 do so
+in the RTL and 9 of those (5, 9, 16, 22, 41, 46, 48, 68, 70) also pass both runs in the netlist.
+Seed 41 also starts the TAP's BIST start toggle at 1, so that the resets run shows that a TAP
+reset which clears that toggle starts no BIST.
+
+The resets run starts with ``rst_n`` alone for 100 ns. The register port and the TAP keep their
+start state, the port is not judged until ``reg_rst_n`` has fallen, and ``tck`` is held low until
+the TAP reset, so the TAP makes no transition before it. ``reg_rst_n`` alone follows while the
+tables initialise, then a read of ID in the first ``reg_clk`` cycle after it, which must be
+answered without ``reg_err``, and a read of every register, all 56 ROOT words included, against
+its reset value. After bring-up, ``trst_n`` alone starts ``tck`` with it. The TAP must leave
+Test-Logic-Reset on the first ``tck`` edge with ``tms`` at 0 and shift out IDCODE, MBIST_STATUS must
+read 0, STATUS.bist_active must stay 0 and a full pass is checked. The BIST start is swept with a
+driver that asserts the reset 0.5 to 40.5 ns after the ``tck`` edge that updates MBIST_START, in
+steps of one clk cycle. ``ntc_ready`` with the walk stopped falls only for a BIST, which tells
+whether a start crossed before ``trst_n``:
+
+===========================  ============  ============  ============  ============  ============  ============
+Offset after the update      0.5 ns        8.5 ns        16.5 ns       24.5 ns       32.5 ns       40.5 ns
+===========================  ============  ============  ============  ============  ============  ============
+``trst_n``: start taken      no            no            yes           yes           yes           yes
+===========================  ============  ============  ============  ============  ============  ============
+
+After every offset of ``rst_n``, ``trst_n`` and both, the BIST that a start may have begun must be
+over once the table initialisation ends, ``ntc_ready`` must stay high for 400 cycles, and
+STATUS.bist_active and MBIST_STATUS must read 0. A start that is lost at one offset but taken at an
+earlier one fails the run.
+
+Each new check was seen to fail on a copy of the RTL outside the repository:
+
+=================================================  ==================================================================
+Copy of the RTL                                    What failed
+=================================================  ==================================================================
+``key_req`` flop cleared on the clock edge         resets: ``key_req`` 1 at 0.1 ns after ``rst_n`` fell (test-mode
+                                                   phase, cycle 84,849)
+RATE without a reset                               resets and regs: RATE reads 0000d6ca and 000056c1 after the reset;
+                                                   the regs run from a zero start passes
+BIST start compared without the armed delay        resets: the TAP's start toggle, 1 at the start, starts a BIST when
+                                                   ``clk`` leaves reset (cycle 20)
+Increment of bit 50 of root counter 6 lost         workload, paused, quarter, resets and mbist: FAIL for level-1
+                                                   node 6
+=================================================  ==================================================================
+
+The last row copies the mutant that the sign-off draw numbers 10. It loses one bit of the increment
+and needs a carry into bit 50, so it was caught before only where a run happened to give one. Every
+root counter now starts with 50 low ones above which its region and number keep it distinct, and
+counter 0 still starts at its largest value, so the first root notice to any counter carries
+through bit 50. The workload run also reads every loaded root back once its notices have settled.
+
+The mutant runs with the two random starts (``signoff run signoff/its_scrubber.toml --only
+lock,design,bench,mutants``) gave these survivors, against the run on 88d8672 before the change.
+The column of ff0e42e in the results above comes from the last of them and from the bench run.
+
+================================  ===================  ===================  ===================
+Figure                            88d8672              08e1d64              ff0e42e
+================================  ===================  ===================  ===================
+Survivors, all modules            11, 13, 26           10, 11, 13, 26       11, 13, 26
+Caught, all modules               27 of 30             26 of 30             27 of 30
+Survivors, control logic          90                   90                   90
+Caught, control logic             19 of 20             19 of 20             19 of 20
+================================  ===================  ===================  ===================
+
+Mutants 13 and 90 are the two lost resets of valid flags. At 08e1d64 the resets run had taken over
+from the two reset runs with other streams, and mutant 10 survived. The run at ff0e42e left out
+``+test=half_update``, which fails on this RTL, from a copy of ``design.json`` outside the
+repository, because the mutant check needs every run to pass without a mutant.
+
+The two lost resets survive the random starts, as the table under `Survivors`_ explains. Each
+flop is still clocked by the free-running ``clk`` and takes its input at every edge, and that input
+is 0 while ``clk`` is in reset. A reset of 100 ns spans 12 edges, and the interface requires two
+edges of every clock that a reset must clear, so the start value is gone before the reset ends. Only
+a reset without a clock edge would show them, and that is outside the interface.
+
+While the sweep was written, a driver that fired one scan too early asserted ``rst_n`` before the
+MBIST_START update, so the start reached ``clk`` during the table initialisation that followed.
+The BIST then enabled the epoch tracker's macros while the tracker's initialisation still wrote
+them, and the RTL's own check in the SRAM wrapper failed:
+
+.. code-block:: text
+
+   [413308000] %Error: its_sram_1p_512x32.sv:82: Assertion failed in
+   its_scrubber_tb.dut.u_epoch.g_bank[0].u_ram.a_bist_only: 'assert' failed.
+
+The interface does not say what a start during the table initialisation does. The resets run
+takes the case with ``+bist_after_reset`` (``tb/run.sh +test=resets +seed=41
++verilator+rand+reset+2 +verilator+seed+41 +bist_after_reset``), which expects the BIST to run and
+end with done and no failure, and the tables to be initialised afterwards for the walk. It fails
+as above, so it is left out of the listed runs until the BIST waits for the initialisation (F6).
+
+Half-way updates
+----------------
+
+``+test=half_update`` follows the three cases of ``tests/cases/murphi_half_update.txt`` on
+region 0 of depth 2, with no notice but those of the updates and no node changed outside an
+update. The counter cache of the bench keeps to the interface, section Updates: an opening notice
+that names the update's deepest node is transferred before the first write becomes visible, the
+writes are made visible at times that the bench holds against the walk's AR, and the root notice
+goes last, once every write is visible. The node notices of the cases are sent as well.
+
+==============  =====================================================================================
+Case            What the run does and requires
+==============  =====================================================================================
+leaf first      Holds the AR of r0/l2/i0 after r0/l1/i0 passed, opens the update, writes the leaf
+                under the next counter and lets the read go: r0/l2/i0 must be STALE.
+parent first    Holds the AR of r0/l1/i0 in a later pass, opens the update and writes the node under
+                the next root counter: r0/l1/i0 must be STALE. The leaf follows.
+ntc_ready low   Twelve level-1 node notices fill the FIFO ahead of the opening notice for
+                r0/l2/i8, and twelve more wait while the leaf and r0/l1/i1 are written. The walk reads
+                the leaf and, in the next pass, r0/l1/i1 before the root notice is sent: both STALE.
+==============  =====================================================================================
+
+In every case the rewalks under the open level-1 node must not read before the root notice's
+transfer, the node must pass in a rewalk after it, and in the next whole pass all 72 nodes must
+pass. Every record of the run must be suspect when its read or its parent's read was issued while
+an update under its level-1 node was open, and a FAIL record fails the run. These checks sit in the
+bench's record monitor, so they apply to every run that opens updates.
+
+On the RTL of this branch the run fails at its first opening notice, which the block drops as an
+invalid kind:
+
+.. code-block:: text
+
+   [11172000] %Error: its_scrubber_tb.sv:94: Assertion failed in its_scrubber_tb.fail: cycle 1396:
+   NOTICE_DROP record 5000840000000000 for no invalid notice
+
+With ``+verilator+error+limit+1000`` the run goes on and shows R22 itself in all three cases: FAIL
+for r0/l2/i0, r0/l1/i0, r0/l2/i8 and r0/l1/i1 at cycles 1,470, 3,721, 11,291 and 12,139, each a
+consistent node read half-way. The run was also
+built against the RTL of the branch that builds the fix (its working tree at c56b16d, with this
+branch's ``design.json`` file list pointed at it outside the repository), where all twelve runs
+pass. There the opening notice of the third case waited 28 cycles, with ``ntc_ready`` low in 15.
+
+Notice port at full load
+------------------------
+
+The workload run counts the cycles of its 8,000-cycle measurement window in which ``ntc_ready`` is
+low and prints them as ``FIGURE ntc_ready_low_cycles`` and their share as ``FIGURE
+ntc_ready_low_pct``. At ff0e42e both are 0: with a notice every fourth cycle, of which one update
+of a leaf, its level-2 node and its root counter comes every 400 cycles and 2% rewrite level-2
+nodes, the FIFO never filled. A copy of the run that counted from its start gave 550 cycles, all of
+them in the reset and the table initialisation, and a copy with an update every 40 cycles also gave
+0. The figure does not cover a stream in which every leaf write is a whole update, since the
+workload sends most leaf writes with a node notice alone.
+
 Faults found by the bench
 -------------------------
 
@@ -98,6 +315,8 @@ F2        a ROOT write was taken while its region was enabled              fixed
 F3        a child noticed while its parent was in flight was not suspect   fixed, marks kept from the read
 F4        of forty rewalks queued at once, eight were never walked         fixed by the walk order
 F5        the second rewalk context issues only when the first cannot      fixed by turns, deep run checks
+F6        a BIST start during the table initialisation after ``rst_n``     open, ``+bist_after_reset``
+          enables the tracker's macros while it initialises them
 ========  ===============================================================  ===============================
 
 At bf1c79e the forty rewalks of F4 all ran, in 20,759 cycles. The bench's wait had been a fixed
@@ -184,17 +403,9 @@ differed.
        120, 200, 500, 1,000 and 3,000 cycles never caught it, and at most 19 reads of parents were
        in flight at once (measured at latencies of 40, 500 and 3,000 cycles).
 
-A start from random state cannot help with the lost resets above, and the sign-off command's
-bench runs start from zeros and its mutant runs from all ones. Random starts were tried in
-Verilator (``+verilator+rand+reset+2``) on the reset, register and workload runs with seeds 1 to 9.
-Seeds 2, 3 and 7 fail: on the engines' load assertions at the first clock edge, on ``reg_ack`` or
-``vrd_valid`` during reset, and in seed 2 ``ntc_ready`` never rises. The simulator resets a flop
-only on a falling edge of its asynchronous reset or on a clock edge, and the outputs of the five
-reset synchronizers can start low and never fall, so flops behind a closed clock gate keep their
-random state. A copy of the bench that forced those five outputs high for 0.5 ns at the start
-passed all three seeds. That copy reaches inside the design, which the bench may not, so it was
-not kept. The bench now raises and lowers each reset pin before the first clock edge, and no run
-starts from random state.
+The resets and regs runs start from a random state (see `Resets from a random start`_), and the
+two lost resets survived them in the mutant runs at 08e1d64 and ff0e42e, as the analysis above
+expects.
 
 Unit benches
 ------------
@@ -216,5 +427,8 @@ Not run
 -------
 
 Gate-level runs of the synthesized netlist (the gatesim check) were not run, so the test-mode phase
-has not yet run on a netlist with chains. The bench holds ``scan_in`` at 0, which drives nothing in
+has not yet run on a netlist with chains. That check puts its own random and all-ones starts ahead
+of a run's plusargs, so the resets and regs runs start from seeds 41 and 22 on the netlists as well.
+Whether those seeds put the netlists' reset synchronizers at 1 is unchecked. Where they do not,
+the check at once fails on the first reset, and another seed has to be found for the netlist. The bench holds ``scan_in`` at 0, which drives nothing in
 the RTL, and it does not shift the chains. The project's own scan check of the netlist does that.
