@@ -21,6 +21,8 @@ module its_scrubber_tb;
   localparam int JOB_REWRITE = 1;
   localparam int JOB_WRITE = 2;
   localparam int JOB_ROOT = 3;
+  localparam int JOB_OPEN = 4;
+  localparam int JOB_CLOSE = 5;
 
   // injected bus errors
   localparam int INJECT_NONE = 0;
@@ -110,10 +112,16 @@ module its_scrubber_tb;
     forever #(REG_PERIOD_NS / 2.0) reg_clk = ~reg_clk;
   end
 
+  // tck can be held low, so that a TAP left in its start state makes no transitions
+  bit tck_running;
+
   initial begin
     tck = 1'b0;
     #(11.0);
-    forever #(TCK_PERIOD_NS / 2.0) tck = ~tck;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0);
+      tck = tck_running ? ~tck : 1'b0;
+    end
   end
 
   always @(posedge clk) begin
@@ -286,6 +294,14 @@ module its_scrubber_tb;
   longint notice_log [node_key_t][$];
   longint update_first_cycle [int];
 
+  // Updates open from their opening notice to their root notice, by level-1 node. A window still
+  // open ends at OPEN_END.
+  localparam longint OPEN_END = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint open_from [node_key_t][$];
+  longint open_until [node_key_t][$];
+  longint rewalk_reads [node_key_t][$];
+  bit fail_forbidden;
+
   // the reads that can supply a child's parent counter
   typedef struct {
     longint ar_cycle;
@@ -319,6 +335,7 @@ module its_scrubber_tb;
   // hooks for the runs
   bit ar_hold;
   node_key_t ar_hold_parent;
+  node_key_t ar_hold_node;
   int tamper_region;
   bit tamper_on_read [8];
   node_key_t tamper_targets [$];
@@ -369,6 +386,8 @@ module its_scrubber_tb;
     node_key_t id;
     if (word[47:46] == NOTICE_ROOT) begin
       id = node_key(int'(word[45:44]), 0, longint'(word[40:20]));
+    end else if (word[47:46] == NOTICE_OPENING) begin
+      id = level1_ancestor(node_key(int'(word[45:44]), int'(word[43:41]), longint'(word[40:20])));
     end else begin
       id = node_key(int'(word[45:44]), int'(word[43:41]), longint'(word[40:20]));
     end
@@ -585,6 +604,24 @@ module its_scrubber_tb;
     return n;
   endfunction
 
+  // an AR transfer of the node's read or of its supplying read inside an open update, at least four
+  // cycles before now
+  function automatic bit read_while_open(node_key_t id, longint ar_cycle, longint supply_ar);
+    node_key_t top;
+    top = level1_ancestor(id);
+    if (!open_from.exists(top)) begin
+      return 0;
+    end
+    foreach (open_from[top][k]) begin
+      if (cycle >= open_from[top][k] + 4
+          && ((ar_cycle >= open_from[top][k] && ar_cycle <= open_until[top][k])
+              || (supply_ar >= open_from[top][k] && supply_ar <= open_until[top][k]))) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
   function automatic void node_record(logic [63:0] record);
     node_key_t id;
     logic [3:0] code;
@@ -676,6 +713,10 @@ module its_scrubber_tb;
       fail($sformatf("%s record for %s is not suspect, but a covering notice came after its parent counter's read",
                      code_name(code), name));
     end
+    if (!suspect && read_while_open(id, f.ar_cycle, supply_ar)) begin
+      fail($sformatf("%s record for %s is not suspect, but its read or its parent's was issued while an update under %s was open",
+                     code_name(code), name, node_name(level1_ancestor(id))));
+    end
 
     // verdict rules
     if (f.injected && code != CODE_BUS_ERROR) begin
@@ -693,6 +734,9 @@ module its_scrubber_tb;
       CODE_FAIL: begin
         count_fail++;
         fail_seen[id] = cycle;
+        if (fail_forbidden) begin
+          fail($sformatf("FAIL for %s, but no node was changed outside an update in this run", name));
+        end
         if (match_all) begin
           fail($sformatf("FAIL for %s, whose image matches its parent counter", name));
         end else if (!f.tampered && match_any) begin
@@ -741,6 +785,7 @@ module its_scrubber_tb;
       if (key_level(id) == 1) begin
         count_rewalk_level1++;
       end
+      rewalk_reads[level1_ancestor(id)].push_back(f.ar_cycle);
       if (code == CODE_PASS) begin
         rewalk_pass_seen[id] = cycle;
         if (rewalk_last.exists(id)) begin
@@ -801,7 +846,7 @@ module its_scrubber_tb;
     int r;
     id = job.target;
     r = key_region(id);
-    if (job.kind == JOB_ROOT) begin
+    if (job.kind == JOB_ROOT || job.kind == JOB_CLOSE) begin
       root = legit_root[r];
       root[56 * key_index(id) +: 56] = root[56 * key_index(id) +: 56] + 56'd1;
       legit_root[r] = root;
@@ -847,6 +892,13 @@ module its_scrubber_tb;
       drop_expect.push_back(job.word);
     end else begin
       log_notice(job.word);
+    end
+    if (job.kind == JOB_OPEN) begin
+      open_from[level1_ancestor(job.target)].push_back(cycle);
+      open_until[level1_ancestor(job.target)].push_back(OPEN_END);
+    end
+    if (job.kind == JOB_CLOSE && open_until.exists(job.target)) begin
+      open_until[job.target][open_until[job.target].size() - 1] = cycle;
     end
     if (job.last && cycle - update_first_cycle[job.update] > memory_latency + 28) begin
       fail($sformatf("bench: the notices of one update took %0d cycles", cycle - update_first_cycle[job.update]));
@@ -897,6 +949,8 @@ module its_scrubber_tb;
     count_bus_error = 0;
     count_notices = 0;
     count_rewalk_level1 = 0;
+    open_from.delete();
+    open_until.delete();
     if (current_pass >= 0) begin
       note($sformatf("pass %0d ended by a reset", current_pass));
     end
@@ -984,7 +1038,7 @@ module its_scrubber_tb;
     if (!address_to_node(address, id)) begin
       return 0;
     end
-    return key_level(id) > 1 && parent_key(id) == ar_hold_parent;
+    return id == ar_hold_node || (key_level(id) > 1 && parent_key(id) == ar_hold_parent);
   endfunction
 
   function automatic void accept_ar();
@@ -1297,7 +1351,8 @@ module its_scrubber_tb;
     notice_job_t job;
     job.kind = kind;
     job.target = id;
-    job.word = (kind == JOB_ROOT) ? root_notice(key_region(id), int'(key_index(id))) : node_notice(id);
+    job.word = (kind == JOB_ROOT || kind == JOB_CLOSE) ? root_notice(key_region(id), int'(key_index(id)))
+             : (kind == JOB_OPEN) ? opening_notice(id) : node_notice(id);
     job.fresh = 0;
     job.bump_mask = '0;
     job.parent_bump = 0;
@@ -1465,12 +1520,17 @@ module its_scrubber_tb;
   real core_release_ns;
   bit reg_back_to_back;
 
+  // The register port is judged once reg_rst_n has been asserted, since before that its side of the
+  // crossing may hold any state.
+  bit reg_port_judged;
+
   always @(negedge reg_rst_n) begin
     reg_req = 1'b0;
+    reg_port_judged = 1;
   end
 
   always @(posedge reg_clk) begin
-    if (!scan_phase) begin
+    if (!scan_phase && reg_port_judged) begin
       if (reg_ack && !reg_req) begin
         fail("reg_ack with no request");
       end
@@ -1866,6 +1926,9 @@ module its_scrubber_tb;
     out = tdo;
   endtask
 
+  // the rising tck edge in Update-IR or Update-DR
+  event tap_updated;
+
   // From Run-Test/Idle through a scan of IR or DR and back. With pause > 0 the scan stops in
   // Pause after that many bits, waits there two cycles and resumes through Exit2.
   task automatic tap_scan(input bit instruction, input int length, input logic [63:0] data_in,
@@ -1902,6 +1965,7 @@ module its_scrubber_tb;
     idle_out |= out;
     tap_step(0, 0, out);
     idle_out |= out;
+    -> tap_updated;
     if (idle_out) begin
       fail("tdo is 1 outside Shift-IR and Shift-DR");
     end
@@ -1924,6 +1988,10 @@ module its_scrubber_tb;
         end
         tap_step(0, 0, out);
         data = '0;
+      end else if (op.length < 0) begin
+        // from Test-Logic-Reset to Run-Test/Idle
+        tap_step(0, 0, out);
+        data = '0;
       end else begin
         tap_scan(op.instruction, op.length, op.data, data, op.pause);
       end
@@ -1933,8 +2001,8 @@ module its_scrubber_tb;
     end
   end
 
-  task automatic tap_run(input bit instruction, input int length, input logic [63:0] data_in,
-                         output logic [63:0] data_out, input int pause = 0);
+  function automatic void tap_post(input bit instruction, input int length, input logic [63:0] data_in,
+                                   input int pause = 0);
     tap_op_t op;
     op.instruction = instruction;
     op.length = length;
@@ -1942,6 +2010,11 @@ module its_scrubber_tb;
     op.pause = pause;
     tap_ops.push_back(op);
     tap_posted++;
+  endfunction
+
+  task automatic tap_run(input bit instruction, input int length, input logic [63:0] data_in,
+                         output logic [63:0] data_out, input int pause = 0);
+    tap_post(instruction, length, data_in, pause);
     wait (tap_served == tap_posted);
     data_out = tap_last_out;
   endtask
@@ -1961,32 +2034,77 @@ module its_scrubber_tb;
     tap_run(0, 0, 64'd0, data);
   endtask
 
+  task automatic tap_leave_reset();
+    logic [63:0] data;
+    tap_run(0, -1, 64'd0, data);
+  endtask
+
   task automatic tap_idle(input int count);
     repeat (count) @(posedge tck);
   endtask
 
-  // resets
+  // Assert the resets with a non-zero length together and release each after its length. Each is
+  // asserted asynchronously, so the ports behind it must be idle before the next clock edge.
+  task automatic pulse_resets(input real core_ns, input real port_ns, input real tap_ns);
+    real elapsed;
+    real next;
+    if (core_ns > 0.0) begin
+      core_assert_ns = $realtime;
+      rst_n = 1'b0;
+    end
+    if (port_ns > 0.0) begin
+      reg_rst_n = 1'b0;
+    end
+    if (tap_ns > 0.0) begin
+      trst_n = 1'b0;
+    end
+    #(0.1);
+    if (core_ns > 0.0 && (ntc_ready || m_axi_arvalid || vrd_valid || key_req || m_axi_rready)) begin
+      fail($sformatf("0.1 ns after rst_n fell: ntc_ready %b arvalid %b vrd_valid %b key_req %b rready %b",
+                     ntc_ready, m_axi_arvalid, vrd_valid, key_req, m_axi_rready));
+    end
+    if (port_ns > 0.0 && reg_ack !== 1'b0) begin
+      fail($sformatf("0.1 ns after reg_rst_n fell: reg_ack %b", reg_ack));
+    end
+    if (tap_ns > 0.0 && tdo !== 1'b0) begin
+      fail($sformatf("0.1 ns after trst_n fell: tdo %b", tdo));
+    end
+
+    // release the shortest first
+    elapsed = 0.1;
+    while (!rst_n || !reg_rst_n || !trst_n) begin
+      next = 1.0e9;
+      if (!rst_n && core_ns < next) next = core_ns;
+      if (!reg_rst_n && port_ns < next) next = port_ns;
+      if (!trst_n && tap_ns < next) next = tap_ns;
+      #(next - elapsed);
+      elapsed = next;
+      if (!rst_n && core_ns == next) begin
+        rst_n = 1'b1;
+        core_release_cycle = cycle;
+        core_release_ns = $realtime;
+      end
+      if (!reg_rst_n && port_ns == next) begin
+        reg_rst_n = 1'b1;
+      end
+      if (!trst_n && tap_ns == next) begin
+        trst_n = 1'b1;
+      end
+    end
+  endtask
+
   task automatic core_reset(input real low_ns);
     note($sformatf("rst_n low for %0.1f ns", low_ns));
-    core_assert_ns = $realtime;
-    rst_n = 1'b0;
-    #(low_ns);
-    rst_n = 1'b1;
-    core_release_cycle = cycle;
-    core_release_ns = $realtime;
+    pulse_resets(low_ns, 0.0, 0.0);
   endtask
 
   task automatic reg_reset(input real low_ns);
     note($sformatf("reg_rst_n low for %0.1f ns", low_ns));
-    reg_rst_n = 1'b0;
-    #(low_ns);
-    reg_rst_n = 1'b1;
+    pulse_resets(0.0, low_ns, 0.0);
   endtask
 
   task automatic tap_reset(input real low_ns);
-    trst_n = 1'b0;
-    #(low_ns);
-    trst_n = 1'b1;
+    pulse_resets(0.0, 0.0, low_ns);
   endtask
 
   task automatic wait_cycles(input longint count);
@@ -2164,6 +2282,22 @@ module its_scrubber_tb;
     tampered.delete(id);
   endtask
 
+  // The outputs of flops that no reset has reached show the start state: from a random start they
+  // cannot all be 0 or all be 1.
+  bit random_start;
+
+  task automatic check_random_start();
+    logic [135:0] shown;
+    shown = {m_axi_araddr, vrd_data, reg_rdata};
+    if ($isunknown(shown) || shown == '0 || shown == '1) begin
+      fail($sformatf("+verilator+rand+reset+2 given, but before any reset araddr %h, vrd_data %h and reg_rdata %h show no random start",
+                     m_axi_araddr, vrd_data, reg_rdata));
+    end else begin
+      note($sformatf("random start state, +verilator+rand+reset+2 +verilator+seed+%0d: araddr %h, vrd_data %h, reg_rdata %h",
+                     seed, m_axi_araddr, vrd_data, reg_rdata));
+    end
+  endtask
+
   // watchdog
   initial begin
     wait (watchdog_cycles > 0);
@@ -2187,6 +2321,10 @@ module its_scrubber_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    random_start = $test$plusargs("verilator+rand+reset+2");
+    if (random_start && !$test$plusargs($sformatf("verilator+seed+%0d", seed))) begin
+      fail($sformatf("a random start needs +verilator+seed+%0d beside +seed=%0d, so that the seed reported is the start's", seed, seed));
+    end
     /* verilator unroll_disable */
     for (int k = 0; k < 4; k++) begin
       random_state[k] = mix64({32'(seed), 32'(k)});
@@ -2246,6 +2384,8 @@ module its_scrubber_tb;
     bist_drain_pending = 0;
     ar_hold = 0;
     ar_hold_parent = '1;
+    ar_hold_node = '1;
+    fail_forbidden = 0;
     tamper_region = -1;
     for (int k = 0; k < 8; k++) begin
       tamper_on_read[k] = 0;
@@ -2313,15 +2453,19 @@ module its_scrubber_tb;
     m_axi_rid = '0;
     m_axi_rlast = 1'b0;
 
-    // Raise every reset and lower it again before the first clock edge. A simulation from a random start
-    // state then sees each reset asserted by an edge, as silicon sees its level.
+    // Hold every reset high until the first one falls, so that a simulation from a random start state
+    // sees each reset asserted by an edge, as silicon sees its level. The resets run holds tck until
+    // its TAP reset, so that the TAP keeps its start state until then.
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
     trst_n = 1'b1;
-    #(1.0);
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    trst_n = 1'b0;
+    reg_port_judged = 0;
+    tck_running = (test_name != "resets");
+    #(0.5);
+    if (random_start) begin
+      check_random_start();
+    end
+    #(0.5);
 
     // check the bench's own SHA3 against hashlib
     $readmemh("tests/cases/sha3_vectors.hex", sha3_vector);
@@ -2334,14 +2478,18 @@ module its_scrubber_tb;
     end
     note($sformatf("test %s, seed %0d, clk %0.2f ns, SHA3 vectors checked", test_name, seed, clk_period_ns));
 
-    // release the resets
-    #(250.0);
-    reg_rst_n = 1'b1;
-    trst_n = 1'b1;
-    #(17.0);
-    rst_n = 1'b1;
-    core_release_cycle = cycle;
-    core_release_ns = $realtime;
+    // The resets run starts with rst_n alone and a random start with all three at their minimum
+    // lengths. Every other run holds them for 250 ns.
+    if (test_name == "resets") begin
+      note($sformatf("rst_n alone, low for %0.1f ns", CORE_RESET_NS));
+      pulse_resets(CORE_RESET_NS, 0.0, 0.0);
+    end else if (random_start) begin
+      note($sformatf("rst_n, reg_rst_n and trst_n together, low for %0.1f, %0.1f and %0.1f ns", CORE_RESET_NS,
+                     REG_RESET_NS, TAP_RESET_NS));
+      pulse_resets(CORE_RESET_NS, REG_RESET_NS, TAP_RESET_NS);
+    end else begin
+      pulse_resets(267.0, 250.0, 250.0);
+    end
 
     test_number = test_index(test_name);
     test_started = 1;

@@ -1,9 +1,37 @@
 // Testbench runs, included in its_scrubber_tb
 
+  // cycles of the measurement window in which ntc_ready is low
+  bit ready_counting;
+  longint ready_low_cycles;
+
+  always @(posedge clk) begin
+    if (ready_counting && !ntc_ready) begin
+      ready_low_cycles++;
+    end
+  end
+
+  // Every loaded root against the root notices that the bench sent, once the notices have settled.
+  // A root notice increments the block's copy, and a ROOT read returns the vote.
+  task automatic check_roots();
+    logic [447:0] root;
+    wait_cycles(1000);
+    /* verilator unroll_disable */
+    for (int r = 0; r < 4; r++) begin
+      if (region_loaded[r]) begin
+        root = legit_root[r];
+        /* verilator unroll_disable */
+        for (int w = 0; w < 14; w++) begin
+          reg_post_expect(REG_ROOT_BASE + 10'(16 * r + w), root[32 * w +: 32]);
+        end
+      end
+    end
+    reg_sync();
+  endtask
+
   // Full load: full-rate walk, a notice every fourth cycle. The workload and quarter runs both
   // start with this phase, so that the quarter run's rate comes from the same measurement.
   task automatic full_load(output real cycles_per_node, output real notice_cycles, output real from_ns,
-                           output real to_ns);
+                           output real to_ns, output longint window_cycles);
     longint notices_before;
     longint window_start;
     memory_latency = 64;
@@ -14,8 +42,12 @@
     from_ns = $realtime;
     notices_before = count_notices;
     window_start = cycle;
+    ready_low_cycles = 0;
+    ready_counting = 1;
     measure_rate(8000, cycles_per_node);
+    ready_counting = 0;
     to_ns = $realtime;
+    window_cycles = cycle - window_start;
     notice_cycles = real'(cycle - window_start) / real'((count_notices > notices_before) ? count_notices - notices_before : 1);
   endtask
 
@@ -24,9 +56,10 @@
     real notice_cycles;
     real from_ns;
     real to_ns;
+    longint window_cycles;
     logic [31:0] config_word;
     watchdog_cycles = 40000;
-    full_load(cycles_per_node, notice_cycles, from_ns, to_ns);
+    full_load(cycles_per_node, notice_cycles, from_ns, to_ns, window_cycles);
     reg_read(REG_CONFIG, config_word);
     if (config_word[3:0] != 4'(N_ENGINES) || config_word[10:4] != 7'd64 || config_word[19:11] != 9'd256) begin
       fail($sformatf("CONFIG reads %h", config_word));
@@ -34,11 +67,14 @@
     $display("FIGURE node_cycles %0.3f", cycles_per_node);
     $display("FIGURE mac_engines %0d", config_word[3:0]);
     $display("FIGURE notice_cycles %0.3f", notice_cycles);
+    $display("FIGURE ntc_ready_low_cycles %0d", ready_low_cycles);
+    $display("FIGURE ntc_ready_low_pct %0.2f", 100.0 * real'(ready_low_cycles) / real'(window_cycles));
     $display("FIGURE measure_from_ns %0.0f", from_ns);
     $display("FIGURE measure_to_ns %0.0f", to_ns);
     check_counters();
     check_pass_count();
     stop_notices();
+    check_roots();
     if (passes_checked < 1) begin
       fail("no pass was completed and checked under full load");
     end
@@ -82,8 +118,9 @@
     int rate;
     real from_ns;
     real to_ns;
+    longint window_cycles;
     watchdog_cycles = 50000;
-    full_load(full_rate, notice_cycles, from_ns, to_ns);
+    full_load(full_rate, notice_cycles, from_ns, to_ns, window_cycles);
     rate = int'(full_rate * 4.0 * 16.0 + 0.5);
     note($sformatf("full load %0.3f cycles per node, RATE %0d (%0.3f cycles)", full_rate, rate, real'(rate) / 16.0));
     reg_write(REG_RATE, 32'(rate));
@@ -437,305 +474,7 @@
     check_pass_count();
   endtask
 
-  // accesses that run through a reset; the register model follows the write rules of a transfer
-  logic [31:0] rate_value;
-  bit rate_known;
-  logic [31:0] rate_other;
-  longint last_reset_cycle;
-
-  task automatic rate_stream(input longint until_ns, input bit core_resets);
-    logic [31:0] data;
-    logic [31:0] value;
-    bit error;
-    bit acknowledged;
-    bit write;
-    longint reset_mark;
-    int n;
-    n = 0;
-    while ($realtime < until_ns) begin
-      if (!reg_rst_n) begin
-        wait (reg_rst_n);
-      end
-      write = (n % 2 == 0);
-      value = 32'(random_range(0, 1, 63));
-      reset_mark = last_reset_cycle;
-      reg_raw(write, REG_RATE, value, data, error, acknowledged);
-      n++;
-      if (!acknowledged) begin
-        // only a reset of the register port ends a transfer without reg_ack
-        if (reg_rst_n && core_resets) begin
-          fail("a transfer ended without reg_ack and without reg_rst_n");
-        end
-        if (write) begin
-          rate_other = value;
-          rate_known = 0;
-        end
-        continue;
-      end
-      // reg_err is allowed up to four reg_clk cycles after the clk domain leaves reset
-      if (error) begin
-        if (!core_resets || (rst_n && (reg_request_ns > core_release_ns + 2.0 * clk_period_ns + 5.0 * REG_PERIOD_NS
-                                      || $realtime < core_assert_ns))) begin
-          fail($sformatf("reg_err on RATE %s outside a reset of clk", write ? "write" : "read"));
-        end
-        continue;
-      end
-      if (write) begin
-        if (last_reset_cycle != reset_mark) begin
-          rate_other = value;
-          rate_known = 0;
-        end else begin
-          rate_value = value;
-          rate_known = 1;
-        end
-      end else if (rate_known && data != rate_value) begin
-        fail($sformatf("RATE reads %h, %h written last", data, rate_value));
-      end else if (!rate_known && data != rate_value && data != rate_other) begin
-        fail($sformatf("RATE reads %h, either %h or %h expected", data, rate_value, rate_other));
-      end else if (!rate_known) begin
-        rate_value = data;
-        rate_known = 1;
-      end
-    end
-  endtask
-
-  // A driver process resets clk (kind 1) or the register port (kind 2) a set time after the next rise of
-  // reg_req, while the run goes on with its transfers. A separate process keeps the runs free of
-  // fork, whose code the simulator mishandles once it splits a long run into functions.
-  int reset_driver_kind;
-  real reset_driver_offset;
-
-  initial begin
-    reset_driver_kind = 0;
-    forever begin
-      wait (reset_driver_kind != 0);
-      @(posedge reg_req);
-      #(reset_driver_offset);
-      if (reset_driver_kind == 1) begin
-        last_reset_cycle = cycle;
-        core_assert_ns = $realtime;
-        rst_n = 1'b0;
-        rate_other = 0;
-        rate_value = 0;
-        rate_known = 1;
-        #(CORE_RESET_NS);
-        rst_n = 1'b1;
-        core_release_cycle = cycle;
-        core_release_ns = $realtime;
-        last_reset_cycle = cycle;
-      end else begin
-        reg_reset(REG_RESET_NS);
-      end
-      reset_driver_kind = 0;
-    end
-  end
-
-  task automatic reset_during_stream(input int kind, input real offset_ns, input real length_ns);
-    reset_driver_offset = offset_ns;
-    reset_driver_kind = kind;
-    rate_stream(longint'($realtime + length_ns), kind == 1);
-    wait (reset_driver_kind == 0);
-  endtask
-
-  task automatic check_no_replay();
-    logic [31:0] value;
-    value = 32'(random_range(0, 1, 63));
-    reg_write(REG_RATE, value);
-    reg_expect(REG_RATE, value);
-    repeat (20) @(posedge reg_clk);
-    reg_expect(REG_RATE, value);
-    rate_value = value;
-    rate_known = 1;
-  endtask
-
-  // With test_mode low, scan_en changes nothing, so the walk goes on under every check of the bench.
-  // Test mode holds the key clear, so key_req stays low while test_mode is high and rises once it
-  // falls. A reset of both domains ends the test, as the interface asks before records count again.
-  // The engine clear and the wait of the clk chains show at no port, since the RTL ties scan_out
-  // low, and the bench may not look inside the design, so the scan check of the netlist covers them.
-  task automatic test_mode_phase();
-    longint start;
-    note("scan_en high with test_mode low, under load");
-    scan_en = 1'b1;
-    wait_records(100, 4000);
-    reg_expect(REG_STATUS, 32'h0000_0001, 32'h0000_0001);
-    check_counters();
-
-    // drain the walk, so that no node is hashed in test mode
-    stop_notices();
-    set_run(0);
-    wait_drained(2000);
-    wait_cycles(8);
-
-    // raise test_mode between two clk edges
-    scan_phase = 1;
-    @(negedge clk);
-    #(1.7);
-    test_mode = 1'b1;
-    note("test_mode high, scan_en high");
-    #(0.1);
-    for (int count = 0; count <= 12; count++) begin
-      if (key_req) begin
-        fail($sformatf("key_req high after clk edge %0d of test mode", count));
-      end
-      @(posedge clk);
-      #(1.0);
-    end
-
-    // leave test mode, see key_req rise, and reset both domains
-    @(negedge clk);
-    #(1.3);
-    scan_en = 1'b0;
-    test_mode = 1'b0;
-    start = cycle;
-    do begin
-      @(posedge clk);
-      #(1.0);
-    end while (!key_req && cycle < start + 4);
-    if (!key_req) begin
-      fail("key_req did not rise within 4 cycles after test_mode fell");
-    end
-    note($sformatf("test_mode low, key_req high after %0d cycles, rst_n and reg_rst_n low together for 100.0 ns",
-                   cycle - start));
-    core_assert_ns = $realtime;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    #(CORE_RESET_NS);
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    core_release_cycle = cycle;
-    core_release_ns = $realtime;
-    scan_phase = 0;
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_records(100, 4000);
-    check_counters();
-  endtask
-
-  // Reset of clk alone (and with reg_rst_n) in mid-traffic, at the minimum length, from random
-  // start states and in every clk cycle of a register transfer.
-  task automatic test_reset_core();
-    longint start;
-    logic [31:0] data;
-    bit error;
-    bit acknowledged;
-    watchdog_cycles = 90000;
-    memory_latency = 40;
-    rvalid_gap_percent = 10;
-    note("reset of clk: regions 0 (depth 3) and 1 (depth 2) under full load");
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_records(300, 6000);
-
-    // mid-traffic, then a register access and a notice in the first cycle after it
-    /* verilator unroll_disable */
-    for (int n = 0; n < 3; n++) begin
-      wait_cycles(random_range(0, 200, 1500));
-      #(real'(random_range(0, 0, 79)) / 10.0);
-      generator_mode = 0;
-      notices_flowing = 0;
-      core_reset(CORE_RESET_NS);
-      notice_queue.push_back(make_job(JOB_REWRITE, node_key(0, 3, random_range(0, 0, 511)), update_count++));
-      notices_flowing = 1;
-      reg_raw(0, REG_ID, 32'd0, data, error, acknowledged);
-      if (!acknowledged || (!error && data != SCRUBBER_ID)) begin
-        fail($sformatf("first access after rst_n: ack %0d err %0d data %h", acknowledged, error, data));
-      end
-      notices_flowing = 0;
-      bring_up(3, 2, 0, 0);
-      notices_flowing = 1;
-      start_notices(1, 4, 400, 2);
-      if (n == 2) begin
-        wait_passes(1, 20000);
-      end else begin
-        wait_records(300, 6000);
-      end
-      note($sformatf("reset %0d: key and roots reloaded, %s", n, (n == 2) ? "a full pass checked" : "records follow"));
-    end
-
-    // in every clk cycle of a register transfer
-    generator_mode = 0;
-    stop_notices();
-    notices_flowing = 0;
-    rate_value = 0;
-    rate_known = 1;
-    /* verilator unroll_disable */
-    for (int k = 0; k < 24; k++) begin
-      reset_during_stream(1, 8.0 * real'(k) + 0.5, 700.0);
-      check_no_replay();
-    end
-    note("24 resets of clk across register transfers, no transfer lost its reg_ack or replayed");
-
-    // clk and the register port together
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_records(300, 6000);
-    generator_mode = 0;
-    notices_flowing = 0;
-    note("rst_n and reg_rst_n low together for 100.0 ns");
-    core_assert_ns = $realtime;
-    rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    #(CORE_RESET_NS);
-    rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    core_release_cycle = cycle;
-    core_release_ns = $realtime;
-    reg_raw(0, REG_ID, 32'd0, data, error, acknowledged);
-    if (!acknowledged || (!error && data != SCRUBBER_ID)) begin
-      fail($sformatf("first access after both resets: ack %0d err %0d data %h", acknowledged, error, data));
-    end
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_passes(1, 20000);
-    check_counters();
-    test_mode_phase();
-    stop_notices();
-  endtask
-
-  // reset of the register port alone: the core walks on, and no transfer is replayed
-  task automatic test_reset_reg();
-    longint records;
-    logic [31:0] data;
-    watchdog_cycles = 60000;
-    memory_latency = 40;
-    note("reset of reg_clk: regions 0 (depth 3) and 1 (depth 2) under full load");
-    bring_up(3, 2, 0, 0);
-    start_notices(1, 4, 400, 2);
-    wait_records(300, 6000);
-
-    // mid-traffic, with a register access in the first cycle after it
-    /* verilator unroll_disable */
-    for (int n = 0; n < 3; n++) begin
-      wait_cycles(random_range(0, 100, 800));
-      #(real'(random_range(0, 0, 199)) / 10.0);
-      records = count_nodes;
-      reg_reset(REG_RESET_NS);
-      reg_expect(REG_ID, SCRUBBER_ID);
-      wait_cycles(300);
-      if (count_nodes == records) begin
-        fail("no node records after a reset of the register port: the core stopped");
-      end
-      reg_expect(REG_CONTROL, 32'd1);
-      reg_expect(REG_REGION_BASE + 2, {23'd0, 1'b1, 5'd0, 3'd3});
-    end
-
-    // in every clk cycle of a register transfer
-    reg_write(REG_RATE, 32'd0);
-    rate_value = 0;
-    rate_known = 1;
-    /* verilator unroll_disable */
-    for (int k = 0; k < 24; k++) begin
-      reset_during_stream(2, 8.0 * real'(k) + 0.5, 700.0);
-      check_no_replay();
-    end
-    note("24 resets of reg_clk across register transfers, none replayed");
-    reg_write(REG_RATE, 32'd0);
-    reg_expect(REG_CONTROL, 32'd1);
-    wait_passes(1, 20000);
-    check_counters();
-    stop_notices();
-  endtask
+  `include "its_scrubber_tb_resets.svh"
 
   // the register port: every register and the error rules
   task automatic test_registers();
@@ -756,6 +495,8 @@
       fail($sformatf("first read of ID after rst_n: ack %0d err %0d data %h", acknowledged, error, data));
     end
     note($sformatf("first read after rst_n: reg_err %0d", error));
+    tap_post(0, -1, 64'd0);
+    tap_post(0, 32, 64'd0);
     repeat (5) @(posedge reg_clk);
 
     // reset values
@@ -769,6 +510,10 @@
       reg_post_expect(10'(k), 32'd0);
     end
     reg_sync();
+    wait (tap_served == tap_posted);
+    if (tap_last_out[31:0] != TAP_IDCODE) begin
+      fail($sformatf("IDCODE in the first scan after trst_n reads %h", tap_last_out[31:0]));
+    end
     wait (key_loaded);
     wait (ntc_ready);
     reg_post_expect(REG_STATUS, 32'h0000_0101);
@@ -1455,6 +1200,228 @@
     check_counters();
   endtask
 
+  // Updates of the counter cache read half-way, from the interface, section Updates. Each update
+  // opens with a notice that names its deepest node, makes its writes visible at times that the
+  // bench chooses against the walk, and closes with its root notice. No node is changed outside an
+  // update, so no record may be FAIL, and every read under an open update must be suspect.
+  function automatic logic [511:0] image_under(node_key_t id, logic [55:0] parent_counter, logic [447:0] counters);
+    return node_image(key_value, address_of(id), parent_counter, counters);
+  endfunction
+
+  function automatic logic [447:0] bumped(logic [447:0] counters, int child);
+    logic [447:0] value;
+    value = counters;
+    value[56 * child +: 56] = value[56 * child +: 56] + 56'd1;
+    return value;
+  endfunction
+
+  // Hold the AR of one node until it is shown, and report whether it came.
+  task automatic hold_read_of(input node_key_t id, input longint limit, output bit shown);
+    node_key_t waiting;
+    longint start;
+    ar_hold_node = id;
+    ar_hold = 1;
+    start = cycle;
+    shown = 0;
+    while (!shown && cycle < start + limit) begin
+      @(posedge clk);
+      shown = ar_waiting && address_to_node(m_axi_araddr, waiting) && waiting == id;
+    end
+    if (!shown) begin
+      fail($sformatf("the walk did not read %s within %0d cycles", node_name(id), limit));
+      ar_hold = 0;
+      ar_hold_node = '1;
+    end
+  endtask
+
+  task automatic release_read();
+    ar_hold = 0;
+    ar_hold_node = '1;
+  endtask
+
+  // queue one notice and wait for its transfer
+  task automatic send_notice(input int kind, input node_key_t id, input longint limit, output longint accepted);
+    int update;
+    longint start;
+    update = update_count++;
+    notice_queue.push_back(make_job(kind, id, update));
+    start = cycle;
+    while (!update_first_cycle.exists(update) && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (!update_first_cycle.exists(update)) begin
+      fail($sformatf("notice %h not transferred within %0d cycles", notice_queue[notice_queue.size() - 1].word, limit));
+      accepted = cycle;
+    end else begin
+      accepted = update_first_cycle[update];
+    end
+  endtask
+
+  task automatic wait_notices(input longint limit);
+    longint start;
+    start = cycle;
+    while (notice_queue.size() > 0 && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (notice_queue.size() > 0) begin
+      fail($sformatf("%0d notices still waiting after %0d cycles", notice_queue.size(), limit));
+    end
+  endtask
+
+  // A record of the node with the given code after a cycle, or a failure.
+  task automatic expect_main_record(input node_key_t id, input logic [3:0] code, input longint after, input longint limit);
+    longint start;
+    start = cycle;
+    while (!(main_read.exists(id) && main_read[id].record_cycle > after) && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (!(main_read.exists(id) && main_read[id].record_cycle > after)) begin
+      fail($sformatf("no main-walk record of %s within %0d cycles", node_name(id), limit));
+    end else if (main_read[id].code != code) begin
+      fail($sformatf("%s read half-way gives %s, %s expected", node_name(id), code_name(main_read[id].code),
+                     code_name(code)));
+    end
+  endtask
+
+  // The rewalks that the update queued start only once its root notice has been transferred, and
+  // the node passes in one of them.
+  task automatic expect_rewalk_after_close(input node_key_t id, input node_key_t top, input longint opened,
+                                           input longint closed, input longint limit);
+    longint start;
+    start = cycle;
+    while (!(rewalk_pass_seen.exists(id) && rewalk_pass_seen[id] > closed) && cycle < start + limit) begin
+      @(posedge clk);
+    end
+    if (!(rewalk_pass_seen.exists(id) && rewalk_pass_seen[id] > closed)) begin
+      fail($sformatf("%s passed in no rewalk within %0d cycles of the root notice", node_name(id), limit));
+    end
+    if (rewalk_reads.exists(top)) begin
+      foreach (rewalk_reads[top][k]) begin
+        if (rewalk_reads[top][k] >= opened && rewalk_reads[top][k] <= closed) begin
+          fail($sformatf("a rewalk read under %s at cycle %0d, while its update was open (%0d to %0d)",
+                         node_name(top), rewalk_reads[top][k], opened, closed));
+          break;
+        end
+      end
+    end
+  endtask
+
+  // every node of region 0 passes in the main walk of a pass that starts after the update closed
+  task automatic expect_clean_pass(input string name);
+    int passed;
+    wait_passes(2, 20000);
+    passed = 0;
+    foreach (last_pass_code[k]) begin
+      if (key_region(k) == 0) begin
+        if (last_pass_code[k] != CODE_PASS) begin
+          fail($sformatf("%s: %s gives %s in the pass after the update", name, node_name(k),
+                         code_name(last_pass_code[k])));
+        end else begin
+          passed++;
+        end
+      end
+    end
+    if (passed != 72) begin
+      fail($sformatf("%s: %0d of 72 nodes passed in the pass after the update", name, passed));
+    end
+  endtask
+
+  task automatic test_half_update();
+    node_key_t top;
+    node_key_t leaf;
+    node_key_t other;
+    logic [447:0] counters;
+    logic [447:0] root;
+    logic [55:0] parent;
+    longint opened;
+    longint closed;
+    longint accepted;
+    longint queued;
+    bit shown;
+    watchdog_cycles = 60000;
+    memory_latency = 40;
+    fail_forbidden = 1;
+    note("half-way updates: region 0 of depth 2, no notice but those of the updates");
+    bring_up(2, 0, 0, 0);
+    notices_flowing = 1;
+    wait_passes(1, 20000);
+
+    // leaf first: the leaf is written after its parent's read, and the walk reads it before the rest
+    top = node_key(0, 1, 0);
+    leaf = node_key(0, 2, 0);
+    hold_read_of(leaf, 4000, shown);
+    send_notice(JOB_OPEN, leaf, 200, opened);
+    parent = legit_counters(top)[55:0] + 56'd1;
+    write_node(leaf, image_under(leaf, parent, fresh_counters(0)));
+    release_read();
+    expect_main_record(leaf, CODE_STALE, opened, 2000);
+    note($sformatf("leaf first: %s written after %s was read, then read: STALE", node_name(leaf), node_name(top)));
+    wait_cycles(200);
+    send_notice(JOB_REWRITE, leaf, 200, accepted);
+    root = legit_root[0];
+    write_node(top, image_under(top, root[55:0] + 56'd1, bumped(legit_counters(top), 0)));
+    send_notice(JOB_REWRITE, top, 200, accepted);
+    send_notice(JOB_CLOSE, top, 200, closed);
+    expect_rewalk_after_close(leaf, top, opened, closed, 6000);
+    expect_clean_pass("leaf first");
+
+    // parent first: the level-1 node is written before the walk reads it, under the next root counter
+    hold_read_of(top, 4000, shown);
+    send_notice(JOB_OPEN, leaf, 200, opened);
+    root = legit_root[0];
+    counters = bumped(legit_counters(top), 0);
+    write_node(top, image_under(top, root[55:0] + 56'd1, counters));
+    release_read();
+    expect_main_record(top, CODE_STALE, opened, 2000);
+    note($sformatf("parent first: %s written under the next root counter, then read: STALE", node_name(top)));
+    wait_cycles(200);
+    send_notice(JOB_REWRITE, top, 200, accepted);
+    write_node(leaf, image_under(leaf, counters[55:0], fresh_counters(0)));
+    send_notice(JOB_REWRITE, leaf, 200, accepted);
+    send_notice(JOB_CLOSE, top, 200, closed);
+    expect_rewalk_after_close(top, top, opened, closed, 6000);
+    expect_clean_pass("parent first");
+
+    // ntc_ready low: level-1 notices fill the notice FIFO, the opening notice waits behind twelve of
+    // them and the writes follow it while twelve more wait, and the root notice is held back until
+    // the walk has read the leaf and then its level-1 node
+    top = node_key(0, 1, 1);
+    leaf = node_key(0, 2, 8);
+    hold_read_of(leaf, 4000, shown);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 12; k++) begin
+      notice_queue.push_back(make_job(JOB_REWRITE, node_key(0, 1, 2 + k % 6), update_count++));
+    end
+    queued = cycle;
+    ready_low_cycles = 0;
+    ready_counting = 1;
+    send_notice(JOB_OPEN, leaf, 2000, opened);
+    ready_counting = 0;
+    if (ready_low_cycles == 0) begin
+      fail("bench: ntc_ready never fell while the opening notice waited");
+    end
+    root = legit_root[0];
+    counters = bumped(legit_counters(top), 0);
+    /* verilator unroll_disable */
+    for (int k = 0; k < 12; k++) begin
+      notice_queue.push_back(make_job(JOB_REWRITE, node_key(0, 1, 2 + k % 6), update_count++));
+    end
+    wait (!ntc_ready);
+    write_node(leaf, image_under(leaf, counters[55:0], fresh_counters(0)));
+    write_node(top, image_under(top, root[56 +: 56] + 56'd1, counters));
+    release_read();
+    expect_main_record(leaf, CODE_STALE, opened, 2000);
+    note($sformatf("ntc_ready low: the opening notice waited %0d cycles with ntc_ready low in %0d, %s read under the open update: STALE",
+                   opened - queued, ready_low_cycles, node_name(leaf)));
+    expect_main_record(top, CODE_STALE, main_read[leaf].record_cycle, 4000);
+    note($sformatf("ntc_ready low: %s read in the next pass with the root notice still to come: STALE", node_name(top)));
+    send_notice(JOB_CLOSE, top, 8000, closed);
+    wait_notices(8000);
+    expect_rewalk_after_close(top, top, opened, closed, 6000);
+    expect_clean_pass("ntc_ready low");
+    check_counters();
+  endtask
+
   // Each run is its own process, so that the simulator compiles the runs apart.
   bit test_started;
   bit test_done;
@@ -1462,7 +1429,7 @@
 
   function automatic int test_index(string name);
     string names [12];
-    names = '{"workload", "paused", "quarter", "notices", "race", "tamper", "buserr", "reset_core", "reset_reg", "regs",
+    names = '{"workload", "paused", "quarter", "notices", "race", "tamper", "buserr", "resets", "half_update", "regs",
               "mbist", "deep"};
     foreach (names[k]) begin
       if (names[k] == name) begin
@@ -1524,13 +1491,13 @@
 
   initial begin
     wait (test_started && test_number == 7);
-    test_reset_core();
+    test_resets();
     test_done = 1;
   end
 
   initial begin
     wait (test_started && test_number == 8);
-    test_reset_reg();
+    test_half_update();
     test_done = 1;
   end
 

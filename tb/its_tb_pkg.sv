@@ -180,12 +180,17 @@ package its_tb_pkg;
     return value;
   endfunction
 
-  // counter 0 of each root starts at its largest value, so the first root notice to it wraps
+  // Counter 0 of each root starts at its largest value, so that the first root notice to it wraps.
+  // The others hold their region and number above 50 ones, so that they differ and the first root
+  // notice to each carries through bit 50.
   function automatic logic [447:0] tree_root(logic [63:0] seed, int region);
     /* verilator no_inline_task */
     logic [447:0] value;
-    value = tree_counters(seed, node_key(region, 0, 0));
     value[55:0] = '1;
+    /* verilator unroll_disable */
+    for (int j = 1; j < 8; j++) begin
+      value[56 * j +: 56] = {2'(region), 3'(j), 1'b0, {50{1'b1}}};
+    end
     return value;
   endfunction
 
@@ -233,6 +238,17 @@ package its_tb_pkg;
 
   function automatic logic [47:0] root_notice(int region, int counter);
     return {NOTICE_ROOT, 2'(region), 3'd0, 21'(counter), 20'd0};
+  endfunction
+
+  // An opening notice names the deepest node of an update before its first write.
+  localparam logic [1:0] NOTICE_OPENING = 2'd2;
+
+  function automatic logic [47:0] opening_notice(node_key_t id);
+    return {NOTICE_OPENING, id[25:24], id[23:21], id[20:0], 20'd0};
+  endfunction
+
+  function automatic node_key_t level1_ancestor(node_key_t id);
+    return node_key(key_region(id), 1, key_index(id) >> (3 * (key_level(id) - 1)));
   endfunction
 
 endpackage
