@@ -115,3 +115,13 @@ export FANOUT_TREE_BUFFER = sg13g2_buf_4
 export ECO_SETUP_MARGIN = 0.15
 export ECO_HOLD_MARGIN = 0.1
 export ECO_SLEW_MARGIN = 20
+
+# extraction for the hand-off views
+# The kit's reference rules are nominal only. The corners scale every capacitance by the spread of the kit's
+# own min and max rule sets beside them: over the 1,237 capacitance entries of their tables, coupling and
+# fringe together average 1.12 and 0.88 times nominal. flow/scripts/views_rc_spread.tcl derives the figures
+# again from the three files, and make views stops if they no longer match these. Resistance stays nominal.
+export RCX_RULES_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+export RCX_RULES = $(RCX_RULES_DIR)/IHP_rcx_patterns.rules
+export RC_SCALE_MAX = 1.12
+export RC_SCALE_MIN = 0.88
