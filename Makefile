@@ -115,8 +115,41 @@ final: fill
 	  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) -- $(CELL_GDS) 2>&1 | tee $(FLOW_DIR)/logs/merge_gds.log,\
 	  $(FINAL_DIR)/$(DESIGN_NAME).gds)
 
+# hand-off views of the final layout, each corner and mode in a session of its own
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEWS_LOADER = flow/scripts/views_load.tcl flow/config.mk tools/tools.mk
+export VIEWS_DIR
+export VIEWS_MODEL_SDC = $(VIEWS_DIR)/func_undriven.sdc
+
+# one session of a views script: $(1) stamp, $(2) script, $(3) inputs, $(4) settings, $(5) output, $(6) environment
+define views_session
+	$(call stage,$(VIEWS_DIR)/stamps/$(1).sha,flow/scripts/$(2).tcl $(VIEWS_LOADER) $(3),$(4),\
+	  $(6) $(CHECK_RUN) flow/scripts/$(2).tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1,$(5))
+endef
+
+.PHONY: views
+
+views: final
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/stamps
+	tclsh flow/scripts/views_rc_spread.tcl $(RCX_RULES_DIR) $(RC_SCALE_MAX) $(RC_SCALE_MIN)
+	tclsh flow/scripts/views_model_sdc.tcl flow/constraints/func.sdc $(VIEWS_MODEL_SDC)
+	$(call stage,$(VIEWS_DIR)/stamps/gds.sha,$(FINAL_DIR)/gds.sha,,\
+	  cp $(FINAL_DIR)/$(DESIGN_NAME).gds $(VIEWS_DIR)/$(DESIGN_NAME).gds,$(VIEWS_DIR)/$(DESIGN_NAME).gds)
+	$(call stage,$(VIEWS_DIR)/stamps/pins.sha,scripts/pin_order.py $(FINAL_DIR)/final.sha,,\
+	  $(PYTHON_EXE) scripts/pin_order.py $(FINAL_DIR)/$(DESIGN_NAME).def $(VIEWS_DIR)/$(DESIGN_NAME).pins,$(VIEWS_DIR)/$(DESIGN_NAME).pins)
+	$(call views_session,abstract,views_abstract,$(FINAL_DIR)/final.sha,FILL_CELLS,$(VIEWS_DIR)/$(DESIGN_NAME).lef,)
+	$(call views_session,spef,views_spef,$(FINAL_DIR)/final.sha,RCX_RULES RC_SCALE_MAX RC_SCALE_MIN,$(VIEWS_DIR)/$(DESIGN_NAME)_fast.spef,)
+	$(call views_session,model_slow,views_model,$(VIEWS_DIR)/stamps/spef.sha $(VIEWS_MODEL_SDC),,$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib,VIEWS_CORNER=slow)
+	$(call views_session,model_typ,views_model,$(VIEWS_DIR)/stamps/spef.sha $(VIEWS_MODEL_SDC),,$(VIEWS_DIR)/$(DESIGN_NAME)_typ.lib,VIEWS_CORNER=typ)
+	$(call views_session,model_fast,views_model,$(VIEWS_DIR)/stamps/spef.sha $(VIEWS_MODEL_SDC),,$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib,VIEWS_CORNER=fast)
+	$(call views_session,sdc_func,views_sdc,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc,VIEWS_CORNER=slow VIEWS_MODE=func)
+	$(call views_session,sdc_shift,views_sdc,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc,VIEWS_CORNER=slow VIEWS_MODE=shift)
+	$(call views_session,sdc_capture,views_sdc,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/$(DESIGN_NAME)_capture.sdc,VIEWS_CORNER=slow VIEWS_MODE=capture)
+	$(call views_session,sdc_mbist,views_sdc,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/$(DESIGN_NAME)_mbist.sdc,VIEWS_CORNER=slow VIEWS_MODE=mbist)
+
 # the whole sign-off on the final layout, in every mode and corner
-signoff: final
+signoff: views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_NAME)
 
 # constraints and taps of the placed design, judged by the sign-off command
@@ -276,7 +309,7 @@ ci:
 	$(MAKE) --keep-going bench final early check-floorplan own-checks
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
 
 # any OpenROAD script with the flow's settings, for reports on a saved stage
 report:
