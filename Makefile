@@ -119,8 +119,13 @@ final: fill
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEWS_LOADER = flow/scripts/views_load.tcl flow/config.mk tools/tools.mk
+CELL_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 export VIEWS_DIR
 export VIEWS_MODEL_SDC = $(VIEWS_DIR)/func_undriven.sdc
+
+# A model may give up to this much more slack than the flat timing at a port, in ps. The models of the first
+# views came within 10 ps at every compared port and corner.
+VIEWS_TOLERANCE = 20
 
 # one session of a views script: $(1) stamp, $(2) script, $(3) inputs, $(4) settings, $(5) output, $(6) environment
 define views_session
@@ -128,10 +133,10 @@ define views_session
 	  $(6) $(CHECK_RUN) flow/scripts/$(2).tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1,$(5))
 endef
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 
 views: final
-	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/stamps
+	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/stamps $(VIEWS_DIR)/compare
 	tclsh flow/scripts/views_rc_spread.tcl $(RCX_RULES_DIR) $(RC_SCALE_MAX) $(RC_SCALE_MIN)
 	tclsh flow/scripts/views_model_sdc.tcl flow/constraints/func.sdc $(VIEWS_MODEL_SDC)
 	$(call stage,$(VIEWS_DIR)/stamps/gds.sha,$(FINAL_DIR)/gds.sha,,\
@@ -147,6 +152,43 @@ views: final
 	$(call views_session,sdc_shift,views_sdc,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/$(DESIGN_NAME)_shift.sdc,VIEWS_CORNER=slow VIEWS_MODE=shift)
 	$(call views_session,sdc_capture,views_sdc,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/$(DESIGN_NAME)_capture.sdc,VIEWS_CORNER=slow VIEWS_MODE=capture)
 	$(call views_session,sdc_mbist,views_sdc,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/$(DESIGN_NAME)_mbist.sdc,VIEWS_CORNER=slow VIEWS_MODE=mbist)
+	$(MAKE) --no-print-directory check-views
+
+# the abstract, pin order and models against the final DEF, and the models against the flat timing at the ports
+check-views:
+	$(call views_session,flat_slow,views_flat,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/compare/flat_slow.tsv,VIEWS_CORNER=slow)
+	$(call views_session,flat_typ,views_flat,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/compare/flat_typ.tsv,VIEWS_CORNER=typ)
+	$(call views_session,flat_fast,views_flat,$(VIEWS_DIR)/stamps/spef.sha $(CONSTRAINTS),,$(VIEWS_DIR)/compare/flat_fast.tsv,VIEWS_CORNER=fast)
+	$(call views_session,top_slow,views_top,$(foreach s,abstract model_slow sdc_func flat_slow,$(VIEWS_DIR)/stamps/$(s).sha),,$(VIEWS_DIR)/compare/model_slow.tsv,VIEWS_CORNER=slow)
+	$(call views_session,top_typ,views_top,$(foreach s,abstract model_typ sdc_func flat_typ,$(VIEWS_DIR)/stamps/$(s).sha),,$(VIEWS_DIR)/compare/model_typ.tsv,VIEWS_CORNER=typ)
+	$(call views_session,top_fast,views_top,$(foreach s,abstract model_fast sdc_func flat_fast,$(VIEWS_DIR)/stamps/$(s).sha),,$(VIEWS_DIR)/compare/model_fast.tsv,VIEWS_CORNER=fast)
+	$(PYTHON_EXE) scripts/check_views.py layout --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  --pins $(VIEWS_DIR)/$(DESIGN_NAME).pins $(foreach c,$(VIEW_CORNERS),--lib $(VIEWS_DIR)/$(DESIGN_NAME)_$(c).lib) \
+	  $(foreach f,$(CELL_LEFS),--cell-lef $(f)) --keep-out $(KEEP_OUT_SIZE) 2>&1 | tee $(VIEWS_DIR)/logs/check_layout.log
+	$(PYTHON_EXE) scripts/check_views.py timing --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc --tolerance $(VIEWS_TOLERANCE) \
+	  $(foreach c,$(VIEW_CORNERS),--corner $(c) $(VIEWS_DIR)/$(DESIGN_NAME)_$(c).lib $(VIEWS_DIR)/compare/flat_$(c).tsv $(VIEWS_DIR)/compare/model_$(c).tsv) \
+	  --out $(VIEWS_DIR)/compare/ports.tsv 2>&1 | tee $(VIEWS_DIR)/logs/check_timing.log
+
+# an abstract copy with the clk pin moved by a track, one without its TopMetal2 obstructions, and the fast
+# model timed at the slow corner's port budgets
+check-views-bad:
+	@mkdir -p $(CHECKS_DIR)/views
+	perl -0pe 's/(PIN clk\n(?:[^\n]*\n)*?\s*RECT\s+)(\S+) (\S+) (\S+)/$$1 . ($$2 + 0.48) . " $$3 " . ($$4 + 0.48)/e' \
+	  $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(CHECKS_DIR)/views/clk_moved.lef
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_NAME).lef $(CHECKS_DIR)/views/clk_moved.lef
+	$(call failing_check,views/clk_moved,$(PYTHON_EXE) scripts/check_views.py layout --lef $(CHECKS_DIR)/views/clk_moved.lef \
+	  --def $(FINAL_DIR)/$(DESIGN_NAME).def --pins $(VIEWS_DIR)/$(DESIGN_NAME).pins $(foreach f,$(CELL_LEFS),--cell-lef $(f)) \
+	  --keep-out $(KEEP_OUT_SIZE),pin clk has the shapes)
+	perl -0pe 's/    LAYER TopMetal2 ;\n(     RECT[^\n]*\n)+(?=  END\n)//' $(VIEWS_DIR)/$(DESIGN_NAME).lef > $(CHECKS_DIR)/views/no_tm2_obstruction.lef
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_NAME).lef $(CHECKS_DIR)/views/no_tm2_obstruction.lef
+	$(call failing_check,views/no_tm2_obstruction,$(PYTHON_EXE) scripts/check_views.py layout --lef $(CHECKS_DIR)/views/no_tm2_obstruction.lef \
+	  --def $(FINAL_DIR)/$(DESIGN_NAME).def --pins $(VIEWS_DIR)/$(DESIGN_NAME).pins $(foreach f,$(CELL_LEFS),--cell-lef $(f)) \
+	  --keep-out $(KEEP_OUT_SIZE),keep-out open)
+	VIEWS_CORNER=slow VIEWS_TOP_MODEL=$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib VIEWS_TOP_OUT=$(CHECKS_DIR)/views/fast_as_slow.tsv \
+	  $(CHECK_RUN) flow/scripts/views_top.tcl > $(CHECKS_DIR)/views/fast_as_slow_top.log 2>&1
+	$(call failing_check,views/fast_as_slow,$(PYTHON_EXE) scripts/check_views.py timing --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
+	  --tolerance $(VIEWS_TOLERANCE) --corner slow $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib $(VIEWS_DIR)/compare/flat_slow.tsv \
+	  $(CHECKS_DIR)/views/fast_as_slow.tsv --out $(CHECKS_DIR)/views/fast_as_slow_ports.tsv,the model gives)
 
 # the whole sign-off on the final layout, in every mode and corner
 signoff: views
