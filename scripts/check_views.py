@@ -8,7 +8,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from pin_order import EDGES, edge_of, offset_of, read_def  # noqa: E402
+from pin_order import edge_of, offset_of, read_def  # noqa: E402
 
 OBSTRUCTED = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 SUPPLIES = ("POWER", "GROUND")
@@ -266,16 +266,16 @@ def coverage(arguments, die, shift, pins, obstructions):
 
 # timing: the models' arcs against the flat timing at the ports
 
-def lookup(templates, table, x, y=None):
-    """Bilinear interpolation of a Liberty table, extrapolating linearly past its ends."""
-    variables, indices = templates[table["args"][0]] if table["args"][0] in templates else (None, None)
+def lookup(templates, table, point):
+    """A Liberty table at a point {variable: value}, interpolated, and extrapolated linearly past its ends."""
+    variables, indices = templates.get(table["args"][0], ([], []))
     values = [[float(value) for value in row.split(",")] for row in table["attrs"]["values"][0]]
-    if indices is None:
+    if not indices:
         return values[0][0]
     if len(indices) == 1:
-        return interpolate(indices[0], values[0] if len(values) == 1 else [row[0] for row in values], x)
-    row = [interpolate(indices[1], values[i], y) for i in range(len(indices[0]))]
-    return interpolate(indices[0], row, x)
+        return interpolate(indices[0], values[0] if len(values) == 1 else [row[0] for row in values], point[variables[0]])
+    row = [interpolate(indices[1], values[i], point[variables[1]]) for i in range(len(indices[0]))]
+    return interpolate(indices[0], row, point[variables[0]])
 
 
 def interpolate(index, values, x):
@@ -297,9 +297,10 @@ def arcs(templates, pin, clock, kinds, clock_slew, data_slew=None, load=None):
         for table in timing["groups"]:
             name = table["type"]
             if name in ("rise_constraint", "fall_constraint"):
-                value = lookup(templates, table, clock_slew, data_slew[name.startswith("fall")])
+                value = lookup(templates, table, {"related_pin_transition": clock_slew,
+                                                  "constrained_pin_transition": data_slew[name.startswith("fall")]})
             elif name in ("cell_rise", "cell_fall"):
-                value = lookup(templates, table, clock_slew, load)
+                value = lookup(templates, table, {"input_net_transition": clock_slew, "total_output_net_capacitance": load})
             else:
                 continue
             found.setdefault((early, "fall" if "fall" in name else "rise"), []).append(value)
