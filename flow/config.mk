@@ -20,9 +20,13 @@ export MACRO_NAMES = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_
 export SDC_FILE = flow/constraints/its_scrubber.sdc
 
 # wire capacitance of each corner over the nominal extraction rules
-# Sign-off times the slow corner with maximum and the fast corner with minimum wire capacitance. These are the
-# median ratios of the kit's maximum and minimum extraction rule sets to its nominal set (1.115 and 0.886),
-# rounded outward.
+# Sign-off times the slow corner with maximum and the fast corner with minimum wire capacitance. The kit's
+# reference rules are nominal only; over the capacitance entries of the kit's own min and max rule sets beside
+# them, coupling and fringe together average 0.88 and 1.12 times nominal. flow/scripts/views_rc_spread.tcl
+# derives the figures again from the three files, and make views stops if they no longer match these.
+# Resistance stays nominal.
+export RCX_RULES_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+export RCX_RULES = $(RCX_RULES_DIR)/IHP_rcx_patterns.rules
 export RC_SLOW_CAP_SCALE = 1.12
 export RC_FAST_CAP_SCALE = 0.88
 export RC_TYP_CAP_SCALE = 1.0
