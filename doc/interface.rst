@@ -775,8 +775,9 @@ macros with data backgrounds of all zeros and all ones, and then initialises the
 tables as after a reset. The walk state, the epoch tracker, the rewalk queue and
 the error log are lost. The key, the roots, the registers, the counters, the
 open flags and the notices waiting in the block are kept. The walk then resumes
-with a new pass. A start while BIST runs is ignored. A reset of ``clk`` or of
-the TAP never starts a BIST.
+with a new pass. A start while BIST runs is ignored. A start that reaches the
+core while the tables initialise after a reset of ``clk`` waits until the
+initialisation has ended. A reset of ``clk`` or of the TAP never starts a BIST.
 
 Resets
 ======

@@ -8,6 +8,7 @@ module its_mbist
   input  logic trst_n_at_core,
   input  logic test_enable,
   input  logic bist_start_toggle,
+  input  logic tables_busy,
   output logic [17:0] bist_status,
   output logic bist_hold,
   input  logic inflight_empty,
@@ -37,6 +38,8 @@ module its_mbist
 
   logic start_sync;
   logic start_seen;
+  logic start_request;
+  logic start_deferred;
   logic [2:0] start_armed;
   logic start;
   logic abort;
@@ -88,11 +91,17 @@ module its_mbist
       start_seen <= 1'b0;
     end else begin
       start_armed <= trst_n_at_core ? {start_armed[1:0], 1'b1} : 3'b000;
-      start_seen <= start_sync;
+      if (!start_deferred) begin
+        start_seen <= start_sync;
+      end
     end
   end
 
-  assign start = start_armed[2] & (start_sync != start_seen);
+  // A start that comes while the tables initialise after a reset waits for the end of the initialisation,
+  // because the initialisation writes the same macros that the test would take over.
+  assign start_request = start_armed[2] & (start_sync != start_seen);
+  assign start_deferred = start_request & tables_busy & (state == IDLE);
+  assign start = start_request & ~start_deferred;
   assign abort = ~trst_n_at_core;
 
   // stop the controller clock while idle

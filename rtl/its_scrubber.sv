@@ -880,6 +880,7 @@ module its_scrubber
     .trst_n_at_core(trst_n_at_core),
     .test_enable(core_scan_enable),
     .bist_start_toggle(bist_start_toggle),
+    .tables_busy(tables_busy),
     .bist_status(bist_status),
     .bist_hold(bist_hold),
     .inflight_empty(inflight_empty),

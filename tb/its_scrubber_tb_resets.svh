@@ -376,8 +376,7 @@
 
   // A BIST start that reaches clk while the tables initialise after rst_n must run, end with done
   // and no failure, and leave the tables initialised for the walk. The resets run takes this case
-  // only with +bist_after_reset, because the RTL's own check that no macro takes a functional
-  // access while BIST owns it fails there.
+  // with +bist_after_reset.
   task automatic bist_start_after_reset();
     logic [63:0] data;
     logic [3:0] captured;
