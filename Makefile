@@ -58,7 +58,7 @@ define layout_stage
 	  $(FLOW_DIR)/$(1).odb)
 endef
 
-.PHONY: all synth floorplan grid scan place cts route eco fill final signoff report own-checks early check-floorplan image model bench ci clean
+.PHONY: all synth floorplan grid scan place cts route eco fill final signoff signoff-run report own-checks early check-floorplan image model bench ci clean
 
 all: place
 
@@ -199,7 +199,12 @@ check-views-bad:
 	  $(CHECKS_DIR)/views/fast_as_slow.tsv --out $(CHECKS_DIR)/views/fast_as_slow_ports.tsv,the model gives)
 
 # the whole sign-off on the final layout, in every mode and corner
-signoff: views
+# the whole sign-off: the views, the sign-off command on the final layout, and the project's own checks,
+# each run even when another has failed
+signoff:
+	$(MAKE) --keep-going signoff-run own-checks check-views
+
+signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_NAME)
 
 # constraints and taps of the placed design, judged by the sign-off command
