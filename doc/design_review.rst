@@ -76,10 +76,10 @@ covers it. Bench runs are named by their plusargs.
      - High
      - Each crossing resets as a unit, and while ``clk`` is in reset the port
        answers with ``reg_ack`` and ``reg_err``.
-     - ``+test=reset_core`` and ``+test=reset_reg``, which assert each reset
-       alone in mid-traffic and in every cycle of a register transfer, at the
-       minimum length and from random start states, with an access in the
-       first cycle after release.
+     - ``+test=resets``, which asserts each reset alone and together in
+       mid-traffic and in every cycle of a register transfer, at the minimum
+       length and from random start states, with an access in the first cycle
+       after release.
    * - R6
      - With 64 reads outstanding, a reset of ``clk`` alone let the
        interconnect return 64 old bursts to the new reads on the same ARID, so
@@ -88,7 +88,7 @@ covers it. Bench runs are named by their plusargs.
      - ``rst_n`` is also the AXI4 reset, which resets the interconnect's end,
        and RLAST is checked on the fourth beat.
      - The bench memory drops outstanding reads on ``rst_n`` in
-       ``+test=reset_core``, and ``+test=buserr`` sends short and long bursts
+       ``+test=resets``, and ``+test=buserr`` sends short and long bursts
        and bad responses and expects BUS_ERROR.
    * - R7
      - The key port had no request, so after a reset of ``clk`` alone the key
@@ -97,7 +97,7 @@ covers it. Bench runs are named by their plusargs.
      - High
      - ``key_req``, and roots loaded through the register port, with the walk
        held until both are in.
-     - ``+test=reset_core``, which checks the key request after each reset,
+     - ``+test=resets``, which checks the key request after each reset,
        reloads the roots and checks a full pass after it.
    * - R8
      - The kit forbids any access in the cycle before and after BIST_EN
@@ -128,10 +128,11 @@ covers it. Bench runs are named by their plusargs.
        node, and the 13% share is budgeted in the specification, section
        Workloads.
      - ``+test=quarter`` and ``+test=paused`` give the activity, and the
-       quarter run sets RATE from its own full-load measurement. The power
-       script, which is to print the three issue intervals, the ratios and the
-       walk-independent share, is not built yet, so the ratios are not
-       measured.
+       quarter run sets RATE from its own full-load measurement. The
+       project's power check (``make check-power``) prints the issue
+       intervals, the ratios and the walk-independent share. On the layout of
+       db6f081 the quarter run drew 38.8% of full load and the
+       walk-independent share was 18.5%, so both limits are still missed.
    * - R11
      - A non-leaf node's counters are copied into walk-state macro pairs while
        the next node's parent counter is read from one or two of the same
@@ -150,8 +151,11 @@ covers it. Bench runs are named by their plusargs.
      - The key flops are not scanned, and the key is cleared while
        ``test_mode`` is 1.
      - The key-port unit bench (``tests/periph/tb_key_port.sv``) checks that
-       the key clears when ``test_mode`` rises. The scan shift simulation,
-       which is to check that no key flop is on a chain, is not built yet.
+       the key clears when ``test_mode`` rises. The project's scan check
+       (``make check-scan``) fails on a key flop in the chain list or on a
+       traced chain, and its simulation of the final netlist finds the key
+       flops zero after ``test_mode`` rises and no key word in any shifted
+       stream.
    * - R13
      - Sign-off's utilization counts the whole core, and the plan counts the
        core less the keep-out, about a point apart.
@@ -312,8 +316,8 @@ kept here with the same columns.
        runs on the protocol as built, and the counterexample runs
        ``messages_after_write`` with its variants, ``pipeline_after_write``,
        ``*_open_compare_node``, ``*_root_clears_next`` and
-       ``*_rewalk_not_deferred`` (see `Models`_), the first of them written
-       as the case ``tests/cases/murphi_half_update.txt``.
+       ``*_rewalk_not_deferred`` (see `Models`_), written as the cases of
+       ``tests/cases/murphi_half_update.txt``.
    * - R23
      - With one pool of walk-state entries, parents of levels 2 to 5 could
        hold every entry while each waited for an entry for its child, and
@@ -334,8 +338,8 @@ kept here with the same columns.
      - Each side's reset is synchronized into the other side and clears that
        side's crossing flops synchronously, and no transfer starts until both
        sides are out of reset.
-     - ``+test=reset_core`` and ``+test=reset_reg``, which assert each reset
-       alone in 24 offsets across a register transfer.
+     - ``+test=resets``, which asserts ``rst_n`` and ``reg_rst_n`` each alone
+       and both together at 24 offsets across a register transfer.
 
 Models
 ======
@@ -345,21 +349,24 @@ Two Murphi models are in the repository, the message model
 (``model/murphi/its_pipeline.m``). ``make model`` runs them outside CI. They
 hold one region of depth 2 (3 for the walk-state run) with two children a node,
 two in-flight slots, two or three walk-state entries and queues of one or two.
-The tracker plays no part in their suspect bit, as in the design. Their checks
-pass with an opening notice before the first write of an update and an open
-flag for each level-1 node, which the design does not have, in place of the
-timing rule on the counter cache, which the models cannot check. The
-specification, section Protocol models, states what they check and leave out,
-their results and what they found.
+The tracker plays no part in their suspect bit, as in the design. They check
+the notice protocol as built, with an opening notice before the first write of
+an update and an open flag for each level-1 node. The specification, section
+Protocol models, states what they check and leave out, their results and what
+they found.
 
 ======================  ===========================================================
 Run                     Checks
 ======================  ===========================================================
 messages_safety         No FAIL on a node that only the counter cache wrote, any
                         interleaving, bounded progress and no stuck walk
+messages_write_notices  As ``messages_safety``, with a node notice after every
+                        write of an update
 messages_tamper_leaf,   FAIL for a tampered leaf or level-1 node by the end of the
 messages_tamper_level1  first full pass after its last notice
 pipeline_safety         No false FAIL, cycle by cycle with the tables
+pipeline_write_notices  As ``pipeline_safety``, with a node notice after every
+                        write of an update
 pipeline_tamper_leaf,   As the message tamper runs, cycle by cycle
 pipeline_tamper_level1
 pipeline_progress       The main walk issues or gets a verdict at least every 12
@@ -370,23 +377,40 @@ pipeline_walk_state     No deadlock at depth 3 with two rewalk contexts
 Each model is then run with one rule removed or changed, and each such run must
 end in its counterexample.
 
-=============================================  ==============================
-Counterexample runs                            Rule shown to be needed
-=============================================  ==============================
-``messages_after_write`` with its leaf-first,  Notices before the writes, or
-parent-first and notice-at-write variants,     in time after them
+=================================  ============================================
+Counterexample runs                Rule shown to be needed
+=================================  ============================================
+``messages_after_write`` with its  Opening notice before the writes (R22)
+leaf-first, parent-first and
+notice-at-write variants,
 ``pipeline_after_write``
-``messages_rewalk_clean``                      R14
-``messages_no_stale_entry``                    Stale marks of R14 and R16
-``messages_tracker_above``                     R15
-``messages_no_t1_compare``,                    Compare in the cycle after a
-``pipeline_no_t1_compare``                     notice registers
-``pipeline_no_pending``,                       R2
+``messages_open_compare_node``,    Opening notice compared as its level-1 node
+``pipeline_open_compare_node``     (R22)
+``messages_root_clears_next``,     Open flag kept for an opening notice that
+``pipeline_root_clears_next``      waits behind the root notice (R22)
+``messages_rewalk_not_deferred``,  Rewalks under an open level-1 node wait
+``pipeline_rewalk_not_deferred``   (R22)
+``messages_rewalk_clean``          R14
+``messages_no_stale_entry``        Stale marks of R14 and R16
+``messages_tracker_above``         R15
+``messages_no_t1_compare``,        Compare in the cycle after a notice
+``pipeline_no_t1_compare``         registers
+``pipeline_no_pending``,           R2
 ``pipeline_no_open_at_issue``
-``pipeline_rewalk_first``,                     R1
+``pipeline_rewalk_first``,         R1
 ``pipeline_no_reservation``
-=============================================  ==============================
+=================================  ============================================
+
+``pipeline_no_pending`` removes the check of pending notices at issue together
+with the open flag at issue, and it ends in the same trace as
+``pipeline_no_open_at_issue``. The flag alone is what an update sent under an
+opening notice needs, and the pending check stays for node notices that belong
+to no update.
 
 The models hold one stale bit per entry and one pool of entries, so R17 and the
 rows of R18 are not covered by them. The counterexamples are also written as
-bench cases (``tests/cases/murphi_*.txt``), which no bench runs yet.
+bench cases (``tests/cases/murphi_*.txt``). ``+test=half_update`` runs the
+first three cases of ``murphi_half_update.txt``, and in each of them it checks
+part of the last case, that no rewalk reads under the open level-1 node before
+the root notice is transferred. No bench runs the second-update case or the
+other case files yet.
