@@ -98,8 +98,9 @@ Reset          Clears                        Minimum low  Covers
                in progress
 =============  ============================  ===========  ===============================
 
-The resets are active low, asserted asynchronously and released through a
-two-flop synchronizer in their own domain, in test mode as well. The interface,
+The resets are active low and asserted asynchronously. ``rst_n`` and
+``reg_rst_n`` are released through a two-flop synchronizer in their own domain,
+in test mode as well, and ``trst_n`` resets the TAP directly. The interface,
 section Resets, says what each reset does alone and how the ports behave after
 it.
 

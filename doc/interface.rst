@@ -776,15 +776,18 @@ tables as after a reset. The walk state, the epoch tracker, the rewalk queue and
 the error log are lost. The key, the roots, the registers, the counters, the
 open flags and the notices waiting in the block are kept. The walk then resumes
 with a new pass. A start while BIST runs is ignored. A start that reaches the
-core while the tables initialise after a reset of ``clk`` waits until the
-initialisation has ended. A reset of ``clk`` or of the TAP never starts a BIST.
+core while the tables initialise, after a reset of ``clk`` or at the end of a
+BIST, waits until the initialisation has ended, and a ``trst_n`` drops it. A
+reset of ``clk`` or of the TAP never starts a BIST.
 
 Resets
 ======
 
-The three resets are asserted asynchronously and released through a two-flop
-synchronizer in their own domain, in test mode as well. Hold ``rst_n``,
-``reg_rst_n`` and ``trst_n`` high during scan shift and capture.
+The three resets are asserted asynchronously. ``rst_n`` and ``reg_rst_n`` are
+released through a two-flop synchronizer in their own domain, in test mode as
+well. ``trst_n`` resets the TAP directly and reaches ``clk`` through a
+synchronizer of its own. Hold ``rst_n``, ``reg_rst_n`` and ``trst_n`` high
+during scan shift and capture.
 Each crossing between two domains resets as a unit, so a reset of one side
 alone can neither replay nor lose part of a transfer.
 
@@ -810,9 +813,8 @@ Reset           Minimum low  What it does alone
 ==============  ===========  ======================================================
 
 Each minimum spans two edges of the slowest clock that the reset must clear, in
-every mode. In test mode the reset reaches the flops without a synchronizer, and
-the crossing flops of the other domain clear on a clock edge, so the reset
-itself must cover those edges. ``rst_n`` and ``reg_rst_n`` must see two edges of
+every mode. The crossing flops of the other domain clear on an edge of that
+domain's clock, so the reset itself must cover those edges. ``rst_n`` and ``reg_rst_n`` must see two edges of
 ``clk`` and ``reg_clk`` at 40 ns in scan shift, and ``trst_n`` two edges of
 ``tck``.
 

@@ -848,19 +848,20 @@ The three clocks are asynchronous to each other. Three crossings join them.
 Resets
 ------
 
-``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low, asserted asynchronously
-and released through a two-flop synchronizer in their own domain. Each crossing
-resets as a unit. The reset of each side is also synchronised into the other
+``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low and asserted
+asynchronously. ``rst_n`` and ``reg_rst_n`` are released through a two-flop
+synchronizer in their own domain, and ``trst_n`` resets the TAP directly. Each
+crossing resets as a unit. The reset of each side is also synchronised into the other
 side and clears that side's crossing flops, and no new transfer starts until
 both sides are out of reset. A reset of one side alone therefore can neither
 replay nor lose part of a transfer. What each reset does alone and its minimum
 length are given in the interface, section Resets.
 
-Five synchronizers serve the three resets. Each domain has its own, ``rst_n``
-and ``reg_rst_n`` each have a copy in the other domain for the register
-crossing, and ``trst_n`` has a copy in ``clk`` that ends a memory BIST. After
-the core reset is released, the table initialisation starts in the second
-``clk`` cycle, and it starts again at the end of each memory BIST.
+Five synchronizers serve the three resets. ``clk`` and ``reg_clk`` each have
+their own, ``rst_n`` and ``reg_rst_n`` each have a copy in the other domain for
+the register crossing, and ``trst_n`` has a copy in ``clk`` that ends a memory
+BIST. After the core reset is released, the table initialisation starts in the
+second ``clk`` cycle, and it starts again at the end of each memory BIST.
 STATUS.tables_initialising is 1 from the release until the tracker's
 initialisation and the error log's sweep have ended.
 
@@ -917,14 +918,14 @@ The ``reg_clk`` chain holds no key, so its scan enable is ``scan_en`` and
 ``test_mode`` alone, with no ``clk`` flop between them and the chain.
 
 The core scan enable opens every clock gate in ``clk`` during shift, so capture
-still exercises the gate enables. The resets take their synchronizers in test
-mode too: each asserts at once and releases two edges of its clock after its
-pin, so a tester holds all three resets high through shift and capture and
-gives each release two clock edges. A bypass from the pin would leave every
-clear behind it untimed and no reset to synthesis, which then infers no leaf
-clock gates. The synchronizer flops are not scanned. Each scan
-enable leaves the guard through one kit cell, and the scan step connects the
-scan flops of its domain to that cell's output.
+still exercises the gate enables. The resets of ``clk`` and ``reg_clk`` take
+their synchronizers in test mode too: each asserts at once and releases two
+edges of its clock after its pin, so a tester holds all three resets high
+through shift and capture and gives each of those releases two clock edges. A
+bypass from the pin would leave every clear behind it untimed and no reset to
+synthesis, which then infers no leaf clock gates. The synchronizer flops are not
+scanned. Each scan enable leaves the guard through one kit cell, and the scan
+step connects the scan flops of its domain to that cell's output.
 
 =====================================  ====  ==========================
 Cell                                   Pin   Scan flops
