@@ -159,9 +159,11 @@ block up through the register port as follows.
    answered with ``reg_err`` = 1, so repeat it.
 2. Write REGION_BASE_LO, REGION_BASE_HI and REGION_CFG (depth, enable 0) of each
    region that you use.
-3. Hold the counter cache's root increments for the region, read its root, and
-   write the 14 ROOT words of the region.
-4. Set REGION_CFG.enable of the region, then release the root increments.
+3. Hold the region's new updates and root increments in the counter cache, let
+   the updates in progress finish, read its root, and write the 14 ROOT words
+   of the region.
+4. Set REGION_CFG.enable of the region, then release the updates and root
+   increments.
 5. Write RATE if you want less than full rate, and set CONTROL.run.
 
 ====  ===================  ===============  ==========================================
@@ -186,7 +188,9 @@ Step  Register             Address          Value
 Step 3 must hold the root increments because a root notice to a disabled region
 is dropped, and an increment between reading the root and enabling the region
 would be lost. The scrubber's root would then lag the counter cache's, and every
-node under that counter would fail until the next reset.
+node under that counter would fail until the next reset. The updates are held
+and drained as well, because an update that is open when the region is enabled
+is not known to the block, so a half-way read of it could give FAIL.
 
 The walk has started when STATUS shows the key and the roots loaded and a pass
 active.
@@ -290,9 +294,8 @@ gives the rate that the tracker sustains.
 
 A reset of ``clk`` and disabling a region close the level-1 nodes of the
 region, and notices to a disabled region are dropped. Do not enable a region
-while an update under it is open. In step 3 of `Bring-up`_, hold the new
-updates of the region together with its root increments, and let the updates in
-progress finish before you read the root.
+while an update under it is open, which is why step 3 of `Bring-up`_ holds the
+region's updates.
 
 Fault-management unit
 =====================
@@ -514,37 +517,51 @@ Typical    1.20 V            25 °C
 Fast       1.32 V            −40 °C
 =========  ================  ===========
 
+The views are written to ``build/views/``, one file for each view and each
+corner or mode, and none of them is committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 24 24 52
+   :widths: 18 26 18 38
 
    * - View
+     - File in ``build/views/``
      - Corner and mode
      - Use
    * - GDS
+     - ``its_scrubber.gds``
      - All corners
      - The layout with the kit's cells and macros merged in, for the chip's
        GDS, DRC and LVS
    * - Scan-inserted netlist
+     - ``its_scrubber.v``
      - All corners
      - Gate-level simulation, LVS, pattern generation with the chain list, and
        flat timing with the SPEF
    * - LEF abstract
+     - ``its_scrubber.lef``
      - All corners
      - Floorplanning and routing of the chip: the outline, the pins and the
        blockages
-   * - Pin order (``build/views/its_scrubber.pins``)
+   * - Pin order
+     - ``its_scrubber.pins``
      - All corners
      - The order of the pins along each edge, for the pins of your
        neighbouring blocks
    * - Liberty
+     - ``its_scrubber_slow.lib``, ``its_scrubber_typ.lib``,
+       ``its_scrubber_fast.lib``
      - Slow, typical and fast, functional mode
      - Timing of the block as a cell in the chip's functional mode, setup at
        the slow corner and hold at the fast one
    * - SPEF
+     - ``its_scrubber_slow.spef``, ``its_scrubber_typ.spef``,
+       ``its_scrubber_fast.spef``
      - Slow, typical and fast
      - The block's parasitics, with the netlist, for flat timing at each corner
    * - SDC
+     - ``its_scrubber_func.sdc``, ``its_scrubber_shift.sdc``,
+       ``its_scrubber_capture.sdc``, ``its_scrubber_mbist.sdc``
      - Functional, shift, capture and memory BIST modes, one file each
      - The block's clocks, budgets, case analysis and exceptions, for flat
        timing of the block inside the chip in each mode
