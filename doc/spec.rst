@@ -804,8 +804,8 @@ The models needed these decisions, and the design keeps them:
 * Only the opening notice sets the open flag, so a node notice that belongs to
   no update never holds a level-1 node open.
 
-Open concern: root notice cost
-------------------------------
+Open concerns
+-------------
 
 The counter cache writes every update through to the root, because a tree left
 half-written in memory cannot be told from a tampered one. Every update
@@ -817,7 +817,18 @@ come as updates, one in two is a root notice. That is far beyond the one
 level-1 or root notice in 61 notices that the tracker sustains, so
 ``ntc_ready`` may be low much of the time at full load. Under the opened
 protocol a low ``ntc_ready`` delays the notices and the first write of the next
-update, not the safety of the verdicts. No bench run has measured this yet.
+update, not the safety of the verdicts. The workload run counts the cycles in
+which ``ntc_ready`` is low, and the run record Testbench, coverage and mutants,
+section Notice port at full load, gives none. Its notices are mostly node
+notices, with one update every 400 cycles, so a stream in which every write is
+a whole update has not been measured.
+
+A rewalk under an open level-1 node waits at the head of the rewalk queue, and
+every rewalk behind it waits too. Under a long stream of updates to one level-1
+node, where the next opening notice often waits behind the root notice, that
+node can stay open for most of the time, and rewalks of other level-1 nodes are
+then held as well. The main walk goes on and still ends its passes. How long
+rewalks are held under such a stream has not been measured.
 
 Clocks, resets and modes
 ========================
