@@ -38,5 +38,7 @@ The records of the runs that decided something:
   fixes, with the excerpt ``signoff_excerpt.txt`` of the whole run on db6f081 and the picture
   ``its_scrubber.png`` of that layout.
 - ``checks.rst``: the project's own checks, their figures and their broken inputs.
+- ``views.rst``: the hand-off views, their checks against the final layout, and the models against the
+  flat timing.
 - ``signoff.csv``: the main figures of the layout of db6f081, written by the sign-off command's
   ``--record`` run; its record check holds later runs to them.
