@@ -230,7 +230,7 @@ check-reset-bad:
 	$(call failing_check,reset/no_reset,$(GATE_CHECK) scripts/check_reset.tcl -bad $(RESET_NETLIST) $(CHECKS_DIR)/reset/no_reset,m_axi_arvalid)
 
 # standard-cell power of the three workloads, on the final layout once it exists
-POWER_CHECK = POWER_SIM=$(POWER_SIM) POWER_STA='$(CHECK_RUN)' scripts/check_power
+POWER_CHECK = POWER_SIM=$(POWER_SIM) POWER_STA='$(CHECK_RUN)' scripts/check_power --final $(FINAL_DIR)
 .PHONY: check-power check-power-bad
 
 check-power:
@@ -240,6 +240,21 @@ check-power:
 check-power-bad:
 	$(call failing_check,power/wrong_scope,$(POWER_CHECK) --out $(CHECKS_DIR)/power/wrong_scope \
 	  --activity-from $(CHECKS_DIR)/power/run --runs workload --scope TOP/its_scrubber_tb,activity refused)
+
+# power of the three workloads by unit and group, with the check's activity where it is of the same netlist;
+# a miss of the limits still writes the reports, but a run that measured nothing fails
+POWER_REPORTS ?= $(BUILD)/power
+POWER_ACTIVITY ?= $(CHECKS_DIR)/power/run
+.PHONY: power
+
+power:
+	@mkdir -p $(POWER_REPORTS)
+	@rm -f $(POWER_REPORTS)/power_units.txt $(POWER_REPORTS)/power_units.csv
+	@status=0; $(POWER_CHECK) --out $(POWER_REPORTS)/run --activity-from $(POWER_ACTIVITY) \
+	  --reports $(POWER_REPORTS) 2>&1 | tee $(POWER_REPORTS)/power.log | grep -E '^check_power:' || status=$$?; \
+	if [ $$status -gt 1 ] || [ ! -s $(POWER_REPORTS)/power_units.txt ]; then \
+	  echo "power: no reports written (exit $$status), see $(POWER_REPORTS)/power.log"; exit 1; fi; \
+	echo "power: reports in $(POWER_REPORTS)/power_units.txt and power_units.csv"
 
 # the last netlist of the flow against the RTL, with scan held off
 EQUIV_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME).v $(FLOW_DIR)/5_stitch.v) $(SYNTH_NETLIST))

@@ -40,6 +40,7 @@ report_parasitic_annotation
 read_saif -scope $env(POWER_SCOPE) $env(POWER_ACTIVITY)
 report_activity_annotation
 
-# power by group
+# power by group, then by instance for the breakdown by unit
 report_power -digits 6
 report_power -format json -digits 6 > $env(POWER_REPORT)
+report_power -instances [get_cells *] -format json -digits 6 > $env(POWER_INSTANCES)
