@@ -5,6 +5,7 @@ module its_inflight
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic init,
   input  logic alloc_valid,
   input  logic [1:0] alloc_region,
@@ -69,8 +70,27 @@ module its_inflight
   logic [SLOT_W-1:0] tail;
   logic [SLOT_W:0] count;
   logic [N-1:0] hit;
+  logic [N-1:0] entry_hit;
   logic [6:0] cmp_digits;
   logic alloc_hit;
+  logic [N-1:0] suspect_next;
+  logic suspect_load;
+
+  // allocation waiting for its row write
+  logic write_pending;
+  logic [SLOT_W-1:0] write_slot;
+  logic [1:0] write_region;
+  logic [2:0] write_level;
+  logic [20:0] write_aligned;
+  logic [7:0] write_parent_entry;
+  logic [7:0] write_own_entry;
+  logic [1:0] write_walker;
+  logic write_has_entry;
+  logic write_path;
+  logic write_last_child;
+  logic write_pass;
+  logic write_hit;
+  logic rows_clk;
 
   // read ports
   logic [2:0] load_level;
@@ -100,6 +120,16 @@ module its_inflight
   // The entry allocated in t+1 is compared too, from the allocation itself.
   assign alloc_hit = cmp_valid & (alloc_region == cmp_region) & (alloc_level >= cmp_level) & (((alloc_aligned ^ cmp_aligned) & cmp_mask) == '0);
 
+  // The row of the entry allocated in t is written only at the end of t+1, so
+  // in t+1 its compare comes from the waiting fields.
+  assign write_hit = cmp_valid & (write_region == cmp_region) & (write_level >= cmp_level) & (((write_aligned ^ cmp_aligned) & cmp_mask) == '0);
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      entry_hit[e] = (write_pending & (write_slot == e[SLOT_W-1:0])) ? write_hit : hit[e];
+    end
+  end
+
   // check the allocating node against the notices not yet applied
   assign check_valid = alloc_valid;
   assign check_region = alloc_region;
@@ -107,30 +137,74 @@ module its_inflight
   assign check_aligned = alloc_aligned;
 
   // The suspect bit of a free entry changes freely, because the allocation
-  // sets it anew.
-  always_ff @(posedge clk) begin
+  // sets it anew. The bits load as one word, only in cycles with an allocation
+  // or a notice compare, so that a single enable gates their clock.
+  always_comb begin
     for (int e = 0; e < N; e++) begin
       if (alloc_valid & (tail == e[SLOT_W-1:0])) begin
-        suspect[e] <= alloc_parent_stale | check_hit | alloc_hit;
-      end else if (hit[e]) begin
-        suspect[e] <= 1'b1;
+        suspect_next[e] = alloc_parent_stale | check_hit | alloc_hit;
+      end else begin
+        suspect_next[e] = suspect[e] | entry_hit[e];
       end
     end
   end
 
-  // store the entry fields
+  assign suspect_load = alloc_valid | cmp_valid;
+
+  always_ff @(posedge clk) begin
+    if (suspect_load) begin
+      suspect <= suspect_next;
+    end
+  end
+
+  // hold the allocation for a cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+    end else begin
+      write_pending <= alloc_valid;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
-      region[tail] <= alloc_region;
-      level[tail] <= alloc_level;
-      aligned[tail] <= alloc_aligned;
-      parent_entry[tail] <= alloc_parent_entry;
-      own_entry[tail] <= alloc_own_entry;
-      walker[tail] <= alloc_walker;
-      has_entry[tail] <= alloc_has_entry;
-      path[tail] <= alloc_path;
-      last_child[tail] <= alloc_last_child;
-      pass[tail] <= alloc_pass;
+      write_slot <= tail;
+      write_region <= alloc_region;
+      write_level <= alloc_level;
+      write_aligned <= alloc_aligned;
+      write_parent_entry <= alloc_parent_entry;
+      write_own_entry <= alloc_own_entry;
+      write_walker <= alloc_walker;
+      write_has_entry <= alloc_has_entry;
+      write_path <= alloc_path;
+      write_last_child <= alloc_last_child;
+      write_pass <= alloc_pass;
+    end
+  end
+
+  // The rows sit behind a gate near the clock root, which opens only in the
+  // cycle of a row write. Its enable is the flop of the held allocation, so
+  // the enable is known a cycle ahead.
+  its_clock_gate u_row_gate (
+    .clk(clk),
+    .enable(write_pending),
+    .test_enable(test_enable),
+    .gated_clk(rows_clk)
+  );
+
+  // store the entry fields
+  always_ff @(posedge rows_clk) begin
+    if (write_pending) begin
+      region[write_slot] <= write_region;
+      level[write_slot] <= write_level;
+      aligned[write_slot] <= write_aligned;
+      parent_entry[write_slot] <= write_parent_entry;
+      own_entry[write_slot] <= write_own_entry;
+      walker[write_slot] <= write_walker;
+      has_entry[write_slot] <= write_has_entry;
+      path[write_slot] <= write_path;
+      last_child[write_slot] <= write_last_child;
+      pass[write_slot] <= write_pass;
     end
   end
 
@@ -193,7 +267,7 @@ module its_inflight
   assign verdict_path = path[verdict_slot];
   assign verdict_last_child = last_child[verdict_slot];
   assign verdict_pass = pass[verdict_slot];
-  assign verdict_suspect = suspect[verdict_slot] | hit[verdict_slot];
+  assign verdict_suspect = suspect[verdict_slot] | entry_hit[verdict_slot];
 
   function automatic logic [2:0] take_digit(input logic [20:0] value, input logic [2:0] depth);
     case (depth)

@@ -496,6 +496,7 @@ module its_scrubber
   its_inflight u_inflight (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(core_scan_enable),
     .init(init),
     .alloc_valid(alloc_valid),
     .alloc_region(alloc_region),
