@@ -15,6 +15,7 @@ module its_mac_engine
   input  logic [63:0] node_addr,
   input  logic [55:0] parent_counter,
   output logic busy,
+  output logic finishing,
   output logic done,
   output logic match
 );
@@ -255,6 +256,7 @@ module its_mac_engine
 
   // report the result
   assign busy = loading || rounds_active || done_cycle;
+  assign finishing = last_round;
   assign done = done_cycle;
   assign match = done && tag_equal;
 

@@ -59,6 +59,12 @@ module its_scrubber
   localparam int GATE_HOLD = 15;
   localparam int HOLD_W = 4;
 
+  // The verdict needs no hold for its node records, because their valid flops
+  // keep its gate open. A record queued from a drop or a fix leaves two edges
+  // after the last sign of work and its valid clears one edge later, so four
+  // cycles cover it with one to spare.
+  localparam int VERDICT_HOLD = 4;
+
   // scan guard
   // No unit in reg_clk has a clock gate, so register_scan_enable reaches only the
   // scan flops of the register-port chain, which the scan step connects.
@@ -260,6 +266,7 @@ module its_scrubber
   logic [63:0] load_node_addr;
   logic [COUNTER_W-1:0] load_parent;
   logic [N_ENGINES-1:0] engine_busy;
+  logic [N_ENGINES-1:0] engine_finishing;
   logic [N_ENGINES-1:0] engine_done;
   logic [N_ENGINES-1:0] engine_match;
   logic result_valid;
@@ -735,6 +742,7 @@ module its_scrubber
       .node_addr(load_node_addr),
       .parent_counter(load_parent),
       .busy(engine_busy[e]),
+      .finishing(engine_finishing[e]),
       .done(engine_done[e]),
       .match(engine_match[e])
     );
@@ -896,8 +904,10 @@ module its_scrubber
   // Compute the control units' gate enables a cycle ahead from their inputs and
   // outputs. A handshake that a unit answers is passed on only while its clock
   // runs, so that a unit whose clock is stopped is never thought to take a
-  // transfer. The clocks run during reset.
-  assign verdict_busy = (|engine_busy) | result_valid | scrub | scrub_active | fix_valid | drop_valid | vrd_valid
+  // transfer. The clocks run during reset. An engine's last round comes the
+  // cycle before its result, so the verdict opens for results alone and not for
+  // the whole time that an engine is busy.
+  assign verdict_busy = (|engine_finishing) | result_valid | scrub | scrub_active | fix_valid | drop_valid | vrd_valid
                       | outcome_valid | stale_push_valid | log_write;
   assign epoch_busy = run | init | tables_busy | clean_valid | notice_valid | push_valid | bist_active
                     | ntc_valid | cmp_valid;
@@ -909,7 +919,7 @@ module its_scrubber
       verdict_gate_q <= 1'b1;
       epoch_gate_q <= 1'b1;
     end else begin
-      verdict_hold_q <= verdict_busy ? HOLD_W'(GATE_HOLD) : verdict_hold_q - HOLD_W'(verdict_hold_q != '0);
+      verdict_hold_q <= verdict_busy ? HOLD_W'(VERDICT_HOLD) : verdict_hold_q - HOLD_W'(verdict_hold_q != '0);
       epoch_hold_q <= epoch_busy ? HOLD_W'(GATE_HOLD) : epoch_hold_q - HOLD_W'(epoch_hold_q != '0);
       verdict_gate_q <= verdict_busy | (verdict_hold_q > HOLD_W'(1));
       epoch_gate_q <= epoch_busy | (epoch_hold_q > HOLD_W'(1));
@@ -939,7 +949,7 @@ module its_scrubber
 
   // check that every unit behind a root gate is clocked when it has work
   a_verdict_clocked: assert property (@(posedge clk) disable iff (!core_rst_n)
-    (result_valid | fix_valid) |-> verdict_gate_q);
+    (result_valid | fix_valid | vrd_valid | outcome_valid | stale_push_valid | log_write) |-> verdict_gate_q);
   a_epoch_clocked: assert property (@(posedge clk) disable iff (!core_rst_n)
     (init | clean_valid) |-> epoch_gate_q);
 
