@@ -5,6 +5,7 @@ module its_regs
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic request,
   input  logic write,
   input  logic [9:0] address,
@@ -56,6 +57,9 @@ module its_regs
   logic [3:0] enable_q;
   logic [N_COUNTERS-1:0][31:0] counter;
   logic [N_COUNTERS-1:0] counter_event;
+  logic [N_COUNTERS-1:0] event_q;
+  logic event_any_q;
+  logic counter_clk;
   logic [N_COUNTERS-1:0][31:0] counter_next;
 
   logic [1:0] region;
@@ -209,12 +213,32 @@ module its_regs
     end
   end
 
+  // Count each event a cycle late, behind a gate that opens only in the
+  // cycle of the count. A read that the bridge passes on comes at least two
+  // cycles after the event that it must include, so the delay is not seen.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_q <= '0;
+      event_any_q <= 1'b0;
+    end else begin
+      event_q <= counter_event;
+      event_any_q <= |counter_event;
+    end
+  end
+
+  its_clock_gate u_counter_gate (
+    .clk(clk),
+    .enable(event_any_q),
+    .test_enable(test_enable),
+    .gated_clk(counter_clk)
+  );
+
+  always_ff @(posedge counter_clk or negedge rst_n) begin
     if (!rst_n) begin
       counter <= '0;
     end else begin
       for (int c = 0; c < N_COUNTERS; c++) begin
-        if (counter_event[c]) begin
+        if (event_q[c]) begin
           counter[c] <= counter_next[c];
         end
       end

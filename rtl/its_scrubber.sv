@@ -381,6 +381,7 @@ module its_scrubber
   its_regs u_regs (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(core_scan_enable),
     .request(bridge_request),
     .write(bridge_write),
     .address(bridge_address),
