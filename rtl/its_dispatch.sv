@@ -26,6 +26,7 @@ module its_dispatch
   input  logic [127:0] buffer_read_data,
 
   output logic root_read,
+  output logic root_read_soon,
   input  logic root_ready,
   output logic [1:0] root_region,
   output logic [2:0] root_index,
@@ -244,6 +245,9 @@ module its_dispatch
   assign root_region = fetch_region_q;
   assign root_index = fetch_child_q;
   assign walk_read = fetch_valid_q & ~fetch_root_q;
+
+  // A root read in the next cycle starts now or waits for the roots now.
+  assign root_read_soon = (fetch_start & load_info.parent_root) | (root_read & ~root_ready);
   assign walk_read_entry = fetch_entry_q;
   assign walk_read_child = fetch_child_q;
 

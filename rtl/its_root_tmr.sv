@@ -20,6 +20,7 @@ module its_root_tmr
   output logic [3:0] root_loaded,
 
   input  logic counter_read,
+  input  logic counter_read_soon,
   output logic counter_ready,
   input  logic [1:0] counter_region,
   input  logic [2:0] counter_index,
@@ -108,6 +109,11 @@ module its_root_tmr
   logic fix_valid_q;
   logic [1:0] fix_region_q;
   logic [2:0] fix_mask_q;
+
+  // clock of the vote stage and its results
+  logic work_soon;
+  logic stage_gate_q;
+  logic stage_clk;
 
   // hold each request until its turn
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,8 +232,30 @@ module its_root_tmr
   assign op_writes = (op == OP_WRITE) || (op == OP_INCREMENT) || (op == OP_SCRUB && op_index == 3'(COUNTERS - 1));
   assign counter_ready = ~increment_wait_q & ~write_wait_q & ~scrub_busy_q & (scrub_wait_q == '0) & ~read_wait_q;
 
-  // register the operation for the vote
+  // The vote stage and its results run on a gate that opens only around an
+  // operation. Its enable is computed a cycle ahead from the requests and
+  // waits, which hold every operation of the next cycle, and from the
+  // operation now, whose stage and pulses clear one edge later.
+  assign work_soon = root_write | increment | scrub | root_read | counter_read_soon | write_wait_q | increment_wait_q
+                   | scrub_busy_q | (scrub_wait_q != '0) | read_wait_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_gate_q <= 1'b1;
+    end else begin
+      stage_gate_q <= work_soon | (op != OP_NONE) | (stage_op_q != OP_NONE);
+    end
+  end
+
+  its_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(stage_gate_q),
+    .test_enable(test_enable),
+    .gated_clk(stage_clk)
+  );
+
+  // register the operation for the vote
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_op_q <= OP_NONE;
       stage_region_q <= 2'd0;
@@ -239,7 +267,7 @@ module its_root_tmr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (op != OP_NONE) begin
       stage_word_q <= op_word;
       stage_index_q <= op_index;
@@ -336,7 +364,7 @@ module its_root_tmr
   end
 
   // return the voted counter, or keep it for the increment
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (stage_op_q == OP_READ_COUNTER) begin
       value_q <= selected_counter;
     end else if (stage_op_q == OP_ADD) begin
@@ -350,13 +378,13 @@ module its_root_tmr
   end
 
   // shift the bytes of a register read in from the top
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (stage_op_q == OP_READ_BYTE) begin
       word_q <= {selected_byte, word_q[31:8]};
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_valid_q <= 1'b0;
     end else begin
@@ -385,7 +413,7 @@ module its_root_tmr
   assign root_read_data = word_q;
 
   // note the words loaded since reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_written_q <= '0;
     end else if (stage_op_q == OP_WRITE && stage_word_q < 4'(WORDS)) begin
@@ -398,7 +426,7 @@ module its_root_tmr
   end
 
   // collect the copies that differed over the region's counters and report a fix
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge stage_clk or negedge rst_n) begin
     if (!rst_n) begin
       differed_q <= '0;
       fix_valid_q <= 1'b0;
@@ -410,7 +438,7 @@ module its_root_tmr
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (stage_writes && stage_op_q == OP_SCRUB) begin
       fix_region_q <= stage_region_q;
       fix_mask_q <= differed_q | differs;
@@ -433,5 +461,9 @@ module its_root_tmr
     root_read |-> !read_wait_q);
   a_scrub_queued: assert property (@(posedge clk) disable iff (!rst_n)
     scrub |-> !scrub_wait_q[scrub_region]);
+
+  // check that the vote stage is clocked for every operation and its last pulses
+  a_stage_clocked: assert property (@(posedge clk) disable iff (!rst_n)
+    ((op != OP_NONE) | (stage_op_q != OP_NONE) | read_valid_q | fix_valid_q) |-> stage_gate_q);
 
 endmodule

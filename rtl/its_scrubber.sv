@@ -244,6 +244,7 @@ module its_scrubber
   logic [1:0] buffer_read_beat;
   logic [127:0] buffer_read_data;
   logic root_counter_read;
+  logic root_counter_read_soon;
   logic root_counter_ready;
   logic [1:0] root_counter_region;
   logic [2:0] root_counter_index;
@@ -697,6 +698,7 @@ module its_scrubber
     .buffer_read_beat(buffer_read_beat),
     .buffer_read_data(buffer_read_data),
     .root_read(root_counter_read),
+    .root_read_soon(root_counter_read_soon),
     .root_ready(root_counter_ready),
     .root_region(root_counter_region),
     .root_index(root_counter_index),
@@ -785,6 +787,7 @@ module its_scrubber
     .root_read_data(root_read_data),
     .root_loaded(root_loaded),
     .counter_read(root_counter_read),
+    .counter_read_soon(root_counter_read_soon),
     .counter_ready(root_counter_ready),
     .counter_region(root_counter_region),
     .counter_index(root_counter_index),
