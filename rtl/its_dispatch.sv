@@ -5,6 +5,7 @@ module its_dispatch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic init,
 
   input  logic slot_allocated,
@@ -51,6 +52,7 @@ module its_dispatch
   output logic [63:0] load_node_addr,
   output logic [COUNTER_W-1:0] load_parent,
   input  logic [N_ENGINES-1:0] engine_busy,
+  input  logic [N_ENGINES-1:0] engine_finishing,
   input  logic [N_ENGINES-1:0] engine_done,
   input  logic [N_ENGINES-1:0] engine_match,
 
@@ -149,6 +151,12 @@ module its_dispatch
   logic [WALK_W-1:0] node_own_entry_q;
   logic [SLOT_W-1:0] node_slot_q;
 
+  // gated clocks of the prefetch and of the load bus
+  logic fetch_gate_q;
+  logic beat_gate_q;
+  logic fetch_clk;
+  logic beat_clk;
+
   // results
   logic [N_ENGINES-1:0][SLOT_W-1:0] engine_slot_q;
   logic [N_ENGINES-1:0][3:0] engine_error_q;
@@ -198,7 +206,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     if (fetch_start) begin
       fetch_root_q <= load_info.parent_root;
       fetch_region_q <= load_info.id.region;
@@ -229,7 +237,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     if (number_pending_q) begin
       number_index_q <= fetch_index_q;
       number_base_q <= region_base[fetch_region_q][ADDR_W-1:6];
@@ -261,7 +269,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     root_index_q <= {root_index_q[0], fetch_index_q};
     walk_index_q <= {walk_index_q[1:0], fetch_index_q};
   end
@@ -284,7 +292,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     for (int i = 0; i < QUEUE; i++) begin
       if (root_pending_q[1] && root_index_q[1] == QUEUE_W'(i)) begin
         queue_parent_q[i] <= root_value;
@@ -361,6 +369,9 @@ module its_dispatch
       s1_engine_q <= beat_engine;
       s1_error_q <= burst_error;
     end
+  end
+
+  always_ff @(posedge beat_clk) begin
     if (s1_valid_q) begin
       s2_slot_q <= s1_slot_q;
       s2_beat_q <= s1_beat_q;
@@ -386,14 +397,18 @@ module its_dispatch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_q <= '0;
+    end else if (init) begin
+      pop_q <= '0;
+    end else if (s3_first) begin
+      pop_q <= pop_q + 1'b1;
+    end
+  end
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
       load_soon_q <= '0;
       load_valid_q <= '0;
     end else begin
-      if (init) begin
-        pop_q <= '0;
-      end else if (s3_first) begin
-        pop_q <= pop_q + 1'b1;
-      end
       for (int e = 0; e < N_ENGINES; e++) begin
         load_soon_q[e] <= s2_valid_q && s2_beat_q == 2'd0 && s2_engine_q == 3'(e);
         load_valid_q[e] <= s3_valid_q && s3_engine_q == 3'(e);
@@ -401,7 +416,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     if (s3_valid_q) begin
       load_beat_q <= s3_beat_q;
       load_data_q <= buffer_read_data;
@@ -435,7 +450,7 @@ module its_dispatch
   assign walk_write_data = load_data_q;
 
   // keep each engine's slot and burst errors until its result
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     for (int e = 0; e < N_ENGINES; e++) begin
       if (load_valid_q[e] && load_beat_q == 2'd0) begin
         engine_slot_q[e] <= node_slot_q;
@@ -457,7 +472,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge beat_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_engine_q <= 3'd0;
     end else begin
@@ -465,7 +480,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge beat_clk) begin
     for (int e = 0; e < N_ENGINES; e++) begin
       if (result_engine_next == 3'(e)) begin
         result_slot_q <= (load_valid_q[e] && load_beat_q == 2'd0) ? node_slot_q : engine_slot_q[e];
@@ -487,6 +502,45 @@ module its_dispatch
 
   assign result_slot = result_slot_q;
   assign result_error = result_error_q;
+
+  // The prefetch registers and the load bus run on gates near the clock root,
+  // whose enables are computed a cycle ahead. The counters, the valid flops of
+  // both pipelines, the first beat stage and the engine wait stay on the free
+  // clock, since the enables are computed from them. A fetch can start only
+  // while an allocated slot is not yet queued, and then runs through the entry
+  // read, the address stages and the counter reads. A beat is followed through
+  // its four stages, and an engine's last round comes the cycle before its
+  // result.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_gate_q <= 1'b1;
+      beat_gate_q <= 1'b1;
+    end else begin
+      fetch_gate_q <= allocated_q | (queued_q != written_q) | fetch_valid_q | number_pending_q | address_pending_q
+                    | (|root_pending_q) | (|walk_pending_q);
+      beat_gate_q <= beat_valid | s1_valid_q | s2_valid_q | s3_valid_q | (|engine_finishing);
+    end
+  end
+
+  its_clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(fetch_gate_q),
+    .test_enable(test_enable),
+    .gated_clk(fetch_clk)
+  );
+
+  its_clock_gate u_beat_gate (
+    .clk(clk),
+    .enable(beat_gate_q),
+    .test_enable(test_enable),
+    .gated_clk(beat_clk)
+  );
+
+  // check that each gated register is clocked whenever it loads or clears
+  a_fetch_clocked: assert property (@(posedge clk) disable iff (!rst_n)
+    (fetch_start | fetch_valid_q | number_pending_q | address_pending_q | (|root_pending_q) | (|walk_pending_q)) |-> fetch_gate_q);
+  a_beat_clocked: assert property (@(posedge clk) disable iff (!rst_n)
+    (s1_valid_q | s2_valid_q | s3_valid_q | (|load_soon_q) | (|load_valid_q) | result_valid) |-> beat_gate_q);
 
   // Restart the slot count with the in-flight table, which is empty then.
   a_empty_at_init: assert property (@(posedge clk) disable iff (!rst_n)

@@ -681,6 +681,7 @@ module its_scrubber
   its_dispatch u_dispatch (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(core_scan_enable),
     .init(init),
     .slot_allocated(alloc_valid),
     .load_slot(load_slot),
@@ -721,6 +722,7 @@ module its_scrubber
     .load_node_addr(load_node_addr),
     .load_parent(load_parent),
     .engine_busy(engine_busy),
+    .engine_finishing(engine_finishing),
     .engine_done(engine_done),
     .engine_match(engine_match),
     .result_valid(result_valid),
