@@ -52,7 +52,6 @@ module its_dispatch
   output logic [63:0] load_node_addr,
   output logic [COUNTER_W-1:0] load_parent,
   input  logic [N_ENGINES-1:0] engine_busy,
-  input  logic [N_ENGINES-1:0] engine_finishing,
   input  logic [N_ENGINES-1:0] engine_done,
   input  logic [N_ENGINES-1:0] engine_match,
 
@@ -151,11 +150,9 @@ module its_dispatch
   logic [WALK_W-1:0] node_own_entry_q;
   logic [SLOT_W-1:0] node_slot_q;
 
-  // gated clocks of the prefetch and of the load bus
+  // gated clock of the prefetch
   logic fetch_gate_q;
-  logic beat_gate_q;
   logic fetch_clk;
-  logic beat_clk;
 
   // results
   logic [N_ENGINES-1:0][SLOT_W-1:0] engine_slot_q;
@@ -369,9 +366,6 @@ module its_dispatch
       s1_engine_q <= beat_engine;
       s1_error_q <= burst_error;
     end
-  end
-
-  always_ff @(posedge beat_clk) begin
     if (s1_valid_q) begin
       s2_slot_q <= s1_slot_q;
       s2_beat_q <= s1_beat_q;
@@ -397,18 +391,14 @@ module its_dispatch
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pop_q <= '0;
-    end else if (init) begin
-      pop_q <= '0;
-    end else if (s3_first) begin
-      pop_q <= pop_q + 1'b1;
-    end
-  end
-
-  always_ff @(posedge beat_clk or negedge rst_n) begin
-    if (!rst_n) begin
       load_soon_q <= '0;
       load_valid_q <= '0;
     end else begin
+      if (init) begin
+        pop_q <= '0;
+      end else if (s3_first) begin
+        pop_q <= pop_q + 1'b1;
+      end
       for (int e = 0; e < N_ENGINES; e++) begin
         load_soon_q[e] <= s2_valid_q && s2_beat_q == 2'd0 && s2_engine_q == 3'(e);
         load_valid_q[e] <= s3_valid_q && s3_engine_q == 3'(e);
@@ -416,7 +406,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge clk) begin
     if (s3_valid_q) begin
       load_beat_q <= s3_beat_q;
       load_data_q <= buffer_read_data;
@@ -450,7 +440,7 @@ module its_dispatch
   assign walk_write_data = load_data_q;
 
   // keep each engine's slot and burst errors until its result
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge clk) begin
     for (int e = 0; e < N_ENGINES; e++) begin
       if (load_valid_q[e] && load_beat_q == 2'd0) begin
         engine_slot_q[e] <= node_slot_q;
@@ -472,7 +462,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge beat_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_engine_q <= 3'd0;
     end else begin
@@ -480,7 +470,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge beat_clk) begin
+  always_ff @(posedge clk) begin
     for (int e = 0; e < N_ENGINES; e++) begin
       if (result_engine_next == 3'(e)) begin
         result_slot_q <= (load_valid_q[e] && load_beat_q == 2'd0) ? node_slot_q : engine_slot_q[e];
@@ -503,22 +493,18 @@ module its_dispatch
   assign result_slot = result_slot_q;
   assign result_error = result_error_q;
 
-  // The prefetch registers and the load bus run on gates near the clock root,
-  // whose enables are computed a cycle ahead. The counters, the valid flops of
-  // both pipelines, the first beat stage and the engine wait stay on the free
-  // clock, since the enables are computed from them. A fetch can start only
+  // The prefetch registers run on a gate near the clock root, whose enable is
+  // computed a cycle ahead from flops on the free clock. A fetch can start only
   // while an allocated slot is not yet queued, and then runs through the entry
-  // read, the address stages and the counter reads. A beat is followed through
-  // its four stages, and an engine's last round comes the cycle before its
-  // result.
+  // read, the address stages and the counter reads. The load bus stays on the
+  // free clock, because behind a gate of its own its clock came earlier than
+  // the engines' and the layout missed timing on its paths.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_gate_q <= 1'b1;
-      beat_gate_q <= 1'b1;
     end else begin
       fetch_gate_q <= allocated_q | (queued_q != written_q) | fetch_valid_q | number_pending_q | address_pending_q
                     | (|root_pending_q) | (|walk_pending_q);
-      beat_gate_q <= beat_valid | s1_valid_q | s2_valid_q | s3_valid_q | (|engine_finishing);
     end
   end
 
@@ -529,18 +515,9 @@ module its_dispatch
     .gated_clk(fetch_clk)
   );
 
-  its_clock_gate u_beat_gate (
-    .clk(clk),
-    .enable(beat_gate_q),
-    .test_enable(test_enable),
-    .gated_clk(beat_clk)
-  );
-
-  // check that each gated register is clocked whenever it loads or clears
+  // check that the prefetch registers are clocked whenever they load
   a_fetch_clocked: assert property (@(posedge clk) disable iff (!rst_n)
     (fetch_start | fetch_valid_q | number_pending_q | address_pending_q | (|root_pending_q) | (|walk_pending_q)) |-> fetch_gate_q);
-  a_beat_clocked: assert property (@(posedge clk) disable iff (!rst_n)
-    (s1_valid_q | s2_valid_q | s3_valid_q | (|load_soon_q) | (|load_valid_q) | result_valid) |-> beat_gate_q);
 
   // Restart the slot count with the in-flight table, which is empty then.
   a_empty_at_init: assert property (@(posedge clk) disable iff (!rst_n)

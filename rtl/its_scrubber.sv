@@ -722,7 +722,6 @@ module its_scrubber
     .load_node_addr(load_node_addr),
     .load_parent(load_parent),
     .engine_busy(engine_busy),
-    .engine_finishing(engine_finishing),
     .engine_done(engine_done),
     .engine_match(engine_match),
     .result_valid(result_valid),
