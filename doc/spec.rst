@@ -858,27 +858,60 @@ Cell                                   Pin   Scan flops
 Clock gating
 ------------
 
-Clock gates come in two levels. Root gates stand near the clock root. There is
-one for each engine, one for each region of each root copy (twelve), and one
-each for the walk state,
-the memory BIST controller, the epoch control and the verdict. A gate near the
-root sees its clock early, so its enable comes from a flop beside it that is
-computed a cycle ahead. An engine's enable rises in the cycle before its first
-beat arrives (``load_soon``), and an idle engine's clock stops. The gates of the
-epoch control and the verdict stay open for 15 cycles after their last sign of
-work, enough for the tracker's queued clean requests, and a stopped unit
-completes no handshake. The epoch gate stays open while CONTROL.run is 1, and
-the walk-state gate stays open through memory BIST, so that the macros see
-quiet clock edges around BIST_EN. The notice input register and
-``ntc_ready`` stay on the free clock, because a notice can arrive in any cycle
-in which ``ntc_ready`` is high. Synthesis infers the leaf gates from the load
-enables of the other registers.
+Clock gates come in two levels. Root gates stand near the clock root, and each
+stops a unit or a group of registers that works for only a few cycles at a
+time. A gate near the root sees its clock early, so its enable comes from a flop
+beside it that is computed a cycle ahead. Where no sign of the work is known a
+cycle ahead, the work waits a cycle in a holding register that stays on the free
+clock, as the in-flight allocation and the register file's events do.
+
+======================================  ===========================================  ==============================================
+Root gate                               Registers behind it                          Open in the cycle after
+======================================  ===========================================  ==============================================
+``g_engine[e].u_mac_engine``            Engine state and tag                         ``load_soon``, a load, a round or a clear
+``u_root_tmr``, per region and copy     One region of one root copy, twelve gates    The vote of a write to that region
+``u_root_tmr.u_stage_gate``             Vote stage, read and increment registers,    A request, a waiting request or an operation
+                                        fix report, loaded words
+``u_inflight.u_row_gate``               Fields of the 64 entries                     An allocation, which is written from the
+                                                                                     holding register
+``u_dispatch.u_fetch_gate``             Prefetch queue, node addresses, parent       An allocated slot not yet queued, a fetch, an
+                                        counters                                     address stage or a counter read
+``u_walk_state``                        Walk-state macros and their stages           An access, or memory BIST
+``u_notice_in``                         Notice FIFO and compare bus                  A notice in the input register or the FIFO
+``u_regs.u_counter_gate``               Event counters                               An event
+``u_mbist``                             Memory BIST controller                       A BIST request or a BIST in progress
+``u_epoch_gate``                        Epoch tracker                                CONTROL.run, a notice, a clean request or a
+                                                                                     table initialisation, and 15 cycles more
+``u_verdict_gate``                      Verdict                                      An engine's last round, a result, a record
+                                                                                     on its way out, a drop, a scrub or a fix, and
+                                                                                     4 cycles more
+======================================  ===========================================  ==============================================
+
+An engine's enable rises in the cycle before its first beat arrives
+(``load_soon``), and an idle engine's clock stops. The verdict opens on the
+engines' last round, the cycle before a result, rather than for the whole time
+that an engine is busy. Its 4 cycles of hold cover a record queued from a drop
+or a fix, which leaves two edges after the last sign of work and whose valid
+clears one edge later. The epoch gate keeps 15 cycles, enough for the tracker's
+queued clean requests. A stopped unit completes no handshake. The walk-state
+gate stays open through memory BIST, so that the macros see quiet clock edges
+around BIST_EN. The notice input register and ``ntc_ready`` stay on the free
+clock, because a notice can arrive in any cycle in which ``ntc_ready`` is high.
+The in-flight rows are written a cycle after the allocation. In that cycle the
+notice compare of the held slot comes from the holding register, so every notice
+is still compared with all 64 entries in the cycle after it registers. The
+register file counts an event a cycle late, which no read can see, because a
+request takes more than two ``clk`` cycles to cross from ``reg_clk``.
+
+Synthesis infers the leaf gates from the load enables of the registers, behind a
+root gate or on the free clock. A leaf gate on the free clock sees every edge,
+as an ungated flop does, so a group of rows written one at a time is put behind
+a root gate as well. Each root gate has an assertion that it is open whenever
+its registers load or clear.
 
 At least 90% of the flops must be behind a gate. The engine states and tags
 (about 1,700 flops an engine) and the root copies (5,376 flops) are behind root
-gates. The in-flight entries, the rows of the walk sequencer and the other
-registers with a load enable are to be behind the leaf gates that synthesis
-infers. The first placement counted 65.6% of the flops behind a gate, short of
+gates. The first placement counted 65.6% of the flops behind a gate, short of
 the target, as the run record First placements of the full netlist states.
 
 Memory BIST
@@ -1081,3 +1114,50 @@ so *I* must stay under 13.3% of full-load power. That bound is tighter than the
 paused limit. The clock trunk, the ungated flops and the notice path set *I*,
 which is why the root gates have registered enables and the notice-path gates
 close between notices.
+
+Power by unit
+-------------
+
+``make power`` writes the power of the three runs by unit and group into
+``build/power`` (``power_units.txt`` and ``power_units.csv``), from the power
+check's activity on the final layout in ``FINAL_DIR``. A unit is a top-level
+instance, and the groups are the timer's own: clock tree, sequential and
+combinational, with the SRAM macros apart. The netlist keeps the names of the
+registers, the macros and the engines' cells only, so every other cell is
+counted with the unit of the nearest registers that it feeds. A clock buffer or
+gate is counted with the unit of all its sinks, and the buffers that feed
+several units form the clock trunk. The sums over the units must give the
+timer's groups, or the check fails. The report also gives each unit's part of
+*I* by the formula above, the clock pins that see every edge of ``clk``, and the
+notice path.
+
+The table gives *I* in mW on the final layouts of 88d8672 and a22fb1e, before
+and after the root gates of the in-flight rows, the root copies' vote stage, the
+event counters and the dispatch's prefetch, and the verdict's enable from the
+engines' last round.
+
+=====================  ======  =====  ==============================================
+Unit                   Before  After  What does not follow the walk
+=====================  ======  =====  ==============================================
+``u_walk_seq``         7.16    6.99   1,315 ungated flops and 245 leaf gates on
+                                      ``clk``: stale marks, rows in flight, next
+                                      children, free map
+Clock trunk            4.04    3.91   Buffers that carry ``clk`` to every pin that
+                                      sees each edge (2,926 before, 2,102 after)
+``u_notice_in``        1.87    1.76   Notices at full rate
+``u_epoch``            1.14    1.17   Notice read-modify-write at full rate
+``u_inflight``         2.62    0.51   Before, 515 leaf gates of the rows on ``clk``;
+                                      after, the notice compare
+``u_verdict``          1.31    0.11   Before, a gate held open by busy engines
+``u_dispatch``         0.82    0.57   Leaf gates and flops of the load bus
+``u_root_tmr``         0.58    0.28   Request and wait flops
+``u_regs``             0.52    0.29   Configuration registers
+Other units            1.71    1.67
+Total                  21.77   17.26  18.5% and 15.8% of full load
+=====================  ======  =====  ==============================================
+
+The notice path keeps its full rate in the quarter run by definition, and
+together with its compare logic it gives about 4 mW. The rest of *I* is the
+clock of registers that see every edge, most of them in the walk sequencer, and
+the trunk that reaches them. *I* stays over 13% until the walk sequencer's
+registers load only in the cycles in which they are written.
