@@ -5,6 +5,7 @@ module its_dispatch
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic init,
 
   input  logic slot_allocated,
@@ -26,6 +27,7 @@ module its_dispatch
   input  logic [127:0] buffer_read_data,
 
   output logic root_read,
+  output logic root_read_soon,
   input  logic root_ready,
   output logic [1:0] root_region,
   output logic [2:0] root_index,
@@ -148,6 +150,10 @@ module its_dispatch
   logic [WALK_W-1:0] node_own_entry_q;
   logic [SLOT_W-1:0] node_slot_q;
 
+  // gated clock of the prefetch
+  logic fetch_gate_q;
+  logic fetch_clk;
+
   // results
   logic [N_ENGINES-1:0][SLOT_W-1:0] engine_slot_q;
   logic [N_ENGINES-1:0][3:0] engine_error_q;
@@ -197,7 +203,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     if (fetch_start) begin
       fetch_root_q <= load_info.parent_root;
       fetch_region_q <= load_info.id.region;
@@ -228,7 +234,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     if (number_pending_q) begin
       number_index_q <= fetch_index_q;
       number_base_q <= region_base[fetch_region_q][ADDR_W-1:6];
@@ -244,6 +250,9 @@ module its_dispatch
   assign root_region = fetch_region_q;
   assign root_index = fetch_child_q;
   assign walk_read = fetch_valid_q & ~fetch_root_q;
+
+  // A root read in the next cycle starts now or waits for the roots now.
+  assign root_read_soon = (fetch_start & load_info.parent_root) | (root_read & ~root_ready);
   assign walk_read_entry = fetch_entry_q;
   assign walk_read_child = fetch_child_q;
 
@@ -257,7 +266,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     root_index_q <= {root_index_q[0], fetch_index_q};
     walk_index_q <= {walk_index_q[1:0], fetch_index_q};
   end
@@ -280,7 +289,7 @@ module its_dispatch
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     for (int i = 0; i < QUEUE; i++) begin
       if (root_pending_q[1] && root_index_q[1] == QUEUE_W'(i)) begin
         queue_parent_q[i] <= root_value;
@@ -483,6 +492,32 @@ module its_dispatch
 
   assign result_slot = result_slot_q;
   assign result_error = result_error_q;
+
+  // The prefetch registers run on a gate near the clock root, whose enable is
+  // computed a cycle ahead from flops on the free clock. A fetch can start only
+  // while an allocated slot is not yet queued, and then runs through the entry
+  // read, the address stages and the counter reads. The load bus stays on the
+  // free clock, because behind a gate of its own its clock came earlier than
+  // the engines' and the layout missed timing on its paths.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_gate_q <= 1'b1;
+    end else begin
+      fetch_gate_q <= allocated_q | (queued_q != written_q) | fetch_valid_q | number_pending_q | address_pending_q
+                    | (|root_pending_q) | (|walk_pending_q);
+    end
+  end
+
+  its_clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(fetch_gate_q),
+    .test_enable(test_enable),
+    .gated_clk(fetch_clk)
+  );
+
+  // check that the prefetch registers are clocked whenever they load
+  a_fetch_clocked: assert property (@(posedge clk) disable iff (!rst_n)
+    (fetch_start | fetch_valid_q | number_pending_q | address_pending_q | (|root_pending_q) | (|walk_pending_q)) |-> fetch_gate_q);
 
   // Restart the slot count with the in-flight table, which is empty then.
   a_empty_at_init: assert property (@(posedge clk) disable iff (!rst_n)
