@@ -202,7 +202,7 @@ check-views-bad:
 # the whole sign-off: the views, the sign-off command on the final layout, and the project's own checks,
 # each run even when another has failed
 signoff:
-	$(MAKE) --keep-going signoff-run own-checks check-views
+	$(MAKE) --keep-going signoff-run own-checks check-views power
 
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_NAME)
