@@ -82,11 +82,19 @@ export REPAIR_SETUP_MARGIN = 0.1
 export CHECK_UTIL_MIN = 58
 export CHECK_UTIL_MAX = 68
 
-# clock tree
+# clock tree: leaves of eight sinks at most, aimed at the libraries' own 92.5 ps at the slow corner, and no
+# buf_2, with which the same tree took 860 more cells
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.25
-export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_LEAF_SLEW = 0.0925
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
+
+# SRAM clocks: the leaf buffer of each macro, how far in um its tap on the tree may stand, and the longest
+# wire in um between the repeaters on the way
+export CTS_MACRO_LEAF_BUF = sg13g2_buf_8
+export CTS_MACRO_TAP_REACH = 2000
+export CTS_MACRO_SEGMENT = 400
 
 # hold slack kept in hand; the SRAMs' inputs need 0.1 ns at the fast corner
 export HOLD_MARGIN = 0.1
