@@ -289,10 +289,17 @@ REPORT_FILTER = grep -v -E '^(read |generated-by|wrote |\[INFO|\[WARNING)'
 # SRAM clock insertion beside that of their registers, at the slow and fast corners, on the final layout or
 # on a stage such as CLOCK_REPORT_FROM=8_cts
 CLOCK_REPORT_FROM ?= final
-.PHONY: report-macro-clocks
+.PHONY: report-macro-clocks report-cells
 report-macro-clocks:
 	@mkdir -p $(FLOW_DIR)/reports
 	for corner in slow fast; do \
 	  CLOCK_REPORT_FROM=$(CLOCK_REPORT_FROM) CLOCK_REPORT_CORNER=$$corner $(CHECK_RUN) scripts/report_macro_clocks.tcl 2>&1 \
 	    | $(REPORT_FILTER) | tee $(FLOW_DIR)/reports/macro_clocks_$(CLOCK_REPORT_FROM)_$$corner.txt || exit 1; \
 	done
+
+# placed cells by class, on the final DEF or any DEF or database given as CELLS_LAYOUT
+CELLS_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+report-cells:
+	@mkdir -p $(FLOW_DIR)/reports
+	CELLS_LAYOUT=$(CELLS_LAYOUT) $(CHECK_RUN) scripts/report_cells.tcl 2>&1 | $(REPORT_FILTER) \
+	  | tee $(FLOW_DIR)/reports/cells_$(notdir $(basename $(CELLS_LAYOUT))).txt
