@@ -162,21 +162,22 @@ proc hang {inst tap} {
   return $leaf
 }
 
-# the tap of a branch with room under the fanout limit whose arrival comes closest to the target from below,
-# driven from within CTS_MACRO_TAP_REACH of the macro's clock pins, each 300 um of way counted as 0.1 ns more
-proc best_tap {branch target x y} {
+# the tap of a branch with room under the fanout limit whose arrival comes closest to the target, no later
+# than a given arrival, driven from within CTS_MACRO_TAP_REACH of the macro's clock pins, each 300 um of
+# way counted as 0.1 ns more
+proc best_tap {branch target x y {latest ""}} {
   global env
   set reach [expr {$env(CTS_MACRO_TAP_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set best ""
   foreach {name entry} $branch {
     lassign $entry net arrival fanout
-    if {$fanout >= $env(CTS_CLUSTER_SIZE) || $arrival > $target} continue
+    if {$fanout >= $env(CTS_CLUSTER_SIZE) || ($latest ne "" && $arrival > $latest)} continue
     set driver [driver_of $net]
     if {![is_tree_buffer $driver]} continue
     lassign [[$driver findITerm X] getAvgXY] found dx dy
     set way [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$way > $reach} continue
-    set cost [expr {$target - $arrival + $way / 3.0e6}]
+    set cost [expr {abs($target - $arrival) + $way / 3.0e6}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net] }
   }
   return [lindex $best 1]
@@ -226,10 +227,11 @@ foreach inst $macros {
     set branch [dict get $branches [dict get $macro_nets [$inst getName]]]
     set wanted [expr {$start - ($input - $read) / 2}]
     set level [dict get $level_taps [$inst getName]]
-    set target [expr {[lindex [dict get $branch $level] 1] - ($input - $read) / 2}]
+    set level_arrival [lindex [dict get $branch $level] 1]
+    set target [expr {$level_arrival - ($input - $read) / 2}]
     # aim again where the repeaters of a far tap eat part of the gain
     for {set try 0} {$try < 3} {incr try} {
-      set tap [best_tap $branch $target $x $y]
+      set tap [best_tap $branch $target $x $y [expr {$level_arrival - 0.01}]]
       if {$tap eq ""} break
       hang $inst $tap
       set miss [expr {[arrival $inst $pin] - $wanted}]
