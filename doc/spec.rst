@@ -1030,6 +1030,74 @@ The enables of the root gates come from flops beside the gates, so the late
 arrival of an enable near the root does not decide the idle power. ``reg_clk``
 and ``tck`` drive small trees near the south edge.
 
+The leaves of every tree drive eight sinks at most, because the kit's fanout
+limit of 8 holds on clock nets too. They are aimed at 92.5 ps of slew at the
+slow corner and built from ``sg13g2_buf_4``, ``buf_8`` and ``buf_16``. The
+engines' placement guides are dropped before the trees are built, because the
+tree builder keeps its buffers out of a guide's region and would leave an
+engine's leaves outside it. On the routed layout of commit 7a2db86 the worst
+register clock pin has 67 ps of slew at the typical corner and the worst clock
+gate pin 90 ps.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each of the 15 macros is clocked from the ``clk`` tree through a leaf buffer of
+its own beside its clock pins, which also drives its BIST clock pins. A macro
+stays behind the gate that the RTL puts before it. The walk-state macros are
+behind the walk-state root gate, the epoch tracker's behind the epoch gate, and
+the others are on the free clock. The clock tree stage takes the macros' pins
+off before the tree is built, so that they are not clustered with register
+pins, and afterwards hangs each macro on a net of its own branch that has room
+under the fanout limit. A net more than 400 µm away is reached through
+repeaters.
+
+A macro clocked earlier gives its read path more time and needs less hold at
+its inputs, but its inputs lose setup. Each macro is first hung level with the
+mean arrival of the registers of ``clk``. It is then moved up its branch by half
+the setup slack that its inputs have over its read path at the slow corner, so
+that both keep about the same slack. A macro whose read path has more slack
+than its inputs stays level with the registers. You get these figures for
+every macro port from ``make report-macro-clocks``, on the final layout or,
+with ``CLOCK_REPORT_FROM=8_cts``, at the clock tree stage.
+
+The table gives the figures of the clock tree stage of commit 7a2db86, on
+estimated wires. Insertion delays are in ns without derates. Read is the mean
+over the registers that capture the macro's read data, and inputs the mean over
+the registers that drive its inputs. Slack is in ns with the constraints'
+derates, read and input setup at the slow corner and input hold at the fast
+corner after hold repair. Hold cells are hold repair's cells in the fan-in of
+the inputs. The registers of ``clk`` are clocked at 2.14 ns on average at the
+slow corner and at 1.06 ns at the fast corner.
+
+===============  ======  ======  ======  ======  ======  ======  =====  =====  =====  =====
+Macro            Clock   Read    Inputs  Clock   Read    Inputs  Read   Input  Input  Hold
+                 slow    slow    slow    fast    fast    fast    setup  setup  hold   cells
+===============  ======  ======  ======  ======  ======  ======  =====  =====  =====  =====
+Node buffer 0    1.25    2.17    2.15    0.65    1.05    1.05    2.28   5.12   0.10   0
+Node buffer 1    1.63    2.16    2.19    0.82    1.04    1.06    1.99   4.85   0.10   36
+Node buffer 2    1.25    2.17    2.15    0.65    1.05    1.05    2.32   5.12   0.14   0
+Node buffer 3    1.63    2.16    2.19    0.82    1.04    1.06    1.94   4.84   0.10   35
+Walk state 0     1.78    2.17    2.16    0.87    1.05    1.04    1.76   1.46   0.10   26
+Walk state 1     1.91    2.16    2.16    0.94    1.04    1.04    1.99   1.77   0.11   80
+Walk state 2     1.92    2.18    2.16    0.94    1.06    1.04    1.73   1.72   0.10   49
+Walk state 3     1.77    2.16    2.16    0.88    1.04    1.04    1.73   1.92   0.10   39
+Walk state 4     1.95    2.17    2.16    0.96    1.06    1.04    1.81   1.64   0.10   25
+Walk state 5     1.79    2.17    2.16    0.89    1.05    1.04    1.81   1.93   0.10   30
+Walk state 6     1.97    2.17    2.16    0.96    1.06    1.04    1.65   1.56   0.10   14
+Epoch tracker 0  1.69    2.22    2.18    0.86    1.09    1.07    1.15   1.38   0.12   3
+Epoch tracker 1  1.68    2.21    2.18    0.86    1.08    1.07    1.12   1.41   0.11   1
+Rewalk queue     1.15    2.15    2.13    0.60    1.04    1.03    1.51   3.06   0.15   0
+Error log        1.69    2.13    2.15    0.83    1.03    1.04    1.42   1.79   0.15   1
+===============  ======  ======  ======  ======  ======  ======  =====  =====  =====  =====
+
+The node-buffer macros are the two-port ones, and their read figures are those
+of port B. With the macros balanced into the register tree at commit 88d8672,
+the worst read path had 0.67 ns (rewalk queue) and the macros' inputs took 934
+hold cells. Now the worst read path has 1.12 ns and the inputs take 339. The
+epoch tracker's macros set that figure, because their inputs have little more
+slack than their read paths.
+
 Power plan
 ==========
 
