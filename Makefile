@@ -286,13 +286,13 @@ report:
 # the tool's own lines left out of the reports below
 REPORT_FILTER = grep -v -E '^(read |generated-by|wrote |\[INFO|\[WARNING)'
 
-# SRAM clock insertion beside that of their registers, at the slow and fast corners, on the final layout or
-# on a stage such as CLOCK_REPORT_FROM=8_cts
+# clock trees, and SRAM clock insertion beside that of their registers, at the slow, fast and typical
+# corners, on the final layout or on a stage such as CLOCK_REPORT_FROM=8_cts
 CLOCK_REPORT_FROM ?= final
 .PHONY: report-macro-clocks report-cells
 report-macro-clocks:
 	@mkdir -p $(FLOW_DIR)/reports
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  CLOCK_REPORT_FROM=$(CLOCK_REPORT_FROM) CLOCK_REPORT_CORNER=$$corner $(CHECK_RUN) scripts/report_macro_clocks.tcl 2>&1 \
 	    | $(REPORT_FILTER) | tee $(FLOW_DIR)/reports/macro_clocks_$(CLOCK_REPORT_FROM)_$$corner.txt || exit 1; \
 	done

@@ -1,4 +1,4 @@
-# SRAM clocks against their registers
+# Clock trees and SRAM clocks
 
 # final layout with its parasitics, or a stage such as 8_cts on estimated wires
 set source [expr {[info exists env(CLOCK_REPORT_FROM)] ? $env(CLOCK_REPORT_FROM) : "final"}]
@@ -42,6 +42,9 @@ proc leaf_sinks {iterm} {
   return [list $registers $macros]
 }
 
+proc pin_of {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
 proc clock_pins_of {pins} {
   set cells [get_cells -quiet -of_objects $pins]
   if {![llength $cells]} { return {} }
@@ -95,13 +98,104 @@ puts "report_macro_clocks: [llength $rows] macro ports with read data or inputs"
 unset_timing_derate
 proc insertion {pins} {
   if {![llength $pins]} { return {- - -} }
-  set values [lmap pin $pins {get_property $pin arrival_max_rise}]
+  # the earlier edge, so that a pin behind an inverter counts from its own active edge
+  set values [lmap pin $pins {expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}}]
   set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
   return [list [format %.3f [tcl::mathfunc::min {*}$values]] [format %.3f $mean] [format %.3f [tcl::mathfunc::max {*}$values]]]
 }
 set clk_registers [lmap pin [all_registers -clock clk -clock_pins] {
   expr {[string match RM_* [get_property [get_property $pin instance] ref_name]] ? [continue] : $pin}}]
 lassign [insertion $clk_registers] clk_min clk_mean clk_max
+
+# wire of a net: its routed length where it has wires, else half the perimeter of its pins
+proc wire_length {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set length 0
+    set last ""
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION || $op == $odb::dbWireDecoder_SHORT} {
+        set last ""
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        set point [$decoder getPoint]
+        if {$last ne ""} { incr length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}] }
+        set last $point
+      }
+    }
+    return [expr {$length / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} { lappend xs $x; lappend ys $y }
+  }
+  if {![llength $xs]} { return 0.0 }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+    - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# every pin of the trees, from the clock ports through buffers, inverters and clock gates
+puts ""
+puts "Clock trees at the $corners corner, $source: insertion at register clock pins (ns, without derates)"
+foreach clock [all_clocks] {
+  set pins [lmap pin [all_registers -clock $clock -clock_pins] {
+    expr {[string match RM_* [get_property [get_property $pin instance] ref_name]] ? [continue] : $pin}}]
+  lassign [insertion $pins] low mean high
+  puts [format "  %-8s %6d registers  %s to %s, mean %s, spread %.3f" [get_name $clock] [llength $pins] $low $high $mean \
+    [expr {$high - $low}]]
+}
+set worst {}
+set over {}
+set queue [lmap port [get_ports -quiet [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]] {
+  [$block findBTerm [get_full_name $port]] getNet}]
+set seen {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {[dict exists $seen [$net getName]]} continue
+  dict set seen [$net getName] 1
+  set driver "port"
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])" } else { incr fanout }
+  }
+  set length ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set kind "macro clock pins"
+    } elseif {[regexp {lgcp} [$master getName]]} {
+      set kind "clock gate pins"
+      lappend queue [[$inst findITerm GCLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      set kind "tree cell inputs"
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+      }
+    } else {
+      set kind "register clock pins"
+    }
+    set slew [get_property [pin_of $iterm] slew_max]
+    if {$slew > 0.130} { dict incr over $kind }
+    if {![dict exists $worst $kind] || $slew > [lindex [dict get $worst $kind] 0]} {
+      if {$length eq ""} { set length [wire_length $net] }
+      dict set worst $kind [list $slew "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]" \
+        [string map {\\ {}} $driver] $fanout $length]
+    }
+  }
+}
+puts "Worst slew by kind of pin (ps), with the cell that drives it, its fanout and its net's wire (um)"
+foreach kind {"register clock pins" "clock gate pins" "macro clock pins" "tree cell inputs"} {
+  if {![dict exists $worst $kind]} continue
+  lassign [dict get $worst $kind] slew pin driver fanout length
+  set count [expr {[dict exists $over $kind] ? [dict get $over $kind] : 0}]
+  puts [format "  %-20s %6.1f  %d over 130 ps  %s from %s, fanout %d, %.0f um" $kind [expr {$slew * 1000}] $count \
+    $pin $driver $fanout $length]
+}
 
 # the table, times in ns
 puts ""
