@@ -30,7 +30,8 @@ GLOBAL_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYE
 STITCH_VARS = SCAN_CHAINS FANOUT_TREE_MIN FANOUT_TREE_SIZE FANOUT_TREE_BUFFERS FANOUT_TREE_KEPT_LEVELS
 REPAIR_VARS = REPAIR_SETUP_MARGIN
 DETAIL_VARS =
-CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_BUF_LIST CTS_ROOT_BUF REPAIR_SETUP_MARGIN HOLD_MARGIN
+CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_LEAF_SLEW CTS_BUF_LIST CTS_ROOT_BUF CTS_MACRO_LEAF_BUF CTS_MACRO_TAP_REACH \
+  CTS_MACRO_SEGMENT REPAIR_SETUP_MARGIN HOLD_MARGIN
 ROUTE_VARS = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ROUTE_SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 ECO_VARS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN FILL_CELLS
 FINAL_VARS = FINAL_FROM FILL_CELLS
@@ -393,3 +394,24 @@ timing-report:
 	@mkdir -p $(FLOW_DIR)/reports $(FLOW_DIR)/logs
 	REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$(REPORT_CORNER) REPORT_SDC=$(REPORT_SDC) \
 	  $(CHECK_RUN) flow/scripts/timing_report.tcl 2>&1 | tee $(FLOW_DIR)/logs/timing_report.log | grep -v '^\[INFO'
+
+# the tool's own lines left out of the reports below
+REPORT_FILTER = grep -v -E '^(read |generated-by|wrote |\[INFO|\[WARNING)'
+
+# clock trees, and SRAM clock insertion beside that of their registers, at the slow, fast and typical
+# corners, on the final layout or on a stage such as CLOCK_REPORT_FROM=8_cts
+CLOCK_REPORT_FROM ?= final
+.PHONY: report-macro-clocks report-cells
+report-macro-clocks:
+	@mkdir -p $(FLOW_DIR)/reports
+	for corner in slow fast typ; do \
+	  CLOCK_REPORT_FROM=$(CLOCK_REPORT_FROM) CLOCK_REPORT_CORNER=$$corner $(CHECK_RUN) scripts/report_macro_clocks.tcl 2>&1 \
+	    | $(REPORT_FILTER) | tee $(FLOW_DIR)/reports/macro_clocks_$(CLOCK_REPORT_FROM)_$$corner.txt || exit 1; \
+	done
+
+# placed cells by class, on the final DEF or any DEF or database given as CELLS_LAYOUT
+CELLS_LAYOUT ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+report-cells:
+	@mkdir -p $(FLOW_DIR)/reports
+	CELLS_LAYOUT=$(CELLS_LAYOUT) $(CHECK_RUN) scripts/report_cells.tcl 2>&1 | $(REPORT_FILTER) \
+	  | tee $(FLOW_DIR)/reports/cells_$(notdir $(basename $(CELLS_LAYOUT))).txt
