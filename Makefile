@@ -205,8 +205,9 @@ check-views-bad:
 signoff:
 	$(MAKE) --keep-going signoff-run own-checks check-views power
 
+# SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff-run: views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_NAME)
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS)
 
 # constraints and taps of the placed design, judged by the sign-off command
 early: place
