@@ -1,0 +1,114 @@
+Closure
+=======
+
+The whole sign-off run on the layout of db6f081 ended with three timing misses: setup -0.052 ns inside
+engine 1, hold -0.021 ns from ``scan_in[3]``, and six slew pins in engine 2 up to 2.827 ns against
+2.507 ns. The flow itself had read +0.18 ns of setup and no slew miss on the same layout, so its repairs
+stopped short of what sign-off reads. This record follows the runs that closed the gap.
+
+Correlation with sign-off
+-------------------------
+
+Three differences between the flow's timing and sign-off's were found by timing the routed layout of
+db6f081 in the flow's own tool with sign-off's inputs, one at a time:
+
+=====================================  =========================================  ===================
+Difference                             Found by                                   Effect
+=====================================  =========================================  ===================
+Cell libraries                         sign-off reads the flow platform's copy    +0.23 ns of setup
+                                       (revision 0.1.3) of the kit's Liberty,     in the flow's
+                                       the flow read the kit's revision 0.1.4     favour
+Via resistance                         the platform's RC script sets every cut    clock arrivals
+                                       layer to 2 ohm; sign-off and the kit's     0.11 ns early at a
+                                       technology LEF use 20 ohm (Via1 to Via4)   fast-corner leaf
+Corner capacitance                     sign-off extracts the slow corner with     slow paths
+                                       1.12 and the fast corner with 0.88 times   optimistic
+                                       the nominal capacitance                    
+=====================================  =========================================  ===================
+
+With the platform's Liberty the flow read -0.05 ns at the same engine endpoint, against sign-off's
+-0.052 ns. With the kit's via resistance as well, the fast-corner clock arrival at
+``u_dispatch.load_data_q[28]`` was 1.294 ns against sign-off's 1.284 ns.
+
+The flow now reads the same libraries (flow/config.mk, synthesis included), keeps the kit's via
+resistance, and scales capacitance for each corner in its estimates and in its extraction
+(flow/scripts/corners.tcl). The factors 1.12 and 0.88 are the mean ratios of the kit's maximum and
+minimum extraction rule sets to its nominal set; ``make views`` derives them again from the three files
+and stops if they drift.
+
+Port budgets count from the mean clock arrival at each corner. With the slow and fast corners loaded
+in one session, the reference register is the one nearest both means, which lay 0.27 ns off the fast
+mean at the first clock tree. Sign-off times one corner a session. The routed repair therefore runs
+in three one-corner sessions (setup, slew and capacitance at slow, hold at fast, setup again at slow),
+and the earlier stages leave the hold of port paths to that fast pass.
+
+Runs
+----
+
+The first three runs were made on the working tree on the way to 9e5fa17, and the fourth on a trial
+merge of the clock tree changes of fc5c4be. Slack is the flow's at the slow corner on its corner
+extraction, except where sign-off is named.
+
+=========================  ===========  ===========  ==================================================
+Run                        Setup        Hold         What it showed
+=========================  ===========  ===========  ==================================================
+Corner extraction          -0.217 ns    +0.055 ns    Recovery on the reset tree, strung through 35
+                                                     buffers by repair; engine state inputs carried
+                                                     three hold delay cells each
+Reset tree kept as built   -1.378 ns    -0.306 ns    Outputs padded with seven delay cells: hold
+                                                     repair with both corners loaded
+Port hold at fast only     -3.931 ns    -0.212 ns    Removal repair on the reset tree added 4 ns:
+                                                     the clock tree spread 1.0 ns over the registers
+Trial merge, new trees     +0.227 ns    +0.070 ns    Sign-off, slack and clocks pass; one port
+                           (sign-off)   (sign-off)   (``rst_n``) lost its buffer to setup repair
+207d6d9                    +0.120 ns    +0.076 ns    Sign-off: slack, electrical and clocks pass
+                           (sign-off)   (sign-off)
+=========================  ===========  ===========  ==================================================
+
+The clock tree was the main cause. With the engines' placement guides in place, the tree builder kept
+its buffers outside the guides, so the leaves of an engine stood up to 600 um from their registers and
+the registers of ``clk`` spread from 2.42 to 3.43 ns. Within engine 1 a launch at 1.48 ns met a capture
+at 2.62 ns at the fast corner, and hold repair put delay cells in front of the round registers. Built
+after the guides are dropped, the tree of ``clk`` spans 2.57 to 2.74 ns at the clock tree stage of the
+trial merge. On the layout of 207d6d9 sign-off reads a mean clock arrival of 2.53 ns, 0.28 ns of clock
+skew, 0.11 ns of port skew and 68 ps of clock pin slew at the typical corner (limit 150 ps, target 130).
+
+The reset tree of 7,742 sinks is built in the scan stitching stage as a balanced tree of eight sinks to
+a buffer. Its two lowest levels (``sg13g2_buf_4`` and ``sg13g2_buf_8``) are kept out of repair, and
+only the two upper levels, which cross the die, take repeaters.
+
+``rst_n`` drove two synchronizer flops without a buffer after setup repair had rebuffered its wire.
+Every port's wire to its own buffer is now kept out of repair.
+
+Correlation on the layout of 207d6d9
+------------------------------------
+
+Functional mode, worst slack of each corner, and the worst slew pin
+(``u_walk_state.g_bank[0].u_ram.u_macro/A_ADDR[2]``). The flow's figures are from ``make timing-report``
+with REPORT_CORNER set, one corner a session; sign-off's from ``signoff run --only slack,electrical,clocks``.
+
+==========  ==============  ==============  ===========  ===========  =============  =============
+Corner      Setup, flow     Setup, sign-off Hold, flow   Hold,        Slew, flow     Slew,
+                                                         sign-off                    sign-off
+==========  ==============  ==============  ===========  ===========  =============  =============
+slow        +0.146 ns       +0.120 ns       +0.229 ns    +0.213 ns    0.433 ns       0.426 ns
+typical     +1.743 ns       +1.753 ns       +0.153 ns    +0.149 ns    0.260 ns       0.257 ns
+fast        +2.339 ns       +2.354 ns       +0.078 ns    +0.076 ns    0.161 ns       0.159 ns
+==========  ==============  ==============  ===========  ===========  =============  =============
+
+Every figure lies within 26 ps of sign-off's. The largest gap is at the slow corner's worst endpoint,
+``g_engine[1].u_mac_engine.tag_equal``, where the flow reads 0.146 ns and sign-off 0.120 ns. The other
+engine endpoints differ by up to 23 ps in either direction (``state[259]``: 0.30 against 0.285 ns;
+``state[825]``: 0.28 against 0.303 ns). The flow's extraction and sign-off's use the same rules and via
+resistances but are different programs, and the flow scales the rules while sign-off scales the
+finished parasitics; which of the two accounts for the gap was not traced.
+
+Engine round paths
+------------------
+
+Every round of every engine has the same shape, so the worst round register of any engine stands for
+the class. Sign-off reads +0.285 ns at ``g_engine[1].u_mac_engine.state[259]`` at the slow corner,
+against the 50 ps that the class must keep; the tag compare (``tag_equal``) follows the last round and
+reads +0.120 ns. The slew misses of db6f081 were on the column-parity nets of engine 2; with the trees
+and repairs above, no pin of the layout breaks a slew, capacitance or fanout limit at any corner. The
+engines' fences were not changed.
