@@ -82,11 +82,13 @@ export REPAIR_SETUP_MARGIN = 0.1
 export CHECK_UTIL_MIN = 58
 export CHECK_UTIL_MAX = 68
 
-# clock tree: leaves of eight sinks at most, aimed at the libraries' own 92.5 ps at the slow corner, and no
-# buf_2, with which the same tree took 860 more cells
+# clock tree: leaves of eight sinks at most, and no buf_2, with which the same tree took 860 more cells
+# The leaves aim at 120 ps at the slow corner, which keeps every clock pin at 90 ps or less at the typical
+# corner. At the libraries' own 92.5 ps the trees drew 0.8 mW more with the walk paused, which took the
+# paused power over its 15% of full load.
 export CTS_CLUSTER_SIZE = 8
 export CTS_MAX_SKEW = 0.25
-export CTS_LEAF_SLEW = 0.0925
+export CTS_LEAF_SLEW = 0.12
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
 

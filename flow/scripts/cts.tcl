@@ -46,7 +46,7 @@ puts "cts: clock pins of [dict size $macro_nets] macros taken off for the trees"
 # build the trees of clk, reg_clk and tck
 # Clusters hold eight sinks at most, because the kit's fanout limit of 8 holds on clocks too. The skew bound
 # keeps the port registers near the mean arrival that the port budgets count from. The leaves aim at
-# CTS_LEAF_SLEW at the slow corner, which keeps every clock pin under 130 ps at the typical corner.
+# CTS_LEAF_SLEW at the slow corner.
 clock_tree_synthesis -sink_clustering_size $env(CTS_CLUSTER_SIZE) -max_skew $env(CTS_MAX_SKEW) \
   -max_slew $env(CTS_LEAF_SLEW) -buf_list $env(CTS_BUF_LIST) -root_buf $env(CTS_ROOT_BUF)
 report_clock_skew
