@@ -22,4 +22,5 @@ report_tns -digits 3
 report_checks -path_delay max -group_path_count 30 -format end
 report_checks -path_delay min -group_path_count 30 -format end
 report_checks -path_delay max -fields {cap slew fanout} -digits 3
+report_check_types -max_slew -max_capacitance -digits 3
 report_check_types -max_slew -max_capacitance -violators -max_count 30
