@@ -416,3 +416,13 @@ report-cells:
 	@mkdir -p $(FLOW_DIR)/reports
 	CELLS_LAYOUT=$(CELLS_LAYOUT) $(CHECK_RUN) scripts/report_cells.tcl 2>&1 | $(REPORT_FILTER) \
 	  | tee $(FLOW_DIR)/reports/cells_$(notdir $(basename $(CELLS_LAYOUT))).txt
+
+# the kit's whole DRC deck, its extra rules included, once on a release layout
+# Sign-off leaves the extra rules out at this size; they run on one core for over an hour.
+EXTRA_DRC_DIR = $(BUILD)/extra_drc
+KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+.PHONY: extra-drc
+extra-drc:
+	@mkdir -p $(EXTRA_DRC_DIR)
+	$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(LAYOUT_GDS)) --topcell=$(DESIGN_NAME) --run_dir=$(abspath $(EXTRA_DRC_DIR)) \
+	  --mp=4 2>&1 | tee $(EXTRA_DRC_DIR)/run.log
