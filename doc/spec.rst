@@ -1031,13 +1031,15 @@ arrival of an enable near the root does not decide the idle power. ``reg_clk``
 and ``tck`` drive small trees near the south edge.
 
 The leaves of every tree drive eight sinks at most, because the kit's fanout
-limit of 8 holds on clock nets too. They are aimed at 92.5 ps of slew at the
+limit of 8 holds on clock nets too. They are aimed at 120 ps of slew at the
 slow corner and built from ``sg13g2_buf_4``, ``buf_8`` and ``buf_16``. The
 engines' placement guides are dropped before the trees are built, because the
 tree builder keeps its buffers out of a guide's region and would leave an
-engine's leaves outside it. On the routed layout of commit 7a2db86 the worst
-register clock pin has 67 ps of slew at the typical corner and the worst clock
-gate pin 90 ps.
+engine's leaves outside it. On the routed layout of commit a108d23 sign-off
+reads 77 ps of slew at the worst register clock pin at the typical corner, and
+the flow's own extraction 90 ps at the worst clock gate pin. A sharper aim
+costs power that does not follow the walk. At 92.5 ps the trees drew 0.8 mW
+more with the walk paused.
 
 SRAM clocks
 ~~~~~~~~~~~
@@ -1061,42 +1063,42 @@ than its inputs stays level with the registers. You get these figures for
 every macro port from ``make report-macro-clocks``, on the final layout or,
 with ``CLOCK_REPORT_FROM=8_cts``, at the clock tree stage.
 
-The table gives the figures of the clock tree stage of commit 7a2db86, on
+The table gives the figures of the clock tree stage of commit a108d23, on
 estimated wires. Insertion delays are in ns without derates. Read is the mean
 over the registers that capture the macro's read data, and inputs the mean over
 the registers that drive its inputs. Slack is in ns with the constraints'
 derates, read and input setup at the slow corner and input hold at the fast
 corner after hold repair. Hold cells are hold repair's cells in the fan-in of
-the inputs. The registers of ``clk`` are clocked at 2.14 ns on average at the
-slow corner and at 1.06 ns at the fast corner.
+the inputs. The registers of ``clk`` are clocked at 2.01 ns on average at the
+slow corner and at 1.00 ns at the fast corner.
 
 ===============  ======  ======  ======  ======  ======  ======  =====  =====  =====  =====
 Macro            Clock   Read    Inputs  Clock   Read    Inputs  Read   Input  Input  Hold
                  slow    slow    slow    fast    fast    fast    setup  setup  hold   cells
 ===============  ======  ======  ======  ======  ======  ======  =====  =====  =====  =====
-Node buffer 0    1.25    2.17    2.15    0.65    1.05    1.05    2.28   5.12   0.10   0
-Node buffer 1    1.63    2.16    2.19    0.82    1.04    1.06    1.99   4.85   0.10   36
-Node buffer 2    1.25    2.17    2.15    0.65    1.05    1.05    2.32   5.12   0.14   0
-Node buffer 3    1.63    2.16    2.19    0.82    1.04    1.06    1.94   4.84   0.10   35
-Walk state 0     1.78    2.17    2.16    0.87    1.05    1.04    1.76   1.46   0.10   26
-Walk state 1     1.91    2.16    2.16    0.94    1.04    1.04    1.99   1.77   0.11   80
-Walk state 2     1.92    2.18    2.16    0.94    1.06    1.04    1.73   1.72   0.10   49
-Walk state 3     1.77    2.16    2.16    0.88    1.04    1.04    1.73   1.92   0.10   39
-Walk state 4     1.95    2.17    2.16    0.96    1.06    1.04    1.81   1.64   0.10   25
-Walk state 5     1.79    2.17    2.16    0.89    1.05    1.04    1.81   1.93   0.10   30
-Walk state 6     1.97    2.17    2.16    0.96    1.06    1.04    1.65   1.56   0.10   14
-Epoch tracker 0  1.69    2.22    2.18    0.86    1.09    1.07    1.15   1.38   0.12   3
-Epoch tracker 1  1.68    2.21    2.18    0.86    1.08    1.07    1.12   1.41   0.11   1
-Rewalk queue     1.15    2.15    2.13    0.60    1.04    1.03    1.51   3.06   0.15   0
-Error log        1.69    2.13    2.15    0.83    1.03    1.04    1.42   1.79   0.15   1
+Node buffer 0    1.27    2.03    2.03    0.69    1.03    1.03    2.17   5.31   0.10   27
+Node buffer 1    1.41    2.08    2.06    0.78    1.08    1.07    2.17   4.78   0.10   35
+Node buffer 2    1.17    2.04    2.04    0.65    1.04    1.04    2.32   5.21   0.14   0
+Node buffer 3    1.41    2.09    2.06    0.78    1.08    1.07    2.08   4.78   0.10   1
+Walk state 0     1.62    2.02    2.02    0.83    1.00    1.02    1.74   1.75   0.10   37
+Walk state 1     1.81    2.04    2.05    0.90    1.00    1.03    1.96   2.36   0.10   65
+Walk state 2     1.77    2.02    2.02    0.90    1.00    1.02    1.70   1.80   0.10   47
+Walk state 3     1.65    2.05    2.05    0.84    1.00    1.03    1.74   2.32   0.10   35
+Walk state 4     1.78    1.99    2.02    0.89    0.98    1.02    1.78   1.89   0.10   26
+Walk state 5     1.47    2.07    2.05    0.74    1.02    1.03    2.04   1.71   0.14   8
+Walk state 6     1.77    1.99    2.02    0.89    0.98    1.02    1.73   1.63   0.11   5
+Epoch tracker 0  1.56    2.10    2.06    0.76    0.99    0.98    1.13   1.64   0.13   3
+Epoch tracker 1  1.56    2.09    2.06    0.75    0.98    0.98    1.14   1.58   0.11   1
+Rewalk queue     1.01    2.00    1.98    0.56    1.00    0.99    1.51   2.61   0.16   0
+Error log        1.53    2.04    2.04    0.76    1.04    1.01    1.48   2.01   0.21   1
 ===============  ======  ======  ======  ======  ======  ======  =====  =====  =====  =====
 
 The node-buffer macros are the two-port ones, and their read figures are those
 of port B. With the macros balanced into the register tree at commit 88d8672,
 the worst read path had 0.67 ns (rewalk queue) and the macros' inputs took 934
-hold cells. Now the worst read path has 1.12 ns and the inputs take 339. The
-epoch tracker's macros set that figure, because their inputs have little more
-slack than their read paths.
+hold cells. Now the worst read path has 1.13 ns and the inputs take 291. The
+epoch tracker's macros set that figure. Before timing repair their inputs had
+little more slack than their read paths, so they could not be clocked earlier.
 
 Power plan
 ==========
