@@ -1241,8 +1241,10 @@ IR drop
 Static IR drop must stay within 2% per rail at 1.25 times full-load power.
 Static drop scales with current, so the limit at full-load power is
 2% / 1.25 = 1.6%, and sign-off checks that figure on the full-load activity.
-The block is one level, so this budget is all its own. The chip's grid above it
-takes its own share.
+The limit is shared between the block and the chip's grid above it, because
+their drops add. Sign-off holds the block's own drop, measured from its supply
+pins, to the whole 1.6%; what it leaves is the chip grid's share, which the
+integration notes, section Supply and IR drop, give.
 
 Workloads
 ---------

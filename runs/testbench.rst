@@ -243,21 +243,27 @@ them, and the RTL's own check in the SRAM wrapper failed:
    [413308000] %Error: its_sram_1p_512x32.sv:82: Assertion failed in
    its_scrubber_tb.dut.u_epoch.g_bank[0].u_ram.a_bist_only: 'assert' failed.
 
-The interface does not say what a start during the table initialisation does. The resets run
+The interface did not say what a start during the table initialisation does. The resets run
 takes the case with ``+bist_after_reset`` (``tb/run.sh +test=resets +seed=41
 +verilator+rand+reset+2 +verilator+seed+41 +bist_after_reset``), which expects the BIST to run and
-end with done and no failure, and the tables to be initialised afterwards for the walk. It fails
-as above, so it is left out of the listed runs until the BIST waits for the initialisation (F6).
+end with done and no failure, and the tables to be initialised afterwards for the walk. It failed
+as above on the RTL of 217fecf. From 59a20a5 the BIST controller holds such a start until the
+initialisation ends, the interface says so, and the listed resets run carries
+``+bist_after_reset``; the run passes there (F6).
 
 Half-way updates
 ----------------
 
-``+test=half_update`` follows the three cases of ``tests/cases/murphi_half_update.txt`` on
+``+test=half_update`` follows the first three cases of ``tests/cases/murphi_half_update.txt`` on
 region 0 of depth 2, with no notice but those of the updates and no node changed outside an
 update. The counter cache of the bench keeps to the interface, section Updates: an opening notice
 that names the update's deepest node is transferred before the first write becomes visible, the
 writes are made visible at times that the bench holds against the walk's AR, and the root notice
-goes last, once every write is visible. The node notices of the cases are sent as well.
+goes last, once every write is visible. The bench also sends a node notice after each write of
+the first two cases, once the half-way read is done. The cases ``second_update`` and
+``rewalk_waits`` of the case file are not run by any bench: no run opens a second update while
+the first one's root notice waits, and the run checks that no rewalk reads before the root
+notice's transfer, not before the notice is applied, nor REWALK_COUNT.
 
 ==============  =====================================================================================
 Case            What the run does and requires
