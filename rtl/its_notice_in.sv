@@ -14,6 +14,7 @@ module its_notice_in
   output logic ntc_ready,
   input  logic [47:0] ntc_data,
   output logic notice_accepted,
+  output logic cmp_soon,
   output logic cmp_valid,
   output logic [1:0] cmp_region,
   output logic [2:0] cmp_level,
@@ -198,6 +199,7 @@ module its_notice_in
   // clock root, so its enable is a flop computed a cycle ahead; the input
   // register and ntc_ready stay on clk, because a transfer can come in any cycle.
   assign cmp_valid_next = input_valid & input_new & in_ok;
+  assign cmp_soon = cmp_valid_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

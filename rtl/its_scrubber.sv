@@ -153,6 +153,7 @@ module its_scrubber
   logic [2:0] clean_subtree_level;
   logic clean_ready;
   logic epoch_clean_ready;
+  logic cmp_soon;
   logic cmp_valid;
   logic [1:0] cmp_region;
   logic [2:0] cmp_level;
@@ -442,6 +443,7 @@ module its_scrubber
   its_walk_seq u_walk_seq (
     .clk(clk),
     .rst_n(core_rst_n),
+    .test_enable(core_scan_enable),
     .init(init),
     .init_busy(tables_busy),
     .bist_hold(bist_hold),
@@ -482,12 +484,14 @@ module its_scrubber
     .clean_aligned(clean_aligned),
     .clean_subtree_level(clean_subtree_level),
     .clean_ready(clean_ready),
+    .cmp_soon(cmp_soon),
     .cmp_valid(cmp_valid),
     .cmp_region(cmp_region),
     .cmp_level(cmp_level),
     .cmp_aligned(cmp_aligned),
     .cmp_mask(cmp_mask),
     .level1_open(level1_open),
+    .outcome_soon(result_valid),
     .outcome_valid(outcome_valid),
     .outcome_walker(outcome_walker),
     .outcome_push(outcome_push),
@@ -564,6 +568,7 @@ module its_scrubber
     .ntc_ready(ntc_ready),
     .ntc_data(ntc_data),
     .notice_accepted(notice_accepted),
+    .cmp_soon(cmp_soon),
     .cmp_valid(cmp_valid),
     .cmp_region(cmp_region),
     .cmp_level(cmp_level),

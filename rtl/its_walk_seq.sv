@@ -5,6 +5,7 @@ module its_walk_seq
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic init,
   input  logic init_busy,
   input  logic bist_hold,
@@ -45,12 +46,14 @@ module its_walk_seq
   output logic [20:0] clean_aligned,
   output logic [2:0] clean_subtree_level,
   input  logic clean_ready,
+  input  logic cmp_soon,
   input  logic cmp_valid,
   input  logic [1:0] cmp_region,
   input  logic [2:0] cmp_level,
   input  logic [20:0] cmp_aligned,
   input  logic [20:0] cmp_mask,
   input  logic [3:0][7:0] level1_open,
+  input  logic outcome_soon,
   input  logic outcome_valid,
   input  logic [1:0] outcome_walker,
   input  logic outcome_push,
@@ -199,6 +202,11 @@ module its_walk_seq
   logic orphan_release;
   logic release_valid;
   logic [7:0] release_entry;
+  logic [1:0] spare_left;
+  logic [7:0] spare_left_entry [2];
+  logic refill;
+  logic [1:0] spare_valid_next;
+  logic free_load;
 
   // in flight and rate
   logic [6:0] total_count;
@@ -241,6 +249,19 @@ module its_walk_seq
   logic [2:0] a_next;
   logic a_hit;
   logic a_child_hit;
+
+  // walk and stale-mark clocks
+  logic walk_gate_q;
+  logic walk_gate_d;
+  logic walk_clk;
+  logic [6:0] total_next;
+  logic [1:0] ar_count_next;
+  logic [17:0] credit_next;
+  logic issue_soon;
+  logic discard_wait;
+  logic orphan_due;
+  logic region_wait;
+  logic rewalk_wait;
 
   // region eligibility
   always_comb begin
@@ -317,7 +338,8 @@ module its_walk_seq
   // issue choice
 
   assign credit_ok = (credit >= {2'd0, rate});
-  assign issue_allowed = run & key_loaded & ~bist_hold & ~init_busy & credit_ok & (total_count < 7'd64) & (({1'b0, a_valid} + ar_count) <= 2'd1);
+  assign issue_allowed = walk_gate_q & run & key_loaded & ~bist_hold & ~init_busy & credit_ok & (total_count < 7'd64)
+                       & (({1'b0, a_valid} + ar_count) <= 2'd1);
 
   // Rewalks take at most every second issue while the main walk has work, and the two contexts take turns.
   always_comb begin
@@ -342,17 +364,20 @@ module its_walk_seq
     discard_walker = 2'd0;
     for (int w = WALKERS - 1; w >= 0; w--) begin
       if (cand_discard[w]) begin
-        discard = 1'b1;
+        discard = walk_gate_q;
         discard_walker = w[1:0];
       end
     end
   end
 
+  assign discard_wait = |cand_discard;
+
   // A dropped parent with children in flight is freed once every read that
   // was in flight at the drop has its verdict, since its children are among them.
   assign discard_free = discard & ~commit & source_top[discard_walker] & (top_single[discard_walker] | (top_next[discard_walker] == 3'd0));
   assign discard_orphan = discard & ~commit & source_top[discard_walker] & ~top_single[discard_walker] & (top_next[discard_walker] != 3'd0) & ~orphan_valid;
-  assign orphan_release = orphan_valid & (orphan_wait == 7'd0) & ~discard_free;
+  assign orphan_due = orphan_valid & (orphan_wait == 7'd0);
+  assign orphan_release = orphan_due & walk_gate_q & ~discard_free;
 
   // The two rare frees share one port of the free list.
   assign release_valid = discard_free | orphan_release;
@@ -375,7 +400,7 @@ module its_walk_seq
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       root_active <= '0;
       orphan_valid <= 1'b0;
@@ -509,11 +534,18 @@ module its_walk_seq
     logic [7:0] row_child_stale [ROWS];
     logic [ROWS-1:0] row_hit;
     logic [ROWS-1:0] row_child_hit;
+    logic [ROWS-1:0] row_held;
+    logic [2:0] row_next_new [ROWS];
+    logic [ROWS-1:0] stale_new;
+    logic [7:0] child_stale_new [ROWS];
+    logic stale_gate_q;
+    logic stale_clk;
 
     // upper rows: taken at the reservation, issuing once passed
     logic [UPPER-1:0] upper_taken;
     logic [UPPER-1:0] upper_passed;
     logic [UPPER-1:0] upper_room;
+    logic [UPPER-1:0] upper_room_new;
     logic [UPPER-1:0] upper_ready;
     logic [7:0] level_open;
     logic [UPPER-1:0] upper_pick;
@@ -531,6 +563,7 @@ module its_walk_seq
 
     // reads in flight that hold a row, oldest first
     logic [ROW_W-1:0] flight [ROWS];
+    logic [ROW_W-1:0] flight_new [ROWS];
     logic [ROW_W-1:0] flight_head;
     logic [ROW_W-1:0] flight_tail;
     logic [ROW_W-1:0] arrive_row;
@@ -539,6 +572,7 @@ module its_walk_seq
     logic [LOW_W-1:0] top_lower;
 
     logic root_room;
+    logic root_room_new;
     logic top_upper;
     logic [ROW_W-1:0] write_row;
     logic reserve_lower;
@@ -599,21 +633,28 @@ module its_walk_seq
     // early, and the candidate checks it again. It is judged only for a
     // passed row, whose fields are written, so that no unknown value of an
     // unwritten row reaches the choice in a four-state simulation.
+    always_comb begin
+      for (int r = 0; r < UPPER; r++) begin
+        logic [2:0] level;
+        logic [2:0] depth;
+        level = 3'(r / SLOTS + 1);
+        depth = region_depth[row_region[r]];
+        upper_room_new[r] = upper_passed[r] & (region_bad[w][row_region[r]] | (level + 3'd1 >= depth)
+          | ((level + 3'd2 >= depth) ? lower_open : level_open[level + 3'd1]));
+      end
+      root_room_new = region_bad[w][root_region[w]] | (region_depth[root_region[w]] <= 3'd1)
+        | ((region_depth[root_region[w]] == 3'd2) ? lower_open : level_open[1]);
+    end
+
+    // The room stays on the free clock, because a region can be disabled while
+    // the walk clock is stopped. It loads only when it changes.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         upper_room <= '0;
         root_room <= 1'b0;
-      end else begin
-        for (int r = 0; r < UPPER; r++) begin
-          logic [2:0] level;
-          logic [2:0] depth;
-          level = 3'(r / SLOTS + 1);
-          depth = region_depth[row_region[r]];
-          upper_room[r] <= upper_passed[r] & (region_bad[w][row_region[r]] | (level + 3'd1 >= depth)
-            | ((level + 3'd2 >= depth) ? lower_open : level_open[level + 3'd1]));
-        end
-        root_room <= region_bad[w][root_region[w]] | (region_depth[root_region[w]] <= 3'd1)
-          | ((region_depth[root_region[w]] == 3'd2) ? lower_open : level_open[1]);
+      end else if ((upper_room_new != upper_room) | (root_room_new != root_room)) begin
+        upper_room <= upper_room_new;
+        root_room <= root_room_new;
       end
     end
 
@@ -687,7 +728,7 @@ module its_walk_seq
 
     // A reserved row leaves the flight list at the verdict: it is passed on
     // PASS and free again otherwise.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge walk_clk or negedge rst_n) begin
       if (!rst_n) begin
         upper_taken <= '0;
         upper_passed <= '0;
@@ -742,17 +783,21 @@ module its_walk_seq
       end
     end
 
-    // note the reserved rows in allocation order
-    always_ff @(posedge clk) begin
+    // note the reserved rows in allocation order, as one word
+    always_comb begin
       for (int k = 0; k < ROWS; k++) begin
-        if (reserved[w] & (flight_tail == k[ROW_W-1:0])) begin
-          flight[k] <= reserve_row;
-        end
+        flight_new[k] = (flight_tail == k[ROW_W-1:0]) ? reserve_row : flight[k];
+      end
+    end
+
+    always_ff @(posedge walk_clk) begin
+      if (reserved[w]) begin
+        flight <= flight_new;
       end
     end
 
     // link a passed parent of leaves onto its stack
-    always_ff @(posedge clk) begin
+    always_ff @(posedge walk_clk) begin
       for (int r = 0; r < LOWER; r++) begin
         if (written[w] & (write_row == ROW_W'(UPPER + r))) begin
           lower_level[r] <= a_level;
@@ -763,38 +808,79 @@ module its_walk_seq
       end
     end
 
-    // write a reserved row and step the chosen one
-    always_ff @(posedge clk) begin
+    // write a reserved row
+    always_ff @(posedge walk_clk) begin
       for (int r = 0; r < ROWS; r++) begin
         if (written[w] & (write_row == r[ROW_W-1:0])) begin
           row_region[r] <= a_region;
           row_aligned[r] <= a_aligned[20:3];
           row_entry[r] <= a_own_entry;
         end
+      end
+    end
+
+    // step the chosen row, with the next children loading as one word
+    always_comb begin
+      for (int r = 0; r < ROWS; r++) begin
         if (written[w] & (write_row == r[ROW_W-1:0])) begin
-          row_next[r] <= a_next;
+          row_next_new[r] = a_next;
         end else if (stepped[w] & top_row[r]) begin
-          row_next[r] <= top_next[w] + 3'd1;
-        end
-        if (written[w] & (write_row == r[ROW_W-1:0])) begin
-          row_stale[r] <= a_hit;
-          row_child_stale[r] <= a_child_hit ? cmp_child : 8'd0;
+          row_next_new[r] = top_next[w] + 3'd1;
         end else begin
-          if (row_hit[r]) begin
-            row_stale[r] <= 1'b1;
-          end
-          if (row_child_hit[r]) begin
-            row_child_stale[r] <= row_child_stale[r] | cmp_child;
-          end
+          row_next_new[r] = row_next[r];
         end
       end
+    end
+
+    always_ff @(posedge walk_clk) begin
+      if (written[w] | stepped[w]) begin
+        row_next <= row_next_new;
+      end
+    end
+
+    // mark the rows that a notice covers
+    always_comb begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (written[w] & (write_row == r[ROW_W-1:0])) begin
+          stale_new[r] = a_hit;
+          child_stale_new[r] = a_child_hit ? cmp_child : 8'd0;
+        end else begin
+          stale_new[r] = row_stale[r] | row_hit[r];
+          child_stale_new[r] = row_child_stale[r] | (row_child_hit[r] ? cmp_child : 8'd0);
+        end
+      end
+    end
+
+    // The stale marks load as one word on a gate of their own, which opens for
+    // a row write and for a notice compare while the walker holds a row. Both
+    // are known a cycle ahead: the write from the reservation, the compare
+    // from the notice input. A row that is not held may miss a notice, since
+    // its write sets the marks anew.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stale_gate_q <= 1'b1;
+      end else begin
+        stale_gate_q <= reserved[w] | (cmp_soon & rows_taken[w]);
+      end
+    end
+
+    its_clock_gate u_stale_gate (
+      .clk(clk),
+      .enable(stale_gate_q),
+      .test_enable(test_enable),
+      .gated_clk(stale_clk)
+    );
+
+    always_ff @(posedge stale_clk) begin
+      row_stale <= stale_new;
+      row_child_stale <= child_stale_new;
     end
 
     // Only a rewalk context has path nodes with a single child.
     if (w == 0) begin : g_main
       assign row_single = '0;
     end else begin : g_context
-      always_ff @(posedge clk) begin
+      always_ff @(posedge walk_clk) begin
         for (int r = 0; r < ROWS; r++) begin
           if (written[w] & (write_row == r[ROW_W-1:0])) begin
             row_single[r] <= a_path;
@@ -802,6 +888,21 @@ module its_walk_seq
         end
       end
     end
+
+    // rows whose marks count
+    always_comb begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (r < UPPER) begin
+          row_held[r] = upper_taken[(r < UPPER) ? r : 0];
+        end else begin
+          row_held[r] = ~lower_free[(r < UPPER) ? 0 : r - UPPER];
+        end
+      end
+    end
+
+    // check that the stale marks are clocked whenever a held row changes
+    a_stale_clocked: assert property (@(posedge clk) disable iff (!rst_n)
+      (written[w] | (|((row_hit | row_child_hit) & row_held))) |-> stale_gate_q);
 
     // check the rows and that a verdict finds its own row
     a_reserve_room: assert property (@(posedge clk) disable iff (!rst_n)
@@ -830,7 +931,16 @@ module its_walk_seq
 
   // Two free entries wait in flops ahead of the allocation, and the lowest
   // free entry of the map refills them, at most one a cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign spare_left = allocate ? {1'b0, spare_valid[1]} : spare_valid;
+  assign spare_left_entry[0] = allocate ? spare_entry[1] : spare_entry[0];
+  assign spare_left_entry[1] = spare_entry[1];
+  assign refill = walk_gate_q & found_free_valid & ~spare_left[1];
+  assign spare_valid_next = spare_left | {refill & spare_left[0], refill & ~spare_left[0]};
+
+  // The list loads as one word, only in a cycle that takes or frees an entry.
+  assign free_load = refill | allocate | (outcome_valid & (outcome_free_own | outcome_free_parent)) | release_valid;
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       free_map <= '1;
       free_count <= 9'd256;
@@ -841,18 +951,9 @@ module its_walk_seq
       free_map <= '1;
       free_count <= 9'd256;
       spare_valid <= '0;
-    end else begin
+    end else if (free_load) begin
       logic [ENTRIES-1:0] map_next;
       logic [8:0] freed;
-      logic [1:0] left;
-      logic [7:0] left_entry [2];
-      logic refill;
-
-      // take the first spare
-      left = allocate ? {1'b0, spare_valid[1]} : spare_valid;
-      left_entry[0] = allocate ? spare_entry[1] : spare_entry[0];
-      left_entry[1] = spare_entry[1];
-      refill = found_free_valid & ~left[1];
 
       map_next = free_map;
       freed = 9'd0;
@@ -874,15 +975,13 @@ module its_walk_seq
       free_map <= map_next;
       free_count <= free_count + freed - {8'd0, allocate};
 
-      spare_entry[0] <= left_entry[0];
-      spare_entry[1] <= left_entry[1];
-      spare_valid <= left;
-      if (refill & ~left[0]) begin
+      spare_entry[0] <= spare_left_entry[0];
+      spare_entry[1] <= spare_left_entry[1];
+      spare_valid <= spare_valid_next;
+      if (refill & ~spare_left[0]) begin
         spare_entry[0] <= found_free;
-        spare_valid[0] <= 1'b1;
       end else if (refill) begin
         spare_entry[1] <= found_free;
-        spare_valid[1] <= 1'b1;
       end
     end
   end
@@ -891,7 +990,8 @@ module its_walk_seq
   // passes
 
   assign pass_start = (pass_state == PASS_IDLE) & run & key_loaded & ~init_busy & ~bist_hold & (|region_ready);
-  assign region_advance = (pass_state == PASS_WALK) & ~root_active[0] & ~stack_used[0] & (region_pointer != 3'd4);
+  assign region_wait = (pass_state == PASS_WALK) & ~root_active[0] & ~stack_used[0] & (region_pointer != 3'd4);
+  assign region_advance = region_wait & walk_gate_q;
   assign region_take = region_advance & region_ready[region_pointer[1:0]];
   assign pass_end = (pass_state == PASS_WALK) & ~root_active[0] & ~stack_used[0] & (region_pointer == 3'd4) & (main_count == 7'd0);
 
@@ -970,7 +1070,8 @@ module its_walk_seq
   // A rewalk under an open level-1 node would only read the update half-way,
   // so it waits at the head of the queue until the root notice closes the node.
   assign rewalk_open = level1_open[rewalk_node.region][rewalk_aligned[20:18]];
-  assign rewalk_take = rewalk_valid & run & key_loaded & ~bist_hold & ~init_busy & ~(context_active[1] & context_active[2]) & ~rewalk_open;
+  assign rewalk_wait = rewalk_valid & run & key_loaded & ~bist_hold & ~init_busy & ~(context_active[1] & context_active[2]) & ~rewalk_open;
+  assign rewalk_take = rewalk_wait & walk_gate_q;
   assign rewalk_pop = rewalk_take;
 
   always_comb begin
@@ -989,16 +1090,29 @@ module its_walk_seq
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
-      context_active <= '0;
-      context_abort <= '0;
-      rewalk_started <= 1'b0;
       for (int w = 0; w < WALKERS; w++) begin
         context_region[w] <= '0;
         context_level[w] <= '0;
         context_aligned[w] <= '0;
       end
+    end else begin
+      for (int w = 1; w < WALKERS; w++) begin
+        if (context_start[w]) begin
+          context_region[w] <= rewalk_node.region;
+          context_level[w] <= rewalk_node.level;
+          context_aligned[w] <= rewalk_aligned;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_active <= '0;
+      context_abort <= '0;
+      rewalk_started <= 1'b0;
     end else if (init) begin
       context_active <= '0;
       context_abort <= '0;
@@ -1009,9 +1123,6 @@ module its_walk_seq
         if (context_start[w]) begin
           context_active[w] <= 1'b1;
           context_abort[w] <= 1'b0;
-          context_region[w] <= rewalk_node.region;
-          context_level[w] <= rewalk_node.level;
-          context_aligned[w] <= rewalk_aligned;
         end else if (context_done[w]) begin
           context_active[w] <= 1'b0;
           context_abort[w] <= 1'b0;
@@ -1027,32 +1138,42 @@ module its_walk_seq
 
   assign credit_limit = {1'b0, rate, 1'b0} + 18'd16;
   assign credit_step = credit + 18'd16 - (commit ? {2'd0, rate} : 18'd0);
+  assign credit_next = (credit_step > credit_limit) ? credit_limit : credit_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit <= '0;
     end else begin
-      credit <= (credit_step > credit_limit) ? credit_limit : credit_step;
+      credit <= credit_next;
     end
   end
 
   // ---------------------------------------------------------------------------
   // allocation stage
 
+  assign total_next = total_count + {6'd0, commit} - {6'd0, outcome_valid};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
-      total_count <= '0;
     end else if (init) begin
       a_valid <= 1'b0;
-      total_count <= '0;
     end else begin
       a_valid <= commit;
-      total_count <= total_count + {6'd0, commit} - {6'd0, outcome_valid};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walk_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_count <= '0;
+    end else if (init) begin
+      total_count <= '0;
+    end else begin
+      total_count <= total_next;
+    end
+  end
+
+  always_ff @(posedge walk_clk) begin
     if (commit) begin
       a_region <= cand_region[pick];
       a_level <= cand_level[pick];
@@ -1118,6 +1239,7 @@ module its_walk_seq
 
   assign ar_request = (ar_count != 2'd0);
   assign ar_pop = ar_request & ar_grant;
+  assign ar_count_next = ar_count + {1'b0, a_valid} - {1'b0, ar_pop};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1125,7 +1247,7 @@ module its_walk_seq
     end else if (init) begin
       ar_count <= '0;
     end else begin
-      ar_count <= ar_count + {1'b0, a_valid} - {1'b0, ar_pop};
+      ar_count <= ar_count_next;
     end
   end
 
@@ -1145,6 +1267,36 @@ module its_walk_seq
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // walk clock
+
+  // The walk registers run on a gate near the clock root, whose enable is a
+  // flop set a cycle ahead for every event that changes them: an issue that
+  // the rate, the in-flight count and the AR stage allow, a verdict, a row
+  // write, a refill of the spares, a drop, a release, the start of a region
+  // or of a rewalk, and the table initialisation. Issues, drops, releases and
+  // starts also wait for the clock, so a guess that comes late costs a cycle
+  // and loses nothing.
+  assign issue_soon = run & key_loaded & ~bist_hold & ~init_busy & (credit_next >= {2'd0, rate}) & (total_next < 7'd64)
+                    & (({1'b0, commit} + ar_count_next) <= 2'd1);
+  assign walk_gate_d = issue_soon | outcome_soon | allocate | ~(&spare_valid_next) | discard_wait | orphan_due
+                     | region_wait | rewalk_wait | init | init_busy | bist_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_gate_q <= 1'b1;
+    end else begin
+      walk_gate_q <= walk_gate_d;
+    end
+  end
+
+  its_clock_gate u_walk_gate (
+    .clk(clk),
+    .enable(walk_gate_q),
+    .test_enable(test_enable),
+    .gated_clk(walk_clk)
+  );
 
   // ---------------------------------------------------------------------------
   // index digits
@@ -1234,5 +1386,9 @@ module its_walk_seq
     (context_done & stack_used) == '0);
   a_in_flight: assert property (@(posedge clk) disable iff (!rst_n)
     total_count <= 7'd64);
+
+  // check that the walk clock runs for every change that cannot wait
+  a_walk_clocked: assert property (@(posedge clk) disable iff (!rst_n)
+    (init | outcome_valid | (|written) | (found_free_valid & ~spare_left[1])) |-> walk_gate_q);
 
 endmodule

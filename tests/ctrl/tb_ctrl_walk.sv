@@ -51,6 +51,7 @@ module tb_ctrl_walk
   logic [20:0] clean_aligned;
   logic [2:0] clean_subtree_level;
   logic clean_ready;
+  logic cmp_soon;
   logic cmp_valid;
   logic [1:0] cmp_region;
   logic [2:0] cmp_level;
@@ -130,7 +131,7 @@ module tb_ctrl_walk
 
   always #4 clk = ~clk;
 
-  its_walk_seq u_walk_seq (.*, .bist_hold(bist_hold));
+  its_walk_seq u_walk_seq (.*, .bist_hold(bist_hold), .outcome_soon(result_valid));
 
   its_inflight u_inflight (.*, .empty(inflight_empty));
 

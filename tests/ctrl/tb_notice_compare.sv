@@ -18,6 +18,7 @@ module tb_notice_compare
   logic ntc_ready;
   logic [47:0] ntc_data = '0;
   logic notice_accepted;
+  logic cmp_soon;
   logic cmp_valid;
   logic [1:0] cmp_region;
   logic [2:0] cmp_level;
@@ -82,6 +83,7 @@ module tb_notice_compare
     .ntc_ready(ntc_ready),
     .ntc_data(ntc_data),
     .notice_accepted(notice_accepted),
+    .cmp_soon(cmp_soon),
     .cmp_valid(cmp_valid),
     .cmp_region(cmp_region),
     .cmp_level(cmp_level),
@@ -199,6 +201,16 @@ module tb_notice_compare
       $error("FAIL %0t: %s", $time, what);
     end
   endtask
+
+  // check that cmp_soon gives each compare a cycle ahead
+  logic cmp_soon_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      check(cmp_valid == cmp_soon_last, "cmp_soon the cycle before each compare");
+    end
+    cmp_soon_last <= cmp_soon;
+  end
 
   // decide validity from the specification's notice rules
   function automatic notice_t decode(input logic [47:0] word);
