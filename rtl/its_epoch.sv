@@ -309,17 +309,23 @@ module its_epoch
     end
   end
 
+  // A stage's fields load only with a word for it, since nothing reads them
+  // while the stage is empty.
   always_ff @(posedge clk) begin
-    stage1_notice <= access_notice;
-    stage1_macro <= access_macro;
-    stage1_addr <= access_addr;
-    stage1_mask <= access_mask;
-    stage1_last <= access_last;
-    stage2_notice <= stage1_notice;
-    stage2_macro <= stage1_macro;
-    stage2_addr <= stage1_addr;
-    stage2_mask <= stage1_mask;
-    stage2_last <= stage1_last;
+    if (issue & ~access_plain) begin
+      stage1_notice <= access_notice;
+      stage1_macro <= access_macro;
+      stage1_addr <= access_addr;
+      stage1_mask <= access_mask;
+      stage1_last <= access_last;
+    end
+    if (stage1_valid) begin
+      stage2_notice <= stage1_notice;
+      stage2_macro <= stage1_macro;
+      stage2_addr <= stage1_addr;
+      stage2_mask <= stage1_mask;
+      stage2_last <= stage1_last;
+    end
   end
 
   // modify the word read two cycles ago
