@@ -20,6 +20,7 @@ module its_epoch
   input  logic [2:0] notice_level,
   input  logic [20:0] notice_aligned,
   input  logic [2:0] notice_subtree_level,
+  output logic notice_done_soon,
   output logic notice_done,
   output logic push_valid,
   output node_id_t push_node,
@@ -385,6 +386,10 @@ module its_epoch
       notice_root <= new_root;
     end
   end
+
+  // Give the done of the next cycle to the notice input's gate: the done being
+  // formed, or one that still waits for a clock edge here.
+  assign notice_done_soon = (stage1_valid & stage1_notice & stage1_last) | notice_done;
 
   assign push_node = notice_root;
 

@@ -30,6 +30,7 @@ module its_notice_in
   output logic [2:0] notice_level,
   output logic [20:0] notice_aligned,
   output logic [2:0] notice_subtree_level,
+  input  logic notice_done_soon,
   input  logic notice_done,
   output logic increment,
   output logic [1:0] increment_region,
@@ -77,8 +78,11 @@ module its_notice_in
   logic [47:0] fifo_data [DEPTH];
   logic [2:0] fifo_count;
   logic [2:0] fifo_count_next;
-  logic [1:0] push_index;
+  logic [1:0] head_slot;
+  logic [1:0] tail_slot;
+  logic [DEPTH-1:0] slot_used;
   logic head_valid;
+  logic head_drop;
   logic head_pop;
   logic cmp_valid_next;
   logic gate_enable;
@@ -162,8 +166,8 @@ module its_notice_in
 
   assign in_subtree_level = (in_depth < 3'd4) ? in_depth : 3'd4;
 
-  // move the notice on when the FIFO has room
-  assign input_leave = input_valid & (fifo_count < FULL);
+  // move the notice on when the FIFO has room and its clock runs
+  assign input_leave = input_valid & (fifo_count < FULL) & gate_enable;
   assign accept = ntc_valid & ntc_ready;
   assign input_valid_next = accept | (input_valid & ~input_leave);
 
@@ -196,8 +200,12 @@ module its_notice_in
   end
 
   // The FIFO and the compare bus run on a gated clock. The gate sits near the
-  // clock root, so its enable is a flop computed a cycle ahead; the input
-  // register and ntc_ready stay on clk, because a transfer can come in any cycle.
+  // clock root, so its enable is a flop computed a cycle ahead. It opens for a
+  // notice in the input register, which moves on or is compared, for the
+  // tracker's done, which it gives a cycle ahead, and for a drop at the head.
+  // The input register, ntc_ready and cmp_valid stay on clk, because a
+  // transfer can come in any cycle. A drop and a move into the FIFO wait for
+  // the clock.
   assign cmp_valid_next = input_valid & input_new & in_ok;
   assign cmp_soon = cmp_valid_next;
 
@@ -205,7 +213,7 @@ module its_notice_in
     if (!rst_n) begin
       gate_enable <= 1'b0;
     end else begin
-      gate_enable <= input_valid_next | (fifo_count_next != 3'd0) | cmp_valid_next;
+      gate_enable <= input_valid_next | notice_done_soon | head_drop;
     end
   end
 
@@ -217,7 +225,7 @@ module its_notice_in
   );
 
   // register the compare for cycle t+1
-  always_ff @(posedge notice_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cmp_valid <= 1'b0;
     end else begin
@@ -228,92 +236,90 @@ module its_notice_in
   // An opening notice is compared as a notice of its level-1 ancestor, so
   // that every node under that level-1 node that is already in flight, and
   // every parent row there, turns suspect before the update's first write.
+  // The bus loads only for a compare.
   assign in_top = in_aligned[20:18];
 
   always_ff @(posedge notice_clk) begin
-    cmp_region <= in_region;
-    cmp_level <= in_open ? 3'd1 : in_effective_level;
-    cmp_aligned <= in_open ? {in_top, 18'd0} : in_aligned;
-    cmp_mask <= in_open ? 21'h1C0000 : in_mask;
+    if (cmp_valid_next) begin
+      cmp_region <= in_region;
+      cmp_level <= in_open ? 3'd1 : in_effective_level;
+      cmp_aligned <= in_open ? {in_top, 18'd0} : in_aligned;
+      cmp_mask <= in_open ? 21'h1C0000 : in_mask;
+    end
   end
 
-  // pop the head when applied or dropped
+  // Pop the head when applied or dropped. The FIFO is a ring of four slots,
+  // so a pop moves no entry and a push writes one slot.
   assign head_valid = (fifo_count != 3'd0);
-  assign head_pop = head_valid & (fifo_ok[0] ? notice_done : drop_ready);
+  assign head_drop = head_valid & ~fifo_ok[head_slot];
+  assign head_pop = head_valid & (fifo_ok[head_slot] ? notice_done : (drop_ready & gate_enable));
   assign fifo_count_next = fifo_count + {2'd0, input_leave} - {2'd0, head_pop};
-  assign push_index = fifo_count[1:0] - {1'b0, head_pop};
+  assign tail_slot = head_slot + fifo_count[1:0];
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      slot_used[k] = ({1'b0, 2'(k[1:0] - head_slot)} < fifo_count);
+    end
+  end
 
   always_ff @(posedge notice_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_count <= '0;
+      head_slot <= '0;
     end else begin
       fifo_count <= fifo_count_next;
+      if (head_pop) begin
+        head_slot <= head_slot + 2'd1;
+      end
     end
   end
 
-  // shift the FIFO and append the decoded notice
+  // append the decoded notice
   always_ff @(posedge notice_clk or negedge rst_n) begin
     if (!rst_n) begin
       fifo_ok <= '0;
       fifo_root <= '0;
       fifo_open <= '0;
-    end else begin
-      if (head_pop) begin
-        for (int k = 0; k < DEPTH - 1; k++) begin
-          fifo_ok[k] <= fifo_ok[k + 1];
-          fifo_root[k] <= fifo_root[k + 1];
-          fifo_open[k] <= fifo_open[k + 1];
-        end
-      end
-      if (input_leave) begin
-        fifo_ok[push_index] <= in_ok;
-        fifo_root[push_index] <= in_root;
-        fifo_open[push_index] <= in_open;
-      end
+    end else if (input_leave) begin
+      fifo_ok[tail_slot] <= in_ok;
+      fifo_root[tail_slot] <= in_root;
+      fifo_open[tail_slot] <= in_open;
     end
   end
 
   always_ff @(posedge notice_clk) begin
-    if (head_pop) begin
-      for (int k = 0; k < DEPTH - 1; k++) begin
-        fifo_region[k] <= fifo_region[k + 1];
-        fifo_level[k] <= fifo_level[k + 1];
-        fifo_aligned[k] <= fifo_aligned[k + 1];
-        fifo_mask[k] <= fifo_mask[k + 1];
-        fifo_subtree_level[k] <= fifo_subtree_level[k + 1];
-        fifo_data[k] <= fifo_data[k + 1];
+    for (int k = 0; k < DEPTH; k++) begin
+      if (input_leave & (tail_slot == k[1:0])) begin
+        fifo_region[k] <= in_region;
+        fifo_level[k] <= in_effective_level;
+        fifo_aligned[k] <= in_aligned;
+        fifo_mask[k] <= in_mask;
+        fifo_subtree_level[k] <= in_subtree_level;
+        fifo_data[k] <= input_data;
       end
-    end
-    if (input_leave) begin
-      fifo_region[push_index] <= in_region;
-      fifo_level[push_index] <= in_effective_level;
-      fifo_aligned[push_index] <= in_aligned;
-      fifo_mask[push_index] <= in_mask;
-      fifo_subtree_level[push_index] <= in_subtree_level;
-      fifo_data[push_index] <= input_data;
     end
   end
 
   // offer the head to the tracker or as a drop
-  assign notice_valid = head_valid & fifo_ok[0];
-  assign notice_region = fifo_region[0];
-  assign notice_level = fifo_level[0];
-  assign notice_aligned = fifo_aligned[0];
-  assign notice_subtree_level = fifo_subtree_level[0];
-  assign drop_valid = head_valid & ~fifo_ok[0];
-  assign drop_data = fifo_data[0];
+  assign notice_valid = head_valid & fifo_ok[head_slot];
+  assign notice_region = fifo_region[head_slot];
+  assign notice_level = fifo_level[head_slot];
+  assign notice_aligned = fifo_aligned[head_slot];
+  assign notice_subtree_level = fifo_subtree_level[head_slot];
+  assign drop_valid = head_drop & gate_enable;
+  assign drop_data = fifo_data[head_slot];
 
   // increment the root counter as the root notice leaves
-  assign increment = head_pop & fifo_ok[0] & fifo_root[0];
-  assign increment_region = fifo_region[0];
-  assign increment_index = fifo_aligned[0][20:18];
+  assign increment = head_pop & fifo_ok[head_slot] & fifo_root[head_slot];
+  assign increment_region = fifo_region[head_slot];
+  assign increment_index = fifo_aligned[head_slot][20:18];
 
   // compare the allocating node with every notice not yet applied
   assign input_hit = input_valid & in_ok & (check_region == in_region) & (check_level >= in_effective_level) & (((check_aligned ^ in_aligned) & in_mask) == '0);
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      fifo_hit[k] = (k < fifo_count) & fifo_ok[k] & (check_region == fifo_region[k]) & (check_level >= fifo_level[k]) & (((check_aligned ^ fifo_aligned[k]) & fifo_mask[k]) == '0);
+      fifo_hit[k] = slot_used[k] & fifo_ok[k] & (check_region == fifo_region[k]) & (check_level >= fifo_level[k]) & (((check_aligned ^ fifo_aligned[k]) & fifo_mask[k]) == '0);
     end
   end
 
@@ -325,12 +331,13 @@ module its_notice_in
   // when its root notice leaves, unless the next update's opening notice
   // already waits behind it.
   assign open_set = cmp_valid_next & in_open;
-  assign head_top = fifo_aligned[0][20:18];
+  assign head_top = fifo_aligned[head_slot][20:18];
 
   always_comb begin
-    open_behind = input_valid & in_ok & in_open & (in_region == fifo_region[0]) & (in_top == head_top);
-    for (int k = 1; k < DEPTH; k++) begin
-      if ((k < fifo_count) & fifo_ok[k] & fifo_open[k] & (fifo_region[k] == fifo_region[0]) & (fifo_aligned[k][20:18] == head_top)) begin
+    open_behind = input_valid & in_ok & in_open & (in_region == fifo_region[head_slot]) & (in_top == head_top);
+    for (int k = 0; k < DEPTH; k++) begin
+      if (slot_used[k] & (k[1:0] != head_slot) & fifo_ok[k] & fifo_open[k] & (fifo_region[k] == fifo_region[head_slot])
+          & (fifo_aligned[k][20:18] == head_top)) begin
         open_behind = 1'b1;
       end
     end
@@ -349,7 +356,7 @@ module its_notice_in
           open_next[r][j] = 1'b0;
         end else if (open_set & (in_region == r[1:0]) & (in_top == j[2:0])) begin
           open_next[r][j] = 1'b1;
-        end else if (open_clear & (fifo_region[0] == r[1:0]) & (head_top == j[2:0])) begin
+        end else if (open_clear & (fifo_region[head_slot] == r[1:0]) & (head_top == j[2:0])) begin
           open_next[r][j] = 1'b0;
         end
       end
@@ -377,7 +384,7 @@ module its_notice_in
   a_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     accept |-> ~input_valid | input_leave);
   a_gate_open: assert property (@(posedge clk) disable iff (!rst_n)
-    (input_valid | (fifo_count != 3'd0) | cmp_valid) |-> gate_enable);
+    (input_valid | (head_valid & fifo_ok[head_slot] & notice_done)) |-> gate_enable);
   a_done_on_head: assert property (@(posedge clk) disable iff (!rst_n)
     notice_done |-> notice_valid);
 

@@ -205,6 +205,7 @@ module its_scrubber
   logic [2:0] notice_level;
   logic [20:0] notice_aligned;
   logic [2:0] notice_subtree_level;
+  logic notice_done_soon;
   logic notice_done;
   logic epoch_notice_done;
   logic increment;
@@ -584,6 +585,7 @@ module its_scrubber
     .notice_level(notice_level),
     .notice_aligned(notice_aligned),
     .notice_subtree_level(notice_subtree_level),
+    .notice_done_soon(notice_done_soon),
     .notice_done(notice_done),
     .increment(increment),
     .increment_region(increment_region),
@@ -613,6 +615,7 @@ module its_scrubber
     .notice_level(notice_level),
     .notice_aligned(notice_aligned),
     .notice_subtree_level(notice_subtree_level),
+    .notice_done_soon(notice_done_soon),
     .notice_done(epoch_notice_done),
     .push_valid(push_valid),
     .push_node(push_node),

@@ -102,6 +102,7 @@ module tb_ctrl_walk
   logic [2:0] notice_level;
   logic [20:0] notice_aligned;
   logic [2:0] notice_subtree_level;
+  logic notice_done_soon;
   logic notice_done;
   logic increment;
   logic [1:0] increment_region;
@@ -142,7 +143,8 @@ module tb_ctrl_walk
     .clean_valid(clean_valid), .clean_region(clean_region), .clean_level(clean_level), .clean_aligned(clean_aligned),
     .clean_subtree_level(clean_subtree_level), .clean_ready(clean_ready),
     .notice_valid(notice_valid), .notice_region(notice_region), .notice_level(notice_level),
-    .notice_aligned(notice_aligned), .notice_subtree_level(notice_subtree_level), .notice_done(notice_done),
+    .notice_aligned(notice_aligned), .notice_subtree_level(notice_subtree_level), .notice_done_soon(notice_done_soon),
+    .notice_done(notice_done),
     .push_valid(push_valid), .push_node(push_node), .bist(bist), .bist_sel(2'b00), .bist_data(epoch_bist_data)
   );
 

@@ -23,6 +23,7 @@ module tb_epoch
   logic [2:0] notice_level = '0;
   logic [20:0] notice_aligned = '0;
   logic [2:0] notice_subtree_level = '0;
+  logic notice_done_soon;
   logic notice_done;
   logic push_valid;
   node_id_t push_node;
@@ -74,6 +75,7 @@ module tb_epoch
     .notice_level(notice_level),
     .notice_aligned(notice_aligned),
     .notice_subtree_level(notice_subtree_level),
+    .notice_done_soon(notice_done_soon),
     .notice_done(notice_done),
     .push_valid(push_valid),
     .push_node(push_node),
@@ -90,6 +92,16 @@ module tb_epoch
       $display("FAIL %0t: %s", $time, what);
     end
   endtask
+
+  // check that every done is announced a cycle ahead
+  logic done_soon_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n && notice_done) begin
+      check(done_soon_last, "notice_done_soon the cycle before each done");
+    end
+    done_soon_last <= notice_done_soon;
+  end
 
   function automatic logic [20:0] align(input logic [20:0] index, input logic [2:0] level);
     return index << (3 * (7 - level));

@@ -71,6 +71,8 @@ module tb_notice_compare
 
   always #4 clk = ~clk;
 
+  // The bench decides each head removal in its own cycle, so the early done
+  // that the tracker would give is held high.
   its_notice_in u_notice_in (
     .clk(clk),
     .rst_n(rst_n),
@@ -99,6 +101,7 @@ module tb_notice_compare
     .notice_level(notice_level),
     .notice_aligned(notice_aligned),
     .notice_subtree_level(notice_subtree_level),
+    .notice_done_soon(1'b1),
     .notice_done(notice_done),
     .increment(increment),
     .increment_region(increment_region),
