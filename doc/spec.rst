@@ -1221,33 +1221,33 @@ timer's groups, or the check fails. The report also gives each unit's part of
 *I* by the formula above, the clock pins that see every edge of ``clk``, and the
 notice path.
 
-The table gives *I* in mW on the final layouts of 88d8672 and a22fb1e, before
-and after the root gates of the in-flight rows, the root copies' vote stage, the
-event counters and the dispatch's prefetch, and the verdict's enable from the
-engines' last round.
+The table gives *I* in mW on the final layouts of b1de1f3 and 82fe28c, both
+built by the present flow, before and after the walk sequencer's root gate and
+stale-mark gates, the notice FIFO as a ring behind a gate that opens only for a
+move, a compare, a done or a drop, and the tracker's stage enables.
 
 =====================  ======  =====  ==============================================
 Unit                   Before  After  What does not follow the walk
 =====================  ======  =====  ==============================================
-``u_walk_seq``         7.16    6.99   1,315 ungated flops and 245 leaf gates on
-                                      ``clk``: stale marks, rows in flight, next
-                                      children, free map
-Clock trunk            4.04    3.91   Buffers that carry ``clk`` to every pin that
-                                      sees each edge (2,926 before, 2,102 after)
-``u_notice_in``        1.87    1.76   Notices at full rate
-``u_epoch``            1.14    1.17   Notice read-modify-write at full rate
-``u_inflight``         2.62    0.51   Before, 515 leaf gates of the rows on ``clk``;
-                                      after, the notice compare
-``u_verdict``          1.31    0.11   Before, a gate held open by busy engines
-``u_dispatch``         0.82    0.57   Leaf gates and flops of the load bus
-``u_root_tmr``         0.58    0.28   Request and wait flops
-``u_regs``             0.52    0.29   Configuration registers
-Other units            1.71    1.67
-Total                  21.77   17.26  18.5% and 15.8% of full load
+``u_walk_seq``         7.66    1.01   Before, 1,315 flops and 286 leaf gates on
+                                      ``clk``, the 344 stale marks among them.
+                                      After, 62 flops and 27 leaf gates: rate
+                                      credit, rooms, pass control, AR stage
+Clock trunk            3.73    3.38   Buffers that carry ``clk`` to every pin that
+                                      sees each edge (2,228 before, 717 after)
+``u_notice_in``        2.05    0.92   Notices at full rate
+``u_epoch``            1.22    1.28   Notice read-modify-write at full rate, on a
+                                      clock that runs while CONTROL.run is set
+``u_dispatch``         0.81    0.58   Leaf gates and flops of the load bus
+``u_inflight``         0.57    0.57   The notice compare
+``u_regs``             0.37    0.37   Configuration registers
+Other units            2.43    2.52
+Total                  18.84   10.63  15.8% and 9.5% of full load
 =====================  ======  =====  ==============================================
 
-The notice path keeps its full rate in the quarter run by definition, and
-together with its compare logic it gives about 4 mW. The rest of *I* is the
-clock of registers that see every edge, most of them in the walk sequencer, and
-the trunk that reaches them. *I* stays over 13% until the walk sequencer's
-registers load only in the cycles in which they are written.
+*I* is now under the 13% that the quarter-rate limit allows, and the power
+check passes at 111.76 mW full load with 5.8% paused and 32.1% at quarter rate.
+Most of what remains is the clock trunk, which reaches the root gates and the
+free-clock pins across the die, and the notice path, which keeps its full rate
+in the quarter run by definition. The tracker's registers fell from 0.38 to
+0.24 mW, while its clock tree came out larger on the second layout.
