@@ -20,6 +20,7 @@ module its_epoch
   input  logic [2:0] notice_level,
   input  logic [20:0] notice_aligned,
   input  logic [2:0] notice_subtree_level,
+  output logic notice_done_soon,
   output logic notice_done,
   output logic push_valid,
   output node_id_t push_node,
@@ -309,17 +310,23 @@ module its_epoch
     end
   end
 
+  // A stage's fields load only with a word for it, since nothing reads them
+  // while the stage is empty.
   always_ff @(posedge clk) begin
-    stage1_notice <= access_notice;
-    stage1_macro <= access_macro;
-    stage1_addr <= access_addr;
-    stage1_mask <= access_mask;
-    stage1_last <= access_last;
-    stage2_notice <= stage1_notice;
-    stage2_macro <= stage1_macro;
-    stage2_addr <= stage1_addr;
-    stage2_mask <= stage1_mask;
-    stage2_last <= stage1_last;
+    if (issue & ~access_plain) begin
+      stage1_notice <= access_notice;
+      stage1_macro <= access_macro;
+      stage1_addr <= access_addr;
+      stage1_mask <= access_mask;
+      stage1_last <= access_last;
+    end
+    if (stage1_valid) begin
+      stage2_notice <= stage1_notice;
+      stage2_macro <= stage1_macro;
+      stage2_addr <= stage1_addr;
+      stage2_mask <= stage1_mask;
+      stage2_last <= stage1_last;
+    end
   end
 
   // modify the word read two cycles ago
@@ -379,6 +386,10 @@ module its_epoch
       notice_root <= new_root;
     end
   end
+
+  // Give the done of the next cycle to the notice input's gate: the done being
+  // formed, or one that still waits for a clock edge here.
+  assign notice_done_soon = (stage1_valid & stage1_notice & stage1_last) | notice_done;
 
   assign push_node = notice_root;
 

@@ -51,6 +51,7 @@ module tb_ctrl_walk
   logic [20:0] clean_aligned;
   logic [2:0] clean_subtree_level;
   logic clean_ready;
+  logic cmp_soon;
   logic cmp_valid;
   logic [1:0] cmp_region;
   logic [2:0] cmp_level;
@@ -101,6 +102,7 @@ module tb_ctrl_walk
   logic [2:0] notice_level;
   logic [20:0] notice_aligned;
   logic [2:0] notice_subtree_level;
+  logic notice_done_soon;
   logic notice_done;
   logic increment;
   logic [1:0] increment_region;
@@ -130,7 +132,7 @@ module tb_ctrl_walk
 
   always #4 clk = ~clk;
 
-  its_walk_seq u_walk_seq (.*, .bist_hold(bist_hold));
+  its_walk_seq u_walk_seq (.*, .bist_hold(bist_hold), .outcome_soon(result_valid));
 
   its_inflight u_inflight (.*, .empty(inflight_empty));
 
@@ -141,7 +143,8 @@ module tb_ctrl_walk
     .clean_valid(clean_valid), .clean_region(clean_region), .clean_level(clean_level), .clean_aligned(clean_aligned),
     .clean_subtree_level(clean_subtree_level), .clean_ready(clean_ready),
     .notice_valid(notice_valid), .notice_region(notice_region), .notice_level(notice_level),
-    .notice_aligned(notice_aligned), .notice_subtree_level(notice_subtree_level), .notice_done(notice_done),
+    .notice_aligned(notice_aligned), .notice_subtree_level(notice_subtree_level), .notice_done_soon(notice_done_soon),
+    .notice_done(notice_done),
     .push_valid(push_valid), .push_node(push_node), .bist(bist), .bist_sel(2'b00), .bist_data(epoch_bist_data)
   );
 
