@@ -967,7 +967,13 @@ Root gate                               Registers behind it                     
 ``u_dispatch.u_fetch_gate``             Prefetch queue, node addresses, parent       An allocated slot not yet queued, a fetch, an
                                         counters                                     address stage or a counter read
 ``u_walk_state``                        Walk-state macros and their stages           An access, or memory BIST
-``u_notice_in``                         Notice FIFO and compare bus                  A notice in the input register or the FIFO
+``u_walk_seq.u_walk_gate``              Rows, flight lists, next children, free      A possible issue, a verdict, a row write, a
+                                        list, allocation stage, context fields       spare refill, a drop, a release, a region or
+                                        and counts                                   rewalk start, or a table initialisation
+``u_walk_seq.g_stack[w].u_stale_gate``  One walker's stale marks                     A row write, or a notice compare while the
+                                                                                     walker holds a row
+``u_notice_in``                         Ring FIFO of four slots and compare bus      A notice in the input register, a done from
+                                                                                     the tracker or a drop at the head
 ``u_regs.u_counter_gate``               Event counters                               An event
 ``u_mbist``                             Memory BIST controller                       A BIST request or a BIST in progress
 ``u_epoch_gate``                        Epoch tracker                                CONTROL.run, a notice, a clean request or a
@@ -985,8 +991,12 @@ or a fix, which leaves two edges after the last sign of work and whose valid
 clears one edge later. The epoch gate keeps 15 cycles, enough for the tracker's
 queued clean requests. A stopped unit completes no handshake. The walk-state
 gate stays open through memory BIST, so that the macros see quiet clock edges
-around BIST_EN. The notice input register and ``ntc_ready`` stay on the free
-clock, because a notice can arrive in any cycle in which ``ntc_ready`` is high.
+around BIST_EN. The notice input register, ``cmp_valid`` and ``ntc_ready`` stay
+on the free clock, because a notice can arrive in any cycle in which
+``ntc_ready`` is high. The walk sequencer's issues, drops, releases and starts
+act only while its clock runs, so a late guess of its enable costs one cycle and
+loses no event; its room flops stay on the free clock and load only when they
+change.
 The in-flight rows are written a cycle after the allocation. In that cycle the
 notice compare of the held slot comes from the holding register, so every notice
 is still compared with all 64 entries in the cycle after it registers. The
