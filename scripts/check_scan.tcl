@@ -81,7 +81,11 @@ set chains [read_chains $chain_list]
 say "reading the netlist"
 set outputs [read_cell_outputs $cells/sg13g2_stdcell.v]
 read_netlist $netlist $outputs
-set key_flops [lsort -dictionary [array names ::cell $key_pattern]]
+# flops only: tie cells that layout names after the flop they feed match the same patterns
+proc flops_named {pattern} {
+  lmap inst [array names ::cell $pattern] {expr {[dict exists $::pins($inst) Q] ? $inst : [continue]}}
+}
+set key_flops [lsort -dictionary [flops_named $key_pattern]]
 say "[array size ::cell] instances, [llength $key_flops] key flops"
 if {[llength $key_flops] != 256} { problem "[llength $key_flops] key flops match $key_pattern, not 256" }
 
@@ -230,7 +234,7 @@ proc vector {pass t} {
   }
   return "17'b$word"
 }
-set state_flops [lsort -dictionary [array names ::cell {*mac_engine.state\[*}]]
+set state_flops [lsort -dictionary [flops_named {*mac_engine.state\[*}]]
 if {![llength $state_flops]} { problem "no engine-state flops found" }
 set setup $out_dir/setup.sv
 set channel [open $setup w]
