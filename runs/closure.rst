@@ -112,3 +112,36 @@ against the 50 ps that the class must keep; the tag compare (``tag_equal``) foll
 reads +0.120 ns. The slew misses of db6f081 were on the column-parity nets of engine 2; with the trees
 and repairs above, no pin of the layout breaks a slew, capacitance or fanout limit at any corner. The
 engines' fences were not changed.
+
+Placed size
+-----------
+
+``make report-cells`` counts the placed cells of a layout by class, fill, decap and tap cells left
+out. Before is the layout of db6f081 rebuilt at 88d8672; after is the layout that ``make signoff``
+built from a clean checkout of 8e0df6d.
+
+==============  ===============  ================  ===============  ================
+Class           Cells, before    Area, before      Cells, after     Area, after
+==============  ===============  ================  ===============  ================
+Logic           72,388           746,159 µm²       72,874           750,681 µm²
+Flops           21,178           1,340,239 µm²     21,284           1,346,960 µm²
+Clock gates     1,609            49,629 µm²        1,971            60,795 µm²
+Clock tree      5,224            91,326 µm²        4,407            130,464 µm²
+Hold buffers    9,531            92,928 µm²        2,465            21,444 µm²
+Repair buffers  21,607           159,395 µm²       24,149           183,935 µm²
+Tie cells       2,030            14,733 µm²        4,003            29,052 µm²
+Tie buffers     2,399            15,965 µm²        17               123 µm²
+Antenna diodes  3                16 µm²            5                27 µm²
+Total           135,969          2,510,391 µm²     131,175          2,523,482 µm²
+==============  ===============  ================  ===============  ================
+
+Two classes served no function. Timed global placement had strung 2,399 buffers and inverters on each
+module's single tie net, which fed 13,043 unused reset pins and the SRAMs' constant pins; each tied pin
+now gets a tie cell of its own before global placement, and repair lets neighbours share them, which
+alone saved 419 cells and 1,600 µm² on the same placement. The 9,531 hold buffers came mostly from the
+clock tree's spread (above); 2,465 remain. The SRAMs' constant pins (bit masks, BIST inputs, the
+delay selects) still take one tie cell each, about 2,000, because the repair gives every macro pin its
+own; nothing else was tried there.
+
+Synthesis gives 103,780 cells at 8e0df6d, against 102,315 at db6f081; the gates of the power work
+added the difference. Three engines remain the count nearest the planned 115,000 placed cells.
