@@ -143,5 +143,5 @@ clock tree's spread (above); 2,465 remain. The SRAMs' constant pins (bit masks, 
 delay selects) still take one tie cell each, about 2,000, because the repair gives every macro pin its
 own; nothing else was tried there.
 
-Synthesis gives 103,780 cells at 8e0df6d, against 102,315 at db6f081; the gates of the power work
-added the difference. Three engines remain the count nearest the planned 115,000 placed cells.
+Synthesis gives 103,780 cells at 8e0df6d, against 102,315 at db6f081; the RTL changes since
+added the difference (the open flags of R22 about 330 cells, the power work's gates and load enables the rest). Three engines remain the count nearest the planned 115,000 placed cells.
