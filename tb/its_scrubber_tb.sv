@@ -2283,13 +2283,18 @@ module its_scrubber_tb;
   endtask
 
   // The outputs of flops that no reset has reached show the start state: from a random start they
-  // cannot all be 0 or all be 1.
+  // cannot all be 0 or all be 1. A netlist run that asks for a start of all ones or all zeros after
+  // the run's own options (the simulator takes the last) shows that start instead.
   bit random_start;
 
   task automatic check_random_start();
     logic [135:0] shown;
     shown = {m_axi_araddr, vrd_data, reg_rdata};
-    if ($isunknown(shown) || shown == '0 || shown == '1) begin
+    if (!$isunknown(shown) && (shown == '0 || shown == '1)
+        && ($test$plusargs("verilator+rand+reset+0") || $test$plusargs("verilator+rand+reset+1"))) begin
+      note($sformatf("fixed start state asked for as well: araddr %h, vrd_data %h, reg_rdata %h",
+                     m_axi_araddr, vrd_data, reg_rdata));
+    end else if ($isunknown(shown) || shown == '0 || shown == '1) begin
       fail($sformatf("+verilator+rand+reset+2 given, but before any reset araddr %h, vrd_data %h and reg_rdata %h show no random start",
                      m_axi_araddr, vrd_data, reg_rdata));
     end else begin

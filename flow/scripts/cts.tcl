@@ -170,7 +170,9 @@ proc best_tap {branch target x y {latest ""}} {
   set reach [expr {$env(CTS_MACRO_TAP_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set best ""
   foreach {name entry} $branch {
-    lassign $entry net arrival fanout
+    lassign $entry net arrival
+    # count the loads as they stand, since the macros hung so far have added to them
+    set fanout [llength [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : 1}}]]
     if {$fanout >= $env(CTS_CLUSTER_SIZE) || ($latest ne "" && $arrival > $latest)} continue
     set driver [driver_of $net]
     if {![is_tree_buffer $driver]} continue
