@@ -10,6 +10,9 @@ set ::clock_tree_built 1
 read_sdc $env(SDC_FILE)
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
 
+# keep the port wires, with their antenna diodes, from repair
+set_dont_touch [port_wires]
+
 # time on wires extracted with this corner's rules
 set ::eco_rules [corner_rules $env(ECO_CORNER)]
 file mkdir $env(FLOW_DIR)/reports

@@ -40,3 +40,13 @@ read_sdc $env(SDC_FILE)
 # wire values of each corner
 source flow/scripts/corners.tcl
 set_corner_rc $corners
+
+# the wires between the ports and their own buffers, clock ports left out
+proc port_wires {} {
+  set nets {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
+    lappend nets [get_nets -of_objects $port]
+  }
+  return $nets
+}

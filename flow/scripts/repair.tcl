@@ -13,13 +13,7 @@ repair_design
 # keep each port's wire to its own buffer as it is
 # Later setup repair rebuffered the rst_n wire and left the port driving two synchronizer flops directly.
 # The clock ports stay free for the tree builder.
-foreach port [all_inputs] {
-  if {[sta::is_clock_src [sta::get_port_pin $port]]} continue
-  set_dont_touch [get_nets -of_objects $port]
-}
-foreach port [all_outputs] {
-  set_dont_touch [get_nets -of_objects $port]
-}
+set_dont_touch [port_wires]
 
 # legalize, then repair setup on the legal placement
 # The margin is kept in hand for the clock tree and the routes still to come.

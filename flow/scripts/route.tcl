@@ -35,6 +35,10 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
+# free the port wires for the router's antenna cures
+# They are kept from repair since the repair stage, and a long port wire on Metal5 needs a diode at its buffer.
+unset_dont_touch [port_wires]
+
 # fill the rows before detailed routing, with fillers only
 # Decap cells would break the Metal1 spacing rule M1.b.
 filler_placement $env(FILL_CELLS)
