@@ -280,8 +280,38 @@ since the other pins would be given a default activity. ``make check-power-bad``
 activity with the scope one level above the design (``TOP/its_scrubber_tb``), so that no pin finds its
 own.
 
-Results
--------
+``make power`` runs the same check and keeps its reports in ``build/power``: every unit's power in
+each run, split into clock tree, sequential and combinational cells with the SRAM macros apart, the
+power that does not follow the walk, the clock pins that see every edge, and the notice path.
+``runs/power_excerpt.txt`` keeps the largest rows.
+
+Results on the release layout
+-----------------------------
+
+On the final layout of 2ab9c6e the activity annotated all 465,874 pins of each run, and the check
+passes. Before is the layout of db6f081 (first round of gates measured on a22fb1e, second round on
+82fe28c, each rebuilt in its own folder):
+
+==========================  ===========  ==========  ==========  ===========
+Figure                      db6f081      a22fb1e     82fe28c     2ab9c6e
+==========================  ===========  ==========  ==========  ===========
+Full load, cells            117.79 mW    109.38 mW   111.76 mW   103.27 mW
+Paused (limit 15%)          13.6%        11.6%       5.8%        6.1%
+Quarter rate (limit 35%)    38.8%        36.8%       32.1%       32.6%
+Walk-independent (13%)      18.5%        15.8%       9.5%        10.2%
+Flops behind gates          91.96%       92.83%      98.62%      98.62%
+==========================  ===========  ==========  ==========  ===========
+
+The first round put the in-flight rows, the verdict, the register file's counters, the root copies'
+vote stage and the dispatch's prefetch behind gates that open for their work. The second put the walk
+sequencer behind a root gate whose enable is a flop computed a cycle ahead, gave each walker's stale
+marks a gate of their own, and made the notice FIFO a ring whose clock opens only for a notice, a done
+or a drop. The clock pins of ``clk`` that see every edge fell from 2,926 to 717. What still does not
+follow the walk is mostly the clock trunk (3.36 mW), the epoch tracker (1.23 mW) and the notice input
+(1.09 mW), which serve the notices at full rate.
+
+Earlier results
+---------------
 
 These figures are from the first final layout that the flow left in ``build/flow/final`` (the flow at
 9c2fed1 on the RTL of f84c86b, 515,735 pins), with the testbench of e12cf60 and the check of a74101e. The
@@ -447,4 +477,5 @@ its end, and holds the results to ``signoff/pending``: a check that fails must s
 it does for a failing check without a row. Both were seen in the layout of db6f081: a made-up row for
 ``check-tm2``, which passes, failed the call, and so did ``check-utilization`` with ``LAYOUT_DEF``
 pointing at a missing file and no row; with a row for it the same call passed. On that layout
-``check-power`` is the one check that fails, and ``signoff/pending`` lists it.
+``check-power`` is the one check that fails, and ``signoff/pending`` lists it. On the layout of 2ab9c6e
+every own check passes and ``signoff/pending`` is empty.
