@@ -117,31 +117,32 @@ Placed size
 -----------
 
 ``make report-cells`` counts the placed cells of a layout by class, fill, decap and tap cells left
-out. Before is the layout of db6f081 rebuilt at 88d8672; after is the layout that ``make signoff``
-built from a clean checkout of 8e0df6d.
+out. Before is the layout of db6f081 rebuilt at 88d8672; after is the release layout of 2ab9c6e, whose
+final DEF ``make signoff`` rebuilt byte for byte from a clean checkout.
 
 ==============  ===============  ================  ===============  ================
 Class           Cells, before    Area, before      Cells, after     Area, after
 ==============  ===============  ================  ===============  ================
-Logic           72,388           746,159 µm²       72,874           750,681 µm²
-Flops           21,178           1,340,239 µm²     21,284           1,346,960 µm²
+Logic           72,388           746,159 µm²       72,916           751,167 µm²
+Flops           21,178           1,340,239 µm²     21,284           1,346,978 µm²
 Clock gates     1,609            49,629 µm²        1,971            60,795 µm²
 Clock tree      5,224            91,326 µm²        4,407            130,464 µm²
-Hold buffers    9,531            92,928 µm²        2,465            21,444 µm²
-Repair buffers  21,607           159,395 µm²       24,149           183,935 µm²
+Hold buffers    9,531            92,928 µm²        2,324            20,358 µm²
+Repair buffers  21,607           159,395 µm²       22,006           169,753 µm²
 Tie cells       2,030            14,733 µm²        4,003            29,052 µm²
 Tie buffers     2,399            15,965 µm²        17               123 µm²
-Antenna diodes  3                16 µm²            5                27 µm²
-Total           135,969          2,510,391 µm²     131,175          2,523,482 µm²
+Antenna diodes  3                16 µm²            26               142 µm²
+Total           135,969          2,510,391 µm²     128,954          2,508,833 µm²
 ==============  ===============  ================  ===============  ================
 
 Two classes served no function. Timed global placement had strung 2,399 buffers and inverters on each
 module's single tie net, which fed 13,043 unused reset pins and the SRAMs' constant pins; each tied pin
 now gets a tie cell of its own before global placement, and repair lets neighbours share them, which
 alone saved 419 cells and 1,600 µm² on the same placement. The 9,531 hold buffers came mostly from the
-clock tree's spread (above); 2,465 remain. The SRAMs' constant pins (bit masks, BIST inputs, the
+clock tree's spread (above); 2,324 remain. The 26 antenna diodes sit on the notice port's long input
+wires. The SRAMs' constant pins (bit masks, BIST inputs, the
 delay selects) still take one tie cell each, about 2,000, because the repair gives every macro pin its
 own; nothing else was tried there.
 
-Synthesis gives 103,780 cells at 8e0df6d, against 102,315 at db6f081; the RTL changes since
+Synthesis gives 103,780 cells at 2ab9c6e, against 102,315 at db6f081; the RTL changes since
 added the difference (the open flags of R22 about 330 cells, the power work's gates and load enables the rest). Three engines remain the count nearest the planned 115,000 placed cells.
