@@ -9,8 +9,9 @@ verdict record for the node to the fault-management unit. The counter cache
 announces its own writes with notices, so that a node that it is rewriting is
 reported as STALE and walked again instead of being reported as a fault. The
 block is one flat module, ``its_scrubber``, built in IHP SG13G2 for 125 MHz at
-the slow corner (1.08 V, 125 °C). It is planned at about 115,000 placed cells
-and has 15 SRAM macros.
+the slow corner (1.08 V, 125 °C). It was planned at about 115,000 placed cells;
+the release layout has 128,954 placed standard cells (103,780 synthesized) and
+15 SRAM macros.
 
 The ports, records and registers are defined in the interface document. This
 document describes how the block works and derives its main sizes and margins.
@@ -152,7 +153,8 @@ The sizing parameter ``N_ENGINES`` in ``its_pkg`` gives the number of engines,
 from 3 to 7. It is set to the count whose trial synthesis lands nearest 115,000
 placed cells, and the floorplan holds up to seven engines. An engine is about
 14,100 cells and the rest of the design about 67,000, so the built
-configuration has three engines, about 109,000 synthesized cells. The figures
+configuration has three engines. Three is also the lowest count allowed, and
+the release layout places 128,954 standard cells, the count nearest the plan. The figures
 below are given for three engines where they depend on the count.
 
 All flows between units keep one order. The AR issue order is the R data order,
@@ -1071,14 +1073,14 @@ Die                                            3118.56 × 2090.34 µm
 Die area                                       6.519 mm²
 Core, 20.16 µm and 22.68 µm margins            3078.24 × 2044.98 µm
 Core area                                      6.295 mm²
-Standard cells, routed, without fill           2.510 mm²
+Standard cells, routed, without fill           2.509 mm²
 Macros                                         1.327 mm²
 Utilization, core less the keep-out            62.0%
-Utilization, whole core                        61.0%
+Utilization, whole core                        60.9%
 =============================================  ==========================
 
-The cell area and utilizations are those of the routed layout of commit
-db6f081, measured by the project's floorplan check. Sign-off counts the
+The cell area and utilizations are those of the release layout of commit
+2ab9c6e, measured by the project's floorplan check. Sign-off counts the
 utilization over the whole core, so its figure reads about a point lower than
 the one used here.
 
