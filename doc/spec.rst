@@ -153,8 +153,9 @@ The sizing parameter ``N_ENGINES`` in ``its_pkg`` gives the number of engines,
 from 3 to 7. It is set to the count whose trial synthesis lands nearest 115,000
 placed cells, and the floorplan holds up to seven engines. An engine is about
 14,100 cells and the rest of the design about 67,000, so the built
-configuration has three engines. Three is also the lowest count allowed, and
-the release layout places 128,954 standard cells, the count nearest the plan. The figures
+configuration has three engines. Three is also the lowest count allowed and
+gives the placed size nearest the plan: the release layout places 128,954
+standard cells. The figures
 below are given for three engines where they depend on the count.
 
 All flows between units keep one order. The AR issue order is the R data order,
