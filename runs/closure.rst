@@ -103,13 +103,38 @@ engine endpoints differ by up to 23 ps in either direction (``state[259]``: 0.30
 resistances but are different programs, and the flow scales the rules while sign-off scales the
 finished parasitics; which of the two accounts for the gap was not traced.
 
+Correlation on the release layout
+---------------------------------
+
+The release layout of 2ab9c6e, by the same commands; sign-off's figures are from the recording run
+``signoff run --only bench,size,placement,slack,power,routing --record`` on the layout that ``make
+signoff`` rebuilt from a clean checkout, whose final DEF equals the flow's here byte for byte.
+
+==========  ==============  ==============  ===========  ===========  ==============  ==============
+Corner      Setup, flow     Setup, sign-off Hold, flow   Hold,        Slew slack,     Slew slack,
+                                                         sign-off     flow            sign-off
+==========  ==============  ==============  ===========  ===========  ==============  ==============
+slow        +0.103 ns       +0.129 ns       +0.244 ns    +0.234 ns    0.267 ns        0.273 ns
+typical     +1.795 ns       +1.864 ns       +0.133 ns    +0.134 ns    0.288 ns        0.289 ns
+fast        +2.414 ns       +2.436 ns       +0.066 ns    +0.067 ns    0.261 ns        0.263 ns
+==========  ==============  ==============  ===========  ===========  ==============  ==============
+
+Hold and slew lie within 10 ps of sign-off's, and setup at the slow corner within 27 ps, on the same
+endpoint class (``tag_equal`` of engines 1 and 2; the flow's worst is engine 2 at 0.103 ns, sign-off's
+engine 1 at 0.129 ns and engine 2 at 0.130 ns). The typical corner's worst setup endpoint is the same
+in both, the clock gate ``clockgate$_372``, fed from the key port's inputs, and differs by 69 ps. That
+path starts at a port, and its budget counts from the mean clock arrival, which the flow's timer and
+sign-off's compute by different means (the sign-off command's helper takes another route in the place
+and route tool); the reference registers they pick differ, and the gap follows. It was not traced
+further, since the flow errs on the safe side there.
+
 Engine round paths
 ------------------
 
 Every round of every engine has the same shape, so the worst round register of any engine stands for
-the class. Sign-off reads +0.285 ns at ``g_engine[1].u_mac_engine.state[259]`` at the slow corner,
-against the 50 ps that the class must keep; the tag compare (``tag_equal``) follows the last round and
-reads +0.120 ns. The slew misses of db6f081 were on the column-parity nets of engine 2; with the trees
+the class. On the release layout sign-off reads +0.156 ns at ``g_engine[1].u_mac_engine.state[592]`` at
+the slow corner (+0.285 ns at ``state[259]`` on 207d6d9), against the 50 ps that the class must keep;
+the tag compare (``tag_equal``) follows the last round and reads +0.129 ns. The slew misses of db6f081 were on the column-parity nets of engine 2; with the trees
 and repairs above, no pin of the layout breaks a slew, capacitance or fanout limit at any corner. The
 engines' fences were not changed.
 
