@@ -88,8 +88,8 @@ Functional mode, worst slack of each corner, and the worst slew pin
 with REPORT_CORNER set, one corner a session; sign-off's from ``signoff run --only slack,electrical,clocks``.
 
 ==========  ==============  ==============  ===========  ===========  =============  =============
-Corner      Setup, flow     Setup, sign-off Hold, flow   Hold,        Slew, flow     Slew,
-                                                         sign-off                    sign-off
+Corner      Setup, flow     Setup,          Hold, flow   Hold,        Slew, flow     Slew,
+                            sign-off                     sign-off                    sign-off
 ==========  ==============  ==============  ===========  ===========  =============  =============
 slow        +0.146 ns       +0.120 ns       +0.229 ns    +0.213 ns    0.433 ns       0.426 ns
 typical     +1.743 ns       +1.753 ns       +0.153 ns    +0.149 ns    0.260 ns       0.257 ns
@@ -111,8 +111,8 @@ The release layout of 2ab9c6e, by the same commands; sign-off's figures are from
 signoff`` rebuilt from a clean checkout, whose final DEF equals the flow's here byte for byte.
 
 ==========  ==============  ==============  ===========  ===========  ==============  ==============
-Corner      Setup, flow     Setup, sign-off Hold, flow   Hold,        Slew slack,     Slew slack,
-                                                         sign-off     flow            sign-off
+Corner      Setup, flow     Setup,          Hold, flow   Hold,        Slew slack,     Slew slack,
+                            sign-off                     sign-off     flow            sign-off
 ==========  ==============  ==============  ===========  ===========  ==============  ==============
 slow        +0.103 ns       +0.129 ns       +0.244 ns    +0.234 ns    0.267 ns        0.273 ns
 typical     +1.795 ns       +1.864 ns       +0.133 ns    +0.134 ns    0.288 ns        0.289 ns
