@@ -4,15 +4,17 @@ its_scrubber,bench_measure_from_ns,51156
 its_scrubber,bench_measure_to_ns,115156
 its_scrubber,bench_node_cycles,9.479
 its_scrubber,bench_notice_cycles,4
+its_scrubber,bench_ntc_ready_low_cycles,0
+its_scrubber,bench_ntc_ready_low_pct,0
 its_scrubber,bench_quarter_node_cycles,37.975
 its_scrubber,bench_quarter_rate,37.938
 its_scrubber,bench_verdict_latency,32
-its_scrubber,cell_area_um2,2.51039e+06
+its_scrubber,cell_area_um2,2.50883e+06
 its_scrubber,core_area_um2,6.29494e+06
 its_scrubber,die_area_um2,6.51885e+06
-its_scrubber,hold_slack_ns,-0.021476
+its_scrubber,hold_slack_ns,0.066744
 its_scrubber,period_ns,8
-its_scrubber,power_mw,137.292
-its_scrubber,setup_slack_ns,-0.052414
-its_scrubber,synth_cells,102315
-its_scrubber,wire_length_um,1.17369e+07
+its_scrubber,power_mw,121.049
+its_scrubber,setup_slack_ns,0.128796
+its_scrubber,synth_cells,103765
+its_scrubber,wire_length_um,1.06499e+07
