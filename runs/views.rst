@@ -210,3 +210,23 @@ Open and unchecked
   rebuilds the flow first. That rebuild was not run here.
 * No timing model was read by another timer, and the SDC views were read back only in the top sessions
   (functional mode).
+
+Release layout
+==============
+
+``make signoff`` built the views again from the release layout of 2ab9c6e, from a clean checkout, with the
+flow platform's cell libraries that the flow and sign-off now share. ``make check-views`` passed there::
+
+    check_views: abstract its_scrubber: 3118.56 x 2090.34 um, 473 pins, obstructions on Metal1, Metal2, Metal3, Metal4, Metal5, TopMetal1, TopMetal2
+    check_views: 473 of 473 pins match the DEF in direction, layer and shape, of which supplies VDD (6 on TopMetal2), VSS (6 on TopMetal2)
+    check_views: pin order lists all 483 pin shapes of the abstract on their edges and offsets
+    check_views: slow setup: model slack minus flat slack from -6.1 to +5.3 ps
+    check_views: slow hold: model slack minus flat slack from -5.8 to +4.8 ps
+    check_views: typ setup: model slack minus flat slack from -5.1 to +4.5 ps
+    check_views: typ hold: model slack minus flat slack from -5.0 to +3.9 ps
+    check_views: fast setup: model slack minus flat slack from -4.0 to +3.6 ps
+    check_views: fast hold: model slack minus flat slack from -4.0 to +3.5 ps
+
+The models now lie within 6.1 ps of the flat timing at the 30 ports, against 16 ps on the layout above,
+which the flow had timed with the kit's later Liberty revision. The model slacks are estimates, since they
+rest on the timing models.
