@@ -1199,42 +1199,44 @@ than its inputs stays level with the registers. You get these figures for
 every macro port from ``make report-macro-clocks``, on the final layout or,
 with ``CLOCK_REPORT_FROM=8_cts``, at the clock tree stage.
 
-The table gives the figures of the clock tree stage of commit a108d23, on
-estimated wires. Insertion delays are in ns without derates. Read is the mean
+The table gives the figures of the release layout of commit 2ab9c6e on its
+extracted wires. Insertion delays are in ns without derates. Read is the mean
 over the registers that capture the macro's read data, and inputs the mean over
 the registers that drive its inputs. Slack is in ns with the constraints'
 derates, read and input setup at the slow corner and input hold at the fast
-corner after hold repair. Hold cells are hold repair's cells in the fan-in of
-the inputs. The registers of ``clk`` are clocked at 2.01 ns on average at the
-slow corner and at 1.00 ns at the fast corner.
+corner. Hold cells are hold repair's cells in the fan-in of the inputs. The
+registers of ``clk`` are clocked at 2.21 ns on average at the slow corner and
+at 1.03 ns at the fast corner.
 
 ===============  ======  ======  ======  ======  ======  ======  =====  =====  =====  =====
 Macro            Clock   Read    Inputs  Clock   Read    Inputs  Read   Input  Input  Hold
                  slow    slow    slow    fast    fast    fast    setup  setup  hold   cells
 ===============  ======  ======  ======  ======  ======  ======  =====  =====  =====  =====
-Node buffer 0    1.27    2.03    2.03    0.69    1.03    1.03    2.17   5.31   0.10   27
-Node buffer 1    1.41    2.08    2.06    0.78    1.08    1.07    2.17   4.78   0.10   35
-Node buffer 2    1.17    2.04    2.04    0.65    1.04    1.04    2.32   5.21   0.14   0
-Node buffer 3    1.41    2.09    2.06    0.78    1.08    1.07    2.08   4.78   0.10   1
-Walk state 0     1.62    2.02    2.02    0.83    1.00    1.02    1.74   1.75   0.10   37
-Walk state 1     1.81    2.04    2.05    0.90    1.00    1.03    1.96   2.36   0.10   65
-Walk state 2     1.77    2.02    2.02    0.90    1.00    1.02    1.70   1.80   0.10   47
-Walk state 3     1.65    2.05    2.05    0.84    1.00    1.03    1.74   2.32   0.10   35
-Walk state 4     1.78    1.99    2.02    0.89    0.98    1.02    1.78   1.89   0.10   26
-Walk state 5     1.47    2.07    2.05    0.74    1.02    1.03    2.04   1.71   0.14   8
-Walk state 6     1.77    1.99    2.02    0.89    0.98    1.02    1.73   1.63   0.11   5
-Epoch tracker 0  1.56    2.10    2.06    0.76    0.99    0.98    1.13   1.64   0.13   3
-Epoch tracker 1  1.56    2.09    2.06    0.75    0.98    0.98    1.14   1.58   0.11   1
-Rewalk queue     1.01    2.00    1.98    0.56    1.00    0.99    1.51   2.61   0.16   0
-Error log        1.53    2.04    2.04    0.76    1.04    1.01    1.48   2.01   0.21   1
+Node buffer 0    1.49    2.26    2.25    0.73    1.06    1.07    2.32   5.37   0.11   19
+Node buffer 1    1.88    2.27    2.25    0.91    1.07    1.07    2.02   4.67   0.13   44
+Node buffer 2    1.69    2.27    2.25    0.81    1.07    1.07    2.31   5.58   0.10   63
+Node buffer 3    1.57    2.26    2.25    0.78    1.07    1.07    2.11   4.38   0.11   37
+Walk state 0     2.06    2.30    2.27    0.99    1.09    1.07    1.50   1.25   0.15   57
+Walk state 1     1.89    2.29    2.27    0.92    1.08    1.07    1.54   1.48   0.12   76
+Walk state 2     2.04    2.29    2.27    0.99    1.09    1.07    2.10   1.46   0.12   57
+Walk state 3     2.04    2.27    2.27    0.98    1.08    1.07    1.09   1.16   0.14   49
+Walk state 4     2.04    2.27    2.27    0.98    1.08    1.07    1.90   2.19   0.14   46
+Walk state 5     2.04    2.30    2.27    0.98    1.09    1.07    1.94   1.88   0.12   66
+Walk state 6     2.03    2.27    2.27    0.98    1.08    1.07    1.69   1.49   0.14   39
+Epoch tracker 0  1.86    2.27    2.23    0.86    1.04    1.02    1.06   1.80   0.12   1
+Epoch tracker 1  1.87    2.27    2.23    0.86    1.04    1.02    1.04   1.92   0.13   0
+Rewalk queue     1.27    2.23    2.20    0.61    1.03    1.01    1.56   2.57   0.19   0
+Error log        1.28    2.19    2.20    0.59    1.02    1.02    1.77   2.69   0.40   1
 ===============  ======  ======  ======  ======  ======  ======  =====  =====  =====  =====
 
-The node-buffer macros are the two-port ones, and their read figures are those
-of port B. With the macros balanced into the register tree at commit 88d8672,
-the worst read path had 0.67 ns (rewalk queue) and the macros' inputs took 934
-hold cells. Now the worst read path has 1.13 ns and the inputs take 291. The
-epoch tracker's macros set that figure. Before timing repair their inputs had
-little more slack than their read paths, so they could not be clocked earlier.
+The node-buffer macros are the two-port ones. Their read figures are those of
+port B, their input setup and hold the worse of the two ports, and their hold
+cells those of both ports. With the macros balanced into the register tree at
+commit 88d8672, the worst read path had 0.67 ns (rewalk queue) and the macros'
+inputs took 934 hold cells at the clock tree stage. On the release layout the
+worst read path has 1.04 ns and the inputs take 555 after routing. The epoch
+tracker's macros set that figure. Before timing repair their inputs had little
+more slack than their read paths, so they could not be clocked earlier.
 
 Power plan
 ==========
