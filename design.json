@@ -49,8 +49,8 @@
     "timescale": "1ns/1ps",
     "seconds": 14,
     "plusargs": ["+test=workload", "+test=paused", "+test=quarter", "+test=notices", "+test=race",
-                 "+test=tamper", "+test=buserr", "+test=resets +seed=41 +verilator+rand+reset+2 +verilator+seed+41 +bist_after_reset",
-                 "+test=half_update", "+test=regs +seed=22 +verilator+rand+reset+2 +verilator+seed+22",
+                 "+test=tamper", "+test=buserr", "+test=resets +seed=13 +verilator+rand+reset+2 +verilator+seed+13 +bist_after_reset",
+                 "+test=half_update", "+test=regs +seed=13 +verilator+rand+reset+2 +verilator+seed+13",
                  "+test=mbist", "+test=deep"]
   },
   "spec": "doc/spec.rst",

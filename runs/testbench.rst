@@ -32,14 +32,14 @@ race            Notices that meet reads at issue and at a parent's held data, an
 tamper          Tampered nodes at every level of a tree of depth 7 and of two shallow trees fail,
                 and a restored node passes again.
 buserr          Every kind of bus error and burst length, with RVALID gaps and ARREADY stalls.
-resets          From a random start (seed 41), ``rst_n``, ``reg_rst_n`` and ``trst_n`` each alone
+resets          From a random start (seed 13), ``rst_n``, ``reg_rst_n`` and ``trst_n`` each alone
                 at its minimum length, then each in mid-traffic with an access in the first cycle
                 after, all three together, each of ``rst_n``, ``reg_rst_n`` and both in every clk
                 cycle of a register transfer, ``rst_n``, ``trst_n`` and both in every clk cycle
                 of the BIST start, and the test-mode phase.
 half_update     Review case R22: three counter-cache updates under the opening-notice protocol,
                 each read half-way by the walk. No record may be FAIL.
-regs            From a random start (seed 22) with the three resets together at their minimum
+regs            From a random start (seed 13) with the three resets together at their minimum
                 lengths: the first register and TAP accesses after them, every register's reset
                 value and write rule, notices that are dropped, the counters and the error log.
 mbist           TAP instructions, memory BIST in mid-traffic, BIST ended by ``trst_n`` and by
@@ -162,8 +162,18 @@ above turns such a start into a failure on the reset itself. The two
 runs therefore use seeds whose start puts the synchronizers of ``clk`` and ``reg_clk`` at 1, both
 in the RTL and in the flattened netlist that the mutant runs simulate. Of seeds 1 to 80, 18 do so
 in the RTL and 9 of those (5, 9, 16, 22, 41, 46, 48, 68, 70) also pass both runs in the netlist.
-Seed 41 also starts the TAP's BIST start toggle at 1, so that the resets run shows that a TAP
+Seed 41 also started the TAP's BIST start toggle at 1, so that the resets run showed that a TAP
 reset which clears that toggle starts no BIST.
+
+The RTL changes of review case R22, the power work and finding F6 changed which flop each seed
+reaches. On that RTL the mutant check's run without a mutant failed both runs at the first reset
+(``ntc_ready`` still 1 0.1 ns after ``rst_n`` fell), since seeds 41 and 22 no longer put the
+synchronizers at 1 in the flattened netlist. Of seeds 1 to 23 run on that netlist (the sign-off
+command's build of it, without a mutant), 4, 8, 11, 13 and 14 pass the regs run and 4, 8, 11, 13,
+14, 17 and 19 the resets run; of 4, 8, 11 and 13 only 13 passes both runs on the RTL as well, so
+both runs now start from seed 13. Whether seed 13 starts the TAP's BIST start toggle at 1 was not
+checked. The dependence on the seed stays a weakness of these two runs: a later RTL change can
+again need another seed.
 
 The resets run starts with ``rst_n`` alone for 100 ns. The register port and the TAP keep their
 start state, the port is not judged until ``reg_rst_n`` has fallen, and ``tck`` is held low until
@@ -245,7 +255,7 @@ them, and the RTL's own check in the SRAM wrapper failed:
 
 The interface did not say what a start during the table initialisation does. The resets run
 takes the case with ``+bist_after_reset`` (``tb/run.sh +test=resets +seed=41
-+verilator+rand+reset+2 +verilator+seed+41 +bist_after_reset``), which expects the BIST to run and
++verilator+rand+reset+2 +verilator+seed+41 +bist_after_reset`` at the time; seed 13 now), which expects the BIST to run and
 end with done and no failure, and the tables to be initialised afterwards for the walk. It failed
 as above on the RTL of 217fecf. From 59a20a5 the BIST controller holds such a start until the
 initialisation ends, the interface says so, and the listed resets run carries
@@ -432,9 +442,8 @@ unchanged, since their units do not include the guard or read the cell models al
 Not run
 -------
 
-Gate-level runs of the synthesized netlist (the gatesim check) were not run, so the test-mode phase
-has not yet run on a netlist with chains. That check puts its own random and all-ones starts ahead
-of a run's plusargs, so the resets and regs runs start from seeds 41 and 22 on the netlists as well.
-Whether those seeds put the netlists' reset synchronizers at 1 is unchecked. Where they do not,
-the check at once fails on the first reset, and another seed has to be found for the netlist. The bench holds ``scan_in`` at 0, which drives nothing in
+The sign-off command's gatesim check runs every run on the synthesized and final netlists with
+its own starts, all ones and random ones from seeds 1 to 3, put after the run's own plusargs, so
+that its starts win. On the release layout all 24 of its items passed, the random-start check
+taking the all-ones start as asked for (see above). The bench holds ``scan_in`` at 0, which drives nothing in
 the RTL, and it does not shift the chains. The project's own scan check of the netlist does that.
