@@ -385,15 +385,16 @@ crosses domains. Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``.
 =========  ===========  ======================  =====================================
 Chains     Clock        Flops a chain           Scan enable from
 =========  ===========  ======================  =====================================
-0 to 14    ``clk``      1,296                   ``u_scan_guard.u_core_scan_cell``
-15         ``clk``      1,297                   ``u_scan_guard.u_core_scan_cell``
+0 to 15    ``clk``      1,302 or 1,303          ``u_scan_guard.u_core_scan_cell``
 16         ``reg_clk``  81                      ``u_scan_guard.u_register_scan_cell``
 =========  ===========  ======================  =====================================
 
 These lengths come from the chain list that the flow's stitching step writes
-(``build/flow/reports/scan_chains.txt``) for the frozen RTL. Their 20,818 flops
-are those of the layout of commit db6f081, which the project's scan shift
-simulation shifted through every chain with no key bit on any ``scan_out``. The
+(``build/flow/reports/scan_chains.txt``). Chains 1, 2, 4, 5, 7, 8, 10, 11, 13,
+14 and 15 hold 1,303 flops and the other clk chains 1,302. Their 20,924 flops
+are those of the release layout of commit 2ab9c6e, which the project's scan
+shift simulation shifted through every chain with no key bit on any
+``scan_out``. The
 list gives each chain's clock, length and flops in order from ``scan_in`` to
 ``scan_out``. The key port, the TAP, the scan guard and the reset synchronizers
 are on no chain.
@@ -422,13 +423,9 @@ soon as ``test_mode`` and ``scan_en`` are 1.
 
 The resets keep their synchronizers in test mode, so hold them high through
 shift and capture and give each release two edges of its clock. A load of the
-longest chain takes 1,297 shift cycles, 51.9 µs at 25 MHz. Records of nodes
+longest chain takes 1,303 shift cycles, 52.1 µs at 25 MHz. Records of nodes
 hashed in test mode are not valid, which is why step 5 resets the block.
 
-The whole sign-off run on the layout of commit db6f081 found hold 0.021 ns short
-at the fast corner from ``scan_in[3]`` to a scan flop of the dispatch. Until the
-layout is repaired, give ``scan_in[3]`` at least that much hold beyond the 0 ns
-minimum.
 
 Memory BIST
 ===========
@@ -495,9 +492,9 @@ resumes with a new pass after it. The walk state, the epoch tracker, the rewalk
 queue and the error log are lost. Records that come during a BIST leave on
 ``vrd_data`` as usual but are not logged. A ``trst_n`` during the drain ends the
 BIST at once, and a later one ends it through its exit sequence, with done and
-fail at 0. A reset of ``clk`` or of the TAP never starts a BIST. The whole
-sign-off run on the layout of commit db6f081 ran the same testbench run on the
-synthesized and final netlists, where it ended done with none of the 15 fail
+fail at 0. A reset of ``clk`` or of the TAP never starts a BIST. The sign-off
+command ran the same testbench run on the synthesized and final netlists of the
+release layout of commit 2ab9c6e, where it ended done with none of the 15 fail
 bits set.
 
 Views

@@ -20,12 +20,18 @@ f84c86b  3        detailed place  118,634  +0.49 ns   0          -0.60 ns   none
 8b08fd7  3        GDS, sign-off   118,652  met        0          -0.001 ns  none          0 routing  3.03 x 2.03
 debe35e  3        GDS, partial    102,330  -0.127 ns  -0.127 ns  met        none          0 routing  2.99 x 2.00
 db6f081  3        GDS, sign-off   102,315  -0.052 ns  -0.052 ns  -0.021 ns  none          0          3.12 x 2.09
+207d6d9  3        GDS, partial    102,661  +0.120 ns  0          +0.076 ns  none          0 routing  3.12 x 2.09
+2ab9c6e  3        GDS, sign-off   103,780  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
 tree. 9c2fed1 is the flow's own timing on its extraction, with 63 TopVia1 and 7 TopMetal1 markers of the
 grid. 8b08fd7 and db6f081 are whole sign-off runs; the first stopped in the extra DRC rules, so its DRC
-column counts the router's check alone. debe35e is a partial sign-off run without DRC.
+column counts the router's check alone. debe35e is a partial sign-off run without DRC. 207d6d9 is a
+partial sign-off run of slack, electrical and clocks; its cell count is the one that synthesis gave for its
+RTL in another folder (the R22 branch's measure), since the run's own log was not kept. 2ab9c6e is the
+release layout: its figures are those of the recording run, and ``runs/release.rst`` records the release
+run on it.
 The records of the runs that decided something:
 
 - ``synthesis_trials.rst``: the first counts at six engines, the area cuts, and the choice of
@@ -35,10 +41,14 @@ The records of the runs that decided something:
   worst paths ``placement_worst_paths.txt``.
 - ``testbench.rst``: the testbench, coverage and mutant runs and the faults that they found.
 - ``first_pass.rst``: the first four layouts to GDS, what the sign-off runs found in each and the
-  fixes, with the excerpt ``signoff_excerpt.txt`` of the whole run on db6f081 and the picture
-  ``its_scrubber.png`` of that layout.
+  fixes, with the excerpt ``signoff_excerpt.txt`` of the whole run on db6f081.
 - ``checks.rst``: the project's own checks, their figures and their broken inputs.
 - ``views.rst``: the hand-off views, their checks against the final layout, and the models against the
   flat timing.
-- ``signoff.csv``: the main figures of the layout of db6f081, written by the sign-off command's
+- ``closure.rst``: the flow's timing against sign-off's, the runs that found the clock tree's spread and
+  the reset tree, the correlation on the release layout, and the placed cells by class.
+- ``power_excerpt.txt``: an excerpt of ``make power``'s reports on the release layout.
+- ``release.rst``: the release run of the sign-off command on the release layout, with the excerpt
+  ``release_excerpt.txt`` and the picture ``its_scrubber.png`` of that layout.
+- ``signoff.csv``: the main figures of the release layout of 2ab9c6e, written by the sign-off command's
   ``--record`` run; its record check holds later runs to them.

@@ -447,3 +447,31 @@ its own starts, all ones and random ones from seeds 1 to 3, put after the run's 
 that its starts win. On the release layout all 24 of its items passed, the random-start check
 taking the all-ones start as asked for (see above). The bench holds ``scan_in`` at 0, which drives nothing in
 the RTL, and it does not shift the chains. The project's own scan check of the netlist does that.
+
+Mutants on the release RTL
+--------------------------
+
+The RTL changes since (the open flags of R22, the power work's gates and load enables, and the BIST
+start of F6) change the draw, which the sign-off command makes from the RTL. On 3c1f4f6, with the
+resets and regs runs from seed 13, ``signoff run signoff/its_scrubber.toml --only
+lock,design,bench,coverage,mutants`` gave lines 99.41%, branches 99.13%, all modules 26 of 30
+(86.7%, 85% needed) and control logic 18 of 20 (90%, 70% needed, 3 more proved equivalent). The
+survivors are these:
+
+======  =======  ===============================================================================
+Number  Draw     Change
+======  =======  ===============================================================================
+12      all      ``u_error_log.u_ram.read_pending`` is never reset
+15      all      ``u_verdict.stale_push_valid`` stuck at 1 in the verdict gate's enable
+26      all      ``u_scan_guard.cleared_q`` inverted in the engines' clear
+28      all      ``u_walk_seq.g_stack[0].lower_open`` stuck at 0 in ``upper_room_new``
+91      control  ``u_axi_reader.r_valid_q`` is never reset
+106     control  ``u_walk_seq.discard_wait`` stuck at 0
+======  =======  ===============================================================================
+
+Mutants 12 and 91 are lost resets of flags that, like 13 and 90 above, load at every edge of the
+free clock, so any legal reset clears them. Mutant 15 only holds the verdict's clock gate open for
+longer, which no port shows. Mutant 26 is the scan guard's clear, which the project's scan check
+covers on the netlist. Mutants 28 and 106 change the walk sequencer's row room and its wait for a
+discard; no bench run shows either, and neither was analysed or given a better test in this
+release. They stay open.
