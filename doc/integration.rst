@@ -34,12 +34,19 @@ domain's edges.
 The block is one flat level with no hardened partition inside, so its sign-off
 timing is the flat timing of the whole block, at the slow, typical and fast
 corners with extracted parasitics. The port budgets below count from the mean
-clock arrival at the block's registers, which the layout of commit db6f081 puts
-at 2.66 ns on ``clk`` at the slow corner, with every port register within
-0.38 ns of it (the sign-off limit is 0.5 ns). Balance your clock tree to that
-arrival, so that your registers on the block's ports see the edge 2.66 ns after
-it reaches the ``clk`` pin. The mean arrivals of ``reg_clk`` and ``tck`` are not
-recorded yet.
+clock arrival at the block's registers. On the release layout of commit 2ab9c6e
+the sign-off command puts it at the following times after the edge reaches each
+clock pin, with every port register within 0.12 ns of it (the sign-off limit
+is 0.5 ns). Balance your clock tree to these arrivals, so that your registers
+on the block's ports see the edge at the same time as the block's.
+
+===========  ==========  ==========  ==========
+Clock        Slow        Typical     Fast
+===========  ==========  ==========  ==========
+``clk``      2.28 ns     1.46 ns     0.99 ns
+``reg_clk``  0.66 ns     0.42 ns     0.28 ns
+``tck``      0.75 ns     0.47 ns     0.32 ns
+===========  ==========  ==========  ==========
 
 Port budgets
 ============
@@ -348,23 +355,23 @@ the nearest TopMetal2 strap of its rail over a 12 µm TopMetal1 feed. Where your
 TopMetal2 wires run beside the block's, keep the kit's TM2.bR spacing, which is
 5 µm between lines of which one is wider than 5 µm and which run side by side
 for over 50 µm. The block's own TopMetal2 keeps 10.0 µm, as the project's TopMetal2
-check measured on the layout of commit db6f081.
+check measured on the release layout of commit 2ab9c6e.
 
 The chip's static IR drop must stay within 2% per rail at 1.25 times full-load
 power. Full load is the testbench's full-rate walk with a notice every fourth
 cycle. Static drop scales with current, so the limit is 1.6% at full-load power.
 In a hierarchy the limit is shared between the levels, because their drops add.
 Your grid from the chip's supply to the block's pins therefore gets what the
-block's own drop leaves. The whole sign-off run on the layout of commit db6f081
-measured 1.15% (13.8 mV) inside the block, from its pins, on the full-load
-activity.
+block's own drop leaves. The sign-off command's release run on the release
+layout of commit 2ab9c6e measured 0.87% (10.4 mV) on each rail inside the
+block, from its pins, on the full-load activity.
 
 ==========================================  ==================  ========================
 Static IR drop per rail                     At full-load power  At 1.25 times that power
 ==========================================  ==================  ========================
 Chip limit                                  1.6% (19.2 mV)      2% (24 mV)
-Block, measured                             1.15% (13.8 mV)     1.44% (17.3 mV)
-Left for your grid up to the block's pins   0.45% (5.4 mV)      0.56% (6.8 mV)
+Block, measured                             0.87% (10.4 mV)     1.09% (13.0 mV)
+Left for your grid up to the block's pins   0.73% (8.8 mV)      0.91% (11.0 mV)
 ==========================================  ==================  ========================
 
 The block's sign-off limit is the whole 1.6%, so it reserves nothing for your
@@ -500,11 +507,12 @@ bits set.
 Views
 =====
 
-``make views`` builds the hand-off views from the final layout, which is the
-layout of commit db6f081 and is not yet signed off. Its whole sign-off
-run found setup 0.052 ns short at one endpoint inside engine 1, the hold miss on
-``scan_in[3]`` of section `Scan`_, and six pins up to 13% over the slew limit
-at the slow corner. The corners are those of the kit's libraries.
+``make views`` builds the hand-off views from the final layout, which for
+release 1.0 is the release layout of commit 2ab9c6e. The release note gives its
+sign-off result. The timing models give the port slack of the flat timing
+within 6.1 ps at every corner. The corners are those of the kit's libraries,
+and the slow and fast parasitics take maximum and minimum wire capacitance, 1.12
+and 0.88 times nominal, as sign-off does.
 
 =========  ================  ===========
 Corner     Supply            Temperature
