@@ -12,9 +12,14 @@ its_scrubber,bench_verdict_latency,32
 its_scrubber,cell_area_um2,2.50883e+06
 its_scrubber,core_area_um2,6.29494e+06
 its_scrubber,die_area_um2,6.51885e+06
+its_scrubber,engine_node_cycles,28.437
+its_scrubber,excepted_endpoints,1512
+its_scrubber,exceptions,18
 its_scrubber,hold_slack_ns,0.066744
+its_scrubber,max_delays_ns,8
 its_scrubber,period_ns,8
 its_scrubber,power_mw,121.049
 its_scrubber,setup_slack_ns,0.128796
 its_scrubber,synth_cells,103765
+its_scrubber,timed_endpoints,239485
 its_scrubber,wire_length_um,1.06499e+07
