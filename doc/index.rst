@@ -16,3 +16,5 @@ Its documents are the following.
 * The integration notes say what the surrounding blocks must provide.
 * The design review keeps the faults found in the plan, their fixes and the
   tests that cover them.
+* The release note lists the deliverables of version 1.0, its results and the
+  items still open.
