@@ -418,11 +418,23 @@ report-cells:
 	  | tee $(FLOW_DIR)/reports/cells_$(notdir $(basename $(CELLS_LAYOUT))).txt
 
 # the kit's whole DRC deck, its extra rules included, once on a release layout
-# Sign-off leaves the extra rules out at this size; they run on one core for over an hour.
+# Sign-off leaves the extra rules out at this size. The rule tables and the density rules run in
+# four parts; the extra rule deck (the kit's "maximal" set), the longest part, runs alone after them
+# on EXTRA_DRC_THREADS threads. Each part's result database is <gds>_<top>_<part>.lyrdb.
 EXTRA_DRC_DIR = $(BUILD)/extra_drc
-KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-.PHONY: extra-drc
-extra-drc:
+EXTRA_DRC_THREADS ?= 8
+KIT_DRC_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_DRC = $(KIT_DRC_DIR)/run_drc.py
+EXTRA_DRC_STEM = $(abspath $(EXTRA_DRC_DIR))/$(basename $(notdir $(LAYOUT_GDS)))_$(DESIGN_NAME)
+.PHONY: extra-drc extra-drc-tables extra-drc-maximal
+extra-drc: extra-drc-tables extra-drc-maximal
+extra-drc-tables:
 	@mkdir -p $(EXTRA_DRC_DIR)
 	$(PYTHON_EXE) $(KIT_DRC) --path=$(abspath $(LAYOUT_GDS)) --topcell=$(DESIGN_NAME) --run_dir=$(abspath $(EXTRA_DRC_DIR)) \
-	  --mp=4 2>&1 | tee $(EXTRA_DRC_DIR)/run.log
+	  --mp=4 --disable_extra_rules > $(EXTRA_DRC_DIR)/tables.log 2>&1
+extra-drc-maximal:
+	@mkdir -p $(EXTRA_DRC_DIR)
+	klayout -b -r $(KIT_DRC_DIR)/rule_decks/sg13g2_maximal.drc -rd input=$(abspath $(LAYOUT_GDS)) \
+	  -rd topcell=$(DESIGN_NAME) -rd run_mode=deep -rd threads=$(EXTRA_DRC_THREADS) -rd no_recommended=false \
+	  -rd tables=sg13g2_maximal -rd report=$(EXTRA_DRC_STEM)_sg13g2_maximal.lyrdb \
+	  -rd log=$(EXTRA_DRC_STEM)_sg13g2_maximal.log > $(EXTRA_DRC_DIR)/maximal.log 2>&1
