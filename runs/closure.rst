@@ -122,11 +122,20 @@ fast        +2.414 ns       +2.436 ns       +0.066 ns    +0.067 ns    0.261 ns  
 Hold and slew lie within 10 ps of sign-off's, and setup at the slow corner within 27 ps, on the same
 endpoint class (``tag_equal`` of engines 1 and 2; the flow's worst is engine 2 at 0.103 ns, sign-off's
 engine 1 at 0.129 ns and engine 2 at 0.130 ns). The typical corner's worst setup endpoint is the same
-in both, the clock gate ``clockgate$_372``, fed from the key port's inputs, and differs by 69 ps. That
-path starts at a port, and its budget counts from the mean clock arrival, which the flow's timer and
-sign-off's compute by different means (the sign-off command's helper takes another route in the place
-and route tool); the reference registers they pick differ, and the gap follows. It was not traced
-further, since the flow errs on the safe side there.
+in both, the clock gate ``clockgate$_372``, fed from the key port's inputs, and differs by 69 ps.
+
+That path starts at ``key_valid``, whose budget counts from the mean clock arrival: the constraints
+ask the sign-off command's helper for a register whose clock arrives at the mean, and give the input
+delay from that register's clock pin. Each timing session picks its own register. In the flow's
+typical session (``make report`` with the timing report's loading and a full-clock report of this
+endpoint) the helper picked ``u_walk_state.g_bank[5].u_ram.read_register[0]``, clocked at 1.601 ns;
+in sign-off's typical session (its timing report of the release run) it picked
+``u_walk_seq.a_aligned[5]``, clocked at 1.533 ns. The 68 ps between the two reference arrivals is the
+whole gap, since the data paths from the port to the gate agree within 3 ps (1.051 ns in the flow,
+1.049 ns at sign-off) and so do the capture clocks (9.202 and 9.201 ns). At the slow corner the two
+sessions pick different registers as well (``u_walk_seq.ar_second[15]`` in the flow,
+``u_root_tmr.g_copy[1].g_region[3].root_q[283]`` at sign-off) and agree within 27 ps on setup. The
+flow is pessimistic on this path, which sign-off's figure governs.
 
 Engine round paths
 ------------------
@@ -166,8 +175,17 @@ now gets a tie cell of its own before global placement, and repair lets neighbou
 alone saved 419 cells and 1,600 µm² on the same placement. The 9,531 hold buffers came mostly from the
 clock tree's spread (above); 2,324 remain. The 26 antenna diodes sit on the notice port's long input
 wires. The SRAMs' constant pins (bit masks, BIST inputs, the
-delay selects) still take one tie cell each, about 2,000, because the repair gives every macro pin its
-own; nothing else was tried there.
+delay selects) still take one tie cell each, 2,025, because the repair gives every macro pin its
+own.
+
+Sharing them was tried after the release, on the release configuration with one change, and not
+taken. Global placement was given the 2,025 pins on 268 tie cells, eight neighbours on one macro edge
+a cell (the library's fanout limit). The repair stage split them again into one tie a pin. With the
+shared ties kept from repair as well, the final layout held 2,310 tie cells instead of 4,003, but
+the changed placement took 1,250 more hold buffers and 421 more repair buffers, so the layout placed
+128,887 cells against 128,954. The flow's own slack moved within noise (setup +0.110 ns at the slow
+corner against +0.103 ns, hold +0.077 ns at the fast corner against +0.066 ns). A saving of 67 cells
+did not justify a new layout, so the release keeps a tie cell for each macro pin.
 
 Synthesis gives 103,780 cells at 2ab9c6e, against 102,315 at db6f081; the RTL changes since
 added the difference (the open flags of R22 about 330 cells, the power work's gates and load enables the rest). Three engines remain the count nearest the planned 115,000 placed cells.
