@@ -1326,6 +1326,8 @@
     end
   endtask
 
+  `include "its_scrubber_tb_r22.svh"
+
   task automatic test_half_update();
     node_key_t top;
     node_key_t leaf;
@@ -1419,6 +1421,8 @@
     wait_notices(8000);
     expect_rewalk_after_close(top, top, opened, closed, 6000);
     expect_clean_pass("ntc_ready low");
+    test_second_update();
+    test_rewalk_waits();
     check_counters();
   endtask
 
