@@ -309,8 +309,12 @@ kept here with the same columns.
        queue. No timing rule is left on the counter cache.
      - ``+test=half_update``, which reads updates half-way with the leaf
        written first, the parent written first and ``ntc_ready`` held low,
-       and expects no FAIL, STALE for the half-way reads, the rewalk after
-       the root notice and PASS in the next pass. The opened-update phase of
+       opens a second update while the first one's root notice waits, and
+       holds a root notice while a rewalk waits. It expects no FAIL on an
+       untampered node, STALE for the half-way reads and for a node tampered
+       while an update is open (FAIL once it closes), no rewalk read and no
+       change of REWALK_COUNT before the root notice, the rewalk after it
+       and PASS in the next pass. The opened-update phase of
        the walk-control bench (``tests/ctrl/tb_ctrl_walk.sv``). The Murphi
        runs ``messages_safety``, ``pipeline_safety``, the tamper and progress
        runs on the protocol as built, and the counterexample runs

@@ -37,8 +37,10 @@ resets          From a random start (seed 13), ``rst_n``, ``reg_rst_n`` and ``tr
                 after, all three together, each of ``rst_n``, ``reg_rst_n`` and both in every clk
                 cycle of a register transfer, ``rst_n``, ``trst_n`` and both in every clk cycle
                 of the BIST start, and the test-mode phase.
-half_update     Review case R22: three counter-cache updates under the opening-notice protocol,
-                each read half-way by the walk. No record may be FAIL.
+half_update     Review case R22: the five cases of the half-way update case file. Counter-cache
+                updates under the opening-notice protocol are read half-way, a second update
+                opens while the first one's root notice waits, and a rewalk waits under an open
+                update. No untampered node may give FAIL.
 regs            From a random start (seed 13) with the three resets together at their minimum
                 lengths: the first register and TAP accesses after them, every register's reset
                 value and write rule, notices that are dropped, the counters and the error log.
@@ -264,16 +266,14 @@ initialisation ends, the interface says so, and the listed resets run carries
 Half-way updates
 ----------------
 
-``+test=half_update`` follows the first three cases of ``tests/cases/murphi_half_update.txt`` on
-region 0 of depth 2, with no notice but those of the updates and no node changed outside an
-update. The counter cache of the bench keeps to the interface, section Updates: an opening notice
-that names the update's deepest node is transferred before the first write becomes visible, the
-writes are made visible at times that the bench holds against the walk's AR, and the root notice
-goes last, once every write is visible. The bench also sends a node notice after each write of
-the first two cases, once the half-way read is done. The cases ``second_update`` and
-``rewalk_waits`` of the case file are not run by any bench: no run opens a second update while
-the first one's root notice waits, and the run checks that no rewalk reads before the root
-notice's transfer, not before the notice is applied, nor REWALK_COUNT.
+``+test=half_update`` follows the five cases of ``tests/cases/murphi_half_update.txt`` on
+region 0 of depth 2, with no notice but those of the updates and the node notices named below. The
+counter cache of the bench keeps to the interface, section Updates: an opening notice that names
+the update's deepest node is transferred before the first write becomes visible, the writes are
+made visible at times that the bench chooses against the walk, and the root notice goes last, once
+every write is visible. The bench also sends a node notice after each write of the first two
+cases, once the half-way read is done. One node is tampered, in the second-update case, and no
+other node is changed outside an update.
 
 ==============  =====================================================================================
 Case            What the run does and requires
@@ -285,13 +285,80 @@ parent first    Holds the AR of r0/l1/i0 in a later pass, opens the update and w
 ntc_ready low   Twelve level-1 node notices fill the FIFO ahead of the opening notice for
                 r0/l2/i8, and twelve more wait while the leaf and r0/l1/i1 are written. The walk reads
                 the leaf and, in the next pass, r0/l1/i1 before the root notice is sent: both STALE.
+second update   Opens an update of r0/l2/i0, tampers r0/l2/i5 (a tag bit) and writes the leaf and
+                r0/l1/i0 under the next root counter: r0/l1/i0 must be STALE. Six level-1 node notices
+                fill the FIFO, the root notice follows with ``ntc_ready`` low in the cycle before, and
+                the next update's opening notice within six cycles, so that it waits behind the root
+                notice. Once ROOT(0, 0) reads the increment, r0/l1/i0 must PASS and r0/l2/i5 be
+                STALE in their next reads with an AR over 24 cycles after that read. r0/l1/i0 is
+                then written under the second update's root counter and must be STALE. After the
+                second root notice r0/l2/i5 must give FAIL, and only then, and every other node
+                PASS. r0/l2/i5 is then restored.
+rewalk waits    Opens an update of r0/l2/i0 and writes r0/l1/i0 under the next root counter: STALE,
+                which queues its rewalk. The root notice is held for 3,000 cycles, in which
+                REWALK_COUNT is read six times and must not move. The leaf is written and the root
+                notice sent behind six level-1 node notices. No rewalk may read under r0/l1/i0 up to
+                the last ROOT(0, 0) read that still showed the old counter, every rewalk record there
+                must come after the root notice and be PASS, r0/l1/i0 and its eight leaves must pass
+                in rewalks, and REWALK_COUNT must then have moved.
 ==============  =====================================================================================
 
 In every case the rewalks under the open level-1 node must not read before the root notice's
 transfer, the node must pass in a rewalk after it, and in the next whole pass all 72 nodes must
 pass. Every record of the run must be suspect when its read or its parent's read was issued while
-an update under its level-1 node was open, and a FAIL record fails the run. These checks sit in the
-bench's record monitor, so they apply to every run that opens updates.
+an update under its level-1 node was open, and a FAIL record fails the run outside the
+second-update case. These checks sit in the bench's record monitor, so they apply to every run
+that opens updates.
+
+A ROOT(0, 0) read that still shows the old counter was posted before the root notice was applied,
+so the bench reads ROOT(0, 0) back to back from the notice's transfer and takes the last such read
+as a lower bound for the application. A read takes about 23 cycles, and the FIFO of a depth-2
+tree empties within about 15 (five notices of 3 cycles), so whether a read falls between transfer and application depends
+on the timing of the run. At 001c91a both cases got one:
+
+===============================================  ==============  ==============
+Figure, cycles of the run                        second update   rewalk waits
+===============================================  ==============  ==============
+Root notice transferred                          8,591           17,014
+Opening notice of the second update transferred  8,595
+Last ROOT read with the old counter, posted      8,596           17,015
+First ROOT read with the new counter, acked      8,648           17,065
+First rewalk AR under r0/l1/i0 afterwards                        17,033
+===============================================  ==============  ==============
+
+REWALK_COUNT is not read between the transfer and the application, and the rewalk-waits case
+covers that gap only through the rewalk ARs. The two cases add 93 µs of simulated time to the
+run, which now simulates 156 µs in 0.29 s. All twelve runs simulate 3,032 µs in 6.2 s of CPU time,
+and the sign-off command's bench check, with the build of the bench, took 44 s (``signoff run
+signoff/its_scrubber.toml -j 4 --only lock,design,bench,coverage``, 17 of 17 items).
+
+The new checks were seen to fail on broken copies of the stimulus and expectations, and on two
+copies of the RTL outside the repository, built into the same bench:
+
+==================================================  ===============================================================
+Change                                              Outcome of ``+test=half_update``
+==================================================  ===============================================================
+Second update closed before its writes of           BENCH FAIL at cycle 9,988: FAIL for r0/l1/i0, which the bench
+r0/l1/i0 and the leaf                               did not tamper
+Second update sent without its opening notice       7 errors: tampered r0/l2/i5 FAIL in the window (cycle 9,562),
+                                                    r0/l1/i0 FAIL, a rewalk read under r0/l1/i0 at cycle 8,611
+Rewalk's PASS of r0/l1/i0 expected while the root   BENCH FAIL at cycle 16,915: r0/l1/i0 passed in no rewalk within
+notice is held                                      3000 cycles
+Rewalk-waits leaf written 300 cycles after the      BENCH FAIL at cycle 17,279: FAIL for r0/l2/i0, but no node was
+root notice                                         changed outside an update
+RTL whose root notice clears the open flag even     32 errors, the first at cycle 8,775: PASS record for r0/l1/i0 is
+with an opening notice behind it                    not suspect, but its read was issued while an update was open.
+                                                    The bench of 4916f83, with three cases, passes on it.
+RTL whose rewalks do not wait for the open flag     44 errors, among them REWALK_COUNT 51 with the update open,
+                                                    47 expected. The bench of 4916f83 fails on it with 3 errors, a
+                                                    rewalk read under an open update in each of its cases.
+==================================================  ===============================================================
+
+The sign-off command's coverage check on 001c91a gave lines 99.55% (2,198 of 2,208) and branches
+99.23% (1,027 of 1,035). The bench of 4916f83 gives 2,195 and 1,026 on the same RTL. The three
+lines and the branch gained are those of the notice input's search for an opening notice behind
+the root notice, which keeps the level-1 node open (``its_notice_in.sv``, line 339). No run reached
+them before.
 
 On the RTL of this branch the run fails at its first opening notice, which the block drops as an
 invalid kind:
