@@ -413,8 +413,6 @@ to no update.
 
 The models hold one stale bit per entry and one pool of entries, so R17 and the
 rows of R18 are not covered by them. The counterexamples are also written as
-bench cases (``tests/cases/murphi_*.txt``). ``+test=half_update`` runs the
-first three cases of ``murphi_half_update.txt``, and in each of them it checks
-part of the last case, that no rewalk reads under the open level-1 node before
-the root notice is transferred. No bench runs the second-update case or the
-other case files yet.
+bench cases (``tests/cases/murphi_*.txt``). ``+test=half_update`` runs all
+five cases of ``murphi_half_update.txt``. No bench runs the other case files
+yet.

@@ -186,6 +186,7 @@ the changed placement took 1,250 more hold buffers and 421 more repair buffers, 
 128,887 cells against 128,954. The flow's own slack moved within noise (setup +0.110 ns at the slow
 corner against +0.103 ns, hold +0.077 ns at the fast corner against +0.066 ns). A saving of 67 cells
 did not justify a new layout, so the release keeps a tie cell for each macro pin.
+The trial's change is kept beside this record as ``tie_sharing.patch``, against 4916f83.
 
 Synthesis gives 103,780 cells at 2ab9c6e, against 102,315 at db6f081; the RTL changes since
 added the difference (the open flags of R22 about 330 cells, the power work's gates and load enables the rest). Three engines remain the count nearest the planned 115,000 placed cells.
