@@ -177,6 +177,22 @@ check-views:
 	$(PYTHON_EXE) scripts/check_views.py timing --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc --tolerance $(VIEWS_TOLERANCE) \
 	  $(foreach c,$(VIEW_CORNERS),--corner $(c) $(VIEWS_DIR)/$(DESIGN_NAME)_$(c).lib $(VIEWS_DIR)/compare/flat_$(c).tsv $(VIEWS_DIR)/compare/model_$(c).tsv) \
 	  --out $(VIEWS_DIR)/compare/ports.tsv 2>&1 | tee $(VIEWS_DIR)/logs/check_timing.log
+	$(MAKE) --no-print-directory check-views-readback
+
+# the views read back in the open timer: the model of each corner, and the netlist, parasitics and each
+# mode's constraints at the corners that bound it
+OPEN_STA = sta -no_init -no_splash -threads 4 -exit
+READBACK = func:slow func:typ func:fast shift:slow shift:fast capture:slow capture:fast mbist:slow mbist:fast
+.PHONY: check-views-readback
+check-views-readback:
+	@mkdir -p $(VIEWS_DIR)/logs
+	for run in $(READBACK); do \
+	  mode=$${run%:*}; corner=$${run#*:}; \
+	  VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(OPEN_STA) scripts/views_readback.tcl \
+	    > $(VIEWS_DIR)/logs/readback_$${mode}_$$corner.log 2>&1; status=$$?; \
+	  grep '^check_views_readback:' $(VIEWS_DIR)/logs/readback_$${mode}_$$corner.log; \
+	  [ $$status -eq 0 ] || { echo "check_views_readback: FAIL $$mode $$corner, see $(VIEWS_DIR)/logs/readback_$${mode}_$$corner.log"; exit 1; }; \
+	done
 
 # an abstract copy with the clk pin moved by a track, one without its TopMetal2 obstructions, and the fast
 # model timed at the slow corner's port budgets
@@ -198,6 +214,10 @@ check-views-bad:
 	$(call failing_check,views/fast_as_slow,$(PYTHON_EXE) scripts/check_views.py timing --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc \
 	  --tolerance $(VIEWS_TOLERANCE) --corner slow $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib $(VIEWS_DIR)/compare/flat_slow.tsv \
 	  $(CHECKS_DIR)/views/fast_as_slow.tsv --out $(CHECKS_DIR)/views/fast_as_slow_ports.tsv,the model gives)
+	sed -E 's/^(create_clock -name clk -period )8\.0+/\14.0000/' $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc > $(CHECKS_DIR)/views/func_4ns.sdc
+	! cmp -s $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc $(CHECKS_DIR)/views/func_4ns.sdc
+	$(call failing_check,views/readback_4ns,VIEWS_MODE=func VIEWS_CORNER=slow VIEWS_READBACK_SDC=$(CHECKS_DIR)/views/func_4ns.sdc \
+	  $(OPEN_STA) scripts/views_readback.tcl,negative slack)
 
 # the whole sign-off on the final layout, in every mode and corner
 # the whole sign-off: the views, the sign-off command on the final layout, and the project's own checks,

@@ -208,8 +208,8 @@ Open and unchecked
 * The views were made from the layout copied from the main build before this branch changed
   ``flow/config.mk``. Every layout stage hashes that file, so the next ``make views`` on a checkout
   rebuilds the flow first. That rebuild was not run here.
-* No timing model was read by another timer, and the SDC views were read back only in the top sessions
-  (functional mode).
+* The timing models were read by the open timer, which linked them and counted their arcs, but no top
+  was timed on them there (see below).
 
 Release layout
 ==============
@@ -230,3 +230,42 @@ flow platform's cell libraries that the flow and sign-off now share. ``make chec
 The models now lie within 6.1 ps of the flat timing at the 30 ports, against 16 ps on the layout above,
 which the flow had timed with the kit's later Liberty revision. The model slacks are estimates, since they
 rest on the timing models.
+
+Read back in the open timer
+===========================
+
+The views were made and checked by the place-and-route tool. To show that another timer takes them as
+they are, ``make check-views-readback`` (part of ``make check-views``) reads them in OpenSTA 3.1.0
+(``scripts/views_readback.tcl``), one session per mode and corner. Each session reads the model of its
+corner and counts its pins and arcs, then links the scan-inserted netlist with the cell and SRAM
+libraries, reads the corner's SPEF and the mode's SDC view, and fails on any error, on a mode without
+clocks or timed endpoints, or on negative slack. On the release layout's views (the build of
+``make signoff`` at 2ab9c6e) every session passed, with no warning in its log:
+
+=======  =======  ===========  ==========  =========
+Mode     Corner   Setup (ns)   Hold (ns)   Endpoints
+=======  =======  ===========  ==========  =========
+func     slow     +0.103       +0.243      54,574
+func     typ      +1.852       +0.135      54,574
+func     fast     +2.426       +0.065      54,574
+shift    slow     +6.709       +0.243      77,097
+shift    fast     +7.480       +0.065      77,097
+capture  slow     +0.103       +0.243      54,309
+capture  fast     +2.426       +0.065      54,309
+mbist    slow     +0.103       +0.243      54,574
+mbist    fast     +2.426       +0.065      54,574
+=======  =======  ===========  ==========  =========
+
+Each model has 488 pins and 913 timing arc sets. The open timer agrees with the flow's own figures on the
+same layout (setup +0.103 ns at slow, hold +0.066 ns at fast) within 1 ps, and with sign-off's release run
+(+0.129 ns and +0.067 ns) within 26 ps, the gap between the flow's extraction and sign-off's recorded in
+the closure record. The typical corner's setup (+1.852 ns) lies between the flow's (+1.795 ns) and
+sign-off's (+1.864 ns), since the SDC view fixes the reference register of the port budgets that the
+slow-corner session picked. The nine sessions took 5 min 54 s one after another, on four threads each.
+
+``make check-views-bad`` also times the functional SDC view with the ``clk`` period cut to 4 ns, and the
+read-back fails there as it should (the whole of ``make check-views-bad`` took 2 min 18 s)::
+
+    check_views_readback: func slow clocks {clk reg_clk tck} setup -3.897 hold 0.243 endpoints 54574
+    check_views_readback: FAIL negative slack in the views
+    views/readback_4ns: failed as expected
