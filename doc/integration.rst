@@ -379,6 +379,20 @@ grid by itself. Budget your grid from the measured drop, and check that figure
 again with each new layout of the block. To size your grid, note that the
 sign-off command recorded 137.3 mW for the block on the full-load activity.
 
+Fill and density
+================
+
+The block carries filler cells in its rows but no metal or active fill. Run
+your chip's fill over the block's area. The fuse bank's square is empty of the
+block on every layer, so its fill follows the fuse bank. The kit's minimum
+density rules (for example M2Fil.h, 25% of Metal2 and its fill in any
+800 µm × 800 µm window, and the global minima M1.j to M5.j, TM1.c, TM2.c and
+AFil.g) are met only after that fill.
+On the release layout without fill, the kit's density rules gave 124 markers,
+all of them minimum densities, and its off-grid rule 8,704 markers on Metal1
+pin shapes inside the kit's SRAM macros, none in the block's own shapes. Every
+other rule table of the kit's deck reported none.
+
 Scan
 ====
 

@@ -9,14 +9,14 @@ IHP SG13G2 at 125 MHz with 15 SRAM macros.
 
 ![Routed layout](runs/its_scrubber.png)
 
-The specification is in `doc/` (start at `doc/index.rst`): `doc/spec.rst` is the plan with its
-floorplan, clocking and derivations, `doc/interface.rst` what is seen at the ports and registers,
-`doc/integration.rst` the integration notes, `doc/design_review.rst` the review table and
-`doc/release.rst` the release note of version 1.0.
+The documents are in `doc/`, listed in its index: the *Scrubber specification* (the plan with its
+floorplan, clocking and derivations), the *Scrubber interface* (what is seen at the ports and
+registers), the *Integration notes*, the *Design review* table and the release note *Release 1.0*.
+Each run that decided something has a record in `runs/`, listed in its table *Runs*.
 
 ## Status
 
-Release 1.0 (`doc/release.rst`). The full design runs from RTL to a routed, filled GDS and its
+Release 1.0 (see the release note). The full design runs from RTL to a routed, filled GDS and its
 hand-off views. The sign-off command's release run (`signoff run --release`) ended
 **SIGNOFF PASS** on the release layout, with 30 checks passed and nothing open, in all four modes at the
 slow, typical and fast corners, so the block is signed off at its targets. Every check of the project's own passes,
@@ -26,7 +26,7 @@ Figures below come from the release layout, which the flow builds at commit 2ab9
 rebuilt it from a clean checkout of that commit (its final DEF byte for byte that of the flow's own
 build), and its views and the project's own checks ran on it. The sign-off command's release run ran
 on the same layout at 61d1d3e, which adds to 2ab9c6e only documents, the recorded figures and the
-two random-start seeds of the testbench (`runs/release.rst`). `make ci` passed from a fresh clone with
+two random-start seeds of the testbench (run record *Release run*). `make ci` passed from a fresh clone with
 an empty home at 61d1d3e, in 21 minutes.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
@@ -48,20 +48,20 @@ Closed:
   synchronizers and the scan guard off the chains, and the engines cleared before scan can act.
 - Clock trees of clk, reg_clk and tck with the SRAMs on leaves of their own; routing on Metal2 to
   Metal5; the routed repair at each corner in a session of its own, on the same extraction as
-  sign-off's (`runs/closure.rst`).
+  sign-off's (run record *Closure*).
 - Standard-cell power of the three workloads within the specification's budgets, after two rounds of
-  clock gates that follow the work (`runs/checks.rst`, section Power).
+  clock gates that follow the work (run record *The project's own checks*, section Power).
 - The hand-off views, built by `make views`: GDS, the scan-inserted netlist, a LEF abstract, Liberty
   and SPEF at the slow, typical and fast corners, the SDC of each mode and the pin order
-  (`runs/views.rst`).
-- The project's own checks, each seen to fail on a broken input (`runs/checks.rst`).
+  (run record *Hand-off views*).
+- The project's own checks, each seen to fail on a broken input (run record *The project's own checks*).
 
 Open:
 - Mutants 28 and 106 of the release RTL's draw survive: two changes in the walk sequencer's row room
   and its wait for a discard, which no bench run shows. They were not analysed and have no better
   test yet. Mutants 12 and 91 (lost resets of flags that load at every clock edge), 15 (a longer
   opening of the verdict's clock gate) and 26 (the scan guard's clear, covered by `make check-scan`)
-  survive as well (`runs/testbench.rst`).
+  survive as well (run record *Testbench, coverage and mutants*).
 - The random-start reset runs hold only with a seed that starts the reset synchronizers at 1 in both
   the RTL and the mutant check's netlist (seed 13 now); a later RTL change can need another seed.
 - Two cases of the review case R22's file (a second update opening while the first one's root notice
@@ -69,10 +69,10 @@ Open:
   bench. The root-notice figure at full load (no cycle with `ntc_ready` low) comes from the
   workload's notices, which carry few whole updates, and the cost of rewalks held back under a long
   stream of updates to one level-1 node is not measured.
-- The kit's extra DRC rules (`make extra-drc`) had not ended on the release GDS at landing; of the 38 rule tables that had ended, density reported 124 markers (metal fill density) and offgrid 8,704 (`metal1_pin_Offgrid`), not analysed (`runs/release.rst`).
+- The kit's extra DRC rules (`make extra-drc`) had not ended on the release GDS at landing; of the 38 rule tables that had ended, density reported 124 markers (metal fill density) and offgrid 8,704 (`metal1_pin_Offgrid`), not analysed (run record *Release run*).
 - The flow's one-corner timing reads setup within 27 ps of sign-off's and hold and slew within
   10 ps, but 69 ps low at the typical corner on a port path, where the two compute the mean clock
-  arrival differently (`runs/closure.rst`); that gap was not traced.
+  arrival differently (run record *Closure*); that gap was not traced.
 - About 2,000 constant pins of the SRAMs take a tie cell each.
 - The timing models were read back only by the place-and-route tool, and only the functional
   mode's SDC view was read back.
@@ -89,7 +89,7 @@ Open:
 | Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | release run |
 | Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | release run |
 | Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | release run |
-| DRC, LVS, routing, antennas | none | none (kit's main rules; the extra rules in `runs/release.rst`) | release run |
+| DRC, LVS, routing, antennas | none | none (kit's main rules; the extra rules in the run record *Release run*) | release run |
 | Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | release run |
 | Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | `make check-utilization` |
 | Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | `make report-cells` |
@@ -145,7 +145,7 @@ one listed in `signoff/pending`. `.ci/run` installs what it needs and calls it.
 | `make power` | the power reports of the three workloads in `build/power/` |
 | `make early` | the sign-off command's checks of constraints before routing, on the placed DEF |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, fences, layers, scan enables, chains |
-| `make own-checks` | the project's own checks of the final layout (`runs/checks.rst`) |
+| `make own-checks` | the project's own checks of the final layout (run record *The project's own checks*) |
 | `make timing-report` | the flow's timing of a stage at one corner and mode, as sign-off reads it |
 | `make report-cells`, `report-macro-clocks` | placed cells by class; clock trees and SRAM clock insertion |
 | `make extra-drc` | the kit's whole DRC deck with its extra rules, on the final GDS (over an hour) |
@@ -158,10 +158,11 @@ to a disk with room (about 15 GB), for example `ln -s /var/cache/its_build build
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every result, and the synthesis,
-place-and-route, simulation and equivalence tools named in `tools/README.rst` with their versions
+place-and-route, simulation and equivalence tools named on the *Tools* page in `tools/`, with their versions
 and the step that each runs. Only `tools/` names them; the make include `tools/tools.mk` gives the
 rest of the project their commands. KLayout merges the GDS and runs the TopMetal2, pin label and
-extra DRC checks, OpenROAD draws the pictures, and Python 3 runs the reference model.
+extra DRC checks, OpenROAD draws the pictures, OpenSTA reads the hand-off views back, and Python 3
+runs the reference model.
 
 ## Layout of the repository
 
