@@ -2312,6 +2312,7 @@ module its_scrubber_tb;
   end
 
   `include "its_scrubber_tb_tests.svh"
+  `include "its_scrubber_tb_walk.svh"
 
   // set-up and run
   logic [887:0] sha3_vector [0:7];

@@ -1480,6 +1480,7 @@
   initial begin
     wait (test_started && test_number == 5);
     test_tamper();
+    test_narrow();
     test_done = 1;
   end
 
