@@ -6,13 +6,16 @@ The sign-off command ran the design, bench, coverage and mutant checks on the RT
 twelve runs. At ff0e42e the eleven that pass on this RTL simulate 2,750 µs together in 6.1 s of CPU
 time (``signoff run signoff/its_scrubber.toml --only lock,design,bench``), and ``+test=half_update``
 stops at 11 µs here and runs 63 µs where the opening notice is built. At c3f4c84 the twelve runs of
-then simulated 2,470 µs in 8.5 s.
+then simulated 2,470 µs in 8.5 s, and at 4db9f34, with the narrow tree, 2,983 µs in 7.1 s of CPU
+time.
 
 Runs
 ----
 
 Each run is one entry of the bench's plusargs in ``design.json``. Two of them start from a random
-state of every flop and SRAM word (see `Resets from a random start`_).
+state of every flop and SRAM word (see `Resets from a random start`_). Twelve is the most that the
+sign-off command's function check allows (a thirteenth entry fails the design check with ``13 runs
+(at most 12)``), so a new check joins the run whose set-up it shares.
 
 ==============  ==================================================================================
 Run             What it checks
@@ -30,7 +33,10 @@ notices         Notices concentrated under one level-2 node: passes still end, r
 race            Notices that meet reads at issue and at a parent's held data, and forty rewalks
                 queued at once.
 tamper          Tampered nodes at every level of a tree of depth 7 and of two shallow trees fail,
-                and a restored node passes again.
+                and a restored node passes again. Then the narrow tree (see `Narrow tree`_):
+                a pass that needs both level-5 rows of the main walk ends with its coverage
+                checked, and a pass whose only region is disabled while run is cleared ends
+                without run, with PASS_COUNT one higher.
 buserr          Every kind of bus error and burst length, with RVALID gaps and ARREADY stalls.
 resets          From a random start (seed 13), ``rst_n``, ``reg_rst_n`` and ``trst_n`` each alone
                 at its minimum length, then each in mid-traffic with an access in the first cycle
@@ -473,5 +479,88 @@ Mutants 12 and 91 are lost resets of flags that, like 13 and 90 above, load at e
 free clock, so any legal reset clears them. Mutant 15 only holds the verdict's clock gate open for
 longer, which no port shows. Mutant 26 is the scan guard's clear, which the project's scan check
 covers on the netlist. Mutants 28 and 106 change the walk sequencer's row room and its wait for a
-discard; no bench run shows either, and neither was analysed or given a better test in this
-release. They stay open.
+discard. No run showed either in the release, and the narrow tree of the tamper run now catches
+both (see `Narrow tree`_).
+
+Narrow tree
+-----------
+
+Mutant 28 takes away the room of one row of the main walk. In the netlist that the mutant check
+simulates it reaches only upper row 8, the first of the two level-5 rows, and only the term that
+lets a level-5 parent issue when a row for parents of leaves is free. Level-5 parents hold upper rows
+only in a tree of depth 7, whose level-6 nodes are parents of leaves. A level-5 parent that passes
+in row 8 then never issues its children. The main walk goes on through the other level-5 row, so a
+region of depth 7 is walked more slowly and its pass never ends. No run ends a pass of depth 7,
+which reads 2.4 million nodes in one region, so none showed more than the slower walk. The tamper
+run's tree of depth 7 needs only the first node read at each level, which the slower walk still
+reaches.
+
+Mutant 106 removes the drop of a disabled region's work from the events that open the walk
+sequencer's clock gate a cycle ahead. The drop still waits for the clock, so it then comes only
+when something else opens the gate. With run set the gate opens at the latest for the next issue
+that the rate and the in-flight window allow, so the drop is only late, which no port tells apart
+from a slower walk. With run cleared and no read in flight nothing opens the gate, so a region
+disabled while the main walk holds passed parents is never dropped, and the pass stays active until
+run is set again. The
+interface, section CONTROL, keeps a pass in progress active while run is cleared. The
+specification, section Passes, drops a region disabled after the walk reached it, with its passed
+parents and without further reads, and ends the pass once the main walk has covered every enabled
+subtree and all its nodes have their records. With its only region disabled and its reads done, the
+pass must therefore end while run is still cleared.
+
+At the end of the tamper run the bench clears run, disables every region and configures region 3
+with depth 7. Every node of it fails (one tag bit flipped) except one path from level 1 to level 4,
+the eight children of that path's level-4 node, the first child of each of those and their leaves.
+A pass then reads 168 nodes in about 1,860 cycles, and the eight level-5 parents pass in turn on
+both level-5 rows. The phase has three steps:
+
+1. Run is set. A pass of the narrow tree must end within 8,000 cycles and pass the coverage
+   check that every undisturbed pass gets: every child of a passed node was read once by the main
+   walk and nothing below a failed node was read.
+2. Once r3/l5/i0 has passed in the next pass, run is cleared and the reads in flight are left to
+   finish. The bench checks that passed parents still have unread children and that STATUS reads
+   pass_active and inflight_empty as 1. It then disables region 3 and reads STATUS until
+   pass_active is 0, for at most 1,000 cycles, after which PASS_COUNT must be one higher.
+3. Region 3 is enabled and run set again, and a whole pass of the narrow tree must end and be
+   checked as in step 1.
+
+The phase was run on the mutant check's own netlist with ``+signoff_mutant=N`` added to the
+tamper run (the command of ``mutants/runs/N.log.cmd`` with the new bench), from the all-ones start
+of the mutant runs. Without a mutant it passes, and STATUS showed the pass ended 18 cycles after
+the disabling write was acknowledged. The mutants fail it:
+
+.. code-block:: text
+
+   mutant 28:  cycle 28320: full run: no pass of the narrow tree ended within 8000 cycles; 1 passed
+               parents wait for children (r3/l5/i0), 0 reads in flight
+   mutant 106: cycle 25808: the pass still active 1015 cycles after its only region was disabled
+               with run cleared
+
+The same failures came from two copies of the RTL outside the repository, one with ``discard_wait``
+tied to 0 and one with ``lower_open`` cut from the room of row 8 alone. The phase adds 44 µs of
+simulated time to the tamper run.
+
+The mutant check (``signoff run signoff/its_scrubber.toml --only lock,design,bench,mutants``) drew
+the same mutants before and after the phase, and the tamper run now catches 28 and 106 with the
+failures above:
+
+================================  ==============================  ==============================
+Figure                            4916f83                         4db9f34 (narrow tree)
+================================  ==============================  ==============================
+Survivors, all modules            12, 15, 26, 28                  12, 15, 26
+Caught, all modules               26 of 30 (86.7%)                27 of 30 (90%)
+Survivors, control logic          91, 106                         91
+Caught, control logic             18 of 20 (90%)                  19 of 20 (95%)
+Tamper run                        156 µs, 0.41 s                  200 µs, 0.50 s
+All twelve runs                   6.4 s                           2,983 µs, 7.2 s
+================================  ==============================  ==============================
+
+Three more control mutants were proved equivalent and replaced in both draws. The times are the
+simulator's wall-clock times in the bench check, summed over the runs, and they vary with the load
+of the machine. Built side by side with ``tb/run.sh``, three tamper runs took 0.35 to 0.38 s of CPU
+time each at 4916f83 and 0.43 to 0.52 s at 4db9f34, so the phase costs about 0.1 s. The bench
+check of the coverage run gave 7.3 s for all twelve runs, far below the 40 s that they may take.
+With the phase, ``signoff run signoff/its_scrubber.toml --only lock,design,bench,coverage`` gives
+lines 99.41% (2,195 of 2,208) and branches 99.13% (1,026 of 1,035), the same percentages as on
+3c1f4f6, whose RTL this is.
+
