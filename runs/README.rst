@@ -22,6 +22,7 @@ debe35e  3        GDS, partial    102,330  -0.127 ns  -0.127 ns  met        none
 db6f081  3        GDS, sign-off   102,315  -0.052 ns  -0.052 ns  -0.021 ns  none          0          3.12 x 2.09
 207d6d9  3        GDS, partial    102,661  +0.120 ns  0          +0.076 ns  none          0 routing  3.12 x 2.09
 2ab9c6e  3        GDS, sign-off   103,780  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
+e382cab  3        GDS, trial      103,780  +0.110 ns  0          +0.077 ns  none          0 routing  3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -31,7 +32,9 @@ column counts the router's check alone. debe35e is a partial sign-off run withou
 partial sign-off run of slack, electrical and clocks; its cell count is the one that synthesis gave for its
 RTL in another folder (the R22 branch's measure), since the run's own log was not kept. 2ab9c6e is the
 release layout: its figures are those of the recording run, and ``runs/release.rst`` records the release
-run on it.
+run on it. e382cab is the trial of shared tie cells on the SRAM pins (``tie_sharing.patch`` applied to the
+release configuration), the flow's own timing, not taken; ``closure.rst`` gives its cell counts.
+
 The records of the runs that decided something:
 
 - ``synthesis_trials.rst``: the first counts at six engines, the area cuts, and the choice of
