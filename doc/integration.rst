@@ -377,7 +377,8 @@ Left for your grid up to the block's pins   0.73% (8.8 mV)      0.91% (11.0 mV)
 The block's sign-off limit is the whole 1.6%, so it reserves nothing for your
 grid by itself. Budget your grid from the measured drop, and check that figure
 again with each new layout of the block. To size your grid, note that the
-sign-off command recorded 137.3 mW for the block on the full-load activity.
+sign-off command's release run recorded 121.0 mW for the block at the typical
+corner on the full-load activity, 8.5 mW of it in the SRAM macros.
 
 Fill and density
 ================

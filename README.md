@@ -43,7 +43,9 @@ Closed:
 - Full RTL of every unit, with SRAMs, clock gates, synchronizers and the scan guard behind wrappers.
 - The testbench (twelve runs) with coverage and mutants, and the same runs on the synthesized and
   final netlists. Among them the memory BIST run through the TAP, the resets from a random start state,
-  and the half-way counter-cache update of review case R22, which gives STALE and never FAIL.
+  the five cases of review case R22's half-way counter-cache update (a read half-way gives STALE and
+  never FAIL, a second update may open behind the first one's root notice, and rewalks wait under an
+  open node), and a narrow depth-7 tree that catches the walk sequencer's mutants 28 and 106.
 - Scan: 17 chains stitched by location (16 on clk, one on reg_clk), the key and TAP flops, the reset
   synchronizers and the scan guard off the chains, and the engines cleared before scan can act.
 - Clock trees of clk, reg_clk and tck with the SRAMs on leaves of their own; routing on Metal2 to
@@ -53,29 +55,30 @@ Closed:
   clock gates that follow the work (run record *The project's own checks*, section Power).
 - The hand-off views, built by `make views`: GDS, the scan-inserted netlist, a LEF abstract, Liberty
   and SPEF at the slow, typical and fast corners, the SDC of each mode and the pin order
-  (run record *Hand-off views*).
+  (run record *Hand-off views*). OpenSTA reads every view back, each mode's SDC at the corners that
+  bound it, with the flow's slack to 1 ps.
 - The project's own checks, each seen to fail on a broken input (run record *The project's own checks*).
 
 Open:
-- Mutants 28 and 106 of the release RTL's draw survive: two changes in the walk sequencer's row room
-  and its wait for a discard, which no bench run shows. They were not analysed and have no better
-  test yet. Mutants 12 and 91 (lost resets of flags that load at every clock edge), 15 (a longer
-  opening of the verdict's clock gate) and 26 (the scan guard's clear, covered by `make check-scan`)
-  survive as well (run record *Testbench, coverage and mutants*).
+- Mutants 12 and 91 (lost resets of flags that load at every clock edge, so that any legal reset
+  clears them), 15 (a longer opening of the verdict's clock gate, which no port shows) and 26 (the
+  scan guard's clear, covered by `make check-scan` on the netlist) survive
+  (run record *Testbench, coverage and mutants*).
 - The random-start reset runs hold only with a seed that starts the reset synchronizers at 1 in both
   the RTL and the mutant check's netlist (seed 13 now); a later RTL change can need another seed.
-- Two cases of the review case R22's file (a second update opening while the first one's root notice
-  waits, and no rewalk read under an open node until the notice is applied) are not run by any
-  bench. The root-notice figure at full load (no cycle with `ntc_ready` low) comes from the
-  workload's notices, which carry few whole updates, and the cost of rewalks held back under a long
-  stream of updates to one level-1 node is not measured.
+- The root-notice figure at full load (no cycle with `ntc_ready` low) comes from the workload's
+  notices, which carry few whole updates, and the cost of rewalks held back under a long stream of
+  updates to one level-1 node is not measured. No run reads REWALK_COUNT between a root notice's
+  transfer and its application.
 - The kit's extra DRC rules (`make extra-drc`) had not ended on the release GDS at landing; of the 38 rule tables that had ended, density reported 124 markers (metal fill density) and offgrid 8,704 (`metal1_pin_Offgrid`), not analysed (run record *Release run*).
 - The flow's one-corner timing reads setup within 27 ps of sign-off's and hold and slew within
-  10 ps, but 69 ps low at the typical corner on a port path, where the two compute the mean clock
-  arrival differently (run record *Closure*); that gap was not traced.
-- About 2,000 constant pins of the SRAMs take a tie cell each.
-- The timing models were read back only by the place-and-route tool, and only the functional
-  mode's SDC view was read back.
+  10 ps. At the typical corner a port path reads 69 ps low, because the flow's session and sign-off's
+  take the port budget from different reference registers, whose clocks arrive 68 ps apart (run record
+  *Closure*). The flow is pessimistic there, and sign-off's figure governs.
+- The 2,025 constant pins of the SRAMs take a tie cell each. A trial that shared them, eight pins a
+  cell, saved 67 placed cells in all and was not taken (run record *Closure*, section Placed size).
+- The timing models are timed in a top only by the place-and-route tool; OpenSTA reads and links
+  them but times no top on them.
 - 128,954 placed cells against the planned 115,000; three engines is the lowest count allowed.
 
 ## Targets and results
@@ -145,10 +148,11 @@ one listed in `signoff/pending`. `.ci/run` installs what it needs and calls it.
 | `make power` | the power reports of the three workloads in `build/power/` |
 | `make early` | the sign-off command's checks of constraints before routing, on the placed DEF |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, fences, layers, scan enables, chains |
+| `make check-views`, `check-views-readback` | the views against the final DEF and the flat timing, and read back in OpenSTA |
 | `make own-checks` | the project's own checks of the final layout (run record *The project's own checks*) |
 | `make timing-report` | the flow's timing of a stage at one corner and mode, as sign-off reads it |
 | `make report-cells`, `report-macro-clocks` | placed cells by class; clock trees and SRAM clock insertion |
-| `make extra-drc` | the kit's whole DRC deck with its extra rules, on the final GDS (over an hour) |
+| `make extra-drc` | the kit's whole DRC deck on the final GDS: its rule tables and density rules in four parts (about two hours), then its extra rule deck on one core (`extra-drc-maximal`, many hours); `scripts/drc_summary.py` counts the markers |
 | `make image` | the picture of the final layout in `runs/` |
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 
