@@ -193,6 +193,13 @@ check-views-readback:
 	  grep '^check_views_readback:' $(VIEWS_DIR)/logs/readback_$${mode}_$$corner.log; \
 	  [ $$status -eq 0 ] || { echo "check_views_readback: FAIL $$mode $$corner, see $(VIEWS_DIR)/logs/readback_$${mode}_$$corner.log"; exit 1; }; \
 	done
+	for corner in $(VIEW_CORNERS); do \
+	  VIEWS_CORNER=$$corner VIEWS_TOP_OUT=$(VIEWS_DIR)/compare/model_$${corner}_open.tsv $(OPEN_STA) flow/scripts/views_top.tcl \
+	    > $(VIEWS_DIR)/logs/readback_top_$$corner.log 2>&1 || { echo "check_views_readback: FAIL top at $$corner"; exit 1; }; \
+	done
+	$(PYTHON_EXE) scripts/check_views.py timing --sdc $(VIEWS_DIR)/$(DESIGN_NAME)_func.sdc --tolerance $(VIEWS_TOLERANCE) \
+	  $(foreach c,$(VIEW_CORNERS),--corner $(c) $(VIEWS_DIR)/$(DESIGN_NAME)_$(c).lib $(VIEWS_DIR)/compare/flat_$(c).tsv $(VIEWS_DIR)/compare/model_$(c)_open.tsv) \
+	  --out $(VIEWS_DIR)/compare/ports_open.tsv 2>&1 | tee $(VIEWS_DIR)/logs/check_timing_open.log
 
 # an abstract copy with the clk pin moved by a track, one without its TopMetal2 obstructions, and the fast
 # model timed at the slow corner's port budgets

@@ -208,8 +208,6 @@ Open and unchecked
 * The views were made from the layout copied from the main build before this branch changed
   ``flow/config.mk``. Every layout stage hashes that file, so the next ``make views`` on a checkout
   rebuilds the flow first. That rebuild was not run here.
-* The timing models were read by the open timer, which linked them and counted their arcs, but no top
-  was timed on them there (see below).
 
 Release layout
 ==============
@@ -262,6 +260,12 @@ same layout (setup +0.103 ns at slow, hold +0.066 ns at fast) within 1 ps, and w
 the closure record. The typical corner's setup (+1.852 ns) lies between the flow's (+1.795 ns) and
 sign-off's (+1.864 ns), since the SDC view fixes the reference register of the port budgets that the
 slow-corner session picked. The nine sessions took 5 min 54 s one after another, on four threads each.
+
+The same target then times each corner's model in a top in the open timer, with the top session's
+script (``flow/scripts/views_top.tcl``, which skips the LEF there), and compares it with the flat timing
+as ``make check-views`` does. At all three corners the open timer's port slacks equal the
+place-and-route tool's to within 1 fs, so the comparison gives the same ranges, from -6.1 to +5.3 ps at
+the slow corner, and passes at all 180 checks of the 30 ports.
 
 ``make check-views-bad`` also times the functional SDC view with the ``clk`` period cut to 4 ns, and the
 read-back fails there as it should (the whole of ``make check-views-bad`` took 2 min 18 s)::

@@ -5,9 +5,12 @@ set views $env(VIEWS_DIR)
 set block $env(DESIGN_NAME)
 
 # abstract and model, with the cells that drive the ports
-read_lef $env(TECH_LEF)
-read_lef $env(SC_LEF)
-read_lef $views/$block.lef
+# The open timer reads no LEF, and the timing needs none.
+if {[info commands read_lef] ne ""} {
+  read_lef $env(TECH_LEF)
+  read_lef $env(SC_LEF)
+  read_lef $views/$block.lef
+}
 foreach lib $env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
