@@ -391,8 +391,9 @@ density rules (for example M2Fil.h, 25% of Metal2 and its fill in any
 AFil.g) are met only after that fill.
 On the release layout without fill, the kit's density rules gave 124 markers,
 all of them minimum densities, and its off-grid rule 8,704 markers on Metal1
-pin shapes inside the kit's SRAM macros, none in the block's own shapes. Every
-other rule table of the kit's deck reported none.
+pin shapes inside the kit's SRAM macros, none in the block's own shapes. The
+kit's extra rule deck gave 2 markers of rule M2.c1 inside the row decoder of
+the kit's dual-port SRAM layout. Every other rule reported none.
 
 Scan
 ====

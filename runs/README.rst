@@ -23,6 +23,7 @@ db6f081  3        GDS, sign-off   102,315  -0.052 ns  -0.052 ns  -0.021 ns  none
 207d6d9  3        GDS, partial    102,661  +0.120 ns  0          +0.076 ns  none          0 routing  3.12 x 2.09
 2ab9c6e  3        GDS, sign-off   103,780  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 e382cab  3        GDS, trial      103,780  +0.110 ns  0          +0.077 ns  none          0 routing  3.12 x 2.09
+953cf7a  3        GDS, sign-off   103,765  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -34,6 +35,8 @@ RTL in another folder (the R22 branch's measure), since the run's own log was no
 release layout: its figures are those of the recording run, and ``runs/release.rst`` records the release
 run on it. e382cab is the trial of shared tie cells on the SRAM pins (``tie_sharing.patch`` applied to the
 release configuration), the flow's own timing, not taken; ``closure.rst`` gives its cell counts.
+953cf7a is the same layout rebuilt from an empty build folder by ``make signoff`` with its recording
+run (the cell count is sign-off's own), and the release run at fbca764 ran on that build.
 
 The records of the runs that decided something:
 
@@ -54,4 +57,4 @@ The records of the runs that decided something:
 - ``release.rst``: the release run of the sign-off command on the release layout, with the excerpt
   ``release_excerpt.txt`` and the picture ``its_scrubber.png`` of that layout.
 - ``signoff.csv``: the main figures of the release layout of 2ab9c6e, written by the sign-off command's
-  ``--record`` run; its record check holds later runs to them.
+  ``--record`` run and rewritten unchanged at 953cf7a; its record check holds later runs to them.

@@ -22,12 +22,15 @@ hand-off views. The sign-off command's release run (`signoff run --release`) end
 slow, typical and fast corners, so the block is signed off at its targets. Every check of the project's own passes,
 and `signoff/pending` is empty.
 
-Figures below come from the release layout, which the flow builds at commit 2ab9c6e. `make signoff`
-rebuilt it from a clean checkout of that commit (its final DEF byte for byte that of the flow's own
-build), and its views and the project's own checks ran on it. The sign-off command's release run ran
-on the same layout at 61d1d3e, which adds to 2ab9c6e only documents, the recorded figures and the
-two random-start seeds of the testbench (run record *Release run*). `make ci` passed from a fresh clone with
-an empty home at 61d1d3e, in 21 minutes.
+Figures below come from the release layout, which the flow builds at commit 2ab9c6e and, unchanged,
+at 953cf7a. At 953cf7a, `make signoff SIGNOFF_ARGS=--record` from an empty build folder rebuilt it
+(its final DEF byte for byte that of 2ab9c6e, its GDS so but for the date fields), built and checked
+the views, ran the whole sign-off run (SIGNOFF PASS, 29 checks, the record rewritten unchanged) and
+the project's own checks and power reports. The release run then ran on that build at fbca764, which
+adds only documents (run record *Release run*). Later commits add the models' top timing in OpenSTA,
+run on the same build's views, and documents. `make ci` passed from a fresh clone with an empty
+home at fbca764, in 14.5 minutes; the later commits change documents and the views' read-back, which
+`make ci` does not run.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
@@ -56,7 +59,7 @@ Closed:
 - The hand-off views, built by `make views`: GDS, the scan-inserted netlist, a LEF abstract, Liberty
   and SPEF at the slow, typical and fast corners, the SDC of each mode and the pin order
   (run record *Hand-off views*). OpenSTA reads every view back, each mode's SDC at the corners that
-  bound it, with the flow's slack to 1 ps.
+  bound it, with the flow's slack to 1 ps, and times the models in a top as the place-and-route tool does.
 - The project's own checks, each seen to fail on a broken input (run record *The project's own checks*).
 
 Open:
@@ -70,15 +73,16 @@ Open:
   notices, which carry few whole updates, and the cost of rewalks held back under a long stream of
   updates to one level-1 node is not measured. No run reads REWALK_COUNT between a root notice's
   transfer and its application.
-- The kit's extra DRC rules (`make extra-drc`) had not ended on the release GDS at landing; of the 38 rule tables that had ended, density reported 124 markers (metal fill density) and offgrid 8,704 (`metal1_pin_Offgrid`), not analysed (run record *Release run*).
+- The kit's whole DRC deck with its extra rules (`make extra-drc`), which sign-off leaves out at this
+  size, reports markers only where the block has no say: 124 minimum-density markers, met by the
+  chip's fill since the block carries none, 8,704 off-grid Metal1 pin shapes and 2 Metal2 end-cap
+  enclosures (M2.c1), all inside the kit's SRAM macro layouts (run record *Release run*).
 - The flow's one-corner timing reads setup within 27 ps of sign-off's and hold and slew within
   10 ps. At the typical corner a port path reads 69 ps low, because the flow's session and sign-off's
   take the port budget from different reference registers, whose clocks arrive 68 ps apart (run record
   *Closure*). The flow is pessimistic there, and sign-off's figure governs.
 - The 2,025 constant pins of the SRAMs take a tie cell each. A trial that shared them, eight pins a
   cell, saved 67 placed cells in all and was not taken (run record *Closure*, section Placed size).
-- The timing models are timed in a top only by the place-and-route tool; OpenSTA reads and links
-  them but times no top on them.
 - 128,954 placed cells against the planned 115,000; three engines is the lowest count allowed.
 
 ## Targets and results
@@ -92,7 +96,7 @@ Open:
 | Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | release run |
 | Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | release run |
 | Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | release run |
-| DRC, LVS, routing, antennas | none | none (kit's main rules; the extra rules in the run record *Release run*) | release run |
+| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | release run, `make extra-drc` |
 | Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | release run |
 | Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | `make check-utilization` |
 | Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | `make report-cells` |
@@ -102,8 +106,8 @@ Open:
 | Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | release run |
 | Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | release run |
 | Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's cycles | release run |
-| Coverage, lines and branches | 90% | 99.41% and 99.13% | release run |
-| Mutants, all and control | 85% and 70% | 26 of 30 and 18 of 20 | release run |
+| Coverage, lines and branches | 90% | 99.55% and 99.23% | release run |
+| Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | release run |
 | TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | `make check-tm2` |
 | Supply pins | three north, three south a rail | as required, all labelled | `make check-supply-pins` |
 | Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | `make check-scan` |
