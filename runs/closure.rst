@@ -125,10 +125,10 @@ engine 1 at 0.129 ns and engine 2 at 0.130 ns). The typical corner's worst setup
 in both, the clock gate ``clockgate$_372``, fed from the key port's inputs, and differs by 69 ps.
 
 That path starts at ``key_valid``, whose budget counts from the mean clock arrival: the constraints
-ask the sign-off command's helper for a register whose clock arrives at the mean, and give the input
+ask the sign-off command's SDC procedure ``at_mean_arrival`` for a register whose clock arrives at the mean, and give the input
 delay from that register's clock pin. Each timing session picks its own register. In the flow's
 typical session (``make report`` with the timing report's loading and a full-clock report of this
-endpoint) the helper picked ``u_walk_state.g_bank[5].u_ram.read_register[0]``, clocked at 1.601 ns;
+endpoint) the procedure picked ``u_walk_state.g_bank[5].u_ram.read_register[0]``, clocked at 1.601 ns;
 in sign-off's typical session (its timing report of the release run) it picked
 ``u_walk_seq.a_aligned[5]``, clocked at 1.533 ns. The 68 ps between the two reference arrivals is the
 whole gap, since the data paths from the port to the gate agree within 3 ps (1.051 ns in the flow,
