@@ -1,9 +1,15 @@
 #!/bin/bash
 # Run the project's own checks, each to its end, and hold their results to the open items
-#   scripts/own_checks.sh PENDING TARGET...
-# A check that fails must stand in PENDING as a row 'own:TARGET reason'; a row whose check passes is stale.
-# Either way the call fails, as it does for a check that fails without a row.
+#   scripts/own_checks.sh [--prefix PREFIX] PENDING TARGET...
+# A check that fails must stand in PENDING as a row 'own:PREFIXTARGET reason'; a row whose check passes is
+# stale. Either way the call fails, as it does for a check that fails without a row. The prefix keeps the
+# rows of another layout's checks, such as an ECO's, apart from the release's.
 set -u
+prefix=
+if [ "${1:-}" = --prefix ]; then
+  prefix=$2
+  shift 2
+fi
 pending=$1
 shift
 if [ ! -f "$pending" ]; then
@@ -18,7 +24,8 @@ for target in "$@"; do
   else
     result=fail
   fi
-  listed=$(grep -E "^own:$target[[:space:]]" "$pending" || true)
+  key=$prefix$target
+  listed=$(grep -E "^own:$key[[:space:]]" "$pending" || true)
   if [ $result = pass ] && [ -n "$listed" ]; then
     echo "own checks: $target passes but is still listed as open: $listed"
     status=1
@@ -26,7 +33,7 @@ for target in "$@"; do
     echo "own checks: $target fails and is not listed as open"
     status=1
   elif [ $result = fail ]; then
-    echo "own checks: $target fails, listed as open: ${listed#own:$target}"
+    echo "own checks: $target fails, listed as open: ${listed#own:$key}"
   else
     echo "own checks: $target passes"
   fi
