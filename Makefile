@@ -4,6 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 include tools/tools.mk
+include tools/eco.mk
 include flow/config.mk
 
 BUILD ?= build
@@ -11,12 +12,25 @@ SYNTH_DIR ?= $(BUILD)/synth
 export FLOW_DIR ?= $(BUILD)/flow
 export SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN_NAME).synth.v
 PLACED_DEF = $(FLOW_DIR)/7_detail.def
-FINAL_DIR = $(FLOW_DIR)/final
 export CHECK_DEF ?= $(PLACED_DEF)
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 OPENROAD ?= openroad
 
-RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# RTL files of a design description
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+RTL ?= $(call design_files,design.json)
+
+# The views, the project's checks and sign-off read the release unless these point them at another layout, as
+# ECO 1 does in a make of its own. The layout stages never read them, so the same make can still bring the
+# release up to date first.
+LAYOUT_TARGET ?= final
+FINAL_DIR ?= $(FLOW_DIR)/final
+DESIGN_JSON ?= design.json
+CHECK_RTL ?= $(call design_files,$(DESIGN_JSON))
+CHECK_SYNTH_DIR ?= $(SYNTH_DIR)
+CHECK_SYNTH_NETLIST = $(CHECK_SYNTH_DIR)/$(DESIGN_NAME).synth.v
+SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+OWN_CHECKS_KEY ?=
 CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
 LOADER = flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/clock_root.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
 
@@ -116,13 +130,13 @@ LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/gds/$(m).gds)
 MACRO_LEFS = $(foreach m,$(MACRO_NAMES),$(KIT_DIR)/sg13g2_sram/lef/$(m).lef)
 final: fill
-	$(call stage,$(FINAL_DIR)/final.sha,flow/scripts/final.tcl $(LOADER) $(FLOW_DIR)/$(FINAL_FROM).sha,$(FINAL_VARS),\
+	$(call stage,$(FLOW_DIR)/final/final.sha,flow/scripts/final.tcl $(LOADER) $(FLOW_DIR)/$(FINAL_FROM).sha,$(FINAL_VARS),\
 	  mkdir -p $(FLOW_DIR)/logs && $(PNR_RUN) flow/scripts/final.tcl 2>&1 | tee $(FLOW_DIR)/logs/final.log > /dev/null,\
-	  $(FINAL_DIR)/$(DESIGN_NAME).def)
-	$(call stage,$(FINAL_DIR)/gds.sha,flow/scripts/merge_gds.py $(FINAL_DIR)/final.sha,,\
-	  $(PYTHON_EXE) flow/scripts/merge_gds.py $(FINAL_DIR)/$(DESIGN_NAME).def $(FINAL_DIR)/$(DESIGN_NAME).gds $(LAYER_MAP) \
+	  $(FLOW_DIR)/final/$(DESIGN_NAME).def)
+	$(call stage,$(FLOW_DIR)/final/gds.sha,flow/scripts/merge_gds.py $(FLOW_DIR)/final/final.sha,,\
+	  $(PYTHON_EXE) flow/scripts/merge_gds.py $(FLOW_DIR)/final/$(DESIGN_NAME).def $(FLOW_DIR)/final/$(DESIGN_NAME).gds $(LAYER_MAP) \
 	  $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) -- $(CELL_GDS) 2>&1 | tee $(FLOW_DIR)/logs/merge_gds.log,\
-	  $(FINAL_DIR)/$(DESIGN_NAME).gds)
+	  $(FLOW_DIR)/final/$(DESIGN_NAME).gds)
 
 # hand-off views of the final layout, each corner and mode in a session of its own
 VIEWS_DIR = $(BUILD)/views
@@ -131,6 +145,10 @@ VIEWS_LOADER = flow/scripts/views_load.tcl flow/config.mk tools/tools.mk
 CELL_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 export VIEWS_DIR
 export VIEWS_MODEL_SDC = $(VIEWS_DIR)/func_undriven.sdc
+
+# The views sessions read the final database from FLOW_DIR/final, so they take the folder above FINAL_DIR.
+# Private, because the layout stages that views needs first must keep the release's folder.
+views check-views: private export FLOW_DIR := $(patsubst %/final,%,$(FINAL_DIR))
 
 # A model may give up to this much more slack than the flat timing at a port, in ps. The models of the first
 # views came within 10 ps at every compared port and corner.
@@ -144,7 +162,7 @@ endef
 
 .PHONY: views check-views check-views-bad
 
-views: final
+views: $(LAYOUT_TARGET)
 	@mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/stamps $(VIEWS_DIR)/compare
 	tclsh flow/scripts/views_rc_spread.tcl $(RCX_RULES_DIR) $(RC_SLOW_CAP_SCALE) $(RC_FAST_CAP_SCALE)
 	tclsh flow/scripts/views_model_sdc.tcl flow/constraints/func.sdc $(VIEWS_MODEL_SDC)
@@ -228,13 +246,14 @@ check-views-bad:
 
 # the whole sign-off on the final layout, in every mode and corner
 # the whole sign-off: the views, the sign-off command on the final layout, and the project's own checks,
-# each run even when another has failed
+# each run even when another has failed, for the release and then for ECO 1 in its own folders
 signoff:
-	$(MAKE) --keep-going signoff-run own-checks check-views power
+	$(MAKE) --keep-going signoff-run own-checks check-views power; release=$$?; \
+	  $(MAKE) --keep-going eco1-signoff; eco=$$?; [ $$release = 0 ] && [ $$eco = 0 ]
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff-run: views
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/$(DESIGN_NAME) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # constraints and taps of the placed design, judged by the sign-off command
 early: place
@@ -245,9 +264,9 @@ check-floorplan: place
 	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/logs/check_floorplan.log
 
 # the project's own checks of the final layout, each with a broken copy that must fail
-LAYOUT_DEF ?= $(FLOW_DIR)/final/$(DESIGN_NAME).def
-LAYOUT_GDS ?= $(FLOW_DIR)/final/$(DESIGN_NAME).gds
-CHECKS_DIR = $(BUILD)/checks
+LAYOUT_DEF ?= $(FINAL_DIR)/$(DESIGN_NAME).def
+LAYOUT_GDS ?= $(FINAL_DIR)/$(DESIGN_NAME).gds
+CHECKS_DIR ?= $(BUILD)/checks
 .PHONY: check-gating check-gating-bad check-utilization check-utilization-bad check-tm2 check-tm2-bad \
   check-supply-pins check-supply-pins-bad
 
@@ -269,7 +288,7 @@ endef
 check-gating:
 	@mkdir -p $(CHECKS_DIR)/gating
 	@status=0; \
-	GATING_DESIGN=$(SYNTH_NETLIST) $(CHECK_RUN) scripts/check_gating.tcl 2>&1 | tee $(CHECKS_DIR)/gating/netlist.log \
+	GATING_DESIGN=$(CHECK_SYNTH_NETLIST) $(CHECK_RUN) scripts/check_gating.tcl 2>&1 | tee $(CHECKS_DIR)/gating/netlist.log \
 	  | grep -E '^check_gating:' || status=1; \
 	GATING_DESIGN=$(LAYOUT_DEF) $(CHECK_RUN) scripts/check_gating.tcl 2>&1 | tee $(CHECKS_DIR)/gating/layout.log \
 	  | grep -E '^check_gating:' || status=1; \
@@ -279,8 +298,8 @@ check-gating:
 check-gating-bad:
 	@mkdir -p $(CHECKS_DIR)/gating
 	perl -0pe 's/sg13g2_slgcp_1 (\\g_engine\[0\]\.u_mac_engine\.u_root_gate\.u_cell )\s*\(\s*\.GCLK\(([^)]*)\),\s*\.CLK\(([^)]*)\),[^;]*;/sg13g2_buf_1 $$1 (.X($$2), .A($$3));/' \
-	  $(SYNTH_NETLIST) > $(CHECKS_DIR)/gating/gate_buffered.v
-	! cmp -s $(SYNTH_NETLIST) $(CHECKS_DIR)/gating/gate_buffered.v
+	  $(CHECK_SYNTH_NETLIST) > $(CHECKS_DIR)/gating/gate_buffered.v
+	! cmp -s $(CHECK_SYNTH_NETLIST) $(CHECKS_DIR)/gating/gate_buffered.v
 	$(call failing_check,gating/gate_buffered,GATING_DESIGN=$(CHECKS_DIR)/gating/gate_buffered.v $(CHECK_RUN) scripts/check_gating.tcl,behind clock gates)
 
 # utilization of the layout, by the floorplan check
@@ -339,7 +358,7 @@ check-scan-bad:
 
 # the synthesized netlist, then the final one
 check-reset:
-	$(call own_check,reset/synth,$(GATE_CHECK) scripts/check_reset.tcl $(SYNTH_NETLIST) $(CHECKS_DIR)/reset/synth)
+	$(call own_check,reset/synth,$(GATE_CHECK) scripts/check_reset.tcl $(CHECK_SYNTH_NETLIST) $(CHECKS_DIR)/reset/synth)
 	$(call own_check,reset/final,$(GATE_CHECK) scripts/check_reset.tcl $(RESET_NETLIST) $(CHECKS_DIR)/reset/final)
 
 # a netlist copy whose flop behind m_axi_arvalid has lost its reset
@@ -347,7 +366,7 @@ check-reset-bad:
 	$(call failing_check,reset/no_reset,$(GATE_CHECK) scripts/check_reset.tcl -bad $(RESET_NETLIST) $(CHECKS_DIR)/reset/no_reset,m_axi_arvalid)
 
 # standard-cell power of the three workloads, on the final layout once it exists
-POWER_CHECK = POWER_SIM=$(POWER_SIM) POWER_STA='$(CHECK_RUN)' scripts/check_power --final $(FINAL_DIR)
+POWER_CHECK = POWER_SIM=$(POWER_SIM) POWER_STA='$(CHECK_RUN)' scripts/check_power --final $(FINAL_DIR) --design $(DESIGN_JSON)
 .PHONY: check-power check-power-bad
 
 check-power:
@@ -374,15 +393,15 @@ power:
 	echo "power: reports in $(POWER_REPORTS)/power_units.txt and power_units.csv"
 
 # the last netlist of the flow against the RTL, with scan held off
-EQUIV_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME).v $(FLOW_DIR)/5_stitch.v) $(SYNTH_NETLIST))
+EQUIV_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/$(DESIGN_NAME).v $(FLOW_DIR)/5_stitch.v) $(CHECK_SYNTH_NETLIST))
 .PHONY: equiv equiv-bad
 
 equiv:
-	$(call own_check,equiv/check,$(EQUIV_RUN) $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv/check $(RTL))
+	$(call own_check,equiv/check,$(EQUIV_RUN) $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv/check $(CHECK_RTL))
 
 # a netlist copy with one AND gate before a register turned into an OR gate
 equiv-bad:
-	$(call failing_check,equiv/gate_changed,$(EQUIV_BAD_RUN) $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv/gate_changed $(RTL),not equivalent)
+	$(call failing_check,equiv/gate_changed,$(EQUIV_BAD_RUN) $(EQUIV_NETLIST) $(CHECKS_DIR)/equiv/gate_changed $(CHECK_RTL),not equivalent)
 
 # picture of the final layout, cut to a palette for the repository
 image: final
@@ -400,15 +419,58 @@ bench:
 
 # the project's own checks of the final layout and netlist, each failure listed as open in signoff/pending
 OWN_CHECKS = check-scan check-reset check-gating check-utilization check-tm2 check-supply-pins check-power equiv
-own-checks: final
-	scripts/own_checks.sh signoff/pending $(OWN_CHECKS)
+own-checks: $(LAYOUT_TARGET)
+	scripts/own_checks.sh $(if $(OWN_CHECKS_KEY),--prefix $(OWN_CHECKS_KEY)) signoff/pending $(OWN_CHECKS)
+
+# ECO 1, a change made on the routed release database: its patch applied to a copy of the sources, the
+# patched RTL synthesized with the release's settings, and its layout stages in flow/eco1.mk
+ECO1_DIR = $(BUILD)/eco1
+ECO1_PATCH = eco/eco1.patch
+ECO1_DESIGN = $(ECO1_DIR)/design.json
+ECO1_CONFIG = signoff/$(DESIGN_NAME)_eco1.toml
+.PHONY: eco1-src eco1-synth eco1-layout eco1-signoff eco1-equiv eco1-bench
+
+# copy the sources, apply the patch without fuzz or reject, and point the design's lists at the copy
+eco1-src: $(ECO1_PATCH)
+	$(call stage,$(ECO1_DIR)/src.sha,$(ECO1_PATCH) $(sort $(shell find rtl tb -type f)) design.json scripts/eco_design.py,,\
+	  rm -rf $(ECO1_DIR)/src $(ECO1_DESIGN) && mkdir -p $(ECO1_DIR)/src && cp -a rtl tb design.json $(ECO1_DIR)/src/ \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO1_DIR)/src < $(ECO1_PATCH) \
+	  && python3 scripts/eco_design.py $(ECO1_DIR)/src/design.json $(ECO1_DIR)/src $(ECO1_DESIGN),$(ECO1_DESIGN))
+
+# the flat netlist and stages as the release writes them, and a hierarchical netlist beside them
+eco1-synth: eco1-src
+	$(call stage,$(ECO1_DIR)/synth/synth.sha,$(call design_files,$(ECO1_DESIGN)) tools/synth.tcl tools/synth_eco.tcl tools/eco.mk \
+	  tools/tools.mk $(CONSTRAINTS),,\
+	  mkdir -p $(ECO1_DIR)/synth && $(SYNTH_ECO_RUN) $(ECO1_DIR)/synth $(call design_files,$(ECO1_DESIGN)) \
+	  > $(ECO1_DIR)/synth/synth.log 2>&1 && grep -h "FLOW-040" $(ECO1_DIR)/synth/synth.log,$(ECO1_DIR)/synth/$(DESIGN_NAME).hier.v)
+
+# eco1-layout: the ECO's final layout in $(ECO1_DIR)/flow/final, with its stamps final.sha and gds.sha as the
+# release's, and its chain list in $(ECO1_DIR)/flow/reports
+include flow/eco1.mk
+
+# the views, checks, power and sign-off of the ECO's layout in the ECO's folders, under keys of their own
+ECO1_CHECKS = LAYOUT_TARGET=eco1-layout DESIGN_JSON=$(ECO1_DESIGN) CHECK_SYNTH_DIR=$(ECO1_DIR)/synth \
+  FINAL_DIR=$(ECO1_DIR)/flow/final SCAN_CHAIN_LIST=$(ECO1_DIR)/flow/reports/scan_chains.txt \
+  EQUIV_NETLIST=$(ECO1_DIR)/flow/final/$(DESIGN_NAME).v EQUIV_SYNTH=$(ECO1_DIR)/synth/$(DESIGN_NAME).synth.v \
+  EQUIV_HINTS=$(ECO1_DIR)/synth/stages VIEWS_DIR=$(ECO1_DIR)/views CHECKS_DIR=$(ECO1_DIR)/checks \
+  POWER_REPORTS=$(ECO1_DIR)/power SIGNOFF_CONFIG=$(ECO1_CONFIG) OWN_CHECKS_KEY=eco1-
+
+eco1-signoff:
+	$(MAKE) --keep-going $(ECO1_CHECKS) signoff-run own-checks check-views power
+
+eco1-equiv:
+	$(MAKE) $(ECO1_CHECKS) own-checks OWN_CHECKS=equiv
+
+# the testbench on the patched RTL, through the sign-off command
+eco1-bench: eco1-src
+	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench
 
 # every check of CI, each one run even when another has failed, and the call failing if any did
 ci:
-	$(MAKE) --keep-going bench final early check-floorplan own-checks
+	$(MAKE) --keep-going bench final early check-floorplan own-checks eco1-layout eco1-equiv eco1-bench
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR)
 
 # any OpenROAD script with the flow's settings, for reports on a saved stage
 report:
