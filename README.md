@@ -138,7 +138,8 @@ The test command is
 It runs the sign-off command on the testbench and its mutants, takes the full design from synthesis
 to the final GDS, runs the sign-off command's early check on the placed layout, holds the placement
 to the floorplan and scan targets, and runs the project's own checks of the final layout, each failing
-one listed in `signoff/pending`. `.ci/run` installs what it needs and calls it.
+one listed in `signoff/pending`. It then builds the layout of ECO 1, proves its final netlist equal to
+the patched RTL and runs the testbench on the patched RTL. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
@@ -148,7 +149,9 @@ one listed in `signoff/pending`. `.ci/run` installs what it needs and calls it.
 | `make cts`, `route`, `eco`, `fill` | clock trees, routing, repair on the routed layout at each corner, fillers |
 | `make final` | the final DEF, netlist, SPEF and SDC, and the merged GDS in `build/flow/final/` |
 | `make views` | the hand-off views in `build/views/` |
-| `make signoff` | the views, the whole sign-off run (about an hour), the project's own checks and the power reports; `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | the views, the whole sign-off run (about an hour), the project's own checks and the power reports, for the release and then for ECO 1 (`make eco1-signoff`); `SIGNOFF_ARGS=--record` records the figures |
+| `make eco1-src`, `eco1-synth`, `eco1-layout` | ECO 1: the sources with `eco/eco1.patch` applied in `build/eco1/src/`, their synthesis, and the ECO's layout on the routed release database in `build/eco1/flow/` |
+| `make eco1-equiv`, `eco1-bench` | the ECO's final netlist against the patched RTL, and the testbench on the patched RTL through the sign-off command |
 | `make power` | the power reports of the three workloads in `build/power/` |
 | `make early` | the sign-off command's checks of constraints before routing, on the placed DEF |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, fences, layers, scan enables, chains |
