@@ -6,9 +6,9 @@ The scrubber ``its_scrubber`` reads every node of four integrity trees over an
 AXI4 read port, recomputes each node's tag and sends one 64-bit record east for
 each node. The counter cache tells it about its own writes through write
 notices, and a 32-bit register port on its own clock configures it. This
-document gives what you see at the ports and registers. How the block works
-inside is in the specification, and how you connect it is in the integration
-notes.
+document gives what you see at the ports and registers of release 1.1. How the
+block works inside is in the specification, and how you connect it is in the
+integration notes.
 
 Clock cycles are ``clk`` cycles unless a port belongs to another clock. A
 transfer on a valid and ready pair happens in the cycle in which both are high,
@@ -665,10 +665,63 @@ ends. Records that come during memory BIST are not logged, and a LOG read during
 memory BIST returns 0. Those records still leave on ``vrd_data`` and are still
 counted.
 
-LOG_LO(*k*) and LOG_HI(*k*) are read separately, so a record that lands in slot
-*k* between the two reads tears the pair. To read a record safely, read both
-halves and then LOG_STATUS, and keep the record only if fewer than 64 records
-have arrived since the first read.
+Reading a record
+~~~~~~~~~~~~~~~~
+
+Read a record as a pair, LOG_LO(*k*) first and LOG_HI(*k*) next, with no other
+LOG_LO read between them. The pair then returns one whole record, the one that
+slot *k* held when LOG_LO(*k*) was read, whatever records arrive meanwhile and
+whatever other registers are read between the two. Pairs must not be
+interleaved, so two readers of the log must take turns.
+
+A holding register at the log's read port makes this work. It is either empty
+or holds one upper word with its slot number. A LOG read of slot *k* acts as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Read
+     - Returns
+     - Holding register afterwards
+   * - LOG_LO(*k*)
+     - Bits 31 to 0 of slot *k*, from the log
+     - Holds bits 63 to 32 of the same word, with *k*. Whatever it held
+       before, of any slot, is replaced.
+   * - LOG_LO(*k*) while memory BIST runs
+     - 0
+     - Empty
+   * - LOG_HI(*k*), register holding slot *k*
+     - The held word. The log is not read.
+     - Empty
+   * - LOG_HI(*k*), register empty or holding another slot
+     - Bits 63 to 32 of slot *k*, from the log
+     - Unchanged
+
+A held word is therefore used at most once. Reads of other registers and every
+write, including a refused write to a LOG address, leave the holding register
+as it is. A LOG_HI read that the holding register answers completes sooner than
+a read of the log, since the time to ``reg_ack`` is not fixed (section
+`Register transfers`_).
+
+The holding register is empty after ``rst_n``, and it is emptied in every cycle
+of the following:
+
+* ``reg_rst_n`` low, until its release has passed the two-flop synchronizer
+  into ``clk``,
+* the sweep that clears the log after a table initialisation,
+* memory BIST, while STATUS.bist_active is 1.
+
+The outcome of each case in which requests meet on the holding register is
+given in section `Where requests meet`_.
+
+In release 1.0 the error log had no holding register, and a LOG_HI read always
+read the log. A record that landed in slot *k* between LOG_LO(*k*) and
+LOG_HI(*k*) tore the pair. Release 1.0 advised you to read LOG_STATUS after the
+pair and keep the record only if fewer than 64 records had arrived, but the
+count saturates at 64 and the next slot wraps modulo 64, so LOG_STATUS cannot
+tell 64 arrivals from none.
 
 Regions
 -------
@@ -773,8 +826,9 @@ A start stops AR issue and holds ``ntc_ready`` low, waits until no read is
 outstanding and every node in flight has its record, runs March C- over all 15
 macros with data backgrounds of all zeros and all ones, and then initialises the
 tables as after a reset. The walk state, the epoch tracker, the rewalk queue and
-the error log are lost. The key, the roots, the registers, the counters, the
-open flags and the notices waiting in the block are kept. The walk then resumes
+the error log are lost, and so is a word held for a LOG_HI read. The key, the
+roots, the registers, the counters, the open flags and the notices waiting in
+the block are kept. The walk then resumes
 with a new pass. A start while BIST runs is ignored. A start that reaches the
 core while the tables initialise, after a reset of ``clk`` or at the end of a
 BIST, waits until the initialisation has ended, and a ``trst_n`` drops it. A
@@ -796,13 +850,15 @@ Reset           Minimum low  What it does alone
 ==============  ===========  ======================================================
 ``rst_n``       100 ns       Resets the ``clk`` domain: the walk, in-flight reads,
                              the notice FIFO and open flags, the key, the roots
-                             (not loaded), all registers and counters, and a
+                             (not loaded), all registers and counters, the
+                             error log's holding register, and a
                              memory BIST in progress. ``key_req`` rises again, and the tables
                              are initialised before ``ntc_ready`` rises. While
                              ``clk`` is in reset the register port answers every
                              request with ``reg_ack`` and ``reg_err`` = 1. The
                              TAP is not reset.
-``reg_rst_n``   100 ns       Resets the ``reg_clk`` side of the register port.
+``reg_rst_n``   100 ns       Resets the ``reg_clk`` side of the register port
+                             and empties the error log's holding register.
                              ``reg_ack`` stays low and requests wait while it is
                              low. The core goes on walking.
 ``trst_n``      200 ns       Resets the TAP to Test-Logic-Reset with IDCODE
@@ -938,7 +994,42 @@ resource, and says where the order is free.
        record.
    * - Error-log write and a LOG read
      - The write takes the macro first and the read follows. A read of the
-       slot being written returns the new record.
+       slot being written returns the new record. A LOG_HI read that the
+       holding register answers takes no macro access, so it returns the held
+       word in any case.
+   * - Record written to slot *k* between LOG_LO(*k*) and LOG_HI(*k*)
+     - LOG_HI(*k*) returns the word held at LOG_LO(*k*), so the pair is the
+       record that LOG_LO(*k*) read, however many records arrive. The new
+       record stays in the log for a later pair.
+   * - Other reads and writes between LOG_LO(*k*) and LOG_HI(*k*), LOG_HI of
+       another slot included
+     - The held word stays, and LOG_HI(*k*) returns it.
+   * - LOG_LO(*j*) between LOG_LO(*k*) and LOG_HI(*k*)
+     - The later LOG_LO replaces the held word. For *j* = *k*, LOG_HI(*k*)
+       returns the upper word of the later read. For another *j*, LOG_HI(*k*)
+       reads the log, so a record written to slot *k* since LOG_LO(*k*) tears
+       the pair. This is why pairs are not interleaved.
+   * - LOG_HI(*k*) read first, alone, or a second time after one LOG_LO(*k*)
+     - Nothing is held for slot *k*, so the read returns the upper word of
+       slot *k* from the log and leaves the holding register as it is.
+   * - ``rst_n``, the sweep or memory BIST between LOG_LO(*k*) and
+       LOG_HI(*k*)
+     - The held word is lost, and LOG_HI(*k*) reads the log, so read the
+       whole pair again. The read returns 0 during a BIST, and it waits for
+       the end of the sweep after a table initialisation. While ``clk`` is in
+       reset it is refused with ``reg_err`` = 1, as every request is.
+   * - LOG_LO read and the start of memory BIST
+     - A LOG_LO read that meets the start returns the low word of its slot or
+       0, and its upper word is not kept into the BIST. A word held before the
+       start is emptied in the first cycle of the BIST. A LOG_HI read that
+       meets the start returns the held word or 0. Nothing is held by the time
+       STATUS.bist_active reads 1.
+   * - ``reg_rst_n`` and a pair
+     - The held word of a pair that ``reg_rst_n`` splits is lost. A LOG_LO
+       read that ``reg_rst_n`` interrupts gets no ``reg_ack``, but if it had
+       reached the core and waits there for the sweep, it can complete after
+       the reset has ended and fill the holding register. A reader that starts
+       again with LOG_LO, as it must, replaces that word.
    * - Key words with the same number
      - The later word replaces the earlier one.
    * - Pass end and notices
