@@ -10,8 +10,9 @@ announces its own writes with notices, so that a node that it is rewriting is
 reported as STALE and walked again instead of being reported as a fault. The
 block is one flat module, ``its_scrubber``, built in IHP SG13G2 for 125 MHz at
 the slow corner (1.08 V, 125 °C). It was planned at about 115,000 placed cells;
-the release layout has 128,954 placed standard cells (103,780 synthesized) and
-15 SRAM macros.
+the layout of release 1.0 has 128,954 placed standard cells (103,780
+synthesized) and 15 SRAM macros. Release 1.1 adds a holding register at the
+error log's read port (section `Error log`_), made as an ECO on that layout.
 
 The ports, records and registers are defined in the interface document. This
 document describes how the block works and derives its main sizes and margins.
@@ -128,7 +129,11 @@ keeps the tables that decide STALE against FAIL.
    * - its_error_log
      - u_error_log
      - One single-port 64x64 macro, ring of the last 64 records other
-       than PASS
+       than PASS, clearing sweep, register reads
+   * - its_log_hold
+     - u_error_log.u_hold
+     - Upper word of a LOG_LO read, held for the LOG_HI read of the same
+       slot, own clock gate
    * - its_key_port
      - u_key_port
      - Key request, eight key words, unscanned key flops
@@ -154,8 +159,8 @@ from 3 to 7. It is set to the count whose trial synthesis lands nearest 115,000
 placed cells, and the floorplan holds up to seven engines. An engine is about
 14,100 cells and the rest of the design about 67,000, so the built
 configuration has three engines. Three is also the lowest count allowed and
-gives the placed size nearest the plan: the release layout places 128,954
-standard cells. The figures
+gives the placed size nearest the plan: the layout of release 1.0 places
+128,954 standard cells. The figures
 below are given for three engines where they depend on the count.
 
 All flows between units keep one order. The AR issue order is the R data order,
@@ -394,6 +399,47 @@ Macro       Count  Each (µm × µm)     Total mm²
 1P 512x32   3      416.64 × 191.34    0.239
 1P 64x64    1      784.48 × 64.36     0.050
 ==========  =====  =================  ==========
+
+Error log
+---------
+
+The error log writes every record other than PASS into the next slot of its
+64x64 macro. The macro's one port serves the records first, then the sweep
+that clears the log after a table initialisation, and then register reads. The
+sweep writes zeros from slot 63 down and stops where the slots that records
+have filled since the initialisation begin. A register read waits for the end
+of the sweep. While memory BIST runs, records are dropped and a register read
+returns 0 without a macro access.
+
+The holding register ``u_error_log.u_hold`` sits at the read port, so that
+the two halves of a record can be read as one. The low bit of a LOG address
+tells LOG_HI from LOG_LO. When a LOG_LO read completes with a word from the
+macro, the holding register takes bits 63 to 32 of that word and its slot
+number, whatever it held before. A LOG_HI read of the held slot is answered
+from the register in the cycle of its request, without a macro access, and
+empties it. Any other LOG_HI read goes to the macro, as in release 1.0, and
+leaves the register as it is. The interface, section Reading a record, gives
+the rules that software sees.
+
+=====  =====  ================  ===========================================
+Field  Flops  Clock             Loads
+=====  =====  ================  ===========================================
+word   32     Own clock gate    Bits 63 to 32 of the word, at a LOG_LO
+                                capture
+slot   6      Own clock gate    The slot number, at a LOG_LO capture
+valid  1      ``clk``           1 at a capture, 0 at an answer or in a
+                                clearing cycle
+=====  =====  ================  ===========================================
+
+The 39 flops are scan flops on a ``clk`` chain. A clearing cycle is one in
+which the copy of ``reg_rst_n`` in ``clk`` is low, the sweep runs or
+``bist_active`` is high, and it wins over a capture in the same cycle. The
+clear follows the level of ``bist_active``, not the start of BIST, because a
+capture can come after the start. A LOG_LO read that takes the macro in the
+cycle in which BIST starts completes two cycles later, when ``bist_active`` has
+been high for a cycle, and a clear at the start would leave its word held
+through the whole BIST while every other LOG read returns 0. The clock gate of
+the word and slot is described in section `Clock gating`_.
 
 Notices, passes and rewalks
 ===========================
@@ -874,8 +920,10 @@ length are given in the interface, section Resets.
 Five synchronizers serve the three resets. ``clk`` and ``reg_clk`` each have
 their own, ``rst_n`` and ``reg_rst_n`` each have a copy in the other domain for
 the register crossing, and ``trst_n`` has a copy in ``clk`` that ends a memory
-BIST. After the core reset is released, the table initialisation starts in the
-second ``clk`` cycle, and it starts again at the end of each memory BIST.
+BIST. The copy of ``reg_rst_n`` in ``clk`` also empties the error log's holding
+register, so that a word held before that reset never reaches a reader that
+starts again. After the core reset is released, the table initialisation starts
+in the second ``clk`` cycle, and it starts again at the end of each memory BIST.
 STATUS.tables_initialising is 1 from the release until the tracker's
 initialisation and the error log's sweep have ended.
 
@@ -1005,6 +1053,16 @@ notice compare of the held slot comes from the holding register, so every notice
 is still compared with all 64 entries in the cycle after it registers. The
 register file counts an event a cycle late, which no read can see, because a
 request takes more than two ``clk`` cycles to cross from ``reg_clk``.
+
+The word and slot of the error log's holding register have a clock gate of
+their own, ``u_error_log.u_hold.u_gate``, enabled by the LOG_LO capture. The
+register file's only gate, ``u_regs.u_counter_gate``, opens on counter events
+alone, so with the walk stopped a capture behind it would get no clock edge.
+The capture is known only in its own cycle, so the gate is a leaf gate beside
+its 38 flops and not a root gate. It is fed from a leaf of the ``clk`` tree
+with spare fanout, and its flops take leaf buffers of at most eight sinks each.
+The valid flop stays on the free clock, because it must be cleared in any
+cycle.
 
 Synthesis infers the leaf gates from the load enables of the registers, behind a
 root gate or on the free clock. A leaf gate on the free clock sees every edge,
