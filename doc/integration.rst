@@ -235,11 +235,12 @@ The register port is a request and acknowledge port on ``reg_clk``.
 A transfer crosses into ``clk`` and back, so it takes several ``reg_clk``
 cycles. An error-log read and a ROOT read take a few more, because the core
 reads them through their own ports (about 8 ``clk`` cycles for a ROOT read, as
-the interface, section Roots, states). There is no fixed latency and no
-time-out inside the block. While ``clk`` is in reset every request is answered
-at once with ``reg_err`` = 1, so a requester never hangs on a reset core. Treat
-``reg_err`` as a refused access and read the register back after a write that
-it refused.
+the interface, section Roots, states). A LOG_HI read that the error log's
+holding register answers is quicker, because it makes no log access. There is no
+fixed latency and no time-out inside the block. While ``clk`` is in reset every
+request is answered at once with ``reg_err`` = 1, so a requester never hangs on
+a reset core. Treat ``reg_err`` as a refused access and read the register back
+after a write that it refused.
 
 Memory latency
 ==============
@@ -525,10 +526,11 @@ Views
 
 ``make views`` builds the hand-off views from the final layout, which for
 release 1.0 is the release layout of commit 2ab9c6e. The release note gives its
-sign-off result. The timing models give the port slack of the flat timing
-within 6.1 ps at every corner. The corners are those of the kit's libraries,
-and the slow and fast parasitics take maximum and minimum wire capacitance, 1.12
-and 0.88 times nominal, as sign-off does.
+sign-off result. The timing models give the port slack of the flat timing within
+6.1 ps at every corner. The corners are those of the kit's libraries, and the
+slow and fast parasitics take maximum and minimum wire capacitance, 1.12 and
+0.88 times nominal, as sign-off does. The views of release 1.1 are built from
+the ECO's layout, as section `Release 1.1`_ says.
 
 =========  ================  ===========
 Corner     Supply            Temperature
@@ -589,3 +591,23 @@ corner or mode, and none of them is committed.
 
 The Liberty views cover the functional mode only. Time the test modes flat, with
 the netlist, the SPEF of each corner and the SDC of the mode.
+
+Release 1.1
+===========
+
+In release 1.1 a read of LOG_LO(*k*) holds the upper word of the same record
+for the LOG_HI(*k*) read that follows, so that a pair read low word first
+returns one whole record, as the interface, section Reading a record, states.
+
+The ports, the pins and their order, the outline and the port budgets are
+those of release 1.0. Release 1.1 is made as an ECO on the routed layout of
+release 1.0, which make still builds.
+
+The ECO adds 39 scan flops on ``clk`` to one chain. Chain [FILL: chain number]
+holds [FILL: length] flops in release 1.1, and the other chains keep the
+lengths given in section `Scan`_. Generate the patterns of release 1.1 from
+its own chain list, because that chain now holds the new flops.
+
+The views of release 1.1 are built by make from the ECO's layout and delivered
+beside those of release 1.0, the same set of views as section `Views`_ lists.
+Use the views of the release that your chip takes, and do not mix them.
