@@ -345,6 +345,87 @@ kept here with the same columns.
      - ``+test=resets``, which asserts ``rst_n`` and ``reg_rst_n`` each alone
        and both together at 24 offsets across a register transfer.
 
+ECO 1
+=====
+
+Release 1.1 holds the upper word of an error-log record at a LOG_LO read for
+the LOG_HI read that follows, so that a pair of reads returns one whole record.
+The plan of this ECO was reviewed in the same way, against the requirements,
+the interface of release 1.0 and the RTL of the register file and the error
+log. The change itself is covered by a case of
+``+test=regs`` in which a record lands in slot *k* between LOG_LO(*k*) and
+LOG_HI(*k*). It must return a torn pair on the RTL of release 1.0 and a whole
+record on that of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - LOG_LO(5) holds the upper word of record R, and LOG_HI(5) returns it.
+       After 64 more records slot 5 holds S. A reader that then read
+       LOG_HI(5) first got R's upper word from the holding register and S's
+       lower word from the log, a torn record with no arrival between its two
+       reads, because the held word never expired.
+     - High
+     - A LOG_HI read that uses the held word empties the register, and
+       ``reg_rst_n`` empties it too. The interface states that the low word
+       is read first.
+     - ``+test=regs``, with cases that read LOG_HI first, LOG_HI alone and
+       LOG_HI twice after one LOG_LO, each expecting the log's word where
+       nothing is held.
+   * - E2
+     - The register file's only clock gate opens on counter events, so with
+       the walk stopped and no notices a LOG_LO capture behind it got no clock
+       edge. The 39 new flops also add sinks to the ``clk`` tree and need leaf
+       buffers at the kit's fanout limit of eight, and the [frozen] check's
+       clock tree item fails on every tree cell that is not listed.
+     - Medium
+     - The word and slot have a clock gate of their own, enabled by the
+       capture, with leaf buffers of at most eight sinks. Every new cell of
+       the tree is listed as an exception of the [frozen] check with its
+       reason, and counted in the cell goal.
+     - ``+test=regs``, which reads a pair with CONTROL.run at 0 and no
+       notices, and the whole sign-off run of ``its_scrubber_eco1``.
+   * - E3
+     - Each bit of the register file's read data register selects among up to
+       24 sources. A patch that copied the whole fan-in cone of that register
+       would add about 420 cells and remove about 350, against about 150 in
+       the plan.
+     - Medium
+     - The patch enters the netlist where the change enters the RTL, with a
+       32-bit multiplexer on the log's upper read word, the holding register
+       and the request and valid of the log read. The read multiplexer of
+       release 1.0 stays as it is. The cell goal is set from the patch's own
+       count.
+     - The equivalence proof of the ECO netlist against the patched RTL, and
+       the [frozen] check's ``cells_added`` and ``cells_removed`` figures
+       against the cell goals of ``its_scrubber_eco1``.
+   * - E4
+     - Reader A reads LOG_LO(5), a read of LOG_LO(9) and LOG_HI(9) comes
+       between, and a record lands in slot 5. A's LOG_HI(5) then reads the
+       log, and the pair is torn again without a sign.
+     - Medium
+     - Any LOG_LO read replaces the held word, and the interface states that
+       pairs are not interleaved and gives the outcome of this case.
+     - ``+test=regs``, with a LOG_LO of another slot between a pair,
+       expecting the log's word.
+   * - E5
+     - A LOG_LO read took the macro in the cycle in which memory BIST
+       started, ``bist_active`` rose a cycle later and the capture came after
+       that. A clear at the start of BIST missed the word, which stayed held
+       through the whole BIST while every LOG read returns 0.
+     - Low
+     - The holding register is emptied in every cycle in which
+       ``bist_active`` is high, a level rather than the start event.
+     - ``+test=regs``, with a case that starts memory BIST in the cycle of a
+       LOG_LO read and reads LOG_HI during the BIST, expecting 0.
+
 Models
 ======
 
