@@ -603,9 +603,9 @@ The ports, the pins and their order, the outline and the port budgets are
 those of release 1.0. Release 1.1 is made as an ECO on the routed layout of
 release 1.0, which make still builds.
 
-The ECO adds 39 scan flops on ``clk`` to one chain. Chain [FILL: chain number]
-holds [FILL: length] flops in release 1.1, and the other chains keep the
-lengths given in section `Scan`_. Generate the patterns of release 1.1 from
+The ECO adds 39 scan flops on ``clk`` to one chain. Chain 1 holds 1,342 flops
+in release 1.1, and the other chains keep the lengths given in section `Scan`_,
+so the longest chain takes 1,342 shift cycles, 53.7 µs at 25 MHz. Generate the patterns of release 1.1 from
 its own chain list, because that chain now holds the new flops.
 
 The views of release 1.1 are built by make from the ECO's layout and delivered

@@ -114,6 +114,163 @@ start = "build/flow/final/its_scrubber.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 reason = "ECO 1 adds the error log's holding register to the released layout. Its cells go in free sites with every release cell fixed, its clock gate and leaf buffers join the clock tree, and the grid on TopMetal1 and TopMetal2 stays as released."
-except = []
+# No release cell is replaced or removed: the patch moves the loads that now read the holding register's
+# outputs, and adds cells. Only the clock tree grows.
+except = [
+  # the holding register's own clock gate, enabled by the lower-word capture alone (review case E2)
+  "u_error_log.u_hold.u_gate.u_cell",
+  # its leaf buffers, eight sinks at most each, since the library allows a fanout of eight
+  "u_error_log.u_hold.clock_leaf_*",
+  # the new sinks: the held word and slot behind the new gate, and the valid on a leaf of clk
+  "u_error_log.u_hold.word_q*",
+  "u_error_log.u_hold.slot_q*",
+  "u_error_log.u_hold.valid_q*",
+]
 
-# goals of the ECO: cells added, release cells moved and nets rerouted, set from the patch's own count
+# ECO targets: no release cell moved, resized or removed
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+# The patch adds 137 cells, the 132 of the holding register's synthesized module and 5 clock leaf buffers,
+# and hold repair may add one buffer for each of its 39 flops, whose gated clock comes later than their
+# data's.
+[[goal]]
+figure = "cells_added"
+max = 176
+
+# The patch adds 137 nets and rewires 82 of the release, hold repair adds up to 39 more, and the router
+# may shift neighbours to make way; twice what the patch itself touches bounds them.
+[[goal]]
+figure = "nets_rerouted"
+max = 438
+
+# Release 1.0's recorded figures, held within the record's tolerance: 2%, or 2% of the period for a slack.
+[[goal]]
+figure = "bench_mac_engines"
+min = 2.94
+max = 3.06
+
+[[goal]]
+figure = "bench_measure_from_ns"
+min = 50132.9
+max = 52179.1
+
+[[goal]]
+figure = "bench_measure_to_ns"
+min = 112853
+max = 117459
+
+[[goal]]
+figure = "bench_node_cycles"
+min = 9.28942
+max = 9.66858
+
+[[goal]]
+figure = "bench_notice_cycles"
+min = 3.92
+max = 4.08
+
+[[goal]]
+figure = "bench_ntc_ready_low_cycles"
+min = 0
+max = 0
+
+[[goal]]
+figure = "bench_ntc_ready_low_pct"
+min = 0
+max = 0
+
+[[goal]]
+figure = "bench_quarter_node_cycles"
+min = 37.2155
+max = 38.7345
+
+[[goal]]
+figure = "bench_quarter_rate"
+min = 37.1792
+max = 38.6968
+
+[[goal]]
+figure = "bench_verdict_latency"
+min = 31.36
+max = 32.64
+
+[[goal]]
+figure = "cell_area_um2"
+min = 2.45865e+06
+max = 2.55901e+06
+
+[[goal]]
+figure = "core_area_um2"
+min = 6.16904e+06
+max = 6.42084e+06
+
+[[goal]]
+figure = "die_area_um2"
+min = 6.38847e+06
+max = 6.64923e+06
+
+[[goal]]
+figure = "engine_node_cycles"
+min = 27.8683
+max = 29.0057
+
+[[goal]]
+figure = "excepted_endpoints"
+min = 1481.76
+max = 1542.24
+
+[[goal]]
+figure = "exceptions"
+min = 17.64
+max = 18.36
+
+[[goal]]
+figure = "hold_slack_ns"
+min = -0.093256
+max = 0.226744
+
+[[goal]]
+figure = "max_delays_ns"
+min = 7.84
+max = 8.16
+
+[[goal]]
+figure = "period_ns"
+min = 7.84
+max = 8.16
+
+[[goal]]
+figure = "power_mw"
+min = 118.628
+max = 123.47
+
+[[goal]]
+figure = "setup_slack_ns"
+min = -0.031204
+max = 0.288796
+
+[[goal]]
+figure = "synth_cells"
+min = 101690
+max = 105840
+
+[[goal]]
+figure = "timed_endpoints"
+min = 234695
+max = 244275
+
+[[goal]]
+figure = "wire_length_um"
+min = 1.04369e+07
+max = 1.08629e+07
+
