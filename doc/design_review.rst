@@ -423,8 +423,11 @@ record on that of release 1.1.
      - Low
      - The holding register is emptied in every cycle in which
        ``bist_active`` is high, a level rather than the start event.
-     - ``+test=regs``, with a case that starts memory BIST in the cycle of a
-       LOG_LO read and reads LOG_HI during the BIST, expecting 0.
+     - ``+test=mbist``, with LOG_LO reads that complete from three cycles of
+       ``reg_clk`` before the start of memory BIST to the start itself, in
+       both halves of a ``clk`` period, and a LOG_HI read during each BIST,
+       expecting 0. A broken copy that empties the register only at the start
+       event fails it.
 
 Models
 ======

@@ -48,3 +48,14 @@ eco1-layout: final eco1-synth
 	  $(PYTHON_EXE) flow/scripts/merge_gds.py $(ECO1_FLOW)/final/$(DESIGN_NAME).def $(ECO1_FLOW)/final/$(DESIGN_NAME).gds \
 	  $(LAYER_MAP) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) -- $(CELL_GDS) 2>&1 | tee $(ECO1_FLOW)/logs/merge_gds.log,\
 	  $(ECO1_FLOW)/final/$(DESIGN_NAME).gds)
+
+# pictures of the ECO's layout and of the region that it changed
+.PHONY: eco1-image
+eco1-image: eco1-layout
+	IMAGE_DEF=$(ECO1_FLOW)/final/$(DESIGN_NAME).def IMAGE_PNG=$(abspath $(ECO1_FLOW)/final.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(ECO1_FLOW)/logs/image.log
+	python3 flow/scripts/palette_png.py $(ECO1_FLOW)/final.png runs/its_scrubber_eco1.png
+	python3 scripts/eco_picture.py --start $(FLOW_DIR)/final/$(DESIGN_NAME).def --final $(ECO1_FLOW)/final/$(DESIGN_NAME).def \
+	  --patch-cells $(ECO1_FLOW)/reports/eco1_cells.txt --taken $(ECO1_NETLIST_PATCH) \
+	  $(foreach f,$(SC_LEF) $(MACRO_LEFS),--lef $(f)) --out $(ECO1_FLOW)/region.png
+	python3 flow/scripts/palette_png.py $(ECO1_FLOW)/region.png runs/eco1_region.png
