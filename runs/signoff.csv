@@ -23,3 +23,27 @@ its_scrubber,setup_slack_ns,0.128796
 its_scrubber,synth_cells,103765
 its_scrubber,timed_endpoints,239485
 its_scrubber,wire_length_um,1.06499e+07
+its_scrubber_eco1,bench_mac_engines,3
+its_scrubber_eco1,bench_measure_from_ns,51156
+its_scrubber_eco1,bench_measure_to_ns,115156
+its_scrubber_eco1,bench_node_cycles,9.479
+its_scrubber_eco1,bench_notice_cycles,4
+its_scrubber_eco1,bench_ntc_ready_low_cycles,0
+its_scrubber_eco1,bench_ntc_ready_low_pct,0
+its_scrubber_eco1,bench_quarter_node_cycles,37.975
+its_scrubber_eco1,bench_quarter_rate,37.938
+its_scrubber_eco1,bench_verdict_latency,32
+its_scrubber_eco1,cell_area_um2,2.51252e+06
+its_scrubber_eco1,core_area_um2,6.29494e+06
+its_scrubber_eco1,die_area_um2,6.51885e+06
+its_scrubber_eco1,engine_node_cycles,28.437
+its_scrubber_eco1,excepted_endpoints,1512
+its_scrubber_eco1,exceptions,18
+its_scrubber_eco1,hold_slack_ns,0.066742
+its_scrubber_eco1,max_delays_ns,8
+its_scrubber_eco1,period_ns,8
+its_scrubber_eco1,power_mw,121.067
+its_scrubber_eco1,setup_slack_ns,0.128797
+its_scrubber_eco1,synth_cells,103791
+its_scrubber_eco1,timed_endpoints,239997
+its_scrubber_eco1,wire_length_um,1.06658e+07
