@@ -16,5 +16,6 @@ Its documents are the following.
 * The integration notes say what the surrounding blocks must provide.
 * The design review keeps the faults found in the plan, their fixes and the
   tests that cover them.
-* The release note lists the deliverables of version 1.0, its results and the
-  items still open.
+* The release notes of versions 1.0 and 1.1 list their deliverables, results
+  and the items still open. Version 1.1 adds the holding register of the error
+  log's upper word, made as an ECO on the layout of version 1.0.

@@ -24,6 +24,8 @@ db6f081  3        GDS, sign-off   102,315  -0.052 ns  -0.052 ns  -0.021 ns  none
 2ab9c6e  3        GDS, sign-off   103,780  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 e382cab  3        GDS, trial      103,780  +0.110 ns  0          +0.077 ns  none          0 routing  3.12 x 2.09
 953cf7a  3        GDS, sign-off   103,765  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
+364f42d  3        GDS, sign-off   103,765  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
+364f42d  3        ECO sign-off    103,791  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -36,7 +38,10 @@ release layout: its figures are those of the recording run, and ``runs/release.r
 run on it. e382cab is the trial of shared tie cells on the SRAM pins (``tie_sharing.patch`` applied to the
 release configuration), the flow's own timing, not taken; ``closure.rst`` gives its cell counts.
 953cf7a is the same layout rebuilt from an empty build folder by ``make signoff`` with its recording
-run (the cell count is sign-off's own), and the release run at fbca764 ran on that build.
+run (the cell count is sign-off's own), and the release run at fbca764 ran on that build. At 364f42d
+``make signoff`` rebuilt release 1.0's layout, byte for byte, and built ECO 1 (release 1.1) on it from an
+empty build folder, with the recording runs of both (the row ECO sign-off is release 1.1); ``eco1.rst`` records the ECO and the release run of
+release 1.1 at ebac228.
 
 The records of the runs that decided something:
 
@@ -56,5 +61,12 @@ The records of the runs that decided something:
 - ``power_excerpt.txt``: an excerpt of ``make power``'s reports on the release layout.
 - ``release.rst``: the release run of the sign-off command on the release layout, with the excerpt
   ``release_excerpt.txt`` and the picture ``its_scrubber.png`` of that layout.
+- ``eco1.rst``: ECO 1, the holding register of the error log's upper word made on the routed release
+  layout: the patch and its bench runs on both RTLs, the netlist patch, the layout stages, the cells
+  added, the timing before and after, the sign-off and release runs, with the pictures
+  ``eco1_region.png`` of the changed region and ``its_scrubber_eco1.png`` of the layout of release
+  1.1, and the excerpt ``eco1_release_excerpt.txt``.
 - ``signoff.csv``: the main figures of the release layout of 2ab9c6e, written by the sign-off command's
-  ``--record`` run and rewritten unchanged at 953cf7a; its record check holds later runs to them.
+  ``--record`` run and rewritten unchanged at 953cf7a and 364f42d, and the rows of ECO 1
+  (``its_scrubber_eco1``) from its recording run at 364f42d; the record check holds later runs of
+  each configuration to its own rows.

@@ -11,31 +11,38 @@ IHP SG13G2 at 125 MHz with 15 SRAM macros.
 
 The documents are in `doc/`, listed in its index: the *Scrubber specification* (the plan with its
 floorplan, clocking and derivations), the *Scrubber interface* (what is seen at the ports and
-registers), the *Integration notes*, the *Design review* table and the release note *Release 1.0*.
+registers), the *Integration notes*, the *Design review* table and the release notes *Release 1.0* and *Release 1.1*.
 Each run that decided something has a record in `runs/`, listed in its table *Runs*.
 
 ## Status
 
-Release 1.0 (see the release note). The full design runs from RTL to a routed, filled GDS and its
-hand-off views. The sign-off command's release run (`signoff run --release`) ended
-**SIGNOFF PASS** on the release layout, with 30 checks passed and nothing open, in all four modes at the
-slow, typical and fast corners, so the block is signed off at its targets. Every check of the project's own passes,
-and `signoff/pending` is empty.
+Two releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
+adds a holding register that lets the register port read an error-log record whole, made as an ECO
+(engineering change order) on the routed layout of release 1.0, with its RTL and bench change in
+`eco/eco1.patch` and its own sign-off configuration `its_scrubber_eco1`.
 
-Figures below come from the release layout, which the flow builds at commit 2ab9c6e and, unchanged,
-at 953cf7a. At 953cf7a, `make signoff SIGNOFF_ARGS=--record` from an empty build folder rebuilt it
-(its final DEF byte for byte that of 2ab9c6e, its GDS so but for the date fields), built and checked
-the views, ran the whole sign-off run (SIGNOFF PASS, 29 checks, the record rewritten unchanged) and
-the project's own checks and power reports. The release run then ran on that build at fbca764, which
-adds only documents (run record *Release run*). Later commits add the models' top timing in OpenSTA,
-run on the same build's views, and documents. `make ci` passed from a fresh clone with an empty
-home at fbca764, in 14.5 minutes; the later commits change documents and the views' read-back, which
-`make ci` does not run.
+Both are signed off. At commit 364f42d, `make signoff SIGNOFF_ARGS=--record` from a clean checkout
+with an empty build folder rebuilt both layouts, ran the sign-off command on both configurations and
+every project check on both layouts, and built the hand-off views of both:
+
+- Release 1.0: **SIGNOFF PASS** (29 checks); its layout came out byte for byte as before (final DEF),
+  and its record in `runs/signoff.csv` was rewritten unchanged. Its release run
+  (`signoff run --release`, 30 checks, SIGNOFF PASS) stands on that same layout at fbca764
+  (run record *Release run*).
+- Release 1.1: **SIGNOFF PASS** (30 checks), with its [frozen] table against the routed release
+  (no release cell moved, resized or removed; only the clock tree's listed new cells added) and its
+  goals met; its figures were added to `runs/signoff.csv`. The release run on that build,
+  `signoff run signoff/its_scrubber_eco1.toml --release`, at ebac228 (which adds the record) ended **SIGNOFF PASS**, 31 checks passed and nothing open (run record *ECO 1*).
+
+Every check of the project's own passes on both layouts, and `signoff/pending` is empty. `make ci`,
+which now also builds the ECO's layout, proves its netlist equal to the patched RTL and runs the bench
+on the patched RTL, passed from a fresh clone with an empty home at 9504f3f in 17.5 minutes; the
+commits after it change documents and a picture target.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
 
-**RTL freeze.** The RTL is frozen from commit db6f081. Each RTL change since names its reason in its
+**RTL freeze.** The RTL is frozen from commit db6f081, and since release 1.0 `rtl/` changes only through a patch in `eco/`, which make applies to a copy. Each RTL change since names its reason in its
 commit: review case R22, the power check's failure, and the testbench's finding F6. The outline is
 fixed at 3118.56 x 2090.34 µm (6.519 mm²), a goal of the specification's limits.
 
@@ -61,12 +68,19 @@ Closed:
   (run record *Hand-off views*). OpenSTA reads every view back, each mode's SDC at the corners that
   bound it, with the flow's slack to 1 ps, and times the models in a top as the place-and-route tool does.
 - The project's own checks, each seen to fail on a broken input (run record *The project's own checks*).
+- ECO 1 (release 1.1): the holding register of the error log's upper word, specified in the
+  interface (section Reading a record, with what release 1.0 did), review cases E1 to E5 in the
+  review table, the patch `eco/eco1.patch` with its bench cases in the regs and mbist runs (the
+  torn-pair case fails on the release RTL and passes on the patched one), the layout stages
+  `flow/eco1.mk` on the routed release database, the equivalence proof of the ECO's netlist, its
+  sign-off configuration with a [frozen] table and goals, and its views (run record *ECO 1*).
 
 Open:
 - Mutants 12 and 91 (lost resets of flags that load at every clock edge, so that any legal reset
   clears them), 15 (a longer opening of the verdict's clock gate, which no port shows) and 26 (the
   scan guard's clear, covered by `make check-scan` on the netlist) survive
-  (run record *Testbench, coverage and mutants*).
+  (run record *Testbench, coverage and mutants*); on the patched RTL of release 1.1 the same four
+  faults survive under the numbers 12, 15, 27 and 91, and none in the changed logic.
 - The random-start reset runs hold only with a seed that starts the reset synchronizers at 1 in both
   the RTL and the mutant check's netlist (seed 13 now); a later RTL change can need another seed.
 - The root-notice figure at full load (no cycle with `ntc_ready` low) comes from the workload's
@@ -83,36 +97,48 @@ Open:
   *Closure*). The flow is pessimistic there, and sign-off's figure governs.
 - The 2,025 constant pins of the SRAMs take a tie cell each. A trial that shared them, eight pins a
   cell, saved 67 placed cells in all and was not taken (run record *Closure*, section Placed size).
-- 128,954 placed cells against the planned 115,000; three engines is the lowest count allowed.
+- 128,954 placed cells against the planned 115,000 (129,130 in release 1.1); three engines is the
+  lowest count allowed.
+- Release 1.1: three clears of the holding register are each covered by another and so invisible
+  alone in the bench (the `rst_n` reset of its valid flop, the sweep's clear, and the refusal of a
+  capture from a blank read); a held answer's lack of a macro access is checked by an RTL assertion,
+  since the bench may not look inside; the ECO's 39 hold buffers follow from tapping the new gate on
+  a leaf; its leaf buffers give the worst clock pin slew, 91 ps (limit 150 ps); the kit's extra DRC
+  rules were not run on its layout (run record *ECO 1*, release note *Release 1.1*).
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | release run |
-| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | release run |
-| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | release run |
-| Slew, capacitance, fanout | the kit's limits | none over at any corner | release run |
-| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | release run |
-| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | release run |
-| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | release run |
-| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | release run, `make extra-drc` |
-| Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | release run |
-| Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | `make check-utilization` |
-| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | `make report-cells` |
-| Flops behind clock gates | at least 90% | 98.62% of 21,284 | `make check-gating` |
-| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | `make check-power` |
-| Walk-independent power | 13% of full load (project's own) | 10.2% | `make check-power` |
-| Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | release run |
-| Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | release run |
-| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's cycles | release run |
-| Coverage, lines and branches | 90% | 99.55% and 99.23% | release run |
-| Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | release run |
-| TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | `make check-tm2` |
-| Supply pins | three north, three south a rail | as required, all labelled | `make check-supply-pins` |
-| Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | `make check-scan` |
-| Control outputs after each reset | no X | none in 16,661 samples | `make check-reset` |
-| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | `make check-views` |
+Release 1.0's figures come from its release run at fbca764 on the layout that the flow builds at
+2ab9c6e (rebuilt byte for byte at 364f42d), release 1.1's from the recording run of `make signoff` at
+364f42d and its release run at ebac228, or from the project check named.
+
+| Target | Limit | Release 1.0 | Release 1.1 | Run |
+|---|---|---|---|---|
+| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | the same; 239,997 timed endpoints | sign-off |
+| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | the same | sign-off |
+| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | engines unchanged, not measured again | release run of 1.0 |
+| Slew, capacitance, fanout | the kit's limits | none over at any corner | none over | sign-off |
+| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | sign-off |
+| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | sign-off |
+| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | sign-off |
+| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | sign-off, `make extra-drc` |
+| Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | the same | sign-off |
+| Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | 62.1% (61.0%) | `make check-utilization` |
+| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | sign-off |
+| ECO cells (release 1.1's goals) | no release cell moved; about 150 added | | 176 added (137 of the patch, 39 hold buffers), none moved, resized or removed; 327 nets routed again | sign-off, [frozen] |
+| Flops behind clock gates | at least 90% | 98.62% of 21,284 | 98.62% of 21,323 | `make check-gating` |
+| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | 6.1% and 32.6% of 103.28 mW | `make check-power` |
+| Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | `make check-power` |
+| Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | sign-off |
+| Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | sign-off |
+| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's cycles | the same | sign-off |
+| Coverage, lines and branches | 90% | 99.55% and 99.23% | 99.55% and 99.23% | sign-off |
+| Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | 10.0 µm | `make check-tm2` |
+| Supply pins | three north, three south a rail | as required, all labelled | the same | `make check-supply-pins` |
+| Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | 17 chains of 20,963 flops (chain 1: 1,342), no key bit | `make check-scan` |
+| Control outputs after each reset | no X | none in 16,661 samples | none in 16,661 samples | `make check-reset` |
+| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | within 6.1 ps | `make check-views` |
 
 ## Power
 
