@@ -140,12 +140,17 @@ Slew, capacitance, fanout over the limits  none                       none
 Clock pin slew, typical                    85 ps                      91 ps
 Port registers against the mean arrival    123 ps                     123 ps
 Static IR drop                             0.87%                      0.87%
+Worst data slew, slow / typical / fast     0.322 / 0.187 / 0.117 ns   0.322 / 0.187 / 0.117 ns
+Worst capacitance, slow                    48.1 fF (limit 64)         48.1 fF (limit 64)
 Power at full load (sign-off, with SRAMs)  121.05 mW                  121.07 mW
 Wire length                                10.650 m                   10.666 m
 Timed endpoints                            239,485                    239,997
 =========================================  =========================  =========================
 
-Slacks are in ns, in every mode. The worst paths of both layouts are those of release 1.0, since no path
+Slacks are in ns, in every mode. The flow's own final timing, on its extraction with both corners
+loaded, reads setup +0.103 ns and hold +0.066 ns on both layouts, beside sign-off's +0.129 and +0.067 ns;
+the flow takes the typical corner only in the views. The worst data slew and capacitance lie at SRAM pins of release 1.0 in
+both layouts. The worst paths of both layouts are those of release 1.0, since no path
 through the new logic comes near them: the ECO's own passes saw the slow corner's worst setup slack at
 +0.103 ns before and after (the flow's figure, on its extraction), and the fast corner's hold at +0.003 ns
 before the hold pass and +0.066 ns after it, on a path of the release. The worst clock pin slew moved to a
