@@ -36,8 +36,8 @@ every project check on both layouts, and built the hand-off views of both:
 
 Every check of the project's own passes on both layouts, and `signoff/pending` is empty. `make ci`,
 which now also builds the ECO's layout, proves its netlist equal to the patched RTL and runs the bench
-on the patched RTL, passed from a fresh clone with an empty home at 9504f3f in 17.5 minutes; the
-commits after it change documents and a picture target.
+on the patched RTL, passed from a fresh clone with an empty home at 9504f3f in 17.5 minutes and at 24ba180 in 19
+minutes; the commits after it change documents.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
