@@ -184,8 +184,11 @@ Every project check passed on the ECO's layout:
    check_tm2: PASS smallest spacing 10.000 um at (1555.2, 1550.7) um, at least 5 um (TM2.bR)
    check_pin_labels: PASS VDD 3 north, VDD 3 south, VSS 3 north, VSS 3 south, 12 labelled TopMetal2 supply pins
    check_power: PASS full load 103.28 mW, paused 6.1% (15%), quarter 32.6% (35%), walk-independent 10.2% (13%)
-   check_equiv: PASS, /var/cache/rel11_build/eco1/flow/final/its_scrubber.v equals the RTL, proved in 29 s
+   check_equiv: PASS, build/eco1/flow/final/its_scrubber.v equals the RTL, proved in 29 s
    check_views: PASS
+
+The equivalence line printed the netlist's path with the build folder's link resolved, an absolute path of
+the machine; it is quoted here relative to the checkout, as the check now prints it.
 
 The views of the ECO's layout were built and checked as release 1.0's: the models give the flat
 timing's port slack within 6.1 ps at every corner, and OpenSTA reads every view back.

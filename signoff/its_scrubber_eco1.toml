@@ -153,7 +153,9 @@ max = 176
 figure = "nets_rerouted"
 max = 438
 
-# Release 1.0's recorded figures, held within the record's tolerance: 2%, or 2% of the period for a slack.
+# Release 1.0's recorded figures, held within the record's tolerance: 2%, or 2% of the period for a slack,
+# and never looser than the locked limits that they repeat: the slacks keep the limits' minimum of 0 ns and
+# the die area the locked maximum, where the record's band reached below and above these.
 [[goal]]
 figure = "bench_mac_engines"
 min = 2.94
@@ -217,7 +219,7 @@ max = 6.42084e+06
 [[goal]]
 figure = "die_area_um2"
 min = 6.38847e+06
-max = 6.64923e+06
+max = 6518851.0
 
 [[goal]]
 figure = "engine_node_cycles"
@@ -236,7 +238,7 @@ max = 18.36
 
 [[goal]]
 figure = "hold_slack_ns"
-min = -0.093256
+min = 0.0
 max = 0.226744
 
 [[goal]]
@@ -256,7 +258,7 @@ max = 123.47
 
 [[goal]]
 figure = "setup_slack_ns"
-min = -0.031204
+min = 0.0
 max = 0.288796
 
 [[goal]]
