@@ -38,6 +38,9 @@ fail() {
 
 [ -f design.json ] || fail "run from the project root, where design.json lies"
 [ -f "$netlist" ] || fail "no netlist $netlist"
+# messages name the netlist and work folder as given, relative to the checkout
+given_netlist=$netlist
+given_work=$work_dir
 netlist=$(realpath "$netlist")
 if [ -n "$synth" ]; then
   [ -f "$synth" ] || fail "no synthesized netlist $synth"
@@ -50,8 +53,8 @@ mkdir -p "$work_dir" || fail "cannot make $work_dir"
 work=$(realpath "$work_dir")
 rm -rf "$work/in" "$work"/{rtl,layout}.{yaml,out,log,json,vcd} "$work"/ref.log "$work"/eqcheck.work.*
 mkdir -p "$work/in"
-say "netlist $netlist"
-say "work folder $work"
+say "netlist $given_netlist"
+say "work folder $given_work"
 
 # read the design's top, clocks and macros, and its files unless synthesis read others
 read -r top < <(python3 -c 'import json; print(json.load(open("design.json"))["top"])') || fail "design.json has no top"
@@ -122,7 +125,7 @@ prove() {
   (cd "$work" && timeout --kill-after=60 $((wall_s + 300)) "$EQUIV" --config "$name.yaml" > "$name.out" 2>&1)
   status=$?
   verdict=$(grep -m1 -o 'Verdict: .*' "$work/$name.out")
-  say "$name: ${verdict:-no verdict line in $work/$name.out}"
+  say "$name: ${verdict:-no verdict line in $given_work/$name.out}"
   say "$name: ended after $((SECONDS - start)) s with exit $status"
   if [ $status -ne 0 ] && [ -f "$work/$name.json" ]; then
     python3 - "$work/$name.json" <<'EOF' | sed "s/^/check_equiv: $name: /"
@@ -155,4 +158,4 @@ start=$SECONDS
 for step in $steps; do
   prove $step
 done
-say "PASS, $netlist equals the RTL, proved in $((SECONDS - start)) s"
+say "PASS, $given_netlist equals the RTL, proved in $((SECONDS - start)) s"
