@@ -7,6 +7,12 @@ include tools/tools.mk
 include tools/eco.mk
 include flow/config.mk
 
+# a layout's own settings over the release's, as release 2.0 takes them from flow/v2.mk
+LAYOUT_SETTINGS ?=
+ifneq ($(LAYOUT_SETTINGS),)
+include $(LAYOUT_SETTINGS)
+endif
+
 BUILD ?= build
 SYNTH_DIR ?= $(BUILD)/synth
 export FLOW_DIR ?= $(BUILD)/flow
@@ -32,7 +38,9 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 OWN_CHECKS_KEY ?=
 CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
-LOADER = flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/clock_root.tcl flow/config.mk tools/tools.mk $(CONSTRAINTS)
+LOADER = flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/clock_root.tcl flow/scripts/fanout_cone.tcl flow/config.mk \
+  tools/tools.mk $(CONSTRAINTS) \
+  $(LAYOUT_SETTINGS)
 
 # settings that each stage reads, hashed with its inputs
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_AREA KEEP_OUT_SIZE MACRO_HALO MACRO_CHANNEL \
@@ -40,7 +48,7 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_AREA KEEP_OU
 GRID_VARS = PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM2_WIDTH PDN_TM2_PITCH PDN_TM2_SPACING \
   PDN_PIN_WIDTH PDN_PIN_DEPTH PDN_FEED_WIDTH
 SCAN_VARS = SCAN_SKIP SCAN_ENABLE_CORE SCAN_ENABLE_REGISTER
-GLOBAL_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+GLOBAL_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FANOUT_TREE_IN_PLACEMENT FANOUT_TREE_MIN
 STITCH_VARS = SCAN_CHAINS FANOUT_TREE_MIN FANOUT_TREE_SIZE FANOUT_TREE_BUFFERS FANOUT_TREE_KEPT_LEVELS
 REPAIR_VARS = REPAIR_SETUP_MARGIN
 DETAIL_VARS =
@@ -464,6 +472,19 @@ eco1-equiv:
 # the testbench on the patched RTL, through the sign-off command
 eco1-bench: eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench
+
+# Release 2.0: release 1.1's function, the patched sources of ECO 1, laid out anew in release 1.1's footprint,
+# with the settings of flow/v2.mk over the release's, in folders of its own
+V2_DIR ?= $(BUILD)/v2
+V2_SETTINGS = flow/v2.mk
+V2_CONFIG = signoff/$(DESIGN_NAME)_v2.toml
+V2_LAYOUT = LAYOUT_SETTINGS=$(V2_SETTINGS) SYNTH_DIR=$(V2_DIR)/synth FLOW_DIR=$(V2_DIR)/flow \
+  RTL="$(call design_files,$(ECO1_DESIGN))"
+.PHONY: v2-layout v2-place
+v2-layout: eco1-src
+	$(MAKE) --no-print-directory $(V2_LAYOUT) final
+v2-place: eco1-src
+	$(MAKE) --no-print-directory $(V2_LAYOUT) place
 
 # every check of CI, each one run even when another has failed, and the call failing if any did
 ci:

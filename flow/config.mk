@@ -135,6 +135,9 @@ export FANOUT_TREE_MIN = 400
 export FANOUT_TREE_SIZE = 8
 export FANOUT_TREE_BUFFERS = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export FANOUT_TREE_KEPT_LEVELS = 2
+# 1: the timing-driven placer buffers these nets too, before the stitch step replaces its buffers; 0: the nets
+# are kept from the placer's buffering
+export FANOUT_TREE_IN_PLACEMENT = 1
 
 # repair on the routed layout: setup slack, hold slack and shares of the slew and capacitance limits kept
 # in hand. The routed layout is extracted with sign-off's rules, via resistances and corner factors, so the
