@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/area.mk
 include flow/config.mk
 
 # a layout's own settings over the release's, as release 2.0 takes them from flow/v2.mk
@@ -38,9 +39,8 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 OWN_CHECKS_KEY ?=
 CONSTRAINTS = $(wildcard flow/constraints/*.sdc)
-LOADER = flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/clock_root.tcl flow/scripts/fanout_cone.tcl flow/config.mk \
-  tools/tools.mk $(CONSTRAINTS) \
-  $(LAYOUT_SETTINGS)
+LOADER = flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/clock_root.tcl flow/scripts/fanout_cone.tcl \
+  flow/scripts/scan_order.tcl flow/config.mk tools/tools.mk $(AREA_RECOVERY_HOOK) $(CONSTRAINTS) $(LAYOUT_SETTINGS)
 
 # settings that each stage reads, hashed with its inputs
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_AREA KEEP_OUT_SIZE MACRO_HALO MACRO_CHANNEL \
@@ -48,12 +48,13 @@ FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_AREA KEEP_OU
 GRID_VARS = PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM2_WIDTH PDN_TM2_PITCH PDN_TM2_SPACING \
   PDN_PIN_WIDTH PDN_PIN_DEPTH PDN_FEED_WIDTH
 SCAN_VARS = SCAN_SKIP SCAN_ENABLE_CORE SCAN_ENABLE_REGISTER
-GLOBAL_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN MIN_ROUTING_LAYER MAX_ROUTING_LAYER FANOUT_TREE_IN_PLACEMENT FANOUT_TREE_MIN
-STITCH_VARS = SCAN_CHAINS FANOUT_TREE_MIN FANOUT_TREE_SIZE FANOUT_TREE_BUFFERS FANOUT_TREE_KEPT_LEVELS
+GLOBAL_VARS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_KEEP_RESIZE_BELOW_OVERFLOW MACRO_TIE_FANOUT AREA_RECOVERY MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  FANOUT_TREE_IN_PLACEMENT FANOUT_TREE_MIN FANOUT_TREE_DRIVERS
+STITCH_VARS = SCAN_CHAINS FANOUT_TREE_MIN FANOUT_TREE_SIZE FANOUT_TREE_BUFFERS FANOUT_TREE_KEPT_LEVELS FANOUT_TREE_DRIVERS
 REPAIR_VARS = REPAIR_SETUP_MARGIN
 DETAIL_VARS =
 CTS_VARS = CTS_CLUSTER_SIZE CTS_MAX_SKEW CTS_LEAF_SLEW CTS_BUF_LIST CTS_ROOT_BUF CTS_MACRO_LEAF_BUF CTS_MACRO_TAP_REACH \
-  CTS_MACRO_SEGMENT REPAIR_SETUP_MARGIN HOLD_MARGIN
+  CTS_MACRO_SEGMENT REPAIR_SETUP_MARGIN HOLD_MARGIN SCAN_CLOCK_BAND
 ROUTE_VARS = GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER ROUTE_SETUP_MARGIN HOLD_MARGIN FILL_CELLS
 ECO_VARS = ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_SLEW_MARGIN FILL_CELLS
 FINAL_VARS = FINAL_FROM FILL_CELLS
@@ -254,18 +255,21 @@ check-views-bad:
 
 # the whole sign-off on the final layout, in every mode and corner
 # the whole sign-off: the views, the sign-off command on the final layout, and the project's own checks,
-# each run even when another has failed, for the release and then for ECO 1 in its own folders
+# each run even when another has failed, for the release, then for ECO 1 and release 2.0 in their own folders
 signoff:
 	$(MAKE) --keep-going signoff-run own-checks check-views power; release=$$?; \
-	  $(MAKE) --keep-going eco1-signoff; eco=$$?; [ $$release = 0 ] && [ $$eco = 0 ]
+	  $(MAKE) --keep-going eco1-signoff; eco=$$?; \
+	  $(MAKE) --keep-going v2-signoff; v2=$$?; \
+	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$v2 = 0 ]
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff-run: views
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # constraints and taps of the placed design, judged by the sign-off command
+EARLY_OUT ?= $(BUILD)/signoff/early
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 # the placed design against the floorplan and scan targets
 check-floorplan: place
@@ -486,12 +490,49 @@ v2-layout: eco1-src
 v2-place: eco1-src
 	$(MAKE) --no-print-directory $(V2_LAYOUT) place
 
-# every check of CI, each one run even when another has failed, and the call failing if any did
+# The views, checks, power and sign-off of release 2.0 in its own folders, under keys of their own. The
+# checks read the layout's settings, such as the keep-out and the utilization range, from the environment,
+# so they take release 2.0's settings file too.
+V2_CHECKS = LAYOUT_TARGET=v2-layout LAYOUT_SETTINGS=$(V2_SETTINGS) DESIGN_JSON=$(ECO1_DESIGN) \
+  CHECK_SYNTH_DIR=$(V2_DIR)/synth FINAL_DIR=$(V2_DIR)/flow/final SCAN_CHAIN_LIST=$(V2_DIR)/flow/reports/scan_chains.txt \
+  EQUIV_NETLIST=$(V2_DIR)/flow/final/$(DESIGN_NAME).v EQUIV_SYNTH=$(V2_DIR)/synth/$(DESIGN_NAME).synth.v \
+  EQUIV_HINTS=$(V2_DIR)/synth/stages VIEWS_DIR=$(V2_DIR)/views CHECKS_DIR=$(V2_DIR)/checks \
+  POWER_REPORTS=$(V2_DIR)/power SIGNOFF_CONFIG=$(V2_CONFIG) OWN_CHECKS_KEY=v2-
+.PHONY: v2-signoff v2-equiv v2-bench v2-early
+
+# Build the routed release 1.1 layout, the [frozen] table's start, in a make of its own first: a make with
+# release 2.0's settings would rebuild the release layout under them.
+v2-signoff:
+	$(MAKE) --no-print-directory eco1-layout; start=$$?; \
+	  $(MAKE) --keep-going $(V2_CHECKS) signoff-run own-checks check-views power && [ $$start = 0 ]
+
+v2-equiv:
+	$(MAKE) $(V2_CHECKS) own-checks OWN_CHECKS=equiv
+
+# the testbench on the patched RTL, through the sign-off command with release 2.0's configuration
+v2-bench: eco1-src
+	signoff run $(V2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/v2_bench
+
+# The early sign-off check and the floorplan check on release 2.0's placement, with its folders and settings.
+# CHECK_DEF is given again because this make exports the release's placement under that name, and the
+# floorplan check would read it.
+v2-early: eco1-src
+	$(MAKE) --no-print-directory $(V2_LAYOUT) CHECK_DEF=$(V2_DIR)/flow/7_detail.def SIGNOFF_CONFIG=$(V2_CONFIG) \
+	  EARLY_OUT=$(BUILD)/signoff/v2_early early check-floorplan
+
+# both full-size layouts side by side, each session on the threads that the tools' settings give it
+.PHONY: ci-layouts
+ci-layouts:
+	$(MAKE) -j2 final v2-layout
+
+# every check of CI, each one run even when another has failed, and the call failing if any did; release
+# 2.0's power simulation stays out, to keep CI near 30 minutes
 ci:
-	$(MAKE) --keep-going bench final early check-floorplan own-checks eco1-layout eco1-equiv eco1-bench
+	$(MAKE) --keep-going bench ci-layouts early check-floorplan own-checks eco1-layout eco1-equiv eco1-bench \
+	  v2-early v2-equiv v2-bench
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(V2_DIR)
 
 # any OpenROAD script with the flow's settings, for reports on a saved stage
 report:

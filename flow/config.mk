@@ -88,6 +88,12 @@ export SCAN_ENABLE_REGISTER = u_scan_guard.u_register_scan_cell
 # placement
 export PLACE_DENSITY = 0.72
 export GPL_TIMING_DRIVEN = 1
+# 1: timed placement and every repair after it give the slack beyond their target for area; 0 keeps it
+export AREA_RECOVERY = 0
+# macro pins that share one tie cell, at most; empty for a tie cell each
+export MACRO_TIE_FANOUT =
+# overflow below which the timing-driven placer keeps its buffers and sizes; empty for the placer's default
+export GPL_KEEP_RESIZE_BELOW_OVERFLOW =
 
 # repair, setup slack kept in hand in ns
 export REPAIR_SETUP_MARGIN = 0.1
@@ -111,6 +117,10 @@ export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_MACRO_LEAF_BUF = sg13g2_buf_8
 export CTS_MACRO_TAP_REACH = 2000
 export CTS_MACRO_SEGMENT = 400
+
+# scan chains ordered again once the tree is built, in bands of this many ns of clock arrival, latest first;
+# empty to keep the stitch step's order
+export SCAN_CLOCK_BAND =
 
 # hold slack kept in hand; the SRAMs' inputs need 0.1 ns at the fast corner
 export HOLD_MARGIN = 0.1
@@ -138,6 +148,8 @@ export FANOUT_TREE_KEPT_LEVELS = 2
 # 1: the timing-driven placer buffers these nets too, before the stitch step replaces its buffers; 0: the nets
 # are kept from the placer's buffering
 export FANOUT_TREE_IN_PLACEMENT = 1
+# patterns of the drivers whose nets get trees; empty for every net of FANOUT_TREE_MIN sinks or more
+export FANOUT_TREE_DRIVERS =
 
 # repair on the routed layout: setup slack, hold slack and shares of the slew and capacitance limits kept
 # in hand. The routed layout is extracted with sign-off's rules, via resistances and corner factors, so the

@@ -248,6 +248,13 @@ foreach inst $macros {
     [llength [lmap one [$block getInsts] {expr {[string match ${name}_repeater_* [$one getName]] ? 1 : [continue]}}]]]
 }
 
+# order the scan chains again by clock arrival, where a band is set
+if {$env(SCAN_CLOCK_BAND) ne ""} {
+  source flow/scripts/scan_order.tcl
+  scan_order_by_clock $env(SCAN_CLOCK_BAND) $env(FLOW_DIR)/reports/scan_chains.txt
+  estimate_parasitics -placement
+}
+
 # repair limits, setup, then hold at the fast corner
 repair_design
 repair_timing -setup -setup_margin $env(REPAIR_SETUP_MARGIN)

@@ -29,16 +29,22 @@ proc fanout_cone {net} {
   return $sinks
 }
 
-# the heads of cones of at least this many sinks: signal nets not driven by a buffer
-proc fanout_tree_heads {block least} {
+# the heads of cones of at least this many sinks: signal nets not driven by a buffer, and driven by a cell
+# whose name matches one of the patterns where any are given
+proc fanout_tree_heads {block least {drivers {}}} {
   set heads {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL"} continue
     set driver ""
+    set driver_name ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+        set driver_name [[$iterm getInst] getName]
+      }
     }
     if {[string match sg13g2_buf_* $driver]} continue
+    if {[llength $drivers] && ![llength [lmap pattern $drivers {expr {[string match $pattern $driver_name] ? 1 : [continue]}}]]} continue
     if {[fanout_cone $net] >= $least} { lappend heads $net }
   }
   return $heads

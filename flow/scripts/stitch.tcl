@@ -217,42 +217,9 @@ proc fanout_tree {net masters} {
   return $level
 }
 
-# count the sinks behind each net through buffers, and note the buffers on the way
-proc buffer_cone {net} {
-  global cone_sinks cone_buffers
-  if {[info exists cone_sinks($net)]} { return $cone_sinks($net) }
-  set sinks 0
-  set buffers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "CLK"} { set sinks -1000000000 }
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        incr sinks [buffer_cone $output]
-        lappend buffers [$inst getName] {*}$cone_buffers($output)
-        continue
-      }
-    }
-    incr sinks
-  }
-  set cone_sinks($net) $sinks
-  set cone_buffers($net) $buffers
-  return $sinks
-}
-
-# take the heads of large cones: nets not driven by a buffer
-set heads {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver [[[$iterm getInst] getMaster] getName] }
-  }
-  if {[string match sg13g2_buf_* $driver]} continue
-  if {[buffer_cone $net] >= $env(FANOUT_TREE_MIN)} { lappend heads $net }
-}
+# take the heads of large cones: nets not driven by a buffer, of the drivers named where any are
+source flow/scripts/fanout_cone.tcl
+set heads [fanout_tree_heads $block $env(FANOUT_TREE_MIN) $env(FANOUT_TREE_DRIVERS)]
 
 # replace the buffers of each such cone by a balanced tree
 set tree_masters [lmap name $env(FANOUT_TREE_BUFFERS) {[ord::get_db] findMaster $name}]

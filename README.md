@@ -175,9 +175,15 @@ the patched RTL and runs the testbench on the patched RTL. `.ci/run` installs wh
 | `make cts`, `route`, `eco`, `fill` | clock trees, routing, repair on the routed layout at each corner, fillers |
 | `make final` | the final DEF, netlist, SPEF and SDC, and the merged GDS in `build/flow/final/` |
 | `make views` | the hand-off views in `build/views/` |
-| `make signoff` | the views, the whole sign-off run (about an hour), the project's own checks and the power reports, for the release and then for ECO 1 (`make eco1-signoff`); `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | the views, the whole sign-off run (about an hour), the project's own checks and the power reports, for the release, then for ECO 1 (`make eco1-signoff`) and release 2.0 (`make v2-signoff`); `SIGNOFF_ARGS=--record` records the figures |
 | `make eco1-src`, `eco1-synth`, `eco1-layout` | ECO 1: the sources with `eco/eco1.patch` applied in `build/eco1/src/`, their synthesis, and the ECO's layout on the routed release database in `build/eco1/flow/` |
 | `make eco1-equiv`, `eco1-bench` | the ECO's final netlist against the patched RTL, and the testbench on the patched RTL through the sign-off command |
+| `make v2-layout`, `v2-place` | release 2.0, the patched RTL laid out anew with the settings of `flow/v2.mk`, to the final GDS or through detailed placement, in `build/v2/` |
+| `make v2-signoff` | the views, sign-off run, own checks and power reports of release 2.0 |
+| `make v2-equiv` | release 2.0's final netlist against the patched RTL |
+| `make v2-bench` | the testbench on the patched RTL, with release 2.0's sign-off configuration |
+| `make v2-early` | the early sign-off check and the floorplan check on release 2.0's placement |
+| `make ci-layouts` | the release layout and release 2.0's side by side, as `make ci` builds them |
 | `make power` | the power reports of the three workloads in `build/power/` |
 | `make early` | the sign-off command's checks of constraints before routing, on the placed DEF |
 | `make check-floorplan` | utilization, keep-out, pin sides, macro orientation, fences, layers, scan enables, chains |
