@@ -118,9 +118,8 @@ export CTS_MACRO_LEAF_BUF = sg13g2_buf_8
 export CTS_MACRO_TAP_REACH = 2000
 export CTS_MACRO_SEGMENT = 400
 
-# scan chains ordered again once the tree is built, in bands of this many ns of clock arrival, latest first;
-# empty to keep the stitch step's order
-export SCAN_CLOCK_BAND =
+# 1: the scan chains are ordered again along the clock tree once it is built; 0 keeps the stitch step's order
+export SCAN_ORDER_BY_TREE = 0
 
 # hold slack kept in hand; the SRAMs' inputs need 0.1 ns at the fast corner
 export HOLD_MARGIN = 0.1
@@ -157,3 +156,5 @@ export FANOUT_TREE_DRIVERS =
 export ECO_SETUP_MARGIN = 0.08
 export ECO_HOLD_MARGIN = 0.05
 export ECO_SLEW_MARGIN = 10
+# 1: the routed repair's first round gives setup slack well beyond the margin for area; 0 keeps it
+export ROUTED_RECOVERY = 0

@@ -110,6 +110,45 @@ def read_def(path, want_nets):
     return comps, nets, pins
 
 
+def routed_lengths(path, wanted):
+    """Routed wire length in um of each wanted net, from the DEF's ROUTED and NEW segments"""
+    lengths = {}
+    units = 1000.0
+    section = False
+    current = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            if line.startswith("NETS"):
+                section = True
+                continue
+            if not section:
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.strip()
+            if stripped.startswith("- "):
+                name = stripped.split()[1]
+                current = name if name in wanted else None
+                if current:
+                    lengths[current] = 0.0
+                continue
+            if current is None or not ("ROUTED" in stripped or stripped.startswith("NEW")):
+                continue
+            points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", stripped)
+            last = None
+            for x, y in points:
+                if last is None:
+                    last = (float(x), float(y))
+                    continue
+                nx = last[0] if x == "*" else float(x)
+                ny = last[1] if y == "*" else float(y)
+                lengths[current] += (abs(nx - last[0]) + abs(ny - last[1])) / units
+                last = (nx, ny)
+    return lengths
+
+
 def read_outputs(lefs):
     """Output pins of every master, from the LEFs."""
     outputs = collections.defaultdict(set)
@@ -353,8 +392,17 @@ def main():
         span = ((max(xs) - min(xs)) + (max(ys) - min(ys))) / 1000.0 if xs else 0.0
         depth = max((l[2] for l in leaves), default=0)
         units = sorted({unit_of(l[0]) for l in leaves if l[0] != "PORT"})
-        tree_rows.append({"root": root, "net": net, "class": cls, "buffers": len(members), "depth": depth,
+        tree_nets = [net] + [inst_out_net[m] for m in members if m in inst_out_net]
+        tree_rows.append({"root": root, "net": net, "nets": tree_nets, "class": cls, "buffers": len(members), "depth": depth,
                           "loads": len(leaves), "span_um": span, "units": units[:4], "root_unit": unit_of(root) if root else "?"})
+
+    # routed wire of the trees listed below
+    listed = sorted(tree_rows, key=lambda r: -r["buffers"])[: args.top] + sorted(tree_rows, key=lambda r: -r["depth"])[: args.top]
+    wanted = {n for r in listed for n in r["nets"] if n}
+    lengths = routed_lengths(stages[-1][1], wanted)
+    for r in tree_rows:
+        r["wire_um"] = sum(lengths.get(n, 0.0) for n in r["nets"] if n) if any(n in wanted for n in r["nets"] if n) else None
+        del r["nets"]
 
     result = {
         "stages": stage_names,
@@ -429,10 +477,10 @@ def main():
         print(f"  {low:5d} to {high if high < 10 ** 9 else 'more':>5}: {trees:6d} trees, {have:6d} inserted, {need:6d} needed for fanout, deepest {depth}")
     print("cell_origin: trees with the most inserted buffers")
     for r in result["trees_by_buffers"]:
-        print(f"  {r['buffers']:5d} buffers, depth {r['depth']:3d}, {r['loads']:5d} loads, span {r['span_um']:7.0f} um, {r['class']}: {r['root']} -> {r['net']} {r['units']}")
+        print(f"  {r['buffers']:5d} buffers, depth {r['depth']:3d}, {r['loads']:5d} loads, span {r['span_um']:7.0f} um, wire {r['wire_um']:8.0f} um, {r['class']}: {r['root']} -> {r['net']} {r['units']}")
     print("cell_origin: deepest buffer chains")
     for r in result["trees_by_depth"]:
-        print(f"  depth {r['depth']:3d}, {r['buffers']:5d} buffers, {r['loads']:5d} loads, span {r['span_um']:7.0f} um, {r['class']}: {r['root']} -> {r['net']}")
+        print(f"  depth {r['depth']:3d}, {r['buffers']:5d} buffers, {r['loads']:5d} loads, span {r['span_um']:7.0f} um, wire {r['wire_um']:8.0f} um, {r['class']}: {r['root']} -> {r['net']}")
     return 0
 
 

@@ -248,10 +248,10 @@ foreach inst $macros {
     [llength [lmap one [$block getInsts] {expr {[string match ${name}_repeater_* [$one getName]] ? 1 : [continue]}}]]]
 }
 
-# order the scan chains again by clock arrival, where a band is set
-if {$env(SCAN_CLOCK_BAND) ne ""} {
+# order the scan chains again along the clock tree, where SCAN_ORDER_BY_TREE is set
+if {$env(SCAN_ORDER_BY_TREE)} {
   source flow/scripts/scan_order.tcl
-  scan_order_by_clock $env(SCAN_CLOCK_BAND) $env(FLOW_DIR)/reports/scan_chains.txt
+  scan_order_by_tree $env(SCAN_CHAINS) $env(FLOW_DIR)/reports/scan_chains.txt
   estimate_parasitics -placement
 }
 

@@ -1,9 +1,14 @@
-# Scan chains ordered by clock arrival
+# Scan chains ordered along the clock tree
 
-# The stitch step orders each chain along the placement, blind to the clock tree still to come. Where the next
-# flop's clock comes later than the last one's, the shift path needs a hold buffer. This orders each chain's
-# flops again, once the tree is built: in bands of SCAN_CLOCK_BAND ns of clock arrival, latest first, each band
-# in the stitch step's order. The chains keep their flops, ports and port buffers.
+# The stitch step orders the chains along the placement, blind to the clock tree still to come. A shift path
+# between flops on different branches carries the derated clock latency that the two do not share, and at
+# the flow's hold margin one in sixteen links took a hold buffer. Once the tree is built this orders the
+# flops of each clock depth first along the tree, each branch's children in curve order, and cuts the order
+# into chains as the stitch step does, so that neighbours in a chain share all but the last levels of the
+# tree. The chains keep their ports and port buffers.
+
+source flow/scripts/curve.tcl
+source flow/scripts/clock_root.tcl
 
 # the flop whose scan input a net reaches through buffers and pairs of inverters, or the chain's last sink
 proc scan_next {net tail} {
@@ -44,56 +49,107 @@ proc scan_tail {port} {
   return $port
 }
 
-proc scan_order_by_clock {band report} {
-  set block [ord::get_db_block]
-  set chains {}
-  for {set number 0} {[set input [$block findBTerm "scan_in\[$number\]"]] ne "NULL"} {incr number} {
-    set output [$block findBTerm "scan_out\[$number\]"]
-    set tail [scan_tail $output]
+# the clock cells above a flop, from the root down, each as the curve index of its place
+proc clock_key {net} {
+  global clock_keys die width height
+  if {[info exists clock_keys($net)]} { return $clock_keys($net) }
+  set key ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        set key [clock_key [$input getNet]]
+        break
+      }
+    }
+    append key [format %07d [curve_index $inst]]
+  }
+  set clock_keys($net) $key
+  return $key
+}
 
-    # walk the chain as stitched, to its last sink
-    set flops {}
+proc curve_index {inst} {
+  global die width height
+  lassign [$inst getLocation] x y
+  set grid_x [expr {min(1023, max(0, int(1023 * ($x - [$die xMin]) / $width)))}]
+  set grid_y [expr {min(1023, max(0, int(1023 * ($y - [$die yMin]) / $height)))}]
+  return [hilbert_index $grid_x $grid_y]
+}
+
+proc scan_order_by_tree {chain_count report} {
+  global die width height
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set width [expr {double([$die xMax] - [$die xMin])}]
+  set height [expr {double([$die yMax] - [$die yMin])}]
+
+  # walk every chain as stitched, to its first net and last sink
+  set chains {}
+  set flops {}
+  for {set number 0} {[set input [$block findBTerm "scan_in\[$number\]"]] ne "NULL"} {incr number} {
+    set tail [scan_tail [$block findBTerm "scan_out\[$number\]"]]
     set net [$input getNet]
     set head ""
+    set count 0
     while {[set next [scan_next $net $tail]] ne $tail} {
-      if {$next eq "" || [llength $flops] > 100000} {
-        puts "scan_order: chain $number breaks after [llength $flops] flops"
+      if {$next eq "" || $count > 100000} {
+        puts "scan_order: chain $number breaks after $count flops"
         exit 1
       }
       if {$head eq ""} { set head [[$next findITerm SCD] getNet] }
       lappend flops $next
       set net [[$next findITerm Q] getNet]
+      incr count
     }
-    lappend chains [list $number $head $tail $flops]
+    lappend chains [list $number $head $tail]
+  }
+  if {[llength $chains] != $chain_count} {
+    puts "scan_order: [llength $chains] chains found, $chain_count expected"
+    exit 1
   }
 
-  set stream [open $report.new w]
-  foreach chain $chains {
-    lassign $chain number head tail flops
+  # order the flops of each clock along its tree, each flop after its leaf
+  set ordered(clk) {}
+  set ordered(reg_clk) {}
+  foreach flop $flops {
+    set clock_net [[$flop findITerm CLK] getNet]
+    set root [clock_root $clock_net]
+    lappend ordered($root) [list "[clock_key $clock_net][format %07d [curve_index $flop]]" $flop]
+  }
+  foreach root {clk reg_clk} {
+    set ordered($root) [lmap entry [lsort -index 0 $ordered($root)] {lindex $entry 1}]
+  }
 
-    # bands of clock arrival, latest first, each in stitched order
-    set keyed {}
-    set position 0
-    foreach flop $flops {
-      set arrival [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
-      lappend keyed [list [expr {-int(floor($arrival / $band))}] $position $flop]
-      incr position
-    }
-    set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+  # cut the clk order into chains of equal length, reg_clk in the last, as the stitch step does
+  set groups {}
+  set count [llength $ordered(clk)]
+  for {set chain 0} {$chain < $chain_count - 1} {incr chain} {
+    set first [expr {$chain * $count / ($chain_count - 1)}]
+    set last [expr {($chain + 1) * $count / ($chain_count - 1) - 1}]
+    lappend groups [list clk [lrange $ordered(clk) $first $last]]
+  }
+  lappend groups [list reg_clk $ordered(reg_clk)]
+
+  set stream [open $report.new w]
+  foreach chain $chains group $groups {
+    lassign $chain number head tail
+    lassign $group root members
 
     # a chain must not end on a synchronizer's first stage
-    set last [expr {[llength $ordered] - 1}]
+    set last [expr {[llength $members] - 1}]
     for {set index $last} {$index >= 0} {incr index -1} {
-      if {![string match *sync_stage* [[lindex $ordered $index] getName]]} break
+      if {![string match *sync_stage* [[lindex $members $index] getName]]} break
     }
     if {$index != $last} {
-      set flop [lindex $ordered $index]
-      set ordered [linsert [lreplace $ordered $index $index] end $flop]
+      set flop [lindex $members $index]
+      set members [linsert [lreplace $members $index $index] end $flop]
     }
 
     # link the flops in the new order, from the chain's first net to its last sink
     set previous $head
-    foreach flop $ordered {
+    foreach flop $members {
       set scan_input [$flop findITerm SCD]
       $scan_input disconnect
       $scan_input connect $previous
@@ -102,25 +158,23 @@ proc scan_order_by_clock {band report} {
     $tail disconnect
     $tail connect $previous
 
-    puts $stream "chain $number clock [expr {$number == [llength $chains] - 1 ? "reg_clk" : "clk"}] length [llength $ordered] in scan_in\[$number\] out scan_out\[$number\]"
-    foreach flop $ordered { puts $stream [string map {\\ {}} [$flop getName]] }
-    set bands [llength [lsort -unique [lmap entry $keyed {lindex $entry 0}]]]
-    puts "scan_order: chain $number, [llength $ordered] flops in $bands bands of clock arrival"
+    puts $stream "chain $number clock $root length [llength $members] in scan_in\[$number\] out scan_out\[$number\]"
+    foreach flop $members { puts $stream [string map {\\ {}} [$flop getName]] }
+    puts "scan_order: chain $number on $root, [llength $members] flops"
   }
   close $stream
   file rename -force $report.new $report
 
-  # take out the buffers of the old links, which now drive nothing
+  # take out the buffers and inverters of the old links, which now drive nothing
   set removed 0
   set found 1
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]]} continue
+      if {![regexp {^sg13g2_(buf|dlygate|inv)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
       set output [lindex [lmap out [$inst getITerms] {expr {[$out isOutputSignal] ? $out : [continue]}}] 0]
       set net [$output getNet]
       if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} continue
-      if {[$inst isDoNotTouch]} continue
       foreach iterm [$inst getITerms] {
         set old [$iterm getNet]
         $iterm disconnect
