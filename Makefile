@@ -253,6 +253,26 @@ check-views-bad:
 	$(call failing_check,views/readback_4ns,VIEWS_MODE=func VIEWS_CORNER=slow VIEWS_READBACK_SDC=$(CHECKS_DIR)/views/func_4ns.sdc \
 	  $(OPEN_STA) scripts/views_readback.tcl,negative slack)
 
+# release 2.0's abstract, pin order and models against release 1.1's
+.PHONY: v2-compare-views v2-compare-views-bad
+v2-compare-views:
+	@mkdir -p $(V2_DIR)/views
+	$(PYTHON_EXE) scripts/compare_views.py --old $(ECO1_DIR)/views --new $(V2_DIR)/views --corners $(VIEW_CORNERS) \
+	  --design $(DESIGN_NAME) --out $(V2_DIR)/views/compare_1_1.tsv 2>&1 | tee $(V2_DIR)/views/compare_1_1.txt
+
+# a copy of release 2.0's views with clk moved by one track in x in the abstract
+# The script's lines are renamed to check_compare_views, because failing_check looks only at check_ lines.
+v2-compare-views-bad: CHECKS_DIR = $(V2_DIR)/checks
+v2-compare-views-bad:
+	@mkdir -p $(CHECKS_DIR)/views/pin_moved
+	cp $(V2_DIR)/views/$(DESIGN_NAME).pins $(foreach c,$(VIEW_CORNERS),$(V2_DIR)/views/$(DESIGN_NAME)_$(c).lib) $(CHECKS_DIR)/views/pin_moved/
+	perl -0pe 's/(PIN clk\n(?:[^\n]*\n)*?\s*RECT\s+)(\S+) (\S+) (\S+)/$$1 . ($$2 + 0.48) . " $$3 " . ($$4 + 0.48)/e' \
+	  $(V2_DIR)/views/$(DESIGN_NAME).lef > $(CHECKS_DIR)/views/pin_moved/$(DESIGN_NAME).lef
+	! cmp -s $(V2_DIR)/views/$(DESIGN_NAME).lef $(CHECKS_DIR)/views/pin_moved/$(DESIGN_NAME).lef
+	$(call failing_check,views/pin_moved,$(PYTHON_EXE) scripts/compare_views.py --old $(ECO1_DIR)/views \
+	  --new $(CHECKS_DIR)/views/pin_moved --corners $(VIEW_CORNERS) --design $(DESIGN_NAME) 2>&1 \
+	  | sed 's/^compare_views:/check_&/',pin clk has other shapes)
+
 # the whole sign-off on the final layout, in every mode and corner
 # the whole sign-off: the views, the sign-off command on the final layout, and the project's own checks,
 # each run even when another has failed, for the release, then for ECO 1 and release 2.0 in their own folders
@@ -504,7 +524,9 @@ V2_CHECKS = LAYOUT_TARGET=v2-layout LAYOUT_SETTINGS=$(V2_SETTINGS) DESIGN_JSON=$
 # release 2.0's settings would rebuild the release layout under them.
 v2-signoff:
 	$(MAKE) --no-print-directory eco1-layout; start=$$?; \
-	  $(MAKE) --keep-going $(V2_CHECKS) signoff-run own-checks check-views power && [ $$start = 0 ]
+	  $(MAKE) --keep-going $(V2_CHECKS) signoff-run own-checks check-views power; checks=$$?; \
+	  $(MAKE) --no-print-directory v2-compare-views; views=$$?; \
+	  [ $$start = 0 ] && [ $$checks = 0 ] && [ $$views = 0 ]
 
 v2-equiv:
 	$(MAKE) $(V2_CHECKS) own-checks OWN_CHECKS=equiv
