@@ -441,6 +441,28 @@ image: final
 	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(FLOW_DIR)/logs/image.log
 	python3 flow/scripts/palette_png.py $(FLOW_DIR)/final.png runs/its_scrubber.png
 
+# picture of release 2.0's final layout
+.PHONY: v2-image
+v2-image: v2-layout
+	IMAGE_DEF=$(V2_DIR)/flow/final/$(DESIGN_NAME).def IMAGE_PNG=$(abspath $(V2_DIR)/flow/final.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(V2_DIR)/flow/logs/image.log
+	python3 flow/scripts/palette_png.py $(V2_DIR)/flow/final.png runs/its_scrubber_v2.png
+
+# where the placed cells of a layout come from, by the stage and step that inserted them and the nets that
+# they serve, with a picture of the inserted buffers; ORIGIN_FLOW names the stages' folder and ORIGIN_FINAL
+# the final DEF
+ORIGIN_FLOW ?= $(FLOW_DIR)
+ORIGIN_FINAL ?= $(ORIGIN_FLOW)/final/$(DESIGN_NAME).def
+ORIGIN_STAGES = 3_scan 4_global 5_stitch 6_repair 7_detail 8_cts 9_route 10_eco_setup 10_eco_hold 10_eco 11_fill
+.PHONY: cell-origin
+cell-origin:
+	@mkdir -p $(ORIGIN_FLOW)/reports
+	python3 scripts/cell_origin.py $(foreach s,$(ORIGIN_STAGES),--stage $(s)=$(ORIGIN_FLOW)/$(s).def) --stage final=$(ORIGIN_FINAL) \
+	  $(foreach f,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(f)) --top 12 --out $(ORIGIN_FLOW)/reports/cell_origin \
+	  | tee $(ORIGIN_FLOW)/reports/cell_origin.txt
+	python3 scripts/buffer_picture.py --def $(ORIGIN_FINAL) --buffers $(ORIGIN_FLOW)/reports/cell_origin_buffers.tsv \
+	  $(foreach f,$(SC_LEF) $(MACRO_LEFS),--lef $(f)) --out $(ORIGIN_FLOW)/reports/cell_origin_buffers.png
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi

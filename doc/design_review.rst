@@ -429,6 +429,64 @@ record on that of release 1.1.
        expecting 0. A broken copy that empties the register only at the start
        event fails it.
 
+Release 2.0 lays out release 1.1's function anew in the same footprint, to place
+fewer cells. Its plan was reviewed against the requirements, the architecture,
+the project's records and its flow. The plan's bar is 120,750 placed cells as
+the sign-off command counts them, with cell area and standard-cell power no
+higher than release 1.1's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The integration notes give the chip the block's mean ``clk`` arrival
+       (2.28 ns at the slow corner), to which it balances its own tree, and
+       leave it the IR drop above the block's 0.87%. A tree rebuilt on this
+       outline once moved the arrival by 0.25 ns, the whole setup
+       uncertainty, and a grid at 1.2% passes the block's limit of 1.6% while
+       the chip then sees 1.93%. Holding the geometry alone held neither.
+     - High
+     - The mean arrival stays within 50 ps of release 1.1's at each corner,
+       the IR drop at or below 0.87%, and the abstract and the models' port
+       arcs are compared with release 1.1's.
+     - Goals of ``its_scrubber_v2`` on the sign-off command's arrival
+       figure at the slow, typical and fast corners and on the IR drop, and
+       ``make v2-compare-views`` in ``make signoff``.
+   * - A2
+     - A fix judged at placement can lose its gain later. The tie-sharing
+       trial of release 1.0 saved 1,693 ties at placement and 67 cells on the
+       final layout, because the tree and hold repair took 1,671 more
+       buffers; at placement 6,731 of release 1.0's cells do not exist yet.
+     - High
+     - Each attempt is screened at placement and judged by the final
+       layout's cell report.
+     - The attempts' table of the run record *Area recovery*, with the
+       final layout's classes for every attempt.
+   * - A3
+     - The routed repair stops at 0.08 ns of setup and 0.05 ns of hold, and
+       the flow and sign-off differ by up to 26 ps either way, so goals on
+       slack above the repair's margins would be met only by chance.
+     - Medium
+     - No such goals. Setup and hold meet the specification's limits, the
+       engine round paths keep their 50 ps, and the repair margins stay at
+       release 1.0's values.
+     - The whole sign-off run of ``its_scrubber_v2``.
+   * - A4
+     - The sign-off command counts ``placed_cells`` without fill, decap and
+       tap cells. A project script that failed above the bar would duplicate
+       that figure and keep a miss out of the verdict, so that a layout of
+       122,000 cells would still sign off.
+     - Medium
+     - A goal on ``placed_cells`` in the configuration of release 2.0, so
+       that a miss fails sign-off and stands in the list of open items.
+     - The goals check of ``its_scrubber_v2``.
+
 Models
 ======
 
