@@ -44,7 +44,7 @@ LOADER = flow/scripts/load.tcl flow/scripts/corners.tcl flow/scripts/clock_root.
 
 # settings that each stage reads, hashed with its inputs
 FLOORPLAN_VARS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN DIE_AREA KEEP_OUT_SIZE MACRO_HALO MACRO_CHANNEL \
-  AXI_FIELD_WIDTH EPOCH_CHANNEL ENGINE_GUIDE_DENSITY ROOT_FENCE_DENSITY ROOT_FENCE_GAP IO_PLACER_H IO_PLACER_V SCAN_SKIP
+  AXI_FIELD_WIDTH EPOCH_CHANNEL ENGINE_GUIDE_DENSITY ROOT_FENCE_DENSITY ROOT_FENCE_GAP IO_PLACER_H IO_PLACER_V SCAN_SKIP PINS_FROM
 GRID_VARS = PDN_M5_WIDTH PDN_M5_PITCH PDN_M5_OFFSET PDN_TM1_WIDTH PDN_TM1_PITCH PDN_TM2_WIDTH PDN_TM2_PITCH PDN_TM2_SPACING \
   PDN_PIN_WIDTH PDN_PIN_DEPTH PDN_FEED_WIDTH
 SCAN_VARS = SCAN_SKIP SCAN_ENABLE_CORE SCAN_ENABLE_REGISTER
@@ -94,7 +94,7 @@ synth:
 
 # floorplan, power grid and scan swap
 floorplan: synth
-	$(call layout_stage,1_floorplan,$(SYNTH_DIR)/synth.sha $(SYNTH_NETLIST),$(FLOORPLAN_VARS))
+	$(call layout_stage,1_floorplan,$(SYNTH_DIR)/synth.sha $(SYNTH_NETLIST) $(PINS_FROM),$(FLOORPLAN_VARS))
 
 grid: floorplan
 	$(call layout_stage,2_grid,$(FLOW_DIR)/1_floorplan.sha,$(GRID_VARS))
@@ -527,9 +527,12 @@ V2_CONFIG = signoff/$(DESIGN_NAME)_v2.toml
 V2_LAYOUT = LAYOUT_SETTINGS=$(V2_SETTINGS) SYNTH_DIR=$(V2_DIR)/synth FLOW_DIR=$(V2_DIR)/flow \
   RTL="$(call design_files,$(ECO1_DESIGN))"
 .PHONY: v2-layout v2-place
+# The release's floorplan gives release 2.0 its pins, so it is made first, without release 2.0's settings.
 v2-layout: eco1-src
+	$(MAKE) --no-print-directory LAYOUT_SETTINGS= floorplan
 	$(MAKE) --no-print-directory $(V2_LAYOUT) final
 v2-place: eco1-src
+	$(MAKE) --no-print-directory LAYOUT_SETTINGS= floorplan
 	$(MAKE) --no-print-directory $(V2_LAYOUT) place
 
 # The views, checks, power and sign-off of release 2.0 in its own folders, under keys of their own. The
@@ -567,6 +570,7 @@ v2-early: eco1-src
 # both full-size layouts side by side, each session on the threads that the tools' settings give it
 .PHONY: ci-layouts
 ci-layouts:
+	$(MAKE) floorplan
 	$(MAKE) -j2 final v2-layout
 
 # every check of CI, each one run even when another has failed, and the call failing if any did; release

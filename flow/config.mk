@@ -56,6 +56,8 @@ export ROOT_FENCE_DENSITY = 0.55
 export ROOT_FENCE_GAP = 60
 
 # floorplan: pins and tracks
+# a layout whose signal pins this one takes over unchanged, in place of the pin placer; empty to place them
+export PINS_FROM =
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
 export MIN_ROUTING_LAYER = Metal2

@@ -12,3 +12,7 @@ export MACRO_TIE_FANOUT = 8
 # across branches of the tree, so that the derated latency that the two flops do not share took the link
 # below the hold margin.
 export SCAN_ORDER_BY_TREE = 1
+
+# signal pins where release 1.0 and 1.1 have them
+# The pin placer follows the netlist, and on the patched netlist it moved 446 of the 471 signal pins.
+export PINS_FROM = $(BUILD)/flow/1_floorplan.def

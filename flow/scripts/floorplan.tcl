@@ -310,12 +310,50 @@ proc port_names {args} {
 }
 set keep_x [expr {int($keep_lx) - 1}]
 set keep_y [expr {int($keep_ly) - 1}]
-set_io_pin_constraint -region left:* -pin_names [port_names m_axi_*]
-set_io_pin_constraint -region right:0-$keep_y -pin_names [port_names ntc_* vrd_*]
-set_io_pin_constraint -region top:0-$keep_x -pin_names [port_names key_*]
-set_io_pin_constraint -region bottom:* -pin_names [port_names reg_* tck tms tdi tdo trst_n scan_* test_mode clk rst_n]
-place_pins -hor_layers $env(IO_PLACER_H) -ver_layers $env(IO_PLACER_V) -corner_avoidance 30 \
-  -exclude top:$keep_x-[expr {int($die_width)}] -exclude right:$keep_y-[expr {int($die_height)}]
+if {$env(PINS_FROM) eq ""} {
+  set_io_pin_constraint -region left:* -pin_names [port_names m_axi_*]
+  set_io_pin_constraint -region right:0-$keep_y -pin_names [port_names ntc_* vrd_*]
+  set_io_pin_constraint -region top:0-$keep_x -pin_names [port_names key_*]
+  set_io_pin_constraint -region bottom:* -pin_names [port_names reg_* tck tms tdi tdo trst_n scan_* test_mode clk rst_n]
+  place_pins -hor_layers $env(IO_PLACER_H) -ver_layers $env(IO_PLACER_V) -corner_avoidance 30 \
+    -exclude top:$keep_x-[expr {int($die_width)}] -exclude right:$keep_y-[expr {int($die_height)}]
+} else {
+  # take every signal pin where the given layout has it
+  # The pin placer follows the netlist, so a new netlist of the same ports would move the pins that the
+  # chip is built around.
+  set stream [open $env(PINS_FROM)]
+  set text [read $stream]
+  close $stream
+  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins]} {
+    puts "floorplan: no PINS section in $env(PINS_FROM)"
+    exit 1
+  }
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set copied 0
+  foreach entry [regexp -all -inline {\n\s*- \S+ [^;]*;} $pins] {
+    if {![regexp {^\s*- (\S+) .*USE SIGNAL.*LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*PLACED \( (-?\d+) (-?\d+) \) N} \
+        $entry -> name layer x1 y1 x2 y2 px py]} continue
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      puts "floorplan: pin $name of $env(PINS_FROM) is no port of the design"
+      exit 1
+    }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} {
+      puts "floorplan: port [$bterm getName] has no pin in $env(PINS_FROM)"
+      exit 1
+    }
+  }
+  puts "floorplan: $copied pins placed as in $env(PINS_FROM)"
+}
 
 # checkpoint
 file mkdir $env(FLOW_DIR)
