@@ -120,7 +120,8 @@ export CTS_MACRO_LEAF_BUF = sg13g2_buf_8
 export CTS_MACRO_TAP_REACH = 2000
 export CTS_MACRO_SEGMENT = 400
 
-# 1: the scan chains are ordered again along the clock tree once it is built; 0 keeps the stitch step's order
+# levels of the clock tree above each flop by which the scan chains are ordered again once it is built, 1 for
+# the leaf alone, more to walk further up; 0 keeps the stitch step's order
 export SCAN_ORDER_BY_TREE = 0
 
 # hold slack kept in hand; the SRAMs' inputs need 0.1 ns at the fast corner

@@ -249,9 +249,9 @@ foreach inst $macros {
 }
 
 # order the scan chains again along the clock tree, where SCAN_ORDER_BY_TREE is set
-if {$env(SCAN_ORDER_BY_TREE)} {
+if {$env(SCAN_ORDER_BY_TREE) > 0} {
   source flow/scripts/scan_order.tcl
-  scan_order_by_tree $env(SCAN_CHAINS) $env(FLOW_DIR)/reports/scan_chains.txt
+  scan_order_by_tree $env(SCAN_CHAINS) $env(SCAN_ORDER_BY_TREE) $env(FLOW_DIR)/reports/scan_chains.txt
   estimate_parasitics -placement
 }
 

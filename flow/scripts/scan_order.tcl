@@ -3,9 +3,11 @@
 # The stitch step orders the chains along the placement, blind to the clock tree still to come. A shift path
 # between flops on different branches carries the derated clock latency that the two do not share, and at
 # the flow's hold margin one in sixteen links took a hold buffer. Once the tree is built this orders the
-# flops of each clock depth first along the tree, each branch's children in curve order, and cuts the order
-# into chains as the stitch step does, so that neighbours in a chain share all but the last levels of the
-# tree. The chains keep their ports and port buffers.
+# flops of each clock by the places of the clock cells above them, the given number of levels up from the
+# flop, each level in curve order, and cuts the order into chains as the stitch step does. With one level
+# a chain takes the flops of one leaf together and the leaves in curve order; with every level it walks
+# the tree depth first, which spares more hold cells but doubles the scan wires, which load every flop's
+# output. The chains keep their ports and port buffers.
 
 source flow/scripts/curve.tcl
 source flow/scripts/clock_root.tcl
@@ -78,7 +80,41 @@ proc curve_index {inst} {
   return [hilbert_index $grid_x $grid_y]
 }
 
-proc scan_order_by_tree {chain_count report} {
+# the flops of each group of equal clock keys, in the sorted order of the groups, each group from the flop
+# nearest the last one taken to its nearest neighbour in turn
+proc nearest_within_groups {entries} {
+  set result {}
+  set last ""
+  set index 0
+  while {$index < [llength $entries]} {
+    set group_key [string range [lindex $entries $index 0] 0 end-7]
+    set group {}
+    while {$index < [llength $entries] && [string range [lindex $entries $index 0] 0 end-7] eq $group_key} {
+      lappend group [lindex $entries $index 1]
+      incr index
+    }
+    if {$last eq ""} { set last [lindex $group 0] }
+    while {[llength $group]} {
+      lassign [$last getLocation] lx ly
+      set best 0
+      set best_way ""
+      for {set k 0} {$k < [llength $group]} {incr k} {
+        lassign [[lindex $group $k] getLocation] x y
+        set way [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$best_way eq "" || $way < $best_way} {
+          set best $k
+          set best_way $way
+        }
+      }
+      set last [lindex $group $best]
+      lappend result $last
+      set group [lreplace $group $best $best]
+    }
+  }
+  return $result
+}
+
+proc scan_order_by_tree {chain_count levels report} {
   global die width height
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -116,10 +152,11 @@ proc scan_order_by_tree {chain_count report} {
   foreach flop $flops {
     set clock_net [[$flop findITerm CLK] getNet]
     set root [clock_root $clock_net]
-    lappend ordered($root) [list "[clock_key $clock_net][format %07d [curve_index $flop]]" $flop]
+    set key [string range [clock_key $clock_net] end-[expr {7 * $levels - 1}] end]
+    lappend ordered($root) [list "$key[format %07d [curve_index $flop]]" $flop]
   }
   foreach root {clk reg_clk} {
-    set ordered($root) [lmap entry [lsort -index 0 $ordered($root)] {lindex $entry 1}]
+    set ordered($root) [nearest_within_groups [lsort -index 0 $ordered($root)]]
   }
 
   # cut the clk order into chains of equal length, reg_clk in the last, as the stitch step does
