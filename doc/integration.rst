@@ -611,3 +611,46 @@ its own chain list, because that chain now holds the new flops.
 The views of release 1.1 are built by make from the ECO's layout and delivered
 beside those of release 1.0, the same set of views as section `Views`_ lists.
 Use the views of the release that your chip takes, and do not mix them.
+
+Release 2.0
+===========
+
+Release 2.0 is the function of release 1.1 laid out anew with fewer cells.
+What your chip sees at the block's edge is release 1.1's: the outline, the
+ports, the pins and their order, the port budgets, and the supply pins and
+straps on TopMetal2. The sign-off command's [frozen] check holds them to the
+routed layout of release 1.1, and ``make v2-compare-views`` compares the
+abstract and the models with release 1.1's (``build/v2/views/compare_1_1.txt``).
+The abstract's size, pins and pin shapes and the pin order are the same.
+The obstructions on Metal2 to Metal5 follow the new routing, and those on
+Metal1, TopMetal1 and TopMetal2 are the same. The models have the same pins and
+arcs. Their largest change is in the setup arc of ``key_data[10]``, at one
+corner of its table, up to 1.27 ns at the slow corner, and the largest
+change of an input's capacitance is 21 fF less at ``vrd_data[20]``. Time your
+paths with the models of release 2.0.
+
+The clock tree and the repairs inside are new, so take the timing views,
+parasitics and figures of release 2.0 with its layout, and balance your clock
+tree to its arrivals. The sign-off command measured the mean ``clk`` arrival at
+the block's registers and the static IR drop on its recording run:
+
+==========================  ============  ============  ============
+Figure                      Slow          Typical       Fast
+==========================  ============  ============  ============
+Mean ``clk`` arrival, 1.1   2.28 ns       1.46 ns       0.99 ns
+Mean ``clk`` arrival, 2.0   2.31 ns       1.48 ns       1.00 ns 
+==========================  ============  ============  ============
+
+The arrivals are 28, 20 and 13 ps later than release 1.1's, within the
+50 ps that release 2.0 keeps to. The static IR drop of release 2.0 is 0.871%
+(10.45 mV) on the worse rail at full-load power, against 0.87% (10.4 mV) for
+release 1.1, so your grid gets 0.729% (8.75 mV) of the chip's 1.6%. The sign-off
+command recorded 120.8 mW for the block at the typical corner on the full-load
+activity, 8.4 mW of it in the SRAM macros.
+
+The scan chains are new: sixteen chains on ``clk`` of 1,305 or 1,306 flops
+and one of 81 flops on ``reg_clk``, each ordered along the clock tree, so the
+longest chain takes 1,306 shift cycles, 52.2 µs at 25 MHz. Generate the
+patterns of release 2.0 from its own chain list
+(``build/v2/flow/reports/scan_chains.txt``). Use the views of the release that
+your chip takes, and do not mix them.

@@ -1143,6 +1143,52 @@ The cell area and utilizations are those of the release layout of commit
 utilization over the whole core, so its figure reads about a point lower than
 the one used here.
 
+Release 2.0
+-----------
+
+Release 2.0 lays out the function of release 1.1 anew in the same outline,
+with the same macro places, pins, grid and settings, but for three settings of
+its own (``flow/v2.mk``). The pins are taken from release 1.0's floorplan,
+because the pin placer follows the netlist and would move them. The bar of its size is 120,750 placed cells, 5% over
+the estimate of 115,000.
+
+The netlist of release 1.1 sets a floor under that count. Synthesis gives
+103,791 cells, the clock trees take about 4,350 buffers, the constant pins
+about 2,250 ties once the SRAM pins share them, and the ports 449 buffers. The
+kit's fanout limit of eight then asks for about 13,100 buffers on the large
+nets, of which synthesis' own 6,448 buffers can give at most about half, and
+the hold repair about 1,000 cells at the flow's margin. Together that is about
+118,500 cells before any buffer for setup, which leaves about 2,250 for the
+15,000 to 17,200 buffers that setup repair placed in the layouts tried. The run record *Area recovery*
+gives the counts.
+
+==========================================  ===============  ===============
+Item                                        Release 1.1      Release 2.0
+==========================================  ===============  ===============
+Placed cells                                129,130          127,182
+Tie cells                                   4,003            2,280
+Hold cells                                  2,324            1,499
+Repair buffers                              22,006           22,727
+Standard cells, routed, without fill        2.513 mm²        2.495 mm²
+Macros                                      1.327 mm²        1.327 mm²
+Utilization, core less the keep-out         62.1%            61.8%
+==========================================  ===============  ===============
+
+The release 1.1 column gives the sign-off count of its recording run and the
+classes of release 1.0's cell report, which the ECO adds 176 cells to. The
+release 2.0 column is that of the layout that make builds at commit 73762aa.
+
+Neighbouring SRAM pins that are tied to the same value share one tie cell, at
+most eight, along one edge of the macro. The scan chains are stitched along the
+placement as in release 1.0, and once the clock tree is built they are ordered
+again: the flops of ``clk`` by their leaf buffers, the leaves in the order of
+their places along a Hilbert curve and each leaf's flops nearest first, cut into
+sixteen chains of equal length, and the ``reg_clk`` flops in one chain in the
+same way. Most neighbours in a chain then hang on the same leaf, so a shift path
+carries little clock latency that its two flops do not share. An order by the
+whole tree spared more hold cells, but doubled the scan wire on the flops'
+outputs, which costs switching power in every mode.
+
 Placement
 ---------
 

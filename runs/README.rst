@@ -26,6 +26,20 @@ e382cab  3        GDS, trial      103,780  +0.110 ns  0          +0.077 ns  none
 953cf7a  3        GDS, sign-off   103,765  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 364f42d  3        GDS, sign-off   103,765  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 364f42d  3        ECO sign-off    103,791  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
+7f5ffc6  3        GDS, trial      103,791  -0.525 ns  n/a        +0.051 ns  none          0 routing  3.12 x 2.09
+b8bbccf  3        GDS, trial      103,791  +0.096 ns  n/a        +0.064 ns  none          0 routing  3.12 x 2.09
+b8bbccf  3        GDS, trial      103,791  -0.342 ns  n/a        +0.092 ns  none          0 routing  3.12 x 2.09
+b8bbccf  3        GDS, trial      103,791  -0.487 ns  n/a        +0.067 ns  none          0 routing  3.12 x 2.09
+b8bbccf  3        GDS, trial      103,791  +0.012 ns  n/a        +0.063 ns  none          0 routing  3.12 x 2.09
+cd99c05  3        GDS, trial      103,791  -0.076 ns  n/a        +0.063 ns  none          0 routing  3.12 x 2.09
+cd99c05  3        GDS, trial      103,791  -0.432 ns  n/a        +0.090 ns  none          0 routing  3.12 x 2.09
+2a94ecd  3        GDS, trial      103,791  +0.185 ns  0          +0.062 ns  none          0 routing  3.12 x 2.09
+2a94ecd  3        GDS, trial      103,791  -0.008 ns  n/a        +0.064 ns  none          0 routing  3.12 x 2.09
+a0cff60  3        GDS, trial      103,791  +0.111 ns  0          +0.062 ns  none          0 routing  3.12 x 2.09
+9034063  3        GDS, trial      103,791  not read   not read   not read   none          0 routing  3.12 x 2.09
+9034063  3        GDS, trial      103,791  +0.138 ns  0          +0.062 ns  none          0 routing  3.12 x 2.09
+9034063  3        GDS, trial      103,791  +0.127 ns  0          +0.062 ns  none          0 routing  3.12 x 2.09
+73762aa  3        v2 sign-off     103,791  +0.129 ns  0          +0.057 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -41,7 +55,15 @@ release configuration), the flow's own timing, not taken; ``closure.rst`` gives 
 run (the cell count is sign-off's own), and the release run at fbca764 ran on that build. At 364f42d
 ``make signoff`` rebuilt release 1.0's layout, byte for byte, and built ECO 1 (release 1.1) on it from an
 empty build folder, with the recording runs of both (the row ECO sign-off is release 1.1); ``eco1.rst`` records the ECO and the release run of
-release 1.1 at ebac228.
+release 1.1 at ebac228. The thirteen trial rows from 7f5ffc6 to 9034063 are the attempts of release
+2.0, runs 1 to 7 and 9 to 14 of ``area_recovery.rst`` in that order, each a new layout of the patched RTL with the
+settings that the record gives (some from a settings file outside the repository, which the record
+lists); their WNS and hold are the flow's timing of the final database in the functional mode at the slow
+and fast corners, on sign-off's extraction rules, and their TNS was not read where slack failed. Run 13
+at 9034063 is the layout of release 2.0, with its settings committed at 73762aa, where the row v2
+sign-off is its recording run (SIGNOFF OPEN, the goals on placed cells and IR drop failing), with the
+excerpt ``v2_signoff_excerpt.txt``; ``make signoff`` at d56a6c8 signed off releases 1.0 and 1.1 again
+with their records unchanged.
 
 The records of the runs that decided something:
 
@@ -66,7 +88,12 @@ The records of the runs that decided something:
   added, the timing before and after, the sign-off and release runs, with the pictures
   ``eco1_region.png`` of the changed region and ``its_scrubber_eco1.png`` of the layout of release
   1.1, and the excerpt ``eco1_release_excerpt.txt``.
+- ``area_recovery.rst``: release 2.0, a new layout of release 1.1's function with fewer cells: where the
+  cells of release 1.1 come from, each attempt with its final layout's cell classes and timing, and the
+  sign-off of the layout taken, with the pictures ``area_recovery_1_1.png`` and ``area_recovery_2_0.png``
+  of the inserted buffers and ``its_scrubber_v2.png`` of the layout.
 - ``signoff.csv``: the main figures of the release layout of 2ab9c6e, written by the sign-off command's
-  ``--record`` run and rewritten unchanged at 953cf7a and 364f42d, and the rows of ECO 1
-  (``its_scrubber_eco1``) from its recording run at 364f42d; the record check holds later runs of
+  ``--record`` run and rewritten unchanged at 953cf7a, 364f42d and d56a6c8, the rows of ECO 1
+  (``its_scrubber_eco1``) from its recording run at 364f42d, and the rows of release 2.0
+  (``its_scrubber_v2``) from its recording run at 73762aa; the record check holds later runs of
   each configuration to its own rows.
