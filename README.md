@@ -58,7 +58,8 @@ kept the stages that the first had finished.
 
 `make ci` from a fresh clone with an empty home passed at 73762aa in 34.9 minutes (at the lowest priority
 beside a sign-off run) and at ab21d7d in 27.6 minutes; it builds release 2.0's layout side by side with
-the release's.
+the release's. A whole `make signoff` over all three configurations in one run was not made at 73762aa:
+its parts ran as above, and the commits after 73762aa change documents and records only.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
