@@ -72,6 +72,9 @@ export PDN_M5_PITCH = 37.8
 export PDN_M5_OFFSET = 3.78
 export PDN_TM1_WIDTH = 3.0
 export PDN_TM1_PITCH = 50.0
+# width of a second set of TopMetal1 straps, one of each net midway between the core's, joined to the Metal5
+# straps only; empty for none
+export PDN_TM1_INNER_WIDTH =
 export PDN_TM2_WIDTH = 6.0
 export PDN_TM2_PITCH = 60.0
 export PDN_TM2_SPACING = 10.0

@@ -16,3 +16,11 @@ export MACRO_TIE_FANOUT = 8
 # across branches of the tree. Ordered by the whole tree, the links took twice the wire on the flops'
 # outputs and 1 mW more at full load; by the leaf alone they take 1.4 times the wire.
 export SCAN_ORDER_BY_TREE = 1
+
+# a second set of TopMetal1 straps, as wide as the core's, midway between them
+# The static drop of the layout without them (run 13 of the run record Area recovery) peaks in the west engine
+# field at 0.871%, and is already 5 to 7 mV beside the supply pins. The north-south TopMetal1 straps, 3 um of each
+# net every 50 um, carry the supply with 2.4 times the sheet resistance of the east-west TopMetal2 straps. The
+# inner straps double that path and join the grid through the Metal5 straps alone, so TopMetal2 and its vias,
+# which the footprint keeps, stay as they are; with them the drop is 0.799% (run 15).
+export PDN_TM1_INNER_WIDTH = 3.0

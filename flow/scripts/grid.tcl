@@ -36,6 +36,16 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid straps -layer Metal5 -width $env(PDN_M5_WIDTH) -pitch $env(PDN_M5_PITCH) \
   -offset $env(PDN_M5_OFFSET)
+
+# inner TopMetal1 straps, one of each net midway between two of the core's, where PDN_TM1_INNER_WIDTH is set
+# They carry the supply north-south beside the core's straps and join them over the Metal5 straps alone: they
+# end at the core's edge, so no supply pin lands on one, and they cross TopMetal2 without vias, so that layer
+# stays as it is. Nor do they join the rails, whose via stacks would block the signal layers below.
+if {$env(PDN_TM1_INNER_WIDTH) ne ""} {
+  add_pdn_stripe -grid straps -layer TopMetal1 -width $env(PDN_TM1_INNER_WIDTH) -pitch $env(PDN_TM1_PITCH) \
+    -offset [expr {10 + $env(PDN_TM1_PITCH) / 4.0 + ($env(PDN_TM1_WIDTH) - $env(PDN_TM1_INNER_WIDTH)) / 2.0}]
+  puts [format "grid: inner TopMetal1 straps %.2f um wide between the core's" $env(PDN_TM1_INNER_WIDTH)]
+}
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # Metal5 tracks that a pair of straps takes, each strap with a signal wire's spacing on both sides
