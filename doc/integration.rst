@@ -622,12 +622,13 @@ straps on TopMetal2. The sign-off command's [frozen] check holds them to the
 routed layout of release 1.1, and ``make v2-compare-views`` compares the
 abstract and the models with release 1.1's (``build/v2/views/compare_1_1.txt``).
 The abstract's size, pins and pin shapes and the pin order are the same.
-The obstructions on Metal2 to Metal5 follow the new routing, and those on
-Metal1, TopMetal1 and TopMetal2 are the same. The models have the same pins and
-arcs. Their largest change is in the setup arc of ``key_data[10]``, at one
-corner of its table, up to 1.27 ns at the slow corner, and the largest
-change of an input's capacitance is 21 fF less at ``vrd_data[20]``. Time your
-paths with the models of release 2.0.
+The obstructions on Metal2 to Metal5 follow the new routing, those on
+TopMetal1 grow by 21,276 µm² with the block's inner TopMetal1 straps, and those
+on Metal1 and TopMetal2 are the same. The models have the same pins and arcs. Their largest
+change is in the setup arc of ``key_data[31]``, at one corner of its table, up
+to 1.23 ns at the slow corner, and the largest change of an input's capacitance
+is 52 fF more at ``key_data[3]``. Time your paths with the models of release
+2.0.
 
 The clock tree and the repairs inside are new, so take the timing views,
 parasitics and figures of release 2.0 with its layout, and balance your clock
@@ -638,14 +639,15 @@ the block's registers and the static IR drop on its recording run:
 Figure                      Slow          Typical       Fast
 ==========================  ============  ============  ============
 Mean ``clk`` arrival, 1.1   2.28 ns       1.46 ns       0.99 ns
-Mean ``clk`` arrival, 2.0   2.31 ns       1.48 ns       1.00 ns 
+Mean ``clk`` arrival, 2.0   2.32 ns       1.49 ns       1.01 ns
 ==========================  ============  ============  ============
 
-The arrivals are 28, 20 and 13 ps later than release 1.1's, within the
-50 ps that release 2.0 keeps to. The static IR drop of release 2.0 is 0.871%
-(10.45 mV) on the worse rail at full-load power, against 0.87% (10.4 mV) for
-release 1.1, so your grid gets 0.729% (8.75 mV) of the chip's 1.6%. The sign-off
-command recorded 120.8 mW for the block at the typical corner on the full-load
+The arrivals are 42, 29 and 19 ps later than release 1.1's, within the
+50 ps that release 2.0 keeps to. The static IR drop of release 2.0 is 0.799%
+(9.59 mV) on the worse rail, VSS, at full-load power, against 0.87% (10.4 mV)
+for release 1.1, so your grid keeps at least the 0.73% of the chip's 1.6% that
+release 1.1 left it, and 0.80% (9.61 mV) with release 2.0. The sign-off command
+recorded 120.9 mW for the block at the typical corner on the full-load
 activity, 8.4 mW of it in the SRAM macros.
 
 The scan chains are new: sixteen chains on ``clk`` of 1,305 or 1,306 flops

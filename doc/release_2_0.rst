@@ -2,40 +2,40 @@
 Release 2.0
 =============
 
-**Release 2.0 is not signed off.** It places 127,182 standard cells against the
-bar of 120,750, within 5% of the specification's estimate of about 115,000, and
-its static IR drop is 0.871% against the 0.87% that the chip plans around. Both
-sign-off goals fail and stand as the open items of its sign-off run. Every other
-limit of the release is met. Releases 1.0 and 1.1 stay signed off, and make
-still builds both byte for byte.
+**Release 2.0 is not signed off.** It places 127,108 standard cells against the
+bar of 120,750, within 5% of the specification's estimate of about 115,000.
+That sign-off goal fails and stands as the open item of its sign-off run, after
+fifteen layouts that were tried. Every other limit of the release is met,
+among them the static IR drop, 0.799% against the 0.87% that the chip plans
+around. Releases 1.0 and 1.1 stay signed off, and make still builds both byte
+for byte.
 
 This is version 2.0 of the integrity-tree scrubber ``its_scrubber``: the
 function of release 1.1 laid out anew in release 1.1's footprint. The RTL and
 testbench are those of release 1.1, the sources of release 1.0 with
 ``eco/eco1.patch`` applied to a copy. The outline, the ports, the pins and their
 order, the supply pins and the straps on TopMetal2 are release 1.1's. Inside,
-the layout differs from release 1.1 in two settings of its own
-(``flow/v2.mk``): neighbouring SRAM pins share a tie cell, eight at most, and
-the scan chains are ordered again by their clock leaves once the tree is built.
-A third setting takes the pins from release 1.0's floorplan. With them the
-layout places 1,948 fewer cells than release 1.1 in 17,897 µm² less cell area:
-1,723 fewer ties and 825 fewer hold cells, against 721 more repair buffers. The run record *Area recovery* counts where release 1.1's cells
-come from and gives each of the fourteen layouts that were tried.
+the layout differs from release 1.1 in three settings of its own
+(``flow/v2.mk``): neighbouring SRAM pins share a tie cell, eight at most, the
+scan chains are ordered again by their clock leaves once the tree is built, and
+a second set of TopMetal1 straps lies midway between the core's, joined to the
+grid over the Metal5 straps alone. A fourth setting takes the pins from release
+1.0's floorplan. With them the layout places 2,022 fewer cells than release 1.1
+in 17,211 µm² less cell area: 1,723 fewer ties and 883 fewer hold cells, against
+715 more repair buffers. The run record *Area recovery* counts where release
+1.1's cells come from and gives each of the fifteen layouts that were tried.
 
-The release layout is the one that make builds from commit 73762aa. At
-d56a6c8, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an
-empty build folder signed off releases 1.0 and 1.1 again with their records
-unchanged, and its part for release 2.0 was stopped, because the layout of that
-commit drew more standard-cell power than release 1.1. At 73762aa,
-``make v2-signoff SIGNOFF_ARGS=--record`` on the same build rebuilt releases
-1.0 and 1.1 byte for byte, built the layout of release 2.0, and the sign-off command's run on
-it ended SIGNOFF OPEN: 29 checks passed, the [frozen] check and the record
-among them, and of its 13 goals two failed and stand as open items, the placed
-cells and the IR drop.
-The project's own checks of release 2.0 ran beside that sign-off run and
-all passed: scan through every chain, reset X, gating, utilization,
-TopMetal2 spacing, supply pins, power of the three workloads and the equivalence
-of the final netlist with the patched RTL. The views were built and checked.
+The release layout is the one that make builds from commit c5f7973. There,
+``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build
+folder rebuilt releases 1.0 and 1.1 byte for byte and signed both off again
+with their records unchanged, built the layout of release 2.0, and the sign-off
+command's run on it ended SIGNOFF OPEN: 29 checks passed, the [frozen] check
+among them, and of its 13 goals one failed and stands as the open item, the
+placed cells.
+The project's own checks of release 2.0 in that run all passed: scan through
+every chain, reset X, gating, utilization, TopMetal2 spacing, supply pins,
+power of the three workloads and the equivalence of the final netlist with the
+patched RTL. The views were built, checked and compared with release 1.1's.
 
 .. image:: ../runs/its_scrubber_v2.png
 
@@ -73,11 +73,12 @@ release that the chip takes, and do not mix them.
 ``make v2-compare-views`` compares the abstract, the pin order and the models with
 release 1.1's. The macro size, the pins and their
 shapes and the pin order are those of release 1.1. The obstructions on Metal2 to
-Metal5 follow the new routing, and those on Metal1, TopMetal1 and TopMetal2 are
-unchanged. The models have the same pins and arcs; the largest change of a table
-value is 1.27 ns in the setup arc of ``key_data[10]`` at one corner of its table
-at the slow corner, and the largest change of an input's capacitance is 21 fF
-less at ``vrd_data[20]``.
+Metal5 follow the new routing, those on TopMetal1 grow by 21,276 µm² with the
+inner straps, and those on Metal1 and TopMetal2 are unchanged. The models have
+the same pins and arcs; the largest change of a table value is 1.23 ns in the
+setup arc of ``key_data[31]`` at one corner of its table at the slow corner,
+and the largest change of an input's capacitance is 52 fF more at
+``key_data[3]``.
 
 Results
 =======
@@ -85,21 +86,21 @@ Results
 =========================================  ==========================================================
 Item                                       Result on the layout of release 2.0
 =========================================  ==========================================================
-Setup, every mode, slow corner             +0.129 ns; +1.759 ns typical, +2.364 ns fast
-Hold, every mode, fast corner              +0.057 ns; +0.120 ns typical, +0.226 ns slow
-Engine round paths                         +0.298 ns at the worst round register; +0.129 ns at the tag compare
+Setup, every mode, slow corner             +0.163 ns; +1.771 ns typical, +2.371 ns fast
+Hold, every mode, fast corner              +0.058 ns; +0.120 ns typical, +0.223 ns slow
+Engine round paths                         +0.337 ns at the worst round register; +0.163 ns at the tag compare
 Slew, capacitance and fanout               none over at any corner
-Clock pin slew, typical                    83 ps (limit 150 ps)
-Mean ``clk`` arrival                       2.31 ns slow, 1.48 ns typical, 1.00 ns fast
-Port registers against the mean arrival    0.13 ns (limit 0.5 ns)
-Static IR drop at full-load power          0.871% (10.45 mV) on the worse rail (open)
+Clock pin slew, typical                    85 ps (limit 150 ps)
+Mean ``clk`` arrival                       2.32 ns slow, 1.49 ns typical, 1.01 ns fast
+Port registers against the mean arrival    0.11 ns (limit 0.5 ns)
+Static IR drop at full-load power          0.799% (9.59 mV) on VSS, 0.78% on VDD (limit 0.87%)
 DRC (main rules), LVS, routing, antennas   no violation
-Standard-cell power, full load             103.09 mW; paused 5.9%, quarter rate 32.5%
+Standard-cell power, full load             103.16 mW; paused 5.9%, quarter rate 32.5%
 Flops behind clock gates                   98.62% of 21,323
 Throughput and verdict latency             9.479 cycles a node at three engines; 32 cycles
 Coverage and mutants                       99.55% lines, 99.23% branches; 27 of 30 and 19 of 20
-Placed cells                               127,182 standard cells and 15 macros (open)
-Cell area                                  2,494,626 µm², 17,897 µm² under release 1.1
+Placed cells                               127,108 standard cells and 15 macros (open)
+Cell area                                  2,495,312 µm², 17,211 µm² under release 1.1
 Scan                                       17 chains of 20,963 flops; the longest 1,306
 =========================================  ==========================================================
 
@@ -109,17 +110,17 @@ Open items
 The following items stay open in this release, each with its figure and
 cause. Those of releases 1.0 and 1.1 that their notes list stay open too.
 
-* The placed cells, 127,182 against the bar of 120,750. By the run record's
+* The placed cells, 127,108 against the bar of 120,750. By the run record's
   count the netlist needs about 118,500 cells before any setup repair, with the
   kit's fanout limit of eight, and setup repair placed 15,000 to 18,000 buffers
   in every layout tried.
-* The static IR drop, 0.871% (10.45 mV) against the 0.87% that the integration
-  notes give the chip. The worst drop lies in the west engine field, fed from
-  the edges over the TopMetal1 straps; wider straps change the vias under the
-  TopMetal2 straps, which the release keeps as they are.
-* The sign-off command's release run (``--release``) was not run on release
-  2.0, since its two open items fail that run by definition, and the kit's
-  extra DRC rules were not run on its layout.
+* The sign-off command's release run (``--release``) of release 2.0: at c5f7973, on the build of the
+  recording run, it ended SIGNOFF FAIL, as a release run does while any item is
+  open: 30 checks passed, the record among them (27 figures within 2% of the
+  recording run), and the goals failed on the placed cells alone. The kit's
+  extra rules were left out, as a release run leaves them out at this size.
+* The kit's extra DRC rules were not run on the layout of release 2.0, by the
+  release run or by ``make extra-drc``.
 * With area recovery on, the flow's own constraints read setup met where the
   functional mode missed by up to 0.49 ns. The cause was not found, and the
   release leaves area recovery off.

@@ -1147,7 +1147,7 @@ Release 2.0
 -----------
 
 Release 2.0 lays out the function of release 1.1 anew in the same outline,
-with the same macro places, pins, grid and settings, but for three settings of
+with the same macro places, pins, grid and settings, but for four settings of
 its own (``flow/v2.mk``). The pins are taken from release 1.0's floorplan,
 because the pin placer follows the netlist and would move them. The bar of its size is 120,750 placed cells, 5% over
 the estimate of 115,000.
@@ -1159,16 +1159,16 @@ kit's fanout limit of eight then asks for about 13,100 buffers on the large
 nets, of which synthesis' own 6,448 buffers can give at most about half, and
 the hold repair about 1,000 cells at the flow's margin. Together that is about
 118,500 cells before any buffer for setup, which leaves about 2,250 for the
-15,000 to 17,200 buffers that setup repair placed in the layouts tried. The run record *Area recovery*
+15,000 to 18,000 buffers that setup repair placed in the layouts tried. The run record *Area recovery*
 gives the counts.
 
 ==========================================  ===============  ===============
 Item                                        Release 1.1      Release 2.0
 ==========================================  ===============  ===============
-Placed cells                                129,130          127,182
+Placed cells                                129,130          127,108
 Tie cells                                   4,003            2,280
-Hold cells                                  2,324            1,499
-Repair buffers                              22,006           22,727
+Hold cells                                  2,324            1,441
+Repair buffers                              22,006           22,721
 Standard cells, routed, without fill        2.513 mm²        2.495 mm²
 Macros                                      1.327 mm²        1.327 mm²
 Utilization, core less the keep-out         62.1%            61.8%
@@ -1176,7 +1176,7 @@ Utilization, core less the keep-out         62.1%            61.8%
 
 The release 1.1 column gives the sign-off count of its recording run and the
 classes of release 1.0's cell report, which the ECO adds 176 cells to. The
-release 2.0 column is that of the layout that make builds at commit 73762aa.
+release 2.0 column is that of the layout that make builds at commit c5f7973.
 
 Neighbouring SRAM pins that are tied to the same value share one tie cell, at
 most eight, along one edge of the macro. The scan chains are stitched along the
@@ -1188,6 +1188,19 @@ same way. Most neighbours in a chain then hang on the same leaf, so a shift path
 carries little clock latency that its two flops do not share. An order by the
 whole tree spared more hold cells, but doubled the scan wire on the flops'
 outputs, which costs switching power in every mode.
+
+The grid of release 2.0 has a second set of TopMetal1 straps, 3 µm wide, one of
+each net midway between two of the core's. Each net's supply crosses the block
+north-south on TopMetal1 straps of 3 µm every 50 µm, at 0.021 ohm a square an
+effective 0.35 ohm a square, and east-west on TopMetal2 straps of 6 µm every
+60 µm, at 0.0145 ohm a square an effective 0.145 ohm a square. The north-south
+path, 2.4 times the more resistive, carries the supply from the pins on the
+north and south edges to the middle of the block, and with the new layout the
+static drop there rose to 0.871%, over the 0.87% of release 1.1 that the chip
+plans around. The inner straps halve that path's resistance. They join the
+Metal5 straps alone, end at the core's edge, where no supply pin can land on
+them, and cross TopMetal2 without vias, so that TopMetal2, its vias and the
+supply pins stay those of release 1.1. With them the drop is 0.799%.
 
 Placement
 ---------

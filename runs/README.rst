@@ -40,6 +40,8 @@ a0cff60  3        GDS, trial      103,791  +0.111 ns  0          +0.062 ns  none
 9034063  3        GDS, trial      103,791  +0.138 ns  0          +0.062 ns  none          0 routing  3.12 x 2.09
 9034063  3        GDS, trial      103,791  +0.127 ns  0          +0.062 ns  none          0 routing  3.12 x 2.09
 73762aa  3        v2 sign-off     103,791  +0.129 ns  0          +0.057 ns  none          0          3.12 x 2.09
+c5f7973  3        GDS, trial      103,791  +0.092 ns  0          +0.062 ns  none          0 routing  3.12 x 2.09
+c5f7973  3        v2 sign-off     103,791  +0.163 ns  0          +0.058 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -60,10 +62,12 @@ release 1.1 at ebac228. The thirteen trial rows from 7f5ffc6 to 9034063 are the 
 settings that the record gives (some from a settings file outside the repository, which the record
 lists); their WNS and hold are the flow's timing of the final database in the functional mode at the slow
 and fast corners, on sign-off's extraction rules, and their TNS was not read where slack failed. Run 13
-at 9034063 is the layout of release 2.0, with its settings committed at 73762aa, where the row v2
-sign-off is its recording run (SIGNOFF OPEN, the goals on placed cells and IR drop failing), with the
-excerpt ``v2_signoff_excerpt.txt``; ``make signoff`` at d56a6c8 signed off releases 1.0 and 1.1 again
-with their records unchanged.
+at 9034063 was the layout of release 2.0 at 73762aa, where the row v2 sign-off is its recording run (SIGNOFF OPEN, the goals on placed cells and IR drop failing);
+``make signoff`` at d56a6c8 signed off releases 1.0 and 1.1 again with their records unchanged. The
+trial row at c5f7973 is run 15, run 13 with inner TopMetal1 straps, in the flow's timing as above, and
+the layout of release 2.0; the row v2 sign-off at c5f7973 is the recording run of ``make signoff`` from
+a clean checkout, which signed off releases 1.0 and 1.1 again and ended SIGNOFF OPEN on release 2.0 with
+the placed cells alone failing, with the excerpt ``v2_signoff_excerpt.txt``.
 
 The records of the runs that decided something:
 

@@ -111,7 +111,7 @@ release 1.0 and 1.1 rebuild unchanged. Each ran the whole flow to the GDS from t
 (``make v2-layout`` with its settings, about six minutes on eight threads), and is judged by its final
 layout: placed cells and their classes by ``make report-cells``, cell area, and the flow's timing of the
 final database as sign-off reads it (``make timing-report``, functional mode, each corner in a session of
-its own, with sign-off's extraction rules). Runs 11 to 14 were also measured by partial sign-off runs,
+its own, with sign-off's extraction rules). Runs 11 to 15 were also measured by partial sign-off runs,
 as the second table below gives; on runs 1 to 10 power, IR drop and the clock arrival were not measured.
 The power of the three workloads and the arrival of the run that was taken come from its sign-off run.
 Release 1.1's figures are those of its recording run.
@@ -139,6 +139,7 @@ Run    Change (flow at commit)                                     Placed after 
 12     11 with the chains ordered by clock leaf (9034063)          not counted   127,534
 13     12 with each leaf's flops nearest first (9034063)           not counted   127,182
 14     13 with TopMetal1 straps 4 um wide (9034063)                not counted   127,697
+15     13 with inner TopMetal1 straps (c5f7973)                    not counted   127,108
 =====  ==========================================================  ============  ==============
 
 =====  =======  ======  ========  =====  ==============  ==========  =========  =========  ===========
@@ -159,6 +160,7 @@ Run    Repair   Hold    Ties      Tree   Cell area       Setup slow  Hold fast  
 12     23,176   1,393   2,280     4,336  2,498,989       not read    not read   not read   20,780
 13     22,727   1,499   2,280     4,336  2,494,626       +0.138      +0.062     +1.750     20,429
 14     23,278   1,443   2,280     4,336  2,500,020       +0.127      +0.062     +1.765     24,184
+15     22,721   1,441   2,280     4,336  2,495,312       +0.092      +0.062     +1.737     20,436
 =====  =======  ======  ========  =====  ==============  ==========  =========  =========  ===========
 
 Runs 11 to 14 were also measured by partial sign-off runs (``--only`` power, IR, clocks and [frozen]),
@@ -174,6 +176,7 @@ Run    Standard-cell   Total       IR drop   Mean ``clk``       Scan links   [fr
 13     112.400         120.848     0.871%    not run            499 mm       not run
 14     not run         not run     not run   not run            498 mm       TopMetal2
                                                                              failed
+15     112.461         120.909     0.799%    2.323 ns           499 mm       passed
 =====  ==============  ==========  ========  =================  ===========  ============
 
 Release 1.1's row gives its sign-off figures and the cell report's classes of release 1.0 (release 1.1 adds
@@ -247,13 +250,28 @@ crossed the adjusted capacity on 24,184 edges, against 20,429. Below TopMetal1 t
 straps carry the current only between neighbouring TopMetal1 straps, tens of micrometres, so no change
 there was tried.
 
-Run 13 is release 2.0. No attempt came within reach of 120,750: the setup and fanout repairs alone leave
+The drop of run 13, read from the sign-off command's voltage files in bins of 100 µm, is already 5 to 7 mV
+beside the supply pins and rises to 10.45 mV towards the middle of the west field, so most of it lies in the
+mesh of the two top metals, not in the rails. Each net has a 3 µm TopMetal1 strap every 50 µm north-south and
+a 6 µm TopMetal2 strap every 60 µm east-west, which at the sign-off command's sheet resistances (0.021 and
+0.0145 ohm a square) gives the north-south path 2.4 times the resistance of the east-west one. Run 15 adds a
+second set of TopMetal1 straps, as wide as the core's, one of each net midway between two of the core's
+(``PDN_TM1_INNER_WIDTH``). They join the grid through the Metal5 straps alone: they stop at the core's edge,
+so that no supply pin lands on one, they cross TopMetal2 without vias, so that layer and its vias stay as they
+are, and they do not join the rails, whose via stacks would take Metal2 to Metal5 tracks. The grid gained 123
+TopMetal1 straps and 6,668 vias between Metal5 and TopMetal1, and nothing else. The placement was run 13's up
+to detailed placement; the tree step's repair, which moves cells off the rails that sag most, moved 5 cells
+where run 13's moved 10, and the layouts part from there. The [frozen] check passed, and the drop fell to
+0.799% (9.59 mV) on VSS and 0.78% on VDD, with 127,108 placed cells, setup +0.092 ns at the slow corner in the
+flow's reading, and the mean ``clk`` arrival 42 ps after release 1.1's at the slow corner, within its 50 ps.
+
+Run 15 is release 2.0. No attempt came within reach of 120,750: the setup and fanout repairs alone leave
 over 22,000 buffers in every run, of which the fanout limit needs about 13,000 on the netlist's large
 nets, and what each run gains in one class the repairs of the next stage take back in another.
 
-The picture shows the inserted buffers of release 2.0 (run 13) in the same colours as the first. The hold
-cells (red) that release 1.1 had on the scan links of the root copies are gone; the repair buffers sit as
-before.
+The picture shows the inserted buffers of release 2.0 (run 15, ``make cell-origin`` on its stage
+databases) in the same colours as the first. The hold cells (red) that release 1.1 had on the scan links of
+the root copies are gone; the repair buffers sit as before.
 
 .. image:: area_recovery_2_0.png
 
@@ -262,50 +280,54 @@ Sign-off of release 2.0
 
 At d56a6c8, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout with an empty build folder
 rebuilt releases 1.0 and 1.1 byte for byte (final DEF, against the build of 364f42d) and signed both off
-again, SIGNOFF PASS with 29 and 30 checks, their records rewritten unchanged, with every project check
-passing on both. Its part for release 2.0 was stopped: it would have signed off run 11, which the partial
-runs had shown over release 1.1's standard-cell power. At 73762aa, which takes run 13's settings,
-``make v2-signoff SIGNOFF_ARGS=--record`` ran on the same build. Its first run stopped when the disk filled
-during the layout, after it had rebuilt releases 1.0 and 1.1, again byte for byte; the second kept the
-finished stages and built the same layout as run 13 (final DEF byte for byte), which ``make ci`` from a
-fresh clone also built at 73762aa. The project's checks of release 2.0 ran from the same build beside the
-sign-off run, and its own rerun of them was stopped once they had passed. Excerpt in
-``v2_signoff_excerpt.txt``:
+again, and its part for release 2.0 was stopped: it would have signed off run 11, which the partial runs
+had shown over release 1.1's standard-cell power. At 73762aa, ``make v2-signoff SIGNOFF_ARGS=--record``
+signed run 13 off as SIGNOFF OPEN with two goals failing, the placed cells and the IR drop (0.871%).
+
+At c5f7973, which takes run 15's settings, ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+with an empty build folder ran over all three configurations in one run of 2 hours 40 minutes. It
+rebuilt releases 1.0 and 1.1 byte for byte (final DEF, against the build of 364f42d), signed both off
+again, SIGNOFF PASS with 29 and 30 checks and their records rewritten unchanged, and built release 2.0's
+layout, the same as run 15's (final DEF byte for byte), which ``make ci`` from a fresh clone also built
+at c5f7973. Every project check passed on all three layouts, and the views of all three were built and
+checked. Excerpt of release 2.0's run in ``v2_signoff_excerpt.txt``:
 
 .. code-block:: text
 
-   PASS  frozen       5 of 5 items passed, 790 s
-   PASS  power        5 of 5 items passed, 1070 s
-   PASS  ir           2 of 2 items passed, 1262 s
-   PASS  drc          3 of 3 items passed, 1690 s
-   OPEN  goals        11 of 13 items passed, 0 s
-           fail placed_cells: 1.2718e+05 (at most 1.2075e+05) [open: ...]
-           fail ir_drop_pct: 0.87108 (at most 0.87) [open: ...]
+   PASS  frozen       5 of 5 items passed, 662 s
+   PASS  power        5 of 5 items passed, 1071 s
+   PASS  ir           2 of 2 items passed, 1296 s
+   PASS  drc          3 of 3 items passed, 1636 s
+   OPEN  goals        12 of 13 items passed, 0 s
+           fail placed_cells: 1.2711e+05 (at most 1.2075e+05) [open: ...]
    SIGNOFF OPEN its_scrubber_v2 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
 
 ===========================================  ====================  ====================
 Figure                                       Release 1.1           Release 2.0
 ===========================================  ====================  ====================
-Placed cells                                 129,130               127,182
-Cell area                                    2,512,523 um2         2,494,626 um2
-Standard-cell power, full load, typical      112.614 mW            112.400 mW
-Static IR drop                               0.869% (10.43 mV)     0.871% (10.45 mV)
-Mean ``clk`` arrival, slow, typical, fast    2.281, 1.461, 0.988   2.309, 1.481, 1.001
+Placed cells                                 129,130               127,108
+Cell area                                    2,512,523 um2         2,495,312 um2
+Standard-cell power, full load, typical      112.614 mW            112.461 mW
+Static IR drop                               0.869% (10.43 mV)     0.799% (9.59 mV)
+Mean ``clk`` arrival, slow, typical, fast    2.281, 1.461, 0.988   2.323, 1.490, 1.007
                                              ns                    ns
-Setup, slow; hold, fast                      +0.129, +0.067 ns     +0.129, +0.057 ns
-Worst round register, slow                   +0.156 ns (1.0)       +0.298 ns
-Clock pin slew, typical                      91 ps                 83 ps
+Setup, slow; hold, fast                      +0.129, +0.067 ns     +0.163, +0.058 ns
+Worst round register, slow                   +0.156 ns (1.0)       +0.337 ns
+Clock pin slew, typical                      91 ps                 85 ps
 Wire                                         10.67 m               11.00 m
 ===========================================  ====================  ====================
 
 The project's checks on release 2.0: scan shifts through all 17 chains of 20,963 flops (lengths 1,305 and
 1,306, and 81 on ``reg_clk``), no key bit, reset X none in 16,661 samples, 98.62% of 21,323 flops behind
 clock gates, utilization 61.8% of the core less the keep-out, TopMetal2 spacing 10.0 um, the supply pins
-as required, power at full load 103.09 mW with the paused run at 5.9% and the quarter-rate run at 32.5%,
-and the final netlist equal to the patched RTL (proved in 42 s). The views of release 2.0 give the flat
-timing's port slack within 6.5 ps, and ``make v2-compare-views`` finds the abstract's size, pins, pin
-shapes and the pin order equal to release 1.1's, with the obstruction and arc changes that the
-integration notes give.
+as required, power at full load 103.16 mW with the paused run at 5.9% and the quarter-rate run at 32.5%,
+and the final netlist equal to the patched RTL (proved in 25 s). The views of release 2.0 give the flat
+timing's port slack within 8.0 ps, and ``make v2-compare-views`` finds the abstract's size, pins, pin
+shapes and the pin order equal to release 1.1's; the obstructions on TopMetal1 grow by 21,276 um2 with
+the inner straps, and the other changes are those that the integration notes give.
 
-The sign-off command's release run (``--release``) was not run on release 2.0, because its two open items
-fail it by definition, and the kit's extra DRC rules were not run on its layout.
+The sign-off command's release run of release 2.0 (``signoff run signoff/its_scrubber_v2.toml --release``)
+ran at c5f7973 on the same build and ended SIGNOFF FAIL, as a release run does while an item is open: 30
+checks passed, the record among them (27 figures within 2% of the recording run), and the goals failed on
+the placed cells alone. The kit's extra DRC rules were not run on release 2.0's layout; the release run
+leaves them out at this size.

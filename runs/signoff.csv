@@ -57,18 +57,18 @@ its_scrubber_v2,bench_ntc_ready_low_pct,0
 its_scrubber_v2,bench_quarter_node_cycles,37.975
 its_scrubber_v2,bench_quarter_rate,37.938
 its_scrubber_v2,bench_verdict_latency,32
-its_scrubber_v2,cell_area_um2,2.49463e+06
+its_scrubber_v2,cell_area_um2,2.49531e+06
 its_scrubber_v2,core_area_um2,6.29494e+06
 its_scrubber_v2,die_area_um2,6.51885e+06
 its_scrubber_v2,engine_node_cycles,28.437
 its_scrubber_v2,excepted_endpoints,1512
 its_scrubber_v2,exceptions,18
-its_scrubber_v2,hold_slack_ns,0.057207
+its_scrubber_v2,hold_slack_ns,0.057958
 its_scrubber_v2,max_delays_ns,8
 its_scrubber_v2,period_ns,8
-its_scrubber_v2,power_mw,120.848
-its_scrubber_v2,setup_slack_ns,0.128996
-its_scrubber_v2,std_cell_power_mw,112.4
+its_scrubber_v2,power_mw,120.909
+its_scrubber_v2,setup_slack_ns,0.163364
+its_scrubber_v2,std_cell_power_mw,112.461
 its_scrubber_v2,synth_cells,103791
 its_scrubber_v2,timed_endpoints,239997
-its_scrubber_v2,wire_length_um,1.10042e+07
+its_scrubber_v2,wire_length_um,1.09985e+07

@@ -21,9 +21,9 @@ Each run that decided something has a record in `runs/`, listed in its table *Ru
 
 ## Status
 
-**Release 2.0 is not signed off**: it places 127,182 cells against its bar of 120,750 and its static IR
-drop is 0.871% against 0.87%, the two items open in `signoff/pending`. Releases 1.0 and 1.1 are signed
-off, and make still builds both byte for byte.
+**Release 2.0 is not signed off**: it places 127,108 cells against its bar of 120,750, the one item
+open in `signoff/pending`; every other limit of release 2.0 is met. Releases 1.0 and 1.1 are signed off,
+and make still builds both byte for byte.
 
 Three releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
 adds a holding register that lets the register port read an error-log record whole, made as an ECO
@@ -32,34 +32,28 @@ adds a holding register that lets the register port read an error-log record who
 1.1's function anew in release 1.1's footprint to place fewer cells, with the settings of `flow/v2.mk`
 and its own sign-off configuration `its_scrubber_v2` (run record *Area recovery*).
 
-At commit d56a6c8, `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
-folder rebuilt the layouts of releases 1.0 and 1.1, byte for byte as at 364f42d (final DEF), ran the
-sign-off command and every project check on both and built their views:
+At commit c5f7973, `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
+folder rebuilt the layouts of releases 1.0 and 1.1, byte for byte as at 364f42d (final DEF), built
+release 2.0's layout, ran the sign-off command and every project check on all three and built their
+views:
 
 - Release 1.0: **SIGNOFF PASS** (29 checks), its record in `runs/signoff.csv` rewritten unchanged. Its
   release run (`signoff run --release`, 30 checks, SIGNOFF PASS) stands on that same layout at fbca764
   (run record *Release run*).
-- Release 1.1: **SIGNOFF PASS** (30 checks, goals 56 of 56, now with the slack and die-area goals
-  bounded by the locked limits), its record rewritten unchanged. Its release run at ebac228 (31 checks,
-  SIGNOFF PASS) stands on the same layout (run record *ECO 1*).
+- Release 1.1: **SIGNOFF PASS** (30 checks, goals 56 of 56), its record rewritten unchanged. Its
+  release run at ebac228 (31 checks, SIGNOFF PASS) stands on the same layout (run record *ECO 1*).
+- Release 2.0: **SIGNOFF OPEN**: 29 checks passed, among them [frozen] (ports, pins, pin order, outline
+  and TopMetal2 as in release 1.1), and 12 of its 13 goals: cell area, standard-cell power, the static IR
+  drop (0.799% against 0.87%) and the mean `clk` arrival at every corner. `placed_cells`, 127,108
+  against 120,750, fails and stands in `signoff/pending`. Its figures replace release 2.0's rows in
+  `runs/signoff.csv`, the rows of 1.0 and 1.1 unchanged. Every project check passed on its layout, and
+  its views were built, checked and compared with release 1.1's (size, pins, pin shapes and pin order
+  equal).
 
-That run's part for release 2.0 was stopped, since the layout of d56a6c8 (chains ordered by the whole
-clock tree) had been found in partial runs to draw more standard-cell power than release 1.1. At
-73762aa, which orders the chains by clock leaf, `make v2-signoff SIGNOFF_ARGS=--record` ran on the same
-build: it rebuilt releases 1.0 and 1.1 byte for byte again, built release 2.0's layout, and the sign-off
-command's run on it ended **SIGNOFF OPEN**: 29 checks passed, among them [frozen] (ports, pins, pin order,
-outline and TopMetal2 as in release 1.1), and of its 13 goals the cell area, the standard-cell power and
-the mean `clk` arrival at every corner passed, while `placed_cells` and `ir_drop_pct` failed and stand in
-`signoff/pending`. Its figures were added to `runs/signoff.csv`, the rows of 1.0 and 1.1 unchanged. Every
-check of the project's own passed on its layout; they ran beside that sign-off run from the same build,
-and the views were built, checked and compared with release 1.1's (size, pins, pin shapes and pin order
-equal). The first run of `make v2-signoff` stopped when the disk filled during the layout; the second
-kept the stages that the first had finished.
-
-`make ci` from a fresh clone with an empty home passed at 73762aa in 34.9 minutes (at the lowest priority
-beside a sign-off run) and at ab21d7d in 27.6 minutes; it builds release 2.0's layout side by side with
-the release's. A whole `make signoff` over all three configurations in one run was not made at 73762aa:
-its parts ran as above, and the commits after 73762aa change documents and records only.
+`make ci` from a fresh clone with an empty home passed at c5f7973 in 33.9 minutes, at the lowest
+priority beside that sign-off run; it builds release 2.0's layout side by side with the release's, and
+built both final DEFs byte for byte as the sign-off run did. The sign-off command's release run
+(`--release`) of release 2.0 ended SIGNOFF FAIL on `placed_cells` alone; see Open below.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
@@ -97,10 +91,12 @@ Closed:
   `flow/eco1.mk` on the routed release database, the equivalence proof of the ECO's netlist, its
   sign-off configuration with a [frozen] table and goals, and its views (run record *ECO 1*).
 - Release 2.0: the breakdown of release 1.1's placed cells by the step that inserted them and the nets
-  that they serve (`make cell-origin`), fourteen layouts tried and recorded, the settings of `flow/v2.mk`
-  (release 1.0's pins, shared SRAM ties, scan chains ordered by clock leaf), its sign-off configuration
-  with goals and a [frozen] table against release 1.1, its views compared with release 1.1's, and every
-  project check passing on its layout (run record *Area recovery*, release note *Release 2.0*).
+  that they serve (`make cell-origin`), fifteen layouts tried and recorded, the settings of `flow/v2.mk`
+  (release 1.0's pins, shared SRAM ties, scan chains ordered by clock leaf, inner TopMetal1 straps), its
+  sign-off configuration with goals and a [frozen] table against release 1.1, every goal but the cell
+  count met (the IR drop at 0.799% once the inner straps doubled the north-south path), its views
+  compared with release 1.1's, and every project check passing on its layout (run record *Area
+  recovery*, release note *Release 2.0*).
 
 Open:
 - Mutants 12 and 91 (lost resets of flags that load at every clock edge, so that any legal reset
@@ -128,16 +124,18 @@ Open:
   leaf, which keeps the hold cells from rising.
 - 128,954 placed cells against the planned 115,000 (129,130 in release 1.1); three engines is the
   lowest count allowed.
-- Release 2.0: 127,182 placed cells against its bar of 120,750, and a static IR drop of 0.871%
-  against 0.87%, both listed in `signoff/pending` with their causes (run record *Area recovery*). By
-  the run record's count, the netlist with the kit's fanout limit of eight needs about 118,500 cells
-  before any setup repair, and setup repair placed 15,000 to 18,000 buffers in every layout tried.
+- Release 2.0: 127,108 placed cells against its bar of 120,750, listed in `signoff/pending` with its
+  cause (run record *Area recovery*): by the run record's count, the netlist with the kit's fanout limit
+  of eight needs about 118,500 cells before any setup repair, and setup repair placed 15,000 to 18,000
+  buffers in every layout tried.
 - Release 2.0: with area recovery (timed placement and repair giving slack beyond their target for
   area) the flow's own constraints, with scan free, read setup met where the functional mode missed
   by up to 0.49 ns; the cells of one path read up to 30% slower under the functional mode's
   constraints. The cause was not found, and release 2.0 leaves area recovery off.
-- Release 2.0: the kit's extra DRC rules were not run on its layout, and the sign-off command's release
-  run (`--release`) was not run on it, since its two open items fail that run by definition.
+- Release 2.0: the sign-off command's release run (`--release`) at c5f7973, on the build of the
+  recording run, ended SIGNOFF FAIL on the open cell count alone (30 checks passed, the record among
+  them), as a release run must while an item is open; the kit's extra DRC rules were not run on its
+  layout (excerpt in `runs/v2_signoff_excerpt.txt`).
 - Release 1.1: three clears of the holding register are each covered by another and so invisible
   alone in the bench (the `rst_n` reset of its valid flop, the sweep's clear, and the refusal of a
   capture from a blank read); a held answer's lack of a macro access is checked by an RTL assertion,
@@ -148,26 +146,26 @@ Open:
 ## Targets and results
 
 Release 1.0's figures come from its release run at fbca764 on the layout that the flow builds at
-2ab9c6e (rebuilt byte for byte at 364f42d, d56a6c8 and 73762aa), release 1.1's from the recording run of
-`make signoff` at 364f42d and its release run at ebac228, release 2.0's from the recording run of
-`make v2-signoff` at 73762aa, or from the project check named.
+2ab9c6e (rebuilt byte for byte at 364f42d, d56a6c8, 73762aa and c5f7973), release 1.1's from the recording run of
+`make signoff` at 364f42d (rebuilt byte for byte at c5f7973) and its release run at ebac228, release 2.0's from the recording run of
+`make signoff` at c5f7973, or from the project check named.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Run |
 |---|---|---|---|---|---|
-| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | the same; 239,997 timed endpoints | setup +0.129 ns (slow), +1.759 ns (typical), +2.364 ns (fast); 239,997 timed endpoints | sign-off |
-| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | the same | +0.057 ns (fast), +0.120 ns (typical), +0.226 ns (slow) | sign-off |
-| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | engines unchanged, not measured again | +0.298 ns at the worst round register, +0.129 ns at the tag compare | release run of 1.0; sign-off of 2.0 |
+| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | the same; 239,997 timed endpoints | setup +0.163 ns (slow), +1.771 ns (typical), +2.371 ns (fast); 239,997 timed endpoints | sign-off |
+| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | the same | +0.058 ns (fast), +0.120 ns (typical), +0.223 ns (slow) | sign-off |
+| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | engines unchanged, not measured again | +0.337 ns at the worst round register, +0.163 ns at the tag compare | release run of 1.0; sign-off of 2.0 |
 | Slew, capacitance, fanout | the kit's limits | none over at any corner | none over | none over | sign-off |
-| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | 83 ps | sign-off |
-| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | 130 ps; mean `clk` arrival 2.31 ns at slow (1.48 typical, 1.00 fast; 28, 20 and 13 ps after 1.1) | sign-off |
-| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | **0.871% (10.45 mV)**, over the 0.87% of release 1.1 that the chip plans around (open) | sign-off |
+| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | 85 ps | sign-off |
+| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | 114 ps; mean `clk` arrival 2.32 ns at slow (1.49 typical, 1.01 fast; 42, 29 and 19 ps after 1.1) | sign-off |
+| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | 0.799% (9.59 mV) on VSS, 0.78% on VDD, under the 0.87% of release 1.1 that the chip plans around | sign-off |
 | DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | none (main rules); extra rules not run | sign-off, `make extra-drc` |
 | Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | the same | the same | sign-off |
 | Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | 62.1% (61.0%) | 61.8% (60.7%) | `make check-utilization` |
-| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | **127,182 placed** against the bar of 120,750 (open), 103,791 synthesized; cell area 2,494,626 µm² (release 1.1: 2,512,523); standard-cell power 112.40 mW (release 1.1: 112.61) | sign-off |
+| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | **127,108 placed** against the bar of 120,750 (open), 103,791 synthesized; cell area 2,495,312 µm² (release 1.1: 2,512,523); standard-cell power 112.46 mW (release 1.1: 112.61) | sign-off |
 | ECO cells (release 1.1's goals) | no release cell moved; about 150 added | | 176 added (137 of the patch, 39 hold buffers), none moved, resized or removed; 327 nets routed again |  | sign-off, [frozen] |
 | Flops behind clock gates | at least 90% | 98.62% of 21,284 | 98.62% of 21,323 | 98.62% of 21,323 | `make check-gating` |
-| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | 6.1% and 32.6% of 103.28 mW | 5.9% and 32.5% of 103.09 mW | `make check-power` |
+| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | 6.1% and 32.6% of 103.28 mW | 5.9% and 32.5% of 103.16 mW | `make check-power` |
 | Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | 10.0% | `make check-power` |
 | Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | the same | sign-off |
 | Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | the same | sign-off |
@@ -178,7 +176,7 @@ Release 1.0's figures come from its release run at fbca764 on the layout that th
 | Supply pins | three north, three south a rail | as required, all labelled | the same | the same | `make check-supply-pins` |
 | Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | 17 chains of 20,963 flops (chain 1: 1,342), no key bit | 17 chains of 20,963 flops (16 of 1,305 or 1,306), no key bit | `make check-scan` |
 | Control outputs after each reset | no X | none in 16,661 samples | none in 16,661 samples | none in 16,661 samples | `make check-reset` |
-| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | within 6.1 ps | within 6.5 ps | `make check-views` |
+| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | within 6.1 ps | within 8.0 ps | `make check-views` |
 
 ## Power
 
@@ -241,7 +239,7 @@ what it needs and calls it.
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 
 Each stage reruns only when the content of its inputs or settings changed. Put `build/` on a link
-to a disk with room (about 15 GB), for example `ln -s /var/cache/its_build build`.
+to a disk with room (about 41 GB after `make signoff` at c5f7973), for example `ln -s /var/cache/its_build build`.
 
 ## Tools
 
