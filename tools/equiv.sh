@@ -51,7 +51,7 @@ fi
 # The checker refuses a path through a symbolic link, and build/ may be one.
 mkdir -p "$work_dir" || fail "cannot make $work_dir"
 work=$(realpath "$work_dir")
-rm -rf "$work/in" "$work"/{rtl,layout}.{yaml,out,log,json,vcd} "$work"/ref.log "$work"/eqcheck.work.*
+rm -rf "$work/in" "$work"/{rtl,layout}.{yaml,out,log,json,vcd} "$work"/ref.log "$work"/spare_registers "$work"/eqcheck.work.*
 mkdir -p "$work/in"
 say "netlist $given_netlist"
 say "work folder $given_work"
@@ -90,8 +90,8 @@ if [ -n "$synth" ]; then
     || fail "the synthesized netlist could not be copied"
 fi
 [ $bad -eq 1 ] && copy_args+=(--change-gate)
-python3 "$project/tools/equiv_netlist.py" "${copy_args[@]}" "$netlist" "$work/in/net.v" \
-  || fail "the netlist could not be copied"
+python3 "$project/tools/equiv_netlist.py" "${copy_args[@]}" --liberty "${libraries[0]}" \
+  --spare-registers "$work/spare_registers" "$netlist" "$work/in/net.v" || fail "the netlist could not be copied"
 
 # copy the synthesis stages, which only guide the search
 hint_list=
@@ -158,4 +158,16 @@ start=$SECONDS
 for step in $steps; do
   prove $step
 done
+
+# A register of the layout that has no pair and that nothing reads passes unmentioned, so the unpaired ones
+# must be exactly the spare registers that the copy checked.
+if [ -n "$synth" ]; then
+  spares=$(cat "$work/spare_registers")
+  read -r golden_unpaired layout_unpaired < <(python3 -c 'import json, sys
+print(*json.load(open(sys.argv[1]))["registers"]["unpaired"])' "$work/layout.json") \
+    || fail "layout: no register pairing in $given_work/layout.json"
+  say "layout: registers without a pair: $golden_unpaired synthesized, $layout_unpaired in the layout, $spares spares"
+  [ "$golden_unpaired" = 0 ] && [ "$layout_unpaired" = "$spares" ] \
+    || fail "layout: $layout_unpaired registers of the layout and $golden_unpaired synthesized ones have no pair, and $spares are spares"
+fi
 say "PASS, $given_netlist equals the RTL, proved in $((SECONDS - start)) s"

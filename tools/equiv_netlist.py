@@ -17,6 +17,8 @@ parser.add_argument("copy")
 parser.add_argument("--top", required=True)
 parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--change-gate", action="store_true")
+parser.add_argument("--liberty", help="library of the standard cells, whose pins tell spare cells apart")
+parser.add_argument("--spare-registers", help="file that takes the number of spare registers")
 args = parser.parse_args()
 
 with open(args.netlist) as source:
@@ -31,6 +33,100 @@ if body_end < 0:
     fail(f"module {args.top} has no end in {args.netlist}")
 ports = [port.strip() for port in header.group(1).split(",")]
 body = text[header.end():body_end]
+
+
+# pins and registers of the library's cells
+def read_library(path):
+    with open(path) as library:
+        text = library.read()
+    starts = [(match.start(), match.group(1)) for match in re.finditer(r'^\s*cell\s*\(\s*"?(\w+)"?\s*\)', text, re.M)]
+    cells = {}
+    for index, (start, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+        group = text[start:end]
+        directions = dict(re.findall(r'\bpin\s*\(\s*"?(\w+)"?\s*\)\s*\{[^{}]*?\bdirection\s*:\s*"?(\w+)"?', group))
+        cells[name] = {
+            "inputs": [pin for pin, direction in directions.items() if direction == "input"],
+            "outputs": [pin for pin, direction in directions.items() if direction == "output"],
+            "register": bool(re.search(r'^\s*(ff|latch|statetable)\s*\(|clock_gating_integrated_cell', group, re.M)),
+        }
+    return cells
+
+
+# Spare cells: named spare_, every input on a net of spare tie cells alone, every output unloaded. The
+# checker passes a register that it cannot pair and that nothing reads without a word, so the number of
+# spare registers is handed on, for the unpaired registers to be matched against it.
+def check_spares(body, library):
+    instance = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.M | re.S)
+    pin = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)", re.S)
+    instances = {}
+    on_net = {}
+    for match in instance.finditer(body):
+        name = match.group(2).strip()
+        pins = dict(pin.findall(match.group(3)))
+        instances[name] = (match.group(1), pins)
+        for pin_name, net in pins.items():
+            if net:
+                on_net.setdefault(net, []).append((name, pin_name))
+    read_elsewhere = set(re.findall(r"^\s*assign\s+.+?=\s*(.+?)\s*;", body, re.M))
+    output_ports = set(re.findall(r"^\s*output\s*(?:\[[^\]]*\])?\s*(\S+?)\s*;", body, re.M))
+    read_elsewhere |= {net for net in on_net if re.sub(r"\[\d+\]$", "", net) in output_ports}
+
+    def is_tie(cell):
+        return cell in library and not library[cell]["inputs"] and len(library[cell]["outputs"]) == 1
+
+    named = sorted(name for name in instances if name.startswith("spare_"))
+    problems = []
+    ties = set()
+    for name in named:
+        cell, pins = instances[name]
+        if not is_tie(cell):
+            continue
+        net = pins.get(library[cell]["outputs"][0], "")
+        others = [inst for inst, _ in on_net.get(net, []) if inst != name]
+        stranger = next((inst for inst in others if not inst.startswith("spare_") or is_tie(instances[inst][0])), None)
+        if stranger or net in read_elsewhere:
+            problems.append(f"{name} drives {stranger or 'a port or assignment'}, which is no spare cell")
+        else:
+            ties.add(name)
+    cells = []
+    for name in named:
+        cell, pins = instances[name]
+        if is_tie(cell):
+            continue
+        if cell not in library:
+            problems.append(f"{name} is a {cell}, which the library lacks")
+            continue
+        fault = None
+        for pin_name in library[cell]["inputs"]:
+            net = pins.get(pin_name, "")
+            drivers = [inst for inst, driving in on_net.get(net, [])
+                       if instances[inst][0] in library and driving in library[instances[inst][0]]["outputs"]]
+            if not net or drivers == [] or drivers[0] not in ties or len(drivers) > 1:
+                fault = f"input {pin_name} is on {('net ' + net) if net else 'no net'}, not on a spare tie"
+                break
+        for pin_name in library[cell]["outputs"]:
+            net = pins.get(pin_name, "")
+            if not fault and net and (len(on_net.get(net, [])) > 1 or net in read_elsewhere):
+                fault = f"output {pin_name} is loaded"
+        if fault:
+            problems.append(f"{name} is named as a spare, but its {fault}")
+        else:
+            cells.append(cell)
+    if problems:
+        fail(f"{len(problems)} cells named as spares are not, first: {problems[0]}")
+    registers = sum(library[cell]["register"] for cell in cells)
+    if named:
+        print(f"check_equiv: {len(cells)} spare cells and {len(ties)} ties, each input tied and each output unloaded, "
+              f"{registers} of them registers")
+    return registers
+
+
+if args.liberty:
+    spare_registers = check_spares(body, read_library(args.liberty))
+    if args.spare_registers:
+        with open(args.spare_registers, "w") as count:
+            count.write(f"{spare_registers}\n")
 
 # take the ports off the port list, and keep each as a wire that nothing reads
 for port in args.remove_port:
