@@ -103,6 +103,44 @@ proc clock_terms {inst} {
   lmap pin [dict get $clock_pins $name] {$inst findITerm $pin}
 }
 
+# Spare cells: named spare_, every input on a net of spare tie cells alone, every output unloaded. A cell that
+# has the name without that shape fails the check, because it would be functional logic counted apart.
+proc is_tie {master} { expr {[$master getName] in {sg13g2_tielo sg13g2_tiehi}} }
+proc spare_fault {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isOutputSignal]} {
+      if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { return "output $pin is loaded" }
+      continue
+    }
+    if {$net eq "NULL"} { return "input $pin is on no net" }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_tie [[$driver getInst] getMaster]] || ![string match spare_* [[$driver getInst] getName]]} {
+      return "input $pin is on [$net getName], not on a spare tie"
+    }
+    if {[llength [$net getBTerms]]} { return "tie net [$net getName] reaches a port" }
+    foreach load [$net getITerms] {
+      if {![string match spare_* [[$load getInst] getName]]} { return "tie net [$net getName] also feeds [[$load getInst] getName]" }
+    }
+  }
+  return ""
+}
+set spares [dict create]
+set false_spares {}
+set spare_ties 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  if {[is_tie [$inst getMaster]]} {
+    incr spare_ties
+    continue
+  }
+  set fault [spare_fault $inst]
+  if {$fault eq ""} { dict set spares [$inst getName] [[$inst getMaster] getName] } else { lappend false_spares "[$inst getName]: $fault" }
+}
+set spare_gates [llength [lmap inst [dict keys $spares] {expr {[dict get $spares $inst] in {sg13g2_slgcp_1 sg13g2_lgcp_1} ? $inst : [continue]}}]]
+
 # unit and register group of a flop name
 proc unit_of {name} {
   set name [string map {\\ ""} $name]
@@ -120,6 +158,7 @@ proc group_of {name} {
 set flops 0
 set latches 0
 set gated 0
+set spare_flops 0
 set by_unit [dict create]
 set by_group [dict create]
 set by_source [dict create]
@@ -146,6 +185,15 @@ foreach cell [all_registers -cells] {
   }
   if {[get_full_name $cell] in $level_sensitive} { incr latches } else { incr flops }
   if {$behind} { incr gated; continue }
+
+  # Spare flops count as ungated, since their clock is tied low, and are listed apart.
+  if {[dict exists $spares [$inst getName]]} {
+    incr spare_flops
+    dict incr by_unit (spares)
+    dict incr by_group (spares)
+    dict incr by_source "spare, clock tied low"
+    continue
+  }
   dict incr by_unit [unit_of [$inst getName]]
   dict incr by_group [group_of [$inst getName]]
   foreach reason [lsort -unique $reasons] { dict incr by_source $reason }
@@ -157,8 +205,12 @@ set gates 0
 foreach inst [$block getInsts] { if {[is_gate [$inst getMaster]]} { incr gates } }
 
 # figures and the ungated flops by unit, source and group
-say [format "%d flops and %d latches, %d behind one of %d clock gates (%.2f%%), %d ungated" \
-  $flops $latches $gated $gates $share [expr {$total - $gated}]]
+say [format "%d flops and %d latches, %d behind one of %d clock gates (%.2f%%), %d ungated, %d of them spares" \
+  $flops $latches $gated [expr {$gates - $spare_gates}] $share [expr {$total - $gated}] $spare_flops]
+if {[dict size $spares]} {
+  say "spare cells: [dict size $spares] and $spare_ties ties, with $spare_flops flops counted in the share and $spare_gates clock gates left\
+    out of the gates"
+}
 set macro_gated [llength [lsearch -all -index 1 $macros 1]]
 say "SRAM macros, not in the share: $macro_gated of [llength $macros] clocked through a gate"
 say "ungated flops by clock source"
@@ -174,7 +226,11 @@ foreach {group count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $by
   say [format "  %6d  %s" $count $group]
 }
 
+if {[llength $false_spares]} {
+  fail "[llength $false_spares] cells named as spares are not, first [lindex $false_spares 0]"
+}
 if {$share < $limit} {
   fail [format "%.2f%% of %d flops behind clock gates in %s, under %.0f%%" $share $total $design $limit]
 }
-say [format "PASS %.2f%% of %d flops behind clock gates in %s (at least %.0f%%)" $share $total $design $limit]
+say [format "PASS %.2f%% of %d flops behind clock gates in %s (at least %.0f%%), %d spare flops among them" \
+  $share $total $design $limit $spare_flops]

@@ -180,9 +180,16 @@ dict for {number chain} $chains {
   }
   say "chain $number on [dict get $chain clock]: [llength $listed] flops listed, [llength $traced] traced in the netlist"
 }
+
+# Spare flops stay off the chains: their reset is tied active, so they hold 0 in shift and capture.
+foreach text [find_spares $outputs [read_cell_pins $cells/sg13g2_stdcell.v input]] { problem $text }
+lassign [held_spare_flops] spare_flops held_problems
+foreach text $held_problems { problem $text }
+say "[array size ::spare] spare cells with their ties, [llength $spare_flops] flops among them on no chain, held in reset in shift\
+  and capture"
 set scan_flops [lmap inst [array names ::cell] {expr {[is_scan_flop $inst] ? $inst : [continue]}}]
-set loose [expr {[llength $scan_flops] - [dict size $on_chain]}]
-say "[llength $scan_flops] scan flops, $traced_total on the traced chains"
+set loose [expr {[llength $scan_flops] - [dict size $on_chain] - [llength $spare_flops]}]
+say "[llength $scan_flops] scan flops, $traced_total on the traced chains, [llength $spare_flops] spares apart"
 if {$loose > 0} { problem "$loose scan flops are on no chain" }
 foreach inst $key_flops {
   if {[is_scan_flop $inst]} { problem "key flop $inst is a scan flop" }
@@ -496,4 +503,4 @@ if {[llength $problems]} { finish 0 "[llength $problems] problems, first: [linde
 set lengths [lmap number [dict keys $chains] {dict get $chains $number length}]
 finish 1 "[dict size $chains] chains of $traced_total flops (lengths [join $lengths ,]) shift the pattern in exactly\
   their length, capture changed $captured_changed flops, no key word in [dict size $shifted] shifted flops,\
-  key flops zero after test_mode ($seconds s)"
+  key flops zero after test_mode, [llength $spare_flops] spare flops held in reset on no chain ($seconds s)"

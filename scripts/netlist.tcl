@@ -8,20 +8,21 @@ proc plain_name {text} {
   return $text
 }
 
-# output pins of every cell, from the kit's models
-proc read_cell_outputs {model_file} {
-  set outputs [dict create]
+# output or input pins of every cell, from the kit's models
+proc read_cell_pins {model_file {direction output}} {
+  set found [dict create]
   set module ""
   set channel [open $model_file]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*module\s+(\w+)} $line -> module]} continue
-    if {$module ne "" && [regexp {^\s*output\s+([^;]+);} $line -> names]} {
-      foreach name [split $names ,] { dict lappend outputs $module [string trim $name] }
+    if {$module ne "" && [regexp "^\\s*$direction\\s+(\[^;\]+);" $line -> names]} {
+      foreach name [split $names ,] { dict lappend found $module [string trim $name] }
     }
   }
   close $channel
-  return $outputs
+  return $found
 }
+proc read_cell_outputs {model_file} { read_cell_pins $model_file output }
 
 # Read a flat netlist with one instance a statement. Fills
 #   ::cell(inst)         cell of each instance
@@ -163,4 +164,77 @@ proc write_edited_netlist {source target edits} {
   close $input
   close $output
   return $done
+}
+
+# Spare cells: instances named spare_ whose inputs all lie on nets of spare tie cells and whose outputs
+# drive nothing. The name alone is never trusted, so that a functional cell given such a name still fails.
+# Fills ::spare(inst) with the cell of each one that passes, and returns the problems of the rest.
+proc find_spares {outputs inputs} {
+  array unset ::spare
+  set readers [dict create]
+  foreach inst [array names ::cell] {
+    set driving [expr {[dict exists $outputs $::cell($inst)] ? [dict get $outputs $::cell($inst)] : {}}]
+    dict for {pin net} $::pins($inst) {
+      if {$net ne "" && $pin ni $driving} { dict lappend readers $net $inst }
+    }
+  }
+  foreach net [array names ::driver] {
+    if {[lindex $::driver($net) 0] eq "assign"} { dict lappend readers [lindex $::driver($net) 1] "assignment to $net" }
+  }
+  foreach port [array names ::port_dir] {
+    if {$::port_dir($port) eq "output"} { dict lappend readers $port "port $port" }
+  }
+
+  # ties first: each must feed spare cells alone
+  set ties [dict create]
+  set problems {}
+  foreach inst [array names ::cell spare_*] {
+    if {$::cell($inst) ni {sg13g2_tielo sg13g2_tiehi}} continue
+    set net [lindex [dict values $::pins($inst)] 0]
+    set others [lsearch -all -inline -not -glob [expr {[dict exists $readers $net] ? [dict get $readers $net] : {}}] spare_*]
+    if {[llength $others]} {
+      lappend problems "$inst drives [lindex $others 0], which is no spare cell"
+    } else {
+      dict set ties $inst $::cell($inst)
+      set ::spare($inst) $::cell($inst)
+    }
+  }
+
+  # the rest: every input on such a tie, every output unread
+  foreach inst [array names ::cell spare_*] {
+    set master $::cell($inst)
+    if {$master in {sg13g2_tielo sg13g2_tiehi}} continue
+    if {![dict exists $inputs $master]} {
+      lappend problems "$inst is a $master, which has no model"
+      continue
+    }
+    set fault ""
+    foreach pin [dict get $inputs $master] {
+      set net [expr {[dict exists $::pins($inst) $pin] ? [dict get $::pins($inst) $pin] : ""}]
+      set source [expr {[info exists ::driver($net)] ? [lindex $::driver($net) 0] : ""}]
+      if {$net eq "" || ![dict exists $ties $source]} {
+        set fault "input $pin is on [expr {$net eq "" ? "no net" : "net $net"}], not on a spare tie"
+        break
+      }
+    }
+    foreach pin [dict get $outputs $master] {
+      if {$fault ne "" || ![dict exists $::pins($inst) $pin]} continue
+      set net [dict get $::pins($inst) $pin]
+      if {$net ne "" && [dict exists $readers $net]} { set fault "output $pin drives [lindex [dict get $readers $net] 0]" }
+    }
+    if {$fault eq ""} { set ::spare($inst) $master } else { lappend problems "$inst is named as a spare, but its $fault" }
+  }
+  return $problems
+}
+
+# spare flops whose reset is held by a low tie, and the problems of those whose reset is not
+proc held_spare_flops {} {
+  set held {}
+  set problems {}
+  foreach inst [lsort -dictionary [array names ::spare]] {
+    if {![dict exists $::pins($inst) RESET_B]} continue
+    set tie [lindex $::driver([dict get $::pins($inst) RESET_B]) 0]
+    if {$::cell($tie) eq "sg13g2_tielo"} { lappend held $inst } else { lappend problems "spare flop $inst has its reset tied inactive" }
+  }
+  return [list $held $problems]
 }
