@@ -275,12 +275,14 @@ v2-compare-views-bad:
 
 # the whole sign-off on the final layout, in every mode and corner
 # the whole sign-off: the views, the sign-off command on the final layout, and the project's own checks,
-# each run even when another has failed, for the release, then for ECO 1 and release 2.0 in their own folders
+# each run even when another has failed, for the release, then for ECO 1, release 1.2 and release 2.0 in their
+# own folders
 signoff:
 	$(MAKE) --keep-going signoff-run own-checks check-views power; release=$$?; \
 	  $(MAKE) --keep-going eco1-signoff; eco=$$?; \
+	  $(MAKE) --keep-going spare-signoff; spare=$$?; \
 	  $(MAKE) --keep-going v2-signoff; v2=$$?; \
-	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$v2 = 0 ]
+	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$spare = 0 ] && [ $$v2 = 0 ]
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff-run: views
@@ -326,10 +328,10 @@ check-gating:
 	  | grep -E '^check_gating:' || status=1; \
 	exit $$status
 
-# a netlist copy with an engine's root gate made a buffer
+# a netlist copy with the root gates of engines 0 and 1 made buffers
 check-gating-bad:
 	@mkdir -p $(CHECKS_DIR)/gating
-	perl -0pe 's/sg13g2_slgcp_1 (\\g_engine\[0\]\.u_mac_engine\.u_root_gate\.u_cell )\s*\(\s*\.GCLK\(([^)]*)\),\s*\.CLK\(([^)]*)\),[^;]*;/sg13g2_buf_1 $$1 (.X($$2), .A($$3));/' \
+	perl -0pe 's/sg13g2_slgcp_1 (\\g_engine\[[01]\]\.u_mac_engine\.u_root_gate\.u_cell )\s*\(\s*\.GCLK\(([^)]*)\),\s*\.CLK\(([^)]*)\),[^;]*;/sg13g2_buf_1 $$1 (.X($$2), .A($$3));/g' \
 	  $(CHECK_SYNTH_NETLIST) > $(CHECKS_DIR)/gating/gate_buffered.v
 	! cmp -s $(CHECK_SYNTH_NETLIST) $(CHECKS_DIR)/gating/gate_buffered.v
 	$(call failing_check,gating/gate_buffered,GATING_DESIGN=$(CHECKS_DIR)/gating/gate_buffered.v $(CHECK_RUN) scripts/check_gating.tcl,behind clock gates)
@@ -519,6 +521,41 @@ eco1-equiv:
 eco1-bench: eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench
 
+# Release 1.2: release 1.1's routed layout with spare-cell groups, its stages in flow/spare.mk
+include flow/spare.mk
+SPARE_CONFIG = signoff/$(DESIGN_NAME)_spare.toml
+
+# The views, checks, power and sign-off of release 1.2 in its own folders, under keys of their own. Its function
+# is release 1.1's, so it takes the patched sources and their synthesis.
+SPARE_CHECKS = LAYOUT_TARGET=spare-layout DESIGN_JSON=$(ECO1_DESIGN) CHECK_SYNTH_DIR=$(ECO1_DIR)/synth \
+  FINAL_DIR=$(SPARE_FLOW)/final SCAN_CHAIN_LIST=$(SPARE_FLOW)/reports/scan_chains.txt \
+  EQUIV_NETLIST=$(SPARE_FLOW)/final/$(DESIGN_NAME).v EQUIV_SYNTH=$(ECO1_DIR)/synth/$(DESIGN_NAME).synth.v \
+  EQUIV_HINTS=$(ECO1_DIR)/synth/stages VIEWS_DIR=$(SPARE_DIR)/views CHECKS_DIR=$(SPARE_DIR)/checks \
+  POWER_REPORTS=$(SPARE_DIR)/power SIGNOFF_CONFIG=$(SPARE_CONFIG) OWN_CHECKS_KEY=spare-
+.PHONY: spare-signoff spare-equiv spare-bench spare-compare-views
+
+spare-signoff:
+	$(MAKE) --keep-going $(SPARE_CHECKS) signoff-run own-checks check-views power; checks=$$?; \
+	  $(MAKE) --no-print-directory spare-report; report=$$?; \
+	  $(MAKE) --no-print-directory spare-compare-views; views=$$?; \
+	  [ $$checks = 0 ] && [ $$report = 0 ] && [ $$views = 0 ]
+
+spare-equiv:
+	$(MAKE) $(SPARE_CHECKS) own-checks OWN_CHECKS=equiv
+
+# the testbench on the patched RTL, through the sign-off command with release 1.2's configuration
+spare-bench: eco1-src
+	signoff run $(SPARE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spare_bench
+
+# Release 1.2's abstract, pin order and models against release 1.1's. The spares' ties change Metal1 and Metal2
+# only, so the obstructions from Metal3 up must be equal, and the models' arcs within the views' tolerance.
+spare-compare-views:
+	@mkdir -p $(SPARE_DIR)/views
+	$(PYTHON_EXE) scripts/compare_views.py --old $(ECO1_DIR)/views --new $(SPARE_DIR)/views --corners $(VIEW_CORNERS) \
+	  --design $(DESIGN_NAME) --same-obstructions Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2 \
+	  --arc-tolerance $(VIEWS_TOLERANCE)e-3 --out $(SPARE_DIR)/views/compare_1_1.tsv 2>&1 \
+	  | tee $(SPARE_DIR)/views/compare_1_1.txt
+
 # Release 2.0: release 1.1's function, the patched sources of ECO 1, laid out anew in release 1.1's footprint,
 # with the settings of flow/v2.mk over the release's, in folders of its own
 V2_DIR ?= $(BUILD)/v2
@@ -577,10 +614,10 @@ ci-layouts:
 # 2.0's power simulation stays out, to keep CI near 30 minutes
 ci:
 	$(MAKE) --keep-going bench ci-layouts early check-floorplan own-checks eco1-layout eco1-equiv eco1-bench \
-	  v2-early v2-equiv v2-bench
+	  spare-layout spare-equiv spare-bench v2-early v2-equiv v2-bench
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(V2_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(SPARE_DIR) $(V2_DIR)
 
 # any OpenROAD script with the flow's settings, for reports on a saved stage
 report:
@@ -607,6 +644,20 @@ report-macro-clocks:
 	for corner in slow fast typ; do \
 	  CLOCK_REPORT_FROM=$(CLOCK_REPORT_FROM) CLOCK_REPORT_CORNER=$$corner $(CHECK_RUN) scripts/report_macro_clocks.tcl 2>&1 \
 	    | $(REPORT_FILTER) | tee $(FLOW_DIR)/reports/macro_clocks_$(CLOCK_REPORT_FROM)_$$corner.txt || exit 1; \
+	done
+
+# scan enable settling from the scan_en pin to every scan and test enable, at the slow, typical and fast
+# corners, on the final layout and its views or on another layout folder and its parasitics
+SCAN_REPORT_LAYOUT ?= $(FINAL_DIR)
+SCAN_REPORT_PARASITICS ?= $(VIEWS_DIR)
+SCAN_REPORT_DIR ?= $(patsubst %/final,%,$(SCAN_REPORT_LAYOUT))/reports
+.PHONY: report-scan-enable
+report-scan-enable:
+	@mkdir -p $(SCAN_REPORT_DIR)
+	for corner in slow typ fast; do \
+	  SCAN_REPORT_LAYOUT=$(SCAN_REPORT_LAYOUT) SCAN_REPORT_PARASITICS=$(SCAN_REPORT_PARASITICS) SCAN_REPORT_CORNER=$$corner \
+	    $(CHECK_RUN) scripts/report_scan_enable.tcl 2>&1 | $(REPORT_FILTER) \
+	    | tee $(SCAN_REPORT_DIR)/scan_enable_$$corner.txt || exit 1; \
 	done
 
 # placed cells by class, on the final DEF or any DEF or database given as CELLS_LAYOUT

@@ -55,7 +55,7 @@ def read_abstract(path):
     return name, origin, size, pins, obstructions
 
 
-def compare_abstracts(old_path, new_path):
+def compare_abstracts(old_path, new_path, same_layers=()):
     old_name, old_origin, old_size, old_pins, old_obstructions = read_abstract(old_path)
     new_name, new_origin, new_size, new_pins, new_obstructions = read_abstract(new_path)
     say(f"abstracts read: {len(old_pins)} pins in the old, {len(new_pins)} in the new")
@@ -99,10 +99,10 @@ def compare_abstracts(old_path, new_path):
     if not (only_old or only_new or changed_kind or changed_shapes):
         say(f"all {len(old_pins)} pins equal in name, direction, use and their {shape_count} shapes (layer and rectangle within 0.5 nm)")
 
-    compare_obstructions(old_obstructions, new_obstructions)
+    compare_obstructions(old_obstructions, new_obstructions, same_layers)
 
 
-def compare_obstructions(old_obstructions, new_obstructions):
+def compare_obstructions(old_obstructions, new_obstructions, same_layers=()):
     try:
         import klayout.db as db
     except ImportError:
@@ -119,6 +119,11 @@ def compare_obstructions(old_obstructions, new_obstructions):
         say(f"  {layer}: old {len(old_rects)} rectangles {old_region.area() / 1e6:.2f} um2, "
             f"new {len(new_rects)} rectangles {new_region.area() / 1e6:.2f} um2, "
             f"only in old {only_old:.2f} um2, only in new {only_new:.2f} um2")
+        if layer in same_layers and (only_old or only_new):
+            fail(f"the obstructions on {layer} differ, and they must be equal")
+    if same_layers:
+        checked = [layer for layer in same_layers if layer in old_obstructions or layer in new_obstructions]
+        say(f"obstructions held equal on {', '.join(checked) or 'no layer that either abstract has'}")
 
 
 # pin order
@@ -232,7 +237,7 @@ def compare_table(old_axes, new_axes):
     return largest
 
 
-def compare_models(corner, old_path, new_path, rows):
+def compare_models(corner, old_path, new_path, rows, tolerance=None):
     old_templates, old_cell, old_pins, old_arcs = read_model(old_path)
     new_templates, new_cell, new_pins, new_arcs = read_model(new_path)
 
@@ -308,6 +313,8 @@ def compare_models(corner, old_path, new_path, rows):
         + (f"{largest[0]:+.5f} ns at {largest[1]}" if largest and largest[0] else "none, every value as before")
         + f"; {interpolated} tables read on the old table's indices by interpolation; {len(unmatched)} tables in one model only "
         + "or on other variables" + (f" ({first(unmatched)})" if unmatched else ""))
+    if tolerance is not None and largest and abs(largest[0]) > tolerance:
+        fail(f"{corner}: the arc {largest[1]} changed by {largest[0]:+.5f} ns, over the tolerance of {tolerance:g} ns")
     say(f"{corner}: largest pin capacitance change "
         + (f"{largest_capacitance[0]:+.6f} pF at {largest_capacitance[1]}" if largest_capacitance and largest_capacitance[0]
            else "none, every value as before"))
@@ -320,6 +327,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--design", default="its_scrubber")
     parser.add_argument("--out", help="table of the models' arcs and pin capacitances (TSV)")
+    parser.add_argument("--same-obstructions", nargs="*", default=[], help="layers whose obstructions must be equal")
+    parser.add_argument("--arc-tolerance", type=float, help="largest change of an arc's table, in ns, that passes")
     arguments = parser.parse_args()
     say(f"old {arguments.old}, new {arguments.new}, corners {' '.join(arguments.corners)}")
 
@@ -335,10 +344,12 @@ def main():
 
     rows = []
     try:
-        compare_abstracts(*(os.path.join(folder, names[0]) for folder in (arguments.old, arguments.new)))
+        compare_abstracts(*(os.path.join(folder, names[0]) for folder in (arguments.old, arguments.new)),
+                          arguments.same_obstructions)
         compare_pin_order(*(os.path.join(folder, names[1]) for folder in (arguments.old, arguments.new)))
         for corner, name in zip(arguments.corners, names[2:]):
-            compare_models(corner, *(os.path.join(folder, name) for folder in (arguments.old, arguments.new)), rows)
+            compare_models(corner, *(os.path.join(folder, name) for folder in (arguments.old, arguments.new)), rows,
+                           arguments.arc_tolerance)
     except Unreadable as error:
         say(f"FAIL cannot read the views: {error}")
         return 2
