@@ -659,54 +659,63 @@ def main():
         for y in heights:
             sites.append((name, (box[0] + box[2]) / 2, y))
 
-    # groups, fence columns first, each cell at the nearest clear site
-    groups = []
-    moved = []
-    dropped = []
+    # names by site: grid groups in column order, then each fence's column from the south
+    names = []
     grid_index = 0
     fence_rows = defaultdict(int)
-    order = sorted(range(len(sites)), key=lambda k: (sites[k][0] == "grid", k))
-    placed_sites = []
-    for k in order:
-        zone, gx, gy = sites[k]
+    for zone, gx, gy in sites:
         if zone == "grid":
-            name = f"g{grid_index:03d}"
+            names.append(f"g{grid_index:03d}")
             grid_index += 1
         else:
-            c = args.fences.index(zone)
-            name = f"r{c}_{fence_rows[zone]:02d}"
+            names.append(f"r{args.fences.index(zone)}_{fence_rows[zone]:02d}")
             fence_rows[zone] += 1
-        result = None
-        for radius in [0.0] + [10.0 * s for s in range(1, 31)]:
-            candidates = [(gx, gy)] if radius == 0 else [
-                (gx + radius * math.cos(a * math.pi / 4), gy + radius * math.sin(a * math.pi / 4)) for a in range(8)]
-            for cx, cy in candidates:
-                if not (core[0] <= cx <= core[2] and core[1] <= cy <= core[3]):
-                    continue
-                result = place_group(planner, masters, mix, values, args, name, zone, cx, cy)
-                if result:
-                    break
-            if result:
-                break
-        if not result:
-            dropped.append((name, zone, gx, gy, "no clear sites within 300 um"))
-            log(f"group {name} at {gx:.0f} {gy:.0f}: dropped, no clear sites near")
-            continue
-        cells, ties, (cx, cy) = result
-        shift = math.hypot(cx - gx, cy - gy)
-        # a moved grid group that lands beside another group serves nothing new
-        if zone == "grid" and shift > 0:
-            near = [p for p in placed_sites if p[0] == "grid" and math.hypot(p[1] - cx, p[2] - cy) < args.pitch / 2]
-            if near:
+
+    # groups at their sites first, fence columns ahead of the grid, each cell at the nearest clear site
+    groups = {}
+    moved = []
+    dropped = []
+    order = sorted(range(len(sites)), key=lambda k: (sites[k][0] == "grid", k))
+    for k in order:
+        zone, gx, gy = sites[k]
+        result = place_group(planner, masters, mix, values, args, names[k], zone, gx, gy)
+        if result:
+            cells, ties, site = result
+            groups[k] = {"name": names[k], "zone": zone, "grid": (gx, gy), "site": site, "cells": cells, "ties": ties}
+
+    # then the others move to the nearest clear place, on rings 10 um apart, the shortest moves first
+    waiting = [k for k in order if k not in groups]
+    for radius in [10.0 * step for step in range(1, 31)]:
+        for k in list(waiting):
+            zone, gx, gy = sites[k]
+            result = None
+            for angle in range(8):
+                cx = gx + radius * math.cos(angle * math.pi / 4)
+                cy = gy + radius * math.sin(angle * math.pi / 4)
+                if core[0] <= cx <= core[2] and core[1] <= cy <= core[3]:
+                    result = place_group(planner, masters, mix, values, args, names[k], zone, cx, cy)
+                    if result:
+                        break
+            if not result:
+                continue
+            waiting.remove(k)
+            cells, ties, (cx, cy) = result
+            # a moved grid group that lands beside another group serves nothing new
+            near = [g for g in groups.values()
+                    if g["zone"] == zone and math.hypot(g["site"][0] - cx, g["site"][1] - cy) < args.pitch / 2]
+            if zone == "grid" and near:
                 for cell in cells + ties:
                     planner.release(cell["site"], masters[cell["master"]]["size"][0])
-                dropped.append((name, zone, gx, gy, f"moved {shift:.0f} um to within {args.pitch / 2:.0f} um of another group"))
-                log(f"group {name} at {gx:.0f} {gy:.0f}: dropped, its nearest clear place is beside another group")
+                dropped.append((names[k], zone, gx, gy, f"moved {radius:.0f} um to within {args.pitch / 2:.0f} um of {near[0]['name']}"))
+                log(f"group {names[k]} at {gx:.0f} {gy:.0f}: dropped, its nearest clear place is beside {near[0]['name']}")
                 continue
-        if shift > 0:
-            moved.append((name, zone, gx, gy, cx, cy, shift))
-        placed_sites.append((zone, cx, cy))
-        groups.append({"name": name, "zone": zone, "grid": (gx, gy), "site": (cx, cy), "cells": cells, "ties": ties})
+            moved.append((names[k], zone, gx, gy, cx, cy, radius))
+            groups[k] = {"name": names[k], "zone": zone, "grid": (gx, gy), "site": (cx, cy), "cells": cells, "ties": ties}
+    for k in waiting:
+        zone, gx, gy = sites[k]
+        dropped.append((names[k], zone, gx, gy, "no clear sites within 300 um"))
+        log(f"group {names[k]} at {gx:.0f} {gy:.0f}: dropped, no clear sites near")
+    groups = [groups[k] for k in sorted(groups)]
 
     # the plan: one line a cell, then the tie connections
     with open(args.out, "w") as out:
