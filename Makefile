@@ -604,17 +604,18 @@ v2-early: eco1-src
 	$(MAKE) --no-print-directory $(V2_LAYOUT) CHECK_DEF=$(V2_DIR)/flow/7_detail.def SIGNOFF_CONFIG=$(V2_CONFIG) \
 	  EARLY_OUT=$(BUILD)/signoff/v2_early early check-floorplan
 
-# both full-size layouts side by side, each session on the threads that the tools' settings give it
+# the release, ECO 1 and release 1.2 in a row beside release 2.0, each session on the threads that the
+# tools' settings give it
 .PHONY: ci-layouts
 ci-layouts:
 	$(MAKE) floorplan
-	$(MAKE) -j2 final v2-layout
+	$(MAKE) -j2 spare-layout v2-layout
 
 # every check of CI, each one run even when another has failed, and the call failing if any did; release
 # 2.0's power simulation stays out, to keep CI near 30 minutes
 ci:
-	$(MAKE) --keep-going bench ci-layouts early check-floorplan own-checks eco1-layout eco1-equiv eco1-bench \
-	  spare-layout spare-equiv spare-bench v2-early v2-equiv v2-bench
+	$(MAKE) --keep-going bench ci-layouts early check-floorplan own-checks eco1-equiv eco1-bench \
+	  spare-equiv spare-bench v2-early v2-equiv v2-bench
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(SPARE_DIR) $(V2_DIR)

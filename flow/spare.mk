@@ -14,24 +14,24 @@ SPARE_TIE_LOW = sg13g2_tielo
 SPARE_TIE_HIGH = sg13g2_tiehi
 SPARE_TIE_FANOUT = 8
 
-# grid pitch in um at most, and how far a group's cells may lie from its site
+# grid pitch in um at most, how far a group's cells may lie from its site, wider at the site itself where
+# rows are full, and how near another group a moved group may land
 SPARE_PITCH = 200
 SPARE_REACH = 20
-
-# margin in um around each group within which the release's wires are held while its ties are routed
-SPARE_HOLD_MARGIN = 20
+SPARE_SITE_REACH = 20 30 40
+SPARE_APART = 100
 
 # fenced regions that hold a column of groups of their own
 SPARE_FENCES = root_copy_0 root_copy_1 root_copy_2
 
-export SPARE_MIX SPARE_HELD SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT SPARE_PITCH SPARE_REACH SPARE_FENCES \
-  SPARE_HOLD_MARGIN
+export SPARE_MIX SPARE_HELD SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT SPARE_PITCH SPARE_REACH \
+  SPARE_SITE_REACH SPARE_APART SPARE_FENCES
 
 SPARE_DIR ?= $(BUILD)/spare
 SPARE_FLOW = $(SPARE_DIR)/flow
 SPARE_LOADER = flow/scripts/eco1_load.tcl flow/scripts/corners.tcl flow/config.mk flow/spare.mk tools/tools.mk $(CONSTRAINTS)
-SPARE_VARS = SPARE_MIX SPARE_HELD SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT SPARE_PITCH SPARE_REACH SPARE_FENCES \
-  FILL_CELLS
+SPARE_VARS = SPARE_MIX SPARE_HELD SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT SPARE_PITCH SPARE_REACH \
+  SPARE_SITE_REACH SPARE_APART SPARE_FENCES FILL_CELLS
 
 # the groups on release 1.1's final layout, then its final views and GDS as the release's; the chains stay
 # release 1.1's
@@ -65,5 +65,23 @@ spare-layout: eco1-layout
 	  $(LAYER_MAP) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) -- $(CELL_GDS) 2>&1 | tee $(SPARE_FLOW)/logs/merge_gds.log,\
 	  $(SPARE_FLOW)/final/$(DESIGN_NAME).gds)
 
-# the spare report: groups, counts, distances, free tracks, pin access and a picture
+# the spare report of the layout: groups, types, reach, free tracks, the router's access to every spare pin and a
+# picture; it fails on a spare pin that the router cannot enter
+SPARE_REPORT_DIR ?= $(SPARE_FLOW)/reports
 .PHONY: spare-report
+spare-report: spare-layout
+	@mkdir -p $(SPARE_REPORT_DIR)
+	rm -f $(SPARE_REPORT_DIR)/spare_report_access.tsv
+	SPARE_REPORT_DEF=$(SPARE_FLOW)/final/$(DESIGN_NAME).def SPARE_REPORT_DIR=$(SPARE_REPORT_DIR) \
+	  $(CHECK_RUN) flow/scripts/spare_access.tcl 2>&1 | tee $(SPARE_REPORT_DIR)/spare_report_access.log | grep --line-buffered '^spare_access:'
+	python3 scripts/spare_report.py --def $(SPARE_FLOW)/final/$(DESIGN_NAME).def \
+	  $(foreach f,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS),--lef $(f)) --plan $(SPARE_FLOW)/reports/spare_plan.tsv \
+	  --checked $(SPARE_FLOW)/reports/spare_checked.txt --excluded $(SPARE_FLOW)/reports/spare_excluded.txt \
+	  --access $(SPARE_REPORT_DIR)/spare_report_access.tsv --fences $(SPARE_FENCES) --out $(SPARE_REPORT_DIR)/spare_report
+
+# picture of release 1.2's final layout
+.PHONY: spare-image
+spare-image: spare-layout
+	IMAGE_DEF=$(SPARE_FLOW)/final/$(DESIGN_NAME).def IMAGE_PNG=$(abspath $(SPARE_FLOW)/final.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(SPARE_FLOW)/logs/image.log
+	python3 flow/scripts/palette_png.py $(SPARE_FLOW)/final.png runs/its_scrubber_spare.png

@@ -14,6 +14,9 @@ M2_SPACING = 0.24
 VIA1_SPACING = 0.22
 VIA1_M1_HALVES = ((0.105, 0.145), (0.145, 0.105))
 VIA1_M2_HALF = (0.1, 0.145)
+RESERVED_HALF = (0.1, 0.35)
+VIA2_M3_HALF = (0.145, 0.1)
+M3_SPACING = 0.24
 RAIL_HEIGHT = 0.22
 BIN = 10.0
 
@@ -126,6 +129,11 @@ class Shapes:
             for by in range(int(box[1] // BIN), int(box[3] // BIN) + 1):
                 self.bins[(layer, bx, by)].append(box)
 
+    def remove(self, layer, box):
+        for bx in range(int(box[0] // BIN), int(box[2] // BIN) + 1):
+            for by in range(int(box[1] // BIN), int(box[3] // BIN) + 1):
+                self.bins[(layer, bx, by)].remove(box)
+
     def near(self, layer, box, gap):
         found = []
         seen = set()
@@ -173,7 +181,7 @@ def read_def(path, vias, widths):
 
     # supply shapes on Metal1 are the rails and their via pads, of the spares' own supply nets
     def keep(layer, special):
-        return layer == "Metal2" or (not special and layer in ("Metal1", "Via1"))
+        return layer in ("Metal2", "Via2", "Metal3") or (not special and layer in ("Metal1", "Via1"))
 
     def add_wire(layer, width, a, b, ext_a, ext_b):
         (x1, y1), (x2, y2) = a, b
@@ -457,9 +465,9 @@ class Planner:
                 return False
         return True
 
-    # a via into one of the pin's rectangles, on a Metal2 track or at the rectangle's middle, whose Metal2
+    # vias into one of the pin's rectangles, on a Metal2 track or at the rectangle's middle, whose Metal2
     # pad and cut keep clear of the release
-    def pin_reachable(self, master, pin, size, orient, x, y):
+    def pin_places(self, master, pin, size, orient, x, y):
         offset, count, step = self.m2_tracks
         for layer, box in master["pins"][pin]:
             if layer != "Metal1":
@@ -475,17 +483,17 @@ class Planner:
                     column = (tx - VIA1_M2_HALF[0], ly, tx + VIA1_M2_HALF[0], uy)
                     metal2 = self.shapes.near("Metal2", column, M2_SPACING + VIA1_M2_HALF[1])
                     vias = self.shapes.near("Via1", column, VIA1_SPACING)
-                    if not metal2 and not vias:
-                        return True
                     ty = ly + half_y
                     while ty <= uy - half_y + 1e-6:
                         pad = (tx - VIA1_M2_HALF[0], ty - VIA1_M2_HALF[1], tx + VIA1_M2_HALF[0], ty + VIA1_M2_HALF[1])
                         cut = (tx - 0.095, ty - 0.095, tx + 0.095, ty + 0.095)
                         if not any(box_gap(pad, other) < M2_SPACING - 1e-6 for other in metal2) and \
                                 not any(box_gap(cut, other) < VIA1_SPACING - 1e-6 for other in vias):
-                            return True
+                            yield (tx, ty)
                         ty += 0.05
-        return False
+
+    def pin_reachable(self, master, pin, size, orient, x, y):
+        return next(self.pin_places(master, pin, size, orient, x, y), None)
 
     # nearest legal site of a cell to a point, within a zone
     def find_site(self, master_name, cx, cy, zone, reach):
@@ -606,6 +614,10 @@ def main():
     parser.add_argument("--tie-fanout", type=int, default=8)
     parser.add_argument("--pitch", type=float, default=200.0)
     parser.add_argument("--reach", type=float, default=20.0, help="largest distance of a cell from its group's site")
+    parser.add_argument("--apart", type=float, default=100.0,
+                        help="a moved grid group that lands nearer another group than this is dropped")
+    parser.add_argument("--site-reach", type=float, nargs="+", default=[20.0],
+                        help="reaches tried in turn at a group's own site, before the group moves")
     parser.add_argument("--fences", nargs="*", default=[], help="fenced regions that get a column of their own")
     parser.add_argument("--filler", default=r"sg13g2_fill_")
     parser.add_argument("--exclude", help="boxes, one a line in um, that no spare may touch")
@@ -613,7 +625,7 @@ def main():
     args = parser.parse_args()
 
     masters, vias = read_lef(args.lef)
-    widths = {"Metal1": 0.16, "Metal2": 0.2}
+    widths = {"Metal1": 0.16, "Metal2": 0.2, "Metal3": 0.2}
     log(f"reading {args.def_path}")
     layout = read_def(args.def_path, vias, widths)
     log(f"{len(layout['components'])} cells, {len(layout['rows'])} rows, fences {', '.join(layout['regions'])}")
@@ -676,12 +688,15 @@ def main():
     moved = []
     dropped = []
     order = sorted(range(len(sites)), key=lambda k: (sites[k][0] == "grid", k))
+    # where rows are full a group may spread wider about its site before it moves
     for k in order:
         zone, gx, gy = sites[k]
-        result = place_group(planner, masters, mix, values, args, names[k], zone, gx, gy)
-        if result:
-            cells, ties, site = result
-            groups[k] = {"name": names[k], "zone": zone, "grid": (gx, gy), "site": site, "cells": cells, "ties": ties}
+        for reach in args.site_reach:
+            result = place_group(planner, masters, mix, values, args, names[k], zone, gx, gy, reach)
+            if result:
+                cells, ties, site = result
+                groups[k] = {"name": names[k], "zone": zone, "grid": (gx, gy), "site": site, "cells": cells, "ties": ties}
+                break
 
     # then the others move to the nearest clear place, on rings 10 um apart, the shortest moves first
     waiting = [k for k in order if k not in groups]
@@ -702,11 +717,14 @@ def main():
             cells, ties, (cx, cy) = result
             # a moved grid group that lands beside another group serves nothing new
             near = [g for g in groups.values()
-                    if g["zone"] == zone and math.hypot(g["site"][0] - cx, g["site"][1] - cy) < args.pitch / 2]
+                    if g["zone"] == zone and math.hypot(g["site"][0] - cx, g["site"][1] - cy) < args.apart]
             if zone == "grid" and near:
                 for cell in cells + ties:
                     planner.release(cell["site"], masters[cell["master"]]["size"][0])
-                dropped.append((names[k], zone, gx, gy, f"moved {radius:.0f} um to within {args.pitch / 2:.0f} um of {near[0]['name']}"))
+                    for pin, place in cell.get("access", []):
+                        planner.shapes.remove("Metal2", reserved_pad(place))
+                        planner.shapes.remove("Metal3", reserved_pad3(place))
+                dropped.append((names[k], zone, gx, gy, f"moved {radius:.0f} um to within {args.apart:.0f} um of {near[0]['name']}"))
                 log(f"group {names[k]} at {gx:.0f} {gy:.0f}: dropped, its nearest clear place is beside {near[0]['name']}")
                 continue
             moved.append((names[k], zone, gx, gy, cx, cy, radius))
@@ -729,6 +747,10 @@ def main():
             for tie in g["ties"]:
                 pins = " ".join(f"{i}/{p}" for i, p in tie["loads"])
                 out.write(f"tie {g['name']} {tie['net']} {tie['name']} {tie['pin']} {pins}\n")
+        for g in groups:
+            for cell in g["cells"]:
+                for pin, place in cell["access"]:
+                    out.write(f"access {g['name']} {cell['name']} {pin} {place[0]:.3f} {place[1]:.3f} {place[2]:.3f}\n")
         for name, zone, gx, gy, cx, cy, shift in moved:
             out.write(f"moved {name} {zone} {gx:.2f} {gy:.2f} {cx:.2f} {cy:.2f} {shift:.1f}\n")
         for name, zone, gx, gy, reason in dropped:
@@ -739,20 +761,89 @@ def main():
         f"{ties} ties, {len(moved)} moved, {len(dropped)} dropped; plan in {args.out}")
 
 
-def place_group(planner, masters, mix, values, args, name, zone, cx, cy):
+# the Metal2 kept free at an output's via place while the ties are routed: the via's pad and room above and
+# below it for the wire that leaves it
+def reserved_pad(place):
+    return (place[0] - RESERVED_HALF[0], place[1] - RESERVED_HALF[1], place[0] + RESERVED_HALF[0], place[1] + RESERVED_HALF[1])
+
+
+# and the Metal3 pad of a via up from it
+def reserved_pad3(place):
+    y = place[2] if len(place) > 2 else place[1]
+    return (place[0] - VIA2_M3_HALF[0], y - VIA2_M3_HALF[1], place[0] + VIA2_M3_HALF[0], y + VIA2_M3_HALF[1])
+
+
+# a via place for each output whose kept pad leaves every input of the cell a way in; the pads join the
+# shapes that later cells keep clear of
+def reserve_outputs(planner, master, x, y, orient):
+    size = master["size"]
+    inputs = [p for p, d in master["dirs"].items() if d == "INPUT"]
+    access = []
+    for pin in [p for p, d in master["dirs"].items() if d == "OUTPUT"]:
+        chosen = None
+        for tried, place in enumerate(planner.pin_places(master, pin, size, orient, x, y)):
+            if tried >= 40:
+                break
+            pad = reserved_pad(place)
+            if any(box_gap(pad, other) < M2_SPACING - 1e-6 for other in planner.shapes.near("Metal2", pad, M2_SPACING)):
+                continue
+            # a via up to Metal3 somewhere along the kept Metal2
+            landing = None
+            for dy in (0.0, 0.15, -0.15, 0.25, -0.25):
+                up = (place[0], place[1] + dy)
+                pad3 = reserved_pad3(up)
+                cut2 = (up[0] - 0.095, up[1] - 0.095, up[0] + 0.095, up[1] + 0.095)
+                if any(box_gap(pad3, other) < M3_SPACING - 1e-6 for other in planner.shapes.near("Metal3", pad3, M3_SPACING)):
+                    continue
+                if any(box_gap(cut2, other) < VIA1_SPACING - 1e-6 for other in planner.shapes.near("Via2", cut2, VIA1_SPACING)):
+                    continue
+                landing = up
+                break
+            if landing is None:
+                continue
+            pad3 = reserved_pad3(landing)
+            place = (place[0], place[1], landing[1])
+            planner.shapes.add("Metal2", pad)
+            planner.shapes.add("Metal3", pad3)
+            if all(planner.pin_reachable(master, p, size, orient, x, y) for p in inputs):
+                chosen = place
+                break
+            planner.shapes.remove("Metal2", pad)
+            planner.shapes.remove("Metal3", pad3)
+        if chosen is None:
+            for p, place in access:
+                planner.shapes.remove("Metal2", reserved_pad(place))
+                planner.shapes.remove("Metal3", reserved_pad3(place))
+            return None
+        access.append((pin, chosen))
+    return access
+
+
+def place_group(planner, masters, mix, values, args, name, zone, cx, cy, reach=None):
+    reach = reach or args.reach
     placed = []
 
     def undo():
         for cell in placed:
             planner.release(cell["site"], masters[cell["master"]]["size"][0])
+            for pin, place in cell["access"]:
+                planner.shapes.remove("Metal2", reserved_pad(place))
+                planner.shapes.remove("Metal3", reserved_pad3(place))
 
     for role, master in sorted(mix, key=lambda rm: -masters[rm[1]]["size"][0]):
-        site = planner.find_site(master, cx, cy, zone, args.reach)
+        site = planner.find_site(master, cx, cy, zone, reach)
         if not site:
             undo()
             return None
         planner.take(site, masters[master]["size"][0])
-        placed.append({"name": f"spare_{name}_{role}", "master": master, "site": site, "role": role})
+        d, x, y, orient, key = site
+        access = reserve_outputs(planner, masters[master], x, y, orient)
+        if access is None:
+            planner.release(site, masters[master]["size"][0])
+            undo()
+            return None
+        placed.append({"name": f"spare_{name}_{role}", "master": master, "site": site, "role": role,
+                       "access": access})
 
     # inputs by value, split into ties of at most tie_fanout, each tie beside its loads
     loads = {0: [], 1: []}
@@ -768,9 +859,9 @@ def place_group(planner, masters, mix, values, args, name, zone, cx, cy):
             share = pins[t * len(pins) // count:(t + 1) * len(pins) // count]
             tx = sum(p[0] for p in share) / len(share)
             ty = sum(p[1] for p in share) / len(share) + 1.89
-            site = planner.find_site(tie_master, tx, ty, zone, args.reach)
+            site = planner.find_site(tie_master, tx, ty, zone, reach)
             if not site:
-                site = planner.find_site(tie_master, cx, cy, zone, args.reach)
+                site = planner.find_site(tie_master, cx, cy, zone, reach)
             if not site:
                 for tie in ties:
                     planner.release(tie["site"], masters[tie["master"]]["size"][0])

@@ -113,7 +113,7 @@ reason = "in shift the synchronizer stages are chain flops whose outputs also fe
 start = "build/eco1/flow/final/its_scrubber.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "Release 1.2 places spare groups into the fill of release 1.1's routed layout, with every release cell locked, and routes only their ties, which the router keeps to Metal2 and Metal3. Ports, pins, pin order, outline, the release's cells, clock tree and logic, and every layer from Via3 up stay as released. Metal3 and Via2 are left out because 624 of the 870 ties cross on Metal3 where Metal2 alone cannot join their pins; the release's own wires on every layer are unchanged."
+reason = "Release 1.2 places spare groups into the fill of release 1.1's routed layout, with every release cell locked, and routes only their ties, which the router keeps to Metal2 and Metal3. Ports, pins, pin order, outline, the release's cells, clock tree and logic, and every layer from Via3 up stay as released. Metal3 and Via2 are left out because 526 of the 798 ties cross on Metal3 where Metal2 alone cannot join their pins; the release's own wires on every layer are unchanged."
 # The spares are new cells that nothing reads. The flops and clock gates count as added sinks of the clock
 # tree and added registers, though their clocks are tied low and their outputs unloaded. The fillers that
 # gave way to them are not counted as moved or removed cells.
@@ -123,11 +123,11 @@ except = [
 
 # release 1.2 targets
 
-# 145 groups of 22 cells, each 16 spares and 6 ties: 112 on the grid and 33 in the fences' columns
+# 133 groups of 22 cells, each 16 spares and 6 ties: 100 on the grid and 33 in the fences' columns
 # (specification, section Spare cells)
 [[goal]]
 figure = "cells_added"
-max = 3190
+max = 2926
 
 # no release cell moves or changes size
 [[goal]]
@@ -138,10 +138,10 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the 870 new tie nets, and no release net, whose wiring the routing session holds (review case S3)
+# the 798 new tie nets, and no release net, whose wiring the routing session holds (review case S3)
 [[goal]]
 figure = "nets_rerouted"
-max = 870
+max = 798
 
 # the tree is release 1.1's: its mean clk arrival of 2.281 ns at slow within 5 ps
 [[goal]]
@@ -162,12 +162,12 @@ min = 0.983057
 max = 0.993057
 
 # release 1.1's 112.614 mW (121.067 mW less 8.453 mW of macros, make signoff at 364f42d), the spares' leakage
-# of 0.0005 mW and at most 0.1396 mW for the 1,409 fF that the ties add to release nets, each net switching
+# of 0.0005 mW and at most 0.1050 mW for the 1,053 fF that the ties add to release nets, each net switching
 # once a cycle and a clock twice (review case S5; scripts/spare_power.py on the two SPEF files)
 [[goal]]
 figure = "std_cell_power_mw"
 value = "power_mw - macro_power_mw"
-max = 112.754
+max = 112.720
 
 # the chip's IR budget counts on release 1.1's 0.869% for the block (review case A1)
 [[goal]]

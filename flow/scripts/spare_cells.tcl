@@ -16,7 +16,8 @@ proc plan_groups {plan exclude} {
   set command [list python3 scripts/spare_plan.py --def $::env(SPARE_BASE_DEF) \
     --liberty $::env(TYP_LIB_FILES) --mix {*}$::env(SPARE_MIX) --held {*}$::env(SPARE_HELD) \
     --tie-low $::env(SPARE_TIE_LOW) --tie-high $::env(SPARE_TIE_HIGH) --tie-fanout $::env(SPARE_TIE_FANOUT) \
-    --pitch $::env(SPARE_PITCH) --reach $::env(SPARE_REACH) --fences {*}$::env(SPARE_FENCES) \
+    --pitch $::env(SPARE_PITCH) --reach $::env(SPARE_REACH) --site-reach {*}$::env(SPARE_SITE_REACH) \
+    --apart $::env(SPARE_APART) --fences {*}$::env(SPARE_FENCES) \
     --exclude $exclude --out $plan]
   foreach lef [list $::env(TECH_LEF) $::env(SC_LEF)] {
     lappend command --lef $lef

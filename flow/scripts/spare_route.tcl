@@ -66,6 +66,127 @@ foreach net $unrouted {
 }
 puts "spare: $held nets of the release held with $shapes shapes, [llength $unrouted] without wire left out"
 
+# keep the ties off a way into each unloaded output, which the plan keeps clear of the release's wires: the
+# Metal2 of a via at its place on the pin and of the wire that leaves it, and the Metal3 pad of a via up from
+# that wire, are blocked while the ties are routed
+proc reserve_outputs {plan {groups {}}} {
+  set dbu $::dbu
+  set tech [$::db getTech]
+  set blocks {}
+  set file [open $plan]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] ne "access"} {
+      continue
+    }
+    lassign $line kind group inst pin x y landing
+    if {[llength $groups] > 0 && "spare_$group" ni $groups} {
+      continue
+    }
+    foreach {layer at half_x half_y} [list Metal2 $y 0.1 0.35 Metal3 $landing 0.145 0.1] {
+      lappend blocks [odb::dbObstruction_create $::block [$tech findLayer $layer] \
+        [expr {round(($x - $half_x) * $dbu)}] [expr {round(($at - $half_y) * $dbu)}] \
+        [expr {round(($x + $half_x) * $dbu)}] [expr {round(($at + $half_y) * $dbu)}]]
+    }
+  }
+  close $file
+  return $blocks
+}
+
+# join the given unloaded outputs two by two within each group, a last odd one to the group's last pair
+proc join_outputs {pins_by_group} {
+  set nets {}
+  foreach group [lsort [dict keys $pins_by_group]] {
+    set pins [dict get $pins_by_group $group]
+    if {[llength $pins] < 2} {
+      continue
+    }
+    for {set k 0} {$k + 1 < [llength $pins]} {incr k 2} {
+      set net [odb::dbNet_create $::block spare_trial_${group}_[expr {$k / 2}]]
+      $net setSigType SIGNAL
+      [lindex $pins $k] connect $net
+      [lindex $pins [expr {$k + 1}]] connect $net
+      lappend nets $net
+    }
+    if {[llength $pins] % 2 == 1} {
+      [lindex $pins end] connect [lindex $nets end]
+    }
+  }
+  return $nets
+}
+
+# spares whose unloaded outputs the router cannot enter once the ties are routed: with the ties held too,
+# trial nets join the outputs in pairs and are routed; the router names at most 21 pins without access a
+# stop, so those are taken out and the rest tried again, and a trial pin left beside a violation fails too
+proc outputs_shut_in {cells report} {
+  begin_trial
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      hold_net $net
+    }
+  }
+  set open [dict create]
+  foreach inst $cells {
+    regexp {^spare_([^_]+(?:_[0-9]+)?)_} [$inst getName] -> group
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] eq "NULL"} {
+        dict lappend open $group $iterm
+      }
+    }
+  }
+  set_routing_layers -signal Metal2-$::env(MAX_ROUTING_LAYER)
+  set shut {}
+  while {1} {
+    set trials [join_outputs $open]
+    global_route -allow_congestion
+    file delete -force $report
+    tee -variable log {catch {detailed_route -output_drc $report -verbose 0} failure}
+    set named [lsort -unique [lmap {line pin} [regexp -all -inline {No access point for (\S+)} $log] {set pin}]]
+    set fresh [lmap pin $named {expr {$pin in $shut ? [continue] : $pin}}]
+    if {[llength $fresh] == 0} {
+      break
+    }
+    lappend shut {*}$fresh
+    foreach net $trials {
+      odb::dbNet_destroy $net
+    }
+    set kept [dict create]
+    dict for {group pins} $open {
+      foreach iterm $pins {
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" ni $shut} {
+          dict lappend kept $group $iterm
+        }
+      }
+    }
+    set open $kept
+  }
+
+  # trial pins beside a violation that the route left
+  if {[file exists $report]} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    foreach {match sources x1 y1 x2 y2} [regexp -all -inline \
+        {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      foreach source $sources {
+        if {![regexp {^net:(spare_trial_\S+)$} $source -> name]} {
+          continue
+        }
+        foreach iterm [[$::block findNet $name] getITerms] {
+          set pin [$iterm getBBox]
+          set near [expr {0.5 * $::dbu}]
+          if {[$pin xMin] - $near <= $x2 * $::dbu && [$pin xMax] + $near >= $x1 * $::dbu
+              && [$pin yMin] - $near <= $y2 * $::dbu && [$pin yMax] + $near >= $y1 * $::dbu} {
+            lappend shut "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          }
+        }
+      }
+    }
+  }
+  end_trial -undo
+  set_routing_layers -signal Metal2-Metal3
+  return [lsort -unique [lmap pin $shut {lindex [split $pin /] 0}]]
+}
+
 # The ties may cross on Metal3 where Metal2 alone cannot join them, and never higher, so that the layers
 # from Via3 up stay the release's.
 set_routing_layers -signal Metal2-Metal3
@@ -93,6 +214,7 @@ for {set round 1} {$round <= 6} {incr round} {
   # then the ties on Metal2, with Metal1 into the pins; a pin that the router cannot enter fails its spare
   if {[llength $hits] == 0} {
     set ties [lmap net [connect_ties $plan] {$net getName}]
+    set reserved [reserve_outputs $plan]
     set_net_routing -layers Metal2 $ties
     global_route -allow_congestion
     set route_report $reports/spare_route_drc_$round.rpt
@@ -100,13 +222,60 @@ for {set round 1} {$round <= 6} {incr round} {
     foreach {line name} [regexp -all -inline {No access point for ([^/ ]+)/} $route_log] {
       lappend shut $name
     }
+    foreach {line names} [regexp -all -inline {pins are walled in by [^:]*: ([^\n]*)} $route_log] {
+      foreach pin [split $names ", "] {
+        if {[regexp {^(spare_[^/]+)/} $pin -> name]} {
+          lappend shut $name
+        }
+      }
+    }
     set shut [lsort -unique $shut]
     foreach name $shut {
       set box [[$block findInst $name] getBBox]
       lappend hits [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
     }
-    if {[file exists $route_report]} {
-      set hits [concat $hits [spare_violations $route_report $cells]]
+
+    # with no pin shut in, the spares that the route's last violations touch
+    if {[llength $shut] == 0 && [file exists $route_report]} {
+      set hits [spare_violations $route_report $cells]
+    }
+
+    # with the ties in place, a way into every output; the ties of a group whose output is shut in are
+    # routed again once with its outputs' ways kept free, before its spare moves
+    if {[llength $hits] == 0} {
+      foreach obstruction $reserved {
+        odb::dbObstruction_destroy $obstruction
+      }
+      set reserved {}
+      set failing [outputs_shut_in $cells $reports/spare_access_$round.rpt]
+      for {set pass 1} {$pass <= 1 && [llength $failing] > 0} {incr pass} {
+        set groups [lsort -unique [lmap name $failing {regexp -inline {^spare_[^_]+(?:_[0-9]+)?} $name}]]
+        set again {}
+        foreach name $ties {
+          foreach group $groups {
+            if {[string match ${group}_* $name] && [[$block findNet $name] getWire] ne "NULL"} {
+              odb::dbWire_destroy [[$block findNet $name] getWire]
+              lappend again $name
+            }
+          }
+        }
+        set reserved [reserve_outputs $plan $groups]
+        global_route -allow_congestion
+        tee -variable route_log {catch {detailed_route -output_drc $route_report -verbose 1} route_error}
+        foreach obstruction $reserved {
+          odb::dbObstruction_destroy $obstruction
+        }
+        set reserved {}
+        set before [llength $failing]
+        set failing [outputs_shut_in $cells $reports/spare_access_${round}_$pass.rpt]
+        puts "spare: round $round, ties of [llength $groups] groups routed again ([llength $again] nets):\
+          $before outputs shut in before, [llength $failing] after"
+      }
+      foreach name $failing {
+        lappend shut $name
+        set box [[$block findInst $name] getBBox]
+        lappend hits [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
+      }
     }
     if {[llength $hits] == 0 && [info exists route_error] && $route_error ne ""} {
       error "spare: the ties' routes failed: $route_error"
@@ -121,7 +290,10 @@ for {set round 1} {$round <= 6} {incr round} {
   foreach name [expr {[info exists ties] ? $ties : {}}] {
     odb::dbNet_destroy [$block findNet $name]
   }
-  unset -nocomplain ties
+  foreach obstruction [expr {[info exists reserved] ? $reserved : {}}] {
+    odb::dbObstruction_destroy $obstruction
+  }
+  unset -nocomplain ties reserved
   end_trial -undo
   set fillers $saved_fillers
   set file [open $exclude a]
@@ -144,8 +316,15 @@ puts $file "groups_moved [lsort -unique $moved_groups]"
 close $file
 puts "spare: groups that moved after a check: [lsort -unique $moved_groups]"
 
-# the kept round's ties
+# the kept round's ties, the outputs' ways free again
 report_net_routing
+foreach obstruction $reserved {
+  odb::dbObstruction_destroy $obstruction
+}
+set file [open $plan]
+set outputs [llength [lsearch -all [split [read $file] \n] {access *}]]
+close $file
+puts "spare: [llength $ties] ties kept, with a way into each of the $outputs spares' outputs"
 if {[file size $route_report] > 0} {
   error "spare: the ties' routes break the router's rules, see $route_report"
 }
