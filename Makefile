@@ -6,6 +6,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/eco.mk
 include tools/area.mk
+include tools/spare.mk
 include flow/config.mk
 
 # a layout's own settings over the release's, as release 2.0 takes them from flow/v2.mk

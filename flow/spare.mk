@@ -29,7 +29,8 @@ export SPARE_MIX SPARE_HELD SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT SPARE_
 
 SPARE_DIR ?= $(BUILD)/spare
 SPARE_FLOW = $(SPARE_DIR)/flow
-SPARE_LOADER = flow/scripts/eco1_load.tcl flow/scripts/corners.tcl flow/config.mk flow/spare.mk tools/tools.mk $(CONSTRAINTS)
+SPARE_LOADER = flow/scripts/eco1_load.tcl flow/scripts/corners.tcl flow/config.mk flow/spare.mk tools/tools.mk tools/spare.mk \
+  $(SPARE_HOOKS) $(CONSTRAINTS)
 SPARE_VARS = SPARE_MIX SPARE_HELD SPARE_TIE_LOW SPARE_TIE_HIGH SPARE_TIE_FANOUT SPARE_PITCH SPARE_REACH \
   SPARE_SITE_REACH SPARE_APART SPARE_FENCES FILL_CELLS
 

@@ -9,6 +9,8 @@ foreach macro $env(MACRO_NAMES) {
   read_lef $env(KIT_DIR)/sg13g2_sram/lef/$macro.lef
 }
 read_def $env(SPARE_REPORT_DEF)
+source $env(SPARE_HOOKS)
+source flow/scripts/spare_cells.tcl
 set block [ord::get_db_block]
 set reports $env(SPARE_REPORT_DIR)
 file mkdir $reports
@@ -89,31 +91,12 @@ foreach iterm $pins {
 set wired [dict create]
 foreach iterm $pins {
   set net [$iterm getNet]
-  if {$net eq "NULL" || [string match spare_access_* [$net getName]] || [$net getWire] eq "NULL"} {
+  if {$net eq "NULL" || [string match spare_access_* [$net getName]]} {
     continue
   }
-  set pin [$iterm getBBox]
-  set shapes [odb::new_dbWireShapeItr]
-  set shape [odb::new_dbShape]
-  $shapes begin [$net getWire]
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via eq "NULL"} {
-        set via [$shape getVia]
-      }
-      set layer [$via getBottomLayer]
-    } else {
-      set layer [$shape getTechLayer]
-    }
-    if {[$layer getName] eq "Metal1" && [$shape xMin] <= [$pin xMax] && [$shape xMax] >= [$pin xMin]
-        && [$shape yMin] <= [$pin yMax] && [$shape yMax] >= [$pin yMin]} {
-      dict set wired [pin_name $iterm] 1
-      break
-    }
+  if {[wire_reaches $net $iterm]} {
+    dict set wired [pin_name $iterm] 1
   }
-  odb::delete_dbWireShapeItr $shapes
-  odb::delete_dbShape $shape
 }
 puts "spare_access: [dict size $wired] tied pins reached by their own wire"
 
@@ -166,13 +149,11 @@ set drc_report $reports/spare_report_access_drc.rpt
 file delete -force $drc_report
 for {set round 1} {1} {incr round} {
   set names [lmap net $trial_nets {$net getName}]
-  set_net_routing -layers Metal2-Metal4 $names
+  keep_nets_on_layers $names Metal2-Metal4
   global_route -allow_congestion
   unset -nocomplain route_error
-  tee -variable route_log {catch {detailed_route -output_drc $drc_report -verbose 1} route_error}
-  set found [lsort -unique [regexp -all -inline -line {No access point for \S+} $route_log]]
-  set found [lmap line $found {lindex $line end}]
-  set left [expr {[regexp {([0-9]+) pins have none} $route_log -> count] ? $count : [llength $found]}]
+  lassign [route_naming_shut_pins $drc_report 1] found left route_error
+  set left [expr {$left ne "" ? $left : [llength $found]}]
   puts "spare_access: round $round, [llength $trial_nets] trial nets, $left pins without access, [llength $found] named"
   if {[llength $found] == 0} {
     if {$route_error ne ""} {
@@ -199,11 +180,12 @@ for {set round 1} {1} {incr round} {
   set trial_nets [join_pins $untried]
 }
 
-# tell which trial pins the route reached
+# tell which trial pins the route reached with its wire; the router names a walled-in pin and may still
+# leave it open
 set routed [dict create]
 foreach net $trial_nets {
-  if {[$net getWire] ne "NULL"} {
-    foreach iterm [$net getITerms] {
+  foreach iterm [$net getITerms] {
+    if {[pin_name $iterm] ni $shut_in && [wire_reaches $net $iterm]} {
       dict set routed [pin_name $iterm] 1
     }
   }

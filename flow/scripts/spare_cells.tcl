@@ -126,3 +126,34 @@ proc spare_violations {report cells} {
   close $file
   return [lsort -unique $hits]
 }
+
+# whether a net's wire reaches a pin: a Metal1 shape or the Metal1 of a via on the pin
+proc wire_reaches {net iterm} {
+  if {[$net getWire] eq "NULL"} {
+    return 0
+  }
+  set pin [$iterm getBBox]
+  set shapes [odb::new_dbWireShapeItr]
+  set shape [odb::new_dbShape]
+  $shapes begin [$net getWire]
+  set reached 0
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set layer [$via getBottomLayer]
+    } else {
+      set layer [$shape getTechLayer]
+    }
+    if {[$layer getName] eq "Metal1" && [$shape xMin] <= [$pin xMax] && [$shape xMax] >= [$pin xMin]
+        && [$shape yMin] <= [$pin yMax] && [$shape yMax] >= [$pin yMin]} {
+      set reached 1
+      break
+    }
+  }
+  odb::delete_dbWireShapeItr $shapes
+  odb::delete_dbShape $shape
+  return $reached
+}

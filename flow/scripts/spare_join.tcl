@@ -7,6 +7,7 @@ foreach macro $env(MACRO_NAMES) {
   read_lef $env(KIT_DIR)/sg13g2_sram/lef/$macro.lef
 }
 read_def $env(FLOW_DIR)/spare_3_join_in.def
+source $env(SPARE_HOOKS)
 set block [ord::get_db_block]
 
 # keep the spares and their ties from later optimisation
@@ -28,7 +29,7 @@ puts "spare: [llength $spares] spares, [llength $ties] tie nets"
 
 # the router's rule check, the wiring and antennas of the whole layout
 detailed_route -check_only -output_drc $env(FLOW_DIR)/reports/spare_join_drc.rpt -verbose 1
-set faults [check_wiring]
+set faults [wiring_faults]
 check_antennas -report_file $env(FLOW_DIR)/reports/spare_join_antenna.rpt
 if {[file size $env(FLOW_DIR)/reports/spare_join_drc.rpt] > 0} {
   error "spare: the joined layout breaks the router's rules, see reports/spare_join_drc.rpt"

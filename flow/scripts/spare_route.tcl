@@ -17,6 +17,7 @@ set dbu [$block getDefUnits]
 set reports $env(FLOW_DIR)/reports
 file mkdir $reports
 source flow/scripts/spare_cells.tcl
+source $env(SPARE_HOOKS)
 
 # turn a net's routed wire into special wiring of the same shapes
 proc hold_net {net} {
@@ -118,7 +119,7 @@ proc join_outputs {pins_by_group} {
 # trial nets join the outputs in pairs and are routed; the router names at most 21 pins without access a
 # stop, so those are taken out and the rest tried again, and a trial pin left beside a violation fails too
 proc outputs_shut_in {cells report} {
-  begin_trial
+  trial_begin
   foreach net [$::block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       hold_net $net
@@ -139,8 +140,7 @@ proc outputs_shut_in {cells report} {
     set trials [join_outputs $open]
     global_route -allow_congestion
     file delete -force $report
-    tee -variable log {catch {detailed_route -output_drc $report -verbose 0} failure}
-    set named [lsort -unique [lmap {line pin} [regexp -all -inline {No access point for (\S+)} $log] {set pin}]]
+    lassign [route_naming_shut_pins $report 0] named left failure
     set fresh [lmap pin $named {expr {$pin in $shut ? [continue] : $pin}}]
     if {[llength $fresh] == 0} {
       break
@@ -160,7 +160,14 @@ proc outputs_shut_in {cells report} {
     set open $kept
   }
 
-  # trial pins beside a violation that the route left
+  # trial pins that the route left open, and those beside a violation that it left
+  foreach net $trials {
+    foreach iterm [$net getITerms] {
+      if {![wire_reaches $net $iterm]} {
+        lappend shut "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
   if {[file exists $report]} {
     set file [open $report]
     set text [read $file]
@@ -182,7 +189,7 @@ proc outputs_shut_in {cells report} {
       }
     }
   }
-  end_trial -undo
+  trial_undo
   set_routing_layers -signal Metal2-Metal3
   return [lsort -unique [lmap pin $shut {lindex [split $pin /] 0}]]
 }
@@ -202,7 +209,7 @@ set moved_groups {}
 for {set round 1} {$round <= 6} {incr round} {
   plan_groups $plan $exclude
   set saved_fillers $fillers
-  begin_trial
+  trial_begin
   lassign [place_plan $plan] cells removed
 
   # the placed spares against the release, before any tie is routed
@@ -215,21 +222,11 @@ for {set round 1} {$round <= 6} {incr round} {
   if {[llength $hits] == 0} {
     set ties [lmap net [connect_ties $plan] {$net getName}]
     set reserved [reserve_outputs $plan]
-    set_net_routing -layers Metal2 $ties
+    keep_nets_on_layers $ties Metal2
     global_route -allow_congestion
     set route_report $reports/spare_route_drc_$round.rpt
-    tee -variable route_log {catch {detailed_route -output_drc $route_report -verbose 1} route_error}
-    foreach {line name} [regexp -all -inline {No access point for ([^/ ]+)/} $route_log] {
-      lappend shut $name
-    }
-    foreach {line names} [regexp -all -inline {pins are walled in by [^:]*: ([^\n]*)} $route_log] {
-      foreach pin [split $names ", "] {
-        if {[regexp {^(spare_[^/]+)/} $pin -> name]} {
-          lappend shut $name
-        }
-      }
-    }
-    set shut [lsort -unique $shut]
+    lassign [route_naming_shut_pins $route_report 1] pins left route_error
+    set shut [lsort -unique [lmap pin $pins {lindex [split $pin /] 0}]]
     foreach name $shut {
       set box [[$block findInst $name] getBBox]
       lappend hits [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $name]
@@ -240,37 +237,13 @@ for {set round 1} {$round <= 6} {incr round} {
       set hits [spare_violations $route_report $cells]
     }
 
-    # with the ties in place, a way into every output; the ties of a group whose output is shut in are
-    # routed again once with its outputs' ways kept free, before its spare moves
+    # with the ties in place, a way into every output
     if {[llength $hits] == 0} {
       foreach obstruction $reserved {
         odb::dbObstruction_destroy $obstruction
       }
       set reserved {}
       set failing [outputs_shut_in $cells $reports/spare_access_$round.rpt]
-      for {set pass 1} {$pass <= 1 && [llength $failing] > 0} {incr pass} {
-        set groups [lsort -unique [lmap name $failing {regexp -inline {^spare_[^_]+(?:_[0-9]+)?} $name}]]
-        set again {}
-        foreach name $ties {
-          foreach group $groups {
-            if {[string match ${group}_* $name] && [[$block findNet $name] getWire] ne "NULL"} {
-              odb::dbWire_destroy [[$block findNet $name] getWire]
-              lappend again $name
-            }
-          }
-        }
-        set reserved [reserve_outputs $plan $groups]
-        global_route -allow_congestion
-        tee -variable route_log {catch {detailed_route -output_drc $route_report -verbose 1} route_error}
-        foreach obstruction $reserved {
-          odb::dbObstruction_destroy $obstruction
-        }
-        set reserved {}
-        set before [llength $failing]
-        set failing [outputs_shut_in $cells $reports/spare_access_${round}_$pass.rpt]
-        puts "spare: round $round, ties of [llength $groups] groups routed again ([llength $again] nets):\
-          $before outputs shut in before, [llength $failing] after"
-      }
       foreach name $failing {
         lappend shut $name
         set box [[$block findInst $name] getBBox]
@@ -284,7 +257,7 @@ for {set round 1} {$round <= 6} {incr round} {
   puts "spare: round $round, [llength $cells] cells, [llength $removed] fillers removed, [llength $shut] spares\
     with a pin shut in, [llength $hits] spares failing"
   if {[llength $hits] == 0} {
-    end_trial -keep
+    trial_keep
     break
   }
   foreach name [expr {[info exists ties] ? $ties : {}}] {
@@ -294,7 +267,7 @@ for {set round 1} {$round <= 6} {incr round} {
     odb::dbObstruction_destroy $obstruction
   }
   unset -nocomplain ties reserved
-  end_trial -undo
+  trial_undo
   set fillers $saved_fillers
   set file [open $exclude a]
   foreach hit $hits {
@@ -308,7 +281,7 @@ for {set round 1} {$round <= 6} {incr round} {
   if {$round == 6} {
     error "spare: spares still failing after $round rounds"
   }
-  unset -nocomplain route_error route_log
+  unset -nocomplain route_error
 }
 set file [open $reports/spare_checked.txt w]
 puts $file "rounds $round"
@@ -317,7 +290,7 @@ close $file
 puts "spare: groups that moved after a check: [lsort -unique $moved_groups]"
 
 # the kept round's ties, the outputs' ways free again
-report_net_routing
+report_layer_misses
 foreach obstruction $reserved {
   odb::dbObstruction_destroy $obstruction
 }
