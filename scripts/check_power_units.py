@@ -170,9 +170,10 @@ class Design:
             frontier = following
 
         # named instances keep the unit of their name; registers at the top are the top's own
+        # A clock gate counts with the clock as the timer counts it, also a spare one whose clock is tied.
         for name in self.instances:
             kind = self.kind(name)
-            self.group[name] = "macro" if kind == "macro" else "clock" if name in clock_cells else \
+            self.group[name] = "macro" if kind == "macro" else "clock" if name in clock_cells or kind == "gate" else \
                 "sequential" if kind == "sequential" else "combinational"
             unit = unit_of_name(name)
             if unit and name not in clock_cells:
