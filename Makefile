@@ -548,12 +548,12 @@ spare-equiv:
 spare-bench: eco1-src
 	signoff run $(SPARE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/spare_bench
 
-# Release 1.2's abstract, pin order and models against release 1.1's. The spares' ties change Metal1 and Metal2
-# only, so the obstructions from Metal3 up must be equal, and the models' arcs within the views' tolerance.
+# Release 1.2's abstract, pin order and models against release 1.1's. The spares' ties change Metal1 to Metal3
+# only, so the obstructions from Via3 up must be equal, and the models' arcs within the views' tolerance.
 spare-compare-views:
 	@mkdir -p $(SPARE_DIR)/views
 	$(PYTHON_EXE) scripts/compare_views.py --old $(ECO1_DIR)/views --new $(SPARE_DIR)/views --corners $(VIEW_CORNERS) \
-	  --design $(DESIGN_NAME) --same-obstructions Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2 \
+	  --design $(DESIGN_NAME) --same-obstructions Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2 \
 	  --arc-tolerance $(VIEWS_TOLERANCE)e-3 --out $(SPARE_DIR)/views/compare_1_1.tsv 2>&1 \
 	  | tee $(SPARE_DIR)/views/compare_1_1.txt
 
