@@ -487,6 +487,67 @@ higher than release 1.1's.
        that a miss fails sign-off and stands in the list of open items.
      - The goals check of ``its_scrubber_v2``.
 
+Release 1.2 adds groups of spare cells to release 1.1's routed layout, so that a
+later change can be made on the metal and via layers alone. Its plan was
+reviewed against the requirements, the architecture, the specification, the
+record of ECO 1 and the sign-off command's notes on ECOs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A group of about 16 cells has about 39 tied inputs, and one tie cell
+       a group would drive 20 to 39 of them, over the kit's fanout limit of
+       eight, which the sign-off command checks on every net.
+     - High
+     - Each tie drives at most eight spare inputs, six ties a group, and the
+       derived count includes them.
+     - The electrical check of the whole sign-off run of
+       ``its_scrubber_spare``, and its ``cells_added`` goal.
+   * - S2
+     - A spare placed into filler after routing lands beside release cells
+       whose routed pin access runs close to the shared edge, and its Metal1
+       can break the kit's M1.b spacing against wires that must not move.
+     - High
+     - Each footprint is checked against the release's Metal1, Via1 and the
+       Metal2 over its pins, the router's check runs on the placed spares
+       before the ties are routed, and a failing group moves.
+     - The DRC check of the whole sign-off run, and the groups moved in the
+       run record *Spare cells*.
+   * - S3
+     - About 150 groups with six ties each give about 900 new nets, and the
+       sign-off command's ``nets_rerouted`` counts them, so a goal of 0
+       fails by construction.
+     - Medium
+     - The bound is the number of new tie nets plus the release nets whose
+       wiring changed, counted apart (0).
+     - The [frozen] figures under the goals of ``its_scrubber_spare``.
+   * - S4
+     - The three root-copy fences are 92 µm wide and 60 µm apart, so a
+       200 µm grid gives them unequal spares, one fence ten groups and
+       another two, some 500 µm from a root bit near the top.
+     - Medium
+     - Each fence holds a column of its own at the grid's heights, the same
+       in all three, and the grid stays out of the fences and their gaps.
+     - The spare report's farthest distance to each spare type in each
+       fence.
+   * - S5
+     - The tie wires run beside release nets and add coupling that switches
+       at full load. The block leaks about 0.035 mW, so a power bound of
+       release 1.1's plus the spares' leakage fails on a few tens of fF.
+     - Medium
+     - The power bound adds the switching of the added capacitance, from
+       the two SPEF files, and the views are compared from Metal3 up, with
+       the Metal1 and Metal2 change stated.
+     - The power goal of ``its_scrubber_spare`` and
+       ``make spare-compare-views``.
+
 Models
 ======
 

@@ -16,8 +16,9 @@ Its documents are the following.
 * The integration notes say what the surrounding blocks must provide.
 * The design review keeps the faults found in the plan, their fixes and the
   tests that cover them.
-* The release notes of versions 1.0, 1.1 and 2.0 list their deliverables,
-  results and the items still open. Version 1.1 adds the holding register of
-  the error log's upper word, made as an ECO on the layout of version 1.0.
-  Version 2.0 lays out the function of version 1.1 anew with fewer cells in the
-  same footprint, and is not signed off.
+* The release notes of versions 1.0, 1.1, 1.2 and 2.0 list their
+  deliverables, results and the items still open. Version 1.1 adds the holding
+  register of the error log's upper word, made as an ECO on the layout of
+  version 1.0. Version 1.2 adds spare cells to the layout of version 1.1 for
+  later metal-only changes. Version 2.0 lays out the function of version 1.1
+  anew with fewer cells in the same footprint, and is not signed off.

@@ -430,9 +430,23 @@ Run a test as follows.
    chains 0 to 15, and keep ``rst_n`` high in that time.
 3. Raise ``scan_en`` and shift both ``clk`` and ``reg_clk`` at 25 MHz.
 4. Lower ``scan_en`` for the capture, which can run at 125 MHz on ``clk`` and
-   50 MHz on ``reg_clk``.
+   50 MHz on ``reg_clk``. Lower it at least 5 ns before the capture edge and
+   no sooner than 1 ns after the last shift edge, and raise it again in the
+   same window before the next shift edge. The block's constraints hold
+   ``scan_en`` constant in every mode, so no timing report checks this window
+   and your tester must keep it. A capture edge one 8 ns period after the
+   last shift edge leaves 1 ns to 3 ns after that edge for the change.
 5. After the last pattern, lower ``test_mode``, assert ``rst_n`` and
    ``reg_rst_n``, and let the fuse bank send the key again.
+
+The window of step 4 comes from ``make report-scan-enable``, which times a
+change of ``scan_en`` at its pin to every scan and test enable that it reaches,
+with sign-off's derates and uncertainty, on the final layout at each corner.
+On releases 1.1 and 1.2 the farthest enable settles 4.37 ns before the next
+edge at the slow corner, 2.70 ns at the typical and 1.74 ns at the fast one,
+and a change reaches the nearest one 0.49 ns after an edge, ahead of that
+flop's clock. The
+5 ns leaves about 15% in hand, and the 1 ns twice the hold side.
 
 The wait of step 2 is the scan guard's clear. When ``test_mode`` rises, the
 guard zeroes the state, tag and compare result of every engine, because an
@@ -611,6 +625,46 @@ its own chain list, because that chain now holds the new flops.
 The views of release 1.1 are built by make from the ECO's layout and delivered
 beside those of release 1.0, the same set of views as section `Views`_ lists.
 Use the views of the release that your chip takes, and do not mix them.
+
+Release 1.2
+===========
+
+Release 1.2 is release 1.1 with spare cells added to its routed layout, for a
+later change on the metal and via layers alone. Your chip sees nothing change
+at the block's edge: the outline, the ports, the pins and their order, the
+port budgets, the clock tree, the scan chains and the supply pins and straps
+are release 1.1's. Every release cell stands where it stood, and every wire of
+release 1.1 is as it was. The sign-off command's [frozen] check holds the
+placement, the clock tree, the logic and every layer from Via3 up to the
+routed layout of release 1.1, and ``make spare-compare-views`` compares the
+abstract and the models with release 1.1's
+(``build/spare/views/compare_1_1.txt``).
+
+The spares' ties are new wires on Metal2 and Metal3 inside the block, so the
+abstract's obstructions grow by 19,058 µm² on Metal2 and 3,982 µm² on Metal3,
+and those on Metal1 and from Metal4 up are the same. The ties add about
+1,050 fF beside release nets, which the models and parasitics of release 1.2
+carry. The models' arcs move by 10.4 ps at most, at the slow corner. The
+spares leak about 0.5 µW at the typical corner in their tied states (the
+sign-off command reads 0.0361 mW for the block against 0.0357 mW for release
+1.1), and draw no clock power, since each spare clock gate has its clock tied
+low. The block's standard-cell power at full load is 112.62 mW against
+112.61 mW.
+
+For a later metal-only change, the spare report (``make spare-report``, in
+``build/spare/flow/reports/``) is the map. It lists the 133 groups with their
+places and cells and, for each unit and fence, the farthest cell from each
+spare type. Each group holds two scan flops with reset, a clock gate, a leaf
+buffer of the clock tree, two multiplexers, two NAND and two NOR gates, an
+XNOR, an AND-OR-invert, an OR-AND-invert, two inverters and a buffer, with
+their ties. The router can enter every spare pin with the release's wires
+held. Each root-copy fence has a column of its own, so that a change to the
+root logic can be made alike in all three copies. A spare flop joins no scan
+chain, so a flop taken into use by a change stays off the chains unless the
+change stitches it in.
+
+Use the views of release 1.2 if your chip takes it, and do not mix them with
+release 1.1's.
 
 Release 2.0
 ===========

@@ -143,6 +143,11 @@ Port           Dir    Bits   Description
 Hold ``test_mode`` and ``scan_en`` at 0 in functional operation and memory BIST.
 ``scan_en`` has no effect while ``test_mode`` is 0.
 
+Change ``scan_en`` at least 5 ns before the next rising edge of ``clk`` (of
+``reg_clk`` for chain 16) and no sooner than 1 ns after the previous one,
+both measured at the pins. This holds for the change from shift to capture
+and for the change back.
+
 After ``test_mode`` rises, keep ``rst_n`` high and let at least five rising
 edges of ``clk`` pass before the first shift edge of chains 0 to 15. The block
 clears its engines on the first four, and the ``clk`` flops capture on them

@@ -1202,6 +1202,99 @@ Metal5 straps alone, end at the core's edge, where no supply pin can land on
 them, and cross TopMetal2 without vias, so that TopMetal2, its vias and the
 supply pins stay those of release 1.1. With them the drop is 0.799%.
 
+Spare cells
+-----------
+
+Release 1.2 is release 1.1's routed layout with groups of spare cells placed
+into its fill, so that a later change can be made on the metal and via layers
+alone. A change of the size that this block has seen (ECO 1 took 39 flops, one
+clock gate, five leaf buffers and about 90 gates, most of them ``a22oi_1``,
+``inv_1`` and ``xnor2_1``) needs a few register bits with their gate and some
+decode logic near the logic that it changes. Each group therefore holds the
+same sixteen cells.
+
+=======  ======================  =====  =====================================================
+Role     Cell                    Count  Reason
+=======  ======================  =====  =====================================================
+flop     ``sg13g2_sdfrbpq_1``    2      the block's only flop, scan flop with reset
+gate     ``sg13g2_slgcp_1``      1      the block's clock gate
+clkbuf   ``sg13g2_buf_4``        1      the smallest buffer of the clock tree's leaves
+mux      ``sg13g2_mux2_1``       2      a select, as a register's load or hold
+nand     ``sg13g2_nand2_1``      2      the netlist's most used two-input gate
+nor      ``sg13g2_nor2_1``       2      its complement
+xnor     ``sg13g2_xnor2_1``      1      compares, 12,439 in the netlist against 4,348 XOR
+aoi      ``sg13g2_a22oi_1``      1      the netlist's most used gate and ECO 1's, which also
+                                        makes a 21-type AND-OR-invert with one input high
+oai      ``sg13g2_o21ai_1``      1      the most used OR-AND-invert
+inv      ``sg13g2_inv_1``        2      inverters, and XOR from the XNOR
+buf      ``sg13g2_buf_1``        1      the most used buffer
+=======  ======================  =====  =====================================================
+
+Every cell is the drive strength that the netlist uses most. The group's 40
+inputs are tied to the value at which each cell leaks least at the typical
+corner in the kit's Liberty, but for three held pins: each flop's reset is
+held active and its clock low, so that its output is a known 0 in every mode,
+and the clock gate's clock is low, so that no spare draws clock power. The
+flops' only leakage state with the reset active has every input low. That
+gives 26 inputs tied low and 14 tied high. The kit's fanout limit of eight
+holds on tie nets too, so each group has four ``sg13g2_tielo`` and two
+``sg13g2_tiehi``, each beside the inputs that it drives. A group is 22 cells
+and 88 µm of row.
+
+The groups stand on a grid of at most 200 µm over the standard-cell rows, so
+that no site is more than about 150 µm from a group. The grid leaves out the
+three root-copy fences and the gaps between them, 1722.72 to 2116.32 µm in x.
+West of them 1702.56 µm take nine columns 189.2 µm apart, east of them
+982.08 µm take five columns 196.4 µm apart, and the core's 2044.98 µm height
+takes eleven rows 185.9 µm apart, 154 sites in all. Each fence holds a column
+of its own at its middle, at the grid's eleven heights, the same in all three,
+and its groups are members of the fence's region. A root bit fixed in one copy
+then has a group beside it in each copy.
+
+Each cell of a group takes the nearest run of filler sites within 20 µm of
+the group's site that it fits, and whose footprint keeps 0.22 µm of Metal1
+from the release's routing, no release cut of Via1 under it, and for every
+pin a via position whose Metal2 pad and cut keep the kit's spacing from the
+release's Metal2 and Via1. For each output, which stays unloaded, the plan
+also keeps a way out: Metal2 0.35 µm above and below its via and a Metal3 pad
+along it, clear of the release's wires and blocked while the ties are routed,
+so that a later change can enter it. Where rows are full a group may spread to
+30 or 40 µm about its site. The router's check then runs on the placed spares
+with the release's wires held, the ties are routed, and trial nets that join
+the outputs in pairs are routed with the ties held. A spare that the check
+flags, or whose pin the router cannot enter, is kept out of its place and the
+groups are planned again. A group that does not fit at its site, because a
+macro, its halo, the keep-out or rows too full for a flop's 16.8 µm fall
+there, moves to the nearest place where it fits, on rings of 10 µm, the
+shortest moves first. A moved grid group that lands within 100 µm of another
+group is dropped, since that group serves its area.
+
+=====================================  ======  =========================================
+Groups                                 Count   Note
+=====================================  ======  =========================================
+Grid sites                             154
+Fence sites                            33      eleven in each of the three fences
+At their site                          48      40 on the grid, 8 in the fences
+Moved                                  85      21 off macros, 3 off the keep-out and 36
+                                               out of full rows on the grid; 25 in the
+                                               fences, out of full rows, by 10 to 140 µm
+Dropped beside another group           33      19 from macros, 13 from full rows, 1 from
+                                               the keep-out
+Dropped, no place within 300 µm        21      15 in macros, 6 in full rows
+Placed                                 133     100 on the grid and 33 in the fences
+Cells with their ties                  2,926   133 groups of 22: 2,128 spares and 798
+                                               ties, 2.3% of release 1.1's placed cells
+=====================================  ======  =========================================
+
+The engine fields and the walk-state and dispatch logic beside them are the
+fullest rows of the block, and their inner parts lie up to about 390 µm from
+the nearest group. The spare report lists them as thinly served.
+
+The plan is made by ``scripts/spare_plan.py`` and placed by the stages of
+``flow/spare.mk``, which hold every net of release 1.1 as it is. The spare
+report (``make spare-report``) gives each group's place and the farthest site
+of each unit's region and each fence from each spare type.
+
 Placement
 ---------
 

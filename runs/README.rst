@@ -42,6 +42,9 @@ a0cff60  3        GDS, trial      103,791  +0.111 ns  0          +0.062 ns  none
 73762aa  3        v2 sign-off     103,791  +0.129 ns  0          +0.057 ns  none          0          3.12 x 2.09
 c5f7973  3        GDS, trial      103,791  +0.092 ns  0          +0.062 ns  none          0 routing  3.12 x 2.09
 c5f7973  3        v2 sign-off     103,791  +0.163 ns  0          +0.058 ns  none          0          3.12 x 2.09
+6fba7fd  3        spare, trial    103,791  +0.103 ns  0          +0.066 ns  none          0 routing  3.12 x 2.09
+5942750  3        spare, trial    103,791  +0.103 ns  0          +0.066 ns  none          0 routing  3.12 x 2.09
+f4a5595  3        spare sign-off  103,791  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -67,7 +70,12 @@ at 9034063 was the layout of release 2.0 at 73762aa, where the row v2 sign-off i
 trial row at c5f7973 is run 15, run 13 with inner TopMetal1 straps, in the flow's timing as above, and
 the layout of release 2.0; the row v2 sign-off at c5f7973 is the recording run of ``make signoff`` from
 a clean checkout, which signed off releases 1.0 and 1.1 again and ended SIGNOFF OPEN on release 2.0 with
-the placed cells alone failing, with the excerpt ``v2_signoff_excerpt.txt``.
+the placed cells alone failing, with the excerpt ``v2_signoff_excerpt.txt``. The two spare trial rows at 6fba7fd and
+5942750 are release 1.2's first layouts (147 and 145 groups), in the flow's own timing on its extraction; on the
+second the spare report found 247 outputs that the router could not enter; the row spare sign-off
+at f4a5595 is release 1.2's recording run of ``make spare-signoff`` in a clean checkout, with its release
+run on the same build (``spare_cells.rst``); its cell count is synthesis', the spares and ties coming on
+top.
 
 The records of the runs that decided something:
 
@@ -96,6 +104,10 @@ The records of the runs that decided something:
   cells of release 1.1 come from, each attempt with its final layout's cell classes and timing, and the
   sign-off of the layout taken, with the pictures ``area_recovery_1_1.png`` and ``area_recovery_2_0.png``
   of the inserted buffers and ``its_scrubber_v2.png`` of the layout.
+- ``spare_cells.rst``: release 1.2, spare-cell groups on the routed layout of release 1.1: the mix, the
+  held wires and the failures that shaped the stage, where the scan enable settles, the spare report with
+  the picture ``spare_groups.png``, and the sign-off of the layout, with ``its_scrubber_spare.png`` of the
+  layout and the excerpt ``spare_signoff_excerpt.txt``.
 - ``signoff.csv``: the main figures of the release layout of 2ab9c6e, written by the sign-off command's
   ``--record`` run and rewritten unchanged at 953cf7a, 364f42d and d56a6c8, the rows of ECO 1
   (``its_scrubber_eco1``) from its recording run at 364f42d, and the rows of release 2.0

@@ -89,6 +89,95 @@ die, up to 34 buffers from its root to a flop.
 The in-flight and notice registers, which feed the compare logic of every entry, carry chains as deep as
 their buffers are many, where a tree of 65 loads needs 9 buffers two deep.
 
+.. rubric:: Where the scan enable's setup buffers come from
+
+The scan enable's tree holds 3,369 buffers and inverters that the cell-origin
+report counts as setup repair. By the first stage database that holds each of
+them, 1,655 were placed by timed global placement, 894 by the repair at
+placement, 818 by the repair at the tree and 2 at global route. None comes from
+the routed repair or from ECO 1.
+
+Each of these steps timed the enable from the scan guard's clear register
+``u_scan_guard.cleared_q$_DFF_PN0_``, which drives input C of
+``u_scan_guard.u_core_scan_cell``. The multicycle of five periods in the layout's
+constraints names the ``scan_en`` port alone, and ``test_mode`` is a false path,
+so the register's paths to all 22,829 scan enables were held to one ``clk``
+period of 8 ns. On the placer's output the worst of them was also the worst
+path of the whole design. After stitching, 50 scan enables failed, as the
+timing of the repair stage's input database shows (slow corner, placement
+estimates, ideal clocks):
+
+.. code-block:: text
+
+   Startpoint: u_scan_guard.cleared_q$_DFF_PN0_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: g_engine[1].u_mac_engine.state[81]$_DFFE_PP_
+             (rising edge-triggered flip-flop clocked by clk)
+      0.000    0.000 ^ u_scan_guard.cleared_q$_DFF_PN0_/CLK (sg13g2_dfrbpq_2)
+      0.291    0.291 ^ u_scan_guard.cleared_q$_DFF_PN0_/Q (sg13g2_dfrbpq_2)
+      0.297    0.589 ^ u_scan_guard.u_core_scan_cell/X (sg13g2_and3_2)
+   ...
+      0.964    8.081 ^ rebuffer42025/X (sg13g2_buf_1)
+      0.059    8.140 ^ g_engine[1].u_mac_engine.state[81]$_DFFE_PP_/SCE (sg13g2_sdfrbpq_1)
+               8.140   data arrival time
+      8.000    8.000   clock clk (rise edge)
+     -0.250    7.750   clock uncertainty
+     -0.525    7.225   library setup time
+              -0.915   slack (VIOLATED)
+
+   The same endpoint from the scan_en port:
+   Endpoint                                                          Required   Actual    Slack
+   g_engine[1].u_mac_engine.state[81]$_DFFE_PP_/SCE (sg13g2_sdfrbpq_1)   39.225   11.784   27.440 (MET)
+
+=================================  ===================================================  ========  =======  ======
+Step                               Worst path from the clear register at the step's     Required  Arrival  Slack
+                                   start, to                                            (ns)      (ns)     (ns)
+=================================  ===================================================  ========  =======  ======
+Timed global placement (output)    ``g_engine[0].u_mac_engine.state[1197]$_DFFE_PP_``   7.213     7.651    -0.438
+                                   SCE
+Repair at placement                ``g_engine[2].u_mac_engine.tag[22]$_DFFE_PP_`` SCE   7.256     6.870    0.386
+Repair at the tree                 ``g_engine[1].u_mac_engine.u_root_gate.u_cell``      8.586     7.607    0.978
+                                   SCE (clock gate)
+=================================  ===================================================  ========  =======  ======
+
+The repair at placement started at -0.588 ns over 140 endpoints and went on to
++0.628 ns, so it took the enable's paths at +0.386 ns in hand with the rest.
+The same paths from the ``scan_en`` port had 27.4 ns to 29.3 ns at every step.
+
+The 8 ns on the clear register's paths is not what sized the tree, however.
+Each of the three steps was run again from release 1.0's stage database with
+its own script and settings, once as built and once with the clear register
+under the port's multicycle in a copy of the layout's constraints. The runs as
+built gave the release's own figures again: 4,126 cells on the enable after
+placement, 4,694 cells and +0.628 ns after the repair at placement, 4,116 cells
+and +0.466 ns after the repair at the tree. The whole sequence from global
+placement to the tree stage, stitching and detailed placement included, was
+also run with the exception.
+
+=====================================================  ==========  ==============
+Figure on the enable's tree                            As built    Clear register
+                                                                   under the
+                                                                   multicycle
+=====================================================  ==========  ==============
+Cells after timed global placement                     4,126       4,282
+New ``rebuffer`` cells from the repair at placement    1,399       576
+New ``rebuffer`` cells from the repair at the tree     807         986
+Cells after the three steps in a row                   4,116       4,756
+Worst enable slack after them                          1.96 ns     29.0 ns
+=====================================================  ==========  ==============
+
+With 29 ns in hand the tree came out larger, not smaller. Its cells come from
+buffering a net of 22,829 loads to the library's fanout, slew and load limits
+(the fanout limit of eight alone needs 3,274 buffers, as above). The placer and the repair name every buffer that they insert or rebuild on it
+``rebuffer``, and the cell-origin report counts that prefix as setup repair.
+The 8 ns changed which cells the repair at placement rebuilt (1,399 against
+576), but not the size of the tree that went on to routing.
+
+The replays ran on four threads where the release ran on eight, which did not
+change the figures as built, and stopped after the tree stage. Global route,
+the routed repair and the final layout were not run with the exception, so its
+final cell count is not known.
+
 Hold cells, 2,324 by the cell report's count, were traced by ``scripts/report_hold_cells.tcl`` to the
 endpoints that they pad, on the final layout at the fast corner: 1,327 pad scan links (the scan input of
 the next flop in a chain), 641 data inputs of flops, 495 SRAM data inputs, 57 SRAM addresses and the rest
@@ -198,9 +287,86 @@ branches of the tree. The repair buffers rose by 1,700 on the changed placement.
 Runs 3 and 4 let timed placement and repair give slack for area. The cells at placement fell by 1,700,
 but the later repairs took most of that back, and in the functional mode setup failed by 0.34 and 0.49 ns
 while the flow's own constraints, with scan free, showed it met. On run 6's worst path (``u_root_tmr.fix_valid_q``)
-the same cells read up to 30% slower under the functional mode's constraints than under the flow's, so
-slack that the flow gives away there is not slack at sign-off.
+the same cells read slower in the functional mode than under the flow's constraints, on release 2.0's
+database by 12% to 69% a gate at the same input slew and load, because the router's timer adds a delay for
+gate inputs that switch together, and does so only while the scan enable is held at 0. The slack that the
+flow gives away there is lost in the functional reading of ``make timing-report``, by which these runs were
+judged, but not in sign-off's timer, which reads these gates as the flow does (below).
 Run 4 also left synthesis' buffers in place, which the repairs then kept. Neither was taken further.
+
+.. rubric:: Flow and functional timing on one path
+
+The two readings were compared on release 2.0's routed database of a clean build (stage ``10_eco``, the last
+routed repair), on the path that the functional mode reports worst into ``u_root_tmr.fix_valid_q``, from
+``u_root_tmr.stage_region_q[0]``. The flow's session loads the stage as ``flow/scripts/eco.tcl`` does, with
+the flow's constraints and the slow corner's extraction. The functional session loads it as
+``make timing-report`` does, with ``func.sdc`` read over them. Both read the one slow library and the same
+extraction (the two runs wrote identical SPEF files), and the path was reported through the same pins in
+each, with the delay calculation of every arc.
+
+All but the data delays matched: the launch and capture clocks (2.451 and 10.147 ns at the two flops,
+propagated through the same tree and clock gates), the uncertainty of 0.25 ns, the 5% derate, the
+pessimism removal of 0.192 ns and the setup time of 0.347 ns, so the required time is 9.742 ns in both. No
+pin of the path is held by case analysis, and no exception of either file reaches it. Input slew and load
+agree on every arc up to ``_069471_``. From there the functional session adds to seven gates a delay for
+inputs that switch together (multi-input switching), 0.04 to 0.15 ns a gate before the derate, and their
+slower edges carry on down the path. The path arrives at 9.348 ns in the functional session and at 8.755 ns
+in the flow's. The seven terms make 0.573 ns of that 0.593 ns with the derate, and the slews they add the
+rest.
+
+==============  ==============  =======  ============  =========  =====  ==========
+Gate            Cell            Arc      Input slew    Load (fF)  Flow   Functional
+                                         (ns)                     (ns)   (ns)
+==============  ==============  =======  ============  =========  =====  ==========
+``_069471_``    sg13g2_nand4_1  B to Y   0.147, 0.147  63.2       1.020  1.020
+``_069477_``    sg13g2_o21ai_1  A2 to Y  1.152, 1.152  9.9        0.508  0.665
+``_069931_``    sg13g2_nand2_2  A to Y   0.356, 0.367  14.3       0.198  0.250
+``_069932_``    sg13g2_xnor2_1  B to Y   0.138, 0.144  4.1        0.154  0.260
+``_069935_``    sg13g2_nand4_1  C to Y   0.231, 0.244  29.6       0.613  0.684
+``_069944_``    sg13g2_nor3_2   B to Y   0.570, 0.587  23.6       0.434  0.549
+``remap52731``  sg13g2_nor2_2   B to Y   0.101, 0.107  12.4       0.138  0.180
+==============  ==============  =======  ============  =========  =====  ==========
+
+The input slews are given as the flow's, then the functional session's. On this path every input of the
+gates that take the term descends from ``stage_region_q`` and ``stage_index_q`` through the three copies'
+multiplexers, so the inputs can switch together after one clock edge. The router's timer counts the term
+only while the core scan enable is held at 0. In the flow's session with nothing else changed, ``scan_en``
+or ``test_mode`` held at 0 brings it in and the slack of ``fix_valid_q`` falls from +0.935 to +0.394 ns,
+while ``scan_en`` held at 1, or ``tms`` at 0, leaves it out. Why the timer leaves the term out while
+the enable is free was not found. The flow's constraints leave both pins free, so no layout step counts it.
+Of the 52,293 register inputs that are timed, 924 read slower in the functional session, by up to 0.563 ns
+(``differed_q[1]``), and every one lies in ``u_root_tmr``. The worst setup (+0.092 ns, elsewhere), hold and
+every other endpoint read the same in both sessions.
+
+Sign-off times in the open timer, which has no such term. On the stage's DEF, with the functional
+constraints and the same SPEF, the open timer reads the path through the same pins at 8.755 ns, within 1 ps
+of the flow's session on every arc, and ``fix_valid_q`` at +0.935 ns. Sign-off's own timing of release 2.0
+(functional mode, slow corner, its own extraction) gives that endpoint +0.957 ns from ``stage_index_q[0]``,
+where the flow's session has +0.935 ns from the same register. The gap lies between the functional reading
+of ``make timing-report`` and the other readings, not between the flow and sign-off.
+
+The gap did not grow under area recovery. In run 6's saved reports the four root endpoints that both list
+read 0.48 to 0.54 ns apart (``fix_valid_q`` arrives at 9.89 ns in the functional mode and at 9.36 ns under
+the flow's constraints, against the same required 9.81 ns), near the 0.35 to 0.56 ns of release 2.0, and
+the other 23 endpoints read the same. What changed is the slack that the flow leaves there. Area recovery
+gives away what the flow sees beyond its target, and under the flow's constraints ``fix_valid_q`` reads
++0.45 ns in run 6, less than the hidden term, against +0.935 ns on release 2.0, which has no area recovery.
+Every endpoint that failed in runs 3, 4, 6, 7 and 10 is a compare register of ``u_root_tmr``
+(``fix_valid_q``, ``fix_mask_q`` or ``differed_q``). Their setup at sign-off was not measured, and their
+databases are gone.
+
+The flow's ECO stages therefore time the root logic as sign-off's timer does, and their repairs need no
+change to meet sign-off there. The functional line of ``make timing-report`` is not sign-off's reading on
+this logic, and after a metal-only change near the roots it can show up to 0.56 ns less on ``u_root_tmr``
+than the repair aimed at. Judge such a change by a partial sign-off run of the slack check. If you want the
+repair to keep the margin that the term stands for, it must be timed with the scan enable held at 0, which
+the flow's constraints do not do.
+
+The worst slacks and both extractions came from ``make timing-report`` with ``REPORT_STAGE`` at the stage
+and ``REPORT_SDC`` at ``func.sdc`` or ``its_scrubber.sdc``. The table, the endpoint counts and the trials of
+case analysis came from sessions of ``make report`` that load the stage as those runs do, read that SPEF
+and report the path with ``report_checks -through`` and ``report_dcalc``. The open timer read
+``10_eco.def``. Hold at the fast corner and the other modes were not compared.
 
 Run 5, shared ties with area recovery and no trees, took 4,011 hold cells, 3,031 on scan links, as the tie
 trial on release 1.0 did: the placement moved, and links that had met the margin no longer did.
@@ -209,8 +375,9 @@ Run 6 ordered the chains along the clock tree after it is built (``SCAN_ORDER_BY
 depth-first order of their clock cells, each cell's branches in curve order, cut into sixteen chains of
 equal length as the stitch step cuts them. Neighbours in a chain then share all but their last levels. The
 hold cells fell to 973. With area recovery still on, its functional setup failed by 76 ps. Run 7 added the held reset and scan-enable trees and lost 2,000 cells to repair. Run 8,
-the routed repair's own area recovery on top of run 6, was stopped once run 6's functional timing showed
-that area recovery's slack does not hold at sign-off.
+the routed repair's own area recovery on top of run 6, was stopped once run 6's functional timing read
+76 ps short. That reading counts a delay term that sign-off's timer does not (*Flow and functional timing on
+one path* below), so whether run 6 met timing at sign-off was not measured.
 
 Run 9 keeps the two changes that pay on the final layout and keep the timing: shared SRAM ties and chains
 along the clock tree. It places 128,053 cells, 1,077 fewer than release 1.1, with 2,254 ties (1,749 fewer)

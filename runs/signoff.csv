@@ -47,6 +47,31 @@ its_scrubber_eco1,setup_slack_ns,0.128797
 its_scrubber_eco1,synth_cells,103791
 its_scrubber_eco1,timed_endpoints,239997
 its_scrubber_eco1,wire_length_um,1.06658e+07
+its_scrubber_spare,bench_mac_engines,3
+its_scrubber_spare,bench_measure_from_ns,51156
+its_scrubber_spare,bench_measure_to_ns,115156
+its_scrubber_spare,bench_node_cycles,9.479
+its_scrubber_spare,bench_notice_cycles,4
+its_scrubber_spare,bench_ntc_ready_low_cycles,0
+its_scrubber_spare,bench_ntc_ready_low_pct,0
+its_scrubber_spare,bench_quarter_node_cycles,37.975
+its_scrubber_spare,bench_quarter_rate,37.938
+its_scrubber_spare,bench_verdict_latency,32
+its_scrubber_spare,cell_area_um2,2.55693e+06
+its_scrubber_spare,core_area_um2,6.29494e+06
+its_scrubber_spare,die_area_um2,6.51885e+06
+its_scrubber_spare,engine_node_cycles,28.437
+its_scrubber_spare,excepted_endpoints,1512
+its_scrubber_spare,exceptions,18
+its_scrubber_spare,hold_slack_ns,0.066742
+its_scrubber_spare,max_delays_ns,8
+its_scrubber_spare,period_ns,8
+its_scrubber_spare,power_mw,121.075
+its_scrubber_spare,setup_slack_ns,0.128796
+its_scrubber_spare,std_cell_power_mw,112.622
+its_scrubber_spare,synth_cells,103791
+its_scrubber_spare,timed_endpoints,239997
+its_scrubber_spare,wire_length_um,1.07057e+07
 its_scrubber_v2,bench_mac_engines,3
 its_scrubber_v2,bench_measure_from_ns,51156
 its_scrubber_v2,bench_measure_to_ns,115156

@@ -9,28 +9,52 @@ IHP SG13G2 at 125 MHz with 15 SRAM macros.
 
 ![Routed layout](runs/its_scrubber.png)
 
-Release 2.0's layout:
+Release 1.2's layout, release 1.1's with 133 groups of spare cells, and release 2.0's:
+
+![Release 1.2](runs/its_scrubber_spare.png)
 
 ![Release 2.0](runs/its_scrubber_v2.png)
 
 The documents are in `doc/`, listed in its index: the *Scrubber specification* (the plan with its
 floorplan, clocking and derivations), the *Scrubber interface* (what is seen at the ports and
 registers), the *Integration notes*, the *Design review* table and the release notes *Release 1.0*,
-*Release 1.1* and *Release 2.0*.
+*Release 1.1*, *Release 1.2* and *Release 2.0*.
 Each run that decided something has a record in `runs/`, listed in its table *Runs*.
 
 ## Status
 
 **Release 2.0 is not signed off**: it places 127,108 cells against its bar of 120,750, the one item
 open in `signoff/pending`; every other limit of release 2.0 is met. Releases 1.0 and 1.1 are signed off,
-and make still builds both byte for byte.
+and make still builds both byte for byte. Release 1.2, release 1.1 with spare cells, is signed off: its sign-off run and its release run both ended SIGNOFF PASS.
 
-Three releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
+Four releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
 adds a holding register that lets the register port read an error-log record whole, made as an ECO
 (engineering change order) on the routed layout of release 1.0, with its RTL and bench change in
-`eco/eco1.patch` and its own sign-off configuration `its_scrubber_eco1`. Release 2.0 lays out release
-1.1's function anew in release 1.1's footprint to place fewer cells, with the settings of `flow/v2.mk`
-and its own sign-off configuration `its_scrubber_v2` (run record *Area recovery*).
+`eco/eco1.patch` and its own sign-off configuration `its_scrubber_eco1`. Release 1.2 is release 1.1's
+routed layout with 133 groups of spare cells for later metal-only changes, made by the stages of
+`flow/spare.mk` with every release cell and wire held, and its own sign-off configuration
+`its_scrubber_spare` (run record *Spare cells*). Release 2.0 lays out release 1.1's function anew in
+release 1.1's footprint to place fewer cells, with the settings of `flow/v2.mk` and its own sign-off
+configuration `its_scrubber_v2` (run record *Area recovery*).
+
+In a clean checkout of f4a5595 with an empty build folder, `make spare-signoff SIGNOFF_ARGS=--record`
+built release 1.2's layout on release 1.0's and ECO 1's, byte for byte as in the flow's own build and in
+CI's (final DEF), ran the sign-off command on `its_scrubber_spare` and every project check on its layout,
+and built and compared its views with release 1.1's:
+
+- Release 1.2: **SIGNOFF PASS** (30 checks, goals 15 of 15), its figures added to `runs/signoff.csv`, the
+  rows of 1.0, 1.1 and 2.0 unchanged. [frozen] holds the ports, pins, pin order, outline, placement,
+  clock tree and logic of release 1.1 and every layer from Via3 up, with 2,926 cells added, none moved,
+  resized or removed, and 798 nets routed, all of them new ties. Setup, hold and the mean `clk` arrival
+  are release 1.1's (within 0.1 ps), standard-cell power 112.622 mW against release 1.1's 112.614 mW, IR
+  drop 0.869%. The project's checks passed once the power breakdown counted the spare clock gates as
+  clock (44f2627); the views compare equal in size, pins, pin shapes, pin order and the obstructions
+  from Metal4 up, with arcs within 10.4 ps. The sign-off command's release run on that build
+  (`--release`, 31 checks, the record among them) ended **SIGNOFF PASS**.
+
+`make ci` from a fresh clone with an empty home passed at f4a5595 in 37.4 minutes, beside the other runs
+at a lower priority; it builds release 1.0, ECO 1 and release 1.2 in a row beside release 2.0, and all four
+final DEFs came out as in the builds above.
 
 At commit c5f7973, `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
 folder rebuilt the layouts of releases 1.0 and 1.1, byte for byte as at 364f42d (final DEF), built
@@ -50,10 +74,8 @@ views:
   its views were built, checked and compared with release 1.1's (size, pins, pin shapes and pin order
   equal).
 
-`make ci` from a fresh clone with an empty home passed at c5f7973 in 33.9 minutes, at the lowest
-priority beside that sign-off run; it builds release 2.0's layout side by side with the release's, and
-built both final DEFs byte for byte as the sign-off run did. The sign-off command's release run
-(`--release`) of release 2.0 ended SIGNOFF FAIL on `placed_cells` alone; see Open below.
+The sign-off command's release run (`--release`) of release 2.0 ended SIGNOFF FAIL on `placed_cells`
+alone; see Open below.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
@@ -97,6 +119,26 @@ Closed:
   count met (the IR drop at 0.799% once the inner straps doubled the north-south path), its views
   compared with release 1.1's, and every project check passing on its layout (run record *Area
   recovery*, release note *Release 2.0*).
+- The gap between the flow's timing and the functional mode's under area recovery: the router's timer
+  adds a delay for gate inputs that switch together, and counts it only while the core scan enable is
+  held at 0, as the functional mode holds it; the flow's constraints leave the enable free and
+  sign-off's timer has no such term, so the flow reads the root logic as sign-off does (run record
+  *Area recovery*, section Flow and functional timing on one path).
+- The scan enable's tree: its 3,369 buffers counted as setup repair were put in by timed global
+  placement, the repair at placement and the repair at the tree, which timed it from the scan guard's
+  clear register at one 8 ns period, since the multicycle names the port alone; run with the register
+  under the multicycle too, the tree came out larger, so the buffers serve the net's 22,829 loads under
+  the library's limits (run record *Area recovery*). No constraint bounds the enable's settling; it is
+  measured on releases 1.1 and 1.2 (4.37 ns at the slow corner) and the interface, section Scan, now
+  asks for a change 5 ns before the next edge and no sooner than 1 ns after one (run record *Spare
+  cells*).
+- Release 1.2: the spare mix, grid, fence columns, ties and count derived in the specification (section
+  Spare cells), the stages of `flow/spare.mk` that plan, place, check and tie 133 groups (2,926 cells)
+  on the routed layout of release 1.1 with every release net held, 0 release nets changed, the spare
+  report (`make spare-report`) with the router's access to all 8,246 spare pins, the own checks made
+  ready for spares (each seen to fail on a broken input on release 1.2's layout), its sign-off
+  configuration with a [frozen] table and goals, and its views compared with release 1.1's (run record
+  *Spare cells*, release note *Release 1.2*).
 
 Open:
 - Mutants 12 and 91 (lost resets of flags that load at every clock edge, so that any legal reset
@@ -128,10 +170,22 @@ Open:
   cause (run record *Area recovery*): by the run record's count, the netlist with the kit's fanout limit
   of eight needs about 118,500 cells before any setup repair, and setup repair placed 15,000 to 18,000
   buffers in every layout tried.
-- Release 2.0: with area recovery (timed placement and repair giving slack beyond their target for
-  area) the flow's own constraints, with scan free, read setup met where the functional mode missed
-  by up to 0.49 ns; the cells of one path read up to 30% slower under the functional mode's
-  constraints. The cause was not found, and release 2.0 leaves area recovery off.
+- Release 1.2: the whole `make signoff` over the four configurations was not run at one commit; release
+  1.2's sign-off ran by `make spare-signoff` in a clean checkout of f4a5595, after release 1.0's and ECO
+  1's layouts and ECO 1's views were built there, and the sign-off runs of releases 1.0, 1.1 and 2.0
+  stand at c5f7973. A first whole run at f4a5595 stopped when the kernel ended release 1.0's sign-off run
+  for memory, beside the kit's extra DRC of release 1.2. `make ci` in a fresh clone at f4a5595 rebuilt all
+  four layouts, those of releases 1.0, 1.1 and 2.0 byte for byte (final DEF) and release 1.2's as in the
+  flow's own build, and every project check passed on releases 1.0, 1.1 and 2.0 there with the changed
+  check scripts.
+- Release 1.2: the kit's whole DRC deck with its extra rules (`make extra-drc`) did not run to its end on
+  its GDS (stopped twice for memory beside the sign-off runs), so its markers are not compared with
+  release 1.0's; sign-off's main rules report none.
+- Release 1.2: the grid does not reach the fullest rows (the engine fields, the dispatch and the walk
+  state's logic between the SRAM strips), whose inner cells lie up to 390 µm from a group; 25 of the 33
+  fence groups moved off the common heights, by up to 140 µm (the middle fence's farthest cell is 163 µm
+  from one spare type); 526 of the 798 ties cross on Metal3, so the [frozen] table holds the layers from
+  Via3 up (run record *Spare cells*).
 - Release 2.0: the sign-off command's release run (`--release`) at c5f7973, on the build of the
   recording run, ended SIGNOFF FAIL on the open cell count alone (30 checks passed, the record among
   them), as a release run must while an item is open; the kit's extra DRC rules were not run on its
@@ -146,37 +200,39 @@ Open:
 ## Targets and results
 
 Release 1.0's figures come from its release run at fbca764 on the layout that the flow builds at
-2ab9c6e (rebuilt byte for byte at 364f42d, d56a6c8, 73762aa and c5f7973), release 1.1's from the recording run of
-`make signoff` at 364f42d (rebuilt byte for byte at c5f7973) and its release run at ebac228, release 2.0's from the recording run of
-`make signoff` at c5f7973, or from the project check named.
+2ab9c6e (rebuilt byte for byte at 364f42d, d56a6c8, 73762aa, c5f7973 and f4a5595), release 1.1's from the recording run of
+`make signoff` at 364f42d (rebuilt byte for byte at c5f7973 and f4a5595) and its release run at ebac228, release 1.2's
+from its recording run of `make spare-signoff` in a clean checkout of f4a5595 (the power check at 44f2627),
+release 2.0's from the recording run of `make signoff` at c5f7973 (rebuilt byte for byte at f4a5595), or from
+the project check named.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 2.0 | Run |
-|---|---|---|---|---|---|
-| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | the same; 239,997 timed endpoints | setup +0.163 ns (slow), +1.771 ns (typical), +2.371 ns (fast); 239,997 timed endpoints | sign-off |
-| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | the same | +0.058 ns (fast), +0.120 ns (typical), +0.223 ns (slow) | sign-off |
-| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | engines unchanged, not measured again | +0.337 ns at the worst round register, +0.163 ns at the tag compare | release run of 1.0; sign-off of 2.0 |
-| Slew, capacitance, fanout | the kit's limits | none over at any corner | none over | none over | sign-off |
-| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | 85 ps | sign-off |
-| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | 114 ps; mean `clk` arrival 2.32 ns at slow (1.49 typical, 1.01 fast; 42, 29 and 19 ps after 1.1) | sign-off |
-| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | 0.799% (9.59 mV) on VSS, 0.78% on VDD, under the 0.87% of release 1.1 that the chip plans around | sign-off |
-| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | none (main rules); extra rules not run | sign-off, `make extra-drc` |
-| Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | the same | the same | sign-off |
-| Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | 62.1% (61.0%) | 61.8% (60.7%) | `make check-utilization` |
-| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | **127,108 placed** against the bar of 120,750 (open), 103,791 synthesized; cell area 2,495,312 µm² (release 1.1: 2,512,523); standard-cell power 112.46 mW (release 1.1: 112.61) | sign-off |
-| ECO cells (release 1.1's goals) | no release cell moved; about 150 added | | 176 added (137 of the patch, 39 hold buffers), none moved, resized or removed; 327 nets routed again |  | sign-off, [frozen] |
-| Flops behind clock gates | at least 90% | 98.62% of 21,284 | 98.62% of 21,323 | 98.62% of 21,323 | `make check-gating` |
-| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | 6.1% and 32.6% of 103.28 mW | 5.9% and 32.5% of 103.16 mW | `make check-power` |
-| Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | 10.0% | `make check-power` |
-| Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | the same | sign-off |
-| Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | the same | sign-off |
-| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's cycles | the same | the same | sign-off |
-| Coverage, lines and branches | 90% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | sign-off |
-| Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | 10.0 µm | 10.0 µm | `make check-tm2` |
-| Supply pins | three north, three south a rail | as required, all labelled | the same | the same | `make check-supply-pins` |
-| Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | 17 chains of 20,963 flops (chain 1: 1,342), no key bit | 17 chains of 20,963 flops (16 of 1,305 or 1,306), no key bit | `make check-scan` |
-| Control outputs after each reset | no X | none in 16,661 samples | none in 16,661 samples | none in 16,661 samples | `make check-reset` |
-| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | within 6.1 ps | within 8.0 ps | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Run |
+|---|---|---|---|---|---|---|
+| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | the same; 239,997 timed endpoints | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,997 timed endpoints | setup +0.163 ns (slow), +1.771 ns (typical), +2.371 ns (fast); 239,997 timed endpoints | sign-off |
+| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | the same | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | +0.058 ns (fast), +0.120 ns (typical), +0.223 ns (slow) | sign-off |
+| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | engines unchanged, not measured again | engines unchanged, not measured again | +0.337 ns at the worst round register, +0.163 ns at the tag compare | release run of 1.0; sign-off of 2.0 |
+| Slew, capacitance, fanout | the kit's limits | none over at any corner | none over | none over | none over | sign-off |
+| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | 91 ps, as 1.1 | 85 ps | sign-off |
+| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | 122 ps; mean `clk` arrival 2.2812 ns at slow, 1.4608 typical, 0.9881 fast (within 0.1 ps of 1.1) | 114 ps; mean `clk` arrival 2.32 ns at slow (1.49 typical, 1.01 fast; 42, 29 and 19 ps after 1.1) | sign-off |
+| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | 0.87% (10.4 mV) | 0.799% (9.59 mV) on VSS, 0.78% on VDD, under the 0.87% of release 1.1 that the chip plans around | sign-off |
+| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | none (main rules); extra rules not run to their end | none (main rules); extra rules not run | sign-off, `make extra-drc` |
+| Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | the same | the same | the same | sign-off |
+| Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | 62.1% (61.0%) | 62.8% (61.7%) | 61.8% (60.7%) | `make check-utilization` |
+| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | 132,056 placed (2,926 of them spares and their ties), 103,791 synthesized; standard-cell power 112.62 mW (1.1: 112.61) | **127,108 placed** against the bar of 120,750 (open), 103,791 synthesized; cell area 2,495,312 µm² (release 1.1: 2,512,523); standard-cell power 112.46 mW (release 1.1: 112.61) | sign-off |
+| ECO and spare cells (goals of 1.1 and 1.2) | no release cell moved; about 150 added (1.1), the derived 2,926 (1.2) | | 176 added (137 of the patch, 39 hold buffers), none moved, resized or removed; 327 nets routed again |  | spares: 2,926 added in 133 groups, none moved, resized or removed; 798 nets routed, all of them new ties, 0 release nets changed | sign-off, [frozen] |
+| Flops behind clock gates | at least 90% | 98.62% of 21,284 | 98.62% of 21,323 | 97.40% of 21,589 (266 spare flops) | 98.62% of 21,323 | `make check-gating` |
+| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | 6.1% and 32.6% of 103.28 mW | 6.1% and 32.6% of 103.29 mW | 5.9% and 32.5% of 103.16 mW | `make check-power` |
+| Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | 10.2% | 10.0% | `make check-power` |
+| Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | the same | the same | sign-off |
+| Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | the same | the same | sign-off |
+| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's cycles | the same | the same | the same | sign-off |
+| Coverage, lines and branches | 90% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | sign-off |
+| Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | `make check-tm2` |
+| Supply pins | three north, three south a rail | as required, all labelled | the same | the same | the same | `make check-supply-pins` |
+| Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | 17 chains of 20,963 flops (chain 1: 1,342), no key bit | release 1.1's 17 chains, no key bit; 266 spare flops held in reset on no chain | 17 chains of 20,963 flops (16 of 1,305 or 1,306), no key bit | `make check-scan` |
+| Control outputs after each reset | no X | none in 16,661 samples | none in 16,661 samples | none in 16,661 samples; spare flops at 0 throughout | none in 16,661 samples | `make check-reset` |
+| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | within 6.1 ps | within 8.0 ps | within 6.1 ps | `make check-views` |
 
 ## Power
 
@@ -203,10 +259,12 @@ It runs the sign-off command on the testbench and its mutants, takes the full de
 to the final GDS, runs the sign-off command's early check on the placed layout, holds the placement
 to the floorplan and scan targets, and runs the project's own checks of the final layout, each failing
 one listed in `signoff/pending`. It then builds the layout of ECO 1, proves its final netlist equal to
-the patched RTL and runs the testbench on the patched RTL. It builds release 2.0's layout beside the
-release's, runs the early check and the floorplan check on its placement, and proves its final netlist
-equal to the patched RTL; release 2.0's power simulation stays in `make signoff`. `.ci/run` installs
-what it needs and calls it.
+the patched RTL and runs the testbench on the patched RTL. It builds release 1.2's spare groups on
+that layout and proves its final netlist equal to the patched RTL, with the spares as the only
+unpaired registers. It builds release 2.0's layout beside those three, runs the early check and the
+floorplan check on its placement, and proves its final netlist equal to the patched RTL; the power
+simulations of releases 1.2 and 2.0 stay in `make signoff`. `.ci/run` installs what it needs and
+calls it.
 
 | Target | What it does |
 |---|---|
@@ -216,15 +274,21 @@ what it needs and calls it.
 | `make cts`, `route`, `eco`, `fill` | clock trees, routing, repair on the routed layout at each corner, fillers |
 | `make final` | the final DEF, netlist, SPEF and SDC, and the merged GDS in `build/flow/final/` |
 | `make views` | the hand-off views in `build/views/` |
-| `make signoff` | the views, the whole sign-off run (about an hour), the project's own checks and the power reports, for the release, then for ECO 1 (`make eco1-signoff`) and release 2.0 (`make v2-signoff`); `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | the views, the whole sign-off run (about an hour), the project's own checks and the power reports, for the release, then for ECO 1 (`make eco1-signoff`), release 1.2 (`make spare-signoff`) and release 2.0 (`make v2-signoff`); `SIGNOFF_ARGS=--record` records the figures |
 | `make eco1-src`, `eco1-synth`, `eco1-layout` | ECO 1: the sources with `eco/eco1.patch` applied in `build/eco1/src/`, their synthesis, and the ECO's layout on the routed release database in `build/eco1/flow/` |
 | `make eco1-equiv`, `eco1-bench` | the ECO's final netlist against the patched RTL, and the testbench on the patched RTL through the sign-off command |
+| `make spare-layout` | release 1.2: spare groups planned, placed, checked and tied on the routed layout of release 1.1, with its final views and GDS in `build/spare/flow/` |
+| `make spare-signoff` | the views, sign-off run, own checks, power reports, spare report and views comparison of release 1.2 |
+| `make spare-report` | the spare report: each group, the count of each type, the farthest site of each unit and fence from each type, free tracks over the groups, the router's access to every spare pin, and a picture; it fails on a pin without access |
+| `make spare-equiv`, `spare-bench` | release 1.2's final netlist against the patched RTL; the testbench with release 1.2's configuration |
+| `make spare-compare-views`, `spare-image` | release 1.2's abstract, pin order and models against release 1.1's, with obstructions from Metal3 up held equal; the picture of release 1.2's layout |
+| `make report-scan-enable` | the scan enable's settling from its pin to every scan and test enable at the three corners, on a layout and its parasitics |
 | `make v2-layout`, `v2-place` | release 2.0, the patched RTL laid out anew with the settings of `flow/v2.mk`, to the final GDS or through detailed placement, in `build/v2/` |
 | `make v2-signoff` | the views, sign-off run, own checks and power reports of release 2.0 |
 | `make v2-equiv` | release 2.0's final netlist against the patched RTL |
 | `make v2-bench` | the testbench on the patched RTL, with release 2.0's sign-off configuration |
 | `make v2-early` | the early sign-off check and the floorplan check on release 2.0's placement |
-| `make ci-layouts` | the release layout and release 2.0's side by side, as `make ci` builds them |
+| `make ci-layouts` | the release, ECO 1 and release 1.2 in a row beside release 2.0, as `make ci` builds them |
 | `make v2-compare-views` | release 2.0's abstract, pin order and models against release 1.1's |
 | `make v2-image`, `cell-origin` | the picture of release 2.0's layout; a layout's cells by the step that inserted them (`ORIGIN_FLOW`), with a picture of its inserted buffers |
 | `make power` | the power reports of the three workloads in `build/power/` |
@@ -239,7 +303,8 @@ what it needs and calls it.
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 
 Each stage reruns only when the content of its inputs or settings changed. Put `build/` on a link
-to a disk with room (about 41 GB after `make signoff` at c5f7973), for example `ln -s /var/cache/its_build build`.
+to a disk with room (about 41 GB after `make signoff` at c5f7973, and 5 GB more for release 1.2), for example
+`ln -s /var/cache/its_build build`.
 
 ## Tools
 
