@@ -53,8 +53,8 @@ and built and compared its views with release 1.1's:
   (`--release`, 31 checks, the record among them) ended **SIGNOFF PASS**.
 
 `make ci` from a fresh clone with an empty home passed at f4a5595 in 37.4 minutes, beside the other runs
-at a lower priority; it builds release 1.0, ECO 1 and release 1.2 in a row beside release 2.0, and all four
-final DEFs came out as in the builds above.
+at a lower priority, and at d96d198 in 27.4 minutes; it builds release 1.0, ECO 1 and release 1.2 in a row
+beside release 2.0, and all four final DEFs came out as in the builds above.
 
 At commit c5f7973, `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
 folder rebuilt the layouts of releases 1.0 and 1.1, byte for byte as at 364f42d (final DEF), built
