@@ -108,9 +108,11 @@ with nothing open. Release 1.2 is signed off at the specification's targets.
 Open items
 ==========
 
-* The kit's whole DRC deck with its extra rules did not run to its end on
-  this layout, so its markers are not compared with release 1.0's. Sign-off's
-  main rules find none.
+* The kit's rule tables and density rules report release 1.0's markers
+  exactly, all of them minimum densities that the chip's fill meets or
+  off-grid pin shapes inside the kit's SRAM layouts. Its angle table and its
+  extra rule deck had not ended when this note was written. Sign-off's main
+  rules find none.
 * The fullest rows of the block, in the engine fields, the dispatch and the
   walk state's logic between the SRAM strips, hold no group. Their inner cells
   lie up to 390 µm from the nearest spare, and 25 of the 33 fence groups sit

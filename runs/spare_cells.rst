@@ -239,12 +239,38 @@ The Metal1, Metal4 and upper obstructions are equal, the Metal2 and Metal3 ones 
 largest arc change is 10.4 ps at the slow corner (the views' tolerance is 20 ps) and the largest change
 of an input's capacitance is 0.045 fF.
 
+The kit's extra DRC rules
+-------------------------
+
+``make extra-drc`` ran on release 1.2's GDS from the flow's own build (the same final DEF as the clean
+build's; the two GDS files differ only in their records' dates). The first two starts, beside the sign-off
+runs, were stopped by the kernel for memory, the second time together with a sign-off run of release 1.0.
+The third, started once the sign-off runs had ended, wrote the rule tables and the density rules:
+
+.. code-block:: text
+
+   its_scrubber_its_scrubber_density: 124 markers
+     rule M2Fil.h: 34
+     rule M5Fil.h: 32
+     rule M3Fil.h: 25
+     rule M4Fil.h: 20
+     rule M1Fil.h: 5
+   its_scrubber_its_scrubber_offgrid: 8704 markers
+     rule metal1_pin_Offgrid: 8704
+     inside an SRAM macro: 8704 of 8704
+   37 result databases, 8828 markers
+
+By rule these are release 1.0's markers exactly: the same 124 minimum-density markers (with AFil.g, M1.j
+to M5.j, TM1.c and TM2.c once each), which the chip's fill meets, and the same 8,704 off-grid Metal1 pin
+shapes inside the kit's SRAM layouts. The other 35 tables that ended report none, the metal1, via1 and
+metaln tables among them, so the spares add no marker of their own there. The angle table had not ended
+when this record was written.
+
 What failed or went unchecked
 -----------------------------
 
-- The kit's whole DRC deck with its extra rules was started on release 1.2's GDS twice, beside the
-  sign-off runs, and the kernel stopped it for memory both times (once it took a sign-off run of release
-  1.0 with it); it has not run to its end, and its markers are not compared with release 1.0's.
+- The kit's extra rule deck (``sg13g2_maximal``), which took 2 h 57 min on one core for release 1.0,
+  had not ended when this record was written, so its markers are not compared with release 1.0's two.
 - The grid does not reach the engine fields, the dispatch or the walk state's logic between the SRAM
   strips, whose inner cells lie up to 390 µm from a group, and 25 of the 33 fence groups moved off the
   common heights, by up to 140 µm.

@@ -178,9 +178,12 @@ Open:
   four layouts, those of releases 1.0, 1.1 and 2.0 byte for byte (final DEF) and release 1.2's as in the
   flow's own build, and every project check passed on releases 1.0, 1.1 and 2.0 there with the changed
   check scripts.
-- Release 1.2: the kit's whole DRC deck with its extra rules (`make extra-drc`) did not run to its end on
-  its GDS (stopped twice for memory beside the sign-off runs), so its markers are not compared with
-  release 1.0's; sign-off's main rules report none.
+- Release 1.2: the kit's whole DRC deck with its extra rules (`make extra-drc`), stopped twice for memory
+  beside the sign-off runs, was run a third time: its rule tables and density rules report release
+  1.0's markers exactly (124 minimum-density markers, met by the chip's fill, and 8,704 off-grid Metal1
+  pin shapes inside the kit's SRAM layouts) and nothing else, but its angle table and its extra rule deck
+  had not ended when the records were written (run record *Spare cells*); sign-off's main rules report
+  none.
 - Release 1.2: the grid does not reach the fullest rows (the engine fields, the dispatch and the walk
   state's logic between the SRAM strips), whose inner cells lie up to 390 µm from a group; 25 of the 33
   fence groups moved off the common heights, by up to 140 µm (the middle fence's farthest cell is 163 µm
