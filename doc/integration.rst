@@ -663,6 +663,13 @@ root logic can be made alike in all three copies. A spare flop joins no scan
 chain, so a flop taken into use by a change stays off the chains unless the
 change stitches it in.
 
+The spares add no marker to the kit's whole DRC deck with its extra rules:
+on release 1.2's layout without fill, its rule tables, density rules and
+extra rule deck give release 1.0's markers exactly (the 124 minimum
+densities that your chip's fill meets, the 8,704 off-grid pin shapes inside
+the kit's SRAM macros and the 2 M2.c1 markers in the dual-port SRAM's row
+decoder, as in section Fill and density above). Its angle table reports none.
+
 Use the views of release 1.2 if your chip takes it, and do not mix them with
 release 1.1's.
 

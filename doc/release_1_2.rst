@@ -105,14 +105,25 @@ that build ended SIGNOFF PASS: all 31 checks that apply passed, the record
 check among them, in the four modes at the slow, typical and fast corners,
 with nothing open. Release 1.2 is signed off at the specification's targets.
 
+At commit c75d02c, ``make signoff SIGNOFF_ARGS=--record`` in a clean checkout
+with an empty build folder rebuilt the layouts of releases 1.0, 1.1, 1.2 and
+2.0 (each final DEF byte for byte as before), ran the sign-off command on all
+four configurations and every check of the project's own on all four
+layouts, and built their views. Release 1.2's run ended SIGNOFF PASS again,
+30 checks passed and 15 goals met, and rewrote its figures unchanged;
+releases 1.0 and 1.1 ended SIGNOFF PASS with their records unchanged, and
+release 2.0 SIGNOFF OPEN on its listed cell count alone, as recorded.
+
 Open items
 ==========
 
-* The kit's rule tables and density rules report release 1.0's markers
-  exactly, all of them minimum densities that the chip's fill meets or
-  off-grid pin shapes inside the kit's SRAM layouts. Its angle table and its
-  extra rule deck had not ended when this note was written. Sign-off's main
-  rules find none.
+* The kit's whole DRC deck with its extra rules reports release 1.0's
+  markers exactly, all of them minimum densities that the chip's fill meets
+  or shapes inside the kit's SRAM layouts: 124 density markers, 8,704
+  off-grid pin shapes and 2 Metal2 end-cap enclosures (M2.c1) in the row
+  decoder of the dual-port SRAM. Its angle table
+  reports none, as for release 1.0. Sign-off's main rules find
+  none.
 * The fullest rows of the block, in the engine fields, the dispatch and the
   walk state's logic between the SRAM strips, hold no group. Their inner cells
   lie up to 390 µm from the nearest spare, and 25 of the 33 fence groups sit

@@ -45,6 +45,7 @@ c5f7973  3        v2 sign-off     103,791  +0.163 ns  0          +0.058 ns  none
 6fba7fd  3        spare, trial    103,791  +0.103 ns  0          +0.066 ns  none          0 routing  3.12 x 2.09
 5942750  3        spare, trial    103,791  +0.103 ns  0          +0.066 ns  none          0 routing  3.12 x 2.09
 f4a5595  3        spare sign-off  103,791  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
+c75d02c  3        four sign-offs  103,791  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -75,7 +76,11 @@ the placed cells alone failing, with the excerpt ``v2_signoff_excerpt.txt``. The
 second the spare report found 247 outputs that the router could not enter; the row spare sign-off
 at f4a5595 is release 1.2's recording run of ``make spare-signoff`` in a clean checkout, with its release
 run on the same build (``spare_cells.rst``); its cell count is synthesis', the spares and ties coming on
-top.
+top. The row four sign-offs at c75d02c is ``make signoff`` from a clean checkout, which rebuilt the four
+layouts byte for byte and ran the recording runs of all four configurations (SIGNOFF PASS on releases
+1.0, 1.1 and 1.2, SIGNOFF OPEN on release 2.0's listed cell count, every record rewritten unchanged), with
+the excerpt ``make_signoff_excerpt.txt``; its figures are those of releases 1.1 and 1.2, and release 2.0's
+are those of its row at c5f7973.
 
 The records of the runs that decided something:
 
@@ -111,5 +116,9 @@ The records of the runs that decided something:
 - ``signoff.csv``: the main figures of the release layout of 2ab9c6e, written by the sign-off command's
   ``--record`` run and rewritten unchanged at 953cf7a, 364f42d and d56a6c8, the rows of ECO 1
   (``its_scrubber_eco1``) from its recording run at 364f42d, and the rows of release 2.0
-  (``its_scrubber_v2``) from its recording run at 73762aa; the record check holds later runs of
-  each configuration to its own rows.
+  (``its_scrubber_v2``) from its recording run at 73762aa, replaced by that of c5f7973; the record check holds later runs of
+  each configuration to its own rows. Release 1.2's rows (``its_scrubber_spare``) come from its
+  recording run at f4a5595, and ``make signoff`` at c75d02c rewrote all four configurations' rows
+  unchanged.
+- ``make_signoff_excerpt.txt``: the excerpt of ``make signoff`` at c75d02c, each sign-off run's goals,
+  figures and verdict, the final DEFs' hashes and the project's checks on the four layouts.

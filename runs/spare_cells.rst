@@ -239,6 +239,24 @@ The Metal1, Metal4 and upper obstructions are equal, the Metal2 and Metal3 ones 
 largest arc change is 10.4 ps at the slow corner (the views' tolerance is 20 ps) and the largest change
 of an input's capacitance is 0.045 fF.
 
+The whole ``make signoff`` did not run at f4a5595: its first start there lost release 1.0's sign-off run
+to the kernel's out-of-memory stop, beside the kit's extra DRC. It ran at c75d02c, in a clean checkout with
+an empty build folder (``make signoff SIGNOFF_ARGS=--record``, 239 minutes, excerpt
+``make_signoff_excerpt.txt``). It rebuilt the four layouts, each final DEF byte for byte as before (1.0
+0d2dc196..., 1.1 da79303a..., 1.2 59fb8f31..., 2.0 af28e965...), ran the sign-off command on the four
+configurations, every project check on the four layouts and the views of all four, and rewrote every row
+of ``runs/signoff.csv`` unchanged:
+
+.. code-block:: text
+
+   SIGNOFF PASS its_scrubber: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS its_scrubber_eco1: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS its_scrubber_spare: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF OPEN its_scrubber_v2 (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+
+Release 1.2's own checks gave the figures above again, its spare report 133 groups and 2,926 cells, and
+its views compared with release 1.1's as above. Release 2.0's one open goal is its listed cell count.
+
 The kit's extra DRC rules
 -------------------------
 
@@ -264,19 +282,44 @@ By rule these are release 1.0's markers exactly: the same 124 minimum-density ma
 to M5.j, TM1.c and TM2.c once each), which the chip's fill meets, and the same 8,704 off-grid Metal1 pin
 shapes inside the kit's SRAM layouts. The other 35 tables that ended report none, the metal1, via1 and
 metaln tables among them, so the spares add no marker of their own there. The angle table had not ended
-when this record was written.
+when the kernel stopped that run.
+
+The angle table and the extra rule deck ran again on the GDS of the clean-checkout build of f4a5595 (the
+layout that the release run signed off; sha256 14a180e8...), beside the whole ``make signoff`` of c75d02c,
+each under a raised out-of-memory score so that the kernel would stop them and not a sign-off run. It
+stopped the angle table twice, at 11 GB, while sign-off runs of releases 1.0 and 1.1 were at their
+peaks; the extra rule deck ran to its end in 3 h 28 min on one core (8 GB):
+
+.. code-block:: text
+
+   its_scrubber_its_scrubber_sg13g2_maximal: 2 markers
+     rule M2.c1: 2
+     cell RM_IHPSG13_2P_ROWDEC6:m135: 1
+     cell RM_IHPSG13_2P_ROWDEC6:m45: 1
+     inside an SRAM macro: 2 of 2
+
+These are release 1.0's two markers, the Metal2 end-cap enclosure of one via in the row decoder of the
+kit's dual-port SRAM, in both orientations of the placed 256x32 macros.
+
+The angle table ran a third time, beside a CI run and no sign-off run, on the GDS of a clean-checkout build
+of c75d02c (``make spare-layout``, whose final DEF is release 1.2's byte for byte; the GDS's hash,
+5d0e3525..., is not the earlier build's, and the file carries the time of its merge in its library header),
+by the kit's DRC runner with ``--table=angle``, one of the tables that ``make extra-drc-tables`` runs. It
+ended in 43 min (2,587 s, 15 threads, rc 0) with no marker, as for release 1.0:
+
+.. code-block:: text
+
+   its_scrubber_its_scrubber_angle: 0 markers
+   1 result databases, 0 markers
+
+So the kit's whole DRC deck with its extra rules gives on release 1.2 release 1.0's markers by rule and
+cell, and the spares add none.
 
 What failed or went unchecked
 -----------------------------
 
-- The kit's extra rule deck (``sg13g2_maximal``), which took 2 h 57 min on one core for release 1.0,
-  had not ended when this record was written, so its markers are not compared with release 1.0's two.
 - The grid does not reach the engine fields, the dispatch or the walk state's logic between the SRAM
   strips, whose inner cells lie up to 390 µm from a group, and 25 of the 33 fence groups moved off the
   common heights, by up to 140 µm.
 - 526 of the 798 ties cross on Metal3, so the [frozen] table holds the layers from Via3 up, not from
   Metal3.
-- The whole ``make signoff`` over the four configurations did not run at this commit; the sign-off runs
-  of releases 1.0, 1.1 and 2.0 stand at c5f7973. Their layouts were rebuilt byte for byte at f4a5595 by
-  ``make ci`` in a fresh clone (37.4 minutes beside the other runs), and every own check passed again on
-  all three there with the changed check scripts.

@@ -37,45 +37,41 @@ routed layout with 133 groups of spare cells for later metal-only changes, made 
 release 1.1's footprint to place fewer cells, with the settings of `flow/v2.mk` and its own sign-off
 configuration `its_scrubber_v2` (run record *Area recovery*).
 
-In a clean checkout of f4a5595 with an empty build folder, `make spare-signoff SIGNOFF_ARGS=--record`
-built release 1.2's layout on release 1.0's and ECO 1's, byte for byte as in the flow's own build and in
-CI's (final DEF), ran the sign-off command on `its_scrubber_spare` and every project check on its layout,
-and built and compared its views with release 1.1's:
+At commit c75d02c, `make signoff SIGNOFF_ARGS=--record` in a clean checkout with an empty build folder
+(239 minutes) rebuilt all four layouts, each final DEF byte for byte as in every build since its
+release, ran the sign-off command on all four configurations and every project check on all four
+layouts, and built their views (excerpt in `runs/make_signoff_excerpt.txt`). Each recording run
+rewrote its rows of `runs/signoff.csv` unchanged:
 
-- Release 1.2: **SIGNOFF PASS** (30 checks, goals 15 of 15), its figures added to `runs/signoff.csv`, the
-  rows of 1.0, 1.1 and 2.0 unchanged. [frozen] holds the ports, pins, pin order, outline, placement,
-  clock tree and logic of release 1.1 and every layer from Via3 up, with 2,926 cells added, none moved,
-  resized or removed, and 798 nets routed, all of them new ties. Setup, hold and the mean `clk` arrival
-  are release 1.1's (within 0.1 ps), standard-cell power 112.622 mW against release 1.1's 112.614 mW, IR
-  drop 0.869%. The project's checks passed once the power breakdown counted the spare clock gates as
-  clock (44f2627); the views compare equal in size, pins, pin shapes, pin order and the obstructions
-  from Metal4 up, with arcs within 10.4 ps. The sign-off command's release run on that build
-  (`--release`, 31 checks, the record among them) ended **SIGNOFF PASS**.
+- Release 1.0: **SIGNOFF PASS** (29 checks). Its release run (`signoff run --release`, 30 checks,
+  SIGNOFF PASS) stands on that same layout at fbca764 (run record *Release run*).
+- Release 1.1: **SIGNOFF PASS** (30 checks, goals 56 of 56). Its release run at ebac228 (31 checks,
+  SIGNOFF PASS) stands on the same layout (run record *ECO 1*).
+- Release 1.2: **SIGNOFF PASS** (30 checks, goals 15 of 15). [frozen] holds the ports, pins, pin order,
+  outline, placement, clock tree and logic of release 1.1 and every layer from Via3 up, with 2,926 cells
+  added, none moved, resized or removed, and 798 nets routed, all of them new ties. Setup, hold and the
+  mean `clk` arrival are release 1.1's (within 0.1 ps), standard-cell power 112.622 mW against release
+  1.1's 112.614 mW, IR drop 0.869%. Its views compare with release 1.1's equal in size, pins, pin shapes,
+  pin order and the obstructions on Metal1 and from Metal4 up, with arcs within 10.4 ps. Its release run (`--release`,
+  31 checks, the record among them) ended **SIGNOFF PASS** on the clean-checkout build of f4a5595, the
+  same layout (run record *Spare cells*).
+- Release 2.0: **SIGNOFF OPEN**, as recorded: 29 checks passed, among them [frozen] (ports, pins, pin
+  order, outline and TopMetal2 as in release 1.1), and 12 of its 13 goals: cell area, standard-cell
+  power, the static IR drop (0.799% against 0.87%) and the mean `clk` arrival at every corner.
+  `placed_cells`, 127,108 against 120,750, fails and stands in `signoff/pending`. Its views were
+  compared with release 1.1's (size, pins, pin shapes and pin order equal).
+
+Every project check passed on all four layouts in that run: scan through all 17 chains, reset with no
+X, clock gating, utilization, TopMetal2 spacing, supply pins and labels, equivalence of the final netlist
+with the RTL, the power of the three workloads, the views against the layout and read back, and release
+1.2's spare report.
+
+The sign-off command's release run (`--release`) of release 2.0 at c5f7973 ended SIGNOFF FAIL on
+`placed_cells` alone; see Open below.
 
 `make ci` from a fresh clone with an empty home passed at f4a5595 in 37.4 minutes, beside the other runs
 at a lower priority, and at d96d198 in 27.4 minutes; it builds release 1.0, ECO 1 and release 1.2 in a row
 beside release 2.0, and all four final DEFs came out as in the builds above.
-
-At commit c5f7973, `make signoff SIGNOFF_ARGS=--record` from a clean checkout with an empty build
-folder rebuilt the layouts of releases 1.0 and 1.1, byte for byte as at 364f42d (final DEF), built
-release 2.0's layout, ran the sign-off command and every project check on all three and built their
-views:
-
-- Release 1.0: **SIGNOFF PASS** (29 checks), its record in `runs/signoff.csv` rewritten unchanged. Its
-  release run (`signoff run --release`, 30 checks, SIGNOFF PASS) stands on that same layout at fbca764
-  (run record *Release run*).
-- Release 1.1: **SIGNOFF PASS** (30 checks, goals 56 of 56), its record rewritten unchanged. Its
-  release run at ebac228 (31 checks, SIGNOFF PASS) stands on the same layout (run record *ECO 1*).
-- Release 2.0: **SIGNOFF OPEN**: 29 checks passed, among them [frozen] (ports, pins, pin order, outline
-  and TopMetal2 as in release 1.1), and 12 of its 13 goals: cell area, standard-cell power, the static IR
-  drop (0.799% against 0.87%) and the mean `clk` arrival at every corner. `placed_cells`, 127,108
-  against 120,750, fails and stands in `signoff/pending`. Its figures replace release 2.0's rows in
-  `runs/signoff.csv`, the rows of 1.0 and 1.1 unchanged. Every project check passed on its layout, and
-  its views were built, checked and compared with release 1.1's (size, pins, pin shapes and pin order
-  equal).
-
-The sign-off command's release run (`--release`) of release 2.0 ended SIGNOFF FAIL on `placed_cells`
-alone; see Open below.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
@@ -170,20 +166,10 @@ Open:
   cause (run record *Area recovery*): by the run record's count, the netlist with the kit's fanout limit
   of eight needs about 118,500 cells before any setup repair, and setup repair placed 15,000 to 18,000
   buffers in every layout tried.
-- Release 1.2: the whole `make signoff` over the four configurations was not run at one commit; release
-  1.2's sign-off ran by `make spare-signoff` in a clean checkout of f4a5595, after release 1.0's and ECO
-  1's layouts and ECO 1's views were built there, and the sign-off runs of releases 1.0, 1.1 and 2.0
-  stand at c5f7973. A first whole run at f4a5595 stopped when the kernel ended release 1.0's sign-off run
-  for memory, beside the kit's extra DRC of release 1.2. `make ci` in a fresh clone at f4a5595 rebuilt all
-  four layouts, those of releases 1.0, 1.1 and 2.0 byte for byte (final DEF) and release 1.2's as in the
-  flow's own build, and every project check passed on releases 1.0, 1.1 and 2.0 there with the changed
-  check scripts.
-- Release 1.2: the kit's whole DRC deck with its extra rules (`make extra-drc`), stopped twice for memory
-  beside the sign-off runs, was run a third time: its rule tables and density rules report release
-  1.0's markers exactly (124 minimum-density markers, met by the chip's fill, and 8,704 off-grid Metal1
-  pin shapes inside the kit's SRAM layouts) and nothing else, but its angle table and its extra rule deck
-  had not ended when the records were written (run record *Spare cells*); sign-off's main rules report
-  none.
+- Release 1.2: the kit's whole DRC deck with its extra rules (`make extra-drc`) reports release 1.0's
+  markers exactly: 124 minimum-density markers, met by the chip's fill, 8,704 off-grid Metal1 pin
+  shapes and 2 Metal2 end-cap enclosures (M2.c1), all inside the kit's SRAM layouts, and its angle table none, as
+  for release 1.0 (run record *Spare cells*); sign-off's main rules report none.
 - Release 1.2: the grid does not reach the fullest rows (the engine fields, the dispatch and the walk
   state's logic between the SRAM strips), whose inner cells lie up to 390 µm from a group; 25 of the 33
   fence groups moved off the common heights, by up to 140 µm (the middle fence's farthest cell is 163 µm
@@ -207,7 +193,9 @@ Release 1.0's figures come from its release run at fbca764 on the layout that th
 `make signoff` at 364f42d (rebuilt byte for byte at c5f7973 and f4a5595) and its release run at ebac228, release 1.2's
 from its recording run of `make spare-signoff` in a clean checkout of f4a5595 (the power check at 44f2627),
 release 2.0's from the recording run of `make signoff` at c5f7973 (rebuilt byte for byte at f4a5595), or from
-the project check named.
+the project check named. At c75d02c the recording runs of `make signoff` in a clean checkout rebuilt all
+four layouts byte for byte and gave every sign-off figure of the four configurations again unchanged, and
+every project check passed on all four with the figures below.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Run |
 |---|---|---|---|---|---|---|
@@ -218,7 +206,7 @@ the project check named.
 | Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | 91 ps, as 1.1 | 85 ps | sign-off |
 | Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | 122 ps; mean `clk` arrival 2.2812 ns at slow, 1.4608 typical, 0.9881 fast (within 0.1 ps of 1.1) | 114 ps; mean `clk` arrival 2.32 ns at slow (1.49 typical, 1.01 fast; 42, 29 and 19 ps after 1.1) | sign-off |
 | Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | 0.87% (10.4 mV) | 0.799% (9.59 mV) on VSS, 0.78% on VDD, under the 0.87% of release 1.1 that the chip plans around | sign-off |
-| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | none (main rules); extra rules not run to their end | none (main rules); extra rules not run | sign-off, `make extra-drc` |
+| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | none (main rules); the extra rules as for 1.0 (angle table none) | none (main rules); extra rules not run | sign-off, `make extra-drc` |
 | Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | the same | the same | the same | sign-off |
 | Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | 62.1% (61.0%) | 62.8% (61.7%) | 61.8% (60.7%) | `make check-utilization` |
 | Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | 132,056 placed (2,926 of them spares and their ties), 103,791 synthesized; standard-cell power 112.62 mW (1.1: 112.61) | **127,108 placed** against the bar of 120,750 (open), 103,791 synthesized; cell area 2,495,312 µm² (release 1.1: 2,512,523); standard-cell power 112.46 mW (release 1.1: 112.61) | sign-off |
@@ -277,7 +265,7 @@ calls it.
 | `make cts`, `route`, `eco`, `fill` | clock trees, routing, repair on the routed layout at each corner, fillers |
 | `make final` | the final DEF, netlist, SPEF and SDC, and the merged GDS in `build/flow/final/` |
 | `make views` | the hand-off views in `build/views/` |
-| `make signoff` | the views, the whole sign-off run (about an hour), the project's own checks and the power reports, for the release, then for ECO 1 (`make eco1-signoff`), release 1.2 (`make spare-signoff`) and release 2.0 (`make v2-signoff`); `SIGNOFF_ARGS=--record` records the figures |
+| `make signoff` | the views, the whole sign-off run (about 30 minutes a configuration), the project's own checks and the power reports, for the release, then for ECO 1 (`make eco1-signoff`), release 1.2 (`make spare-signoff`) and release 2.0 (`make v2-signoff`); `SIGNOFF_ARGS=--record` records the figures; 239 minutes from an empty build folder at c75d02c |
 | `make eco1-src`, `eco1-synth`, `eco1-layout` | ECO 1: the sources with `eco/eco1.patch` applied in `build/eco1/src/`, their synthesis, and the ECO's layout on the routed release database in `build/eco1/flow/` |
 | `make eco1-equiv`, `eco1-bench` | the ECO's final netlist against the patched RTL, and the testbench on the patched RTL through the sign-off command |
 | `make spare-layout` | release 1.2: spare groups planned, placed, checked and tied on the routed layout of release 1.1, with its final views and GDS in `build/spare/flow/` |
@@ -306,7 +294,7 @@ calls it.
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 
 Each stage reruns only when the content of its inputs or settings changed. Put `build/` on a link
-to a disk with room (about 41 GB after `make signoff` at c5f7973, and 5 GB more for release 1.2), for example
+to a disk with room (46 GB after `make signoff` at c75d02c), for example
 `ln -s /var/cache/its_build build`.
 
 ## Tools
