@@ -70,7 +70,8 @@ The sign-off command's release run (`--release`) of release 2.0 at c5f7973 ended
 `placed_cells` alone; see Open below.
 
 `make ci` from a fresh clone with an empty home passed at f4a5595 in 37.4 minutes, beside the other runs
-at a lower priority, and at d96d198 in 27.4 minutes; it builds release 1.0, ECO 1 and release 1.2 in a row
+at a lower priority, at d96d198 in 27.4 minutes, and at 72b1486 in 44.1 minutes (the landing check
+at c75d02c took 29 minutes); it builds release 1.0, ECO 1 and release 1.2 in a row
 beside release 2.0, and all four final DEFs came out as in the builds above.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
