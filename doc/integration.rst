@@ -516,9 +516,10 @@ Bits     Macros whose failure sets them
 
 A BIST first stops the reads and holds ``ntc_ready`` low, and waits until every
 node in flight has its record, which takes at most the slot time of *L* + 35
-cycles of section `Memory latency`_. March C- then takes 5,120 cycles, and the
-tables are initialised in 512 more, so a BIST takes about 5,700 cycles after the
-drain, some 46 µs, as the specification, section Memory BIST, derives. The
+cycles of section `Memory latency`_. March C- then takes 5,120 cycles, so the
+BIST ends with done about 5,125 cycles after the drain, some 41 µs, as the
+specification, section Memory BIST, derives. The tables are then initialised in
+512 cycles more, with ``ntc_ready`` low and STATUS.tables_initialising at 1. The
 memory BIST unit bench measured 5,151 cycles from the start to the end of the
 exit sequence, with a drain of under 30 cycles and before the table
 initialisation. In the testbench run ``+test=mbist`` at commit 88d8672, started
@@ -529,11 +530,12 @@ A BIST keeps the registers, the counters, the roots and the key, and the walk
 resumes with a new pass after it. The walk state, the epoch tracker, the rewalk
 queue and the error log are lost. Records that come during a BIST leave on
 ``vrd_data`` as usual but are not logged. A ``trst_n`` during the drain ends the
-BIST at once, and a later one ends it through its exit sequence, with done and
-fail at 0. A reset of ``clk`` or of the TAP never starts a BIST. The sign-off
-command ran the same testbench run on the synthesized and final netlists of the
-release layout of commit 2ab9c6e, where it ended done with none of the 15 fail
-bits set.
+BIST at once, and one during the March ends it through its exit sequence, with
+done and fail at 0. One during the table initialisation that follows leaves
+MBIST_STATUS at the BIST's result, 0x00001 if every macro passed. A reset of
+``clk`` or of the TAP never starts a BIST. The sign-off command ran the same
+testbench run on the synthesized and final netlists of the release layout of
+commit 2ab9c6e, where it ended done with none of the 15 fail bits set.
 
 Views
 =====

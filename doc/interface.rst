@@ -828,16 +828,17 @@ Bits     MBIST_STATUS field
 =======  =================================================================
 
 A start stops AR issue and holds ``ntc_ready`` low, waits until no read is
-outstanding and every node in flight has its record, runs March C- over all 15
-macros with data backgrounds of all zeros and all ones, and then initialises the
-tables as after a reset. The walk state, the epoch tracker, the rewalk queue and
-the error log are lost, and so is a word held for a LOG_HI read. The key, the
-roots, the registers, the counters, the open flags and the notices waiting in
-the block are kept. The walk then resumes
-with a new pass. A start while BIST runs is ignored. A start that reaches the
-core while the tables initialise, after a reset of ``clk`` or at the end of a
-BIST, waits until the initialisation has ended, and a ``trst_n`` drops it. A
-reset of ``clk`` or of the TAP never starts a BIST.
+outstanding and every node in flight has its record, and runs March C- over all
+15 macros with data backgrounds of all zeros and all ones. The BIST ends with
+done once BIST_EN has fallen, and the tables are then initialised as after a
+reset, with ``ntc_ready`` low and STATUS.tables_initialising at 1. The walk
+state, the epoch tracker, the rewalk queue and the error log are lost, and so is
+a word held for a LOG_HI read. The key, the roots, the registers, the counters,
+the open flags and the notices waiting in the block are kept. The walk then
+resumes with a new pass. A start while BIST runs is ignored. A start that
+reaches the core while the tables initialise, after a reset of ``clk`` or at the
+end of a BIST, waits until the initialisation has ended, and a ``trst_n`` drops
+it. A reset of ``clk`` or of the TAP never starts a BIST.
 
 Resets
 ======
@@ -867,10 +868,13 @@ Reset           Minimum low  What it does alone
                              ``reg_ack`` stays low and requests wait while it is
                              low. The core goes on walking.
 ``trst_n``      200 ns       Resets the TAP to Test-Logic-Reset with IDCODE
-                             selected. A memory BIST in progress ends with done
-                             and fail at 0, at once while it still drains and
-                             otherwise through its exit sequence. The core goes
-                             on walking, or resumes after that exit.
+                             selected. A memory BIST in progress ends at once
+                             during the drain and through its exit sequence
+                             during the March, with done and fail at 0. During
+                             the table initialisation that follows a BIST,
+                             MBIST_STATUS keeps the BIST's result. The core
+                             goes on walking, or resumes after the table
+                             initialisation.
 ==============  ===========  ======================================================
 
 Each minimum spans two edges of the slowest clock that the reset must clear, in

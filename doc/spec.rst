@@ -1078,7 +1078,7 @@ the target, as the run record First placements of the full netlist states.
 Memory BIST
 -----------
 
-A BIST runs as a sequence in ``clk``.
+A start runs this sequence in ``clk``.
 
 1. Stop AR issue and hold ``ntc_ready`` low.
 2. Wait until no read is outstanding and the in-flight table is empty.
@@ -1090,8 +1090,12 @@ A BIST runs as a sequence in ``clk``.
 6. Lower BIST_EN, wait a cycle and let the result settle.
 7. Initialise the tables as after a reset, which takes 512 cycles.
 
-A BIST thus takes about 5,700 cycles after the drain, some 46 µs. A ``trst_n``
-during the drain ends it at once, and one later ends it through steps 6 and 7.
+Steps 1 to 6 are the BIST, which ends with done once BIST_EN has fallen, about
+5,125 cycles (41 µs) after the drain. MBIST_STATUS running and
+STATUS.bist_active fall then. Step 7 follows as after a reset, with
+``ntc_ready`` low and STATUS.tables_initialising at 1. A ``trst_n`` during the
+drain ends the BIST at once, one during the March ends it through step 6 with
+done and fail at 0, and one during step 7 leaves the result.
 
 Floorplan and clocking
 ======================
