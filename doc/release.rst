@@ -83,11 +83,12 @@ cause.
   synchronizers at 1 in the RTL and in the mutant check's netlist, because the
   simulator applies an asynchronous reset only on its edge. Seed 13 does so now;
   a later RTL change can need another seed.
-* The root-notice cost at full load (no cycle with ``ntc_ready`` low) rests on
-  the workload's notices, which carry few whole updates, and rewalks held back
-  under a long stream of updates to one level-1 node are not measured. No bench
-  run reads REWALK_COUNT between a root notice's transfer and its application.
-  All five cases of review case R22's case file are run.
+* The root-notice cost at full load (no cycle with ``ntc_ready`` low on trees
+  of depth 3) rests on the workload's notices, which carry few whole updates.
+  The same stream at depth 4 or more is not run. Rewalks held back under a long
+  stream of updates to one level-1 node are not measured. No bench run reads
+  REWALK_COUNT between a root notice's transfer and its application. All five
+  cases of review case R22's case file are run.
 * The kit's whole DRC deck with its extra rules (``make extra-drc``), which
   sign-off leaves out at this size, ended on the release GDS with markers only
   where the block has no say: 124 minimum densities, which the chip's fill

@@ -868,9 +868,15 @@ level-1 or root notice in 61 notices that the tracker sustains, so
 protocol a low ``ntc_ready`` delays the notices and the first write of the next
 update, not the safety of the verdicts. The workload run counts the cycles in
 which ``ntc_ready`` is low, and the run record Testbench, coverage and mutants,
-section Notice port at full load, gives none. Its notices are mostly node
-notices, with one update every 400 cycles, so a stream in which every write is
-a whole update has not been measured.
+section Notice port at full load, gives none on trees of depth 3, where a root
+notice costs 8 tracker cycles. Its notices are mostly node notices, with one
+update every 400 cycles. At depth 4 or more the same stream holds ``ntc_ready``
+low in at least about 12% of the cycles. Each root notice then takes 64 tracker
+cycles, in which 16 notices arrive. It holds one of the FIFO's four slots, so
+the other three and the input register are full no later than the fourth
+arrival, 16 cycles in, and ``ntc_ready`` is low for at least the other 48 cycles,
+once in every 400. That share follows from the costs alone and has not been
+measured, and neither has a stream in which every write is a whole update.
 
 A rewalk under an open level-1 node waits at the head of the rewalk queue, and
 every rewalk behind it waits too. Under a long stream of updates to one level-1

@@ -386,12 +386,29 @@ Notice port at full load
 
 The workload run counts the cycles of its 8,000-cycle measurement window in which ``ntc_ready`` is
 low and prints them as ``FIGURE ntc_ready_low_cycles`` and their share as ``FIGURE
-ntc_ready_low_pct``. At ff0e42e both are 0: with a notice every fourth cycle, of which one update
-of a leaf, its level-2 node and its root counter comes every 400 cycles and 2% rewrite level-2
-nodes, the FIFO never filled. A copy of the run that counted from its start gave 550 cycles, all of
-them in the reset and the table initialisation, and a copy with an update every 40 cycles also gave
-0. The figure does not cover a stream in which every leaf write is a whole update, since the
-workload sends most leaf writes with a node notice alone.
+ntc_ready_low_pct``. Its two trees are of depth 3, where a root notice costs 8 tracker cycles
+(specification, section Notice costs). At ff0e42e both are 0: with a notice every fourth cycle, of
+which one update of a leaf, its level-2 node and its root counter comes every 400 cycles and 2%
+rewrite level-2 nodes, the FIFO never filled. The run ``+test=workload`` at 96d071f, built as
+``tb/run.sh`` builds it, gave the same on its two regions of depth 3:
+
+.. code-block:: text
+
+   [268 ns, cycle 33] full load: regions 0 and 1 of depth 3, memory latency 64 cycles, a notice every 4 cycles
+   FIGURE ntc_ready_low_cycles 0
+   FIGURE ntc_ready_low_pct 0.00
+   FIGURE measure_from_ns 51156
+   FIGURE measure_to_ns 115156
+
+A copy of the run that counted from its start gave 550 cycles, all of them in the reset and the
+table initialisation, and a copy with an update every 40 cycles also gave 0. The figure does not
+cover a stream in which every leaf write is a whole update, since the workload sends most leaf
+writes with a node notice alone.
+
+The workload run sets its depth itself and takes no plusarg for it, so the same stream at depth 4
+or more, where a root notice costs 64 tracker cycles, has not been run. The specification, section
+Open concerns, derives from the notice costs that it would hold ``ntc_ready`` low in at least about
+12% of the cycles.
 
 Faults found by the bench
 -------------------------

@@ -146,8 +146,10 @@ Open:
 - The random-start reset runs hold only with a seed that starts the reset synchronizers at 1 in both
   the RTL and the mutant check's netlist (seed 13 now); a later RTL change can need another seed.
 - The root-notice figure at full load (no cycle with `ntc_ready` low) comes from the workload's
-  notices, which carry few whole updates, and the cost of rewalks held back under a long stream of
-  updates to one level-1 node is not measured. No run reads REWALK_COUNT between a root notice's
+  notices on trees of depth 3, which carry few whole updates. The same stream at depth 4 or more,
+  where a root notice costs 64 tracker cycles, is not run, and the specification derives at least
+  about 12% of cycles with `ntc_ready` low for it. The cost of rewalks held back under a long stream
+  of updates to one level-1 node is not measured. No run reads REWALK_COUNT between a root notice's
   transfer and its application.
 - The kit's whole DRC deck with its extra rules (`make extra-drc`), which sign-off leaves out at this
   size, reports markers only where the block has no say: 124 minimum-density markers, met by the
@@ -217,7 +219,7 @@ every project check passed on all four with the figures below.
 | Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | 10.2% | 10.0% | `make check-power` |
 | Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | the same | the same | sign-off |
 | Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | the same | the same | sign-off |
-| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's cycles | the same | the same | the same | sign-off |
+| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's 8,000 cycles on trees of depth 3; at depth 4 or more the same stream holds `ntc_ready` low in at least about 12% of the cycles, derived in the specification (section Open concerns), not measured | the same | the same | the same | sign-off |
 | Coverage, lines and branches | 90% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | sign-off |
 | Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
 | TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | `make check-tm2` |
