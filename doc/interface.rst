@@ -405,11 +405,11 @@ defined in `Coverage`_.
 Between these rules the bit can be 1 for a notice that covers the node and was
 still waiting in the notice FIFO when the node's read was issued, for one that
 came after the parent's read was issued but before its AR transfer, and for a
-node read after the root notice of an update under its level-1 node was
-transferred but before it was applied. A node whose image was changed outside
-the counter cache gets FAIL once notices that cover it stop and no update under
-its level-1 node is open, as the specification, section Notices, passes and
-rewalks, explains.
+node whose own read was issued after the root notice of an update under its
+level-1 node was transferred but before it was applied. In every other case the
+bit is 0. A node whose image was changed outside the counter cache gets FAIL
+once notices that cover it stop and no update under its level-1 node is open, as
+the specification, section Notices, passes and rewalks, explains.
 
 A PASS of a non-leaf node lets the walk read its eight children. FAIL, STALE and
 BUS_ERROR stop the walk below that node for the rest of the pass. STALE also
@@ -438,7 +438,8 @@ Key
 The key is 32 bytes, received as eight 32-bit words. Key byte *k* is byte
 *k* mod 4 of word *k* / 4, counted from the least significant byte.
 
-``key_req`` rises in the cycle after the ``clk`` domain leaves reset, and after
+``key_req`` rises at the third rising edge of ``clk`` after ``rst_n`` is
+released, or the fourth if the release comes close to an edge, and after
 ``test_mode`` falls. The fuse bank then sends the eight words, each in one cycle
 with ``key_valid`` high, ``key_addr`` holding the word number and ``key_data``
 the word. The words can come in any order, and a repeated word overwrites the
@@ -446,8 +447,9 @@ earlier one. ``key_req`` falls in the cycle after the eighth distinct word, and
 STATUS.key_loaded rises with it. Words are taken only while ``key_req`` is high.
 
 The key is cleared by ``rst_n``, while ``test_mode`` is 1 and as soon as it
-rises. The key flops are on no scan chain. No read or notice needs the key, but
-the walk starts only once it is loaded.
+rises. In test mode ``key_req`` and STATUS.key_loaded are 0. The key flops are
+on no scan chain. No read or notice needs the key, but the walk starts only once
+it is loaded.
 
 Register transfers
 ==================
@@ -664,11 +666,11 @@ Bits     Field
 The error log keeps the last 64 records other than PASS in a ring. Each record
 is written to the next slot, after which the next slot advances by one modulo 64
 and the count rises until it saturates at 64. A slot that no record has written
-since the last table initialisation reads 0. The log is cleared by a sweep of
-64 writes after each table initialisation, and a LOG read waits until the sweep
-ends. Records that come during memory BIST are not logged, and a LOG read during
-memory BIST returns 0. Those records still leave on ``vrd_data`` and are still
-counted.
+since the last table initialisation reads 0. The log is cleared by a sweep of 64
+writes, one a cycle, that starts with each table initialisation, and a LOG read
+waits until the sweep ends. Records that come during memory BIST are not logged,
+and a LOG read during memory BIST returns 0. Those records still leave on
+``vrd_data`` and are still counted.
 
 Reading a record
 ~~~~~~~~~~~~~~~~
@@ -715,7 +717,7 @@ of the following:
 
 * ``reg_rst_n`` low, until its release has passed the two-flop synchronizer
   into ``clk``,
-* the sweep that clears the log after a table initialisation,
+* the sweep that clears the log at a table initialisation,
 * memory BIST, while STATUS.bist_active is 1.
 
 The outcome of each case in which requests meet on the holding register is
@@ -778,13 +780,16 @@ also while any read is in flight.
      - Ignored, ``reg_err`` = 1
 
 A region is walked only while it is enabled and its root is loaded. The main
-walk takes the enable and root_loaded of a region when it reaches that region
-in a pass, so a region that is enabled during a pass joins it if the walk has
-not yet passed its number, and joins the next pass otherwise. Clearing enable
-stops new reads in the region from the next issue slot on. Reads already issued
-complete with their records, and rewalks of the region that come out of the
-queue afterwards are dropped without being counted. Notices to a disabled
-region are invalid.
+walk takes the enable and root_loaded of a region when it reaches that region in
+a pass, so a region that is enabled during a pass joins it if the walk has not
+yet passed its number, and joins the next pass otherwise. Clearing enable stops
+new reads in the region from the next issue slot on. Reads already issued
+complete with their records. A rewalk that leaves the queue runs in its region's
+current tree if the region is then enabled with its root loaded and its rewalk
+root lies within the region's depth, and is dropped uncounted otherwise. A pass
+starts only while a region is enabled with its root loaded, and a pass whose
+regions were all disabled ends and is counted. Notices to a disabled region are
+invalid.
 
 Roots
 -----
@@ -811,7 +816,7 @@ output enable.
 IR     Instruction   Bits    Data register
 =====  ============  ======  ===================================================
 0x1    IDCODE        32      0x2A5C_31D3
-0x8    MBIST_START   1       Update-DR with 1 starts memory BIST
+0x8    MBIST_START   1       Captures 0. Update-DR with 1 starts memory BIST.
 0x9    MBIST_STATUS  18      Captured status, see below
 0xF    BYPASS        1       Captures 0. Every code not listed also selects it.
 =====  ============  ======  ===================================================
@@ -835,10 +840,12 @@ reset, with ``ntc_ready`` low and STATUS.tables_initialising at 1. The walk
 state, the epoch tracker, the rewalk queue and the error log are lost, and so is
 a word held for a LOG_HI read. The key, the roots, the registers, the counters,
 the open flags and the notices waiting in the block are kept. The walk then
-resumes with a new pass. A start while BIST runs is ignored. A start that
-reaches the core while the tables initialise, after a reset of ``clk`` or at the
-end of a BIST, waits until the initialisation has ended, and a ``trst_n`` drops
-it. A reset of ``clk`` or of the TAP never starts a BIST.
+resumes with a new pass. A pass whose last record has not left when the drain
+ends is not counted, and the new pass takes its number. A start while BIST runs
+is ignored. A start that reaches the core while the tables initialise, after a
+reset of ``clk`` or at the end of a BIST, waits until the initialisation has
+ended, and a ``trst_n`` drops it. A reset of ``clk`` or of the TAP never starts
+a BIST.
 
 Resets
 ======
@@ -885,7 +892,8 @@ domain's clock, so the reset itself must cover those edges. ``rst_n`` and ``reg_
 
 A register transfer that a reset of either side interrupts is lost whole. It is
 never replayed, and a later transfer never completes with its acknowledge. If
-``rst_n`` interrupts it, you see ``reg_ack`` with ``reg_err`` = 1. If
+``rst_n`` interrupts it, you see ``reg_ack`` with ``reg_err`` = 1. A transfer
+whose ``reg_ack`` is already high when ``rst_n`` falls completes normally. If
 ``reg_rst_n`` interrupts it, you see no ``reg_ack``, and a write may or may not
 have taken effect, so read the register back.
 
@@ -931,8 +939,9 @@ resource, and says where the order is free.
    * - Notice and a rewalk of a subtree that it touches
      - If the rewalk has issued its root, the notice marks the subtree again
        and queues another rewalk, and the rewalk's reads that the notice covers
-       become suspect. If the rewalk is still queued, the notice marks the
-       subtree and queues nothing more.
+       become suspect by the rules of `Verdicts`_, so a read whose parent
+       counter was read after the notice is not. If the rewalk is still
+       queued, the notice marks the subtree and queues nothing more.
    * - Open update and the read of a node below its level-1 node
      - The node is suspect by the second rule of `Verdicts`_. A mismatch
        gives STALE and queues a rewalk, whatever the order of the writes,
@@ -971,10 +980,10 @@ resource, and says where the order is free.
      - The clean goes first, so a notice transferred after a node's issue is
        never overwritten by the clean that the issue asked for.
    * - Root notice and a ROOT write to the same bits
-     - A ROOT write and a counter write that reach the copies in the same
-       cycle leave the ROOT write's value on the bits that both write. The
-       registers allow a ROOT write only while the region is disabled or its
-       root is not loaded.
+     - The increment lands first, and the ROOT write then replaces its 32
+       bits, so the counter's other bits keep the increment. The registers
+       allow a ROOT write only while the region is disabled or its root is
+       not loaded.
    * - Parent-counter read and the copy of a node's counters into the walk
        state
      - The read takes the macro. The displaced copy beat waits one cycle in a
@@ -991,9 +1000,9 @@ resource, and says where the order is free.
      - The push of a STALE verdict enters the queue ahead of the push of a
        notice.
    * - Rewalk push and a full rewalk queue
-     - The push is dropped and no count changes. The subtree stays marked as
-       queued, so later notices queue nothing for it, and the main walk reads
-       it again in the next pass.
+     - The queue holds 512 rewalk roots. The push is dropped and no count
+       changes. The subtree stays marked as queued, so later notices queue
+       nothing for it, and the main walk reads it again in the next pass.
    * - Walk state or parent rows full and a non-leaf read
      - The read waits until a walk-state entry and a row of its kind are free.
        Leaf reads, and non-leaf reads that find a row and leave enough entries
@@ -1025,8 +1034,9 @@ resource, and says where the order is free.
        LOG_HI(*k*)
      - The held word is lost, and LOG_HI(*k*) reads the log, so read the
        whole pair again. The read returns 0 during a BIST, and it waits for
-       the end of the sweep after a table initialisation. While ``clk`` is in
-       reset it is refused with ``reg_err`` = 1, as every request is.
+       the end of the sweep that starts with a table initialisation. While
+       ``clk`` is in reset it is refused with ``reg_err`` = 1, as every
+       request is.
    * - LOG_LO read and the start of memory BIST
      - A LOG_LO read that meets the start returns the low word of its slot or
        0, and its upper word is not kept into the BIST. A word held before the

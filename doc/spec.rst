@@ -404,12 +404,12 @@ Error log
 ---------
 
 The error log writes every record other than PASS into the next slot of its
-64x64 macro. The macro's one port serves the records first, then the sweep
-that clears the log after a table initialisation, and then register reads. The
-sweep writes zeros from slot 63 down and stops where the slots that records
-have filled since the initialisation begin. A register read waits for the end
-of the sweep. While memory BIST runs, records are dropped and a register read
-returns 0 without a macro access.
+64x64 macro. The macro's one port serves the records first, then the sweep that
+clears the log, which starts with each table initialisation, and then register
+reads. The sweep writes zeros from slot 63 down and stops where the slots that
+records have filled since the initialisation begin. A register read waits for
+the end of the sweep. While memory BIST runs, records are dropped and a register
+read returns 0 without a macro access.
 
 The holding register ``u_error_log.u_hold`` sits at the read port, so that
 the two halves of a record can be read as one. The low bit of a LOG address
@@ -649,21 +649,24 @@ parent counter fetched before the notice that queued it. A path node that does
 not pass ends the rewalk, and a STALE one queues itself again. Two rewalk
 contexts pop the queue, each with its own rows, and they alternate. Rewalk
 reads take at most every second issue slot while the main walk also has work,
-so the main walk keeps at least half of the issue rate. Shared rows would let
+and fewer while the rewalk waits for its path's verdicts or for a row, so the
+main walk keeps at least half of the issue rate. The 5,500 cycles of section
+`Epoch tracker`_ assume that the rewalk has every slot. Shared rows would let
 a rewalk's subtree block the main walk for its whole length. Each path node
 takes a row with a single child, the next node toward the rewalk root. A
 context is free again once it holds no row, while leaves of its rewalk may
 still be in flight.
 
-The rewalk queue is a FIFO of 512 rewalk roots in its macro, with an 8-deep
-push stage and a head register. A STALE verdict pushes the node itself at
-level 4 or above, and its level-4 ancestor otherwise. A verdict push and a
-notice push in the same cycle enter in that order. When the queue is full, a
-push is dropped. The subtree then stays QUEUED, so later notices push nothing
-for it, and the main walk reads it again in the next pass. A rewalk
-whose region has been disabled is dropped when it leaves the queue, and a rewalk
-under an open level-1 node waits at the head of the queue, as section `Open
-updates`_ describes.
+The rewalk queue is a FIFO in its macro, with an 8-deep push stage and a head
+register. The queue holds 512 rewalk roots in all. A STALE verdict pushes the
+node itself at level 4 or above, and its level-4 ancestor otherwise. A verdict
+push and a notice push in the same cycle enter in that order. When the queue is
+full, a push is dropped. The subtree then stays QUEUED, so later notices push
+nothing for it, and the main walk reads it again in the next pass. A rewalk that
+leaves the queue runs in its region's current tree if the region is then enabled
+with its root loaded and its rewalk root lies within the region's depth, and is
+dropped uncounted otherwise. A rewalk under an open level-1 node waits at the
+head of the queue, as section `Open updates`_ describes.
 
 Passes
 ------
