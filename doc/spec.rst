@@ -873,13 +873,13 @@ update, not the safety of the verdicts. The workload run counts the cycles in
 which ``ntc_ready`` is low, and the run record Testbench, coverage and mutants,
 section Notice port at full load, gives none on trees of depth 3, where a root
 notice costs 8 tracker cycles. Its notices are mostly node notices, with one
-update every 400 cycles. At depth 4 or more the same stream holds ``ntc_ready``
-low in at least about 12% of the cycles. Each root notice then takes 64 tracker
-cycles, in which 16 notices arrive. It holds one of the FIFO's four slots, so
-the other three and the input register are full no later than the fourth
-arrival, 16 cycles in, and ``ntc_ready`` is low for at least the other 48 cycles,
-once in every 400. That share follows from the costs alone and has not been
-measured, and neither has a stream in which every write is a whole update.
+update every 400 cycles. The same stream holds ``ntc_ready`` low in 49.5% of
+the window's cycles on trees of depth 4 and in 45.7% at depth 5
+(``scripts/notice_depth.sh`` at 1564633, in the same section). With a root
+notice at 64 tracker cycles and a level-2 notice at 8, its notices keep the
+tracker about 94% busy before the walk's clean requests, against 76% at depth
+3, so the FIFO that a root notice fills drains slowly. A stream in which every
+write is a whole update has not been measured.
 
 A rewalk under an open level-1 node waits at the head of the rewalk queue, and
 every rewalk behind it waits too. Under a long stream of updates to one level-1

@@ -145,12 +145,13 @@ Open:
   faults survive under the numbers 12, 15, 27 and 91, and none in the changed logic.
 - The random-start reset runs hold only with a seed that starts the reset synchronizers at 1 in both
   the RTL and the mutant check's netlist (seed 13 now); a later RTL change can need another seed.
-- The root-notice figure at full load (no cycle with `ntc_ready` low) comes from the workload's
-  notices on trees of depth 3, which carry few whole updates. The same stream at depth 4 or more,
-  where a root notice costs 64 tracker cycles, is not run, and the specification derives at least
-  about 12% of cycles with `ntc_ready` low for it. The cost of rewalks held back under a long stream
-  of updates to one level-1 node is not measured. No run reads REWALK_COUNT between a root notice's
-  transfer and its application.
+- At full load the workload's notices, which carry few whole updates, hold `ntc_ready` low in none
+  of the window's cycles on trees of depth 3. At depth 4 and 5, where a root notice costs 64 tracker
+  cycles, they hold it low in 49.5% and 45.7% of the cycles, though they still go in at one every
+  4 cycles (`scripts/notice_depth.sh` at 1564633, run record *Testbench, coverage and mutants*).
+  Those runs end before their first pass, and a stream in which every write is a whole update is
+  not run. The cost of rewalks held back under a long stream of updates to one level-1 node is not
+  measured. No run reads REWALK_COUNT between a root notice's transfer and its application.
 - The kit's whole DRC deck with its extra rules (`make extra-drc`), which sign-off leaves out at this
   size, reports markers only where the block has no say: 124 minimum-density markers, met by the
   chip's fill since the block carries none, 8,704 off-grid Metal1 pin shapes and 2 Metal2 end-cap
@@ -219,7 +220,7 @@ every project check passed on all four with the figures below.
 | Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | 10.2% | 10.0% | `make check-power` |
 | Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | the same | the same | sign-off |
 | Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | the same | the same | sign-off |
-| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's 8,000 cycles on trees of depth 3; at depth 4 or more the same stream holds `ntc_ready` low in at least about 12% of the cycles, derived in the specification (section Open concerns), not measured | the same | the same | the same | sign-off |
+| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's 8,000 cycles on trees of depth 3, 3,961 (49.5%) at depth 4 and 3,658 (45.7%) at depth 5 | the same at depth 3; depth 4 and 5 not run, notice path as 1.0 | as 1.1 | as 1.1 | sign-off; `scripts/notice_depth.sh` at 1564633 |
 | Coverage, lines and branches | 90% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | sign-off |
 | Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
 | TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | `make check-tm2` |
