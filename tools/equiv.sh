@@ -90,6 +90,7 @@ if [ -n "$synth" ]; then
     || fail "the synthesized netlist could not be copied"
 fi
 [ $bad -eq 1 ] && copy_args+=(--change-gate)
+[ -n "$synth" ] && copy_args+=(--gate-names "$synth")
 python3 "$project/tools/equiv_netlist.py" "${copy_args[@]}" --liberty "${libraries[0]}" \
   --spare-registers "$work/spare_registers" "$netlist" "$work/in/net.v" || fail "the netlist could not be copied"
 

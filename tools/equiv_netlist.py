@@ -19,6 +19,7 @@ parser.add_argument("--remove-port", action="append", default=[])
 parser.add_argument("--change-gate", action="store_true")
 parser.add_argument("--liberty", help="library of the standard cells, whose pins tell spare cells apart")
 parser.add_argument("--spare-registers", help="file that takes the number of spare registers")
+parser.add_argument("--gate-names", help="netlist whose names the copy's clock gates take, matched by the registers they clock")
 args = parser.parse_args()
 
 with open(args.netlist) as source:
@@ -127,6 +128,74 @@ if args.liberty:
     if args.spare_registers:
         with open(args.spare_registers, "w") as count:
             count.write(f"{spare_registers}\n")
+
+# Name each clock gate as the other netlist names the gate that clocks the same registers, so that the registers'
+# clocks pair: synthesis numbers its inferred gates afresh for a changed RTL, while a change made on a layout keeps
+# the release's numbers.
+INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+\s|[A-Za-z_][\w$\[\]]*)\s*\((.*?)\);", re.M | re.S)
+PIN = re.compile(r"\.(\w+)\(\s*(.*?)\s*\)", re.S)
+
+
+def clocked_sets(body, library):
+    instances = {}
+    loads = {}
+    for match in INSTANCE.finditer(body):
+        name = match.group(2).strip().lstrip("\\")
+        pins = dict(PIN.findall(match.group(3)))
+        instances[name] = (match.group(1), pins)
+        for pin_name, net in pins.items():
+            if net and match.group(1) in library and pin_name in library[match.group(1)]["inputs"]:
+                loads.setdefault(net, []).append((name, pin_name))
+    sets = {}
+    for name, (cell, pins) in instances.items():
+        if cell not in library or "GCLK" not in library[cell]["outputs"]:
+            continue
+        seen = set()
+        registers = set()
+        stack = [pins.get("GCLK")]
+        while stack:
+            net = stack.pop()
+            if not net or net in seen:
+                continue
+            seen.add(net)
+            for load, pin_name in loads.get(net, []):
+                kind, load_pins = instances[load]
+                info = library.get(kind)
+                if info and not info["register"] and len(info["inputs"]) == 1 and len(info["outputs"]) == 1:
+                    stack.append(load_pins.get(info["outputs"][0]))
+                elif info and "GCLK" in info["outputs"]:
+                    registers.add("gate")
+                else:
+                    registers.add(re.sub(r"\$_[A-Z0-9_]+_$", "", load) + "/" + pin_name)
+        sets[name] = frozenset(registers)
+    return sets
+
+
+if args.gate_names:
+    library = read_library(args.liberty)
+    with open(args.gate_names) as source:
+        other = source.read()
+    other_header = re.search(r"\bmodule\s+" + re.escape(args.top) + r"\s*\((.*?)\);", other, re.S)
+    other_body = other[other_header.end():other.find("endmodule", other_header.end())]
+    named_by_set = {}
+    for name, registers in clocked_sets(other_body, library).items():
+        named_by_set.setdefault(registers, []).append(name)
+    renames = {}
+    for name, registers in clocked_sets(body, library).items():
+        names = named_by_set.get(registers, [])
+        if len(names) == 1 and names[0] != name and registers:
+            renames[name] = names[0]
+    targets = set(renames.values())
+
+    def rename(match):
+        name = match.group(2).strip().lstrip("\\")
+        if name in renames:
+            return match.group(0).replace(match.group(2), f"\\{renames[name]} ", 1)
+        if name in targets:
+            return match.group(0).replace(match.group(2), f"\\{name}_unpaired ", 1)
+        return match.group(0)
+    body = INSTANCE.sub(rename, body)
+    print(f"check_equiv: {len(renames)} clock gates named as in {args.gate_names}")
 
 # take the ports off the port list, and keep each as a wire that nothing reads
 for port in args.remove_port:
