@@ -283,7 +283,8 @@ signoff:
 	  $(MAKE) --keep-going eco1-signoff; eco=$$?; \
 	  $(MAKE) --keep-going spare-signoff; spare=$$?; \
 	  $(MAKE) --keep-going v2-signoff; v2=$$?; \
-	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$spare = 0 ] && [ $$v2 = 0 ]
+	  $(MAKE) --keep-going eco2-signoff; eco2=$$?; \
+	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$spare = 0 ] && [ $$v2 = 0 ] && [ $$eco2 = 0 ]
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff-run: views
@@ -522,6 +523,51 @@ eco1-equiv:
 eco1-bench: eco1-src
 	signoff run $(ECO1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench
 
+# ECO 2, four mends of release 1.1's function: its patch applied after ECO 1's to a copy of the sources, and the
+# patched RTL synthesized with the release's settings
+ECO2_DIR = $(BUILD)/eco2
+ECO2_PATCH = eco/eco2.patch
+ECO2_DESIGN = $(ECO2_DIR)/design.json
+ECO2_CONFIG = signoff/$(DESIGN_NAME)_eco2.toml
+.PHONY: eco2-src eco2-synth eco2-bench eco2-cases
+
+eco2-src: $(ECO1_PATCH) $(ECO2_PATCH)
+	$(call stage,$(ECO2_DIR)/src.sha,$(ECO1_PATCH) $(ECO2_PATCH) $(sort $(shell find rtl tb tests -type f)) design.json \
+	  scripts/eco_design.py,,\
+	  rm -rf $(ECO2_DIR)/src $(ECO2_DESIGN) && mkdir -p $(ECO2_DIR)/src && cp -a rtl tb tests design.json $(ECO2_DIR)/src/ \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO2_DIR)/src < $(ECO1_PATCH) \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO2_DIR)/src < $(ECO2_PATCH) \
+	  && python3 scripts/eco_design.py $(ECO2_DIR)/src/design.json $(ECO2_DIR)/src $(ECO2_DESIGN),$(ECO2_DESIGN))
+
+eco2-synth: eco2-src
+	$(call stage,$(ECO2_DIR)/synth/synth.sha,$(call design_files,$(ECO2_DESIGN)) tools/synth.tcl tools/synth_eco.tcl tools/eco.mk \
+	  tools/tools.mk $(CONSTRAINTS),,\
+	  mkdir -p $(ECO2_DIR)/synth && $(SYNTH_ECO_RUN) $(ECO2_DIR)/synth $(call design_files,$(ECO2_DESIGN)) \
+	  > $(ECO2_DIR)/synth/synth.log 2>&1 && grep -h "FLOW-040" $(ECO2_DIR)/synth/synth.log,$(ECO2_DIR)/synth/$(DESIGN_NAME).hier.v)
+
+# eco2-layout: the change on release 1.2's routed layout, its stages in flow/eco2.mk
+include flow/eco2.mk
+
+# the views, checks, power and sign-off of ECO 2's layout in its own folders, under keys of their own
+ECO2_CHECKS = LAYOUT_TARGET=eco2-layout DESIGN_JSON=$(ECO2_DESIGN) CHECK_SYNTH_DIR=$(ECO2_DIR)/synth \
+  FINAL_DIR=$(ECO2_DIR)/flow/final SCAN_CHAIN_LIST=$(ECO2_DIR)/flow/reports/scan_chains.txt \
+  EQUIV_NETLIST=$(ECO2_DIR)/flow/final/$(DESIGN_NAME).v EQUIV_SYNTH=$(ECO2_DIR)/synth/$(DESIGN_NAME).synth.v \
+  EQUIV_HINTS=$(ECO2_DIR)/synth/stages VIEWS_DIR=$(ECO2_DIR)/views CHECKS_DIR=$(ECO2_DIR)/checks \
+  POWER_REPORTS=$(ECO2_DIR)/power SIGNOFF_CONFIG=$(ECO2_CONFIG) OWN_CHECKS_KEY=eco2-
+.PHONY: eco2-signoff eco2-equiv
+
+eco2-signoff:
+	$(MAKE) --keep-going $(ECO2_CHECKS) signoff-run own-checks check-views power; checks=$$?; \
+	  $(MAKE) --no-print-directory eco2-cases; cases=$$?; \
+	  [ $$checks = 0 ] && [ $$cases = 0 ]
+
+eco2-equiv:
+	$(MAKE) $(ECO2_CHECKS) own-checks OWN_CHECKS=equiv
+
+# the testbench on the patched RTL, through the sign-off command with ECO 2's configuration
+eco2-bench: eco2-src
+	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco2_bench
+
 # Release 1.2: release 1.1's routed layout with spare-cell groups, its stages in flow/spare.mk
 include flow/spare.mk
 SPARE_CONFIG = signoff/$(DESIGN_NAME)_spare.toml
@@ -606,20 +652,21 @@ v2-early: eco1-src
 	  EARLY_OUT=$(BUILD)/signoff/v2_early early check-floorplan
 
 # the release, ECO 1 and release 1.2 in a row beside release 2.0, each session on the threads that the
-# tools' settings give it
+# tools' settings give it, and then ECO 2 on release 1.2
 .PHONY: ci-layouts
 ci-layouts:
 	$(MAKE) floorplan
 	$(MAKE) -j2 spare-layout v2-layout
+	$(MAKE) eco2-layout
 
 # every check of CI, each one run even when another has failed, and the call failing if any did; release
 # 2.0's power simulation stays out, to keep CI near 30 minutes
 ci:
 	$(MAKE) --keep-going bench ci-layouts early check-floorplan own-checks eco1-equiv eco1-bench \
-	  spare-equiv spare-bench v2-early v2-equiv v2-bench
+	  spare-equiv spare-bench v2-early v2-equiv v2-bench eco2-equiv eco2-bench
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(SPARE_DIR) $(V2_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(SPARE_DIR) $(V2_DIR) $(ECO2_DIR)
 
 # any OpenROAD script with the flow's settings, for reports on a saved stage
 report:
