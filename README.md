@@ -27,6 +27,17 @@ Each run that decided something has a record in `runs/`, listed in its table *Ru
 open in `signoff/pending`; every other limit of release 2.0 is met. Releases 1.0 and 1.1 are signed off,
 and make still builds both byte for byte. Release 1.2, release 1.1 with spare cells, is signed off: its sign-off run and its release run both ended SIGNOFF PASS.
 
+**ECO 2 is not signed off yet.** It mends four faults of release 1.1's function (a BIST start that
+meets a pass's first read, notices to a disabled region, reset copies used as data, the BIST status
+crossing bit by bit) with the patch `eco/eco2.patch`, on release 1.2's routed layout with its spare
+cells and metal alone (`flow/eco2.mk`, sign-off configuration `its_scrubber_eco2`). Its final netlist
+is proved equal to the patched RTL, each fault's case fails on release 1.1's RTL and passes on the
+patched one (`make eco2-cases`), and `make eco2-signoff SIGNOFF_ARGS=--record` on the sources of
+commit 15a3737 passed 29 checks, every project check and the views, but ended SIGNOFF FAIL because the
+mutant check could not run: its resets run with seed 13 fails with no mutant on (listed in
+`signoff/pending`). Its release note, run record and the documents' sections for it are still to
+come, and no whole `make signoff` has run with it. Releases 1.0 to 2.0 keep all four faults.
+
 Four releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
 adds a holding register that lets the register port read an error-log record whole, made as an ECO
 (engineering change order) on the routed layout of release 1.0, with its RTL and bench change in
