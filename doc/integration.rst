@@ -481,7 +481,7 @@ impedance if your board needs it.
 IR     Instruction   DR bits   Use
 =====  ============  ========  ===================================================
 0x1    IDCODE        32        Reads 0x2A5C_31D3
-0x8    MBIST_START   1         Update-DR with 1 starts a BIST
+0x8    MBIST_START   1         Captures 0. Update-DR with 1 starts a BIST.
 0x9    MBIST_STATUS  18        Captures the status below
 0xF    BYPASS        1         Captures 0. Every code not listed also selects it.
 =====  ============  ========  ===================================================
