@@ -38,7 +38,9 @@ mutant check could not run: its resets run with seed 13 fails with no mutant on.
 resets and regs runs with seed 21, with which `signoff run --only mutants` passed (survivors 11, 14, 27
 and 91, the same four faults as release 1.1's, and 97, `u_mbist.start_armed[2]` stuck at 1, which no
 port can show now that the TAP's start toggle resets with the core) and `--only bench` passed 17 of 17.
-A whole sign-off run with seed 21, its release note, run record and the documents' sections for it are
+`make ci` from a fresh clone with an empty home passed at 84d7e70 in 28.9 minutes, building ECO 2 with
+its final DEF byte for byte as in the sign-off build and the four earlier DEFs as before. A whole
+sign-off run with seed 21, its release note, run record and the documents' sections for it are
 still to come, and no whole `make signoff` has run with it. Releases 1.0 to 2.0 keep all four faults.
 
 Four releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
