@@ -70,16 +70,16 @@ set_input_delay {*}$core -max 3.2 [get_ports test_mode]
 set_input_delay {*}$core -min 0.0 [get_ports test_mode]
 
 # resets
-# Each reset is asserted asynchronously and released through a synchronizer of its own domain (or straight through in
-# test mode), so its wire is bounded to one core period from the port and its removal is not checked against any clock.
+# Each reset is asserted asynchronously and released through a synchronizer of its own domain, so its wire is bounded
+# to one core period from the port and its removal is not checked against any clock.
 set resets [get_ports {rst_n reg_rst_n trst_n}]
 set_max_delay 8.0 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # register bridge crossings
-# Requests and acknowledges cross as toggles into two-flop synchronizers, and the address and data they qualify are held
-# stable until the toggle is seen. Both directions are bounded to one core period so the held words settle before the
-# synchronized toggle, and hold is not checked between the unrelated clocks.
+# Requests and acknowledges cross into two-flop synchronizers, and the address and data they qualify are held stable
+# until the request or acknowledge is seen. Both directions are bounded to one core period so the held words settle
+# before the synchronized request or acknowledge, and hold is not checked between the unrelated clocks.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
