@@ -35,6 +35,17 @@ eco2-layout: spare-layout eco2-synth
 	  $(LAYER_MAP) $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) -- $(CELL_GDS) 2>&1 | tee $(ECO2_FLOW)/logs/merge_gds.log,\
 	  $(ECO2_FLOW)/final/$(DESIGN_NAME).gds)
 
+# pictures of ECO 2's layout and of the change over the die: spares taken, ties and rerouted nets
+.PHONY: eco2-image
+eco2-image: eco2-layout
+	IMAGE_DEF=$(ECO2_FLOW)/final/$(DESIGN_NAME).def IMAGE_PNG=$(abspath $(ECO2_FLOW)/final.png) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -exit flow/scripts/image.tcl 2>&1 | tee $(ECO2_FLOW)/logs/image.log
+	python3 flow/scripts/palette_png.py $(ECO2_FLOW)/final.png runs/its_scrubber_eco2.png
+	python3 scripts/metal_eco_picture.py --final $(ECO2_FLOW)/final/$(DESIGN_NAME).def \
+	  --cells $(ECO2_FLOW)/reports/eco2_cells.txt --nets $(ECO2_FLOW)/reports/eco2_nets.txt \
+	  $(foreach f,$(SC_LEF) $(MACRO_LEFS),--lef $(f)) --out $(ECO2_FLOW)/change.png
+	python3 flow/scripts/palette_png.py $(ECO2_FLOW)/change.png runs/eco2_change.png
+
 # Each fault's case of the testbench, on release 1.1's RTL with ECO 2's bench, where it must fail, and on the
 # patched RTL, where it must pass
 ECO2_CASES = run.sh:bist_drain run.sh:disabled_notice run_race.sh:reset_copies run_race.sh:status_crossing
