@@ -274,10 +274,9 @@ v2-compare-views-bad:
 	  --new $(CHECKS_DIR)/views/pin_moved --corners $(VIEW_CORNERS) --design $(DESIGN_NAME) 2>&1 \
 	  | sed 's/^compare_views:/check_&/',pin clk has other shapes)
 
-# the whole sign-off on the final layout, in every mode and corner
 # the whole sign-off: the views, the sign-off command on the final layout, and the project's own checks,
-# each run even when another has failed, for the release, then for ECO 1, release 1.2 and release 2.0 in their
-# own folders
+# each run even when another has failed, for the release, then for ECO 1, release 1.2, release 2.0 and ECO 2 in
+# their own folders
 signoff:
 	$(MAKE) --keep-going signoff-run own-checks check-views power; release=$$?; \
 	  $(MAKE) --keep-going eco1-signoff; eco=$$?; \

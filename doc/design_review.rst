@@ -548,6 +548,127 @@ record of ECO 1 and the sign-off command's notes on ECOs.
      - The power goal of ``its_scrubber_spare`` and
        ``make spare-compare-views``.
 
+ECO 2
+=====
+
+Release 1.3 mends four faults of release 1.1's function, which releases 1.0 to
+2.0 keep. The change is ECO 2, a patch on release 1.1's sources that is laid out
+on release 1.2's routed layout with its spare cells, on the metal and via layers
+alone. Each fault has a bench case, and ``make eco2-cases`` runs each case on
+release 1.1's RTL, where it must fail, and on the patched RTL, where it must
+pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Region 0 of depth 1 is walked at full rate with a memory latency of 4
+       cycles, so the in-flight table empties between passes. An MBIST_START
+       reaches the core in the cycle in which the walk sequencer decides the
+       first read of the next pass. ``ntc_ready`` falls in cycle *c*,
+       ``m_axi_arvalid`` of node (1, 0) rises in cycle *c* + 1, and the read's
+       beats are taken while BIST_EN is high. The node buffer's assertion
+       ``a_bist_only`` fires in all four banks. Without the assertions the
+       node gets FAIL although its tag is right, because March C- overwrote
+       its slot. The drain ended when the in-flight table was empty and the
+       read manager idle, and both lag an issue decided in the cycle before
+       the hold.
+     - High
+     - The drain also waits until no issue waits in the allocation stage or
+       for its AR (``issue_idle``), so a read decided before the hold took
+       effect drains with its record before BIST_EN rises.
+     - ``+test=mbist +next=bist_drain``, which times the Update-DR of
+       MBIST_START against the first read of a pass, finds the time at which
+       that read is issued before the BIST and tries the times around it,
+       expecting each BIST to pass and every record to be PASS, and ``make
+       eco2-cases``.
+   * - F2
+     - Region 0 of depth 2 is walked at full rate with a memory latency of
+       400 cycles. The AR of level-1 node (1, 2) is transferred, and
+       REGION_CFG(0) is then written with enable 0 and acknowledged. The
+       counter cache sends an update of a leaf under node (1, 2): the opening
+       notice, the writes of the leaf and of node (1, 2) within 40 cycles and
+       the root notice, all before the read's first beat. Both notices give
+       NOTICE_DROP records, and node (1, 2) then gets FAIL with suspect 0,
+       although only the counter cache wrote it. A notice of a disabled region
+       never reached the in-flight compare or the rows' stale marks.
+     - High
+     - The in-flight compare and the rows' stale marks take a notice on its
+       form alone (kind, level, index and bits 19 to 0). The open flags, the
+       tracker and the root increment still take only notices of an enabled
+       region, and the NOTICE_DROP record is as before.
+     - ``+test=half_update +next=disabled_notice``, the failing case,
+       expecting NOTICE_DROP for both notices, STALE for node (1, 2) and no
+       FAIL, and ``make eco2-cases``.
+   * - F3
+     - The copy of ``reg_rst_n`` in ``clk`` cleared at once when the pin fell,
+       and only its release was synchronized. The register bridge took it as
+       data into ``request_q``, ``pending`` and the enables of its 43 capture
+       flops, on a running ``clk``. A read of address 5 completes, a read of
+       address 7 is requested, ``reg_rst_n`` falls in the setup and hold
+       window of the ``clk`` edge at which that read arrives and stays low
+       100 ns, and a read of address 9 follows. If ``pending`` takes 1 and
+       ``request_q`` 0, no ``reg_ack`` comes in 200 ``reg_clk`` cycles, and
+       only ``rst_n`` frees the port. If ``request_q`` takes 1 while the
+       capture flops keep the previous transfer, the core runs the read of
+       address 5 again. The copies of ``rst_n`` in ``reg_clk`` and of
+       ``trst_n`` in ``clk`` were taken as data in the same way, in the
+       acknowledge path and in the memory BIST.
+     - High
+     - Each copy of a reset in another domain is a plain two-flop
+       synchronizer of the pin, reset with its own domain. The request and
+       acknowledge are levels that return to 0 between transfers and that a
+       reset drives only to 0, the held address, data and answer have no
+       reset, and only synchronized signals choose between completing and
+       refusing a transfer. The TAP's BIST start toggle resets with the core.
+     - ``tb/run_race.sh +test=reset_copies``, which runs two copies of the
+       block, with the reset falling just before the racing edge in one and
+       just after it in the other, and lets every subset of the flops that
+       take the copy at that edge take the other copy's value, for
+       ``reg_rst_n`` at a request's arrival, ``rst_n`` at an acknowledge and
+       ``trst_n`` at the start, the end of the drain and done of a BIST, and
+       ``make eco2-cases``.
+   * - F4
+     - Done rose and running fell at the same ``clk`` edge, and the TAP took
+       the 18 status bits through one two-flop synchronizer, each bit on its
+       own, bounded only to 8 ns. A ``tck`` edge between the two bits'
+       arrivals, or one that catches either bit metastable, loads running 0
+       with done 0, or running 1 with done 1. When the next ``tck`` cycle is
+       a Capture-DR of MBIST_STATUS, which the documented polling makes
+       likely at the end of every BIST, a passing BIST reads 0x00000, as if
+       ``trst_n`` had ended it, and the part is tested again or binned
+       wrongly. The fail bits settle two ``clk`` cycles before done, so no
+       failing BIST reads as passed.
+     - Medium
+     - Running stays up for two ``clk`` cycles after done rises
+       (``closing_q``), longer than the bound on the crossing, so every
+       capture reads running, or done with the final fail bits.
+     - ``tb/run_race.sh +test=status_crossing``, which polls a passing BIST
+       as the integration notes, section Memory BIST, say, with the scan at its end starting 1 to
+       23 ns after done changes, and lets the synchronizer's first stage
+       take the old or the new value of each bit that changed within 8 ns,
+       and ``make eco2-cases``.
+
+The run of ``make eco2-cases`` recorded with commit 15a3737 gave these results.
+
+===================  ==============================================  ===========
+Case                 Release 1.1's RTL                               Patched RTL
+===================  ==============================================  ===========
+``bist_drain``       Fails, the assertion ``a_bist_only`` fires      Passes
+``disabled_notice``  Fails, the FAIL record of node level 1 index    Passes
+                     2 of region 0 comes with suspect 0
+``reset_copies``     Fails, 105 of 193 trials pass and 88 fail       Passes
+``status_crossing``  Fails, 21 trials pass and 4 fail, each failure  Passes
+                     a capture that reads 0x00000 at the end of a
+                     passing BIST
+===================  ==============================================  ===========
+
 Models
 ======
 

@@ -28,8 +28,8 @@ and wires. ``tdo`` changes on the falling edge of ``tck``, and ``tms`` and
 
 Keep ``clk`` and ``reg_clk`` running while ``rst_n`` or ``reg_rst_n`` is
 asserted or released. Each reset is released on edges of its own clock, and
-each of the two also clears the crossing flops of the other domain on that
-domain's edges.
+the copy of each of the two in the other domain follows its fall and its rise
+on that domain's edges.
 
 The block is one flat level with no hardened partition inside, so its sign-off
 timing is the flat timing of the whole block, at the slow, typical and fast
@@ -107,9 +107,12 @@ Reset          Clears                        Minimum low  Covers
 
 The resets are active low and asserted asynchronously. ``rst_n`` and
 ``reg_rst_n`` are released through a two-flop synchronizer in their own domain,
-in test mode as well, and ``trst_n`` resets the TAP directly. The interface,
-section Resets, says what each reset does alone and how the ports behave after
-it.
+in test mode as well, and ``trst_n`` resets the TAP directly. The block takes
+each copy of a reset that another domain uses through a two-flop synchronizer on
+that domain's clock, so the reset acts there two or three edges of that clock
+after the pin changes. The interface, section Resets, says what each reset does alone,
+what it does to a register transfer or a memory BIST in progress, and how the
+ports behave after it.
 
 ``rst_n`` is also the AXI4 reset of the read port. Connect it to the ARESETn of
 the interconnect port that the block reads through, so that the interconnect
@@ -229,18 +232,24 @@ The register port is a request and acknowledge port on ``reg_clk``.
    them stable.
 2. Wait for ``reg_ack``, which is high for one cycle. ``reg_rdata`` and
    ``reg_err`` are valid in that cycle.
-3. Lower ``reg_req``, or keep it high with a new request to start the next
-   transfer at once.
+3. Lower ``reg_req``, or keep it high with a new request. The block takes the
+   new request once the handshake of the previous transfer has returned to
+   zero.
 
 A transfer crosses into ``clk`` and back, so it takes several ``reg_clk``
-cycles. An error-log read and a ROOT read take a few more, because the core
+cycles, five for any transfer but a ROOT or LOG read at 125 MHz and 50 MHz.
+The request and the acknowledge then return to 0 across both clocks before the
+next request is taken, which adds one or two ``reg_clk`` cycles between
+back-to-back transfers. The interface, section Register transfers, gives these
+times. An error-log read and a ROOT read take a few more, because the core
 reads them through their own ports (about 8 ``clk`` cycles for a ROOT read, as
 the interface, section Roots, states). A LOG_HI read that the error log's
-holding register answers is quicker, because it makes no log access. There is no
-fixed latency and no time-out inside the block. While ``clk`` is in reset every
-request is answered at once with ``reg_err`` = 1, so a requester never hangs on
-a reset core. Treat ``reg_err`` as a refused access and read the register back
-after a write that it refused.
+holding register answers is quicker, because it makes no log access. There is
+no fixed latency and no time-out inside the block. While ``clk`` is in reset
+every request is answered with ``reg_err`` = 1, once the block's copy of
+``rst_n`` in ``reg_clk`` shows the reset two or three edges after ``rst_n``
+falls, so a requester never hangs on a reset core. Treat ``reg_err`` as a
+refused access and read the register back after a write that it refused.
 
 Memory latency
 ==============
@@ -301,9 +310,12 @@ more, mostly for its root notice. The specification, section Notice costs,
 gives the rate that the tracker sustains.
 
 A reset of ``clk`` and disabling a region close the level-1 nodes of the
-region, and notices to a disabled region are dropped. Do not enable a region
-while an update under it is open, which is why step 3 of `Bring-up`_ holds the
-region's updates.
+region, and notices to a disabled region are dropped. Those of a valid form are
+still compared with the region's reads in flight, so an update that you send
+while a disabled region's reads drain gives STALE, not FAIL, for a read that it
+can have changed. Releases 1.0 to 2.0 can give FAIL there. Do not enable a
+region while an update under it is open, which is why step 3 of `Bring-up`_
+holds the region's updates.
 
 Fault-management unit
 =====================
@@ -493,6 +505,8 @@ Run a BIST as follows.
 2. Shift 0x9 into the instruction register, and repeat 18-bit data register
    scans. Each Capture-DR takes the current status.
 3. The BIST has ended when running (bit 2) reads 0 and done (bit 0) reads 1.
+   Running 1 with done 1 can be read in the two ``clk`` cycles before running
+   falls. The fail bits are then final, and the next scan reads running 0.
 
 =======================================  ==================================================
 MBIST_STATUS                             Meaning
@@ -500,9 +514,16 @@ MBIST_STATUS                             Meaning
 0x00001                                  Done, and every macro passed
 Done, fail (bit 1) and bits 17:3         Done, and the macros whose bits are set failed
 Running (bit 2) 1, done 0                The BIST is running
+Running 1, done 1                        The BIST has just ended, and running falls within
+                                         two ``clk`` cycles. Scan again.
 0x00000                                  No BIST since reset, or the last one was ended by
                                          ``trst_n``
 =======================================  ==================================================
+
+In releases 1.0 to 2.0 done and running change on the same ``clk`` edge, so a
+capture at the end of a passing BIST can read 0x00000. With those releases,
+scan again before you take 0x00000 after a running status as a BIST ended by
+``trst_n``.
 
 =======  ==============================================================
 Bits     Macros whose failure sets them
@@ -515,11 +536,14 @@ Bits     Macros whose failure sets them
 =======  ==============================================================
 
 A BIST first stops the reads and holds ``ntc_ready`` low, and waits until every
-node in flight has its record, which takes at most the slot time of *L* + 35
-cycles of section `Memory latency`_. March C- then takes 5,120 cycles, so the
-BIST ends with done about 5,125 cycles after the drain, some 41 µs, as the
-specification, section Memory BIST, derives. The tables are then initialised in
-512 cycles more, with ``ntc_ready`` low and STATUS.tables_initialising at 1. The
+node in flight has its record, a read that the walk decided as the start arrived
+included, which takes at most the slot time of *L* + 35 cycles of section
+`Memory latency`_. Releases 1.0 to 2.0 can miss such a read when no other read
+is in flight, as at the first read of a pass, and then test the node buffer with
+it, which can give that node FAIL and set node-buffer fail bits. March C- then
+takes 5,120 cycles, so the BIST ends with done about 5,125 cycles after the
+drain, some 41 µs, as the specification, section Memory BIST, derives. The
+tables are then initialised in 512 cycles more, with ``ntc_ready`` low and STATUS.tables_initialising at 1. The
 memory BIST unit bench measured 5,151 cycles from the start to the end of the
 exit sequence, with a drain of under 30 cycles and before the table
 initialisation. In the testbench run ``+test=mbist`` at commit 88d8672, started
@@ -531,7 +555,7 @@ resumes with a new pass after it. The walk state, the epoch tracker, the rewalk
 queue and the error log are lost. Records that come during a BIST leave on
 ``vrd_data`` as usual but are not logged. A ``trst_n`` during the drain ends the
 BIST at once, and one during the March ends it through its exit sequence, with
-done and fail at 0. One during the table initialisation that follows leaves
+done and fail at 0. One that the core sees after done has risen leaves
 MBIST_STATUS at the BIST's result, 0x00001 if every macro passed. A reset of
 ``clk`` or of the TAP never starts a BIST. The sign-off command ran the same
 testbench run on the synthesized and final netlists of the release layout of
@@ -674,6 +698,42 @@ decoder, as in section Fill and density above). Its angle table reports none.
 
 Use the views of release 1.2 if your chip takes it, and do not mix them with
 release 1.1's.
+
+Release 1.3
+===========
+
+Release 1.3 is made as ECO 2 on the routed layout of release 1.2, with its spare
+cells and on the metal and via layers alone. Its function is release 1.1's with
+four faults mended.
+
+* A memory BIST start waits for every read that the walk had decided when the
+  start arrived (section `Memory BIST`_).
+* A notice to a disabled region is still compared with that region's reads in
+  flight (section `Counter cache`_).
+* Each copy of a reset in another domain is a two-flop synchronizer, and the
+  register port's request and acknowledge return to 0 between transfers
+  (sections `Resets`_ and `Register port`_).
+* MBIST_STATUS shows running for two ``clk`` cycles after done rises, so a
+  BIST that ends with done never reads 0x00000 at its end (section
+  `Memory BIST`_).
+
+Releases 1.0, 1.1, 1.2 and 2.0 keep all four faults. The interface says, for
+each, what those releases do instead.
+
+At the block's edge release 1.3 is release 1.2. The outline, the ports, the
+pins and their order, the register map and its reset values and the port
+budgets are the same. One spare flop, ``u_mbist.closing_q``, which holds
+running after done, is stitched into chain 1 between ``u_regs.base_q[133]`` and
+``u_regs.base_q[135]``. Chain 1 therefore holds 1,343 flops in release 1.3, one
+more than in releases 1.1 and 1.2, and the longest chain takes 1,343 shift
+cycles, 53.7 µs at 25 MHz. The other chains keep their lengths. Generate the
+patterns of release 1.3 from its own chain list
+(``build/eco2/flow/reports/scan_chains.txt``).
+
+The views of release 1.3 are built by make from ECO 2's layout into
+``build/eco2/views/``, the same set of views as section `Views`_ lists. Take the
+timing views and parasitics of release 1.3 with its layout. Use the views of
+the release that your chip takes, and do not mix them.
 
 Release 2.0
 ===========

@@ -6,9 +6,11 @@ The scrubber ``its_scrubber`` reads every node of four integrity trees over an
 AXI4 read port, recomputes each node's tag and sends one 64-bit record east for
 each node. The counter cache tells it about its own writes through write
 notices, and a 32-bit register port on its own clock configures it. This
-document gives what you see at the ports and registers of release 1.1. How the
-block works inside is in the specification, and how you connect it is in the
-integration notes.
+document gives what you see at the ports and registers of release 1.3, which
+has the function of release 1.1 with four faults mended. Releases 1.0 to 2.0
+keep those faults, and each section that a mend changes says what they do
+instead. How the block works inside is in the specification, and how you
+connect it is in the integration notes.
 
 Clock cycles are ``clk`` cycles unless a port belongs to another clock. A
 transfer on a valid and ready pair happens in the cycle in which both are high,
@@ -224,10 +226,18 @@ Bits    Field
 ======  ======================================================================
 
 A notice is invalid if its kind is 3, its level or index is outside the ranges
-above, bits 19 to 0 are not 0, or its region is not enabled when it is decoded
-in the cycle after its transfer. An invalid notice is accepted, counted in
-NOTICE_COUNT and dropped, and it gives a NOTICE_DROP record. It has no other
-effect.
+above, or bits 19 to 0 are not 0. It is also invalid if its region is not
+enabled when the notice enters the notice FIFO, which is in the cycle after its
+transfer unless the FIFO is full. An invalid notice is accepted, counted in
+NOTICE_COUNT and dropped, and it gives a NOTICE_DROP record.
+
+A notice that is invalid only because its region is disabled is still compared
+with the reads in flight, as a valid notice is, because the region's reads
+already issued complete with their records. A read that it covers therefore
+gets the suspect bit by the rules of `Verdicts`_, and a mismatch gives STALE.
+Beyond that compare and its NOTICE_DROP record it has no effect. It sets no
+open flag, marks no subtree and increments no root counter. Any other invalid
+notice has no effect beyond its NOTICE_DROP record.
 
 Updates
 -------
@@ -279,7 +289,11 @@ enabled is not known to the block, so do not enable a region while an update
 under it is open.
 
 A consistent update that the block reads half-way therefore gives STALE, never
-FAIL, however the writes and notices interleave with the walk. Once the root
+FAIL, however the writes and notices interleave with the walk. This holds also
+when the region is disabled while its reads drain, because the update's notices
+are still compared with those reads. Releases 1.0 to 2.0 compare only notices
+of an enabled region, so there an update sent after its region was disabled can
+give FAIL for a read of that region still in flight. Once the root
 notice has been applied, the rewalks that the update queued start and read the
 new images, so they give PASS unless the nodes were changed again. A node notice
 that belongs to no update, for example for a node written back unchanged, is
@@ -461,12 +475,47 @@ A transfer works as follows.
 2. The block raises ``reg_ack`` for exactly one cycle, with ``reg_rdata`` and
    ``reg_err`` valid in that cycle. The rising edge of ``reg_clk`` that sees
    ``reg_ack`` high completes the transfer.
-3. You can keep ``reg_req`` high after that edge to start the next transfer at
-   once.
+3. You can keep ``reg_req`` high after that edge with the signals of the next
+   transfer. The block takes that request once the handshake of the previous
+   transfer has returned to zero.
 
 A write has taken effect in the ``clk`` domain before its ``reg_ack``. The time
 to ``reg_ack`` is not fixed, because the request crosses into ``clk`` and back.
 ``reg_rdata`` is 0 for a write and for a read with ``reg_err`` = 1.
+
+The request and the acknowledge cross between the clocks as levels, in a
+four-phase handshake. The request rises at the ``reg_clk`` edge that takes
+your request, the acknowledge rises in ``clk`` with the answer, the request
+falls when ``reg_ack`` rises, and the acknowledge falls in ``clk`` before the
+next request can be taken. With ``clk`` at 125 MHz and ``reg_clk`` at 50 MHz
+the times are as follows, counted in rising edges of ``reg_clk`` after the edge
+that takes the request. Each synchronizer whose input changes close to an edge
+of its clock can add one cycle of that clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Time
+   * - ``reg_ack`` seen high, completing any transfer but a ROOT or LOG read
+     - Fifth edge
+   * - ``reg_ack`` of a ROOT read
+     - About 8 ``clk`` cycles later
+   * - ``reg_ack`` of a LOG read
+     - Later by the wait for the error log's port, and for the sweep after a
+       table initialisation
+   * - Next request taken, with ``reg_req`` held high
+     - Second or third edge after the completing edge, so that transfers
+       other than ROOT and LOG reads follow each other every 7 or 8
+       ``reg_clk`` cycles
+
+In the core the request reaches the register file at the third ``clk`` edge
+after the edge that takes it, the register file answers any transfer but a ROOT
+or LOG read at the fourth, and the acknowledge rises at the fifth. Releases 1.0
+to 2.0 cross the request and acknowledge as toggles, with no return to zero, and
+take the next request at the edge after the completing edge, every 6
+``reg_clk`` cycles.
 
 Registers
 =========
@@ -639,8 +688,9 @@ Bits     Field
 5        pass_active. A pass has started and not yet ended.
 6        tables_initialising. The tables are being initialised after a
          reset of ``clk`` or a memory BIST.
-7        bist_active. Memory BIST runs, from its entry sequence through its
-         exit sequence.
+7        bist_active. Memory BIST runs. It is 1 from the start through the
+         drain, the March and the exit sequence, until two ``clk`` cycles
+         after done rises in MBIST_STATUS.
 8        inflight_empty. No read is outstanding and no node awaits its
          verdict.
 =======  =================================================================
@@ -715,8 +765,7 @@ a read of the log, since the time to ``reg_ack`` is not fixed (section
 The holding register is empty after ``rst_n``, and it is emptied in every cycle
 of the following:
 
-* ``reg_rst_n`` low, until its release has passed the two-flop synchronizer
-  into ``clk``,
+* ``reg_rst_n`` low, as its copy in ``clk`` shows it (section `Resets`_),
 * the sweep that clears the log at a table initialisation,
 * memory BIST, while STATUS.bist_active is 1.
 
@@ -789,7 +838,10 @@ current tree if the region is then enabled with its root loaded and its rewalk
 root lies within the region's depth, and is dropped uncounted otherwise. A pass
 starts only while a region is enabled with its root loaded, and a pass whose
 regions were all disabled ends and is counted. Notices to a disabled region are
-invalid.
+invalid and dropped, but those of a valid form are still compared with the
+region's reads in flight (section `Write notices`_), so those reads complete
+with the suspect bits that the notices give them, as section `Updates`_
+describes.
 
 Roots
 -----
@@ -826,14 +878,35 @@ Bits     MBIST_STATUS field
 =======  =================================================================
 0        done. The last BIST finished. It stays 1 until the next start.
 1        fail. Some macro failed.
-2        running
+2        running. It rises at the start and falls two ``clk`` cycles after
+         done rises.
 17:3     Fail per macro. Bits 3 to 6 are the node buffer, 7 to 13 the walk
          state, 14 and 15 the epoch tracker, 16 the rewalk queue and 17
          the error log.
 =======  =================================================================
 
-A start stops AR issue and holds ``ntc_ready`` low, waits until no read is
-outstanding and every node in flight has its record, and runs March C- over all
+Each bit crosses into ``tck`` on its own, and a capture reads one of the
+following combinations. A poll has its result once it reads running 0 with
+done 1.
+
+======================  ==========================================================
+MBIST_STATUS            Meaning
+======================  ==========================================================
+Running 1, done 0       The BIST runs. The fail bits can still change.
+Running 1, done 1       The BIST has ended, in the two ``clk`` cycles before
+                        running falls. The fail bits are final. Scan again, and
+                        the next capture reads running 0 with the same result.
+Running 0, done 1       The BIST has ended. Fail and bits 17:3 give the result.
+0x00000                 No BIST since ``rst_n``, or the last one was ended by
+                        ``trst_n``. A BIST that ends with done never reads so
+                        at its end.
+======================  ==========================================================
+
+A start stops the walk from deciding new reads and holds ``ntc_ready`` low. A
+read that the walk had already decided when the start reached the core is still
+issued, and its AR can be transferred after ``ntc_ready`` has fallen. The BIST
+waits until every such AR has been transferred, no read is outstanding and
+every node in flight has its record, and then runs March C- over all
 15 macros with data backgrounds of all zeros and all ones. The BIST ends with
 done once BIST_EN has fallen, and the tables are then initialised as after a
 reset, with ``ntc_ready`` low and STATUS.tables_initialising at 1. The walk
@@ -841,22 +914,40 @@ state, the epoch tracker, the rewalk queue and the error log are lost, and so is
 a word held for a LOG_HI read. The key, the roots, the registers, the counters,
 the open flags and the notices waiting in the block are kept. The walk then
 resumes with a new pass. A pass whose last record has not left when the drain
-ends is not counted, and the new pass takes its number. A start while BIST runs
-is ignored. A start that reaches the core while the tables initialise, after a
-reset of ``clk`` or at the end of a BIST, waits until the initialisation has
-ended, and a ``trst_n`` drops it. A reset of ``clk`` or of the TAP never starts
-a BIST.
+ends is not counted, and the new pass takes its number. A start that reaches
+the core while a BIST runs, before its done rises, is ignored. A start that
+reaches the core while the tables initialise, after a reset of ``clk`` or at
+the end of a BIST, waits until the initialisation has ended, and a ``trst_n``
+drops it. A reset of ``clk`` or of the TAP never starts a BIST. What a
+``trst_n`` does to a BIST in progress is given in section `Resets`_.
+
+Releases 1.0 to 2.0 differ in two ways. Their drain does not wait for a read
+that the walk decided in the cycle in which the start reached the core while no
+other read was in flight, as the first read of a pass can be when the in-flight
+table empties between passes. That read is transferred during the BIST and
+March C- tests the node buffer with its beats in it, so the node can get FAIL
+and node-buffer fail bits can be set. Their done rises and running falls at the
+same ``clk`` edge, with STATUS.bist_active, so a capture at the end of a BIST
+can read 0x00000, as after a ``trst_n``, or running 1 with done 1. Their fail
+bits settle two ``clk`` cycles before done, so a failing BIST never reads as
+passed.
 
 Resets
 ======
 
 The three resets are asserted asynchronously. ``rst_n`` and ``reg_rst_n`` are
 released through a two-flop synchronizer in their own domain, in test mode as
-well. ``trst_n`` resets the TAP directly and reaches ``clk`` through a
-synchronizer of its own. Hold ``rst_n``, ``reg_rst_n`` and ``trst_n`` high
-during scan shift and capture.
-Each crossing between two domains resets as a unit, so a reset of one side
-alone can neither replay nor lose part of a transfer.
+well. ``trst_n`` resets the TAP directly. Hold ``rst_n``, ``reg_rst_n`` and
+``trst_n`` high during scan shift and capture.
+
+A domain that must know of another domain's reset takes a copy of the reset pin
+through a two-flop synchronizer on its own clock: ``rst_n`` into ``reg_clk``,
+and ``reg_rst_n`` and ``trst_n`` into ``clk``. The copy follows both the fall
+and the rise of the pin at the second rising edge of that clock, or the third
+if the pin changes close to an edge. The register port's request and
+acknowledge return to 0 between transfers, and a reset drives each only to 0,
+so a reset of one side alone can end a transfer but can never start or replay
+one.
 
 ==============  ===========  ======================================================
 Reset           Minimum low  What it does alone
@@ -868,34 +959,52 @@ Reset           Minimum low  What it does alone
                              memory BIST in progress. ``key_req`` rises again, and the tables
                              are initialised before ``ntc_ready`` rises. While
                              ``clk`` is in reset the register port answers every
-                             request with ``reg_ack`` and ``reg_err`` = 1. The
-                             TAP is not reset.
-``reg_rst_n``   100 ns       Resets the ``reg_clk`` side of the register port
-                             and empties the error log's holding register.
-                             ``reg_ack`` stays low and requests wait while it is
-                             low. The core goes on walking.
+                             request with ``reg_ack`` and ``reg_err`` = 1, once
+                             the copy of ``rst_n`` in ``reg_clk`` shows the
+                             reset. The TAP controller is not reset.
+``reg_rst_n``   100 ns       Resets the ``reg_clk`` side of the register port,
+                             and its copy in ``clk`` empties the error log's
+                             holding register. ``reg_ack`` stays low and
+                             requests wait while it is low. The core goes on
+                             walking.
 ``trst_n``      200 ns       Resets the TAP to Test-Logic-Reset with IDCODE
-                             selected. A memory BIST in progress ends at once
-                             during the drain and through its exit sequence
-                             during the March, with done and fail at 0. During
-                             the table initialisation that follows a BIST,
-                             MBIST_STATUS keeps the BIST's result. The core
-                             goes on walking, or resumes after the table
-                             initialisation.
+                             selected. When its copy in ``clk`` falls before
+                             done has risen, a memory BIST in progress ends,
+                             at once during the drain and through its exit
+                             sequence during the March, with done and fail at
+                             0. Once done has risen, MBIST_STATUS keeps the
+                             BIST's result. The core goes on walking, or
+                             resumes after the table initialisation.
 ==============  ===========  ======================================================
 
-Each minimum spans two edges of the slowest clock that the reset must clear, in
-every mode. The crossing flops of the other domain clear on an edge of that
-domain's clock, so the reset itself must cover those edges. ``rst_n`` and ``reg_rst_n`` must see two edges of
+Each minimum spans two edges of the slowest clock that the reset must reach, in
+every mode. The copy of a reset in another domain takes the reset on edges of
+that domain's clock, so the reset itself must cover those edges. ``rst_n`` and ``reg_rst_n`` must see two edges of
 ``clk`` and ``reg_clk`` at 40 ns in scan shift, and ``trst_n`` two edges of
 ``tck``.
 
 A register transfer that a reset of either side interrupts is lost whole. It is
-never replayed, and a later transfer never completes with its acknowledge. If
-``rst_n`` interrupts it, you see ``reg_ack`` with ``reg_err`` = 1. A transfer
-whose ``reg_ack`` is already high when ``rst_n`` falls completes normally. If
-``reg_rst_n`` interrupts it, you see no ``reg_ack``, and a write may or may not
-have taken effect, so read the register back.
+never replayed, and a later transfer never completes with its acknowledge.
+
+* If ``rst_n`` interrupts it, you see ``reg_ack`` with ``reg_err`` = 1 and
+  ``reg_rdata`` 0. If the core had already answered when ``rst_n`` fell, you
+  see either that refusal or ``reg_ack`` with the whole answer. A transfer
+  whose ``reg_ack`` is already high when ``rst_n`` falls completes normally.
+* If ``reg_rst_n`` interrupts it, you see no ``reg_ack``. The core runs the
+  interrupted access once, with its own address and data, or not at all, so a
+  write may or may not have taken effect. Read the register back. The next
+  request is served.
+
+In releases 1.0 to 2.0 the copies of the resets in other domains are asserted
+at once, and only their release is synchronized, while the register port and
+the memory BIST take them as data. If ``reg_rst_n`` falls as a request arrives
+in the core, the register port can hang, so that no later request is answered
+until ``rst_n`` frees it, or the core can run the previous transfer again, or a
+write with a mix of the old and new address and data. An acknowledge that meets the fall of
+``rst_n`` can complete a read with part of its data zeroed or with a wrong
+``reg_err``. A ``trst_n`` that falls close to a ``clk`` edge of a BIST can leave
+part of the BIST's result in MBIST_STATUS, or leave MBIST_STATUS at running
+with ``ntc_ready`` low.
 
 After a reset ends, the ports behave as follows.
 
@@ -910,8 +1019,12 @@ After           Behaviour
                 STATUS.tables_initialising falls. No AR is issued before the
                 key and a root are loaded and run is set.
 ``reg_rst_n``   You can raise ``reg_req`` in the first ``reg_clk`` cycle. The
-                request waits until both sides of the crossing are out of
-                reset.
+                ``reg_clk`` side leaves reset at the second rising edge of
+                ``reg_clk`` and takes the request at the next edge. If an access
+                that the reset interrupted still runs in the core, such as a
+                LOG read that waits for the sweep, the request waits until it
+                has ended. The request is then served, or refused with
+                ``reg_err`` = 1 while ``clk`` is in reset.
 ``trst_n``      The TAP is in Test-Logic-Reset and leaves it on the first
                 rising edge of ``tck`` with ``tms`` at 0.
 ==============  ==============================================================
@@ -961,8 +1074,10 @@ resource, and says where the order is free.
        half-way can then give FAIL.
    * - Open update and a write of REGION_CFG that disables its region
      - The region's eight open flags are cleared, and its later notices are
-       dropped as invalid. Enable the region again only when no update under
-       it is open.
+       dropped as invalid. They are still compared with the region's reads in
+       flight, so a read that the update can have changed still gives STALE
+       rather than FAIL. Enable the region again only when no update under it
+       is open.
    * - Two notices to one tracker word
      - They are applied one after the other in the order of their transfer,
        and both marks hold. A subtree already queued for a rewalk is not
@@ -1056,5 +1171,11 @@ resource, and says where the order is free.
        records are out, whatever notices are still arriving. Marked subtrees
        carry into the next pass.
    * - Memory BIST start and traffic
-     - Reads in flight complete with their records and notices wait on
-       ``ntc_ready`` before any macro is tested.
+     - Reads in flight, and a read that the walk decided in the cycle in which
+       the start reached the core, complete with their records, and notices
+       wait on ``ntc_ready``, before any macro is tested.
+   * - Capture-DR of MBIST_STATUS and the end of a BIST
+     - The capture reads one of the combinations that section `Test access
+       port and memory BIST`_ lists. Running 1 with done 1 can be read in the
+       two ``clk`` cycles before running falls. A BIST that ends with done
+       never reads 0x00000.

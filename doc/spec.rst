@@ -13,6 +13,12 @@ the slow corner (1.08 V, 125 °C). It was planned at about 115,000 placed cells;
 the layout of release 1.0 has 128,954 placed standard cells (103,780
 synthesized) and 15 SRAM macros. Release 1.1 adds a holding register at the
 error log's read port (section `Error log`_), made as an ECO on that layout.
+Release 1.3 mends four faults of release 1.1's function, as ECO 2 on the
+layout of release 1.2 with its spare cells: the memory BIST's drain and status
+(section `Memory BIST`_), notices to a disabled region (section `Suspect bit`_),
+and the copies of the resets and the register crossing (sections `Clocks`_ and
+`Resets`_). Those sections describe release 1.3 and say what releases 1.0 to
+2.0 have instead.
 
 The ports, records and registers are defined in the interface document. This
 document describes how the block works and derives its main sizes and margins.
@@ -139,7 +145,8 @@ keeps the tables that decide STALE against FAIL.
      - Key request, eight key words, unscanned key flops
    * - its_regs, its_reg_bridge
      - u_regs, u_reg_bridge
-     - Register file in ``clk``, toggle crossing from ``reg_clk``
+     - Register file in ``clk``, four-phase handshake crossing from
+       ``reg_clk``
    * - its_tap
      - u_tap
      - IEEE 1149.1 controller
@@ -471,6 +478,15 @@ A root notice for counter *j* acts as a notice of level-1 node *j*, so the same
 checks cover every node below that node. An opening notice is compared as a
 notice of its level-1 ancestor, while the pending check and the tracker take it
 as a notice of the node that it names.
+
+The compare takes a notice on its form alone (kind, level, index and bits 19 to
+0), whether or not its region is enabled, because a disabled region's reads
+already issued complete with their records and an update can still write the
+nodes that they read. The open flags, the tracker and the root increment take
+only notices of an enabled region, and a notice of a disabled region then
+leaves as a NOTICE_DROP record. Releases 1.0 to 2.0 compare only notices of an
+enabled region, so a read of a region disabled while it is in flight can give
+FAIL for an update sent after the disable.
 
 The stale marks are held in the rows of the walk sequencer, and the in-flight
 entries keep only the suspect bit. A row has one mark for each of the eight
@@ -906,32 +922,76 @@ tck        tck       100 ns                    TAP. TDO changes on the falling e
 The three clocks are asynchronous to each other. Three crossings join them.
 
 * The register request and acknowledge cross between ``reg_clk`` and ``clk``
-  as toggles through two-flop synchronizers, with the data held stable in
-  registers until the toggle is seen.
+  as levels through two-flop synchronizers, in a four-phase handshake. The
+  request rises with a transfer, the acknowledge rises with the answer, the
+  request falls with ``reg_ack``, and the acknowledge falls before the
+  ``reg_clk`` side takes the next request. The address, write data and answer
+  are held in registers without reset until the level that qualifies them is
+  seen.
 * The memory BIST start crosses from ``tck`` to ``clk`` as a toggle. The
   ``clk`` side compares toggles only once its synchronizer holds real samples,
-  so a reset of either side cannot start a BIST.
-* The BIST status crosses from ``clk`` to ``tck`` as quasi-static bits through a
-  two-flop synchronizer. It changes only at the end of a BIST.
+  so a reset of either side cannot start a BIST. The toggle resets with the
+  core, as its synchronizer does, and not with ``trst_n``, which therefore
+  never changes it. In releases 1.0 to 2.0 it resets with ``trst_n``.
+* The BIST status crosses from ``clk`` to ``tck`` through a two-flop
+  synchronizer, each of its 18 bits on its own. Its bits change at the start
+  of a BIST, when a fail bit is set, and at the end, where done rises two
+  ``clk`` cycles before running falls (section `Memory BIST`_).
+
+Every path between two of the clocks is bounded to 8 ns, so a held word has
+settled before the level that qualifies it is seen. Any transfer but a ROOT or
+LOG read takes five ``clk`` edges from the ``reg_clk`` edge that raises its
+request: two in the request's synchronizer, one that
+captures the held words and passes the request to the register file, one for
+its answer and one that raises the acknowledge. They end 32 to 40 ns after that
+edge, so at 125 MHz and 50 MHz the acknowledge passes its two ``reg_clk`` flops
+at the second and third edges after it, ``reg_ack`` rises at the fourth and the
+transfer completes at the fifth. The return to zero takes three ``clk`` edges
+for the request to fall and the acknowledge to follow, 16 to 24 ns, and two
+``reg_clk`` edges for the acknowledge to cross back, so the next request is
+taken at the second or third ``reg_clk`` edge after the completing edge.
+Back-to-back transfers therefore come every 7 or 8 ``reg_clk`` cycles. A
+synchronizer input that changes close to an edge adds a cycle of that clock.
+Releases 1.0 to 2.0 cross the request and acknowledge as toggles, which need no
+return to zero, so they take the next request at the edge after the completing
+edge, every 6 ``reg_clk`` cycles.
 
 Resets
 ------
 
 ``rst_n``, ``reg_rst_n`` and ``trst_n`` are active low and asserted
 asynchronously. ``rst_n`` and ``reg_rst_n`` are released through a two-flop
-synchronizer in their own domain, and ``trst_n`` resets the TAP directly. Each
-crossing resets as a unit. The reset of each side is also synchronised into the other
-side and clears that side's crossing flops, and no new transfer starts until
-both sides are out of reset. A reset of one side alone therefore can neither
-replay nor lose part of a transfer. What each reset does alone and its minimum
-length are given in the interface, section Resets.
+synchronizer in their own domain, and ``trst_n`` resets the TAP directly. Logic
+in another domain that must act on a reset takes a copy of the pin through a
+plain two-flop synchronizer on its own clock, so the copy changes only at that
+clock's edges, at its fall as at its rise. Each copy's synchronizer is reset
+with its own domain. The one flop that the reset of another domain clears
+directly is the TAP's BIST start toggle, which the core reset clears together
+with the synchronizer that reads it (section `Clocks`_). What each reset does
+alone and its minimum length are given in the interface, section Resets.
 
 Five synchronizers serve the three resets. ``clk`` and ``reg_clk`` each have
-their own, ``rst_n`` and ``reg_rst_n`` each have a copy in the other domain for
-the register crossing, and ``trst_n`` has a copy in ``clk`` that ends a memory
-BIST. The copy of ``reg_rst_n`` in ``clk`` also empties the error log's holding
-register, so that a word held before that reset never reaches a reader that
-starts again. After the core reset is released, the table initialisation starts
+their own. The copy of ``rst_n`` in ``reg_clk`` makes the register side refuse
+a transfer with ``reg_err`` = 1 while the core is in reset. The copy of
+``reg_rst_n`` in ``clk`` empties the error log's holding register, so that a
+word held before that reset never reaches a reader that starts again. The copy
+of ``trst_n`` in ``clk`` ends a memory BIST.
+
+In the register crossing, each side's reset drives only its own level, the
+request or the acknowledge, and drives it to 0. A reset of one side
+that the other side sees late can therefore end a transfer but can never start
+or complete one. The ``reg_clk`` side chooses between completing and refusing a
+transfer from synchronized signals alone, the acknowledge and the copy of
+``rst_n``. The core drops the acknowledge of an access whose request fell
+before its answer, because an error-log read can outlast a reset of
+``reg_clk``, and it takes no new request until that access has ended. The held
+words have no reset, so a reset never changes a word that the other side may
+be capturing. Releases 1.0 to 2.0 assert the three copies at once, release
+them through two flops and take them as data in the register bridge and the
+memory BIST, on clocks that keep running, so a reset that falls close to an
+edge of the other clock can leave the flops that take its copy disagreeing.
+
+After the core reset is released, the table initialisation starts
 in the second ``clk`` cycle, and it starts again at the end of each memory BIST.
 STATUS.tables_initialising is 1 from the release until the tracker's
 initialisation and the error log's sweep have ended.
@@ -1035,7 +1095,8 @@ Root gate                               Registers behind it                     
 ``u_notice_in``                         Ring FIFO of four slots and compare bus      A notice in the input register, a done from
                                                                                      the tracker or a drop at the head
 ``u_regs.u_counter_gate``               Event counters                               An event
-``u_mbist``                             Memory BIST controller                       A BIST request or a BIST in progress
+``u_mbist``                             Memory BIST controller                       A BIST request, a BIST in progress or
+                                                                                     running held after done
 ``u_epoch_gate``                        Epoch tracker                                CONTROL.run, a notice, a clean request or a
                                                                                      table initialisation, and 15 cycles more
 ``u_verdict_gate``                      Verdict                                      An engine's last round, a result, a record
@@ -1089,8 +1150,9 @@ Memory BIST
 
 A start runs this sequence in ``clk``.
 
-1. Stop AR issue and hold ``ntc_ready`` low.
-2. Wait until no read is outstanding and the in-flight table is empty.
+1. Stop new issue decisions and hold ``ntc_ready`` low.
+2. Wait until no read is outstanding, the in-flight table is empty, and no
+   issue waits in the allocation stage or for its AR.
 3. Hold every MEN low for a cycle.
 4. Raise BIST_EN of all 15 macros.
 5. Run March C- over every macro at once. Its six elements take ten operations
@@ -1099,12 +1161,32 @@ A start runs this sequence in ``clk``.
 6. Lower BIST_EN, wait a cycle and let the result settle.
 7. Initialise the tables as after a reset, which takes 512 cycles.
 
+An issue decided in the cycle before the hold of step 1 takes effect is
+allocated in the next cycle, and its address waits for the read manager a cycle
+after that (section `Issue`_). Neither the in-flight table nor the read
+manager's count of outstanding reads shows it until then, so step 2 also waits
+for the allocation stage and the address buffer to empty (``issue_idle``). The
+read is then transferred, possibly after ``ntc_ready`` has fallen, and drains
+with its record before BIST_EN rises. Releases 1.0 to 2.0 wait for the table
+and the count alone, so with no other read in flight such an issue passes the
+drain and its beats reach the node buffer during the March.
+
 Steps 1 to 6 are the BIST, which ends with done once BIST_EN has fallen, about
-5,125 cycles (41 µs) after the drain. MBIST_STATUS running and
-STATUS.bist_active fall then. Step 7 follows as after a reset, with
-``ntc_ready`` low and STATUS.tables_initialising at 1. A ``trst_n`` during the
-drain ends the BIST at once, one during the March ends it through step 6 with
-done and fail at 0, and one during step 7 leaves the result.
+5,125 cycles (41 µs) after the drain. Done rises at the end of the cycle after
+the table initialisation pulse, and MBIST_STATUS running, which is also
+STATUS.bist_active and the hold of step 1, stays up for two cycles more
+(``closing_q``). The TAP takes each status bit through a synchronizer of its
+own, bounded to 8 ns, so the two cycles, 16 ns, let every capture see done rise
+before running falls, and no capture at the end of a BIST that ends with done
+reads running 0 with done 0. The fail bits are final two cycles before done rises. Releases 1.0 to
+2.0 raise done and lower running at the same edge, so a capture close to it
+can read 0x00000 or running 1 with done 1. Step 7 follows as after a reset, with
+``ntc_ready`` low and STATUS.tables_initialising at 1.
+
+A ``trst_n`` acts through its copy in ``clk``, two or three edges after the
+pin falls. Seen before done rises, it ends the BIST at once during the drain and
+through step 6 during the March, with done and fail at 0. Seen later, it leaves
+the result.
 
 Floorplan and clocking
 ======================
