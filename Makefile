@@ -602,6 +602,15 @@ spare-compare-views:
 	  --arc-tolerance $(VIEWS_TOLERANCE)e-3 --out $(SPARE_DIR)/views/compare_1_1.tsv 2>&1 \
 	  | tee $(SPARE_DIR)/views/compare_1_1.txt
 
+# ECO 2's abstract, pin order and models against release 1.2's. The change rewires Metal1 to Metal5, so only the
+# obstructions from TopVia1 up must be equal. Its arcs change where the change's logic lies on a port's path, so
+# they are listed rather than held to the views' tolerance.
+.PHONY: eco2-compare-views
+eco2-compare-views:
+	$(PYTHON_EXE) scripts/compare_views.py --old $(SPARE_DIR)/views --new $(ECO2_DIR)/views --corners $(VIEW_CORNERS) \
+	  --design $(DESIGN_NAME) --same-obstructions TopVia1 TopMetal1 TopVia2 TopMetal2 \
+	  --out $(ECO2_DIR)/views/compare_1_2.tsv 2>&1 | tee $(ECO2_DIR)/views/compare_1_2.txt
+
 # Release 2.0: release 1.1's function, the patched sources of ECO 1, laid out anew in release 1.1's footprint,
 # with the settings of flow/v2.mk over the release's, in folders of its own
 V2_DIR ?= $(BUILD)/v2

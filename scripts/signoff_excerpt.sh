@@ -27,5 +27,5 @@ echo
 # the project's checks and the fault cases
 echo "# the project's checks, PASS and FAIL lines in the order run (release 1.0, 1.1, 1.2, 2.0, 1.3); view and"
 echo "# readback lines left out; then ECO 2's fault cases"
-grep -E '^(check_[a-z_]+: (PASS|FAIL)|spare_report: (Groups|Cells)|compare_views: (PASS|FAIL)|eco2-cases: )' "$log" \
+grep -E '^(check_[a-z0-9_]+: (PASS|FAIL)|spare_report: (Groups|Cells)|compare_views: (PASS|FAIL)|eco2-cases: |  (PASS|FAIL): [0-9]+ passed|  BENCH PASS|  \[[0-9]+\] %Error)' "$log" \
   | grep -v -E '^check_views'
