@@ -720,9 +720,8 @@ four faults mended.
 Releases 1.0, 1.1, 1.2 and 2.0 keep all four faults. The interface says, for
 each, what those releases do instead.
 
-At the block's edge release 1.3 is release 1.2. The outline, the ports, the
-pins and their order, the register map and its reset values and the port
-budgets are the same. One spare flop, ``u_mbist.closing_q``, which holds
+The outline, the ports, the pins and their order, the register map and its
+reset values and the port budgets of release 1.3 are release 1.2's. One spare flop, ``u_mbist.closing_q``, which holds
 running after done, is stitched into chain 1 between ``u_regs.base_q[133]`` and
 ``u_regs.base_q[135]``. Chain 1 therefore holds 1,343 flops in release 1.3, one
 more than in releases 1.1 and 1.2, and the longest chain takes 1,343 shift
@@ -731,7 +730,34 @@ patterns of release 1.3 from its own chain list
 (``build/eco2/flow/reports/scan_chains.txt``).
 
 The views of release 1.3 are built by make from ECO 2's layout into
-``build/eco2/views/``, the same set of views as section `Views`_ lists. Take the
+``build/eco2/views/``, the same set of views as section `Views`_ lists.
+Compared with release 1.2's (``make eco2-compare-views``), the abstract's
+size, pins, pin shapes and pin order and its TopMetal1 and TopMetal2
+obstructions are the same, and its obstructions on Metal2 to Metal5 grow by
+at most 12,480 µm² a layer. The models' arcs that moved by more than 20 ps at
+some corner are these, each within the port budgets above.
+
+==========================================  =======  =======  =======
+Arc (change in ns)                          Slow     Typical  Fast
+==========================================  =======  =======  =======
+``reg_req`` setup to ``reg_clk``            +0.847   +0.467   +0.242
+``reg_clk`` minimum period                  +0.563   +0.268   +0.107
+``rst_n`` setup to ``clk``                  +0.126   +0.083   +0.054
+``rst_n`` setup to ``reg_clk``              +0.043   +0.031   -0.010
+``reg_rst_n`` setup to ``clk``              -0.088   -0.059   -0.042
+``reg_rst_n`` setup to ``reg_clk``          -0.071   -0.050   -0.035
+``trst_n`` setup to ``clk``                 -0.091   -0.057   -0.036
+``scan_in[5]`` setup to ``clk``             +0.075   +0.041   +0.024
+``scan_in[5]`` hold to ``clk``              -0.068   -0.037   -0.022
+``scan_out[15]`` clock to output            +0.062   +0.036   +0.024
+==========================================  =======  =======  =======
+
+The largest, on ``reg_req`` and the ``reg_clk`` period, lie on the register
+side's request logic, which the change made on spare gates up to 286 µm from
+its place. ``reg_req`` now needs 1.97 ns of setup at the slow corner within
+its budget of 10 ns of the 20 ns period. The models of release 1.3 also hold
+setup tables for ``reg_rst_n``, ``rst_n`` and ``trst_n`` to the clocks of the
+other domains, whose synchronizers take them as data. Take the
 timing views and parasitics of release 1.3 with its layout. Use the views of
 the release that your chip takes, and do not mix them.
 

@@ -46,6 +46,8 @@ c5f7973  3        v2 sign-off     103,791  +0.163 ns  0          +0.058 ns  none
 5942750  3        spare, trial    103,791  +0.103 ns  0          +0.066 ns  none          0 routing  3.12 x 2.09
 f4a5595  3        spare sign-off  103,791  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 c75d02c  3        four sign-offs  103,791  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
+15a3737  3        ECO 2 sign-off  103,841  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
+478f440  3        five sign-offs  103,841  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -79,8 +81,13 @@ run on the same build (``spare_cells.rst``); its cell count is synthesis', the s
 top. The row four sign-offs at c75d02c is ``make signoff`` from a clean checkout, which rebuilt the four
 layouts byte for byte and ran the recording runs of all four configurations (SIGNOFF PASS on releases
 1.0, 1.1 and 1.2, SIGNOFF OPEN on release 2.0's listed cell count, every record rewritten unchanged), with
-the excerpt ``make_signoff_excerpt.txt``; its figures are those of releases 1.1 and 1.2, and release 2.0's
-are those of its row at c5f7973.
+the excerpt ``make_signoff_excerpt.txt`` of that time; its figures are those of releases 1.1 and 1.2, and
+release 2.0's are those of its row at c5f7973. The row ECO 2 sign-off at 15a3737 is release 1.3's first
+recording run (``make eco2-signoff``), SIGNOFF FAIL with the mutant check unable to run on seed 13
+(``eco2.rst``). The row five sign-offs at 478f440 is ``make signoff`` from a clean checkout after ``make
+ci-layouts`` in the same build folder, which rebuilt all five layouts byte for byte and ran the recording
+runs of all five configurations, with the excerpt ``make_signoff_excerpt.txt``; its figures are release
+1.3's.
 
 The records of the runs that decided something:
 
@@ -119,6 +126,12 @@ The records of the runs that decided something:
   (``its_scrubber_v2``) from its recording run at 73762aa, replaced by that of c5f7973; the record check holds later runs of
   each configuration to its own rows. Release 1.2's rows (``its_scrubber_spare``) come from its
   recording run at f4a5595, and ``make signoff`` at c75d02c rewrote all four configurations' rows
-  unchanged.
-- ``make_signoff_excerpt.txt``: the excerpt of ``make signoff`` at c75d02c, each sign-off run's goals,
-  figures and verdict, the final DEFs' hashes and the project's checks on the four layouts.
+  unchanged. Release 1.3's rows (``its_scrubber_eco2``) come from the recording run of ``make signoff``
+  at 478f440, which rewrote the other four configurations' rows unchanged.
+- ``eco2.rst``: release 1.3, ECO 2's four mends of release 1.1's function on release 1.2's spare cells:
+  each fault's cause and mend, the bench cases on both RTLs, the netlist change and the choice of spares,
+  the sign-off of the layout and the survivors, with the pictures ``eco2_change.png`` of the change over
+  the die and ``its_scrubber_eco2.png`` of the layout.
+- ``make_signoff_excerpt.txt``: the excerpt of ``make signoff`` at 478f440, each sign-off run's goals,
+  figures and verdict, the final DEFs' hashes, the project's checks on the five layouts and release
+  1.3's fault cases.

@@ -15,49 +15,49 @@ Release 1.2's layout, release 1.1's with 133 groups of spare cells, and release 
 
 ![Release 2.0](runs/its_scrubber_v2.png)
 
+Release 1.3's change on release 1.2's layout: the spares that it takes (blue), the tie cells that take
+its reset pins (green) and its rewired nets (red):
+
+![Release 1.3](runs/eco2_change.png)
+
 The documents are in `doc/`, listed in its index: the *Scrubber specification* (the plan with its
 floorplan, clocking and derivations), the *Scrubber interface* (what is seen at the ports and
 registers), the *Integration notes*, the *Design review* table and the release notes *Release 1.0*,
-*Release 1.1*, *Release 1.2* and *Release 2.0*.
+*Release 1.1*, *Release 1.2*, *Release 1.3* and *Release 2.0*.
 Each run that decided something has a record in `runs/`, listed in its table *Runs*.
 
 ## Status
 
+**Release 1.3 is signed off.** It mends four faults of release 1.1's function: a memory BIST start
+that meets the first read of a pass, notices to a disabled region, reset copies used as data in another
+domain, and the BIST status crossing to `tck` bit by bit. It is made as ECO 2, the patch
+`eco/eco2.patch` over release 1.1's sources, on release 1.2's routed layout with its spare cells and
+on the metal and via layers alone (`flow/eco2.mk`, sign-off configuration `its_scrubber_eco2`, run
+record *ECO 2*, release note *Release 1.3*). Releases 1.0, 1.1, 1.2 and 2.0 keep all four faults.
+
 **Release 2.0 is not signed off**: it places 127,108 cells against its bar of 120,750, the one item
-open in `signoff/pending`; every other limit of release 2.0 is met. Releases 1.0 and 1.1 are signed off,
-and make still builds both byte for byte. Release 1.2, release 1.1 with spare cells, is signed off: its sign-off run and its release run both ended SIGNOFF PASS.
+open in `signoff/pending`; every other limit of release 2.0 is met. Releases 1.0, 1.1 and 1.2 are
+signed off, and make still builds every layout byte for byte.
 
-**ECO 2 is not signed off yet.** It mends four faults of release 1.1's function (a BIST start that
-meets a pass's first read, notices to a disabled region, reset copies used as data, the BIST status
-crossing bit by bit) with the patch `eco/eco2.patch`, on release 1.2's routed layout with its spare
-cells and metal alone (`flow/eco2.mk`, sign-off configuration `its_scrubber_eco2`). Its final netlist
-is proved equal to the patched RTL, each fault's case fails on release 1.1's RTL and passes on the
-patched one (`make eco2-cases`), and `make eco2-signoff SIGNOFF_ARGS=--record` on the sources of
-commit 15a3737 passed 29 checks, every project check and the views, but ended SIGNOFF FAIL because the
-mutant check could not run: its resets run with seed 13 fails with no mutant on. The patch now runs the
-resets and regs runs with seed 21, with which `signoff run --only mutants` passed (survivors 11, 14, 27
-and 91, the same four faults as release 1.1's, and 97, `u_mbist.start_armed[2]` stuck at 1, which no
-port can show now that the TAP's start toggle resets with the core) and `--only bench` passed 17 of 17.
-`make ci` from a fresh clone with an empty home passed at 84d7e70 in 28.9 minutes, building ECO 2 with
-its final DEF byte for byte as in the sign-off build and the four earlier DEFs as before. A whole
-sign-off run with seed 21, its release note, run record and the documents' sections for it are
-still to come, and no whole `make signoff` has run with it. Releases 1.0 to 2.0 keep all four faults.
-
-Four releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
+Five releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
 adds a holding register that lets the register port read an error-log record whole, made as an ECO
 (engineering change order) on the routed layout of release 1.0, with its RTL and bench change in
 `eco/eco1.patch` and its own sign-off configuration `its_scrubber_eco1`. Release 1.2 is release 1.1's
 routed layout with 133 groups of spare cells for later metal-only changes, made by the stages of
 `flow/spare.mk` with every release cell and wire held, and its own sign-off configuration
-`its_scrubber_spare` (run record *Spare cells*). Release 2.0 lays out release 1.1's function anew in
-release 1.1's footprint to place fewer cells, with the settings of `flow/v2.mk` and its own sign-off
-configuration `its_scrubber_v2` (run record *Area recovery*).
+`its_scrubber_spare` (run record *Spare cells*). Release 1.3 is ECO 2 on release 1.2's spares.
+Release 2.0 lays out release 1.1's function anew in release 1.1's footprint to place fewer cells, with
+the settings of `flow/v2.mk` and its own sign-off configuration `its_scrubber_v2` (run record *Area
+recovery*). Each later layout starts from an earlier one (1.0, then 1.1, then 1.2, then 1.3), so the
+scripts and patches of every earlier ECO are still part of the build, and none has been retired.
 
-At commit c75d02c, `make signoff SIGNOFF_ARGS=--record` in a clean checkout with an empty build folder
-(239 minutes) rebuilt all four layouts, each final DEF byte for byte as in every build since its
-release, ran the sign-off command on all four configurations and every project check on all four
-layouts, and built their views (excerpt in `runs/make_signoff_excerpt.txt`). Each recording run
-rewrote its rows of `runs/signoff.csv` unchanged:
+In a clean checkout of commit 478f440 with an empty build folder, `make ci-layouts` built all five
+layouts in 14 minutes, each final DEF byte for byte as in every build since its release (1.0 0d2dc196,
+1.1 da79303a, 1.2 59fb8f31, 2.0 af28e965, 1.3 bfc3a5d8). `make signoff SIGNOFF_ARGS=--record` then
+(334 minutes) found every stage up to date, ran the sign-off command on all five
+configurations and every project check on all five layouts, ran each fault's case of release 1.3 on
+both RTLs, and built their views (excerpt in `runs/make_signoff_excerpt.txt`). Each recording run
+rewrote its rows of `runs/signoff.csv`, unchanged for releases 1.0 to 2.0:
 
 - Release 1.0: **SIGNOFF PASS** (29 checks). Its release run (`signoff run --release`, 30 checks,
   SIGNOFF PASS) stands on that same layout at fbca764 (run record *Release run*).
@@ -71,24 +71,42 @@ rewrote its rows of `runs/signoff.csv` unchanged:
   pin order and the obstructions on Metal1 and from Metal4 up, with arcs within 10.4 ps. Its release run (`--release`,
   31 checks, the record among them) ended **SIGNOFF PASS** on the clean-checkout build of f4a5595, the
   same layout (run record *Spare cells*).
+- Release 1.3: **SIGNOFF PASS** (30 checks, goals 16 of 16). [frozen] holds the ports, pins, pin order, outline, the placement of
+  every cell, the base layers, the clock tree and TopMetal1 and TopMetal2 of release 1.2: 35 spare
+  cells take the change's names and 84 registers the patched RTL's (119 renames, counted as added and
+  removed), none moved or resized, 168 nets routed again. Setup +0.129 ns and hold +0.068 ns, the mean
+  `clk` arrival within 0.3 ps of release 1.2's, standard-cell power 111.56 mW over a workload run 2.1 µs
+  longer than release 1.2's (run record *ECO 2*), IR drop 0.86%. Each fault's case failed on release
+  1.1's RTL and passed on the patched RTL (`make eco2-cases`). Its views compare with release 1.2's
+  (`make eco2-compare-views` on that build) equal in size, pins, pin shapes, pin order and the TopMetal1
+  and TopMetal2 obstructions; `reg_req` needs up to 0.85 ns more setup to `reg_clk` (1.97 ns at slow,
+  within its budget of 10 ns) and the integration notes, section Release 1.3, list every arc that moved.
 - Release 2.0: **SIGNOFF OPEN**, as recorded: 29 checks passed, among them [frozen] (ports, pins, pin
   order, outline and TopMetal2 as in release 1.1), and 12 of its 13 goals: cell area, standard-cell
   power, the static IR drop (0.799% against 0.87%) and the mean `clk` arrival at every corner.
   `placed_cells`, 127,108 against 120,750, fails and stands in `signoff/pending`. Its views were
   compared with release 1.1's (size, pins, pin shapes and pin order equal).
 
-Every project check passed on all four layouts in that run: scan through all 17 chains, reset with no
+Every project check passed on all five layouts in that run: scan through all 17 chains, reset with no
 X, clock gating, utilization, TopMetal2 spacing, supply pins and labels, equivalence of the final netlist
 with the RTL, the power of the three workloads, the views against the layout and read back, and release
 1.2's spare report.
 
+Commit 698a93a adds one case to release 1.3's bench (a `trst_n` drops a BIST start that waits for the
+table initialisation), which no run had checked and which catches the control mutant that survived the
+mutant check on the patched RTL. The layout is unchanged. On 698a93a, `signoff run
+signoff/its_scrubber_eco2.toml --only lock,design,bench,coverage,mutants,gatesim` passed all six checks:
+bench 17 of 17, lines 99.64% and branches 99.42%, mutants 27 of 30 and 19 of 20, and the bench's 24
+gate-level runs on the synthesized and final netlists.
+
 The sign-off command's release run (`--release`) of release 2.0 at c5f7973 ended SIGNOFF FAIL on
 `placed_cells` alone; see Open below.
 
-`make ci` from a fresh clone with an empty home passed at f4a5595 in 37.4 minutes, beside the other runs
-at a lower priority, at d96d198 in 27.4 minutes, and at 72b1486 in 44.1 minutes (the landing check
-at c75d02c took 29 minutes); it builds release 1.0, ECO 1 and release 1.2 in a row
-beside release 2.0, and all four final DEFs came out as in the builds above.
+`make ci` from a fresh clone with an empty home passed at 84d7e70 in 28.9 minutes, the last run on this
+machine, and the landing checks at 04c2f1a and c75d02c took 30 and 29 minutes; it builds release 1.0,
+ECO 1, release 1.2 and ECO 2 in a row beside release 2.0, and all five final DEFs came out as in the
+builds above. Later commits change the bench of release 1.3 by one case, the documents and two make
+targets that CI does not run.
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
@@ -153,6 +171,15 @@ Closed:
   configuration with a [frozen] table and goals, and its views compared with release 1.1's (run record
   *Spare cells*, release note *Release 1.2*).
 
+- Release 1.3 (ECO 2): the four faults of release 1.1's function traced to their causes and mended in
+  `eco/eco2.patch` (the drain waits for the allocation and AR stages, a notice's compare takes its form
+  alone, every reset copy in another domain a plain two-flop synchronizer with the register crossing on
+  return-to-zero levels, running held two cycles after done), each fault's bench case failing on release
+  1.1's RTL and passing on the patched RTL (`make eco2-cases`), the change on release 1.2's spares with
+  metal and vias alone (`flow/eco2.mk`, `eco/eco2_netlist.tcl`), the equivalence proof of its final
+  netlist, its sign-off configuration with a [frozen] table and goals, its views, and the documents'
+  sections for it (run record *ECO 2*, release note *Release 1.3*, review cases F1 to F4).
+
 Open:
 - Mutants 12 and 91 (lost resets of flags that load at every clock edge, so that any legal reset
   clears them), 15 (a longer opening of the verdict's clock gate, which no port shows) and 26 (the
@@ -160,7 +187,16 @@ Open:
   (run record *Testbench, coverage and mutants*); on the patched RTL of release 1.1 the same four
   faults survive under the numbers 12, 15, 27 and 91, and none in the changed logic.
 - The random-start reset runs hold only with a seed that starts the reset synchronizers at 1 in both
-  the RTL and the mutant check's netlist (seed 13 now); a later RTL change can need another seed.
+  the RTL and the mutant check's netlist: seed 13 for releases 1.0 to 2.0, seed 21 for release 1.3,
+  whose plain reset copies seed 13 leaves in a state that fails at cycle 0 on the mutant check's
+  netlist; a later RTL change can need another seed.
+- Release 1.3: mutants 11, 14, 27 and 91 survive on its RTL, the four faults that survive on release
+  1.1; the kit's extra DRC rules and the sign-off command's release run (`--release`) were not run on
+  its layout; the bench's drain case allows an AR up to 4 cycles after `ntc_ready` falls and does not
+  bound the drain's length; the race cases take a late arrival as the old or the new value at one
+  edge, not as a value that settles later; the register transfer times that the interface gives for
+  125 and 50 MHz are derived in the specification (section Clocks) and no committed run measures them
+  (run record *ECO 2*).
 - At full load the workload's notices, which carry few whole updates, hold `ntc_ready` low in none
   of the window's cycles on trees of depth 3. At depth 4 and 5, where a root notice costs 64 tracker
   cycles, they hold it low in 49.5% and 45.7% of the cycles, though they still go in at one every
@@ -215,35 +251,38 @@ from its recording run of `make spare-signoff` in a clean checkout of f4a5595 (t
 release 2.0's from the recording run of `make signoff` at c5f7973 (rebuilt byte for byte at f4a5595), or from
 the project check named. At c75d02c the recording runs of `make signoff` in a clean checkout rebuilt all
 four layouts byte for byte and gave every sign-off figure of the four configurations again unchanged, and
-every project check passed on all four with the figures below.
+every project check passed on all four with the figures below. Release 1.3's figures come from the
+recording run of `make signoff` in a clean checkout of 478f440, which gave those of the other four
+releases unchanged again, and its coverage and mutants from `signoff run --only
+lock,design,bench,coverage,mutants,gatesim` at 698a93a.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 2.0 | Run |
-|---|---|---|---|---|---|---|
-| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | the same; 239,997 timed endpoints | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,997 timed endpoints | setup +0.163 ns (slow), +1.771 ns (typical), +2.371 ns (fast); 239,997 timed endpoints | sign-off |
-| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | the same | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | +0.058 ns (fast), +0.120 ns (typical), +0.223 ns (slow) | sign-off |
-| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | engines unchanged, not measured again | engines unchanged, not measured again | +0.337 ns at the worst round register, +0.163 ns at the tag compare | release run of 1.0; sign-off of 2.0 |
-| Slew, capacitance, fanout | the kit's limits | none over at any corner | none over | none over | none over | sign-off |
-| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | 91 ps, as 1.1 | 85 ps | sign-off |
-| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | 122 ps; mean `clk` arrival 2.2812 ns at slow, 1.4608 typical, 0.9881 fast (within 0.1 ps of 1.1) | 114 ps; mean `clk` arrival 2.32 ns at slow (1.49 typical, 1.01 fast; 42, 29 and 19 ps after 1.1) | sign-off |
-| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | 0.87% (10.4 mV) | 0.799% (9.59 mV) on VSS, 0.78% on VDD, under the 0.87% of release 1.1 that the chip plans around | sign-off |
-| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | none (main rules); the extra rules as for 1.0 (angle table none) | none (main rules); extra rules not run | sign-off, `make extra-drc` |
-| Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | the same | the same | the same | sign-off |
-| Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | 62.1% (61.0%) | 62.8% (61.7%) | 61.8% (60.7%) | `make check-utilization` |
-| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | 132,056 placed (2,926 of them spares and their ties), 103,791 synthesized; standard-cell power 112.62 mW (1.1: 112.61) | **127,108 placed** against the bar of 120,750 (open), 103,791 synthesized; cell area 2,495,312 µm² (release 1.1: 2,512,523); standard-cell power 112.46 mW (release 1.1: 112.61) | sign-off |
-| ECO and spare cells (goals of 1.1 and 1.2) | no release cell moved; about 150 added (1.1), the derived 2,926 (1.2) | | 176 added (137 of the patch, 39 hold buffers), none moved, resized or removed; 327 nets routed again |  | spares: 2,926 added in 133 groups, none moved, resized or removed; 798 nets routed, all of them new ties, 0 release nets changed | sign-off, [frozen] |
-| Flops behind clock gates | at least 90% | 98.62% of 21,284 | 98.62% of 21,323 | 97.40% of 21,589 (266 spare flops) | 98.62% of 21,323 | `make check-gating` |
-| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | 6.1% and 32.6% of 103.28 mW | 6.1% and 32.6% of 103.29 mW | 5.9% and 32.5% of 103.16 mW | `make check-power` |
-| Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | 10.2% | 10.0% | `make check-power` |
-| Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | the same | the same | sign-off |
-| Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | the same | the same | sign-off |
-| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's 8,000 cycles on trees of depth 3, 3,961 (49.5%) at depth 4 and 3,658 (45.7%) at depth 5 | the same at depth 3; depth 4 and 5 not run, notice path as 1.0 | as 1.1 | as 1.1 | sign-off; `scripts/notice_depth.sh` at 1564633 |
-| Coverage, lines and branches | 90% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | sign-off |
-| Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | `make check-tm2` |
-| Supply pins | three north, three south a rail | as required, all labelled | the same | the same | the same | `make check-supply-pins` |
-| Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | 17 chains of 20,963 flops (chain 1: 1,342), no key bit | release 1.1's 17 chains, no key bit; 266 spare flops held in reset on no chain | 17 chains of 20,963 flops (16 of 1,305 or 1,306), no key bit | `make check-scan` |
-| Control outputs after each reset | no X | none in 16,661 samples | none in 16,661 samples | none in 16,661 samples; spare flops at 0 throughout | none in 16,661 samples | `make check-reset` |
-| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | within 6.1 ps | within 8.0 ps | within 6.1 ps | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | the same; 239,997 timed endpoints | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,997 timed endpoints | setup +0.129 ns (slow), +1.863 ns (typical), +2.436 ns (fast); 239,718 timed endpoints | setup +0.163 ns (slow), +1.771 ns (typical), +2.371 ns (fast); 239,997 timed endpoints | sign-off |
+| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | the same | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | +0.068 ns (fast), +0.137 ns (typical), +0.234 ns (slow) | +0.058 ns (fast), +0.120 ns (typical), +0.223 ns (slow) | sign-off |
+| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | engines unchanged, not measured again | engines unchanged, not measured again | engines unchanged, not measured again | +0.337 ns at the worst round register, +0.163 ns at the tag compare | release run of 1.0; sign-off of 2.0 |
+| Slew, capacitance, fanout | the kit's limits | none over at any corner | none over | none over | none over | none over | sign-off |
+| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | 91 ps, as 1.1 | 91 ps, as 1.2 | 85 ps | sign-off |
+| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | 122 ps; mean `clk` arrival 2.2812 ns at slow, 1.4608 typical, 0.9881 fast (within 0.1 ps of 1.1) | 122 ps; mean `clk` arrival 2.2814 ns at slow, 1.4609 typical, 0.9882 fast (within 0.3 ps of 1.2) | 114 ps; mean `clk` arrival 2.32 ns at slow (1.49 typical, 1.01 fast; 42, 29 and 19 ps after 1.1) | sign-off |
+| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | 0.87% (10.4 mV) | 0.86% (10.3 mV) | 0.799% (9.59 mV) on VSS, 0.78% on VDD, under the 0.87% of release 1.1 that the chip plans around | sign-off |
+| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | none (main rules); the extra rules as for 1.0 (angle table none) | none (main rules); extra rules not run | none (main rules); extra rules not run | sign-off, `make extra-drc` |
+| Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | the same | the same | the same | the same | sign-off |
+| Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | 62.1% (61.0%) | 62.8% (61.7%) | 62.8% (61.7%) | 61.8% (60.7%) | `make check-utilization` |
+| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | 132,056 placed (2,926 of them spares and their ties), 103,791 synthesized; standard-cell power 112.62 mW (1.1: 112.61) | 132,056 placed, as 1.2 (no cell added), 103,841 synthesized; standard-cell power 111.56 mW over a longer workload run (run record *ECO 2*) | **127,108 placed** against the bar of 120,750 (open), 103,791 synthesized; cell area 2,495,312 µm² (release 1.1: 2,512,523); standard-cell power 112.46 mW (release 1.1: 112.61) | sign-off |
+| ECO and spare cells (goals of 1.1, 1.2 and 1.3) | no release cell moved; about 150 added (1.1), the derived 2,926 (1.2), none added, moved or resized (1.3) | | 176 added (137 of the patch, 39 hold buffers), none moved, resized or removed; 327 nets routed again | spares: 2,926 added in 133 groups, none moved, resized or removed; 798 nets routed, all of them new ties, 0 release nets changed | 35 spares taken (34 gates, one flop), 84 registers renamed, the 119 renames counted as added and removed; none moved or resized; 76 reset pins on 15 ties of 1.2; 168 nets routed again | not an ECO | sign-off, [frozen] |
+| Flops behind clock gates | at least 90% | 98.62% of 21,284 | 98.62% of 21,323 | 97.40% of 21,589 (266 spare flops) | 97.41% of 21,589 (265 spare flops) | 98.62% of 21,323 | `make check-gating` |
+| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | 6.1% and 32.6% of 103.28 mW | 6.1% and 32.6% of 103.29 mW | 6.1% and 32.6% of 103.28 mW | 5.9% and 32.5% of 103.16 mW | `make check-power` |
+| Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | 10.2% | 10.2% | 10.0% | `make check-power` |
+| Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | the same | the same | the same | sign-off |
+| Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | the same | the same | the same | sign-off |
+| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's 8,000 cycles on trees of depth 3, 3,961 (49.5%) at depth 4 and 3,658 (45.7%) at depth 5 | the same at depth 3; depth 4 and 5 not run, notice path as 1.0 | as 1.1 | as 1.1 | as 1.1 | sign-off; `scripts/notice_depth.sh` at 1564633 |
+| Coverage, lines and branches | 90% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | 99.64% and 99.42% (at 698a93a) | 99.55% and 99.23% | sign-off |
+| Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 (at 698a93a) | 27 of 30 and 19 of 20 | sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | `make check-tm2` |
+| Supply pins | three north, three south a rail | as required, all labelled | the same | the same | the same | the same | `make check-supply-pins` |
+| Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | 17 chains of 20,963 flops (chain 1: 1,342), no key bit | release 1.1's 17 chains, no key bit; 266 spare flops held in reset on no chain | 17 chains of 20,964 flops (chain 1: 1,343), no key bit; 265 spare flops held in reset on no chain | 17 chains of 20,963 flops (16 of 1,305 or 1,306), no key bit | `make check-scan` |
+| Control outputs after each reset | no X | none in 16,661 samples | none in 16,661 samples | none in 16,661 samples; spare flops at 0 throughout | none in 16,661 samples; spare flops at 0 throughout | none in 16,661 samples | `make check-reset` |
+| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | within 6.1 ps | within 8.0 ps | within 6.1 ps | within 6.1 ps | `make check-views` |
 
 ## Power
 
@@ -273,9 +312,10 @@ one listed in `signoff/pending`. It then builds the layout of ECO 1, proves its 
 the patched RTL and runs the testbench on the patched RTL. It builds release 1.2's spare groups on
 that layout and proves its final netlist equal to the patched RTL, with the spares as the only
 unpaired registers. It builds release 2.0's layout beside those three, runs the early check and the
-floorplan check on its placement, and proves its final netlist equal to the patched RTL; the power
-simulations of releases 1.2 and 2.0 stay in `make signoff`. `.ci/run` installs what it needs and
-calls it.
+floorplan check on its placement, and proves its final netlist equal to the patched RTL. Last it builds
+ECO 2 on release 1.2's layout, proves its final netlist equal to the patched RTL and runs the testbench
+on it. The power simulations of releases 1.2, 1.3 and 2.0 and the fault cases of release 1.3 stay in
+`make signoff`. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
@@ -285,7 +325,7 @@ calls it.
 | `make cts`, `route`, `eco`, `fill` | clock trees, routing, repair on the routed layout at each corner, fillers |
 | `make final` | the final DEF, netlist, SPEF and SDC, and the merged GDS in `build/flow/final/` |
 | `make views` | the hand-off views in `build/views/` |
-| `make signoff` | the views, the whole sign-off run (about 30 minutes a configuration), the project's own checks and the power reports, for the release, then for ECO 1 (`make eco1-signoff`), release 1.2 (`make spare-signoff`) and release 2.0 (`make v2-signoff`); `SIGNOFF_ARGS=--record` records the figures; 239 minutes from an empty build folder at c75d02c |
+| `make signoff` | the views, the whole sign-off run (about 40 minutes a configuration), the project's own checks and the power reports, for the release, then for ECO 1 (`make eco1-signoff`), release 1.2 (`make spare-signoff`), release 2.0 (`make v2-signoff`) and ECO 2 (`make eco2-signoff`); `SIGNOFF_ARGS=--record` records the figures; 334 minutes at 478f440 after `make ci-layouts` (14 minutes) in an empty build folder |
 | `make eco1-src`, `eco1-synth`, `eco1-layout` | ECO 1: the sources with `eco/eco1.patch` applied in `build/eco1/src/`, their synthesis, and the ECO's layout on the routed release database in `build/eco1/flow/` |
 | `make eco1-equiv`, `eco1-bench` | the ECO's final netlist against the patched RTL, and the testbench on the patched RTL through the sign-off command |
 | `make spare-layout` | release 1.2: spare groups planned, placed, checked and tied on the routed layout of release 1.1, with its final views and GDS in `build/spare/flow/` |
@@ -299,7 +339,12 @@ calls it.
 | `make v2-equiv` | release 2.0's final netlist against the patched RTL |
 | `make v2-bench` | the testbench on the patched RTL, with release 2.0's sign-off configuration |
 | `make v2-early` | the early sign-off check and the floorplan check on release 2.0's placement |
-| `make ci-layouts` | the release, ECO 1 and release 1.2 in a row beside release 2.0, as `make ci` builds them |
+| `make ci-layouts` | the release, ECO 1 and release 1.2 in a row beside release 2.0, then ECO 2, as `make ci` builds them |
+| `make eco2-src`, `eco2-synth`, `eco2-layout` | ECO 2 (release 1.3): the sources with `eco/eco1.patch` and `eco/eco2.patch` applied in `build/eco2/src/`, their synthesis, and the change on release 1.2's routed layout in `build/eco2/flow/` |
+| `make eco2-equiv`, `eco2-bench` | ECO 2's final netlist against the patched RTL; the testbench on the patched RTL through the sign-off command |
+| `make eco2-cases` | each fault's bench case on release 1.1's RTL, where it must fail, and on the patched RTL, where it must pass |
+| `make eco2-signoff` | the views, sign-off run, own checks and power reports of release 1.3, and `make eco2-cases` |
+| `make eco2-image`, `eco2-compare-views` | the pictures of release 1.3's layout and of its change over the die; its abstract, pin order and models against release 1.2's |
 | `make v2-compare-views` | release 2.0's abstract, pin order and models against release 1.1's |
 | `make v2-image`, `cell-origin` | the picture of release 2.0's layout; a layout's cells by the step that inserted them (`ORIGIN_FLOW`), with a picture of its inserted buffers |
 | `make power` | the power reports of the three workloads in `build/power/` |
@@ -314,7 +359,7 @@ calls it.
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 
 Each stage reruns only when the content of its inputs or settings changed. Put `build/` on a link
-to a disk with room (46 GB after `make signoff` at c75d02c), for example
+to a disk with room (55 GB after `make signoff` at 478f440), for example
 `ln -s /var/cache/its_build build`.
 
 ## Tools
