@@ -2,8 +2,9 @@
 # Equivalence of a netlist with the RTL
 set -uo pipefail
 
-usage="usage: tools/equiv.sh [--bad] [--synth NETLIST] [--hints DIR] NETLIST WORK_DIR [RTL_FILE...]"
+usage="usage: tools/equiv.sh [--bad] [--synth NETLIST] [--hints DIR] [--gates-as-enables] NETLIST WORK_DIR [RTL_FILE...]"
 bad=0
+gates_as_enables=0
 synth=
 hints=
 while [ $# -gt 0 ]; do
@@ -11,6 +12,7 @@ while [ $# -gt 0 ]; do
     --bad) bad=1; shift ;;
     --synth) synth=$2; shift 2 ;;
     --hints) hints=$2; shift 2 ;;
+    --gates-as-enables) gates_as_enables=1; shift ;;
     -*) echo "$usage" >&2; exit 1 ;;
     *) break ;;
   esac
@@ -114,6 +116,12 @@ job() {
 if [ -n "$synth" ]; then
   job equiv_rtl.yaml rtl in/ref.v in/synth.v
   job equiv_layout.yaml layout in/synth.v in/net.v
+  # A metal-only ECO keeps the release's gates, whose registers can hold other data than a new synthesis gives
+  # them where their clock gate is shut, so the layout step then compares each gated register's next state.
+  if [ $gates_as_enables -eq 1 ]; then
+    echo "clock_gates: as_enables" >> "$work/layout.yaml"
+    say "layout: clock gates read as the enables of their registers"
+  fi
   steps="rtl layout"
 else
   job equiv_rtl.yaml rtl in/ref.v in/net.v
@@ -167,8 +175,18 @@ if [ -n "$synth" ]; then
   read -r golden_unpaired layout_unpaired < <(python3 -c 'import json, sys
 print(*json.load(open(sys.argv[1]))["registers"]["unpaired"])' "$work/layout.json") \
     || fail "layout: no register pairing in $given_work/layout.json"
+  # clock gates read as enables are no registers to pair, and must be the same number on both sides
+  golden_gates=0
+  layout_gates=0
+  if [ $gates_as_enables -eq 1 ]; then
+    read -r golden_gates layout_gates < <(python3 -c 'import json, sys
+print(*json.load(open(sys.argv[1]))["opened_count"])' "$work/layout.json") \
+      || fail "layout: no count of clock gates read as enables in $given_work/layout.json"
+    say "layout: clock gates read as enables: $golden_gates synthesized, $layout_gates in the layout"
+    [ "$golden_gates" = "$layout_gates" ] || fail "layout: $layout_gates clock gates of the layout against $golden_gates synthesized"
+  fi
   say "layout: registers without a pair: $golden_unpaired synthesized, $layout_unpaired in the layout, $spares spares"
-  [ "$golden_unpaired" = 0 ] && [ "$layout_unpaired" = "$spares" ] \
+  [ "$golden_unpaired" = "$golden_gates" ] && [ "$layout_unpaired" = "$((spares + layout_gates))" ] \
     || fail "layout: $layout_unpaired registers of the layout and $golden_unpaired synthesized ones have no pair, and $spares are spares"
 fi
 say "PASS, $given_netlist equals the RTL, proved in $((SECONDS - start)) s"
