@@ -9,22 +9,22 @@ ECO2_PATCH_VARS = CTS_CLUSTER_SIZE GRT_ADJUST_M2 GRT_ADJUST_M3 GRT_ADJUST_UPPER 
 .PHONY: eco2-netlist
 eco2-netlist: spare-layout
 	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports
-	$(call stage,$(ECO2_FLOW)/eco2_0_netlist.sha,flow/scripts/eco2_patch.tcl $(ECO2_EDITS) $(ECO2_LOADER) $(SPARE_FLOW)/final/final.sha,\
+	$(call stage,$(ECO2_FLOW)/eco2_0_netlist.sha,flow/scripts/metal_eco.tcl $(ECO2_EDITS) $(ECO2_LOADER) $(SPARE_FLOW)/final/final.sha,\
 	  $(ECO2_PATCH_VARS),\
-	  FLOW_DIR=$(ECO2_FLOW) ECO_BASE_DB=$(SPARE_FLOW)/final/$(DESIGN_NAME).odb ECO_EDITS=$(ECO2_EDITS) ECO_BASE_CHAINS=$(SPARE_FLOW)/reports/scan_chains.txt \
+	  FLOW_DIR=$(ECO2_FLOW) ECO_NAME=eco2 ECO_BASE_DB=$(SPARE_FLOW)/final/$(DESIGN_NAME).odb ECO_EDITS=$(ECO2_EDITS) ECO_BASE_CHAINS=$(SPARE_FLOW)/reports/scan_chains.txt \
 	  ECO_NETLIST_ONLY=$(ECO2_FLOW)/eco2_0_netlist.v ECO_REMOVE_CELLS="$(FILL_CELLS)" \
-	  $(PNR_RUN) flow/scripts/eco2_patch.tcl 2>&1 | tee $(ECO2_FLOW)/logs/eco2_0_netlist.log > /dev/null,\
+	  $(PNR_RUN) flow/scripts/metal_eco.tcl 2>&1 | tee $(ECO2_FLOW)/logs/eco2_0_netlist.log > /dev/null,\
 	  $(ECO2_FLOW)/eco2_0_netlist.v)
 
 # the change routed on release 1.2's layout, its timing at each corner, the final views and the GDS
 .PHONY: eco2-layout
 eco2-layout: spare-layout eco2-synth
 	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_FLOW)/reports
-	$(call stage,$(ECO2_FLOW)/eco2_1_patch.sha,flow/scripts/eco2_patch.tcl $(ECO2_EDITS) $(ECO2_LOADER) $(SPARE_FLOW)/final/final.sha,\
+	$(call stage,$(ECO2_FLOW)/eco2_1_patch.sha,flow/scripts/metal_eco.tcl $(ECO2_EDITS) $(ECO2_LOADER) $(SPARE_FLOW)/final/final.sha,\
 	  $(ECO2_PATCH_VARS),\
-	  FLOW_DIR=$(ECO2_FLOW) ECO_BASE_DB=$(SPARE_FLOW)/final/$(DESIGN_NAME).odb ECO_EDITS=$(ECO2_EDITS) \
+	  FLOW_DIR=$(ECO2_FLOW) ECO_NAME=eco2 ECO_BASE_DB=$(SPARE_FLOW)/final/$(DESIGN_NAME).odb ECO_EDITS=$(ECO2_EDITS) \
 	  ECO_BASE_CHAINS=$(SPARE_FLOW)/reports/scan_chains.txt \
-	  $(PNR_RUN) flow/scripts/eco2_patch.tcl 2>&1 | tee $(ECO2_FLOW)/logs/eco2_1_patch.log > /dev/null,\
+	  $(PNR_RUN) flow/scripts/metal_eco.tcl 2>&1 | tee $(ECO2_FLOW)/logs/eco2_1_patch.log > /dev/null,\
 	  $(ECO2_FLOW)/eco2_1_patch.odb)
 	$(call stage,$(ECO2_FLOW)/final/final.sha,flow/scripts/final.tcl $(LOADER) $(ECO2_FLOW)/eco2_1_patch.sha,FILL_CELLS,\
 	  mkdir -p $(ECO2_FLOW)/final && FLOW_DIR=$(ECO2_FLOW) FINAL_FROM=eco2_1_patch \

@@ -118,7 +118,7 @@ that the equivalence check pairs them; the spares that the change takes are rena
 new flop is stitched into chain 1 between ``u_regs.base_q[133]`` and ``u_regs.base_q[135]``, the link
 nearest to it, which grows from 1,342 to 1,343 flops.
 
-``flow/scripts/eco2_patch.tcl`` makes the change and routes it in the scratch session of release 1.2, in
+``flow/scripts/metal_eco.tcl`` (with ``ECO_NAME=eco2``) makes the change and routes it in the scratch session of release 1.2, in
 which every release net is held as special wiring:
 
 .. code-block:: text

@@ -1,5 +1,6 @@
-# ECO 2: the netlist change on release 1.2's routed layout, on its spare cells
+# Metal-only ECO: a netlist change on a routed layout, on its spare cells
 
+set eco $env(ECO_NAME)
 set eco_database $env(ECO_BASE_DB)
 set corners slow
 source flow/scripts/eco1_load.tcl
@@ -37,7 +38,7 @@ proc inst_named {name} {
   set name [odb_name $name]
   set inst [$::block findInst $name]
   if {$inst eq "NULL"} {
-    error "eco2: no instance $name"
+    error "${::eco}: no instance $name"
   }
   return $inst
 }
@@ -46,7 +47,7 @@ proc net_named {name} {
   set name [odb_name $name]
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
-    error "eco2: no net $name"
+    error "${::eco}: no net $name"
   }
   return $net
 }
@@ -123,7 +124,7 @@ proc rename {inst name net} {
 }
 
 source $env(ECO_EDITS)
-puts "eco2: [llength $gates] gates, [llength $flops] flops, [llength $moves] moves, [llength $constants] pins held high"
+puts "${::eco}: [llength $gates] gates, [llength $flops] flops, [llength $moves] moves, [llength $constants] pins held high"
 
 # Net names of the change: tree:NET is the nearest net with room on the buffer tree that NET belongs to,
 # so that a reset or clock input takes a leaf like the release's own loads.
@@ -200,7 +201,7 @@ proc resolve {name here} {
     }
   }
   if {$best eq "NULL"} {
-    error "eco2: no net of $name has room for another load"
+    error "${::eco}: no net of $name has room for another load"
   }
   return $best
 }
@@ -220,7 +221,7 @@ foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
 }
-puts "eco2: [llength $touched_insts] cells and [llength $touched_nets] nets held for the spares"
+puts "${::eco}: [llength $touched_insts] cells and [llength $touched_nets] nets held for the spares"
 
 # the spare cells, by master
 set spares [dict create]
@@ -319,7 +320,7 @@ proc take_spare {master here} {
     }
   }
   if {$best eq "NULL"} {
-    error "eco2: no free spare $master"
+    error "${::eco}: no free spare $master"
   }
   dict set ::used [$best getName] 1
   return [list $best $best_gap]
@@ -335,7 +336,7 @@ proc untie {inst} {
   }
 }
 
-set report [open $env(FLOW_DIR)/reports/eco2_cells.txt w]
+set report [open $env(FLOW_DIR)/reports/${eco}_cells.txt w]
 set gate_cells [dict create]
 foreach entry $gates {
   lassign $entry name master pins
@@ -348,7 +349,7 @@ foreach entry $gates {
   mark_changed $net
   dict set outputs $name $net
   puts $report "$name [$inst getName] $master [um $gap]"
-  puts "eco2: $name on [$inst getName], [um $gap] um from its place"
+  puts "${::eco}: $name on [$inst getName], [um $gap] um from its place"
 }
 
 # registers of the change on spare flops near their loads' mean
@@ -388,7 +389,7 @@ foreach entry $flops {
     [$inst findITerm $pin] connect $target
     mark_changed $target
   }
-  puts "eco2: $name on a spare flop, [um $gap] um from its place"
+  puts "${::eco}: $name on a spare flop, [um $gap] um from its place"
 }
 
 # wire the gates' inputs
@@ -459,13 +460,13 @@ foreach entry $constants {
     }
   }
   if {$best < 0} {
-    error "eco2: no tie-high cell has room for $inst_name/$pin"
+    error "${::eco}: no tie-high cell has room for $inst_name/$pin"
   }
   lassign [lindex $sources $best] tie room
   lset sources $best [list $tie [expr {$room - 1}]]
   set net [[$tie findITerm L_HI] getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block eco2_high_[dict size $tie_nets]]
+    set net [odb::dbNet_create $block ${::eco}_high_[dict size $tie_nets]]
     [$tie findITerm L_HI] connect $net
   }
   dict set tie_nets [$net getName] [$tie getName]
@@ -476,7 +477,7 @@ foreach entry $constants {
   mark_changed $net
   puts $report "high $inst_name/$pin [$tie getName] [um $best_gap]"
 }
-puts "eco2: [llength $constants] pins held high by [dict size $tie_nets] tie cells of the release"
+puts "${::eco}: [llength $constants] pins held high by [dict size $tie_nets] tie cells of the release"
 
 # the spare cells taken by the change take its names, so that none named a spare is in use
 dict for {name inst} $gate_cells {
@@ -531,7 +532,7 @@ foreach entry $flops {
     }
   }
   if {$best_cost < 0} {
-    error "eco2: no chain link of clk to stitch [$flop getName] into"
+    error "${::eco}: no chain link of clk to stitch [$flop getName] into"
   }
   lassign $best index link before after
   foreach pin {SCD SCE} {
@@ -555,7 +556,7 @@ foreach entry $flops {
   regsub { length [0-9]+ } $header " length [expr {[llength $chain] - 1}] " header
   lset chain 0 $header
   lset chains $index $chain
-  puts "eco2: [$flop getName] stitched between [$before getName] and [$after getName], $header"
+  puts "${::eco}: [$flop getName] stitched between [$before getName] and [$after getName], $header"
 }
 set renamed [dict create]
 foreach entry $renames {
@@ -579,7 +580,7 @@ foreach inst $touched_insts {
 foreach net $touched_nets {
   $net setDoNotTouch 1
 }
-puts "eco2: [dict size $used] spare cells taken, [dict size $changed] nets changed"
+puts "${::eco}: [dict size $used] spare cells taken, [dict size $changed] nets changed"
 
 # the netlist alone, for the equivalence check of the change before any routing
 if {[info exists env(ECO_NETLIST_ONLY)]} {
@@ -595,16 +596,16 @@ foreach net [dict values $changed] {
 }
 global_route -end_incremental
 global_connect
-detailed_route -output_drc $env(FLOW_DIR)/reports/eco2_1_patch_drc.rpt -verbose 1
-check_antennas -report_file $env(FLOW_DIR)/reports/eco2_1_patch_antenna.rpt
+detailed_route -output_drc $env(FLOW_DIR)/reports/${eco}_1_patch_drc.rpt -verbose 1
+check_antennas -report_file $env(FLOW_DIR)/reports/${eco}_1_patch_antenna.rpt
 
 # the changed nets and the cells taken, for the timing check and the record
-set file [open $env(FLOW_DIR)/reports/eco2_nets.txt w]
+set file [open $env(FLOW_DIR)/reports/${eco}_nets.txt w]
 foreach net [dict values $changed] {
   puts $file [$net getName]
 }
 close $file
 
 # checkpoint
-write_db $env(FLOW_DIR)/eco2_1_patch.odb
-write_def $env(FLOW_DIR)/eco2_1_patch.def
+write_db $env(FLOW_DIR)/${eco}_1_patch.odb
+write_def $env(FLOW_DIR)/${eco}_1_patch.def
