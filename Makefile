@@ -283,7 +283,8 @@ signoff:
 	  $(MAKE) --keep-going spare-signoff; spare=$$?; \
 	  $(MAKE) --keep-going v2-signoff; v2=$$?; \
 	  $(MAKE) --keep-going eco2-signoff; eco2=$$?; \
-	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$spare = 0 ] && [ $$v2 = 0 ] && [ $$eco2 = 0 ]
+	  $(MAKE) --keep-going eco3-signoff; eco3=$$?; \
+	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$spare = 0 ] && [ $$v2 = 0 ] && [ $$eco2 = 0 ] && [ $$eco3 = 0 ]
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff-run: views
@@ -567,6 +568,61 @@ eco2-equiv:
 eco2-bench: eco2-src
 	signoff run $(ECO2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco2_bench
 
+# ECO 3, the order of the BIST status at a start: its patch applied after those of ECO 1 and ECO 2 to a copy of the
+# sources, and the patched RTL synthesized with the release's settings
+ECO3_DIR = $(BUILD)/eco3
+ECO3_PATCH = eco/eco3.patch
+ECO3_DESIGN = $(ECO3_DIR)/design.json
+ECO3_CONFIG = signoff/$(DESIGN_NAME)_eco3.toml
+.PHONY: eco3-src eco3-synth eco3-bench eco3-cases
+
+eco3-src: $(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH)
+	$(call stage,$(ECO3_DIR)/src.sha,$(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(sort $(shell find rtl tb tests -type f)) \
+	  design.json scripts/eco_design.py,,\
+	  rm -rf $(ECO3_DIR)/src $(ECO3_DESIGN) && mkdir -p $(ECO3_DIR)/src && cp -a rtl tb tests design.json $(ECO3_DIR)/src/ \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO3_DIR)/src < $(ECO1_PATCH) \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO3_DIR)/src < $(ECO2_PATCH) \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO3_DIR)/src < $(ECO3_PATCH) \
+	  && python3 scripts/eco_design.py $(ECO3_DIR)/src/design.json $(ECO3_DIR)/src $(ECO3_DESIGN),$(ECO3_DESIGN))
+
+eco3-synth: eco3-src
+	$(call stage,$(ECO3_DIR)/synth/synth.sha,$(call design_files,$(ECO3_DESIGN)) tools/synth.tcl tools/synth_eco.tcl tools/eco.mk \
+	  tools/tools.mk $(CONSTRAINTS),,\
+	  mkdir -p $(ECO3_DIR)/synth && $(SYNTH_ECO_RUN) $(ECO3_DIR)/synth $(call design_files,$(ECO3_DESIGN)) \
+	  > $(ECO3_DIR)/synth/synth.log 2>&1 && grep -h "FLOW-040" $(ECO3_DIR)/synth/synth.log,$(ECO3_DIR)/synth/$(DESIGN_NAME).hier.v)
+
+# eco3-layout: the change on release 1.3's routed layout, its stages in flow/eco3.mk
+include flow/eco3.mk
+
+# The views, checks, power and sign-off of ECO 3's layout in its own folders, under keys of their own. Synthesis of
+# ECO 3's RTL gives some of the TAP's gated registers other data than release 1.3's netlist where their clock gate
+# is shut, so the equivalence of the layout with it compares gated registers by their next state.
+ECO3_CHECKS = LAYOUT_TARGET=eco3-layout DESIGN_JSON=$(ECO3_DESIGN) CHECK_SYNTH_DIR=$(ECO3_DIR)/synth \
+  FINAL_DIR=$(ECO3_DIR)/flow/final SCAN_CHAIN_LIST=$(ECO3_DIR)/flow/reports/scan_chains.txt \
+  EQUIV_NETLIST=$(ECO3_DIR)/flow/final/$(DESIGN_NAME).v EQUIV_SYNTH=$(ECO3_DIR)/synth/$(DESIGN_NAME).synth.v EQUIV_GATES_AS_ENABLES=1 \
+  EQUIV_HINTS=$(ECO3_DIR)/synth/stages VIEWS_DIR=$(ECO3_DIR)/views CHECKS_DIR=$(ECO3_DIR)/checks \
+  POWER_REPORTS=$(ECO3_DIR)/power SIGNOFF_CONFIG=$(ECO3_CONFIG) OWN_CHECKS_KEY=eco3-
+.PHONY: eco3-signoff eco3-equiv eco3-compare-views
+
+eco3-signoff:
+	$(MAKE) --keep-going $(ECO3_CHECKS) signoff-run own-checks check-views power; checks=$$?; \
+	  $(MAKE) --no-print-directory eco3-cases; cases=$$?; \
+	  $(MAKE) --no-print-directory eco3-compare-views; views=$$?; \
+	  [ $$checks = 0 ] && [ $$cases = 0 ] && [ $$views = 0 ]
+
+eco3-equiv:
+	$(MAKE) $(ECO3_CHECKS) own-checks OWN_CHECKS=equiv
+
+# the testbench on the patched RTL, through the sign-off command with ECO 3's configuration
+eco3-bench: eco3-src
+	signoff run $(ECO3_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco3_bench
+
+# ECO 3's abstract, pin order and models against release 1.3's, with the obstructions from TopVia1 up held equal
+eco3-compare-views:
+	$(PYTHON_EXE) scripts/compare_views.py --old $(ECO2_DIR)/views --new $(ECO3_DIR)/views --corners $(VIEW_CORNERS) \
+	  --design $(DESIGN_NAME) --same-obstructions TopVia1 TopMetal1 TopVia2 TopMetal2 \
+	  --out $(ECO3_DIR)/views/compare_1_3.tsv 2>&1 | tee $(ECO3_DIR)/views/compare_1_3.txt
+
 # Release 1.2: release 1.1's routed layout with spare-cell groups, its stages in flow/spare.mk
 include flow/spare.mk
 SPARE_CONFIG = signoff/$(DESIGN_NAME)_spare.toml
@@ -666,15 +722,16 @@ ci-layouts:
 	$(MAKE) floorplan
 	$(MAKE) -j2 spare-layout v2-layout
 	$(MAKE) eco2-layout
+	$(MAKE) eco3-layout
 
 # every check of CI, each one run even when another has failed, and the call failing if any did; release
 # 2.0's power simulation stays out, to keep CI near 30 minutes
 ci:
 	$(MAKE) --keep-going bench ci-layouts early check-floorplan own-checks eco1-equiv eco1-bench \
-	  spare-equiv spare-bench v2-early v2-equiv v2-bench eco2-equiv eco2-bench
+	  spare-equiv spare-bench v2-early v2-equiv v2-bench eco2-equiv eco2-bench eco3-equiv eco3-bench
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(SPARE_DIR) $(V2_DIR) $(ECO2_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(SPARE_DIR) $(V2_DIR) $(ECO2_DIR) $(ECO3_DIR)
 
 # any OpenROAD script with the flow's settings, for reports on a saved stage
 report:
