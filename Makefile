@@ -83,7 +83,7 @@ define layout_stage
 	  $(FLOW_DIR)/$(1).odb)
 endef
 
-.PHONY: all synth floorplan grid scan place cts route eco fill final signoff signoff-run report own-checks early check-floorplan image model bench ci clean
+.PHONY: all synth floorplan grid scan place cts route eco fill final signoff signoff-run signoff-command configuration-signoff report own-checks early check-floorplan image model bench ci clean
 
 all: place
 
@@ -274,20 +274,33 @@ v2-compare-views-bad:
 	  --new $(CHECKS_DIR)/views/pin_moved --corners $(VIEW_CORNERS) --design $(DESIGN_NAME) 2>&1 \
 	  | sed 's/^compare_views:/check_&/',pin clk has other shapes)
 
-# the whole sign-off: the views, the sign-off command on the final layout, and the project's own checks,
-# each run even when another has failed, for the release, then for ECO 1, release 1.2, release 2.0 and ECO 2 in
-# their own folders
+# The whole sign-off: the views, the sign-off command on the final layout, and the project's own checks, each run
+# even when another has failed, for ECO 3 (release 1.4) first, then for the release, ECO 1, release 1.2, release
+# 2.0 and ECO 2 in their own folders, and last the comparison of release 1.4's views with release 1.3's.
 signoff:
-	$(MAKE) --keep-going signoff-run own-checks check-views power; release=$$?; \
+	$(MAKE) --keep-going eco3-signoff; eco3=$$?; \
+	  $(MAKE) --keep-going configuration-signoff; release=$$?; \
 	  $(MAKE) --keep-going eco1-signoff; eco=$$?; \
 	  $(MAKE) --keep-going spare-signoff; spare=$$?; \
 	  $(MAKE) --keep-going v2-signoff; v2=$$?; \
 	  $(MAKE) --keep-going eco2-signoff; eco2=$$?; \
-	  $(MAKE) --keep-going eco3-signoff; eco3=$$?; \
-	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$spare = 0 ] && [ $$v2 = 0 ] && [ $$eco2 = 0 ] && [ $$eco3 = 0 ]
+	  $(MAKE) --no-print-directory eco3-compare-views; views=$$?; \
+	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$spare = 0 ] && [ $$v2 = 0 ] && [ $$eco2 = 0 ] && [ $$eco3 = 0 ] \
+	  && [ $$views = 0 ]
+
+# One configuration's sign-off, with the settings given on the command line: its views and their checks, then the
+# sign-off command beside the project's own checks and the power reports, two jobs at a time, so that one sign-off
+# command runs at a time.
+configuration-signoff:
+	$(MAKE) --keep-going views; views=$$?; \
+	  $(MAKE) --keep-going -j2 signoff-command own-checks power; checks=$$?; \
+	  [ $$views = 0 ] && [ $$checks = 0 ]
 
 # SIGNOFF_ARGS=--record writes the run's figures into runs/signoff.csv
 signoff-run: views
+	$(MAKE) --no-print-directory signoff-command
+
+signoff-command:
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 # constraints and taps of the placed design, judged by the sign-off command
@@ -514,7 +527,7 @@ ECO1_CHECKS = LAYOUT_TARGET=eco1-layout DESIGN_JSON=$(ECO1_DESIGN) CHECK_SYNTH_D
   POWER_REPORTS=$(ECO1_DIR)/power SIGNOFF_CONFIG=$(ECO1_CONFIG) OWN_CHECKS_KEY=eco1-
 
 eco1-signoff:
-	$(MAKE) --keep-going $(ECO1_CHECKS) signoff-run own-checks check-views power
+	$(MAKE) --keep-going $(ECO1_CHECKS) configuration-signoff
 
 eco1-equiv:
 	$(MAKE) $(ECO1_CHECKS) own-checks OWN_CHECKS=equiv
@@ -557,7 +570,7 @@ ECO2_CHECKS = LAYOUT_TARGET=eco2-layout DESIGN_JSON=$(ECO2_DESIGN) CHECK_SYNTH_D
 .PHONY: eco2-signoff eco2-equiv
 
 eco2-signoff:
-	$(MAKE) --keep-going $(ECO2_CHECKS) signoff-run own-checks check-views power; checks=$$?; \
+	$(MAKE) --keep-going $(ECO2_CHECKS) configuration-signoff; checks=$$?; \
 	  $(MAKE) --no-print-directory eco2-cases; cases=$$?; \
 	  [ $$checks = 0 ] && [ $$cases = 0 ]
 
@@ -605,10 +618,9 @@ ECO3_CHECKS = LAYOUT_TARGET=eco3-layout DESIGN_JSON=$(ECO3_DESIGN) CHECK_SYNTH_D
 .PHONY: eco3-signoff eco3-equiv eco3-compare-views
 
 eco3-signoff:
-	$(MAKE) --keep-going $(ECO3_CHECKS) signoff-run own-checks check-views power; checks=$$?; \
+	$(MAKE) --keep-going $(ECO3_CHECKS) configuration-signoff; checks=$$?; \
 	  $(MAKE) --no-print-directory eco3-cases; cases=$$?; \
-	  $(MAKE) --no-print-directory eco3-compare-views; views=$$?; \
-	  [ $$checks = 0 ] && [ $$cases = 0 ] && [ $$views = 0 ]
+	  [ $$checks = 0 ] && [ $$cases = 0 ]
 
 eco3-equiv:
 	$(MAKE) $(ECO3_CHECKS) own-checks OWN_CHECKS=equiv
@@ -617,7 +629,8 @@ eco3-equiv:
 eco3-bench: eco3-src
 	signoff run $(ECO3_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco3_bench
 
-# ECO 3's abstract, pin order and models against release 1.3's, with the obstructions from TopVia1 up held equal
+# ECO 3's abstract, pin order and models against release 1.3's, with the obstructions from TopVia1 up held equal;
+# make eco2-signoff builds release 1.3's views
 eco3-compare-views:
 	$(PYTHON_EXE) scripts/compare_views.py --old $(ECO2_DIR)/views --new $(ECO3_DIR)/views --corners $(VIEW_CORNERS) \
 	  --design $(DESIGN_NAME) --same-obstructions TopVia1 TopMetal1 TopVia2 TopMetal2 \
@@ -637,7 +650,7 @@ SPARE_CHECKS = LAYOUT_TARGET=spare-layout DESIGN_JSON=$(ECO1_DESIGN) CHECK_SYNTH
 .PHONY: spare-signoff spare-equiv spare-bench spare-compare-views
 
 spare-signoff:
-	$(MAKE) --keep-going $(SPARE_CHECKS) signoff-run own-checks check-views power; checks=$$?; \
+	$(MAKE) --keep-going $(SPARE_CHECKS) configuration-signoff; checks=$$?; \
 	  $(MAKE) --no-print-directory spare-report; report=$$?; \
 	  $(MAKE) --no-print-directory spare-compare-views; views=$$?; \
 	  [ $$checks = 0 ] && [ $$report = 0 ] && [ $$views = 0 ]
@@ -697,7 +710,7 @@ V2_CHECKS = LAYOUT_TARGET=v2-layout LAYOUT_SETTINGS=$(V2_SETTINGS) DESIGN_JSON=$
 # release 2.0's settings would rebuild the release layout under them.
 v2-signoff:
 	$(MAKE) --no-print-directory eco1-layout; start=$$?; \
-	  $(MAKE) --keep-going $(V2_CHECKS) signoff-run own-checks check-views power; checks=$$?; \
+	  $(MAKE) --keep-going $(V2_CHECKS) configuration-signoff; checks=$$?; \
 	  $(MAKE) --no-print-directory v2-compare-views; views=$$?; \
 	  [ $$start = 0 ] && [ $$checks = 0 ] && [ $$views = 0 ]
 
