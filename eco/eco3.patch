@@ -1,3 +1,16 @@
+--- a/design.json
++++ b/design.json
+@@ -50,8 +50,8 @@
+     "timescale": "1ns/1ps",
+     "seconds": 14,
+     "plusargs": ["+test=workload", "+test=paused", "+test=quarter", "+test=notices", "+test=race",
+-                 "+test=tamper", "+test=buserr", "+test=resets +seed=21 +verilator+rand+reset+2 +verilator+seed+21 +bist_after_reset",
+-                 "+test=half_update +next=disabled_notice", "+test=regs +seed=21 +verilator+rand+reset+2 +verilator+seed+21",
++                 "+test=tamper", "+test=buserr", "+test=resets +seed=26 +verilator+rand+reset+2 +verilator+seed+26 +bist_after_reset",
++                 "+test=half_update +next=disabled_notice", "+test=regs +seed=26 +verilator+rand+reset+2 +verilator+seed+26",
+                  "+test=mbist +next=bist_drain", "+test=deep"]
+   },
+   "spec": "doc/spec.rst",
 --- a/rtl/its_mbist.sv
 +++ b/rtl/its_mbist.sv
 @@ -73,6 +73,7 @@
