@@ -274,19 +274,72 @@ v2-compare-views-bad:
 	  --new $(CHECKS_DIR)/views/pin_moved --corners $(VIEW_CORNERS) --design $(DESIGN_NAME) 2>&1 \
 	  | sed 's/^compare_views:/check_&/',pin clk has other shapes)
 
-# The whole sign-off: the views, the sign-off command on the final layout, and the project's own checks, each run
-# even when another has failed, for ECO 3 (release 1.4) first, then for the release, ECO 1, release 1.2, release
-# 2.0 and ECO 2 in their own folders, and last the comparison of release 1.4's views with release 1.3's.
+# The whole sign-off: for each configuration its views, the sign-off command on its final layout, the project's own
+# checks and the power reports, each run even when another has failed, for ECO 3 (release 1.4) first, then for the
+# release, ECO 1, release 1.2, release 2.0 and ECO 2 in their own folders, and last the comparison of release 1.4's
+# views with release 1.3's. Two jobs run at a time: the sign-off commands one after another, and beside them the views
+# of the next configuration and the checks of the last one, so that one sign-off command runs at a time.
+SIGNOFF_ORDER = eco3 release eco1 spare v2 eco2
+release_SETTINGS =
+eco1_SETTINGS = $(ECO1_CHECKS)
+spare_SETTINGS = $(SPARE_CHECKS)
+v2_SETTINGS = $(V2_CHECKS)
+eco2_SETTINGS = $(ECO2_CHECKS)
+eco3_SETTINGS = $(ECO3_CHECKS)
+release_EXTRA =
+eco1_EXTRA =
+spare_EXTRA = spare-report spare-compare-views
+v2_EXTRA = v2-compare-views
+eco2_EXTRA = eco2-cases
+eco3_EXTRA = eco3-cases
+SIGNOFF_STEPS_DIR = $(BUILD)/signoff/steps
+
+# Each step writes its exit status and ends without failing, so that no step holds back the others, and the last
+# step fails the run if any did.
 signoff:
-	$(MAKE) --keep-going eco3-signoff; eco3=$$?; \
-	  $(MAKE) --keep-going configuration-signoff; release=$$?; \
-	  $(MAKE) --keep-going eco1-signoff; eco=$$?; \
-	  $(MAKE) --keep-going spare-signoff; spare=$$?; \
-	  $(MAKE) --keep-going v2-signoff; v2=$$?; \
-	  $(MAKE) --keep-going eco2-signoff; eco2=$$?; \
-	  $(MAKE) --no-print-directory eco3-compare-views; views=$$?; \
-	  [ $$release = 0 ] && [ $$eco = 0 ] && [ $$spare = 0 ] && [ $$v2 = 0 ] && [ $$eco2 = 0 ] && [ $$eco3 = 0 ] \
-	  && [ $$views = 0 ]
+	rm -rf $(SIGNOFF_STEPS_DIR) && mkdir -p $(SIGNOFF_STEPS_DIR)
+	$(MAKE) --keep-going -j2 signoff-all
+
+# the order of each chain: a configuration's views after the last one's, its checks after the next one's views, its
+# sign-off command after its views and the last command
+SIGNOFF_STEPS = $(foreach c,$(SIGNOFF_ORDER),signoff-views-$(c) signoff-command-$(c) signoff-checks-$(c))
+.PHONY: signoff-all $(SIGNOFF_STEPS)
+signoff-all: $(foreach c,$(SIGNOFF_ORDER),signoff-command-$(c) signoff-checks-$(c))
+	@status=0; $(MAKE) --no-print-directory eco3-compare-views || status=1; \
+	for c in $(SIGNOFF_ORDER); do for step in views command checks; do \
+	  result=$$(cat $(SIGNOFF_STEPS_DIR)/signoff-$$step-$$c 2>/dev/null || echo "no status"); \
+	  echo "signoff steps: $$step of $$c exit $$result"; [ "$$result" = 0 ] || status=1; \
+	done; done; \
+	[ $$status = 0 ]
+signoff-views-eco3:
+signoff-views-release: | signoff-views-eco3
+signoff-views-eco1: | signoff-views-release signoff-checks-eco3
+signoff-views-spare: | signoff-views-eco1 signoff-checks-release
+signoff-views-v2: | signoff-views-spare signoff-checks-eco1
+signoff-views-eco2: | signoff-views-v2 signoff-checks-spare
+signoff-checks-eco3: signoff-views-eco3 | signoff-views-release
+signoff-checks-release: signoff-views-release | signoff-views-eco1
+signoff-checks-eco1: signoff-views-eco1 | signoff-views-spare
+signoff-checks-spare: signoff-views-spare | signoff-views-v2
+signoff-checks-v2: signoff-views-v2 | signoff-views-eco2
+signoff-checks-eco2: signoff-views-eco2 | signoff-checks-v2
+signoff-command-eco3: signoff-views-eco3
+signoff-command-release: signoff-views-release | signoff-command-eco3
+signoff-command-eco1: signoff-views-eco1 | signoff-command-release
+signoff-command-spare: signoff-views-spare | signoff-command-eco1
+signoff-command-v2: signoff-views-v2 | signoff-command-spare
+signoff-command-eco2: signoff-views-eco2 | signoff-command-v2
+$(addprefix signoff-views-,$(SIGNOFF_ORDER)):
+	status=0; $(MAKE) --keep-going $($(patsubst signoff-views-%,%,$@)_SETTINGS) views || status=$$?; \
+	  echo $$status > $(SIGNOFF_STEPS_DIR)/$@
+$(addprefix signoff-command-,$(SIGNOFF_ORDER)):
+	status=0; $(MAKE) --no-print-directory $($(patsubst signoff-command-%,%,$@)_SETTINGS) signoff-command || status=$$?; \
+	  echo $$status > $(SIGNOFF_STEPS_DIR)/$@
+$(addprefix signoff-checks-,$(SIGNOFF_ORDER)):
+	status=0; $(MAKE) --keep-going $($(patsubst signoff-checks-%,%,$@)_SETTINGS) own-checks power || status=$$?; \
+	  for extra in $($(patsubst signoff-checks-%,%,$@)_EXTRA); do \
+	    $(MAKE) --no-print-directory $$extra || status=1; done; \
+	  echo $$status > $(SIGNOFF_STEPS_DIR)/$@
 
 # One configuration's sign-off, with the settings given on the command line: its views and their checks, then the
 # sign-off command beside the project's own checks and the power reports, two jobs at a time, so that one sign-off
