@@ -669,6 +669,61 @@ Case                 Release 1.1's RTL                               Patched RTL
                      passing BIST
 ===================  ==============================================  ===========
 
+ECO 3
+=====
+
+Release 1.4 mends one more fault of the BIST status crossing, which releases
+1.0 to 1.3 and 2.0 keep. The change is ECO 3, a patch applied after those of
+ECO 1 and ECO 2, laid out on release 1.3's routed layout with its remaining
+spare cells, on the metal and via layers alone. ``make eco3-cases`` runs its
+bench case on release 1.3's RTL, where it must fail, and on the patched RTL,
+where it must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - A start from IDLE cleared done, fail and the 15 fail bits at the
+       ``clk`` edge at which running rose, and the 18 status bits cross into
+       ``tck`` each on its own, bounded only to 8 ns. A BIST fails with
+       MBIST_STATUS 0x20003, a second MBIST_START reaches the core while the
+       tables initialise after its done and waits, and MBIST_STATUS is
+       polled. When the start begins, 512 cycles after the first done, a
+       capture within 8 ns of that edge can read old done and running with
+       new fail bits, 0x00001, and a poll that follows the integration notes
+       passes a failing part. Other captures read 0x00000, 0x00005 or
+       combinations that the status table does not list.
+     - High
+     - The result stays until running shows. Done falls as the controller
+       leaves QUIET, at least two cycles after running rises, and the fail
+       bits clear in the first March element, at least two cycles after done
+       falls, so a capture reads the previous result with running 0 or 1, or
+       running 1 with done 0. An abort clears done with the fail bits.
+     - ``tb/run_race.sh +test=status_start``, the status crossing case timed
+       against such a start, after a passing BIST and after a failing one,
+       with scans 1 to 47 ns after the start and every choice of old and new
+       value for the bits that changed within 8 ns, and ``make eco3-cases``.
+
+The run of ``make eco3-cases`` in ``make signoff`` at commit 436f2ef gave these
+results.
+
+===================  ==============================================  ===========
+Case                 Release 1.3's RTL                               Patched RTL
+===================  ==============================================  ===========
+``status_start``     Fails, 78 trials pass and 44 fail, each         Passes, 78
+                     failure a first capture 1 to 7 ns after the     of 78
+                     start. After a passing BIST it reads 00000,
+                     and after a failing one 00001, 00000, 00002,
+                     00003, 00005, 00007, 20000, 20001, 20002 or
+                     20005.
+===================  ==============================================  ===========
+
 Models
 ======
 

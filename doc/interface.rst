@@ -6,10 +6,10 @@ The scrubber ``its_scrubber`` reads every node of four integrity trees over an
 AXI4 read port, recomputes each node's tag and sends one 64-bit record east for
 each node. The counter cache tells it about its own writes through write
 notices, and a 32-bit register port on its own clock configures it. This
-document gives what you see at the ports and registers of release 1.3, which
-has the function of release 1.1 with four faults mended. Releases 1.0 to 2.0
-keep those faults, and each section that a mend changes says what they do
-instead. How the block works inside is in the specification, and how you
+document gives what you see at the ports and registers of release 1.4, which
+has the function of release 1.1 with five faults mended, four of them in
+release 1.3. Earlier releases keep the faults that they were not mended in, and
+each section that a mend changes says what they do instead. How the block works inside is in the specification, and how you
 connect it is in the integration notes.
 
 Clock cycles are ``clk`` cycles unless a port belongs to another clock. A
@@ -876,7 +876,8 @@ IR     Instruction   Bits    Data register
 =======  =================================================================
 Bits     MBIST_STATUS field
 =======  =================================================================
-0        done. The last BIST finished. It stays 1 until the next start.
+0        done. The last BIST finished. It stays 1 until two ``clk`` cycles
+         or more after running rises for the next BIST.
 1        fail. Some macro failed.
 2        running. It rises at the start and falls two ``clk`` cycles after
          done rises.
@@ -894,8 +895,11 @@ MBIST_STATUS            Meaning
 ======================  ==========================================================
 Running 1, done 0       The BIST runs. The fail bits can still change.
 Running 1, done 1       The BIST has ended, in the two ``clk`` cycles before
-                        running falls. The fail bits are final. Scan again, and
-                        the next capture reads running 0 with the same result.
+                        running falls, or a BIST has just started and the
+                        previous result still shows. The fail bits are those
+                        of the result that done marks. Scan again, and the next
+                        capture reads running 0 with the same result, or
+                        running 1 with done 0.
 Running 0, done 1       The BIST has ended. Fail and bits 17:3 give the result.
 0x00000                 No BIST since ``rst_n``, or the last one was ended by
                         ``trst_n``. A BIST that ends with done never reads so
@@ -921,7 +925,17 @@ the end of a BIST, waits until the initialisation has ended, and a ``trst_n``
 drops it. A reset of ``clk`` or of the TAP never starts a BIST. What a
 ``trst_n`` does to a BIST in progress is given in section `Resets`_.
 
-Releases 1.0 to 2.0 differ in two ways. Their drain does not wait for a read
+At a start the result stays until running shows. Done falls at least two
+``clk`` cycles after running rises, and fail and bits 17:3 clear at least two
+cycles after done falls, so a capture at a start reads the previous result
+with running 0 or 1, or running 1 with done 0. Releases 1.0 to 1.3 and 2.0
+clear done, fail and bits 17:3 at the ``clk`` edge at which running rises. Only a start
+that waited for the table initialisation at the end of a BIST changes a done
+result at a time that a poll can meet, and a capture within 8 ns of that edge
+can then read a mix of the old and new bits, such as 0x00001 after a failing
+BIST or 0x00000 after a passing one.
+
+Releases 1.0, 1.1, 1.2 and 2.0 differ in two more ways. Their drain does not wait for a read
 that the walk decided in the cycle in which the start reached the core while no
 other read was in flight, as the first read of a pass can be when the in-flight
 table empties between passes. That read is transferred during the BIST and
@@ -1179,3 +1193,9 @@ resource, and says where the order is free.
        port and memory BIST`_ lists. Running 1 with done 1 can be read in the
        two ``clk`` cycles before running falls. A BIST that ends with done
        never reads 0x00000.
+   * - Capture-DR of MBIST_STATUS and the start of a BIST
+     - The capture reads the previous result with running 0 or 1, or running
+       1 with done 0, also when the start waited for the table initialisation
+       at the end of a BIST. In releases 1.0 to 1.3 and 2.0 such a start can
+       read a mix of the old and new result (section `Test access port and memory
+       BIST`_).

@@ -17,8 +17,10 @@ Release 1.3 mends four faults of release 1.1's function, as ECO 2 on the
 layout of release 1.2 with its spare cells: the memory BIST's drain and status
 (section `Memory BIST`_), notices to a disabled region (section `Suspect bit`_),
 and the copies of the resets and the register crossing (sections `Clocks`_ and
-`Resets`_). Those sections describe release 1.3 and say what releases 1.0 to
-2.0 have instead.
+`Resets`_). Release 1.4 orders the memory BIST's status at a start, as ECO 3 on
+the layout of release 1.3 with its remaining spare cells (section `Memory
+BIST`_). Those sections describe release 1.4 and say what earlier releases have
+instead.
 
 The ports, records and registers are defined in the interface document. This
 document describes how the block works and derives its main sizes and margins.
@@ -1179,14 +1181,28 @@ STATUS.bist_active and the hold of step 1, stays up for two cycles more
 own, bounded to 8 ns, so the two cycles, 16 ns, let every capture see done rise
 before running falls, and no capture at the end of a BIST that ends with done
 reads running 0 with done 0. The fail bits are final two cycles before done rises. Releases 1.0 to
-2.0 raise done and lower running at the same edge, so a capture close to it
+1.2 and 2.0 raise done and lower running at the same edge, so a capture close to it
 can read 0x00000 or running 1 with done 1. Step 7 follows as after a reset, with
 ``ntc_ready`` low and STATUS.tables_initialising at 1.
 
+A start keeps the previous result until running shows. Running rises as step 1
+begins, done falls as step 3 ends, at least two cycles later, and fail and the
+15 fail bits clear in the first element of the March, which only writes, at
+least two cycles after done falls (``clearing``). A capture at a start
+therefore reads the previous result with running 0 or 1, or running 1 with
+done 0. Only a start that changes a done result can meet a capture. Any other
+start reaches the core within about 100 ns of its Update-DR, before a scan of
+MBIST_STATUS can follow, and after a reset of ``clk`` done and the fail bits are
+already 0. A start that comes during step 7 waits for its end, 512 cycles after
+done, and can then begin while you poll. Releases 1.0 to 1.3 and 2.0 clear done
+and the fail bits at the edge at which running rises, so a capture close to the
+start of such a BIST can read 0x00001 after a failing BIST or 0x00000 after a
+passing one.
+
 A ``trst_n`` acts through its copy in ``clk``, two or three edges after the
-pin falls. Seen before done rises, it ends the BIST at once during the drain and
-through step 6 during the March, with done and fail at 0. Seen later, it leaves
-the result.
+pin falls. Seen before the BIST's done rises, it ends the BIST at once during
+the drain and through step 6 during the March, with done and fail at 0, even
+where the previous result still showed. Seen later, it leaves the result.
 
 Floorplan and clocking
 ======================
