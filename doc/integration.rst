@@ -506,7 +506,9 @@ Run a BIST as follows.
    scans. Each Capture-DR takes the current status.
 3. The BIST has ended when running (bit 2) reads 0 and done (bit 0) reads 1.
    Running 1 with done 1 can be read in the two ``clk`` cycles before running
-   falls. The fail bits are then final, and the next scan reads running 0.
+   falls, with the fail bits final, and at the start of a BIST, with the
+   previous result, until done falls. Scan again. The next scan reads running
+   0 at an end and running 1 with done 0 at a start.
 
 =======================================  ==================================================
 MBIST_STATUS                             Meaning
@@ -515,15 +517,24 @@ MBIST_STATUS                             Meaning
 Done, fail (bit 1) and bits 17:3         Done, and the macros whose bits are set failed
 Running (bit 2) 1, done 0                The BIST is running
 Running 1, done 1                        The BIST has just ended, and running falls within
-                                         two ``clk`` cycles. Scan again.
+                                         two ``clk`` cycles, or a BIST has just started
+                                         and the previous result still shows. Scan again.
 0x00000                                  No BIST since reset, or the last one was ended by
                                          ``trst_n``
 =======================================  ==================================================
 
-In releases 1.0 to 2.0 done and running change on the same ``clk`` edge, so a
-capture at the end of a passing BIST can read 0x00000. With those releases,
-scan again before you take 0x00000 after a running status as a BIST ended by
-``trst_n``.
+In releases 1.0, 1.1, 1.2 and 2.0 done and running change on the same ``clk``
+edge, so a capture at the end of a passing BIST can read 0x00000. With those
+releases, scan again before you take 0x00000 after a running status as a BIST
+ended by ``trst_n``.
+
+In releases 1.0 to 1.3 and 2.0 a start clears done and the fail bits at the
+``clk`` edge at which running rises. A start that you scan in while the tables
+initialise after a BIST waits for the end of the initialisation, and a capture
+close to the edge at which it then begins can read a mix of the old and the
+new status, such as 0x00001 after a failing BIST. With those releases, scan
+MBIST_START again only once STATUS.tables_initialising reads 0, so that the
+start begins before your next capture.
 
 =======  ==============================================================
 Bits     Macros whose failure sets them
@@ -760,6 +771,32 @@ setup tables for ``reg_rst_n``, ``rst_n`` and ``trst_n`` to the clocks of the
 other domains, whose synchronizers take them as data. Take the
 timing views and parasitics of release 1.3 with its layout. Use the views of
 the release that your chip takes, and do not mix them.
+
+Release 1.4
+===========
+
+Release 1.4 is made as ECO 3 on the routed layout of release 1.3, with its
+remaining spare cells and on the metal and via layers alone. Its function is
+release 1.3's with one more fault mended: at a start, MBIST_STATUS keeps the
+previous result until running shows, so a capture at a start that waited for
+the table initialisation never reads a mix of the old and new status (section
+`Memory BIST`_). Releases 1.0 to 1.3 and 2.0 keep that fault.
+
+The outline, the ports, the pins and their order, the register map and its
+reset values, the port budgets and the scan chains of release 1.4 are release
+1.3's, since the change adds no flop. Generate its patterns from its own
+netlist and chain list (``build/eco3/flow/reports/scan_chains.txt``), which
+lists the same chains as release 1.3's.
+
+The views of release 1.4 are built by make from ECO 3's layout into
+``build/eco3/views/``, the same set of views as section `Views`_ lists.
+Compared with release 1.3's (``make eco3-compare-views``), the abstract's
+size, pins, pin shapes and pin order and its TopMetal1 and TopMetal2
+obstructions are the same, and its obstructions on Metal2 to Metal5 change
+by at most 674 µm² a layer. No arc of the models and no pin capacitance moved
+by more than 1.75 ps at any corner, so the port budgets and the arcs that
+section Release 1.3 lists hold for release 1.4 too. Take the timing views
+and parasitics of release 1.4 with its layout.
 
 Release 2.0
 ===========

@@ -48,6 +48,8 @@ f4a5595  3        spare sign-off  103,791  +0.129 ns  0          +0.067 ns  none
 c75d02c  3        four sign-offs  103,791  +0.129 ns  0          +0.067 ns  none          0          3.12 x 2.09
 15a3737  3        ECO 2 sign-off  103,841  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
 478f440  3        five sign-offs  103,841  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
+282a511  3        ECO 3, partial  103,995  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
+436f2ef  3        six sign-offs   103,995  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -86,8 +88,12 @@ release 2.0's are those of its row at c5f7973. The row ECO 2 sign-off at 15a3737
 recording run (``make eco2-signoff``), SIGNOFF FAIL with the mutant check unable to run on seed 13
 (``eco2.rst``). The row five sign-offs at 478f440 is ``make signoff`` from a clean checkout after ``make
 ci-layouts`` in the same build folder, which rebuilt all five layouts byte for byte and ran the recording
-runs of all five configurations, with the excerpt ``make_signoff_excerpt.txt``; its figures are release
-1.3's.
+runs of all five configurations; its figures are release 1.3's. The row ECO 3, partial at 282a511 is
+``make signoff`` from a clean checkout after ``make ci-layouts`` in an empty build folder, which rebuilt
+the five earlier layouts byte for byte and built release 1.4's; its run of ``its_scrubber_eco3`` ended
+SIGNOFF FAIL with the mutant check unable to run from seed 21, and the run was stopped (``eco3.rst``).
+The row six sign-offs at 436f2ef is ``make signoff`` in that checkout moved to 436f2ef, where every layout
+stage was kept, with the excerpt ``make_signoff_excerpt.txt``; its figures are release 1.4's.
 
 The records of the runs that decided something:
 
@@ -127,11 +133,16 @@ The records of the runs that decided something:
   each configuration to its own rows. Release 1.2's rows (``its_scrubber_spare``) come from its
   recording run at f4a5595, and ``make signoff`` at c75d02c rewrote all four configurations' rows
   unchanged. Release 1.3's rows (``its_scrubber_eco2``) come from the recording run of ``make signoff``
-  at 478f440, which rewrote the other four configurations' rows unchanged.
+  at 478f440, which rewrote the other four configurations' rows unchanged. Release 1.4's rows
+  (``its_scrubber_eco3``) come from the recording run of ``make signoff`` at 436f2ef, which rewrote the other five configurations' rows unchanged.
 - ``eco2.rst``: release 1.3, ECO 2's four mends of release 1.1's function on release 1.2's spare cells:
   each fault's cause and mend, the bench cases on both RTLs, the netlist change and the choice of spares,
   the sign-off of the layout and the survivors, with the pictures ``eco2_change.png`` of the change over
   the die and ``its_scrubber_eco2.png`` of the layout.
-- ``make_signoff_excerpt.txt``: the excerpt of ``make signoff`` at 478f440, each sign-off run's goals,
-  figures and verdict, the final DEFs' hashes, the project's checks on the five layouts and release
-  1.3's fault cases.
+- ``eco3.rst``: release 1.4, ECO 3's mend of the BIST status at a start on release 1.3's remaining spare
+  cells: the fault's cause and mend, the bench case on both RTLs, the netlist change and the choice of
+  spares, the equivalence proof, the sign-off of the layout and the weaknesses, with the pictures
+  ``eco3_change.png`` of the change over the die and ``its_scrubber_eco3.png`` of the layout.
+- ``make_signoff_excerpt.txt``: the excerpt of ``make signoff`` at 436f2ef, each sign-off run's goals,
+  figures and verdict, the final DEFs' hashes, the project's checks on the six layouts and the fault
+  cases of releases 1.4 and 1.3.

@@ -72,6 +72,31 @@ its_scrubber_eco2,std_cell_power_mw,111.559
 its_scrubber_eco2,synth_cells,103841
 its_scrubber_eco2,timed_endpoints,239718
 its_scrubber_eco2,wire_length_um,1.07196e+07
+its_scrubber_eco3,bench_mac_engines,3
+its_scrubber_eco3,bench_measure_from_ns,52540
+its_scrubber_eco3,bench_measure_to_ns,116540
+its_scrubber_eco3,bench_node_cycles,9.479
+its_scrubber_eco3,bench_notice_cycles,4
+its_scrubber_eco3,bench_ntc_ready_low_cycles,0
+its_scrubber_eco3,bench_ntc_ready_low_pct,0
+its_scrubber_eco3,bench_quarter_node_cycles,37.975
+its_scrubber_eco3,bench_quarter_rate,37.938
+its_scrubber_eco3,bench_verdict_latency,32
+its_scrubber_eco3,cell_area_um2,2.55693e+06
+its_scrubber_eco3,core_area_um2,6.29494e+06
+its_scrubber_eco3,die_area_um2,6.51885e+06
+its_scrubber_eco3,engine_node_cycles,28.437
+its_scrubber_eco3,excepted_endpoints,1488
+its_scrubber_eco3,exceptions,18
+its_scrubber_eco3,hold_slack_ns,0.067834
+its_scrubber_eco3,max_delays_ns,8
+its_scrubber_eco3,period_ns,8
+its_scrubber_eco3,power_mw,119.843
+its_scrubber_eco3,setup_slack_ns,0.128796
+its_scrubber_eco3,std_cell_power_mw,111.561
+its_scrubber_eco3,synth_cells,103995
+its_scrubber_eco3,timed_endpoints,239718
+its_scrubber_eco3,wire_length_um,1.07226e+07
 its_scrubber_spare,bench_mac_engines,3
 its_scrubber_spare,bench_measure_from_ns,51156
 its_scrubber_spare,bench_measure_to_ns,115156

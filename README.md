@@ -20,13 +20,27 @@ its reset pins (green) and its rewired nets (red):
 
 ![Release 1.3](runs/eco2_change.png)
 
+Release 1.4's change on release 1.3's layout: the spares that it takes (blue), the tie cell that takes one
+gate input (green) and its rewired nets (red):
+
+![Release 1.4](runs/eco3_change.png)
+
 The documents are in `doc/`, listed in its index: the *Scrubber specification* (the plan with its
 floorplan, clocking and derivations), the *Scrubber interface* (what is seen at the ports and
 registers), the *Integration notes*, the *Design review* table and the release notes *Release 1.0*,
-*Release 1.1*, *Release 1.2*, *Release 1.3* and *Release 2.0*.
+*Release 1.1*, *Release 1.2*, *Release 1.3*, *Release 1.4* and *Release 2.0*.
 Each run that decided something has a record in `runs/`, listed in its table *Runs*.
 
 ## Status
+
+**Release 1.4 is signed off.** At a memory BIST start it keeps the previous result in MBIST_STATUS until
+running shows: running rises first, done falls at least two `clk` cycles later and the fail bits clear at
+least two cycles after done, so a capture at a start that waited for the table initialisation never reads a
+mix of the old and new status, such as a failing BIST read as 0x00001. It is made as ECO 3, the patch
+`eco/eco3.patch` applied after `eco/eco1.patch` and `eco/eco2.patch`, on release 1.3's routed layout with
+eight of its remaining spare cells and on the metal and via layers alone (`flow/eco3.mk`, sign-off
+configuration `its_scrubber_eco3`, run record *ECO 3*, release note *Release 1.4*). Releases 1.0 to 1.3 and
+2.0 keep this fault.
 
 **Release 1.3 is signed off.** It mends four faults of release 1.1's function: a memory BIST start
 that meets the first read of a pass, notices to a disabled region, reset copies used as data in another
@@ -39,26 +53,39 @@ record *ECO 2*, release note *Release 1.3*). Releases 1.0, 1.1, 1.2 and 2.0 keep
 open in `signoff/pending`; every other limit of release 2.0 is met. Releases 1.0, 1.1 and 1.2 are
 signed off, and make still builds every layout byte for byte.
 
-Five releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
+Six releases, each with its release note. Release 1.0 is the block as first signed off. Release 1.1
 adds a holding register that lets the register port read an error-log record whole, made as an ECO
 (engineering change order) on the routed layout of release 1.0, with its RTL and bench change in
 `eco/eco1.patch` and its own sign-off configuration `its_scrubber_eco1`. Release 1.2 is release 1.1's
 routed layout with 133 groups of spare cells for later metal-only changes, made by the stages of
 `flow/spare.mk` with every release cell and wire held, and its own sign-off configuration
-`its_scrubber_spare` (run record *Spare cells*). Release 1.3 is ECO 2 on release 1.2's spares.
-Release 2.0 lays out release 1.1's function anew in release 1.1's footprint to place fewer cells, with
+`its_scrubber_spare` (run record *Spare cells*). Release 1.3 is ECO 2 on release 1.2's spares, and release 1.4 is ECO 3 on release 1.3's remaining
+spares. Release 2.0 lays out release 1.1's function anew in release 1.1's footprint to place fewer cells, with
 the settings of `flow/v2.mk` and its own sign-off configuration `its_scrubber_v2` (run record *Area
-recovery*). Each later layout starts from an earlier one (1.0, then 1.1, then 1.2, then 1.3), so the
-scripts and patches of every earlier ECO are still part of the build, and none has been retired.
+recovery*). Each later layout starts from an earlier one (1.0, then 1.1, then 1.2, then 1.3, then 1.4), so
+the scripts and patches of every earlier ECO are still part of the build, and none has been retired. ECO 2's
+metal-only script is now `flow/scripts/metal_eco.tcl`, which ECO 3 runs too, and it rebuilds ECO 2's layout
+byte for byte.
 
-In a clean checkout of commit 478f440 with an empty build folder, `make ci-layouts` built all five
-layouts in 14 minutes, each final DEF byte for byte as in every build since its release (1.0 0d2dc196,
-1.1 da79303a, 1.2 59fb8f31, 2.0 af28e965, 1.3 bfc3a5d8). `make signoff SIGNOFF_ARGS=--record` then
-(334 minutes) found every stage up to date, ran the sign-off command on all five
-configurations and every project check on all five layouts, ran each fault's case of release 1.3 on
-both RTLs, and built their views (excerpt in `runs/make_signoff_excerpt.txt`). Each recording run
-rewrote its rows of `runs/signoff.csv`, unchanged for releases 1.0 to 2.0:
+In a clean checkout of commit 282a511 with an empty build folder, `make ci-layouts` built all six layouts
+in 10.5 minutes, the five earlier final DEFs byte for byte as in every build since their release (1.0
+0d2dc196, 1.1 da79303a, 1.2 59fb8f31, 2.0 af28e965, 1.3 bfc3a5d8) and release 1.4's as ed5aed50. The
+checkout then moved to 436f2ef (the seed of release 1.4's random-start runs and the schedule of `make
+signoff`), where `make ci-layouts` kept every stage, and `make signoff SIGNOFF_ARGS=--record` (206 minutes)
+ran the sign-off command on all six configurations, release 1.4 first, and every project check on all six
+layouts, ran the fault cases of releases 1.3 and 1.4 on both RTLs, and built and compared their views
+(excerpt in `runs/make_signoff_excerpt.txt`). Each recording run rewrote its rows of `runs/signoff.csv`,
+unchanged for releases 1.0 to 2.0, and added release 1.4's:
 
+- Release 1.4: **SIGNOFF PASS** (30 checks, goals 16 of 16). [frozen] holds the ports, pins, pin order,
+  outline, the placement of every cell, the base layers, the clock tree and TopMetal1 and TopMetal2 of
+  release 1.3: 8 spare cells take the change's names (counted as added and removed), none moved or resized,
+  36 nets routed again. Setup +0.129 ns and hold +0.068 ns, the mean `clk` arrival within 0.03 ps of
+  release 1.3's, standard-cell power 111.56 mW, IR drop 0.86%, all as release 1.3. Its fault case failed on
+  release 1.3's RTL (78 of 122 trials pass) and passed on the patched RTL (78 of 78, `make eco3-cases`).
+  Its views compare with release 1.3's (`make eco3-compare-views`, the end of that run) equal in size, pins,
+  pin shapes, pin order and the TopMetal1 and TopMetal2 obstructions, with Metal2 to Metal5 obstructions
+  changed by at most 674 µm² a layer and no arc or pin capacitance moved by more than 1.75 ps.
 - Release 1.0: **SIGNOFF PASS** (29 checks). Its release run (`signoff run --release`, 30 checks,
   SIGNOFF PASS) stands on that same layout at fbca764 (run record *Release run*).
 - Release 1.1: **SIGNOFF PASS** (30 checks, goals 56 of 56). Its release run at ebac228 (31 checks,
@@ -78,7 +105,7 @@ rewrote its rows of `runs/signoff.csv`, unchanged for releases 1.0 to 2.0:
   `clk` arrival within 0.3 ps of release 1.2's, standard-cell power 111.56 mW over a workload run 2.1 µs
   longer than release 1.2's (run record *ECO 2*), IR drop 0.86%. Each fault's case failed on release
   1.1's RTL and passed on the patched RTL (`make eco2-cases`). Its views compare with release 1.2's
-  (`make eco2-compare-views` on that build) equal in size, pins, pin shapes, pin order and the TopMetal1
+  (`make eco2-compare-views` on the build of 478f440) equal in size, pins, pin shapes, pin order and the TopMetal1
   and TopMetal2 obstructions; `reg_req` needs up to 0.85 ns more setup to `reg_clk` (1.97 ns at slow,
   within its budget of 10 ns) and the integration notes, section Release 1.3, list every arc that moved.
 - Release 2.0: **SIGNOFF OPEN**, as recorded: 29 checks passed, among them [frozen] (ports, pins, pin
@@ -87,14 +114,14 @@ rewrote its rows of `runs/signoff.csv`, unchanged for releases 1.0 to 2.0:
   `placed_cells`, 127,108 against 120,750, fails and stands in `signoff/pending`. Its views were
   compared with release 1.1's (size, pins, pin shapes and pin order equal).
 
-Every project check passed on all five layouts in that run: scan through all 17 chains, reset with no
+Every project check passed on all six layouts in that run: scan through all 17 chains, reset with no
 X, clock gating, utilization, TopMetal2 spacing, supply pins and labels, equivalence of the final netlist
 with the RTL, the power of the three workloads, the views against the layout and read back, and release
 1.2's spare report.
 
 Commit 698a93a adds one case to release 1.3's bench (a `trst_n` drops a BIST start that waits for the
 table initialisation), which no run had checked and which catches the control mutant that survived the
-mutant check on the patched RTL. The layout is unchanged. On 698a93a, `signoff run
+mutant check on the patched RTL. Release 1.4's bench keeps it. The layout is unchanged. On 698a93a, `signoff run
 signoff/its_scrubber_eco2.toml --only lock,design,bench,coverage,mutants,gatesim` passed all six checks:
 bench 17 of 17, lines 99.64% and branches 99.42%, mutants 27 of 30 and 19 of 20, and the bench's 24
 gate-level runs on the synthesized and final netlists.
@@ -103,10 +130,11 @@ The sign-off command's release run (`--release`) of release 2.0 at c5f7973 ended
 `placed_cells` alone; see Open below.
 
 `make ci` from a fresh clone with an empty home passed at 84d7e70 in 28.9 minutes, the last run on this
-machine, and the landing checks at 04c2f1a and c75d02c took 30 and 29 minutes; it builds release 1.0,
-ECO 1, release 1.2 and ECO 2 in a row beside release 2.0, and all five final DEFs came out as in the
-builds above. Later commits change the bench of release 1.3 by one case, the documents and two make
-targets that CI does not run.
+machine, and the landing checks at 04c2f1a, c75d02c and f807dc2 took 30, 29 and 35 minutes. It builds
+release 1.0, ECO 1, release 1.2 and ECO 2 in a row beside release 2.0, then ECO 3. It was not run on this
+machine on ECO 3's commits. What ECO 3 adds to it passed in the clean checkout above: `make ci-layouts`,
+the equivalence proof of `make eco3-equiv` (among the project checks) and the bench of `make eco3-bench`
+(the sign-off command's bench check).
 
 The design is one flat level, so the sign-off command's timing is the flat timing of the block, and
 there is no hierarchy to time across.
@@ -179,6 +207,13 @@ Closed:
   metal and vias alone (`flow/eco2.mk`, `eco/eco2_netlist.tcl`), the equivalence proof of its final
   netlist, its sign-off configuration with a [frozen] table and goals, its views, and the documents'
   sections for it (run record *ECO 2*, release note *Release 1.3*, review cases F1 to F4).
+- Release 1.4 (ECO 3): the fault of the BIST status at a start traced to its cause and mended in
+  `eco/eco3.patch` (done falls two cycles after running rises and the fail bits two after done), its race
+  case failing on release 1.3's RTL and passing on the patched RTL (`make eco3-cases`), the change on
+  eight of release 1.3's spares with metal and vias alone (`flow/eco3.mk`, `eco/eco3_netlist.tcl`), the
+  equivalence proof of its final netlist, its sign-off configuration with a [frozen] table and goals, its
+  views, and the documents' sections for it (run record *ECO 3*, release note *Release 1.4*, review case
+  F5).
 
 Open:
 - Mutants 12 and 91 (lost resets of flags that load at every clock edge, so that any legal reset
@@ -189,7 +224,21 @@ Open:
 - The random-start reset runs hold only with a seed that starts the reset synchronizers at 1 in both
   the RTL and the mutant check's netlist: seed 13 for releases 1.0 to 2.0, seed 21 for release 1.3,
   whose plain reset copies seed 13 leaves in a state that fails at cycle 0 on the mutant check's
-  netlist; a later RTL change can need another seed.
+  netlist, and seed 26 for release 1.4, on whose RTL seed 21 failed the same way; a later RTL change can
+  need another seed.
+- Release 1.4: mutants 11, 14, 27 and 91 survive, as on release 1.3; the kit's extra DRC rules and the
+  sign-off command's release run were not run on its layout; the layout step of its equivalence proof
+  reads clock gates as the enables of their registers (`tools/equiv.sh --gates-as-enables`), so a
+  register's data is not compared where its clock gate is shut, because synthesis of the patched RTL
+  chose other data there for some of the TAP's registers; a capture of MBIST_STATUS that meets the fall
+  of `rst_n`, which clears the status asynchronously, can read a mix of the bits, found by reading and
+  not mended; `ntc_ready` was seen high for one cycle at the end of the table initialisation that a
+  start waits for, by a probe on release 1.3's RTL (the logic is the same in 1.4), and no run checks it
+  (run record *ECO 3*).
+- The unit benches of the TAP, the register bridge and the BIST controller in `tests/periph` are release
+  1.1's: on release 1.4's RTL the register bench does not build, the TAP bench fails 3 of its 18 checks
+  and the BIST bench fails from its first start, as it does on release 1.3's. Neither CI nor the sign-off
+  command runs them.
 - Release 1.3: mutants 11, 14, 27 and 91 survive on its RTL, the four faults that survive on release
   1.1; the kit's extra DRC rules and the sign-off command's release run (`--release`) were not run on
   its layout; the bench's drain case allows an AR up to 4 cycles after `ntc_ready` falls and does not
@@ -254,35 +303,36 @@ four layouts byte for byte and gave every sign-off figure of the four configurat
 every project check passed on all four with the figures below. Release 1.3's figures come from the
 recording run of `make signoff` in a clean checkout of 478f440, which gave those of the other four
 releases unchanged again, and its coverage and mutants from `signoff run --only
-lock,design,bench,coverage,mutants,gatesim` at 698a93a.
+lock,design,bench,coverage,mutants,gatesim` at 698a93a. Release 1.4's figures come from the recording run
+of `make signoff` at 436f2ef described above.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 2.0 | Run |
-|---|---|---|---|---|---|---|---|
-| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | the same; 239,997 timed endpoints | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,997 timed endpoints | setup +0.129 ns (slow), +1.863 ns (typical), +2.436 ns (fast); 239,718 timed endpoints | setup +0.163 ns (slow), +1.771 ns (typical), +2.371 ns (fast); 239,997 timed endpoints | sign-off |
-| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | the same | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | +0.068 ns (fast), +0.137 ns (typical), +0.234 ns (slow) | +0.058 ns (fast), +0.120 ns (typical), +0.223 ns (slow) | sign-off |
-| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | engines unchanged, not measured again | engines unchanged, not measured again | engines unchanged, not measured again | +0.337 ns at the worst round register, +0.163 ns at the tag compare | release run of 1.0; sign-off of 2.0 |
-| Slew, capacitance, fanout | the kit's limits | none over at any corner | none over | none over | none over | none over | sign-off |
-| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | 91 ps, as 1.1 | 91 ps, as 1.2 | 85 ps | sign-off |
-| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | 122 ps; mean `clk` arrival 2.2812 ns at slow, 1.4608 typical, 0.9881 fast (within 0.1 ps of 1.1) | 122 ps; mean `clk` arrival 2.2814 ns at slow, 1.4609 typical, 0.9882 fast (within 0.3 ps of 1.2) | 114 ps; mean `clk` arrival 2.32 ns at slow (1.49 typical, 1.01 fast; 42, 29 and 19 ps after 1.1) | sign-off |
-| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | 0.87% (10.4 mV) | 0.86% (10.3 mV) | 0.799% (9.59 mV) on VSS, 0.78% on VDD, under the 0.87% of release 1.1 that the chip plans around | sign-off |
-| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | none (main rules); the extra rules as for 1.0 (angle table none) | none (main rules); extra rules not run | none (main rules); extra rules not run | sign-off, `make extra-drc` |
-| Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | the same | the same | the same | the same | sign-off |
-| Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | 62.1% (61.0%) | 62.8% (61.7%) | 62.8% (61.7%) | 61.8% (60.7%) | `make check-utilization` |
-| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | 132,056 placed (2,926 of them spares and their ties), 103,791 synthesized; standard-cell power 112.62 mW (1.1: 112.61) | 132,056 placed, as 1.2 (no cell added), 103,841 synthesized; standard-cell power 111.56 mW over a longer workload run (run record *ECO 2*) | **127,108 placed** against the bar of 120,750 (open), 103,791 synthesized; cell area 2,495,312 µm² (release 1.1: 2,512,523); standard-cell power 112.46 mW (release 1.1: 112.61) | sign-off |
-| ECO and spare cells (goals of 1.1, 1.2 and 1.3) | no release cell moved; about 150 added (1.1), the derived 2,926 (1.2), none added, moved or resized (1.3) | | 176 added (137 of the patch, 39 hold buffers), none moved, resized or removed; 327 nets routed again | spares: 2,926 added in 133 groups, none moved, resized or removed; 798 nets routed, all of them new ties, 0 release nets changed | 35 spares taken (34 gates, one flop), 84 registers renamed, the 119 renames counted as added and removed; none moved or resized; 76 reset pins on 15 ties of 1.2; 168 nets routed again | not an ECO | sign-off, [frozen] |
-| Flops behind clock gates | at least 90% | 98.62% of 21,284 | 98.62% of 21,323 | 97.40% of 21,589 (266 spare flops) | 97.41% of 21,589 (265 spare flops) | 98.62% of 21,323 | `make check-gating` |
-| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | 6.1% and 32.6% of 103.28 mW | 6.1% and 32.6% of 103.29 mW | 6.1% and 32.6% of 103.28 mW | 5.9% and 32.5% of 103.16 mW | `make check-power` |
-| Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | 10.2% | 10.2% | 10.0% | `make check-power` |
-| Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | the same | the same | the same | sign-off |
-| Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | the same | the same | the same | sign-off |
-| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's 8,000 cycles on trees of depth 3, 3,961 (49.5%) at depth 4 and 3,658 (45.7%) at depth 5 | the same at depth 3; depth 4 and 5 not run, notice path as 1.0 | as 1.1 | as 1.1 | as 1.1 | sign-off; `scripts/notice_depth.sh` at 1564633 |
-| Coverage, lines and branches | 90% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | 99.64% and 99.42% (at 698a93a) | 99.55% and 99.23% | sign-off |
-| Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 (at 698a93a) | 27 of 30 and 19 of 20 | sign-off |
-| TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | `make check-tm2` |
-| Supply pins | three north, three south a rail | as required, all labelled | the same | the same | the same | the same | `make check-supply-pins` |
-| Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | 17 chains of 20,963 flops (chain 1: 1,342), no key bit | release 1.1's 17 chains, no key bit; 266 spare flops held in reset on no chain | 17 chains of 20,964 flops (chain 1: 1,343), no key bit; 265 spare flops held in reset on no chain | 17 chains of 20,963 flops (16 of 1,305 or 1,306), no key bit | `make check-scan` |
-| Control outputs after each reset | no X | none in 16,661 samples | none in 16,661 samples | none in 16,661 samples; spare flops at 0 throughout | none in 16,661 samples; spare flops at 0 throughout | none in 16,661 samples | `make check-reset` |
-| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | within 6.1 ps | within 8.0 ps | within 6.1 ps | within 6.1 ps | `make check-views` |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Release 1.4 | Release 2.0 | Run |
+|---|---|---|---|---|---|---|---|---|
+| Core clock, every mode | 8 ns at the slow corner | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,480 timed endpoints | the same; 239,997 timed endpoints | setup +0.129 ns (slow), +1.864 ns (typical), +2.436 ns (fast); 239,997 timed endpoints | setup +0.129 ns (slow), +1.863 ns (typical), +2.436 ns (fast); 239,718 timed endpoints | setup +0.129 ns (slow), +1.863 ns (typical), +2.436 ns (fast); 239,718 timed endpoints | setup +0.163 ns (slow), +1.771 ns (typical), +2.371 ns (fast); 239,997 timed endpoints | sign-off |
+| Hold, every mode | 0 ns | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | the same | +0.067 ns (fast), +0.134 ns (typical), +0.234 ns (slow) | +0.068 ns (fast), +0.137 ns (typical), +0.234 ns (slow) | +0.068 ns (fast), +0.137 ns (typical), +0.234 ns (slow) | +0.058 ns (fast), +0.120 ns (typical), +0.223 ns (slow) | sign-off |
+| Engine round paths | 50 ps of setup slack | +0.156 ns at the worst round register | engines unchanged, not measured again | engines unchanged, not measured again | engines unchanged, not measured again | engines unchanged, not measured again | +0.337 ns at the worst round register, +0.163 ns at the tag compare | release run of 1.0; sign-off of 2.0 |
+| Slew, capacitance, fanout | the kit's limits | none over at any corner | none over | none over | none over | none over | none over | sign-off |
+| Clock pin slew, typical | 150 ps (130 ps aimed at) | 85 ps | 91 ps, at a flop of the holding register | 91 ps, as 1.1 | 91 ps, as 1.2 | 91 ps, as 1.3 | 85 ps | sign-off |
+| Port registers against the mean arrival | 500 ps | 123 ps; mean `clk` arrival 2.28 ns at slow | 123 ps; 2.28 ns | 122 ps; mean `clk` arrival 2.2812 ns at slow, 1.4608 typical, 0.9881 fast (within 0.1 ps of 1.1) | 122 ps; mean `clk` arrival 2.2814 ns at slow, 1.4609 typical, 0.9882 fast (within 0.3 ps of 1.2) | 122 ps; mean `clk` arrival 2.2814 ns at slow, 1.4610 typical, 0.9882 fast (within 0.03 ps of 1.3) | 114 ps; mean `clk` arrival 2.32 ns at slow (1.49 typical, 1.01 fast; 42, 29 and 19 ps after 1.1) | sign-off |
+| Static IR drop at full-load power | 1.6% | 0.87% (10.4 mV) on each rail | 0.87% (10.4 mV) | 0.87% (10.4 mV) | 0.86% (10.3 mV) | 0.86% (10.3 mV) | 0.799% (9.59 mV) on VSS, 0.78% on VDD, under the 0.87% of release 1.1 that the chip plans around | sign-off |
+| DRC, LVS, routing, antennas | none | none (kit's main rules); the extra rules only inside the kit's SRAMs and for fill density | none (main rules); extra rules not run | none (main rules); the extra rules as for 1.0 (angle table none) | none (main rules); extra rules not run | none (main rules); extra rules not run | none (main rules); extra rules not run | sign-off, `make extra-drc` |
+| Die, 3:2 wide east-west | fixed at RTL freeze | 3118.56 x 2090.34 µm, 6.519 mm² | the same | the same | the same | the same | the same | sign-off |
+| Utilization, core less keep-out | 62% | 62.0% (60.9% of the whole core) | 62.1% (61.0%) | 62.8% (61.7%) | 62.8% (61.7%) | 62.8% (61.7%) | 61.8% (60.7%) | `make check-utilization` |
+| Placed size | about 115,000 cells | 128,954 placed, 103,780 synthesized | 129,130 placed, 103,791 synthesized | 132,056 placed (2,926 of them spares and their ties), 103,791 synthesized; standard-cell power 112.62 mW (1.1: 112.61) | 132,056 placed, as 1.2 (no cell added), 103,841 synthesized; standard-cell power 111.56 mW over a longer workload run (run record *ECO 2*) | 132,056 placed, as 1.3 (no cell added), 103,995 synthesized; standard-cell power 111.56 mW | **127,108 placed** against the bar of 120,750 (open), 103,791 synthesized; cell area 2,495,312 µm² (release 1.1: 2,512,523); standard-cell power 112.46 mW (release 1.1: 112.61) | sign-off |
+| ECO and spare cells (goals of 1.1 to 1.4) | no release cell moved; about 150 added (1.1), the derived 2,926 (1.2), none added, moved or resized (1.3, 1.4) | | 176 added (137 of the patch, 39 hold buffers), none moved, resized or removed; 327 nets routed again | spares: 2,926 added in 133 groups, none moved, resized or removed; 798 nets routed, all of them new ties, 0 release nets changed | 35 spares taken (34 gates, one flop), 84 registers renamed, the 119 renames counted as added and removed; none moved or resized; 76 reset pins on 15 ties of 1.2; 168 nets routed again | 8 spares taken (gates), counted as added and removed; none moved or resized; one gate input on a tie of 1.3; 36 nets routed again | not an ECO | sign-off, [frozen] |
+| Flops behind clock gates | at least 90% | 98.62% of 21,284 | 98.62% of 21,323 | 97.40% of 21,589 (266 spare flops) | 97.41% of 21,589 (265 spare flops) | 97.41% of 21,589 (265 spare flops) | 98.62% of 21,323 | `make check-gating` |
+| Paused and quarter power | 15% and 35% of full load | 6.1% and 32.6% of 103.27 mW | 6.1% and 32.6% of 103.28 mW | 6.1% and 32.6% of 103.29 mW | 6.1% and 32.6% of 103.28 mW | 6.1% and 32.6% of 103.28 mW | 5.9% and 32.5% of 103.16 mW | `make check-power` |
+| Walk-independent power | 13% of full load (project's own) | 10.2% | 10.2% | 10.2% | 10.2% | 10.2% | 10.0% | `make check-power` |
+| Cycles per node x engines | at most 30 | 9.479 x 3 = 28.4 | the same | the same | the same | the same | the same | sign-off |
+| Verdict latency | at most 36 cycles | 32 (35 after an early RLAST) | the same | the same | the same | the same | the same | sign-off |
+| Root notice cost at full load | measured | `ntc_ready` low in 0 of the window's 8,000 cycles on trees of depth 3, 3,961 (49.5%) at depth 4 and 3,658 (45.7%) at depth 5 | the same at depth 3; depth 4 and 5 not run, notice path as 1.0 | as 1.1 | as 1.1 | as 1.1 | as 1.1 | sign-off; `scripts/notice_depth.sh` at 1564633 |
+| Coverage, lines and branches | 90% | 99.55% and 99.23% | 99.55% and 99.23% | 99.55% and 99.23% | 99.64% and 99.42% (at 698a93a) | 99.64% and 99.42% | 99.55% and 99.23% | sign-off |
+| Mutants, all and control | 85% and 70% | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 (at 698a93a) | 27 of 30 and 19 of 20 | 27 of 30 and 19 of 20 | sign-off |
+| TopMetal2 spacing (TM2.bR) | 5 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | 10.0 µm | `make check-tm2` |
+| Supply pins | three north, three south a rail | as required, all labelled | the same | the same | the same | the same | the same | `make check-supply-pins` |
+| Scan chains and the key | every chain shifts, no key bit out | 17 chains of 20,924 flops, no key bit | 17 chains of 20,963 flops (chain 1: 1,342), no key bit | release 1.1's 17 chains, no key bit; 266 spare flops held in reset on no chain | 17 chains of 20,964 flops (chain 1: 1,343), no key bit; 265 spare flops held in reset on no chain | release 1.3's 17 chains of 20,964 flops, no key bit; 265 spare flops held in reset on no chain | 17 chains of 20,963 flops (16 of 1,305 or 1,306), no key bit | `make check-scan` |
+| Control outputs after each reset | no X | none in 16,661 samples | none in 16,661 samples | none in 16,661 samples; spare flops at 0 throughout | none in 16,661 samples; spare flops at 0 throughout | none in 16,661 samples; spare flops at 0 throughout | none in 16,661 samples | `make check-reset` |
+| Timing models against flat timing | | within 6.1 ps at 30 ports, every corner | within 6.1 ps | within 8.0 ps | within 6.1 ps | within 6.1 ps | within 6.1 ps | `make check-views` |
 
 ## Power
 
@@ -312,10 +362,10 @@ one listed in `signoff/pending`. It then builds the layout of ECO 1, proves its 
 the patched RTL and runs the testbench on the patched RTL. It builds release 1.2's spare groups on
 that layout and proves its final netlist equal to the patched RTL, with the spares as the only
 unpaired registers. It builds release 2.0's layout beside those three, runs the early check and the
-floorplan check on its placement, and proves its final netlist equal to the patched RTL. Last it builds
+floorplan check on its placement, and proves its final netlist equal to the patched RTL. Then it builds
 ECO 2 on release 1.2's layout, proves its final netlist equal to the patched RTL and runs the testbench
-on it. The power simulations of releases 1.2, 1.3 and 2.0 and the fault cases of release 1.3 stay in
-`make signoff`. `.ci/run` installs what it needs and calls it.
+on it, and last it does the same for ECO 3 on release 1.3's layout. The power simulations of releases
+1.2, 1.3, 1.4 and 2.0 and the fault cases of releases 1.3 and 1.4 stay in `make signoff`. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
@@ -325,7 +375,8 @@ on it. The power simulations of releases 1.2, 1.3 and 2.0 and the fault cases of
 | `make cts`, `route`, `eco`, `fill` | clock trees, routing, repair on the routed layout at each corner, fillers |
 | `make final` | the final DEF, netlist, SPEF and SDC, and the merged GDS in `build/flow/final/` |
 | `make views` | the hand-off views in `build/views/` |
-| `make signoff` | the views, the whole sign-off run (about 40 minutes a configuration), the project's own checks and the power reports, for the release, then for ECO 1 (`make eco1-signoff`), release 1.2 (`make spare-signoff`), release 2.0 (`make v2-signoff`) and ECO 2 (`make eco2-signoff`); `SIGNOFF_ARGS=--record` records the figures; 334 minutes at 478f440 after `make ci-layouts` (14 minutes) in an empty build folder |
+| `make signoff` | for ECO 3 (release 1.4), then the release, ECO 1, release 1.2, release 2.0 and ECO 2: the views, the whole sign-off run (30 to 45 minutes a configuration), the project's own checks, the power reports and each configuration's fault cases, spare report or views comparison, two steps at a time, the sign-off runs one after another and the rest beside them; last, release 1.4's views against release 1.3's; `SIGNOFF_ARGS=--record` records the figures; 206 minutes at 436f2ef after `make ci-layouts` |
+| `make configuration-signoff` | one configuration's views, sign-off run, own checks and power reports, with its settings on the command line; `make eco1-signoff` and the other `*-signoff` targets call it |
 | `make eco1-src`, `eco1-synth`, `eco1-layout` | ECO 1: the sources with `eco/eco1.patch` applied in `build/eco1/src/`, their synthesis, and the ECO's layout on the routed release database in `build/eco1/flow/` |
 | `make eco1-equiv`, `eco1-bench` | the ECO's final netlist against the patched RTL, and the testbench on the patched RTL through the sign-off command |
 | `make spare-layout` | release 1.2: spare groups planned, placed, checked and tied on the routed layout of release 1.1, with its final views and GDS in `build/spare/flow/` |
@@ -339,12 +390,17 @@ on it. The power simulations of releases 1.2, 1.3 and 2.0 and the fault cases of
 | `make v2-equiv` | release 2.0's final netlist against the patched RTL |
 | `make v2-bench` | the testbench on the patched RTL, with release 2.0's sign-off configuration |
 | `make v2-early` | the early sign-off check and the floorplan check on release 2.0's placement |
-| `make ci-layouts` | the release, ECO 1 and release 1.2 in a row beside release 2.0, then ECO 2, as `make ci` builds them |
+| `make ci-layouts` | the release, ECO 1 and release 1.2 in a row beside release 2.0, then ECO 2 and ECO 3, as `make ci` builds them |
 | `make eco2-src`, `eco2-synth`, `eco2-layout` | ECO 2 (release 1.3): the sources with `eco/eco1.patch` and `eco/eco2.patch` applied in `build/eco2/src/`, their synthesis, and the change on release 1.2's routed layout in `build/eco2/flow/` |
 | `make eco2-equiv`, `eco2-bench` | ECO 2's final netlist against the patched RTL; the testbench on the patched RTL through the sign-off command |
 | `make eco2-cases` | each fault's bench case on release 1.1's RTL, where it must fail, and on the patched RTL, where it must pass |
 | `make eco2-signoff` | the views, sign-off run, own checks and power reports of release 1.3, and `make eco2-cases` |
 | `make eco2-image`, `eco2-compare-views` | the pictures of release 1.3's layout and of its change over the die; its abstract, pin order and models against release 1.2's |
+| `make eco3-src`, `eco3-synth`, `eco3-layout` | ECO 3 (release 1.4): the sources with the patches of ECO 1, ECO 2 and ECO 3 applied in `build/eco3/src/`, their synthesis, and the change on release 1.3's routed layout in `build/eco3/flow/` |
+| `make eco3-equiv`, `eco3-bench` | ECO 3's final netlist against the patched RTL, with clock gates read as enables in the layout step; the testbench on the patched RTL through the sign-off command |
+| `make eco3-cases` | the fault's race case on release 1.3's RTL, where it must fail with the bench's own verdict, and on the patched RTL, where it must pass |
+| `make eco3-signoff` | the views, sign-off run, own checks and power reports of release 1.4, and `make eco3-cases` |
+| `make eco3-image`, `eco3-compare-views` | the pictures of release 1.4's layout and of its change over the die; its abstract, pin order and models against release 1.3's (after `make eco2-signoff`) |
 | `make v2-compare-views` | release 2.0's abstract, pin order and models against release 1.1's |
 | `make v2-image`, `cell-origin` | the picture of release 2.0's layout; a layout's cells by the step that inserted them (`ORIGIN_FLOW`), with a picture of its inserted buffers |
 | `make power` | the power reports of the three workloads in `build/power/` |
@@ -359,7 +415,7 @@ on it. The power simulations of releases 1.2, 1.3 and 2.0 and the fault cases of
 | `make model` | the two Murphi models (outside CI; needs the Debian package rumur) |
 
 Each stage reruns only when the content of its inputs or settings changed. Put `build/` on a link
-to a disk with room (55 GB after `make signoff` at 478f440), for example
+to a disk with room (65 GB after `make signoff` at 436f2ef), for example
 `ln -s /var/cache/its_build build`.
 
 ## Tools
