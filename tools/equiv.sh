@@ -2,9 +2,10 @@
 # Equivalence of a netlist with the RTL
 set -uo pipefail
 
-usage="usage: tools/equiv.sh [--bad] [--synth NETLIST] [--hints DIR] [--gates-as-enables] NETLIST WORK_DIR [RTL_FILE...]"
+usage="usage: tools/equiv.sh [--bad] [--synth NETLIST] [--hints DIR] [--gates-as-enables [--extra-layout-gates N]] NETLIST WORK_DIR [RTL_FILE...]"
 bad=0
 gates_as_enables=0
+extra_layout_gates=0
 synth=
 hints=
 while [ $# -gt 0 ]; do
@@ -13,6 +14,7 @@ while [ $# -gt 0 ]; do
     --synth) synth=$2; shift 2 ;;
     --hints) hints=$2; shift 2 ;;
     --gates-as-enables) gates_as_enables=1; shift ;;
+    --extra-layout-gates) extra_layout_gates=$2; shift 2 ;;
     -*) echo "$usage" >&2; exit 1 ;;
     *) break ;;
   esac
@@ -175,15 +177,17 @@ if [ -n "$synth" ]; then
   read -r golden_unpaired layout_unpaired < <(python3 -c 'import json, sys
 print(*json.load(open(sys.argv[1]))["registers"]["unpaired"])' "$work/layout.json") \
     || fail "layout: no register pairing in $given_work/layout.json"
-  # clock gates read as enables are no registers to pair, and must be the same number on both sides
+  # Clock gates read as enables are no registers to pair, and the layout must hold as many as synthesis, or the
+  # given number more where synthesis of a change replaced a layout's gates by enables.
   golden_gates=0
   layout_gates=0
   if [ $gates_as_enables -eq 1 ]; then
     read -r golden_gates layout_gates < <(python3 -c 'import json, sys
 print(*json.load(open(sys.argv[1]))["opened_count"])' "$work/layout.json") \
       || fail "layout: no count of clock gates read as enables in $given_work/layout.json"
-    say "layout: clock gates read as enables: $golden_gates synthesized, $layout_gates in the layout"
-    [ "$golden_gates" = "$layout_gates" ] || fail "layout: $layout_gates clock gates of the layout against $golden_gates synthesized"
+    say "layout: clock gates read as enables: $golden_gates synthesized, $layout_gates in the layout, $extra_layout_gates more expected in the layout"
+    [ "$((golden_gates + extra_layout_gates))" = "$layout_gates" ] \
+      || fail "layout: $layout_gates clock gates of the layout against $golden_gates synthesized and $extra_layout_gates more expected"
   fi
   say "layout: registers without a pair: $golden_unpaired synthesized, $layout_unpaired in the layout, $spares spares"
   [ "$golden_unpaired" = "$golden_gates" ] && [ "$layout_unpaired" = "$((spares + layout_gates))" ] \
