@@ -98,9 +98,10 @@ proc gate {name master pins} {
   lappend ::gates [list $name sg13g2_$master $pins]
 }
 
-# a register of the change on a spare flop, renamed as synthesis names it
-proc flop {name output pins} {
-  lappend ::flops [list $name $output $pins]
+# A register of the change on a spare flop, renamed as synthesis names it. Options: plain 1 leaves it out of the
+# scan chains, as the reset synchronizers are, and near INST places it by that cell when no pin names a driver.
+proc flop {name output pins {options {}}} {
+  lappend ::flops [list $name $output $pins $options]
 }
 
 # an existing pin moved to another net
@@ -113,9 +114,13 @@ proc move_loads {net to except} {
   lappend ::moves [list * $net $to $except]
 }
 
-# a pin held at 1
+# a pin held at 1 or at 0
 proc high {inst pin} {
-  lappend ::constants [list $inst $pin]
+  lappend ::constants [list $inst $pin 1]
+}
+
+proc low {inst pin} {
+  lappend ::constants [list $inst $pin 0]
 }
 
 # a register renamed to the changed RTL's name, with its output net
@@ -312,7 +317,7 @@ proc take_spare {master here} {
   set best NULL
   set best_gap 0
   foreach inst [dict get $::spares $master] {
-    if {[dict exists $::used [$inst getName]]} continue
+    if {[dict exists $::used $inst]} continue
     set gap [distance $here [center $inst]]
     if {$best eq "NULL" || $gap < $best_gap} {
       set best $inst
@@ -322,7 +327,8 @@ proc take_spare {master here} {
   if {$best eq "NULL"} {
     error "${::eco}: no free spare $master"
   }
-  dict set ::used [$best getName] 1
+  # by the handle, since a flop takes its new name at once
+  dict set ::used $best 1
   return [list $best $best_gap]
 }
 
@@ -354,7 +360,7 @@ foreach entry $gates {
 
 # registers of the change on spare flops near their loads' mean
 foreach entry $flops {
-  lassign $entry name output pins
+  lassign $entry name output pins options
   set points {}
   foreach {pin net_name} $pins {
     if {[string match tree:* $net_name]} continue
@@ -362,6 +368,9 @@ foreach entry $flops {
     if {$driver ne "NULL"} {
       lappend points [center $driver]
     }
+  }
+  if {[dict exists $options near]} {
+    lappend points [center [inst_named [dict get $options near]]]
   }
   set x 0
   set y 0
@@ -432,26 +441,33 @@ foreach entry $moves {
   mark_changed $net
 }
 
-# Pins held at 1 take the nearest tie-high cell of the release with room, eight pins a cell. The release keeps many
+# Pins held at 1 or 0 take the nearest tie cell of the release with room, eight pins a cell. The release keeps many
 # whose output is unloaded, placed when the ties were split to the library's fanout.
-set sources {}
+set tie_pins {1 {sg13g2_tiehi L_HI high} 0 {sg13g2_tielo L_LO low}}
+set sources [dict create 1 {} 0 {}]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_tiehi" || [string match spare_* [$inst getName]]} continue
-  set net [[$inst findITerm L_HI] getNet]
-  set room [expr {$fanout_limit - ($net eq "NULL" ? 0 : [load_count $net])}]
-  if {$room > 0} {
-    lappend sources [list $inst $room]
+  if {[string match spare_* [$inst getName]]} continue
+  dict for {value tie} $tie_pins {
+    lassign $tie master pin
+    if {[[$inst getMaster] getName] ne $master} continue
+    set net [[$inst findITerm $pin] getNet]
+    set room [expr {$fanout_limit - ($net eq "NULL" ? 0 : [load_count $net])}]
+    if {$room > 0} {
+      dict lappend sources $value [list $inst $room]
+    }
   }
 }
 set tie_nets [dict create]
 foreach entry $constants {
-  lassign $entry inst_name pin
+  lassign $entry inst_name pin value
+  lassign [dict get $tie_pins $value] master tie_pin word
+  set candidates [dict get $sources $value]
   set inst [inst_named $inst_name]
   set here [center $inst]
   set best -1
   set best_gap 0
-  for {set index 0} {$index < [llength $sources]} {incr index} {
-    lassign [lindex $sources $index] tie room
+  for {set index 0} {$index < [llength $candidates]} {incr index} {
+    lassign [lindex $candidates $index] tie room
     if {$room == 0} continue
     set gap [distance $here [center $tie]]
     if {$best < 0 || $gap < $best_gap} {
@@ -460,14 +476,15 @@ foreach entry $constants {
     }
   }
   if {$best < 0} {
-    error "${::eco}: no tie-high cell has room for $inst_name/$pin"
+    error "${::eco}: no tie-$word cell has room for $inst_name/$pin"
   }
-  lassign [lindex $sources $best] tie room
-  lset sources $best [list $tie [expr {$room - 1}]]
-  set net [[$tie findITerm L_HI] getNet]
+  lassign [lindex $candidates $best] tie room
+  lset candidates $best [list $tie [expr {$room - 1}]]
+  dict set sources $value $candidates
+  set net [[$tie findITerm $tie_pin] getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block ${::eco}_high_[dict size $tie_nets]]
-    [$tie findITerm L_HI] connect $net
+    set net [odb::dbNet_create $block ${::eco}_${word}_[dict size $tie_nets]]
+    [$tie findITerm $tie_pin] connect $net
   }
   dict set tie_nets [$net getName] [$tie getName]
   set iterm [$inst findITerm $pin]
@@ -475,9 +492,9 @@ foreach entry $constants {
   $iterm disconnect
   $iterm connect $net
   mark_changed $net
-  puts $report "high $inst_name/$pin [$tie getName] [um $best_gap]"
+  puts $report "$word $inst_name/$pin [$tie getName] [um $best_gap]"
 }
-puts "${::eco}: [llength $constants] pins held high by [dict size $tie_nets] tie cells of the release"
+puts "${::eco}: [llength $constants] pins held by [dict size $tie_nets] tie cells of the release"
 
 # the spare cells taken by the change take its names, so that none named a spare is in use
 dict for {name inst} $gate_cells {
@@ -513,6 +530,7 @@ proc chain_inst {name} {
   return [$::block findInst [string map {\[ \\\[ \] \\\]} $name]]
 }
 foreach entry $flops {
+  if {[dict exists [lindex $entry 3] plain]} continue
   set flop [inst_named [lindex $entry 0]]
   set here [center $flop]
   set best_cost -1
