@@ -275,23 +275,25 @@ v2-compare-views-bad:
 	  | sed 's/^compare_views:/check_&/',pin clk has other shapes)
 
 # The whole sign-off: for each configuration its views, the sign-off command on its final layout, the project's own
-# checks and the power reports, each run even when another has failed, for ECO 3 (release 1.4) first, then for the
-# release, ECO 1, release 1.2, release 2.0 and ECO 2 in their own folders, and last the comparison of release 1.4's
-# views with release 1.3's. Two jobs run at a time: the sign-off commands one after another, and beside them the views
+# checks and the power reports, each run even when another has failed, for ECO 4 (release 1.5) first, then for ECO 3,
+# the release, ECO 1, release 1.2, release 2.0 and ECO 2 in their own folders, and last the comparisons of release
+# 1.5's views with release 1.4's and of release 1.4's with release 1.3's. Two jobs run at a time: the sign-off commands one after another, and beside them the views
 # of the next configuration and the checks of the last one, so that one sign-off command runs at a time.
-SIGNOFF_ORDER = eco3 release eco1 spare v2 eco2
+SIGNOFF_ORDER = eco4 eco3 release eco1 spare v2 eco2
 release_SETTINGS =
 eco1_SETTINGS = $(ECO1_CHECKS)
 spare_SETTINGS = $(SPARE_CHECKS)
 v2_SETTINGS = $(V2_CHECKS)
 eco2_SETTINGS = $(ECO2_CHECKS)
 eco3_SETTINGS = $(ECO3_CHECKS)
+eco4_SETTINGS = $(ECO4_CHECKS)
 release_EXTRA =
 eco1_EXTRA =
 spare_EXTRA = spare-report spare-compare-views
 v2_EXTRA = v2-compare-views
 eco2_EXTRA = eco2-cases
 eco3_EXTRA = eco3-cases
+eco4_EXTRA = eco4-cases
 SIGNOFF_STEPS_DIR = $(BUILD)/signoff/steps
 
 # Each step writes its exit status and ends without failing, so that no step holds back the others, and the last
@@ -305,25 +307,29 @@ signoff:
 SIGNOFF_STEPS = $(foreach c,$(SIGNOFF_ORDER),signoff-views-$(c) signoff-command-$(c) signoff-checks-$(c))
 .PHONY: signoff-all $(SIGNOFF_STEPS)
 signoff-all: $(foreach c,$(SIGNOFF_ORDER),signoff-command-$(c) signoff-checks-$(c))
-	@status=0; $(MAKE) --no-print-directory eco3-compare-views || status=1; \
+	@status=0; $(MAKE) --no-print-directory eco4-compare-views || status=1; \
+	$(MAKE) --no-print-directory eco3-compare-views || status=1; \
 	for c in $(SIGNOFF_ORDER); do for step in views command checks; do \
 	  result=$$(cat $(SIGNOFF_STEPS_DIR)/signoff-$$step-$$c 2>/dev/null || echo "no status"); \
 	  echo "signoff steps: $$step of $$c exit $$result"; [ "$$result" = 0 ] || status=1; \
 	done; done; \
 	[ $$status = 0 ]
-signoff-views-eco3:
-signoff-views-release: | signoff-views-eco3
+signoff-views-eco4:
+signoff-views-eco3: | signoff-views-eco4
+signoff-views-release: | signoff-views-eco3 signoff-checks-eco4
 signoff-views-eco1: | signoff-views-release signoff-checks-eco3
 signoff-views-spare: | signoff-views-eco1 signoff-checks-release
 signoff-views-v2: | signoff-views-spare signoff-checks-eco1
 signoff-views-eco2: | signoff-views-v2 signoff-checks-spare
+signoff-checks-eco4: signoff-views-eco4 | signoff-views-eco3
 signoff-checks-eco3: signoff-views-eco3 | signoff-views-release
 signoff-checks-release: signoff-views-release | signoff-views-eco1
 signoff-checks-eco1: signoff-views-eco1 | signoff-views-spare
 signoff-checks-spare: signoff-views-spare | signoff-views-v2
 signoff-checks-v2: signoff-views-v2 | signoff-views-eco2
 signoff-checks-eco2: signoff-views-eco2 | signoff-checks-v2
-signoff-command-eco3: signoff-views-eco3
+signoff-command-eco4: signoff-views-eco4
+signoff-command-eco3: signoff-views-eco3 | signoff-command-eco4
 signoff-command-release: signoff-views-release | signoff-command-eco3
 signoff-command-eco1: signoff-views-eco1 | signoff-command-release
 signoff-command-spare: signoff-views-spare | signoff-command-eco1
@@ -689,6 +695,64 @@ eco3-compare-views:
 	  --design $(DESIGN_NAME) --same-obstructions TopVia1 TopMetal1 TopVia2 TopMetal2 \
 	  --out $(ECO3_DIR)/views/compare_1_3.tsv 2>&1 | tee $(ECO3_DIR)/views/compare_1_3.txt
 
+# ECO 4, the order of the BIST status at the fall of rst_n: its patch applied after those of ECO 1, ECO 2 and ECO 3
+# to a copy of the sources, and the patched RTL synthesized with the release's settings
+ECO4_DIR = $(BUILD)/eco4
+ECO4_PATCH = eco/eco4.patch
+ECO4_DESIGN = $(ECO4_DIR)/design.json
+ECO4_CONFIG = signoff/$(DESIGN_NAME)_eco4.toml
+.PHONY: eco4-src eco4-synth eco4-bench eco4-cases
+
+eco4-src: $(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(ECO4_PATCH)
+	$(call stage,$(ECO4_DIR)/src.sha,$(ECO1_PATCH) $(ECO2_PATCH) $(ECO3_PATCH) $(ECO4_PATCH) \
+	  $(sort $(shell find rtl tb tests -type f)) design.json scripts/eco_design.py,,\
+	  rm -rf $(ECO4_DIR)/src $(ECO4_DESIGN) && mkdir -p $(ECO4_DIR)/src && cp -a rtl tb tests design.json $(ECO4_DIR)/src/ \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO4_DIR)/src < $(ECO1_PATCH) \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO4_DIR)/src < $(ECO2_PATCH) \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO4_DIR)/src < $(ECO3_PATCH) \
+	  && patch -p1 --fuzz=0 --force --no-backup-if-mismatch -d $(ECO4_DIR)/src < $(ECO4_PATCH) \
+	  && python3 scripts/eco_design.py $(ECO4_DIR)/src/design.json $(ECO4_DIR)/src $(ECO4_DESIGN),$(ECO4_DESIGN))
+
+eco4-synth: eco4-src
+	$(call stage,$(ECO4_DIR)/synth/synth.sha,$(call design_files,$(ECO4_DESIGN)) tools/synth.tcl tools/synth_eco.tcl tools/eco.mk \
+	  tools/tools.mk $(CONSTRAINTS),,\
+	  mkdir -p $(ECO4_DIR)/synth && $(SYNTH_ECO_RUN) $(ECO4_DIR)/synth $(call design_files,$(ECO4_DESIGN)) \
+	  > $(ECO4_DIR)/synth/synth.log 2>&1 && grep -h "FLOW-040" $(ECO4_DIR)/synth/synth.log,$(ECO4_DIR)/synth/$(DESIGN_NAME).hier.v)
+
+# eco4-layout: the change on release 1.4's routed layout, its stages in flow/eco4.mk
+include flow/eco4.mk
+
+# The views, checks, power and sign-off of ECO 4's layout in its own folders, under keys of their own. The layout's
+# equivalence compares gated registers by their next state, as ECO 3's does. Synthesis of ECO 4's RTL takes no clock
+# gate for the fail bits, whose reset is no longer the core reset, and gives them enables instead, so the layout holds
+# their four clock gates more than synthesis.
+ECO4_CHECKS = LAYOUT_TARGET=eco4-layout DESIGN_JSON=$(ECO4_DESIGN) CHECK_SYNTH_DIR=$(ECO4_DIR)/synth \
+  FINAL_DIR=$(ECO4_DIR)/flow/final SCAN_CHAIN_LIST=$(ECO4_DIR)/flow/reports/scan_chains.txt \
+  EQUIV_NETLIST=$(ECO4_DIR)/flow/final/$(DESIGN_NAME).v EQUIV_SYNTH=$(ECO4_DIR)/synth/$(DESIGN_NAME).synth.v EQUIV_GATES_AS_ENABLES=1 \
+  EQUIV_EXTRA_LAYOUT_GATES=4 \
+  EQUIV_HINTS=$(ECO4_DIR)/synth/stages VIEWS_DIR=$(ECO4_DIR)/views CHECKS_DIR=$(ECO4_DIR)/checks \
+  POWER_REPORTS=$(ECO4_DIR)/power SIGNOFF_CONFIG=$(ECO4_CONFIG) OWN_CHECKS_KEY=eco4-
+.PHONY: eco4-signoff eco4-equiv eco4-compare-views
+
+eco4-signoff:
+	$(MAKE) --keep-going $(ECO4_CHECKS) configuration-signoff; checks=$$?; \
+	  $(MAKE) --no-print-directory eco4-cases; cases=$$?; \
+	  [ $$checks = 0 ] && [ $$cases = 0 ]
+
+eco4-equiv:
+	$(MAKE) $(ECO4_CHECKS) own-checks OWN_CHECKS=equiv
+
+# the testbench on the patched RTL, through the sign-off command with ECO 4's configuration
+eco4-bench: eco4-src
+	signoff run $(ECO4_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco4_bench
+
+# ECO 4's abstract, pin order and models against release 1.4's, with the obstructions from TopVia1 up held equal;
+# make eco3-signoff builds release 1.4's views
+eco4-compare-views:
+	$(PYTHON_EXE) scripts/compare_views.py --old $(ECO3_DIR)/views --new $(ECO4_DIR)/views --corners $(VIEW_CORNERS) \
+	  --design $(DESIGN_NAME) --same-obstructions TopVia1 TopMetal1 TopVia2 TopMetal2 \
+	  --out $(ECO4_DIR)/views/compare_1_4.tsv 2>&1 | tee $(ECO4_DIR)/views/compare_1_4.txt
+
 # Release 1.2: release 1.1's routed layout with spare-cell groups, its stages in flow/spare.mk
 include flow/spare.mk
 SPARE_CONFIG = signoff/$(DESIGN_NAME)_spare.toml
@@ -789,15 +853,17 @@ ci-layouts:
 	$(MAKE) -j2 spare-layout v2-layout
 	$(MAKE) eco2-layout
 	$(MAKE) eco3-layout
+	$(MAKE) eco4-layout
 
 # every check of CI, each one run even when another has failed, and the call failing if any did; release
 # 2.0's power simulation stays out, to keep CI near 30 minutes
 ci:
 	$(MAKE) --keep-going bench ci-layouts early check-floorplan own-checks eco1-equiv eco1-bench \
-	  spare-equiv spare-bench v2-early v2-equiv v2-bench eco2-equiv eco2-bench eco3-equiv eco3-bench
+	  spare-equiv spare-bench v2-early v2-equiv v2-bench eco2-equiv eco2-bench eco3-equiv eco3-bench \
+	  eco4-equiv eco4-bench
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(SPARE_DIR) $(V2_DIR) $(ECO2_DIR) $(ECO3_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) $(ECO1_DIR) $(SPARE_DIR) $(V2_DIR) $(ECO2_DIR) $(ECO3_DIR) $(ECO4_DIR)
 
 # any OpenROAD script with the flow's settings, for reports on a saved stage
 report:
