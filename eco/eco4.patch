@@ -50,12 +50,14 @@
          if (state == QUIET) begin
            done_q <= 1'b0;
          end
-@@ -281,6 +283,21 @@
+@@ -281,6 +283,23 @@
        end
      end
    end
 +
-+  always_ff @(posedge gated_clk or negedge result_rst_n) begin
++  // The fail bits run on clk, so that a reset held from power-up, when the stages may start at 0 and make no
++  // edge, still clears them at a clock edge while the controller's clock is stopped.
++  always_ff @(posedge clk or negedge result_rst_n) begin
 +    if (!result_rst_n) begin
 +      fail_mask <= 15'd0;
 +      fail_q <= 1'b0;
