@@ -70,14 +70,14 @@ def main():
     def pixel(x, y):
         return int((x - die[0]) * scale), int((die[3] - y) * scale)
 
-    # read the spares taken and the ties that reset pins moved to
+    # read the spares taken and the ties that pins moved to
     spares, ties = [], set()
     for line in open(args.cells):
         fields = line.split()
         if len(fields) != 4:
             say(f"FAIL unparsed line in {args.cells}: {line.strip()}")
             sys.exit(1)
-        if fields[0] == "high":
+        if fields[0] in ("high", "low"):
             ties.add(fields[2].replace("\\", ""))
         else:
             name = fields[0].replace("\\", "")
