@@ -452,7 +452,7 @@ SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
 SCAN_CHAIN_LIST ?= $(FLOW_DIR)/reports/scan_chains.txt
 RESET_NETLIST ?= $(FINAL_DIR)/$(DESIGN_NAME).v
 GATE_CHECK = GATESIM=$(GATESIM) tclsh
-.PHONY: check-scan check-scan-bad check-reset check-reset-bad
+.PHONY: check-scan check-scan-bad check-scan-bad-plain check-reset check-reset-bad
 
 check-scan:
 	$(call own_check,scan/check,$(GATE_CHECK) scripts/check_scan.tcl $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $(CHECKS_DIR)/scan/run)
@@ -463,6 +463,12 @@ check-scan-bad:
 	  $(CHECKS_DIR)/scan/link_moved,chain 1 has)
 	$(call failing_check,scan/key_listed,$(GATE_CHECK) scripts/check_scan.tcl -bad keyfile $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) \
 	  $(CHECKS_DIR)/scan/key_listed,key flop .* is listed)
+
+# a netlist copy in which the first flop off the chains with its scan enable tied low takes its data as scan enable
+# (release 1.5 and later layouts)
+check-scan-bad-plain:
+	$(call failing_check,scan/enable_loosened,$(GATE_CHECK) scripts/check_scan.tcl -bad plain $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) \
+	  $(CHECKS_DIR)/scan/enable_loosened,1 scan flops are on no chain)
 
 # the synthesized netlist, then the final one
 check-reset:

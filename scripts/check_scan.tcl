@@ -18,7 +18,7 @@ if {![info exists inside]} {
   exit 0
 }
 
-# arguments: [-bad link|keyfile] NETLIST CHAIN_LIST OUT_DIR; the simulator hook comes in GATESIM
+# arguments: [-bad link|keyfile|plain] NETLIST CHAIN_LIST OUT_DIR; the simulator hook comes in GATESIM
 set here [file dirname [file normalize [info script]]]
 source [file join $here netlist.tcl]
 set bad ""
@@ -42,9 +42,9 @@ set key_pattern {u_key_port.*key_word*}
 
 # inputs
 if {$netlist eq "" || $chain_list eq "" || $out_dir eq ""} {
-  finish 0 "usage: check_scan.tcl \[-bad link|keyfile\] NETLIST CHAIN_LIST OUT_DIR"
+  finish 0 "usage: check_scan.tcl \[-bad link|keyfile|plain\] NETLIST CHAIN_LIST OUT_DIR"
 }
-if {$bad ni {"" link keyfile}} { finish 0 "unknown bad-input case $bad" }
+if {$bad ni {"" link keyfile plain}} { finish 0 "unknown bad-input case $bad" }
 if {![info exists env(GATESIM)]} { finish 0 "no simulator hook (GATESIM)" }
 foreach file [list $netlist $chain_list] {
   if {![file exists $file]} { finish 0 "no file $file" }
@@ -111,6 +111,33 @@ if {$bad eq "keyfile"} {
     incr length
   }
   say "bad input: $key_flop named in chain 0 of the list"
+}
+
+# A scan flop off the chains whose scan enable is tied low works as a plain flop in every mode, as the reset
+# synchronizers do. Release 1.5's reset stages of the BIST fail bits are such flops on spare cells.
+proc tied_low_enable {inst} {
+  lassign [trace_driver [dict get $::pins($inst) SCE]] driver pin flips
+  expr {$driver ni {port none} && [string match sg13g2_tielo* $::cell($driver)] && $flips % 2 == 0}
+}
+
+# Bad input: give the first such flop outside the spare groups its own data as scan enable.
+if {$bad eq "plain"} {
+  set loosened ""
+  foreach inst [lsort [array names ::cell]] {
+    if {[dict exists $::pins($inst) SCD] && ![string match spare_* $inst] && [tied_low_enable $inst]} {
+      set loosened $inst
+      break
+    }
+  }
+  if {$loosened eq ""} { finish 0 "no scan flop with its scan enable tied low to loosen" }
+  set copy $out_dir/enable_loosened.v
+  set data [dict get $::pins($loosened) D]
+  if {[write_edited_netlist $netlist $copy [dict create $loosened [dict create SCE [written_net $data]]]] != 1} {
+    finish 0 "could not move the scan enable of $loosened"
+  }
+  say "bad input: SCE of $loosened now on its data net in $copy"
+  set netlist $copy
+  read_netlist $netlist $outputs
 }
 
 # the list against the specification
@@ -188,8 +215,19 @@ foreach text $held_problems { problem $text }
 say "[array size ::spare] spare cells with their ties, [llength $spare_flops] flops among them on no chain, held in reset in shift\
   and capture"
 set scan_flops [lmap inst [array names ::cell] {expr {[is_scan_flop $inst] ? $inst : [continue]}}]
-set loose [expr {[llength $scan_flops] - [dict size $on_chain] - [llength $spare_flops]}]
-say "[llength $scan_flops] scan flops, $traced_total on the traced chains, [llength $spare_flops] spares apart"
+set spare_set [dict create]
+foreach inst $spare_flops { dict set spare_set $inst 1 }
+set plain_flops {}
+foreach inst [lsort $scan_flops] {
+  if {[dict exists $on_chain $inst] || [dict exists $spare_set $inst]} continue
+  if {[tied_low_enable $inst]} { lappend plain_flops $inst }
+}
+if {[llength $plain_flops] > 0} {
+  say "[llength $plain_flops] scan flops off the chains with their scan enable tied low: [join $plain_flops {, }]"
+}
+set loose [expr {[llength $scan_flops] - [dict size $on_chain] - [llength $spare_flops] - [llength $plain_flops]}]
+say "[llength $scan_flops] scan flops, $traced_total on the traced chains, [llength $spare_flops] spares and\
+  [llength $plain_flops] tied-low flops apart"
 if {$loose > 0} { problem "$loose scan flops are on no chain" }
 foreach inst $key_flops {
   if {[is_scan_flop $inst]} { problem "key flop $inst is a scan flop" }
