@@ -724,6 +724,61 @@ Case                 Release 1.3's RTL                               Patched RTL
                      20005.
 ===================  ==============================================  ===========
 
+ECO 4
+=====
+
+Release 1.5 mends the BIST status crossing at the fall of ``rst_n``, which
+releases 1.0 to 1.4 and 2.0 keep. The change is ECO 4, a patch applied after
+those of ECO 1 to ECO 3, laid out on release 1.4's routed layout with its
+remaining spare cells, on the metal and via layers alone. ``make eco4-cases``
+runs its bench case on release 1.4's RTL, where it must fail, and on the
+patched RTL, where it must pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F6
+     - The fall of ``rst_n`` cleared done, fail, the 15 fail bits and
+       running at one instant, asynchronously, while the TAP runs on and
+       takes the 18 status bits each on its own, bounded only to 8 ns. A
+       BIST fails with MBIST_STATUS 0x20003, the poll reads it, and
+       ``rst_n`` alone falls for 100 ns. A capture within 8 ns of the fall
+       can read 0x00001, and a poll that follows the integration notes
+       passes a failing part. Other captures read 0x00003 or 0x20001, and
+       at a start that still shows the result 0x00005, 0x00007 or 0x20005.
+     - High
+     - Done and running still fall with the reset. Fail and the fail bits
+       are reset from three ``clk`` stages of the core reset
+       (``result_reset_stage``), without reset and on no chain, so they
+       clear at the third ``clk`` edge after the fall, at least 16 ns after
+       done. A capture reads done 1 only with the whole result that it
+       marks. The fail bits take ``clk``, so that they clear at an edge
+       while the controller's clock is stopped.
+     - ``tb/run_race.sh +test=status_reset``, captures 1 to 47 ns after the
+       fall of ``rst_n`` alone, held 100 ns in both copies, after a passing
+       BIST, after a failing one and at a start that still shows the
+       result with running 1, with the fall 2 ns and 7.5 ns after a ``clk``
+       edge and every choice of old and new value for the bits that changed
+       within 8 ns, and ``make eco4-cases``.
+
+``make eco4-cases`` in ``make signoff`` at 7e574cb gave these results.
+
+===================  ==============================================  ===========
+Case                 Release 1.4's RTL                               Patched RTL
+===================  ==============================================  ===========
+``status_reset``     Fails, 262 trials pass and 72 fail, each        Passes, 238
+                     failure a capture 1 to 7 ns after the fall.     of 238
+                     After a failing BIST it reads 00001, 00003 or
+                     20001, and at the start 00001, 00003, 00005,
+                     00007, 20001 or 20005.
+===================  ==============================================  ===========
+
 Models
 ======
 

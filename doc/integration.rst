@@ -509,6 +509,9 @@ Run a BIST as follows.
    falls, with the fail bits final, and at the start of a BIST, with the
    previous result, until done falls. Scan again. The next scan reads running
    0 at an end and running 1 with done 0 at a start.
+4. Pass the part only on 0x00001: running 0, done 1, fail 0 and bits 17:3 at
+   0. A scan that reads running 0 and done 0 has no result, because ``rst_n``
+   or ``trst_n`` reset the BIST or no BIST has run. Start the BIST again.
 
 =======================================  ==================================================
 MBIST_STATUS                             Meaning
@@ -519,8 +522,11 @@ Running (bit 2) 1, done 0                The BIST is running
 Running 1, done 1                        The BIST has just ended, and running falls within
                                          two ``clk`` cycles, or a BIST has just started
                                          and the previous result still shows. Scan again.
-0x00000                                  No BIST since reset, or the last one was ended by
-                                         ``trst_n``
+Running 0, done 0, some fail bits set    ``rst_n`` has just fallen and is clearing the
+                                         result. No result. Scan again, and the next
+                                         scan reads 0x00000.
+0x00000                                  No result. No BIST since reset, or the last one
+                                         was ended by ``trst_n``
 =======================================  ==================================================
 
 In releases 1.0, 1.1, 1.2 and 2.0 done and running change on the same ``clk``
@@ -535,6 +541,10 @@ close to the edge at which it then begins can read a mix of the old and the
 new status, such as 0x00001 after a failing BIST. With those releases, scan
 MBIST_START again only once STATUS.tables_initialising reads 0, so that the
 start begins before your next capture.
+
+In releases 1.0 to 1.4 and 2.0 ``rst_n`` clears the whole status at once, and
+a capture close to its fall can read done with part of a failing result, such
+as 0x00001. Section `Release 1.5`_ says how to poll those releases.
 
 =======  ==============================================================
 Bits     Macros whose failure sets them
@@ -567,8 +577,10 @@ queue and the error log are lost. Records that come during a BIST leave on
 ``vrd_data`` as usual but are not logged. A ``trst_n`` during the drain ends the
 BIST at once, and one during the March ends it through its exit sequence, with
 done and fail at 0. One that the core sees after done has risen leaves
-MBIST_STATUS at the BIST's result, 0x00001 if every macro passed. A reset of
-``clk`` or of the TAP never starts a BIST. The sign-off command ran the same
+MBIST_STATUS at the BIST's result, 0x00001 if every macro passed. An
+``rst_n`` ends a BIST in progress or clears its result, and every capture
+from 33 ns after its fall reads 0x00000. A reset of ``clk`` or of the TAP never
+starts a BIST. The sign-off command ran the same
 testbench run on the synthesized and final netlists of the release layout of
 commit 2ab9c6e, where it ended done with none of the 15 fail bits set.
 
@@ -797,6 +809,52 @@ by at most 674 µm² a layer. No arc of the models and no pin capacitance moved
 by more than 1.75 ps at any corner, so the port budgets and the arcs that
 section Release 1.3 lists hold for release 1.4 too. Take the timing views
 and parasitics of release 1.4 with its layout.
+
+Release 1.5
+===========
+
+Release 1.5 is made as ECO 4 on the routed layout of release 1.4, with its
+remaining spare cells and on the metal and via layers alone. Its function is
+release 1.4's with one more fault mended: at the fall of ``rst_n``, done and
+running fall with the reset and the fail bits clear at the third ``clk`` edge
+after it, so a capture that reads done 1 always reads the whole result that
+done marks (section `Memory BIST`_). The fail bits clear only on ``clk``
+edges, which is one more reason to keep ``clk`` running while ``rst_n`` is
+low, as section `Clocks`_ asks.
+
+The outline, the ports, the pins and their order, the register map and its
+reset values, the port budgets and the scan chains of release 1.5 are release
+1.4's. The three spare flops that the change takes delay the core reset for
+the fail bits and are on no chain, as the reset synchronizers are. The chain
+list (``build/eco4/flow/reports/scan_chains.txt``) lists release 1.4's chains
+in the same order, with the 15 flops of ``u_mbist.fail_mask`` under the names
+that synthesis of the changed RTL gives them (``$_DFF_PN0_`` in place of
+``$_DFFE_PN0P_``). Generate the patterns of release 1.5 from its own netlist
+and chain list.
+
+The views of release 1.5 are built by make from ECO 4's layout into
+``build/eco4/views/``, the same set of views as section `Views`_ lists.
+Compared with release 1.4's (``make eco4-compare-views``), the size, pins,
+pin shapes, pin order and TopMetal1 and TopMetal2 obstructions are equal, the
+Metal2 to Metal5 obstructions change by at most 317 µm² a layer, no pin
+capacitance changes, and the ``trst_n`` setup to ``clk`` needs up to 36.5 ps
+less, the largest arc change. Take
+the timing views and parasitics of release 1.5 with its layout.
+
+Releases 1.0 to 1.4 and 2.0 keep the fault. Their ``rst_n`` clears done,
+fail, bits 17:3 and running at one instant, and each bit crosses into ``tck``
+on its own within 8 ns, so a capture within 8 ns of the fall can read done 1
+with part of a failing result. After a BIST that failed with 0x20003 such a
+capture can read 0x00001, 0x00003 or 0x20001, and with release 1.4, at a
+start that still shows that result, also 0x00005, 0x00007 or 0x20005. After a
+passing BIST it reads 0x00001 or 0x00000, as it should. With those releases,
+do not assert ``rst_n`` alone while you poll MBIST_STATUS. Where you cannot
+avoid it, take a status only when two successive captures read the same
+value. The status settles at 0x00000 within 8 ns of the fall, and two
+captures lie at least one ``tck`` cycle apart, so at most one of two
+successive captures can meet the fall. A capture that meets it takes each
+changed bit old or new, so it matches the capture before or after it only
+when it reads the old or the new status whole.
 
 Release 2.0
 ===========

@@ -6,11 +6,12 @@ The scrubber ``its_scrubber`` reads every node of four integrity trees over an
 AXI4 read port, recomputes each node's tag and sends one 64-bit record east for
 each node. The counter cache tells it about its own writes through write
 notices, and a 32-bit register port on its own clock configures it. This
-document gives what you see at the ports and registers of release 1.4, which
-has the function of release 1.1 with five faults mended, four of them in
-release 1.3. Earlier releases keep the faults that they were not mended in, and
-each section that a mend changes says what they do instead. How the block works inside is in the specification, and how you
-connect it is in the integration notes.
+document gives what you see at the ports and registers of release 1.5, which
+has the function of release 1.1 with six faults mended, four of them in
+release 1.3 and one each in releases 1.4 and 1.5. Earlier releases keep the
+faults that they were not mended in, and each section that a mend changes says
+what they do instead. How the block works inside is in the specification, and
+how you connect it is in the integration notes.
 
 Clock cycles are ``clk`` cycles unless a port belongs to another clock. A
 transfer on a valid and ready pair happens in the cycle in which both are high,
@@ -877,7 +878,8 @@ IR     Instruction   Bits    Data register
 Bits     MBIST_STATUS field
 =======  =================================================================
 0        done. The last BIST finished. It stays 1 until two ``clk`` cycles
-         or more after running rises for the next BIST.
+         or more after running rises for the next BIST, or until ``rst_n``
+         falls.
 1        fail. Some macro failed.
 2        running. It rises at the start and falls two ``clk`` cycles after
          done rises.
@@ -888,7 +890,7 @@ Bits     MBIST_STATUS field
 
 Each bit crosses into ``tck`` on its own, and a capture reads one of the
 following combinations. A poll has its result once it reads running 0 with
-done 1.
+done 1. A part has passed only when it reads 0x00001.
 
 ======================  ==========================================================
 MBIST_STATUS            Meaning
@@ -901,9 +903,12 @@ Running 1, done 1       The BIST has ended, in the two ``clk`` cycles before
                         capture reads running 0 with the same result, or
                         running 1 with done 0.
 Running 0, done 1       The BIST has ended. Fail and bits 17:3 give the result.
-0x00000                 No BIST since ``rst_n``, or the last one was ended by
-                        ``trst_n``. A BIST that ends with done never reads so
-                        at its end.
+Running 0, done 0       With fail or bits 17:3 set, ``rst_n`` has fallen and is
+                        clearing the result. There is no result. Scan again,
+                        and a capture from 33 ns after the fall reads 0x00000.
+0x00000                 No result. No BIST has ended since the last ``rst_n``,
+                        or the last one was ended by ``trst_n``. A BIST that
+                        ends with done never reads so at its end.
 ======================  ==========================================================
 
 A start stops the walk from deciding new reads and holds ``ntc_ready`` low. A
@@ -934,6 +939,20 @@ that waited for the table initialisation at the end of a BIST changes a done
 result at a time that a poll can meet, and a capture within 8 ns of that edge
 can then read a mix of the old and new bits, such as 0x00001 after a failing
 BIST or 0x00000 after a passing one.
+
+At the fall of ``rst_n`` done and running fall at once with the reset, and fail
+and bits 17:3 clear at the third rising edge of ``clk`` after the fall, 16 to
+24 ns later. Their reset is released three ``clk`` cycles after the core's. A
+capture that reads done 1 therefore reads the whole result that done marks. A
+capture within 33 ns of the fall can read running 0 and done 0 with some or
+all of the old fail bits, such as 0x20002, 0x20000 or 0x00002 after 0x20003,
+and at a fall during a start that still shows the previous result it can read
+0x20006 or 0x20003 after 0x20007. Later captures read 0x00000. The fail bits
+clear only on ``clk`` edges, so ``clk`` must run while ``rst_n`` is low, as the
+integration notes, section Clocks, require. Releases 1.0 to 1.4 and 2.0 clear
+done, fail, bits 17:3 and running at one instant at the fall, so a capture
+within 8 ns of it can read done with part of the result, such as 0x00001 after
+0x20003.
 
 Releases 1.0, 1.1, 1.2 and 2.0 differ in two more ways. Their drain does not wait for a read
 that the walk decided in the cycle in which the start reached the core while no
@@ -970,7 +989,11 @@ Reset           Minimum low  What it does alone
                              the notice FIFO and open flags, the key, the roots
                              (not loaded), all registers and counters, the
                              error log's holding register, and a
-                             memory BIST in progress. ``key_req`` rises again, and the tables
+                             memory BIST in progress. MBIST_STATUS
+                             reads 0x00000 from 33 ns after the fall, its
+                             fail bits cleared after done and running
+                             (section `Test access port and memory BIST`_).
+                             ``key_req`` rises again, and the tables
                              are initialised before ``ntc_ready`` rises. While
                              ``clk`` is in reset the register port answers every
                              request with ``reg_ack`` and ``reg_err`` = 1, once
@@ -1198,4 +1221,13 @@ resource, and says where the order is free.
        1 with done 0, also when the start waited for the table initialisation
        at the end of a BIST. In releases 1.0 to 1.3 and 2.0 such a start can
        read a mix of the old and new result (section `Test access port and memory
+       BIST`_).
+   * - Capture-DR of MBIST_STATUS and the fall of ``rst_n``
+     - The capture reads the status before the fall, or that status with
+       running, done or both at 0 and some or all of its fail bits, until
+       the fail bits clear at the third ``clk`` edge after the fall. From
+       33 ns after the fall it reads 0x00000. Done 1 is read only with the
+       whole result that it marks. In releases 1.0 to 1.4 and 2.0 a capture
+       within 8 ns of the fall can read done with part of the result, such as
+       0x00001 after a failing BIST (section `Test access port and memory
        BIST`_).

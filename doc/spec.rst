@@ -18,9 +18,10 @@ layout of release 1.2 with its spare cells: the memory BIST's drain and status
 (section `Memory BIST`_), notices to a disabled region (section `Suspect bit`_),
 and the copies of the resets and the register crossing (sections `Clocks`_ and
 `Resets`_). Release 1.4 orders the memory BIST's status at a start, as ECO 3 on
-the layout of release 1.3 with its remaining spare cells (section `Memory
-BIST`_). Those sections describe release 1.4 and say what earlier releases have
-instead.
+the layout of release 1.3 with its remaining spare cells, and release 1.5
+orders it at the fall of ``rst_n``, as ECO 4 on the layout of release 1.4
+(section `Memory BIST`_). Those sections describe release 1.5 and say what
+earlier releases have instead.
 
 The ports, records and registers are defined in the interface document. This
 document describes how the block works and derives its main sizes and margins.
@@ -937,8 +938,10 @@ The three clocks are asynchronous to each other. Three crossings join them.
   never changes it. In releases 1.0 to 2.0 it resets with ``trst_n``.
 * The BIST status crosses from ``clk`` to ``tck`` through a two-flop
   synchronizer, each of its 18 bits on its own. Its bits change at the start
-  of a BIST, when a fail bit is set, and at the end, where done rises two
-  ``clk`` cycles before running falls (section `Memory BIST`_).
+  of a BIST, when a fail bit is set, at the end, where done rises two
+  ``clk`` cycles before running falls, and at the fall of ``rst_n``, where the
+  fail bits clear at least two cycles after done and running (section `Memory
+  BIST`_).
 
 Every path between two of the clocks is bounded to 8 ns, so a held word has
 settled before the level that qualifies it is seen. Any transfer but a ROOT or
@@ -1198,6 +1201,25 @@ done, and can then begin while you poll. Releases 1.0 to 1.3 and 2.0 clear done
 and the fail bits at the edge at which running rises, so a capture close to the
 start of such a BIST can read 0x00001 after a failing BIST or 0x00000 after a
 passing one.
+
+At the fall of ``rst_n`` done and running fall at once with the reset, and fail
+and the 15 fail bits clear at the third ``clk`` edge after the fall, 16 to 24
+ns later and so at least two cycles after done and running. Their reset comes
+from three stages of the core reset on ``clk``
+(``u_mbist.result_reset_stage``), which have no reset and are on no scan chain,
+as the reset synchronizers are. The same stages delay the release, so the fail
+bits leave reset three cycles after the core. The stages form a shift register,
+so a low that one ``clk`` edge samples reaches the fail bits two edges later
+even if the core reset has ended meanwhile, and the 100 ns minimum of ``rst_n``
+spans twelve cycles at 125 MHz. A capture that reads done 1 then reads the
+whole result that done marks. A capture up to 33 ns after the fall, the third
+edge and the 8 ns of the crossing, can read running 0 and done 0 with part of
+the old fail bits, and later captures read 0x00000. The fail bits take ``clk``
+rather than the controller's gated clock, so that a simulation in which the
+stages start at 0, and their reset therefore never falls, still clears them at
+the first ``clk`` edge while the controller's clock is stopped. Releases 1.0 to
+1.4 and 2.0 clear done, fail, the fail bits and running at one instant at the
+fall, so a capture close to it can read 0x00001 after a failing BIST.
 
 A ``trst_n`` acts through its copy in ``clk``, two or three edges after the
 pin falls. Seen before the BIST's done rises, it ends the BIST at once during
