@@ -50,6 +50,8 @@ c75d02c  3        four sign-offs  103,791  +0.129 ns  0          +0.067 ns  none
 478f440  3        five sign-offs  103,841  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
 282a511  3        ECO 3, partial  103,995  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
 436f2ef  3        six sign-offs   103,995  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
+7e574cb  3        ECO 4, partial  103,926  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
+f252d36  3        ECO 4 sign-off  103,926  +0.129 ns  0          +0.068 ns  none          0          3.12 x 2.09
 =======  =======  ==============  =======  =========  =========  =========  ============  =========  ===========
 
 Cells are those of synthesis. Up to f84c86b hold is before any hold repair, which comes with the clock
@@ -93,7 +95,12 @@ runs of all five configurations; its figures are release 1.3's. The row ECO 3, p
 the five earlier layouts byte for byte and built release 1.4's; its run of ``its_scrubber_eco3`` ended
 SIGNOFF FAIL with the mutant check unable to run from seed 21, and the run was stopped (``eco3.rst``).
 The row six sign-offs at 436f2ef is ``make signoff`` in that checkout moved to 436f2ef, where every layout
-stage was kept, with the excerpt ``make_signoff_excerpt.txt``; its figures are release 1.4's.
+stage was kept, with the excerpt ``make_signoff_excerpt.txt``; its figures are release 1.4's. The row ECO 4,
+partial at 7e574cb is ``make signoff`` from a clean checkout after ``make ci-layouts`` in an empty build
+folder, which rebuilt the six earlier layouts byte for byte and built release 1.5's; it ended SIGNOFF PASS
+for ECO 4 and for release 1.4, the project's scan check failed on ECO 4's layout, and the run was stopped
+(``eco4.rst``). The row ECO 4 sign-off at f252d36 is ``make signoff`` in that checkout moved to f252d36, with
+the excerpt ``make_signoff_eco4_excerpt.txt``; its figures are release 1.5's.
 
 The records of the runs that decided something:
 
@@ -134,7 +141,9 @@ The records of the runs that decided something:
   recording run at f4a5595, and ``make signoff`` at c75d02c rewrote all four configurations' rows
   unchanged. Release 1.3's rows (``its_scrubber_eco2``) come from the recording run of ``make signoff``
   at 478f440, which rewrote the other four configurations' rows unchanged. Release 1.4's rows
-  (``its_scrubber_eco3``) come from the recording run of ``make signoff`` at 436f2ef, which rewrote the other five configurations' rows unchanged.
+  (``its_scrubber_eco3``) come from the recording run of ``make signoff`` at 436f2ef, which rewrote the other five configurations' rows unchanged. Release 1.5's rows (``its_scrubber_eco4``) come from its
+  recording run in ``make signoff`` at f252d36, the same figures as at 7e574cb; the other rows are those
+  of 436f2ef.
 - ``eco2.rst``: release 1.3, ECO 2's four mends of release 1.1's function on release 1.2's spare cells:
   each fault's cause and mend, the bench cases on both RTLs, the netlist change and the choice of spares,
   the sign-off of the layout and the survivors, with the pictures ``eco2_change.png`` of the change over
@@ -143,6 +152,12 @@ The records of the runs that decided something:
   cells: the fault's cause and mend, the bench case on both RTLs, the netlist change and the choice of
   spares, the equivalence proof, the sign-off of the layout and the weaknesses, with the pictures
   ``eco3_change.png`` of the change over the die and ``its_scrubber_eco3.png`` of the layout.
+- ``eco4.rst``: release 1.5, ECO 4's mend of the BIST status at the fall of ``rst_n`` on three spare flops
+  and two spare buffers of release 1.4: the fault's cause and mend, the bench case on both RTLs, the netlist
+  change, the equivalence proof, the sign-off of the layout and the weaknesses, with the pictures
+  ``eco4_change.png`` of the change over the die and ``its_scrubber_eco4.png`` of the layout.
+- ``make_signoff_eco4_excerpt.txt``: the excerpt of ``make signoff`` at f252d36 as far as it ran
+  (``scripts/signoff_excerpt.sh``).
 - ``make_signoff_excerpt.txt``: the excerpt of ``make signoff`` at 436f2ef, each sign-off run's goals,
   figures and verdict, the final DEFs' hashes, the project's checks on the six layouts and the fault
   cases of releases 1.4 and 1.3.

@@ -97,6 +97,31 @@ its_scrubber_eco3,std_cell_power_mw,111.561
 its_scrubber_eco3,synth_cells,103995
 its_scrubber_eco3,timed_endpoints,239718
 its_scrubber_eco3,wire_length_um,1.07226e+07
+its_scrubber_eco4,bench_mac_engines,3
+its_scrubber_eco4,bench_measure_from_ns,52540
+its_scrubber_eco4,bench_measure_to_ns,116540
+its_scrubber_eco4,bench_node_cycles,9.479
+its_scrubber_eco4,bench_notice_cycles,4
+its_scrubber_eco4,bench_ntc_ready_low_cycles,0
+its_scrubber_eco4,bench_ntc_ready_low_pct,0
+its_scrubber_eco4,bench_quarter_node_cycles,37.975
+its_scrubber_eco4,bench_quarter_rate,37.938
+its_scrubber_eco4,bench_verdict_latency,32
+its_scrubber_eco4,cell_area_um2,2.55693e+06
+its_scrubber_eco4,core_area_um2,6.29494e+06
+its_scrubber_eco4,die_area_um2,6.51885e+06
+its_scrubber_eco4,engine_node_cycles,28.437
+its_scrubber_eco4,excepted_endpoints,1488
+its_scrubber_eco4,exceptions,18
+its_scrubber_eco4,hold_slack_ns,0.067834
+its_scrubber_eco4,max_delays_ns,8
+its_scrubber_eco4,period_ns,8
+its_scrubber_eco4,power_mw,119.864
+its_scrubber_eco4,setup_slack_ns,0.128796
+its_scrubber_eco4,std_cell_power_mw,111.582
+its_scrubber_eco4,synth_cells,103926
+its_scrubber_eco4,timed_endpoints,239730
+its_scrubber_eco4,wire_length_um,1.07235e+07
 its_scrubber_spare,bench_mac_engines,3
 its_scrubber_spare,bench_measure_from_ns,51156
 its_scrubber_spare,bench_measure_to_ns,115156

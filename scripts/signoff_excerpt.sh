@@ -9,7 +9,7 @@ grep -q '^SIGNOFF ' "$log" || { echo "signoff_excerpt: FAIL no verdict in $log" 
 
 echo "# $2"
 echo "# Written by scripts/signoff_excerpt.sh from the log: each sign-off run's command, [frozen] and goals,"
-echo "# figures and verdict, the final DEFs' hashes, the project's checks and ECO 2's and ECO 3's fault cases."
+echo "# figures and verdict, the final DEFs' hashes, the project's checks and the ECOs' fault cases."
 
 # each sign-off run's command, frozen, goals, figures and verdict
 grep -E '^(signoff run |PASS  frozen|FAIL  frozen|PASS  goals|OPEN  goals|FAIL  goals|        fail |figures: |SIGNOFF )' "$log" \
@@ -17,7 +17,7 @@ grep -E '^(signoff run |PASS  frozen|FAIL  frozen|PASS  goals|OPEN  goals|FAIL  
 
 # the final DEFs
 echo "# sha256 of the final DEFs"
-for flow in flow eco1/flow spare/flow v2/flow eco2/flow eco3/flow; do
+for flow in flow eco1/flow spare/flow v2/flow eco2/flow eco3/flow eco4/flow; do
   def=build/$flow/final/its_scrubber.def
   test -s "$def" || { echo "signoff_excerpt: FAIL no $def" >&2; exit 1; }
   echo "$(sha256sum "$def" | cut -c1-16)  $def"
@@ -25,7 +25,7 @@ done
 echo
 
 # the project's checks and the fault cases
-echo "# the project's checks, PASS and FAIL lines in the order run (release 1.4, 1.0, 1.1, 1.2, 2.0, 1.3); view and"
-echo "# readback lines left out; the fault cases of ECO 3 and ECO 2 where they ran"
-grep -E '^(check_[a-z0-9_]+: (PASS|FAIL)|spare_report: (Groups|Cells)|compare_views: (PASS|FAIL)|eco[23]-cases: |  (PASS|FAIL): [0-9]+ passed|  BENCH PASS|  \[[0-9]+\] %Error)' "$log" \
+echo "# the project's checks, PASS and FAIL lines in the order run (release 1.5, 1.4, 1.0, 1.1, 1.2, 2.0, 1.3); view"
+echo "# and readback lines left out; the fault cases of ECO 4, ECO 3 and ECO 2 where they ran"
+grep -E '^(check_[a-z0-9_]+: (PASS|FAIL)|spare_report: (Groups|Cells)|compare_views: (PASS|FAIL)|eco[234]-cases: |  (PASS|FAIL): [0-9]+ passed|  BENCH PASS|  \[[0-9]+\] %Error)' "$log" \
   | grep -v -E '^check_views'
